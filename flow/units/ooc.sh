@@ -1,5 +1,8 @@
 #!/bin/sh
-# usage: flow/units/ooc.sh ofu_match|ofu_sort [seed]
+# usage: flow/units/ooc.sh UNIT [seed]
+# A unit other than ofu_match and ofu_sort is described by flow/units/UNIT.ooc, a shell fragment
+# that sets sources, parameters and clocks (a list of port:MHz, clk_sys at 160, clk_host and
+# clk_rx at 166).
 set -eu
 
 unit=$1
@@ -22,9 +25,23 @@ case $unit in
       parameters="-G BARREL_TABLE_FILE=\"$out/unpaired_barrel.hex\" -G ENDCAP_TABLE_FILE=\"$out/unpaired_endcap.hex\""
     fi ;;
   *)
-    echo "ooc.sh: unknown unit $unit" >&2
-    exit 2 ;;
+    [ -f "flow/units/$unit.ooc" ] || { echo "ooc.sh: unknown unit $unit" >&2; exit 2; }
+    parameters=""
+    clocks=""
+    . "flow/units/$unit.ooc" ;;
 esac
+
+# CLOCK CONSTRAINTS
+# Units with several clocks get one constraint per clock port, the others the single --freq.
+frequency="--freq 160"
+if [ -n "${clocks:-}" ]; then
+  frequency=""
+  : > "$out/clocks.py"
+  for clock in $clocks; do
+    echo "ctx.addClock(\"${clock%%:*}\", ${clock#*:})" >> "$out/clocks.py"
+  done
+  frequency="--pre-pack $out/clocks.py"
+fi
 
 # SYNTHESIS, with the mapping options of the top-level flow
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
@@ -32,8 +49,8 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   synth_ecp5 -top $unit -nowidelut -json $out/$unit.json
   tee -q -o $out/utilization.txt stat"
 
-# PLACE AND ROUTE AT 160 MHZ
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 --seed "$seed" \
+# PLACE AND ROUTE
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context $frequency --seed "$seed" \
   --json "$out/$unit.json" --report "$out/report.json" --log "$out/nextpnr.log"
 
 python3 - "$out/report.json" <<'PY'

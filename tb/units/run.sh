@@ -1,13 +1,19 @@
 #!/bin/bash
-# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx
+# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|DIRECTORY
+# A unit with a folder of its own, tb/units/DIRECTORY, is run by the run.sh in that folder.
 set -euo pipefail
 
 unit=${1:?unit name}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
+if [ "$unit" != all ] && [ -f "$root/tb/units/$unit/run.sh" ]; then
+  exec bash "$root/tb/units/$unit/run.sh"
+fi
+
 if [ "$unit" = all ]; then
   failed=""
-  for each in sort_blocks sort match engine weight_bank out_link link_rx; do
+  for each in sort_blocks sort match engine weight_bank out_link link_rx \
+      $(cd "$root/tb/units" && ls -d */ 2>/dev/null | tr -d /); do
     "$0" $each || failed="$failed $each"
   done
   if [ -n "$failed" ]; then
