@@ -11,7 +11,10 @@ module ofu_out_link #(
   input  logic [11:0]      bunch,
   input  logic             timing_valid,
   input  logic             path_valid,
-  output logic [11:0]      lane_pad
+  output logic [11:0]      lane_pad,
+  output logic             sent_strobe,      // one tick, two ticks after the load
+  output logic [143:0]     sent_frame,       // the frame as sent on the lanes
+  output logic [11:0]      sent_bunch
 );
 
   import ofu_pkg::*;
@@ -84,6 +87,13 @@ module ofu_out_link #(
     for (int k = 0; k < PARTS; k++) term[k+1] = {payload_share[k], 128'b0};
   end
 
+  function automatic logic [11:0] sent_frame_lane(input logic [PARTS:0][11:0] shift);
+    logic [11:0] value;
+    value = '0;
+    for (int t = 0; t <= PARTS; t++) value = value ^ shift[t];
+    return value;
+  endfunction
+
   // SERIALIZER
   // Every term is loaded on the phase-0 tick and shifted by four bits on the other two,
   // most significant first, so a crossing fills exactly three ticks. The nibble of a lane
@@ -109,6 +119,22 @@ module ofu_out_link #(
       nibble[lane] = '0;
       for (int t = 0; t <= PARTS; t++) nibble[lane] = nibble[lane] ^ shift[t][11:8];
     end
+
+    // The shift registers hold the whole frame during the tick after the load.
+    always_ff @(posedge clk_sys) begin
+      if (phase == 2'd1) begin
+        sent_frame[12 * lane +: 12] <= sent_frame_lane(shift);
+      end
+    end
+  end
+
+  // SENT FRAME
+  logic [11:0] load_bunch;
+
+  always_ff @(posedge clk_sys) begin
+    if (phase == 2'd0) load_bunch <= bunch;
+    if (phase == 2'd1) sent_bunch <= load_bunch;
+    sent_strobe <= !rst_sys && phase == 2'd1;
   end
 
   // OUTPUT GEARING

@@ -289,16 +289,36 @@ module ofu_top
     );
   end
 
+  // LINK-TO-MATCHING BOUNDARY
+  // The margin tick of the latency budget sits here, so the frames of the right-side links have a
+  // whole tick to cross the die. Playback frames replace the aligned frames in the same register.
+  logic [3:0]        playback_enable;
+  logic [3:0][83:0]  playback_frame;
+  logic              match_in_strobe;
+  logic [3:0][83:0]  match_frame;
+  logic [3:0]        match_frame_ok;
+
+  assign playback_enable = '0;
+  assign playback_frame  = '0;
+
+  always_ff @(posedge clk_sys) begin
+    match_in_strobe <= rst_match ? 1'b0 : frame_strobe[0];
+    for (int k = 0; k < 4; k++) begin
+      match_frame[k]    <= playback_enable[k] ? playback_frame[k] : frame[k];
+      match_frame_ok[k] <= playback_enable[k] || frame_ok[k];
+    end
+  end
+
   // CANDIDATES
   // Barrel b is candidate b mod 3 of link b / 3, endcap e is candidate e mod 3 of link 2 + e / 3.
   logic [11:0][23:0] candidates;
 
   for (genvar b = 0; b < 6; b++) begin : g_barrel
-    assign candidates[b] = frame[b / 3][24 * (b % 3) +: 24];
+    assign candidates[b] = match_frame[b / 3][24 * (b % 3) +: 24];
   end
 
   for (genvar e = 0; e < 6; e++) begin : g_endcap
-    assign candidates[6 + e] = frame[2 + e / 3][24 * (e % 3) +: 24];
+    assign candidates[6 + e] = match_frame[2 + e / 3][24 * (e % 3) +: 24];
   end
 
   // PAIR MATCHING
@@ -314,7 +334,7 @@ module ofu_top
   ofu_match u_match (
     .clk            (clk_sys),
     .rst            (rst_match),
-    .in_strobe      (frame_strobe[0]),
+    .in_strobe      (match_in_strobe),
     .candidates     (candidates),
     .phi_window     (phi_window),
     .eta_window     (eta_window),
@@ -404,20 +424,6 @@ module ofu_top
     .muons               (sort_muons)
   );
 
-  // MARGIN STAGE
-  logic [MARGIN_TICKS:0]             margin_strobe;
-  logic [MARGIN_TICKS:0][3:0][31:0]  margin_muons;
-
-  assign margin_strobe[0] = sort_strobe;
-  assign margin_muons[0]  = sort_muons;
-
-  always_ff @(posedge clk_sys) begin
-    for (int stage = 1; stage <= MARGIN_TICKS; stage++) begin
-      margin_strobe[stage] <= rst_sys ? 1'b0 : margin_strobe[stage-1];
-      margin_muons[stage]  <= margin_muons[stage-1];
-    end
-  end
-
   // OUTPUT LINK
   // The crossing at the output link strobe was read PATH_CROSSINGS crossings earlier. The
   // bunch number is registered from the read point of the previous tick to keep the
@@ -436,7 +442,7 @@ module ofu_top
       path_valid       <= 1'b0;
     end else begin
       out_timing_valid <= timing_valid;
-      if (margin_strobe[MARGIN_TICKS]) path_valid <= 1'b1;
+      if (sort_strobe) path_valid <= 1'b1;
     end
   end
 
@@ -445,11 +451,11 @@ module ofu_top
     .clk_sys      (clk_sys),
     .rst_sys      (rst_sys),
     .phase        (phase),
-    .in_strobe    (margin_strobe[MARGIN_TICKS]),
-    .muons        (margin_muons[MARGIN_TICKS]),
+    .in_strobe    (sort_strobe),
+    .muons        (sort_muons),
     .bunch        (out_bunch),
     .timing_valid (out_timing_valid),
-    .path_valid   (path_valid || margin_strobe[MARGIN_TICKS]),
+    .path_valid   (path_valid || sort_strobe),
     .lane_pad     (out_link)
   );
 

@@ -50,10 +50,10 @@ always @(posedge dut.clk_sys) begin
              dut.missing_frame, dut.link_locked, dut.path_valid, dut.frame[0], dut.sort_muons);
   if (crossing_index >= trace_first && crossing_index <= trace_last
       && (dut.read_strobe || dut.frame_strobe[0] || dut.match_strobe || dut.engine_strobe[0] || dut.sort_strobe
-          || dut.margin_strobe[2]))
+          || dut.sort_strobe))
     $display("[%0t] tick phase %0d: read %b frame %b match %b engine %b sort %b output %b", $time, dut.phase,
              dut.read_strobe, dut.frame_strobe[0], dut.match_strobe, dut.engine_strobe[0], dut.sort_strobe,
-             dut.margin_strobe[2]);
+             dut.sort_strobe);
   if (crossing_index >= trace_first && crossing_index <= trace_last && dut.g_link[0].u_link_rx.write_now)
     $display("[%0t] crossing %0d: link 0 writes tag %0d sync %b lane 0 word %03h pads %03h", $time,
              crossing_index, dut.g_link[0].u_link_rx.tag_next, dut.g_link[0].u_link_rx.is_sync,

@@ -32,6 +32,9 @@ module tb_ofu_out_link #(
   logic             timing_valid;
   logic             path_valid;
   logic [11:0]      lane_pad;
+  logic             sent_strobe;
+  logic [143:0]     sent_frame;
+  logic [11:0]      sent_bunch;
 
   ofu_out_link #(.ORBIT(ORBIT)) dut (.*);
 
@@ -106,6 +109,27 @@ module tb_ofu_out_link #(
     end
   endtask
 
+  // SENT FRAME
+  // The frame reported for the readout and the spy must be the frame on the pins, which the
+  // vectors give, with the bunch of its crossing.
+  int strobe_index = -1;
+  int load_index = -1;
+  int sent_index = -1;
+  int sent_checked = 0;
+
+  always @(posedge clk_sys) begin
+    if (phase == 2'd0) load_index <= in_strobe ? strobe_index : -1;
+    if (phase == 2'd1) sent_index <= load_index;
+    if (sent_strobe && sent_index >= 0) begin
+      sent_checked++;
+      if (sent_frame !== crossings[sent_index].frame || sent_bunch !== crossings[sent_index].bunch) begin
+        $display("FAIL crossing %0d: sent frame %h bunch %0d, expected %h bunch %0d", sent_index, sent_frame,
+                 sent_bunch, crossings[sent_index].frame, crossings[sent_index].bunch);
+        errors++;
+      end
+    end
+  end
+
   // TRAFFIC
   // Crossing n has its strobe on a phase-0 tick, and bunch and muons are held
   // for its three ticks. With +mid_reset, rst_sys is held for RESET_TICKS ticks
@@ -156,6 +180,7 @@ module tb_ofu_out_link #(
       in_strobe = 1'b0;
       if (strobe_of.exists(t)) begin
         n = strobe_of[t];
+        strobe_index = n;
         in_strobe    = 1'b1;
         bunch        = crossings[n].bunch;
         muons        = crossings[n].muons;
@@ -163,17 +188,23 @@ module tb_ofu_out_link #(
         path_valid   = crossings[n].path_valid;
         if (n >= reset_at || t + 6 <= reset_first) strobe_times[n] = longint'($time) + SYS_PS / 2;
       end else if (t == reset_first + 3) begin
+        strobe_index = -1;
         in_strobe = 1'b1;
       end
       @(negedge clk_sys);
     end
 
     check_frames();
+    if (sent_checked < total / 2) begin
+      $display("FAIL only %0d sent frames checked", sent_checked);
+      errors++;
+    end
     if (errors != 0) begin
       $display("FAIL tb_ofu_out_link: %0d errors in %0d crossings", errors, total);
       $fatal(1);
     end
-    $display("PASS tb_ofu_out_link: %0d crossings, %0d checked, orbit %0d", total, strobe_times.size(), ORBIT);
+    $display("PASS tb_ofu_out_link: %0d crossings, %0d checked on the pins, %0d sent frames checked, orbit %0d", total,
+             strobe_times.size(), sent_checked, ORBIT);
     $finish;
   end
 
