@@ -52,7 +52,7 @@ module EHXPLLL #(
   input  wire ENCLKOS2,
   input  wire ENCLKOS3,
   output reg  CLKOP,
-  output wire CLKOS,
+  output reg  CLKOS,
   output wire CLKOS2,
   output wire CLKOS3,
   output reg  LOCK,
@@ -74,11 +74,16 @@ module EHXPLLL #(
   int      edges;
   realtime last_edge;
   realtime period;
+  realtime clkos_delay;
 
   initial begin
     if (!$value$plusargs("pll_lock_cycles=%d", lock_cycles)) lock_cycles = 64;
     if (CLKI_DIV != 1 || FEEDBK_PATH != "CLKOP")
       $fatal(1, "EHXPLLL model: only CLKI_DIV 1 with CLKOP feedback is modelled");
+    if (CLKOS_ENABLE == "ENABLED" && CLKOS_DIV != CLKOP_DIV)
+      $fatal(1, "EHXPLLL model: CLKOS is modelled only with the divider of CLKOP");
+    CLKOS     = 1'b0;
+    clkos_delay = 0;
     CLKOP     = 1'b0;
     LOCK      = 1'b0;
     stable    = 0;
@@ -123,6 +128,8 @@ module EHXPLLL #(
       if (period > 0 && measured > 0.99 * period && measured < 1.01 * period) stable = stable + 1;
       else stable = 0;
       period = measured;
+      clkos_delay = measured / (CLKFB_DIV * CLKOP_DIV)
+                    * ((CLKOS_CPHASE - CLKOP_CPHASE) + (CLKOS_FPHASE - CLKOP_FPHASE) / 8.0);
       if (stable >= lock_cycles) LOCK = 1'b1;
       else if (stable == 0) LOCK = 1'b0;
       fork
@@ -138,7 +145,9 @@ module EHXPLLL #(
     stable = 0;
   end
 
-  assign CLKOS    = 1'b0;
+  // CLKOS is CLKOP shifted by its phase difference in VCO periods and eighths of one.
+  always @(CLKOP) if (CLKOS_ENABLE == "ENABLED") CLKOS <= #(clkos_delay) CLKOP;
+
   assign CLKOS2   = 1'b0;
   assign CLKOS3   = 1'b0;
   assign INTLOCK  = LOCK;
