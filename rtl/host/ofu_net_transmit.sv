@@ -1,0 +1,450 @@
+// Transmit framer of the host network layer: register replies, ARP and echo replies and readout packets to the MAC.
+module ofu_net_transmit (
+  input  logic          clk_host,
+  input  logic          rst_host,
+  input  logic [47:0]   unit_mac,
+  input  logic [31:0]   unit_ip,
+  input  logic          host_reset_pending,
+
+  // MAC
+  output logic          tx_valid = 1'b0,
+  output logic [7:0]    tx_data,
+  output logic          tx_last,
+  input  logic          tx_ready,
+  input  logic          tx_idle,
+
+  // TRANSPORT REPLY
+  input  logic          reply_valid,
+  input  logic [8:0]    reply_words,
+  input  logic [47:0]   reply_mac,
+  input  logic [31:0]   reply_ip,
+  input  logic [15:0]   reply_port,
+  output logic [8:0]    reply_read_address = '0,
+  input  logic [31:0]   reply_read_data,
+  output logic          reply_sent = 1'b0,
+
+  // LOCAL REPLIES
+  input  logic          arp_pending,
+  input  logic          echo_pending,
+  input  logic [47:0]   local_peer_mac,     // requester of an ARP or echo reply
+  input  logic [31:0]   local_peer_ip,
+  input  logic [31:0]   echo_identifier_sequence,
+  input  logic [15:0]   echo_checksum,
+  input  logic [10:0]   echo_data_length,
+  input  logic [31:0]   echo_read_data,     // from the request buffer at reply_read_address
+  output logic          local_done,
+
+  // READOUT PACKETS
+  input  logic          packet_ready,
+  input  logic [6:0]    packet_words,
+  input  logic [10:0]   packet_bytes,       // record bytes, 18 per word
+  input  logic [31:0]   packet_counter,
+  input  logic [47:0]   destination_mac,
+  input  logic [31:0]   destination_ip,
+  input  logic [15:0]   destination_port,
+  input  logic [15:0]   source_port,
+  output logic          packet_accept,
+  output logic          word_take,
+  input  logic [143:0]  event_word,
+
+  // STATUS AND EVENTS
+  output logic          framer_idle,
+  output logic          tx_frame   = 1'b0,
+  output logic          arp_reply  = 1'b0,
+  output logic          icmp_reply = 1'b0
+);
+
+  localparam logic [15:0] REQUEST_PORT    = 16'd50001;
+  localparam int          PREPARE_CYCLES  = 6;
+
+  typedef enum logic [1:0] {
+    REPLY   = 2'd0,
+    ARP     = 2'd1,
+    ECHO    = 2'd2,
+    READOUT = 2'd3
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    IDLE    = 3'd0,
+    PREPARE = 3'd1,
+    SEND    = 3'd2,
+    DRAIN   = 3'd3,
+    SETTLE  = 3'd4
+  } state_t;
+
+  state_t state = IDLE;
+  kind_t  kind;
+  kind_t  chosen;
+  logic   start;
+  logic   reply_started = 1'b0;   // held until the transport drops reply_valid
+  logic   emit;
+  logic   rotate;
+  logic   frame_taken;
+
+  // SOURCE CHOICE
+  // A register reply goes first, then the local replies, and a readout packet last.
+  always_comb begin
+    start  = state == IDLE;
+    chosen = READOUT;
+    if (reply_valid && !reply_started) chosen = REPLY;
+    else if (arp_pending)              chosen = ARP;
+    else if (echo_pending)             chosen = ECHO;
+    else if (!packet_ready || host_reset_pending) start = 1'b0;
+  end
+
+  assign packet_accept = start && chosen == READOUT;
+
+  // HEADER BYTE TABLE
+  // For every kind and header byte the table gives the field that supplies the byte, as a
+  // one-hot select, or a constant. A field rotates by one byte each time it supplies one, so
+  // the ARP reply can send the addresses twice.
+  localparam int PEER_MAC       = 0;
+  localparam int FRAME_MAC      = 1;
+  localparam int FRAME_IP       = 2;
+  localparam int PEER_IP        = 3;
+  localparam int LOCAL_PORT     = 4;
+  localparam int PEER_PORT      = 5;
+  localparam int TRAILER        = 6;
+  localparam int TOTAL_HIGH     = 7;
+  localparam int TOTAL_LOW      = 8;
+  localparam int CHECKSUM_HIGH  = 9;
+  localparam int CHECKSUM_LOW   = 10;
+  localparam int UDP_HIGH       = 11;
+  localparam int UDP_LOW        = 12;
+  localparam int WORDS          = 13;
+  localparam int FIELDS         = 14;
+
+  typedef logic [FIELDS+7:0] source_t;   // field select above a constant byte
+
+  function automatic source_t ip_source(input kind_t k, input int i);
+    source_t source;
+    source = '0;
+    if      (i < 6)                         source[8 + PEER_MAC]  = 1'b1;
+    else if (i < 12)                        source[8 + FRAME_MAC] = 1'b1;
+    else if (i >= 26 && i < 30)             source[8 + FRAME_IP]  = 1'b1;
+    else if (i >= 30 && i < 34)             source[8 + PEER_IP]   = 1'b1;
+    else if (i >= 38 && i < 42 && k == ECHO) source[8 + TRAILER]   = 1'b1;
+    else if (i >= 46)                       source[8 + TRAILER]   = 1'b1;
+    else begin
+      case (i)
+        12:     source[7:0] = 8'h08;
+        14:     source[7:0] = 8'h45;
+        16:     source[8 + TOTAL_HIGH]    = 1'b1;
+        17:     source[8 + TOTAL_LOW]     = 1'b1;
+        20:     source[7:0] = 8'h40;
+        22:     source[7:0] = 8'd64;
+        23:     source[7:0] = k == ECHO ? 8'd1 : 8'd17;
+        24:     source[8 + CHECKSUM_HIGH] = 1'b1;
+        25:     source[8 + CHECKSUM_LOW]  = 1'b1;
+        34, 35: source[8 + LOCAL_PORT]    = 1'b1;
+        36, 37: source[8 + PEER_PORT]     = 1'b1;
+        38:     source[8 + UDP_HIGH]      = 1'b1;
+        39:     source[8 + UDP_LOW]       = 1'b1;
+        42:     source[7:0] = 8'h01;
+        43:     source[7:0] = 8'h02;
+        45:     source[8 + WORDS]         = 1'b1;
+        default: ;
+      endcase
+    end
+    return source;
+  endfunction
+
+  function automatic source_t arp_source(input int i);
+    source_t source;
+    source = '0;
+    if      (i < 6)             source[8 + PEER_MAC]  = 1'b1;
+    else if (i < 12)            source[8 + FRAME_MAC] = 1'b1;
+    else if (i >= 22 && i < 28) source[8 + FRAME_MAC] = 1'b1;
+    else if (i >= 28 && i < 32) source[8 + FRAME_IP]  = 1'b1;
+    else if (i >= 32 && i < 38) source[8 + PEER_MAC]  = 1'b1;
+    else if (i >= 38 && i < 42) source[8 + PEER_IP]   = 1'b1;
+    else begin
+      case (i)
+        12, 16: source[7:0] = 8'h08;
+        13, 18: source[7:0] = 8'h06;
+        15:     source[7:0] = 8'h01;
+        19:     source[7:0] = 8'h04;
+        21:     source[7:0] = 8'h02;
+        default: ;
+      endcase
+    end
+    return source;
+  endfunction
+
+  localparam int SOURCE_BITS = FIELDS + 8;
+
+  function automatic logic [256*SOURCE_BITS-1:0] source_table();
+    logic [256*SOURCE_BITS-1:0] table_value;
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 64; i++)
+        table_value[(64 * k + i) * SOURCE_BITS +: SOURCE_BITS] =
+          kind_t'(k) == ARP ? arp_source(i) : ip_source(kind_t'(k), i);
+    return table_value;
+  endfunction
+
+  localparam logic [256*SOURCE_BITS-1:0] SOURCE_TABLE = source_table();
+
+  logic [FIELDS-1:0] select;
+  logic [7:0]        constant;
+
+  // FRAME DESCRIPTION
+  // Taken on the start cycle, so the unit addresses and the destination settings of one
+  // frame never change under it.
+  logic [47:0] frame_mac, peer_mac;
+  logic [31:0] frame_ip, peer_ip;
+  logic [15:0] local_port, peer_port;  // or the echo type and code, and its checksum
+  logic [10:0] payload_bytes;          // from the word source
+  logic [31:0] trailer;                // echo identifier and sequence, or the packet counter
+  logic [6:0]  readout_words;
+
+  always_ff @(posedge clk_host) begin
+    if (start) begin
+      kind      <= chosen;
+      frame_mac <= unit_mac;
+      frame_ip  <= unit_ip;
+      case (chosen)
+        REPLY: begin
+          peer_mac      <= reply_mac;
+          peer_ip       <= reply_ip;
+          local_port    <= REQUEST_PORT;
+          peer_port     <= reply_port;
+          payload_bytes <= {reply_words, 2'b00};
+        end
+        ARP: begin
+          peer_mac      <= local_peer_mac;
+          peer_ip       <= local_peer_ip;
+          payload_bytes <= '0;
+        end
+        ECHO: begin
+          peer_mac      <= local_peer_mac;
+          peer_ip       <= local_peer_ip;
+          local_port    <= 16'h0000;
+          peer_port     <= echo_checksum;
+          payload_bytes <= echo_data_length;
+          trailer       <= echo_identifier_sequence;
+        end
+        READOUT: begin
+          peer_mac      <= destination_mac;
+          peer_ip       <= destination_ip;
+          local_port    <= source_port;
+          peer_port     <= destination_port;
+          payload_bytes <= packet_bytes;
+          trailer       <= packet_counter;
+          readout_words <= packet_words;
+        end
+      endcase
+    end else if (rotate) begin
+      if (select[PEER_MAC])   peer_mac   <= {peer_mac[39:0], peer_mac[47:40]};
+      if (select[FRAME_MAC])  frame_mac  <= {frame_mac[39:0], frame_mac[47:40]};
+      if (select[FRAME_IP])   frame_ip   <= {frame_ip[23:0], frame_ip[31:24]};
+      if (select[PEER_IP])    peer_ip    <= {peer_ip[23:0], peer_ip[31:24]};
+      if (select[LOCAL_PORT]) local_port <= {local_port[7:0], local_port[15:8]};
+      if (select[PEER_PORT])  peer_port  <= {peer_port[7:0], peer_port[15:8]};
+      if (select[TRAILER])    trailer    <= {trailer[23:0], trailer[31:24]};
+    end
+  end
+
+  // LENGTHS AND IPV4 HEADER CHECKSUM
+  // A free-running pipeline on the description, settled by the end of PREPARE. The checksum
+  // goes out in bytes 24 and 25, before the addresses that it sums start to rotate.
+  logic [10:0] udp_length, total_length;
+  logic [16:0] source_sum, peer_sum, fixed_sum;
+  logic [17:0] address_sum;
+  logic [18:0] header_sum;
+  logic [16:0] header_fold;
+  logic [15:0] header_checksum;
+  logic [7:0]  protocol;
+
+  assign protocol = kind == ECHO ? 8'd1 : 8'd17;
+
+  // The fixed words are 0x4500, 0x4000 and the TTL with the protocol. A fold of the 19-bit
+  // sum that carries leaves at most 6 in its low bits, so the second fold is a 3-bit increment.
+  always_ff @(posedge clk_host) begin
+    udp_length      <= payload_bytes + (kind == READOUT ? 11'd16 : 11'd8);
+    total_length    <= payload_bytes + (kind == READOUT ? 11'd36 : 11'd28);
+    source_sum      <= {1'b0, frame_ip[31:16]} + {1'b0, frame_ip[15:0]};
+    peer_sum        <= {1'b0, peer_ip[31:16]} + {1'b0, peer_ip[15:0]};
+    fixed_sum       <= {6'd0, total_length} + {1'b0, 8'hC5, protocol};
+    address_sum     <= {1'b0, source_sum} + {1'b0, peer_sum};
+    header_sum      <= {1'b0, address_sum} + {2'b00, fixed_sum};
+    header_fold     <= {1'b0, header_sum[15:0]} + {14'd0, header_sum[18:16]};
+    header_checksum <= ~(header_fold[16] ? {13'd0, header_fold[2:0] + 3'd1} : header_fold[15:0]);
+  end
+
+  // PAYLOAD WORDS
+  // Every word source is an EBR output, which leaves little of the cycle, so it is registered
+  // before any logic. A word address therefore runs two cycles ahead of its registered word.
+  logic [31:0]  reply_word, echo_word;
+  logic [143:0] event_staged;
+
+  always_ff @(posedge clk_host) begin
+    reply_word   <= reply_read_data;
+    echo_word    <= echo_read_data;
+    event_staged <= event_word;
+  end
+
+  // BYTE GENERATOR
+  // It makes one byte on every cycle that the output stage can take one, with no gap inside a
+  // frame. A payload word is taken from its register when its first byte is due, and the
+  // source then has at least four cycles to present the next one.
+  logic [5:0]   next_index;
+  logic [7:0]   header_byte;
+  logic [143:0] payload_shift;
+  logic [10:0]  frame_left;
+  logic [4:0]   word_left;      // bytes after the current one in its word
+  logic [2:0]   prepare_count;
+  logic         in_header;
+  logic         header_last;
+  logic         word_last;
+  logic         final_byte;
+  logic         load_word;
+  logic [7:0]   byte_out;
+  logic         generator_ready;
+
+  logic [FIELDS-1:0][7:0] field_byte;
+
+  assign field_byte[PEER_MAC]      = peer_mac[47:40];
+  assign field_byte[FRAME_MAC]     = frame_mac[47:40];
+  assign field_byte[FRAME_IP]      = frame_ip[31:24];
+  assign field_byte[PEER_IP]       = peer_ip[31:24];
+  assign field_byte[LOCAL_PORT]    = local_port[15:8];
+  assign field_byte[PEER_PORT]     = peer_port[15:8];
+  assign field_byte[TRAILER]       = trailer[31:24];
+  assign field_byte[TOTAL_HIGH]    = {5'd0, total_length[10:8]};
+  assign field_byte[TOTAL_LOW]     = total_length[7:0];
+  assign field_byte[CHECKSUM_HIGH] = header_checksum[15:8];
+  assign field_byte[CHECKSUM_LOW]  = header_checksum[7:0];
+  assign field_byte[UDP_HIGH]      = {5'd0, udp_length[10:8]};
+  assign field_byte[UDP_LOW]       = udp_length[7:0];
+  assign field_byte[WORDS]         = {1'b0, readout_words};
+
+  always_comb begin
+    header_byte = constant;
+    for (int f = 0; f < FIELDS; f++) header_byte = header_byte | (select[f] ? field_byte[f] : 8'h00);
+  end
+
+  assign emit      = state == SEND && generator_ready;
+  assign rotate    = emit && in_header;
+  assign byte_out  = in_header ? header_byte : payload_shift[143:136];
+  assign load_word = emit && !final_byte && (in_header ? header_last : word_last);
+  assign word_take = load_word && kind == READOUT;
+
+  always_ff @(posedge clk_host) begin
+    if (state == PREPARE && prepare_count == 3'(PREPARE_CYCLES - 1)) begin
+      {select, constant} <= SOURCE_TABLE[{kind, 6'd0} * SOURCE_BITS +: SOURCE_BITS];
+      next_index   <= 6'd1;
+      frame_left   <= payload_bytes + (kind == READOUT ? 11'd50 : 11'd42);
+      in_header    <= 1'b1;
+      header_last  <= 1'b0;
+      final_byte   <= 1'b0;
+    end else if (emit) begin
+      frame_left <= frame_left - 11'd1;
+      final_byte <= frame_left == 11'd2;
+      if (in_header) begin
+        {select, constant} <= SOURCE_TABLE[{kind, next_index} * SOURCE_BITS +: SOURCE_BITS];
+        next_index   <= next_index + 6'd1;
+        header_last  <= next_index == (kind == READOUT ? 6'd49 : 6'd41);
+        in_header    <= !header_last;
+      end
+      if (load_word) begin
+        word_left <= kind == READOUT ? 5'd17 : 5'd3;
+        word_last <= 1'b0;
+        case (kind)
+          REPLY:   payload_shift <= {reply_word, 112'd0};
+          ECHO:    payload_shift <= {echo_word, 112'd0};
+          default: payload_shift <= event_staged;
+        endcase
+      end else if (!in_header) begin
+        word_left     <= word_left - 5'd1;
+        word_last     <= word_left == 5'd1;
+        payload_shift <= {payload_shift[135:0], 8'h00};
+      end
+    end
+  end
+
+  // Word address of the register reply, and of the echo data in the request buffer
+  always_ff @(posedge clk_host) begin
+    if (start)          reply_read_address <= '0;
+    else if (load_word) reply_read_address <= reply_read_address + 9'd1;
+  end
+
+  // OUTPUT STAGE
+  // A skid register keeps tx_ready off the generator, which sees only a registered ready.
+  logic       skid_valid = 1'b0;
+  logic [7:0] skid_data;
+  logic       skid_last;
+
+  assign generator_ready = !skid_valid;
+  assign frame_taken     = tx_valid && tx_ready && tx_last;
+
+  always_ff @(posedge clk_host) begin
+    if (rst_host) begin
+      tx_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!tx_valid || tx_ready) begin
+      if (skid_valid) begin
+        tx_valid   <= 1'b1;
+        tx_data    <= skid_data;
+        tx_last    <= skid_last;
+        skid_valid <= 1'b0;
+      end else begin
+        tx_valid <= emit;
+        tx_data  <= byte_out;
+        tx_last  <= final_byte;
+      end
+    end else if (emit) begin
+      skid_valid <= 1'b1;
+      skid_data  <= byte_out;
+      skid_last  <= final_byte;
+    end
+  end
+
+  // STATE
+  assign local_done  = state == DRAIN && frame_taken && (kind == ARP || kind == ECHO);
+  assign framer_idle = state == IDLE;
+
+  always_ff @(posedge clk_host) begin
+    if (rst_host) begin
+      state         <= IDLE;
+      reply_started <= 1'b0;
+      reply_sent    <= 1'b0;
+      tx_frame      <= 1'b0;
+      arp_reply     <= 1'b0;
+      icmp_reply    <= 1'b0;
+    end else begin
+      reply_sent <= 1'b0;
+      tx_frame   <= state == DRAIN && frame_taken;
+      arp_reply  <= state == DRAIN && frame_taken && kind == ARP;
+      icmp_reply <= state == DRAIN && frame_taken && kind == ECHO;
+
+      if (!reply_valid)                    reply_started <= 1'b0;
+      else if (start && chosen == REPLY)   reply_started <= 1'b1;
+
+      case (state)
+        IDLE: begin
+          prepare_count <= '0;
+          if (start) state <= PREPARE;
+        end
+        PREPARE: begin
+          prepare_count <= prepare_count + 3'd1;
+          if (prepare_count == 3'(PREPARE_CYCLES - 1)) state <= SEND;
+        end
+        SEND:
+          if (emit && final_byte) state <= DRAIN;
+
+        // The reply counts as sent once the MAC has also sent its FCS and gap.
+        DRAIN:
+          if (frame_taken && kind == REPLY) state <= SETTLE;
+          else if (frame_taken)             state <= IDLE;
+        SETTLE:
+          if (tx_idle) begin
+            reply_sent <= 1'b1;
+            state      <= IDLE;
+          end
+        default:
+          state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
