@@ -1,0 +1,527 @@
+// Spy and playback memories of the four input links and the output link, with their run control.
+module ofu_spy #(
+  parameter int ORBIT = 3564
+) (
+  // CLK_SYS
+  input  logic             clk_sys,
+  input  logic             rst_sys,
+  input  logic             bunch_zero,
+  input  logic             link_strobe,
+  input  logic [11:0]      link_bunch,
+  output logic [3:0]       playback_enable,
+  output logic [3:0][83:0] playback_frame,
+  input  logic             match_strobe_in,
+  input  logic [3:0][83:0] match_frame,
+  input  logic [3:0]       match_frame_ok,
+  input  logic [11:0]      match_bunch,
+  input  logic             out_frame_strobe,
+  input  logic [143:0]     out_frame,
+  input  logic [11:0]      out_frame_bunch,
+
+  // SYS REGISTER PORT, 0x0400-0x04FF
+  input  logic             sys_reg_request,
+  input  logic             sys_reg_write,
+  input  logic [20:0]      sys_reg_address,
+  input  logic [31:0]      sys_reg_write_data,
+  output logic             sys_reg_done,
+  output logic [2:0]       sys_reg_result,
+  output logic [31:0]      sys_reg_read_data,
+
+  // CLK_HOST
+  input  logic             clk_host,
+  input  logic             rst_host,
+  input  logic             rst_power,
+  input  logic             trigger_reset_host,
+
+  // HOST REGISTER PORT, 0x0600-0x06FF AND 0x0010_0000-0x0011_FFFF
+  input  logic             host_reg_request,
+  input  logic             host_reg_write,
+  input  logic [20:0]      host_reg_address,
+  input  logic [31:0]      host_reg_write_data,
+  output logic             host_reg_done,
+  output logic [2:0]       host_reg_result,
+  output logic [31:0]      host_reg_read_data
+);
+
+  localparam logic [2:0] STATE_IDLE       = 3'd0;
+  localparam logic [2:0] STATE_WAIT_RESET = 3'd1;
+  localparam logic [2:0] STATE_WAIT_START = 3'd2;
+  localparam logic [2:0] STATE_RUNNING    = 3'd3;
+  localparam logic [2:0] STATE_DONE       = 3'd4;
+
+  // A link entry of 84 bits (85 with frame_ok) is kept as two rows of a 1024-deep memory.
+  // Row 0 holds frame bits 31:0 and 83:64 with frame_ok above them, row 1 holds bits 63:32,
+  // so each host word is one read. The playback memories need a read and write port on
+  // clk_host beside the clk_sys read port, which limits an EBR to 18 bits per port, and
+  // two rows of 54 bits fit the three EBR of the specification.
+  function automatic logic [53:0] row_low(input logic [84:0] entry);
+    return {1'b0, entry[84:64], entry[31:0]};
+  endfunction
+
+  function automatic logic [53:0] row_high(input logic [84:0] entry);
+    return {22'b0, entry[63:32]};
+  endfunction
+
+  // SETTINGS
+  logic [11:0] start_bunch   = '0;
+  logic [3:0]  playback_mask = '0;
+
+  // RUN HANDSHAKE, CLK_SYS
+  // The last value follows the request during a trigger reset, so a request that was
+  // already high then never starts a run.
+  logic       run_request_host;
+  logic       run_request;
+  logic       run_request_last;
+  logic       run_start;
+  logic       run_acknowledge;
+  logic       run_done;
+  logic [2:0] state;
+
+  sync_level u_request_sync (.clk (clk_sys), .d (run_request_host), .q (run_request));
+
+  always_ff @(posedge clk_sys) run_request_last <= run_request;
+
+  assign run_start = run_request && !run_request_last;
+
+  // RUN STATE
+  logic [11:0] next_link_bunch;
+  logic        start_next;
+  logic        play_pending;
+  logic [9:0]  play_index;                  // bit 9 set once all 512 entries are done
+  logic [9:0]  spy_index;
+  logic [9:0]  output_index;
+  logic        running;
+  logic        spy_started;
+  logic        output_started;
+  logic        spy_capture;
+  logic        output_capture;
+
+  // CAPTURE REGISTERS
+  // The frames are registered on their strobe with the result of the start-bunch compare,
+  // and the capture is decided on the next tick. They hold until the next strobe.
+  logic             match_seen;
+  logic             match_at_start;
+  logic [3:0][84:0] match_held;
+  logic             output_seen;
+  logic             output_at_start;
+  logic [143:0]     output_held;
+
+  always_ff @(posedge clk_sys) begin
+    match_seen  <= match_strobe_in && !rst_sys;
+    output_seen <= out_frame_strobe && !rst_sys;
+    if (match_strobe_in) begin
+      match_at_start <= match_bunch == start_bunch;
+      for (int k = 0; k < 4; k++) match_held[k] <= {match_frame_ok[k], match_frame[k]};
+    end
+    if (out_frame_strobe) begin
+      output_at_start <= out_frame_bunch == start_bunch;
+      output_held     <= out_frame;
+    end
+  end
+
+  assign spy_capture    = match_seen && running && !spy_index[9] && (spy_started || match_at_start);
+  assign output_capture = output_seen && running && spy_started && !output_index[9] &&
+                          (output_started || output_at_start);
+
+  // PLAYBACK PREDICTION
+  // A played frame must be ready on the link strobe itself, so the bunch of the next strobe
+  // is predicted from the last one. link_strobe comes every three ticks.
+  always_ff @(posedge clk_sys) begin
+    if (link_strobe) next_link_bunch <= (link_bunch == 12'(ORBIT - 1)) ? '0 : link_bunch + 1'b1;
+    start_next <= next_link_bunch == start_bunch;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (rst_sys || !run_request) begin
+      state           <= STATE_IDLE;
+      running         <= 1'b0;
+      run_acknowledge <= 1'b0;
+      run_done        <= 1'b0;
+      play_pending    <= 1'b0;
+      playback_enable <= '0;
+      play_index      <= '0;
+      spy_index       <= '0;
+      output_index    <= '0;
+      spy_started     <= 1'b0;
+      output_started  <= 1'b0;
+    end else begin
+      play_pending    <= (state == STATE_WAIT_START && start_next) || (running && !play_index[9]);
+      playback_enable <= ((state == STATE_WAIT_START && start_next) || (running && !play_index[9]))
+                         ? playback_mask : 4'b0;
+
+      if (run_start) begin
+        state           <= STATE_WAIT_RESET;
+        run_acknowledge <= 1'b1;
+      end else begin
+        case (state)
+          STATE_WAIT_RESET: if (bunch_zero) state <= STATE_WAIT_START;
+          STATE_WAIT_START: begin
+            if (link_strobe && play_pending) begin
+              state   <= STATE_RUNNING;
+              running <= 1'b1;
+            end
+          end
+          STATE_RUNNING: begin
+            if (output_index[9]) begin
+              state    <= STATE_DONE;
+              running  <= 1'b0;
+              run_done <= 1'b1;
+            end
+          end
+          default: ;
+        endcase
+      end
+
+      if (link_strobe && play_pending) play_index   <= play_index + 1'b1;
+      if (spy_capture)                 spy_index    <= spy_index + 1'b1;
+      if (output_capture)              output_index <= output_index + 1'b1;
+      if (spy_capture)                 spy_started    <= 1'b1;
+      if (output_capture)              output_started <= 1'b1;
+    end
+  end
+
+  // PLAYBACK READ
+  // Row 0 is read one tick after the strobe and held, row 1 two ticks after and used
+  // straight from the EBR on the next strobe.
+  logic        strobe_delay1;
+  logic        strobe_delay2;
+  logic [9:0]  play_row_address;
+
+  always_ff @(posedge clk_sys) begin
+    strobe_delay1 <= link_strobe && !rst_sys;
+    strobe_delay2 <= strobe_delay1 && !rst_sys;
+  end
+
+  assign play_row_address = {play_index[8:0], strobe_delay2};
+
+  // MEMORY WRITES
+  logic       spy_write;
+  logic [8:0] spy_write_address;
+  logic       output_write;
+  logic [8:0] output_write_address;
+
+  always_ff @(posedge clk_sys) begin
+    spy_write            <= spy_capture && !rst_sys;
+    output_write         <= output_capture && !rst_sys;
+    spy_write_address    <= spy_index[8:0];
+    output_write_address <= output_index[8:0];
+  end
+
+  // HOST ACCESS DECODE
+  localparam logic [2:0] KIND_CONTROL  = 3'd0;
+  localparam logic [2:0] KIND_PLAYBACK = 3'd1;
+  localparam logic [2:0] KIND_SPY      = 3'd2;
+  localparam logic [2:0] KIND_OUTPUT   = 3'd3;
+
+  logic        spy_run;
+  logic        run_ended_by_reset;
+  logic        acknowledge_seen;
+  logic        done_seen;
+  logic        host_idle;
+  logic [2:0]  request_kind;
+  logic        request_decoded;
+  logic        request_reserved;
+  logic        request_read_only;
+  logic [1:0]  request_link;
+  logic [8:0]  request_entry;
+  logic [2:0]  request_word;
+
+  assign host_idle = !spy_run && !acknowledge_seen;
+
+  always_comb begin
+    request_kind      = KIND_CONTROL;
+    request_link      = host_reg_address[14:13];
+    request_entry     = host_reg_address[12:4];
+    request_word      = {1'b0, host_reg_address[3:2]};
+    request_decoded   = host_reg_address[1:0] == 2'b00;
+    request_reserved  = 1'b0;
+    request_read_only = 1'b0;
+    if (host_reg_address[20:8] == 13'h006) begin
+      request_decoded   = request_decoded && host_reg_address[7:3] == '0;
+      request_read_only = host_reg_address[2];
+    end else if (host_reg_address[20:15] == 6'b100000) begin
+      request_kind      = KIND_PLAYBACK;
+      request_reserved  = host_reg_address[3:2] == 2'd3;
+    end else if (host_reg_address[20:15] == 6'b100001) begin
+      request_kind      = KIND_SPY;
+      request_reserved  = host_reg_address[3:2] == 2'd3;
+      request_read_only = 1'b1;
+    end else if (host_reg_address[20:14] == 7'b1000100) begin
+      request_kind      = KIND_OUTPUT;
+      request_entry     = host_reg_address[13:5];
+      request_word      = host_reg_address[4:2];
+      request_reserved  = host_reg_address[4:2] > 3'd4;
+      request_read_only = 1'b1;
+    end else begin
+      request_decoded   = 1'b0;
+    end
+  end
+
+  // HOST ACCESS
+  // Cycle 1 decodes and refuses, cycle 2 reads the EBR (and writes row 0 of a playback
+  // entry), cycle 3 registers the EBR outputs next to the EBR (and writes row 1), cycle 4
+  // gates them, cycle 5 merges the memories and cycle 6 selects the word. reg_done
+  // follows in cycle 7.
+  logic        host_access;
+  logic        host_access_read;
+  logic [2:0]  host_result;
+  logic [2:0]  host_kind;
+  logic [2:0]  host_word;
+  logic [9:0]  host_row_address;
+  logic [8:0]  host_entry;
+  logic [3:0]  play_write;
+  logic [53:0] play_write_row;
+  logic        play_second_row;
+  logic [31:0] holding_word0;
+  logic [31:0] holding_word1;
+  logic [3:0]  play_read_select;
+  logic [3:0]  spy_read_select;
+  logic        output_read_select;
+  logic [4:1]  host_stage;
+  logic [2:0]  host_result_next;
+  logic        host_ok;
+  logic        host_memory_write;
+
+  always_comb begin
+    host_result_next = 3'd0;
+    if (!request_decoded)                                                host_result_next = 3'd1;
+    else if (request_kind != KIND_CONTROL && !host_idle)                 host_result_next = 3'd2;
+    else if (host_reg_write && (request_read_only || request_reserved))  host_result_next = 3'd2;
+  end
+
+  assign host_ok           = host_reg_request && !rst_host && host_result_next == 3'd0;
+  assign host_memory_write = host_ok && host_reg_write && request_kind == KIND_PLAYBACK;
+
+  always_ff @(posedge clk_host) begin
+    if (host_reg_request) begin
+      host_result      <= host_result_next;
+      host_kind        <= request_kind;
+      host_word        <= request_word;
+      host_access_read <= !host_reg_write;
+      host_row_address <= {request_entry, request_kind != KIND_OUTPUT && request_word == 3'd1};
+      host_entry       <= request_entry;
+      play_write_row   <= row_low({1'b0, host_reg_write_data[19:0], holding_word1, holding_word0});
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      play_read_select[k] <= host_ok && !host_reg_write && request_kind == KIND_PLAYBACK && request_link == 2'(k);
+      spy_read_select[k]  <= host_ok && !host_reg_write && request_kind == KIND_SPY && request_link == 2'(k);
+    end
+    output_read_select <= host_ok && !host_reg_write && request_kind == KIND_OUTPUT;
+
+    if (rst_host) begin
+      host_access     <= 1'b0;
+      host_stage      <= '0;
+      play_write      <= '0;
+      play_second_row <= 1'b0;
+      holding_word0   <= '0;
+      holding_word1   <= '0;
+    end else begin
+      host_access     <= host_reg_request;
+      host_stage      <= {host_stage[3:1], host_access};
+      play_write      <= '0;
+      play_second_row <= 1'b0;
+      if (host_memory_write && request_word == 3'd0) holding_word0 <= host_reg_write_data;
+      if (host_memory_write && request_word == 3'd1) holding_word1 <= host_reg_write_data;
+      if (host_memory_write && request_word == 3'd2) begin
+        play_write[request_link] <= 1'b1;
+        play_second_row          <= 1'b1;
+      end
+      if (play_second_row) begin
+        play_write       <= play_write;
+        host_row_address <= {host_entry, 1'b1};
+        play_write_row   <= row_high({21'b0, holding_word1, 32'b0});
+      end
+    end
+  end
+
+  // RUN REQUEST, CLK_HOST
+  always_ff @(posedge clk_host) begin
+    if (rst_power) begin
+      spy_run            <= 1'b0;
+      run_ended_by_reset <= 1'b0;
+    end else if (trigger_reset_host && spy_run) begin
+      spy_run            <= 1'b0;
+      run_ended_by_reset <= 1'b1;
+    end else if (done_seen) begin
+      spy_run            <= 1'b0;
+    end else if (host_ok && host_reg_write && request_kind == KIND_CONTROL && !host_reg_address[2]) begin
+      spy_run <= host_reg_write_data[0];
+      if (host_reg_write_data[0] && !spy_run) run_ended_by_reset <= 1'b0;
+    end
+  end
+
+  assign run_request_host = spy_run;
+
+  sync_level #(.WIDTH(2)) u_level_sync (
+    .clk (clk_host),
+    .d   ({run_acknowledge, run_done}),
+    .q   ({acknowledge_seen, done_seen})
+  );
+
+  // MEMORIES
+  // The DP16KD takes over 4 ns from clock to output, so each host read output goes to a
+  // plain register first. The next register of a memory that is not selected holds zero,
+  // so the read data is an OR.
+  logic [3:0][53:0] play_host_data;
+  logic [3:0][53:0] spy_host_data;
+  logic [143:0]     output_host_data;
+  logic [3:0]       play_read_wait;
+  logic [3:0]       spy_read_wait;
+  logic             output_read_wait;
+  logic [3:0]       play_read_held;
+  logic [3:0]       spy_read_held;
+  logic             output_read_held;
+
+  always_ff @(posedge clk_host) begin
+    play_read_wait   <= play_read_select;
+    spy_read_wait    <= spy_read_select;
+    output_read_wait <= output_read_select;
+    play_read_held   <= play_read_wait;
+    spy_read_held    <= spy_read_wait;
+    output_read_held <= output_read_wait;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_link
+    logic [53:0] playback [1024];
+    logic [53:0] spy      [1024];
+    logic [53:0] play_host_read;
+    logic [53:0] play_host_word;
+    logic [53:0] play_host_row;
+    logic [53:0] play_sys_row;
+    logic [51:0] play_row0 = '0;
+    logic [53:0] spy_host_read;
+    logic [53:0] spy_host_word;
+    logic [53:0] spy_host_row;
+
+    initial begin
+      for (int i = 0; i < 1024; i++) begin
+        playback[i] = '0;
+        spy[i]      = '0;
+      end
+    end
+
+    always_ff @(posedge clk_host) begin
+      if (play_write[k]) playback[host_row_address] <= play_write_row;
+      play_host_read <= playback[host_row_address];
+    end
+
+    always_ff @(posedge clk_host) begin
+      play_host_word <= play_host_read;
+      play_host_row  <= play_read_held[k] ? play_host_word : '0;
+    end
+
+    always_ff @(posedge clk_sys) play_sys_row <= playback[play_row_address];
+
+    always_ff @(posedge clk_sys) begin
+      if (spy_write) begin
+        spy[{spy_write_address, 1'b0}] <= row_low(match_held[k]);
+        spy[{spy_write_address, 1'b1}] <= row_high(match_held[k]);
+      end
+    end
+
+    always_ff @(posedge clk_host) spy_host_read <= spy[host_row_address];
+
+    always_ff @(posedge clk_host) begin
+      spy_host_word <= spy_host_read;
+      spy_host_row  <= spy_read_held[k] ? spy_host_word : '0;
+    end
+
+    // Played frame: row 0 from the holding register, row 1 live from the EBR.
+    always_ff @(posedge clk_sys) begin
+      if (strobe_delay2) play_row0 <= play_sys_row[51:0];
+    end
+
+    assign playback_frame[k] = {play_row0[51:32], play_sys_row[31:0], play_row0[31:0]};
+    assign play_host_data[k] = play_host_row;
+    assign spy_host_data[k]  = spy_host_row;
+  end
+
+  logic [143:0] output_spy [512];
+
+  initial for (int i = 0; i < 512; i++) output_spy[i] = '0;
+
+  always_ff @(posedge clk_sys) begin
+    if (output_write) output_spy[output_write_address] <= output_held;
+  end
+
+  logic [143:0] output_host_read;
+  logic [143:0] output_host_plain;
+
+  always_ff @(posedge clk_host) output_host_read <= output_spy[host_entry];
+
+  always_ff @(posedge clk_host) begin
+    output_host_plain <= output_host_read;
+    output_host_data  <= output_read_held ? output_host_plain : '0;
+  end
+
+  // HOST READ DATA
+  logic [53:0] link_host_merge;
+  logic [53:0] link_host_data;
+  logic [31:0] output_host_word;
+
+  always_comb begin
+    link_host_merge = '0;
+    for (int k = 0; k < 4; k++) link_host_merge = link_host_merge | play_host_data[k] | spy_host_data[k];
+  end
+
+  always_ff @(posedge clk_host) begin
+    link_host_data <= link_host_merge;
+    case (host_word)
+      3'd0, 3'd1, 3'd2, 3'd3: output_host_word <= output_host_data[32 * host_word[1:0] +: 32];
+      3'd4:                   output_host_word <= {16'b0, output_host_data[143:128]};
+      default:                output_host_word <= '0;
+    endcase
+  end
+
+  always_ff @(posedge clk_host) begin
+    host_reg_read_data <= '0;
+    if (host_access_read && host_result == 3'd0) begin
+      case (host_kind)
+        KIND_CONTROL: host_reg_read_data <= host_word[0] ? {29'b0, run_ended_by_reset, acknowledge_seen, host_idle}
+                                                         : {31'b0, spy_run};
+        KIND_OUTPUT:  host_reg_read_data <= output_host_word;
+        default:      host_reg_read_data <= (host_word == 3'd2) ? {link_host_data[52], 11'b0, link_host_data[51:32]}
+                                          : (host_word == 3'd3) ? 32'b0 : link_host_data[31:0];
+      endcase
+    end
+    host_reg_result <= host_stage[4] ? host_result : 3'd0;
+    if (rst_host) host_reg_done <= 1'b0;
+    else          host_reg_done <= host_stage[4];
+  end
+
+  // SYS REGISTERS
+  // SPY_CONFIG at 0x400, SPY_SYS_STATUS at 0x404.
+  logic        sys_access;
+  logic        sys_write;
+  logic        sys_decoded;
+  logic        sys_status;
+  logic [31:0] sys_data;
+
+  always_ff @(posedge clk_sys) begin
+    sys_write   <= sys_reg_write;
+    sys_status  <= sys_reg_address[2];
+    sys_data    <= sys_reg_write_data;
+    sys_decoded <= sys_reg_address[20:8] == 13'h004 && sys_reg_address[7:3] == '0 && sys_reg_address[1:0] == 2'b00;
+    if (rst_sys) sys_access <= 1'b0;
+    else         sys_access <= sys_reg_request;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (sys_access && sys_decoded && sys_write && !sys_status && state == STATE_IDLE && !rst_sys) begin
+      start_bunch   <= sys_data[11:0];
+      playback_mask <= sys_data[19:16];
+    end
+
+    sys_reg_read_data <= '0;
+    sys_reg_result    <= 3'd0;
+    if (!sys_decoded)                                          sys_reg_result    <= 3'd1;
+    else if (sys_write && (sys_status || state != STATE_IDLE)) sys_reg_result    <= 3'd2;
+    else if (!sys_write && sys_status)                         sys_reg_read_data <= {6'b0, output_index, 13'b0, state};
+    else if (!sys_write)                                       sys_reg_read_data <= {12'b0, playback_mask, 4'b0, start_bunch};
+
+    if (rst_sys) sys_reg_done <= 1'b0;
+    else         sys_reg_done <= sys_access;
+  end
+
+endmodule
