@@ -5,7 +5,7 @@ module gray_crossing #(
   input  logic             clk_source,
   input  logic [WIDTH-1:0] source_value,       // binary, registered in the source domain
   input  logic             clk_destination,
-  output logic [WIDTH-1:0] destination_value   // binary, two destination cycles behind
+  output logic [WIDTH-1:0] destination_value = '0  // binary, four destination cycles behind
 );
 
   // SOURCE
@@ -24,9 +24,25 @@ module gray_crossing #(
     .q   (destination_gray)
   );
 
-  always_comb begin
-    destination_value[WIDTH-1] = destination_gray[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) destination_value[i] = destination_value[i+1] ^ destination_gray[i];
+  // DECODE
+  // Each binary bit is the XOR of the Gray bits from its own upwards. The XOR is split at
+  // nibble boundaries with a register between the two halves, so a 32-bit counter decodes in
+  // two LUT levels per tick instead of a chain that synthesis would otherwise share between bits.
+  localparam int GROUPS = (WIDTH + 3) / 4;
+
+  logic [4*GROUPS-1:0] gray_padded;
+  logic [WIDTH-1:0]    nibble_prefix = '0;
+  logic [GROUPS-1:0]   group_parity = '0;
+
+  assign gray_padded = {{(4 * GROUPS - WIDTH){1'b0}}, destination_gray};
+
+  always_ff @(posedge clk_destination) begin
+    for (int i = 0; i < WIDTH; i++) nibble_prefix[i] <= ^(gray_padded[4 * (i / 4) +: 4] >> (i % 4));
+    for (int g = 0; g < GROUPS; g++) group_parity[g] <= ^gray_padded[4 * g +: 4];
+  end
+
+  always_ff @(posedge clk_destination) begin
+    for (int i = 0; i < WIDTH; i++) destination_value[i] <= nibble_prefix[i] ^ ^(group_parity >> (i / 4 + 1));
   end
 
 endmodule
