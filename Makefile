@@ -3,9 +3,9 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: ci lint check-pins model-test vectors unit-test top-test synth pack planted model figures weights release
+.PHONY: ci lint multiplier-check check-pins model-test vectors unit-test top-test synth pack planted model figures weights release
 
-ci: check-pins model-test lint unit-test top-test pack planted
+ci: check-pins model-test lint unit-test multiplier-check top-test pack planted
 
 RTL_PACKAGES = rtl/common/ofu_pkg.sv rtl/sort/sort_item_pkg.sv
 RTL_SOURCES  = $(filter-out %_pkg.sv,$(wildcard rtl/*/*.sv))
@@ -43,6 +43,9 @@ unit-test:
 
 unit-%:
 	bash tb/units/run.sh $*
+
+multiplier-check:
+	sh flow/engine/multiplier_check.sh
 
 # TOP-LEVEL TESTBENCH
 top-test:

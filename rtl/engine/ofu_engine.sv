@@ -1,6 +1,6 @@
 // Network engine: one pair per crossing through the 10-16-8-2 network, 20 ticks from in_strobe to out_strobe.
 module ofu_engine #(
-  parameter string INIT_DIR = ""
+  parameter INIT_DIR = ""   // weight images, empty for none
 ) (
   input  logic        clk_sys,
   input  logic        rst_sys,

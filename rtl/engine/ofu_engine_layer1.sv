@@ -13,12 +13,13 @@ module ofu_engine_layer1 (
   localparam int SEGMENTS    = 16;
   localparam int BIAS_BASE   = 8 * MULTIPLIERS;
 
-  // Products of one phase are cut where any phase starts a new neuron.
-  localparam int SEGMENT_FIRST [SEGMENTS+1] = '{0, 3, 6, 10, 13, 16, 20, 23, 26, 30, 33, 36, 40, 43, 46, 50, 54};
+  // Products of one phase are cut where any phase starts a new neuron. Segment s starts at the
+  // product in bits 8s+7 to 8s.
+  localparam logic [8*SEGMENTS+7:0] SEGMENT_FIRST =
+    {8'd54, 8'd50, 8'd46, 8'd43, 8'd40, 8'd36, 8'd33, 8'd30, 8'd26, 8'd23, 8'd20, 8'd16, 8'd13, 8'd10, 8'd6, 8'd3, 8'd0};
 
   function automatic int feature_index(int phase, int n);
-    int first [3] = '{0, 54, 107};
-    return (first[phase] + n) % 10;
+    return ((phase == 0 ? 0 : phase == 1 ? 54 : 107) + n) % 10;
   endfunction
 
   // OPERANDS
@@ -70,7 +71,7 @@ module ofu_engine_layer1 (
     segment_early[0] <= bias_phase[0] ? bias[0] : 16'sd0;
     for (int k = 1; k < 5; k++) segment_early[3*k] <= bias_phase[0] ? bias[k] : bias[k-1];
     segment_early[13] <= bias_phase[2] ? bias[4] : 16'sd0;
-    segment_extra <= segment_early;
+    for (int s = 0; s < SEGMENTS; s++) segment_extra[s] <= segment_early[s];
     lane5_x_bias <= bias_phase[1] ? bias[4] : 16'sd0;
     lane5_y_bias <= bias[5];
     lane5_x_bias_mid <= lane5_x_bias;
@@ -86,14 +87,14 @@ module ofu_engine_layer1 (
     for (int s = 0; s < SEGMENTS; s++) begin
       logic signed [18:0] sum;
       sum = 19'(segment_extra[s]);
-      for (int n = SEGMENT_FIRST[s]; n < SEGMENT_FIRST[s+1]; n++) sum = sum + 19'(product[n]);
+      for (int n = int'(SEGMENT_FIRST[8*s +: 8]); n < int'(SEGMENT_FIRST[8*s+8 +: 8]); n++) sum = sum + 19'(product[n]);
       segment[s] <= sum;
     end
   end
 
   // LANE SUMS
   // Lane k always holds segment 3k. Lane 0 takes the partial sum that lane 5 left in the previous phase.
-  logic [5:0][2:0]    lane_phase;   // one-hot, one copy per lane
+  logic [17:0]        lane_phase;   // one-hot, bits 3k+2 to 3k for lane k
   logic signed [19:0] lane0_sum;
   logic signed [19:0] lane [6];
   logic signed [19:0] lane0_copy;
@@ -101,19 +102,19 @@ module ofu_engine_layer1 (
   (* keep *) always_ff @(posedge clk) lane_phase <= {6{tick[6:4]}};
 
   assign lane0_sum = 20'(segment[0])
-                   + (lane_phase[0][2] ? 20'sd0 : 20'(segment[1]))
-                   + (lane_phase[0][0] ? 20'(segment[2]) : lane[5]);
+                   + (lane_phase[2] ? 20'sd0 : 20'(segment[1]))
+                   + (lane_phase[0] ? 20'(segment[2]) : lane[5]);
 
   always_ff @(posedge clk) begin
     lane[0] <= lane0_sum;
     for (int k = 1; k < 5; k++) begin
       lane[k] <= 20'(segment[3*k])
-               + (lane_phase[k][2] ? 20'(segment[3*k-2]) : 20'(segment[3*k+1]))
-               + (lane_phase[k][0] ? 20'(segment[3*k+2]) : 20'(segment[3*k-1]));
+               + (lane_phase[3*k+2] ? 20'(segment[3*k-2]) : 20'(segment[3*k+1]))
+               + (lane_phase[3*k] ? 20'(segment[3*k+2]) : 20'(segment[3*k-1]));
     end
     lane[5] <= 20'(segment[15])
-             + (lane_phase[5][2] ? 20'(segment[13]) : 20'(lane5_x_bias_late))
-             + (lane_phase[5][0] ? 20'(lane5_y_bias_late) : 20'(segment[14]));
+             + (lane_phase[17] ? 20'(segment[13]) : 20'(lane5_x_bias_late))
+             + (lane_phase[15] ? 20'(lane5_y_bias_late) : 20'(segment[14]));
   end
 
   // A kept copy of lane 0 feeds only the second layer's fabric operands, which add a row-pair

@@ -16,9 +16,8 @@ module ofu_engine_layer2 (
   localparam int BIAS_BASE    = 8 * MULTIPLIERS;
 
   function automatic int input_index(int phase, int n);
-    int first [3] = '{0, 43, 86};
     int q;
-    q = first[phase] + n;
+    q = (phase == 0 ? 0 : phase == 1 ? 43 : 86) + n;
     return q < 128 ? q / 8 : 0;
   endfunction
 
@@ -44,16 +43,14 @@ module ofu_engine_layer2 (
   logic signed [15:0] product [MULTIPLIERS];   // phase p on tick 9+p
 
   for (genvar n = 0; n < MULTIPLIERS; n++) begin : g_multiply
-    logic        [2:0]  phase;   // one-hot
-    logic        [7:0]  operand;
-    logic signed [15:0] product_next;
+    logic [2:0] phase;   // one-hot
+    logic [7:0] operand;
 
     if (n < FABRIC_FIRST) begin : g_dsp_early
       // The inputs of multipliers 0 to 26 in phase p all complete in phase p of the first layer,
       // so their operands are taken from its lanes a tick before the fabric operands. The spare
-      // tick is spent on a register at each side of the MULT18X18D.
-      logic signed [15:0] dsp_product;
-
+      // tick is spent on a fabric operand register, which the placer can put between the lanes
+      // and the MULT18X18D.
       (* keep *) always_ff @(posedge clk) begin
         phase <= tick[7:5];
         if (phase[0])      operand <= lane_fresh[input_index(0, n)];
@@ -62,15 +59,15 @@ module ofu_engine_layer2 (
       end
 
       ofu_dsp_multiply multiply (
+        .clk     (clk),
         .weight  (word[8*n +: 8]),
         .operand (operand),
-        .product (dsp_product)
+        .product (product[n])
       );
-
-      always_ff @(posedge clk) product_next <= dsp_product;
-      always_ff @(posedge clk) product[n] <= product_next;
     end else if (n < FRESH_FIRST) begin : g_fabric
       // The operand select feeds the row pairs directly.
+      logic signed [15:0] product_next;
+
       (* keep *) always_ff @(posedge clk) phase <= tick[8:6];
 
       always_comb begin
@@ -88,27 +85,23 @@ module ofu_engine_layer2 (
 
       always_ff @(posedge clk) product[n] <= product_next;
     end else begin : g_dsp_fresh
-      // Neurons 5 and 10 arrive from the activation on the tick they complete. The operand is
-      // registered behind the select and meets a weight delayed by a tick in the MULT18X18D, so
-      // that no multiplier shares a tick with the activation.
-      logic [7:0] weight;
+      // Neurons 5 and 10 arrive from the activation on the tick they complete. The select ends
+      // in the input register of the MULT18X18D, so no multiplier shares a tick with the
+      // activation.
+      (* keep *) always_ff @(posedge clk) phase <= tick[8:6];
 
-      (* keep *) always_ff @(posedge clk) begin
-        phase <= tick[8:6];
-        if (phase[0])      operand <= fresh_input(0, n) ? hidden_fresh : hidden_in[input_index(0, n)];
-        else if (phase[1]) operand <= fresh_input(1, n) ? hidden_fresh : hidden_in[input_index(1, n)];
-        else               operand <= hidden_in[input_index(2, n)];
+      always_comb begin
+        if (phase[0])      operand = fresh_input(0, n) ? hidden_fresh : hidden_in[input_index(0, n)];
+        else if (phase[1]) operand = fresh_input(1, n) ? hidden_fresh : hidden_in[input_index(1, n)];
+        else               operand = hidden_in[input_index(2, n)];
       end
 
-      always_ff @(posedge clk) weight <= word[8*n +: 8];
-
       ofu_dsp_multiply multiply (
-        .weight  (weight),
+        .clk     (clk),
+        .weight  (word[8*n +: 8]),
         .operand (operand),
-        .product (product_next)
+        .product (product[n])
       );
-
-      always_ff @(posedge clk) product[n] <= product_next;
     end
   end
 
@@ -116,8 +109,10 @@ module ofu_engine_layer2 (
   logic signed [15:0] bias [3];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) bias_early[k] <= word[BIAS_BASE + 16*k +: 16];
-    bias <= bias_early;
+    for (int k = 0; k < 3; k++) begin
+      bias_early[k] <= word[BIAS_BASE + 16*k +: 16];
+      bias[k]       <= bias_early[k];
+    end
   end
 
   // CLASS SUMS

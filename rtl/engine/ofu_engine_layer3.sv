@@ -13,9 +13,8 @@ module ofu_engine_layer3 (
   localparam int BIAS_BASE   = 8 * MULTIPLIERS;
 
   function automatic int input_index(int phase, int n);
-    int first [3] = '{0, 6, 11};
     int q;
-    q = first[phase] + n;
+    q = (phase == 0 ? 0 : phase == 1 ? 6 : 11) + n;
     return q < 16 ? q / 2 : 0;
   endfunction
 
@@ -31,34 +30,30 @@ module ofu_engine_layer3 (
   end
 
   // PRODUCTS
-  // Every multiplier is a MULT18X18D. Its operand is registered behind the select, because phase 0
-  // takes the second layer's activation on the tick it completes, and meets a weight delayed by a
-  // tick. The operand and phase registers are kept per multiplier, so that synthesis does not merge
-  // registers with equal inputs.
+  // Every multiplier is a MULT18X18D. Phase 0 takes the second layer's activation on the tick it
+  // completes, so the select ends in the input register of the block, where it meets the weight
+  // a tick after the word register. The phase registers are kept per multiplier, so that
+  // synthesis does not merge registers with equal inputs.
   logic signed [15:0] product [MULTIPLIERS];   // phase p on tick 15+p
 
   for (genvar n = 0; n < MULTIPLIERS; n++) begin : g_multiply
-    logic        [2:0]  phase;   // one-hot
-    logic        [7:0]  operand;
-    logic        [7:0]  weight;
-    logic signed [15:0] product_next;
+    logic [2:0] phase;   // one-hot
+    logic [7:0] operand;
 
-    (* keep *) always_ff @(posedge clk) begin
-      phase <= tick[14:12];
-      if (phase[0])      operand <= hidden_fresh[input_index(0, n)];
-      else if (phase[1]) operand <= hidden_in[input_index(1, n)];
-      else               operand <= hidden_in[input_index(2, n)];
+    (* keep *) always_ff @(posedge clk) phase <= tick[14:12];
+
+    always_comb begin
+      if (phase[0])      operand = hidden_fresh[input_index(0, n)];
+      else if (phase[1]) operand = hidden_in[input_index(1, n)];
+      else               operand = hidden_in[input_index(2, n)];
     end
 
-    always_ff @(posedge clk) weight <= word[8*n +: 8];
-
     ofu_dsp_multiply multiply (
-      .weight  (weight),
+      .clk     (clk),
+      .weight  (word[8*n +: 8]),
       .operand (operand),
-      .product (product_next)
+      .product (product[n])
     );
-
-    always_ff @(posedge clk) product[n] <= product_next;
   end
 
   logic [2:0]         bias_phase;

@@ -1,6 +1,6 @@
 // One weight EBR, 128 words of 36 bits, written on the host clock and read on the trigger clock.
 module ofu_weight_ram #(
-  parameter string INIT_DIR = "",
+  parameter        INIT_DIR = "",
   parameter int    INDEX    = 0
 ) (
   input  logic        clk_write,

@@ -17,7 +17,11 @@ module ofu_link_crc8
 
   function automatic logic [75:0] mask(input int position);
     logic [75:0] taps;
-    for (int i = 0; i < 76; i++) taps[i] = divide(8'h00, 76'(1) << i)[position];
+    logic [7:0]  remainder;
+    for (int i = 0; i < 76; i++) begin
+      remainder = divide(8'h00, 76'(1) << i);
+      taps[i] = remainder[position];
+    end
     return taps;
   endfunction
 

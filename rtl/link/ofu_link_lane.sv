@@ -69,11 +69,22 @@ module ofu_link_lane
   always_ff @(posedge clk_sys) history <= window[11:0];
 
   // WORD EXTRACTION
-  always_ff @(posedge clk_sys)
+  // The four bits of a tick that end at sample word_end[1:0] are aligned first, and a word is the
+  // aligned bits of three ticks, so the position select is 4 bits wide instead of 12. The first two
+  // words after word_end changes mix two positions. No lane word is used that early, because
+  // word_end changes only in the search.
+  logic [3:0] aligned;
+  logic [7:0] aligned_history;
+
+  assign aligned = window[4'd6 - {2'b00, word_end[1:0]} -: 4];
+
+  always_ff @(posedge clk_sys) begin
+    aligned_history <= {aligned_history[3:0], aligned};
     if (slot == word_end[3:2]) begin
-      word <= window[4'd14 - {2'b00, word_end[1:0]} -: 12];
+      word <= {aligned_history, aligned};
       word_sync <= match[word_end[1:0]];
     end
+  end
 
   // SYNC SEARCH
   logic [3:0] match_seen;
@@ -116,6 +127,31 @@ module ofu_link_lane
   assign next_start = start ^ 5'd10;
   assign check_point = start + {check[1] ? 3'b000 : (check[0] ? 3'b111 : 3'b001), 2'b00};
 
+  // NEXT TARGET
+  // The frame result arrives late in the tick, so the target of a failed round and the target
+  // without one are formed ahead and kept apart, and the result only selects between them.
+  (* keep *) logic [4:0] target_planned;
+  (* keep *) logic [4:0] target_failed;
+  logic                  round_failed;   // round failed in the up or down scan
+
+  always_comb begin
+    target_planned = target;
+    if (evaluate) begin
+      if (!advance) target_planned = next_start;
+      else if (check != 2'd3) target_planned = check_point;
+    end
+    if (shift_start) target_planned = next_start;
+    if (active && round_begin) begin
+      if (phase == P_UP && target == LAST_POINT) target_planned = check_point;
+      else if (phase == P_UP) target_planned = target + 5'd1;
+      else if (phase == P_DOWN && target != 5'd0) target_planned = target - 5'd1;
+    end
+
+    target_failed = phase == P_UP ? check_point : target + 5'd1;
+  end
+
+  assign round_failed = active && round_end && !(passed && frame_good) && (phase == P_UP || phase == P_DOWN);
+
   always_ff @(posedge clk_sys) begin
     if (rst_sys || load) begin
       load_n <= 1'b0;
@@ -144,7 +180,7 @@ module ofu_link_lane
       end
       move <= pulse && stepping;
       if (step_end && stepping) begin
-        tap <= direction ? tap - 5'd1 : tap + 5'd1;
+        tap <= tap + {{4{direction}}, 1'b1};
         stepping <= 1'b0;
       end
 
@@ -153,19 +189,11 @@ module ofu_link_lane
       // frames that judge the other lanes. A lane that loses its boundary tries the other
       // start point.
       if (evaluate) begin
-        if (!advance) begin
-          check <= 2'd0;
-          target <= next_start;
-        end else if (check != 2'd3) begin
-          check <= check + 2'd1;
-          target <= check_point;
-        end
+        if (!advance) check <= 2'd0;
+        else if (check != 2'd3) check <= check + 2'd1;
         if (check == 2'd0) word_end <= candidate;
       end
-      if (shift_start) begin
-        check <= 2'd0;
-        target <= next_start;
-      end
+      if (shift_start) check <= 2'd0;
 
       // Scan up from the start point to the first failing point, then down from the start point.
       // The points between were judged on the way up, except when the top point is reached, after
@@ -175,31 +203,26 @@ module ofu_link_lane
         if (phase == P_UP && target == LAST_POINT) begin
           upper <= LAST_POINT;
           phase <= P_DOWN;
-          target <= check_point;
-        end else if (phase == P_UP) begin
-          target <= target + 5'd1;
         end else if (phase == P_DOWN && target == 5'd0) begin
           phase <= P_DONE;
-        end else if (phase == P_DOWN) begin
-          target <= target - 5'd1;
         end
       end
       if (round_begin) passed <= 1'b1;
       else if (frame_check && !frame_good) passed <= 1'b0;
-      if (active && round_end && !(passed && frame_good)) begin
+      if (round_failed) begin
         if (phase == P_UP) begin
           upper <= target - 5'd1;
           upper_bounded <= 1'b1;
           phase <= P_DOWN;
-          target <= check_point;
         end else if (phase == P_DOWN) begin
           lower_bounded <= 1'b1;
           phase <= P_DONE;
-          target <= target + 5'd1;
         end
       end
 
       if (centre_load) target <= centre;
+      else if (round_failed) target <= target_failed;
+      else target <= target_planned;
     end
   end
 

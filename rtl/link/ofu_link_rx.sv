@@ -46,8 +46,10 @@ module ofu_link_rx
   logic [1:0]  slot;
   logic [7:0]  ticks;
   logic [12:0] waited;        // crossings in the current lock step
+  logic        waited_any;    // waited is not zero
   logic        wait_clear;
   logic        search_timeout;
+  logic        searching;     // state is L_SEARCH
   logic        sync_timeout;
 
   always_ff @(posedge clk_sys) begin
@@ -58,8 +60,13 @@ module ofu_link_rx
       slot <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
       ticks <= ticks + 8'd1;
     end
-    if (rst_sys || wait_clear) waited <= '0;
-    else if (slot == 2'd0 && !(&waited)) waited <= waited + 13'd1;
+    if (rst_sys || wait_clear) begin
+      waited <= '0;
+      waited_any <= 1'b0;
+    end else if (slot == 2'd0) begin
+      if (!(&waited)) waited <= waited + 13'd1;
+      waited_any <= 1'b1;
+    end
     search_timeout <= !wait_clear && waited > 13'(SEARCH_LIMIT);
     sync_timeout <= !wait_clear && waited > 13'(SYNC_LIMIT);
   end
@@ -177,6 +184,7 @@ module ofu_link_rx
   logic        sync_fault;
   logic [11:0] tag_next;
   logic        error_relock;
+  logic        link_good;     // locked and running
 
   // Eye centre of one lane
   logic [4:0]        lower_point;
@@ -230,6 +238,7 @@ module ofu_link_rx
   end
 
   always_comb begin
+    shift_start = searching && !fresh_anchor && search_timeout;
     is_sync = &word_sync;
     write_now = state == L_LOCKED && frame_tick;
     if (is_sync) tag_next = LAST_BUNCH;
@@ -240,41 +249,47 @@ module ofu_link_rx
     step_begin = state == L_STEP && step_tick == 4'd1 && |away;
     pulse = state == L_STEP && !step_tick[0] && step_tick >= 4'd2 && step_tick <= 4'd8;
     step_end = state == L_STEP && step_tick == 4'd9;
-    judge_check = state == L_JUDGE && checked;
-    round_end = judge_check && count == 3'(JUDGE_FRAMES - 1);
-    evaluate = state == L_ANCHOR && count == 3'd2;
-    shift_start = state == L_SEARCH && !fresh_anchor && search_timeout;
-    for (int l = 0; l < LANES_IN; l++) active[l] = parallel || lane_index == 3'(l);
   end
 
+  // The lock and running state is also kept as the registered flags locked and link_good, loaded
+  // from the next state, so the read checks and the mask do not decode the state.
   always_ff @(posedge clk_sys) begin
+    link_state_t state_next;
+    logic        running_next;
+    logic [2:0]  lane_index_next;
+    logic        parallel_next;
+
+    state_next = state;
+    running_next = running;
+    lane_index_next = lane_index;
+    parallel_next = parallel;
     round_begin <= 1'b0;
     centre_load <= '0;
     wait_clear <= 1'b0;
 
     if (rst_sys) begin
-      state <= L_LOAD;
-      running <= 1'b0;
+      state_next = L_LOAD;
+      running_next = 1'b0;
       tag <= LAST_BUNCH;
       skew_run <= 1'b0;
       skew_first <= '0;
       skew_other <= '0;
       write_slot <= '0;
       spare_bits <= '0;
-      parallel <= 1'b0;
-      lane_index <= '0;
+      parallel_next = 1'b0;
+      lane_index_next = '0;
       step_tick <= '0;
       count <= '0;
     end else begin
       unique case (state)
         L_LOAD: begin
-          parallel <= 1'b0;
-          running <= 1'b0;
-          lane_index <= '0;
+          parallel_next = 1'b0;
+          running_next = 1'b0;
+          lane_index_next = '0;
           wait_clear <= 1'b1;
           after_step <= L_SEARCH;
           step_tick <= 4'd15;
-          state <= L_STEP;
+          state_next = L_STEP;
         end
 
         // Steps of 4 taps, one MOVE pulse every two ticks, until every lane is at its target.
@@ -284,7 +299,7 @@ module ofu_link_rx
           if (step_tick == 4'd1 && !(|away)) begin
             wait_clear <= 1'b1;
             count <= '0;
-            state <= after_step;
+            state_next = after_step;
           end
         end
 
@@ -293,11 +308,11 @@ module ofu_link_rx
         L_SEARCH: begin
           count <= '0;
           if (fresh_anchor) begin
-            state <= L_ANCHOR;
+            state_next = L_ANCHOR;
           end else if (shift_start) begin
             after_step <= L_SEARCH;
             step_tick <= 4'd15;
-            state <= L_STEP;
+            state_next = L_STEP;
           end
         end
 
@@ -306,7 +321,7 @@ module ofu_link_rx
         L_ANCHOR: begin
           count <= count + 3'd1;
           if (evaluate) begin
-            state <= L_EVALUATED;
+            state_next = L_EVALUATED;
           end
         end
 
@@ -317,10 +332,10 @@ module ofu_link_rx
             skew_run <= 1'b1;
             skew_first <= '0;
             skew_other <= '0;
-            state <= L_SKEW;
+            state_next = L_SKEW;
           end else begin
             step_tick <= 4'd15;
-            state <= L_STEP;
+            state_next = L_STEP;
           end
         end
 
@@ -331,7 +346,7 @@ module ofu_link_rx
             if (skew_first == 3'(LANES_IN - 1)) begin
               skew_run <= 1'b0;
               count <= '0;
-              state <= L_SKEW_DONE;
+              state_next = L_SKEW_DONE;
             end
           end
         end
@@ -343,17 +358,17 @@ module ofu_link_rx
           if (count == 3'd7) begin
             write_slot <= (latest_end[3:2] == 2'd2) ? 2'd0 : latest_end[3:2] + 2'd1;
             spare_bits <= 2'd3 - latest_end[1:0];
-            if (best_spread > 4'(MAX_SKEW)) state <= L_LOAD;
-            else state <= L_SCAN;
+            if (best_spread > 4'(MAX_SKEW)) state_next = L_LOAD;
+            else state_next = L_SCAN;
           end
         end
 
         // Idle senders let every lane be judged on its own sync word, so all lanes scan
         // together. Running senders are judged by the frame CRC, one lane at a time.
         L_SCAN: if (checked) begin
-          parallel <= &sync_checked;
-          lane_index <= '0;
-          state <= L_ROUND;
+          parallel_next = &sync_checked;
+          lane_index_next = '0;
+          state_next = L_ROUND;
         end
 
         // A lane is centred as soon as its scan ends, so that it cannot fail the frames
@@ -362,11 +377,11 @@ module ofu_link_rx
           after_step <= L_SETTLE;
           count <= '0;
           if (parallel ? &done : done[lane_index]) begin
-            state <= L_CENTRE;
+            state_next = L_CENTRE;
           end else begin
             round_begin <= 1'b1;
             step_tick <= 4'd15;
-            state <= L_STEP;
+            state_next = L_STEP;
           end
         end
 
@@ -374,7 +389,7 @@ module ofu_link_rx
           count <= count + 3'd1;
           if (count == 3'(SETTLE_TICKS - 1)) begin
             count <= '0;
-            state <= L_JUDGE;
+            state_next = L_JUDGE;
           end
         end
 
@@ -383,9 +398,9 @@ module ofu_link_rx
         // taken as data only when most lanes see no sync word at all.
         L_JUDGE: if (checked) begin
           count <= count + 3'd1;
-          if (parallel && !sync_majority && !fresh_anchor && !crc_checked) state <= L_LOAD;
+          if (parallel && !sync_majority && !fresh_anchor && !crc_checked) state_next = L_LOAD;
           else if (round_end) begin
-            state <= L_ROUND;
+            state_next = L_ROUND;
           end
         end
 
@@ -415,14 +430,15 @@ module ofu_link_rx
             end
             default: begin
               if (narrow) begin
-                state <= L_LOAD;
+                state_next = L_LOAD;
               end else begin
                 centre_load[lane_index] <= 1'b1;
-                lane_index <= lane_index + 3'd1;
-                after_step <= (lane_index == 3'(LANES_IN - 1)) ? L_SYNC : L_ROUND;
+                lane_index_next = lane_index + 3'd1;
+                if (lane_index == 3'(LANES_IN - 1)) after_step <= L_SYNC;
+                else after_step <= L_ROUND;
                 if (lane_index == 3'(LANES_IN - 1) || !parallel) begin
                   step_tick <= 4'd15;
-                  state <= L_STEP;
+                  state_next = L_STEP;
                 end
               end
             end
@@ -430,37 +446,55 @@ module ofu_link_rx
         end
 
         L_SYNC: begin
-          if (frame_tick && waited != 0 && is_sync) begin
+          if (frame_tick && waited_any && is_sync) begin
             tag <= LAST_BUNCH;
-            running <= 1'b0;
-            state <= L_LOCKED;
+            running_next = 1'b0;
+            state_next = L_LOCKED;
           end else if (sync_timeout) begin
-            state <= L_LOAD;
+            state_next = L_LOAD;
           end
         end
 
         L_LOCKED: begin
           if (write_now) begin
             tag <= tag_next;
-            if (!is_sync) running <= 1'b1;
-            if (sync_fault) state <= L_LOAD;
+            if (!is_sync) running_next = 1'b1;
+            if (sync_fault) state_next = L_LOAD;
           end
-          if (error_relock) state <= L_LOAD;
+          if (error_relock) state_next = L_LOAD;
         end
 
-        default: state <= L_LOAD;
+        default: state_next = L_LOAD;
       endcase
-
     end
+
+    state <= state_next;
+    running <= running_next;
+    lane_index <= lane_index_next;
+    parallel <= parallel_next;
+    locked <= state_next == L_LOCKED;
+    link_good <= state_next == L_LOCKED && running_next;
+
+    // LANE COMMANDS
+    // The lane commands leave the controller from flops and are formed a tick ahead. Checked
+    // frames are three ticks apart, so the state cannot leave L_JUDGE on the tick before one.
+    evaluate <= !rst_sys && state == L_ANCHOR && count == 3'd1;
+    searching <= !rst_sys && ((state == L_SEARCH && !fresh_anchor && !shift_start) ||
+                              (state == L_STEP && step_tick == 4'd1 && !(|away) && after_step == L_SEARCH));
+    judge_check <= !rst_sys && frame_tick &&
+                   (state == L_JUDGE || (state == L_SETTLE && count == 3'(SETTLE_TICKS - 1)));
+    round_end <= !rst_sys && frame_tick && state == L_JUDGE && count == 3'(JUDGE_FRAMES - 1);
+    for (int l = 0; l < LANES_IN; l++) active[l] <= parallel_next || lane_index_next == 3'(l);
   end
 
   // ALIGNMENT BUFFER
-  // Entry n holds the frame whose tag has n in its low four bits. An entry is
-  // consumed by its read and all entries are dropped whenever the link is not locked.
+  // Entry n holds the frame whose tag has n in its low four bits, so only the upper eight tag bits
+  // are stored. An entry is consumed by its read and all entries are dropped whenever the link is
+  // not locked.
   typedef struct packed {
     logic [7:0]  written;
     logic        sync;
-    logic [11:0] tag;
+    logic [11:4] tag;
     logic [83:0] frame;
   } entry_t;
 
@@ -473,7 +507,7 @@ module ofu_link_rx
   assign selected = entries[read_index];
 
   always_ff @(posedge clk_sys)
-    if (write_now) entries[tag_next[3:0]] <= '{written: ticks, sync: is_sync, tag: tag_next, frame: frame_in};
+    if (write_now) entries[tag_next[3:0]] <= {ticks, is_sync, tag_next[11:4], frame_in};
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys || state != L_LOCKED) begin
@@ -503,10 +537,10 @@ module ofu_link_rx
   logic        read_bunch_good;
   logic        read_sync;
   logic [83:0] read_frame;
-  logic [11:0] read_tag;
+  logic        read_first;   // read of bunch 0
   logic [7:0]  read_age;
 
-  // Kept, because read_tag is the same in every link and a merged copy would span the die.
+  // Kept, because read_first is the same in every link and a merged copy would span the die.
   (* keep *) always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
       read_taken <= 1'b0;
@@ -515,11 +549,11 @@ module ofu_link_rx
     end
     if (read_strobe) begin
       read_crc <= (check_write && check_index == read_index) ? crc_checked : crc_flags[read_index];
-      read_hit <= valid[read_index] && selected.tag == read_bunch;
+      read_hit <= valid[read_index] && selected.tag == read_bunch[11:4];
       read_bunch_good <= selected.frame[75:72] == read_bunch[3:0];
       read_sync <= selected.sync;
       read_frame <= selected.frame;
-      read_tag <= read_bunch;
+      read_first <= read_bunch == 12'd0;
       read_age <= ticks + ~selected.written;
     end
   end
@@ -527,7 +561,6 @@ module ofu_link_rx
   // FRAME CHECKS
   logic        crc_good;
   logic        bunch_good;
-  logic        link_good;
   logic        frame_good;
   logic        accept;
   logic [9:0]  slack;
@@ -540,13 +573,18 @@ module ofu_link_rx
   always_comb begin
     crc_good = read_crc;
     bunch_good = read_bunch_good;
-    link_good = state == L_LOCKED && running;
     frame_good = read_hit && (read_sync || (crc_good && bunch_good));
     accept = link_good && frame_good && !mask_force;
     slack = {read_age, spare_bits};
     error_now = read_taken && link_good && !frame_good;
-    if (read_tag == 12'd0) error_relock = error_now && zero_threshold;
-    else error_relock = read_taken && link_good && (over_threshold || (error_now && at_threshold));
+  end
+
+  // The relock decision is registered, so the threshold compare and the read checks do not reach
+  // the lock state in the same tick. The link leaves the locked state one tick after the read.
+  always_ff @(posedge clk_sys) begin
+    if (rst_sys) error_relock <= 1'b0;
+    else if (read_first) error_relock <= error_now && zero_threshold;
+    else error_relock <= read_taken && link_good && (over_threshold || (error_now && at_threshold));
   end
 
   always_ff @(posedge clk_sys) begin
@@ -575,7 +613,7 @@ module ofu_link_rx
 
       // Errors per orbit, counted from the read of bunch 0
       if (!link_good) orbit_errors <= '0;
-      else if (read_taken && read_tag == 12'd0) orbit_errors <= {15'd0, error_now};
+      else if (read_taken && read_first) orbit_errors <= {15'd0, error_now};
       else if (error_now && !(&orbit_errors)) orbit_errors <= orbit_errors + 16'd1;
       over_threshold <= orbit_errors > error_threshold;
       at_threshold <= orbit_errors >= error_threshold;
@@ -600,7 +638,5 @@ module ofu_link_rx
     if (rst_sys) masked <= 1'b1;
     else masked <= mask_force || !link_good;
   end
-
-  assign locked = state == L_LOCKED;
 
 endmodule

@@ -28,7 +28,9 @@ module ofu_out_link #(
   localparam int PARTS        = 3;
   localparam int PART_BITS    = (128 + PARTS - 1) / PARTS;
 
-  typedef logic [15:0][MESSAGE_BITS-1:0] matrix_t;
+  // One flat vector, row b at bits MESSAGE_BITS * b upwards, because Icarus cannot index a
+  // two-dimensional packed array with a variable inside a constant function.
+  typedef logic [16*MESSAGE_BITS-1:0] matrix_t;
 
   function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic bit_in);
     return {crc[14:0], 1'b0} ^ ((crc[15] ^ bit_in) ? CRC16_POLY : 16'h0000);
@@ -47,7 +49,7 @@ module ofu_out_link #(
     for (int column = 0; column < MESSAGE_BITS; column++) begin
       crc = '0;
       for (int i = MESSAGE_BITS - 1; i >= 0; i--) crc = crc_step(crc, i == column);
-      for (int b = 0; b < 16; b++) matrix[b][column] = crc[b];
+      for (int b = 0; b < 16; b++) matrix[MESSAGE_BITS * b + column] = crc[b];
     end
     return matrix;
   endfunction
@@ -75,11 +77,11 @@ module ofu_out_link #(
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      bunch_share[b] = CHECK_BASE[b] ^ ^(bunch & CHECK_MATRIX[b][139:128]);
+      bunch_share[b] = CHECK_BASE[b] ^ ^(bunch & CHECK_MATRIX[MESSAGE_BITS * b + 128 +: 12]);
       for (int k = 0; k < PARTS; k++) begin
         payload_share[k][b] = 1'b0;
         for (int i = k * PART_BITS; i < (k + 1) * PART_BITS && i < 128; i++)
-          payload_share[k][b] = payload_share[k][b] ^ (muons[i / 32][i % 32] & CHECK_MATRIX[b][i]);
+          payload_share[k][b] = payload_share[k][b] ^ (muons[i / 32][i % 32] & CHECK_MATRIX[MESSAGE_BITS * b + i]);
       end
     end
 

@@ -81,12 +81,9 @@ module ofu_sort
   logic [3:0][8:0] read_data;
   item_t [11:0]    looked_up;
 
-  function automatic item_t unpaired_item(input logic [23:0] candidate, input logic is_used,
-                                          input logic [8:0] pt, input int slot);
+  function automatic item_t unpaired_item(input logic [23:0] candidate, input logic [8:0] pt, input int slot);
     logic [1:0] kind;
     kind = (slot < 10) ? TYPE_BARREL : TYPE_ENDCAP;
-    if (!cand_valid(candidate) || is_used)
-      return {32'd0, 4'(15 - slot)};
     return {1'b1, pt, 6'd0, cand_eta(candidate), cand_phi(candidate), cand_charge(candidate),
             kind, cand_quality(candidate), 4'(15 - slot)};
   endfunction
@@ -127,9 +124,13 @@ module ofu_sort
     for (genvar s = 0; s < 3; s++) begin : candidate_item
       localparam int INDEX = 3 * copy + s;
 
+      // An invalid or used candidate clears its item through the flip-flop reset instead of a
+      // gate on the table read.
       always_ff @(posedge clk) begin
-        if (match_delay[s + 1])
-          looked_up[INDEX] <= unpaired_item(candidates_held[INDEX], used_held[INDEX], read_data[copy], 4 + INDEX);
+        if (match_delay[s + 1] && (!cand_valid(candidates_held[INDEX]) || used_held[INDEX]))
+          looked_up[INDEX] <= {32'd0, 4'(15 - (4 + INDEX))};
+        else if (match_delay[s + 1])
+          looked_up[INDEX] <= unpaired_item(candidates_held[INDEX], read_data[copy], 4 + INDEX);
       end
     end
   end

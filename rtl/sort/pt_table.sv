@@ -10,9 +10,9 @@ module pt_table #(
   output logic [8:0] read_data
 );
 
-  // No ram_style here: while the register stub ties the write port off, the
-  // table is a ROM, which Yosys can only build from logic.
-  logic [8:0] entries [128];
+  // Distributed RAM keeps the lookup off the EBR clock-to-output time, which the
+  // sort's compare layers cannot absorb in the same tick.
+  (* ram_style = "distributed" *) logic [8:0] entries [128];
 
   // RESET CONTENTS
   // The table is a host setting, so a trigger reset leaves it alone and only

@@ -8,9 +8,13 @@ module sort_exchange
   output item_t low
 );
 
-  logic swap;
+  // The key compare is written as the borrow of a subtraction, which synthesis keeps on one carry
+  // chain. A plain compare is split into a shorter chain and an equality tree of 14 more LUTs.
+  logic [14:0] difference;
+  logic        swap;
 
-  assign swap = item_key(second_in) > item_key(first_in);
+  assign difference = {1'b0, item_key(first_in)} - {1'b0, item_key(second_in)};
+  assign swap = difference[14];
   assign high = swap ? second_in : first_in;
   assign low  = swap ? first_in : second_in;
 

@@ -93,7 +93,7 @@ case $unit in
     python3 tb/units/cases.py engine "$vectors"
     python3 -m ofu.vectors engine --count 1500 --seed 3 --out "$vectors/bank0"
     python3 -m ofu.vectors engine --count 3000 --seed 4 --bank1 "$vectors/weights_bank1.json" --out "$vectors/mixed"
-    build $top -GINIT_DIR="\"$vectors/ebr\"" rtl/common/ofu_pkg.sv rtl/engine/*.sv tb/units/tb_ofu_engine.sv
+    build $top -GINIT_DIR="\"$vectors/ebr\"" rtl/common/ofu_pkg.sv rtl/engine/*.sv tb/primitives/mult18x18d.sv tb/units/tb_ofu_engine.sv
     simulate model +bank0="$vectors/bank0/engine.hex" +mixed="$vectors/mixed/engine.hex" \
       +writes="$vectors/engine_writes.hex" +mid_reset ;;
 

@@ -5,14 +5,15 @@ One `ofu_engine` was synthesized alone with its hierarchy kept and placed and ro
 ## Commands
 
 ```
-flow/engine/run.sh          # equivalence proof, synthesis, counts, nextpnr seeds 1, 2 and 3
+flow/engine/run.sh          # multiplier check, equivalence proof, synthesis, counts, nextpnr seeds 1, 2 and 3
 ```
 
 The script runs, from the checkout root:
 
 ```
+sh flow/engine/multiplier_check.sh
 TMPDIR=/tmp yosys -q -l build/engine/equivalence.log flow/engine/equivalence.ys
-TMPDIR=/tmp yosys -q -l build/engine/synth.log flow/engine/synth.ys
+TMPDIR=/tmp yosys -q -l build/engine/synth.log -p "read_slang ... -v $(yosys-config --datdir)/ecp5/cells_bb.v ...; script flow/engine/synth.ys"
 python3 flow/engine/module_counts.py build/engine/ofu_engine.json ofu_engine --multipliers 39 --ebr 28
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --lpf-allow-unconstrained \
   --json build/engine/ofu_engine.json --lpf flow/engine/engine.lpf --placer static --seed N \
@@ -33,8 +34,10 @@ The three seeds run side by side, one core each. The script exits non-zero when 
 | 4 | weights of layers 2 and 3 read a tick early, operand select merged into the row pairs, MULT18X18D operands a tick early | 9,466 | 11,824 | 8,618 | 155.6 MHz | 143.4 MHz | 148.7 MHz | 223 MHz or more |
 | 5 | operand and phase registers kept per multiplier, a copy of first-layer lane 0 for the fresh operands | 9,691 | 12,049 | 8,837 | 153.3 MHz | 152.9 MHz | 156.4 MHz | 201 MHz or more |
 | 6 | 13 more MULT18X18D: layer-2 multipliers 26 and 37 to 42, layer-3 multipliers 0 to 5 | 8,747 | 10,741 | 8,533 | 154.9 MHz | 162.9 MHz | 163.8 MHz | 212 MHz or more |
+| 7a | MULT18X18D instantiated with input, pipeline and output registers, operand select straight into the block | not recorded | not recorded | not recorded | 154.0 MHz | 140.6 MHz | 131.4 MHz | 196 MHz or more |
+| 7 | MULT18X18D input and output registers, fabric operand register kept for multipliers 0 to 26 | 8,750 | 10,744 | 7,289 | 166.3 MHz | 167.1 MHz | 157.6 MHz | 196 MHz or more |
 
-Every attempt has 28 DP16KD. Attempts 0 to 5 have 26 MULT18X18D and miss 160 MHz on every seed. Attempt 6 is the current RTL. It has 39 MULT18X18D, meets 160 MHz on seeds 2 and 3 and misses it by 3.2% on seed 1, which still meets the 120 MHz system clock with 29% to spare. The routing runs of attempt 2 stopped before they finished, so only its placement estimates exist. The latency stays at 20 ticks and the initiation interval at 3 ticks in every attempt, and the accumulator widths are those of the specification.
+Every attempt has 28 DP16KD. Attempts 0 to 5 have 26 MULT18X18D and miss 160 MHz on every seed. Attempt 6 has 39 MULT18X18D, meets 160 MHz on seeds 2 and 3 and misses it by 3.2% on seed 1. Attempt 7 is the current RTL. It meets 160 MHz on seeds 1 and 2 and misses it by 1.5% on seed 3, which still meets the 120 MHz system clock with 31% to spare. The routing runs of attempt 2 stopped before they finished, so only its placement estimates exist. The latency stays at 20 ticks and the initiation interval at 3 ticks in every attempt, and the accumulator widths are those of the specification.
 
 ### Attempt 0
 
@@ -117,16 +120,55 @@ Info: Max frequency for clock  'clk_sys': 163.83 MHz (PASS at 160.00 MHz)
 
 Seed 1 misses because the placer put the output register of multiplier 8 27 columns away from its block, next to the class sums. The same path type was present in attempts 4 and 5 at 6.43 ns, so the change has not made it worse. Using the block's own input and output registers would leave only one net outside the DSP, but that needs the MULT18X18D instantiated directly with a simulation model and a proof of its mapping, which was not done here.
 
+### Attempt 7
+
+The MULT18X18D is now instantiated directly in `ofu_dsp_multiply`, with its A and B input registers and its output register clocked by CLK0, CE0 tied high and RST0 low. These take the place of the fabric registers around the block, so a DSP placed far from its logic costs one net per tick instead of two nets and the 3.07 ns of the multiplier in one tick. The engine keeps its schedule, the 20-tick latency and the initiation interval of 3 ticks. Every product still reaches the class sums on the tick it did before:
+
+| Multipliers | Before | Now |
+|---|---|---|
+| layer 2, 0 to 26 | operand register, bare block, two product registers | operand register, block input registers, block output register |
+| layer 2, 37 to 42, and layer 3 | operand and weight registers, bare block, product register | select into the block input registers, block output register |
+
+The first try (7a) used the block's pipeline register for multipliers 0 to 26 and fed their operand select straight into the block. Its routing failed at first, because the cascade inputs SRIA and SRIB had been tied to ground and nextpnr found no route for a constant there (`Failed to find a route for arc 464 of net $PACKER_GND_NET`). They are now left unconnected, as the Yosys DSP mapping leaves them. With routing fixed, 7a was slower than attempt 6, because the lane register, the activation and the select now had to reach the fixed DSP site in one tick:
+
+```
+seed 2: layer1.lane[1] -> activation -> layer2.g_multiply[3] select -> MULT18X18D.B4   7.11 ns, logic 0.98, routing 6.14
+        Net lane1_fresh[12] (74,84) -> (31,59) 3.82 ns
+seed 3: layer1.lane0_copy -> activation -> layer2.g_multiply[6] select -> MULT18X18D.B4  7.61 ns, logic 0.98, routing 6.63
+```
+
+Attempt 7 spends that spare tick on a fabric operand register for multipliers 0 to 26, which the placer can put between the lanes and the block, and the pipeline register is not used. The FF count drops by 1,244 and the LUT count is unchanged. All three seeds now end on the net from the block's output register to the class sums of layer 2:
+
+```
+seed 1: g_multiply[26] MULT18X18D.P0 -> layer2.class_high carry chain                   6.01 ns, routing 1.91 ns on the first net
+seed 3: g_multiply[26] MULT18X18D.P6 -> layer2.class_high carry chain                   6.35 ns
+        Net layer2.product[262] (45,10) -> (99,11) 2.83 ns
+Info: Max frequency for clock  'clk_sys': 157.55 MHz (FAIL at 160.00 MHz)
+```
+
+The class sums add products of blocks in several DSP columns, so some net from a block to its adder is always long. nextpnr times a block with input and output registers as two register endpoints (setup 0.03 ns at A and B, 0.53 ns from CLK0 to P in the speed-8 database) and does not time the path inside it. The database gives 2.70 ns from A or B to P for the unregistered block, which suggests that the inner path is well inside the 8.3 ns of the 120 MHz tick, but that figure is not a timed path.
+
+#### Multiplier model and its check
+
+Verilator and Icarus simulate the block with `tb/primitives/mult18x18d.sv`, a behavioural model of the configurations that the engine and the check use: the A, B and output registers each absent or on CLK0 with CE0 and a synchronous RST0, registers starting at zero, no pipeline register, and P equal to the 36-bit product of A and B, each signed when its SIGNEDA or SIGNEDB input is high. Any other setting stops elaboration, and the cascade outputs and SIGNEDP are driven unknown.
+
+The installed Yosys (0.69) has no MULT18X18D simulation model. Its `ecp5/cells_sim.v` holds DP16KD and the logic cells only, and the block exists in `ecp5/cells_bb.v` as a black box and in `lattice/dsp_map_18x18.v`, the mapping of a Yosys multiply to the block. The model could therefore not be compared with a Yosys model. `flow/engine/multiplier_check.sh` compares it with what the installed Yosys means by the block instead:
+
+- Yosys synthesizes three plain products with `synth_ecp5` (18 by 18 signed, 18 by 18 unsigned, and the engine's former `weight * $signed({1'b0, operand})`). Each netlist must hold exactly one MULT18X18D and no other cell. The netlists, simulated with the model, must give the plain product for all 65,536 weight and operand pairs of the engine and for 200,009 full-width pairs, corner values included.
+- The same flow synthesizes `ofu_dsp_multiply`, which must again be one MULT18X18D and nothing else. The RTL and this netlist take all 65,536 weight and operand pairs, one per clock, and each product must equal the behavioural product two clocks later.
+
+Both simulations run in Icarus and in Verilator and must print PASS. We broke the model (SIGNEDA ignored) and the wrapper (output register removed) once each, and the check failed both times, with 100,011 mismatches and with products one clock early. The unit testbench also fails at its first pair when the output register is removed.
+
 ## Resources against the specification
 
 | Item | Specification | Synthesized | Note |
 |---|---|---|---|
-| MULT18X18D | 26 | 39 | layer-2 multipliers 0 to 26 and 37 to 42, layer-3 multipliers 0 to 5 |
+| MULT18X18D | 26 | 39 | layer-2 multipliers 0 to 26 and 37 to 42, layer-3 multipliers 0 to 5, input and output registers in the block |
 | Fabric 8x8 multipliers | 77 | 64 | 54 + 10 `ofu_fabric_multiply` (layer 1, layer-2 multipliers 27 to 36) |
 | EBR | 28 (15, 11, 2) | 28 DP16KD | 36-bit words, one `ofu_weight_ram` each |
-| LUT per engine | 6,800 (plan) | 8,747 LUT4 + 2 CCU2C, 10,741 comb cells after packing | 29% to 58% over the plan |
+| LUT per engine | 6,800 (plan) | 8,750 LUT4 + 2 CCU2C, 10,744 comb cells after packing (attempt 7) | 29% to 58% over the plan |
 
-The multiplier split differs from the specification, which still gives 26 and 77, and must be updated with it. Per-module counts of attempt 6 (Yosys, hierarchy kept, CCU2C counted as two LUTs):
+The multiplier split differs from the specification, which still gives 26 and 77, and must be updated with it. Per-module counts of attempt 6 (Yosys, hierarchy kept, CCU2C counted as two LUTs). Attempt 7 has the same LUT counts within 3, and 7,289 FF in all (layer 2 2,243, layer 3 314):
 
 | Module | Instances | LUT4 | CCU2C | LUT4 + 2 CCU2C | FF | EBR | MULT18X18D |
 |---|---|---|---|---|---|---|---|
@@ -140,8 +182,8 @@ Against attempt 5, the 13 multipliers save 944 LUTs in Yosys and 1,308 comb cell
 
 ## Not met or not checked
 
-- 160 MHz out of context is missed on seed 1 of attempt 6 (154.9 MHz). Seeds 2 and 3 meet it (162.9 and 163.8 MHz). The limit is the register-to-register path through a MULT18X18D described under attempt 6.
-- The MULT18X18D internal registers were not tried.
-- The gate-level netlist of the whole engine was not simulated. The carry-chain adders are covered by the equivalence proof only, and the engine behaviour by the RTL testbench against the model.
+- 160 MHz out of context is missed on seed 3 of attempt 7 (157.6 MHz). Seeds 1 and 2 meet it (166.3 and 167.1 MHz). The limit is the net from a MULT18X18D output register to the class sums of layer 2, described under attempt 7.
+- The MULT18X18D model is checked against the Yosys DSP mapping only, because no vendor or Yosys simulation model is installed. Its register behaviour (CE0, RST0 and the zero start value) is assumed and not compared with any other model. The internal path of a registered block is not timed by nextpnr.
+- The gate-level netlist of the whole engine was not simulated. The carry-chain adders are covered by the equivalence proof only, the multiplier netlist by the multiplier check, and the engine behaviour by the RTL testbench against the model.
 - The `(* keep *)` copies rely on Yosys keeping registers of kept processes apart. The register counts above show that it does for this version.
 - Hold slack is not reported separately, and no seed other than 1, 2 and 3 was run.

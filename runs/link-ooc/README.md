@@ -14,6 +14,8 @@ We moved the lock control into one link controller. Lanes keep only the word pos
 | Link controller, CRC-judged scan | 2 | 1,876 | 380 | 2,660 | 1,047 | 27 | 147.7 MHz | 714 MHz |
 | Start point checks, registered read checks | 1 | 1,885 | 332 | 2,581 | 1,012 | 27 | 161.1 MHz | 737 MHz |
 | Start point checks, registered read checks | 2 | 1,885 | 332 | 2,581 | 1,012 | 27 | 159.8 MHz | 724 MHz |
+| Registered control decisions, leaner lanes | 1 | 1,688 | 290 | 2,308 | 1,072 | 26 | 161.7 MHz | 755 MHz |
+| Registered control decisions, leaner lanes | 2 | 1,688 | 290 | 2,308 | 1,072 | 26 | 161.1 MHz | 729 MHz |
 
 ```
 seed 1: ERROR: Max frequency for clock  'clk_sys': 156.84 MHz (FAIL at 160.00 MHz)
@@ -54,3 +56,64 @@ Seed 2 still misses 160 MHz, on a path from the bunch tag register through the t
 
 
 Not run for this change: seeds other than 1 and 2, a placed run with real I/O cells.
+
+## Registered control decisions
+
+In the whole design (run C of the full-size record, seed 3) the worst path ran from the lock state of link 2 on the right edge to logic near matching in the middle of the die and back to the state register, 11.46 ns. The state, the read checks and the frame clear shared logic there, and the relock decision went from the error count and the read checks into the state in one tick. The control path now ends in local flops:
+
+- The relock decision (errors per orbit reaching `error_threshold`, or any error at the read of bunch 0 with a threshold of 0) is registered, and the lock state acts on it one tick later. The read of bunch 0 is a flag registered with the read (`read_first`), in place of the 12-bit `read_tag` compare.
+- `locked` and `link_good` (locked and running) are flops loaded from the next state, so the read checks, the frame clear, the mask and the error count no longer decode the state. The state machine keeps its next state, lane index and parallel flag in variables for this.
+- The sync wait uses a flag that is set with the first count of `waited`, instead of a 13-bit compare with zero.
+- The lane commands `evaluate`, `judge_check`, `round_end` and `active` are flops formed a tick ahead from the registered state. `shift_start` is one gate after the flops `searching`, `fresh_anchor` and `search_timeout`.
+- In each lane the round result arrives late, so the target of a failed round and the target without one are formed ahead in kept nets, and the result only selects between them.
+
+The relock is the only change that can be seen at the ports. The link leaves the locked state one tick after the read whose error crosses the threshold, so `locked` falls and `masked` rises one tick later than before. Reads are three ticks apart, so the next `frame_strobe` still sees `masked` high and `frame_ok` low, as before. A differential simulation ran this receiver and the previous one side by side in the unit testbench (21,414 reads, idle and running senders, errors, host mask, threshold relock, late frames and the arrival sweep) and compared every output on every tick. They differ on exactly two ticks, the fall of `locked` and the rise of `masked` at the threshold relock.
+
+The intermediate versions were slower than the previous receiver. First the combinational `shift_start` and the long target logic of the lanes set the limit, and then the lane commands formed from the full next state, because the next-state logic ended in the command flops:
+
+| Version | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|
+| Relock, `locked` and `link_good` registered | 149.9 MHz | 152.2 MHz | state -> `shift_start` -> lane target |
+| Lane commands from the next state | 148.7 MHz | 147.2 MHz | CRC syndrome -> lane round result -> lane target |
+| Round result selects between kept targets | 159.4 MHz | 150.2 MHz | not recorded |
+| Lane commands from the registered state, `searching` flag | 161.7 MHz | 161.1 MHz | see below |
+
+```
+seed 1: tag -> tag_next -> valid                      6.18 ns, logic 1.48, routing 4.71
+seed 2: lanes[1].away -> next state -> locked         6.21 ns, logic 1.65, routing 4.55
+Info: Max frequency for clock  'clk_sys': 161.13 MHz (PASS at 160.00 MHz)
+```
+
+Reading the state machine for this change showed one more fault, which we did not change. A search time-out moves the lanes to the other start point, but `waited` is not cleared when that step starts, so `search_timeout` is still high on the first tick back in the search and the lanes step back to the first start point. The unit testbench never reaches a search time-out, so this is not covered by any test.
+
+## LUT cost
+
+A receiver took 2,581 comb cells against the estimate of about 1,200. Hierarchical synthesis (`synth_ecp5 -noflatten`, CCU2C counted as two LUTs, before this change) gives:
+
+| Part | LUT4 + 2 CCU2C | FF | Note |
+|---|---|---|---|
+| 7 lanes | 1,506 (216 each) | 588 | word select, sync compares, delay and scan state |
+| CRC-8 tree | 109 | 0 | 76 data bits |
+| controller, buffer read, checks | 715 | 442 | plus 27 DPR16X4 for the 16-entry buffer |
+
+Most of it is function. Each lane keeps its own delay point, target, start and scan bounds, because the lanes are scanned one at a time with a running sender, and the controller holds the lock sequence, the skew search, the centring arithmetic, the error count and the margin. The plan's estimate predates this lock scheme. Three parts were implementation:
+
+- The word select picked 12 bits out of four positions in every lane (about 39 LUTs). A word is the same four-bit slice of three consecutive ticks, so the lane now aligns 4 bits and shifts them into the word (8 more flops, 23 LUTs less per lane). The first two words after `word_end` changes mix two positions, which is harmless because no lane word is used during the search.
+- The delay point counted up and down with two adders and a select. One adder with a step of +1 or -1 saves 3 CCU2C and 3 LUTs per lane.
+- The buffer stored the whole 12-bit tag, of which the low four bits are the entry index. It now stores the upper eight bits and compares eight, one DPR16X4 less.
+
+The kept target nets of the timing change cost up to 12 LUTs per lane, and the registered decisions add a few in the controller. In all the receiver goes from 2,581 to 2,308 comb cells (11% less) and from 1,012 to 1,072 flip-flops:
+
+| Item | Before | After |
+|---|---|---|
+| Logic LUTs | 1,885 | 1,688 |
+| Carry LUTs | 332 | 290 |
+| RAM and RAMW LUTs | 108 + 54 | 104 + 52 |
+| TRELLIS_COMB after packing | 2,581 | 2,308 |
+| TRELLIS_FF | 1,012 | 1,072 |
+| Lane (hierarchical) | 216 | 175 |
+
+The receiver is still about twice the estimate. Reaching it would need a cheaper lock scheme, for example lanes that share one delay offset, which changes the lock function and was not tried.
+
+Not run for these changes: seeds other than 1 and 2, a placed run with real I/O cells, a whole-design run. The unit testbench (`bash tb/units/run.sh link_rx`) passes after every step.
+

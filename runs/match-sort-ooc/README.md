@@ -15,6 +15,8 @@ is missed. The sort was built with the unpaired tables of `model/weights/default
 | ofu_sort | one layer per tick | LUT4 only | 4,498 (3,080 + 536 + 882) | 3,408 | 154.4 | not run |
 | ofu_sort | registered table index, tables moved to 4 EBR by Yosys | LUT4 only | 3,750 (2,908 + 536 + 306) | 3,614 | 159.2 | 163.3 |
 | ofu_sort | as committed, tables in distributed RAM | LUT4 only | 4,483 (3,065 + 536 + 882) | 3,629 | 182.9 | 176.5 |
+| ofu_sort | tables without `ram_style` (top-level commit), 4 DP16KD out of context | LUT4 only | 3,750 (2,908 + 536 + 306) | 3,614 | 159.2 | 163.3 |
+| ofu_sort | key compare as a subtraction borrow, candidate item cleared through the flop reset | LUT4 only | 3,605 (2,699 + 600 + 306) | 3,614 | 159.5 | 156.8 |
 | ofu_match | before, barrels 0 to 2 in one tick | wide LUTs | 5,485 (2,957 + 2,528 + 0) | 1,935 | 135.2 | not run |
 | ofu_match | barrel 0 from the score order, two picks per tick | wide LUTs | 5,679 (3,151 + 2,528 + 0) | 1,938 | 146.1 | 148.8 |
 | ofu_match | same | LUT4 only | 5,258 (2,730 + 2,528 + 0) | 1,938 | 148.3 | 147.3 |
@@ -62,6 +64,40 @@ the pre-sort ends and read three ticks after the engine strobe. Both have sixtee
 same DPR16X4 cells as the four entries before. The sort is now correct for any engine strobe from 12 to
 48 ticks after the match strobe instead of only up to 21 ticks, and the testbench shows it at both ends
 of that range and shows it failing at 11 and 49.
+
+## LUT cost of the sort
+
+The sort was recorded at 4,483 LUT4 against the estimate of 3,000. That figure had the unpaired tables in distributed RAM (882 RAM LUTs). Since commit 4740ba2 the tables carry no `ram_style`, because the top ties their write port off and Yosys cannot map a ROM to distributed RAM. Out of context the write port is live, so Yosys puts the four table copies into 4 DP16KD, which the resource plan does not give the sort. In the whole design they are ROMs built from LUTs.
+
+Hierarchical synthesis (`synth_ecp5 -noflatten`, CCU2C counted as two LUTs) shows where the rest goes:
+
+| Module | Instances | Before, each | After, each | After, all |
+|---|---|---|---|---|
+| sort_exchange | 32 | 100 (86 LUT4, 7 CCU2C) | 88 (72 LUT4, 8 CCU2C) | 2,816 |
+| merger, first layer (keep the higher) | 12 | about 48 | about 48 | about 580 |
+| pt_table, read side | 4 | 62 | 62 | 248 |
+| ofu_sort in all | 1 | 4,670 | 4,274 | |
+
+The compare-exchanges are 80% of the sort, and 72 of the 88 LUTs of each are the record multiplexers (36 bits to each output). That is the function, because every compare-exchange carries the full record with its key. The implementation cost was in the key compare. Yosys split `key(b) > key(a)` into a seven-cell carry chain and an equality tree of 14 more LUTs. Written as the borrow of a 15-bit subtraction it stays on one chain of eight cells. The first layer of the merger keeps its compare as written.
+
+A second change clears an invalid or used candidate's item through the flip-flop reset instead of a gate on the table read (13 LUTs).
+
+| Item | Before | After |
+|---|---|---|
+| Yosys LUT4 (logic + carry + RAM), out of context | 3,750 (2,908 + 536 + 306) | 3,605 (2,699 + 600 + 306) |
+| TRELLIS_COMB after packing | 3,928 | 3,783 |
+| Yosys LUT4 + 2 CCU2C with the tables as ROMs (write port tied off, as in the top) | 3,513 | 3,419 |
+| TRELLIS_FF | 3,614 | 3,614 |
+
+Both seeds of both versions end on the table read from the DP16KD, 4.26 ns from clock to output, then the read bypass and the item register (6.27 to 6.38 ns). The compare-exchange layers are not the limit. This path exists only while the tables are in block RAM:
+
+```
+clk-to-q  4.26  4.26 Source table_copy[0].barrel.lookup.entries.0.0.DOB2
+routing   0.60  6.27 Net read_data[2] (18,15) -> (18,14)
+ERROR: Max frequency for clock 'clk': 159.49 MHz (FAIL at 160.00 MHz)   (seed 1, 156.79 MHz on seed 2)
+```
+
+The sort stays above the estimate. The larger saving left is to share one sorter among the three candidate groups and one merger between the two pre-sort merges, since the pre-sort runs once per crossing and has ticks to spare. That changes the structure the specification describes (three sorters and two mergers) and was not tried.
 
 ## Pair matching
 
@@ -140,5 +176,9 @@ script exits non-zero on a failure.
 - The latency budget table of the specification still gives 5 ticks for the final sort and 1 margin
   tick, and the port list still says 5 ticks for `out_strobe` of the sort.
 - The LUT counts stay above the plan estimates (3,000 for the sort and 4,800 for matching). In matching,
-  2,528 LUTs are carry logic of the 36 window and score units.
+  2,528 LUTs are carry logic of the 36 window and score units. The cause in the sort is given under LUT
+  cost of the sort.
+- Out of context the unpaired tables land in 4 DP16KD, and their read limits the sort to 156.8 and
+  159.5 MHz. Once the register block drives the table write port in the whole design, the same mapping
+  will follow unless the tables are kept in distributed RAM.
 - `ofu_out_link` was not run out of context. No run was made in the full design.
