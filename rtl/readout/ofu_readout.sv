@@ -675,9 +675,20 @@ module ofu_readout #(
     .step (publish_gap_count), .latched (counter_value[5])
   );
 
-  ofu_readout_counter u_rollbacks (
+  // Up to three records can be allocated and not yet published (an event being written, a
+  // truncated record and the next event), and a trigger reset discards all of them at once.
+  logic [1:0] records_pending;
+  logic       reset_seen;
+
+  always_ff @(posedge clk_sys) begin
+    reset_seen <= rst_sys;
+    if (rst_power_sys || rst_sys) records_pending <= '0;
+    else records_pending <= records_pending + 2'(decide_event || decide_one) - 2'(publish);
+  end
+
+  ofu_readout_counter #(.STEP_BITS(2)) u_rollbacks (
     .clk (clk_sys), .rst_power (rst_power_sys), .snapshot (snapshot_sys),
-    .step (rst_sys && allocate_pointer != published_pointer), .latched (counter_value[6])
+    .step ((rst_sys && !reset_seen) ? records_pending : 2'd0), .latched (counter_value[6])
   );
 
   // REGISTERS
