@@ -128,7 +128,7 @@ Register bus
 
 The register bus has one master, the register transport of the host port, and carries one access at a time. Addresses and data are 32 bits wide. Addresses are byte addresses, and every register is a 32-bit word on a 4-byte boundary. Fields not listed in the map read as zero and are ignored on a write.
 
-The address decoder sits in clk_host. Targets in clk_host are reached directly. Targets in clk_sys, in the range 0x0002_0000 to 0x0002_FFFF, are reached through a bridge. The bridge raises a request level with the address, the write flag and the write data held stable, clk_sys executes the access once and raises an acknowledge level with the read data held stable, and the request and acknowledge then return to zero in that order. The bridge answers a bus error without raising the request while the clock and reset controller holds the trigger reset. It answers a bus error after a timeout of 256 clk_host cycles (2.048 µs) when no acknowledge arrives, which happens only when clk_sys stops during the access. A clk_sys access otherwise takes about ten clk_host cycles.
+The address decoder sits in clk_host. Targets in clk_host are reached directly. Targets in clk_sys, in the range 0x0002_0000 to 0x0002_FFFF, are reached through a bridge. The bridge raises a request level with the address, the write flag and the write data held stable, clk_sys executes the access once and raises an acknowledge level with the read data held stable, and the request and acknowledge then return to zero in that order. The bridge answers a bus error without raising the request while the clock and reset controller holds the trigger reset. It answers a bus error after a timeout of 256 clk_host cycles (2.048 µs) when no acknowledge arrives, which happens only when clk_sys stops during the access. A clk_sys access otherwise takes about 15 clk_host cycles.
 
 Every access ends with one of these results, which the transport returns as the status of the operation.
 
@@ -211,6 +211,8 @@ The controller and its start-up procedure are described in the specification, se
    "0x0000_0118", "TRIGGER_RESET_COUNT", "trigger resets of any cause", "31:0", "0", "RO", "P"
    "0x0000_011C", "PHASE_CORRECTION_COUNT", "starts that needed a phase correction", "31:0", "0", "RO", "P"
 
+CONTROLLER_STATUS.trigger reset held stays set for 16 clk_host cycles after the controller releases the trigger reset, so that clk_sys is out of reset when the bit clears and an access made in the first cycle after that is executed. Crossing clock present means the trigger PLL is locked and the clk_sys heartbeat is seen. PHASE_MEASURED bit 18 is set on a rising edge of the phase-loss level of the measurement. The controller counters and PACKET_COUNTER are latched at the snapshot like the other counters.
+
 A TRIGGER_RESET command runs the restart sequence of Clocks and start-up. A command while the trigger reset is already held has no further effect. A HOST_RESET command takes effect after the reply to its request has left the MAC (see Register transport packets).
 
 Ethernet and MDIO, clk_host
@@ -248,7 +250,7 @@ Ethernet and MDIO, clk_host
    "", "", "busy", "31", "0", "RO", "P, H"
    "0x0000_0288", "MDIO_DIVIDER", "MDC period in clk_host cycles, divided by 2", "7:0", "25", "RW", "P"
 
-The receive counters are kept in clk_rx and reach clk_host as Gray-coded values, so they lag the receive side by up to four clk_host cycles. A write to MDIO_COMMAND starts a clause-22 transaction and is refused while MDIO_STATUS.busy is set. A write of less than 25 to MDIO_DIVIDER is refused. A PHY_RESET command holds ``phy_reset_n`` low for 10 ms, starting after the reply to its request has left the MAC. ``phy_reset_n`` is also held low for the first 10 ms after power-on. A write to MAC_ADDRESS_HIGH, MAC_ADDRESS_LOW or IP_ADDRESS takes effect after the reply to its request has left the MAC, so that reply still carries the old addresses.
+The receive counters are kept in clk_rx and reach clk_host as Gray-coded values, so they lag the receive side by up to eight clk_host cycles (one clk_rx cycle for the Gray register, two synchronizer flops and three decode registers). A write to MDIO_COMMAND starts a clause-22 transaction and is refused while MDIO_STATUS.busy is set. A write of less than 25 to MDIO_DIVIDER is refused. A PHY_RESET command holds ``phy_reset_n`` low for 10 ms, starting after the reply to its request has left the MAC. ``phy_reset_n`` is also held low for the first 10 ms after power-on. A write to MAC_ADDRESS_HIGH, MAC_ADDRESS_LOW or IP_ADDRESS takes effect after the reply to its request has left the MAC, so that reply still carries the old addresses.
 
 The default MAC address is locally administered. The host sets the board's own addresses after power-on, reaching it at the default IP address.
 
@@ -317,7 +319,7 @@ Spy and playback, clk_host
    "", "", "run acknowledged by clk_sys", "1", "0", "RO", "P"
    "", "", "last run ended by a trigger reset", "2", "0", "RO", "P"
 
-A run hands the memories from the host to clk_sys and back with two levels. The host sets SPY_RUN, and from that cycle on the host port refuses every memory access. clk_sys starts a run on a rising edge of the synchronized request, raises its acknowledge, plays and captures 512 crossings, and then raises a done level. clk_host clears SPY_RUN when it sees done, and clk_sys drops both levels when it sees the request low. SPY_RUN_STATUS.idle is set while SPY_RUN is 0 and the acknowledge seen in clk_host is 0. The host may clear SPY_RUN at any time to abort a run. When the controller holds the trigger reset while SPY_RUN is set, clk_host clears SPY_RUN and sets bit 2 of SPY_RUN_STATUS, which a new run clears. Because clk_sys loads the last value of its request receiver from its input while in reset, it never starts a run from a request level that was already high during its reset.
+A run hands the memories from the host to clk_sys and back with two levels. The host sets SPY_RUN, and from that cycle on the host port refuses every memory access. clk_sys starts a run on a rising edge of the synchronized request, raises its acknowledge, plays and captures 512 crossings, and then raises a done level. clk_host clears SPY_RUN when it sees done, and clk_sys drops both levels when it sees the request low. SPY_RUN_STATUS.idle is set while SPY_RUN is 0 and the acknowledge seen in clk_host is 0. The host may clear SPY_RUN at any time to abort a run. When the controller holds the trigger reset while SPY_RUN is set, clk_host clears SPY_RUN and sets bit 2 of SPY_RUN_STATUS, which a new run clears. Because clk_sys loads the last value of its request receiver from its input while in reset, it never starts a run from a request level that was already high during its reset. The host sets SPY_RUN only while SPY_RUN_STATUS.idle is set: a write of 1 while the done level of the last run is still seen is cleared again with that run.
 
 The memories are reached through the second port of their EBR on clk_host. Every access to the windows below is refused unless SPY_RUN_STATUS.idle is set.
 
@@ -401,7 +403,7 @@ From here on all registers are in clk_sys and are reached through the bridge. Wh
    "0x0002_0010", "BC_RESETS", "bunch-counter resets", "31:0", "0", "RO", "P"
    "0x0002_0014", "EV_RESETS", "event-counter resets", "31:0", "0", "RO", "P"
    "0x0002_0018", "L1_ACCEPTS", "Level-1 accepts sampled", "31:0", "0", "RO", "P"
-   "0x0002_001C", "ORBIT_ERRORS", "bunch-counter resets away from bunch ORBIT-1", "31:0", "0", "RO", "P"
+   "0x0002_001C", "ORBIT_ERRORS", "bunch-counter resets away from bunch ORBIT-1, not counting the first after a trigger reset", "31:0", "0", "RO", "P"
 
 Links, clk_sys
 ~~~~~~~~~~~~~~
@@ -421,7 +423,7 @@ Link ``k`` (0 to 3) has its block at ``0x0002_0100 + 0x40 * k``. Lock, relock an
    "0x10", "CRC_ERRORS", "frames with a bad CRC", "31:0", "0", "RO", "P"
    "0x14", "BUNCH_ERRORS", "frames with a wrong bunch number", "31:0", "0", "RO", "P"
    "0x18", "MISSING_FRAMES", "alignment reads without a frame", "31:0", "0", "RO", "P"
-   "0x1C", "RELOCKS", "locks gained after a loss of lock", "31:0", "0", "RO", "P"
+   "0x1C", "RELOCKS", "locks gained after the first lock since power-on, including the lock after a trigger reset", "31:0", "0", "RO", "P"
 
 Matching and engines, clk_sys
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,7 +465,7 @@ Readout builder, clk_sys
    "0x0002_031C", "TRUNCATED_RECORDS", "header-only records written", "31:0", "0", "RO", "P"
    "0x0002_0320", "GAP_RECORDS", "gap records written", "31:0", "0", "RO", "P"
    "0x0002_0324", "GAP_ACCEPTS", "accepts counted in gap records", "31:0", "0", "RO", "P"
-   "0x0002_0328", "ROLLBACKS", "partial events discarded by a trigger reset", "31:0", "0", "RO", "P"
+   "0x0002_0328", "ROLLBACKS", "unpublished records of any type discarded by a trigger reset", "31:0", "0", "RO", "P"
 
 A write to ACCEPT_LATENCY is refused while the readout is enabled and when the value is outside 18 to 447. The range is derived in the specification, section Readout.
 
@@ -672,7 +674,7 @@ Monitoring snapshot
 
 A write to SNAPSHOT increments the request number. The number is Gray-coded across the clock crossings, and each domain latches all its counters on the tick on which it first sees the new number. clk_host latches its own counters and the synchronized clk_rx counters together and updates SNAPSHOT_STATUS bits 15:8, and clk_sys latches its counters and updates SNAPSHOT_DONE_SYS. The host polls until both equal the request number and then reads the counters.
 
-A counter latched on tick ``t`` holds the events of every tick before ``t``. An event on tick ``t`` itself is counted after the latch and appears in the next snapshot. A clk_rx event reaches the clk_host copy up to four clk_host cycles after it happened, and it is in the snapshot only if it arrived before the latch tick. Two SNAPSHOT commands in quick succession can give one latch, and the done numbers show which number was latched. While clk_sys is in reset its receiver follows the request number without latching, so a request made during a trigger reset is not latched in clk_sys and SNAPSHOT_DONE_SYS stays behind. The host then repeats the command.
+A counter latched on tick ``t`` holds the events of every tick before ``t``. An event on tick ``t`` itself is counted after the latch and appears in the next snapshot. A clk_rx event reaches the clk_host copy up to eight clk_host cycles after it happened, and it is in the snapshot only if it arrived before the latch tick. Two SNAPSHOT commands in quick succession can give one latch, and the done numbers show which number was latched. While clk_sys is in reset its receiver follows the request number without latching, so a request made during a trigger reset is not latched in clk_sys and SNAPSHOT_DONE_SYS stays behind. The host then repeats the command.
 
 Order of requests
 -----------------

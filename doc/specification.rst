@@ -156,7 +156,7 @@ Crossing-rate logic runs on clk_sys with a tick phase of 0, 1 or 2. The bunch co
 Clocks and start-up
 -------------------
 
-The trigger clocks are derived from the crossing clock. Its pair enters the ULC GPLL input of bank 7 and drives the trigger PLL, which multiplies it by 6 to 240 MHz. The PLL output reaches the left edge clock (banks 6 and 7) through an ECLKSYNCB, and the right edge clock (banks 2 and 3) through an ECLKBRIDGECS and a second ECLKSYNCB. One CLKDIVF on the left divides the left edge clock by 2 into clk_sys. clk_sys is the SCLK of every IDDRX2F and ODDRX2F on both sides and clocks all trigger logic. The host PLL multiplies the 25 MHz oscillator by 5 into clk_host.
+The trigger clocks are derived from the crossing clock. Its pair enters the ULC GPLL input of bank 7 and drives the trigger PLL, which multiplies it by 6 to 240 MHz. The PLL output reaches the left edge clock (banks 6 and 7) through an ECLKSYNCB, and the right edge clock (banks 2 and 3) through an ECLKBRIDGECS and a second ECLKSYNCB. One CLKDIVF on the left divides the left edge clock by 2 into clk_sys. clk_sys is the SCLK of every IDDRX2F and ODDRX2F on both sides and clocks all trigger logic. The host PLL multiplies the 25 MHz oscillator by 5 into clk_host on CLKOP, and gives the RGMII transmit clock on CLKOS, with the same divider and a phase one VCO period and two eighths (1.6 + 0.4 ns) behind CLKOP. clk_rx is RXC from its primary clock pin.
 
 .. list-table:: Clock generation
    :header-rows: 1
@@ -857,7 +857,7 @@ The event FIFO keeps one word free for a gap record at all times. With ``F`` the
 
 Rule 2 keeps the queue from overflowing. At most four accepts arrive during the 11 ticks of an event, so with at most 12 entries behind the head there is always room for them, and when more are waiting a truncated record empties the head in one tick. Whole records and truncated records always leave the reserved word, so a pending gap reaches the FIFO as soon as the accepts stop, even while the sender is stalled. A gap record is always written before any record of a later accept, so event numbers only increase along the stream. Every accept that is seen while the readout is enabled ends in exactly one record: a whole event, a truncated record or the range of one gap record. Accepts that a trigger reset removes from the queue, the gap state or a partial event leave a jump in the event numbers.
 
-With the event FIFO free, a burst of accepts on consecutive crossings gives whole events for the first 18 accepts and truncated records after that. Accepts spaced by four crossings or more (12 ticks, against 11 per event) are kept up with indefinitely by the builder, and then the FIFO and the sender set the limit.
+With the event FIFO free, a burst of accepts on consecutive crossings gives whole events for the first five accepts. The sixth finds 13 accepts waiting behind it and gets a truncated record. While the burst lasts, rule 2 then gives one whole event in every five accepts (an event of 11 ticks and four truncated records of one tick take 15 ticks, the time of five accepts), and the accepts still waiting when it ends get whole events. A burst of 20 gives 19 whole events and one truncated record. Accepts spaced by four crossings or more (12 ticks, against 11 per event) are kept up with indefinitely by the builder, and then the FIFO and the sender set the limit.
 
 Event FIFO
 ~~~~~~~~~~
@@ -907,7 +907,7 @@ Rates and margins
      - at most 12.3 µs
      - one frame of 1,538 bytes on the wire
 
-At 100 kHz the link is loaded to 22% and the sender is busy 22% of the time. The FIFO therefore holds less than one event on average, and truncated records appear only when the sender is held off (SENDER_CONTROL cleared or the link down) for more than about 460 µs, or in bursts of more than 18 accepts on consecutive crossings.
+At 100 kHz the link is loaded to 22% and the sender is busy 22% of the time. The FIFO therefore holds less than one event on average, and truncated records appear only when the sender is held off (SENDER_CONTROL cleared or the link down) for more than about 460 µs, or in bursts of more than five accepts on consecutive crossings.
 
 Spy and playback
 ----------------
@@ -1038,6 +1038,14 @@ The host port runs on clk_host, with its receive side on clk_rx. It has these pa
 - An MDIO master (clause 22, 2.5 MHz) and the PHY reset.
 
 Packet formats, addresses and counters are in the interface document. The register bus and the bridge are described there too.
+
+We fixed the following details of the host port, which the interface document leaves open:
+
+- Every IPv4 packet sent has identification 0, DF set, TOS 0 and TTL 64. The echo reply checksum is updated from the request's as in RFC 1624. An ARP reply goes to the sender addresses of its request.
+- When several frames wait, the transmitter sends a register reply first, then an ARP reply, then an echo reply, then a readout packet. A frame in progress is never interrupted.
+- RX_FRAMES counts every frame of legal length with a good FCS, including frames then dropped for lack of receive FIFO space, so RX_DROPPED is a subset of it. A frame with RX_ER counts as an FCS error. Runts and giants are dropped without a count.
+- While a host reset is pending the receiver takes no new frame from the receive FIFO and the sender starts no packet, and a packet that was prepared but not started is given up. The receive FIFO rewinds its read side to the start of a frame that was being read when a host reset started, so that frame is delivered again from its first byte after the reset.
+- An MDIO transaction keeps MDIO_STATUS.busy for 65 MDC cycles, one more than the frame, so the PHY has released MDIO before the next command drives it.
 
 Register transport
 ------------------
@@ -1203,7 +1211,7 @@ Every signal that crosses between clocks is listed here with its synchronizer an
      - pair under 2.0 ns
    * - 2
      - clk_host, clk_sys
-     - bridge address, write flag and write data, 65 bits
+     - bridge offset, write flag and write data, 49 bits
      - held stable from the request until the acknowledge is seen
      - every bit under 8.3 ns
    * - 3
@@ -1213,7 +1221,7 @@ Every signal that crosses between clocks is listed here with its synchronizer an
      - pair under 2.0 ns
    * - 4
      - clk_sys, clk_host
-     - bridge read data, 32 bits
+     - bridge read data and result code, 34 bits
      - held stable from the acknowledge until the request is low
      - every bit under 8.0 ns
    * - 5
@@ -1460,7 +1468,7 @@ The PHY runs in its delay mode and puts RXC in the middle of the data, with data
      - 0.2
      - 0.1 ns each side
 
-The release run reads the routed RXC insertion delay and the data input delays from the router and fails when the residual exceeds ±0.5 ns.
+RXD and RX_CTL pass a DELAYG in USER_DEFINED mode with 59 taps. The SCLK_ZEROHOLD mode gives the same 59 taps to nextpnr, but the synthesis flow writes DEL_VALUE 0 on every DELAYG, and nextpnr then uses the 0 instead of the mode's own value, so the value is set explicitly. The release run reads the routed RXC insertion delay and the data input delays from the router and fails when the residual exceeds ±0.5 ns.
 
 MDIO
 ~~~~

@@ -14,3 +14,7 @@ lint_off -file "*tb/primitives/*"
 
 // The trigger PLL has no second output.
 lint_off -rule PINMISSING -file "*rtl/clock/ofu_clocking.sv" -match "*CLK1*"
+
+// The controller's reset levels are clk_host registers that clk_host logic reads as levels and
+// the reset synchronizers of the other domains use as asynchronous resets.
+lint_off -rule SYNCASYNCNET -file "*rtl/top/ofu_top.sv" -match "*ofu_top.*_reset*"

@@ -10,6 +10,15 @@ mkdir -p "$out"
 python3 model/ofu/weight_image.py model/weights/default.json "$out/weights"
 python3 flow/units/unpaired_tables.py model/weights/default.json "$out/tables"
 
+# BUILD IDENTIFICATION
+# A clean export has no repository, so the release passes the commit in OFU_COMMIT.
+commit=${OFU_COMMIT:-$(git -C "$root" rev-parse --short=8 HEAD 2>/dev/null || echo 00000000)}
+modified=0
+if git -C "$root" rev-parse --git-dir > /dev/null 2>&1; then
+  git -C "$root" diff --quiet HEAD -- rtl || modified=1
+fi
+commit_value=$(printf '%d' "0x$commit")
+
 # SOURCES
 # Vendor cells with parameters are declared to slang from the installed cells_bb.v,
 # and CCU2C from the engine's own declaration, so that no parameter is dropped.
@@ -18,7 +27,7 @@ packages=$(ls "$root"/rtl/*/*_pkg.sv | tr '\n' ' ')
 sources=$(ls "$root"/rtl/*/*.sv | grep -v '_pkg\.sv$' | tr '\n' ' ')
 cat > "$out/read.ys" <<EOF_READ
 read_verilog -lib +/ecp5/cells_sim.v
-read_slang --blackboxed-module CCU2C -v $datdir/ecp5/cells_bb.v --top ofu_top -G INIT_DIR="$out/weights" -G BARREL_TABLE_FILE="$out/tables/unpaired_barrel.hex" -G ENDCAP_TABLE_FILE="$out/tables/unpaired_endcap.hex" $packages $sources
+read_slang --blackboxed-module CCU2C -v $datdir/ecp5/cells_bb.v --top ofu_top -G BUILD_COMMIT=$commit_value -G BUILD_MODIFIED=$modified -G INIT_DIR="$out/weights" -G BARREL_TABLE_FILE="$out/tables/unpaired_barrel.hex" -G ENDCAP_TABLE_FILE="$out/tables/unpaired_endcap.hex" $packages $sources
 EOF_READ
 
 # SYNTHESIS

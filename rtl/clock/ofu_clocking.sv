@@ -15,6 +15,7 @@ module ofu_clocking (
   output logic clk_edge_right,          // banks 2 and 3
   output logic clk_sys,                 // gearing SCLK of both sides and all trigger logic
   output logic clk_host,
+  output logic clk_host_90,             // clk_host 2.0 ns later, RGMII TXC only
 
   // STATUS
   output logic trigger_locked,
@@ -102,7 +103,8 @@ module ofu_clocking (
   );
 
   // HOST PLL, 25 MHZ TO 125 MHZ
-  (* FREQUENCY_PIN_CLKI = "25.000000", FREQUENCY_PIN_CLKOP = "125.000000", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
+  // CLKOS is delayed by one VCO period and two eighths, 1.6 + 0.4 ns, against CLKOP.
+  (* FREQUENCY_PIN_CLKI = "25.000000", FREQUENCY_PIN_CLKOP = "125.000000", FREQUENCY_PIN_CLKOS = "125.000000", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
   EHXPLLL #(
     .PLLRST_ENA      ("DISABLED"),
     .INTFB_WAKE      ("DISABLED"),
@@ -118,6 +120,10 @@ module ofu_clocking (
     .CLKOP_CPHASE    (4),
     .CLKOP_FPHASE    (0),
     .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (5),
+    .CLKOS_CPHASE    (5),
+    .CLKOS_FPHASE    (2),
+    .CLKOS_ENABLE    ("ENABLED"),
     .FEEDBK_PATH     ("CLKOP"),
     .PLL_LOCK_MODE   (0)
   ) u_host_pll (
@@ -136,7 +142,7 @@ module ofu_clocking (
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (host_pll_out),
-    .CLKOS        (),
+    .CLKOS        (clk_host_90),
     .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (host_locked),

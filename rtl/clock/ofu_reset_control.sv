@@ -6,7 +6,8 @@ module ofu_reset_control #(
   parameter int LOCK_TIMEOUT_CYCLES    = 2097152,  // 16.8 ms, then the PLL is reset again
   parameter int GEAR_STEP_CYCLES       = 16,
   parameter int MEASURE_TIMEOUT_CYCLES = 131072,   // 1.05 ms
-  parameter int HEARTBEAT_TIMEOUT      = 64        // 512 ns without a clk_sys heartbeat edge
+  parameter int HEARTBEAT_TIMEOUT      = 64,       // 512 ns without a clk_sys heartbeat edge
+  parameter int RX_HEARTBEAT_TIMEOUT   = 64        // 512 ns without a clk_rx heartbeat edge
 ) (
   input  logic        clk_host,
   input  logic        host_locked,       // asynchronous
@@ -14,6 +15,9 @@ module ofu_reset_control #(
   input  logic        heartbeat,         // clk_sys, toggles every 8 ticks
   input  logic        phase_done,        // clk_sys level
   input  logic        phase_lost,        // clk_sys level
+  input  logic        phase_corrected,   // clk_sys level
+  input  logic        rx_heartbeat,      // clk_rx, toggles every 8 cycles
+  input  logic        rx_link_up,        // clk_rx level
   input  logic        host_reset_request,     // clk_host, one cycle
   input  logic        trigger_reset_request,  // clk_host, one cycle
 
@@ -22,6 +26,7 @@ module ofu_reset_control #(
   output logic        rst_host      = 1'b1,   // clk_host, power-on or host command
   output logic        trigger_reset = 1'b1,   // to the clk_sys reset synchronizer
   output logic        measure_reset = 1'b1,   // to the phase measurement reset synchronizer
+  output logic        receive_reset = 1'b1,   // to the clk_rx reset synchronizer
 
   // TRIGGER CLOCK CONTROL
   output logic        pll_reset     = 1'b1,
@@ -31,9 +36,18 @@ module ofu_reset_control #(
   // STATUS
   output logic [2:0]  state,
   output logic        trigger_running,
-  output logic [15:0] clock_loss_count,
-  output logic [15:0] trigger_reset_count,
-  output logic [15:0] start_failure_count
+  output logic        host_pll_locked,
+  output logic        trigger_pll_locked,
+  output logic        clock_present,
+  output logic        heartbeat_present,
+  output logic        phase_passed,
+  output logic        phase_failed,
+  output logic        receive_clock_present,
+  output logic        receive_link_up,
+  output logic [31:0] clock_loss_count,
+  output logic [31:0] trigger_reset_count,
+  output logic [31:0] start_failure_count,
+  output logic [31:0] phase_correction_count
 );
 
   typedef enum logic [2:0] {
@@ -56,11 +70,16 @@ module ofu_reset_control #(
   logic heartbeat_sync;
   logic phase_done_sync;
   logic phase_lost_sync;
+  logic phase_corrected_sync;
+  logic rx_heartbeat_sync;
+  logic rx_link_up_sync;
 
-  sync_level #(.WIDTH(5)) u_sync (
+  sync_level #(.WIDTH(8)) u_sync (
     .clk (clk_host),
-    .d   ({host_locked, trigger_locked, heartbeat, phase_done, phase_lost}),
-    .q   ({host_locked_sync, trigger_locked_sync, heartbeat_sync, phase_done_sync, phase_lost_sync})
+    .d   ({host_locked, trigger_locked, heartbeat, phase_done, phase_lost, phase_corrected,
+           rx_heartbeat, rx_link_up}),
+    .q   ({host_locked_sync, trigger_locked_sync, heartbeat_sync, phase_done_sync, phase_lost_sync,
+           phase_corrected_sync, rx_heartbeat_sync, rx_link_up_sync})
   );
 
   // POWER-ON RESET
@@ -99,15 +118,37 @@ module ofu_reset_control #(
   logic clock_lost;
   assign clock_lost = !trigger_locked_sync || heartbeat_lost;
 
+  // RECEIVE RESET
+  // The clk_rx heartbeat starts out as lost, so RXC must be seen before the receive reset is
+  // released.
+  logic       rx_heartbeat_last;
+  logic [6:0] rx_heartbeat_age;
+  logic       rx_heartbeat_lost;
+
+  assign rx_heartbeat_lost = rx_heartbeat_age >= 7'(RX_HEARTBEAT_TIMEOUT);
+
+  always_ff @(posedge clk_host) begin
+    rx_heartbeat_last <= rx_heartbeat_sync;
+    if (rst_power)
+      rx_heartbeat_age <= 7'(RX_HEARTBEAT_TIMEOUT);
+    else if (rx_heartbeat_sync != rx_heartbeat_last)
+      rx_heartbeat_age <= '0;
+    else if (!rx_heartbeat_lost)
+      rx_heartbeat_age <= rx_heartbeat_age + 1'b1;
+
+    receive_reset <= rst_power || rx_heartbeat_lost || !rx_link_up_sync;
+  end
+
   // SEQUENCE
   always_ff @(posedge clk_host) begin
     if (rst_power) begin
       current             <= POWER_ON;
       timer               <= '0;
       lock_timer          <= '0;
-      clock_loss_count    <= '0;
-      trigger_reset_count <= '0;
-      start_failure_count <= '0;
+      clock_loss_count       <= '0;
+      trigger_reset_count    <= '0;
+      start_failure_count    <= '0;
+      phase_correction_count <= '0;
     end else begin
       timer <= timer + 1'b1;
 
@@ -167,6 +208,7 @@ module ofu_reset_control #(
           end else if (phase_done_sync) begin
             current <= RUN;
             timer   <= '0;
+            if (phase_corrected_sync) phase_correction_count <= phase_correction_count + 1'b1;
           end
         end
 
@@ -200,5 +242,15 @@ module ofu_reset_control #(
 
   assign state           = current;
   assign trigger_running = current == RUN;
+
+  // STATUS
+  assign host_pll_locked       = host_locked_sync;
+  assign trigger_pll_locked    = trigger_locked_sync;
+  assign clock_present         = !clock_lost;
+  assign heartbeat_present     = !heartbeat_lost;
+  assign phase_passed          = phase_done_sync;
+  assign phase_failed          = phase_lost_sync;
+  assign receive_clock_present = !rx_heartbeat_lost;
+  assign receive_link_up       = rx_link_up_sync;
 
 endmodule

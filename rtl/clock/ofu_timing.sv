@@ -17,7 +17,9 @@ module ofu_timing #(
   output logic        read_strobe,
   output logic [11:0] read_bunch,
   output logic        l1_accept,
-  output logic        ev_reset
+  output logic        ev_reset,
+  output logic        bc_reset,          // one tick per sampled bunch-counter reset
+  output logic        orbit_error        // a bunch-counter reset away from bunch ORBIT-1
 );
 
   // I/O FLOPS
@@ -82,6 +84,12 @@ module ofu_timing #(
                                                       : next_bunch + 12'(ORBIT - READ_OFFSET);
   end
 
+  // A load in step with the count comes on the last tick of bunch ORBIT-1. The first load
+  // after a trigger reset has no count to be in step with, so it is never an error.
+  logic out_of_step;
+
+  assign out_of_step = !(phase == 2'd2 && bunch == 12'(ORBIT - 1));
+
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
       phase        <= '0;
@@ -90,6 +98,8 @@ module ofu_timing #(
       timing_valid <= 1'b0;
       read_strobe  <= 1'b0;
       read_bunch   <= '0;
+      bc_reset     <= 1'b0;
+      orbit_error  <= 1'b0;
     end else begin
       phase        <= next_phase;
       bunch        <= next_bunch;
@@ -97,6 +107,8 @@ module ofu_timing #(
       timing_valid <= timing_valid || load_zero;
       read_strobe  <= (timing_valid || load_zero) && next_phase == 2'd0;
       if (next_phase == 2'd0) read_bunch <= next_read_bunch;
+      bc_reset     <= load_zero;
+      orbit_error  <= load_zero && timing_valid && out_of_step;
     end
   end
 

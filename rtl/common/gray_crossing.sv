@@ -5,7 +5,7 @@ module gray_crossing #(
   input  logic             clk_source,
   input  logic [WIDTH-1:0] source_value,       // binary, registered in the source domain
   input  logic             clk_destination,
-  output logic [WIDTH-1:0] destination_value = '0  // binary, four destination cycles behind
+  output logic [WIDTH-1:0] destination_value = '0  // binary, five destination cycles behind
 );
 
   // SOURCE
@@ -41,8 +41,13 @@ module gray_crossing #(
     for (int g = 0; g < GROUPS; g++) group_parity[g] <= ^gray_padded[4 * g +: 4];
   end
 
+  logic [GROUPS-1:0] suffix_parity = '0;
+  logic [WIDTH-1:0]  nibble_delayed = '0;
+
   always_ff @(posedge clk_destination) begin
-    for (int i = 0; i < WIDTH; i++) destination_value[i] <= nibble_prefix[i] ^ ^(group_parity >> (i / 4 + 1));
+    for (int g = 0; g < GROUPS; g++) suffix_parity[g] <= ^(group_parity >> (g + 1));
+    nibble_delayed <= nibble_prefix;
+    for (int i = 0; i < WIDTH; i++) destination_value[i] <= nibble_delayed[i] ^ suffix_parity[i / 4];
   end
 
 endmodule

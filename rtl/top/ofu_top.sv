@@ -3,11 +3,14 @@ module ofu_top
   import ofu_pkg::*;
 #(
   parameter int    ORBIT                = 3564,
-  parameter string INIT_DIR             = "",       // engine weight images
-  parameter string BARREL_TABLE_FILE    = "",       // unpaired pt tables
-  parameter string ENDCAP_TABLE_FILE    = "",
+  parameter        INIT_DIR             = "",       // engine weight images
+  parameter        BARREL_TABLE_FILE    = "",       // unpaired pt tables
+  parameter        ENDCAP_TABLE_FILE    = "",
   parameter int    LOCK_TIMEOUT_CYCLES  = 2097152,
-  parameter int    LOCK_STABLE_CYCLES   = 1024
+  parameter int    LOCK_STABLE_CYCLES   = 1024,
+  parameter int    PHY_RESET_CYCLES     = 1250000,  // 10 ms of clk_host
+  parameter logic [31:0] BUILD_COMMIT   = 32'h0000_0000,
+  parameter logic        BUILD_MODIFIED = 1'b0
 ) (
   // LINKS
   input  logic [27:0] link_in,
@@ -44,6 +47,8 @@ module ofu_top
   logic clk_edge_right;
   logic clk_sys;
   logic clk_host;
+  logic clk_host_90;
+  logic clk_rx;
   logic trigger_locked;
   logic host_locked;
   logic pll_reset;
@@ -62,59 +67,18 @@ module ofu_top
     .clk_edge_right (clk_edge_right),
     .clk_sys        (clk_sys),
     .clk_host       (clk_host),
+    .clk_host_90    (clk_host_90),
     .trigger_locked (trigger_locked),
     .host_locked    (host_locked)
   );
 
-  // HOST SETTINGS
-  // Register stub with the power-on values of the interface document. Only the
-  // host port writes them, and it does not exist yet.
-  logic        rst_power;
-  logic        rst_host;
-  logic [6:0]  setting_phi_window;
-  logic [4:0]  setting_eta_window;
-  logic [3:0]  setting_mask_force;
-  logic [15:0] setting_error_threshold;
-  logic        setting_requested_bank;
-  logic [13:0] setting_phase_expected;
-  logic [11:0] setting_phase_tolerance;
-  logic [1:0]  setting_timing_config;
-  logic        host_reset_request;
-  logic        trigger_reset_request;
-  logic        weight_write;
-  logic [4:0]  weight_ebr;
-  logic [6:0]  weight_address;
-  logic [35:0] weight_data;
-  logic        table_write;
-  logic        table_endcap;
-  logic [6:0]  table_index;
-  logic [8:0]  table_data;
-
-  always_ff @(posedge clk_host) begin
-    if (rst_power) begin
-      setting_phi_window      <= PHI_WINDOW_DEFAULT;
-      setting_eta_window      <= ETA_WINDOW_DEFAULT;
-      setting_mask_force      <= '0;
-      setting_error_threshold <= 16'd16;
-      setting_requested_bank  <= 1'b0;
-      setting_phase_expected  <= 14'd4167;
-      setting_phase_tolerance <= 12'd400;
-      setting_timing_config   <= 2'd1;
-    end
-  end
-
-  assign host_reset_request    = 1'b0;
-  assign trigger_reset_request = 1'b0;
-  assign weight_write          = 1'b0;
-  assign weight_ebr            = '0;
-  assign weight_address        = '0;
-  assign weight_data           = '0;
-  assign table_write           = 1'b0;
-  assign table_endcap          = 1'b0;
-  assign table_index           = '0;
-  assign table_data            = '0;
+  assign clk_rx = rgmii_rxc;
 
   // CLOCK AND RESET CONTROL
+  logic        rst_power;
+  logic        rst_host;
+  logic        host_reset_request;
+  logic        trigger_reset_request;
   logic        heartbeat;
   logic        phase_done;
   logic        phase_lost;
@@ -122,36 +86,61 @@ module ofu_top
   logic [13:0] phase_edge_ps;
   logic        trigger_reset;
   logic        measure_reset;
+  logic        receive_reset;
   logic [2:0]  controller_state;
   logic        trigger_running;
-  logic [15:0] clock_loss_count;
-  logic [15:0] trigger_reset_count;
-  logic [15:0] start_failure_count;
+  logic        host_pll_locked;
+  logic        trigger_pll_locked;
+  logic        clock_present;
+  logic        heartbeat_present;
+  logic        phase_passed;
+  logic        phase_failed;
+  logic        receive_clock_present;
+  logic        receive_link_up;
+  logic [31:0] clock_loss_count;
+  logic [31:0] trigger_reset_count;
+  logic [31:0] start_failure_count;
+  logic [31:0] phase_correction_count;
+  logic        rx_heartbeat;
+  logic        rx_link_up;
 
   ofu_reset_control #(
     .LOCK_TIMEOUT_CYCLES (LOCK_TIMEOUT_CYCLES),
     .LOCK_STABLE_CYCLES  (LOCK_STABLE_CYCLES)
   ) u_reset_control (
-    .clk_host              (clk_host),
-    .host_locked           (host_locked),
-    .trigger_locked        (trigger_locked),
-    .heartbeat             (heartbeat),
-    .phase_done            (phase_done),
-    .phase_lost            (phase_lost),
-    .host_reset_request    (host_reset_request),
-    .trigger_reset_request (trigger_reset_request),
-    .rst_power             (rst_power),
-    .rst_host              (rst_host),
-    .trigger_reset         (trigger_reset),
-    .measure_reset         (measure_reset),
-    .pll_reset             (pll_reset),
-    .eclk_stop             (eclk_stop),
-    .clkdiv_reset          (clkdiv_reset),
-    .state                 (controller_state),
-    .trigger_running       (trigger_running),
-    .clock_loss_count      (clock_loss_count),
-    .trigger_reset_count   (trigger_reset_count),
-    .start_failure_count   (start_failure_count)
+    .clk_host               (clk_host),
+    .host_locked            (host_locked),
+    .trigger_locked         (trigger_locked),
+    .heartbeat              (heartbeat),
+    .phase_done             (phase_done),
+    .phase_lost             (phase_lost),
+    .phase_corrected        (phase_corrected),
+    .rx_heartbeat           (rx_heartbeat),
+    .rx_link_up             (rx_link_up),
+    .host_reset_request     (host_reset_request),
+    .trigger_reset_request  (trigger_reset_request),
+    .rst_power              (rst_power),
+    .rst_host               (rst_host),
+    .trigger_reset          (trigger_reset),
+    .measure_reset          (measure_reset),
+    .receive_reset          (receive_reset),
+    .pll_reset              (pll_reset),
+    .eclk_stop              (eclk_stop),
+    .clkdiv_reset           (clkdiv_reset),
+    .state                  (controller_state),
+    .trigger_running        (trigger_running),
+    .host_pll_locked        (host_pll_locked),
+    .trigger_pll_locked     (trigger_pll_locked),
+    .clock_present          (clock_present),
+    .heartbeat_present      (heartbeat_present),
+    .phase_passed           (phase_passed),
+    .phase_failed           (phase_failed),
+    .receive_clock_present  (receive_clock_present),
+    .receive_link_up        (receive_link_up),
+    .clock_loss_count       (clock_loss_count),
+    .trigger_reset_count    (trigger_reset_count),
+    .start_failure_count    (start_failure_count),
+    .phase_correction_count (phase_correction_count)
   );
 
   logic rst_sys;
@@ -186,22 +175,58 @@ module ofu_top
     .reset_out (rst_measure)
   );
 
+  logic rst_rx;
+
+  ofu_reset_sync u_rst_rx_sync (
+    .clk       (clk_rx),
+    .reset_in  (receive_reset),
+    .reset_out (rst_rx)
+  );
+
+  // POWER-ON IN CLK_SYS AND CLK_RX
+  // Neither clock runs while rst_power is asserted (the trigger PLL is held in reset and the PHY
+  // too), so the power-on reset of these domains comes from flops preset by the configuration
+  // and lasts their first four edges.
+  logic [3:0] power_sys = 4'b1111;
+  logic [3:0] power_rx  = 4'b1111;
+  logic       rst_power_sys;
+  logic       rst_power_rx;
+
+  always_ff @(posedge clk_sys) power_sys <= {power_sys[2:0], 1'b0};
+  always_ff @(posedge clk_rx)  power_rx  <= {power_rx[2:0], 1'b0};
+
+  assign rst_power_sys = power_sys[3];
+  assign rst_power_rx  = power_rx[3];
+
   // SETTINGS INTO CLK_SYS
-  logic [6:0]  phi_window;
-  logic [4:0]  eta_window;
-  logic [3:0]  mask_force;
-  logic [15:0] error_threshold;
+  // The phase settings are clk_host registers that the measurement uses only while it is held in
+  // reset or restarted, so they cross as quasi-static bits.
+  logic [14:0] setting_phase_expected;
+  logic [11:0] setting_phase_tolerance;
   logic [13:0] phase_expected;
   logic [11:0] phase_tolerance;
-  logic [1:0]  timing_config;
 
-  ofu_setting_sync #(.WIDTH(7 + 5 + 4 + 16 + 14 + 12 + 2)) u_setting_sync (
+  ofu_setting_sync #(.WIDTH(14 + 12)) u_setting_sync (
     .clk (clk_sys),
-    .d   ({setting_phi_window, setting_eta_window, setting_mask_force, setting_error_threshold,
-           setting_phase_expected, setting_phase_tolerance, setting_timing_config}),
-    .q   ({phi_window, eta_window, mask_force, error_threshold,
-           phase_expected, phase_tolerance, timing_config})
+    .d   ({setting_phase_expected[13:0], setting_phase_tolerance}),
+    .q   ({phase_expected, phase_tolerance})
   );
+
+  // SETTINGS FROM THE REGISTERS
+  logic [1:0]        timing_config;
+  logic [3:0]        link_mask;
+  logic [3:0][15:0]  link_threshold;
+  logic [6:0]        phi_window;
+  logic [4:0]        eta_window;
+  logic              table_write;
+  logic              table_endcap;
+  logic [6:0]        table_index;
+  logic [8:0]        table_data;
+  logic              requested_bank;
+  logic              weight_write;
+  logic [4:0]        weight_ebr;
+  logic [6:0]        weight_address;
+  logic [35:0]       weight_data;
 
   // PHASE MEASUREMENT
   logic crossing_mark;
@@ -231,6 +256,8 @@ module ofu_top
   logic [11:0] read_bunch;
   logic        accept;
   logic        event_reset;
+  logic        bunch_reset;
+  logic        orbit_error;
 
   ofu_timing #(
     .ORBIT       (ORBIT),
@@ -250,20 +277,23 @@ module ofu_top
     .read_strobe   (read_strobe),
     .read_bunch    (read_bunch),
     .l1_accept     (accept),
-    .ev_reset      (event_reset)
+    .ev_reset      (event_reset),
+    .bc_reset      (bunch_reset),
+    .orbit_error   (orbit_error)
   );
 
   // INPUT LINKS
-  logic [3:0]        frame_strobe;
-  logic [3:0][83:0]  frame;
-  logic [3:0]        frame_ok;
-  logic [3:0]        link_locked;
-  logic [3:0][6:0]   lane_locked;
-  logic [3:0]        link_masked;
-  logic [3:0][7:0]   link_margin;
-  logic [3:0]        crc_error;
-  logic [3:0]        bunch_error;
-  logic [3:0]        missing_frame;
+  // Nets rather than variables, because each instance of the loop drives its own bits.
+  wire  [3:0]        frame_strobe;
+  wire  [3:0][83:0]  frame;
+  wire  [3:0]        frame_ok;
+  wire  [3:0]        link_locked;
+  wire  [3:0][6:0]   lane_locked;
+  wire  [3:0]        link_masked;
+  wire  [3:0][7:0]   link_margin;
+  wire  [3:0]        crc_error;
+  wire  [3:0]        bunch_error;
+  wire  [3:0]        missing_frame;
 
   for (genvar k = 0; k < 4; k++) begin : g_link
     ofu_link_rx #(.ORBIT(ORBIT)) u_link_rx (
@@ -274,8 +304,8 @@ module ofu_top
       .phase           (phase),
       .read_strobe     (read_strobe),
       .read_bunch      (read_bunch),
-      .mask_force      (mask_force[k]),
-      .error_threshold (error_threshold),
+      .mask_force      (link_mask[k]),
+      .error_threshold (link_threshold[k]),
       .frame_strobe    (frame_strobe[k]),
       .frame           (frame[k]),
       .frame_ok        (frame_ok[k]),
@@ -292,20 +322,32 @@ module ofu_top
   // LINK-TO-MATCHING BOUNDARY
   // The margin tick of the latency budget sits here, so the frames of the right-side links have a
   // whole tick to cross the die. Playback frames replace the aligned frames in the same register.
+  // The bunch of the frames at the link strobe is the read bunch of the alignment read two ticks
+  // before, which the next read replaces only a tick after the strobe.
+  logic [11:0]       link_bunch;
   logic [3:0]        playback_enable;
   logic [3:0][83:0]  playback_frame;
   logic              match_in_strobe;
   logic [3:0][83:0]  match_frame;
   logic [3:0]        match_frame_ok;
-
-  assign playback_enable = '0;
-  assign playback_frame  = '0;
+  logic [11:0]       match_bunch;
+  logic              match_played;
 
   always_ff @(posedge clk_sys) begin
+    if (read_strobe) link_bunch <= read_bunch;
+  end
+
+  // The register loads on the link strobe and holds for the crossing, because the playback frames
+  // are valid on the strobe tick only.
+  always_ff @(posedge clk_sys) begin
     match_in_strobe <= rst_match ? 1'b0 : frame_strobe[0];
-    for (int k = 0; k < 4; k++) begin
-      match_frame[k]    <= playback_enable[k] ? playback_frame[k] : frame[k];
-      match_frame_ok[k] <= playback_enable[k] || frame_ok[k];
+    if (frame_strobe[0]) begin
+      match_bunch  <= link_bunch;
+      match_played <= |playback_enable;
+      for (int link = 0; link < 4; link++) begin
+        match_frame[link]    <= playback_enable[link] ? playback_frame[link] : frame[link];
+        match_frame_ok[link] <= playback_enable[link] || frame_ok[link];
+      end
     end
   end
 
@@ -356,7 +398,7 @@ module ofu_top
   ofu_weight_bank u_weight_bank (
     .clk_host         (clk_host),
     .rst_host         (rst_host),
-    .requested_bank   (setting_requested_bank),
+    .requested_bank   (requested_bank),
     .active_bank_host (active_bank_host),
     .armed            (bank_armed),
     .clk_sys          (clk_sys),
@@ -366,14 +408,10 @@ module ofu_top
   );
 
   // NETWORK ENGINES
-  // Weight writes are refused while the host side is in reset or a swap is armed.
-  logic             weight_write_allowed;
-  logic [3:0]       engine_strobe;
-  logic [3:0]       engine_valid;
-  logic [3:0][8:0]  engine_pt;
-  logic [3:0][5:0]  engine_displacement;
-
-  assign weight_write_allowed = weight_write && !rst_host && !bank_armed;
+  wire  [3:0]       engine_strobe;
+  wire  [3:0]       engine_valid;
+  wire  [3:0][8:0]  engine_pt;
+  wire  [3:0][5:0]  engine_displacement;
 
   for (genvar k = 0; k < 4; k++) begin : g_engine
     ofu_engine #(.INIT_DIR(INIT_DIR)) u_engine (
@@ -389,7 +427,7 @@ module ofu_top
       .pt             (engine_pt[k]),
       .displacement   (engine_displacement[k]),
       .clk_host       (clk_host),
-      .weight_write   (weight_write_allowed),
+      .weight_write   (weight_write),
       .weight_ebr     (weight_ebr),
       .weight_address (weight_address),
       .weight_data    (weight_data)
@@ -446,6 +484,10 @@ module ofu_top
     end
   end
 
+  logic         out_frame_strobe;
+  logic [143:0] out_frame;
+  logic [11:0]  out_frame_bunch;
+
   ofu_out_link #(.ORBIT(ORBIT)) u_out_link (
     .clk_edge     (clk_edge_left),
     .clk_sys      (clk_sys),
@@ -456,52 +498,619 @@ module ofu_top
     .bunch        (out_bunch),
     .timing_valid (out_timing_valid),
     .path_valid   (path_valid || sort_strobe),
-    .lane_pad     (out_link)
+    .lane_pad     (out_link),
+    .sent_strobe  (out_frame_strobe),
+    .sent_frame   (out_frame),
+    .sent_bunch   (out_frame_bunch)
   );
 
-  // ETHERNET TRANSMIT
-  // The MAC comes later. TXC is forwarded from clk_host and the data pins send idle.
-  ODDRX1F #(.GSR("DISABLED")) u_txc_flop (
-    .SCLK (clk_host), .RST (1'b0), .D0 (1'b1), .D1 (1'b0), .Q (rgmii_txc)
+  // ETHERNET LINK
+  logic        mdio_out;
+  logic        mdio_enable;
+  logic        mdio_in;
+  logic        rx_valid;
+  logic [7:0]  rx_data;
+  logic        rx_last;
+  logic        rx_ready;
+  logic        rx_speed_1000;
+  logic        rx_full_duplex;
+  logic [31:0] rx_frames_count;
+  logic [31:0] rx_fcs_errors_count;
+  logic [31:0] rx_dropped_count;
+  logic [31:0] rx_discarded_count;
+  logic        tx_valid;
+  logic [7:0]  tx_data;
+  logic        tx_last;
+  logic        tx_ready;
+  logic        tx_idle;
+  logic        mdio_start;
+  logic        mdio_read;
+  logic [4:0]  mdio_phy;
+  logic [4:0]  mdio_register;
+  logic [15:0] mdio_write_data;
+  logic [7:0]  mdio_divider;
+  logic        mdio_busy;
+  logic [15:0] mdio_read_data;
+  logic        phy_reset_command;
+
+  ofu_eth_link #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_eth_link (
+    .clk_host            (clk_host),
+    .clk_host_90         (clk_host_90),
+    .rst_host            (rst_host),
+    .rst_power           (rst_power),
+    .clk_rx              (clk_rx),
+    .rst_rx              (rst_rx),
+    .rst_power_rx        (rst_power_rx),
+    .rgmii_txc           (rgmii_txc),
+    .rgmii_tx_ctl        (rgmii_tx_ctl),
+    .rgmii_txd           (rgmii_txd),
+    .rgmii_rx_ctl        (rgmii_rx_ctl),
+    .rgmii_rxd           (rgmii_rxd),
+    .mdc                 (mdc),
+    .mdio_out            (mdio_out),
+    .mdio_enable         (mdio_enable),
+    .mdio_in             (mdio_in),
+    .phy_reset_n         (phy_reset_n),
+    .rx_valid            (rx_valid),
+    .rx_data             (rx_data),
+    .rx_last             (rx_last),
+    .rx_ready            (rx_ready),
+    .rx_link_up          (rx_link_up),
+    .rx_speed_1000       (rx_speed_1000),
+    .rx_full_duplex      (rx_full_duplex),
+    .rx_heartbeat        (rx_heartbeat),
+    .rx_frames_count     (rx_frames_count),
+    .rx_fcs_errors_count (rx_fcs_errors_count),
+    .rx_dropped_count    (rx_dropped_count),
+    .rx_discarded_count  (rx_discarded_count),
+    .tx_valid            (tx_valid),
+    .tx_data             (tx_data),
+    .tx_last             (tx_last),
+    .tx_ready            (tx_ready),
+    .tx_idle             (tx_idle),
+    .mdio_start          (mdio_start),
+    .mdio_read           (mdio_read),
+    .mdio_phy            (mdio_phy),
+    .mdio_register       (mdio_register),
+    .mdio_write_data     (mdio_write_data),
+    .mdio_divider        (mdio_divider),
+    .mdio_busy           (mdio_busy),
+    .mdio_read_data      (mdio_read_data),
+    .phy_reset_command   (phy_reset_command)
   );
 
-  ODDRX1F #(.GSR("DISABLED")) u_tx_ctl_flop (
-    .SCLK (clk_host), .RST (1'b0), .D0 (1'b0), .D1 (1'b0), .Q (rgmii_tx_ctl)
+  BB u_mdio_buffer (.I (mdio_out), .T (!mdio_enable), .O (mdio_in), .B (mdio));
+
+  // NETWORK LAYER AND READOUT SENDER
+  logic [47:0]   unit_mac;
+  logic [31:0]   unit_ip;
+  logic          host_reset_pending;
+  logic          transmit_idle;
+  logic          request_valid;
+  logic [10:0]   request_length;
+  logic [47:0]   request_source_mac;
+  logic [31:0]   request_source_ip;
+  logic [15:0]   request_source_port;
+  logic [8:0]    request_read_address;
+  logic [31:0]   request_read_data;
+  logic          request_done;
+  logic          reply_valid;
+  logic [8:0]    reply_words;
+  logic [47:0]   reply_mac;
+  logic [31:0]   reply_ip;
+  logic [15:0]   reply_port;
+  logic [8:0]    reply_read_address;
+  logic [31:0]   reply_read_data;
+  logic          reply_sent;
+  logic [9:0]    event_words_waiting;
+  logic [8:0]    event_read_pointer;
+  logic [8:0]    event_read_address;
+  logic [143:0]  event_word;
+  logic          event_release;
+  logic          sender_enable;
+  logic [47:0]   destination_mac;
+  logic [31:0]   destination_ip;
+  logic [15:0]   destination_port;
+  logic [15:0]   source_port;
+  logic          sender_busy;
+  logic [31:0]   packet_counter;
+  logic          packet_sent;
+  logic          record_sent;
+  logic          rx_ignored;
+  logic          tx_frame;
+  logic          arp_reply;
+  logic          icmp_reply;
+
+  ofu_host_net u_host_net (
+    .clk_host             (clk_host),
+    .rst_host             (rst_host),
+    .rst_power            (rst_power),
+    .unit_mac             (unit_mac),
+    .unit_ip              (unit_ip),
+    .host_reset_pending   (host_reset_pending),
+    .transmit_idle        (transmit_idle),
+    .rx_valid             (rx_valid),
+    .rx_data              (rx_data),
+    .rx_last              (rx_last),
+    .rx_ready             (rx_ready),
+    .tx_valid             (tx_valid),
+    .tx_data              (tx_data),
+    .tx_last              (tx_last),
+    .tx_ready             (tx_ready),
+    .tx_idle              (tx_idle),
+    .request_valid        (request_valid),
+    .request_length       (request_length),
+    .request_source_mac   (request_source_mac),
+    .request_source_ip    (request_source_ip),
+    .request_source_port  (request_source_port),
+    .request_read_address (request_read_address),
+    .request_read_data    (request_read_data),
+    .request_done         (request_done),
+    .reply_valid          (reply_valid),
+    .reply_words          (reply_words),
+    .reply_mac            (reply_mac),
+    .reply_ip             (reply_ip),
+    .reply_port           (reply_port),
+    .reply_read_address   (reply_read_address),
+    .reply_read_data      (reply_read_data),
+    .reply_sent           (reply_sent),
+    .event_words_waiting  (event_words_waiting),
+    .event_read_pointer   (event_read_pointer),
+    .event_read_address   (event_read_address),
+    .event_word           (event_word),
+    .event_release        (event_release),
+    .sender_enable        (sender_enable),
+    .destination_mac      (destination_mac),
+    .destination_ip       (destination_ip),
+    .destination_port     (destination_port),
+    .source_port          (source_port),
+    .sender_busy          (sender_busy),
+    .packet_counter       (packet_counter),
+    .packet_sent          (packet_sent),
+    .record_sent          (record_sent),
+    .rx_ignored           (rx_ignored),
+    .tx_frame             (tx_frame),
+    .arp_reply            (arp_reply),
+    .icmp_reply           (icmp_reply)
   );
 
-  for (genvar i = 0; i < 4; i++) begin : g_txd
-    ODDRX1F #(.GSR("DISABLED")) u_txd_flop (
-      .SCLK (clk_host), .RST (1'b0), .D0 (1'b0), .D1 (1'b0), .Q (rgmii_txd[i])
-    );
+  // REGISTER TRANSPORT
+  logic        bus_request;
+  logic        bus_write;
+  logic [31:0] bus_address;
+  logic [31:0] bus_write_data;
+  logic        bus_done;
+  logic [2:0]  bus_result;
+  logic [31:0] bus_read_data;
+  logic        transport_busy;
+  logic        requests_executed;
+  logic        requests_repeated;
+  logic        requests_rejected;
+  logic        requests_stale;
+  logic        reply_left;
+
+  ofu_transport u_transport (
+    .clk_host             (clk_host),
+    .rst_host             (rst_host),
+    .rst_power            (rst_power),
+    .request_valid        (request_valid),
+    .request_length       (request_length),
+    .request_source_mac   (request_source_mac),
+    .request_source_ip    (request_source_ip),
+    .request_source_port  (request_source_port),
+    .request_read_address (request_read_address),
+    .request_read_data    (request_read_data),
+    .request_done         (request_done),
+    .reply_valid          (reply_valid),
+    .reply_words          (reply_words),
+    .reply_mac            (reply_mac),
+    .reply_ip             (reply_ip),
+    .reply_port           (reply_port),
+    .reply_read_address   (reply_read_address),
+    .reply_read_data      (reply_read_data),
+    .reply_sent           (reply_sent),
+    .bus_request          (bus_request),
+    .bus_write            (bus_write),
+    .bus_address          (bus_address),
+    .bus_write_data       (bus_write_data),
+    .bus_done             (bus_done),
+    .bus_result           (bus_result),
+    .bus_read_data        (bus_read_data),
+    .host_reset_pending   (host_reset_pending),
+    .transport_busy       (transport_busy),
+    .requests_executed    (requests_executed),
+    .requests_repeated    (requests_repeated),
+    .requests_rejected    (requests_rejected),
+    .requests_stale       (requests_stale),
+    .reply_left           (reply_left)
+  );
+
+  // CLK_HOST REGISTERS AND BRIDGE
+  logic        spy_host_request;
+  logic        spy_host_write;
+  logic [20:0] spy_host_address;
+  logic [31:0] spy_host_write_data;
+  logic        spy_host_done;
+  logic [2:0]  spy_host_result;
+  logic [31:0] spy_host_read_data;
+  logic        trace_host_request;
+  logic        trace_host_write;
+  logic [20:0] trace_host_address;
+  logic [31:0] trace_host_write_data;
+  logic        trace_host_done;
+  logic [2:0]  trace_host_result;
+  logic [31:0] trace_host_read_data;
+  logic        bridge_request;
+  logic        bridge_write;
+  logic [15:0] bridge_address;
+  logic [31:0] bridge_write_data;
+  logic        bridge_acknowledge;
+  logic [1:0]  bridge_result;
+  logic [31:0] bridge_read_data;
+  logic [7:0]  snapshot_request;
+  logic        snapshot_pending;
+
+  ofu_host_registers #(
+    .BUILD_COMMIT (BUILD_COMMIT),
+    .BUILD_INFO   ({BUILD_MODIFIED, 19'd0, 12'(ORBIT)})
+  ) u_host_registers (
+    .clk_host               (clk_host),
+    .rst_host               (rst_host),
+    .rst_power              (rst_power),
+    .clk_sys                (clk_sys),
+    .clk_rx                 (clk_rx),
+    .bus_request            (bus_request),
+    .bus_write              (bus_write),
+    .bus_address            (bus_address),
+    .bus_write_data         (bus_write_data),
+    .bus_done               (bus_done),
+    .bus_result             (bus_result),
+    .bus_read_data          (bus_read_data),
+    .spy_reg_request        (spy_host_request),
+    .spy_reg_write          (spy_host_write),
+    .spy_reg_address        (spy_host_address),
+    .spy_reg_write_data     (spy_host_write_data),
+    .spy_reg_done           (spy_host_done),
+    .spy_reg_result         (spy_host_result),
+    .spy_reg_read_data      (spy_host_read_data),
+    .trace_reg_request      (trace_host_request),
+    .trace_reg_write        (trace_host_write),
+    .trace_reg_address      (trace_host_address),
+    .trace_reg_write_data   (trace_host_write_data),
+    .trace_reg_done         (trace_host_done),
+    .trace_reg_result       (trace_host_result),
+    .trace_reg_read_data    (trace_host_read_data),
+    .bridge_request         (bridge_request),
+    .bridge_write           (bridge_write),
+    .bridge_address         (bridge_address),
+    .bridge_write_data      (bridge_write_data),
+    .bridge_acknowledge     (bridge_acknowledge),
+    .bridge_result          (bridge_result),
+    .bridge_read_data       (bridge_read_data),
+    .trigger_reset          (trigger_reset),
+    .measure_reset          (measure_reset),
+    .host_pll_locked        (host_pll_locked),
+    .trigger_pll_locked     (trigger_pll_locked),
+    .clock_present          (clock_present),
+    .heartbeat_present      (heartbeat_present),
+    .phase_passed           (phase_passed),
+    .phase_failed           (phase_failed),
+    .receive_reset          (receive_reset),
+    .receive_clock_present  (receive_clock_present),
+    .receive_link_up        (receive_link_up),
+    .clock_loss_count       (clock_loss_count),
+    .trigger_reset_count    (trigger_reset_count),
+    .phase_correction_count (phase_correction_count),
+    .trigger_reset_request  (trigger_reset_request),
+    .host_reset_request     (host_reset_request),
+    .phase_expected         (setting_phase_expected),
+    .phase_tolerance        (setting_phase_tolerance),
+    .timing_valid           (timing_valid),
+    .path_valid             (path_valid),
+    .phase_edge_ps          (phase_edge_ps),
+    .phase_corrected        (phase_corrected),
+    .reply_left             (reply_left),
+    .transmit_idle          (transmit_idle),
+    .host_reset_pending     (host_reset_pending),
+    .phy_reset_command      (phy_reset_command),
+    .unit_mac               (unit_mac),
+    .unit_ip                (unit_ip),
+    .rx_speed_1000          (rx_speed_1000),
+    .rx_full_duplex         (rx_full_duplex),
+    .rx_frames_count        (rx_frames_count),
+    .rx_fcs_errors_count    (rx_fcs_errors_count),
+    .rx_dropped_count       (rx_dropped_count),
+    .rx_discarded_count     (rx_discarded_count),
+    .rx_ignored             (rx_ignored),
+    .tx_frame               (tx_frame),
+    .arp_reply              (arp_reply),
+    .icmp_reply             (icmp_reply),
+    .requests_executed      (requests_executed),
+    .requests_repeated      (requests_repeated),
+    .requests_rejected      (requests_rejected),
+    .requests_stale         (requests_stale),
+    .mdio_start             (mdio_start),
+    .mdio_read              (mdio_read),
+    .mdio_phy               (mdio_phy),
+    .mdio_register          (mdio_register),
+    .mdio_write_data        (mdio_write_data),
+    .mdio_divider           (mdio_divider),
+    .mdio_busy              (mdio_busy),
+    .mdio_read_data         (mdio_read_data),
+    .sender_enable          (sender_enable),
+    .destination_mac        (destination_mac),
+    .destination_ip         (destination_ip),
+    .destination_port       (destination_port),
+    .source_port            (source_port),
+    .sender_busy            (sender_busy),
+    .packet_counter         (packet_counter),
+    .packet_sent            (packet_sent),
+    .record_sent            (record_sent),
+    .event_words_waiting    (event_words_waiting),
+    .requested_bank         (requested_bank),
+    .active_bank_host       (active_bank_host),
+    .armed                  (bank_armed),
+    .weight_write           (weight_write),
+    .weight_ebr             (weight_ebr),
+    .weight_address         (weight_address),
+    .weight_data            (weight_data),
+    .snapshot_request       (snapshot_request),
+    .snapshot_pending       (snapshot_pending)
+  );
+
+  // CLK_SYS REGISTERS
+  logic        snapshot_sys;
+  logic        readout_reg_request;
+  logic        readout_reg_write;
+  logic [20:0] readout_reg_address;
+  logic [31:0] readout_reg_write_data;
+  logic        readout_reg_done;
+  logic [2:0]  readout_reg_result;
+  logic [31:0] readout_reg_read_data;
+  logic        spy_sys_request;
+  logic        spy_sys_write;
+  logic [20:0] spy_sys_address;
+  logic [31:0] spy_sys_write_data;
+  logic        spy_sys_done;
+  logic [2:0]  spy_sys_result;
+  logic [31:0] spy_sys_read_data;
+  logic        trace_sys_request;
+  logic        trace_sys_write;
+  logic [20:0] trace_sys_address;
+  logic [31:0] trace_sys_write_data;
+  logic        trace_sys_done;
+  logic [2:0]  trace_sys_result;
+  logic [31:0] trace_sys_read_data;
+  logic [23:0] event_number;
+  logic        event_synchronized;
+
+  ofu_sys_registers u_sys_registers (
+    .clk_sys                (clk_sys),
+    .rst_sys                (rst_sys),
+    .rst_power_sys          (rst_power_sys),
+    .bridge_request         (bridge_request),
+    .bridge_write           (bridge_write),
+    .bridge_address         (bridge_address),
+    .bridge_write_data      (bridge_write_data),
+    .bridge_acknowledge     (bridge_acknowledge),
+    .bridge_result          (bridge_result),
+    .bridge_read_data       (bridge_read_data),
+    .readout_reg_request    (readout_reg_request),
+    .readout_reg_write      (readout_reg_write),
+    .readout_reg_address    (readout_reg_address),
+    .readout_reg_write_data (readout_reg_write_data),
+    .readout_reg_done       (readout_reg_done),
+    .readout_reg_result     (readout_reg_result),
+    .readout_reg_read_data  (readout_reg_read_data),
+    .spy_reg_request        (spy_sys_request),
+    .spy_reg_write          (spy_sys_write),
+    .spy_reg_address        (spy_sys_address),
+    .spy_reg_write_data     (spy_sys_write_data),
+    .spy_reg_done           (spy_sys_done),
+    .spy_reg_result         (spy_sys_result),
+    .spy_reg_read_data      (spy_sys_read_data),
+    .trace_reg_request      (trace_sys_request),
+    .trace_reg_write        (trace_sys_write),
+    .trace_reg_address      (trace_sys_address),
+    .trace_reg_write_data   (trace_sys_write_data),
+    .trace_reg_done         (trace_sys_done),
+    .trace_reg_result       (trace_sys_result),
+    .trace_reg_read_data    (trace_sys_read_data),
+    .clk_host               (clk_host),
+    .snapshot_request       (snapshot_request),
+    .snapshot_sys           (snapshot_sys),
+    .bunch                  (bunch),
+    .phase                  (phase),
+    .timing_valid           (timing_valid),
+    .event_synchronized     (event_synchronized),
+    .event_number           (event_number),
+    .bc_reset               (bunch_reset),
+    .ev_reset               (event_reset),
+    .l1_accept              (accept),
+    .orbit_error            (orbit_error),
+    .timing_config          (timing_config),
+    .link_locked            (link_locked),
+    .link_masked            (link_masked),
+    .lane_locked            (lane_locked),
+    .link_margin            (link_margin),
+    .crc_error              (crc_error),
+    .bunch_error            (bunch_error),
+    .missing_frame          (missing_frame),
+    .link_mask              (link_mask),
+    .link_threshold         (link_threshold),
+    .phi_window             (phi_window),
+    .eta_window             (eta_window),
+    .engine_strobe          (engine_strobe),
+    .engine_valid           (engine_valid),
+    .engine_pt              (engine_pt),
+    .table_write            (table_write),
+    .table_endcap           (table_endcap),
+    .table_index            (table_index),
+    .table_data             (table_data)
+  );
+
+  // READOUT
+  ofu_readout #(.ORBIT(ORBIT)) u_readout (
+    .clk_sys             (clk_sys),
+    .rst_sys             (rst_sys),
+    .rst_power_sys       (rst_power_sys),
+    .bunch               (bunch),
+    .timing_valid        (timing_valid),
+    .l1_accept           (accept),
+    .ev_reset            (event_reset),
+    .snapshot_sys        (snapshot_sys),
+    .match_strobe_in     (match_in_strobe),
+    .match_frame         (match_frame),
+    .match_frame_ok      (match_frame_ok),
+    .match_bunch         (match_bunch),
+    .match_played        (match_played),
+    .out_frame_strobe    (out_frame_strobe),
+    .out_frame           (out_frame),
+    .out_frame_bunch     (out_frame_bunch),
+    .reg_request         (readout_reg_request),
+    .reg_write           (readout_reg_write),
+    .reg_address         (readout_reg_address),
+    .reg_write_data      (readout_reg_write_data),
+    .reg_done            (readout_reg_done),
+    .reg_result          (readout_reg_result),
+    .reg_read_data       (readout_reg_read_data),
+    .event_number        (event_number),
+    .event_synchronized  (event_synchronized),
+    .clk_host            (clk_host),
+    .rst_power           (rst_power),
+    .event_words_waiting (event_words_waiting),
+    .event_read_pointer  (event_read_pointer),
+    .event_read_address  (event_read_address),
+    .event_word          (event_word),
+    .event_release       (event_release)
+  );
+
+  // SPY AND PLAYBACK
+  ofu_spy #(.ORBIT(ORBIT)) u_spy (
+    .clk_sys             (clk_sys),
+    .rst_sys             (rst_sys),
+    .bunch_zero          (bunch_zero),
+    .link_strobe         (frame_strobe[0]),
+    .link_bunch          (link_bunch),
+    .playback_enable     (playback_enable),
+    .playback_frame      (playback_frame),
+    .match_strobe_in     (match_in_strobe),
+    .match_frame         (match_frame),
+    .match_frame_ok      (match_frame_ok),
+    .match_bunch         (match_bunch),
+    .out_frame_strobe    (out_frame_strobe),
+    .out_frame           (out_frame),
+    .out_frame_bunch     (out_frame_bunch),
+    .sys_reg_request     (spy_sys_request),
+    .sys_reg_write       (spy_sys_write),
+    .sys_reg_address     (spy_sys_address),
+    .sys_reg_write_data  (spy_sys_write_data),
+    .sys_reg_done        (spy_sys_done),
+    .sys_reg_result      (spy_sys_result),
+    .sys_reg_read_data   (spy_sys_read_data),
+    .clk_host            (clk_host),
+    .rst_host            (rst_host),
+    .rst_power           (rst_power),
+    .trigger_reset_host  (trigger_reset),
+    .host_reg_request    (spy_host_request),
+    .host_reg_write      (spy_host_write),
+    .host_reg_address    (spy_host_address),
+    .host_reg_write_data (spy_host_write_data),
+    .host_reg_done       (spy_host_done),
+    .host_reg_result     (spy_host_result),
+    .host_reg_read_data  (spy_host_read_data)
+  );
+
+  // TRACE TAPS
+  // Groups 0 to 45 of the tap table, group g in bits 9g+8 to 9g.
+  wire  [413:0]     taps_sys;
+  logic [8:0]       host_status;
+  logic [15:0][7:0] host_tap_words;
+  logic [15:0][7:0] rx_tap_words;
+
+  for (genvar unit = 0; unit < 4; unit++) begin : g_taps
+    assign taps_sys[72 * unit +: 72] = frame[unit][71:0];
+    assign taps_sys[9 * (32 + unit) +: 9] = {frame_strobe[unit], frame_ok[unit], link_locked[unit], link_masked[unit],
+                                             crc_error[unit], bunch_error[unit], missing_frame[unit],
+                                             frame[unit][73:72]};
+    assign taps_sys[9 * (36 + 2 * unit) +: 9] = engine_pt[unit];
+    assign taps_sys[9 * (37 + 2 * unit) +: 9] = {engine_strobe[unit], engine_valid[unit], active_bank,
+                                                 engine_displacement[unit]};
   end
 
-  // ETHERNET RECEIVE
-  // The receive flops are kept without a load so that the pins and the RXC clock
-  // path are placed and timed before the MAC exists.
-  logic [1:0] rx_ctl_pair;
-  logic [3:0][1:0] rxd_pair;
+  assign taps_sys[9 * 44 +: 9] = {match_strobe, pair_valid, phase, bunch_zero, accept};
+  assign taps_sys[9 * 45 +: 9] = {sort_strobe, sort_muons[3][31], sort_muons[2][31], sort_muons[1][31],
+                                  sort_muons[0][31], timing_valid, path_valid, event_reset, 1'b0};
 
-  (* keep *)
-  IDDRX1F #(.GSR("DISABLED")) u_rx_ctl_flop (
-    .D (rgmii_rx_ctl), .SCLK (rgmii_rxc), .RST (1'b0), .Q0 (rx_ctl_pair[0]), .Q1 (rx_ctl_pair[1])
-  );
+  assign host_status = {receive_link_up, receive_reset, event_words_waiting != 10'd0, sender_busy, transport_busy,
+                        snapshot_pending, mdio_busy, bank_armed, rst_host};
 
-  for (genvar i = 0; i < 4; i++) begin : g_rxd
-    (* keep *)
-    IDDRX1F #(.GSR("DISABLED")) u_rxd_flop (
-      .D (rgmii_rxd[i]), .SCLK (rgmii_rxc), .RST (1'b0), .Q0 (rxd_pair[i][0]), .Q1 (rxd_pair[i][1])
-    );
+  // Tap words of the trace capture, selected by TRACE_HOST_TAP and TRACE_RX_TAP.
+  assign host_tap_words[0]  = rx_data;
+  assign host_tap_words[1]  = {rx_valid, rx_ready, rx_last, tx_valid, tx_ready, tx_last, tx_idle, transmit_idle};
+  assign host_tap_words[2]  = tx_data;
+  assign host_tap_words[3]  = {request_valid, request_done, reply_valid, reply_sent, reply_left, transport_busy,
+                               host_reset_pending, sender_busy};
+  assign host_tap_words[4]  = {bus_request, bus_write, bus_done, bus_result, bridge_request, bridge_acknowledge};
+  assign host_tap_words[5]  = bus_address[9:2];
+  assign host_tap_words[6]  = bus_address[17:10];
+  assign host_tap_words[7]  = bus_read_data[7:0];
+  assign host_tap_words[8]  = event_words_waiting[7:0];
+  assign host_tap_words[9]  = event_read_pointer[7:0];
+  assign host_tap_words[10] = {event_release, packet_sent, record_sent, rx_ignored, tx_frame, arp_reply, icmp_reply,
+                               requests_executed};
+  assign host_tap_words[11] = {requests_repeated, requests_rejected, requests_stale, mdio_start, mdio_busy,
+                               phy_reset_command, mdc, mdio_in};
+  assign host_tap_words[12] = {controller_state, trigger_reset, measure_reset, receive_reset, rst_host, rst_power};
+  assign host_tap_words[13] = snapshot_request;
+  assign host_tap_words[14] = reply_read_address[7:0];
+  assign host_tap_words[15] = request_read_address[7:0];
+
+  assign rx_tap_words[0]  = rx_frames_count[7:0];
+  assign rx_tap_words[1]  = rx_fcs_errors_count[7:0];
+  assign rx_tap_words[2]  = rx_dropped_count[7:0];
+  assign rx_tap_words[3]  = rx_discarded_count[7:0];
+  assign rx_tap_words[4]  = {rx_link_up, rx_speed_1000, rx_full_duplex, rx_heartbeat, rst_rx, rst_power_rx, 2'b00};
+  assign rx_tap_words[5]  = rx_frames_count[15:8];
+  assign rx_tap_words[6]  = rx_fcs_errors_count[15:8];
+  assign rx_tap_words[7]  = rx_dropped_count[15:8];
+  assign rx_tap_words[8]  = rx_discarded_count[15:8];
+  assign rx_tap_words[9]  = rx_frames_count[23:16];
+  assign rx_tap_words[10] = rx_frames_count[31:24];
+  for (genvar i = 11; i < 16; i++) begin : g_rx_tap_spare
+    assign rx_tap_words[i] = '0;
   end
 
-  // PHY MANAGEMENT
-  // MDIO is released to its pull-up and MDC is held low until the MDIO master exists.
-  logic phy_reset_hold;
-
-  always_ff @(posedge clk_host) phy_reset_hold <= rst_power;
-
-  assign phy_reset_n = !phy_reset_hold;
-  assign mdc         = 1'b0;
-
-  BB u_mdio_buffer (.I (1'b0), .T (1'b1), .O (), .B (mdio));
+  // TRACE CAPTURE
+  ofu_trace u_trace (
+    .clk_sys             (clk_sys),
+    .rst_sys             (rst_sys),
+    .taps_sys            (taps_sys),
+    .bunch               (bunch),
+    .phase               (phase),
+    .clk_host            (clk_host),
+    .rst_host            (rst_host),
+    .rst_power           (rst_power),
+    .trigger_reset_host  (trigger_reset),
+    .host_status         (host_status),
+    .host_tap_words      (host_tap_words),
+    .clk_rx              (clk_rx),
+    .rst_rx              (rst_rx),
+    .rx_tap_words        (rx_tap_words),
+    .host_reg_request    (trace_host_request),
+    .host_reg_write      (trace_host_write),
+    .host_reg_address    (trace_host_address),
+    .host_reg_write_data (trace_host_write_data),
+    .host_reg_done       (trace_host_done),
+    .host_reg_result     (trace_host_result),
+    .host_reg_read_data  (trace_host_read_data),
+    .sys_reg_request     (trace_sys_request),
+    .sys_reg_write       (trace_sys_write),
+    .sys_reg_address     (trace_sys_address),
+    .sys_reg_write_data  (trace_sys_write_data),
+    .sys_reg_done        (trace_sys_done),
+    .sys_reg_result      (trace_sys_result),
+    .sys_reg_read_data   (trace_sys_read_data)
+  );
 
 endmodule

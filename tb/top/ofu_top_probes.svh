@@ -14,7 +14,7 @@ for (genvar k = 0; k < 4; k++) begin : link_probe
     if (dut.missing_frame[k]) missing_events[k]++;
     link_good_last[k] <= dut.g_link[k].u_link_rx.link_good;
     if (dut.frame_strobe[k] && !dut.frame_ok[k] && link_good_last[k] && dut.g_link[k].u_link_rx.link_good
-        && !dut.mask_force[k] && !(dut.crc_error[k] || dut.bunch_error[k] || dut.missing_frame[k])) begin
+        && !dut.link_mask[k] && !(dut.crc_error[k] || dut.bunch_error[k] || dut.missing_frame[k])) begin
       uncounted_masks[k]++;
       if (uncounted_masks[k] <= 3)
         $display("ERROR [%0t] link %0d masked at a read without an error event", $time, k);

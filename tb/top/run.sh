@@ -33,9 +33,8 @@ rtl=${RTL_DIR:-rtl}
 build_orbit() {
   orbit=$1
   obj=$build/obj_$orbit
-  sources="$rtl/common/ofu_pkg.sv $rtl/sort/sort_item_pkg.sv
-    $(ls $rtl/common/*.sv $rtl/clock/*.sv $rtl/link/*.sv $rtl/match/*.sv $rtl/engine/*.sv $rtl/sort/*.sv \
-         $rtl/outlink/*.sv $rtl/top/*.sv tb/primitives/*.sv | grep -v -e ofu_pkg.sv -e sort_item_pkg.sv)
+  sources="$rtl/common/ofu_pkg.sv $(ls $rtl/*/*_pkg.sv | grep -v common/ofu_pkg.sv)
+    $(ls $rtl/*/*.sv | grep -v _pkg.sv) $(ls tb/primitives/*.sv)
     tb/top/ofu_tb_lane_sender.sv tb/top/ofu_top_tb.sv"
   [ -f "$rtl/top/ofu_top.sv" ] || { echo "run.sh: missing $rtl/top/ofu_top.sv" >&2; exit 1; }
   verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
