@@ -46,6 +46,7 @@ unit-%:
 
 multiplier-check:
 	sh flow/engine/multiplier_check.sh
+	$(PYTHON) tests/cases/crossings/test_check.py
 
 # TOP-LEVEL TESTBENCH
 top-test:

@@ -1309,6 +1309,16 @@ Every signal that crosses between clocks is listed here with its synchronizer an
      - bc_reset, ev_reset, l1_accept
      - synchronous inputs in I/O flops
      - External timing budgets
+   * - 22
+     - clk_host, clk_rx
+     - trace run request
+     - two-flop synchronizer
+     - pair under 2.0 ns
+   * - 23
+     - clk_sys, clk_host and clk_rx, clk_host
+     - event FIFO memory, receive FIFO memory
+     - dual-clock EBR. A word is read only after the pointer of row 9 or 11 that covers it has crossed
+     - none, as row 15
 
 The unpaired pt tables, the matching windows and every other clk_sys setting are written through the bridge in clk_sys and do not cross. clk_edge and clk_sys come from one PLL and one CLKDIVF and are timed by nextpnr as synchronous clocks. The release run reads the routed delays of every net in this table from the router and fails when one exceeds its bound or when a crossing net is found that the table does not cover.
 
@@ -1463,12 +1473,12 @@ The PHY runs in its delay mode and puts RXC in the middle of the data, with data
      - assumed
    * - Residual clock insertion against data path, ±0.5
      - 1.0
-     - checked on the routed design
+     - assumed, see below
    * - Margin
      - 0.2
      - 0.1 ns each side
 
-RXD and RX_CTL pass a DELAYG in USER_DEFINED mode with 59 taps. The SCLK_ZEROHOLD mode gives the same 59 taps to nextpnr, but the synthesis flow writes DEL_VALUE 0 on every DELAYG, and nextpnr then uses the 0 instead of the mode's own value, so the value is set explicitly. The release run reads the routed RXC insertion delay and the data input delays from the router and fails when the residual exceeds ±0.5 ns.
+RXD and RX_CTL pass a DELAYG in USER_DEFINED mode with 59 taps. The SCLK_ZEROHOLD mode gives the same 59 taps to nextpnr, but the synthesis flow writes DEL_VALUE 0 on every DELAYG, and nextpnr then uses the 0 instead of the mode's own value, so the value is set explicitly. The release run reads the routed RXC insertion delay and the data input delays from the router and fails when the residual exceeds ±0.5 ns. nextpnr-ecp5 models the global clock network with zero delay, so the router gives about 0.25 ns of RXC insertion (pad to DCCA) against 1.5 ns of data delay, a residual of -1.3 ns, and the check fails on every input. The real insertion delay is not available from the tools, so the residual stays assumed until it is measured on a board.
 
 MDIO
 ~~~~

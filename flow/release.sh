@@ -24,6 +24,12 @@ done
 
 wait "$counts_pid" || { echo "release: per-unit counts failed" >&2; status=1; }
 
+# ROUTED CLOCK CROSSINGS
+for seed in 1 2 3 4; do
+  python3 flow/crossings/check.py "build/$stage/pnr_seed$seed.crossings.json" \
+    > "build/$stage/crossings_seed$seed.txt" 2>&1 || { echo "release: crossing check failed on seed $seed" >&2; status=1; }
+done
+
 python3 flow/pnr_summary.py build/$stage/report_seed1.json build/$stage/report_seed2.json \
   build/$stage/report_seed3.json build/$stage/report_seed4.json || status=1
 exit $status
