@@ -17,7 +17,6 @@ modified=0
 if git -C "$root" rev-parse --git-dir > /dev/null 2>&1; then
   git -C "$root" diff --quiet HEAD -- rtl || modified=1
 fi
-commit_value=$(printf '%d' "0x$commit")
 
 # SOURCES
 # Vendor cells with parameters are declared to slang from the installed cells_bb.v,
@@ -27,7 +26,7 @@ packages=$(ls "$root"/rtl/*/*_pkg.sv | tr '\n' ' ')
 sources=$(ls "$root"/rtl/*/*.sv | grep -v '_pkg\.sv$' | tr '\n' ' ')
 cat > "$out/read.ys" <<EOF_READ
 read_verilog -lib +/ecp5/cells_sim.v
-read_slang --blackboxed-module CCU2C -v $datdir/ecp5/cells_bb.v --top ofu_top -G BUILD_COMMIT=$commit_value -G BUILD_MODIFIED=$modified -G INIT_DIR="$out/weights" -G BARREL_TABLE_FILE="$out/tables/unpaired_barrel.hex" -G ENDCAP_TABLE_FILE="$out/tables/unpaired_endcap.hex" $packages $sources
+read_slang --blackboxed-module CCU2C -v $datdir/ecp5/cells_bb.v --top ofu_top -G BUILD_COMMIT=32'h$commit -G BUILD_MODIFIED=$modified -G INIT_DIR="$out/weights" -G BARREL_TABLE_FILE="$out/tables/unpaired_barrel.hex" -G ENDCAP_TABLE_FILE="$out/tables/unpaired_endcap.hex" $packages $sources
 EOF_READ
 
 # SYNTHESIS

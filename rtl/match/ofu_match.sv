@@ -206,9 +206,15 @@ module ofu_match (
     chosen_third  <= {6'd0, pick4, pick3, chosen_second[2:0]};
     free4_third   <= paired3 ? |(pick3 & free_options4[5:0]) : free_options4[6];
     pairs_third   <= pairs_ahead[4];
-    for (int b = 0; b < 4; b++)
+  end
+
+  // The barrel loops here and in the slot selection are generate loops, because Icarus
+  // accepts a variable index into a packed array only as its last index.
+  for (genvar b = 0; b < 4; b++) begin : slot_third
+    always_ff @(posedge clk) begin
       for (int k = 0; k < 4; k++)
         slot_select_third[b][k] <= (b == 3 ? paired3 : |chosen_second[b]) && pairs_ahead[b] == 3'(k);
+    end
   end
 
   // barrel 5
@@ -253,12 +259,13 @@ module ofu_match (
     logic [5:0]  endcap;
     logic [23:0] barrel_candidate, endcap_candidate;
 
+    for (genvar b = 0; b < 5; b++) begin : barrel_select
+      assign barrel[b] = slot_select[b][k];
+    end
+
     always_comb begin
       endcap = '0;
-      for (int b = 0; b < 5; b++) begin
-        barrel[b] = slot_select[b][k];
-        endcap    = endcap | ({6{slot_select[b][k]}} & chosen[b]);
-      end
+      for (int b = 0; b < 5; b++) endcap = endcap | ({6{barrel[b]}} & chosen[b]);
       barrel_candidate = '0;
       endcap_candidate = '0;
       for (int i = 0; i < 6; i++) begin
@@ -283,9 +290,10 @@ module ofu_match (
 
   always_ff @(posedge clk) late_endcap_candidate <= late_endcap;
 
+  always_ff @(posedge clk) used_next[5:0] <= {paired5, |chosen[4], |chosen[3], |chosen[2], |chosen[1], |chosen[0]};
+
   for (genvar i = 0; i < 6; i++) begin : usage
     always_ff @(posedge clk) begin
-      used_next[i]     <= (i == 5) ? paired5 : |chosen[i];
       used_next[6 + i] <= chosen[0][i] | chosen[1][i] | chosen[2][i] | chosen[3][i] | chosen[4][i] | pick5[i];
     end
   end

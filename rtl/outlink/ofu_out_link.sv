@@ -62,6 +62,7 @@ module ofu_out_link #(
   // the payload shares in the check-word bits only. The shares are taken from the muons
   // before the strobe gate and are cleared in their flops instead, which keeps the gate
   // and the sync decision off the XOR trees.
+  logic [127:0]           muon_bits;
   logic [127:0]           payload;
   logic                   send_sync;
   logic                   share_clear;
@@ -71,19 +72,26 @@ module ofu_out_link #(
 
   // A crossing without a strobe has no sort result, so it is sent as a frame
   // of empty muons like the crossings before the path is valid.
+  assign muon_bits   = muons;
   assign payload     = (path_valid && in_strobe) ? muons : '0;
   assign send_sync   = !timing_valid || bunch == 12'(ORBIT - 1);
   assign share_clear = send_sync || !(path_valid && in_strobe);
 
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      bunch_share[b] = CHECK_BASE[b] ^ ^(bunch & CHECK_MATRIX[MESSAGE_BITS * b + 128 +: 12]);
-      for (int k = 0; k < PARTS; k++) begin
+  // The parts and terms are generate loops, because Icarus accepts a variable index into
+  // a packed array only as its last index.
+  for (genvar k = 0; k < PARTS; k++) begin : share_part
+    always_comb begin
+      for (int b = 0; b < 16; b++) begin
         payload_share[k][b] = 1'b0;
         for (int i = k * PART_BITS; i < (k + 1) * PART_BITS && i < 128; i++)
-          payload_share[k][b] = payload_share[k][b] ^ (muons[i / 32][i % 32] & CHECK_MATRIX[MESSAGE_BITS * b + i]);
+          payload_share[k][b] = payload_share[k][b] ^ (muon_bits[i] & CHECK_MATRIX[MESSAGE_BITS * b + i]);
       end
     end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 16; b++)
+      bunch_share[b] = CHECK_BASE[b] ^ ^(bunch & CHECK_MATRIX[MESSAGE_BITS * b + 128 +: 12]);
 
     term[0] = send_sync ? {12{SYNC_WORD}} : {bunch_share, payload};
     for (int k = 0; k < PARTS; k++) term[k+1] = {payload_share[k], 128'b0};
@@ -104,28 +112,29 @@ module ofu_out_link #(
 
   for (genvar lane = 0; lane < 12; lane++) begin : serializer
     logic [PARTS:0][11:0] shift;
+    logic [11:0]          lane_sum;
 
     always_ff @(posedge clk_sys) begin
       if (rst_sys)            shift[0] <= '0;
       else if (phase == 2'd0) shift[0] <= term[0][12 * lane +: 12];
       else                    shift[0] <= {shift[0][7:0], 4'b0000};
+    end
 
-      for (int t = 1; t <= PARTS; t++) begin
+    for (genvar t = 1; t <= PARTS; t++) begin : share_shift
+      always_ff @(posedge clk_sys) begin
         if (rst_sys || (phase == 2'd0 && share_clear)) shift[t] <= '0;
         else if (phase == 2'd0)                         shift[t] <= term[t][12 * lane +: 12];
         else                                            shift[t] <= {shift[t][7:0], 4'b0000};
       end
     end
 
-    always_comb begin
-      nibble[lane] = '0;
-      for (int t = 0; t <= PARTS; t++) nibble[lane] = nibble[lane] ^ shift[t][11:8];
-    end
+    assign lane_sum     = sent_frame_lane(shift);
+    assign nibble[lane] = lane_sum[11:8];
 
     // The shift registers hold the whole frame during the tick after the load.
     always_ff @(posedge clk_sys) begin
       if (phase == 2'd1) begin
-        sent_frame[12 * lane +: 12] <= sent_frame_lane(shift);
+        sent_frame[12 * lane +: 12] <= lane_sum;
       end
     end
   end

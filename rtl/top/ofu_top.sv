@@ -296,8 +296,14 @@ module ofu_top
   wire  [3:0]        missing_frame;
 
   for (genvar k = 0; k < 4; k++) begin : g_link
+    // The edge clock is selected on a net, because Icarus rejects the indexed output
+    // connections of an instance that has a conditional expression on an input port.
+    wire clk_edge;
+
+    assign clk_edge = k < 2 ? clk_edge_left : clk_edge_right;
+
     ofu_link_rx #(.ORBIT(ORBIT)) u_link_rx (
-      .clk_edge        (k < 2 ? clk_edge_left : clk_edge_right),
+      .clk_edge        (clk_edge),
       .clk_sys         (clk_sys),
       .rst_sys         (rst_link[k]),
       .lane_pad        (link_in[7 * k +: 7]),

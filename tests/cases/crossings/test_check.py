@@ -64,9 +64,16 @@ class Cases(unittest.TestCase):
     def test_router_figures_of_the_probe_fail_the_residual(self):
         self.assertRejected(os.path.join(HERE, "rgmii_router_figures.json"), "-1.275  FAIL")
 
-    def test_trace_run_request_into_clk_rx_is_not_covered(self):
-        self.assertRejected(os.path.join(HERE, "trace_run_into_clk_rx.json"),
-                            "u_run_rx.meta_TRELLIS_FF_Q.M (clk_rx)")
+    def test_trace_run_request_into_clk_rx_is_row_22(self):
+        output = self.assertPasses(os.path.join(HERE, "trace_run_into_clk_rx.json"))
+        self.assertRegex(output, r"\n22 +trace run request into clk_rx +1 ")
+
+    def test_synchronizer_outside_every_rule_is_not_covered(self):
+        dump = load("trace_run_into_clk_rx.json")
+        for arc in dump["arcs"]:
+            if arc["capture"]["cell"] == "u_run_rx.meta_TRELLIS_FF_Q":
+                arc["capture"]["cell"] = "u_unlisted.meta_TRELLIS_FF_Q"
+        self.assertRejected(self.write(dump), "u_unlisted.meta_TRELLIS_FF_Q.M (clk_rx)")
 
     # BOUNDS
     def test_held_bus_over_one_clk_sys_period(self):
