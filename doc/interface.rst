@@ -357,7 +357,7 @@ Trace capture, clk_host
 
 TRACE_RUN hands the trace buffer to clk_sys and back exactly as SPY_RUN does for the spy memories, with the same status bits. A run ends when the buffer holds its post-trigger entries or when the host clears TRACE_RUN.
 
-A read of TRACE_READ_DATA returns one word of the buffer entry at the pointer and advances the pointer by one word (after word 2 to word 0 of the next entry, with entry 2047 followed by entry 0). It is refused, and the pointer does not move, unless TRACE_RUN_STATUS.idle is set. A write to TRACE_HOST_TAP or TRACE_RX_TAP is refused unless TRACE_RUN_STATUS.idle is set. The tap words of each select value are internal signals listed with the trace RTL and are not part of this interface.
+A read of TRACE_READ_DATA returns one word of the buffer entry at the pointer and advances the pointer by one word (after word 2 to word 0 of the next entry, with entry 2047 followed by entry 0). It is refused, and the pointer does not move, unless TRACE_RUN_STATUS.idle is set. A write to TRACE_HOST_TAP or TRACE_RX_TAP is refused unless TRACE_RUN_STATUS.idle is set. TRACE_READ_POINTER can be written at any time, and a write with word 3 is refused. The entries-stored field of TRACE_SYS_STATUS saturates at 2048 and keeps its value after the run. The tap words of each select value are internal signals listed with the trace RTL and are not part of this interface.
 
 .. list-table:: Trace buffer entry
    :header-rows: 1

@@ -977,7 +977,7 @@ A three-stage pipelined multiplexer tree gives eight output groups (72 bits). Ea
 Trigger and qualifier
 ~~~~~~~~~~~~~~~~~~~~~
 
-Four comparators check the 72 selected bits against a value under a mask, with a register at their output. Their matches are the conditions C0 to C3. Two 16-bit counters count the ticks on which any of their selected comparators matches while the sequencer is in one of their selected states. They saturate at 0xFFFF, are cleared at the start of a run and whenever the sequencer restarts in state 0, and give the conditions K0 and K1 while their count is at or above their limit.
+Four comparators check the 72 selected bits against a value under a mask, with a register at their output. Their matches are the conditions C0 to C3. Two 16-bit counters count the ticks on which any of their selected comparators matches while the sequencer is in one of their selected states. They saturate at 0xFFFF, are cleared at the start of a run and on every restart of the sequencer, and give the conditions K0 and K1 while their count of the ticks before the current one is at or above their limit. The trigger tick is still counted, and the counters and the sequencer stop after it.
 
 The sequencer has four states and starts in state 0. On each tick its restart condition returns it to state 0. Otherwise, when its next condition holds, it moves to the next state, or it fires the trigger when it is in the last state of SEQUENCER_CONTROL. Each condition is any or all of the conditions selected by its mask, and an empty mask never holds. The trigger fires once per run.
 
