@@ -1,0 +1,22 @@
+# Host-side units out of context
+
+Each new unit was placed and routed alone with `flow/units/ooc.sh UNIT SEED` on seeds 1 and 2, with the clocks of its `.ooc` file: clk_sys at 160 MHz, clk_host and clk_rx at 166 MHz, a third faster than the device clocks. The figures are nextpnr's post-route Fmax and its utilization. The registers were run again on commit 96958cf after the Gray decode change; the others are from the commits that added them (acd7e16, 0a2615f, 8ef2695, 6680e03, ee291ef).
+
+| Unit | Comb cells | FF | EBR | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|
+| ofu_transport | 507 | 534 | 1 | clk_host 235.6 | clk_host 221.0 |
+| ofu_eth_link | 892 | 686 | 2 | clk_host 174.0, clk_rx 215.7 | clk_host 178.6, clk_rx 193.1 |
+| ofu_host_net | 1,899 | 1,464 | 1 | clk_host 181.8 | clk_host 179.0 |
+| ofu_registers (both sides) | 4,050 | 5,731 | 0 | clk_host 185.0, clk_sys 243.1 | clk_host 182.2, clk_sys 255.0 |
+| ofu_readout | 2,110 | 4,236 | 18 | clk_sys 169.8, clk_host 193.6 | clk_sys 172.6, clk_host 188.8 |
+| ofu_spy | 655 | 2,282 | 28 | clk_sys 187.1, clk_host **161.2** | clk_sys 169.1, clk_host 172.5 |
+| ofu_trace | 4,708 | 3,765 | 10 | clk_sys 176.2, clk_host 172.4, clk_rx 277.3 | clk_sys 178.3, clk_host 167.9, clk_rx 232.6 |
+
+Every unit meets its target on both seeds except the spy on seed 1, which misses 166 MHz on clk_host by 0.18 ns. Its worst path is the DP16KD clock-to-output (4.26 ns) of a spy memory's host port plus 1.94 ns of routing to the first fabric flop, placed far from the block. A third seed reached 169.3 MHz. The device runs clk_host at 125 MHz, so the path has 1.8 ns of slack there, but the out-of-context target is not met on that seed. The fix is the EBR's own output register, which Yosys does not infer for DP16KD; a direct instantiation needs the block's parameters declared to slang, which the installed `cells_bb.v` does not do. The trace buffer's host read has the same structure and passed with little margin (167.9 MHz on seed 2).
+
+## Notes
+
+- The Ethernet link's DELAYG, IDDRX1F and ODDRX1F need top-level pins, so its `.ooc` run replaces them with fabric stand-ins and says nothing about I/O timing. clk_host_90 drives only the TXC ODDRX1F and is not constrained here.
+- The registers first missed clk_host (150.2 and 143.2 MHz): the decode of the four 32-bit receive counters in `gray_crossing` was an XOR chain of eight LUT levels. The decode now has a register after the nibble parities and another after the suffix parities, and the unit reaches 185.0 and 182.2 MHz.
+- The trace capture is 4,708 comb cells against the specification's limit of 5,175 (10% of the estimate). The 2-LUT 4:1 multiplexer of its tree depends on an inverted copy of select bit 1 in its own flop; without it Yosys maps each multiplexer to 3 LUTs, about 1,100 more.
+- Not run: a third seed for units other than the readout and the spy, and any hold analysis out of context.
