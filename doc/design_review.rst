@@ -12,7 +12,7 @@ The recomputed budgets that closed without a change are these:
 
 The CI time of a full synthesis could not be settled by arithmetic. It was measured at the first landing (README, section Status).
 
-Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows F1 to F4 are faults that the models, testbenches and runs found later in the specification itself. The readout, host port, spy and playback and trace capture are not built yet, so their cases are planned. The Murphi models of the register transport and of the weight banks are in ``model/murphi``, and each has variant switches that turn a fix off to reproduce its failing case.
+Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows F1 to F4 are faults that the models, testbenches and runs found later in the specification itself, and F5 to F7 faults that the unit testbenches of the host-side units found. The Murphi models of the register transport and of the weight banks are in ``model/murphi``, and each has variant switches that turn a fix off to reproduce its failing case. Every Murphi counterexample trace in ``tests/cases/murphi`` now also runs as a named case of a unit testbench on RTL.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -27,7 +27,7 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows F1 t
      - An event is 1,440 data bits and a header, which the 144-bit event FIFO takes in 11 ticks, not 3. An accept one crossing after another finds the builder busy with nowhere to wait, and its event is lost without a record (about 0.75% of events at 100 kHz of random accepts).
      - high
      - 16-entry accept queue, builder at 11 ticks per event, header-only truncated record when the queue or FIFO cannot take a whole event, one FIFO word always kept free (Readout).
-     - Not built yet. Planned top-level cases with accept trains spaced 1, 2, 3 and 4 crossings and bursts of 20 with the sender held off, and a full-length run at 100 kHz of random accepts, each checking exactly one record per accept.
+     - Readout unit testbench (``tb/units/readout``): trains spaced 1, 2, 3 and 4 crossings, a burst of 20 with the event FIFO reader held off (19 whole records and the sixth truncated) and random spacings, each record predicted by a model of the builder rules and every accept found in exactly one record. The top-level readout scenario and the full-orbit run at 100 kHz are in the top-level testbench (README, Status).
    * - R2
      - The sort key had no valid bit. With two pairs, fused muons of pt 30 and 25 lose to their own invalidated candidates of pt 32, 31 and 26, and a valid muon of pt 0 ties with empty slots.
      - high
@@ -37,7 +37,7 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows F1 t
      - Trace taps from clk_host written on every cycle at 125 MHz and drained at 120 MHz fill a 16-entry FIFO in 3.2 µs, well within one 17 µs capture, and a crossing tag taken at the read lags by the varying FIFO delay.
      - medium
      - Taps qualified in their own domain, stamped with the source cycle count, lost samples counted and flagged. Slow status crosses as synchronized levels (Trace capture).
-     - Not built yet. Planned trace testbench with a counter tap on clk_host at 125 MHz and on clk_rx at +100 and -100 ppm, a 2,048-entry capture, no silent gap and correct stamps.
+     - Trace unit testbench (``tb/units/trace``): tap FIFOs of both domains at +100 and -100 ppm against clk_sys, in change and match modes, every lost sample shown by the lost bit and counted in TRACE_LOST_*, stamps checked for spacing, 2,048-entry captures read back. A planted fault that never sets the lost bit fails it.
    * - R4
      - About 101 products per tick is an average. With multipliers fixed per layer the peak tick of each layer sets the count, 105 to 118 per engine, and the fabric multipliers alone then exceed the engine's LUT estimate.
      - medium
@@ -52,12 +52,12 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows F1 t
      - Swaps and snapshots carried as toggles. After a swap a clock loss resets the clk_sys edge detector but not the host toggle, so the next bunch-counter reset swaps back to a half-written bank. A clock loss after arming swallows the swap and locks the host out of weight writes. A host reset after an odd number of snapshots latches the counters again in the middle of a read.
      - high
      - Requested and active bank as levels, armed while they differ. Snapshot requests carry a number. Every event receiver loads its last-value register from its input while its own domain is in reset (Weight banks, Resets).
-     - Weight-bank model (``make model``) with resets on both sides, and its failing variants. The weight-bank unit testbench arms, loses clk_sys and checks the swap completes, and resets each side in mid-traffic. Not yet run: the top-level swap with 3 ms of clock loss (no host port yet), and snapshots (not built).
+     - Weight-bank model (``make model``) with resets on both sides, and its failing variants. The weight-bank unit testbench arms, loses clk_sys and checks the swap completes, and resets each side in mid-traffic. The register testbench (``tb/units/registers``) checks snapshots by number, including one during a trigger reset. The top-level swap across a clock loss is a top-level scenario (README, Status).
    * - R7
      - The event FIFO published every word as written. A clock loss after a header and three words leaves a partial event that the sender ships, and every later event is misframed. Clearing the write pointer on a trigger reset ships stale words. An RXC loss 300 bytes into a request splices it to the next frame and can execute writes that no host sent.
      - high
      - Packet-mode FIFOs that publish only whole records or frames with a good FCS, roll back on a reset of the writer, clear pointers only at power-on, and send only whole records (Readout).
-     - Not built yet. Planned testbench cases: crossing-clock stop, trigger reset and host reset at each of the 11 word positions followed by 100 accepts with every packet decoded, and RXC stopped at random byte offsets with a bus monitor that checks that only sent requests execute.
+     - Readout unit testbench: trigger resets at every offset from 0 to 35 ticks after an accept, so at every word of a record, with the reader never seeing a partial record and ROLLBACKS counting the discarded records. Ethernet link unit testbench (``tb/units/eth_link``): RXC stopped in mid-frame, the frame discarded and counted and earlier frames delivered. A planted fault that removes the receive FIFO's roll-back fails it. The top-level RXC-stop case with a bus monitor is a top-level scenario (README, Status).
    * - R8
      - The alignment buffer compared only the 4-bit bunch field. A link that relocks one bit later and misses its read is served the frame of 16 crossings before (12 across the orbit wrap, as 3564 mod 16 is 12), so old endcap candidates pair with new barrel candidates and nothing is counted.
      - high
@@ -72,32 +72,32 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows F1 t
      - The packet-mode event FIFO publishes its write pointer in jumps of a whole event. Through a Gray synchronizer a jump from 11 to 22 changes three bits, and a sample taken meanwhile can read 23, past the last written word, or 8, behind the read pointer.
      - high
      - Published pointers that jump cross through a request and acknowledge handshake with the value held stable. Gray synchronizers only for pointers that move by one (Readout, Clock crossings).
-     - Not built yet. Planned FIFO unit test with a random phase between clk_sys and clk_host and commits of 1 and 11 words, checking every published value seen by the reader, and the routed-delay check of the release run.
+     - Readout unit testbench at two clk_host periods (125 and 99.9 MHz against 120 MHz) with records of 1 and 11 words, checking every record boundary the reader sees; a planted fault that publishes every word fails it. The release run checks the routed delay of the held pointer with ``flow/crossings`` (row 9 of the specification's crossing table).
    * - S2
      - The readout had no accept latency. The accept arrives about 2.5 µs after its crossing, so copying the crossing of its arrival gives the wrong three crossings.
      - high
      - Host-written accept latency subtracted from the arrival crossing, legal range 18 to 447 derived from the path latency and the ring depth, out-of-range writes refused (Readout).
-     - Not built yet. Planned top-level case with latencies of 18, 100 and 447 checking the copied crossings against the model, and a register case with 17 and 448 refused.
+     - Readout unit testbench: event contents compared with crossings T-1, T and T+1, ACCEPT_LATENCY 17 and 448 refused and 18 and 447 accepted, and refused while enabled; a planted fault that accepts 448 fails it.
    * - S3
      - A host reset cleared the response cache. A request that executes a FIFO read and the reset command loses its reply to the reset, and its retry is executed again, which reads the FIFO twice and resets again, so the host never gets a reply.
      - high
      - The last sequence number and the cached reply survive a host reset and are cleared only at power-on. A commanded host reset starts only after its reply has left the MAC (Register transport).
-     - Register transport model (``make model``): passes, and fails with the cache cleared by a host reset, on exactly this case (trace in ``tests/cases/murphi``). The transport RTL is not built yet. Planned transport case replaying the trace.
+     - Register transport model (``make model``): passes, and fails with the cache cleared by a host reset, on exactly this case (trace in ``tests/cases/murphi``). The transport unit testbench (``tb/units/transport``) replays the three transport traces on RTL (``transport_unprotected`` is this case) and fails when a copy of the RTL clears the cache on a host reset.
    * - S4
      - One reserved FIFO word gives a truncated record to one accept only. During a long readout stall every later accept is lost without a record.
      - medium
      - While only the reserved word is free, the first missed event number and a running count are held and written as one gap record when space returns (Readout).
-     - Not built yet. Planned top-level case with the sender held off for 1,000 accepts, checking that the event numbers of all records and gap ranges cover every accept exactly once.
+     - Readout unit testbench: a full event FIFO gives 46 whole events, 5 truncated records, a gap of 1 in the reserved word and then a gap of 10, with the event numbers of all records and gap ranges covering every accept exactly once. The long link-down outage is a top-level scenario (README, Status).
    * - S5
      - With the swap request withdrawn near a bunch-counter reset, the host sees the swap disarmed while clk_sys may still swap on the old request, and the host then writes into the bank that becomes live.
      - high
      - Writes to the requested-bank register are refused while the swap is armed, so a request cannot be withdrawn (Weight banks).
-     - Weight-bank model (``make model``): passes, and fails with the withdrawal allowed, on exactly this case (trace in ``tests/cases/murphi``). The register logic that refuses the write is not built yet. Planned register case replaying the trace.
+     - Weight-bank model (``make model``): passes, and fails with the withdrawal allowed, on exactly this case (trace in ``tests/cases/murphi``). The register testbench (``tb/units/registers``) replays the trace on the register RTL with the weight-bank RTL behind it.
    * - F1
      - Found by the transport model. With a network that can reorder, a retry of request 57 overtakes a late copy of 56, which is then executed a second time under the rule that any number other than the last executes.
      - high
      - A request executes only if its number is 1 to 32767 ahead of the last one. An older one gets a stale reply that carries the last number (Register transport).
-     - Register transport model, with the reordering network. Transport RTL not built yet.
+     - Register transport model, with the reordering network. The transport unit testbench replays the trace (``transport_given_rule``) and fails when a copy of the RTL executes every number other than the last.
    * - F2
      - Found by the weight-bank model. Returning the active bank itself lets the host see a swap about 25 ns after the bunch-counter reset, while pairs in flight still read the old bank for up to 20 ticks, so a host write lands in weights in use.
      - high
@@ -113,3 +113,18 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows F1 t
      - medium
      - A sync word counts only when at least four lanes of the link see it within five ticks, and the eye scan is judged on the CRC of assembled frames (Link receiver).
      - Link testbench at ORBIT 3564: lock in 6 orbits, relock in 5, and the crossing from bunch 3563 to 0.
+   * - F5
+     - Found by the readout unit testbench. A trigger reset 62 ticks into a burst discards three unpublished records (an event being written, a truncated record and the next event), and ROLLBACKS rose by one.
+     - low
+     - A count of allocated and unpublished records is added to ROLLBACKS on the first reset tick (Readout builder registers).
+     - Readout unit testbench, case of resets in overlapping records.
+   * - F6
+     - Found by the readout unit testbench and the builder rules. The specification said that a burst of accepts on consecutive crossings gives whole events for the first 18 accepts. Rule 2 truncates the sixth, which finds 13 accepts waiting behind it.
+     - low
+     - The specification now derives the burst behaviour from rule 2 (one whole event in five while the burst lasts, 19 whole records for a burst of 20). The rule itself is unchanged.
+     - Readout unit testbench, burst of 20.
+   * - F7
+     - Found by the out-of-context run of the registers. The Gray decode of a 32-bit counter was an XOR chain that synthesis shared between bits, eight LUT levels, which failed 166 MHz on clk_host.
+     - medium
+     - The decode is split at nibbles with registers after the nibble parities and after the suffix parities (``rtl/common/gray_crossing.sv``).
+     - ``runs/host-units-ooc``: the registers reach 185.0 and 182.2 MHz on clk_host.
