@@ -3,9 +3,9 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: ci lint multiplier-check check-pins model-test vectors unit-test top-test synth pack planted model figures weights release
+.PHONY: ci lint tool-checks fourstate unit-counts check-pins model-test vectors unit-test top-test synth pack planted model figures weights release
 
-ci: check-pins model-test lint unit-test multiplier-check top-test pack planted
+ci: check-pins model-test lint unit-test tool-checks fourstate top-test pack planted
 
 RTL_PACKAGES = rtl/common/ofu_pkg.sv rtl/sort/sort_item_pkg.sv
 RTL_SOURCES  = $(filter-out %_pkg.sv,$(wildcard rtl/*/*.sv))
@@ -44,9 +44,15 @@ unit-test:
 unit-%:
 	bash tb/units/run.sh $*
 
-multiplier-check:
+# CHECKS OF THE FLOW AND ITS TOOLS
+tool-checks:
 	sh flow/engine/multiplier_check.sh
 	$(PYTHON) tests/cases/crossings/test_check.py
+	sh flow/hold/run.sh
+
+# FOUR-STATE START-UP RUN
+fourstate:
+	sh tb/fourstate/run.sh
 
 # TOP-LEVEL TESTBENCH
 top-test:
@@ -64,6 +70,9 @@ pack: synth
 
 release:
 	sh flow/release.sh release
+
+unit-counts:
+	sh flow/unit_counts.sh counts
 
 # PLANTED BUGS
 planted:

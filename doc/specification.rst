@@ -1045,6 +1045,7 @@ We fixed the following details of the host port, which the interface document le
 - When several frames wait, the transmitter sends a register reply first, then an ARP reply, then an echo reply, then a readout packet. A frame in progress is never interrupted.
 - RX_FRAMES counts every frame of legal length with a good FCS, including frames then dropped for lack of receive FIFO space, so RX_DROPPED is a subset of it. A frame with RX_ER counts as an FCS error. Runts and giants are dropped without a count.
 - While a host reset is pending the receiver takes no new frame from the receive FIFO and the sender starts no packet, and a packet that was prepared but not started is given up. The receive FIFO rewinds its read side to the start of a frame that was being read when a host reset started, so that frame is delivered again from its first byte after the reset.
+- The readout sender starts no packet while the RGMII in-band status reports the link down, so the records wait in the event FIFO (and gap records follow when it fills).
 - An MDIO transaction keeps MDIO_STATUS.busy for 65 MDC cycles, one more than the frame, so the PHY has released MDIO before the next command drives it.
 
 Register transport

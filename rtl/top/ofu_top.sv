@@ -627,6 +627,8 @@ module ofu_top
   logic          arp_reply;
   logic          icmp_reply;
 
+  // The sender starts no packet while the PHY reports the link down, so readout records wait
+  // in the event FIFO instead of being sent into a dead link.
   ofu_host_net u_host_net (
     .clk_host             (clk_host),
     .rst_host             (rst_host),
@@ -665,7 +667,7 @@ module ofu_top
     .event_read_address   (event_read_address),
     .event_word           (event_word),
     .event_release        (event_release),
-    .sender_enable        (sender_enable),
+    .sender_enable        (sender_enable && receive_link_up),
     .destination_mac      (destination_mac),
     .destination_ip       (destination_ip),
     .destination_port     (destination_port),

@@ -33,7 +33,7 @@ ERROR: Max frequency for clock  '$glbnet$clk_sys': 58.73 MHz (FAIL at 120.02 MHz
 
 The slack histogram of seed 1 has a handful of endpoints below -2 ns (the check word) and a tail of several hundred between -2 ns and 0. The fix that followed, in commit bb4a81a, sums the check word in parts over the output ticks, with four LUT levels at most and the output latency unchanged.
 
-The largest routed delays between the clocks were 1.34 ns from clk_host to clk_sys and 0.94 ns from clk_sys to clk_host (seed 1), within the bounds of the specification's clock-crossing table. nextpnr-ecp5 0.11 does not analyse hold time, so hold was not checked. The edge clocks (clk_edge) drive only IOLOGIC and are not timed by nextpnr, and clk_rx drives only the RGMII receive cells of the stub.
+The largest routed delays between the clocks were 1.34 ns from clk_host to clk_sys and 0.94 ns from clk_sys to clk_host (seed 1), within the bounds of the specification's clock-crossing table. The statement first written here, that nextpnr-ecp5 0.11 does not analyse hold time, was wrong: it does, and prints a hold count only when violations exist (`runs/hold-probe`). Read that way, the logs of runs A to C show no hold violation. The edge clocks (clk_edge) drive only IOLOGIC and are not timed by nextpnr, and clk_rx drives only the RGMII receive cells of the stub.
 
 ## Run B, commit bb4a81a
 
@@ -87,8 +87,37 @@ seed 3: g_link[2].u_link_rx.state -> at_threshold -> sync_timeout -> state.CE
 - The candidates cross from the right-side link to matching in the middle of the die in one tick. The one margin tick of the latency budget can move from behind the sort to this boundary without changing the latency.
 - The link's error-threshold and sync-timeout decisions run from its state register through the logic of the far lanes and back in one tick. They are control decisions that can be registered a tick earlier.
 
-These are the next changes. Three well-founded attempts (runs A to C) have missed clk_sys, so the best figure, 111.1 MHz on seed 2 of run C, stands in the known issues with these limits.
+These are the next changes. The sentence first written here, that three well-founded attempts had missed clk_sys, was wrong: runs A and B removed defects of the first integration, and run C is the first run of a clean design, so no closure change had been tried. The three changes above were made before run D (commits 6239956 and b1cd530).
 
 ![Placement, run C, seed 2](placement_132143d_seed2.png)
 
 Colours by unit: engines 0 to 3 blue, cyan, purple and magenta, links 0 to 3 red, orange, yellow and lime, matching green, sort maroon, the output link brown, and everything else grey. Each pixel block is one tile with at least one placed cell of that unit.
+
+## Run D, commit 96958cf
+
+The first run with every unit: the host port, registers and bridge, readout, spy and playback and trace capture beside the trigger path, and the three closure changes of run C (MULT18X18D input and output registers, the margin tick at the link-to-matching boundary, the link's decisions registered a tick earlier). `make release` from a clean export, synthesis 15 minutes.
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| LUT4 before packing | 69,390 | 83,640 | 82% |
+| TRELLIS_COMB | 80,702 | 83,640 | 96% |
+| TRELLIS_FF | 57,609 | 83,640 | 68% |
+| DP16KD | 172 | 208 | 82% |
+| MULT18X18D | 156 | 156 | 100% |
+
+The device is nearly full, and the placement shows it. The analytic placer ends with 13% of the logic cells still overlapping, and legalization adds 39% to the wirelength (seed 2: 757,771 before, 1,054,967 after), against 10% in run C (583,521 after). After annealing the wirelength is 843,000 to 866,000 on the four seeds, about 45% above run C. The placer's timing estimate after placement:
+
+| Seed | clk_sys, MHz (120.0 required) | clk_host, MHz (125.0) | clk_rx, MHz (125.0) |
+|---|---|---|---|
+| 1 | 59.7 | 78.5 | 116.2 |
+| 2 | 70.2 | 74.2 | 100.1 |
+| 3 | 75.1 | 70.0 | 108.1 |
+| 4 | 68.4 | 85.1 | 123.8 |
+
+In run C the same estimate was 87.3 MHz for clk_sys and 204.5 MHz for clk_host on seed 2, and routing gave 111.1 and 190.4 MHz. The slack histogram of seed 2 has several thousand endpoints below zero, spread over every unit, not a tail of a few paths. clk_host, which met its clock by 50% in run C, now misses too, so the cause is the density, not a path of one unit.
+
+@@ROUTING@@
+
+HeAP instead of the static placer was tried on seeds 1 and 2 from the same netlist, because the legalization step was what lost the wirelength. It was worse: the legalized wirelength was 1.53 and 1.57 million at its ninth iteration, against 1.05 million for the static placer, and the runs were stopped.
+
+What follows from this run: the design must be made smaller before placement can close any clock. The per-unit counts (README, Resources by unit) put the engines at 35,000 of 69,600 LUTs, and nextpnr packs the 69,390 LUT4 into 80,702 logic cells, 11,000 more, for a reason not yet established. Finding those cells, and reducing the engines' adder trees and fabric multipliers where their structure rather than their function costs LUTs, comes before the next full run. A floorplan (the engines at their MULT18X18D and EBR columns, the host port beside the PHY bank) is the change after that.
