@@ -2,6 +2,7 @@
 `timescale 1ps/1ps
 
 module ofu_top_tb;
+  import ofu_tb_net_pkg::*;
 
   parameter int    ORBIT             = 60;
   parameter        INIT_DIR          = "";
@@ -20,7 +21,7 @@ module ofu_top_tb;
   // CLASSES AND KINDS
   localparam int IGNORE = 0, EXACT = 1, TRANSITION = 2, OUTAGE = 3;
   localparam int DATA = 0, ZERO = 1, SYNC = 2;
-  localparam int EVENT_END = 0, TRIGGER_RESET = 1, CLOCK_STOP = 2, CLOCK_STOP_OPTIONAL = 3,
+  localparam int EVENT_END = 0, CLOCK_STOP = 2, CLOCK_STOP_OPTIONAL = 3,
                  REFERENCE_SKEW = 4, EXPECT_LOCKED = 5;
 
   // PINS
@@ -32,7 +33,9 @@ module ofu_top_tb;
   logic        ev_reset     = 1'b0;
   logic        l1_accept    = 1'b0;
   logic        osc_clk      = 1'b0;
-  logic        rgmii_rxc    = 1'b0;
+  wire         rgmii_rxc;
+  wire         rgmii_rx_ctl;
+  wire  [3:0]  rgmii_rxd;
   wire         rgmii_txc;
   wire         rgmii_tx_ctl;
   wire  [3:0]  rgmii_txd;
@@ -58,15 +61,30 @@ module ofu_top_tb;
     .rgmii_tx_ctl (rgmii_tx_ctl),
     .rgmii_txd    (rgmii_txd),
     .rgmii_rxc    (rgmii_rxc),
-    .rgmii_rx_ctl (1'b0),
-    .rgmii_rxd    (4'b0000),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rgmii_rxd    (rgmii_rxd),
+    .mdc          (mdc),
+    .mdio         (mdio),
+    .phy_reset_n  (phy_reset_n)
+  );
+
+  // HOST
+  pullup (mdio);
+
+  ofu_tb_host u_host (
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .rgmii_txd    (rgmii_txd),
     .mdc          (mdc),
     .mdio         (mdio),
     .phy_reset_n  (phy_reset_n)
   );
 
   // PLAN
-  string       plan_dir;
+  string       plan_dir = "";
   logic [63:0] settings  [32];
   logic [63:0] lanes     [28 * 4];
   logic [63:0] events    [MAX_EVENTS * 4];
@@ -145,8 +163,6 @@ module ofu_top_tb;
     end
   end
 
-  always #4000 rgmii_rxc = !rgmii_rxc;
-
   // CROSSING REFERENCE
   // The reference pair is the crossing clock behind a board skew, which only changes
   // while the clock is stopped.
@@ -223,12 +239,6 @@ module ofu_top_tb;
   int     lock_failures = 0;
   bit     run_done = 1'b0;
 
-  task automatic pulse_trigger_reset();
-    force dut.trigger_reset_request = 1'b1;
-    repeat (2) @(posedge dut.clk_host);
-    release dut.trigger_reset_request;
-  endtask
-
   task automatic handle_events(input int c);
     int kind, group;
     longint first;
@@ -238,13 +248,6 @@ module ofu_top_tb;
       group = int'(events[4 * event_next + 3]);
       event_next++;
       case (kind)
-        TRIGGER_RESET: begin
-          trigger_resets++;
-          $display("[%0t] crossing %0d: trigger reset request forced", $time, c);
-          fork
-            pulse_trigger_reset();
-          join_none
-        end
         EXPECT_LOCKED: begin
           if (!dut.link_locked[first]) begin
             lock_failures++;
@@ -273,6 +276,8 @@ module ofu_top_tb;
   endtask
 
   initial begin : crossing_source
+    logic [2:0] timing_value;
+    bit         injected_now;
     for (int i = 0; i < MAX_GROUPS; i++) begin
       group_restarts[i] = 0;
       group_starts[i][0] = 0;
@@ -286,11 +291,16 @@ module ofu_top_tb;
       crossing_index = c;
       edge_time[c] = $time;
       crossing_clk = 1'b1;
+      // Task arguments of the forked processes are taken at the next delay.
+      injected_now = inject_accept;
+      timing_value = timing[c] | {injected_now, 2'b00};
       fork
         delay_reference(1'b1, reference_skew_ps);
-        drive_timing(timing[c], timing_output_ps);
+        drive_timing(timing_value, timing_output_ps);
+        note_timing(c, timing_value, injected_now);
       join_none
       #(CROSSING_PS / 2);
+      if (injected_now) inject_accept = 1'b0;
       crossing_clk = 1'b0;
       fork
         delay_reference(1'b0, reference_skew_ps);
@@ -496,6 +506,8 @@ module ofu_top_tb;
       return;
     end
     matched[kind]++;
+    out_seen[n] = value;
+    out_known[n] = 1'b1;
     case (int'(expect_frame[found][151:148]))
       DATA: frames_data++;
       ZERO: frames_zero++;
@@ -547,13 +559,16 @@ module ofu_top_tb;
 
   // INTERNAL PROBES
   `include "ofu_top_probes.svh"
+  `include "ofu_top_host.svh"
 
   // RESULT
   initial begin : finish_run
     int failures;
+    int host_failed;
     wait (run_done);
     #(CROSSING_PS);
     probe_report();
+    host_report();
     for (int g = 0; g < MAX_GROUPS; g++)
       if (group_seen[g])
         $display("timing group %0d: %0d frames, latency %0.1f ps (%0.3f ticks)", g, group_frames[g],
@@ -568,14 +583,16 @@ module ofu_top_tb;
              latency_min, latency_max, phase_ps, phase_worst);
     $display("clock stops %0d (skipped %0d), trigger resets %0d, lock failures %0d", stops_done,
              stops_skipped, trigger_resets, lock_failures);
-    failures = mismatches + silent_frames + lock_failures + latency_errors + phase_errors + probe_failures();
+    host_failed = host_final_failures();
+    failures = mismatches + silent_frames + lock_failures + latency_errors + phase_errors + probe_failures()
+               + host_failed;
     if (checked[EXACT] == 0) begin
       $display("ERROR no exact frame was checked");
       failures++;
     end
     if (failures != 0) begin
-      $display("FAIL: %0d mismatches, %0d frames without output, %0d latency errors, %0d phase errors, %0d probe failures",
-               mismatches, silent_frames, latency_errors, phase_errors, probe_failures());
+      $display("FAIL: %0d mismatches, %0d frames without output, %0d latency errors, %0d phase errors, %0d probe failures, %0d host failures",
+               mismatches, silent_frames, latency_errors, phase_errors, probe_failures(), host_failed);
       $fatal(1, "top-level testbench failed");
     end
     $display("PASS");

@@ -8,12 +8,13 @@ one bit of every expected frame of crossing N, to show that the checker fails.
 """
 
 import argparse
+import copy
 import json
 import os
 import random
 import sys
 
-from ofu import crossing, frames, weights as weight_file
+from ofu import crossing, frames, weight_image, weights as weight_file
 
 LANES = 28
 
@@ -27,6 +28,30 @@ DATA, ZERO, SYNC = 0, 1, 2
 SEND_FRAME, SEND_SYNC, STUCK_LOW, STUCK_HIGH = 0, 1, 2, 3
 
 OK, MASKED, EITHER = 0, 1, 2
+
+# Record expectation of an accept
+NO_RECORD, RECORD, EITHER_RECORD = 0, 1, 2
+
+# Host command codes of tb/top/ofu_top_host.svh
+HOST_CODES = {"start": 1, "trigger_reset": 2, "poll": 3, "weight_load": 4, "bank_swap": 5, "bank_wait": 6,
+              "readout": 7, "readout_off": 8, "sender": 9, "link_down": 10, "transport": 11, "rxc_stop": 12,
+              "rx_reset": 13, "host_reset": 14, "spy_run": 15, "trace": 16, "ppm": 17, "mdio": 18, "ping": 19,
+              "account": 20, "weight_write": 21, "bank_host_reset": 22, "power_on": 23, "spy_load": 24}
+
+# Pairs of crossing n reach the engines 18 ticks after local crossing n starts (read three
+# crossings later, 2 ticks to frame_strobe, the margin register and 6 ticks of matching).
+# The active bank is loaded at the end of the bunch_zero tick, the first tick of local
+# crossing R + 1, so a pair whose strobe comes from tick 3 R + 4 on has the new bank.
+ENGINE_STROBE_TICKS = 3 * 3 + 2 + 1 + 6
+
+
+def first_crossing_of_swap(reset):
+    return -(-(3 * reset + 4 - ENGINE_STROBE_TICKS) // 3)
+
+# Crossings kept free of accepts around host commands whose execution time is not exact,
+# and crossings after a stall before the builder must keep up again.
+COMMAND_MARGIN = {"readout": 2000, "readout_off": 1000}
+DRAIN_CROSSINGS = 6000
 
 
 class Plan:
@@ -51,6 +76,34 @@ class Plan:
         self.events = []
         self.counts = {"crc_errors": [0] * 4, "bunch_errors": [0] * 4}
         self.count_check = 1
+
+        # Host side
+        self.host = []
+        self.weight_rows = []
+        self.tables = self.weights["unpaired_pt"]
+        zero = copy.deepcopy(self.weights)
+        for region in zero["regions"]:
+            for name, values in region.items():
+                region[name] = [[0] * len(row) for row in values] if isinstance(values[0], list) \
+                    else [0] * len(values)
+        self.contents = [copy.deepcopy(self.weights), zero]
+        self.content_ids = [0, 1]
+        self.snapshots = {0: copy.deepcopy(self.contents[0]), 1: copy.deepcopy(self.contents[1])}
+        self.active = [0]
+        self.banks = [(0, 0, 0)]                 # (first crossing, bank, content id)
+        self.requested = 0
+        self.sets = {}
+        self.played = {}                         # crossing -> (mask, entry)
+        self.playback = [[0] * 4 for _ in range(512)]
+        self.accept_rules = []                   # (first, last, kind)
+        self.latency = [100] * self.count
+        self.readout_state = [NO_RECORD] * self.count
+        self.full_ok = [1] * self.count
+        self.gap_end = [0] * self.count
+        self.extra_accepts = []
+        self.quiet = []
+        self.readout_change = []
+        self.spy_loaded = 0
 
     # SENDER BUNCH
     # The sender sees bc_reset in crossing first_bc_reset and sends bunch 0 in the next one.
@@ -110,6 +163,8 @@ class Plan:
             self.count_check = 0
         relock = self.settings["relock_limit"]
         restart = self.settings["restart_limit"]
+        if kind in ("crc_error", "bunch_error") and (not self.sending(c) or self.bunch(c) == self.orbit - 1):
+            raise ValueError("%s at crossing %d, where the sender sends the sync word" % (kind, c))
         if kind == "crc_error":
             link = item["link"]
             self.frames[c][link] ^= 1 << item.get("bit", self.draw.randint(0, 83))
@@ -131,7 +186,10 @@ class Plan:
             self.either(link, c - 1, c + 1)
             self.either(link, c + length, c + length + relock)
         elif kind == "trigger_reset":
-            self.event(c, "trigger_reset")
+            # The command goes through the host, whose request reaches the unit some
+            # microseconds after crossing c.
+            row = self.rewrite_row(1 - self.active_at(c)[1]) + 1 if item.get("weight_write") else 0
+            self.host_command(c, "trigger_reset", [item.get("inject", 1), row])
             self.window(c - 20, c + restart, OUTAGE)
         elif kind == "clock_stop":
             self.event(c, "clock_stop", int(item["length_ns"] * 1000))
@@ -175,14 +233,304 @@ class Plan:
         else:
             raise ValueError("unknown event kind %s" % kind)
 
+
+    # HOST COMMANDS
+    def host_command(self, c, kind, args=(), deadline=0):
+        if not 0 <= c < self.count:
+            raise ValueError("host command %s at crossing %d outside the run" % (kind, c))
+        values = [int(value) for value in args] + [0] * (5 - len(args))
+        self.host.append((c, HOST_CODES[kind], values, deadline))
+
+    def orbit_boundary(self, c):
+        """First crossing at or after c whose bunch-counter reset the timing sends."""
+        offset = (c - self.first_bc_reset) % self.orbit
+        return c if offset == 0 else c + self.orbit - offset
+
+    # No bunch-counter reset between a host request and the reset the plan relies on.
+    def bc_gap(self, first, last):
+        for c in range(max(first, self.first_bc_reset + 1), min(last, self.count)):
+            self.timing[c] &= ~1
+
+    def weight_set(self, name):
+        if name == "default":
+            return self.weights
+        if name not in self.sets:
+            spec = self.settings.get("weight_sets", {}).get(name)
+            if spec is None:
+                raise ValueError("unknown weight set %s" % name)
+            result = copy.deepcopy(self.weights)
+            draw = random.Random(spec.get("seed", 1))
+            for number in spec["regions"]:
+                region = result["regions"][number]
+                for key, values in region.items():
+                    bias = key.startswith("b")
+                    low, high = (-32768, 32767) if bias else (-128, 127)
+                    step = spec.get("bias_step", 4096) if bias else spec.get("step", 48)
+                    change = lambda value: min(high, max(low, value + draw.randint(-step, step)))
+                    if isinstance(values[0], list):
+                        region[key] = [[change(value) for value in row] for row in values]
+                    else:
+                        region[key] = [change(value) for value in values]
+            weight_file.validate(result)
+            self.sets[name] = result
+        return self.sets[name]
+
+    def active_at(self, c):
+        current = self.banks[0]
+        for entry in self.banks:
+            if entry[0] <= c:
+                current = entry
+        return current
+
+    def new_content(self, bank):
+        identifier = len(self.snapshots)
+        self.snapshots[identifier] = copy.deepcopy(self.contents[bank])
+        self.content_ids[bank] = identifier
+
+    def image_rows(self, bank, weights, regions):
+        rows = []
+        for layer in range(3):
+            for number in regions:
+                for phase in range(weight_image.PHASES):
+                    word = weight_image.phase_word(layer, weights["regions"][number], phase)
+                    for part in range(weight_image.EBR_COUNTS[layer]):
+                        rows.append((weight_image.FIRST_EBR[layer] + part,
+                                     weight_image.address(bank, number, phase),
+                                     (word >> (36 * part)) & ((1 << 36) - 1)))
+        return sorted(rows)
+
+    # One EBR word of a bank written with the value it already holds.
+    def rewrite_row(self, bank, ebr=3, region=5, phase=1):
+        layer = 0 if ebr < 15 else (1 if ebr < 26 else 2)
+        word = weight_image.phase_word(layer, self.contents[bank]["regions"][region], phase)
+        part = ebr - weight_image.FIRST_EBR[layer]
+        self.weight_rows.append((ebr, weight_image.address(bank, region, phase),
+                                 (word >> (36 * part)) & ((1 << 36) - 1)))
+        return len(self.weight_rows) - 1
+
+    def full_block(self, first, last):
+        for c in range(max(0, first), min(self.count, last)):
+            self.full_ok[c] = 0
+
+    def quiet_window(self, first, last):
+        self.quiet.append((first, last))
+
+    def host_action(self, item):
+        kind = item["kind"]
+        c = item["crossing"]
+        if kind == "trigger_reset":
+            self.apply(item)
+        elif kind == "account":
+            # The counters are latched while no accept is in flight.
+            self.host_command(c, kind)
+            self.quiet_window(c - 1000, self.count)
+        elif kind in ("start", "transport", "mdio"):
+            self.host_command(c, kind)
+        elif kind == "power_on":
+            self.host_command(c, kind, [self.rewrite_row(1)])
+        elif kind == "ping":
+            self.host_command(c, kind, [item.get("size", 56)])
+        elif kind == "poll":
+            self.host_command(c, kind, [item["until"], item.get("period_ns", 3000)])
+        elif kind == "ppm":
+            self.host_command(c, kind, [round(item["ppm"] * 1000)])
+        elif kind == "rxc_stop":
+            self.host_command(c, kind, [item["count"], item.get("seed", 1)])
+        elif kind == "rx_reset":
+            self.host_command(c, kind, [item["steps"]])
+        elif kind == "host_reset":
+            self.host_command(c, kind, [self.rewrite_row(1 - self.active_at(c)[1])])
+        elif kind == "sender":
+            self.host_command(c, kind, [item["value"]])
+            if not item["value"]:
+                self.full_block(c, item.get("until", self.count) + DRAIN_CROSSINGS)
+        elif kind == "link_down":
+            self.host_command(c, kind, [item["length"]])
+            self.full_block(c, c + item["length"] + DRAIN_CROSSINGS)
+        elif kind == "readout":
+            margin = COMMAND_MARGIN["readout"]
+            self.host_command(c, kind, [item["latency"], item.get("check_limits", 0)], c + margin)
+            self.readout_change.append((c, margin, RECORD, item["latency"]))
+            self.quiet_window(c, c + margin)
+        elif kind == "readout_off":
+            margin = COMMAND_MARGIN["readout_off"]
+            self.host_command(c, kind, [], c + margin)
+            self.readout_change.append((c, margin, NO_RECORD, None))
+            self.quiet_window(c, c + margin)
+        elif kind == "weight_load":
+            bank = item["bank"]
+            weights = self.weight_set(item.get("set", "default"))
+            regions = item.get("regions", "all")
+            regions = range(16) if regions == "all" else regions
+            rows = self.image_rows(bank, weights, regions)
+            refused = item.get("expect", "ok") == "refused"
+            if refused:
+                rows = rows[:1]
+            elif bank == self.active_at(c)[1] or self.requested != self.active_at(c)[1]:
+                raise ValueError("weight load at crossing %d into a live or armed bank" % c)
+            self.host_command(c, kind, [len(self.weight_rows), len(rows), 2 if refused else 0])
+            self.weight_rows += rows
+            if not refused:
+                for number in regions:
+                    self.contents[bank]["regions"][number] = copy.deepcopy(weights["regions"][number])
+                self.new_content(bank)
+        elif kind == "weight_write":
+            refused = item.get("expect", "ok") == "refused"
+            self.host_command(c, kind, [self.rewrite_row(item.get("bank", 1)), 2 if refused else 0])
+        elif kind == "bank_swap":
+            bank = item["bank"]
+            flags = (1 if item.get("refuse_write", 1) else 0) | (2 if item.get("withdraw", 0) else 0)
+            row = self.rewrite_row(bank)
+            self.requested = bank
+            if "loss_at" in item:
+                # The swap stays armed across the crossing-clock loss and acts at the first
+                # bunch-counter reset after the restart, so every crossing after the stop has it.
+                self.bc_gap(c, item["loss_at"] + 1)
+                self.host_command(c, kind, [bank, 0, flags | 4, row])
+                self.banks.append((item["loss_at"], bank, self.content_ids[bank]))
+            else:
+                reset = self.orbit_boundary(c + item.get("lead", 200))
+                self.bc_gap(c, reset)
+                self.host_command(c, kind, [bank, reset, flags, row])
+                self.banks.append((first_crossing_of_swap(reset), bank, self.content_ids[bank]))
+                print("plan.py: bank %d requested at crossing %d, bunch-counter reset at %d, first crossing %d"
+                      % (bank, c, reset, first_crossing_of_swap(reset)))
+            self.banks.sort()
+        elif kind == "bank_wait":
+            self.host_command(c, kind, [item["bank"], 0])
+        elif kind == "bank_host_reset":
+            if self.active_at(c)[1] != 1:
+                raise ValueError("bank_host_reset at crossing %d needs bank 1 live" % c)
+            reset = self.orbit_boundary(c + item.get("lead", 300))
+            self.bc_gap(c, reset)
+            self.requested = 0
+            self.host_command(c, kind, [reset, self.rewrite_row(0)])
+            self.banks.append((first_crossing_of_swap(reset), 0, self.content_ids[0]))
+            self.banks.sort()
+            print("plan.py: bank 0 requested at crossing %d with a host reset, bunch-counter reset at %d"
+                  % (c, reset))
+        elif kind == "spy_load":
+            self.spy_loaded = item.get("loaded", 512)
+            self.playback_frames(self.spy_loaded)
+            self.host_command(c, kind, [item.get("mask", 15), self.spy_loaded])
+        elif kind == "spy_run":
+            start = item.get("start_bunch", 10)
+            if not 8 <= start <= self.orbit - 8:
+                raise ValueError("spy start bunch %d outside 8 to ORBIT - 8" % start)
+            reset = self.orbit_boundary(c + item.get("lead", 1500))
+            self.bc_gap(c, reset)
+            mask = item.get("mask", 15)
+            first = reset + 1 + start
+            for entry in range(512):
+                if first + entry < self.count:
+                    self.played[first + entry] = (mask, entry)
+                    for link in range(4):
+                        if mask >> link & 1:
+                            self.link_state[first + entry][link] = OK
+            reads = item.get("read", 512)
+            self.host_command(c, kind, [mask, start, reset, self.spy_loaded,
+                                        reads | item.get("output_read", reads) << 16])
+        elif kind == "trace":
+            variant = item.get("variant", 1)
+            reset = self.orbit_boundary(c + item.get("lead", 1500))
+            self.bc_gap(c, reset)
+            self.quiet_window(c, reset + 60)
+            accepts = [reset + 40] if variant == 1 else [reset + 40, reset + 45]
+            self.extra_accepts += accepts
+            self.host_command(c, kind, [variant, item.get("pre_trigger", 512), reset, accepts[-1],
+                                        item.get("read", 2048)])
+        else:
+            raise ValueError("unknown host command %s" % kind)
+
+    # Frames of the playback memories: toy candidates, and bits 83:72 random because
+    # playback bypasses the CRC and bunch checks.
+    def playback_frames(self, loaded):
+        sys.path.insert(0, os.path.join(ROOT, "model"))
+        from generator import ToyGenerator
+        toy = ToyGenerator(self.settings["seed"] + 1000, fake_rate=0.5)
+        generated = toy.crossings(loaded, empty_fraction=0.1)
+        for entry in range(loaded):
+            candidates = generated[entry]["candidates"]
+            for link in range(4):
+                offset = 3 * link if link < 2 else 6 + 3 * (link - 2)
+                frame = frames.encode_input_frame(candidates[offset:offset + 3], 0) & ((1 << 72) - 1)
+                self.playback[entry][link] = frame | (self.draw.getrandbits(12) << 72)
+
+    # ACCEPTS
+    def accept_trains(self):
+        for item in self.settings.get("accepts", []):
+            if item["kind"] != "train":
+                raise ValueError("unknown accept pattern %s" % item["kind"])
+            c, count, spacing = item["crossing"], item["count"], item["spacing"]
+            last = c + (count - 1) * spacing
+            if spacing < 4:
+                self.full_block(c, last + DRAIN_CROSSINGS)
+            for index in range(count):
+                self.timing[c + index * spacing] |= 4
+                if item.get("gap_end"):
+                    self.gap_end[c + index * spacing] = 1
+
+    def settle_accepts(self):
+        for first, last in self.quiet:
+            for c in range(max(0, first), min(self.count, last)):
+                self.timing[c] &= ~4
+        for c in range(self.count):
+            if self.classes[c] == OUTAGE:
+                self.timing[c] &= ~4
+        for c in self.extra_accepts:
+            self.timing[c] |= 4
+        changes = sorted(self.readout_change)
+        state, latency = NO_RECORD, 100
+        position = 0
+        for c in range(self.count):
+            while position < len(changes) and changes[position][0] <= c:
+                state, latency = changes[position][2], changes[position][3] or latency
+                position += 1
+            self.latency[c] = latency
+            self.readout_state[c] = state
+        # A trigger reset or clock loss may discard accepts waiting in the builder.
+        for c in range(1, self.count):
+            if self.classes[c] == OUTAGE and self.classes[c - 1] != OUTAGE:
+                for before in range(max(0, c - 120), c):
+                    if self.readout_state[before] == RECORD:
+                        self.readout_state[before] = EITHER_RECORD
+
+    def ring_complete(self, c):
+        triggered = c + 1 - self.latency[c]
+        return all(0 <= n < self.count and self.classes[n] == EXACT for n in (c, triggered - 1, triggered, triggered + 1))
+
+    def info_word(self, c):
+        word = 0
+        for link in range(4):
+            word |= self.link_state[c][link] << (2 * link)
+        word |= self.readout_state[c] << 8
+        word |= (self.latency[c] & 0x1FF) << 10
+        if c in self.played:
+            mask, entry = self.played[c]
+            word |= 1 << 19 | mask << 20 | entry << 24
+        if self.full_ok[c] and self.readout_state[c] == RECORD:
+            word |= 1 << 36
+        word |= self.gap_end[c] << 37
+        if self.ring_complete(c):
+            word |= 1 << 38
+        return word
+
     # EXPECTED FRAMES
     def model_frame(self, c, mask):
-        sent = tuple(self.frames[c])
-        key = (sent, mask, self.bunch(c))
+        sent = list(self.frames[c])
+        if c in self.played:
+            played_mask, entry = self.played[c]
+            for link in range(4):
+                if played_mask >> link & 1:
+                    candidates = frames.decode_input_frame(self.playback[entry][link])[0]
+                    sent[link] = frames.encode_input_frame(candidates, self.bunch(c))
+                    mask |= 1 << link
+        content = self.active_at(c)[2]
+        key = (tuple(sent), mask, self.bunch(c), content)
         if key not in self.cache:
             ok = [bool(mask >> link & 1) for link in range(4)]
-            self.cache[key] = crossing.process_crossing(list(sent), ok, self.bunch(c), self.weights,
-                                                        orbit=self.orbit)
+            self.cache[key] = crossing.process_crossing(sent, ok, self.bunch(c), self.snapshots[content],
+                                                        orbit=self.orbit, tables=self.tables)
         return self.cache[key]
 
     def alternatives(self, c):
@@ -207,6 +555,35 @@ class Plan:
             elif state == EITHER:
                 masks = masks + [mask | 1 << link for mask in masks]
         return [(DATA, mask, self.model_frame(c, mask)) for mask in masks]
+
+    # Checked crossings among the first 300 after each swap whose frame differs between the
+    # two banks, so a swap one crossing early or late cannot pass unseen.
+    def swap_report(self):
+        for index in range(1, len(self.banks)):
+            first, bank, content = self.banks[index]
+            previous = self.banks[index - 1][2]
+            differing = 0
+            checked = [c for c in range(first, self.count) if self.classes[c] == EXACT][:300]
+            for c in checked:
+                new = self.model_frame(c, 15)
+                self.banks[index] = (first, bank, previous)
+                old = self.model_frame(c, 15)
+                self.banks[index] = (first, bank, content)
+                differing += new != old
+            edges = []
+            for c in (first - 1, first):
+                self.banks[index] = (c, bank, content)
+                new = self.model_frame(c, 15)
+                self.banks[index] = (c, bank, previous)
+                old = self.model_frame(c, 15)
+                self.banks[index] = (first, bank, content)
+                edges.append("yes" if new != old and self.classes[c] == EXACT else "no")
+            print("plan.py: swap to bank %d at crossing %d, %d of the next %d checked crossings tell the banks apart"
+                  " (the crossing before: %s, the first: %s)" % (bank, first, differing, len(checked), edges[0], edges[1]))
+            if differing == 0 and first < self.count:
+                raise ValueError("the swap at crossing %d changes no checked frame" % first)
+            if self.settings.get("exact_swap_edges") and self.classes[first] == EXACT and edges != ["yes", "yes"]:
+                raise ValueError("the crossings on either side of the swap at %d do not tell the banks apart" % first)
 
     # OUTPUT FILES
     def write(self, out):
@@ -252,6 +629,25 @@ class Plan:
         with open(os.path.join(out, "timing.hex"), "w") as handle:
             for c in range(self.count):
                 handle.write("%x\n" % self.timing[c])
+
+        rows = sorted(self.host, key=lambda item: item[0])
+        with open(os.path.join(out, "host.hex"), "w") as handle:
+            for c, code, values, deadline in rows:
+                for value in [c, code] + values + [deadline]:
+                    handle.write("%016x\n" % (value & (1 << 64) - 1))
+            handle.write("%016x\n%016x\n" % (0, 0))
+        with open(os.path.join(out, "weights.hex"), "w") as handle:
+            for ebr, address, word in self.weight_rows:
+                handle.write("%016x\n" % (ebr << 48 | address << 36 | word))
+            if not self.weight_rows:
+                handle.write("%016x\n" % 0)
+        with open(os.path.join(out, "playback.hex"), "w") as handle:
+            for entry in range(512):
+                for link in range(4):
+                    handle.write("%021x\n" % self.playback[entry][link])
+        with open(os.path.join(out, "crossing_info.hex"), "w") as handle:
+            for c in range(self.count):
+                handle.write("%016x\n" % self.info_word(c))
 
         first = 0
         with open(os.path.join(out, "expect_index.hex"), "w") as index_file, \
@@ -313,6 +709,11 @@ def main(argv=None):
     try:
         for item in settings.get("events", []):
             plan.apply(item)
+        for item in sorted(settings.get("host", []), key=lambda entry: entry["crossing"]):
+            plan.host_action(item)
+        plan.accept_trains()
+        plan.settle_accepts()
+        plan.swap_report()
     except (KeyError, ValueError) as error:
         print("plan.py: %s: %s" % (args.scenario, error), file=sys.stderr)
         return 1

@@ -1,22 +1,41 @@
 #!/bin/sh
-# usage: tb/top/run.sh [ci | release | SCENARIO...]
+# usage: tb/top/run.sh [ci | release | loopback | SCENARIO...]
+# TOPTB_BUILD selects another build folder.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/toptb
+build=${TOPTB_BUILD:-$root/build/toptb}
 cases=$root/tests/cases/top
 cd "$root"
 export PYTHONPATH=$root/model
 
 case ${1:-ci} in
-  ci)      scenarios="traffic link_errors dead_link trigger_reset clock_loss arrival_sweep reference_sweep" ;;
-  release) scenarios="full_orbit arrival_sweep_full reference_sweep_full" ;;
-  *)       scenarios="$*" ;;
+  ci)       scenarios="traffic link_errors dead_link trigger_reset clock_loss arrival_sweep reference_sweep
+                       host_basics weight_swap readout readout_link_down resets spy_playback trace" ;;
+  release)  scenarios="full_orbit arrival_sweep_full reference_sweep_full readout_full weight_swap_full
+                       spy_playback_full trace_full" ;;
+  loopback) scenarios="" ;;
+  *)        scenarios="$*" ;;
 esac
 
 for tool in verilator python3 timeout; do
   command -v "$tool" >/dev/null || { echo "run.sh: missing tool $tool" >&2; exit 1; }
 done
+mkdir -p "$build"
+
+# HOST MODEL LOOPBACK
+# The host model's transmit pins feed its own receive pins, with a stand-in for the unit.
+loopback=$build/host_loopback
+rm -f "$loopback.result"
+if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+     --top-module ofu_tb_host_loopback -Mdir "$loopback" -o loopback \
+     tb/top/ofu_tb_net_pkg.sv tb/top/ofu_tb_rgmii_phy.sv tb/top/ofu_tb_host.sv tb/top/ofu_tb_host_loopback.sv \
+     > "$loopback.log" 2>&1 \
+   && timeout 300 "$loopback/loopback" > "$loopback.sim.log" 2>&1 && grep -q '^PASS$' "$loopback.sim.log"; then
+  echo "host_loopback: PASS" > "$loopback.result"
+else
+  echo "host_loopback: FAIL (see $loopback.log and $loopback.sim.log)" > "$loopback.result"
+fi
 for scenario in $scenarios; do
   [ -f "$cases/$scenario.json" ] || { echo "run.sh: missing scenario $cases/$scenario.json" >&2; exit 1; }
 done
@@ -35,16 +54,35 @@ build_orbit() {
   obj=$build/obj_$orbit
   sources="$rtl/common/ofu_pkg.sv $(ls $rtl/*/*_pkg.sv | grep -v common/ofu_pkg.sv)
     $(ls $rtl/*/*.sv | grep -v _pkg.sv) $(ls tb/primitives/*.sv)
+    tb/top/ofu_tb_net_pkg.sv tb/top/ofu_tb_rgmii_phy.sv tb/top/ofu_tb_host.sv
     tb/top/ofu_tb_lane_sender.sv tb/top/ofu_top_tb.sv"
   [ -f "$rtl/top/ofu_top.sv" ] || { echo "run.sh: missing $rtl/top/ofu_top.sv" >&2; exit 1; }
-  verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
+  # The testbench's host sequence becomes one coroutine of about 200,000 lines of C++, which
+  # takes 40 minutes to compile with optimization and 3 without. The largest file is therefore
+  # compiled first without optimization and the design's files with it. The precompiled header
+  # is then built again for the optimized files, and the unoptimized object is touched so that
+  # make keeps it.
+  verilator --cc --exe --main --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
+    --output-split 20000 --output-split-cfuncs 2000 \
     --timescale 1ps/1ps --top-module ofu_top_tb -Mdir "$obj" -o ofu_top_tb -Itb/top \
     -GORBIT="$orbit" -GINIT_DIR="\"$build/weights\"" \
     -GBARREL_TABLE_FILE="\"$build/weights/unpaired_barrel.hex\"" \
     -GENDCAP_TABLE_FILE="\"$build/weights/unpaired_endcap.hex\"" \
     $sources > "$build/verilator_$orbit.log" 2>&1 || {
       tail -40 "$build/verilator_$orbit.log" >&2
-      echo "run.sh: verilator build for ORBIT=$orbit failed" >&2
+      echo "run.sh: verilator for ORBIT=$orbit failed" >&2
+      exit 1
+    }
+  largest=$(cd "$obj" && ls -S ./*.cpp | head -1 | sed 's|^\./||; s|\.cpp$|.o|')
+  optimized="OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+  { make -C "$obj" -f Vofu_top_tb.mk OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 "$largest" \
+      && rm -f "$obj"/*.gch \
+      && make -C "$obj" -f Vofu_top_tb.mk $optimized Vofu_top_tb__pch.h.fast.gch \
+      && touch "$obj/$largest" \
+      && make -C "$obj" -f Vofu_top_tb.mk -j 8 $optimized ofu_top_tb; } \
+    >> "$build/verilator_$orbit.log" 2>&1 || {
+      tail -40 "$build/verilator_$orbit.log" >&2
+      echo "run.sh: C++ build for ORBIT=$orbit failed" >&2
       exit 1
     }
 }
@@ -57,7 +95,7 @@ for orbit in $orbits; do
 done
 
 # SCENARIOS
-# Two simulations run at a time. Each must end with PASS and exit status 0 within its limit.
+# TOPTB_JOBS simulations run at a time, four unless set. Each must end with PASS and exit status 0 within its limit.
 # A scenario with split_steps runs every step of its sweep as a simulation of its own.
 run_scenario() {
   scenario=${1%%:*}
@@ -97,18 +135,18 @@ items=$(for scenario in $scenarios; do
   fi
 done)
 
+jobs=${TOPTB_JOBS:-4}
 set -- $items
 while [ $# -gt 0 ]; do
-  run_scenario "$1" &
-  first=$!
-  shift
-  if [ $# -gt 0 ]; then
+  pids=
+  while [ $# -gt 0 ] && [ "$(echo $pids | wc -w)" -lt "$jobs" ]; do
     run_scenario "$1" &
-    second=$!
+    pids="$pids $!"
     shift
-    wait "$second"
-  fi
-  wait "$first"
+  done
+  for pid in $pids; do
+    wait "$pid"
+  done
 done
 
 # RESULTS
@@ -117,6 +155,8 @@ done
 misses=$cases/known_misses.txt
 [ -f "$misses" ] || { echo "run.sh: missing $misses" >&2; exit 1; }
 failed=0
+cat "$loopback.result"
+grep -q ': PASS' "$loopback.result" || failed=1
 for item in $items; do
   result=$build/$(echo "$item" | tr : _).result
   listed=0
