@@ -38,43 +38,68 @@ Other targets, outside CI:
 | `make model` | the Murphi models of the register transport and the weight-bank swap |
 | `make weights` | training of the 16 regional weight sets on the toy generator |
 | `make figures` | resolution and efficiency tables from the bit-exact model |
-| `make top-release` | the full-orbit top-level run and the full R8 and R9 sweeps |
+| `make top-release` | the full-orbit top-level runs (trigger path, readout at 100 kHz, weight swap, spy and playback, trace) and the full R8 and R9 sweeps |
 | `make release` | whole-design synthesis, place and route on seeds 1 to 4 with the hold count and the routed crossing check of each seed, per-unit counts by hierarchical synthesis, and ecppack |
 | `make unit-counts` | the per-unit counts alone |
 
 ## Status
 
-The trigger path is built at full width and runs at the top level against the bit-exact model. The readout, the host port with its registers and counters, the spy and playback memories and the trace capture are specified (specification and interface document) but not built, so the register stub of the top level holds the specification's defaults.
+Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit fills 96% of the device's logic cells and does not yet meet any of its clocks (Known issues, first item).
 
 Met, with the commit and run each figure comes from:
 
 | Check | Result | Commit, run |
 |---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass, 719 s wall time with `make -j 4` | 227252d |
-| Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | 227252d, `make model-test` |
-| Unit testbenches | seven pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching, engine, weight bank, output link, link receiver | 227252d, `make unit-test` |
-| Top-level testbench, orbit 60 | seven scenarios pass: traffic, link errors, dead link, trigger reset, clock loss, R8 arrival sweep (3 steps), R9 reference sweep (2 skews on both CLKDIVF start edges); every frame equals the model and arrives exactly 48 ticks after its input | 227252d, `make top-test` |
-| Latency | 48 ticks (16 crossings) on every crossing, the same after a trigger reset and after a clock loss | 227252d, `make top-test` |
-| Top-level testbench, full orbit of 3564 | 4,337 frames equal to the model across bunch 3563 to 0, all at 48 ticks | 132143d, `runs/top-full-orbit` |
-| Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | 227252d, `make planted` |
+| `bash .ci/run` on a clean clone with an empty HOME | pass, 1,318 s wall time with `make -j 4`, beside four place-and-route runs on the same machine | aa51d17 |
+| Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | aa51d17, `make model-test` |
+| Unit testbenches | 14 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching, engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture; the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17, `make unit-test` |
+| Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
+| Top-level testbench, orbit 60 | 14 scenarios pass: traffic, link errors, dead link, trigger reset, clock loss, R8 arrival sweep (3 steps), R9 reference sweep (2 skews on both CLKDIVF start edges), host basics (power-on, MDIO, the register transport with lost replies and their retries including a HOST_RESET request whose retry arrives during the reset, RXC stopped at six random byte offsets, receive resets released at every clk_rx offset), weight swap (loads into the shadow bank during traffic, a withdrawal attempt refused while armed, a swap next to a host reset, a swap across a crossing-clock loss while armed, a weight write refused while armed), readout (trains spaced 1 to 4 crossings and a burst with the sender held off), readout with a link-down outage, resets (power-on, host and trigger resets in mid-traffic with an accept, a request and a refused weight write right after them), spy and playback of 512 crossings, and trace capture with taps at +100 and -100 ppm; every output frame equals the model | aa51d17, `make top-test` |
+| Latency | 48 ticks (16 crossings) on every checked crossing, also after a trigger reset and a clock loss and with the host port running | aa51d17, `make top-test` |
+| Readout at full orbit, 100 kHz of accepts with trains | 1,366 accepts each in exactly one record, 362 events checked against the model, 243 packets, 202 Mb/s of readout payload averaged over 2.93 ms, 120,904 output frames at 48 ticks, 711 s of simulation | aa51d17, `runs/top-readout-full` |
+| Four-state start-up run of the whole top (Icarus) | no unknown pin or control level on 1,198 clk_sys and 10,274 clk_host edges after the trigger reset is released (links idle) | 96958cf, `make fourstate` |
+| MULT18X18D model | equal to Yosys's own multiply mapping on all 65,536 engine operand pairs and 200,009 full-width pairs | b1cd530, `make tool-checks` |
+| Hold analysis of nextpnr-ecp5 | 16 violations reported with a fabric clock, none with a global clock | 714f2df, `runs/hold-probe` |
+| Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | aa51d17, `make planted` |
 | Pin plan | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | `make check-pins` |
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
-| Whole-design synthesis and pack | 64,421 TRELLIS_COMB (77%), 43,252 FF, 112 DP16KD, 156 MULT18X18D (100%) | 227252d, CI |
-| Out of context at 160 MHz | sort 176.5 and 182.9 MHz, matching 166.8 and 167.8 MHz, link receiver 159.8 and 161.1 MHz, engine 154.9, 162.9 and 163.8 MHz | `runs/match-sort-ooc`, `runs/link-ooc`, `runs/engine-ooc` |
-| clk_host, whole design routed | 160 to 190 MHz against 125 MHz on four seeds | 132143d, `runs/full-size-pnr` run C |
+| Whole-design synthesis and pack | 37,612 LUT4, 15,013 CCU2C, 57,612 FF, 172 DP16KD, 156 MULT18X18D; packed by nextpnr into 80,702 of 83,640 logic cells (96%) | 96958cf, run D |
+| Out of context, trigger path | engine 166.3, 167.1 and 157.6 MHz; link receiver 161.7 and 161.1 MHz; sort 159.5 and 156.8 MHz; matching 166.8 and 167.8 MHz (against 160 MHz) | b1cd530 and 132143d, `runs/engine-ooc`, `runs/link-ooc`, `runs/match-sort-ooc` |
+| Out of context, host-side units | every unit meets 160 MHz (clk_sys) and 166 MHz (clk_host, clk_rx) on two seeds, except the spy's clk_host on seed 1 (161.2 MHz) | `runs/host-units-ooc` |
+| clk_host, whole design routed | 160 to 190 MHz against 125 MHz on four seeds (trigger path only) | 132143d, `runs/full-size-pnr` run C |
 | Resolution and efficiency | fused pT sigma68 about 0.16 against 0.20 (barrel) and 0.19 to 0.29 (endcap) for prompt muons; toy generator only | `runs/model-figures` |
 
-The CI time is dominated by the whole-design synthesis (11 to 19 minutes depending on the load), which runs beside the simulations.
+The CI time is dominated by the whole-design synthesis (15 minutes or more depending on the load), which runs beside the simulations.
+
+## Resources by unit
+
+Hierarchical synthesis of the whole design (`make unit-counts`, run beside the place and route of run D on commit 96958cf). LUT is LUT4 plus two per CCU2C. The estimates are the requirements' table.
+
+| Unit | Count | LUT estimate | LUT | FF | EBR estimate | EBR | MULT18X18D estimate | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| Link I/O, gearing, alignment, CRC (4 receivers and the output link) | 5 | 6,000 | 8,851 | 4,497 | 0 | 0 | 0 | 0 |
+| Spy and playback | 5 | 1,750 | 641 | 2,282 | 28 | 28 | 0 | 0 |
+| Pair matching, features | 1 | 4,800 | 5,937 | 2,133 | 0 | 0 | 0 | 0 |
+| Network engine, with the weight bank | 4 | 27,200 | 34,998 | 29,180 | 92 | 112 | 104 | 156 |
+| Merge and sort | 1 | 3,000 | 4,274 | 4,253 | 0 | 0 | 0 | 0 |
+| Readout pipeline, event builder | 1 | 1,500 | 1,855 | 4,270 | 18 | 18 | 0 | 0 |
+| Ethernet host port, registers, counters | 1 | 5,000 | 6,946 | 8,478 | 4 | 4 | 0 | 0 |
+| Trace capture | 1 | 2,500 | 4,488 | 3,849 | 12 | 10 | 0 | 0 |
+| Clocks, phase measurement, timing, reset control | 1 | | 1,218 | 810 | | 0 | | 0 |
+| Total | | 51,750 | 69,575 | 60,141 | 154 | 172 | 104 | 156 |
+
+The host port is the Ethernet link (815), the network layer and readout sender (1,769), the transport (460), the clk_host registers with the bridge (1,921) and the clk_sys registers (1,981). The trace capture is 4,488, under the specification's limit of 5,175 (10% of the estimate). The flat synthesis of the release gives 37,612 LUT4 and 15,013 CCU2C, and nextpnr packs them into 80,702 TRELLIS_COMB of 83,640 (96%), about 11,000 more than the LUT4 count before packing (69,390 by nextpnr's own count). Which packing step adds them has not been established yet.
 
 ## Known issues
 
-- **clk_sys is open in the whole design.** The best figure is 111.1 MHz against 120 MHz (run C of `runs/full-size-pnr`, commit 132143d, seed 2, worst slack -0.67 ns). Runs A and B removed defects of the first integration (a check word over 140 bits in one tick, one reset flop and one merged register driving the whole die), and run C is the first run of a clean design, so no closure change has been tried yet and the three-attempt clause does not apply. What limits run C: with all 156 MULT18X18D in use, an engine multiplier is placed far from its registers; the candidates cross from the right-side links to matching in one tick; and the link's threshold logic spans the link. The changes under way are the MULT18X18D's own input and output registers, the margin tick moved to the link-to-matching boundary (the latency stays 48 ticks) and the link's threshold decisions registered a tick earlier.
-- **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) now reads the hold count of every seed from its log and fails on a log without its post-route timing section. Read this way, the four seeds of run C have no hold violation. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
-- **Out-of-context misses.** The engine misses 160 MHz on seed 1 (154.9 MHz), on a register to MULT18X18D to register path that the placer stretched. The link receiver meets it on seed 1 only by 1.1 MHz and misses it on seed 2 by 0.2 MHz. All three attempts are recorded in their run records.
-- **LUT count over the estimate.** The trigger path alone takes 77% of the device's LUTs. An engine is 10,741 comb cells against the estimate of 6,800 even with 13 more products per engine in the spare MULT18X18D (all 156 used), a link receiver 2,581 against about 1,200, matching 5,951 against 4,800 and the sort 4,483 against 3,000. The readout, host port, spy and playback and trace capture (about 11,000 LUTs by the estimates) may not fit beside it, and closure gets harder as the device fills.
-- **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule). The design needs 174 of 208.
-- **Units not built:** readout and event builder, Ethernet host port with registers and counters, spy and playback, trace capture. Their findings (R1, R3, R7, S1, S2, S4) are settled in the specification with planned tests, and the transport (S3) and weight-bank (S5) rules are model-checked, but the host-side register logic that refuses the writes does not exist yet. The unpaired pt tables and the weight memories have write ports that the register stub ties off.
-- **Not run:** the release simulations (`make top-release`: the full-orbit top-level run on the current RTL, and the full R8 and R9 sweeps), line coverage, a gate-level smoke test of the synthesized netlist and the four-state Icarus run of the whole top. Icarus cannot parse three constructs of the RTL (unpacked array parameters in the engine, and two lines of the link receiver). The clocking and timing testbenches in `tb/clock` do run in Icarus.
-- **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), IDDRX2F (Q0 oldest), ODDRX2F, CLKDIVF (ALIGNWD slips one edge-clock cycle) and EHXPLLL were written from their documented behaviour without a vendor model to compare against. The external timing budgets mark their assumed figures.
+- **No clock is met in the whole design with every unit (run D).** With the host side added, nextpnr packs the design into 80,702 of 83,640 logic cells (96%). The static placer ends with 13% of the cells overlapping, legalization adds 39% to the wirelength, and the placer's estimate after placement is 60 to 75 MHz for clk_sys, 70 to 85 MHz for clk_host and 100 to 124 MHz for clk_rx on the four seeds (run D of `runs/full-size-pnr`, commit 96958cf). Routing had not converged on any seed when the session had to land (about 40% of the arcs routed after 75 minutes, against 20 minutes for all of them in run C), so the run has no post-route Fmax, hold count or crossing check. The cause is density, not a path of one unit: clk_host met its clock by 50% in run C and now misses as well. The next step is to make the design smaller (below), then a floorplan. The best clk_sys figure of the trigger path alone stays 111.1 MHz (run C, commit 132143d, seed 2); the three closure changes that run C called for are in (MULT18X18D input and output registers, the margin tick at the link-to-matching boundary, the link's decisions a tick earlier) but have not been timed in a run that routed, so the three-attempt clause is not reached.
+- **LUT count over the estimate.** By hierarchical synthesis the design is 69,575 LUTs against the estimate of 51,750 (README, Resources by unit): the engines 34,998 against 27,200, the links 8,851 against 6,000, matching 5,937 against 4,800, the sort 4,274 against 3,000, the host port 6,946 against 5,000 and the trace capture 4,488 against 2,500 (under its limit of 5,175). nextpnr then adds about 11,000 logic cells in packing, for a reason not yet established. Finding those cells and reducing the engines' adder trees and fabric multipliers, where their structure and not their function costs LUTs, comes before the next full run.
+- **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule). The design uses 172 of 208.
+- **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; run D has no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
+- **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context every arc is within its bound; the whole design has not been checked, because run D did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).
+- **Out-of-context misses.** The engine misses 160 MHz on seed 3 (157.6 MHz, a DSP output to the layer-2 class sums), the sort on both seeds (159.5 and 156.8 MHz, the pt table read), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far). Records in `runs/engine-ooc`, `runs/match-sort-ooc` and `runs/host-units-ooc`.
+- **Not run:** of the release simulations (`make top-release`) only the full-orbit readout ran on the current RTL; the full-orbit run of the trigger path (last passed on 132143d, `runs/top-full-orbit`), the long weight swap, spy and playback and trace runs and the full R8 and R9 sweeps did not. Line coverage and the gate-level smoke test of the synthesized netlist were not run. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
+- **Weaknesses found and not fixed.** A host reset during an MDIO transaction stops MDC in the middle of a frame, and a PHY that was in a write phase may take the next preamble as data. The receive FIFO returns the space of a frame one byte per clk_host cycle after its last byte is read, so a reader slower than the line loses frames with less than 4,096 bytes stored. A packet that the readout sender prepared just before SENDER_CONTROL is cleared is held and sent after re-enable with its older set of records. After a link search time-out the link receiver does not clear its wait state and tries the other start point and back (no test reaches it). The receive reset would stay asserted with RXC at 2.5 MHz (10 Mb/s), whose heartbeat edges come every 3.2 µs against a time-out of 512 ns. The transport checks a request before classifying it, so a malformed repeat is rejected rather than answered from the cache; the interface document does not state the order.
+- **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), DELAYG, IDDRX2F (Q0 oldest), ODDRX2F, IDDRX1F, ODDRX1F, CLKDIVF (ALIGNWD slips one edge-clock cycle), EHXPLLL (CLKOS as a shifted CLKOP) and MULT18X18D were written from their documented behaviour; only the MULT18X18D model is checked, against Yosys's own multiply mapping (the installed Yosys has no simulation model of the block). The external timing budgets mark their assumed figures.
 - **Relock time.** A link relocks in about 7 orbits (624 µs) at the full orbit with running senders. At the short orbit of 60 the worst measured relock is 40.5 orbits against the testbench limit of 45. A crossing-clock loss takes about 15.2 ms to recover, dominated by the assumed PLL lock time.
 - **Integer network.** After quantization the displacement is 0.4 to 1.6 counts worse in rms than the float network in every region, because the fixed shifts limit how far one hidden neuron can move an output (`runs/model-figures`).

@@ -116,7 +116,11 @@ The device is nearly full, and the placement shows it. The analytic placer ends 
 
 In run C the same estimate was 87.3 MHz for clk_sys and 204.5 MHz for clk_host on seed 2, and routing gave 111.1 and 190.4 MHz. The slack histogram of seed 2 has several thousand endpoints below zero, spread over every unit, not a tail of a few paths. clk_host, which met its clock by 50% in run C, now misses too, so the cause is the density, not a path of one unit.
 
-@@ROUTING@@
+The router (nextpnr's first router, as in runs A to C) started from about 338,000 arcs on every seed. After 90 to 100 minutes it still had 198,000 to 207,000 arcs to route (seed 1: 338,221 to 197,815 after 5,686 s; seed 2: 338,053 to 206,724 after 5,877 s), with the share of ripped-up arcs rising, while run C routed its 254,000 arcs in 20 minutes. The session had to land, so the run was stopped before routing ended: it has no post-route Fmax, no hold count and no crossing check, and `flow/pnr_summary.py` would fail on its logs for that reason.
+
+The picture below is the placement of seed 2, made again with `--no-route` from the same netlist and seed (same legalized wirelength, 1,054,967, and the same timing estimate as in the run). The host-side units and the other logic shown in grey take most of the left half and the top rows of the die, and the four engines fill the right half.
+
+![Placement, run D, seed 2](placement_96958cf_seed2.png)
 
 HeAP instead of the static placer was tried on seeds 1 and 2 from the same netlist, because the legalization step was what lost the wirelength. It was worse: the legalized wirelength was 1.53 and 1.57 million at its ninth iteration, against 1.05 million for the static placer, and the runs were stopped.
 
