@@ -57,11 +57,11 @@ build_orbit() {
     tb/top/ofu_tb_net_pkg.sv tb/top/ofu_tb_rgmii_phy.sv tb/top/ofu_tb_host.sv
     tb/top/ofu_tb_lane_sender.sv tb/top/ofu_top_tb.sv"
   [ -f "$rtl/top/ofu_top.sv" ] || { echo "run.sh: missing $rtl/top/ofu_top.sv" >&2; exit 1; }
-  # The testbench's host sequence becomes one coroutine of about 200,000 lines of C++, which
-  # takes 40 minutes to compile with optimization and 3 without. The largest file is therefore
-  # compiled first without optimization and the design's files with it. The precompiled header
-  # is then built again for the optimized files, and the unoptimized object is touched so that
-  # make keeps it.
+  # Verilator inlines every task with a delay, so the testbench's host sequence becomes one
+  # coroutine of about 25,000 lines of C++, slow to compile with optimization. The largest file
+  # is therefore compiled first without optimization and the design's files with it. The
+  # precompiled header is then built again for the optimized files, and the unoptimized object
+  # is touched so that make keeps it.
   verilator --cc --exe --main --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
     --output-split 20000 --output-split-cfuncs 2000 \
     --timescale 1ps/1ps --top-module ofu_top_tb -Mdir "$obj" -o ofu_top_tb -Itb/top \
