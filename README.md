@@ -98,7 +98,7 @@ The host port is the Ethernet link (815), the network layer and readout sender (
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; run D has no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
 - **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context every arc is within its bound; the whole design has not been checked, because run D did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).
 - **Out-of-context misses.** The engine misses 160 MHz on seed 3 (157.6 MHz, a DSP output to the layer-2 class sums), the sort on both seeds (159.5 and 156.8 MHz, the pt table read), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far). Records in `runs/engine-ooc`, `runs/match-sort-ooc` and `runs/host-units-ooc`.
-- **Not run:** of the release simulations (`make top-release`) only the full-orbit readout ran on the current RTL; the full-orbit run of the trigger path (last passed on 132143d, `runs/top-full-orbit`), the long weight swap, spy and playback and trace runs and the full R8 and R9 sweeps did not. Line coverage and the gate-level smoke test of the synthesized netlist were not run. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
+- **Not run:** of the release simulations (`make top-release`) only the full-orbit readout ran on the current RTL; the full-orbit run of the trigger path (last passed on 132143d, `runs/top-full-orbit`), the long weight swap, spy and playback and trace runs and the full R8 and R9 sweeps did not. Line coverage and the gate-level smoke test of the synthesized netlist were not run. A crossing-clock stop at every word position of an event record is exercised in the readout unit testbench through the trigger reset that a clock loss causes, not at the top level. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
 - **Weaknesses found and not fixed.** A host reset during an MDIO transaction stops MDC in the middle of a frame, and a PHY that was in a write phase may take the next preamble as data. The receive FIFO returns the space of a frame one byte per clk_host cycle after its last byte is read, so a reader slower than the line loses frames with less than 4,096 bytes stored. A packet that the readout sender prepared just before SENDER_CONTROL is cleared is held and sent after re-enable with its older set of records. After a link search time-out the link receiver does not clear its wait state and tries the other start point and back (no test reaches it). The receive reset would stay asserted with RXC at 2.5 MHz (10 Mb/s), whose heartbeat edges come every 3.2 µs against a time-out of 512 ns. The transport checks a request before classifying it, so a malformed repeat is rejected rather than answered from the cache; the interface document does not state the order.
 - **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), DELAYG, IDDRX2F (Q0 oldest), ODDRX2F, IDDRX1F, ODDRX1F, CLKDIVF (ALIGNWD slips one edge-clock cycle), EHXPLLL (CLKOS as a shifted CLKOP) and MULT18X18D were written from their documented behaviour; only the MULT18X18D model is checked, against Yosys's own multiply mapping (the installed Yosys has no simulation model of the block). The external timing budgets mark their assumed figures.
 - **Relock time.** A link relocks in about 7 orbits (624 µs) at the full orbit with running senders. At the short orbit of 60 the worst measured relock is 40.5 orbits against the testbench limit of 45. A crossing-clock loss takes about 15.2 ms to recover, dominated by the assumed PLL lock time.
