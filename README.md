@@ -88,12 +88,12 @@ Hierarchical synthesis of the whole design (`make unit-counts`, run beside the p
 | Clocks, phase measurement, timing, reset control | 1 | | 1,218 | 810 | | 0 | | 0 |
 | Total | | 51,750 | 69,575 | 60,141 | 154 | 172 | 104 | 156 |
 
-The host port is the Ethernet link (815), the network layer and readout sender (1,769), the transport (460), the clk_host registers with the bridge (1,921) and the clk_sys registers (1,981). The trace capture is 4,488, under the specification's limit of 5,175 (10% of the estimate). The flat synthesis of the release gives 37,612 LUT4 and 15,013 CCU2C, and nextpnr packs them into 80,702 TRELLIS_COMB of 83,640 (96%), about 11,000 more than the LUT4 count before packing (69,390 by nextpnr's own count). Which packing step adds them has not been established yet.
+The host port is the Ethernet link (815), the network layer and readout sender (1,769), the transport (460), the clk_host registers with the bridge (1,921) and the clk_sys registers (1,981). The trace capture is 4,488, under the specification's limit of 5,175 (10% of the estimate). The flat synthesis of the release gives 37,612 LUT4 and 15,013 CCU2C, and nextpnr packs them into 80,702 TRELLIS_COMB of 83,640 (96%), about 11,000 more than the LUT4 count before packing (69,390 by nextpnr's own count), because every carry chain costs four logic cells beyond its CCU2C (Known issues).
 
 ## Known issues
 
 - **No clock is met in the whole design with every unit (run D).** With the host side added, nextpnr packs the design into 80,702 of 83,640 logic cells (96%). The static placer ends with 13% of the cells overlapping, legalization adds 39% to the wirelength, and the placer's estimate after placement is 60 to 75 MHz for clk_sys, 70 to 85 MHz for clk_host and 100 to 124 MHz for clk_rx on the four seeds (run D of `runs/full-size-pnr`, commit 96958cf). Routing had not converged on any seed when the session had to land (about 40% of the arcs routed after 75 minutes, against 20 minutes for all of them in run C), so the run has no post-route Fmax, hold count or crossing check. The cause is density, not a path of one unit: clk_host met its clock by 50% in run C and now misses as well. The next step is to make the design smaller (below), then a floorplan. The best clk_sys figure of the trigger path alone stays 111.1 MHz (run C, commit 132143d, seed 2); the three closure changes that run C called for are in (MULT18X18D input and output registers, the margin tick at the link-to-matching boundary, the link's decisions a tick earlier) but have not been timed in a run that routed, so the three-attempt clause is not reached.
-- **LUT count over the estimate.** By hierarchical synthesis the design is 69,575 LUTs against the estimate of 51,750 (README, Resources by unit): the engines 34,998 against 27,200, the links 8,851 against 6,000, matching 5,937 against 4,800, the sort 4,274 against 3,000, the host port 6,946 against 5,000 and the trace capture 4,488 against 2,500 (under its limit of 5,175). nextpnr then adds about 11,000 logic cells in packing, for a reason not yet established. Finding those cells and reducing the engines' adder trees and fabric multipliers, where their structure and not their function costs LUTs, comes before the next full run.
+- **LUT count over the estimate.** By hierarchical synthesis the design is 69,575 LUTs against the estimate of 51,750 (README, Resources by unit): the engines 34,998 against 27,200, the links 8,851 against 6,000, matching 5,937 against 4,800, the sort 4,274 against 3,000, the host port 6,946 against 5,000 and the trace capture 4,488 against 2,500 (under its limit of 5,175). nextpnr then adds about 11,000 logic cells in packing: every carry chain costs four logic cells more than its CCU2C (`flow/engine/chain_cost.sh`: 64 chains of six CCU2C pack into 1,026 cells instead of 768), and the engines' adder trees are about 2,000 short chains. Fewer, longer chains there, and the fabric multipliers where their structure and not their function costs LUTs, come before the next full run.
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule). The design uses 172 of 208.
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; run D has no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
 - **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context every arc is within its bound; the whole design has not been checked, because run D did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).

@@ -124,4 +124,4 @@ The picture below is the placement of seed 2, made again with `--no-route` from 
 
 HeAP instead of the static placer was tried on seeds 1 and 2 from the same netlist, because the legalization step was what lost the wirelength. It was worse: the legalized wirelength was 1.53 and 1.57 million at its ninth iteration, against 1.05 million for the static placer, and the runs were stopped.
 
-What follows from this run: the design must be made smaller before placement can close any clock. The per-unit counts (README, Resources by unit) put the engines at 35,000 of 69,600 LUTs, and nextpnr packs the 69,390 LUT4 into 80,702 logic cells, 11,000 more, for a reason not yet established. Finding those cells, and reducing the engines' adder trees and fabric multipliers where their structure rather than their function costs LUTs, comes before the next full run. A floorplan (the engines at their MULT18X18D and EBR columns, the host port beside the PHY bank) is the change after that.
+What follows from this run: the design must be made smaller before placement can close any clock. The per-unit counts (README, Resources by unit) put the engines at 35,000 of 69,600 LUTs, and nextpnr packs the 69,390 LUT4 into 80,702 logic cells, 11,000 more. `flow/engine/chain_cost.sh` shows where they come from: 64 separate 12-bit adders of six CCU2C each (768 carry LUTs) pack into 1,026 logic cells, so every carry chain costs four cells more than its CCU2C. The engines build their adder trees from about 500 short chains each (192 `ofu_carry_add` and 256 `ofu_row_pair_add` per engine), which accounts for about 2,000 cells per engine (an engine is 8,749 LUTs by synthesis and 10,744 cells out of context) and for most of the 11,000. Fewer, longer chains in the engines' adder trees, and the fabric multipliers where their structure rather than their function costs LUTs, come before the next full run. A floorplan (the engines at their MULT18X18D and EBR columns, the host port beside the PHY bank) is the change after that.
