@@ -342,7 +342,7 @@ After the crossing clock returns, the controller relocks the PLL, runs the geari
 
 If the PLL does not lock within 16.8 ms the controller resets it again, so the worst case is 32 ms. Link relock and path fill follow, with the link receiver's own relock time.
 
-No port accepts a transfer while the logic behind it is in reset. While the register stub stands in for the host port, weight writes are gated with the host reset and with an armed bank swap, table writes are held off, and clk_sys settings enter clk_sys through a synchronizer that takes a value only after two equal samples.
+No port accepts a transfer while the logic behind it is in reset. The clk_sys settings are clk_sys registers written through the bridge, which answers code 3 while the trigger reset is held, and weight writes come from the clk_host registers, which refuse them while a swap is armed. Only the phase settings cross into clk_sys as clk_host registers, through a synchronizer that takes a value after two equal samples, and the measurement uses them only while it starts.
 
 Clock crossings of the clock and reset logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1189,7 +1189,7 @@ Every synchronized event receiver loads its last-value register from its input w
      - the clk_rx tap FIFO gets no samples
      - (the reset itself)
 
-The top-level testbench applies each reset alone, in mid-traffic, and then makes an access in the first cycle after the reset ends (planned). For the trigger reset this is a register access through the bridge, an accept and a link frame. For the host reset it is a request and a repeated request. For the receive reset it is a frame whose first byte arrives in the first clk_rx cycle.
+The top-level testbench applies each reset alone, in mid-traffic, and then makes an access in the first cycle after the reset ends (scenarios resets and host_basics). For the trigger reset this is a register access through the bridge, an accept and a link frame. For the host reset it is a request and a repeated request. For the receive reset it is a frame whose first byte arrives in the first clk_rx cycle.
 
 Clock crossings
 ---------------
