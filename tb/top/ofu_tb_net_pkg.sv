@@ -1,4 +1,4 @@
-// Byte helpers, checksums and protocol constants of the testbench host model.
+// Byte functions, checksums and protocol constants of the testbench host model.
 package ofu_tb_net_pkg;
 
   typedef byte unsigned bytes_t[$];

@@ -358,7 +358,7 @@ function automatic int missing_records();
   return missing;
 endfunction
 
-// HOST HELPERS
+// HOST REQUESTS
 function automatic logic [31:0] pointer_advance(input logic [31:0] pointer, input int words);
   int entry, word;
   entry = int'(pointer[10:0]);
