@@ -322,8 +322,9 @@ function automatic int uncovered_records();
   return count;
 endfunction
 
-// Accepts with a required record that have none, and link-down trains that do not end
-// in exactly one gap record.
+// Accepts with a required record that have none, and link-down trains that do not end in a
+// gap record. A train spaced by four crossings can have an earlier gap record of one accept,
+// written into the reserved word while the queue was empty.
 function automatic int missing_records();
   int missing, gap_id, gap_ids;
   bit in_group;
@@ -346,9 +347,12 @@ function automatic int missing_records();
       end
       in_group = 1'b1;
       if (i + 1 == accepts.size() || !gap_at_end(accepts[i + 1].crossing)) begin
-        if (gap_ids != 1 || accepts[i].record_type != 3)
-          host_error($sformatf("accept train ending at crossing %0d: %0d gap records, last record type %0d",
-                               accepts[i].crossing, gap_ids, accepts[i].record_type));
+        if (accepts[i].record_type != 3)
+          host_error($sformatf("accept train ending at crossing %0d ends in a record of type %0d, not in a gap record",
+                               accepts[i].crossing, accepts[i].record_type));
+        else
+          $display("accept train ending at crossing %0d: %0d gap records, the last one ends it", accepts[i].crossing,
+                   gap_ids);
         in_group = 1'b0;
         gap_ids = 0;
         gap_id = -1;
@@ -1001,6 +1005,7 @@ task automatic host_trace(input int variant, input int pre_trigger, input int re
   int entries, oldest, trigger_address, trigger_index, polls_left, bunch, phase, expected_bunch, triggers;
   int last_bunch, last_phase;
   longint lost_host, lost_rx;
+  int lost_seen_host, lost_seen_rx;
 
   // SETTINGS
   u_host.req_clear();
@@ -1100,9 +1105,21 @@ task automatic host_trace(input int variant, input int pre_trigger, input int re
     end
   end
   if (triggers != 1) host_error($sformatf("%0d trigger entries in the buffer", triggers));
+
+  // LOST SAMPLES
+  // The lost-sample counters run for the whole run, so they grow at least by the samples
+  // that the stored window shows as lost.
   if (variant == 1) begin
-    check_stamps(words, entries, 0, "clk_host");
-    check_stamps(words, entries, 18, "clk_rx");
+    lost_seen_host = check_stamps(words, entries, 0, "clk_host");
+    lost_seen_rx = check_stamps(words, entries, 18, "clk_rx");
+    u_host.read_expect(REG_TRACE_LOST_HOST, value, "clk_host lost samples");
+    if (longint'(value) - lost_host < lost_seen_host)
+      host_error($sformatf("TRACE_LOST_HOST grew by %0d during a run whose window lost %0d samples",
+                           longint'(value) - lost_host, lost_seen_host));
+    u_host.read_expect(REG_TRACE_LOST_RX, value, "clk_rx lost samples");
+    if (longint'(value) - lost_rx < lost_seen_rx)
+      host_error($sformatf("TRACE_LOST_RX grew by %0d during a run whose window lost %0d samples",
+                           longint'(value) - lost_rx, lost_seen_rx));
   end
   $display("[%0t] crossing %0d: trace run %0d read, %0d entries, trigger at entry %0d", $time, crossing_index, variant,
            entries, trigger_index);
@@ -1110,14 +1127,16 @@ endtask
 
 // A tap FIFO sample carries the low 8 bits of its source cycle count. Consecutive samples
 // step by one cycle unless the later one has the lost flag, and over the whole buffer the
-// stamps advance at the source clock rate against the 120 MHz ticks.
-function automatic void check_stamps(input logic [31:0] words [$], input int entries, input int offset, input string name);
+// stamps advance at the source clock rate against the 120 MHz ticks. Returns the samples
+// lost between the stored ones.
+function automatic int check_stamps(input logic [31:0] words [$], input int entries, input int offset, input string name);
   logic [71:0] taps;
-  int samples, lost_flags, gaps, previous, first_entry, last_entry, step;
+  int samples, lost_flags, gaps, previous, first_entry, last_entry, step, lost;
   longint cycles;
   real expected;
   samples = 0;
   lost_flags = 0;
+  lost = 0;
   gaps = 0;
   previous = -1;
   cycles = 0;
@@ -1131,6 +1150,7 @@ function automatic void check_stamps(input logic [31:0] words [$], input int ent
     if (previous >= 0) begin
       step = (int'(taps[offset + 16 -: 8]) - previous + 256) % 256;
       cycles += step;
+      if (taps[offset + 17]) lost += step - 1;
       if (step != 1 && !taps[offset + 17]) begin
         gaps++;
         if (gaps <= 3) host_error($sformatf("%s tap stamps jump by %0d at entry %0d without the lost flag", name, step, e));
@@ -1143,15 +1163,16 @@ function automatic void check_stamps(input logic [31:0] words [$], input int ent
   end
   if (samples < entries / 2) begin
     host_error($sformatf("%s tap FIFO gave %0d samples in %0d ticks", name, samples, entries));
-    return;
+    return lost;
   end
   expected = real'(last_entry - first_entry) / 120.0
              * ((offset == 0) ? 125.0 * 40000.0 / real'(oscillator_ps) : 125.0 * (1.0 + u_host.u_phy.rx_ppm * 1.0e-6));
   if (real'(cycles) < expected - 24.0 || real'(cycles) > expected + 24.0)
     host_error($sformatf("%s tap stamps advance %0d cycles over %0d ticks, expected %0.1f", name, cycles,
                          last_entry - first_entry, expected));
-  $display("%s tap: %0d samples, %0d with the lost flag, %0d cycles over %0d ticks (expected %0.1f)", name, samples,
-           lost_flags, cycles, last_entry - first_entry, expected);
+  $display("%s tap: %0d samples, %0d with the lost flag, %0d lost, %0d cycles over %0d ticks (expected %0.1f)", name,
+           samples, lost_flags, lost, cycles, last_entry - first_entry, expected);
+  return lost;
 endfunction
 
 // ACCOUNTING

@@ -104,6 +104,7 @@ class Plan:
         self.quiet = []
         self.readout_change = []
         self.spy_loaded = 0
+        self.train_accepts = set()
 
     # SENDER BUNCH
     # The sender sees bc_reset in crossing first_bc_reset and sends bunch 0 in the next one.
@@ -465,17 +466,27 @@ class Plan:
             last = c + (count - 1) * spacing
             if spacing < 4:
                 self.full_block(c, last + DRAIN_CROSSINGS)
+            if item.get("gap_end"):
+                for index in range(c, last + 1):
+                    self.timing[index] &= ~4
             for index in range(count):
                 self.timing[c + index * spacing] |= 4
+                self.train_accepts.add(c + index * spacing)
                 if item.get("gap_end"):
                     self.gap_end[c + index * spacing] = 1
 
     def settle_accepts(self):
+        trains = self.train_accepts
         for first, last in self.quiet:
             for c in range(max(0, first), min(self.count, last)):
+                if c in trains:
+                    raise ValueError("accept train at crossing %d inside the quiet window %d to %d of a host command"
+                                     % (c, first, last))
                 self.timing[c] &= ~4
         for c in range(self.count):
             if self.classes[c] == OUTAGE:
+                if c in trains:
+                    raise ValueError("accept train at crossing %d inside an outage" % c)
                 self.timing[c] &= ~4
         for c in self.extra_accepts:
             self.timing[c] |= 4
@@ -608,7 +619,7 @@ class Plan:
                        self.draw.randint(0, 999)]
         write_words(os.path.join(out, "lanes.hex"), values)
 
-        codes = {"trigger_reset": 1, "clock_stop": 2, "clock_stop_optional": 3, "reference_skew": 4,
+        codes = {"clock_stop": 2, "clock_stop_optional": 3, "reference_skew": 4,
                  "expect_locked": 5}
         values = []
         for c, kind, first, second in sorted(self.events, key=lambda item: (item[0], item[1] != "reference_skew")):

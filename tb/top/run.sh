@@ -135,19 +135,25 @@ items=$(for scenario in $scenarios; do
   fi
 done)
 
+# A new simulation starts as soon as one of the running ones has written its result.
 jobs=${TOPTB_JOBS:-4}
-set -- $items
-while [ $# -gt 0 ]; do
-  pids=
-  while [ $# -gt 0 ] && [ "$(echo $pids | wc -w)" -lt "$jobs" ]; do
-    run_scenario "$1" &
-    pids="$pids $!"
-    shift
+started=
+finished() {
+  count=0
+  for entry in $started; do
+    [ -f "$build/$(echo "$entry" | tr : _).result" ] && count=$((count + 1))
   done
-  for pid in $pids; do
-    wait "$pid"
+  echo "$count"
+}
+for item in $items; do
+  while [ $(( $(echo $started | wc -w) - $(finished) )) -ge "$jobs" ]; do
+    sleep 2
   done
+  rm -f "$build/$(echo "$item" | tr : _).result"
+  run_scenario "$item" &
+  started="$started $item"
 done
+wait
 
 # RESULTS
 # A scenario listed in known_misses.txt is a miss that stays in: its failure is reported and
