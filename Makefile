@@ -47,6 +47,7 @@ unit-%:
 # CHECKS OF THE FLOW AND ITS TOOLS
 tool-checks:
 	sh flow/engine/multiplier_check.sh
+	sh flow/carry/check.sh
 	$(PYTHON) tests/cases/crossings/test_check.py
 	sh flow/hold/run.sh
 

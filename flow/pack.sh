@@ -7,5 +7,6 @@ out=build/$stage
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --lpf constraints/ofu_top.lpf \
   --json "$out/ofu_top.json" \
+  --pre-pack flow/carry/carry_ends.py \
   --pack-only \
   --log "$out/pack.log"

@@ -30,5 +30,17 @@ read_slang --blackboxed-module CCU2C -v $datdir/ecp5/cells_bb.v --top ofu_top -G
 EOF_READ
 
 # SYNTHESIS
+# Chain heads with a constant carry input are rebuilt so that nextpnr adds no feed-in slice
+# (flow/carry/check.sh proves the map on every adder kind of the design).
+cat > "$out/synth.ys" <<EOF_SYNTH
+hierarchy -check -top ofu_top
+synth_ecp5 -top ofu_top -nowidelut
+techmap -max_iter 1 -map $root/flow/carry/carry_heads.v
+opt_clean
+tee -o synth_stat.txt stat -top ofu_top
+check -assert
+write_json ofu_top.json
+EOF_SYNTH
+
 cd "$out"
-TMPDIR=/tmp yosys -q -l synth.log -p "script read.ys; script $root/flow/synth.ys"
+TMPDIR=/tmp yosys -q -l synth.log -p "script read.ys; script synth.ys"

@@ -32,6 +32,7 @@ for seed in $seeds; do
   rm -f "$out/report_seed$seed.json"
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --lpf-allow-unconstrained \
     --json "$out/ofu_engine.json" --lpf flow/engine/engine.lpf --placer static --seed "$seed" \
+    --pre-pack flow/carry/carry_ends.py \
     --report "$out/report_seed$seed.json" --log "$out/nextpnr_seed$seed.log" > /dev/null 2>&1 &
 done
 wait

@@ -46,12 +46,15 @@ fi
 # SYNTHESIS, with the mapping options of the top-level flow
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_slang $(echo $sources) $parameters --top $unit
-  synth_ecp5 -top $unit -nowidelut -json $out/$unit.json
+  synth_ecp5 -top $unit -nowidelut
+  techmap -max_iter 1 -map flow/carry/carry_heads.v
+  opt_clean
+  write_json $out/$unit.json
   tee -q -o $out/utilization.txt stat"
 
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context $frequency --seed "$seed" \
-  --json "$out/$unit.json" --report "$out/report.json" --log "$out/nextpnr.log"
+  --pre-pack flow/carry/carry_ends.py --json "$out/$unit.json" --report "$out/report.json" --log "$out/nextpnr.log"
 
 python3 - "$out/report.json" <<'PY'
 import json, sys
