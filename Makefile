@@ -3,9 +3,9 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: ci lint tool-checks fourstate unit-counts check-pins model-test vectors unit-test top-test synth pack planted model figures weights release
+.PHONY: ci lint tool-checks fourstate unit-counts check-pins model-test vectors unit-test top-test coverage synth pack planted model figures weights release
 
-ci: check-pins model-test lint unit-test tool-checks fourstate top-test pack planted
+ci: check-pins model-test lint unit-test tool-checks fourstate coverage pack planted
 
 RTL_PACKAGES = rtl/common/ofu_pkg.sv rtl/sort/sort_item_pkg.sv
 RTL_SOURCES  = $(filter-out %_pkg.sv,$(wildcard rtl/*/*.sv))
@@ -61,6 +61,10 @@ top-test:
 
 top-release:
 	bash tb/top/run.sh release
+
+# The CI scenarios on a model built with line coverage, failing below 90% of the RTL's lines.
+coverage:
+	sh tb/top/coverage.sh
 
 # SYNTHESIS, PACK, PLACE AND ROUTE
 synth:

@@ -1,6 +1,9 @@
 #!/bin/sh
 # usage: tb/top/run.sh [ci | release | loopback | SCENARIO...]
 # TOPTB_BUILD selects another build folder.
+# TOPTB_COVERAGE=1 builds the model with line coverage, and every simulation then writes
+# coverage.dat into its own folder. TOPTB_LIMIT_FACTOR (a whole number) scales the time
+# limits in that mode only.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -49,6 +52,10 @@ python3 flow/units/unpaired_tables.py model/weights/default.json "$build/weights
 # One executable per orbit length, because ORBIT sizes the counters of the design.
 # RTL_DIR selects another copy of the design, such as a netlist written back as SystemVerilog.
 rtl=${RTL_DIR:-rtl}
+coverage=
+if [ "${TOPTB_COVERAGE:-0}" != 0 ]; then
+  coverage=--coverage-line
+fi
 build_orbit() {
   orbit=$1
   obj=$build/obj_$orbit
@@ -62,7 +69,7 @@ build_orbit() {
   # is therefore compiled first without optimization and the design's files with it. The
   # precompiled header is then built again for the optimized files, and the unoptimized object
   # is touched so that make keeps it.
-  verilator --cc --exe --main --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --cc --exe --main --timing -O2 -Wno-fatal -Wno-lint -Wno-style $coverage \
     --output-split 20000 --output-split-cfuncs 2000 \
     --timescale 1ps/1ps --top-module ofu_top_tb -Mdir "$obj" -o ofu_top_tb -Itb/top \
     -GORBIT="$orbit" -GINIT_DIR="\"$build/weights\"" \
@@ -106,6 +113,9 @@ run_scenario() {
   settings=$cases/$scenario.json
   orbit=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['orbit'])" "$settings")
   limit=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1])).get('wall_limit_s', 600))" "$settings")
+  if [ -n "$coverage" ]; then
+    limit=$((limit * ${TOPTB_LIMIT_FACTOR:-1}))
+  fi
   python3 tb/top/plan.py "$settings" "$out" ${step:+--step "$step"} ${CORRUPT:+--corrupt "$CORRUPT"} \
     > "$out.plan.log" 2>&1 || {
     cat "$out.plan.log" >&2
@@ -115,6 +125,7 @@ run_scenario() {
   start=$(date +%s)
   status=0
   timeout "$limit" "$build/obj_$orbit/ofu_top_tb" +plan="$out" +pll_lock_cycles=64 \
+    ${coverage:+"+verilator+coverage+file+$out/coverage.dat"} \
     > "$out/sim.log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
   if [ "$status" -eq 0 ] && grep -q '^PASS$' "$out/sim.log"; then
