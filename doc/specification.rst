@@ -766,9 +766,12 @@ Each engine holds two weight banks. The host writes only the bank that the engin
    * - ``requested_bank``
      - clk_host
      - host register, cleared only at power-on
+   * - request delay
+     - clk_host
+     - ``requested_bank`` through two registers without reset, ahead of a two-flop synchronizer into clk_sys
    * - ``active_bank``
      - clk_sys
-     - cleared only at power-on, loaded from the synchronized ``requested_bank`` on the ``bunch_zero`` tick while the trigger reset is released
+     - cleared only at power-on, loaded from the synchronized request delay output on the ``bunch_zero`` tick while the trigger reset is released
    * - drain line
      - clk_sys
      - ``active_bank`` delayed by ``ENGINE_LATENCY - 1`` (19) ticks, shifted on every tick, no reset
@@ -783,6 +786,8 @@ Each engine holds two weight banks. The host writes only the bank that the engin
      - ``requested_bank != active_bank_host``
 
 One ``active_bank`` register and one synchronizer serve all four engines, so the engines change bank on the same crossing.
+
+A weight write reaches the memories three clk_host cycles after the register access: the host port registers it, and each engine registers it twice more (its own copy, then one copy per layer), because a single register set would drive all 112 memories across the die. The request delay gives ``requested_bank`` the same two extra registers, so a request written after a weight write can never reach clk_sys before that write has landed. A request must be stable for six ticks ahead of a ``bunch_zero`` tick to be sure of that reset.
 
 While ``armed`` is asserted the host port refuses with a bus error every weight write and every write to ``requested_bank``. Otherwise a weight write goes to bank ``1 - requested_bank``, which is then also ``1 - active_bank_host``. A request therefore cannot be withdrawn before clk_host has seen it take effect.
 

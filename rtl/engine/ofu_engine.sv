@@ -61,30 +61,52 @@ module ofu_engine #(
   end
 
   // WEIGHT MEMORIES
-  logic        write_q;
-  logic [4:0]  ebr_q;
-  logic [6:0]  address_q;
-  logic [35:0] data_q;
+  // Every engine keeps its own copy of the host write port, and the memories of each layer take a
+  // second copy, because one register set would drive all 112 memories across the die. The weight
+  // bank delays the requested bank by the same two stages, so that a swap never overtakes the last
+  // weight write before it.
+  localparam int GROUPS = 3;   // layer 1, layer 2, layer 3
 
-  always_ff @(posedge clk_host) begin
+  logic                    write_q;
+  logic [4:0]              ebr_q;
+  logic [6:0]              address_q;
+  logic [35:0]             data_q;
+  logic [EBRS-1:0]         write_enable;
+  logic [GROUPS-1:0][6:0]  group_address;
+  logic [GROUPS-1:0][35:0] group_data;
+
+  (* keep *) always_ff @(posedge clk_host) begin
     write_q   <= weight_write;
     ebr_q     <= weight_ebr;
     address_q <= weight_address;
     data_q    <= weight_data;
   end
 
+  for (genvar g = 0; g < GROUPS; g++) begin : g_write_group
+    (* keep *) always_ff @(posedge clk_host) begin
+      group_address[g] <= address_q;
+      group_data[g]    <= data_q;
+    end
+  end
+
+  always_ff @(posedge clk_host) begin
+    for (int e = 0; e < EBRS; e++) write_enable[e] <= write_q && ebr_q == 5'(e);
+  end
+
   logic [EBRS-1:0][35:0] memory_data;
 
   for (genvar e = 0; e < EBRS; e++) begin : g_memory
+    localparam int GROUP = e < 15 ? 0 : e < 26 ? 1 : 2;
+
     logic [6:0] read_address;
 
-    assign read_address = e < 15 ? address1 : e < 26 ? address2 : address3;
+    assign read_address = GROUP == 0 ? address1 : GROUP == 1 ? address2 : address3;
 
     ofu_weight_ram #(.INIT_DIR(INIT_DIR), .INDEX(e)) memory (
       .clk_write     (clk_host),
-      .write         (write_q && ebr_q == 5'(e)),
-      .write_address (address_q),
-      .write_data    (data_q),
+      .write         (write_enable[e]),
+      .write_address (group_address[GROUP]),
+      .write_data    (group_data[GROUP]),
       .clk_read      (clk_sys),
       .read_address  (read_address),
       .read_data     (memory_data[e])

@@ -15,9 +15,15 @@ module ofu_weight_bank
 
   localparam int DRAIN_TICKS = ENGINE_LATENCY - 1;
 
-  logic requested_sys;
+  // REQUEST DELAY
+  // The engines register the weight write port twice in clk_host, so the request takes two
+  // registers as well before its synchronizer. Like the requested bank, they have no reset.
+  logic [1:0] requested_delay = '0;
+  logic       requested_sys;
 
-  sync_level sync_requested (.clk(clk_sys), .d(requested_bank), .q(requested_sys));
+  always_ff @(posedge clk_host) requested_delay <= {requested_delay[0], requested_bank};
+
+  sync_level sync_requested (.clk(clk_sys), .d(requested_delay[1]), .q(requested_sys));
 
   // Only power-on clears the active bank, so a reset on either side can neither start nor lose a swap.
   initial active_bank = 1'b0;

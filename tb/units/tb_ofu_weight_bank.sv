@@ -35,9 +35,9 @@ module tb_ofu_weight_bank;
   endtask
 
   // EXPECTED ACTIVE BANK
-  // The requested level must be stable for four ticks before a bunch_zero
-  // tick to be certain of the swap. The testbench never changes it closer
-  // than that, and marks the expectation unknown if it does.
+  // The requested level must be stable for six ticks before a bunch_zero
+  // tick to be certain of the swap (two clk_host delay registers and the
+  // synchronizer). The testbench marks the expectation unknown if it is not.
   logic    expected_active = 1'b0;
   bit      expected_known = 1'b1;
   realtime requested_changed = 0;
@@ -47,7 +47,7 @@ module tb_ofu_weight_bank;
   always @(posedge clk_sys) begin
     if (bunch_zero === 1'b1 && rst_sys === 1'b0) begin
       expected_active <= requested_bank;
-      expected_known  <= ($realtime - requested_changed) >= 4 * SYS_PERIOD;
+      expected_known  <= ($realtime - requested_changed) >= 6 * SYS_PERIOD;
     end
   end
 
