@@ -53,7 +53,8 @@ module ofu_engine_layer1 (
   end
 
   // BIAS OPERANDS
-  logic        [2:0]  bias_phase;
+  logic        [2:0]  bias_phase;         // segment 0
+  logic [4:1]  [2:0]  bias_phase_copy;    // segments 3 to 12, 13 and lane 5
   logic signed [15:0] bias [6];
   logic signed [15:0] segment_early [SEGMENTS];
   logic signed [15:0] segment_extra [SEGMENTS];
@@ -65,14 +66,19 @@ module ofu_engine_layer1 (
     for (int k = 0; k < 6; k++) bias[k] = word[BIAS_BASE + 16*k +: 16];
   end
 
+  // The phase selects 16-bit bias multiplexers of several segments, so each group takes its own copy.
+  (* keep *) always_ff @(posedge clk) begin
+    bias_phase      <= tick[3:1];
+    bias_phase_copy <= {4{tick[3:1]}};
+  end
+
   always_ff @(posedge clk) begin
-    bias_phase <= tick[3:1];
     for (int s = 0; s < SEGMENTS; s++) segment_early[s] <= '0;
     segment_early[0] <= bias_phase[0] ? bias[0] : 16'sd0;
-    for (int k = 1; k < 5; k++) segment_early[3*k] <= bias_phase[0] ? bias[k] : bias[k-1];
-    segment_early[13] <= bias_phase[2] ? bias[4] : 16'sd0;
+    for (int k = 1; k < 5; k++) segment_early[3*k] <= bias_phase_copy[k > 2 ? 2 : 1][0] ? bias[k] : bias[k-1];
+    segment_early[13] <= bias_phase_copy[3][2] ? bias[4] : 16'sd0;
     for (int s = 0; s < SEGMENTS; s++) segment_extra[s] <= segment_early[s];
-    lane5_x_bias <= bias_phase[1] ? bias[4] : 16'sd0;
+    lane5_x_bias <= bias_phase_copy[4][1] ? bias[4] : 16'sd0;
     lane5_y_bias <= bias[5];
     lane5_x_bias_mid <= lane5_x_bias;
     lane5_y_bias_mid <= lane5_y_bias;
