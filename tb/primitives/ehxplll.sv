@@ -68,8 +68,13 @@ module EHXPLLL #(
   // edge, so the output tracks drift and stops with the input. LOCK rises after
   // lock_cycles input periods that agree within 1% and falls when the input stops
   // for two periods or RST is asserted. The lock time is shortened with
-  // +pll_lock_cycles=N because the device needs milliseconds.
+  // +pll_lock_cycles=N because the device needs milliseconds. A testbench can refuse
+  // lock for whole attempts, each from an RST release to the next RST, by setting
+  // refused_attempts before the release.
   int      lock_cycles;
+  int      refused_attempts = 0;
+  int      attempts_refused = 0;
+  bit      refusing = 1'b0;
   int      stable;
   int      edges;
   realtime last_edge;
@@ -130,7 +135,7 @@ module EHXPLLL #(
       period = measured;
       clkos_delay = measured / (CLKFB_DIV * CLKOP_DIV)
                     * ((CLKOS_CPHASE - CLKOP_CPHASE) + (CLKOS_FPHASE - CLKOP_FPHASE) / 8.0);
-      if (stable >= lock_cycles) LOCK = 1'b1;
+      if (stable >= lock_cycles && !refusing) LOCK = 1'b1;
       else if (stable == 0) LOCK = 1'b0;
       fork
         emit(now, measured);
@@ -141,8 +146,18 @@ module EHXPLLL #(
   end
 
   always @(posedge RST) begin
-    LOCK   = 1'b0;
-    stable = 0;
+    LOCK     = 1'b0;
+    stable   = 0;
+    refusing = 1'b0;
+  end
+
+  // REFUSED ATTEMPTS
+  always @(negedge RST) begin
+    if (refused_attempts > 0) begin
+      refusing = 1'b1;
+      refused_attempts--;
+      attempts_refused++;
+    end
   end
 
   // CLKOS is CLKOP shifted by its phase difference in VCO periods and eighths of one.

@@ -5,12 +5,14 @@
 localparam int MAX_HOST_ROWS   = 512;
 localparam int MAX_WEIGHT_ROWS = 16384;
 localparam int HOST_ROW_WORDS  = 8;
+localparam int MAX_PLL_FAULTS  = 64;
 
 localparam int HOST_START = 1, HOST_TRIGGER_RESET = 2, HOST_POLL = 3, HOST_WEIGHT_LOAD = 4, HOST_BANK_SWAP = 5,
                HOST_BANK_WAIT = 6, HOST_READOUT = 7, HOST_READOUT_OFF = 8, HOST_SENDER = 9, HOST_LINK_DOWN = 10,
                HOST_TRANSPORT = 11, HOST_RXC_STOP = 12, HOST_RX_RESET = 13, HOST_HOST_RESET = 14, HOST_SPY = 15,
                HOST_TRACE = 16, HOST_PPM = 17, HOST_MDIO = 18, HOST_PING = 19, HOST_ACCOUNT = 20,
-               HOST_WEIGHT_WRITE = 21, HOST_BANK_HOST_RESET = 22, HOST_POWER_ON = 23, HOST_SPY_LOAD = 24;
+               HOST_WEIGHT_WRITE = 21, HOST_BANK_HOST_RESET = 22, HOST_POWER_ON = 23, HOST_SPY_LOAD = 24,
+               HOST_ACCESS_IN_FLIGHT = 25, HOST_CONTROLLER_COUNTS = 26;
 
 // REGISTERS
 localparam logic [31:0] REG_ID = 32'h0000_0000, REG_BUILD_INFO = 32'h0000_000C, REG_SCRATCH = 32'h0000_0010;
@@ -54,6 +56,7 @@ logic [63:0] host_rows    [MAX_HOST_ROWS * HOST_ROW_WORDS];
 logic [63:0] weight_rows  [MAX_WEIGHT_ROWS];
 logic [83:0] playback     [512 * 4];
 logic [63:0] crossing_info [MAX_CROSSINGS];
+logic [63:0] pll_faults   [2 + 2 * MAX_PLL_FAULTS];
 
 int host_failures = 0;
 int host_commands = 0;
@@ -68,7 +71,9 @@ initial begin : read_host_plan
   wait (plan_dir != "");
   for (int i = 0; i < MAX_HOST_ROWS * HOST_ROW_WORDS; i++) host_rows[i] = '0;
   for (int i = 0; i < 512 * 4; i++) playback[i] = '0;
+  for (int i = 0; i < 2 + 2 * MAX_PLL_FAULTS; i++) pll_faults[i] = '0;
   $readmemh({plan_dir, "/host.hex"}, host_rows);
+  $readmemh({plan_dir, "/pll_faults.hex"}, pll_faults);
   $readmemh({plan_dir, "/weights.hex"}, weight_rows);
   $readmemh({plan_dir, "/playback.hex"}, playback);
   $readmemh({plan_dir, "/crossing_info.hex"}, crossing_info);
@@ -459,6 +464,100 @@ task automatic poll_trigger(output bit held, output int code, input int weight_r
       host_error("TIMING_STATUS answered code 3 while the trigger reset is not held");
   end
 endtask
+
+// TRIGGER PLL
+// Planned faults make the PLL model refuse lock for whole attempts. Every PLL reset after
+// power-on must last 128 clk_host cycles, and an attempt in which LOCK never rose must end
+// in the next reset 2,097,152 cycles after its release.
+localparam int PLL_RESET_CYCLES    = 128;
+localparam int LOCK_TIMEOUT_CYCLES = 2097152;
+
+int     pll_resets = 0;
+int     lock_timeouts = 0;
+int     pll_failures = 0;
+longint pll_reset_ps = 0;
+longint pll_release_ps = -1;
+bit     pll_lock_seen = 1'b0;
+
+function automatic void pll_error(input string message);
+  pll_failures++;
+  if (pll_failures <= 10) $display("ERROR [%0t] crossing %0d: %s", $time, crossing_index, message);
+endfunction
+
+function automatic real host_cycles(input longint span_ps);
+  return real'(span_ps) * 5.0 / real'(oscillator_ps);
+endfunction
+
+`ifndef GATE_NETLIST
+initial begin : pll_fault_driver
+  wait (plan_dir != "");
+  #(1000);
+  for (int f = 0; f < int'(pll_faults[1]); f++) begin
+    wait (crossing_index >= int'(pll_faults[2 + 2 * f]));
+    dut.u_clocking.u_trigger_pll.refused_attempts += int'(pll_faults[3 + 2 * f]);
+    $display("[%0t] crossing %0d: trigger PLL refuses lock in its next %0d attempts", $time, crossing_index,
+             int'(pll_faults[3 + 2 * f]));
+  end
+end
+
+always @(posedge dut.trigger_locked) pll_lock_seen = 1'b1;
+
+always @(posedge dut.pll_reset) begin
+  pll_reset_ps = $time;
+  if (pll_release_ps >= 0) begin
+    pll_resets++;
+    if (!pll_lock_seen) begin
+      lock_timeouts++;
+      $display("[%0t] crossing %0d: PLL reset again %0.1f clk_host cycles after its release, without lock", $time,
+               crossing_index, host_cycles($time - pll_release_ps));
+      if (host_cycles($time - pll_release_ps) < LOCK_TIMEOUT_CYCLES - 4
+          || host_cycles($time - pll_release_ps) > LOCK_TIMEOUT_CYCLES + 4)
+        pll_error($sformatf("PLL reset again %0.1f clk_host cycles after its release, not %0d",
+                            host_cycles($time - pll_release_ps), LOCK_TIMEOUT_CYCLES));
+    end
+  end
+end
+
+always @(negedge dut.pll_reset) begin
+  if (pll_release_ps >= 0 && (host_cycles($time - pll_reset_ps) < PLL_RESET_CYCLES - 2
+                              || host_cycles($time - pll_reset_ps) > PLL_RESET_CYCLES + 2))
+    pll_error($sformatf("PLL reset held for %0.1f clk_host cycles", host_cycles($time - pll_reset_ps)));
+  pll_release_ps = $time;
+  pll_lock_seen = 1'b0;
+end
+`endif
+
+function automatic void pll_final_check();
+`ifdef GATE_NETLIST
+  if (pll_faults[0] != 0 || pll_faults[1] != 0) pll_error("PLL faults and lock time-outs are not checked on a netlist");
+`else
+  int planned;
+  planned = 0;
+  for (int f = 0; f < int'(pll_faults[1]); f++) planned += int'(pll_faults[3 + 2 * f]);
+  if (dut.u_clocking.u_trigger_pll.attempts_refused != planned)
+    pll_error($sformatf("the trigger PLL refused %0d attempts, the plan has %0d",
+                        dut.u_clocking.u_trigger_pll.attempts_refused, planned));
+  if (lock_timeouts != int'(pll_faults[0]))
+    pll_error($sformatf("%0d lock time-outs, the plan expects %0d", lock_timeouts, int'(pll_faults[0])));
+`endif
+endfunction
+
+// BRIDGE LEVELS
+longint bridge_rise_ps = -1;
+longint bridge_fall_ps = -1;
+longint acknowledge_rise_ps = -1;
+int     bridge_rises = 0;
+
+`ifndef GATE_NETLIST
+always @(posedge dut.bridge_request) begin
+  bridge_rise_ps = $time;
+  bridge_rises++;
+end
+
+always @(negedge dut.bridge_request) bridge_fall_ps = $time;
+
+always @(posedge dut.bridge_acknowledge) acknowledge_rise_ps = $time;
+`endif
 
 // ACTIONS
 task automatic host_start();
@@ -1266,6 +1365,128 @@ function automatic void count_between(input string name, input int index, input 
   end
 endfunction
 
+// CLK_SYS ACCESS IN FLIGHT AT A CLOCK STOP
+// A SPY_CONFIG write is timed so that the bridge raises its request 12 to 20 ns before the
+// crossing clock stops, too late for clk_sys to acknowledge it. The delay from sending the
+// request to the bridge request is taken from the same write sent just before. Both frames
+// leave the PHY at the same RXC phase, so the delay repeats to the clk_host cycle.
+localparam longint RXC_PERIOD_PS = 8000;
+
+task automatic host_access_in_flight(input int stop_crossing);
+  logic [31:0] old_value, new_value, value;
+  longint delay, stop_ps, calibration_ps, fire_ps, lead, span;
+  longint deadline;
+  int rises, code;
+  bit held, seen_held;
+
+`ifdef GATE_NETLIST
+  host_error("the bridge levels are not visible in a netlist");
+  return;
+`endif
+  u_host.read_expect(REG_SPY_CONFIG, old_value, "spy configuration");
+  new_value = old_value ^ 32'h0000_0025;
+
+  // DELAY TO THE BRIDGE
+  @(posedge rgmii_rxc);
+  #(1000);
+  calibration_ps = $time;
+  rises = bridge_rises;
+  u_host.req_clear();
+  u_host.req_write(REG_SPY_CONFIG, old_value);
+  run_expect(OK, "spy configuration before the stop");
+  if (bridge_rises != rises + 1 || u_host.result_sent_ps != calibration_ps) begin
+    host_error($sformatf("%0d bridge requests for one write, request sent at %0d ps", bridge_rises - rises,
+                         u_host.result_sent_ps));
+    return;
+  end
+  delay = bridge_rise_ps - calibration_ps;
+
+  // TIMED WRITE
+  // The stop begins one crossing after the edge of crossing stop_crossing - 1.
+  stop_ps = edge_time[crossing_index] + longint'(stop_crossing - crossing_index) * CROSSING_PS;
+  fire_ps = calibration_ps + (stop_ps - 20000 - delay - calibration_ps + RXC_PERIOD_PS - 1) / RXC_PERIOD_PS
+                             * RXC_PERIOD_PS;
+  if (fire_ps - 2000 <= $time) begin
+    host_error($sformatf("the clock stop at crossing %0d comes too soon for a timed write", stop_crossing));
+    return;
+  end
+  #(fire_ps - 2000 - $time);
+  @(posedge rgmii_rxc);
+  #(1000);
+  if ($time != fire_ps) host_error($sformatf("RXC edge at %0d ps, %0d ps off its period", $time - 1000,
+                                             $time - fire_ps));
+  rises = bridge_rises;
+  u_host.req_clear();
+  u_host.req_write(REG_SPY_CONFIG, new_value);
+  run_expect(ABSENT, "SPY_CONFIG write cut by the clock stop");
+  if (u_host.result_sent_ps != fire_ps) host_error($sformatf("cut write sent at %0d ps, not %0d ps",
+                                                             u_host.result_sent_ps, fire_ps));
+
+  // BRIDGE LEVELS OF THE CUT WRITE
+  // The stop outlasts the reply, so the last crossing edge so far is the one before the stop.
+  if (crossing_index != stop_crossing - 1 || edge_time[crossing_index] + CROSSING_PS != stop_ps)
+    host_error($sformatf("the crossing clock stopped at %0d ps after crossing %0d, the write was timed for %0d ps",
+                         edge_time[crossing_index] + CROSSING_PS, crossing_index, stop_ps));
+  lead = edge_time[crossing_index] + CROSSING_PS - bridge_rise_ps;
+  span = bridge_fall_ps - bridge_rise_ps;
+  if (bridge_rises != rises + 1) begin
+    host_error($sformatf("%0d bridge requests for the cut write", bridge_rises - rises));
+  end else begin
+    $display("[%0t] crossing %0d: cut write raised its request %0d ps before the stop, ended after %0.1f clk_host cycles",
+             $time, crossing_index, lead, host_cycles(span));
+    if (lead <= 0) host_error($sformatf("the cut write raised its request %0d ps after the stop", -lead));
+    if (acknowledge_rise_ps >= bridge_rise_ps) host_error("clk_sys acknowledged the write cut by the clock stop");
+    if (span < 0 || host_cycles(span) < 252.0 || host_cycles(span) > 260.0)
+      host_error($sformatf("bridge request of the cut write held for %0.1f clk_host cycles, not 256", host_cycles(span)));
+  end
+
+  // RESTART
+  seen_held = 1'b0;
+  deadline = $time + 600000000;
+  do begin
+    poll_trigger(held, code);
+    if (held) seen_held = 1'b1;
+  end while ((!seen_held || held || code != OK) && $time < deadline);
+  if (!seen_held) host_error("CONTROLLER_STATUS never showed the trigger reset held after the stop");
+  else if ($time >= deadline) host_error("the trigger path did not return within 600 us of the stop");
+
+  // SETTING AFTER THE RETURN
+  // The cut write may or may not have been executed.
+  u_host.read_expect(REG_SPY_CONFIG, value, "spy configuration after the stop");
+  if (value != old_value && value != new_value)
+    host_error($sformatf("SPY_CONFIG reads %08x after the cut write, neither %08x nor %08x", value, old_value,
+                         new_value));
+  $display("[%0t] crossing %0d: SPY_CONFIG reads %08x after the return, the cut write was %0s", $time, crossing_index,
+           value, (value == new_value) ? "executed" : "not executed");
+  u_host.write_expect(REG_SPY_CONFIG, old_value ^ 32'h0000_0011, OK, "spy configuration after the stop");
+  u_host.read_expect(REG_SPY_CONFIG, value, "spy configuration after the stop");
+  if (value != (old_value ^ 32'h0000_0011)) host_error($sformatf("SPY_CONFIG reads %08x after a write of %08x", value,
+                                                                 old_value ^ 32'h0000_0011));
+  u_host.write_expect(REG_SPY_CONFIG, old_value, OK, "spy configuration restored");
+endtask
+
+// CONTROLLER COUNTERS
+// Each crossing-clock stop is one clock loss and one trigger reset, however many PLL
+// attempts its restart takes, and each TRIGGER_RESET command is one more trigger reset.
+task automatic host_controller_counts();
+  logic [31:0] status;
+  bit latched;
+  take_snapshot(latched);
+  if (!latched) return;
+  u_host.req_clear();
+  u_host.req_read(REG_CONTROLLER_STATUS);
+  u_host.req_read(REG_CLOCK_LOSS_COUNT);
+  u_host.req_read(REG_TRIGGER_RESET_COUNT);
+  run_expect(OK, "controller counters");
+  if (u_host.result_count != 3) return;
+  status = u_host.result_data[0][0];
+  if ((status & 32'h0000_037F) != 32'h0000_032F) host_error($sformatf("CONTROLLER_STATUS reads %08x", status));
+  count_between("CLOCK_LOSS_COUNT", 1, stops_done, stops_done);
+  count_between("TRIGGER_RESET_COUNT", 2, stops_done + trigger_resets, stops_done + trigger_resets);
+  $display("[%0t] crossing %0d: CONTROLLER_STATUS %08x, CLOCK_LOSS_COUNT %0d, TRIGGER_RESET_COUNT %0d", $time,
+           crossing_index, status, u_host.result_data[1][0], u_host.result_data[2][0]);
+endtask
+
 // SEQUENCER
 task automatic run_host_command(input int code, input longint a [5]);
   bit answered;
@@ -1300,6 +1521,8 @@ task automatic run_host_command(input int code, input longint a [5]);
     HOST_MDIO:            host_mdio();
     HOST_PING:            u_host.ping(int'(a[0]), answered);
     HOST_ACCOUNT:         host_account();
+    HOST_ACCESS_IN_FLIGHT: host_access_in_flight(int'(a[0]));
+    HOST_CONTROLLER_COUNTS: host_controller_counts();
     default:              $fatal(1, "unknown host command %0d", code);
   endcase
 endtask
@@ -1339,11 +1562,14 @@ task automatic host_report();
            host_commands, polls, accepts.size(), accepts_counted, records_seen, records_full, records_truncated,
            records_gap, record_data_checked);
   $display("withdraw attempts %0d, host resets seen %0d", withdraw_attempts, host_resets_seen);
+  $display("trigger PLL resets after power-on %0d, lock time-outs %0d (planned %0d)", pll_resets, lock_timeouts,
+           int'(pll_faults[0]));
 endtask
 
 function automatic int host_final_failures();
   int failures;
-  failures = host_failures + u_host.final_errors();
+  pll_final_check();
+  failures = host_failures + u_host.final_errors() + pll_failures;
   if (!host_done) begin
     $display("ERROR the run ended before the host finished its commands");
     failures++;

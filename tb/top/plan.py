@@ -36,7 +36,13 @@ NO_RECORD, RECORD, EITHER_RECORD = 0, 1, 2
 HOST_CODES = {"start": 1, "trigger_reset": 2, "poll": 3, "weight_load": 4, "bank_swap": 5, "bank_wait": 6,
               "readout": 7, "readout_off": 8, "sender": 9, "link_down": 10, "transport": 11, "rxc_stop": 12,
               "rx_reset": 13, "host_reset": 14, "spy_run": 15, "trace": 16, "ppm": 17, "mdio": 18, "ping": 19,
-              "account": 20, "weight_write": 21, "bank_host_reset": 22, "power_on": 23, "spy_load": 24}
+              "account": 20, "weight_write": 21, "bank_host_reset": 22, "power_on": 23, "spy_load": 24,
+              "access_in_flight": 25, "controller_counts": 26}
+
+# Trigger PLL attempts, in ns: the controller's lock time-out of 2,097,152 clk_host cycles
+# and its PLL reset of 128 cycles.
+LOCK_TIMEOUT_NS = 2097152 * 8
+PLL_RESET_NS = 128 * 8
 
 # Pairs of crossing n reach the engines 18 ticks after local crossing n starts (read three
 # crossings later, 2 ticks to frame_strobe, the margin register and 6 ticks of matching).
@@ -105,6 +111,8 @@ class Plan:
         self.readout_change = []
         self.spy_loaded = 0
         self.train_accepts = set()
+        self.pll_refusals = []                   # (crossing, attempts)
+        self.expected_timeouts = 0
 
     # SENDER BUNCH
     # The sender sees bc_reset in crossing first_bc_reset and sends bunch 0 in the next one.
@@ -195,6 +203,11 @@ class Plan:
         elif kind == "clock_stop":
             self.event(c, "clock_stop", int(item["length_ns"] * 1000))
             self.window(c - 20, c + restart, OUTAGE)
+        elif kind == "pll_refuse":
+            # The trigger PLL keeps LOCK low in the next attempts that start after crossing c.
+            if not 0 <= c < self.count or len(self.pll_refusals) == 64:
+                raise ValueError("pll_refuse at crossing %d outside the run or beyond 64 faults" % c)
+            self.pll_refusals.append((c, item.get("attempts", 1)))
         elif kind == "arrival_sweep":
             # A step that keeps the latest lane inside the read window must relock and run
             # with the link good. Later arrivals may stay masked, counted as missing frames.
@@ -325,8 +338,21 @@ class Plan:
             # The counters are latched while no accept is in flight.
             self.host_command(c, kind)
             self.quiet_window(c - 1000, self.count)
-        elif kind in ("start", "transport", "mdio"):
+        elif kind in ("start", "transport", "mdio", "controller_counts"):
             self.host_command(c, kind)
+        elif kind == "access_in_flight":
+            # The command times its access against the crossing edges, so no other stop may
+            # lie between the command and its own stop.
+            stop = item["stop_crossing"]
+            stops = [event[0] for event in self.events if event[1].startswith("clock_stop") and event[0] <= stop]
+            lengths = [event[2] for event in self.events if event[1] == "clock_stop" and event[0] == stop]
+            if not lengths or lengths[0] < 10000000:
+                raise ValueError("access_in_flight at crossing %d: no clock stop of 10 us or more at crossing %d"
+                                 % (c, stop))
+            if len(stops) > 1 and stops[-2] >= c or not c + 400 <= stop <= c + 4000:
+                raise ValueError("access_in_flight at crossing %d: the stop at %d must follow 400 to 4,000 "
+                                 "crossings later, with no stop between" % (c, stop))
+            self.host_command(c, kind, [stop])
         elif kind == "power_on":
             self.host_command(c, kind, [self.rewrite_row(1)])
         elif kind == "ping":
@@ -456,6 +482,24 @@ class Plan:
                 offset = 3 * link if link < 2 else 6 + 3 * (link - 2)
                 frame = frames.encode_input_frame(candidates[offset:offset + 3], 0) & ((1 << 72) - 1)
                 self.playback[entry][link] = frame | (self.draw.getrandbits(12) << 72)
+
+    # Lock time-outs that the run must show: one for every refused attempt, and those of
+    # stops long enough to let a whole attempt pass without a reference.
+    def lock_timeouts(self):
+        expected = sum(attempts for _, attempts in self.pll_refusals)
+        cycle = LOCK_TIMEOUT_NS + PLL_RESET_NS
+        for c, kind, length, _ in self.events:
+            if not kind.startswith("clock_stop"):
+                continue
+            length_ns = length / 1000.0
+            timeouts = int(length_ns // cycle)
+            nearest = round(length_ns / cycle)
+            if nearest > 0 and abs(length_ns - nearest * cycle) < 20000:
+                raise ValueError("clock stop at crossing %d ends within 20 us of a lock time-out" % c)
+            if timeouts and any(c - 100 <= refused <= c for refused, _ in self.pll_refusals):
+                raise ValueError("refused PLL attempts at the stop of crossing %d, which times out on its own" % c)
+            expected += timeouts
+        return expected
 
     # ACCEPTS
     def accept_trains(self):
@@ -641,6 +685,11 @@ class Plan:
             for c in range(self.count):
                 handle.write("%x\n" % self.timing[c])
 
+        values = [self.expected_timeouts, len(self.pll_refusals)]
+        for c, attempts in sorted(self.pll_refusals):
+            values += [c, attempts]
+        write_words(os.path.join(out, "pll_faults.hex"), values)
+
         rows = sorted(self.host, key=lambda item: item[0])
         with open(os.path.join(out, "host.hex"), "w") as handle:
             for c, code, values, deadline in rows:
@@ -725,6 +774,7 @@ def main(argv=None):
         plan.accept_trains()
         plan.settle_accepts()
         plan.swap_report()
+        plan.expected_timeouts = plan.lock_timeouts()
     except (KeyError, ValueError) as error:
         print("plan.py: %s: %s" % (args.scenario, error), file=sys.stderr)
         return 1

@@ -13,8 +13,9 @@ cd "$root"
 export PYTHONPATH=$root/model
 
 case ${1:-ci} in
-  ci)       scenarios="traffic link_errors dead_link trigger_reset clock_loss arrival_sweep reference_sweep
-                       host_basics weight_swap readout readout_link_down resets spy_playback trace" ;;
+  ci)       scenarios="pll_lock_timeout traffic link_errors dead_link trigger_reset clock_loss arrival_sweep reference_sweep
+                       host_basics weight_swap readout readout_link_down resets spy_playback trace
+                       bridge_timeout" ;;
   release)  scenarios="full_orbit arrival_sweep_full reference_sweep_full readout_full weight_swap_full
                        spy_playback_full trace_full" ;;
   loopback) scenarios="" ;;
