@@ -3,7 +3,7 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: ci lint tool-checks fourstate unit-counts check-pins model-test vectors unit-test top-test coverage synth pack planted model figures weights release
+.PHONY: ci lint tool-checks fourstate unit-counts check-pins model-test vectors unit-test top-test coverage gate-smoke synth pack planted model figures weights release
 
 ci: check-pins model-test lint unit-test tool-checks fourstate coverage pack planted
 
@@ -65,6 +65,10 @@ top-release:
 # The CI scenarios on a model built with line coverage, failing below 90% of the RTL's lines.
 coverage:
 	sh tb/top/coverage.sh
+
+# The traffic scenario on the synthesized netlist (about 50 minutes).
+gate-smoke:
+	sh tb/gate/run.sh traffic
 
 # SYNTHESIS, PACK, PLACE AND ROUTE
 synth:

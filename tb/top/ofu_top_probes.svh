@@ -12,6 +12,7 @@ for (genvar k = 0; k < 4; k++) begin : link_probe
     if (dut.crc_error[k]) crc_events[k]++;
     if (dut.bunch_error[k]) bunch_events[k]++;
     if (dut.missing_frame[k]) missing_events[k]++;
+`ifndef GATE_NETLIST
     link_good_last[k] <= dut.g_link[k].u_link_rx.link_good;
     if (dut.frame_strobe[k] && !dut.frame_ok[k] && link_good_last[k] && dut.g_link[k].u_link_rx.link_good
         && !dut.link_mask[k] && !(dut.crc_error[k] || dut.bunch_error[k] || dut.missing_frame[k])) begin
@@ -19,6 +20,7 @@ for (genvar k = 0; k < 4; k++) begin : link_probe
       if (uncounted_masks[k] <= 3)
         $display("ERROR [%0t] link %0d masked at a read without an error event", $time, k);
     end
+`endif
   end
 end
 
@@ -28,11 +30,17 @@ always @(dut.controller_state) $display("[%0t] crossing %0d: controller state %0
 
 int lane_log_lines = 0;
 
+// A netlist has the lane flags as one flat vector.
 always @(dut.lane_locked) begin
   lane_log_lines++;
   if (lane_log_lines <= 40)
+`ifdef GATE_NETLIST
+    $display("[%0t] crossing %0d: lanes locked %b %b %b %b", $time, crossing_index, dut.lane_locked[27:21],
+             dut.lane_locked[20:14], dut.lane_locked[13:7], dut.lane_locked[6:0]);
+`else
     $display("[%0t] crossing %0d: lanes locked %b %b %b %b", $time, crossing_index, dut.lane_locked[3],
              dut.lane_locked[2], dut.lane_locked[1], dut.lane_locked[0]);
+`endif
 end
 
 // READ TRACE
@@ -47,19 +55,26 @@ always @(posedge dut.clk_sys) begin
   if (crossing_index >= trace_first && crossing_index <= trace_last && dut.frame_strobe[0])
     $display("[%0t] crossing %0d: read bunch %0d ok %b crc %b bunch %b missing %b locked %b path %b frame0 %021h sort %032h",
              $time, crossing_index, dut.read_bunch, dut.frame_ok, dut.crc_error, dut.bunch_error,
+`ifdef GATE_NETLIST
+             dut.missing_frame, dut.link_locked, dut.path_valid, dut.frame[83:0], dut.sort_muons);
+`else
              dut.missing_frame, dut.link_locked, dut.path_valid, dut.frame[0], dut.sort_muons);
+`endif
   if (crossing_index >= trace_first && crossing_index <= trace_last
       && (dut.read_strobe || dut.frame_strobe[0] || dut.match_strobe || dut.engine_strobe[0] || dut.sort_strobe
           || dut.sort_strobe))
     $display("[%0t] tick phase %0d: read %b frame %b match %b engine %b sort %b output %b", $time, dut.phase,
              dut.read_strobe, dut.frame_strobe[0], dut.match_strobe, dut.engine_strobe[0], dut.sort_strobe,
              dut.sort_strobe);
+`ifndef GATE_NETLIST
   if (crossing_index >= trace_first && crossing_index <= trace_last && dut.g_link[0].u_link_rx.write_now)
     $display("[%0t] crossing %0d: link 0 writes tag %0d sync %b lane 0 word %03h pads %03h", $time,
              crossing_index, dut.g_link[0].u_link_rx.tag_next, dut.g_link[0].u_link_rx.is_sync,
              dut.g_link[0].u_link_rx.words[0], lane_word[0]);
+`endif
 end
 
+`ifndef GATE_NETLIST
 // LANE DELAYS AT LOCK
 for (genvar k = 0; k < 4; k++) begin : lane_tap_probe
   for (genvar l = 0; l < 7; l++) begin : lane
@@ -77,6 +92,7 @@ always @(negedge dut.clkdiv_reset) begin
   group_starts[group][dut.u_clocking.u_clkdiv_left.start_edge]++;
   group_restarts[group]++;
 end
+`endif
 
 function automatic int probe_failures();
   int failures;

@@ -43,12 +43,17 @@ module ofu_top_tb;
   wire         mdio;
   wire         phy_reset_n;
 
-  ofu_top #(
+  // A synthesized netlist has its parameters built in.
+  ofu_top
+`ifndef GATE_NETLIST
+  #(
     .ORBIT             (ORBIT),
     .INIT_DIR          (INIT_DIR),
     .BARREL_TABLE_FILE (BARREL_TABLE_FILE),
     .ENDCAP_TABLE_FILE (ENDCAP_TABLE_FILE)
-  ) dut (
+  )
+`endif
+  dut (
     .link_in      (link_in),
     .out_link     (out_link),
     .crossing_clk (crossing_clk),
@@ -263,7 +268,9 @@ module ofu_top_tb;
             stops_skipped++;
           end else begin
             // Alternate the CLKDIVF start edge so that both start phases are covered.
+`ifndef GATE_NETLIST
             dut.u_clocking.u_clkdiv_left.start_edge = start_edge_choice;
+`endif
             start_edge_choice = 1 - start_edge_choice;
             stops_done++;
             $display("[%0t] crossing %0d: crossing clock stopped for %0d ps", $time, c, first);
