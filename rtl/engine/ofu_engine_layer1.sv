@@ -75,7 +75,8 @@ module ofu_engine_layer1 (
   always_ff @(posedge clk) begin
     for (int s = 0; s < SEGMENTS; s++) segment_early[s] <= '0;
     segment_early[0] <= bias_phase[0] ? bias[0] : 16'sd0;
-    for (int k = 1; k < 5; k++) segment_early[3*k] <= bias_phase_copy[k > 2 ? 2 : 1][0] ? bias[k] : bias[k-1];
+    for (int k = 1; k < 3; k++) segment_early[3*k] <= bias_phase_copy[1][0] ? bias[k] : bias[k-1];
+    for (int k = 3; k < 5; k++) segment_early[3*k] <= bias_phase_copy[2][0] ? bias[k] : bias[k-1];
     segment_early[13] <= bias_phase_copy[3][2] ? bias[4] : 16'sd0;
     for (int s = 0; s < SEGMENTS; s++) segment_extra[s] <= segment_early[s];
     lane5_x_bias <= bias_phase_copy[4][1] ? bias[4] : 16'sd0;

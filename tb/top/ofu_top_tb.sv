@@ -10,7 +10,7 @@ module ofu_top_tb;
   parameter        ENDCAP_TABLE_FILE = "";
 
   localparam int     MAX_CROSSINGS = 1 << 18;
-  localparam int     MAX_FRAMES    = 1 << 21;
+  localparam int     MAX_FRAMES    = 1 << 22;   // a step of the full R9 sweep needs 2.9 million
   localparam int     MAX_EVENTS    = 4096;
   localparam int     MAX_GROUPS    = 1024;
   localparam int     RING          = 64;
