@@ -29,7 +29,7 @@ The overlap fusion unit (OFU) is the FPGA image of a Level-1 muon trigger board.
 bash .ci/run
 ```
 
-This calls `make -j 4 ci`, which runs the pin check, the model unit tests, lint, the unit testbenches, the checks of the flow's own tools (the MULT18X18D model against Yosys's mapping, the crossing checker's cases and the hold probe), the four-state start-up run of the whole top in Icarus, the top-level testbench on a short orbit of 60 crossings, synthesis of the whole design, the nextpnr pack for the device and the planted-bug checks. The tools are Yosys with read_slang, nextpnr-ecp5 with the Trellis database, ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy. `make model` also needs Debian's `rumur`.
+This calls `make -j 4 ci`, which runs the pin check, the model unit tests, lint, the unit testbenches, the checks of the flow's own tools (the MULT18X18D model against Yosys's mapping, the proof of the carry-chain head map, the DP16KD model of the gate-level test against the RTL memories, the crossing checker's cases and the hold probe), the four-state start-up run of the whole top in Icarus, the top-level testbench on a short orbit of 60 crossings on a model built with line coverage (failing below 90% of the RTL's lines), synthesis of the whole design, the nextpnr pack for the device and the planted-bug checks. The tools are Yosys with read_slang, nextpnr-ecp5 with the Trellis database, ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy. `make model` also needs Debian's `rumur`.
 
 Other targets, outside CI:
 
@@ -41,10 +41,12 @@ Other targets, outside CI:
 | `make top-release` | the full-orbit top-level runs (trigger path, readout at 100 kHz, weight swap, spy and playback, trace) and the full R8 and R9 sweeps |
 | `make release` | whole-design synthesis, place and route on seeds 1 to 4 with the hold count and the routed crossing check of each seed, per-unit counts by hierarchical synthesis, and ecppack |
 | `make unit-counts` | the per-unit counts alone |
+| `make top-test` | the CI scenarios of the top-level testbench without coverage |
+| `make gate-smoke` | the traffic scenario on the synthesized netlist (about 50 minutes) |
 
 ## Status
 
-Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit fills 96% of the device's logic cells and does not yet meet any of its clocks (Known issues, first item).
+Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 86% of the device's logic cells, but its placement does not route and no clock is met yet (Known issues, first item).
 
 Met, with the commit and run each figure comes from:
 
@@ -56,14 +58,18 @@ Met, with the commit and run each figure comes from:
 | Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
 | Top-level testbench, orbit 60 | 14 scenarios pass: traffic, link errors, dead link, trigger reset, clock loss, R8 arrival sweep (3 steps), R9 reference sweep (2 skews on both CLKDIVF start edges), host basics (power-on, MDIO, the register transport with lost replies and their retries including a HOST_RESET request whose retry arrives during the reset, RXC stopped at six random byte offsets, receive resets released at every clk_rx offset), weight swap (loads into the shadow bank during traffic, a withdrawal attempt refused while armed, a swap next to a host reset, a swap across a crossing-clock loss while armed, a weight write refused while armed), readout (trains spaced 1 to 4 crossings and a burst with the sender held off), readout with a link-down outage, resets (power-on, host and trigger resets in mid-traffic with an accept, a request and a refused weight write right after them), spy and playback of 512 crossings, and trace capture with taps at +100 and -100 ppm; every output frame equals the model | aa51d17, `make top-test` |
 | Latency | 48 ticks (16 crossings) on every checked crossing, also after a trigger reset and a clock loss and with the host port running | aa51d17, `make top-test` |
-| Readout at full orbit, 100 kHz of accepts with trains | 1,366 accepts each in exactly one record, 362 events checked against the model, 243 packets, 202 Mb/s of readout payload averaged over 2.93 ms, 120,904 output frames at 48 ticks, 711 s of simulation | aa51d17, `runs/top-readout-full` |
+| Readout at 100 kHz of accepts with trains | 1,366 accepts each in exactly one record, 362 events checked against the model, 243 packets, 202 Mb/s of readout payload averaged over 2.93 ms, 120,904 output frames at 48 ticks, 711 s of simulation | aa51d17, `runs/top-readout-full` |
 | Four-state start-up run of the whole top (Icarus) | no unknown pin or control level on 1,198 clk_sys and 10,274 clk_host edges after the trigger reset is released (links idle) | 96958cf, `make fourstate` |
 | MULT18X18D model | equal to Yosys's own multiply mapping on all 65,536 engine operand pairs and 200,009 full-width pairs | b1cd530, `make tool-checks` |
 | Hold analysis of nextpnr-ecp5 | 16 violations reported with a fabric clock, none with a global clock | 714f2df, `runs/hold-probe` |
 | Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | aa51d17, `make planted` |
 | Pin plan | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | `make check-pins` |
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
-| Whole-design synthesis and pack | 37,612 LUT4, 15,013 CCU2C, 57,612 FF, 172 DP16KD, 156 MULT18X18D; packed by nextpnr into 80,702 of 83,640 logic cells (96%) | 96958cf, run D |
+| Whole-design synthesis and pack | 39,662 LUT4 (2,050 of them chain-head sums), 15,013 CCU2C, 57,612 FF, 172 DP16KD, 156 MULT18X18D; packed by nextpnr into 72,099 of 83,640 logic cells (86%), against 80,702 (96%) before the carry-chain fix | 514d272, `runs/full-size-pnr` run E |
+| Carry-chain head map | proved equal by SAT on every adder kind of the design, two wrong maps fail; 64 six-cell adders pack into 834 logic cells instead of 1,026 | 514d272, `make tool-checks`, `flow/engine/chain_cost.sh` |
+| Line coverage of the RTL by the CI scenarios | 93.6% (3,515 of 3,756 lines) against the specification's 90% | 5e53d3d, `runs/line-coverage` |
+| Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlist of 5e53d3d, `runs/gate-smoke`, `make gate-smoke` |
+| Release scenarios | full orbit, full R8 arrival sweep, readout at 100 kHz, weight swap at full orbit, spy and playback, trace capture: every frame equal to the model at 48 ticks | aa51d17 and 19df376, `runs/top-release` |
 | Out of context, trigger path | engine 166.3, 167.1 and 157.6 MHz; link receiver 161.7 and 161.1 MHz; sort 159.5 and 156.8 MHz; matching 166.8 and 167.8 MHz (against 160 MHz) | b1cd530 and 132143d, `runs/engine-ooc`, `runs/link-ooc`, `runs/match-sort-ooc` |
 | Out of context, host-side units | every unit meets 160 MHz (clk_sys) and 166 MHz (clk_host, clk_rx) on two seeds, except the spy's clk_host on seed 1 (161.2 MHz) | `runs/host-units-ooc` |
 | clk_host, whole design routed | 160 to 190 MHz against 125 MHz on four seeds (trigger path only) | 132143d, `runs/full-size-pnr` run C |
@@ -73,32 +79,32 @@ The CI time is dominated by the whole-design synthesis (15 minutes or more depen
 
 ## Resources by unit
 
-Hierarchical synthesis of the whole design (`make unit-counts`, run beside the place and route of run D on commit 96958cf). LUT is LUT4 plus two per CCU2C. The estimates are the requirements' table.
+Hierarchical synthesis of the whole design (`make unit-counts`, run beside the place and route of run E on commit 514d272). LUT is LUT4 plus two per CCU2C. Since run E every carry chain that starts from a constant carry has one LUT4 more (its first sum bit), which saves two logic cells in packing, so these figures are about 2,000 above those of run D for the same logic. The estimates are the requirements' table.
 
 | Unit | Count | LUT estimate | LUT | FF | EBR estimate | EBR | MULT18X18D estimate | MULT18X18D |
 |---|---|---|---|---|---|---|---|---|
-| Link I/O, gearing, alignment, CRC (4 receivers and the output link) | 5 | 6,000 | 8,851 | 4,497 | 0 | 0 | 0 | 0 |
-| Spy and playback | 5 | 1,750 | 641 | 2,282 | 28 | 28 | 0 | 0 |
-| Pair matching, features | 1 | 4,800 | 5,937 | 2,133 | 0 | 0 | 0 | 0 |
-| Network engine, with the weight bank | 4 | 27,200 | 34,998 | 29,180 | 92 | 112 | 104 | 156 |
-| Merge and sort | 1 | 3,000 | 4,274 | 4,253 | 0 | 0 | 0 | 0 |
-| Readout pipeline, event builder | 1 | 1,500 | 1,855 | 4,270 | 18 | 18 | 0 | 0 |
-| Ethernet host port, registers, counters | 1 | 5,000 | 6,946 | 8,478 | 4 | 4 | 0 | 0 |
-| Trace capture | 1 | 2,500 | 4,488 | 3,849 | 12 | 10 | 0 | 0 |
-| Clocks, phase measurement, timing, reset control | 1 | | 1,218 | 810 | | 0 | | 0 |
-| Total | | 51,750 | 69,575 | 60,141 | 154 | 172 | 104 | 156 |
+| Link I/O, gearing, alignment, CRC (4 receivers and the output link) | 5 | 6,000 | 8,892 | 4,497 | 0 | 0 | 0 | 0 |
+| Spy and playback | 5 | 1,750 | 643 | 2,282 | 28 | 28 | 0 | 0 |
+| Pair matching, features | 1 | 4,800 | 6,219 | 2,133 | 0 | 0 | 0 | 0 |
+| Network engine, with the weight bank | 4 | 27,200 | 36,810 | 29,180 | 92 | 112 | 104 | 156 |
+| Merge and sort | 1 | 3,000 | 4,286 | 4,253 | 0 | 0 | 0 | 0 |
+| Readout pipeline, event builder | 1 | 1,500 | 1,873 | 4,270 | 18 | 18 | 0 | 0 |
+| Ethernet host port, registers, counters | 1 | 5,000 | 6,964 | 8,478 | 4 | 4 | 0 | 0 |
+| Trace capture | 1 | 2,500 | 4,490 | 3,849 | 12 | 10 | 0 | 0 |
+| Clocks, phase measurement, timing, reset control, top-level logic | 1 | | 1,589 | 1,199 | | 0 | | 0 |
+| Total | | 51,750 | 71,766 | 60,141 | 154 | 172 | 104 | 156 |
 
-The host port is the Ethernet link (815), the network layer and readout sender (1,769), the transport (460), the clk_host registers with the bridge (1,921) and the clk_sys registers (1,981). The trace capture is 4,488, under the specification's limit of 5,175 (10% of the estimate). The flat synthesis of the release gives 37,612 LUT4 and 15,013 CCU2C, and nextpnr packs them into 80,702 TRELLIS_COMB of 83,640 (96%), about 11,000 more than the LUT4 count before packing (69,390 by nextpnr's own count), because every carry chain costs four logic cells beyond its CCU2C (Known issues).
+The host port is the Ethernet link (817), the network layer and readout sender (1,782), the transport (463), the clk_host registers with the bridge (1,921) and the clk_sys registers (1,981). The trace capture is 4,490, under the specification's limit of 5,175 (10% of the estimate). The flat synthesis of run E gives 39,662 LUT4 and 15,013 CCU2C, and nextpnr packs them into 72,099 TRELLIS_COMB of 83,640 (86%), about 700 more than its own LUT4 count before packing (71,440). Before the carry-chain fix of run E every chain cost two CCU2C slices beyond its own, a feed-in and a feed-out, and the same design packed into 80,702 (96%).
 
 ## Known issues
 
-- **No clock is met in the whole design with every unit (run D).** With the host side added, nextpnr packs the design into 80,702 of 83,640 logic cells (96%). The static placer ends with 13% of the cells overlapping, legalization adds 39% to the wirelength, and the placer's estimate after placement is 60 to 75 MHz for clk_sys, 70 to 85 MHz for clk_host and 100 to 124 MHz for clk_rx on the four seeds (run D of `runs/full-size-pnr`, commit 96958cf). Routing had not converged on any seed when the session had to land (about 40% of the arcs routed after 75 minutes, against 20 minutes for all of them in run C), so the run has no post-route Fmax, hold count or crossing check. The cause is density, not a path of one unit: clk_host met its clock by 50% in run C and now misses as well. The next step is to make the design smaller (below), then a floorplan. The best clk_sys figure of the trigger path alone stays 111.1 MHz (run C, commit 132143d, seed 2); the three closure changes that run C called for are in (MULT18X18D input and output registers, the margin tick at the link-to-matching boundary, the link's decisions a tick earlier) but have not been timed in a run that routed, so the three-attempt clause is not reached.
-- **LUT count over the estimate.** By hierarchical synthesis the design is 69,575 LUTs against the estimate of 51,750 (README, Resources by unit): the engines 34,998 against 27,200, the links 8,851 against 6,000, matching 5,937 against 4,800, the sort 4,274 against 3,000, the host port 6,946 against 5,000 and the trace capture 4,488 against 2,500 (under its limit of 5,175). nextpnr then adds about 11,000 logic cells in packing: every carry chain costs four logic cells more than its CCU2C (`flow/engine/chain_cost.sh`: 64 chains of six CCU2C pack into 1,026 cells instead of 768), and the engines' adder trees are about 2,000 short chains. Fewer, longer chains there, and the fabric multipliers where their structure and not their function costs LUTs, come before the next full run.
+- **No clock is met in the whole design with every unit, and its placement does not route (runs D and E).** Run D packed into 96% of the logic cells. Run E (commit 514d272) removed the two extra slices that nextpnr gave every carry chain and packs into 86%, but its placement still does not route: after 70 to 90 minutes nextpnr's first router had 154,000 to 207,000 of its 326,800 arcs left on the four seeds, and its second router, tried on seed 2, stayed at about 66,000 overused wires from its fourth iteration on. The placement estimate is 68 to 76 MHz for clk_sys and 69 to 87 MHz for clk_host (`runs/full-size-pnr`, run E), so the run has no post-route Fmax, hold count or crossing check. The cause is the spread of the placement: the engines and the host-side units reach over most of the die, about 4,300 nets run more than 40 tiles, and one register set of the weight write port drove all 112 weight memories (fixed in aaefdd2, with the layer 1 bias phase copies in 19df376, neither yet placed). A floorplan with one engine per quarter of the die (`flow/floorplan.py`) was tried and neither placer could legalize it (the static placer did not finish in 30 minutes, HeAP failed to place a cell). The best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only); clk_host and clk_rx met their clocks only in run C, without the host-side units. The three closure changes that run C called for are in but have not been timed in a run that routed, so the three-attempt clause is not reached.
+- **LUT count over the estimate.** By hierarchical synthesis the design is 71,766 LUTs against the estimate of 51,750 (README, Resources by unit; about 2,000 of them are the chain-head sums that save twice as many cells in packing): the engines 36,810 against 27,200, the links 8,892 against 6,000, matching 6,219 against 4,800, the sort 4,286 against 3,000, the host port 6,964 against 5,000 and the trace capture 4,490 against 2,500 (under its limit of 5,175).
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule). The design uses 172 of 208.
-- **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; run D has no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
-- **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context every arc is within its bound; the whole design has not been checked, because run D did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).
+- **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; runs D and E have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
+- **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context every arc is within its bound; the whole design has not been checked, because runs D and E did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).
 - **Out-of-context misses.** The engine misses 160 MHz on seed 3 (157.6 MHz, a DSP output to the layer-2 class sums), the sort on both seeds (159.5 and 156.8 MHz, the pt table read), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far). Records in `runs/engine-ooc`, `runs/match-sort-ooc` and `runs/host-units-ooc`.
-- **Not run:** of the release simulations (`make top-release`) only the full-orbit readout ran on the current RTL; the full-orbit run of the trigger path (last passed on 132143d, `runs/top-full-orbit`), the long weight swap, spy and playback and trace runs and the full R8 and R9 sweeps did not. Line coverage and the gate-level smoke test of the synthesized netlist were not run. A crossing-clock stop at every word position of an event record is exercised in the readout unit testbench through the trigger reset that a clock loss causes, not at the top level. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
+- **Not run:** the full R9 reference sweep (`reference_sweep_full`): each of its 167 steps is 190,200 crossings with 2.9 million expected frames, which overflowed the testbench's frame table; the table was enlarged (7047bdf) but the sweep, several hours of machine time, was not run again (`runs/top-release`). The other release scenarios passed (`runs/top-release`). The gate-level smoke test covers the traffic scenario only. A crossing-clock stop at every word position of an event record is exercised in the readout unit testbench through the trigger reset that a clock loss causes, not at the top level. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
 - **Weaknesses found and not fixed.** A host reset during an MDIO transaction stops MDC in the middle of a frame, and a PHY that was in a write phase may take the next preamble as data. The receive FIFO returns the space of a frame one byte per clk_host cycle after its last byte is read, so a reader slower than the line loses frames with less than 4,096 bytes stored. A packet that the readout sender prepared just before SENDER_CONTROL is cleared is held and sent after re-enable with its older set of records. After a link search time-out the link receiver does not clear its wait state and tries the other start point and back (no test reaches it). The receive reset would stay asserted with RXC at 2.5 MHz (10 Mb/s), whose heartbeat edges come every 3.2 µs against a time-out of 512 ns. The transport checks a request before classifying it, so a malformed repeat is rejected rather than answered from the cache; the interface document does not state the order.
 - **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), DELAYG, IDDRX2F (Q0 oldest), ODDRX2F, IDDRX1F, ODDRX1F, CLKDIVF (ALIGNWD slips one edge-clock cycle), EHXPLLL (CLKOS as a shifted CLKOP) and MULT18X18D were written from their documented behaviour; only the MULT18X18D model is checked, against Yosys's own multiply mapping (the installed Yosys has no simulation model of the block). The external timing budgets mark their assumed figures.
 - **Relock time.** A link relocks in about 7 orbits (624 µs) at the full orbit with running senders. At the short orbit of 60 the worst measured relock is 40.5 orbits against the testbench limit of 45. A crossing-clock loss takes about 15.2 ms to recover, dominated by the assumed PLL lock time.

@@ -125,3 +125,55 @@ The picture below is the placement of seed 2, made again with `--no-route` from 
 HeAP instead of the static placer was tried on seeds 1 and 2 from the same netlist, because the legalization step was what lost the wirelength. It was worse: the legalized wirelength was 1.53 and 1.57 million at its ninth iteration, against 1.05 million for the static placer, and the runs were stopped.
 
 What follows from this run: the design must be made smaller before placement can close any clock. The per-unit counts (README, Resources by unit) put the engines at 35,000 of 69,600 LUTs, and nextpnr packs the 69,390 LUT4 into 80,702 logic cells, 11,000 more. `flow/engine/chain_cost.sh` shows where they come from: 64 separate 12-bit adders of six CCU2C each (768 carry LUTs) pack into 1,026 logic cells, so every carry chain costs four cells more than its CCU2C. The engines build their adder trees from about 500 short chains each (192 `ofu_carry_add` and 256 `ofu_row_pair_add` per engine), which accounts for about 2,000 cells per engine (an engine is 8,749 LUTs by synthesis and 10,744 cells out of context) and for most of the 11,000. Fewer, longer chains in the engines' adder trees, and the fabric multipliers where their structure rather than their function costs LUTs, come before the next full run. A floorplan (the engines at their MULT18X18D and EBR columns, the host port beside the PHY bank) is the change after that.
+
+## Run E, commit 514d272
+
+Run D lost 11,000 logic cells in packing. Reading nextpnr's packer showed why: a CCU2C chain whose carry input is tied to a constant gets a feed-in CCU2C, and a chain whose last carry output is connected, even to a net that nothing reads, gets a feed-out CCU2C, so every chain of the design cost two extra slices. Two changes remove both without touching the RTL:
+
+- `flow/carry/carry_heads.v` rebuilds every chain head with a constant carry input after `synth_ecp5`. The first half of the head produces its carry from A0 and B0 alone, with its table held at zero so that the carry input is ignored and left undriven, and its sum moves to a LUT4 beside the chain. `flow/carry/check.sh` proves with a SAT miter that the map leaves every adder kind of the design equal to the netlist before it (additions, subtractions, increments, both compares and the engine's own carry adders), with the undriven inputs taken as unknown, and that two wrong maps fail the proof.
+- `flow/carry/carry_ends.py`, a pre-pack script of every nextpnr run, disconnects carry outputs that drive nothing.
+
+`flow/engine/chain_cost.sh` shows the effect on 64 separate adders of six CCU2C: 1,026 logic cells before, 834 after (768 carry LUTs and one LUT4 per chain). On the whole design:
+
+| | Run D (96958cf) | Run E (514d272) |
+|---|---|---|
+| LUT4 before packing (logic, carry, RAM) | 69,390 | 71,440 |
+| TRELLIS_COMB after packing | 80,702 (96%) | 72,099 (86%) |
+| TRELLIS_FF | 57,609 | 57,609 |
+| DP16KD, MULT18X18D | 172, 156 | 172, 156 |
+
+`make release` from a clean export, synthesis 13 minutes, four seeds side by side with the static placer and nextpnr's first router:
+
+| Seed | Legalized wirelength | Wirelength after annealing | Placement estimate clk_sys, clk_host, clk_rx (MHz) |
+|---|---|---|---|
+| 1 | 1,078,728 | 886,980 | 71.3, 68.8, 108.5 |
+| 2 | 962,958 | 821,666 | 76.4, 87.4, 104.7 |
+| 3 | 966,579 | 835,455 | 69.6, 71.5, 124.1 |
+| 4 | 996,866 | 843,175 | 68.3, 76.3, 105.2 |
+
+The placement is a little better than run D (seed 2: 76.4 against 70.2 MHz for clk_sys, 87.4 against 74.2 MHz for clk_host), but the router again does not converge. All four seeds started from about 326,800 arcs. After 70 to 90 minutes they still had 201,000 to 207,000 arcs to route on seeds 1, 2 and 4 and 154,000 on seed 3, with the ripped-up share rising, against 20 minutes for the whole of run C. Seeds 1, 2 and 4 were stopped there to free the machine, and seed 3 was left running (see below).
+
+nextpnr's second router was tried on seed 2 from the same netlist, because the first router's slow convergence looked like congestion. It does not converge either: the overused wires went from 130,608 in its first iteration to 73,441 in its third and then stayed between 65,000 and 67,000 (iterations 4 to 6, about two minutes each). The placement is not routable as it stands, with either router.
+
+What the placement looks like, from the placed netlist of seed 2 (`--no-route`, same netlist and seed): 4,300 nets reach more than 40 tiles from their driver and 100 reach more than 120. The widest, grouped by register:
+
+```
+clk_host  156 tiles, 112 loads  g_engine[0].u_engine.data_q[*]     weight write data, one register set for all 112 weight EBRs
+clk_host  127 tiles, 112 loads  g_engine[0].u_engine.address_q[*]  weight write address
+clk_host  120 tiles,   7 loads  event_read_address[*]              event FIFO read address, its four EBRs far apart
+clk_sys   148 tiles,  11 loads  g_engine[*].u_engine.layer2.word[*] layer 2 weights, engine spread over the die
+clk_sys   134 tiles, 210 loads  u_sort.match_delay[*]              strobe taps enabling the sort's wide registers
+clk_sys   125 tiles, 1029 loads rst_engine[*]
+clk_sys    96 tiles, 543 loads  g_engine[*].u_engine.layer1.bias_phase[*]
+clk_sys    90 tiles, 510 loads  match_strobe
+```
+
+Synthesis had merged the four engines' identical write-port registers into one set, so a single register drove all 112 weight memories. The fixes that followed are in the next commits: every engine keeps its own copy of the write port and each layer's memories take a second one, with the requested bank delayed by the same two stages so that a swap can never overtake a write (aaefdd2), and the layer 1 bias phase is kept as one copy per segment group (19df376).
+
+The engines themselves are spread over most of the die (layer 2 weight registers 148 tiles from some of their multipliers), so the floorplan that run C called for was tried on seed 2: `flow/floorplan.py` puts each engine in its own quarter of the die, which holds exactly 39 MULT18X18D and 52 EBR sites. Neither placer could use it. The static placer did not finish its strict legalization in 30 minutes (68,081 cells) and was stopped, and HeAP stopped with "Unable to find legal placement for cell '$PACKER_GND'". The floorplan script stays in `flow/` and is not used by `make release`.
+
+This run has no post-route figures, so it has no Fmax, hold count or crossing check per seed, and `flow/pnr_summary.py` fails on its logs for that reason. The best routed clk_sys figure stays 111.1 MHz (run C, trigger path only).
+
+The picture is the placement of seed 2 (`--no-route`, from a synthesis of the same sources with the build identification of the working tree). Engine 0 (blue) holds the upper right, engine 1 (cyan) the lower right, engine 2 (purple) the upper left and engine 3 (magenta) the middle, but each reaches into its neighbours, and the host-side units and other logic in grey are spread through all of them.
+
+![Placement, run E, seed 2](placement_514d272_seed2.png)
