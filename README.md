@@ -52,12 +52,12 @@ Met, with the commit and run each figure comes from:
 
 | Check | Result | Commit, run |
 |---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass, 1,318 s wall time with `make -j 4`, beside four place-and-route runs on the same machine | aa51d17 |
+| `bash .ci/run` on a clean clone with an empty HOME | pass, 860 s wall time with `make -j 4`, beside place-and-route runs on the same machine | 7047bdf |
 | Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | aa51d17, `make model-test` |
 | Unit testbenches | 14 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching, engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture; the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17, `make unit-test` |
 | Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
-| Top-level testbench, orbit 60 | 14 scenarios pass: traffic, link errors, dead link, trigger reset, clock loss, R8 arrival sweep (3 steps), R9 reference sweep (2 skews on both CLKDIVF start edges), host basics (power-on, MDIO, the register transport with lost replies and their retries including a HOST_RESET request whose retry arrives during the reset, RXC stopped at six random byte offsets, receive resets released at every clk_rx offset), weight swap (loads into the shadow bank during traffic, a withdrawal attempt refused while armed, a swap next to a host reset, a swap across a crossing-clock loss while armed, a weight write refused while armed), readout (trains spaced 1 to 4 crossings and a burst with the sender held off), readout with a link-down outage, resets (power-on, host and trigger resets in mid-traffic with an accept, a request and a refused weight write right after them), spy and playback of 512 crossings, and trace capture with taps at +100 and -100 ppm; every output frame equals the model | aa51d17, `make top-test` |
-| Latency | 48 ticks (16 crossings) on every checked crossing, also after a trigger reset and a clock loss and with the host port running | aa51d17, `make top-test` |
+| Top-level testbench, orbit 60 | 16 scenarios pass: traffic, link errors, dead link, trigger reset, clock loss, R8 arrival sweep (3 steps), R9 reference sweep (2 skews on both CLKDIVF start edges), host basics (power-on, MDIO, the register transport with lost replies and their retries including a HOST_RESET request whose retry arrives during the reset, RXC stopped at six random byte offsets, receive resets released at every clk_rx offset), weight swap (loads into the shadow bank during traffic, a withdrawal attempt refused while armed, a swap next to a host reset, a swap across a crossing-clock loss while armed, a weight write refused while armed), readout (trains spaced 1 to 4 crossings and a burst with the sender held off), readout with a link-down outage, resets (power-on, host and trigger resets in mid-traffic with an accept, a request and a refused weight write right after them), spy and playback of 512 crossings, trace capture with taps at +100 and -100 ppm, a clk_sys register write cut by a crossing-clock stop (bridge time-out after 256 cycles, access working again after the restart), and a trigger PLL that refuses to lock at a relock (reset again after 2,097,152 cycles, path back at 48 ticks); every output frame equals the model | 7047bdf, `make coverage` |
+| Latency | 48 ticks (16 crossings) on every checked crossing, also after a trigger reset, a clock loss and a refused PLL lock, and with the host port running | 7047bdf, `make coverage` |
 | Readout at 100 kHz of accepts with trains | 1,366 accepts each in exactly one record, 362 events checked against the model, 243 packets, 202 Mb/s of readout payload averaged over 2.93 ms, 120,904 output frames at 48 ticks, 711 s of simulation | aa51d17, `runs/top-readout-full` |
 | Four-state start-up run of the whole top (Icarus) | no unknown pin or control level on 1,198 clk_sys and 10,274 clk_host edges after the trigger reset is released (links idle) | 96958cf, `make fourstate` |
 | MULT18X18D model | equal to Yosys's own multiply mapping on all 65,536 engine operand pairs and 200,009 full-width pairs | b1cd530, `make tool-checks` |
@@ -67,7 +67,7 @@ Met, with the commit and run each figure comes from:
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
 | Whole-design synthesis and pack | 39,662 LUT4 (2,050 of them chain-head sums), 15,013 CCU2C, 57,612 FF, 172 DP16KD, 156 MULT18X18D; packed by nextpnr into 72,099 of 83,640 logic cells (86%), against 80,702 (96%) before the carry-chain fix | 514d272, `runs/full-size-pnr` run E |
 | Carry-chain head map | proved equal by SAT on every adder kind of the design, two wrong maps fail; 64 six-cell adders pack into 834 logic cells instead of 1,026 | 514d272, `make tool-checks`, `flow/engine/chain_cost.sh` |
-| Line coverage of the RTL by the CI scenarios | 93.6% (3,515 of 3,756 lines) against the specification's 90% | 5e53d3d, `runs/line-coverage` |
+| Line coverage of the RTL by the CI scenarios | 93.9% (3,538 of 3,767 lines) against the specification's 90% | 7047bdf, `make coverage`, `runs/line-coverage` |
 | Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlist of 5e53d3d, `runs/gate-smoke`, `make gate-smoke` |
 | Release scenarios | full orbit, full R8 arrival sweep, readout at 100 kHz, weight swap at full orbit, spy and playback, trace capture: every frame equal to the model at 48 ticks | aa51d17 and 19df376, `runs/top-release` |
 | Out of context, trigger path | engine 166.3, 167.1 and 157.6 MHz; link receiver 161.7 and 161.1 MHz; sort 159.5 and 156.8 MHz; matching 166.8 and 167.8 MHz (against 160 MHz) | b1cd530 and 132143d, `runs/engine-ooc`, `runs/link-ooc`, `runs/match-sort-ooc` |

@@ -110,3 +110,13 @@ We gave the report step bad inputs, each in a copy of the build folder, and it f
 - The release scenarios were not run with coverage.
 - Toggle, expression and FSM coverage were not measured, and neither was the netlist.
 - Without `TOPTB_COVERAGE`, `tb/top/run.sh` passes the same arguments to Verilator and to the simulations as before. This was compared with stand-ins for verilator, make and timeout that log their arguments, and the four scenarios of the table above passed on a model built that way.
+
+## With the two recovery scenarios
+
+The CI list later gained `bridge_timeout` (a clk_sys register write cut by a crossing-clock stop) and `pll_lock_timeout` (a trigger PLL that refuses to lock at a relock), which reach the bridge's time-out branch and the controller's lock time-out branch. CI on a clean clone of commit 7047bdf reported:
+
+```
+RTL line coverage 93.9% (3538/3767), pass mark 90%: PASS
+```
+
+The total grew by 11 lines because the layer 1 bias copies and the weight write copies of the engines were added in between.
