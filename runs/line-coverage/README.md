@@ -119,4 +119,4 @@ The CI list later gained `bridge_timeout` (a clk_sys register write cut by a cro
 RTL line coverage 93.9% (3538/3767), pass mark 90%: PASS
 ```
 
-The total grew by 11 lines because the layer 1 bias copies and the weight write copies of the engines were added in between.
+Between the two commits the RTL gained the engines' write-port copies, the layer 1 bias copies and the request delay of the weight bank, and the line total is 11 higher. The per-file tables above are from 5e53d3d and were not made again.
