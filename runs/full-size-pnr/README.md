@@ -182,4 +182,4 @@ The picture is the placement of seed 2 (`--no-route`, from a synthesis of the sa
 
 The RTL of 19df376 (write-port copies and bias copies, 58,418 FF) was synthesized and placed on seed 2 without routing, as a check of the fix and not as a release run. The weight write nets now reach 95 tiles at most (the per-layer copies, 11 loads each) instead of 156, nets longer than 40 tiles fell from about 4,300 to 3,687 and nets longer than 120 tiles from 100 to 7. The placement estimate moved little: clk_sys 73.6 MHz, clk_host 80.0 MHz, clk_rx 123.3 MHz (run E seed 2: 76.4, 87.4 and 104.7 MHz; the same seed on the same netlist without routing gave 71.5, 57.9 and 129.0 MHz, so the estimate varies by more than the fix moves it). The widest clk_sys nets are now the sort's strobe taps (144 tiles, 217 loads), `rst_sys` (134 tiles), the match strobe (119 tiles, 510 loads) and the engines' weight and operand registers, which again point at the spread of the placement rather than at one unit.
 
-Seed 3 of run E was left routing with the first router until the session had to land. It had 126,898 arcs left after 10,136 s (2.8 hours) and was stopped there.
+Seed 3 of run E was left routing with the first router until the session had to land. It had 126,890 arcs left after 10,188 s (2.8 hours) and was stopped there. `make release` then failed, as it must, on the missing reports and crossing dumps of every seed.
