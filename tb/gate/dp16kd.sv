@@ -154,73 +154,44 @@ module DP16KD #(
   logic [17:0] held_b = '0;
   logic [17:0] pair_high = '0;
 
-  generate
-    if (RESETMODE == "ASYNC") begin : asynchronous
-      always @(posedge clock_a or posedge RSTA) begin
-        if (RSTA) held_a <= '0;
-        else if (CEA && selected_a) begin
-          if (WIDE_WRITE) begin
-            if (WEA) write_pair(address_a, data_a, data_b);
-          end else begin
-            logic [17:0] word;
-            word = held_a;
-            port_cycle(DATA_WIDTH_A, WRITEMODE_A, address_a, WEA, data_a, word);
-            held_a <= word;
-          end
-        end
-      end
+  // The reset enters the event list only in ASYNC mode. A synchronous reset clears the output
+  // whatever the clock enable, and it also drops a write on its port, a case that no mapped port
+  // of the design uses.
+  logic async_reset_a, async_reset_b;
 
-      always @(posedge clock_b or posedge RSTB) begin
-        if (RSTB) begin
-          held_b <= '0;
-          pair_high <= '0;
-        end else if (CEB && selected_b) begin
-          if (WIDE_READ) begin
-            held_b    <= rows[2 * int'(address_b[13:5])];
-            pair_high <= rows[2 * int'(address_b[13:5]) + 1];
-          end else begin
-            logic [17:0] word;
-            word = held_b;
-            port_cycle(DATA_WIDTH_B, WRITEMODE_B, address_b, WEB, data_b, word);
-            held_b <= word;
-          end
-        end
-      end
-    end else begin : synchronous
-      // A synchronous reset clears the output whatever the clock enable. It also drops a write
-      // on its port, a case that no mapped port of the design uses.
-      always @(posedge clock_a) begin
-        if (RSTA) held_a <= '0;
-        else if (CEA && selected_a) begin
-          if (WIDE_WRITE) begin
-            if (WEA) write_pair(address_a, data_a, data_b);
-          end else begin
-            logic [17:0] word;
-            word = held_a;
-            port_cycle(DATA_WIDTH_A, WRITEMODE_A, address_a, WEA, data_a, word);
-            held_a <= word;
-          end
-        end
-      end
+  assign async_reset_a = RESETMODE == "ASYNC" ? RSTA : 1'b0;
+  assign async_reset_b = RESETMODE == "ASYNC" ? RSTB : 1'b0;
 
-      always @(posedge clock_b) begin
-        if (RSTB) begin
-          held_b <= '0;
-          pair_high <= '0;
-        end else if (CEB && selected_b) begin
-          if (WIDE_READ) begin
-            held_b    <= rows[2 * int'(address_b[13:5])];
-            pair_high <= rows[2 * int'(address_b[13:5]) + 1];
-          end else begin
-            logic [17:0] word;
-            word = held_b;
-            port_cycle(DATA_WIDTH_B, WRITEMODE_B, address_b, WEB, data_b, word);
-            held_b <= word;
-          end
-        end
+  always @(posedge clock_a or posedge async_reset_a) begin
+    if (RSTA) held_a <= '0;
+    else if (CEA && selected_a) begin
+      if (WIDE_WRITE) begin
+        if (WEA) write_pair(address_a, data_a, data_b);
+      end else begin
+        logic [17:0] word;
+        word = held_a;
+        port_cycle(DATA_WIDTH_A, WRITEMODE_A, address_a, WEA, data_a, word);
+        held_a <= word;
       end
     end
-  endgenerate
+  end
+
+  always @(posedge clock_b or posedge async_reset_b) begin
+    if (RSTB) begin
+      held_b <= '0;
+      pair_high <= '0;
+    end else if (CEB && selected_b) begin
+      if (WIDE_READ) begin
+        held_b    <= rows[2 * int'(address_b[13:5])];
+        pair_high <= rows[2 * int'(address_b[13:5]) + 1];
+      end else begin
+        logic [17:0] word;
+        word = held_b;
+        port_cycle(DATA_WIDTH_B, WRITEMODE_B, address_b, WEB, data_b, word);
+        held_b <= word;
+      end
+    end
+  end
 
   // OUTPUTS
   // A 36-bit read puts its low row on DOA and its high row on DOB.
