@@ -84,10 +84,11 @@ verilator_coverage --write "$data/merged.dat" $files > "$data/merge.log" 2>&1 ||
 }
 
 # RTL POINTS
-python3 - "$data/merged.dat" "$data/rtl.dat" <<'EOF' || exit 1
+# The names of the RTL files with a point go to rtl_files.txt for the line count.
+python3 - "$data/merged.dat" "$data/rtl.dat" "$data/rtl_files.txt" <<'EOF' || exit 1
 import sys
 
-kept = 0
+names = set()
 with open(sys.argv[1], errors="replace") as merged, open(sys.argv[2], "w") as rtl:
     rtl.write(merged.readline())
     for line in merged:
@@ -95,9 +96,11 @@ with open(sys.argv[1], errors="replace") as merged, open(sys.argv[2], "w") as rt
         fields = dict(field.split("\x02", 1) for field in name.split("\x01") if field)
         if fields.get("f", "").startswith("rtl/"):
             rtl.write(line)
-            kept += 1
-if kept == 0:
+            names.add(fields["f"])
+if not names:
     sys.exit("coverage.sh: the merged file holds no point of rtl/")
+with open(sys.argv[3], "w") as listing:
+    listing.write("\n".join(sorted(names)) + "\n")
 EOF
 
 # ANNOTATE
@@ -123,14 +126,8 @@ import sys
 
 data, bar, sources = sys.argv[1], float(sys.argv[2]), sys.argv[3].split()
 
-names = set()
-with open(f"{data}/rtl.dat", errors="replace") as rtl:
-    next(rtl)
-    for line in rtl:
-        name = line[3:line.rindex("' ")]
-        fields = dict(field.split("\x02", 1) for field in name.split("\x01") if field)
-        names.add(fields["f"])
-names = sorted(names)
+with open(f"{data}/rtl_files.txt") as listing:
+    names = listing.read().split()
 basenames = collections.Counter(os.path.basename(name) for name in names)
 if max(basenames.values()) > 1:
     sys.exit("coverage.sh: two RTL files share a name, so their annotations would clash")
