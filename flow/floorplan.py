@@ -1,6 +1,9 @@
 # nextpnr pre-place script: each network engine is placed in its own quarter of the die, which
 # holds exactly a quarter of the MULT18X18D sites (13 of each row of 52), so that an engine's
-# multipliers, weight memories and adder trees sit together. Other units are not constrained.
+# multipliers, weight memories and adder trees sit together. Other units are not constrained unless
+# OFU_FLOORPLAN_EXTRA names regions for them (run F of runs/full-size-pnr), and
+# OFU_FLOORPLAN_MARGIN widens every engine region by that many columns on each side.
+import os
 import re
 
 ENGINES = 4
@@ -16,27 +19,51 @@ for bel in ctx.getBels():
 dsp_columns = sorted(columns)
 per_engine = len(dsp_columns) // ENGINES
 
-# REGIONS
+# ENGINE REGIONS
 # A boundary lies halfway between the last multiplier column of one quarter and the first of the next.
 bounds = [0]
 for k in range(1, ENGINES):
     bounds.append((dsp_columns[k * per_engine - 1] + dsp_columns[k * per_engine]) // 2)
 bounds.append(width)
 
+margin = int(os.environ.get("OFU_FLOORPLAN_MARGIN", "0"))
 for k in range(ENGINES):
-    x0 = bounds[k] if k == 0 else bounds[k] + 1
-    ctx.createRectangularRegion("engine%d" % k, x0, 0, bounds[k + 1], height)
-    print("floorplan: engine%d in x %d to %d, y 0 to %d" % (k, x0, bounds[k + 1], height))
+    x0 = max(0, (bounds[k] if k == 0 else bounds[k] + 1) - margin)
+    x1 = min(width, bounds[k + 1] + margin)
+    ctx.createRectangularRegion("engine%d" % k, x0, 0, x1, height)
+    print("floorplan: engine%d in x %d to %d, y 0 to %d" % (k, x0, x1, height))
+
+rules = [(re.compile(r"^g_engine\[%d\]\." % k), "engine%d" % k) for k in range(ENGINES)]
+
+# OTHER REGIONS
+half = width // 2
+extra = [name for name in os.environ.get("OFU_FLOORPLAN_EXTRA", "").split(",") if name]
+for name in extra:
+    if name == "spy":
+        ctx.createRectangularRegion("left_half", 0, 0, half, height)
+        ctx.createRectangularRegion("right_half", half + 1, 0, width, height)
+        rules.append((re.compile(r"^u_spy\.g_link\[[01]\]\."), "left_half"))
+        rules.append((re.compile(r"^u_spy\.g_link\[[23]\]\."), "right_half"))
+    elif name == "readout_upper":
+        ctx.createRectangularRegion("readout", half + 1, 0, width, 52)
+        rules.append((re.compile(r"^u_readout\."), "readout"))
+    elif name == "readout_lower":
+        ctx.createRectangularRegion("readout", half + 1, 56, width, height)
+        rules.append((re.compile(r"^u_readout\."), "readout"))
+    elif name == "hub":
+        ctx.createRectangularRegion("hub", 32, 16, 95, 56)
+        rules.append((re.compile(r"^(u_match|u_sort)\."), "hub"))
+    else:
+        raise RuntimeError("floorplan: unknown region set %s" % name)
 
 # CELLS
-pattern = re.compile(r"^g_engine\[(\d)\]\.")
-placed = [0] * ENGINES
+placed = {}
 for name, cell in list(ctx.cells):
-    match = pattern.match(name)
-    if match:
-        engine = int(match.group(1))
-        ctx.constrainCellToRegion(name, "engine%d" % engine)
-        placed[engine] += 1
-print("floorplan: cells per engine region %s" % placed)
-if min(placed) == 0:
+    for pattern, region in rules:
+        if pattern.match(name):
+            ctx.constrainCellToRegion(name, region)
+            placed[region] = placed.get(region, 0) + 1
+            break
+print("floorplan: cells per region %s" % sorted(placed.items()))
+if any(placed.get("engine%d" % k, 0) == 0 for k in range(ENGINES)):
     raise RuntimeError("floorplan: an engine region received no cells")

@@ -183,3 +183,79 @@ The picture is the placement of seed 2 (`--no-route`, from a synthesis of the sa
 The RTL of 19df376 (write-port copies and bias copies, 58,418 FF) was synthesized and placed on seed 2 without routing, as a check of the fix and not as a release run. The weight write nets now reach 95 tiles at most (the per-layer copies, 11 loads each) instead of 156, nets longer than 40 tiles fell from about 4,300 to 3,687 and nets longer than 120 tiles from 100 to 7. The placement estimate moved little: clk_sys 73.6 MHz, clk_host 80.0 MHz, clk_rx 123.3 MHz (run E seed 2: 76.4, 87.4 and 104.7 MHz; the same seed on the same netlist without routing gave 71.5, 57.9 and 129.0 MHz, so the estimate varies by more than the fix moves it). The widest clk_sys nets are now the sort's strobe taps (144 tiles, 217 loads), `rst_sys` (134 tiles), the match strobe (119 tiles, 510 loads) and the engines' weight and operand registers, which again point at the spread of the placement rather than at one unit.
 
 Seed 3 of run E was left routing with the first router until the session had to land. It had 126,890 arcs left after 10,188 s (2.8 hours) and was stopped there. `make release` then failed, as it must, on the missing reports and crossing dumps of every seed.
+
+## Run F, commit 7047bdf: where the placement does not route
+
+Run E showed that the router does not converge but not where. Run F places one netlist several ways and routes each with nextpnr's second router and its congestion heat maps (`--router2-heatmap`), to find the congested area and what a floorplan can do about it. The netlist was synthesized with `flow/synth.sh` from the RTL of 7047bdf, which is also the RTL of every later commit up to this record: 72,190 TRELLIS_COMB (86%), 58,415 TRELLIS_FF (69%), 172 DP16KD, 156 MULT18X18D and 292 TRELLIS_RAMW. These are diagnostic runs with `--timing-allow-fail`, not release runs, and each was stopped once its router had settled.
+
+Each variant is one call of `flow/congestion.sh`, after `flow/synth.sh f` has written the netlist to `build/f`:
+
+```
+OFU_FLOORPLAN=0 sh flow/congestion.sh f none 2 static          # no floorplan
+sh flow/congestion.sh f quarters 2 static                       # flow/floorplan.py, one engine per quarter
+OFU_FLOORPLAN_EXTRA=spy,readout_upper sh flow/congestion.sh f side_upper 2 static
+OFU_FLOORPLAN_EXTRA=spy,readout_lower sh flow/congestion.sh f side_lower 2 static
+OFU_FLOORPLAN_EXTRA=spy,readout_upper,hub sh flow/congestion.sh f hub 2 static
+sh flow/congestion.sh f heap_quarters 2 heap
+OFU_FLOORPLAN_MARGIN=6 sh flow/congestion.sh f heap_wide 1 heap
+```
+
+The runs were made with these nextpnr options and region sets from scratch copies of the scripts, and the committed `flow/floorplan.py` prints the same cell counts per region (16,079, 16,059, 16,060 and 16,064 cells for the engines, 6,387 for the readout, 708 for each pair of spy memories, 15,692 for matching and the sort).
+
+| Variant, seed 2 unless noted | Legalized wirelength | After annealing | Placement estimate clk_sys, clk_host, clk_rx (MHz) | Overused wires, router2 iterations 3, 4, 6 and last |
+|---|---|---|---|---|
+| `none`, static placer | 985,857 | 850,522 | 73.6, 80.0, 123.3 | 68,282, 60,647, 59,481, 62,486 (iteration 7) |
+| `quarters`, static placer | 883,379 | 766,308 | 58.9, 85.4, 105.2 | 61,922, 53,382, 50,077, 51,359 (iteration 7) |
+| `side_upper`: quarters, readout in the upper right, spy of links 2 and 3 on the right, of links 0 and 1 on the left | 938,252 | 765,765 | 63.1, 89.5, 93.1 | 63,325 at iteration 3, stopped |
+| `side_lower`: as `side_upper` with the readout in the lower right, also once with `--no-tmdriv` added to the nextpnr line | not reached | | | strict legalization unfinished after 30 minutes, stopped |
+| `hub`: as `side_upper`, with matching and the sort in x 32 to 95, y 16 to 56 | not reached | | | strict legalization unfinished after 24 minutes, stopped |
+| `heap_quarters`: HeAP, quarters | 1,037,277 | 822,563 | 82.8, 70.3, 126.7 | 76,755, 71,301 at iteration 4, stopped |
+| `heap_wide`: HeAP, seed 1, quarters widened by six columns | 1,040,065 | 809,884 | 77.6, 69.7, 121.0 | 70,326, 63,944, 64,504 (iteration 6) |
+
+HeAP with the floorplan now legalizes, with `--placer-heap-cell-placement-timeout 0`, where run E stopped at the placement of `$PACKER_GND`, but it stays 15% to 20% above the static placer in wirelength and in overuse. The floorplan of `flow/floorplan.py` cuts the wirelength by 10% and the overuse by about 16%. Regions for the readout and the link-side spy memories add nothing, and with a readout region in the lower right, or a region for matching and the sort in the middle of the die, the static placer's strict legalization did not finish.
+
+The second router settles between iterations 4 and 6 and then rises again in every variant, at about 50,000 overused wires at best, against the 326,800 arcs of the design. Its heat maps (`flow/congestion_png.py`, drawn at the same scale) show where:
+
+![Overuse, no floorplan, iteration 6](congestion_7047bdf_seed2_iter6.png) ![Overuse, engine floorplan, iteration 6](congestion_7047bdf_seed2_floorplan_iter6.png)
+
+```
+no floorplan, overuse in blocks of 8 x 8 tiles (rows y, columns x 0 to 127), iteration 6
+y  64   112   365  1065  1503  2425  1755  1257   822  1036   984   934   384   280   324   373    74
+y  72   122   373  1308  2533  2930  2521  1467  1185  1432  1220   974   463   325   476   262    56
+y  80    68   359  1540  2533  2568  2335  1691  1391  1052   725   662   473   300   397   288    41
+```
+
+The worst area is the band from y 56 to 88 on the left half, between the MULT18X18D row at y 58 and the EBR rows at y 70 and 82 (the device has multiplier rows at y 10, 34 and 58 and EBR rows at y 22, 46, 70 and 82). Without a floorplan that block, x 16 to 64 and y 64 to 88, holds 14,238 logic cells: more than half of matching (3,839 of its logic cells and 1,038 of its flip-flops), a third of the sort, most of the readout, the spy memories' logic and the output link, beside 46 of the 60 EBRs that are not the engines' (spy, readout ring and event FIFO). The nets with the most overuse are the same with and without the floorplan: matching's inputs (`candidates`, `u_match.candidates_first`, 6.3% of the overuse), the engines' weight and product buses (`layer1.word`, `memory_data`, `layer2.word`, `layer2.product`, 11.3%) and the readout's input words.
+
+The band is only the peak. The router's count of wires by type shows the general routing nearly full over the whole die, even in the floorplanned run:
+
+| Wire type (iteration 6, floorplan) | Wires | Used | Overused |
+|---|---|---|---|
+| H02 | 191,008 | 75.9% | 8,010 |
+| V02 | 192,000 | 77.5% | 12,366 |
+| H06 | 95,504 | 65.4% | 6,271 |
+| V06 | 96,000 | 69.8% | 4,273 |
+| H01, V01 | 68,604, 47,500 | 55.3%, 72.1% | 3,793, 2,679 |
+
+and the placement fills the slices: `flow/slice_usage.py` counts 40,191 of the 41,820 slices with at least one cell (96.1%) in the placement without floorplan, where the 72,190 logic cells would fill 36,095 slices if every slice held two. By unit:
+
+| Unit | Slices | Logic and RAM-write cells | Flip-flops | Slices with flip-flops only | Slices not full |
+|---|---|---|---|---|---|
+| engine layer 1 (four engines) | 12,801 | 24,150 | 19,262 | 282 | 4,927 |
+| engine layer 2 | 5,723 | 9,941 | 8,707 | 341 | 2,524 |
+| link receivers | 3,927 | 7,512 | 4,621 | 69 | 2,300 |
+| matching | 2,650 | 5,115 | 3,654 | 23 | 1,206 |
+| trace capture | 2,468 | 4,381 | 3,431 | 94 | 1,230 |
+| sort | 2,254 | 4,374 | 3,695 | 69 | 665 |
+| readout | 1,903 | 3,097 | 2,959 | 186 | 929 |
+| clk_host registers and bridge | 1,678 | 2,712 | 2,593 | 144 | 840 |
+| clk_sys registers | 1,375 | 2,323 | 2,213 | 88 | 549 |
+| network layer and readout sender | 1,080 | 1,886 | 1,517 | 47 | 557 |
+| engine layer 3 | 817 | 1,337 | 1,052 | 85 | 493 |
+| other units and top-level logic | 3,515 | 5,654 | 4,711 | 322 | 2,101 |
+
+What this decides: the design does not route because it is too large for the routing of the device, and no floorplan we tried changes that. Run C routed 64,421 logic cells (77%) in 20 minutes; this netlist has 72,190 and its demand sits at three quarters of the short wires everywhere. The floorplan of `flow/floorplan.py` is worth keeping, because it removes a tenth of the wirelength, but the next full run needs a smaller design first, by about the 8,000 logic cells between the two. Candidates, none of them done or measured yet:
+
+- The weight memories' output registers (DP16KD `REGMODE_B = "OUTREG"`) in place of the fabric register behind each of the 112 weight EBRs, which removes 3,936 flip-flops and as many nets from the EBR rows. Yosys does not put a register into the DP16KD, the installed Yosys has no simulation model of the block, and our own DP16KD model covers `NOREG` only, so both need work.
+- Sums of two layer-2 products inside the DSP slice (ALU54B), which would halve the product nets that leave the multiplier rows. nextpnr-ecp5 0.11 support of ALU54B and its routing was not tried, and there is no simulation model.
+- One shared sorter and merger for the unpaired pre-sort (about 1,000 LUTs, `runs/match-sort-ooc`).
