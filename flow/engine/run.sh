@@ -28,13 +28,21 @@ python3 flow/engine/module_counts.py "$out/ofu_engine.json" ofu_engine --multipl
   > "$out/module_counts.md"
 
 # PLACE AND ROUTE, SEEDS SIDE BY SIDE
+# OFU_ENGINE_QUARTER=k places the engine in the quarter of the die that engine k has in the whole design.
+region=""
+tag=""
+if [ -n "${OFU_ENGINE_QUARTER:-}" ]; then
+  export OFU_ENGINE_QUARTER
+  region="--pre-place flow/engine/quarter.py"
+  tag="_quarter$OFU_ENGINE_QUARTER"
+fi
 for seed in $seeds; do
-  rm -f "$out/report_seed$seed.json"
+  rm -f "$out/report$tag""_seed$seed.json"
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --lpf-allow-unconstrained \
     --json "$out/ofu_engine.json" --lpf flow/engine/engine.lpf --placer static --seed "$seed" \
-    --pre-pack flow/carry/carry_ends.py \
-    --report "$out/report_seed$seed.json" --log "$out/nextpnr_seed$seed.log" > /dev/null 2>&1 &
+    --pre-pack flow/carry/carry_ends.py $region \
+    --report "$out/report$tag""_seed$seed.json" --log "$out/nextpnr$tag""_seed$seed.log" > /dev/null 2>&1 &
 done
 wait
 
-python3 flow/engine/timing_summary.py $(for seed in $seeds; do echo "$out/report_seed$seed.json"; done)
+python3 flow/engine/timing_summary.py $(for seed in $seeds; do echo "$out/report$tag""_seed$seed.json"; done)

@@ -6,6 +6,7 @@ One `ofu_engine` was synthesized alone with its hierarchy kept and placed and ro
 
 ```
 flow/engine/run.sh          # multiplier check, equivalence proof, synthesis, counts, nextpnr seeds 1, 2 and 3
+OFU_ENGINE_QUARTER=1 flow/engine/run.sh   # the same, placed in the quarter of engine 1 (attempt 8q)
 ```
 
 The script runs, from the checkout root:
@@ -36,8 +37,10 @@ The three seeds run side by side, one core each. The script exits non-zero when 
 | 6 | 13 more MULT18X18D: layer-2 multipliers 26 and 37 to 42, layer-3 multipliers 0 to 5 | 8,747 | 10,741 | 8,533 | 154.9 MHz | 162.9 MHz | 163.8 MHz | 212 MHz or more |
 | 7a | MULT18X18D instantiated with input, pipeline and output registers, operand select straight into the block | not recorded | not recorded | not recorded | 154.0 MHz | 140.6 MHz | 131.4 MHz | 196 MHz or more |
 | 7 | MULT18X18D input and output registers, fabric operand register kept for multipliers 0 to 26 | 8,750 | 10,744 | 7,289 | 166.3 MHz | 167.1 MHz | 157.6 MHz | 196 MHz or more |
+| 8 | no change of the engine's datapath: the carry-chain head map of the flow, write-port copies per layer, layer 1 bias-phase copies (commits 514d272 to 7047bdf) | 9,202 | 9,204 | 7,451 | 136.5 MHz | 141.9 MHz | 161.1 MHz | 276 MHz or more |
+| 8q | attempt 8 placed in the quarter of the die that `flow/floorplan.py` gives engine 1 (`OFU_ENGINE_QUARTER=1`) | 9,202 | 9,204 | 7,451 | 167.2 MHz | 143.2 MHz | 167.6 MHz | 276 MHz or more |
 
-Every attempt has 28 DP16KD. Attempts 0 to 5 have 26 MULT18X18D and miss 160 MHz on every seed. Attempt 6 has 39 MULT18X18D, meets 160 MHz on seeds 2 and 3 and misses it by 3.2% on seed 1. Attempt 7 is the current RTL. It meets 160 MHz on seeds 1 and 2 and misses it by 1.5% on seed 3, which still meets the 120 MHz system clock with 31% to spare. The routing runs of attempt 2 stopped before they finished, so only its placement estimates exist. The latency stays at 20 ticks and the initiation interval at 3 ticks in every attempt, and the accumulator widths are those of the specification.
+Every attempt has 28 DP16KD. Attempts 0 to 5 have 26 MULT18X18D and miss 160 MHz on every seed. Attempt 6 has 39 MULT18X18D, meets 160 MHz on seeds 2 and 3 and misses it by 3.2% on seed 1. Attempt 7 met 160 MHz on seeds 1 and 2 and missed it by 1.5% on seed 3. Attempt 8 is the current RTL and flow, with the same datapath, and misses 160 MHz on two seeds, or on one seed when the engine is held in its quarter of the die (attempt 8q). The routing runs of attempt 2 stopped before they finished, so only its placement estimates exist. The latency stays at 20 ticks and the initiation interval at 3 ticks in every attempt, and the accumulator widths are those of the specification.
 
 ### Attempt 0
 
@@ -159,6 +162,27 @@ The installed Yosys (0.69) has no MULT18X18D simulation model. Its `ecp5/cells_s
 
 Both simulations run in Icarus and in Verilator and must print PASS. We broke the model (SIGNEDA ignored) and the wrapper (output register removed) once each, and the check failed both times, with 100,011 mismatches and with products one clock early. The unit testbench also fails at its first pair when the output register is removed.
 
+### Attempt 8
+
+The engine was run again on the RTL of 7047bdf, which changes no datapath of attempt 7 but adds the kept write-port copies of each layer and the layer 1 bias-phase copies, with the flow's carry-chain head map (`flow/carry/carry_heads.v`). The map adds one LUT4 per chain head and removes the feed-in and feed-out slices, so Yosys counts 452 LUTs more and nextpnr packs the engine into 9,204 logic cells instead of 10,744.
+
+Seeds 1 and 2 now miss 160 MHz by far (136.5 and 141.9 MHz), on the fresh-operand path of attempt 5: the kept copy of lane 0, the activation, the operand select of layer-2 multipliers 37 to 42 and the MULT18X18D's B input register. Out of context the placer spreads the engine over the whole die, and the net from the activation to the select crosses the die:
+
+```
+seed 1: layer1.lane0_copy -> activation_copy -> hidden1_fresh[6] -> g_multiply[39] select -> MULT18X18D.B6   7.32 ns
+        Net hidden1_fresh[6] (109,79) -> (52,59) 3.53 ns
+seed 2: Net hidden1_fresh[1] (99,80) -> (65,59) 2.90 ns, then operand[1] (65,59) -> (36,58) 1.82 ns          7.05 ns
+```
+
+In the whole design the engine has a quarter of the die (run F), so attempt 8q places it in the quarter of engine 1 (x 32 to 60) with `flow/engine/quarter.py`. Seeds 1 and 3 then meet 160 MHz with 4% to spare (167.2 and 167.6 MHz). Seed 2 still misses it on the same path, now along the quarter's height: the select sits between the lanes and the multiplier rows and the block is three multiplier rows away.
+
+```
+seed 2, quarter: Net hidden1_fresh[1] (51,65) -> (40,52) 1.56 ns, Net operand[1] (40,52) -> (40,10) 2.59 ns   6.98 ns
+Info: Max frequency for clock  'clk_sys': 143.23 MHz (FAIL at 160.00 MHz)
+```
+
+This path has no spare tick (attempt 5), so the fix left is placement: the six fresh multipliers in the multiplier row nearest the first layer's lanes, or a kept copy of the select per block row. Neither was tried.
+
 ## Resources against the specification
 
 | Item | Specification | Synthesized | Note |
@@ -182,7 +206,7 @@ Against attempt 5, the 13 multipliers save 944 LUTs in Yosys and 1,308 comb cell
 
 ## Not met or not checked
 
-- 160 MHz out of context is missed on seed 3 of attempt 7 (157.6 MHz). Seeds 1 and 2 meet it (166.3 and 167.1 MHz). The limit is the net from a MULT18X18D output register to the class sums of layer 2, described under attempt 7.
+- 160 MHz out of context is missed by the current RTL (attempt 8) on seeds 1 and 2 with the engine free on the die (136.5 and 141.9 MHz) and on seed 2 in its quarter (143.2 MHz), on the fresh-operand path described under attempt 8. Attempt 7 missed it on seed 3 only (157.6 MHz).
 - The MULT18X18D model is checked against the Yosys DSP mapping only, because no vendor or Yosys simulation model is installed. Its register behaviour (CE0, RST0 and the zero start value) is assumed and not compared with any other model. The internal path of a registered block is not timed by nextpnr.
 - The gate-level netlist of the whole engine was not simulated. The carry-chain adders are covered by the equivalence proof only, the multiplier netlist by the multiplier check, and the engine behaviour by the RTL testbench against the model.
 - The `(* keep *)` copies rely on Yosys keeping registers of kept processes apart. The register counts above show that it does for this version.
