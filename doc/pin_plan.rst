@@ -216,3 +216,29 @@ Checks
 - a missing or wrong FREQUENCY line for the three input clocks
 
 With ``--top FILE`` it also compares the port bits of the top-level module against the table. The deliberately wrong constraint files in ``tests/cases/pins/`` must each be rejected, which ``python3 tests/cases/pins/test_check_pins.py`` verifies.
+
+Floorplan
+---------
+
+The LFE5U-85F has its 156 MULT18X18D in three rows of 52 (tile rows 10, 34 and 58) and its 208 EBR in four rows of 52 (tile rows 22, 46, 70 and 82). An engine uses 39 multipliers and 28 EBR, so each engine is held in its own quarter of the die, a full-height strip with 13 multiplier sites in every row and 13 EBR sites in every EBR row. The boundaries lie halfway between the multiplier columns of neighbouring quarters.
+
+.. list-table:: Engine regions (``flow/floorplan.py``, run by ``flow/pnr.sh`` before placement)
+   :header-rows: 1
+
+   * - Engine
+     - Columns
+     - Rows
+   * - 0
+     - 0 to 31
+     - all
+   * - 1
+     - 32 to 60
+     - all
+   * - 2
+     - 61 to 91
+     - all
+   * - 3
+     - 92 to 126
+     - all
+
+The links stay at their banks through the I/O cells, and the other units are not constrained. Regions for the readout, the spy memories and matching with the sort were tried and gave no gain, or could not be legalized by the placer (``runs/full-size-pnr``, run F). The whole design does not route yet on this or any other placement tried.
