@@ -104,7 +104,6 @@ module ofu_engine_layer1 (
   logic [17:0]        lane_phase;   // one-hot, bits 3k+2 to 3k for lane k
   logic signed [19:0] lane0_sum;
   logic signed [19:0] lane [6];
-  logic signed [19:0] lane0_copy;
 
   (* keep *) always_ff @(posedge clk) lane_phase <= {6{tick[6:4]}};
 
@@ -124,9 +123,13 @@ module ofu_engine_layer1 (
              + (lane_phase[15] ? 20'(lane5_y_bias_late) : 20'(segment[14]));
   end
 
-  // A kept copy of lane 0 feeds only the second layer's fabric operands, which add a row-pair
-  // carry chain behind its activation in the same tick.
-  (* keep *) always_ff @(posedge clk) lane0_copy <= lane0_sum;
+  // The fresh operands of the second layer take lane 0 through its own activation ahead of a kept
+  // register, so the tick after it holds only their select and the net to the MULT18X18D.
+  logic [7:0] lane0_activated;
+
+  ofu_activation #(.WIDTH(20)) activation_copy (.sum(lane0_sum), .value(lane0_activated));
+
+  (* keep *) always_ff @(posedge clk) hidden_fresh <= lane0_activated;
 
   // ACTIVATION
   logic [5:0][7:0] activated;
@@ -140,8 +143,6 @@ module ofu_engine_layer1 (
     if (tick[7]) hidden[9:5]   <= activated[4:0];
     if (tick[8]) hidden[15:10] <= activated[5:0];
   end
-
-  ofu_activation #(.WIDTH(20)) activation_copy (.sum(lane0_copy), .value(hidden_fresh));
 
   assign lane_fresh   = activated;
 

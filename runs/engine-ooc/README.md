@@ -39,8 +39,10 @@ The three seeds run side by side, one core each. The script exits non-zero when 
 | 7 | MULT18X18D input and output registers, fabric operand register kept for multipliers 0 to 26 | 8,750 | 10,744 | 7,289 | 166.3 MHz | 167.1 MHz | 157.6 MHz | 196 MHz or more |
 | 8 | no change of the engine's datapath: the carry-chain head map of the flow, write-port copies per layer, layer 1 bias-phase copies (commits 514d272 to 7047bdf) | 9,202 | 9,204 | 7,451 | 136.5 MHz | 141.9 MHz | 161.1 MHz | 276 MHz or more |
 | 8q | attempt 8 placed in the quarter of the die that `flow/floorplan.py` gives engine 1 (`OFU_ENGINE_QUARTER=1`) | 9,202 | 9,204 | 7,451 | 167.2 MHz | 143.2 MHz | 167.6 MHz | 276 MHz or more |
+| 9 | lane 0's activation for the fresh operands ahead of a kept 8-bit register instead of behind a kept copy of the 20-bit sum | 9,202 | 9,204 | 7,459 | 167.0 MHz | 150.3 MHz | 164.9 MHz | 287 MHz or more |
+| 9q | attempt 9 in the quarter of engine 1 | 9,202 | 9,204 | 7,459 | 163.6 MHz | 147.7 MHz | 154.1 MHz | 249 MHz or more |
 
-Every attempt has 28 DP16KD. Attempts 0 to 5 have 26 MULT18X18D and miss 160 MHz on every seed. Attempt 6 has 39 MULT18X18D, meets 160 MHz on seeds 2 and 3 and misses it by 3.2% on seed 1. Attempt 7 met 160 MHz on seeds 1 and 2 and missed it by 1.5% on seed 3. Attempt 8 is the current RTL and flow, with the same datapath, and misses 160 MHz on two seeds, or on one seed when the engine is held in its quarter of the die (attempt 8q). The routing runs of attempt 2 stopped before they finished, so only its placement estimates exist. The latency stays at 20 ticks and the initiation interval at 3 ticks in every attempt, and the accumulator widths are those of the specification.
+Every attempt has 28 DP16KD. Attempts 0 to 5 have 26 MULT18X18D and miss 160 MHz on every seed. Attempt 6 has 39 MULT18X18D, meets 160 MHz on seeds 2 and 3 and misses it by 3.2% on seed 1. Attempt 7 met 160 MHz on seeds 1 and 2 and missed it by 1.5% on seed 3. Attempt 8 is the same datapath with the current flow. Attempt 9 is the current RTL. It misses 160 MHz on one seed of three free on the die (150.3 MHz) and on two of three in its quarter of the die (147.7 and 154.1 MHz). The routing runs of attempt 2 stopped before they finished, so only its placement estimates exist. The latency stays at 20 ticks and the initiation interval at 3 ticks in every attempt, and the accumulator widths are those of the specification.
 
 ### Attempt 0
 
@@ -183,6 +185,20 @@ Info: Max frequency for clock  'clk_sys': 143.23 MHz (FAIL at 160.00 MHz)
 
 This path has no spare tick (attempt 5), so the fix left is placement: the six fresh multipliers in the multiplier row nearest the first layer's lanes, or a kept copy of the select per block row. Neither was tried.
 
+### Attempt 9
+
+The fresh-operand path of attempt 8 spends two LUT levels on the activation of lane 0 before its long net. The activation now sits ahead of the register: lane 0's sum goes through its own copy of the activation into a kept 8-bit register (`hidden_fresh`), which replaces the kept copy of the 20-bit sum. The register is loaded on the same edge as before with the same value, so the schedule and the outputs do not change (the engine unit testbench passes on 5,249 pairs). The tick behind the register now holds only the operand select and the net to the block, and the two LUT levels join the lane 0 adder, which stays inside the first layer.
+
+Free on the die the worst seed goes from 136.5 to 150.3 MHz and two of three seeds meet 160 MHz. In the quarter the worst seed goes from 143.2 to 147.7 MHz, but seeds 1 and 3 lose 3.6 and 13.5 MHz, and only seed 1 meets 160 MHz. The limits now spread over three path kinds, each with a net that runs along the quarter's height between a multiplier row and the logic of another row:
+
+```
+free, seed 2:    layer1.segment[2] -> lane 0 adder -> activation -> hidden_fresh                   6.65 ns
+quarter, seed 2: layer2 MULT18X18D.P2 (49,10) -> class_high carry chain (38,53), first net 3.11 ns   6.77 ns
+quarter, seed 3: layer2.accumulator -> activation -> hidden2_fresh -> layer3 select -> MULT18X18D (36,10), last net 3.19 ns   6.49 ns
+```
+
+The third is the same fresh-operand structure between layers 2 and 3. Moving that activation ahead of its register would lengthen the accumulator path, which is itself near the limit, and was not tried.
+
 ## Resources against the specification
 
 | Item | Specification | Synthesized | Note |
@@ -206,7 +222,7 @@ Against attempt 5, the 13 multipliers save 944 LUTs in Yosys and 1,308 comb cell
 
 ## Not met or not checked
 
-- 160 MHz out of context is missed by the current RTL (attempt 8) on seeds 1 and 2 with the engine free on the die (136.5 and 141.9 MHz) and on seed 2 in its quarter (143.2 MHz), on the fresh-operand path described under attempt 8. Attempt 7 missed it on seed 3 only (157.6 MHz).
+- 160 MHz out of context is missed by the current RTL (attempt 9) on seed 2 free on the die (150.3 MHz) and on seeds 2 and 3 in its quarter (147.7 and 154.1 MHz), on the paths described under attempt 9. Every seed meets the 120 MHz system clock with 23% or more to spare.
 - The MULT18X18D model is checked against the Yosys DSP mapping only, because no vendor or Yosys simulation model is installed. Its register behaviour (CE0, RST0 and the zero start value) is assumed and not compared with any other model. The internal path of a registered block is not timed by nextpnr.
 - The gate-level netlist of the whole engine was not simulated. The carry-chain adders are covered by the equivalence proof only, the multiplier netlist by the multiplier check, and the engine behaviour by the RTL testbench against the model.
 - The `(* keep *)` copies rely on Yosys keeping registers of kept processes apart. The register counts above show that it does for this version.
