@@ -52,22 +52,22 @@ Met, with the commit and run each figure comes from:
 
 | Check | Result | Commit, run |
 |---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass, 860 s wall time with `make -j 4`, beside place-and-route runs on the same machine | 7047bdf |
+| `bash .ci/run` on a clean clone with an empty HOME | pass, 1,069 s wall time with `make -j 4`, beside place-and-route runs on the same machine | 6a74652 |
 | Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | aa51d17, `make model-test` |
 | Unit testbenches | 14 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching, engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture; the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17, `make unit-test` |
 | Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
-| Top-level testbench, orbit 60 | 16 scenarios pass: traffic, link errors, dead link, trigger reset, clock loss, R8 arrival sweep (3 steps), R9 reference sweep (2 skews on both CLKDIVF start edges), host basics (power-on, MDIO, the register transport with lost replies and their retries including a HOST_RESET request whose retry arrives during the reset, RXC stopped at six random byte offsets, receive resets released at every clk_rx offset), weight swap (loads into the shadow bank during traffic, a withdrawal attempt refused while armed, a swap next to a host reset, a swap across a crossing-clock loss while armed, a weight write refused while armed), readout (trains spaced 1 to 4 crossings and a burst with the sender held off), readout with a link-down outage, resets (power-on, host and trigger resets in mid-traffic with an accept, a request and a refused weight write right after them), spy and playback of 512 crossings, trace capture with taps at +100 and -100 ppm, a clk_sys register write cut by a crossing-clock stop (bridge time-out after 256 cycles, access working again after the restart), and a trigger PLL that refuses to lock at a relock (reset again after 2,097,152 cycles, path back at 48 ticks); every output frame equals the model | 7047bdf, `make coverage` |
-| Latency | 48 ticks (16 crossings) on every checked crossing, also after a trigger reset, a clock loss and a refused PLL lock, and with the host port running | 7047bdf, `make coverage` |
+| Top-level testbench, orbit 60 | 16 scenarios pass: traffic, link errors, dead link, trigger reset, clock loss, R8 arrival sweep (3 steps), R9 reference sweep (2 skews on both CLKDIVF start edges), host basics (power-on, MDIO, the register transport with lost replies and their retries including a HOST_RESET request whose retry arrives during the reset, RXC stopped at six random byte offsets, receive resets released at every clk_rx offset), weight swap (loads into the shadow bank during traffic, a withdrawal attempt refused while armed, a swap next to a host reset, a swap across a crossing-clock loss while armed, a weight write refused while armed), readout (trains spaced 1 to 4 crossings and a burst with the sender held off), readout with a link-down outage, resets (power-on, host and trigger resets in mid-traffic with an accept, a request and a refused weight write right after them), spy and playback of 512 crossings, trace capture with taps at +100 and -100 ppm, a clk_sys register write cut by a crossing-clock stop (bridge time-out after 256 cycles, access working again after the restart), and a trigger PLL that refuses to lock at a relock (reset again after 2,097,152 cycles, path back at 48 ticks); every output frame equals the model | 6a74652, `make coverage` |
+| Latency | 48 ticks (16 crossings) on every checked crossing, also after a trigger reset, a clock loss and a refused PLL lock, and with the host port running | 6a74652, `make coverage` |
 | Readout at 100 kHz of accepts with trains | 1,366 accepts each in exactly one record, 362 events checked against the model, 243 packets, 202 Mb/s of readout payload averaged over 2.93 ms, 120,904 output frames at 48 ticks, 711 s of simulation | aa51d17, `runs/top-readout-full` |
-| Four-state start-up run of the whole top (Icarus) | no unknown pin or control level on 1,198 clk_sys and 10,274 clk_host edges after the trigger reset is released (links idle) | 96958cf, `make fourstate` |
+| Four-state start-up run of the whole top (Icarus) | no unknown pin or control level on 1,198 clk_sys and 10,274 clk_host edges after the trigger reset is released (links idle) | 6a74652, `make fourstate` |
 | MULT18X18D model | equal to Yosys's own multiply mapping on all 65,536 engine operand pairs and 200,009 full-width pairs | b1cd530, `make tool-checks` |
 | Hold analysis of nextpnr-ecp5 | 16 violations reported with a fabric clock, none with a global clock | 714f2df, `runs/hold-probe` |
 | Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | aa51d17, `make planted` |
 | Pin plan | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | `make check-pins` |
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
-| Whole-design synthesis and pack | 39,662 LUT4 (2,050 of them chain-head sums), 15,013 CCU2C, 57,612 FF, 172 DP16KD, 156 MULT18X18D; packed by nextpnr into 72,099 of 83,640 logic cells (86%), against 80,702 (96%) before the carry-chain fix | 514d272, `runs/full-size-pnr` run E |
+| Whole-design synthesis and pack | 39,750 LUT4, 15,013 CCU2C, 58,418 FF, 172 DP16KD, 156 MULT18X18D; packed by nextpnr into 72,216 of 83,640 logic cells (86%), against 80,702 (96%) before the carry-chain fix of run E | 6a74652, `make pack` in CI |
 | Carry-chain head map | proved equal by SAT on every adder kind of the design, two wrong maps fail; 64 six-cell adders pack into 834 logic cells instead of 1,026 | 514d272, `make tool-checks`, `flow/engine/chain_cost.sh` |
-| Line coverage of the RTL by the CI scenarios | 93.9% (3,538 of 3,767 lines) against the specification's 90% | 7047bdf, `make coverage`, `runs/line-coverage` |
+| Line coverage of the RTL by the CI scenarios | 93.9% (3,538 of 3,767 lines) against the specification's 90% | 6a74652, `make coverage`, `runs/line-coverage` |
 | Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlist of 5e53d3d, `runs/gate-smoke`, `make gate-smoke` |
 | Release scenarios | full orbit, full R8 arrival sweep, readout at 100 kHz, weight swap at full orbit, spy and playback, trace capture: every frame equal to the model at 48 ticks | aa51d17 and 19df376, `runs/top-release` |
 | Out of context, trigger path | engine 167.0, 150.3 and 164.9 MHz free on the die, 163.6, 147.7 and 154.1 MHz in its quarter; link receiver 161.7 and 161.1 MHz; sort 159.5 and 156.8 MHz; matching 166.8 and 167.8 MHz (against 160 MHz) | engine: 1679951, `runs/engine-ooc` attempt 9; others 132143d, `runs/link-ooc`, `runs/match-sort-ooc` |
@@ -90,9 +90,9 @@ The targets are the specification's and are not eased. A figure names the commit
 | Hold, whole design | no violation on any reported seed | none on the four seeds of run C; the design with every unit does not route | 132143d, run C | open |
 | Routed clock crossings | within the specification's bounds | every arc within its bound on five units out of context | `runs/crossing-check` | open for the whole design |
 | Whole design routes | | does not route: 86% of the logic cells, 96% of the slices occupied, second router at 50,000 overused wires or more | 7047bdf, run F | open |
-| Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 7047bdf, `make coverage` | met |
+| Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 6a74652, `make coverage` | met |
 | Trace capture | under 10% of the LUTs (5,175) | 4,490 | 514d272, `make unit-counts` | met |
-| Line coverage | 90% | 93.9% | 7047bdf, `runs/line-coverage` | met |
+| Line coverage | 90% | 93.9% | 6a74652, `make coverage` | met |
 
 ## Resources by unit
 
