@@ -256,6 +256,8 @@ and the placement fills the slices: `flow/slice_usage.py` counts 40,191 of the 4
 
 What this decides: the design does not route because it is too large for the routing of the device, and no floorplan we tried changes that. Run C routed 64,421 logic cells (77%) in 20 minutes; this netlist has 72,190 and its demand sits at three quarters of the short wires everywhere. The floorplan of `flow/floorplan.py` is worth keeping, because it removes a tenth of the wirelength, but the next full run needs a smaller design first, by about the 8,000 logic cells between the two. Candidates, none of them done or measured yet:
 
-- The weight memories' output registers (DP16KD `REGMODE_B = "OUTREG"`) in place of the fabric register behind each of the 112 weight EBRs, which removes 3,936 flip-flops and as many nets from the EBR rows. Yosys does not put a register into the DP16KD, the installed Yosys has no simulation model of the block, and our own DP16KD model covers `NOREG` only, so both need work.
+- The weight memories' output registers (DP16KD `REGMODE_B = "OUTREG"`) in place of the fabric register behind each of the 112 weight EBRs, which removes 3,936 flip-flops and as many nets from the EBR rows. Yosys does not put a register into the DP16KD, the installed Yosys has no simulation model of the block, and our own DP16KD model covers `NOREG` only, so both need work. In the 36-bit mode half of the read word leaves on the A side, whose output register is clocked by CLKA (the host write clock here) unless the block routes it otherwise, and nothing we have documents which, so that must be settled first.
 - Sums of two layer-2 products inside the DSP slice (ALU54B), which would halve the product nets that leave the multiplier rows. nextpnr-ecp5 0.11 support of ALU54B and its routing was not tried, and there is no simulation model.
 - One shared sorter and merger for the unpaired pre-sort (about 1,000 LUTs, `runs/match-sort-ooc`).
+
+Synthesis without `-nowidelut` was also tried on the same sources, as a cheap way to fewer cells. It gives 39,747 LUT4 against 39,722 and adds 3,008 PFUMX and 53 L6MUX21, so it saves no logic cell and the flow keeps `-nowidelut`.
