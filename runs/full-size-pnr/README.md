@@ -261,3 +261,18 @@ What this decides: the design does not route because it is too large for the rou
 - One shared sorter and merger for the unpaired pre-sort (about 1,000 LUTs, `runs/match-sort-ooc`).
 
 Synthesis without `-nowidelut` was also tried on the same sources, as a cheap way to fewer cells. It gives 39,747 LUT4 against 39,722 and adds 3,008 PFUMX and 53 L6MUX21, so it saves no logic cell and the flow keeps `-nowidelut`.
+
+### First router on the floorplanned placement
+
+Since the second router does not settle, the release flow's first router was run on the placement of `flow/floorplan.py` on seeds 1 and 2 (the `flow/pnr.sh` command of 7b2b429 without the bitstream step, same netlist). Seed 2's placement is the `quarters` placement above. The arcs left to route, against seed 3 of run E (no floorplan), which was the best seed of that run:
+
+| Time | Seed 1, floorplan | Seed 2, floorplan | Run E seed 3, no floorplan |
+|---|---|---|---|
+| start | 328,132 | 327,978 | about 326,800 |
+| 1,000 s | 201,061 | 209,433 | |
+| 3,000 s | 143,927 | 166,653 | |
+| 5,000 s | 116,683 | 146,713 | about 154,000 (70 to 90 minutes) |
+| 8,000 s | 93,191 | 129,647 | |
+| 10,188 s | | | 126,890 |
+
+Seed 1 needs about half the time of run E to reach the same count, but its rate had fallen to about 5 arcs a second, with some 90,000 left, when the session had to land. Both runs were stopped there, at 8,200 seconds of routing, without timing, hold or crossing figures. Placement estimates: seed 1 73.1 MHz for clk_sys, 75.9 MHz for clk_host and 103.5 MHz for clk_rx, seed 2 as the `quarters` row.
