@@ -68,7 +68,7 @@ Met, with the commit and run each figure comes from:
 | Whole-design synthesis and pack | 39,750 LUT4, 15,013 CCU2C, 58,418 FF, 172 DP16KD, 156 MULT18X18D; packed by nextpnr into 72,216 of 83,640 logic cells (86%), against 80,702 (96%) before the carry-chain fix of run E | 6a74652, `make pack` in CI |
 | Carry-chain head map | proved equal by SAT on every adder kind of the design, two wrong maps fail; 64 six-cell adders pack into 834 logic cells instead of 1,026 | 514d272, `make tool-checks`, `flow/engine/chain_cost.sh` |
 | Line coverage of the RTL by the CI scenarios | 93.9% (3,538 of 3,767 lines) against the specification's 90% | 6a74652, `make coverage`, `runs/line-coverage` |
-| Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlist of 5e53d3d, `runs/gate-smoke`, `make gate-smoke` |
+| Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlists of 5e53d3d and 2e23a7c, `runs/gate-smoke`, `make gate-smoke` |
 | Release scenarios | full orbit, full R8 arrival sweep, readout at 100 kHz, weight swap at full orbit, spy and playback, trace capture: every frame equal to the model at 48 ticks | aa51d17 and 19df376, `runs/top-release` |
 | Out of context, trigger path | engine 167.0, 150.3 and 164.9 MHz free on the die, 163.6, 147.7 and 154.1 MHz in its quarter; link receiver 161.7 and 161.1 MHz; sort 159.5 and 156.8 MHz; matching 166.8 and 167.8 MHz (against 160 MHz) | engine: 1679951, `runs/engine-ooc` attempt 9; others 132143d, `runs/link-ooc`, `runs/match-sort-ooc` |
 | Out of context, host-side units | every unit meets 160 MHz (clk_sys) and 166 MHz (clk_host, clk_rx) on two seeds, except the spy's clk_host on seed 1 (161.2 MHz) | `runs/host-units-ooc` |

@@ -66,6 +66,8 @@ PASS
 | Simulation, 300 µs | 381 s |
 | RTL simulation of the same scenario | 46 s |
 
+The run was repeated on the netlist of 2e23a7c (the engine's fresh-operand activation moved ahead of its register, 58,417 TRELLIS_FF, 39,539 LUT4, 15,025 CCU2C): the same figures, 2,937 exact and 3,041 transition frames matched, 48.000 ticks on every frame, PASS after 54 minutes in all (`make gate-smoke`).
+
 ## Bad inputs
 
 We ran the script twice on bad inputs, and it failed both times:
