@@ -5,31 +5,18 @@
 # OFU_FLOORPLAN_MARGIN widens every engine region by that many columns on each side.
 import os
 import re
+import sys
 
-ENGINES = 4
-
-columns = set()
-width = height = 0
-for bel in ctx.getBels():
-    location = ctx.getBelLocation(bel)
-    width = max(width, location.x)
-    height = max(height, location.y)
-    if ctx.getBelType(bel) == "MULT18X18D":
-        columns.add(location.x)
-dsp_columns = sorted(columns)
-per_engine = len(dsp_columns) // ENGINES
+# The scripts run from the checkout root, as every caller of nextpnr in the flow does.
+sys.path.insert(0, "flow")
+from quarters import ENGINES, engine_quarters  # noqa: E402
 
 # ENGINE REGIONS
-# A boundary lies halfway between the last multiplier column of one quarter and the first of the next.
-bounds = [0]
-for k in range(1, ENGINES):
-    bounds.append((dsp_columns[k * per_engine - 1] + dsp_columns[k * per_engine]) // 2)
-bounds.append(width)
-
+quarters, width, height = engine_quarters(ctx)
 margin = int(os.environ.get("OFU_FLOORPLAN_MARGIN", "0"))
-for k in range(ENGINES):
-    x0 = max(0, (bounds[k] if k == 0 else bounds[k] + 1) - margin)
-    x1 = min(width, bounds[k + 1] + margin)
+for k, (first, last) in enumerate(quarters):
+    x0 = max(0, first - margin)
+    x1 = min(width, last + margin)
     ctx.createRectangularRegion("engine%d" % k, x0, 0, x1, height)
     print("floorplan: engine%d in x %d to %d, y 0 to %d" % (k, x0, x1, height))
 
