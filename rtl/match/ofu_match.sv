@@ -21,9 +21,10 @@ module ofu_match (
   // Tick s is the input strobe. The stages run every tick on data that is held
   // for three ticks, so each stage holds one crossing for three ticks. Only the
   // candidate copies and the outputs are loaded on strobe taps.
-  //   s     window and score of the 36 combinations
-  //   s+1   preference order of the endcaps of each barrel, pick of barrel 0
-  //   s+2   picks of barrels 1 and 2
+  //   s     window and score of barrels 0 to 2
+  //   s+1   window and score of barrels 3 to 5, preference order of barrels 0
+  //         to 2, pick of barrel 0
+  //   s+2   picks of barrels 1 and 2, preference order of barrels 3 to 5
   //   s+3   picks of barrels 3 and 4
   //   s+4   pick of barrel 5, slot assignment and slot candidates
   //   s+5   features and region into the outputs
@@ -41,74 +42,105 @@ module ofu_match (
   // CANDIDATE COPIES
   logic [11:0][23:0] candidates_first;   // ticks 1 to 3
   logic [11:0][23:0] candidates_second;  // ticks 4 to 6
+  logic [6:0]        phi_window_first;
+  logic [4:0]        eta_window_first;
 
   always_ff @(posedge clk) begin
-    if (in_strobe)       candidates_first  <= candidates;
+    if (in_strobe) begin
+      candidates_first <= candidates;
+      phi_window_first <= phi_window;
+      eta_window_first <= eta_window;
+    end
     if (strobe_delay[3]) candidates_second <= candidates_first;
   end
 
   // WINDOW AND SCORE
-  logic [5:0][5:0]      in_window;       // [barrel][endcap]
-  logic [5:0][5:0][7:0] score;
+  // Three scorers take barrels 0 to 2 from the input on the strobe tick and
+  // barrels 3 to 5 from the copy on the next tick. Scorer u holds barrel u at
+  // s+1 and barrel u + 3 at s+2.
+  logic                 second_pass;
+  logic [5:0][23:0]     score_endcap;
+  logic [6:0]           score_phi_window;
+  logic [4:0]           score_eta_window;
+  logic [2:0][5:0]      in_window;       // [scorer][endcap]
+  logic [2:0][5:0][7:0] score;
 
-  for (genvar b = 0; b < 6; b++) begin : barrel_window
+  assign second_pass      = strobe_delay[1];
+  assign score_endcap     = second_pass ? candidates_first[11:6] : candidates[11:6];
+  assign score_phi_window = second_pass ? phi_window_first : phi_window;
+  assign score_eta_window = second_pass ? eta_window_first : eta_window;
+
+  for (genvar u = 0; u < 3; u++) begin : scorer
+    logic [23:0] bc;
+
+    assign bc = second_pass ? candidates_first[u + 3] : candidates[u];
+
     for (genvar e = 0; e < 6; e++) begin : endcap_window
-      logic [23:0] bc, ec;
+      logic [23:0] ec;
       logic [6:0]  phi_distance;
       logic [4:0]  eta_distance;
 
-      assign bc = candidates[b];
-      assign ec = candidates[6 + e];
+      assign ec = score_endcap[e];
       assign phi_distance = (cand_phi(ec) >= cand_phi(bc)) ? cand_phi(ec) - cand_phi(bc)
                                                            : cand_phi(bc) - cand_phi(ec);
       assign eta_distance = (cand_eta(ec) >= cand_eta(bc)) ? cand_eta(ec) - cand_eta(bc)
                                                            : cand_eta(bc) - cand_eta(ec);
 
       always_ff @(posedge clk) begin
-        in_window[b][e] <= cand_valid(bc) && cand_valid(ec)
-                           && phi_distance <= phi_window && eta_distance <= eta_window;
-        score[b][e]     <= {1'b0, phi_distance} + {3'b000, eta_distance};
+        in_window[u][e] <= cand_valid(bc) && cand_valid(ec)
+                           && phi_distance <= score_phi_window && eta_distance <= score_eta_window;
+        score[u][e]     <= {1'b0, phi_distance} + {3'b000, eta_distance};
       end
     end
   end
 
   // PREFERENCE ORDER
-  // blocker[b][e][f] is set when endcap f is in window for barrel b and wins
-  // against endcap e (lower score, ties to the lower index). Barrel b then
-  // takes e exactly when e is free and every blocker of e is taken, which is a
-  // priority pick over the free mask.
-  logic [5:0][5:0][5:0] better;          // [barrel][endcap][rival], combinational
-  logic [5:0][5:0]      window_ranked;
-  logic [5:0][5:0][5:0] blocker;
+  // order[u][e][f], for e < f, is set when endcap e wins against endcap f
+  // (lower or equal score). Endcap f blocks endcap e when f wins against it. A
+  // barrel takes e exactly when e is free and every free blocker of e is
+  // taken, which is a priority pick over the free mask. Every window used with
+  // a blocker lies inside the barrel's own window, so the blockers need no
+  // window term of their own.
+  logic [2:0][5:0][5:0] order_next;      // [scorer][endcap][rival], combinational
+  logic [2:0][5:0][5:0] order;           // barrels 0 to 2 at s+2, 3 to 5 at s+3
+  logic [5:0][5:0]      order_late;      // barrel 5 at s+4
   logic [5:0]           pick0;
   logic [5:0]           chosen_first;    // barrel 0, one-hot endcap
+  logic [5:0][5:0]      window_ranked;   // barrels 1 and 2 used
 
-  for (genvar b = 0; b < 6; b++) begin : barrel_rank
-    for (genvar e = 0; e < 6; e++) begin : endcap_rank
+  for (genvar u = 0; u < 3; u++) begin : scorer_order
+    for (genvar e = 0; e < 6; e++) begin : endcap_order
       for (genvar f = 0; f < 6; f++) begin : rival
-        if (f == e) begin : self
-          assign better[b][e][f] = 1'b0;
-        end else if (f < e) begin : lower
-          assign better[b][e][f] = in_window[b][f] && score[b][f] <= score[b][e];
-        end else begin : higher
-          assign better[b][e][f] = in_window[b][f] && score[b][f] < score[b][e];
+        if (e < f) begin : lower
+          assign order_next[u][e][f] = score[u][e] <= score[u][f];
+        end else begin : unused
+          assign order_next[u][e][f] = 1'b0;
         end
       end
     end
   end
 
+  function automatic logic [5:0][5:0] blockers(input logic [5:0][5:0] wins);
+    logic [5:0][5:0] block;
+    for (int e = 0; e < 6; e++)
+      for (int f = 0; f < 6; f++)
+        block[e][f] = f == e ? 1'b0 : f < e ? wins[f][e] : !wins[e][f];
+    return block;
+  endfunction
+
   // The endcap of barrel 0 is removed from the windows of the later barrels as
-  // they are registered, so the picks of the next tick do not wait on it. A
-  // blocker only counts where the window is set, so the blockers stay as they
-  // are.
-  for (genvar e = 0; e < 6; e++) begin : first_pick
-    assign pick0[e] = in_window[0][e] && better[0][e] == 6'b000000;
-  end
+  // they are registered, so the picks of the next tick do not wait on it.
+  assign pick0 = priority_pick(in_window[0], blockers(order_next[0]), 6'b000000);
 
   always_ff @(posedge clk) begin
     chosen_first <= pick0;
-    blocker      <= better;
-    for (int b = 0; b < 6; b++) window_ranked[b] <= in_window[b] & ~pick0;
+    order        <= order_next;
+    for (int b = 1; b < 3; b++) window_ranked[b] <= in_window[b] & ~pick0;
+  end
+
+  assign window_ranked[0] = '0;
+  for (genvar b = 3; b < 6; b++) begin : window_unused
+    assign window_ranked[b] = '0;
   end
 
   // GREEDY SELECTION
@@ -142,8 +174,7 @@ module ofu_match (
     return pick;
   endfunction
 
-  logic [5:0][5:0]      window_second;
-  logic [5:0][5:0][5:0] blocker_second, blocker_third;
+  logic [5:3][5:0]      window_second;
   logic [5:0][5:0]      chosen_second, chosen_third;   // [barrel] one-hot endcap
   logic [5:0]           taken_second;
   logic [5:0]           window_late;     // free endcaps in window of barrel 5
@@ -156,8 +187,8 @@ module ofu_match (
   logic paired1;
 
   assign paired1 = |window_ranked[1];
-  assign pick1 = priority_pick(window_ranked[1], blocker[1], 6'b000000);
-  assign options2 = pick_options(window_ranked[2], blocker[2], 6'b000000);
+  assign pick1 = priority_pick(window_ranked[1], blockers(order[1]), 6'b000000);
+  assign options2 = pick_options(window_ranked[2], blockers(order[2]), 6'b000000);
   assign pick2    = select_option(options2, pick1, paired1);
 
   for (genvar x = 0; x < 7; x++) begin : taken_option2
@@ -165,8 +196,7 @@ module ofu_match (
   end
 
   always_ff @(posedge clk) begin
-    window_second  <= window_ranked;
-    blocker_second <= blocker;
+    for (int b = 3; b < 6; b++) window_second[b] <= in_window[b - 3] & ~chosen_first;
     chosen_second  <= {18'd0, pick2, pick1, chosen_first};
     taken_second   <= select_option(taken_options2, pick1, paired1);
   end
@@ -191,8 +221,8 @@ module ofu_match (
     assign pairs_ahead[b + 1] = pairs_ahead[b] + 3'(b == 3 ? paired3 : |chosen_second[b]);
   end
 
-  assign pick3    = priority_pick(window_second[3], blocker_second[3], taken_second);
-  assign options4 = pick_options(window_second[4], blocker_second[4], taken_second);
+  assign pick3    = priority_pick(window_second[3], blockers(order[0]), taken_second);
+  assign options4 = pick_options(window_second[4], blockers(order[1]), taken_second);
   assign pick4    = select_option(options4, pick3, paired3);
 
   for (genvar x = 0; x < 7; x++) begin : taken_option4
@@ -202,7 +232,7 @@ module ofu_match (
 
   always_ff @(posedge clk) begin
     window_late   <= window_second[5] & ~select_option(taken_options4, pick3, paired3);
-    blocker_third <= blocker_second;
+    order_late    <= order[2];
     chosen_third  <= {6'd0, pick4, pick3, chosen_second[2:0]};
     free4_third   <= paired3 ? |(pick3 & free_options4[5:0]) : free_options4[6];
     pairs_third   <= pairs_ahead[4];
@@ -227,7 +257,7 @@ module ofu_match (
   assign pairs_fourth = pairs_third + 3'(paired4);
   assign open5        = pairs_fourth != 3'd4;
   assign paired5      = open5 && |window_late;
-  assign pick5        = {6{open5}} & priority_pick(window_late, blocker_third[5], 6'b000000);
+  assign pick5        = {6{open5}} & priority_pick(window_late, blockers(order_late), 6'b000000);
 
   // SLOT ASSIGNMENT
   // Barrel b fills the slot given by the number of pairs ahead of it. The
