@@ -276,3 +276,28 @@ Since the second router does not settle, the release flow's first router was run
 | 10,188 s | | | 126,890 |
 
 Seed 1 needs about half the time of run E to reach the same count, but its rate had fallen to about 5 arcs a second, with some 90,000 left, when the session had to land. Both runs were stopped there, at 8,200 seconds of routing, without timing, hold or crossing figures. Placement estimates: seed 1 73.1 MHz for clk_sys, 75.9 MHz for clk_host and 103.5 MHz for clk_rx, seed 2 as the `quarters` row.
+
+## Reductions after run F
+
+Hierarchical synthesis of main at ab377ef (`flow/unit_counts.sh`) was repeated first and gives the same counts as the README table within a few cells. The units were then measured alone with `synth_ecp5 -nowidelut -noflatten` and the carry-head map.
+
+Pair matching (a8c6aa1) now builds 18 of the 36 barrel-endcap scorers. Three scorers take barrels 0 to 2 from the input on the strobe tick and barrels 3 to 5 from a registered copy on the next tick, with the windows latched at the strobe, and each barrel's preference order keeps one compare per endcap pair without the window terms. The unit's latency of 6 ticks is unchanged.
+
+| ofu_match alone | LUT4 | CCU2C | Logic cells | FF |
+|---|---|---|---|---|
+| ab377ef | 3,681 | 1,264 | 6,209 | 2,133 |
+| a8c6aa1 | 2,769 | 670 | 4,109 | 1,755 |
+
+A side-by-side simulation of the old and new module (600,000 ticks, about 191,000 strobes at least three ticks apart, random noise between strobes, windows of 0 and the maximum, candidates at the window edges, 0 to 4 pairs about 23,000 times each) showed no difference on any output on any tick, and failed with a broken compare planted in the new copy. The matching testbench and lint pass. With strobes closer than three ticks, which the stage contract excludes, the outputs differ from before. The scorers now have a 2:1 select ahead of their subtractors, so the out-of-context margin of matching (166.8 and 167.8 MHz before) must be measured again.
+
+Measured only, nothing built yet:
+
+| Unit | Now | Idea | Estimate |
+|---|---|---|---|
+| Sort | 4,286 cells | one sorter4 over the three candidate groups and one merger used twice, the groups formed by table copy, so the twelve-item capture registers go | 1,000 to 1,200 cells, 1,800 FF |
+| Link lanes | 175 cells each, 28 lanes | start point as one bit (16 or 26) with constant check points, one shared ±1 adder for target and upper bound; the scan state itself must stay per lane because an idle sender scans all seven lanes together | 50 to 60 cells per lane, about 1,600 |
+| clk_sys and clk_host counters | 38 counters of 33 cells and 66 FF | running and latched bases in distributed RAM with a pending count per event and one shared adder, the read adding the pending count at the read mux | about 300 cells and most of the 2,500 FF in the clk_sys block |
+| Output link | 573 cells | shared XOR pairs in the check-word trees | 60 to 100 |
+| Phase measurement | 804 cells | one shared adder for the constant multiplies of the scan states | not estimated |
+
+The engine, where half the cells are, is close to its function cost: 54 fabric products in layer 1 and 10 in layer 2 at 79 cells each, with all 156 MULT18X18D in use. Its layer-1 operands still have one 3:1 feature select per multiplier (about 430 LUT4 per engine) where ten rotated feature words would do.
