@@ -70,7 +70,7 @@ Met, with the commit and run each figure comes from:
 | Line coverage of the RTL by the CI scenarios | 93.9% (3,538 of 3,767 lines) against the specification's 90% | 6a74652, `make coverage`, `runs/line-coverage` |
 | Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlists of 5e53d3d and 2e23a7c, `runs/gate-smoke`, `make gate-smoke` |
 | Release scenarios | full orbit, full R8 arrival sweep, readout at 100 kHz, weight swap at full orbit, spy and playback, trace capture: every frame equal to the model at 48 ticks | aa51d17 and 19df376, `runs/top-release` |
-| Out of context, trigger path | engine 167.0, 150.3 and 164.9 MHz free on the die, 163.6, 147.7 and 154.1 MHz in its quarter; link receiver 161.7 and 161.1 MHz; sort 159.5 and 156.8 MHz; matching 166.8 and 167.8 MHz (against 160 MHz) | engine: 1679951, `runs/engine-ooc` attempt 9; others 132143d, `runs/link-ooc`, `runs/match-sort-ooc` |
+| Out of context, trigger path | engine 167.0, 150.3 and 164.9 MHz free on the die, 163.6, 147.7 and 154.1 MHz in its quarter; link receiver 161.7 and 161.1 MHz; sort 159.5 and 156.8 MHz; matching 166.8 and 167.8 MHz before its scorers were shared (against 160 MHz) | engine: 1679951, `runs/engine-ooc` attempt 9; matching 132143d; others 132143d, `runs/link-ooc`, `runs/match-sort-ooc` |
 | Out of context, host-side units | every unit meets 160 MHz (clk_sys) and 166 MHz (clk_host, clk_rx) on two seeds, except the spy's clk_host on seed 1 (161.2 MHz) | `runs/host-units-ooc` |
 | clk_host, whole design routed | 160 to 190 MHz against 125 MHz on four seeds (trigger path only) | 132143d, `runs/full-size-pnr` run C |
 | Resolution and efficiency | fused pT sigma68 about 0.16 against 0.20 (barrel) and 0.19 to 0.29 (endcap) for prompt muons; toy generator only | `runs/model-figures` |
@@ -120,7 +120,7 @@ The host port is the Ethernet link (817), the network layer and readout sender (
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule). The design uses 172 of 208.
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; runs D and E have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
 - **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context every arc is within its bound; the whole design has not been checked, because runs D and E did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).
-- **Out-of-context misses.** The engine misses 160 MHz on one of three seeds free on the die (150.3 MHz) and on two of three in its quarter of the die (147.7 and 154.1 MHz), on nets that run between a multiplier row and logic in another row of the quarter (`runs/engine-ooc`, attempt 9), the sort on both seeds (159.5 and 156.8 MHz, the pt table read), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far). Records in `runs/engine-ooc`, `runs/match-sort-ooc` and `runs/host-units-ooc`.
+- **Out-of-context misses.** Matching with its scorers shared over two ticks (a8c6aa1) reaches only 122.7 and 120.4 MHz against 160 MHz, on the path from the pass select through a subtractor and the window compare (`runs/full-size-pnr`, Reductions); its operands must be registered after the select. The engine misses 160 MHz on one of three seeds free on the die (150.3 MHz) and on two of three in its quarter of the die (147.7 and 154.1 MHz), on nets that run between a multiplier row and logic in another row of the quarter (`runs/engine-ooc`, attempt 9), the sort on both seeds (159.5 and 156.8 MHz, the pt table read), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far). Records in `runs/engine-ooc`, `runs/match-sort-ooc` and `runs/host-units-ooc`.
 - **Not run:** the full R9 reference sweep (`reference_sweep_full`): each of its 167 steps is 190,200 crossings with 2.9 million expected frames, which overflowed the testbench's frame table; the table was enlarged (7047bdf) but the sweep, several hours of machine time, was not run again (`runs/top-release`). The other release scenarios passed (`runs/top-release`). The gate-level smoke test covers the traffic scenario only. A crossing-clock stop at every word position of an event record is exercised in the readout unit testbench through the trigger reset that a clock loss causes, not at the top level. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
 - **Weaknesses found and not fixed.** A host reset during an MDIO transaction stops MDC in the middle of a frame, and a PHY that was in a write phase may take the next preamble as data. The receive FIFO returns the space of a frame one byte per clk_host cycle after its last byte is read, so a reader slower than the line loses frames with less than 4,096 bytes stored. A packet that the readout sender prepared just before SENDER_CONTROL is cleared is held and sent after re-enable with its older set of records. After a link search time-out the link receiver does not clear its wait state and tries the other start point and back (no test reaches it). The receive reset would stay asserted with RXC at 2.5 MHz (10 Mb/s), whose heartbeat edges come every 3.2 µs against a time-out of 512 ns. The transport checks a request before classifying it, so a malformed repeat is rejected rather than answered from the cache; the interface document does not state the order.
 - **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), DELAYG, IDDRX2F (Q0 oldest), ODDRX2F, IDDRX1F, ODDRX1F, CLKDIVF (ALIGNWD slips one edge-clock cycle), EHXPLLL (CLKOS as a shifted CLKOP) and MULT18X18D were written from their documented behaviour; only the MULT18X18D model is checked, against Yosys's own multiply mapping (the installed Yosys has no simulation model of the block). The external timing budgets mark their assumed figures.

@@ -288,7 +288,15 @@ Pair matching (a8c6aa1) now builds 18 of the 36 barrel-endcap scorers. Three sco
 | ab377ef | 3,681 | 1,264 | 6,209 | 2,133 |
 | a8c6aa1 | 2,769 | 670 | 4,109 | 1,755 |
 
-A side-by-side simulation of the old and new module (600,000 ticks, about 191,000 strobes at least three ticks apart, random noise between strobes, windows of 0 and the maximum, candidates at the window edges, 0 to 4 pairs about 23,000 times each) showed no difference on any output on any tick, and failed with a broken compare planted in the new copy. The matching testbench and lint pass. With strobes closer than three ticks, which the stage contract excludes, the outputs differ from before. The scorers now have a 2:1 select ahead of their subtractors, so the out-of-context margin of matching (166.8 and 167.8 MHz before) must be measured again.
+A side-by-side simulation of the old and new module (600,000 ticks, about 191,000 strobes at least three ticks apart, random noise between strobes, windows of 0 and the maximum, candidates at the window edges, 0 to 4 pairs about 23,000 times each) showed no difference on any output on any tick, and failed with a broken compare planted in the new copy. The matching testbench and lint pass. With strobes closer than three ticks, which the stage contract excludes, the outputs differ from before. The scorers now have a 2:1 select ahead of their subtractors, and the out-of-context run of matching (`flow/units/ooc.sh ofu_match 1` and `2`, 160 MHz constraint) shows the cost:
+
+```
+seed 1: ERROR: Max frequency for clock 'clk': 122.65 MHz (FAIL at 160.00 MHz)
+seed 2: ERROR: Max frequency for clock 'clk': 120.42 MHz (FAIL at 160.00 MHz)
+seed 1: Info:         TRELLIS_COMB:    4353/  83640     5%
+```
+
+Before the change matching reached 166.8 and 167.8 MHz. The worst path of seed 1 (8.15 ns) runs from the `second_pass` flop through the operand select into the subtractor and then the window compare chain to `in_window`, two carry chains in one tick behind a select with fanout. This is a miss of the trigger path and is listed in the README. The fix is to register the selected operands, so that the tick of each half holds only the subtract and compare, and then to time it again.
 
 Measured only, nothing built yet:
 
@@ -299,5 +307,6 @@ Measured only, nothing built yet:
 | clk_sys and clk_host counters | 38 counters of 33 cells and 66 FF | running and latched bases in distributed RAM with a pending count per event and one shared adder, the read adding the pending count at the read mux | about 300 cells and most of the 2,500 FF in the clk_sys block |
 | Output link | 573 cells | shared XOR pairs in the check-word trees | 60 to 100 |
 | Phase measurement | 804 cells | one shared adder for the constant multiplies of the scan states | not estimated |
+| Engine layer 1 | 6,299 cells per engine | segment sums as two levels of carry-chain adders (`ofu_carry_add`) in place of the carry-save trees that Yosys builds for three and four operands | 368 cells per engine by synthesis, not simulated or timed |
 
-The engine, where half the cells are, is close to its function cost: 54 fabric products in layer 1 and 10 in layer 2 at 79 cells each, with all 156 MULT18X18D in use. Its layer-1 operands still have one 3:1 feature select per multiplier (about 430 LUT4 per engine) where ten rotated feature words would do.
+The engine, where half the cells are, is close to its function cost: 54 fabric products in layer 1 and 10 in layer 2 at 79 cells each, with all 156 MULT18X18D in use. Forming the ten rotated feature words once for the layer-1 operands was tried in synthesis and is worse (9,362 against 9,202 cells per engine), because Yosys already merges the operand registers of multipliers n and n+10.
