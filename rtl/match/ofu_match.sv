@@ -107,6 +107,7 @@ module ofu_match (
   logic [5:0]           pick0;
   logic [5:0]           chosen_first;    // barrel 0, one-hot endcap
   logic [5:0][5:0]      window_ranked;   // barrels 1 and 2 used
+  logic [2:1][5:0]      window_kept;
 
   for (genvar u = 0; u < 3; u++) begin : scorer_order
     for (genvar e = 0; e < 6; e++) begin : endcap_order
@@ -121,10 +122,12 @@ module ofu_match (
   end
 
   function automatic logic [5:0][5:0] blockers(input logic [5:0][5:0] wins);
-    logic [5:0][5:0] block;
+    logic [35:0] flat;
+    logic [35:0] block;
+    flat = wins;
     for (int e = 0; e < 6; e++)
       for (int f = 0; f < 6; f++)
-        block[e][f] = f == e ? 1'b0 : f < e ? wins[f][e] : !wins[e][f];
+        block[6*e + f] = f == e ? 1'b0 : f < e ? flat[6*f + e] : !flat[6*e + f];
     return block;
   endfunction
 
@@ -135,13 +138,10 @@ module ofu_match (
   always_ff @(posedge clk) begin
     chosen_first <= pick0;
     order        <= order_next;
-    for (int b = 1; b < 3; b++) window_ranked[b] <= in_window[b] & ~pick0;
+    for (int b = 1; b < 3; b++) window_kept[b] <= in_window[b] & ~pick0;
   end
 
-  assign window_ranked[0] = '0;
-  for (genvar b = 3; b < 6; b++) begin : window_unused
-    assign window_ranked[b] = '0;
-  end
+  assign window_ranked = {18'b0, window_kept, 6'b0};
 
   // GREEDY SELECTION
   // Barrels 0 to 3 always find a free slot, so only barrels 4 and 5 are gated
