@@ -288,7 +288,7 @@ Pair matching (a8c6aa1) now builds 18 of the 36 barrel-endcap scorers. Three sco
 | ab377ef | 3,681 | 1,264 | 6,209 | 2,133 |
 | a8c6aa1 | 2,769 | 670 | 4,109 | 1,755 |
 
-A side-by-side simulation of the old and new module (600,000 ticks, about 191,000 strobes at least three ticks apart, random noise between strobes, windows of 0 and the maximum, candidates at the window edges, 0 to 4 pairs about 23,000 times each) showed no difference on any output on any tick, and failed with a broken compare planted in the new copy. The matching testbench, lint and the CI scenarios of the top-level testbench (`make top-test`, every scenario PASS) pass. With strobes closer than three ticks, which the stage contract excludes, the outputs differ from before. The scorers now have a 2:1 select ahead of their subtractors, and the out-of-context run of matching (`flow/units/ooc.sh ofu_match 1` and `2`, 160 MHz constraint) shows the cost:
+A side-by-side simulation of the old and new module (600,000 ticks, about 191,000 strobes at least three ticks apart, random noise between strobes, windows of 0 and the maximum, candidates at the window edges, 0 to 4 pairs about 23,000 times each) showed no difference on any output on any tick, and failed with a broken compare planted in the new copy. The matching testbench, lint and the CI scenarios of the top-level testbench (`make top-test`, every scenario PASS) pass. With strobes closer than three ticks, which the stage contract excludes, the outputs differ from before. The first version did not elaborate in Icarus (variable indexes of a packed two-dimensional array in a function, and a vector driven both continuously and in a process), so the four-state run failed in CI. e65cf62 rewrites those two constructs; the matching testbench, lint and the four-state run pass on it, and the side-by-side simulation was not repeated for that rewrite. The scorers now have a 2:1 select ahead of their subtractors, and the out-of-context run of matching (`flow/units/ooc.sh ofu_match 1` and `2`, 160 MHz constraint) shows the cost:
 
 ```
 seed 1: ERROR: Max frequency for clock 'clk': 122.65 MHz (FAIL at 160.00 MHz)
