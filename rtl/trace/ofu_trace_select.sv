@@ -16,17 +16,19 @@ module ofu_trace_select (
   assign padded = {117'b0, groups};
 
   // TREE
-  // Only 13 first-stage quads and three second-stage quads carry taps. Each stage keeps its own
-  // copy of the select bits, which also splits their fanout.
+  // Only the first stage multiplexes. A quad that the later select bits do not pick is cleared
+  // by the synchronous reset of its flops, so the second and third stages are plain OR gates.
+  // Each clear is decoded from the select bits that the old multiplexer of that stage would
+  // have used a tick later, which keeps the output exact while the select bits change.
   for (genvar o = 0; o < 8; o++) begin : output_group
-    logic [2:0][1:0]  pick;
-    logic [2:0]       pick_high_inverted;
+    logic [1:0]       pick;
+    logic             pick_high_inverted;
     logic [12:0][8:0] first;
     logic [3:0][8:0]  second;
 
     always_ff @(posedge clk) begin
-      pick               <= select[o];
-      pick_high_inverted <= ~{select[o][5], select[o][3], select[o][1]};
+      pick               <= select[o][1:0];
+      pick_high_inverted <= ~select[o][1];
     end
 
     for (genvar q = 0; q < 13; q++) begin : first_stage
@@ -37,47 +39,33 @@ module ofu_trace_select (
         .in1                  (padded[4*q + 1]),
         .in2                  (padded[4*q + 2]),
         .in3                  (padded[4*q + 3]),
-        .select               (pick[0]),
-        .select_high_inverted (pick_high_inverted[0]),
+        .select               (pick),
+        .select_high_inverted (pick_high_inverted),
         .out                  (result)
       );
 
-      always_ff @(posedge clk) first[q] <= result;
+      always_ff @(posedge clk) begin
+        if (select[o][3:2] != 2'(q % 4)) first[q] <= '0;
+        else                              first[q] <= result;
+      end
     end
 
-    for (genvar q = 0; q < 4; q++) begin : second_stage
+    for (genvar r = 0; r < 4; r++) begin : second_stage
       logic [8:0] result;
 
-      if (q < 3) begin : full
-        ofu_trace_mux4 u_mux (
-          .in0                  (first[4*q]),
-          .in1                  (first[4*q + 1]),
-          .in2                  (first[4*q + 2]),
-          .in3                  (first[4*q + 3]),
-          .select               (pick[1]),
-          .select_high_inverted (pick_high_inverted[1]),
-          .out                  (result)
-        );
+      if (r < 3) begin : full
+        assign result = first[4*r] | first[4*r + 1] | first[4*r + 2] | first[4*r + 3];
       end else begin : last
-        assign result = (pick[1] == 2'd0) ? first[12] : 9'd0;
+        assign result = first[12];
       end
 
-      always_ff @(posedge clk) second[q] <= result;
+      always_ff @(posedge clk) begin
+        if (select[o][5:4] != 2'(r)) second[r] <= '0;
+        else                          second[r] <= result;
+      end
     end
 
-    logic [8:0] result;
-
-    ofu_trace_mux4 u_mux (
-      .in0                  (second[0]),
-      .in1                  (second[1]),
-      .in2                  (second[2]),
-      .in3                  (second[3]),
-      .select               (pick[2]),
-      .select_high_inverted (pick_high_inverted[2]),
-      .out                  (result)
-    );
-
-    always_ff @(posedge clk) selected[o] <= result;
+    always_ff @(posedge clk) selected[o] <= second[0] | second[1] | second[2] | second[3];
   end
 
   // TICK OF THE SAMPLE
