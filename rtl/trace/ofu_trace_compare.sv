@@ -7,16 +7,18 @@ module ofu_trace_compare (
   output logic [3:0]      match
 );
 
-  // PER GROUP
-  logic [3:0][7:0] group_match;
+  // PER THREE BITS
+  // A tap bit with its value and mask bits fills three LUT inputs, so pieces of three bits map
+  // to chains of LUT4 that take one bit each. Pieces of the nine-bit groups cost more LUTs.
+  logic [3:0][23:0] piece_match;
 
   for (genvar c = 0; c < 4; c++) begin : comparator
-    for (genvar g = 0; g < 8; g++) begin : group
+    for (genvar p = 0; p < 24; p++) begin : piece
       always_ff @(posedge clk)
-        group_match[c][g] <= ((taps[9*g +: 9] ^ value[c][9*g +: 9]) & mask[c][9*g +: 9]) == 9'd0;
+        piece_match[c][p] <= ((taps[3*p +: 3] ^ value[c][3*p +: 3]) & mask[c][3*p +: 3]) == 3'd0;
     end
 
-    always_ff @(posedge clk) match[c] <= &group_match[c];
+    always_ff @(posedge clk) match[c] <= &piece_match[c];
   end
 
 endmodule
