@@ -977,7 +977,7 @@ The taps are grouped in 51 groups of 9 bits. The bits of a group are listed from
      - clk_host status levels
      - link up, receive reset, event FIFO not empty, sender busy, transport busy, snapshot pending, MDIO busy, swap armed, host reset
 
-A three-stage pipelined multiplexer tree gives eight output groups (72 bits). Each output group selects one of 64 group numbers (51 to 63 read as zero) through 4:1, 4:1 and 4:1 stages with a register after each. The bunch number and tick phase go down a three-tick delay beside the tree, so every stored entry carries the tick on which its taps were sampled.
+A three-stage pipelined multiplexer tree gives eight output groups (72 bits). Each output group selects one of 64 group numbers (51 to 63 read as zero) The first stage is 13 4:1 multiplexers per output group. Every first-stage and second-stage result that the higher select bits do not pick is held at zero by the synchronous reset of its flops, so the second and third stages are OR gates. There is a register after each stage. The bunch number and tick phase go down a three-tick delay beside the tree, so every stored entry carries the tick on which its taps were sampled.
 
 Trigger and qualifier
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1008,8 +1008,8 @@ LUT budget
      - LUT4
      - Derivation
    * - Multiplexer tree
-     - 2,590
-     - 72 bits, 51 inputs, 18 4:1 multiplexers of 2 LUT4 per bit
+     - 2,230
+     - 72 bits, 51 inputs, 13 4:1 multiplexers of 2 LUT4 and 4 OR gates per bit
    * - Comparators
      - 400
      - 4 x (72 compare bits and a reduction tree)

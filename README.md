@@ -115,7 +115,7 @@ The host port is the Ethernet link (817), the network layer and readout sender (
 
 ## Known issues
 
-- **No clock is met in the whole design with every unit, because its placement does not route (runs D, E and F).** Run E (commit 514d272) removed the two extra slices that nextpnr gave every carry chain and packs into 86% of the logic cells, but nextpnr's first router still had 154,000 to 207,000 of its 326,800 arcs left after 70 to 90 minutes on four seeds (126,890 after 2.8 hours on seed 3). Run F (RTL of 7047bdf, which includes the write-port and bias copies) placed one netlist in eight ways and routed each placement that legalized with the second router and its congestion maps. The best, the static placer with one engine per quarter of the die (`flow/floorplan.py`), has 10% less wirelength than without it, but the router settles at about 50,000 overused wires and then rises again. HeAP and regions for the readout, the spy memories or matching and the sort did no better. The first router on the floorplanned placement reached 93,191 arcs left after 8,000 s on seed 1 (run E needed 10,188 s for 126,890) and was stopped with about 90,000 left. The overuse peaks in the band between the multiplier row at y 58 and the EBR rows at y 70 and 82, where matching, the sort, the readout and the spy memories meet the links' frames, but the short wires are three quarters used over the whole die and 96% of the slices hold a cell. The design has to shrink by about 8,000 logic cells, to the 77% at which run C routed, before a full run can give figures. The first step is in: pair matching shares its scorers over two ticks (a8c6aa1 and e65cf62), 6,209 to 4,109 logic cells by synthesis of the unit alone (`runs/full-size-pnr`, Reductions). The other candidates are listed there with their estimates, not done. So the full runs have no post-route Fmax, hold count or crossing check. The best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. The closure changes that run C called for are in but have not been timed in a run that routed, so the three-attempt clause is not reached.
+- **No clock is met in the whole design with every unit, because its placement does not route (runs D, E and F).** Run E (commit 514d272) removed the two extra slices that nextpnr gave every carry chain and packs into 86% of the logic cells, but nextpnr's first router still had 154,000 to 207,000 of its 326,800 arcs left after 70 to 90 minutes on four seeds (126,890 after 2.8 hours on seed 3). Run F (RTL of 7047bdf, which includes the write-port and bias copies) placed one netlist in eight ways and routed each placement that legalized with the second router and its congestion maps. The best, the static placer with one engine per quarter of the die (`flow/floorplan.py`), has 10% less wirelength than without it, but the router settles at about 50,000 overused wires and then rises again. HeAP and regions for the readout, the spy memories or matching and the sort did no better. The first router on the floorplanned placement reached 93,191 arcs left after 8,000 s on seed 1 (run E needed 10,188 s for 126,890) and was stopped with about 90,000 left. The overuse peaks in the band between the multiplier row at y 58 and the EBR rows at y 70 and 82, where matching, the sort, the readout and the spy memories meet the links' frames, but the short wires are three quarters used over the whole die and 96% of the slices hold a cell. The design has to shrink by about 8,000 logic cells, to the 77% at which run C routed, before a full run can give figures. The first steps are in: pair matching shares its scorers over two ticks (a8c6aa1 and e65cf62, 6,209 to 4,109 logic cells by synthesis of the unit alone) and the trace selection tree has OR stages after its first (ff6b038, 4,475 to 4,185). The CI pack of e65cf62 gives 69,919 logic cells (83%) (`runs/full-size-pnr`, Reductions). The other candidates are listed there with their estimates, not done. So the full runs have no post-route Fmax, hold count or crossing check. The best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. The closure changes that run C called for are in but have not been timed in a run that routed, so the three-attempt clause is not reached.
 - **LUT count over the estimate.** By hierarchical synthesis the design is 71,766 LUTs against the estimate of 51,750 (README, Resources by unit; about 2,000 of them are the chain-head sums that save twice as many cells in packing): the engines 36,810 against 27,200, the links 8,892 against 6,000, matching 6,219 against 4,800, the sort 4,286 against 3,000, the host port 6,964 against 5,000 and the trace capture 4,490 against 2,500 (under its limit of 5,175).
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule). The design uses 172 of 208.
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; runs D and E have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.

@@ -298,6 +298,10 @@ seed 1: Info:         TRELLIS_COMB:    4353/  83640     5%
 
 Before the change matching reached 166.8 and 167.8 MHz. The worst path of seed 1 (8.15 ns) runs from the `second_pass` flop through the operand select into the subtractor and then the window compare chain to `in_window`, two carry chains in one tick behind a select with fanout. This is a miss of the trigger path and is listed in the README. The fix is to register the selected operands, so that the tick of each half holds only the subtract and compare, and then to time it again.
 
+The trace capture (4502012, ff6b038) keeps the 4:1 multiplexers only in the first stage of its selection tree. A quad or second-stage result that the higher select bits do not pick is cleared through the synchronous reset of its flops, decoded one tick ahead, so the later stages are OR gates. Its comparators reduce three-bit pieces first. ofu_trace alone goes from 4,475 to 4,185 logic cells (3,849 to 3,865 FF). A Yosys miter with SAT from an arbitrary state proves the old and new selection tree and comparators equal once the pipeline is full, a side-by-side simulation of the old and new ofu_trace (four seeds of 300,000 ticks, register traffic on both clocks, runs and resets of every domain) found no difference and caught a fault planted in a copy, and the trace testbench, lint and `make top-test` pass. Out of context (`flow/units/ooc.sh ofu_trace`) clk_sys, clk_host and clk_rx reach 163.2, 196.2 and 257.1 MHz on seed 1 and 199.2, 181.7 and 256.9 MHz on seed 2.
+
+The CI pack of e65cf62 (matching only) gives 69,919 TRELLIS_COMB (83%) and 58,037 TRELLIS_FF, against 72,216 at 6a74652.
+
 Measured only, nothing built yet:
 
 | Unit | Now | Idea | Estimate |
