@@ -21,10 +21,11 @@ module ofu_match (
   // Tick s is the input strobe. The stages run every tick on data that is held
   // for three ticks, so each stage holds one crossing for three ticks. Only the
   // candidate copies and the outputs are loaded on strobe taps.
-  //   s     window and score of barrels 0 to 2
-  //   s+1   window and score of barrels 3 to 5, preference order of barrels 0
-  //         to 2, pick of barrel 0
-  //   s+2   picks of barrels 1 and 2, preference order of barrels 3 to 5
+  //   s     distances and score of barrels 0 to 2
+  //   s+1   distances and score of barrels 3 to 5, window and preference
+  //         order of barrels 0 to 2, pick of barrel 0
+  //   s+2   picks of barrels 1 and 2, window and preference order of barrels
+  //         3 to 5
   //   s+3   picks of barrels 3 and 4
   //   s+4   pick of barrel 5, slot assignment and slot candidates
   //   s+5   features and region into the outputs
@@ -54,21 +55,22 @@ module ofu_match (
     if (strobe_delay[3]) candidates_second <= candidates_first;
   end
 
-  // WINDOW AND SCORE
+  // DISTANCE AND SCORE
   // Three scorers take barrels 0 to 2 from the input on the strobe tick and
   // barrels 3 to 5 from the copy on the next tick. Scorer u holds barrel u at
-  // s+1 and barrel u + 3 at s+2.
+  // s+1 and barrel u + 3 at s+2. The distances are registered and compared
+  // with the latched windows in the tick that uses them, because the operand
+  // select, the subtractor and a second carry chain do not fit in one tick.
   logic                 second_pass;
   logic [5:0][23:0]     score_endcap;
-  logic [6:0]           score_phi_window;
-  logic [4:0]           score_eta_window;
-  logic [2:0][5:0]      in_window;       // [scorer][endcap]
+  logic [2:0][5:0]      both_valid;      // [scorer][endcap]
+  logic [2:0][5:0][6:0] phi_distance;
+  logic [2:0][5:0][4:0] eta_distance;
+  logic [2:0][5:0]      in_window;
   logic [2:0][5:0][7:0] score;
 
-  assign second_pass      = strobe_delay[1];
-  assign score_endcap     = second_pass ? candidates_first[11:6] : candidates[11:6];
-  assign score_phi_window = second_pass ? phi_window_first : phi_window;
-  assign score_eta_window = second_pass ? eta_window_first : eta_window;
+  assign second_pass  = strobe_delay[1];
+  assign score_endcap = second_pass ? candidates_first[11:6] : candidates[11:6];
 
   for (genvar u = 0; u < 3; u++) begin : scorer
     logic [23:0] bc;
@@ -77,20 +79,30 @@ module ofu_match (
 
     for (genvar e = 0; e < 6; e++) begin : endcap_window
       logic [23:0] ec;
-      logic [6:0]  phi_distance;
-      logic [4:0]  eta_distance;
+      logic [7:0]  phi_up, phi_down;
+      logic [5:0]  eta_up, eta_down;
+      logic [6:0]  phi_gap;
+      logic [4:0]  eta_gap;
 
-      assign ec = score_endcap[e];
-      assign phi_distance = (cand_phi(ec) >= cand_phi(bc)) ? cand_phi(ec) - cand_phi(bc)
-                                                           : cand_phi(bc) - cand_phi(ec);
-      assign eta_distance = (cand_eta(ec) >= cand_eta(bc)) ? cand_eta(ec) - cand_eta(bc)
-                                                           : cand_eta(bc) - cand_eta(ec);
+      // Both differences are formed and the sign of one picks, which keeps the
+      // two subtractors side by side instead of behind a compare.
+      assign ec       = score_endcap[e];
+      assign phi_up   = {1'b0, cand_phi(ec)} - {1'b0, cand_phi(bc)};
+      assign phi_down = {1'b0, cand_phi(bc)} - {1'b0, cand_phi(ec)};
+      assign eta_up   = {1'b0, cand_eta(ec)} - {1'b0, cand_eta(bc)};
+      assign eta_down = {1'b0, cand_eta(bc)} - {1'b0, cand_eta(ec)};
+      assign phi_gap  = phi_up[7] ? phi_down[6:0] : phi_up[6:0];
+      assign eta_gap  = eta_up[5] ? eta_down[4:0] : eta_up[4:0];
 
       always_ff @(posedge clk) begin
-        in_window[u][e] <= cand_valid(bc) && cand_valid(ec)
-                           && phi_distance <= score_phi_window && eta_distance <= score_eta_window;
-        score[u][e]     <= {1'b0, phi_distance} + {3'b000, eta_distance};
+        both_valid[u][e]   <= cand_valid(bc) && cand_valid(ec);
+        phi_distance[u][e] <= phi_gap;
+        eta_distance[u][e] <= eta_gap;
+        score[u][e]        <= {1'b0, phi_gap} + {3'b000, eta_gap};
       end
+
+      assign in_window[u][e] = both_valid[u][e] && phi_window_first >= phi_distance[u][e]
+                               && eta_window_first >= eta_distance[u][e];
     end
   end
 
@@ -109,11 +121,14 @@ module ofu_match (
   logic [5:0][5:0]      window_ranked;   // barrels 1 and 2 used
   logic [2:1][5:0]      window_kept;
 
+  // The compares are written with >= because Yosys builds a <= from the
+  // difference and a zero test of all its sum bits, which adds lookup tables
+  // behind the carry chain.
   for (genvar u = 0; u < 3; u++) begin : scorer_order
     for (genvar e = 0; e < 6; e++) begin : endcap_order
       for (genvar f = 0; f < 6; f++) begin : rival
         if (e < f) begin : lower
-          assign order_next[u][e][f] = score[u][e] <= score[u][f];
+          assign order_next[u][e][f] = score[u][f] >= score[u][e];
         end else begin : unused
           assign order_next[u][e][f] = 1'b0;
         end
