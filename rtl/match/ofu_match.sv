@@ -43,15 +43,9 @@ module ofu_match (
   // CANDIDATE COPIES
   logic [11:0][23:0] candidates_first;   // ticks 1 to 3
   logic [11:0][23:0] candidates_second;  // ticks 4 to 6
-  logic [6:0]        phi_window_first;
-  logic [4:0]        eta_window_first;
 
   always_ff @(posedge clk) begin
-    if (in_strobe) begin
-      candidates_first <= candidates;
-      phi_window_first <= phi_window;
-      eta_window_first <= eta_window;
-    end
+    if (in_strobe)       candidates_first  <= candidates;
     if (strobe_delay[3]) candidates_second <= candidates_first;
   end
 
@@ -61,31 +55,55 @@ module ofu_match (
   // s+1 and barrel u + 3 at s+2. The distances are registered and compared
   // with the latched windows in the tick that uses them, because the operand
   // select, the subtractor and a second carry chain do not fit in one tick.
-  logic                 second_pass;
+  logic [2:0][1:0]      barrel_pass;     // second pass, per scorer and half
+  logic [5:0]           endcap_pass;     // second pass, per endcap
+  logic [5:0][6:0]      phi_window_first;
+  logic [5:0][4:0]      eta_window_first;
   logic [5:0][23:0]     score_endcap;
   logic [2:0][5:0]      both_valid;      // [scorer][endcap]
   logic [2:0][5:0][6:0] phi_distance;
   logic [2:0][5:0][4:0] eta_distance;
   logic [2:0][5:0]      in_window;
+  logic [5:0][7:0]      first_score;     // scorer 0
   logic [2:0][5:0][7:0] score;
 
-  assign second_pass  = strobe_delay[1];
-  assign score_endcap = second_pass ? candidates_first[11:6] : candidates[11:6];
+  // The pass flag and the windows have a register for each operand select and
+  // each endcap, kept from merging, so that none of them fans out across the
+  // whole array of scorers. The barrel select of a scorer is built twice, once
+  // for each half of the endcaps, for the same reason.
+  for (genvar e = 0; e < 6; e++) begin : endcap_operand
+    (* keep *) always_ff @(posedge clk) begin
+      endcap_pass[e] <= !rst && in_strobe;
+      if (in_strobe) begin
+        phi_window_first[e] <= phi_window;
+        eta_window_first[e] <= eta_window;
+      end
+    end
+
+    assign score_endcap[e] = endcap_pass[e] ? candidates_first[6 + e] : candidates[6 + e];
+  end
 
   for (genvar u = 0; u < 3; u++) begin : scorer
-    logic [23:0] bc;
+    logic [1:0][23:0] barrel_operand;
 
-    assign bc = second_pass ? candidates_first[u + 3] : candidates[u];
+    for (genvar h = 0; h < 2; h++) begin : half
+      (* keep *) always_ff @(posedge clk) barrel_pass[u][h] <= !rst && in_strobe;
+
+      assign barrel_operand[h] = barrel_pass[u][h] ? candidates_first[u + 3] : candidates[u];
+    end
 
     for (genvar e = 0; e < 6; e++) begin : endcap_window
-      logic [23:0] ec;
+      logic [23:0] bc, ec;
       logic [7:0]  phi_up, phi_down;
       logic [5:0]  eta_up, eta_down;
       logic [6:0]  phi_gap;
       logic [4:0]  eta_gap;
+      logic [7:0]  phi_margin;
+      logic [5:0]  eta_margin;
 
       // Both differences are formed and the sign of one picks, which keeps the
       // two subtractors side by side instead of behind a compare.
+      assign bc       = barrel_operand[e / 3];
       assign ec       = score_endcap[e];
       assign phi_up   = {1'b0, cand_phi(ec)} - {1'b0, cand_phi(bc)};
       assign phi_down = {1'b0, cand_phi(bc)} - {1'b0, cand_phi(ec)};
@@ -98,11 +116,24 @@ module ofu_match (
         both_valid[u][e]   <= cand_valid(bc) && cand_valid(ec);
         phi_distance[u][e] <= phi_gap;
         eta_distance[u][e] <= eta_gap;
-        score[u][e]        <= {1'b0, phi_gap} + {3'b000, eta_gap};
       end
 
-      assign in_window[u][e] = both_valid[u][e] && phi_window_first >= phi_distance[u][e]
-                               && eta_window_first >= eta_distance[u][e];
+      // Scorer 0 adds its score in the scorer tick, because the pick of barrel
+      // 0 follows its order compares in the next tick. The other scorers add
+      // theirs from the registered distances ahead of the order compares.
+      if (u == 0) begin : early_score
+        always_ff @(posedge clk) first_score[e] <= {1'b0, phi_gap} + {3'b000, eta_gap};
+
+        assign score[u][e] = first_score[e];
+      end else begin : late_score
+        assign score[u][e] = {1'b0, phi_distance[u][e]} + {3'b000, eta_distance[u][e]};
+      end
+
+      // The window compares take the sign of a difference one bit wider, so
+      // that they end in the carry chain and not in tables after it.
+      assign phi_margin = {1'b0, phi_window_first[e]} - {1'b0, phi_distance[u][e]};
+      assign eta_margin = {1'b0, eta_window_first[e]} - {1'b0, eta_distance[u][e]};
+      assign in_window[u][e] = both_valid[u][e] && !phi_margin[7] && !eta_margin[5];
     end
   end
 
