@@ -21,9 +21,9 @@ module ofu_match (
   // Tick s is the input strobe. The stages run every tick on data that is held
   // for three ticks, so each stage holds one crossing for three ticks. Only the
   // candidate copies and the outputs are loaded on strobe taps.
-  //   s     distances and score of barrels 0 to 2
-  //   s+1   distances and score of barrels 3 to 5, window and preference
-  //         order of barrels 0 to 2, pick of barrel 0
+  //   s     distances of barrels 0 to 2
+  //   s+1   distances of barrels 3 to 5, window and preference order of
+  //         barrels 0 to 2, pick of barrel 0
   //   s+2   picks of barrels 1 and 2, window and preference order of barrels
   //         3 to 5
   //   s+3   picks of barrels 3 and 4
