@@ -88,15 +88,42 @@ module ofu_engine_layer1 (
   end
 
   // SEGMENT SUMS
+  // Each segment holds three products and a bias or up to four products. They are added in pairs
+  // on two levels of carry chains, because Yosys maps a longer sum to a larger carry-save tree.
+  // Four terms of at most 2^15 in magnitude stay within 18 bits.
   logic signed [18:0] segment [SEGMENTS];
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SEGMENTS; s++) begin
-      logic signed [18:0] sum;
-      sum = 19'(segment_extra[s]);
-      for (int n = int'(SEGMENT_FIRST[8*s +: 8]); n < int'(SEGMENT_FIRST[8*s+8 +: 8]); n++) sum = sum + 19'(product[n]);
-      segment[s] <= sum;
+  for (genvar s = 0; s < SEGMENTS; s++) begin : g_segment
+    localparam int FIRST  = int'(SEGMENT_FIRST[8*s +: 8]);
+    localparam int COUNT  = int'(SEGMENT_FIRST[8*s+8 +: 8]) - FIRST;
+    localparam bit BIASED = s == 0 || s == 3 || s == 6 || s == 9 || s == 12 || s == 13;
+
+    logic [16:0] low, high;
+    logic [17:0] sum;
+
+    ofu_carry_add #(.WIDTH(17)) add_low (
+      .a (17'(product[FIRST])),
+      .b (17'(product[FIRST+1])),
+      .y (low)
+    );
+
+    if (COUNT == 4 || BIASED) begin : g_high
+      ofu_carry_add #(.WIDTH(17)) add_high (
+        .a (17'(product[FIRST+2])),
+        .b (COUNT == 4 ? 17'(product[FIRST+COUNT-1]) : 17'(segment_extra[s])),
+        .y (high)
+      );
+    end else begin : g_third
+      assign high = 17'(product[FIRST+2]);
     end
+
+    ofu_carry_add #(.WIDTH(18)) add (
+      .a (18'($signed(low))),
+      .b (18'($signed(high))),
+      .y (sum)
+    );
+
+    always_ff @(posedge clk) segment[s] <= 19'($signed(sum));
   end
 
   // LANE SUMS
