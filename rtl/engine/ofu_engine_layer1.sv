@@ -128,27 +128,68 @@ module ofu_engine_layer1 (
 
   // LANE SUMS
   // Lane k always holds segment 3k. Lane 0 takes the partial sum that lane 5 left in the previous phase.
+  // Each lane adds its two selected terms on two carry chains with the selects inside their LUTs.
   logic [17:0]        lane_phase;   // one-hot, bits 3k+2 to 3k for lane k
+  logic [5:0]         first_select, second_select;
+  logic signed [19:0] base [6];
+  logic signed [19:0] first_set [6], first_clear [6];     // taken when the select is set or clear
+  logic signed [19:0] second_set [6], second_clear [6];
+  logic signed [19:0] partial [6];
+  logic signed [19:0] lane_sum [6];
   logic signed [19:0] lane0_sum;
   logic signed [19:0] lane [6];
 
   (* keep *) always_ff @(posedge clk) lane_phase <= {6{tick[6:4]}};
 
-  assign lane0_sum = 20'(segment[0])
-                   + (lane_phase[2] ? 20'sd0 : 20'(segment[1]))
-                   + (lane_phase[0] ? 20'(segment[2]) : lane[5]);
+  always_comb begin
+    base[0]          = 20'(segment[0]);
+    first_select[0]  = lane_phase[2];
+    first_set[0]     = '0;
+    first_clear[0]   = 20'(segment[1]);
+    second_select[0] = lane_phase[0];
+    second_set[0]    = 20'(segment[2]);
+    second_clear[0]  = lane[5];
 
-  always_ff @(posedge clk) begin
-    lane[0] <= lane0_sum;
     for (int k = 1; k < 5; k++) begin
-      lane[k] <= 20'(segment[3*k])
-               + (lane_phase[3*k+2] ? 20'(segment[3*k-2]) : 20'(segment[3*k+1]))
-               + (lane_phase[3*k] ? 20'(segment[3*k+2]) : 20'(segment[3*k-1]));
+      base[k]          = 20'(segment[3*k]);
+      first_select[k]  = lane_phase[3*k+2];
+      first_set[k]     = 20'(segment[3*k-2]);
+      first_clear[k]   = 20'(segment[3*k+1]);
+      second_select[k] = lane_phase[3*k];
+      second_set[k]    = 20'(segment[3*k+2]);
+      second_clear[k]  = 20'(segment[3*k-1]);
     end
-    lane[5] <= 20'(segment[15])
-             + (lane_phase[17] ? 20'(segment[13]) : 20'(lane5_x_bias_late))
-             + (lane_phase[15] ? 20'(lane5_y_bias_late) : 20'(segment[14]));
+
+    base[5]          = 20'(segment[15]);
+    first_select[5]  = lane_phase[17];
+    first_set[5]     = 20'(segment[13]);
+    first_clear[5]   = 20'(lane5_x_bias_late);
+    second_select[5] = lane_phase[15];
+    second_set[5]    = 20'(lane5_y_bias_late);
+    second_clear[5]  = 20'(segment[14]);
   end
+
+  for (genvar k = 0; k < 6; k++) begin : g_lane
+    ofu_select_add #(.WIDTH(20)) add_first (
+      .select (first_select[k]),
+      .a      (base[k]),
+      .b      (first_set[k]),
+      .c      (first_clear[k]),
+      .y      (partial[k])
+    );
+
+    ofu_select_add #(.WIDTH(20)) add_second (
+      .select (second_select[k]),
+      .a      (partial[k]),
+      .b      (second_set[k]),
+      .c      (second_clear[k]),
+      .y      (lane_sum[k])
+    );
+
+    always_ff @(posedge clk) lane[k] <= lane_sum[k];
+  end
+
+  assign lane0_sum = lane_sum[0];
 
   // The fresh operands of the second layer take lane 0 through its own activation ahead of a kept
   // register, so the tick after it holds only their select and the net to the MULT18X18D.
