@@ -117,26 +117,63 @@ module ofu_engine_layer2 (
 
   // CLASS SUMS
   // Class r holds the products of multipliers r, r+8, ..., summed in two halves of at most
-  // three products, so that no adder takes more than four operands.
+  // three products, so that no adder takes more than four operands. The operands are added in
+  // pairs on carry chains, because Yosys maps a longer sum to a larger carry-save tree. Four
+  // terms of at most 2^15 in magnitude stay within 18 bits.
   logic signed [20:0] class_low [8];
   logic signed [20:0] class_high [8];
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 8; r++) begin
-      logic signed [20:0] low, high;
-      low  = '0;
-      high = r < 3 ? 21'(bias[r]) : 21'sd0;
-      for (int n = r; n < MULTIPLIERS; n += 8) begin
-        if (n < r + 24) low = low + 21'(product[n]);
-        else            high = high + 21'(product[n]);
-      end
-      class_low[r]  <= low;
-      class_high[r] <= high;
+  for (genvar r = 0; r < 8; r++) begin : g_class
+    logic [16:0] pair_low, pair_high;
+    logic [17:0] low;
+    logic [17:0] high;
+
+    ofu_carry_add #(.WIDTH(17)) add_pair_low (
+      .a (17'(product[r])),
+      .b (17'(product[r+8])),
+      .y (pair_low)
+    );
+
+    ofu_carry_add #(.WIDTH(18)) add_low (
+      .a (18'($signed(pair_low))),
+      .b (18'(product[r+16])),
+      .y (low)
+    );
+
+    ofu_carry_add #(.WIDTH(17)) add_pair_high (
+      .a (17'(product[r+24])),
+      .b (17'(product[r+32])),
+      .y (pair_high)
+    );
+
+    if (r < 3) begin : g_biased
+      logic [16:0] pair_bias;
+
+      ofu_carry_add #(.WIDTH(17)) add_pair_bias (
+        .a (17'(product[r+40])),
+        .b (17'(bias[r])),
+        .y (pair_bias)
+      );
+
+      ofu_carry_add #(.WIDTH(18)) add_high (
+        .a (18'($signed(pair_high))),
+        .b (18'($signed(pair_bias))),
+        .y (high)
+      );
+    end else begin : g_plain
+      assign high = 18'($signed(pair_high));
+    end
+
+    always_ff @(posedge clk) begin
+      class_low[r]  <= 21'($signed(low));
+      class_high[r] <= 21'($signed(high));
     end
   end
 
   // ACCUMULATION
   // Multiplier n feeds neuron (n + 3p) mod 8 in phase p, so the accumulators rotate by three each tick.
+  // The class halves add on one chain and the accumulator joins on a second one with the clear
+  // folded into its LUTs.
   logic [7:0]         fresh;   // phase 0, one copy per accumulator
   logic signed [20:0] accumulator [8];
 
@@ -144,10 +181,25 @@ module ofu_engine_layer2 (
     (* keep *) always_ff @(posedge clk) fresh[r] <= tick[9];
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 8; r++) begin
-      accumulator[r] <= (fresh[r] ? 21'sd0 : accumulator[(r+3)%8]) + class_low[(r+3)%8] + class_high[(r+3)%8];
-    end
+  for (genvar r = 0; r < 8; r++) begin : g_accumulate
+    logic [18:0] halves;
+    logic [20:0] sum;
+
+    ofu_carry_add #(.WIDTH(19)) add_halves (
+      .a (19'(class_low[(r+3)%8])),
+      .b (19'(class_high[(r+3)%8])),
+      .y (halves)
+    );
+
+    ofu_select_add #(.WIDTH(21)) add (
+      .select (fresh[r]),
+      .a      (21'($signed(halves))),
+      .b      (21'sd0),
+      .c      (accumulator[(r+3)%8]),
+      .y      (sum)
+    );
+
+    always_ff @(posedge clk) accumulator[r] <= sum;
   end
 
   // ACTIVATION
