@@ -90,7 +90,8 @@ module ofu_engine_layer1 (
   // SEGMENT SUMS
   // Each segment holds three products and a bias or up to four products. They are added in pairs
   // on two levels of carry chains, because Yosys maps a longer sum to a larger carry-save tree.
-  // Four terms of at most 2^15 in magnitude stay within 18 bits.
+  // A product lies within +-32,640 and a bias within 16 bits, so two terms fit in 17 bits and four
+  // in 18.
   logic signed [18:0] segment [SEGMENTS];
 
   for (genvar s = 0; s < SEGMENTS; s++) begin : g_segment

@@ -118,8 +118,9 @@ module ofu_engine_layer2 (
   // CLASS SUMS
   // Class r holds the products of multipliers r, r+8, ..., summed in two halves of at most
   // three products, so that no adder takes more than four operands. The operands are added in
-  // pairs on carry chains, because Yosys maps a longer sum to a larger carry-save tree. Four
-  // terms of at most 2^15 in magnitude stay within 18 bits.
+  // pairs on carry chains, because Yosys maps a longer sum to a larger carry-save tree. A product
+  // lies within +-32,640 and a bias within 16 bits, so two terms fit in 17 bits, a half in 18 and
+  // the sum of both halves in 19.
   logic signed [20:0] class_low [8];
   logic signed [20:0] class_high [8];
 
