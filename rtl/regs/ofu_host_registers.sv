@@ -288,10 +288,13 @@ module ofu_host_registers #(
   logic        lookup_write = 1'b0;
   logic [20:0] lookup_address = '0;
   logic [31:0] lookup_data = '0;
+  logic [3:0]  lookup_count_index = '0;      // counter in the bank, if the code is one
 
   always_ff @(posedge clk_host) begin
     lookup <= access && !rst_host;
     if (access) begin
+      lookup_count_index <= access_address[10] ? {3'b100, access_address[2]} :
+                                                 {1'b0, access_address[6], access_address[3:2]};
       lookup_own         <= in_range && access_address[20:11] == '0 && own_known;
       lookup_spy         <= in_range && (access_address[20:8] == 13'h006 || access_address[20:17] == 4'b1000);
       lookup_trace       <= in_range && access_address[20:8] == 13'h007;
@@ -587,21 +590,31 @@ module ofu_host_registers #(
   // EVENT COUNTERS
   // Index order: RX_IGNORED, TX_FRAMES, ARP_REPLIES, ICMP_REPLIES, the four request counters,
   // PACKETS_SENT and RECORDS_SENT.
-  logic [9:0]       count_event;
-  logic [9:0][31:0] count_value;
+  logic [9:0]  count_event;
+  logic        count_lookup;
+  logic [9:0]  count_select;
+  logic [31:0] count_read;
 
   assign count_event = {record_sent, packet_sent, requests_stale, requests_rejected, requests_repeated,
                         requests_executed, icmp_reply, arp_reply, tx_frame, rx_ignored};
 
-  for (genvar c = 0; c < 10; c++) begin : g_counter
-    ofu_snapshot_counter u_counter (
-      .clk      (clk_host),
-      .clear    (rst_power),
-      .count    (count_event[c]),
-      .snapshot (snapshot_host),
-      .latched  (count_value[c])
-    );
-  end
+  assign count_lookup = lookup && lookup_own && !lookup_write &&
+                        ((lookup_code >= RX_FRAMES + 6'd4 && lookup_code <= REQUESTS_EXECUTED + 6'd3) ||
+                         lookup_code == PACKETS_SENT || lookup_code == RECORDS_SENT);
+
+  assign count_select = {decoded_read_select[RECORDS_SENT], decoded_read_select[PACKETS_SENT],
+                         decoded_read_select[REQUESTS_EXECUTED +: 4], decoded_read_select[RX_FRAMES + 6'd4 +: 4]};
+
+  ofu_snapshot_counters #(.COUNTERS (10)) u_counters (
+    .clk         (clk_host),
+    .clear       (rst_power),
+    .count       (count_event),
+    .snapshot    (snapshot_host),
+    .read_lookup (count_lookup),
+    .read_index  (lookup_count_index),
+    .read_select (count_select),
+    .read_value  (count_read)
+  );
 
   // RECEIVE AND CONTROLLER COUNTERS
   // Values kept elsewhere and latched here. The crossed receive counters leave their crossing
@@ -680,14 +693,8 @@ module ofu_host_registers #(
     read_source[MDIO_COMMAND]           = {5'd0, mdio_read, mdio_phy, mdio_register, mdio_write_data};
     read_source[MDIO_STATUS]            = mdio_status;
     read_source[MDIO_DIVIDER]           = {24'd0, mdio_divider};
-    for (int c = 0; c < 4; c++) begin
-      read_source[RX_FRAMES + 6'(c)]         = rx_latched[c];
-      read_source[RX_FRAMES + 6'(4 + c)]     = count_value[c];
-      read_source[REQUESTS_EXECUTED + 6'(c)] = count_value[4 + c];
-    end
+    for (int c = 0; c < 4; c++) read_source[RX_FRAMES + 6'(c)] = rx_latched[c];
     read_source[SNAPSHOT_STATUS]        = {16'd0, snapshot_done, snapshot_request};
-    read_source[PACKETS_SENT]           = count_value[8];
-    read_source[RECORDS_SENT]           = count_value[9];
     read_source[SENDER_CONTROL]         = {31'd0, sender_enable};
     read_source[DESTINATION_MAC_HIGH]   = {16'd0, destination_mac[47:32]};
     read_source[DESTINATION_MAC_LOW]    = destination_mac[31:0];
@@ -764,7 +771,7 @@ module ofu_host_registers #(
       bus_done      <= 1'b1;
       bus_result    <= answer_result;
       bus_read_data <= read_group[0] | read_group[1] | read_group[2] | read_group[3] |
-                       read_group[4] | read_group[5] | read_group[6] | read_group[7];
+                       read_group[4] | read_group[5] | read_group[6] | read_group[7] | count_read;
     end else if (forwarding) begin
       unique case (forward_target)
         SPY: begin

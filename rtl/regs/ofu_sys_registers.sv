@@ -15,23 +15,23 @@ module ofu_sys_registers (
 
   // FORWARDED BLOCKS
   output logic             readout_reg_request = 1'b0,
-  output logic             readout_reg_write = 1'b0,
-  output logic [20:0]      readout_reg_address = '0,
-  output logic [31:0]      readout_reg_write_data = '0,
+  output logic             readout_reg_write,
+  output logic [20:0]      readout_reg_address,
+  output logic [31:0]      readout_reg_write_data,
   input  logic             readout_reg_done,
   input  logic [2:0]       readout_reg_result,
   input  logic [31:0]      readout_reg_read_data,
   output logic             spy_reg_request = 1'b0,
-  output logic             spy_reg_write = 1'b0,
-  output logic [20:0]      spy_reg_address = '0,
-  output logic [31:0]      spy_reg_write_data = '0,
+  output logic             spy_reg_write,
+  output logic [20:0]      spy_reg_address,
+  output logic [31:0]      spy_reg_write_data,
   input  logic             spy_reg_done,
   input  logic [2:0]       spy_reg_result,
   input  logic [31:0]      spy_reg_read_data,
   output logic             trace_reg_request = 1'b0,
-  output logic             trace_reg_write = 1'b0,
-  output logic [20:0]      trace_reg_address = '0,
-  output logic [31:0]      trace_reg_write_data = '0,
+  output logic             trace_reg_write,
+  output logic [20:0]      trace_reg_address,
+  output logic [31:0]      trace_reg_write_data,
   input  logic             trace_reg_done,
   input  logic [2:0]       trace_reg_result,
   input  logic [31:0]      trace_reg_read_data,
@@ -148,10 +148,14 @@ module ofu_sys_registers (
   logic        lookup_write = 1'b0;
   logic [15:0] lookup_address = '0;
   logic [31:0] lookup_data = '0;
+  logic [4:0]  lookup_count_index = '0;
 
   always_ff @(posedge clk_sys) begin
     lookup <= request && !rst_sys;
     if (request) begin
+      lookup_count_index <= request_address[9] ? {2'b10, request_address[4:2]} :
+                            request_address[8] ? {1'b0, request_address[7:6], request_address[3:2]} :
+                                                 {3'b110, request_address[3:2]};
       lookup_timing  <= aligned && request_address[15:5] == '0;
       lookup_link    <= aligned && request_address[15:8] == 8'h01 && !request_address[5] && request_address[4:2] != 3'd3;
       lookup_match   <= aligned && request_address[15:2] == 14'(16'h0200 >> 2);
@@ -264,28 +268,38 @@ module ofu_sys_registers (
     assign saturation[k] = engine_strobe[k] && engine_valid[k] && engine_pt[k] == 9'd511;
   end
 
-  // Counter order: the four timing counters, four per link in address order, then the pairs
-  // and saturations of each engine.
-  logic [27:0]       count_event;
-  logic [27:0][31:0] count_value;
-
-  assign count_event[3:0] = {orbit_error, l1_accept, ev_reset, bc_reset};
+  // Counter order: four per link in address order, the pairs and saturations of each engine,
+  // then the four timing counters. The index is then a few address bits.
+  logic [27:0] count_event;
+  logic        count_lookup;
+  logic [27:0] count_select;
+  logic [31:0] count_read;
 
   for (genvar k = 0; k < 4; k++) begin : g_event
-    assign count_event[4 + 4*k +: 4] = {relock[k], missing_frame[k], bunch_error[k], crc_error[k]};
-    assign count_event[20 + 2*k]     = pair[k];
-    assign count_event[21 + 2*k]     = saturation[k];
+    assign count_event[4*k +: 4]  = {relock[k], missing_frame[k], bunch_error[k], crc_error[k]};
+    assign count_event[16 + 2*k]  = pair[k];
+    assign count_event[17 + 2*k]  = saturation[k];
+    assign count_select[4*k +: 4] = decoded_read_select[8 + 8*k + 4 +: 4];
   end
 
-  for (genvar c = 0; c < 28; c++) begin : g_counter
-    ofu_snapshot_counter u_counter (
-      .clk      (clk_sys),
-      .clear    (rst_power_sys),
-      .count    (count_event[c]),
-      .snapshot (snapshot_sys),
-      .latched  (count_value[c])
-    );
-  end
+  assign count_event[27:24]  = {orbit_error, l1_accept, ev_reset, bc_reset};
+  assign count_select[23:16] = decoded_read_select[ENGINE_FIRST +: 8];
+  assign count_select[27:24] = decoded_read_select[BC_RESETS +: 4];
+
+  // Timing and link counters sit at offsets 0x10 to 0x1C of their block.
+  assign count_lookup = lookup && !lookup_write &&
+                        (((lookup_timing || lookup_link) && lookup_address[4]) || lookup_engine);
+
+  ofu_snapshot_counters #(.COUNTERS (28)) u_counters (
+    .clk         (clk_sys),
+    .clear       (rst_power_sys),
+    .count       (count_event),
+    .snapshot    (snapshot_sys),
+    .read_lookup (count_lookup),
+    .read_index  (lookup_count_index),
+    .read_select (count_select),
+    .read_value  (count_read)
+  );
 
   // LIVE STATUS
   logic [31:0]      timing_status = '0;
@@ -308,15 +322,12 @@ module ofu_sys_registers (
     read_source[TIMING_CONFIG]     = {30'd0, timing_config};
     read_source[SNAPSHOT_DONE_SYS] = {24'd0, snapshot_done};
     read_source[EVENT_NUMBER]      = {8'd0, event_number_seen};
-    for (int c = 0; c < 4; c++) read_source[BC_RESETS + 6'(c)] = count_value[c];
     for (int k = 0; k < 4; k++) begin
       read_source[8 + 8*k + int'(LINK_CONTROL)]   = {31'd0, link_mask[k]};
       read_source[8 + 8*k + int'(LINK_THRESHOLD)] = {16'd0, link_threshold[k]};
       read_source[8 + 8*k + int'(LINK_STATUS)]    = link_status[k];
-      for (int c = 0; c < 4; c++) read_source[8 + 8*k + 4 + c] = count_value[4 + 4*k + c];
     end
     read_source[MATCH_WINDOWS] = {19'd0, eta_window, 1'b0, phi_window};
-    for (int c = 0; c < 8; c++) read_source[ENGINE_FIRST + 6'(c)] = count_value[20 + c];
   end
 
   // READ MULTIPLEXER
@@ -339,6 +350,9 @@ module ofu_sys_registers (
   logic [7:0][31:0] read_group = '0;
   logic             forwarding = 1'b0;
   forward_t         forward_target = READOUT;
+  logic             forward_write = 1'b0;       // shared by the three forwarded blocks
+  logic [15:0]      forward_address = '0;
+  logic [31:0]      forward_data = '0;
 
   always_ff @(posedge clk_sys) begin
     answer              <= 1'b0;
@@ -362,22 +376,26 @@ module ofu_sys_registers (
       else if (lookup_spy) forward_target <= SPY;
       else                 forward_target <= TRACE;
 
-      readout_reg_request    <= lookup_readout;
-      readout_reg_write      <= lookup_write;
-      readout_reg_address    <= {5'd0, lookup_address};
-      readout_reg_write_data <= lookup_data;
-      spy_reg_request        <= lookup_spy;
-      spy_reg_write          <= lookup_write;
-      spy_reg_address        <= {5'd0, lookup_address};
-      spy_reg_write_data     <= lookup_data;
-      trace_reg_request      <= lookup_trace;
-      trace_reg_write        <= lookup_write;
-      trace_reg_address      <= {5'd0, lookup_address};
-      trace_reg_write_data   <= lookup_data;
+      readout_reg_request <= lookup_readout;
+      spy_reg_request     <= lookup_spy;
+      trace_reg_request   <= lookup_trace;
+      forward_write       <= lookup_write;
+      forward_address     <= lookup_address;
+      forward_data        <= lookup_data;
     end else if (forwarding && (readout_reg_done || spy_reg_done || trace_reg_done)) begin
       forwarding <= 1'b0;
     end
   end
+
+  assign readout_reg_write      = forward_write;
+  assign readout_reg_address    = {5'd0, forward_address};
+  assign readout_reg_write_data = forward_data;
+  assign spy_reg_write          = forward_write;
+  assign spy_reg_address        = {5'd0, forward_address};
+  assign spy_reg_write_data     = forward_data;
+  assign trace_reg_write        = forward_write;
+  assign trace_reg_address      = {5'd0, forward_address};
+  assign trace_reg_write_data   = forward_data;
 
   // SETTINGS
   always_ff @(posedge clk_sys) begin
@@ -416,7 +434,7 @@ module ofu_sys_registers (
       done      <= 1'b1;
       result    <= answer_result;
       read_data <= read_group[0] | read_group[1] | read_group[2] | read_group[3] |
-                   read_group[4] | read_group[5] | read_group[6] | read_group[7];
+                   read_group[4] | read_group[5] | read_group[6] | read_group[7] | count_read;
     end else if (forwarding) begin
       unique case (forward_target)
         READOUT: begin
