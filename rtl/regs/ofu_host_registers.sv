@@ -288,13 +288,13 @@ module ofu_host_registers #(
   logic        lookup_write = 1'b0;
   logic [20:0] lookup_address = '0;
   logic [31:0] lookup_data = '0;
-  logic [3:0]  lookup_count_index = '0;      // counter in the bank, if the code is one
+  logic        lookup_counter = 1'b0;
 
   always_ff @(posedge clk_host) begin
     lookup <= access && !rst_host;
     if (access) begin
-      lookup_count_index <= access_address[10] ? {3'b100, access_address[2]} :
-                                                 {1'b0, access_address[6], access_address[3:2]};
+      lookup_counter     <= (access_address[10:2] >= 9'h08C && access_address[10:2] <= 9'h093) ||
+                            access_address[10:2] == 9'h108 || access_address[10:2] == 9'h109;
       lookup_own         <= in_range && access_address[20:11] == '0 && own_known;
       lookup_spy         <= in_range && (access_address[20:8] == 13'h006 || access_address[20:17] == 4'b1000);
       lookup_trace       <= in_range && access_address[20:8] == 13'h007;
@@ -591,6 +591,7 @@ module ofu_host_registers #(
   // Index order: RX_IGNORED, TX_FRAMES, ARP_REPLIES, ICMP_REPLIES, the four request counters,
   // PACKETS_SENT and RECORDS_SENT.
   logic [9:0]  count_event;
+  logic [3:0]  count_index;
   logic        count_lookup;
   logic [9:0]  count_select;
   logic [31:0] count_read;
@@ -598,9 +599,9 @@ module ofu_host_registers #(
   assign count_event = {record_sent, packet_sent, requests_stale, requests_rejected, requests_repeated,
                         requests_executed, icmp_reply, arp_reply, tx_frame, rx_ignored};
 
-  assign count_lookup = lookup && lookup_own && !lookup_write &&
-                        ((lookup_code >= RX_FRAMES + 6'd4 && lookup_code <= REQUESTS_EXECUTED + 6'd3) ||
-                         lookup_code == PACKETS_SENT || lookup_code == RECORDS_SENT);
+  assign count_index  = access_address[10] ? {3'b100, access_address[2]} :
+                                             {1'b0, access_address[6], access_address[3:2]};
+  assign count_lookup = lookup && lookup_own && lookup_counter && !lookup_write;
 
   assign count_select = {decoded_read_select[RECORDS_SENT], decoded_read_select[PACKETS_SENT],
                          decoded_read_select[REQUESTS_EXECUTED +: 4], decoded_read_select[RX_FRAMES + 6'd4 +: 4]};
@@ -610,8 +611,8 @@ module ofu_host_registers #(
     .clear       (rst_power),
     .count       (count_event),
     .snapshot    (snapshot_host),
+    .read_index  (count_index),
     .read_lookup (count_lookup),
-    .read_index  (lookup_count_index),
     .read_select (count_select),
     .read_value  (count_read)
   );

@@ -148,14 +148,10 @@ module ofu_sys_registers (
   logic        lookup_write = 1'b0;
   logic [15:0] lookup_address = '0;
   logic [31:0] lookup_data = '0;
-  logic [4:0]  lookup_count_index = '0;
 
   always_ff @(posedge clk_sys) begin
     lookup <= request && !rst_sys;
     if (request) begin
-      lookup_count_index <= request_address[9] ? {2'b10, request_address[4:2]} :
-                            request_address[8] ? {1'b0, request_address[7:6], request_address[3:2]} :
-                                                 {3'b110, request_address[3:2]};
       lookup_timing  <= aligned && request_address[15:5] == '0;
       lookup_link    <= aligned && request_address[15:8] == 8'h01 && !request_address[5] && request_address[4:2] != 3'd3;
       lookup_match   <= aligned && request_address[15:2] == 14'(16'h0200 >> 2);
@@ -271,6 +267,7 @@ module ofu_sys_registers (
   // Counter order: four per link in address order, the pairs and saturations of each engine,
   // then the four timing counters. The index is then a few address bits.
   logic [27:0] count_event;
+  logic [4:0]  count_index;
   logic        count_lookup;
   logic [27:0] count_select;
   logic [31:0] count_read;
@@ -286,6 +283,10 @@ module ofu_sys_registers (
   assign count_select[23:16] = decoded_read_select[ENGINE_FIRST +: 8];
   assign count_select[27:24] = decoded_read_select[BC_RESETS +: 4];
 
+  assign count_index = request_address[9] ? {2'b10, request_address[4:2]} :
+                       request_address[8] ? {1'b0, request_address[7:6], request_address[3:2]} :
+                                            {3'b110, request_address[3:2]};
+
   // Timing and link counters sit at offsets 0x10 to 0x1C of their block.
   assign count_lookup = lookup && !lookup_write &&
                         (((lookup_timing || lookup_link) && lookup_address[4]) || lookup_engine);
@@ -295,8 +296,8 @@ module ofu_sys_registers (
     .clear       (rst_power_sys),
     .count       (count_event),
     .snapshot    (snapshot_sys),
+    .read_index  (count_index),
     .read_lookup (count_lookup),
-    .read_index  (lookup_count_index),
     .read_select (count_select),
     .read_value  (count_read)
   );
