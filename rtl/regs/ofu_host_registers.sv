@@ -599,6 +599,7 @@ module ofu_host_registers #(
   assign count_event = {record_sent, packet_sent, requests_stale, requests_rejected, requests_repeated,
                         requests_executed, icmp_reply, arp_reply, tx_frame, rx_ignored};
 
+  // Addresses 0x230 to 0x24C, then 0x420 and 0x424.
   assign count_index  = access_address[10] ? {3'b100, access_address[2]} :
                                              {1'b0, access_address[6], access_address[3:2]};
   assign count_lookup = lookup && lookup_own && lookup_counter && !lookup_write;

@@ -1,6 +1,6 @@
 // Bank of 32-bit event counters that share one adder for their high bits, latched together at every snapshot.
 module ofu_snapshot_counters #(
-  parameter int COUNTERS = 28
+  parameter int COUNTERS = 28                                 // 3 to 128
 ) (
   input  logic                                clk,
   input  logic                                clear,          // power-on only
@@ -17,7 +17,7 @@ module ofu_snapshot_counters #(
   // Each counter keeps its low bits and a carry of its own. The high parts sit in a ring that
   // moves by one position every tick, and the head of the ring passes through the one adder,
   // which adds the carry of the counter that is there. A counter reaches the head once every
-  // COUNTERS ticks, and its low bits need at least 2**LOW_WIDTH ticks to wrap twice, so a
+  // COUNTERS ticks, and two wraps of its low bits are at least 2**LOW_WIDTH ticks apart, so a
   // carry is always taken before the next one is raised.
   localparam int LOW_WIDTH   = $clog2(COUNTERS);
   localparam int LOW_STATES  = 2 ** LOW_WIDTH;
