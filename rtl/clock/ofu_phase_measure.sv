@@ -118,23 +118,6 @@ module ofu_phase_measure #(
     return sum;
   endfunction
 
-  // SETTINGS IN TAPS
-  logic [13:0] expected_held;
-  logic [11:0] tolerance_held;
-  logic [23:0] expected_product;
-  logic [21:0] tolerance_product;
-  logic [9:0]  expected_taps;
-  logic [9:0]  tolerance_taps;
-
-  always_ff @(posedge clk_sys) begin
-    expected_held     <= expected_ps;
-    tolerance_held    <= tolerance_ps;
-    expected_product  <= scaled(24'(expected_held), TAPS_PER_KPS);
-    tolerance_product <= 22'(scaled(24'(tolerance_held), TAPS_PER_KPS));
-    expected_taps     <= (expected_product[19:10] >= 10'(TICK_TAPS)) ? 10'(TICK_TAPS - 1) : expected_product[19:10];
-    tolerance_taps    <= tolerance_product[19:10];
-  end
-
   // SCAN
   // The arithmetic of a tap and of a decision is cut into one add or compare per state,
   // since each state runs once per tap or once per scan. The bins of a tap are copied when
@@ -217,6 +200,24 @@ module ofu_phase_measure #(
     return (difference > {1'b0, period[9:1]}) ? period - difference : difference;
   endfunction
 
+  // SETTINGS IN TAPS
+  // The expected position is read only in FOLD and the tolerance only in DECIDE, so one
+  // product serves both. The expected position is taken in SUM and the tolerance in SPLIT,
+  // and each is converted two ticks later.
+  logic [13:0] setting_held;
+  logic [23:0] setting_product;
+  logic [9:0]  expected_taps;
+  logic [9:0]  tolerance_taps;
+
+  always_ff @(posedge clk_sys) begin
+    setting_held    <= (state == SPLIT) ? 14'(tolerance_ps) : expected_ps;
+    setting_product <= scaled(24'(setting_held), TAPS_PER_KPS);
+    if (state == SPLIT)
+      expected_taps <= (setting_product[19:10] >= 10'(TICK_TAPS)) ? 10'(TICK_TAPS - 1) : setting_product[19:10];
+    if (state == EXPECT)
+      tolerance_taps <= setting_product[19:10];
+  end
+
   always_ff @(posedge clk_sys) begin
     if (rst_measure) begin
       state               <= LOAD;
@@ -288,7 +289,9 @@ module ofu_phase_measure #(
         OBSERVE: begin
           if (event_valid) begin
             edge_count     <= edge_count + 1'b1;
-            bin[event_bin] <= bin[event_bin] + 1'b1;
+            // One incrementer per bin keeps the 12-way read off the count path.
+            for (int k = 0; k < 12; k++)
+              if (event_bin == 4'(k)) bin[k] <= bin[k] + 1'b1;
           end
           if (timer == 8'(OBSERVE_TICKS - 1)) begin
             state <= MOVE;
