@@ -166,6 +166,9 @@ module ofu_phase_measure #(
   logic       scan_error;
   logic [1:0] align_steps;
   logic [1:0] mark_tick;
+  logic signed [4:0] leader_difference;  // -11 to 11, sign in bit 4
+
+  assign leader_difference = $signed({1'b0, leader}) - $signed({1'b0, first_index});
 
   // BOUNDS AND POSITION
   // At tap t with edge index i the edge lies at most 83 i - t taps after the start of the
@@ -186,6 +189,15 @@ module ofu_phase_measure #(
   logic [9:0]  drift_distance;
   logic [9:0]  expected_distance;
 
+  // Compare with a bound bit by bit from the least significant end. With a constant bound
+  // this maps to a few lookup tables, where a relational operator becomes a carry chain.
+  function automatic logic at_least(input logic [10:0] value, input logic [10:0] bound);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 11; i++) result = bound[i] ? (value[i] && result) : (value[i] || result);
+    return result;
+  endfunction
+
   // Difference a - b modulo period, for a and b below period.
   function automatic logic [9:0] modulo_difference(input logic [9:0] a, input logic [9:0] b,
                                                    input logic [9:0] period);
@@ -197,7 +209,7 @@ module ofu_phase_measure #(
 
   // Distance on the circle from a modulo difference.
   function automatic logic [9:0] fold(input logic [9:0] difference, input logic [9:0] period);
-    return (difference > {1'b0, period[9:1]}) ? period - difference : difference;
+    return at_least(11'(difference), 11'(period[9:1]) + 11'd1) ? period - difference : difference;
   endfunction
 
   // SETTINGS IN TAPS
@@ -213,7 +225,7 @@ module ofu_phase_measure #(
     setting_held    <= (state == SPLIT) ? 14'(tolerance_ps) : expected_ps;
     setting_product <= scaled(24'(setting_held), TAPS_PER_KPS);
     if (state == SPLIT)
-      expected_taps <= (setting_product[19:10] >= 10'(TICK_TAPS)) ? 10'(TICK_TAPS - 1) : setting_product[19:10];
+      expected_taps <= at_least(11'(setting_product[19:10]), 11'(TICK_TAPS)) ? 10'(TICK_TAPS - 1) : setting_product[19:10];
     if (state == EXPECT)
       tolerance_taps <= setting_product[19:10];
   end
@@ -370,7 +382,7 @@ module ofu_phase_measure #(
             edge_ps <= 14'(scaled(24'(tick_position), TAP_PS));
             if (phase_done) begin
               if (drift_distance > tolerance_taps) phase_lost <= 1'b1;
-            end else if (expected_distance <= 10'(TAPS_PER_SAMPLE + (align_steps != '0 ? ACCEPT_GUARD_TAPS : 0))) begin
+            end else if (!at_least(11'(expected_distance), 11'(TAPS_PER_SAMPLE + (align_steps != '0 ? ACCEPT_GUARD_TAPS : 0) + 1))) begin
               phase_done      <= 1'b1;
               locked_position <= position;
               mark_tick       <= (position_tick == 2'd2) ? 2'd0 : position_tick + 1'b1;
@@ -407,7 +419,7 @@ module ofu_phase_measure #(
         // One bin per tick, read in one tick and compared in the next.
         LEAD: begin
           lead_timer <= lead_timer + 1'b1;
-          if (lead_timer < 4'd12) lead_value <= bin_copy[lead_timer];
+          if (!at_least(11'(lead_timer), 11'd12)) lead_value <= bin_copy[lead_timer];
           lead_index <= lead_timer;
           if (lead_timer == '0) begin
             leader_count <= '0;
@@ -421,18 +433,18 @@ module ofu_phase_measure #(
 
         // A window with fewer than half the expected edges means no reference clock.
         STEP: begin
-          if (edge_count_copy < 7'(OBSERVE_CROSSINGS / 2)) scan_error <= 1'b1;
+          if (!at_least(11'(edge_count_copy), 11'(OBSERVE_CROSSINGS / 2))) scan_error <= 1'b1;
           if (evaluate_tap == '0) begin
             first_index <= leader;
             index_step  <= '0;
           end else begin
             if (leader != first_index) index_changed <= 1'b1;
-            if ($signed({1'b0, leader}) - $signed({1'b0, first_index}) > 5'sd5)
-              index_step <= $signed({1'b0, leader}) - $signed({1'b0, first_index}) - 5'sd12;
-            else if ($signed({1'b0, leader}) - $signed({1'b0, first_index}) < -5'sd6)
-              index_step <= $signed({1'b0, leader}) - $signed({1'b0, first_index}) + 5'sd12;
+            if (!leader_difference[4] && at_least(11'(leader_difference[3:0]), 11'd6))
+              index_step <= leader_difference - 5'sd12;
+            else if (leader_difference[4] && !at_least(11'(leader_difference[3:0]), 11'd10))
+              index_step <= leader_difference + 5'sd12;
             else
-              index_step <= $signed({1'b0, leader}) - $signed({1'b0, first_index});
+              index_step <= leader_difference;
           end
           evaluate <= RELATIVE;
         end
