@@ -54,6 +54,15 @@ module ofu_readout #(
   localparam logic [3:0]  TYPE_TRUNCATED = 4'd2;
   localparam logic [3:0]  TYPE_GAP       = 4'd3;
 
+  // Compare with a bound bit by bit from the least significant end. With a constant bound
+  // this maps to a few lookup tables, where a relational operator becomes a carry chain.
+  function automatic logic at_least(input logic [10:0] value, input logic [10:0] bound);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 11; i++) result = bound[i] ? (value[i] && result) : (value[i] || result);
+    return result;
+  endfunction
+
   function automatic logic [143:0] header_word(
     input logic [3:0]  kind,
     input logic        synchronized,
@@ -305,9 +314,9 @@ module ofu_readout #(
       if (queue_pop)     queue_head <= queue_head + 1'b1;
       queue_count <= queue_count + 5'(accept_stage4) - 5'(queue_pop);
       case ({accept_stage4, queue_pop})
-        2'b10:   begin queue_empty <= 1'b0;              queue_small <= queue_count <= 5'd12; end
-        2'b01:   begin queue_empty <= queue_count == 5'd1; queue_small <= queue_count <= 5'd14; end
-        default: begin queue_empty <= queue_count == 5'd0; queue_small <= queue_count <= 5'd13; end
+        2'b10:   begin queue_empty <= 1'b0;              queue_small <= !at_least(11'(queue_count), 11'd13); end
+        2'b01:   begin queue_empty <= queue_count == 5'd1; queue_small <= !at_least(11'(queue_count), 11'd15); end
+        default: begin queue_empty <= queue_count == 5'd0; queue_small <= !at_least(11'(queue_count), 11'd14); end
       endcase
     end
   end
@@ -375,9 +384,9 @@ module ofu_readout #(
 
   always_comb begin
     for (int i = 0; i < ROOM_SUMS; i++) begin
-      event_fits[i] = used_words <= 10'd500 - room_sum(i);
-      two_fit[i]    = used_words <= 10'd510 - room_sum(i);
-      one_fits[i]   = used_words <= 10'd511 - room_sum(i);
+      event_fits[i] = !at_least(11'(used_words), 11'd501 - 11'(room_sum(i)));
+      two_fit[i]    = !at_least(11'(used_words), 11'd511 - 11'(room_sum(i)));
+      one_fits[i]   = !at_least(11'(used_words), 11'd512 - 11'(room_sum(i)));
     end
   end
 
@@ -458,7 +467,7 @@ module ofu_readout #(
   logic [3:1][143:0] single_header;
   logic [4:1][8:0]   single_address;
 
-  assign queue_occupancy   = (queue_count > 5'd15) ? 4'd15 : 4'(queue_count);
+  assign queue_occupancy   = at_least(11'(queue_count), 11'd16) ? 4'd15 : 4'(queue_count);
   assign waiting_occupancy = 4'(queue_count - 5'd1);
 
   always_ff @(posedge clk_sys) begin
@@ -710,7 +719,8 @@ module ofu_readout #(
     access_index   <= reg_address[7:2];
     access_data    <= reg_write_data;
     access_decoded <= reg_address[20:8] == 13'h003 && reg_address[1:0] == 2'b00 &&
-                      (reg_address[7:2] <= 6'h02 || (reg_address[7:2] >= 6'h04 && reg_address[7:2] <= 6'h0A));
+                      (!at_least(11'(reg_address[7:2]), 11'h03) ||
+                       (at_least(11'(reg_address[7:2]), 11'h04) && !at_least(11'(reg_address[7:2]), 11'h0B)));
     if (rst_sys) access <= 1'b0;
     else         access <= reg_request;
   end
@@ -719,7 +729,8 @@ module ofu_readout #(
   logic       latency_refused;
 
   assign latency_value   = access_data[8:0];
-  assign latency_refused = readout_enable || latency_value < LATENCY_MIN || latency_value > LATENCY_MAX;
+  assign latency_refused = readout_enable || !at_least(11'(latency_value), 11'(LATENCY_MIN)) ||
+                           at_least(11'(latency_value), 11'(LATENCY_MAX) + 11'd1);
 
   always_ff @(posedge clk_sys) begin
     if (rst_power_sys) begin
@@ -738,7 +749,7 @@ module ofu_readout #(
       reg_result <= 3'd1;
     end else if (access_write) begin
       if (access_index == INDEX_LATENCY && latency_refused) reg_result <= 3'd2;
-      else if (access_index >= INDEX_STATUS)                reg_result <= 3'd2;
+      else if (at_least(11'(access_index), 11'(INDEX_STATUS))) reg_result <= 3'd2;
     end else begin
       case (access_index)
         INDEX_CONTROL: reg_read_data <= {31'b0, readout_enable};
