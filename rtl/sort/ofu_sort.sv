@@ -27,13 +27,15 @@ module ofu_sort
 );
 
   // Tick m is the match strobe and tick E the engine strobe (m + 20). Every
-  // stage holds one crossing for three ticks, and every compare-exchange layer
-  // takes one tick.
+  // compare-exchange layer takes one tick, and the candidate sorter and merger
+  // are each shared by the groups of one crossing.
   //   m           pair attributes into the pair queue
   //   m to m+2    table indexes, one candidate per table copy per tick
-  //   m+1 to m+3  table reads
-  //   m+4         capture of the twelve candidate items
-  //   m+5 to m+13 pre-sort, nine layers
+  //   m+1 to m+3  table reads, group s (candidates s, 3+s, 6+s, 9+s) at m+1+s
+  //   m+2 to m+4  group s into the candidate sorter at m+2+s
+  //   m+5 to m+7  sorted group s at m+5+s
+  //   m+7         merger on groups 0 and 1
+  //   m+11        merger on that result and group 2
   //   m+14        candidate top four into the top queue
   //   E           engine outputs and pair queue head into the fused records
   //   E+1 to E+3  sorter on the fused records
@@ -60,7 +62,7 @@ module ofu_sort
   // Each table has two copies, and each copy reads one candidate per tick, so
   // the twelve lookups of a crossing take the three ticks of its strobe window.
   // The read index is registered to keep the step select out of the read path.
-  logic [1:0]        step;
+  logic [1:0]        step, read_step;
   logic [11:0][23:0] candidates_held;
   logic [11:0]       used_held;
 
@@ -71,6 +73,7 @@ module ofu_sort
   end
 
   always_ff @(posedge clk) begin
+    read_step <= step;
     if (match_strobe) begin
       candidates_held <= candidates;
       used_held       <= used;
@@ -78,20 +81,16 @@ module ofu_sort
   end
 
   // UNPAIRED PT TABLES
+  // The kind field stays zero on the sort path and is restored from the tag at the output.
   logic [3:0][8:0] read_data;
-  item_t [11:0]    looked_up;
-
-  function automatic item_t unpaired_item(input logic [23:0] candidate, input logic [8:0] pt, input int slot);
-    logic [1:0] kind;
-    kind = (slot < 10) ? TYPE_BARREL : TYPE_ENDCAP;
-    return {1'b1, pt, 6'd0, cand_eta(candidate), cand_phi(candidate), cand_charge(candidate),
-            kind, cand_quality(candidate), 4'(15 - slot)};
-  endfunction
+  item_t [3:0]     group_items;
 
   for (genvar copy = 0; copy < 4; copy++) begin : table_copy
     localparam logic ENDCAP = copy >= 2;
 
-    logic [6:0] read_index;
+    logic [6:0]  read_index;
+    logic [23:0] candidate;
+    logic        candidate_used;
 
     always_ff @(posedge clk) begin
       case (step)
@@ -121,56 +120,52 @@ module ofu_sort
       );
     end
 
-    for (genvar s = 0; s < 3; s++) begin : candidate_item
-      localparam int INDEX = 3 * copy + s;
+    always_comb begin
+      case (read_step)
+        2'd1:    {candidate, candidate_used} = {candidates_held[3 * copy + 1], used_held[3 * copy + 1]};
+        2'd2:    {candidate, candidate_used} = {candidates_held[3 * copy + 2], used_held[3 * copy + 2]};
+        default: {candidate, candidate_used} = {candidates_held[3 * copy], used_held[3 * copy]};
+      endcase
+    end
 
-      // An invalid or used candidate clears its item through the flip-flop reset instead of a
-      // gate on the table read.
-      always_ff @(posedge clk) begin
-        if (match_delay[s + 1] && (!cand_valid(candidates_held[INDEX]) || used_held[INDEX]))
-          looked_up[INDEX] <= {32'd0, 4'(15 - (4 + INDEX))};
-        else if (match_delay[s + 1])
-          looked_up[INDEX] <= unpaired_item(candidates_held[INDEX], read_data[copy], 4 + INDEX);
-      end
+    // An invalid or used candidate clears its item through the flip-flop reset instead of a
+    // gate on the table read. The tag of slot 4 + 3 * copy + read_step is 11 - 3 * copy - read_step.
+    always_ff @(posedge clk) begin
+      if (!cand_valid(candidate) || candidate_used)
+        group_items[copy] <= {32'd0, 4'(11 - 3 * copy) - {2'd0, read_step}};
+      else
+        group_items[copy] <= {1'b1, read_data[copy], 6'd0, cand_eta(candidate), cand_phi(candidate),
+                              cand_charge(candidate), 2'd0, cand_quality(candidate),
+                              4'(11 - 3 * copy) - {2'd0, read_step}};
     end
   end
 
   // PRE-SORT
-  item_t [11:0]     captured;
-  item_t [2:0][3:0] group_sorted;
-  item_t [3:0]      group_late;
-  item_t [3:0]      first_merged;
-  item_t [3:0]      candidate_top;
+  // One sorter takes the three groups of a crossing on successive ticks, and one
+  // merger runs twice per crossing, on ticks m+7 and m+11. The merger operands
+  // are registered, so their selects stay out of the compare paths.
+  item_t [3:0] group_sorted;
+  item_t [3:0] merge_first, merge_second, group_last;
+  item_t [3:0] candidate_top;
 
-  always_ff @(posedge clk) begin
-    if (match_delay[4]) captured <= looked_up;
-  end
-
-  for (genvar g = 0; g < 3; g++) begin : group
-    sorter4 #(.PIPELINE(3'b111)) sorter (
-      .clk    (clk),
-      .items  (captured[4 * g +: 4]),
-      .sorted (group_sorted[g])
-    );
-  end
-
-  merger #(.PIPELINE(3'b111)) merge_first (
+  sorter4 #(.PIPELINE(3'b111)) sorter_candidates (
     .clk    (clk),
-    .first  (group_sorted[0]),
-    .second (group_sorted[1]),
-    .top    (first_merged)
+    .items  (group_items),
+    .sorted (group_sorted)
   );
 
-  // Group 2 is held back by one crossing window, from m+11 to m+13, to meet
-  // the output of merge_first.
   always_ff @(posedge clk) begin
-    if (match_delay[10]) group_late <= group_sorted[2];
+    if (match_delay[5])       merge_first  <= group_sorted;
+    else if (match_delay[10]) merge_first  <= candidate_top;
+    if (match_delay[6])       merge_second <= group_sorted;
+    else if (match_delay[10]) merge_second <= group_last;
+    if (match_delay[7])       group_last   <= group_sorted;
   end
 
-  merger #(.PIPELINE(3'b111)) merge_second (
+  merger #(.PIPELINE(3'b111)) merge_candidates (
     .clk    (clk),
-    .first  (first_merged),
-    .second (group_late),
+    .first  (merge_first),
+    .second (merge_second),
     .top    (candidate_top)
   );
 
@@ -187,10 +182,13 @@ module ofu_sort
     logic       quality;                 // AND of both qualities
   } pair_t;
 
-  pair_t [3:0] pair_queue [16];
-  item_t [3:0] top_queue [16];
-  pair_t [3:0] pair_attributes, pair_head;
-  item_t [3:0] top_head;
+  // A candidate item is stored without its displacement and kind, which are zero.
+  typedef logic [27:0] entry_t;
+
+  pair_t  [3:0] pair_queue [16];
+  entry_t [3:0] top_queue [16];
+  pair_t  [3:0] pair_attributes, pair_head;
+  entry_t [3:0] top_entry, top_head;
   logic  [3:0] pair_write_pointer, pair_read_pointer, top_write_pointer, top_read_pointer;
 
   for (genvar k = 0; k < 4; k++) begin : pair
@@ -211,7 +209,7 @@ module ofu_sort
 
   always_ff @(posedge clk) begin
     if (match_strobe)    pair_queue[pair_write_pointer] <= pair_attributes;
-    if (match_delay[14]) top_queue[top_write_pointer]   <= candidate_top;
+    if (match_delay[14]) top_queue[top_write_pointer]   <= top_entry;
     if (rst) begin
       pair_write_pointer <= '0;
       pair_read_pointer  <= '0;
@@ -223,6 +221,10 @@ module ofu_sort
       if (match_delay[14]) top_write_pointer  <= top_write_pointer + 4'd1;
       if (engine_delay[3]) top_read_pointer   <= top_read_pointer + 4'd1;
     end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : entry
+    assign top_entry[k] = {candidate_top[k][35:26], candidate_top[k][19:7], candidate_top[k][4:0]};
   end
 
   assign pair_head = pair_queue[pair_read_pointer];
@@ -237,10 +239,12 @@ module ofu_sort
       for (int k = 0; k < 4; k++)
         fused[k] <= (engine_valid[k] && pair_head[k].valid)
                   ? {1'b1, engine_pt[k], engine_displacement[k], pair_head[k].eta, pair_head[k].phi,
-                     pair_head[k].charge, TYPE_FUSED, pair_head[k].quality, 4'(15 - k)}
+                     pair_head[k].charge, 2'd0, pair_head[k].quality, 4'(15 - k)}
                   : {32'd0, 4'(15 - k)};
     end
-    if (engine_delay[3]) top_held <= top_head;
+    if (engine_delay[3])
+      for (int k = 0; k < 4; k++)
+        top_held[k] <= {top_head[k][27:18], 6'd0, top_head[k][17:5], 2'd0, top_head[k][4:0]};
   end
 
   // FINAL STAGE
@@ -260,10 +264,20 @@ module ofu_sort
     .top    (final_top)
   );
 
+  // KIND FROM TAG
+  // Slots 0 to 3 are fused, 4 to 9 barrel and 10 to 15 endcap, and an invalid record is zero.
+  function automatic logic [1:0] slot_kind(input item_t item);
+    if (!item[35])               return 2'd0;
+    else if (item[3:0] >= 4'd12) return TYPE_FUSED;
+    else if (item[3:0] >= 4'd6)  return TYPE_BARREL;
+    else                         return TYPE_ENDCAP;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) muons <= '0;
     else if (engine_delay[6])
-      muons <= {final_top[3][35:4], final_top[2][35:4], final_top[1][35:4], final_top[0][35:4]};
+      for (int k = 0; k < 4; k++)
+        muons[k] <= {final_top[k][35:7], slot_kind(final_top[k]), final_top[k][4]};
   end
 
 endmodule
