@@ -143,7 +143,9 @@ module ofu_sort
   // PRE-SORT
   // One sorter takes the three groups of a crossing on successive ticks, and one
   // merger runs twice per crossing, on ticks m+7 and m+11. The merger operands
-  // are registered, so their selects stay out of the compare paths.
+  // are registered, so their selects stay out of the compare paths. Match strobes
+  // must come a multiple of three ticks apart, or the operand loads of one
+  // crossing meet those of the next.
   item_t [3:0] group_sorted;
   item_t [3:0] merge_first, merge_second, group_last;
   item_t [3:0] candidate_top;
@@ -223,8 +225,11 @@ module ofu_sort
     end
   end
 
+  item_t [3:0] top_item;
+
   for (genvar k = 0; k < 4; k++) begin : entry
     assign top_entry[k] = {candidate_top[k][35:26], candidate_top[k][19:7], candidate_top[k][4:0]};
+    assign top_item[k]  = {top_head[k][27:18], 6'd0, top_head[k][17:5], 2'd0, top_head[k][4:0]};
   end
 
   assign pair_head = pair_queue[pair_read_pointer];
@@ -242,9 +247,7 @@ module ofu_sort
                      pair_head[k].charge, 2'd0, pair_head[k].quality, 4'(15 - k)}
                   : {32'd0, 4'(15 - k)};
     end
-    if (engine_delay[3])
-      for (int k = 0; k < 4; k++)
-        top_held[k] <= {top_head[k][27:18], 6'd0, top_head[k][17:5], 2'd0, top_head[k][4:0]};
+    if (engine_delay[3]) top_held <= top_item;
   end
 
   // FINAL STAGE
@@ -266,18 +269,22 @@ module ofu_sort
 
   // KIND FROM TAG
   // Slots 0 to 3 are fused, 4 to 9 barrel and 10 to 15 endcap, and an invalid record is zero.
-  function automatic logic [1:0] slot_kind(input item_t item);
-    if (!item[35])               return 2'd0;
-    else if (item[3:0] >= 4'd12) return TYPE_FUSED;
-    else if (item[3:0] >= 4'd6)  return TYPE_BARREL;
-    else                         return TYPE_ENDCAP;
+  function automatic logic [1:0] slot_kind(input logic valid, input logic [3:0] tag);
+    if (!valid)              return 2'd0;
+    else if (tag >= 4'd12)   return TYPE_FUSED;
+    else if (tag >= 4'd6)    return TYPE_BARREL;
+    else                     return TYPE_ENDCAP;
   endfunction
+
+  logic [3:0][31:0] final_muons;
+
+  for (genvar k = 0; k < 4; k++) begin : muon
+    assign final_muons[k] = {final_top[k][35:7], slot_kind(final_top[k][35], final_top[k][3:0]), final_top[k][4]};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) muons <= '0;
-    else if (engine_delay[6])
-      for (int k = 0; k < 4; k++)
-        muons[k] <= {final_top[k][35:7], slot_kind(final_top[k]), final_top[k][4]};
+    else if (engine_delay[6]) muons <= final_muons;
   end
 
 endmodule
