@@ -14,9 +14,13 @@ module merger
 
   // LAYER 1
   // The lower item of each pair is dropped, and the four survivors form a
-  // bitonic sequence for the two layers below.
+  // bitonic sequence for the two layers below. The compare is the borrow of a
+  // subtraction, as in sort_exchange, to keep it on one carry chain.
   for (genvar i = 0; i < 4; i++) begin : keep_higher
-    assign layer1[i] = (item_key(second[3-i]) > item_key(first[i])) ? second[3-i] : first[i];
+    logic [14:0] difference;
+
+    assign difference = {1'b0, item_key(first[i])} - {1'b0, item_key(second[3-i])};
+    assign layer1[i]  = difference[14] ? second[3-i] : first[i];
   end
 
   // LAYER 2

@@ -89,14 +89,26 @@ module ofu_sort
     localparam logic ENDCAP = copy >= 2;
 
     logic [6:0]  read_index;
+    logic        clear;
     logic [23:0] candidate;
-    logic        candidate_used;
 
+    // The clear of an invalid or used candidate is registered with the read index,
+    // because it drives the reset of every flip-flop of the item. On the strobe tick
+    // it comes from the inputs, which candidates_held captures on that tick.
     always_ff @(posedge clk) begin
       case (step)
-        2'd1:    read_index <= cand_pt(candidates[3 * copy + 1]);
-        2'd2:    read_index <= cand_pt(candidates[3 * copy + 2]);
-        default: read_index <= cand_pt(candidates[3 * copy]);
+        2'd1: begin
+          read_index <= cand_pt(candidates[3 * copy + 1]);
+          clear      <= !cand_valid(candidates_held[3 * copy + 1]) || used_held[3 * copy + 1];
+        end
+        2'd2: begin
+          read_index <= cand_pt(candidates[3 * copy + 2]);
+          clear      <= !cand_valid(candidates_held[3 * copy + 2]) || used_held[3 * copy + 2];
+        end
+        default: begin
+          read_index <= cand_pt(candidates[3 * copy]);
+          clear      <= !cand_valid(candidates[3 * copy]) || used[3 * copy];
+        end
       endcase
     end
 
@@ -122,16 +134,16 @@ module ofu_sort
 
     always_comb begin
       case (read_step)
-        2'd1:    {candidate, candidate_used} = {candidates_held[3 * copy + 1], used_held[3 * copy + 1]};
-        2'd2:    {candidate, candidate_used} = {candidates_held[3 * copy + 2], used_held[3 * copy + 2]};
-        default: {candidate, candidate_used} = {candidates_held[3 * copy], used_held[3 * copy]};
+        2'd1:    candidate = candidates_held[3 * copy + 1];
+        2'd2:    candidate = candidates_held[3 * copy + 2];
+        default: candidate = candidates_held[3 * copy];
       endcase
     end
 
     // An invalid or used candidate clears its item through the flip-flop reset instead of a
     // gate on the table read. The tag of slot 4 + 3 * copy + read_step is 11 - 3 * copy - read_step.
     always_ff @(posedge clk) begin
-      if (!cand_valid(candidate) || candidate_used)
+      if (clear)
         group_items[copy] <= {32'd0, 4'(11 - 3 * copy) - {2'd0, read_step}};
       else
         group_items[copy] <= {1'b1, read_data[copy], 6'd0, cand_eta(candidate), cand_phi(candidate),
