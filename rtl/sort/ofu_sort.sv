@@ -61,7 +61,8 @@ module ofu_sort
   // LOOKUP STEP
   // Each table has two copies, and each copy reads one candidate per tick, so
   // the twelve lookups of a crossing take the three ticks of its strobe window.
-  // The read index is registered to keep the step select out of the read path.
+  // The table takes the read index on the clock edge, so the step select stays
+  // out of the read path.
   logic [1:0]        step, read_step;
   logic [11:0][23:0] candidates_held;
   logic [11:0]       used_held;
@@ -82,8 +83,9 @@ module ofu_sort
 
   // UNPAIRED PT TABLES
   // The kind field stays zero on the sort path and is restored from the tag at the output.
-  logic [3:0][8:0] read_data;
-  item_t [3:0]     group_items;
+  logic [3:0][8:0] read_data, forward_data, group_forward_data;
+  logic [3:0]      forward, group_forward;
+  item_t [3:0]     group_items, group_sort;
 
   for (genvar copy = 0; copy < 4; copy++) begin : table_copy
     localparam logic ENDCAP = copy >= 2;
@@ -95,40 +97,43 @@ module ofu_sort
     // The clear of an invalid or used candidate is registered with the read index,
     // because it drives the reset of every flip-flop of the item. On the strobe tick
     // it comes from the inputs, which candidates_held captures on that tick.
+    always_comb begin
+      case (step)
+        2'd1:    read_index = cand_pt(candidates[3 * copy + 1]);
+        2'd2:    read_index = cand_pt(candidates[3 * copy + 2]);
+        default: read_index = cand_pt(candidates[3 * copy]);
+      endcase
+    end
+
     always_ff @(posedge clk) begin
       case (step)
-        2'd1: begin
-          read_index <= cand_pt(candidates[3 * copy + 1]);
-          clear      <= !cand_valid(candidates_held[3 * copy + 1]) || used_held[3 * copy + 1];
-        end
-        2'd2: begin
-          read_index <= cand_pt(candidates[3 * copy + 2]);
-          clear      <= !cand_valid(candidates_held[3 * copy + 2]) || used_held[3 * copy + 2];
-        end
-        default: begin
-          read_index <= cand_pt(candidates[3 * copy]);
-          clear      <= !cand_valid(candidates[3 * copy]) || used[3 * copy];
-        end
+        2'd1:    clear <= !cand_valid(candidates_held[3 * copy + 1]) || used_held[3 * copy + 1];
+        2'd2:    clear <= !cand_valid(candidates_held[3 * copy + 2]) || used_held[3 * copy + 2];
+        default: clear <= !cand_valid(candidates[3 * copy]) || used[3 * copy];
       endcase
     end
 
     if (ENDCAP) begin : endcap
       pt_table #(.TABLE_FILE(ENDCAP_TABLE_FILE)) lookup (
-        .clk         (clk),
-        .write       (table_write && table_endcap),
-        .write_index (table_index),
-        .write_data  (table_data),
-        .read_index  (read_index),
-        .read_data   (read_data[copy])
+        .clk          (clk),
+        .write        (table_write && table_endcap),
+        .write_index  (table_index),
+        .write_data   (table_data),
+        .read_index   (read_index),
+        .read_data    (read_data[copy]),
+        .forward      (forward[copy]),
+        .forward_data (forward_data[copy])
       );
     end else begin : barrel
       pt_table #(.TABLE_FILE(BARREL_TABLE_FILE)) lookup (
-        .clk         (clk),
-        .write       (table_write && !table_endcap),
-        .write_index (table_index),
-        .write_data  (table_data),
-        .read_index  (read_index),
-        .read_data   (read_data[copy])
+        .clk          (clk),
+        .write        (table_write && !table_endcap),
+        .write_index  (table_index),
+        .write_data   (table_data),
+        .read_index   (read_index),
+        .read_data    (read_data[copy]),
+        .forward      (forward[copy]),
+        .forward_data (forward_data[copy])
       );
     end
 
@@ -149,7 +154,15 @@ module ofu_sort
         group_items[copy] <= {1'b1, read_data[copy], 6'd0, cand_eta(candidate), cand_phi(candidate),
                               cand_charge(candidate), 2'd0, cand_quality(candidate),
                               4'(11 - 3 * copy) - {2'd0, read_step}};
+      group_forward[copy]      <= forward[copy] && !clear;
+      group_forward_data[copy] <= forward_data[copy];
     end
+
+    // The forwarded entry is selected after the item register, because the block
+    // RAM output has no time left for a select ahead of it.
+    assign group_sort[copy] = group_forward[copy]
+                            ? {group_items[copy][35], group_forward_data[copy], group_items[copy][25:0]}
+                            : group_items[copy];
   end
 
   // PRE-SORT
@@ -164,7 +177,7 @@ module ofu_sort
 
   sorter4 #(.PIPELINE(3'b111)) sorter_candidates (
     .clk    (clk),
-    .items  (group_items),
+    .items  (group_sort),
     .sorted (group_sorted)
   );
 
