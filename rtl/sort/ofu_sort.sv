@@ -29,11 +29,12 @@ module ofu_sort
   // Tick m is the match strobe and tick E the engine strobe (m + 20). Every
   // compare-exchange layer takes one tick, and the candidate sorter and merger
   // are each shared by the groups of one crossing.
-  //   m           pair attributes into the pair queue
+  //   m           pair indexes held
   //   m to m+2    table indexes, one candidate per table copy per tick
+  //   m+1, m+2    pair attributes into the pair queue
   //   m+1 to m+3  table reads, group s (candidates s, 3+s, 6+s, 9+s) at m+1+s
-  //   m+2 to m+4  group s into the candidate sorter at m+2+s
-  //   m+5 to m+7  sorted group s at m+5+s
+  //   m+3 to m+5  group s into the candidate sorter at m+3+s
+  //   m+6 to m+8  sorted group s at m+6+s
   //   m+7         merger on groups 0 and 1
   //   m+11        merger on that result and group 2
   //   m+14        candidate top four into the top queue
@@ -83,9 +84,9 @@ module ofu_sort
 
   // UNPAIRED PT TABLES
   // The kind field stays zero on the sort path and is restored from the tag at the output.
-  logic [3:0][8:0] read_data, forward_data, group_forward_data;
-  logic [3:0]      forward, group_forward;
-  item_t [3:0]     group_items, group_sort;
+  logic [3:0][8:0] read_data, forward_data;
+  logic [3:0]      forward;
+  item_t [3:0]     group_items;
 
   for (genvar copy = 0; copy < 4; copy++) begin : table_copy
     localparam logic ENDCAP = copy >= 2;
@@ -145,49 +146,56 @@ module ofu_sort
       endcase
     end
 
-    // An invalid or used candidate clears its item through the flip-flop reset instead of a
-    // gate on the table read. The tag of slot 4 + 3 * copy + read_step is 11 - 3 * copy - read_step.
+    // ITEM
+    // The block RAM output goes straight into a flip-flop, and the fields of the
+    // candidate wait one tick beside it. A write on the read edge is forwarded
+    // into the item. An invalid or used candidate clears its item through the
+    // flip-flop reset instead of a gate on the table read. The tag of slot
+    // 4 + 3 * copy + step is 11 - 3 * copy - step.
+    logic [8:0]  pt, pt_forward;
+    logic        pt_forwarded, item_clear;
+    logic [13:0] fields;
+    logic [3:0]  tag;
+
     always_ff @(posedge clk) begin
-      if (clear)
-        group_items[copy] <= {32'd0, 4'(11 - 3 * copy) - {2'd0, read_step}};
-      else
-        group_items[copy] <= {1'b1, read_data[copy], 6'd0, cand_eta(candidate), cand_phi(candidate),
-                              cand_charge(candidate), 2'd0, cand_quality(candidate),
-                              4'(11 - 3 * copy) - {2'd0, read_step}};
-      group_forward[copy]      <= forward[copy] && !clear;
-      group_forward_data[copy] <= forward_data[copy];
+      pt           <= read_data[copy];
+      pt_forwarded <= forward[copy];
+      pt_forward   <= forward_data[copy];
+      item_clear   <= clear;
+      fields       <= {cand_eta(candidate), cand_phi(candidate), cand_charge(candidate), cand_quality(candidate)};
+      tag          <= 4'(11 - 3 * copy) - {2'd0, read_step};
     end
 
-    // The forwarded entry is selected after the item register, because the block
-    // RAM output has no time left for a select ahead of it.
-    assign group_sort[copy] = group_forward[copy]
-                            ? {group_items[copy][35], group_forward_data[copy], group_items[copy][25:0]}
-                            : group_items[copy];
+    always_ff @(posedge clk) begin
+      if (item_clear)
+        group_items[copy] <= {32'd0, tag};
+      else
+        group_items[copy] <= {1'b1, pt_forwarded ? pt_forward : pt, 6'd0, fields[13:1], 2'd0, fields[0], tag};
+    end
   end
 
   // PRE-SORT
   // One sorter takes the three groups of a crossing on successive ticks, and one
-  // merger runs twice per crossing, on ticks m+7 and m+11. The merger operands
-  // are registered, so their selects stay out of the compare paths. Match strobes
-  // must come a multiple of three ticks apart, or the operand loads of one
-  // crossing meet those of the next.
+  // merger runs twice per crossing, on ticks m+7 and m+11. Match strobes must
+  // come a multiple of three ticks apart, or the operand loads of one crossing
+  // meet those of the next.
   item_t [3:0] group_sorted;
   item_t [3:0] merge_first, merge_second, group_last;
   item_t [3:0] candidate_top;
 
   sorter4 #(.PIPELINE(3'b111)) sorter_candidates (
     .clk    (clk),
-    .items  (group_sort),
+    .items  (group_items),
     .sorted (group_sorted)
   );
 
   always_ff @(posedge clk) begin
-    if (match_delay[5])       merge_first  <= group_sorted;
-    else if (match_delay[10]) merge_first  <= candidate_top;
-    if (match_delay[6])       merge_second <= group_sorted;
-    else if (match_delay[10]) merge_second <= group_last;
-    if (match_delay[7])       group_last   <= group_sorted;
+    if (match_delay[6])       merge_first <= group_sorted;
+    else if (match_delay[10]) merge_first <= candidate_top;
+    if (match_delay[8])       group_last  <= group_sorted;
   end
+
+  assign merge_second = match_delay[11] ? group_last : group_sorted;
 
   merger #(.PIPELINE(3'b111)) merge_candidates (
     .clk    (clk),
@@ -198,7 +206,8 @@ module ofu_sort
 
   // CROSSING QUEUES
   // Each queue is written once per match strobe and read once per engine
-  // strobe, in order. Sixteen entries cost no more distributed RAM than four,
+  // strobe, in order. The pair queue is written in two halves on ticks m+1 and
+  // m+2. Sixteen entries cost no more distributed RAM than four,
   // and they let the engine strobe come 12 to 48 ticks after the match strobe
   // without reading a stale or overwritten entry.
   typedef struct packed {
@@ -212,31 +221,55 @@ module ofu_sort
   // A candidate item is stored without its displacement and kind, which are zero.
   typedef logic [27:0] entry_t;
 
-  pair_t  [3:0] pair_queue [16];
+  pair_t  [1:0] pair_queue_low [16];    // pairs 0 and 1
+  pair_t  [1:0] pair_queue_high [16];   // pairs 2 and 3
   entry_t [3:0] top_queue [16];
-  pair_t  [3:0] pair_attributes, pair_head;
+  pair_t  [1:0] pair_attributes;
+  pair_t  [3:0] pair_head;
   entry_t [3:0] top_entry, top_head;
-  logic  [3:0] pair_write_pointer, pair_read_pointer, top_write_pointer, top_read_pointer;
+  logic   [3:0] pair_write_pointer, pair_read_pointer, top_write_pointer, top_read_pointer;
+  logic   [3:0] pair_entry;
 
-  for (genvar k = 0; k < 4; k++) begin : pair
+  // PAIR ATTRIBUTES
+  // Two selects serve the four pairs, pairs 0 and 1 on tick m+1 and pairs 2 and 3
+  // on tick m+2, from the candidates held at the strobe. The pair indexes of each
+  // tick are registered ahead of it.
+  logic [1:0]      pair_valid_next, pair_valid_now;
+  logic [1:0][2:0] pair_barrel_next, pair_barrel_now, pair_endcap_next, pair_endcap_now;
+
+  always_ff @(posedge clk) begin
+    if (match_strobe) begin
+      {pair_valid_next, pair_valid_now}   <= pair_valid;
+      {pair_barrel_next, pair_barrel_now} <= pair_barrel;
+      {pair_endcap_next, pair_endcap_now} <= pair_endcap;
+      pair_entry                          <= pair_write_pointer;
+    end else begin
+      pair_valid_now  <= pair_valid_next;
+      pair_barrel_now <= pair_barrel_next;
+      pair_endcap_now <= pair_endcap_next;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : pair
     logic [23:0] barrel, endcap;
 
     always_comb begin
       barrel = '0;
       endcap = '0;
       for (int i = 0; i < 6; i++) begin
-        if (pair_barrel[k] == 3'(i)) barrel = candidates[i];
-        if (pair_endcap[k] == 3'(i)) endcap = candidates[6 + i];
+        if (pair_barrel_now[h] == 3'(i)) barrel = candidates_held[i];
+        if (pair_endcap_now[h] == 3'(i)) endcap = candidates_held[6 + i];
       end
     end
 
-    assign pair_attributes[k] = {pair_valid[k], cand_eta(barrel), cand_phi(barrel), cand_charge(barrel),
+    assign pair_attributes[h] = {pair_valid_now[h], cand_eta(barrel), cand_phi(barrel), cand_charge(barrel),
                                  cand_quality(barrel) & cand_quality(endcap)};
   end
 
   always_ff @(posedge clk) begin
-    if (match_strobe)    pair_queue[pair_write_pointer] <= pair_attributes;
-    if (match_delay[14]) top_queue[top_write_pointer]   <= top_entry;
+    if (match_delay[1])  pair_queue_low[pair_entry]   <= pair_attributes;
+    if (match_delay[2])  pair_queue_high[pair_entry]  <= pair_attributes;
+    if (match_delay[14]) top_queue[top_write_pointer] <= top_entry;
     if (rst) begin
       pair_write_pointer <= '0;
       pair_read_pointer  <= '0;
@@ -257,7 +290,7 @@ module ofu_sort
     assign top_item[k]  = {top_head[k][27:18], 6'd0, top_head[k][17:5], 2'd0, top_head[k][4:0]};
   end
 
-  assign pair_head = pair_queue[pair_read_pointer];
+  assign pair_head = {pair_queue_high[pair_read_pointer], pair_queue_low[pair_read_pointer]};
   assign top_head  = top_queue[top_read_pointer];
 
   // FUSED ITEMS
