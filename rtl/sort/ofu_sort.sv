@@ -27,13 +27,16 @@ module ofu_sort
 );
 
   // Tick m is the match strobe and tick E the engine strobe (m + 20). Every
-  // stage holds one crossing for three ticks, and every compare-exchange layer
-  // takes one tick.
-  //   m           pair attributes into the pair queue
+  // compare-exchange layer takes one tick, and the candidate sorter and merger
+  // are each shared by the groups of one crossing.
+  //   m           pair indexes held
   //   m to m+2    table indexes, one candidate per table copy per tick
-  //   m+1 to m+3  table reads
-  //   m+4         capture of the twelve candidate items
-  //   m+5 to m+13 pre-sort, nine layers
+  //   m+1, m+2    pair attributes into the pair queue
+  //   m+1 to m+3  table reads, group s (candidates s, 3+s, 6+s, 9+s) at m+1+s
+  //   m+3 to m+5  group s into the candidate sorter at m+3+s
+  //   m+6 to m+8  sorted group s at m+6+s
+  //   m+7         merger on groups 0 and 1
+  //   m+11        merger on that result and group 2
   //   m+14        candidate top four into the top queue
   //   E           engine outputs and pair queue head into the fused records
   //   E+1 to E+3  sorter on the fused records
@@ -59,8 +62,9 @@ module ofu_sort
   // LOOKUP STEP
   // Each table has two copies, and each copy reads one candidate per tick, so
   // the twelve lookups of a crossing take the three ticks of its strobe window.
-  // The read index is registered to keep the step select out of the read path.
-  logic [1:0]        step;
+  // The table takes the read index on the clock edge, so the step select stays
+  // out of the read path.
+  logic [1:0]        step, read_step;
   logic [11:0][23:0] candidates_held;
   logic [11:0]       used_held;
 
@@ -71,6 +75,7 @@ module ofu_sort
   end
 
   always_ff @(posedge clk) begin
+    read_step <= step;
     if (match_strobe) begin
       candidates_held <= candidates;
       used_held       <= used;
@@ -78,105 +83,131 @@ module ofu_sort
   end
 
   // UNPAIRED PT TABLES
-  logic [3:0][8:0] read_data;
-  item_t [11:0]    looked_up;
-
-  function automatic item_t unpaired_item(input logic [23:0] candidate, input logic [8:0] pt, input int slot);
-    logic [1:0] kind;
-    kind = (slot < 10) ? TYPE_BARREL : TYPE_ENDCAP;
-    return {1'b1, pt, 6'd0, cand_eta(candidate), cand_phi(candidate), cand_charge(candidate),
-            kind, cand_quality(candidate), 4'(15 - slot)};
-  endfunction
+  // The kind field stays zero on the sort path and is restored from the tag at the output.
+  logic [3:0][8:0] read_data, forward_data;
+  logic [3:0]      forward;
+  item_t [3:0]     group_items;
 
   for (genvar copy = 0; copy < 4; copy++) begin : table_copy
     localparam logic ENDCAP = copy >= 2;
 
-    logic [6:0] read_index;
+    logic [6:0]  read_index;
+    logic        clear;
+    logic [23:0] candidate;
+
+    // The clear of an invalid or used candidate is registered with the read index,
+    // because it drives the reset of every flip-flop of the item. On the strobe tick
+    // it comes from the inputs, which candidates_held captures on that tick.
+    always_comb begin
+      case (step)
+        2'd1:    read_index = cand_pt(candidates[3 * copy + 1]);
+        2'd2:    read_index = cand_pt(candidates[3 * copy + 2]);
+        default: read_index = cand_pt(candidates[3 * copy]);
+      endcase
+    end
 
     always_ff @(posedge clk) begin
       case (step)
-        2'd1:    read_index <= cand_pt(candidates[3 * copy + 1]);
-        2'd2:    read_index <= cand_pt(candidates[3 * copy + 2]);
-        default: read_index <= cand_pt(candidates[3 * copy]);
+        2'd1:    clear <= !cand_valid(candidates_held[3 * copy + 1]) || used_held[3 * copy + 1];
+        2'd2:    clear <= !cand_valid(candidates_held[3 * copy + 2]) || used_held[3 * copy + 2];
+        default: clear <= !cand_valid(candidates[3 * copy]) || used[3 * copy];
       endcase
     end
 
     if (ENDCAP) begin : endcap
       pt_table #(.TABLE_FILE(ENDCAP_TABLE_FILE)) lookup (
-        .clk         (clk),
-        .write       (table_write && table_endcap),
-        .write_index (table_index),
-        .write_data  (table_data),
-        .read_index  (read_index),
-        .read_data   (read_data[copy])
+        .clk          (clk),
+        .write        (table_write && table_endcap),
+        .write_index  (table_index),
+        .write_data   (table_data),
+        .read_index   (read_index),
+        .read_data    (read_data[copy]),
+        .forward      (forward[copy]),
+        .forward_data (forward_data[copy])
       );
     end else begin : barrel
       pt_table #(.TABLE_FILE(BARREL_TABLE_FILE)) lookup (
-        .clk         (clk),
-        .write       (table_write && !table_endcap),
-        .write_index (table_index),
-        .write_data  (table_data),
-        .read_index  (read_index),
-        .read_data   (read_data[copy])
+        .clk          (clk),
+        .write        (table_write && !table_endcap),
+        .write_index  (table_index),
+        .write_data   (table_data),
+        .read_index   (read_index),
+        .read_data    (read_data[copy]),
+        .forward      (forward[copy]),
+        .forward_data (forward_data[copy])
       );
     end
 
-    for (genvar s = 0; s < 3; s++) begin : candidate_item
-      localparam int INDEX = 3 * copy + s;
+    always_comb begin
+      case (read_step)
+        2'd1:    candidate = candidates_held[3 * copy + 1];
+        2'd2:    candidate = candidates_held[3 * copy + 2];
+        default: candidate = candidates_held[3 * copy];
+      endcase
+    end
 
-      // An invalid or used candidate clears its item through the flip-flop reset instead of a
-      // gate on the table read.
-      always_ff @(posedge clk) begin
-        if (match_delay[s + 1] && (!cand_valid(candidates_held[INDEX]) || used_held[INDEX]))
-          looked_up[INDEX] <= {32'd0, 4'(15 - (4 + INDEX))};
-        else if (match_delay[s + 1])
-          looked_up[INDEX] <= unpaired_item(candidates_held[INDEX], read_data[copy], 4 + INDEX);
-      end
+    // ITEM
+    // The block RAM output goes straight into a flip-flop, and the fields of the
+    // candidate wait one tick beside it. A write on the read edge is forwarded
+    // into the item. An invalid or used candidate clears its item through the
+    // flip-flop reset instead of a gate on the table read. The tag of slot
+    // 4 + 3 * copy + step is 11 - 3 * copy - step.
+    logic [8:0]  pt, pt_forward;
+    logic        pt_forwarded, item_clear;
+    logic [13:0] fields;
+    logic [3:0]  tag;
+
+    always_ff @(posedge clk) begin
+      pt           <= read_data[copy];
+      pt_forwarded <= forward[copy];
+      pt_forward   <= forward_data[copy];
+      item_clear   <= clear;
+      fields       <= {cand_eta(candidate), cand_phi(candidate), cand_charge(candidate), cand_quality(candidate)};
+      tag          <= 4'(11 - 3 * copy) - {2'd0, read_step};
+    end
+
+    always_ff @(posedge clk) begin
+      if (item_clear)
+        group_items[copy] <= {32'd0, tag};
+      else
+        group_items[copy] <= {1'b1, pt_forwarded ? pt_forward : pt, 6'd0, fields[13:1], 2'd0, fields[0], tag};
     end
   end
 
   // PRE-SORT
-  item_t [11:0]     captured;
-  item_t [2:0][3:0] group_sorted;
-  item_t [3:0]      group_late;
-  item_t [3:0]      first_merged;
-  item_t [3:0]      candidate_top;
+  // One sorter takes the three groups of a crossing on successive ticks, and one
+  // merger runs twice per crossing, on ticks m+7 and m+11. Match strobes must
+  // come a multiple of three ticks apart, or the operand loads of one crossing
+  // meet those of the next.
+  item_t [3:0] group_sorted;
+  item_t [3:0] merge_first, merge_second, group_last;
+  item_t [3:0] candidate_top;
 
-  always_ff @(posedge clk) begin
-    if (match_delay[4]) captured <= looked_up;
-  end
-
-  for (genvar g = 0; g < 3; g++) begin : group
-    sorter4 #(.PIPELINE(3'b111)) sorter (
-      .clk    (clk),
-      .items  (captured[4 * g +: 4]),
-      .sorted (group_sorted[g])
-    );
-  end
-
-  merger #(.PIPELINE(3'b111)) merge_first (
+  sorter4 #(.PIPELINE(3'b111)) sorter_candidates (
     .clk    (clk),
-    .first  (group_sorted[0]),
-    .second (group_sorted[1]),
-    .top    (first_merged)
+    .items  (group_items),
+    .sorted (group_sorted)
   );
 
-  // Group 2 is held back by one crossing window, from m+11 to m+13, to meet
-  // the output of merge_first.
   always_ff @(posedge clk) begin
-    if (match_delay[10]) group_late <= group_sorted[2];
+    if (match_delay[6])       merge_first <= group_sorted;
+    else if (match_delay[10]) merge_first <= candidate_top;
+    if (match_delay[8])       group_last  <= group_sorted;
   end
 
-  merger #(.PIPELINE(3'b111)) merge_second (
+  assign merge_second = match_delay[11] ? group_last : group_sorted;
+
+  merger #(.PIPELINE(3'b111)) merge_candidates (
     .clk    (clk),
-    .first  (first_merged),
-    .second (group_late),
+    .first  (merge_first),
+    .second (merge_second),
     .top    (candidate_top)
   );
 
   // CROSSING QUEUES
   // Each queue is written once per match strobe and read once per engine
-  // strobe, in order. Sixteen entries cost no more distributed RAM than four,
+  // strobe, in order. The pair queue is written in two halves on ticks m+1 and
+  // m+2. Sixteen entries cost no more distributed RAM than four,
   // and they let the engine strobe come 12 to 48 ticks after the match strobe
   // without reading a stale or overwritten entry.
   typedef struct packed {
@@ -187,31 +218,58 @@ module ofu_sort
     logic       quality;                 // AND of both qualities
   } pair_t;
 
-  pair_t [3:0] pair_queue [16];
-  item_t [3:0] top_queue [16];
-  pair_t [3:0] pair_attributes, pair_head;
-  item_t [3:0] top_head;
-  logic  [3:0] pair_write_pointer, pair_read_pointer, top_write_pointer, top_read_pointer;
+  // A candidate item is stored without its displacement and kind, which are zero.
+  typedef logic [27:0] entry_t;
 
-  for (genvar k = 0; k < 4; k++) begin : pair
+  pair_t  [1:0] pair_queue_low [16];    // pairs 0 and 1
+  pair_t  [1:0] pair_queue_high [16];   // pairs 2 and 3
+  entry_t [3:0] top_queue [16];
+  pair_t  [1:0] pair_attributes;
+  pair_t  [3:0] pair_head;
+  entry_t [3:0] top_entry, top_head;
+  logic   [3:0] pair_write_pointer, pair_read_pointer, top_write_pointer, top_read_pointer;
+  logic   [3:0] pair_entry;
+
+  // PAIR ATTRIBUTES
+  // Two selects serve the four pairs, pairs 0 and 1 on tick m+1 and pairs 2 and 3
+  // on tick m+2, from the candidates held at the strobe. The pair indexes of each
+  // tick are registered ahead of it.
+  logic [1:0]      pair_valid_next, pair_valid_now;
+  logic [1:0][2:0] pair_barrel_next, pair_barrel_now, pair_endcap_next, pair_endcap_now;
+
+  always_ff @(posedge clk) begin
+    if (match_strobe) begin
+      {pair_valid_next, pair_valid_now}   <= pair_valid;
+      {pair_barrel_next, pair_barrel_now} <= pair_barrel;
+      {pair_endcap_next, pair_endcap_now} <= pair_endcap;
+      pair_entry                          <= pair_write_pointer;
+    end else begin
+      pair_valid_now  <= pair_valid_next;
+      pair_barrel_now <= pair_barrel_next;
+      pair_endcap_now <= pair_endcap_next;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : pair
     logic [23:0] barrel, endcap;
 
     always_comb begin
       barrel = '0;
       endcap = '0;
       for (int i = 0; i < 6; i++) begin
-        if (pair_barrel[k] == 3'(i)) barrel = candidates[i];
-        if (pair_endcap[k] == 3'(i)) endcap = candidates[6 + i];
+        if (pair_barrel_now[h] == 3'(i)) barrel = candidates_held[i];
+        if (pair_endcap_now[h] == 3'(i)) endcap = candidates_held[6 + i];
       end
     end
 
-    assign pair_attributes[k] = {pair_valid[k], cand_eta(barrel), cand_phi(barrel), cand_charge(barrel),
+    assign pair_attributes[h] = {pair_valid_now[h], cand_eta(barrel), cand_phi(barrel), cand_charge(barrel),
                                  cand_quality(barrel) & cand_quality(endcap)};
   end
 
   always_ff @(posedge clk) begin
-    if (match_strobe)    pair_queue[pair_write_pointer] <= pair_attributes;
-    if (match_delay[14]) top_queue[top_write_pointer]   <= candidate_top;
+    if (match_delay[1])  pair_queue_low[pair_entry]   <= pair_attributes;
+    if (match_delay[2])  pair_queue_high[pair_entry]  <= pair_attributes;
+    if (match_delay[14]) top_queue[top_write_pointer] <= top_entry;
     if (rst) begin
       pair_write_pointer <= '0;
       pair_read_pointer  <= '0;
@@ -225,7 +283,14 @@ module ofu_sort
     end
   end
 
-  assign pair_head = pair_queue[pair_read_pointer];
+  item_t [3:0] top_item;
+
+  for (genvar k = 0; k < 4; k++) begin : entry
+    assign top_entry[k] = {candidate_top[k][35:26], candidate_top[k][19:7], candidate_top[k][4:0]};
+    assign top_item[k]  = {top_head[k][27:18], 6'd0, top_head[k][17:5], 2'd0, top_head[k][4:0]};
+  end
+
+  assign pair_head = {pair_queue_high[pair_read_pointer], pair_queue_low[pair_read_pointer]};
   assign top_head  = top_queue[top_read_pointer];
 
   // FUSED ITEMS
@@ -237,10 +302,10 @@ module ofu_sort
       for (int k = 0; k < 4; k++)
         fused[k] <= (engine_valid[k] && pair_head[k].valid)
                   ? {1'b1, engine_pt[k], engine_displacement[k], pair_head[k].eta, pair_head[k].phi,
-                     pair_head[k].charge, TYPE_FUSED, pair_head[k].quality, 4'(15 - k)}
+                     pair_head[k].charge, 2'd0, pair_head[k].quality, 4'(15 - k)}
                   : {32'd0, 4'(15 - k)};
     end
-    if (engine_delay[3]) top_held <= top_head;
+    if (engine_delay[3]) top_held <= top_item;
   end
 
   // FINAL STAGE
@@ -260,10 +325,24 @@ module ofu_sort
     .top    (final_top)
   );
 
+  // KIND FROM TAG
+  // Slots 0 to 3 are fused, 4 to 9 barrel and 10 to 15 endcap, and an invalid record is zero.
+  function automatic logic [1:0] slot_kind(input logic valid, input logic [3:0] tag);
+    if (!valid)              return 2'd0;
+    else if (tag >= 4'd12)   return TYPE_FUSED;
+    else if (tag >= 4'd6)    return TYPE_BARREL;
+    else                     return TYPE_ENDCAP;
+  endfunction
+
+  logic [3:0][31:0] final_muons;
+
+  for (genvar k = 0; k < 4; k++) begin : muon
+    assign final_muons[k] = {final_top[k][35:7], slot_kind(final_top[k][35], final_top[k][3:0]), final_top[k][4]};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) muons <= '0;
-    else if (engine_delay[6])
-      muons <= {final_top[3][35:4], final_top[2][35:4], final_top[1][35:4], final_top[0][35:4]};
+    else if (engine_delay[6]) muons <= final_muons;
   end
 
 endmodule
