@@ -718,7 +718,7 @@ Multiplier ``n`` of a layer forms product ``q = first(phase) + n`` of the curren
      - 28
      - 112 for four engines
 
-The weight bandwidth of 103 weights per tick is what sets the EBR count, not the capacity (each EBR holds 96 of its 512 words). The plan's figure of 23 EBR per engine assumed one memory for all layers and no biases. Separate address streams per layer round each layer up to whole blocks, and the 16-bit biases add 96, 48 and 16 bits per phase. With 28 per engine the device holds 112 + 28 + 18 + 4 + 12 = 174 of its 208 EBR. The eleventh feature adds 16 products to layer 1 (176 in all, 59 per phase), which gives 16 EBR for layer 1 and 29 per engine.
+The weight bandwidth of 103 weights per tick is what sets the EBR count, not the capacity (each EBR holds 96 of its 512 words). The plan's figure of 23 EBR per engine assumed one memory for all layers and no biases. Separate address streams per layer round each layer up to whole blocks, and the 16-bit biases add 96, 48 and 16 bits per phase. With 28 per engine, and 4 for the unpaired pt tables of the sort, the device holds 112 + 28 + 18 + 4 + 12 + 4 = 178 of its 208 EBR. The eleventh feature adds 16 products to layer 1 (176 in all, 59 per phase), which gives 16 EBR for layer 1 and 29 per engine.
 
 Weight memory layout
 ~~~~~~~~~~~~~~~~~~~~
@@ -800,11 +800,11 @@ Merge and sort
 
 There are sixteen slots. Slots 0 to 3 hold the fused muons of pair slots 0 to 3. Slots 4 to 15 hold the candidates, barrel 0 to 5 in slots 4 to 9 and endcap 0 to 5 in slots 10 to 15. A used, empty or masked candidate and a pair slot without a pair are invalid, and an invalid slot's record is zero.
 
-An unpaired candidate's pt on the regressed scale comes from a host-written 128-entry table (one for barrel, one for endcap) indexed by its pt code. The tables start from ``unpaired_pt`` of the default weight file.
+An unpaired candidate's pt on the regressed scale comes from a host-written 128-entry table (one for barrel, one for endcap) indexed by its pt code. The tables start from ``unpaired_pt`` of the default weight file. Each table is held twice, in one DP16KD per copy, and each copy reads one candidate per tick, so the twelve lookups of a crossing take the three ticks of its strobe window. A host write to the entry that a copy reads on the same edge is forwarded to the item, because the block RAM leaves that read undefined.
 
 The sort key of a slot is ``{valid, pt, 15 - slot}``, 14 bits, with valid as the most significant bit. Keys are unique, so the order is total. An invalid slot never displaces a valid muon, and ties in pt go to the lower slot, which puts fused muons ahead of candidates. The four slots with the highest keys become muons 0 to 3 in descending key order. When fewer than four slots are valid, the remaining records are zero.
 
-The network is data independent. The twelve candidate slots are reduced to a sorted top four while the engines run, with three 4-key sorters (slots 4 to 7, 8 to 11, 12 to 15) and two pruned (4,4) mergers. When the engines answer, a 4-key sorter on the fused slots and one pruned (4,4) merger against the candidate top four give the final four. Every compare-exchange carries the full 32-bit record with its key. Each block and the whole 16-to-4 network are proved by the zero-one principle with all 0-1 inputs (2^16 for the whole network), in the model and in RTL simulation.
+The network is data independent. The twelve candidate slots are reduced to a sorted top four while the engines run, with one 4-key sorter and one pruned (4,4) merger. On each of the three lookup ticks the four table copies give a group of four slots (candidates ``s``, ``3 + s``, ``6 + s`` and ``9 + s`` on tick ``s``), and the sorter takes the three groups on successive ticks. Because the keys are unique, the top four do not depend on how the slots are grouped. The sorter is busy on every tick, so match strobes must be a multiple of three ticks apart, which the crossing timing guarantees. When the engines answer, a 4-key sorter on the fused slots and one pruned (4,4) merger against the candidate top four give the final four. Every compare-exchange carries the full 32-bit record with its key. Each block and the whole 16-to-4 network are proved by the zero-one principle with all 0-1 inputs (2^16 for the whole network), in the model and in RTL simulation.
 
 .. list-table:: Sort blocks, descending, ``(i, j)`` puts the higher key in ``i``
    :header-rows: 1
@@ -816,7 +816,7 @@ The network is data independent. The twelve candidate slots are reduced to a sor
    * - pruned (4,4) merger of sorted ``A`` and ``B`` into top four ``T``
      - ``T[i] = max(A[i], B[3-i])`` for i = 0 to 3, then ``(0,2) (1,3)``, then ``(0,1) (2,3)``
 
-The first layer of the merger keeps the higher of each pair and drops the lower, so the four survivors form a bitonic sequence that the last two layers sort. The pre-sort is the three sorters, then the merger of the first two top fours, then the merger of that result with the third. The final stage is the sorter on slots 0 to 3 and the merger of its result (as ``A``) with the candidate top four (as ``B``), six layers at one layer per tick. The plan put two layers in a tick at about 3 ns each. Out of context a layer takes about 4.3 ns on the ECP5-8 (a 14-bit compare on a carry chain, then the swap bit fanned out to 72 record multiplexers), so two layers do not fit 6.25 ns at 160 MHz. The final stage therefore takes 7 ticks from the engine strobe (one to form the fused records, six layers) and uses two of the three margin ticks of the latency budget.
+The first layer of the merger keeps the higher of each pair and drops the lower, so the four survivors form a bitonic sequence that the last two layers sort. The pre-sort is the sorter on each group, then the merger on the first two sorted groups and, three ticks later, the same merger on that result and the third group. The candidate top four enters the top queue 14 ticks after the match strobe. The final stage is the sorter on slots 0 to 3 and the merger of its result (as ``A``) with the candidate top four (as ``B``), six layers at one layer per tick. The plan put two layers in a tick at about 3 ns each. Out of context a layer takes about 4.3 ns on the ECP5-8 (a 14-bit compare on a carry chain, then the swap bit fanned out to 72 record multiplexers), so two layers do not fit 6.25 ns at 160 MHz. The final stage therefore takes 7 ticks from the engine strobe (one to form the fused records, six layers) and uses two of the three margin ticks of the latency budget.
 
 Readout
 -------
