@@ -35,7 +35,8 @@ module ofu_link_lane
   output logic [3:0]  word_end       // slot and sample of the last word bit
 );
 
-  localparam logic [4:0] START_POINT = 5'd16;    // tap 64
+  localparam logic [4:0] START_LOW   = 5'd16;    // tap 64
+  localparam logic [4:0] START_HIGH  = 5'd26;    // tap 104
   localparam logic [4:0] LAST_POINT  = 5'd31;
   localparam logic [2:0] FRESH_TICKS = 3'd5;
 
@@ -117,40 +118,62 @@ module ofu_link_lane
   logic        passed;
   logic [1:0]  check;          // boundary recorded, held at start + 4, held at start - 4
   logic        advance;        // boundary seen again, one tick ahead of evaluate
-  logic [4:0]  start;          // follows the delay until a boundary is recorded
+  logic        start_high;     // start point 26, else 16
   logic [4:0]  check_point;    // start + 4, start - 4, then start
   logic [4:0]  next_start;     // start points 16 and 26 in turn
   logic        lower_target;
+  logic        step_up;
+  logic [4:0]  step_point;     // target one point up or down
+  logic        step_carry;     // target not at 31 going up, or not at 0 going down
 
   assign done = phase == P_DONE;
   assign confirmed = check == 2'd3;
-  assign next_start = start ^ 5'd10;
-  assign check_point = start + {check[1] ? 3'b000 : (check[0] ? 3'b111 : 3'b001), 2'b00};
 
-  // NEXT TARGET
-  // The frame result arrives late in the tick, so the target of a failed round and the target
-  // without one are formed ahead and kept apart, and the result only selects between them.
-  (* keep *) logic [4:0] target_planned;
-  (* keep *) logic [4:0] target_failed;
-  logic                  round_failed;   // round failed in the up or down scan
-
+  // The delay sits at 16 or 26 whenever the start point is used, so one bit of the delay
+  // tells them apart and the check points are constants.
   always_comb begin
-    target_planned = target;
-    if (evaluate) begin
-      if (!advance) target_planned = next_start;
-      else if (check != 2'd3) target_planned = check_point;
-    end
-    if (shift_start) target_planned = next_start;
-    if (active && round_begin) begin
-      if (phase == P_UP && target == LAST_POINT) target_planned = check_point;
-      else if (phase == P_UP) target_planned = target + 5'd1;
-      else if (phase == P_DOWN && target != 5'd0) target_planned = target - 5'd1;
-    end
-
-    target_failed = phase == P_UP ? check_point : target + 5'd1;
+    next_start = start_high ? START_LOW : START_HIGH;
+    unique case ({start_high, check})
+      3'b000:  check_point = START_LOW + 5'd4;
+      3'b001:  check_point = START_LOW - 5'd4;
+      3'b100:  check_point = START_HIGH + 5'd4;
+      3'b101:  check_point = START_HIGH - 5'd4;
+      default: check_point = start_high ? START_HIGH : START_LOW;
+    endcase
   end
 
+  // One adder serves the scan steps and the bound of a failed round, and its carry marks the ends
+  // of the range. A failed round steps the other way from a round begin of the same phase. The
+  // direction is taken from round_end, because round_begin and round_end never come in one tick.
+  assign step_up = (phase == P_UP) != round_end;
+  assign {step_carry, step_point} = {1'b0, target} + {1'b0, {4{!step_up}}, 1'b1};
+
+  // NEXT TARGET
+  // A target moves to a start or check point, one point up or down, or to the centre, and
+  // holds otherwise. The frame result arrives late in the tick and only enters the selects.
+  logic round_failed;   // round failed in the up or down scan
+  logic round_top;      // scan reached point 31
+  logic round_step;
+  logic use_next;
+  logic use_step;
+  logic target_move;
+  logic [4:0] fixed_point;
+  logic [4:0] target_next;
+
   assign round_failed = active && round_end && !(passed && frame_good) && (phase == P_UP || phase == P_DOWN);
+
+  always_comb begin
+    round_top = active && round_begin && phase == P_UP && step_carry;
+    round_step = active && round_begin && ((phase == P_UP && !step_carry) || (phase == P_DOWN && step_carry));
+    use_next = !round_failed && !round_top && (shift_start || (evaluate && !advance));
+    use_step = round_failed ? phase != P_UP : round_step;
+    target_move = centre_load || round_failed || round_top || round_step || shift_start ||
+                  (evaluate && !(advance && check == 2'd3));
+    fixed_point = use_next ? next_start : check_point;
+    if (centre_load) target_next = centre;
+    else if (use_step) target_next = step_point;
+    else target_next = fixed_point;
+  end
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys || load) begin
@@ -160,7 +183,7 @@ module ofu_link_lane
       stepping <= 1'b0;
       away <= 1'b0;
       tap <= '0;
-      target <= START_POINT;
+      target <= START_LOW;
       phase <= P_UP;
       check <= '0;
       word_end <= '0;
@@ -170,7 +193,7 @@ module ofu_link_lane
       load_n <= 1'b1;
       away <= tap != target;
       lower_target <= target < tap;
-      if (check == 2'd0) start <= tap;
+      if (check == 2'd0) start_high <= tap[3];
       advance <= fresh && (check == 2'd0 || candidate == word_end);
 
       // Delay steps of 4 taps
@@ -199,19 +222,12 @@ module ofu_link_lane
       // The points between were judged on the way up, except when the top point is reached, after
       // which the start point is judged again. A locked lane may still sit at its last check
       // point, and the first step of the scan returns it to its start point.
-      if (active && round_begin) begin
-        if (phase == P_UP && target == LAST_POINT) begin
-          upper <= LAST_POINT;
-          phase <= P_DOWN;
-        end else if (phase == P_DOWN && target == 5'd0) begin
-          phase <= P_DONE;
-        end
-      end
+      if (round_top) phase <= P_DOWN;
+      else if (active && round_begin && phase == P_DOWN && !step_carry) phase <= P_DONE;
       if (round_begin) passed <= 1'b1;
       else if (frame_check && !frame_good) passed <= 1'b0;
       if (round_failed) begin
         if (phase == P_UP) begin
-          upper <= target - 5'd1;
           upper_bounded <= 1'b1;
           phase <= P_DOWN;
         end else if (phase == P_DOWN) begin
@@ -220,9 +236,11 @@ module ofu_link_lane
         end
       end
 
-      if (centre_load) target <= centre;
-      else if (round_failed) target <= target_failed;
-      else target <= target_planned;
+      // Last good point of the upward scan
+      if (round_top) upper <= LAST_POINT;
+      if (round_failed && phase == P_UP) upper <= step_point;
+
+      if (target_move) target <= target_next;
     end
   end
 
