@@ -38,7 +38,7 @@ module ofu_link_lane
   localparam logic [4:0] START_LOW   = 5'd16;    // tap 64
   localparam logic [4:0] START_HIGH  = 5'd26;    // tap 104
   localparam logic [4:0] LAST_POINT  = 5'd31;
-  localparam logic [2:0] FRESH_TICKS = 3'd5;
+  localparam int         FRESH_TICKS = 5;
 
   // I/O CELLS
   logic       load_n;
@@ -90,7 +90,7 @@ module ofu_link_lane
   // SYNC SEARCH
   logic [3:0] match_seen;
   logic [1:0] match_slot;
-  logic [2:0] fresh_count;
+  logic [FRESH_TICKS-1:0] recent;   // sync word seen, one bit per tick
   logic [3:0] candidate;
   logic [1:0] first;
 
@@ -99,14 +99,13 @@ module ofu_link_lane
     for (int k = 3; k >= 0; k--) if (match_seen[k]) first = 2'(k);
   end
 
-  assign fresh = fresh_count != 0;
+  assign fresh = |recent;
 
   always_ff @(posedge clk_sys) begin
     match_seen <= match;
     match_slot <= slot;
-    if (rst_sys || evaluate || !capture) fresh_count <= '0;
-    else if (|match_seen) fresh_count <= FRESH_TICKS;
-    else if (fresh) fresh_count <= fresh_count - 3'd1;
+    if (rst_sys || evaluate || !capture) recent <= '0;
+    else recent <= {recent[FRESH_TICKS-2:0], |match_seen};
     if (capture && |match_seen) candidate <= {match_slot, first};
   end
 
@@ -126,7 +125,7 @@ module ofu_link_lane
   logic [4:0]  step_point;     // target one point up or down
   logic        step_carry;     // target not at 31 going up, or not at 0 going down
 
-  assign done = phase == P_DONE;
+  assign done = phase[1];        // P_DONE is the only phase with bit 1 set
   assign confirmed = check == 2'd3;
 
   // The delay sits at 16 or 26 whenever the start point is used, so one bit of the delay

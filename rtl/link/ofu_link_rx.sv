@@ -43,6 +43,15 @@ module ofu_link_rx
   assign unused_phase = ^phase;
 
   // TICK COUNTS
+  // Compares with a constant limit are written out, so that they map to lookup tables and not to
+  // a carry chain of their own.
+  function automatic logic above(input logic [12:0] value, input logic [12:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 13; i++) result = limit[i] ? value[i] && result : value[i] || result;
+    return result;
+  endfunction
+
   logic [1:0]  slot;
   logic [7:0]  ticks;
   logic [12:0] waited;        // crossings in the current lock step
@@ -67,8 +76,8 @@ module ofu_link_rx
       if (!(&waited)) waited <= waited + 13'd1;
       waited_any <= 1'b1;
     end
-    search_timeout <= !wait_clear && waited > 13'(SEARCH_LIMIT);
-    sync_timeout <= !wait_clear && waited > 13'(SYNC_LIMIT);
+    search_timeout <= !wait_clear && above(waited, 13'(SEARCH_LIMIT));
+    sync_timeout <= !wait_clear && above(waited, 13'(SYNC_LIMIT));
   end
 
   // LANES
@@ -135,13 +144,12 @@ module ofu_link_rx
   end
 
   // FRAME CHECK
-  // The CRC syndrome of the assembled frame is registered on the write tick and judged on the
+  // The CRC result of the assembled frame is registered on the write tick and used on the
   // next one, both for the buffer entry and for the eye scan.
   logic [1:0]  write_slot;
   logic [1:0]  spare_bits;
   logic        frame_tick;
   logic [7:0]  crc_in;
-  logic [7:0]  syndrome;
   logic [6:0]  sync_checked;
   logic        checked;
   logic        crc_checked;
@@ -154,12 +162,11 @@ module ofu_link_rx
   ofu_link_crc8 check (.data(frame_in[75:0]), .crc(crc_in));
 
   assign frame_tick = slot == write_slot;
-  assign crc_checked = syndrome == '0;
   assign lane_good = sync_checked | {7{crc_checked}};
   assign sync_majority = $countones(sync_checked) >= 4;
 
   always_ff @(posedge clk_sys) begin
-    syndrome <= crc_in ^ frame_in[83:76];
+    crc_checked <= crc_in == frame_in[83:76];
     sync_checked <= word_sync;
     checked <= frame_tick && !rst_sys;
     fresh_anchor <= $countones(fresh) >= 4;
@@ -518,17 +525,19 @@ module ofu_link_rx
     end
   end
 
-  // The CRC result of an entry is stored one tick after its write. A read on that tick
-  // takes it from the check write.
-  logic [ENTRIES-1:0] crc_flags;
-  logic [3:0]         check_index;
-  logic               check_write;
+  // The CRC result of an entry is stored one tick after its write, in a memory of its own. A
+  // read on that tick takes it from the check write.
+  logic       crc_flags [ENTRIES];
+  logic [3:0] check_index;
+  logic       check_write;
 
   always_ff @(posedge clk_sys) begin
     check_index <= tag_next[3:0];
     check_write <= write_now;
-    if (check_write) crc_flags[check_index] <= crc_checked;
   end
+
+  always_ff @(posedge clk_sys)
+    if (check_write) crc_flags[check_index] <= crc_checked;
 
   // ALIGNMENT READ
   logic        read_taken;
