@@ -34,7 +34,6 @@ module ofu_link_rx
   localparam logic [4:0] HALF_UI      = 5'd10;   // 40 taps
   localparam logic [4:0] MIN_HALF_EYE = 5'd2;    // 8 taps
   localparam logic [11:0] LAST_BUNCH = 12'(ORBIT - 1);
-  localparam logic [11:0] SYNC_AHEAD = 12'(ORBIT - 2);
 
   // The lanes run on their own three-tick count, so a jump of the tick phase at a
   // bunch-counter reset cannot break word lock. Frames reach the local crossing
@@ -185,7 +184,8 @@ module ofu_link_rx
   logic        parallel;      // idle sender, every lane judged on its own sync word
   logic [2:0]  lane_index;
   logic        running;
-  logic [11:0] tag;
+  logic [11:0] tag_after;     // tag of the next frame unless it is a sync frame
+  logic        ahead;         // current tag is ORBIT-2, the sync frame comes next
   logic        write_now;
   logic        is_sync;
   logic        sync_fault;
@@ -248,9 +248,9 @@ module ofu_link_rx
     shift_start = searching && !fresh_anchor && search_timeout;
     is_sync = &word_sync;
     write_now = state == L_LOCKED && frame_tick;
-    if (is_sync) tag_next = LAST_BUNCH;
-    else tag_next = (tag == LAST_BUNCH) ? 12'd0 : tag + 12'd1;
-    sync_fault = (is_sync && running && tag != SYNC_AHEAD) || (!is_sync && tag == SYNC_AHEAD);
+    ahead = tag_after == LAST_BUNCH;
+    tag_next = is_sync ? LAST_BUNCH : tag_after;
+    sync_fault = (is_sync && running && !ahead) || (!is_sync && ahead);
     load = state == L_LOAD;
     capture = state != L_LOAD;
     step_begin = state == L_STEP && step_tick == 4'd1 && |away;
@@ -258,13 +258,15 @@ module ofu_link_rx
     step_end = state == L_STEP && step_tick == 4'd9;
   end
 
-  // The lock and running state is also kept as the registered flags locked and link_good, loaded
-  // from the next state, so the read checks and the mask do not decode the state.
+  // The lock and running state is also kept as the registered flags locked and link_good, so the
+  // read checks and the mask do not decode the state. They are formed from the two ways into and
+  // out of L_LOCKED rather than from the whole next state, which keeps them off the longest paths.
   always_ff @(posedge clk_sys) begin
     link_state_t state_next;
     logic        running_next;
     logic [2:0]  lane_index_next;
     logic        parallel_next;
+    logic        stay_locked;
 
     state_next = state;
     running_next = running;
@@ -277,7 +279,7 @@ module ofu_link_rx
     if (rst_sys) begin
       state_next = L_LOAD;
       running_next = 1'b0;
-      tag <= LAST_BUNCH;
+      tag_after <= '0;
       skew_run <= 1'b0;
       skew_first <= '0;
       skew_other <= '0;
@@ -454,7 +456,7 @@ module ofu_link_rx
 
         L_SYNC: begin
           if (frame_tick && waited_any && is_sync) begin
-            tag <= LAST_BUNCH;
+            tag_after <= '0;
             running_next = 1'b0;
             state_next = L_LOCKED;
           end else if (sync_timeout) begin
@@ -464,7 +466,8 @@ module ofu_link_rx
 
         L_LOCKED: begin
           if (write_now) begin
-            tag <= tag_next;
+            if (is_sync || ahead) tag_after <= '0;
+            else tag_after <= tag_after + 12'd1;
             if (!is_sync) running_next = 1'b1;
             if (sync_fault) state_next = L_LOAD;
           end
@@ -479,8 +482,9 @@ module ofu_link_rx
     running <= running_next;
     lane_index <= lane_index_next;
     parallel <= parallel_next;
-    locked <= state_next == L_LOCKED;
-    link_good <= state_next == L_LOCKED && running_next;
+    stay_locked = state == L_LOCKED && !(write_now && sync_fault) && !error_relock;
+    locked <= !rst_sys && ((state == L_SYNC && frame_tick && waited_any && is_sync) || stay_locked);
+    link_good <= !rst_sys && stay_locked && (running || (write_now && !is_sync));
 
     // LANE COMMANDS
     // The lane commands leave the controller from flops and are formed a tick ahead. Checked
