@@ -48,6 +48,7 @@ unit-%:
 tool-checks:
 	sh flow/engine/multiplier_check.sh
 	sh flow/carry/check.sh
+	sh flow/compare/check.sh
 	sh tb/gate/dp16kd_check.sh
 	$(PYTHON) tests/cases/crossings/test_check.py
 	sh flow/hold/run.sh

@@ -30,10 +30,13 @@ read_slang --blackboxed-module CCU2C -v $datdir/ecp5/cells_bb.v --top ofu_top -G
 EOF_READ
 
 # SYNTHESIS
+# Relational compares are reshaped before synth_ecp5 (flow/compare/check.sh proves the map).
 # Chain heads with a constant carry input are rebuilt so that nextpnr adds no feed-in slice
 # (flow/carry/check.sh proves the map on every adder kind of the design).
 cat > "$out/synth.ys" <<EOF_SYNTH
 hierarchy -check -top ofu_top
+proc
+techmap -map $root/flow/compare/compare_map.v
 synth_ecp5 -top ofu_top -nowidelut
 techmap -max_iter 1 -map $root/flow/carry/carry_heads.v
 opt_clean

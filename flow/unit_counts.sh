@@ -20,5 +20,5 @@ read_slang --blackboxed-module CCU2C --keep-hierarchy -v $datdir/ecp5/cells_bb.v
 EOF_READ
 
 cd "$out"
-TMPDIR=/tmp yosys -q -l synth.log -p "script read.ys; hierarchy -check -top ofu_top; synth_ecp5 -top ofu_top -nowidelut -noflatten; techmap -max_iter 1 -map $root/flow/carry/carry_heads.v; opt_clean; write_json hierarchy.json"
+TMPDIR=/tmp yosys -q -l synth.log -p "script read.ys; hierarchy -check -top ofu_top; proc; techmap -map $root/flow/compare/compare_map.v; synth_ecp5 -top ofu_top -nowidelut -noflatten; techmap -max_iter 1 -map $root/flow/carry/carry_heads.v; opt_clean; write_json hierarchy.json"
 python3 "$root/flow/engine/module_counts.py" hierarchy.json ofu_top | tee unit_counts.md

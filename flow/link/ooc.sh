@@ -7,6 +7,9 @@ mkdir -p $OUT
 
 TMPDIR=/tmp yosys -q -l $OUT/synth.log -p "
   read_slang flow/link/ooc_io.sv rtl/common/ofu_pkg.sv rtl/link/ofu_link_crc8.sv rtl/link/ofu_link_lane.sv rtl/link/ofu_link_rx.sv --top ofu_link_rx
+  hierarchy -check -top ofu_link_rx
+  proc
+  techmap -map flow/compare/compare_map.v
   synth_ecp5 -top ofu_link_rx -nowidelut
   techmap -max_iter 1 -map flow/carry/carry_heads.v
   opt_clean

@@ -46,6 +46,9 @@ fi
 # SYNTHESIS, with the mapping options of the top-level flow
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_slang $(echo $sources) $parameters --top $unit
+  hierarchy -check -top $unit
+  proc
+  techmap -map flow/compare/compare_map.v
   synth_ecp5 -top $unit -nowidelut
   techmap -max_iter 1 -map flow/carry/carry_heads.v
   opt_clean
