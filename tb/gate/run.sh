@@ -47,6 +47,8 @@ if [ -z "${GATE_NETLIST:-}" ]; then
 read_verilog -lib +/ecp5/cells_sim.v
 read_slang --blackboxed-module CCU2C -v $datdir/ecp5/cells_bb.v --top ofu_top -G ORBIT=$orbit -G INIT_DIR="$build/weights" -G BARREL_TABLE_FILE="$build/weights/unpaired_barrel.hex" -G ENDCAP_TABLE_FILE="$build/weights/unpaired_endcap.hex" $packages $sources
 hierarchy -check -top ofu_top
+proc
+techmap -map $root/flow/compare/compare_map.v
 synth_ecp5 -top ofu_top -nowidelut
 techmap -max_iter 1 -map $root/flow/carry/carry_heads.v
 opt_clean
