@@ -199,6 +199,20 @@ quarter, seed 3: layer2.accumulator -> activation -> hidden2_fresh -> layer3 sel
 
 The third is the same fresh-operand structure between layers 2 and 3. Moving that activation ahead of its register would lengthen the accumulator path, which is itself near the limit, and was not tried.
 
+### Attempt 10
+
+Commits 064e0f9 to 379888c write the layer-1 segment and lane sums and the layer-2 class sums and accumulators as pairs of carry chains (`ofu_carry_add`, and `ofu_select_add`, which folds the lane select or the accumulator clear into the chain LUTs) in place of the carry-save trees that Yosys builds for three and four operands. A product lies within ±32,640 and a bias within 16 bits, so two terms fit 17 bits, four fit 18 and both class halves 19. The registered widths and the wrap-around of the lanes and accumulators are unchanged.
+
+| Per engine | Attempt 9 (1679951) | Attempt 10 (379888c) |
+|---|---|---|
+| LUT4 + 2 CCU2C (`module_counts.py`) | 9,202 | 8,204 |
+| layer 1, layer 2 | 6,299, 2,491 | 5,632, 2,160 |
+| TRELLIS_COMB | 9,204 | 8,246 |
+| FF | 7,459 | 7,440 |
+| clk_sys, seeds 1 to 6 (MHz) | 167.0, 150.3, 164.9, 159.7, 162.8, 159.7 | 159.3, 159.9, 162.4, 155.8, 162.5, 158.5 |
+
+The mean over six seeds is 159.7 MHz against 160.7 MHz, and the worst seed 155.8 against 150.3. Every seed now ends on the net from a layer-2 MULT18X18D into the class-sum chains (6.28 ns on seed 1). `flow/engine/equivalence.ys` proves the carry adder at 17, 18 and 19 bits and the select adder at 20 and 21 bits, and fails on a wrong carry input and on a wrong select-adder INIT. A side-by-side simulation of the old and new engine (four seeds of 300,000 ticks, extreme weights and features, weight writes throughout), once on the behavioural adders and once on the CCU2C model, showed no difference on any output and caught four planted faults. The engine and weight-bank testbenches, lint, the four-state run and `make top-test` pass. The engine was not timed in its quarter of the die.
+
 ## Resources against the specification
 
 | Item | Specification | Synthesized | Note |
@@ -222,7 +236,7 @@ Against attempt 5, the 13 multipliers save 944 LUTs in Yosys and 1,308 comb cell
 
 ## Not met or not checked
 
-- 160 MHz out of context is missed by the current RTL (attempt 9) on seed 2 free on the die (150.3 MHz) and on seeds 2 and 3 in its quarter (147.7 and 154.1 MHz), on the paths described under attempt 9. Every seed meets the 120 MHz system clock with 23% or more to spare.
+- 160 MHz out of context is missed by attempt 10 on four of six seeds (155.8 to 159.9 MHz), as it was by attempt 9 on seed 2 free on the die (150.3 MHz) and on seeds 2 and 3 in its quarter (147.7 and 154.1 MHz), on the paths described under attempt 9. Every seed meets the 120 MHz system clock with 23% or more to spare.
 - The MULT18X18D model is checked against the Yosys DSP mapping only, because no vendor or Yosys simulation model is installed. Its register behaviour (CE0, RST0 and the zero start value) is assumed and not compared with any other model. The internal path of a registered block is not timed by nextpnr.
 - The gate-level netlist of the whole engine was not simulated. The carry-chain adders are covered by the equivalence proof only, the multiplier netlist by the multiplier check, and the engine behaviour by the RTL testbench against the model.
 - The `(* keep *)` copies rely on Yosys keeping registers of kept processes apart. The register counts above show that it does for this version.

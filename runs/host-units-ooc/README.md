@@ -20,3 +20,16 @@ Every unit meets its target on both seeds except the spy on seed 1, which misses
 - The registers first missed clk_host (150.2 and 143.2 MHz): the decode of the four 32-bit receive counters in `gray_crossing` was an XOR chain of eight LUT levels. The decode now has a register after the nibble parities and another after the suffix parities, and the unit reaches 185.0 and 182.2 MHz.
 - The trace capture is 4,708 comb cells against the specification's limit of 5,175 (10% of the estimate). The 2-LUT 4:1 multiplexer of its tree depends on an inverted copy of select bit 1 in its own flop; without it Yosys maps each multiplexer to 3 LUTs, about 1,100 more.
 - Not run: a third seed for units other than the readout and the spy, and any hold analysis out of context.
+
+## Counters, readout, output link and phase measurement
+
+The 28 clk_sys and 10 clk_host counters keep per counter only a low part stepped as a de Bruijn sequence (5 or 4 bits) and a carry flag. The high parts turn in a ring of flops through one shared adder, and each counter reaches the adder every 28 or 10 ticks, before its low part can wrap twice. A snapshot latches every ring position, low part and carry on one tick, and a read finds the ring position two ticks ahead and adds the latched carry, so reads, snapshots and clears are unchanged on every tick. The latched copy was not put into distributed RAM, because a snapshot must latch every counter on one tick and a read can arrive a few ticks later.
+
+| Unit (`flow/units/ooc.sh`) | TRELLIS_COMB before, after | FF before, after | Seed 1, MHz | Seed 2, MHz |
+|---|---|---|---|---|
+| ofu_registers (0ee31c2, 43352ed) | 3,880, 3,192 | 5,731, 5,890 | clk_sys 183.3, clk_host 178.0 | clk_sys 176.4, clk_host 173.6 |
+| ofu_readout (ca650d0) | 1,982, 1,889 | 4,270, 4,270 | clk_sys 170.3, clk_host 192.0 | clk_sys 162.2, clk_host 194.1 |
+
+The readout compares its FIFO room and limits against constants bit by bit instead of on carry chains. The output link sums 53 shared groups of four payload bits once in its check word (573 to 474 LUT4, listed by `flow/outlink/check_groups.py`), and the phase measurement forms its expected position and tolerance in one multiply, with constant compares bit by bit (807 to 741 cells). Those two cannot be run by `ooc.sh` because nextpnr rejects their I/O cells without pads; with flop stand-ins for the I/O cells, in a harness that is not committed, they reached 202.0 and 228.0 MHz (output link) and 180.0 and 184.3 MHz (phase measurement).
+
+Side-by-side simulations of old and new showed no difference on any output: the registers (four runs of 250,000 clk_host ticks, events at full rate, snapshots and reads on both clocks, three planted faults caught), the readout, output link and phase measurement (300,000 ticks or more each, a planted fault caught in each). Yosys `equiv_induct` proves the output link and readout equal to their old versions. The registers, transport, new counter-bank, readout, output link and host network testbenches, lint, the four-state run and `make top-test` pass. Not checked: the counters' wrap at 2^32 is reached only in the counter-bank testbench, there is no formal proof of the counters, and the harness runs of the output link and phase measurement are not repeatable from the repository.

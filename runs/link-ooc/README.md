@@ -117,3 +117,15 @@ The receiver is still about twice the estimate. Reaching it would need a cheaper
 
 Not run for these changes: seeds other than 1 and 2, a placed run with real I/O cells, a whole-design run. The unit testbench (`bash tb/units/run.sh link_rx`) passes after every step.
 
+## Lane arithmetic
+
+Commits cc0d7f9 to 01fd3df keep the lane's start point as one bit, because the delay is at 16 or 26 whenever the start point is used, so the check points are constants. One adder serves the scan steps and the upper bound, and its carry marks the ends of the range. The receiver registers the CRC result as one flag, keeps the 16 CRC flags of the buffer in distributed RAM, compares the search and sync limits in lookup tables and keeps the buffer tag as the tag of the next frame. A lane goes from 176 to 113 logic cells (84 to 81 FF) and the receiver outside the lanes from 721 to 639.
+
+| Run | Seed | TRELLIS_COMB | FF | Fmax clk_sys |
+|---|---|---|---|---|
+| 8723695 | 1 | 2,173 | 1,072 | 162.8 MHz |
+| 8723695 | 2 | 2,173 | 1,072 | 163.6 MHz |
+| 01fd3df | 1 | 1,688 | 1,029 | 165.2 MHz |
+| 01fd3df | 2 | 1,688 | 1,029 | 162.8 MHz |
+
+A side-by-side Verilator run of the old and new receiver on the models of `tb/primitives` (six seeds of 400,000 ticks at ORBIT 60 and two at ORBIT 100, with noise, CRC errors, dead lanes, bit slips, skew up to 9 bits, jitter up to 700 ps and resets) showed no difference on any output and caught two planted faults. The lane is equal only as the receiver drives it: it relies on the delay being at 16 or 26 when the start point is used, and on `round_begin` and `round_end` never being asserted together. The link testbench, lint, the four-state run and `make top-test` pass. Sharing XOR terms in the CRC saved 14 cells after placement and missed timing (148.8 and 157.0 MHz), so it was dropped.

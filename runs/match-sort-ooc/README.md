@@ -182,3 +182,20 @@ script exits non-zero on a failure.
   159.5 MHz. Once the register block drives the table write port in the whole design, the same mapping
   will follow unless the tables are kept in distributed RAM.
 - `ofu_out_link` was not run out of context. No run was made in the full design.
+
+## Shared scorers and shared pre-sort
+
+Pair matching shares its 18 scorers over two ticks (a8c6aa1, e65cf62), which put a 2:1 operand select ahead of every subtractor and missed 160 MHz (122.7 and 120.4 MHz, `runs/full-size-pnr`, Reductions after run F). Commits fd638ff to b9cc625 register the scorer distances and compare them with the latched windows in the tick that uses them, so the strobe tick holds the operand select, the subtractors, the absolute value and, in scorer 0 only, the score adder. The pass flag, the windows and the barrel selects are copied per endcap group and kept apart. Compares are written as `>=`, or as the sign of a difference one bit wider, because Yosys builds `a <= b` and `a > b` from the difference and a zero test of its sum bits (6 more LUT4 for 8 bits).
+
+The sort (76e726c to 57ac429) runs one 4-key sorter over the three groups that the four table copies give on the three lookup ticks, and one merger on two of them and then on the result and the third. The pt tables are in four DP16KD with a forwarded write on the read edge, two pair-attribute selects serve the four pairs over two ticks, and the merger keeps the higher item by a subtraction borrow. The candidate top four still enters the top queue 14 ticks after the match strobe, and match strobes must be a multiple of three ticks apart.
+
+| Unit alone (`flow/units/ooc.sh`) | TRELLIS_COMB | FF | DP16KD | Seed 1, MHz | Seed 2, MHz |
+|---|---|---|---|---|---|
+| ofu_match, 8723695 | 4,349 | 1,755 | 0 | 124.1 | 120.5 |
+| ofu_match, b9cc625 | 3,676 | 1,947 | 0 | 167.0 | 164.8 |
+| ofu_sort, 8723695 | 4,387 | 3,629 | 0 | 193.6 | 193.5 |
+| ofu_sort, 57ac429 | 2,648 | 2,407 | 4 | 178.5 | 175.8 |
+
+Seeds 3 and 4 give 165.3 and 160.8 MHz for matching and 178.8 and 168.1 MHz for the sort. Side-by-side Verilator runs of the old and new module showed no difference on any output on any tick: matching against ab377ef and 8723695 (three runs of 400,000 ticks, strobes 3 to 8 ticks apart, windows of 0 and the maximum, candidates at the window edges, 0 to 4 pairs), the sort against 8723695 (4.2 million ticks, match strobes a multiple of 3 ticks apart, writes aimed at the entries being read). Each caught faults planted in a copy. A SAT miter proves the scorer arithmetic and the order compare of matching equal to the old expressions. The matching, sort and sort-block testbenches, lint, the four-state run, `make top-test` and, for the sort, `make gate-smoke` pass.
+
+Not checked: the strobe-tick path from the input port into scorer 0 is timed only in the whole design, and a bounded SAT check of the whole sort timed out at 900 s. The sort's worst path out of context is now the DP16KD clock-to-output plus routing (5.6 to 6.0 ns of 6.25 ns). Matching's copies depend on Yosys keeping the registers of `(* keep *)` processes apart.
