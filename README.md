@@ -52,9 +52,9 @@ Met, with the commit and run each figure comes from:
 
 | Check | Result | Commit, run |
 |---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass, 1,069 s wall time with `make -j 4`, beside place-and-route runs on the same machine | 6a74652 |
+| `bash .ci/run` on a clean clone with an empty HOME | pass, 568 s wall time with `make -j 4`, beside place-and-route runs on the same machine | cf1503a |
 | Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | aa51d17, `make model-test` |
-| Unit testbenches | 14 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching, engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture; the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17, `make unit-test` |
+| Unit testbenches | 15 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching, engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture, the counter bank; the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17 (the counter bank from 43352ed, every one run again on 3bde85e), `make unit-test` |
 | Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
 | Top-level testbench, orbit 60 | 16 scenarios pass: traffic, link errors, dead link, trigger reset, clock loss, R8 arrival sweep (3 steps), R9 reference sweep (2 skews on both CLKDIVF start edges), host basics (power-on, MDIO, the register transport with lost replies and their retries including a HOST_RESET request whose retry arrives during the reset, RXC stopped at six random byte offsets, receive resets released at every clk_rx offset), weight swap (loads into the shadow bank during traffic, a withdrawal attempt refused while armed, a swap next to a host reset, a swap across a crossing-clock loss while armed, a weight write refused while armed), readout (trains spaced 1 to 4 crossings and a burst with the sender held off), readout with a link-down outage, resets (power-on, host and trigger resets in mid-traffic with an accept, a request and a refused weight write right after them), spy and playback of 512 crossings, trace capture with taps at +100 and -100 ppm, a clk_sys register write cut by a crossing-clock stop (bridge time-out after 256 cycles, access working again after the restart), and a trigger PLL that refuses to lock at a relock (reset again after 2,097,152 cycles, path back at 48 ticks); every output frame equals the model | 6a74652, `make coverage` |
 | Latency | 48 ticks (16 crossings) on every checked crossing, also after a trigger reset, a clock loss and a refused PLL lock, and with the host port running | 6a74652, `make coverage` |
@@ -65,12 +65,12 @@ Met, with the commit and run each figure comes from:
 | Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | aa51d17, `make planted` |
 | Pin plan | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | `make check-pins` |
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
-| Whole-design synthesis and pack | 39,750 LUT4, 15,013 CCU2C, 58,418 FF, 172 DP16KD, 156 MULT18X18D; packed by nextpnr into 72,216 of 83,640 logic cells (86%), against 80,702 (96%) before the carry-chain fix of run E | 6a74652, `make pack` in CI |
+| Whole-design synthesis and pack | 27,700 LUT4, 15,668 CCU2C, 56,896 FF, 176 DP16KD, 156 MULT18X18D; packed by nextpnr into 60,546 of 83,640 logic cells (72%) and 56,893 FF (68%), against 72,216 (86%) at 6a74652 and 80,702 (96%) before the carry-chain fix of run E | cf1503a, `make pack` in CI |
 | Carry-chain head map | proved equal by SAT on every adder kind of the design, two wrong maps fail; 64 six-cell adders pack into 834 logic cells instead of 1,026 | 514d272, `make tool-checks`, `flow/engine/chain_cost.sh` |
 | Line coverage of the RTL by the CI scenarios | 93.9% (3,538 of 3,767 lines) against the specification's 90% | 6a74652, `make coverage`, `runs/line-coverage` |
 | Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlists of 5e53d3d and 2e23a7c, `runs/gate-smoke`, `make gate-smoke` |
 | Release scenarios | full orbit, full R8 arrival sweep, readout at 100 kHz, weight swap at full orbit, spy and playback, trace capture: every frame equal to the model at 48 ticks | aa51d17 and 19df376, `runs/top-release` |
-| Out of context, trigger path | engine 167.0, 150.3 and 164.9 MHz free on the die, 163.6, 147.7 and 154.1 MHz in its quarter; link receiver 161.7 and 161.1 MHz; sort 159.5 and 156.8 MHz; matching 166.8 and 167.8 MHz before its scorers were shared (against 160 MHz) | engine: 1679951, `runs/engine-ooc` attempt 9; matching 132143d; others 132143d, `runs/link-ooc`, `runs/match-sort-ooc` |
+| Out of context, trigger path | engine 159.3, 159.9 and 162.4 MHz on seeds 1 to 3 (mean of six seeds 159.7); link receiver 165.2 and 162.8 MHz; sort 178.5 and 175.8 MHz; matching 167.0 and 164.8 MHz (against 160 MHz) | engine 379888c, `runs/engine-ooc` attempt 10; link 01fd3df, `runs/link-ooc`; sort 57ac429, matching b9cc625, `runs/match-sort-ooc` |
 | Out of context, host-side units | every unit meets 160 MHz (clk_sys) and 166 MHz (clk_host, clk_rx) on two seeds, except the spy's clk_host on seed 1 (161.2 MHz) | `runs/host-units-ooc` |
 | clk_host, whole design routed | 160 to 190 MHz against 125 MHz on four seeds (trigger path only) | 132143d, `runs/full-size-pnr` run C |
 | Resolution and efficiency | fused pT sigma68 about 0.16 against 0.20 (barrel) and 0.19 to 0.29 (endcap) for prompt muons; toy generator only | `runs/model-figures` |
@@ -91,27 +91,27 @@ The targets are the specification's and are not eased. A figure names the commit
 | Routed clock crossings | within the specification's bounds | every arc within its bound on five units out of context | `runs/crossing-check` | open for the whole design |
 | Whole design routes | | does not route: 86% of the logic cells, 96% of the slices occupied, second router at 50,000 overused wires or more | 7047bdf, run F | open |
 | Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 6a74652, `make coverage` | met |
-| Trace capture | under 10% of the LUTs (5,175) | 4,490 | 514d272, `make unit-counts` | met |
+| Trace capture | under 10% of the LUTs (5,175) | 4,208 | 620b296b, `make release` (unit counts) | met |
 | Line coverage | 90% | 93.9% | 6a74652, `make coverage` | met |
 
 ## Resources by unit
 
-Hierarchical synthesis of the whole design (`make unit-counts`, run beside the place and route of run E on commit 514d272). LUT is LUT4 plus two per CCU2C. Since run E every carry chain that starts from a constant carry has one LUT4 more (its first sum bit), which saves two logic cells in packing, so these figures are about 2,000 above those of run D for the same logic. The estimates are the requirements' table.
+Hierarchical synthesis of the whole design (`make unit-counts`, run by `make release` on a clean export of commit 620b296b). LUT is LUT4 plus two per CCU2C. A carry chain that starts from a constant carry has one LUT4 more (its first sum bit), which saves two logic cells in packing. The estimates are the requirements' table.
 
 | Unit | Count | LUT estimate | LUT | FF | EBR estimate | EBR | MULT18X18D estimate | MULT18X18D |
 |---|---|---|---|---|---|---|---|---|
-| Link I/O, gearing, alignment, CRC (4 receivers and the output link) | 5 | 6,000 | 8,892 | 4,497 | 0 | 0 | 0 | 0 |
-| Spy and playback | 5 | 1,750 | 643 | 2,282 | 28 | 28 | 0 | 0 |
-| Pair matching, features | 1 | 4,800 | 6,219 | 2,133 | 0 | 0 | 0 | 0 |
-| Network engine, with the weight bank | 4 | 27,200 | 36,810 | 29,180 | 92 | 112 | 104 | 156 |
-| Merge and sort | 1 | 3,000 | 4,286 | 4,253 | 0 | 0 | 0 | 0 |
-| Readout pipeline, event builder | 1 | 1,500 | 1,873 | 4,270 | 18 | 18 | 0 | 0 |
-| Ethernet host port, registers, counters | 1 | 5,000 | 6,964 | 8,478 | 4 | 4 | 0 | 0 |
-| Trace capture | 1 | 2,500 | 4,490 | 3,849 | 12 | 10 | 0 | 0 |
-| Clocks, phase measurement, timing, reset control, top-level logic | 1 | | 1,589 | 1,199 | | 0 | | 0 |
-| Total | | 51,750 | 71,766 | 60,141 | 154 | 172 | 104 | 156 |
+| Link I/O, gearing, alignment, CRC (4 receivers and the output link) | 5 | 6,000 | 6,663 | 4,325 | 0 | 0 | 0 | 0 |
+| Spy and playback | 5 | 1,750 | 640 | 2,282 | 28 | 28 | 0 | 0 |
+| Pair matching, features | 1 | 4,800 | 3,575 | 1,947 | 0 | 0 | 0 | 0 |
+| Network engine, with the weight bank | 4 | 27,200 | 32,842 | 29,786 | 92 | 112 | 104 | 156 |
+| Merge and sort | 1 | 3,000 | 2,761 | 2,785 | 0 | 4 | 0 | 0 |
+| Readout pipeline, event builder | 1 | 1,500 | 1,801 | 4,270 | 18 | 18 | 0 | 0 |
+| Ethernet host port, registers, counters | 1 | 5,000 | 6,180 | 8,602 | 4 | 4 | 0 | 0 |
+| Trace capture | 1 | 2,500 | 4,208 | 3,865 | 12 | 10 | 0 | 0 |
+| Clocks, phase measurement, timing, reset control, top-level logic | 1 | | 1,531 | 1,159 | | 0 | | 0 |
+| Total | | 51,750 | 60,201 | 59,021 | 154 | 176 | 104 | 156 |
 
-The host port is the Ethernet link (817), the network layer and readout sender (1,782), the transport (463), the clk_host registers with the bridge (1,921) and the clk_sys registers (1,981). The trace capture is 4,490, under the specification's limit of 5,175 (10% of the estimate). The flat synthesis of run E gives 39,662 LUT4 and 15,013 CCU2C, and nextpnr packs them into 72,099 TRELLIS_COMB of 83,640 (86%), about 700 more than its own LUT4 count before packing (71,440). Before the carry-chain fix of run E every chain cost two CCU2C slices beyond its own, a feed-in and a feed-out, and the same design packed into 80,702 (96%).
+The host port is the Ethernet link (789), the network layer and readout sender (1,758), the transport (433), the clk_host registers with the bridge (1,772) and the clk_sys registers (1,428). The trace capture is 4,208, under the specification's limit of 5,175 (10% of the estimate). The sort keeps its unpaired pt tables in four DP16KD. The CI pack of commit cf1503a (the same RTL) places 60,546 TRELLIS_COMB of 83,640 (72%) and 56,893 TRELLIS_FF (68%); the same design was 72,216 logic cells (86%) at 6a74652. The reductions are listed in `runs/full-size-pnr` (Reductions after run F, Second round of reductions).
 
 ## Known issues
 
