@@ -38,7 +38,7 @@ def qualifying_register(bit, clock):
         return None
     if c["CLK"] != [clock] or p.get("CLKMUX", "CLK") != "CLK":
         return None
-    if p.get("CEMUX", "CE").strip() != "1" or c.get("LSR", ["0"]) != ["0"] or "M" in c:
+    if p.get("CEMUX", "CE").strip() != "1" or c.get("LSR", ["0"]) != ["0"]:
         return None
     return name
 
