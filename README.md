@@ -46,7 +46,7 @@ Other targets, outside CI:
 
 ## Status
 
-Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 86% of the device's logic cells, but its placement does not route and no clock is met yet (Known issues, first item).
+Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 72% of the device's logic cells, but its placement does not route and no clock is met yet (Known issues, first item).
 
 Met, with the commit and run each figure comes from:
 
@@ -70,7 +70,7 @@ Met, with the commit and run each figure comes from:
 | Line coverage of the RTL by the CI scenarios | 93.9% (3,538 of 3,767 lines) against the specification's 90% | 6a74652, `make coverage`, `runs/line-coverage` |
 | Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlists of 5e53d3d and 2e23a7c, `runs/gate-smoke`, `make gate-smoke` |
 | Release scenarios | full orbit, full R8 arrival sweep, readout at 100 kHz, weight swap at full orbit, spy and playback, trace capture: every frame equal to the model at 48 ticks | aa51d17 and 19df376, `runs/top-release` |
-| Out of context, trigger path | engine 159.3, 159.9 and 162.4 MHz on seeds 1 to 3 (mean of six seeds 159.7); link receiver 165.2 and 162.8 MHz; sort 178.5 and 175.8 MHz; matching 167.0 and 164.8 MHz (against 160 MHz) | engine 379888c, `runs/engine-ooc` attempt 10; link 01fd3df, `runs/link-ooc`; sort 57ac429, matching b9cc625, `runs/match-sort-ooc` |
+| Out of context, trigger path | link receiver 165.2 and 162.8 MHz; sort 178.5 and 175.8 MHz; matching 167.0 and 164.8 MHz, against 160 MHz on seeds 1 and 2. The engine meets it on two of six seeds only (Known issues) | link 01fd3df, `runs/link-ooc`; sort 57ac429, matching b9cc625, `runs/match-sort-ooc` |
 | Out of context, host-side units | every unit meets 160 MHz (clk_sys) and 166 MHz (clk_host, clk_rx) on two seeds, except the spy's clk_host on seed 1 (161.2 MHz) | `runs/host-units-ooc` |
 | clk_host, whole design routed | 160 to 190 MHz against 125 MHz on four seeds (trigger path only) | 132143d, `runs/full-size-pnr` run C |
 | Resolution and efficiency | fused pT sigma68 about 0.16 against 0.20 (barrel) and 0.19 to 0.29 (endcap) for prompt muons; toy generator only | `runs/model-figures` |
@@ -85,11 +85,11 @@ The targets are the specification's and are not eased. A figure names the commit
 |---|---|---|---|---|
 | clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 111.1 MHz, seed 2, trigger path only; the design with every unit does not route | 132143d, `runs/full-size-pnr` run C | open |
 | clk_host, whole design routed | 125 MHz | 190.4 MHz, seed 2, trigger path only; the design with every unit does not route | 132143d, run C | open |
-| clk_rx (RGMII receive), whole design routed | 125 MHz | placement estimate 93 to 127 MHz; never routed | 7047bdf, run F | open |
+| clk_rx (RGMII receive), whole design routed | 125 MHz | placement estimate 127.0 to 150.4 MHz; never routed | 620b296b, run G | open |
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only) | | open, not analysed |
 | Hold, whole design | no violation on any reported seed | none on the four seeds of run C; the design with every unit does not route | 132143d, run C | open |
 | Routed clock crossings | within the specification's bounds | every arc within its bound on five units out of context | `runs/crossing-check` | open for the whole design |
-| Whole design routes | | does not route: 86% of the logic cells, 96% of the slices occupied, second router at 50,000 overused wires or more | 7047bdf, run F | open |
+| Whole design routes | | does not route: 72% of the logic cells, 52% of them in carry chains; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s | 620b296b, `runs/full-size-pnr` run G | open |
 | Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 6a74652, `make coverage` | met |
 | Trace capture | under 10% of the LUTs (5,175) | 4,208 | 620b296b, `make release` (unit counts) | met |
 | Line coverage | 90% | 93.9% | 6a74652, `make coverage` | met |
@@ -115,14 +115,15 @@ The host port is the Ethernet link (789), the network layer and readout sender (
 
 ## Known issues
 
-- **No clock is met in the whole design with every unit, because its placement does not route (runs D, E and F).** Run E (commit 514d272) removed the two extra slices that nextpnr gave every carry chain and packs into 86% of the logic cells, but nextpnr's first router still had 154,000 to 207,000 of its 326,800 arcs left after 70 to 90 minutes on four seeds (126,890 after 2.8 hours on seed 3). Run F (RTL of 7047bdf, which includes the write-port and bias copies) placed one netlist in eight ways and routed each placement that legalized with the second router and its congestion maps. The best, the static placer with one engine per quarter of the die (`flow/floorplan.py`), has 10% less wirelength than without it, but the router settles at about 50,000 overused wires and then rises again. HeAP and regions for the readout, the spy memories or matching and the sort did no better. The first router on the floorplanned placement reached 93,191 arcs left after 8,000 s on seed 1 (run E needed 10,188 s for 126,890) and was stopped with about 90,000 left. The overuse peaks in the band between the multiplier row at y 58 and the EBR rows at y 70 and 82, where matching, the sort, the readout and the spy memories meet the links' frames, but the short wires are three quarters used over the whole die and 96% of the slices hold a cell. The design has to shrink by about 8,000 logic cells, to the 77% at which run C routed, before a full run can give figures. The first steps are in: pair matching shares its scorers over two ticks (a8c6aa1 and e65cf62, 6,209 to 4,109 logic cells by synthesis of the unit alone) and the trace selection tree has OR stages after its first (ff6b038, 4,475 to 4,185). The CI pack of e65cf62 gives 69,919 logic cells (83%) (`runs/full-size-pnr`, Reductions). The other candidates are listed there with their estimates, not done. So the full runs have no post-route Fmax, hold count or crossing check. The best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. The closure changes that run C called for are in but have not been timed in a run that routed, so the three-attempt clause is not reached.
-- **LUT count over the estimate.** By hierarchical synthesis the design is 71,766 LUTs against the estimate of 51,750 (README, Resources by unit; about 2,000 of them are the chain-head sums that save twice as many cells in packing): the engines 36,810 against 27,200, the links 8,892 against 6,000, matching 6,219 against 4,800, the sort 4,286 against 3,000, the host port 6,964 against 5,000 and the trace capture 4,490 against 2,500 (under its limit of 5,175).
-- **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule). The design uses 172 of 208.
+- **No clock is met in the whole design with every unit, because its placement does not route (runs D to G).** Run F (RTL of 7047bdf, 86% of the logic cells) showed the placement too large for the routing of the device: with the engine floorplan of `flow/floorplan.py` the second router settled at about 50,000 overused wires and the first router had about 90,000 arcs left after 8,200 s. Two rounds of reductions then took the design from 72,216 to 60,546 logic cells (72%, CI pack of cf1503a) without changing any output or latency (`runs/full-size-pnr`, Reductions after run F and Second round of reductions). Run G (`make release` on a clean export of 620b296b) placed all four seeds, but the first router still had 180,000 to 207,000 of its 292,448 arcs left after 4,000 s, against 44% left on run F's floorplanned placement after 3,000 s, and was stopped. A smaller count of logic cells did not help, because the reductions put 52% of the logic cells into carry chains (42% in run F): the static placer's legalization of the chains moves the placement more than one and a half times as far, and the wirelength after annealing is 10% higher than run F's with 16% fewer cells (run G, diagnostic placements of the run F netlist and of the release with the old engine). So the full runs have no post-route Fmax, hold count or crossing check. The best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. The closure changes that run C called for are in but have not been timed in a run that routed, so the three-attempt clause is not reached. The next steps are listed under run G: short sums and compares back in LUT4 where a chain saves little, judged by a whole-design placement, and the weight EBRs' own output registers (`runs/ebr-outreg`).
+- **LUT count over the estimate.** By hierarchical synthesis the design is 60,201 LUTs against the estimate of 51,750 (README, Resources by unit; the chain-head sums add a LUT4 to many chains and save twice as many cells in packing): the engines 32,842 against 27,200, the links 6,663 against 6,000, the host port 6,180 against 5,000, the readout 1,801 against 1,500 and the trace capture 4,208 against 2,500 (under its limit of 5,175). Matching (3,575) and the sort (2,761) are now under their estimates.
+- **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule), and the sort keeps its pt tables in 4 EBR. The design uses 176 of 208.
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; runs D and E have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
 - **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context every arc is within its bound; the whole design has not been checked, because runs D and E did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).
-- **Out-of-context misses.** Matching with its scorers shared over two ticks (a8c6aa1) reaches only 122.7 and 120.4 MHz against 160 MHz, on the path from the pass select through a subtractor and the window compare (`runs/full-size-pnr`, Reductions); its operands must be registered after the select. The engine misses 160 MHz on one of three seeds free on the die (150.3 MHz) and on two of three in its quarter of the die (147.7 and 154.1 MHz), on nets that run between a multiplier row and logic in another row of the quarter (`runs/engine-ooc`, attempt 9), the sort on both seeds (159.5 and 156.8 MHz, the pt table read), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far). Records in `runs/engine-ooc`, `runs/match-sort-ooc` and `runs/host-units-ooc`.
+- **Out-of-context misses.** The engine misses 160 MHz on four of six seeds (155.8 to 159.9 MHz, mean 159.7 MHz), on the net from a layer-2 MULT18X18D into the class-sum chains (`runs/engine-ooc`, attempt 10), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far, `runs/host-units-ooc`). The sort's worst path is now the DP16KD clock-to-output of its pt tables with 0.3 to 0.65 ns to spare out of context, and the readout's clk_sys has 0.2 ns on seed 2 (162.2 MHz); both may miss in the whole design. Matching's timing depends on `(* keep *)` copies that Yosys keeps apart today (`runs/match-sort-ooc`).
 - **Not run:** the full R9 reference sweep (`reference_sweep_full`): each of its 167 steps is 190,200 crossings with 2.9 million expected frames, which overflowed the testbench's frame table; the table was enlarged (7047bdf) but the sweep, several hours of machine time, was not run again (`runs/top-release`). The other release scenarios passed (`runs/top-release`). The gate-level smoke test covers the traffic scenario only. A crossing-clock stop at every word position of an event record is exercised in the readout unit testbench through the trigger reset that a clock loss causes, not at the top level. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
 - **Weaknesses found and not fixed.** A host reset during an MDIO transaction stops MDC in the middle of a frame, and a PHY that was in a write phase may take the next preamble as data. The receive FIFO returns the space of a frame one byte per clk_host cycle after its last byte is read, so a reader slower than the line loses frames with less than 4,096 bytes stored. A packet that the readout sender prepared just before SENDER_CONTROL is cleared is held and sent after re-enable with its older set of records. After a link search time-out the link receiver does not clear its wait state and tries the other start point and back (no test reaches it). The receive reset would stay asserted with RXC at 2.5 MHz (10 Mb/s), whose heartbeat edges come every 3.2 µs against a time-out of 512 ns. The transport checks a request before classifying it, so a malformed repeat is rejected rather than answered from the cache; the interface document does not state the order.
 - **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), DELAYG, IDDRX2F (Q0 oldest), ODDRX2F, IDDRX1F, ODDRX1F, CLKDIVF (ALIGNWD slips one edge-clock cycle), EHXPLLL (CLKOS as a shifted CLKOP) and MULT18X18D were written from their documented behaviour; only the MULT18X18D model is checked, against Yosys's own multiply mapping (the installed Yosys has no simulation model of the block). The external timing budgets mark their assumed figures.
+- **Half order of a 36-bit block RAM read.** Yosys's memory map puts read bits 17 to 0 of a 36-bit pseudo-dual-port DP16KD on DOA, while nextpnr's lowering of the PDPW16KD primitive puts them on DOB, and both write bits 17 to 0 through DIA. Both cannot match the silicon, and the engines' weight memories, the readout ring, the event FIFO and the spy memories use this shape with the Yosys order. The gate-level DP16KD model follows Yosys and is checked against the RTL only; nothing here settles which is right (`runs/ebr-outreg`).
 - **Relock time.** A link relocks in about 7 orbits (624 µs) at the full orbit with running senders. At the short orbit of 60 the worst measured relock is 40.5 orbits against the testbench limit of 45. A crossing-clock loss takes about 15.2 ms to recover, dominated by the assumed PLL lock time.
 - **Integer network.** After quantization the displacement is 0.4 to 1.6 counts worse in rms than the float network in every region, because the fixed shifts limit how far one hidden neuron can move an output (`runs/model-figures`).

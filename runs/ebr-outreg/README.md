@@ -16,7 +16,7 @@ We studied whether these registers can move into the block's own output register
 
 - nextpnr-ecp5 source: `ecp5/arch.cc` (`getPortClockingInfo`, DP16KD branch) and `ecp5/pack.cc` (`pack_ebr`), with pull requests YosysHQ/nextpnr#423 (timing by REGMODE) and #789 (REGMODE copied to both ports in PDP mode). In PDP mode (`DATA_WIDTH_A = 36`) every output and the read-side inputs are given clock CLKB. The clock-to-out is looked up under the pin's own side (CLKA to DOA) in the table chosen by the REGMODE pair. A PDPW16KD cell is lowered to a DP16KD: CLKR to CLKB, OCER to OCEB, OCEA left open, `REGMODE` copied to `REGMODE_A` and `REGMODE_B`, DO17 to DO0 on DOB and DO35 to DO18 on DOA.
 - The installed Trellis database. `tiledata/MIB_EBR*/bits.db` has one bit each for `REGMODE_A` and `REGMODE_B`, the `MODE` enum (DP16KD, PDPW16KD) and the clock inversion muxes. It has no setting that chooses the clock of an output register. `timing/speed_8/cells.json` has four DP16KD tables by REGMODE pair with arcs CLKA to DOA and CLKB to DOB only. It has no PDPW16KD table.
-- The installed Yosys techlibs. `lattice/brams_16kd.txt` has no OUTREG option, so `memory_libmap` never sets it (also noted as open in YosysHQ/yosys#5814). `ecp5/cells_sim.v` declares DP16KD as a black box, and `ecp5/cells_bb.v` declares PDPW16KD with a single `REGMODE` and ports CLKW, CLKR, OCER and DO35 to DO0. Neither has a simulation model.
+- The installed Yosys techlibs. `lattice/brams_16kd.txt` has no OUTREG option, so `memory_libmap` never sets it. `ecp5/cells_sim.v` declares DP16KD as a black box, and `ecp5/cells_bb.v` declares PDPW16KD with a single `REGMODE` and ports CLKW, CLKR, OCER and DO35 to DO0. Neither has a simulation model.
 - The Lattice memory usage guide (TN1264 / FPGA-TN-02204) could not be found with the search tools available. Nothing below rests on it.
 
 ## What was run

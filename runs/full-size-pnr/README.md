@@ -314,3 +314,67 @@ Measured only, nothing built yet:
 | Engine layer 1 | 6,299 cells per engine | segment sums as two levels of carry-chain adders (`ofu_carry_add`) in place of the carry-save trees that Yosys builds for three and four operands | 368 cells per engine by synthesis, not simulated or timed |
 
 The engine, where half the cells are, is close to its function cost: 54 fabric products in layer 1 and 10 in layer 2 at 79 cells each, with all 156 MULT18X18D in use. Forming the ten rotated feature words once for the layer-1 operands was tried in synthesis and is worse (9,362 against 9,202 cells per engine), because Yosys already merges the operand registers of multipliers n and n+10.
+
+## Second round of reductions
+
+Every unit of the trigger path and most of the host side were made smaller where the implementation, not the function, was the cause. Each change keeps the unit's latency and every output on every tick. Each was compared with the old unit in a side-by-side simulation that caught a fault planted in a copy, and its unit testbench, lint, the four-state run and `make top-test` passed on its branch and again on the merged main (3bde85e). The unit records give the details: `runs/engine-ooc` (attempt 10), `runs/match-sort-ooc`, `runs/link-ooc`, `runs/host-units-ooc`.
+
+| Change | Commit | Logic cells | Out of context, clk_sys |
+|---|---|---|---|
+| Engine sums on carry chains, lane selects and accumulator clear folded into the chain LUTs | 379888c | 9,202 to 8,204 per engine | 159.3, 159.9, 162.4 MHz |
+| Matching distances registered, windows compared a tick later, kept copies | b9cc625 | 4,105 to 3,576 | 167.0, 164.8 MHz |
+| Sort on one sorter and one merger, pt tables in four DP16KD | 57ac429 | 4,387 to 2,648 (TRELLIS_COMB) | 178.5, 175.8 MHz |
+| Link lane start point as one bit, one scan adder, CRC flags in LUT RAM | 01fd3df | 2,173 to 1,688 per receiver (TRELLIS_COMB) | 165.2, 162.8 MHz |
+| Counters with a shared adder in a ring and de Bruijn low parts | 43352ed | 3,880 to 3,192 (TRELLIS_COMB) | 183.3, 176.4 MHz |
+| Output link check-word groups, phase measurement shared multiply, constant compares bit by bit | 163c7ce, 538215f, ca650d0 | 573 to 474, 807 to 741, 1,896 to 1,823 | 202.0, 180.0, 170.3 MHz (seed 1) |
+| Compare map ahead of `synth_ecp5` (`flow/compare`), proved by SAT on every compare kind | c9a049f | 377 on the whole design | |
+
+Yosys builds `a > b` and `a <= b` from a subtraction and a zero test of all its sum bits, and puts a compare against a constant on a carry chain, so the compare map swaps the first into `b < a` and `b >= a` and writes the second as gates on each bit. `flow/compare/check.sh` proves 4,220 mapped compares in 272 SAT runs and fails on two wrong maps.
+
+| Whole design, `make pack` | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|
+| 6a74652 | 72,216 (86%) | 58,418 | 172 |
+| 777337d (matching and engine) | 65,247 (78%) | 58,169 | 172 |
+| 3bde85e (every unit change) | 60,815 (73%) | 56,893 | 176 |
+| cf1503a (with the compare map) | 60,546 (72%) | 56,893 | 176 |
+
+## Run G, commit 620b296b: smaller, and still not routed
+
+`make release` ran from a clean export of 620b296b (`OFU_COMMIT=620b296b`), four seeds side by side with the static placer and the engine floorplan, beside diagnostic runs of the second router on the netlist of 3bde85e (`flow/congestion.sh`). The release synthesis gives 27,748 LUT4, 15,668 CCU2C and 56,896 FF. Placement finished on every seed, and the first router did not come near the end:
+
+| Seed | Wirelength after annealing | Placement estimate clk_sys, clk_host, clk_rx (MHz) | Arcs left at 1,000, 2,000, 3,000 and 4,000 s of routing |
+|---|---|---|---|
+| 1 | 920,854 | 63.6, 71.2, 150.4 | 209,096, 197,392, 189,499, 184,979 |
+| 2 | 929,389 | 64.8, 76.7, 127.8 | 223,479, 215,986, 209,753, 206,575 |
+| 3 | 911,912 | 55.9, 82.3, 146.8 | 219,631, 204,946, 193,909, 186,287 |
+| 4 | 849,709 | 57.7, 66.2, 127.0 | 206,711, 193,287, 184,517, 180,209 |
+
+The router starts from 292,448 arcs. On the floorplanned placement of run F, seed 1 had 143,927 of 328,132 left after 3,000 s, 44%, where run G has 63% to 72% left. By 4,000 s the rate had fallen to about 4 arcs a second, and the four runs were stopped at about 4,200 s. `make release` then failed, as it must, on the missing reports and crossing dumps:
+
+```
+release: crossing check failed on seed 4
+pnr_summary: cannot read build/release/report_seed1.json: [Errno 2] No such file or directory: 'build/release/report_seed1.json'
+make: *** [Makefile:83: release] Error 1
+```
+
+So the design has no post-route Fmax, hold count or crossing check again, and clk_sys stays open at 111.1 MHz (run C). The placement estimates of clk_sys (about 64 MHz on every seed) are of the same kind as in run F and say nothing about the routed figure.
+
+The design is 11,600 logic cells smaller than the netlist of run F and routes worse. To find out why, the RTL of 7047bdf (run F) was synthesized and placed again with today's tools and scripts, and the release RTL was also built once with the engine of 8723695 in place of the new one. All three were placed with `flow/congestion.sh NAME quarters SEED static`:
+
+| Netlist | TRELLIS_COMB | CCU2C, chains | Legalization delta | Wirelength after annealing | Overused wires, router2 iterations 3 and 4 |
+|---|---|---|---|---|---|
+| 7047bdf (run F), seed 2 | 72,172 (86%) | 15,013, 2,789 | 265,185 | 778,315 | 63,301, 54,148 |
+| 620b296b with the old engine, seed 1 | 64,462 (77%) | 13,596, 2,510 | 314,412 | 824,630 | 69,944, 65,362 |
+| 3bde85e, seed 1 | 60,815 (73%) | 15,729, 2,753 | 435,461 | 856,354 | 73,803, 69,794 |
+| 3bde85e, seed 1, no floorplan | 60,815 (73%) | | 506,692 | 936,527 | 77,881, 75,016 |
+
+![Overuse, 3bde85e, engine floorplan, router2 iteration 4](congestion_3bde85e_seed1_floorplan_iter4.png)
+
+The overuse peaks in the same band as in run F, from y 56 to 88 between the multiplier row and the EBR rows, but now across the middle and the right of the die as well. The run F netlist reproduces its record within 2% (766,308 and 61,922 at iteration 3 then), and its router again settled at about 50,000 overused wires (iteration 6) before rising. Overuse went up in almost every unit, not in one (router2 iteration 3, by net name: engines 53,565 to 66,700, readout 14,030 to 19,185, trace 9,859 to 12,640, clk_sys registers 3,000 to 5,357), so no single unit explains it. What changed is the shape of the netlist. Carry chains now hold 31,336 of the 60,546 logic cells (52%, against 42% in run F), there are 459 chains of nine or more CCU2C against 270, and the LUT4 count fell from 39,704 to 27,748. The static placer's strict legalization of the chains moves the placement more than one and a half times as far as in run F, and the wirelength after annealing is 10% higher with 16% fewer cells. The new engine alone accounts for about two fifths of the rise (824,630 with the old engine against 856,354), with 3,600 fewer cells. The flip-flop control sets did not change (1,192 against 1,200), and the LSR and CE nets are about as many as before.
+
+What this decides: a smaller count of logic cells is not enough, because the carry chains that made the units smaller are rigid in placement and raise the wirelength. The next steps, none of them done:
+
+- Keep short sums and compares in LUT4 where a chain saves fewer than about a third of its cells, and measure each unit's change with a whole-design placement, not by its count alone.
+- The weight EBRs' output registers (`runs/ebr-outreg`): nextpnr times all 36 read bits of the engine's blocks from the read clock, and moving the 3,936 registers into the blocks is possible without a new tick. The half order of a 36-bit read is not settled (Yosys and nextpnr's lowering of PDPW16KD disagree), which matters to the design with or without the change.
+- A placer that legalizes chains better. HeAP was 15% to 20% worse in run F, and on the netlist of 3bde85e with the engine floorplan (`flow/congestion.sh int2 heap_quarters 1 heap 80`) it did not get past its third iteration (legalized wirelength 1,336,051) in 80 minutes. No other placer option was tried.
+
