@@ -52,7 +52,7 @@ Met, with the commit and run each figure comes from:
 
 | Check | Result | Commit, run |
 |---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass, 568 s wall time with `make -j 4`, beside place-and-route runs on the same machine | cf1503a |
+| `bash .ci/run` on a clean clone with an empty HOME | pass, 685 s wall time with `make -j 4`, beside a synthesis run on the same machine | d991c02 |
 | Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | aa51d17, `make model-test` |
 | Unit testbenches | 15 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching, engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture, the counter bank; the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17 (the counter bank from 43352ed, every one run again on 3bde85e), `make unit-test` |
 | Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
@@ -67,7 +67,7 @@ Met, with the commit and run each figure comes from:
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
 | Whole-design synthesis and pack | 27,700 LUT4, 15,668 CCU2C, 56,896 FF, 176 DP16KD, 156 MULT18X18D; packed by nextpnr into 60,546 of 83,640 logic cells (72%) and 56,893 FF (68%), against 72,216 (86%) at 6a74652 and 80,702 (96%) before the carry-chain fix of run E | cf1503a, `make pack` in CI |
 | Carry-chain head map | proved equal by SAT on every adder kind of the design, two wrong maps fail; 64 six-cell adders pack into 834 logic cells instead of 1,026 | 514d272, `make tool-checks`, `flow/engine/chain_cost.sh` |
-| Line coverage of the RTL by the CI scenarios | 93.9% (3,538 of 3,767 lines) against the specification's 90% | 6a74652, `make coverage`, `runs/line-coverage` |
+| Line coverage of the RTL by the CI scenarios | 93.3% (3,659 of 3,922 lines) against the specification's 90% | d991c02, `make coverage`, `runs/line-coverage` |
 | Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlists of 5e53d3d and 2e23a7c, `runs/gate-smoke`, `make gate-smoke` |
 | Release scenarios | full orbit, full R8 arrival sweep, readout at 100 kHz, weight swap at full orbit, spy and playback, trace capture: every frame equal to the model at 48 ticks | aa51d17 and 19df376, `runs/top-release` |
 | Out of context, trigger path | link receiver 165.2 and 162.8 MHz; sort 178.5 and 175.8 MHz; matching 167.0 and 164.8 MHz, against 160 MHz on seeds 1 and 2. The engine meets it on two of six seeds only (Known issues) | link 01fd3df, `runs/link-ooc`; sort 57ac429, matching b9cc625, `runs/match-sort-ooc` |
@@ -92,7 +92,7 @@ The targets are the specification's and are not eased. A figure names the commit
 | Whole design routes | | does not route: 72% of the logic cells, 52% of them in carry chains; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s | 620b296b, `runs/full-size-pnr` run G | open |
 | Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 6a74652, `make coverage` | met |
 | Trace capture | under 10% of the LUTs (5,175) | 4,208 | 620b296b, `make release` (unit counts) | met |
-| Line coverage | 90% | 93.9% | 6a74652, `make coverage` | met |
+| Line coverage | 90% | 93.3% | d991c02, `make coverage` | met |
 
 ## Resources by unit
 

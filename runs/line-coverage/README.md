@@ -120,3 +120,7 @@ RTL line coverage 93.9% (3538/3767), pass mark 90%: PASS
 ```
 
 Between the two commits the RTL gained the engines' write-port copies, the layer 1 bias copies and the request delay of the weight bank, and the line total is 11 higher. The per-file tables above are from 5e53d3d and were not made again.
+
+## At d991c02
+
+The CI run on a clean clone of d991c02 covers 3,659 of 3,922 lines, 93.3%. The output link has fallen to 51.4% (38 of 74 lines) because its check word is now built from a table of shared payload groups, and the functions that compute that table and the check matrix run only at elaboration, so Verilator counts their lines as never reached. The lines that run on every tick are covered. The other folders are between 92.1% (`rtl/clock`) and 100%.
