@@ -378,3 +378,4 @@ What this decides: a smaller count of logic cells is not enough, because the car
 - The weight EBRs' output registers (`runs/ebr-outreg`): nextpnr times all 36 read bits of the engine's blocks from the read clock, and moving the 3,936 registers into the blocks is possible without a new tick. The half order of a 36-bit read is not settled (Yosys and nextpnr's lowering of PDPW16KD disagree), which matters to the design with or without the change.
 - A placer that legalizes chains better. HeAP was 15% to 20% worse in run F, and on the netlist of 3bde85e with the engine floorplan (`flow/congestion.sh int2 heap_quarters 1 heap 80`) it did not get past its third iteration (legalized wirelength 1,336,051) in 80 minutes. No other placer option was tried.
 
+Synthesis with `synth_ecp5 -abc9` (a scratch copy of `flow/synth.sh` on the RTL of d991c02) gives 27,765 LUT4 and packs into 60,611 logic cells against 27,748 and 60,553 with the default ABC flow, so the mapper is not where cells are lost and the flow keeps it.
