@@ -114,29 +114,16 @@ module ofu_sort
       endcase
     end
 
-    if (ENDCAP) begin : endcap
-      pt_table #(.TABLE_FILE(ENDCAP_TABLE_FILE)) lookup (
-        .clk          (clk),
-        .write        (table_write && table_endcap),
-        .write_index  (table_index),
-        .write_data   (table_data),
-        .read_index   (read_index),
-        .read_data    (read_data[copy]),
-        .forward      (forward[copy]),
-        .forward_data (forward_data[copy])
-      );
-    end else begin : barrel
-      pt_table #(.TABLE_FILE(BARREL_TABLE_FILE)) lookup (
-        .clk          (clk),
-        .write        (table_write && !table_endcap),
-        .write_index  (table_index),
-        .write_data   (table_data),
-        .read_index   (read_index),
-        .read_data    (read_data[copy]),
-        .forward      (forward[copy]),
-        .forward_data (forward_data[copy])
-      );
-    end
+    pt_table #(.TABLE_FILE(ENDCAP ? ENDCAP_TABLE_FILE : BARREL_TABLE_FILE)) lookup (
+      .clk          (clk),
+      .write        (table_write && (ENDCAP ? table_endcap : !table_endcap)),
+      .write_index  (table_index),
+      .write_data   (table_data),
+      .read_index   (read_index),
+      .read_data    (read_data[copy]),
+      .forward      (forward[copy]),
+      .forward_data (forward_data[copy])
+    );
 
     always_comb begin
       case (read_step)
