@@ -156,17 +156,30 @@ module ofu_top
   // One registered copy of the trigger reset per unit, kept apart so that synthesis cannot merge
   // them back into one flop whose net spans the die. Every copy is one tick behind rst_sys, so
   // the units still leave reset together. The output link keeps rst_sys itself, because its
-  // ODDRX2F reset must assert while clk_sys is stopped.
-  (* keep *) logic [3:0] rst_link;
-  (* keep *) logic [3:0] rst_engine;
-  (* keep *) logic       rst_match;
-  (* keep *) logic       rst_sort;
+  // ODDRX2F reset must assert while clk_sys is stopped. Each copy is a scalar of its own in a
+  // kept process: Yosys merges the flops of a kept variable alone, and the bits of one kept
+  // vector, and then drives every copy from one flop (flow/replicas.py checks the netlist).
+  logic [3:0] rst_link;
+  logic [3:0] rst_engine;
+  logic       rst_match;
+  logic       rst_sort;
 
-  always_ff @(posedge clk_sys) begin
-    rst_link   <= {4{rst_sys}};
-    rst_engine <= {4{rst_sys}};
-    rst_match  <= rst_sys;
-    rst_sort   <= rst_sys;
+  for (genvar k = 0; k < 4; k++) begin : g_unit_reset
+    logic link_copy;
+    logic engine_copy;
+
+    (* keep *) always_ff @(posedge clk_sys) begin
+      link_copy   <= rst_sys;
+      engine_copy <= rst_sys;
+    end
+
+    assign rst_link[k]   = link_copy;
+    assign rst_engine[k] = engine_copy;
+  end
+
+  (* keep *) always_ff @(posedge clk_sys) begin
+    rst_match <= rst_sys;
+    rst_sort  <= rst_sys;
   end
 
   ofu_reset_sync u_rst_measure_sync (
@@ -186,17 +199,24 @@ module ofu_top
   // POWER-ON IN CLK_SYS AND CLK_RX
   // Neither clock runs while rst_power is asserted (the trigger PLL is held in reset and the PHY
   // too), so the power-on reset of these domains comes from flops preset by the configuration
-  // and lasts their first four edges.
-  logic [3:0] power_sys = 4'b1111;
+  // and lasts their first four edges. In clk_sys the fourth stage is two flops, one for the
+  // clk_sys registers and one for the readout, which hold the loads, kept apart as the unit
+  // resets above.
+  logic [2:0] power_sys = 3'b111;
   logic [3:0] power_rx  = 4'b1111;
-  logic       rst_power_sys;
+  logic       power_sys_registers = 1'b1;
+  logic       power_sys_readout   = 1'b1;
   logic       rst_power_rx;
 
-  always_ff @(posedge clk_sys) power_sys <= {power_sys[2:0], 1'b0};
+  always_ff @(posedge clk_sys) power_sys <= {power_sys[1:0], 1'b0};
   always_ff @(posedge clk_rx)  power_rx  <= {power_rx[2:0], 1'b0};
 
-  assign rst_power_sys = power_sys[3];
-  assign rst_power_rx  = power_rx[3];
+  (* keep *) always_ff @(posedge clk_sys) begin
+    power_sys_registers <= power_sys[2];
+    power_sys_readout   <= power_sys[2];
+  end
+
+  assign rst_power_rx = power_rx[3];
 
   // SETTINGS INTO CLK_SYS
   // The phase settings are clk_host registers that the measurement uses only while it is held in
@@ -895,7 +915,7 @@ module ofu_top
   ofu_sys_registers u_sys_registers (
     .clk_sys                (clk_sys),
     .rst_sys                (rst_sys),
-    .rst_power_sys          (rst_power_sys),
+    .rst_power_sys          (power_sys_registers),
     .bridge_request         (bridge_request),
     .bridge_write           (bridge_write),
     .bridge_address         (bridge_address),
@@ -961,7 +981,7 @@ module ofu_top
   ofu_readout #(.ORBIT(ORBIT)) u_readout (
     .clk_sys             (clk_sys),
     .rst_sys             (rst_sys),
-    .rst_power_sys       (rst_power_sys),
+    .rst_power_sys       (power_sys_readout),
     .bunch               (bunch),
     .timing_valid        (timing_valid),
     .l1_accept           (accept),
