@@ -13,15 +13,19 @@ UNITS = [
     ("u_sort", (128, 0, 0)), ("u_out_link", (170, 110, 40)),
 ]
 OTHER = (128, 128, 128)
+# With the "taps" scheme only the units that tap the trigger path are coloured.
+TAP_UNITS = [("u_trace", (230, 25, 75)), ("u_spy", (245, 130, 48)), ("u_readout", (0, 130, 200))]
+TAP_OTHER = (210, 210, 210)
 BACKGROUND = (255, 255, 255)
 SCALE = 4
 
 
-def unit_colour(name):
-    for prefix, colour in UNITS:
+def unit_colour(name, scheme="units"):
+    units, other = (TAP_UNITS, TAP_OTHER) if scheme == "taps" else (UNITS, OTHER)
+    for prefix, colour in units:
         if name.startswith(prefix):
             return colour
-    return OTHER
+    return other
 
 
 def write_png(path, width, height, pixels):
@@ -38,7 +42,7 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def main(netlist, output):
+def main(netlist, output, scheme="units"):
     with open(netlist) as handle:
         design = json.load(handle)
     top = next(module for module in design["modules"].values()
@@ -51,7 +55,7 @@ def main(netlist, output):
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             sys.exit(f"placement_png: unparsed BEL {bel}")
-        places.append((int(match.group(1)), int(match.group(2)), unit_colour(name)))
+        places.append((int(match.group(1)), int(match.group(2)), unit_colour(name, scheme)))
     if not places:
         sys.exit("placement_png: no placed cells in the netlist")
     width = (max(x for x, _, _ in places) + 1) * SCALE
@@ -66,6 +70,6 @@ def main(netlist, output):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: placement_png.py PLACED.json OUTPUT.png")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] not in ("units", "taps")):
+        sys.exit("usage: placement_png.py PLACED.json OUTPUT.png [units|taps]")
+    main(sys.argv[1], sys.argv[2], *sys.argv[3:])

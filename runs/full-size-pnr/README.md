@@ -379,3 +379,78 @@ What this decides: a smaller count of logic cells is not enough, because the car
 - A placer that legalizes chains better. HeAP was 15% to 20% worse in run F, and on the netlist of 3bde85e with the engine floorplan (`flow/congestion.sh int2 heap_quarters 1 heap 80`) it did not get past its third iteration (legalized wirelength 1,336,051) in 80 minutes. No other placer option was tried.
 
 Synthesis with `synth_ecp5 -abc9` (a scratch copy of `flow/synth.sh` on the RTL of d991c02) gives 27,765 LUT4 and packs into 60,611 logic cells against 27,748 and 60,553 with the default ABC flow, so the mapper is not where cells are lost and the flow keeps it.
+
+## Run H: where the wire goes, what the placer does with it, and the reset copies
+
+No release run. Diagnostic placements (`--no-route`, and `flow/congestion.sh` for the second router's overuse) of the netlists of 3bde85e (run G's diagnostic netlist), 2cd53b0 and fe917df, all with the static placer and the engine floorplan unless noted. The figures are nextpnr's wirelength after annealing (the half-perimeter sum that `flow/wirelength.py` reproduces exactly: 856,354 on the first placement below) and the second router's overused wires per iteration.
+
+### Wirelength by unit
+
+`flow/wirelength.py` on the 3bde85e placement of seed 1 (856,354):
+
+| Unit | Placed cells | HPWL | Share | Nets | Mean per net |
+|---|---|---|---|---|---|
+| readout | 5,883 | 104,450 | 12.2% | 6,736 | 15.5 |
+| engines 0 to 3 | 14,974 to 14,977 each | 83,600 to 99,114 each, 367,434 in all | 42.9% | 22,368 to 22,378 each | 3.7 to 4.4 |
+| matching | 5,105 | 58,648 | 6.8% | 5,357 | 10.9 |
+| trace capture | 8,042 | 44,071 | 5.1% | 8,282 | 5.3 |
+| spy and playback | 2,948 | 39,077 | 4.6% | 3,189 | 12.3 |
+| clk_host and clk_sys registers | 9,191 | 47,994 | 5.6% | 8,738 | 5.5 |
+| sort | 5,090 | 23,866 | 2.8% | 5,212 | 4.6 |
+| link receivers | 10,670 | 63,174 | 7.4% | 11,378 | 5.6 |
+| link frames at the top level (`frame`) | | 17,707 | 2.1% | 336 | 52.7 |
+
+The readout holds 5% of the placed cells and 12% of the wire. Its ring EBRs were strung along the EBR row at y 82 from x 24 to 98, because the engines take most of the sites of the rows at y 22, 46 and 70 and the static placer fixes the block RAMs early. Every word of the event FIFO is an OR of ten lane registers, one per ring unit, so the 341 `in_word` nets (mean 57.6) and the 144 `out_word` nets (mean 100.1) run between EBRs up to 74 columns apart. In the engines the largest groups are the MULT18X18D products of layer 2 (688 nets per engine, mean 17.2), the fabric multipliers' row pairs (2,052, mean 4.6) and the EBR read nets (984, mean 9.4). The trace capture, the readout, matching and the spy are each spread over 60 to 80 columns of the lower third of the die (10th to 90th percentile of their cells' x: 39 to 101, 63 to 118, 37 to 107 and 24 to 86).
+
+### What the static placer does
+
+On the same placement the analytic solution reached a wirelength of 624,952 at 9.9% overlap of the logic cells. The strict legalization of the 462 block RAMs and multipliers had added 272,061 before that, and the strict legalization of the 57,176 logic cells and chains added 435,461 (1,060,413), of which the final annealing at zero temperature recovers about a fifth (856,354). The legalization, not the analytic placement, is where the wire is lost.
+
+### Placement changes tried
+
+| Variant | Netlist, seed | Legalization delta (logic) | Wirelength after annealing |
+|---|---|---|---|
+| engine floorplan (the flow) | 3bde85e, 1 | 435,461 | 856,354 |
+| readout EBRs in a region of rows 70 and 82, x 60 to 100 | 3bde85e, 1 | 539,972 | 933,555 (readout 126,257) |
+| as above, and the spy EBRs by link next to the link banks, the trace EBRs in x 40 to 90 | 3bde85e, 1 | 517,509 | 913,705 |
+| as above, and every readout cell in x 56 to 110, y 56 to 95 | 3bde85e, 1 | not finished | the strict legalization of the logic did not finish in 60 minutes |
+| every DP16KD and MULT18X18D fixed where the first row's annealing left it | 3bde85e, 1 and 2 | 501,107 and 505,426 | 883,650 and 891,719 |
+| engine floorplan (the flow) | 2cd53b0, 1 | 480,277 | 906,855 |
+| the 112 weight EBRs with their output registers (`flow/ebr/absorb.py` limited to the engines, 3,936 FF fewer) | 2cd53b0, 1 | 521,363 | 944,192 |
+| trace capture in x 30 to 100, y 50 to 95 | fe917df, 1 | 560,594 | 971,800 |
+| trace capture in x 36 to 92, y 62 to 95, or in x 40 to 90, y 0 to 40 | fe917df, 1 | not finished | the strict legalization of the logic did not finish in 25 minutes |
+
+Two netlists that differ by a few hundred cells (3bde85e and 2cd53b0) give 856,354 and 906,855 on the same seed, and the four seeds of fe917df below span 865,773 to 946,409, so a change of a few percent cannot be judged on one seed. None of the changes above is better than that spread. Regions for units other than the engines make the static legalizer slower or stop it, as in run F.
+
+Other placers, on the 2cd53b0 netlist: the annealing placer (`--placer sa`) from scratch had a wirelength of 6,443,894 (floorplan) and 8,106,731 (none) after 85 to 90 iterations and 37 minutes, with the temperature at 0.0011, and was stopped. HeAP with a maximum density of 0.7 (`--placer-heap-beta 0.7`, the floorplan, no cell placement time-out) legalized its first iteration at 1,987,559 and did not finish its second in 30 minutes. A placement without the FREQUENCY lines of the LPF gave the same figures as with them, because the PLL parameters constrain the clocks as well. An attempt to anneal a finished placement again with a start temperature was not made: with the placed netlist as input nextpnr ran its refinement again (the netlist carries the static placer's setting), so that attempt is not a result.
+
+### The design without one or more units
+
+To find out how much smaller the routing demand must be, cells of whole units were deleted from the synthesized netlist of fe917df and the nets they drove were tied to zero (a scratch step; the logic that fed only those units stays, so the counts below are upper bounds). Each was placed on seed 1 and routed with the second router:
+
+| Left out | TRELLIS_COMB | Legalization delta | Wirelength after annealing | Overused wires, iterations 1, 4, 8 and lowest |
+|---|---|---|---|---|
+| nothing (fe917df, seeds 1 to 4) | 60,614 (72%) | 422,928 to 566,734 (466,752 on seed 1) | 865,773 to 946,409 (889,055 on seed 1) | 121,509 to 127,763, 71,441 to 88,400, not reached (stopped after iteration 4 or 5), 71,441 (seed 3) |
+| matching and sort | 54,401 (65%) | 387,752 | 744,412 | 101,464, 43,150, 43,795, 40,536 |
+| trace capture | 56,531 (67%) | 176,221 | 670,580 | 97,157, 36,035, 32,478, 30,978 |
+| spy and readout | 57,740 (69%) | 267,445 | 669,661 | 98,313, 34,594, 28,636, 27,786 |
+| trace capture and spy | 55,545 (66%) | 175,599 | 576,667 | 88,037, 22,789, 11,389, 9,474 |
+| trace capture, spy and readout | 53,657 (64%) | 91,749 | 506,905 | 77,816, 14,834, 3,829, 464 (iteration 29, rising after it) |
+
+The second router's overuse fell to a minimum and then rose again in every row, so none of them is routed, and the first router was not run on them. The numbers say which units make the placement long. Leaving out the trace capture (4,300 logic cells, 5% of the wire it adds itself) takes about a quarter off the wirelength of the whole design, and the spy with the readout does the same, while leaving out matching and the sort (more logic cells, on the trigger path) takes off about a sixth. The three units that tap the trigger path take their inputs from every part of the die and are placed in pieces among the other units, so they cost far more wire than their own nets. Without all three the design almost routes (464 overused wires), at a wirelength close to the 583,521 of run C, which routed.
+
+![Placement of 2cd53b0, seed 1: trace capture red, spy orange, readout blue](placement_2cd53b0_seed1_taps.png)
+
+### The reset copies
+
+The wirelength listing showed `rst_engine[0]` as one net with 1,036 loads across the die (half-perimeter 212). The top level meant one trigger-reset flop per unit (four links, four engines, matching, sort), kept with `(* keep *)` on the variables. Yosys merged them into one flop, shared with the readout's `reset_seen`, and drove every copy's name from it. The power-on reset of clk_sys (2,480 loads in the clk_sys registers and the readout) was a single flop as well. fe917df makes each copy a scalar in a kept process, splits the power-on stage between the clk_sys registers and the readout, and adds `flow/replicas.py` to `flow/synth.sh`, which fails the synthesis when a copy shares a flop (it fails on the netlist of 2cd53b0 with nine of the ten copies on one flop). Lint, the four-state run and `make top-test` pass. The netlist has 97 flip-flops and 17 LUT4 more (56,993 and 27,768): besides the copies themselves, registers inside the engines that follow the reset had been shared between engines (2cd53b0: 7,282 flip-flops in engine 0, 7,264 to 7,267 in engines 1 to 3), and each engine now has its own (7,287 or 7,288). The second router's overuse on the four seeds of fe917df (table above) is as high as on 3bde85e (73,803 and 69,794 at iterations 3 and 4), so the copies do not change the routability, as expected of a few nets. The strobes `match_strobe` (474 loads in the four engines and the sort), `read_strobe` (424 in the four links) and `match_in_strobe` (428 in the readout and matching) still span the die; they were not copied.
+
+### What this decides
+
+The whole design does not route because the units that tap the trigger path (trace capture, spy and playback, readout) spread over the die among the trigger path's units and the static placer's legalization of the 72% full device then moves the placement far. No placement setting or region tried here changes that, and the annealing and HeAP placers are too slow or stop on this design. The next step has to take wire out of those three units' structure. Candidates, none of them built or measured:
+
+- Taps brought to the trace capture's multiplexer tree through local registers grouped by source region, so that the first stage sits next to its taps in a few places instead of everywhere.
+- The readout's ring of 14 block RAMs in one place, with the lane gating next to them, which needs a placement that the static legalizer accepts or fewer, wider reads.
+- Spy memories next to their links.
+
+Short sums back in LUT4, the next step that run G proposed, is not where the wire is: of the 15,668 CCU2C, 13,184 are in the engines' chains of five and nine cells (multipliers and segment sums), and the short chains outside the engines are about 1,000 CCU2C.
