@@ -4,7 +4,8 @@
 usage: flow/replicas.py NETLIST.json
 
 The top level copies the trigger reset once per unit and the last power-on stage of clk_sys once
-for the clk_sys registers and once for the readout, so that no single flop drives a net across
+for the clk_sys registers and once for the readout, and the strobes of matching (in and out) and
+of the link read point have a flop per consumer unit, so that no single flop drives a net across
 the die. Yosys merges flops with equal inputs unless the process that makes them is kept, and it
 then drives every copy's name from the one flop that is left. This reads the synthesized netlist
 and fails unless every copy below is driven by a flip-flop of its own. A name that is missing, a
@@ -20,6 +21,9 @@ GROUPS = {
     + [("rst_engine", k) for k in range(4)]
     + [("rst_match", 0), ("rst_sort", 0)],
     "clk_sys power-on per unit": [("power_sys_registers", 0), ("power_sys_readout", 0)],
+    "match output strobe per engine and sort": [("match_strobe_unit", k) for k in range(5)],
+    "link read strobe per link": [("read_strobe_link", k) for k in range(4)],
+    "match input strobe for matching and readout": [("match_in_strobe", 0), ("readout_in_strobe", 0)],
 }
 
 FLOP_TYPES = {"TRELLIS_FF"}

@@ -15,6 +15,7 @@ module ofu_timing #(
   output logic        bunch_zero,
   output logic        timing_valid,
   output logic        read_strobe,
+  output logic [3:0]  read_strobe_link,  // one copy of read_strobe per link receiver
   output logic [11:0] read_bunch,
   output logic        l1_accept,
   output logic        ev_reset,
@@ -89,6 +90,20 @@ module ofu_timing #(
   logic out_of_step;
 
   assign out_of_step = !(phase == 2'd2 && bunch == 12'(ORBIT - 1));
+
+  // One flop per link receiver, equal to read_strobe on every edge, so that no strobe net spans
+  // the die. Each is a scalar in a kept process, because Yosys merges equal flops otherwise
+  // (flow/replicas.py checks the netlist).
+  for (genvar k = 0; k < 4; k++) begin : g_read_strobe
+    logic copy;
+
+    (* keep *) always_ff @(posedge clk_sys) begin
+      if (rst_sys) copy <= 1'b0;
+      else         copy <= (timing_valid || load_zero) && next_phase == 2'd0;
+    end
+
+    assign read_strobe_link[k] = copy;
+  end
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin

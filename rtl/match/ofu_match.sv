@@ -7,6 +7,7 @@ module ofu_match (
   input  logic [6:0]        phi_window,
   input  logic [4:0]        eta_window,
   output logic              out_strobe,
+  output logic [4:0]        out_strobe_copy,   // out_strobe once per engine and once for the sort
   output logic [3:0]        pair_valid,
   output logic [3:0][79:0]  pair_features,
   output logic [3:0][3:0]   pair_region,
@@ -39,6 +40,20 @@ module ofu_match (
   end
 
   assign out_strobe = strobe_delay[6];
+
+  // One flop per consumer, equal to strobe_delay[6] on every edge, so that no strobe net spans the
+  // die. Each is a scalar in a kept process, because Yosys merges equal flops otherwise
+  // (flow/replicas.py checks the netlist).
+  for (genvar k = 0; k < 5; k++) begin : g_strobe_copy
+    logic copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) copy <= 1'b0;
+      else     copy <= strobe_delay[5];
+    end
+
+    assign out_strobe_copy[k] = copy;
+  end
 
   // CANDIDATE COPIES
   logic [11:0][23:0] candidates_first;   // ticks 1 to 3

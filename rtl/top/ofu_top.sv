@@ -273,6 +273,7 @@ module ofu_top
   logic        bunch_zero;
   logic        timing_valid;
   logic        read_strobe;
+  logic [3:0]  read_strobe_link;   // copies of read_strobe, one per link receiver
   logic [11:0] read_bunch;
   logic        accept;
   logic        event_reset;
@@ -295,6 +296,7 @@ module ofu_top
     .bunch_zero    (bunch_zero),
     .timing_valid  (timing_valid),
     .read_strobe   (read_strobe),
+    .read_strobe_link (read_strobe_link),
     .read_bunch    (read_bunch),
     .l1_accept     (accept),
     .ev_reset      (event_reset),
@@ -328,7 +330,7 @@ module ofu_top
       .rst_sys         (rst_link[k]),
       .lane_pad        (link_in[7 * k +: 7]),
       .phase           (phase),
-      .read_strobe     (read_strobe),
+      .read_strobe     (read_strobe_link[k]),
       .read_bunch      (read_bunch),
       .mask_force      (link_mask[k]),
       .error_threshold (link_threshold[k]),
@@ -354,6 +356,7 @@ module ofu_top
   logic [3:0]        playback_enable;
   logic [3:0][83:0]  playback_frame;
   logic              match_in_strobe;
+  logic              readout_in_strobe;
   logic [3:0][83:0]  match_frame;
   logic [3:0]        match_frame_ok;
   logic [11:0]       match_bunch;
@@ -365,8 +368,14 @@ module ofu_top
 
   // The register loads on the link strobe and holds for the crossing, because the playback frames
   // are valid on the strobe tick only.
+  // The strobe has a flop for matching (and the spy) and one for the readout, kept apart as the
+  // unit resets.
+  (* keep *) always_ff @(posedge clk_sys) begin
+    match_in_strobe   <= rst_match ? 1'b0 : frame_strobe[0];
+    readout_in_strobe <= rst_match ? 1'b0 : frame_strobe[0];
+  end
+
   always_ff @(posedge clk_sys) begin
-    match_in_strobe <= rst_match ? 1'b0 : frame_strobe[0];
     if (frame_strobe[0]) begin
       match_bunch  <= link_bunch;
       match_played <= |playback_enable;
@@ -391,6 +400,7 @@ module ofu_top
 
   // PAIR MATCHING
   logic              match_strobe;
+  logic [4:0]        match_strobe_unit;   // copies of match_strobe: engines 0 to 3, sort
   logic [3:0]        pair_valid;
   logic [3:0][79:0]  pair_features;
   logic [3:0][3:0]   pair_region;
@@ -407,6 +417,7 @@ module ofu_top
     .phi_window     (phi_window),
     .eta_window     (eta_window),
     .out_strobe     (match_strobe),
+    .out_strobe_copy (match_strobe_unit),
     .pair_valid     (pair_valid),
     .pair_features  (pair_features),
     .pair_region    (pair_region),
@@ -443,7 +454,7 @@ module ofu_top
     ofu_engine #(.INIT_DIR(INIT_DIR)) u_engine (
       .clk_sys        (clk_sys),
       .rst_sys        (rst_engine[k]),
-      .in_strobe      (match_strobe),
+      .in_strobe      (match_strobe_unit[k]),
       .in_valid       (pair_valid[k]),
       .features       (pair_features[k]),
       .region         (pair_region[k]),
@@ -470,7 +481,7 @@ module ofu_top
   ) u_sort (
     .clk                 (clk_sys),
     .rst                 (rst_sort),
-    .match_strobe        (match_strobe),
+    .match_strobe        (match_strobe_unit[4]),
     .candidates          (match_candidates),
     .used                (used),
     .pair_valid          (pair_valid),
@@ -987,7 +998,7 @@ module ofu_top
     .l1_accept           (accept),
     .ev_reset            (event_reset),
     .snapshot_sys        (snapshot_sys),
-    .match_strobe_in     (match_in_strobe),
+    .match_strobe_in     (readout_in_strobe),
     .match_frame         (match_frame),
     .match_frame_ok      (match_frame_ok),
     .match_bunch         (match_bunch),

@@ -52,6 +52,7 @@ module tb_timing;
   logic [1:0]  phase;
   logic [11:0] bunch;
   logic        bunch_zero, timing_valid, read_strobe, l1_accept, ev_reset;
+  logic [3:0]  read_strobe_link;
   logic [11:0] read_bunch;
 
   ofu_timing #(.ORBIT (ORBIT), .READ_OFFSET (READ_OFFSET)) u_timing (
@@ -67,6 +68,7 @@ module tb_timing;
     .bunch_zero    (bunch_zero),
     .timing_valid  (timing_valid),
     .read_strobe   (read_strobe),
+    .read_strobe_link (read_strobe_link),
     .read_bunch    (read_bunch),
     .l1_accept     (l1_accept),
     .ev_reset      (ev_reset)
@@ -97,6 +99,8 @@ module tb_timing;
 
   always @(posedge clk_sys) begin
     #1;
+    if (read_strobe_link !== {4{read_strobe}})
+      fail($sformatf("read_strobe_link %b with read_strobe %b", read_strobe_link, read_strobe));
     if (reset_before) begin
       load_tick = -1;
       if (timing_valid !== 1'b0 || read_strobe !== 1'b0 || bunch_zero !== 1'b0 || l1_accept !== 1'b0)

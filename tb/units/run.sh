@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|DIRECTORY
+# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|timing|DIRECTORY
 # A unit with a folder of its own, tb/units/DIRECTORY, is run by the run.sh in that folder.
 set -euo pipefail
 
@@ -12,7 +12,7 @@ fi
 
 if [ "$unit" = all ]; then
   failed=""
-  for each in sort_blocks sort match engine weight_bank out_link link_rx \
+  for each in sort_blocks sort match engine weight_bank out_link link_rx timing \
       $(cd "$root/tb/units" && ls -d */ 2>/dev/null | tr -d /); do
     "$0" $each || failed="$failed $each"
   done
@@ -115,6 +115,14 @@ case $unit in
     build $top -GORBIT=60 rtl/common/ofu_pkg.sv tb/primitives/delayf.sv tb/primitives/iddrx2f.sv rtl/link/*.sv \
       tb/units/tb_ofu_link_rx.sv
     simulate link +vectors="$vectors/link_rx.hex" ;;
+
+  timing)
+    # Sampling edges 0 to 2, the three ticks of a crossing.
+    top=tb_timing
+    build $top tb/primitives/ifs1p3dx.sv rtl/clock/ofu_timing.sv tb/clock/tb_timing.sv
+    for select in 0 1 2; do
+      simulate select$select +select=$select
+    done ;;
 
   *)
     echo "FAIL unknown unit $unit" >&2

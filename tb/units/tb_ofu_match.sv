@@ -19,6 +19,7 @@ module tb_ofu_match;
   logic [3:0][2:0]   pair_endcap;
   logic [11:0]       used;
   logic [11:0][23:0] candidates_out;
+  logic [4:0]        out_strobe_copy;
 
   ofu_match dut (.*);
 
@@ -128,6 +129,12 @@ module tb_ofu_match;
       bit in_reset;
       in_reset = t >= reset_first && t < reset_first + RESET_TICKS;
       @(negedge clk);
+
+      // The copies of the output strobe equal it on every tick.
+      if (out_strobe_copy !== {5{out_strobe}}) begin
+        $display("FAIL out_strobe_copy %b with out_strobe %b at tick %0d", out_strobe_copy, out_strobe, t);
+        errors++;
+      end
 
       // Output side, where the reset clears the outputs from tick reset_first + 1
       if (t > reset_first && t <= reset_first + RESET_TICKS) hold_left = 0;
