@@ -54,7 +54,7 @@ Met, with the commit and run each figure comes from:
 |---|---|---|
 | `bash .ci/run` on a clean clone with an empty HOME | pass, 685 s wall time with `make -j 4`, beside a synthesis run on the same machine | d991c02 |
 | Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | aa51d17, `make model-test` |
-| Unit testbenches | 15 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching, engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture, the counter bank; the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17 (the counter bank from 43352ed, every one run again on 3bde85e), `make unit-test` |
+| Unit testbenches | 16 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching (with the copies of its output strobe checked on every tick), engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture, the counter bank, and the timing inputs with the link read point on sampling edges 0 to 2 (`tb/clock/tb_timing.sv`, with the copies of the read strobe checked on every tick; no target ran this bench before); the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17 (the counter bank from 43352ed, every one run again on 3bde85e), `make unit-test` |
 | Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
 | Top-level testbench, orbit 60 | 16 scenarios pass: traffic, link errors, dead link, trigger reset, clock loss, R8 arrival sweep (3 steps), R9 reference sweep (2 skews on both CLKDIVF start edges), host basics (power-on, MDIO, the register transport with lost replies and their retries including a HOST_RESET request whose retry arrives during the reset, RXC stopped at six random byte offsets, receive resets released at every clk_rx offset), weight swap (loads into the shadow bank during traffic, a withdrawal attempt refused while armed, a swap next to a host reset, a swap across a crossing-clock loss while armed, a weight write refused while armed), readout (trains spaced 1 to 4 crossings and a burst with the sender held off), readout with a link-down outage, resets (power-on, host and trigger resets in mid-traffic with an accept, a request and a refused weight write right after them), spy and playback of 512 crossings, trace capture with taps at +100 and -100 ppm, a clk_sys register write cut by a crossing-clock stop (bridge time-out after 256 cycles, access working again after the restart), and a trigger PLL that refuses to lock at a relock (reset again after 2,097,152 cycles, path back at 48 ticks); every output frame equals the model | 6a74652, `make coverage` |
 | Latency | 48 ticks (16 crossings) on every checked crossing, also after a trigger reset, a clock loss and a refused PLL lock, and with the host port running | 6a74652, `make coverage` |
@@ -62,6 +62,7 @@ Met, with the commit and run each figure comes from:
 | Four-state start-up run of the whole top (Icarus) | no unknown pin or control level on 1,198 clk_sys and 10,274 clk_host edges after the trigger reset is released (links idle) | 6a74652, `make fourstate` |
 | MULT18X18D model | equal to Yosys's own multiply mapping on all 65,536 engine operand pairs and 200,009 full-width pairs | b1cd530, `make tool-checks` |
 | Hold analysis of nextpnr-ecp5 | 16 violations reported with a fabric clock, none with a global clock | 714f2df, `runs/hold-probe` |
+| Per-unit reset and strobe flops | the ten trigger-reset copies (links, engines, matching, sort), the two clk_sys power-on copies and the strobe copies (matching's output strobe for each engine and the sort, the link read strobe for each link, matching's input strobe for matching and the readout) each on a flop of its own in the synthesized netlist; `flow/replicas.py` fails the synthesis otherwise, and fails on the netlist of 2cd53b0, where nine of the ten reset copies shared one flop | fe917df and 2d2c374, `flow/synth.sh` in `make pack`, `runs/full-size-pnr` run H |
 | Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | aa51d17, `make planted` |
 | Pin plan | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | `make check-pins` |
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
@@ -83,13 +84,13 @@ The targets are the specification's and are not eased. A figure names the commit
 
 | Target | Required | Best figure | Commit, run | State |
 |---|---|---|---|---|
-| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 111.1 MHz, seed 2, trigger path only; the design with every unit does not route | 132143d, `runs/full-size-pnr` run C | open |
+| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 111.1 MHz, seed 2, trigger path only; the design with every unit does not route | 132143d, `runs/full-size-pnr` run C | missed by three attempts (runs D, F and G, each a change the run before it called for), open (Known issues, first item) |
 | clk_host, whole design routed | 125 MHz | 190.4 MHz, seed 2, trigger path only; the design with every unit does not route | 132143d, run C | open |
 | clk_rx (RGMII receive), whole design routed | 125 MHz | placement estimate 127.0 to 150.4 MHz; never routed | 620b296b, run G | open |
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only) | | open, not analysed |
 | Hold, whole design | no violation on any reported seed | none on the four seeds of run C; the design with every unit does not route | 132143d, run C | open |
 | Routed clock crossings | within the specification's bounds | every arc within its bound on five units out of context | `runs/crossing-check` | open for the whole design |
-| Whole design routes | | does not route: 72% of the logic cells, 52% of them in carry chains; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s | 620b296b, `runs/full-size-pnr` run G | open |
+| Whole design routes | | does not route: 72% of the logic cells; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s (run G); the second router's overuse stays above 71,000 wires on four seeds of fe917df; without the trace capture, spy and readout the same flow comes to 464 overused wires | 620b296b, run G; fe917df, run H | missed by three attempts (runs F, G and H), open |
 | Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 6a74652, `make coverage` | met |
 | Trace capture | under 10% of the LUTs (5,175) | 4,208 | 620b296b, `make release` (unit counts) | met |
 | Line coverage | 90% | 93.3% | d991c02, `make coverage` | met |
@@ -115,13 +116,14 @@ The host port is the Ethernet link (789), the network layer and readout sender (
 
 ## Known issues
 
-- **No clock is met in the whole design with every unit, because its placement does not route (runs D to G).** Run F (RTL of 7047bdf, 86% of the logic cells) showed the placement too large for the routing of the device: with the engine floorplan of `flow/floorplan.py` the second router settled at about 50,000 overused wires and the first router had about 90,000 arcs left after 8,200 s. Two rounds of reductions then took the design from 72,216 to 60,546 logic cells (72%, CI pack of cf1503a) without changing any output or latency (`runs/full-size-pnr`, Reductions after run F and Second round of reductions). Run G (`make release` on a clean export of 620b296b) placed all four seeds, but the first router still had 180,000 to 207,000 of its 292,448 arcs left after 4,000 s, against 44% left on run F's floorplanned placement after 3,000 s, and was stopped. A smaller count of logic cells did not help, because the reductions put 52% of the logic cells into carry chains (42% in run F): the static placer's legalization of the chains moves the placement more than one and a half times as far, and the wirelength after annealing is 10% higher than run F's with 16% fewer cells (run G, diagnostic placements of the run F netlist and of the release with the old engine). So the full runs have no post-route Fmax, hold count or crossing check. The best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. The closure changes that run C called for are in but have not been timed in a run that routed, so the three-attempt clause is not reached. The next steps are listed under run G: short sums and compares back in LUT4 where a chain saves little, judged by a whole-design placement, and the weight EBRs' own output registers (`runs/ebr-outreg`).
+- **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the second router comes down to 464 overused wires at a wirelength near run C's, while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units. The next step is in their structure (run H, What this decides): the trace taps grouped by source region ahead of the multiplexer tree, the readout ring in one place, the spy memories next to their links. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
 - **LUT count over the estimate.** By hierarchical synthesis the design is 60,201 LUTs against the estimate of 51,750 (README, Resources by unit; the chain-head sums add a LUT4 to many chains and save twice as many cells in packing): the engines 32,842 against 27,200, the links 6,663 against 6,000, the host port 6,180 against 5,000, the readout 1,801 against 1,500 and the trace capture 4,208 against 2,500 (under its limit of 5,175). Matching (3,575) and the sort (2,761) are now under their estimates.
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule), and the sort keeps its pt tables in 4 EBR. The design uses 176 of 208.
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; runs D and E have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
 - **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context every arc is within its bound; the whole design has not been checked, because runs D and E did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).
 - **Out-of-context misses.** The engine misses 160 MHz on four of six seeds (155.8 to 159.9 MHz, mean 159.7 MHz), on the net from a layer-2 MULT18X18D into the class-sum chains (`runs/engine-ooc`, attempt 10), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far, `runs/host-units-ooc`). The sort's worst path is now the DP16KD clock-to-output of its pt tables with 0.3 to 0.65 ns to spare out of context, and the readout's clk_sys has 0.2 ns on seed 2 (162.2 MHz); both may miss in the whole design. Matching's timing depends on `(* keep *)` copies that Yosys keeps apart today (`runs/match-sort-ooc`).
 - **Not run:** the full R9 reference sweep (`reference_sweep_full`): each of its 167 steps is 190,200 crossings with 2.9 million expected frames, which overflowed the testbench's frame table; the table was enlarged (7047bdf) but the sweep, several hours of machine time, was not run again (`runs/top-release`). The other release scenarios passed (`runs/top-release`). The gate-level smoke test covers the traffic scenario only. A crossing-clock stop at every word position of an event record is exercised in the readout unit testbench through the trigger reset that a clock loss causes, not at the top level. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
+- **Control nets across the die.** Until fe917df the ten per-unit trigger-reset copies were one flop in the netlist, and until 2d2c374 the strobes `match_strobe` (474 loads in the four engines and the sort), `read_strobe` (424 loads in the four links) and `match_in_strobe` (428 loads in the readout and matching) were single flops whose nets spanned the die; each now has a flop per unit (`flow/replicas.py`). None of this has been timed in a routed whole design, and other fan-out-heavy nets (the weight-bank select `active_bank`, the read bunch of the links) were not copied.
 - **Weaknesses found and not fixed.** A host reset during an MDIO transaction stops MDC in the middle of a frame, and a PHY that was in a write phase may take the next preamble as data. The receive FIFO returns the space of a frame one byte per clk_host cycle after its last byte is read, so a reader slower than the line loses frames with less than 4,096 bytes stored. A packet that the readout sender prepared just before SENDER_CONTROL is cleared is held and sent after re-enable with its older set of records. After a link search time-out the link receiver does not clear its wait state and tries the other start point and back (no test reaches it). The receive reset would stay asserted with RXC at 2.5 MHz (10 Mb/s), whose heartbeat edges come every 3.2 µs against a time-out of 512 ns. The transport checks a request before classifying it, so a malformed repeat is rejected rather than answered from the cache; the interface document does not state the order.
 - **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), DELAYG, IDDRX2F (Q0 oldest), ODDRX2F, IDDRX1F, ODDRX1F, CLKDIVF (ALIGNWD slips one edge-clock cycle), EHXPLLL (CLKOS as a shifted CLKOP) and MULT18X18D were written from their documented behaviour; only the MULT18X18D model is checked, against Yosys's own multiply mapping (the installed Yosys has no simulation model of the block). The external timing budgets mark their assumed figures.
 - **Half order of a 36-bit block RAM read.** Yosys's memory map puts read bits 17 to 0 of a 36-bit pseudo-dual-port DP16KD on DOA, while nextpnr's lowering of the PDPW16KD primitive puts them on DOB, and both write bits 17 to 0 through DIA. Both cannot match the silicon, and the engines' weight memories, the readout ring, the event FIFO and the spy memories use this shape with the Yosys order. The gate-level DP16KD model follows Yosys and is checked against the RTL only; nothing here settles which is right (`runs/ebr-outreg`).

@@ -382,7 +382,7 @@ Synthesis with `synth_ecp5 -abc9` (a scratch copy of `flow/synth.sh` on the RTL 
 
 ## Run H: where the wire goes, what the placer does with it, and the reset copies
 
-No release run. Diagnostic placements (`--no-route`, and `flow/congestion.sh` for the second router's overuse) of the netlists of 3bde85e (run G's diagnostic netlist), 2cd53b0 and fe917df, all with the static placer and the engine floorplan unless noted. The figures are nextpnr's wirelength after annealing (the half-perimeter sum that `flow/wirelength.py` reproduces exactly: 856,354 on the first placement below) and the second router's overused wires per iteration.
+No release run. Diagnostic placements (`--no-route`, and `flow/congestion.sh` for the second router's overuse) of the netlists of 3bde85e (run G's diagnostic netlist), 2cd53b0 and fe917df, all with the static placer and the engine floorplan unless noted. The steps are in `flow/study` and were first run as scratch copies of the same commands; the rows for fe917df without the trace capture and with the trace region were repeated with the committed scripts (`sh flow/synth.sh STAGE`, then `python3 flow/study/cut_units.py build/STAGE/ofu_top.json OUT.json u_trace` and `sh flow/study/place.sh OUT.json PREFIX 1`, or `OFU_STUDY_REGIONS='trace:30:50:100:95:*:^u_trace\.' sh flow/study/place.sh build/STAGE/ofu_top.json PREFIX 1`; `flow/study/sites.py` writes the block RAM sites for `OFU_STUDY_SITES`, and `place.sh ... router2` gives the second router's overuse). The figures are nextpnr's wirelength after annealing (the half-perimeter sum that `flow/wirelength.py` reproduces exactly: 856,354 on the first placement below) and the second router's overused wires per iteration.
 
 ### Wirelength by unit
 
@@ -431,9 +431,9 @@ To find out how much smaller the routing demand must be, cells of whole units we
 | Left out | TRELLIS_COMB | Legalization delta | Wirelength after annealing | Overused wires, iterations 1, 4, 8 and lowest |
 |---|---|---|---|---|
 | nothing (fe917df, seeds 1 to 4) | 60,614 (72%) | 422,928 to 566,734 (466,752 on seed 1) | 865,773 to 946,409 (889,055 on seed 1) | 121,509 to 127,763, 71,441 to 88,400, not reached (stopped after iteration 4 or 5), 71,441 (seed 3) |
-| matching and sort | 54,401 (65%) | 387,752 | 744,412 | 101,464, 43,150, 43,795, 40,536 |
-| trace capture | 56,531 (67%) | 176,221 | 670,580 | 97,157, 36,035, 32,478, 30,978 |
-| spy and readout | 57,740 (69%) | 267,445 | 669,661 | 98,313, 34,594, 28,636, 27,786 |
+| matching and sort | 54,401 (65%) | 387,752 | 738,880 | 101,464, 43,150, 43,795, 40,536 |
+| trace capture | 56,531 (67%) | 176,221 | 668,133 | 97,157, 36,035, 32,478, 30,978 |
+| spy and readout | 57,740 (69%) | 267,445 | 666,258 | 98,313, 34,594, 28,636, 27,786 |
 | trace capture and spy | 55,545 (66%) | 175,599 | 576,667 | 88,037, 22,789, 11,389, 9,474 |
 | trace capture, spy and readout | 53,657 (64%) | 91,749 | 506,905 | 77,816, 14,834, 3,829, 464 (iteration 29, rising after it) |
 
@@ -443,7 +443,7 @@ The second router's overuse fell to a minimum and then rose again in every row, 
 
 ### The reset copies
 
-The wirelength listing showed `rst_engine[0]` as one net with 1,036 loads across the die (half-perimeter 212). The top level meant one trigger-reset flop per unit (four links, four engines, matching, sort), kept with `(* keep *)` on the variables. Yosys merged them into one flop, shared with the readout's `reset_seen`, and drove every copy's name from it. The power-on reset of clk_sys (2,480 loads in the clk_sys registers and the readout) was a single flop as well. fe917df makes each copy a scalar in a kept process, splits the power-on stage between the clk_sys registers and the readout, and adds `flow/replicas.py` to `flow/synth.sh`, which fails the synthesis when a copy shares a flop (it fails on the netlist of 2cd53b0 with nine of the ten copies on one flop). Lint, the four-state run and `make top-test` pass. The netlist has 97 flip-flops and 17 LUT4 more (56,993 and 27,768): besides the copies themselves, registers inside the engines that follow the reset had been shared between engines (2cd53b0: 7,282 flip-flops in engine 0, 7,264 to 7,267 in engines 1 to 3), and each engine now has its own (7,287 or 7,288). The second router's overuse on the four seeds of fe917df (table above) is as high as on 3bde85e (73,803 and 69,794 at iterations 3 and 4), so the copies do not change the routability, as expected of a few nets. The strobes `match_strobe` (474 loads in the four engines and the sort), `read_strobe` (424 in the four links) and `match_in_strobe` (428 in the readout and matching) still span the die; they were not copied.
+The wirelength listing showed `rst_engine[0]` as one net with 1,036 loads across the die (half-perimeter 212). The top level meant one trigger-reset flop per unit (four links, four engines, matching, sort), kept with `(* keep *)` on the variables. Yosys merged them into one flop, shared with the readout's `reset_seen`, and drove every copy's name from it. The power-on reset of clk_sys (2,480 loads in the clk_sys registers and the readout) was a single flop as well. fe917df makes each copy a scalar in a kept process, splits the power-on stage between the clk_sys registers and the readout, and adds `flow/replicas.py` to `flow/synth.sh`, which fails the synthesis when a copy shares a flop (it fails on the netlist of 2cd53b0 with nine of the ten copies on one flop). Lint, the four-state run and `make top-test` pass. The netlist has 97 flip-flops and 17 LUT4 more (56,993 and 27,768): besides the copies themselves, registers inside the engines that follow the reset had been shared between engines (2cd53b0: 7,282 flip-flops in engine 0, 7,264 to 7,267 in engines 1 to 3), and each engine now has its own (7,287 or 7,288). The second router's overuse on the four seeds of fe917df (table above) is as high as on 3bde85e (73,803 and 69,794 at iterations 3 and 4), so the copies do not change the routability, as expected of a few nets. The strobes `match_strobe` (474 loads in the four engines and the sort), `read_strobe` (424 in the four links) and `match_in_strobe` (428 in the readout and matching) spanned the die as well; 2d2c374 gives each consumer unit its own flop, checked by the same script and compared with the original strobe on every tick in the matching and timing benches. That netlist has 57,345 flip-flops (352 more), because registers that Yosys had shared between units through the single strobes (281 in matching, 64 in the spy) are now per unit. It was not placed.
 
 ### What this decides
 
