@@ -52,7 +52,7 @@ Met, with the commit and run each figure comes from:
 
 | Check | Result | Commit, run |
 |---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass, 685 s wall time with `make -j 4`, beside a synthesis run on the same machine | d991c02 |
+| `bash .ci/run` on a clean clone with an empty HOME | pass, 528 s wall time with `make -j 4`, beside placement runs on the same machine | f8486cd |
 | Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | aa51d17, `make model-test` |
 | Unit testbenches | 16 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching (with the copies of its output strobe checked on every tick), engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture, the counter bank, and the timing inputs with the link read point on sampling edges 0 to 2 (`tb/clock/tb_timing.sv`, with the copies of the read strobe checked on every tick; no target ran this bench before); the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17 (the counter bank from 43352ed, every one run again on 3bde85e), `make unit-test` |
 | Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
@@ -66,9 +66,9 @@ Met, with the commit and run each figure comes from:
 | Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | aa51d17, `make planted` |
 | Pin plan | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | `make check-pins` |
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
-| Whole-design synthesis and pack | 27,700 LUT4, 15,668 CCU2C, 56,896 FF, 176 DP16KD, 156 MULT18X18D; packed by nextpnr into 60,546 of 83,640 logic cells (72%) and 56,893 FF (68%), against 72,216 (86%) at 6a74652 and 80,702 (96%) before the carry-chain fix of run E | cf1503a, `make pack` in CI |
+| Whole-design synthesis and pack | 27,771 LUT4, 15,668 CCU2C, 57,345 FF, 176 DP16KD, 156 MULT18X18D; packed by nextpnr into 60,673 of 83,640 logic cells (72%) and 57,342 FF (68%), against 60,546 and 56,893 at cf1503a (before the reset and strobe copies), 72,216 (86%) at 6a74652 and 80,702 (96%) before the carry-chain fix of run E | f8486cd, `make pack` in CI |
 | Carry-chain head map | proved equal by SAT on every adder kind of the design, two wrong maps fail; 64 six-cell adders pack into 834 logic cells instead of 1,026 | 514d272, `make tool-checks`, `flow/engine/chain_cost.sh` |
-| Line coverage of the RTL by the CI scenarios | 93.3% (3,659 of 3,922 lines) against the specification's 90% | d991c02, `make coverage`, `runs/line-coverage` |
+| Line coverage of the RTL by the CI scenarios | 93.3% (3,673 of 3,936 lines) against the specification's 90% | f8486cd, `make coverage` in CI (`runs/line-coverage` has the per-unit figures of d991c02) |
 | Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlists of 5e53d3d and 2e23a7c, `runs/gate-smoke`, `make gate-smoke` |
 | Release scenarios | full orbit, full R8 arrival sweep, readout at 100 kHz, weight swap at full orbit, spy and playback, trace capture: every frame equal to the model at 48 ticks | aa51d17 and 19df376, `runs/top-release` |
 | Out of context, trigger path | link receiver 165.2 and 162.8 MHz; sort 178.5 and 175.8 MHz; matching 167.0 and 164.8 MHz, against 160 MHz on seeds 1 and 2. The engine meets it on two of six seeds only (Known issues) | link 01fd3df, `runs/link-ooc`; sort 57ac429, matching b9cc625, `runs/match-sort-ooc` |
@@ -84,16 +84,16 @@ The targets are the specification's and are not eased. A figure names the commit
 
 | Target | Required | Best figure | Commit, run | State |
 |---|---|---|---|---|
-| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 111.1 MHz, seed 2, trigger path only; the design with every unit does not route | 132143d, `runs/full-size-pnr` run C | missed by three attempts (runs D, F and G, each a change the run before it called for), open (Known issues, first item) |
-| clk_host, whole design routed | 125 MHz | 190.4 MHz, seed 2, trigger path only; the design with every unit does not route | 132143d, run C | open |
-| clk_rx (RGMII receive), whole design routed | 125 MHz | placement estimate 127.0 to 150.4 MHz; never routed | 620b296b, run G | open |
+| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 111.1 MHz, seed 2, trigger path only (run C); 107.8 and 111.8 MHz on seeds 1 and 2 of the design without the trace capture, spy and readout (run H); the design with every unit does not route | 132143d, `runs/full-size-pnr` run C; 2d2c374, run H | missed by three attempts (runs D, F and G, each a change the run before it called for), open (Known issues, first item) |
+| clk_host, whole design routed | 125 MHz | 190.4 MHz, seed 2, trigger path only (run C); 123.2 (FAIL) and 149.6 MHz on seeds 1 and 2 without the trace capture, spy and readout (run H); the design with every unit does not route | 132143d, run C; 2d2c374, run H | open |
+| clk_rx (RGMII receive), whole design routed | 125 MHz | 194.4 and 209.1 MHz on seeds 1 and 2 without the trace capture, spy and readout (run H); the whole design never routed | 2d2c374, run H | open |
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only) | | open, not analysed |
-| Hold, whole design | no violation on any reported seed | none on the four seeds of run C; the design with every unit does not route | 132143d, run C | open |
+| Hold, whole design | no violation on any reported seed | none on the four seeds of run C and the two seeds of the design without the trace capture, spy and readout (run H); the design with every unit does not route | 132143d, run C; 2d2c374, run H | open |
 | Routed clock crossings | within the specification's bounds | every arc within its bound on five units out of context | `runs/crossing-check` | open for the whole design |
 | Whole design routes | | does not route: 72% of the logic cells; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s (run G); the second router's overuse stays above 71,000 wires on four seeds of fe917df; without the trace capture, spy and readout the same flow comes to 464 overused wires | 620b296b, run G; fe917df, run H | missed by three attempts (runs F, G and H), open |
 | Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 6a74652, `make coverage` | met |
 | Trace capture | under 10% of the LUTs (5,175) | 4,208 | 620b296b, `make release` (unit counts) | met |
-| Line coverage | 90% | 93.3% | d991c02, `make coverage` | met |
+| Line coverage | 90% | 93.3% | f8486cd, `make coverage` | met |
 
 ## Resources by unit
 
@@ -116,7 +116,7 @@ The host port is the Ethernet link (789), the network layer and readout sender (
 
 ## Known issues
 
-- **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the second router comes down to 464 overused wires at a wirelength near run C's, while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units. The next step is in their structure (run H, What this decides): the trace taps grouped by source region ahead of the multiplexer tree, the readout ring in one place, the spy memories next to their links. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
+- **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the rest of the design routes with the release options on two seeds (clk_sys 107.8 and 111.8 MHz, clk_host 123.2 and 149.6 MHz, clk_rx 194.4 and 209.1 MHz, no hold violation), while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units; in the trace capture it is the multiplexer tree (3,594 cells) that costs the wire, a sixth of the whole. The next step is in their structure (run H, What this decides): the trace taps brought to the tree through one register each, or the link-frame taps taken from the shared frame registers, the readout ring in one place, the spy memories next to their links. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
 - **LUT count over the estimate.** By hierarchical synthesis the design is 60,201 LUTs against the estimate of 51,750 (README, Resources by unit; the chain-head sums add a LUT4 to many chains and save twice as many cells in packing): the engines 32,842 against 27,200, the links 6,663 against 6,000, the host port 6,180 against 5,000, the readout 1,801 against 1,500 and the trace capture 4,208 against 2,500 (under its limit of 5,175). Matching (3,575) and the sort (2,761) are now under their estimates.
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule), and the sort keeps its pt tables in 4 EBR. The design uses 176 of 208.
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; runs D and E have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.

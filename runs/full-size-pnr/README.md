@@ -439,17 +439,31 @@ To find out how much smaller the routing demand must be, cells of whole units we
 
 The second router's overuse fell to a minimum and then rose again in every row, so none of them is routed, and the first router was not run on them. The numbers say which units make the placement long. Leaving out the trace capture (4,300 logic cells, 5% of the wire it adds itself) takes about a quarter off the wirelength of the whole design, and the spy with the readout does the same, while leaving out matching and the sort (more logic cells, on the trigger path) takes off about a sixth. The three units that tap the trigger path take their inputs from every part of the die and are placed in pieces among the other units, so they cost far more wire than their own nets. Without all three the design almost routes (464 overused wires), at a wirelength close to the 583,521 of run C, which routed.
 
+The trace capture was then split on the netlist of 2d2c374 (seed 1; the whole netlist gives 887,533 there, legalization delta 465,685). Without its multiplexer tree (`u_trace.u_select`, 3,594 cells) the wirelength is 749,068 (delta 204,053); without the rest of it (ports, capture, comparators, tap FIFOs and buffer, 3,797 cells) it is 837,879 (delta 405,178). The tree is the part that costs the wire: its first stage is eight 4:1 multiplexers per tap bit, and the placer puts them next to the taps, that is in every link and engine and beside the sort. Of its 51 tap groups, 32 are the link frames, which arrive from the four corners of the die.
+
 ![Placement of 2cd53b0, seed 1: trace capture red, spy orange, readout blue](placement_2cd53b0_seed1_taps.png)
+
+### The rest of the design, routed
+
+The netlist of 2d2c374 without the trace capture, spy and readout (`flow/study/cut_units.py ... u_trace u_spy u_readout`: 53,649 logic cells, 64%, 47,433 FF, 120 DP16KD, all 156 MULT18X18D) was placed and routed with the release options (first router, no allow-fail) on seeds 1 and 2. Both routed, in 470 s of routing on seed 2, and `flow/pnr_summary.py` on their reports gives:
+
+| Seed | clk_host (125 MHz) | clk_sys (120 MHz) | clk_rx (125 MHz) | Hold violations | Wirelength after annealing |
+|---|---|---|---|---|---|
+| 1 | 123.2 FAIL | 107.8 FAIL | 194.4 | 0 | 474,875 |
+| 2 | 149.6 | 111.8 FAIL | 209.1 | 0 | 486,204 |
+
+This is not the design: three units are missing and nets that fed only them are left in. It is the first routed figure for the present trigger path, the host port, the registers and counters together, and the first routed figure of clk_rx. The worst clk_sys path of seed 2 runs from the `bc_reset` input flop on the left edge (0, 20) across 3.06 ns of routing to the timing unit at (60, 26), whose logic is spread down to (55, 64), and into the read-bunch adder (8.94 ns, 79% routing). On seed 1 it is the sync state of link receiver 1, whose logic is spread from y 6 to y 56 (9.27 ns, 84% routing). Both are placement spreads of small units whose outputs go everywhere, not logic depth.
+
 
 ### The reset copies
 
-The wirelength listing showed `rst_engine[0]` as one net with 1,036 loads across the die (half-perimeter 212). The top level meant one trigger-reset flop per unit (four links, four engines, matching, sort), kept with `(* keep *)` on the variables. Yosys merged them into one flop, shared with the readout's `reset_seen`, and drove every copy's name from it. The power-on reset of clk_sys (2,480 loads in the clk_sys registers and the readout) was a single flop as well. fe917df makes each copy a scalar in a kept process, splits the power-on stage between the clk_sys registers and the readout, and adds `flow/replicas.py` to `flow/synth.sh`, which fails the synthesis when a copy shares a flop (it fails on the netlist of 2cd53b0 with nine of the ten copies on one flop). Lint, the four-state run and `make top-test` pass. The netlist has 97 flip-flops and 17 LUT4 more (56,993 and 27,768): besides the copies themselves, registers inside the engines that follow the reset had been shared between engines (2cd53b0: 7,282 flip-flops in engine 0, 7,264 to 7,267 in engines 1 to 3), and each engine now has its own (7,287 or 7,288). The second router's overuse on the four seeds of fe917df (table above) is as high as on 3bde85e (73,803 and 69,794 at iterations 3 and 4), so the copies do not change the routability, as expected of a few nets. The strobes `match_strobe` (474 loads in the four engines and the sort), `read_strobe` (424 in the four links) and `match_in_strobe` (428 in the readout and matching) spanned the die as well; 2d2c374 gives each consumer unit its own flop, checked by the same script and compared with the original strobe on every tick in the matching and timing benches. That netlist has 57,345 flip-flops (352 more), because registers that Yosys had shared between units through the single strobes (281 in matching, 64 in the spy) are now per unit. It was not placed.
+The wirelength listing showed `rst_engine[0]` as one net with 1,036 loads across the die (half-perimeter 212). The top level meant one trigger-reset flop per unit (four links, four engines, matching, sort), kept with `(* keep *)` on the variables. Yosys merged them into one flop, shared with the readout's `reset_seen`, and drove every copy's name from it. The power-on reset of clk_sys (2,480 loads in the clk_sys registers and the readout) was a single flop as well. fe917df makes each copy a scalar in a kept process, splits the power-on stage between the clk_sys registers and the readout, and adds `flow/replicas.py` to `flow/synth.sh`, which fails the synthesis when a copy shares a flop (it fails on the netlist of 2cd53b0 with nine of the ten copies on one flop). Lint, the four-state run and `make top-test` pass. The netlist has 97 flip-flops and 17 LUT4 more (56,993 and 27,768): besides the copies themselves, registers inside the engines that follow the reset had been shared between engines (2cd53b0: 7,282 flip-flops in engine 0, 7,264 to 7,267 in engines 1 to 3), and each engine now has its own (7,287 or 7,288). The second router's overuse on the four seeds of fe917df (table above) is as high as on 3bde85e (73,803 and 69,794 at iterations 3 and 4), so the copies do not change the routability, as expected of a few nets. The strobes `match_strobe` (474 loads in the four engines and the sort), `read_strobe` (424 in the four links) and `match_in_strobe` (428 in the readout and matching) spanned the die as well; 2d2c374 gives each consumer unit its own flop, checked by the same script and compared with the original strobe on every tick in the matching and timing benches. That netlist has 57,345 flip-flops (352 more), because registers that Yosys had shared between units through the single strobes (281 in matching, 64 in the spy) are now per unit. Placed on seeds 1 and 3 it gives 887,533 and 865,671, and the second router's overuse falls to 71,163 and 67,517 (iterations 4 and 5) and then rises, about as before.
 
 ### What this decides
 
 The whole design does not route because the units that tap the trigger path (trace capture, spy and playback, readout) spread over the die among the trigger path's units and the static placer's legalization of the 72% full device then moves the placement far. No placement setting or region tried here changes that, and the annealing and HeAP placers are too slow or stop on this design. The next step has to take wire out of those three units' structure. Candidates, none of them built or measured:
 
-- Taps brought to the trace capture's multiplexer tree through local registers grouped by source region, so that the first stage sits next to its taps in a few places instead of everywhere.
+- The trace capture's multiplexer tree, which alone adds about a sixth to the wirelength: taps brought to it through one register per tap bit, so that the eight-way fan-out of each tap happens beside the tree and not beside the tap, or the link-frame taps (32 of the 51 groups) taken from the frame registers that matching, the readout and the spy already share, instead of from the four receivers. The second changes what the trace sees (a tick later, held for the crossing) and needs the interface document and the trace scenario to follow.
 - The readout's ring of 14 block RAMs in one place, with the lane gating next to them, which needs a placement that the static legalizer accepts or fewer, wider reads.
 - Spy memories next to their links.
 
