@@ -454,6 +454,16 @@ The netlist of 2d2c374 without the trace capture, spy and readout (`flow/study/c
 
 This is not the design: three units are missing and nets that fed only them are left in. It is the first routed figure for the present trigger path, the host port, the registers and counters together, and the first routed figure of clk_rx. The worst clk_sys path of seed 2 runs from the `bc_reset` input flop on the left edge (0, 20) across 3.06 ns of routing to the timing unit at (60, 26), whose logic is spread down to (55, 64), and into the read-bunch adder (8.94 ns, 79% routing). On seed 1 it is the sync state of link receiver 1, whose logic is spread from y 6 to y 56 (9.27 ns, 84% routing). Both are placement spreads of small units whose outputs go everywhere, not logic depth.
 
+Seed 2 was routed again with the crossing dump (`--post-route flow/crossings/dump.py`, same placement and figures) and checked with `flow/crossings/check.py`: every crossing row that has arcs in this netlist is within its bound (bridge, bank and run levels, snapshot number, receive FIFO pointers and counters, phase result, reset release, the 112 weight memories and the two FIFO memories), the rows of the deleted units have no arcs, and the check fails on the RGMII receive residual (-1.275 ns on all five inputs), as it does by construction (README, Known issues, Clock crossings):
+
+```
+4    bridge read data and result                           34     0    1.907    8.0        -      -  pass
+13   receive counters and TRACE_LOST_RX                   128     0    0.782    8.0    1.038    2.0  pass
+15   weight memories                                        0   112        -      -        -      -  pass
+rgmii_rxd[0]$tr_io$IOL         0.250     0.050    59     1.525    -1.275  FAIL
+crossing check: FAIL
+```
+
 
 ### The reset copies
 
