@@ -46,7 +46,7 @@ Other targets, outside CI:
 
 ## Status
 
-Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 72% of the device's logic cells, but its placement does not route and no clock is met yet (Known issues, first item).
+Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 72% of the device's logic cells, but its placement does not route and no clock is met yet (Known issues, first item). Without the trace capture, spy and readout the rest routes, with clk_sys at 107.8 and 111.8 MHz against 120 MHz (`runs/full-size-pnr`, run H).
 
 Met, with the commit and run each figure comes from:
 
@@ -116,7 +116,7 @@ The host port is the Ethernet link (789), the network layer and readout sender (
 
 ## Known issues
 
-- **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the rest of the design routes with the release options on two seeds (clk_sys 107.8 and 111.8 MHz, clk_host 123.2 and 149.6 MHz, clk_rx 194.4 and 209.1 MHz, no hold violation), while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units; in the trace capture it is the multiplexer tree (3,594 cells) that costs the wire, a sixth of the whole. The next step is in their structure (run H, What this decides): the link-frame taps of the trace taken from the shared frame registers (one register per tap bit ahead of the tree was tried and made the placement longer), the readout ring in one place, the spy memories next to their links. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
+- **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the rest of the design routes with the release options on two seeds (clk_sys 107.8 and 111.8 MHz, clk_host 123.2 and 149.6 MHz, clk_rx 194.4 and 209.1 MHz, no hold violation), while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units; in the trace capture it is the multiplexer tree (3,594 cells) that costs the wire, a sixth of the whole. The next step is in their structure (run H, What this decides): a smaller multiplexer tree in the trace capture, the readout ring in one place, the spy memories next to their links. One register per tap bit ahead of the tree, and the link-frame taps taken from the shared frame registers, were tried as synthesis-only experiments and both made the placement longer. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
 - **LUT count over the estimate.** By hierarchical synthesis the design is 60,201 LUTs against the estimate of 51,750 (README, Resources by unit; the chain-head sums add a LUT4 to many chains and save twice as many cells in packing): the engines 32,842 against 27,200, the links 6,663 against 6,000, the host port 6,180 against 5,000, the readout 1,801 against 1,500 and the trace capture 4,208 against 2,500 (under its limit of 5,175). Matching (3,575) and the sort (2,761) are now under their estimates.
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule), and the sort keeps its pt tables in 4 EBR. The design uses 176 of 208.
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; runs D and E have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.

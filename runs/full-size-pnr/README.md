@@ -473,7 +473,7 @@ The wirelength listing showed `rst_engine[0]` as one net with 1,036 loads across
 
 The whole design does not route because the units that tap the trigger path (trace capture, spy and playback, readout) spread over the die among the trigger path's units and the static placer's legalization of the 72% full device then moves the placement far. No placement setting or region tried here changes that, and the annealing and HeAP placers are too slow or stop on this design. The next step has to take wire out of those three units' structure. Candidates, none of them built or measured:
 
-- The trace capture's multiplexer tree, which alone adds about a sixth to the wirelength. One register per tap bit ahead of the tree, so that the eight-way fan-out of each tap could happen beside the tree, was tried as a synthesis-only experiment on 2d2c374 (414 flip-flops more, not simulated, not committed): the placement got longer, 928,108 and 940,601 on seeds 1 and 3 against 887,533 and 865,671, and the trace capture stayed spread over 60 columns. Left: the link-frame taps (32 of the 51 groups) taken from the frame registers that matching, the readout and the spy already share, instead of from the four receivers. That changes what the trace sees (a tick later, held for the crossing) and needs the interface document and the trace scenario to follow.
+- The trace capture's multiplexer tree, which alone adds about a sixth to the wirelength. One register per tap bit ahead of the tree, so that the eight-way fan-out of each tap could happen beside the tree, was tried as a synthesis-only experiment on 2d2c374 (414 flip-flops more, not simulated, not committed): the placement got longer, 928,108 and 940,601 on seeds 1 and 3 against 887,533 and 865,671, and the trace capture stayed spread over 60 columns. The link-frame taps (32 of the 51 groups) taken from the frame registers that matching, the readout and the spy already share, instead of from the four receivers, was tried the same way (it would change what the trace sees, a tick later and held for the crossing): 926,591 and 907,967, also longer. So neither where the taps come from nor a register in front of the tree keeps the tree together; what is left is a smaller tree (fewer cells to spread) or a placer that legalizes without spreading the rest.
 - The readout's ring of 14 block RAMs in one place, with the lane gating next to them, which needs a placement that the static legalizer accepts or fewer, wider reads.
 - Spy memories next to their links.
 
