@@ -119,8 +119,8 @@ The host port is the Ethernet link (789), the network layer and readout sender (
 - **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the rest of the design routes with the release options on two seeds (clk_sys 107.8 and 111.8 MHz, clk_host 123.2 and 149.6 MHz, clk_rx 194.4 and 209.1 MHz, no hold violation), while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units; in the trace capture it is the multiplexer tree (3,594 cells) that costs the wire, a sixth of the whole. The next step is in their structure (run H, What this decides): a smaller multiplexer tree in the trace capture, the readout ring in one place, the spy memories next to their links. One register per tap bit ahead of the tree, and the link-frame taps taken from the shared frame registers, were tried as synthesis-only experiments and both made the placement longer. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
 - **LUT count over the estimate.** By hierarchical synthesis the design is 60,201 LUTs against the estimate of 51,750 (README, Resources by unit; the chain-head sums add a LUT4 to many chains and save twice as many cells in packing): the engines 32,842 against 27,200, the links 6,663 against 6,000, the host port 6,180 against 5,000, the readout 1,801 against 1,500 and the trace capture 4,208 against 2,500 (under its limit of 5,175). Matching (3,575) and the sort (2,761) are now under their estimates.
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule), and the sort keeps its pt tables in 4 EBR. The design uses 176 of 208.
-- **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C have no hold violation; runs D and E have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
-- **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context every arc is within its bound; the whole design has not been checked, because runs D and E did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).
+- **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C and the two routed seeds of run H's design without the trace capture, spy and readout have no hold violation; runs D to G have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
+- **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context, and on seed 2 of run H's design without the trace capture, spy and readout, every arc is within its bound; the whole design has not been checked, because runs D to G did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).
 - **Out-of-context misses.** The engine misses 160 MHz on four of six seeds (155.8 to 159.9 MHz, mean 159.7 MHz), on the net from a layer-2 MULT18X18D into the class-sum chains (`runs/engine-ooc`, attempt 10), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far, `runs/host-units-ooc`). The sort's worst path is now the DP16KD clock-to-output of its pt tables with 0.3 to 0.65 ns to spare out of context, and the readout's clk_sys has 0.2 ns on seed 2 (162.2 MHz); both may miss in the whole design. Matching's timing depends on `(* keep *)` copies that Yosys keeps apart today (`runs/match-sort-ooc`).
 - **Not run:** the full R9 reference sweep (`reference_sweep_full`): each of its 167 steps is 190,200 crossings with 2.9 million expected frames, which overflowed the testbench's frame table; the table was enlarged (7047bdf) but the sweep, several hours of machine time, was not run again (`runs/top-release`). The other release scenarios passed (`runs/top-release`). The gate-level smoke test covers the traffic scenario only. A crossing-clock stop at every word position of an event record is exercised in the readout unit testbench through the trigger reset that a clock loss causes, not at the top level. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
 - **Control nets across the die.** Until fe917df the ten per-unit trigger-reset copies were one flop in the netlist, and until 2d2c374 the strobes `match_strobe` (474 loads in the four engines and the sort), `read_strobe` (424 loads in the four links) and `match_in_strobe` (428 loads in the readout and matching) were single flops whose nets spanned the die; each now has a flop per unit (`flow/replicas.py`). None of this has been timed in a routed whole design, and other fan-out-heavy nets (the weight-bank select `active_bank`, the read bunch of the links) were not copied.
