@@ -52,7 +52,7 @@ Met, with the commit and run each figure comes from:
 
 | Check | Result | Commit, run |
 |---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass, 528 s wall time with `make -j 4`, beside placement runs on the same machine | f8486cd |
+| `bash .ci/run` on a clean clone with an empty HOME | pass, 420 s wall time with `make -j 4`, beside placement runs on the same machine (528 s on f8486cd) | 039cf8c |
 | Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | aa51d17, `make model-test` |
 | Unit testbenches | 16 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching (with the copies of its output strobe checked on every tick), engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture, the counter bank, and the timing inputs with the link read point on sampling edges 0 to 2 (`tb/clock/tb_timing.sv`, with the copies of the read strobe checked on every tick; no target ran this bench before); the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17 (the counter bank from 43352ed, every one run again on 3bde85e), `make unit-test` |
 | Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
@@ -66,7 +66,7 @@ Met, with the commit and run each figure comes from:
 | Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | aa51d17, `make planted` |
 | Pin plan | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | `make check-pins` |
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
-| Whole-design synthesis and pack | 27,771 LUT4, 15,668 CCU2C, 57,345 FF, 176 DP16KD, 156 MULT18X18D; packed by nextpnr into 60,673 of 83,640 logic cells (72%) and 57,342 FF (68%), against 60,546 and 56,893 at cf1503a (before the reset and strobe copies), 72,216 (86%) at 6a74652 and 80,702 (96%) before the carry-chain fix of run E | f8486cd, `make pack` in CI |
+| Whole-design synthesis and pack | 27,769 LUT4, 15,670 CCU2C, 57,345 FF, 176 DP16KD, 156 MULT18X18D; packed by nextpnr into 60,619 of 83,640 logic cells (72%) and 57,342 FF (68%) (60,673 and 27,823 LUT4 on f8486cd, the same RTL; the two syntheses differ in the build identification word, a constant of the register map, and the cause of the difference was not checked further), against 60,546 and 56,893 at cf1503a (before the reset and strobe copies), 72,216 (86%) at 6a74652 and 80,702 (96%) before the carry-chain fix of run E | 039cf8c, `make pack` in CI |
 | Carry-chain head map | proved equal by SAT on every adder kind of the design, two wrong maps fail; 64 six-cell adders pack into 834 logic cells instead of 1,026 | 514d272, `make tool-checks`, `flow/engine/chain_cost.sh` |
 | Line coverage of the RTL by the CI scenarios | 93.3% (3,673 of 3,936 lines) against the specification's 90% | f8486cd, `make coverage` in CI (`runs/line-coverage` has the per-unit figures of d991c02) |
 | Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlists of 5e53d3d and 2e23a7c, `runs/gate-smoke`, `make gate-smoke` |
