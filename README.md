@@ -46,7 +46,7 @@ Other targets, outside CI:
 
 ## Status
 
-Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 72% of the device's logic cells, but its placement does not route and no clock is met yet (Known issues, first item). Without the trace capture, spy and readout the rest routes, with clk_sys at 107.8 and 111.8 MHz against 120 MHz (`runs/full-size-pnr`, run H).
+Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 72% of the device's logic cells, but its placement does not route and no clock is met yet (Known issues, first item). Without the trace capture and the spy the rest routes, with clk_sys at 104.3 to 112.8 MHz against 120 MHz (`runs/full-size-pnr`, run H).
 
 Met, with the commit and run each figure comes from:
 
@@ -84,11 +84,11 @@ The targets are the specification's and are not eased. A figure names the commit
 
 | Target | Required | Best figure | Commit, run | State |
 |---|---|---|---|---|
-| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 111.1 MHz, seed 2, trigger path only (run C); 107.8 and 111.8 MHz on seeds 1 and 2 of the design without the trace capture, spy and readout (run H); the design with every unit does not route | 132143d, `runs/full-size-pnr` run C; 2d2c374, run H | missed by three attempts (runs D, F and G, each a change the run before it called for), open (Known issues, first item) |
-| clk_host, whole design routed | 125 MHz | 190.4 MHz, seed 2, trigger path only (run C); 123.2 (FAIL) and 149.6 MHz on seeds 1 and 2 without the trace capture, spy and readout (run H); the design with every unit does not route | 132143d, run C; 2d2c374, run H | open |
-| clk_rx (RGMII receive), whole design routed | 125 MHz | 194.4 and 209.1 MHz on seeds 1 and 2 without the trace capture, spy and readout (run H); the whole design never routed | 2d2c374, run H | open |
+| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 111.1 MHz, seed 2, trigger path only (run C); 112.8 and 104.3 MHz on seeds 1 and 2 of the design without the trace capture and spy, 107.8 and 111.8 MHz without the readout as well (run H); the design with every unit does not route | 132143d, `runs/full-size-pnr` run C; 2d2c374, run H | missed by three attempts (runs D, F and G, each a change the run before it called for), open (Known issues, first item) |
+| clk_host, whole design routed | 125 MHz | 190.4 MHz, seed 2, trigger path only (run C); 125.8 and 126.6 MHz on seeds 1 and 2 without the trace capture and spy, 123.2 (FAIL) and 149.6 MHz without the readout as well (run H); the design with every unit does not route | 132143d, run C; 2d2c374, run H | open |
+| clk_rx (RGMII receive), whole design routed | 125 MHz | 148.3 and 190.3 MHz on seeds 1 and 2 without the trace capture and spy, 194.4 and 209.1 MHz without the readout as well (run H); the whole design never routed | 2d2c374, run H | open |
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only) | | open, not analysed |
-| Hold, whole design | no violation on any reported seed | none on the four seeds of run C and the two seeds of the design without the trace capture, spy and readout (run H); the design with every unit does not route | 132143d, run C; 2d2c374, run H | open |
+| Hold, whole design | no violation on any reported seed | none on the four seeds of run C and on the four routed seeds of run H (two without the trace capture and spy, two without the readout as well); the design with every unit does not route | 132143d, run C; 2d2c374, run H | open |
 | Routed clock crossings | within the specification's bounds | every arc within its bound on five units out of context, and on seed 2 of the design without the trace capture, spy and readout (their rows have no arcs there); the RGMII receive residual fails by construction | `runs/crossing-check`; 2d2c374, `runs/full-size-pnr` run H | open for the whole design |
 | Whole design routes | | does not route: 72% of the logic cells; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s (run G); the second router's overuse stays above 71,000 wires on four seeds of fe917df; without the trace capture, spy and readout the same flow comes to 464 overused wires | 620b296b, run G; fe917df, run H | missed by three attempts (runs F, G and H), open |
 | Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 6a74652, `make coverage` | met |
@@ -116,7 +116,7 @@ The host port is the Ethernet link (789), the network layer and readout sender (
 
 ## Known issues
 
-- **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the rest of the design routes with the release options on two seeds (clk_sys 107.8 and 111.8 MHz, clk_host 123.2 and 149.6 MHz, clk_rx 194.4 and 209.1 MHz, no hold violation), while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units; in the trace capture it is the multiplexer tree (3,594 cells) that costs the wire, a sixth of the whole. The next step is in their structure (run H, What this decides): a smaller multiplexer tree in the trace capture, the readout ring in one place, the spy memories next to their links. One register per tap bit ahead of the tree, and the link-frame taps taken from the shared frame registers, were tried as synthesis-only experiments and both made the placement longer. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
+- **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the rest of the design routes with the release options on two seeds (clk_sys 107.8 and 111.8 MHz, clk_host 123.2 and 149.6 MHz, clk_rx 194.4 and 209.1 MHz, no hold violation); with the readout kept it still routes (clk_sys 112.8 and 104.3 MHz, clk_host 125.8 and 126.6 MHz, no hold violation), so the trace capture and the spy are what the routing lacks room for, while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units; in the trace capture it is the multiplexer tree (3,594 cells) that costs the wire, a sixth of the whole. The next step is in the structure of the trace capture and the spy (run H, What this decides): a smaller multiplexer tree in the trace capture, the spy memories next to their links. One register per tap bit ahead of the tree, and the link-frame taps taken from the shared frame registers, were tried as synthesis-only experiments and both made the placement longer. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
 - **LUT count over the estimate.** By hierarchical synthesis the design is 60,201 LUTs against the estimate of 51,750 (README, Resources by unit; the chain-head sums add a LUT4 to many chains and save twice as many cells in packing): the engines 32,842 against 27,200, the links 6,663 against 6,000, the host port 6,180 against 5,000, the readout 1,801 against 1,500 and the trace capture 4,208 against 2,500 (under its limit of 5,175). Matching (3,575) and the sort (2,761) are now under their estimates.
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule), and the sort keeps its pt tables in 4 EBR. The design uses 176 of 208.
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C and the two routed seeds of run H's design without the trace capture, spy and readout have no hold violation; runs D to G have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.

@@ -452,7 +452,14 @@ The netlist of 2d2c374 without the trace capture, spy and readout (`flow/study/c
 | 1 | 123.2 FAIL | 107.8 FAIL | 194.4 | 0 | 474,875 |
 | 2 | 149.6 | 111.8 FAIL | 209.1 | 0 | 486,204 |
 
-This is not the design: three units are missing and nets that fed only them are left in. It is the first routed figure for the present trigger path, the host port, the registers and counters together, and the first routed figure of clk_rx. The worst clk_sys path of seed 2 runs from the `bc_reset` input flop on the left edge (0, 20) across 3.06 ns of routing to the timing unit at (60, 26), whose logic is spread down to (55, 64), and into the read-bunch adder (8.94 ns, 79% routing). On seed 1 it is the sync state of link receiver 1, whose logic is spread from y 6 to y 56 (9.27 ns, 84% routing). Both are placement spreads of small units whose outputs go everywhere, not logic depth.
+The same netlist with the readout kept (without the trace capture and the spy only: 55,544 logic cells, 66%, 51,498 FF, 138 DP16KD) also routes on seeds 1 and 2, in 1,063 and 1,154 s of routing (wirelength after annealing 572,322 and 561,539):
+
+| Seed | clk_host (125 MHz) | clk_sys (120 MHz) | clk_rx (125 MHz) | Hold violations |
+|---|---|---|---|---|
+| 1 | 125.8 | 112.8 FAIL | 148.3 | 0 |
+| 2 | 126.6 | 104.3 FAIL | 190.3 | 0 |
+
+So it is the trace capture and the spy, 10,654 cells between them, that the routing of the whole design lacks room for. Neither is the design: units are missing and nets that fed only them are left in. It is the first routed figure for the present trigger path, the host port, the registers and counters together, and the first routed figure of clk_rx. The worst clk_sys path of seed 2 runs from the `bc_reset` input flop on the left edge (0, 20) across 3.06 ns of routing to the timing unit at (60, 26), whose logic is spread down to (55, 64), and into the read-bunch adder (8.94 ns, 79% routing). On seed 1 it is the sync state of link receiver 1, whose logic is spread from y 6 to y 56 (9.27 ns, 84% routing), and the same path is the worst of seed 2 with the readout kept (9.59 ns: `word_sync` at (16, 11), `write_now` at (60, 27), back to the state flop at (21, 5)). Both are placement spreads of small units whose outputs go everywhere, not logic depth; the link receiver's path from the lane sync flags through `write_now` and `error_relock` to the state enable is the first candidate for another register.
 
 Seed 2 was routed again with the crossing dump (`--post-route flow/crossings/dump.py`, same placement and figures) and checked with `flow/crossings/check.py`: every crossing row that has arcs in this netlist is within its bound (bridge, bank and run levels, snapshot number, receive FIFO pointers and counters, phase result, reset release, the 112 weight memories and the two FIFO memories), the rows of the deleted units have no arcs, and the check fails on the RGMII receive residual (-1.275 ns on all five inputs), as it does by construction (README, Known issues, Clock crossings):
 
@@ -471,7 +478,7 @@ The wirelength listing showed `rst_engine[0]` as one net with 1,036 loads across
 
 ### What this decides
 
-The whole design does not route because the units that tap the trigger path (trace capture, spy and playback, readout) spread over the die among the trigger path's units and the static placer's legalization of the 72% full device then moves the placement far. No placement setting or region tried here changes that, and the annealing and HeAP placers are too slow or stop on this design. The next step has to take wire out of those three units' structure. Candidates, none of them built or measured:
+The whole design does not route because the units that tap the trigger path (trace capture, spy and playback, readout) spread over the die among the trigger path's units and the static placer's legalization of the 72% full device then moves the placement far. No placement setting or region tried here changes that, and the annealing and HeAP placers are too slow or stop on this design. With the readout kept and the trace capture and spy left out the rest routes (above), so the next step has to take wire out of the trace capture and the spy first. Candidates, none of them built except where a result is given:
 
 - The trace capture's multiplexer tree, which alone adds about a sixth to the wirelength. One register per tap bit ahead of the tree, so that the eight-way fan-out of each tap could happen beside the tree, was tried as a synthesis-only experiment on 2d2c374 (414 flip-flops more, not simulated, not committed): the placement got longer, 928,108 and 940,601 on seeds 1 and 3 against 887,533 and 865,671, and the trace capture stayed spread over 60 columns. The link-frame taps (32 of the 51 groups) taken from the frame registers that matching, the readout and the spy already share, instead of from the four receivers, was tried the same way (it would change what the trace sees, a tick later and held for the crossing): 926,591 and 907,967, also longer. So neither where the taps come from nor a register in front of the tree keeps the tree together; what is left is a smaller tree (fewer cells to spread) or a placer that legalizes without spreading the rest.
 - The readout's ring of 14 block RAMs in one place, with the lane gating next to them, which needs a placement that the static legalizer accepts or fewer, wider reads.
