@@ -90,7 +90,7 @@ The targets are the specification's and are not eased. A figure names the commit
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only) | | open, not analysed |
 | Hold, whole design | no violation on any reported seed | none on the four seeds of run C and on the four routed seeds of run H (two without the trace capture and spy, two without the readout as well); the design with every unit does not route | 132143d, run C; 2d2c374, run H | open |
 | Routed clock crossings | within the specification's bounds | every arc within its bound on five units out of context, and on seed 2 of the design without the trace capture, spy and readout (their rows have no arcs there); the RGMII receive residual fails by construction | `runs/crossing-check`; 2d2c374, `runs/full-size-pnr` run H | open for the whole design |
-| Whole design routes | | does not route: 72% of the logic cells; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s (run G); the second router's overuse stays above 71,000 wires on four seeds of fe917df; without the trace capture, spy and readout the same flow comes to 464 overused wires | 620b296b, run G; fe917df, run H | missed by three attempts (runs F, G and H), open |
+| Whole design routes | | does not route: 72% of the logic cells; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s (run G); the second router's overuse stays above 67,000 wires on four seeds of fe917df and two of 2d2c374; without the trace capture and the spy the rest routes with the release options on two seeds | 620b296b, run G; fe917df and 2d2c374, run H | missed by three attempts (runs F, G and H), open |
 | Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 6a74652, `make coverage` | met |
 | Trace capture | under 10% of the LUTs (5,175) | 4,208 | 620b296b, `make release` (unit counts) | met |
 | Line coverage | 90% | 93.3% | f8486cd, `make coverage` | met |
