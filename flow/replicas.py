@@ -24,6 +24,8 @@ GROUPS = {
     "match output strobe per engine and sort": [("match_strobe_unit", k) for k in range(5)],
     "link read strobe per link": [("read_strobe_link", k) for k in range(4)],
     "match input strobe for matching and readout": [("match_in_strobe", 0), ("readout_in_strobe", 0)],
+    "tick phase bit 0 and its output-link copy": [("phase", 0), ("phase_out_link", 0)],
+    "tick phase bit 1 and its output-link copy": [("phase", 1), ("phase_out_link", 1)],
 }
 
 FLOP_TYPES = {"TRELLIS_FF"}

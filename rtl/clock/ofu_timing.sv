@@ -11,6 +11,7 @@ module ofu_timing #(
   input  logic        crossing_mark,     // tick that holds the crossing-clock edge
   input  logic [1:0]  sample_select,     // sampling edge, 0 is the first after the crossing-clock edge
   output logic [1:0]  phase,
+  output logic [1:0]  phase_out_link,    // copy of phase for the output link
   output logic [11:0] bunch,
   output logic        bunch_zero,
   output logic        timing_valid,
@@ -91,6 +92,19 @@ module ofu_timing #(
 
   assign out_of_step = !(phase == 2'd2 && bunch == 12'(ORBIT - 1));
 
+  // The output link's serializer sits at the pins of its bank, away from the other loads of the
+  // phase, so it has a copy of its own. Both are in a kept process, so that Yosys keeps them apart
+  // (flow/replicas.py checks the netlist).
+  (* keep *) always_ff @(posedge clk_sys) begin
+    if (rst_sys) begin
+      phase          <= '0;
+      phase_out_link <= '0;
+    end else begin
+      phase          <= next_phase;
+      phase_out_link <= next_phase;
+    end
+  end
+
   // One flop per link receiver, equal to read_strobe on every edge, so that no strobe net spans
   // the die. Each is a scalar in a kept process, because Yosys merges equal flops otherwise
   // (flow/replicas.py checks the netlist).
@@ -107,7 +121,6 @@ module ofu_timing #(
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
-      phase        <= '0;
       bunch        <= '0;
       bunch_zero   <= 1'b0;
       timing_valid <= 1'b0;
@@ -116,7 +129,6 @@ module ofu_timing #(
       bc_reset     <= 1'b0;
       orbit_error  <= 1'b0;
     end else begin
-      phase        <= next_phase;
       bunch        <= next_bunch;
       bunch_zero   <= load_zero;
       timing_valid <= timing_valid || load_zero;

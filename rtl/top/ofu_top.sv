@@ -274,6 +274,7 @@ module ofu_top
   logic        timing_valid;
   logic        read_strobe;
   logic [3:0]  read_strobe_link;   // copies of read_strobe, one per link receiver
+  logic [1:0]  phase_out_link;     // copy of phase for the output link
   logic [11:0] read_bunch;
   logic        accept;
   logic        event_reset;
@@ -297,6 +298,7 @@ module ofu_top
     .timing_valid  (timing_valid),
     .read_strobe   (read_strobe),
     .read_strobe_link (read_strobe_link),
+    .phase_out_link   (phase_out_link),
     .read_bunch    (read_bunch),
     .l1_accept     (accept),
     .ev_reset      (event_reset),
@@ -529,7 +531,7 @@ module ofu_top
     .clk_edge     (clk_edge_left),
     .clk_sys      (clk_sys),
     .rst_sys      (rst_sys),
-    .phase        (phase),
+    .phase        (phase_out_link),
     .in_strobe    (sort_strobe),
     .muons        (sort_muons),
     .bunch        (out_bunch),

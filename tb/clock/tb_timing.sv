@@ -53,6 +53,7 @@ module tb_timing;
   logic [11:0] bunch;
   logic        bunch_zero, timing_valid, read_strobe, l1_accept, ev_reset;
   logic [3:0]  read_strobe_link;
+  logic [1:0]  phase_out_link;
   logic [11:0] read_bunch;
 
   ofu_timing #(.ORBIT (ORBIT), .READ_OFFSET (READ_OFFSET)) u_timing (
@@ -69,6 +70,7 @@ module tb_timing;
     .timing_valid  (timing_valid),
     .read_strobe   (read_strobe),
     .read_strobe_link (read_strobe_link),
+    .phase_out_link   (phase_out_link),
     .read_bunch    (read_bunch),
     .l1_accept     (l1_accept),
     .ev_reset      (ev_reset)
@@ -101,6 +103,8 @@ module tb_timing;
     #1;
     if (read_strobe_link !== {4{read_strobe}})
       fail($sformatf("read_strobe_link %b with read_strobe %b", read_strobe_link, read_strobe));
+    if (phase_out_link !== phase)
+      fail($sformatf("phase_out_link %0d with phase %0d", phase_out_link, phase));
     if (reset_before) begin
       load_tick = -1;
       if (timing_valid !== 1'b0 || read_strobe !== 1'b0 || bunch_zero !== 1'b0 || l1_accept !== 1'b0)

@@ -62,7 +62,7 @@ Met, with the commit and run each figure comes from:
 | Four-state start-up run of the whole top (Icarus) | no unknown pin or control level on 1,198 clk_sys and 10,274 clk_host edges after the trigger reset is released (links idle) | 6a74652, `make fourstate` |
 | MULT18X18D model | equal to Yosys's own multiply mapping on all 65,536 engine operand pairs and 200,009 full-width pairs | b1cd530, `make tool-checks` |
 | Hold analysis of nextpnr-ecp5 | 16 violations reported with a fabric clock, none with a global clock | 714f2df, `runs/hold-probe` |
-| Per-unit reset and strobe flops | the ten trigger-reset copies (links, engines, matching, sort), the two clk_sys power-on copies and the strobe copies (matching's output strobe for each engine and the sort, the link read strobe for each link, matching's input strobe for matching and the readout) each on a flop of its own in the synthesized netlist; `flow/replicas.py` fails the synthesis otherwise, and fails on the netlist of 2cd53b0, where nine of the ten reset copies shared one flop | fe917df and 2d2c374, `flow/synth.sh` in `make pack`, `runs/full-size-pnr` run H |
+| Per-unit reset and strobe flops | the ten trigger-reset copies (links, engines, matching, sort), the two clk_sys power-on copies the strobe copies (matching's output strobe for each engine and the sort, the link read strobe for each link, matching's input strobe for matching and the readout) and the output link's copy of the tick phase each on a flop of its own in the synthesized netlist; `flow/replicas.py` fails the synthesis otherwise, and fails on the netlist of 2cd53b0, where nine of the ten reset copies shared one flop | fe917df, 2d2c374 and the phase copy after them, `flow/synth.sh` in `make pack`, `runs/full-size-pnr` run H |
 | Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | aa51d17, `make planted` |
 | Pin plan | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | `make check-pins` |
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
@@ -123,7 +123,7 @@ The host port is the Ethernet link (789), the network layer and readout sender (
 - **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context, and on seed 2 of run H's design without the trace capture, spy and readout, every arc is within its bound; the whole design has not been checked, because runs D to G did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).
 - **Out-of-context misses.** The engine misses 160 MHz on four of six seeds (155.8 to 159.9 MHz, mean 159.7 MHz), on the net from a layer-2 MULT18X18D into the class-sum chains (`runs/engine-ooc`, attempt 10), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far, `runs/host-units-ooc`). The sort's worst path is now the DP16KD clock-to-output of its pt tables with 0.3 to 0.65 ns to spare out of context, and the readout's clk_sys has 0.2 ns on seed 2 (162.2 MHz); both may miss in the whole design. Matching's timing depends on `(* keep *)` copies that Yosys keeps apart today (`runs/match-sort-ooc`).
 - **Not run:** the full R9 reference sweep (`reference_sweep_full`): each of its 167 steps is 190,200 crossings with 2.9 million expected frames, which overflowed the testbench's frame table; the table was enlarged (7047bdf) but the sweep, several hours of machine time, was not run again (`runs/top-release`). The other release scenarios passed (`runs/top-release`). The gate-level smoke test covers the traffic scenario only. A crossing-clock stop at every word position of an event record is exercised in the readout unit testbench through the trigger reset that a clock loss causes, not at the top level. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
-- **Control nets across the die.** Until fe917df the ten per-unit trigger-reset copies were one flop in the netlist, and until 2d2c374 the strobes `match_strobe` (474 loads in the four engines and the sort), `read_strobe` (424 loads in the four links) and `match_in_strobe` (428 loads in the readout and matching) were single flops whose nets spanned the die; each now has a flop per unit (`flow/replicas.py`). None of this has been timed in a routed whole design, and other fan-out-heavy nets (the weight-bank select `active_bank`, the read bunch of the links) were not copied.
+- **Control nets across the die.** Until fe917df the ten per-unit trigger-reset copies were one flop in the netlist, and until 2d2c374 the strobes `match_strobe` (474 loads in the four engines and the sort), `read_strobe` (424 loads in the four links) and `match_in_strobe` (428 loads in the readout and matching) were single flops whose nets spanned the die; each now has a flop per unit (`flow/replicas.py`). The output link also has its own copy of the tick phase, whose single net crossed the die on one routed seed of run H. None of this has been timed in a routed whole design, and other fan-out-heavy nets (the weight-bank select `active_bank`, the read bunch of the links) were not copied.
 - **Weaknesses found and not fixed.** A host reset during an MDIO transaction stops MDC in the middle of a frame, and a PHY that was in a write phase may take the next preamble as data. The receive FIFO returns the space of a frame one byte per clk_host cycle after its last byte is read, so a reader slower than the line loses frames with less than 4,096 bytes stored. A packet that the readout sender prepared just before SENDER_CONTROL is cleared is held and sent after re-enable with its older set of records. After a link search time-out the link receiver does not clear its wait state and tries the other start point and back (no test reaches it). The receive reset would stay asserted with RXC at 2.5 MHz (10 Mb/s), whose heartbeat edges come every 3.2 µs against a time-out of 512 ns. The transport checks a request before classifying it, so a malformed repeat is rejected rather than answered from the cache; the interface document does not state the order.
 - **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), DELAYG, IDDRX2F (Q0 oldest), ODDRX2F, IDDRX1F, ODDRX1F, CLKDIVF (ALIGNWD slips one edge-clock cycle), EHXPLLL (CLKOS as a shifted CLKOP) and MULT18X18D were written from their documented behaviour; only the MULT18X18D model is checked, against Yosys's own multiply mapping (the installed Yosys has no simulation model of the block). The external timing budgets mark their assumed figures.
 - **Half order of a 36-bit block RAM read.** Yosys's memory map puts read bits 17 to 0 of a 36-bit pseudo-dual-port DP16KD on DOA, while nextpnr's lowering of the PDPW16KD primitive puts them on DOB, and both write bits 17 to 0 through DIA. Both cannot match the silicon, and the engines' weight memories, the readout ring, the event FIFO and the spy memories use this shape with the Yosys order. The gate-level DP16KD model follows Yosys and is checked against the RTL only; nothing here settles which is right (`runs/ebr-outreg`).

@@ -459,7 +459,7 @@ The same netlist with the readout kept (without the trace capture and the spy on
 | 1 | 125.8 | 112.8 FAIL | 148.3 | 0 |
 | 2 | 126.6 | 104.3 FAIL | 190.3 | 0 |
 
-So it is the trace capture and the spy, 10,654 cells between them, that the routing of the whole design lacks room for. Neither is the design: units are missing and nets that fed only them are left in. It is the first routed figure for the present trigger path, the host port, the registers and counters together, and the first routed figure of clk_rx. The worst clk_sys path of seed 2 runs from the `bc_reset` input flop on the left edge (0, 20) across 3.06 ns of routing to the timing unit at (60, 26), whose logic is spread down to (55, 64), and into the read-bunch adder (8.94 ns, 79% routing). On seed 1 it is the sync state of link receiver 1, whose logic is spread from y 6 to y 56 (9.27 ns, 84% routing), and the same path is the worst of seed 2 with the readout kept (9.59 ns: `word_sync` at (16, 11), `write_now` at (60, 27), back to the state flop at (21, 5)). Both are placement spreads of small units whose outputs go everywhere, not logic depth; the link receiver's path from the lane sync flags through `write_now` and `error_relock` to the state enable is the first candidate for another register. On seed 1 with the readout kept the worst path is the timing unit's `phase` (61, 27) into the output link's serializer reset at (4, 67), 4.54 ns of routing in one net (8.86 ns), so `phase`, like the strobes, wants a copy per consumer.
+So it is the trace capture and the spy, 10,654 cells between them, that the routing of the whole design lacks room for. Neither is the design: units are missing and nets that fed only them are left in. It is the first routed figure for the present trigger path, the host port, the registers and counters together, and the first routed figure of clk_rx. The worst clk_sys path of seed 2 runs from the `bc_reset` input flop on the left edge (0, 20) across 3.06 ns of routing to the timing unit at (60, 26), whose logic is spread down to (55, 64), and into the read-bunch adder (8.94 ns, 79% routing). On seed 1 it is the sync state of link receiver 1, whose logic is spread from y 6 to y 56 (9.27 ns, 84% routing), and the same path is the worst of seed 2 with the readout kept (9.59 ns: `word_sync` at (16, 11), `write_now` at (60, 27), back to the state flop at (21, 5)). Both are placement spreads of small units whose outputs go everywhere, not logic depth; the link receiver's path from the lane sync flags through `write_now` and `error_relock` to the state enable is the first candidate for another register. On seed 1 with the readout kept the worst path is the timing unit's `phase` (61, 27) into the output link's serializer reset at (4, 67), 4.54 ns of routing in one net (8.86 ns), so `phase`, like the strobes, wants a copy per consumer. The output link now has a copy of its own, compared with `phase` on every tick in the timing bench and checked by `flow/replicas.py`; it has not been placed.
 
 Seed 2 was routed again with the crossing dump (`--post-route flow/crossings/dump.py`, same placement and figures) and checked with `flow/crossings/check.py`: every crossing row that has arcs in this netlist is within its bound (bridge, bank and run levels, snapshot number, receive FIFO pointers and counters, phase result, reset release, the 112 weight memories and the two FIFO memories), the rows of the deleted units have no arcs, and the check fails on the RGMII receive residual (-1.275 ns on all five inputs), as it does by construction (README, Known issues, Clock crossings):
 
