@@ -52,7 +52,7 @@ Met, with the commit and run each figure comes from:
 
 | Check | Result | Commit, run |
 |---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass, 420 s wall time with `make -j 4`, beside placement runs on the same machine (528 s on f8486cd) | 039cf8c |
+| `bash .ci/run` on a clean clone with an empty HOME | pass, 533 s wall time with `make -j 4` (420 s on 039cf8c) | e15ab4f |
 | Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | aa51d17, `make model-test` |
 | Unit testbenches | 16 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching (with the copies of its output strobe checked on every tick), engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture, the counter bank, and the timing inputs with the link read point on sampling edges 0 to 2 (`tb/clock/tb_timing.sv`, with the copies of the read strobe checked on every tick; no target ran this bench before); the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17 (the counter bank from 43352ed, every one run again on 3bde85e), `make unit-test` |
 | Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
@@ -62,7 +62,7 @@ Met, with the commit and run each figure comes from:
 | Four-state start-up run of the whole top (Icarus) | no unknown pin or control level on 1,198 clk_sys and 10,274 clk_host edges after the trigger reset is released (links idle) | 6a74652, `make fourstate` |
 | MULT18X18D model | equal to Yosys's own multiply mapping on all 65,536 engine operand pairs and 200,009 full-width pairs | b1cd530, `make tool-checks` |
 | Hold analysis of nextpnr-ecp5 | 16 violations reported with a fabric clock, none with a global clock | 714f2df, `runs/hold-probe` |
-| Per-unit reset and strobe flops | the ten trigger-reset copies (links, engines, matching, sort), the two clk_sys power-on copies the strobe copies (matching's output strobe for each engine and the sort, the link read strobe for each link, matching's input strobe for matching and the readout) and the output link's copy of the tick phase each on a flop of its own in the synthesized netlist; `flow/replicas.py` fails the synthesis otherwise, and fails on the netlist of 2cd53b0, where nine of the ten reset copies shared one flop | fe917df, 2d2c374 and the phase copy after them, `flow/synth.sh` in `make pack`, `runs/full-size-pnr` run H |
+| Per-unit reset and strobe flops | the ten trigger-reset copies (links, engines, matching, sort), the two clk_sys power-on copies the strobe copies (matching's output strobe for each engine and the sort, the link read strobe for each link, matching's input strobe for matching and the readout) and the output link's copy of the tick phase each on a flop of its own in the synthesized netlist; `flow/replicas.py` fails the synthesis otherwise, and fails on the netlist of 2cd53b0, where nine of the ten reset copies shared one flop | fe917df, 2d2c374 and e15ab4f, `flow/synth.sh` in `make pack`, `runs/full-size-pnr` run H |
 | Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | aa51d17, `make planted` |
 | Pin plan | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | `make check-pins` |
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
