@@ -49,5 +49,6 @@ cd "$out"
 TMPDIR=/tmp yosys -q -l synth.log -p "script read.ys; script synth.ys"
 
 # REPLICATED CONTROL FLOPS
-# The per-unit reset copies must stay separate flops (flow/replicas.py).
+# The per-unit copies of the resets, strobes and tick phase must stay separate flops
+# (flow/replicas.py).
 python3 "$root/flow/replicas.py" ofu_top.json

@@ -105,6 +105,11 @@ module ofu_timing #(
     end
   end
 
+  // The read strobe's next value, shared by read_strobe and its copies.
+  logic read_strobe_next;
+
+  assign read_strobe_next = (timing_valid || load_zero) && next_phase == 2'd0;
+
   // One flop per link receiver, equal to read_strobe on every edge, so that no strobe net spans
   // the die. Each is a scalar in a kept process, because Yosys merges equal flops otherwise
   // (flow/replicas.py checks the netlist).
@@ -113,7 +118,7 @@ module ofu_timing #(
 
     (* keep *) always_ff @(posedge clk_sys) begin
       if (rst_sys) copy <= 1'b0;
-      else         copy <= (timing_valid || load_zero) && next_phase == 2'd0;
+      else         copy <= read_strobe_next;
     end
 
     assign read_strobe_link[k] = copy;
@@ -132,7 +137,7 @@ module ofu_timing #(
       bunch        <= next_bunch;
       bunch_zero   <= load_zero;
       timing_valid <= timing_valid || load_zero;
-      read_strobe  <= (timing_valid || load_zero) && next_phase == 2'd0;
+      read_strobe  <= read_strobe_next;
       if (next_phase == 2'd0) read_bunch <= next_read_bunch;
       bc_reset     <= load_zero;
       orbit_error  <= load_zero && timing_valid && out_of_step;
