@@ -514,7 +514,7 @@ The conditions are the four comparator matches C0 to C3 (bits 0 to 3 of every co
    "0x0E4", "TRACE_WINDOW", "address of the oldest entry", "10:0", "0", "RO", "P, T"
    "", "", "address of the trigger entry", "26:16", "0", "RO", "P, T"
 
-Here ``c`` is 0 to 3, ``n`` is 0 or 1 and ``s`` is 0 to 3. A comparator matches when ``((taps ^ value) & mask) == 0``. The trace groups and the sequencer are described in the specification, section Trace capture.
+Here ``c`` is 0 to 3, ``n`` is 0 or 1 and ``s`` is 0 to 3. Output group ``o`` shows tap group ``g`` only when ``g`` modulo 8 equals ``o`` and ``g`` is at most 50, and reads zero for any other number. A comparator matches when ``((taps ^ value) & mask) == 0``. The trace groups and the sequencer are described in the specification, section Trace capture.
 
 Register transport packets
 --------------------------

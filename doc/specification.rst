@@ -977,7 +977,11 @@ The taps are grouped in 51 groups of 9 bits. The bits of a group are listed from
      - clk_host status levels
      - link up, receive reset, event FIFO not empty, sender busy, transport busy, snapshot pending, MDIO busy, swap armed, host reset
 
-A three-stage pipelined multiplexer tree gives eight output groups (72 bits). Each output group selects one of 64 group numbers (51 to 63 read as zero) The first stage is 13 4:1 multiplexers per output group. Every first-stage and second-stage result that the higher select bits do not pick is held at zero by the synchronous reset of its flops, so the second and third stages are OR gates. There is a register after each stage. The bunch number and tick phase go down a three-tick delay beside the tree, so every stored entry carries the tick on which its taps were sampled.
+A three-stage pipelined multiplexer tree gives eight output groups (72 bits). Output group ``o`` is wired to the tap groups whose number is ``o`` modulo 8 (``o``, ``o + 8`` and so on up to 50), so every tap bit has a single load in the tree. The select register holds a group number per output group, and a number of another residue, or 51 to 63, reads as zero. The wiring still shows any one link frame whole (groups ``8k`` to ``8k + 7``), the four link status groups with matching, the sort and the clk_host tap FIFO (groups 32 to 35 and 44 to 47), the eight engine groups (36 to 43), or the clk_rx tap FIFO with the clk_host status levels (48 to 50) beside any five others.
+
+The first stage is two 4:1 multiplexers per output bit, one for the group numbers below 32 and one for those from 32. A first-stage result that the select does not pick is held at zero by the synchronous reset of its flops, so the second stage is an OR gate and the third a plain register. The bunch number and tick phase go down a three-tick delay beside the tree, so every stored entry carries the tick on which its taps were sampled.
+
+We first built a full crossbar, in which every output group could show any tap group. Its 13 4:1 multiplexers per output bit gave every tap bit eight loads and took 3,594 cells, and in the placement of the whole design it added about a sixth to the wirelength (full-size run record, run H), so it was given up for the wiring above. A change of the select is seen mixed for a tick, which no stored entry shows, because the settings are refused while a run is acknowledged.
 
 Trigger and qualifier
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1008,8 +1012,8 @@ LUT budget
      - LUT4
      - Derivation
    * - Multiplexer tree
-     - 2,230
-     - 72 bits, 51 inputs, 13 4:1 multiplexers of 2 LUT4 and 4 OR gates per bit
+     - 360
+     - 72 bits, 6 or 7 inputs, 2 4:1 multiplexers of 2 LUT4 and 1 OR gate per bit
    * - Comparators
      - 400
      - 4 x (72 compare bits and a reduction tree)
@@ -1026,7 +1030,7 @@ LUT budget
      - 300
      -
    * - Total
-     - 3,730
+     - 1,860
      - limit 5,175 (10% of the 51,750 estimate), 5,700 at the 57,000 bottom-up figure
 
 The measured figure comes from hierarchical synthesis and is recorded with the other units.

@@ -4,7 +4,7 @@ module ofu_trace_select (
   input  logic [50:0][8:0] groups,
   input  logic [11:0]      bunch,
   input  logic [1:0]       phase,
-  input  logic [7:0][5:0]  select,          // group number per output group, 51 to 63 read zero
+  input  logic [7:0][5:0]  select,          // group number per output group
   output logic [7:0][8:0]  selected,
   output logic [11:0]      selected_bunch,
   output logic [1:0]       selected_phase
@@ -16,56 +16,44 @@ module ofu_trace_select (
   assign padded = {117'b0, groups};
 
   // TREE
-  // Only the first stage multiplexes. A quad that the later select bits do not pick is cleared
-  // by the synchronous reset of its flops, so the second and third stages are plain OR gates.
-  // Each clear is decoded from the select bits that the old multiplexer of that stage would
-  // have used a tick later, which keeps the output exact while the select bits change.
+  // Output group o is wired to the tap groups o, o + 8, ..., o + 48, so each tap bit has a
+  // single load. A group number of another residue, or 51 and above, reads zero. The first
+  // stage has one 4:1 multiplexer per half of the group numbers, and a half that the select
+  // bits do not pick is cleared through the synchronous reset of its flops.
   for (genvar o = 0; o < 8; o++) begin : output_group
-    logic [1:0]       pick;
-    logic             pick_high_inverted;
-    logic [12:0][8:0] first;
-    logic [3:0][8:0]  second;
+    logic [1:0]      pick;
+    logic            pick_high_inverted;
+    logic [1:0][8:0] first;
+    logic [8:0]      second;
 
     always_ff @(posedge clk) begin
-      pick               <= select[o][1:0];
-      pick_high_inverted <= ~select[o][1];
+      pick               <= select[o][4:3];
+      pick_high_inverted <= ~select[o][4];
     end
 
-    for (genvar q = 0; q < 13; q++) begin : first_stage
+    for (genvar h = 0; h < 2; h++) begin : first_stage
       logic [8:0] result;
 
       ofu_trace_mux4 u_mux (
-        .in0                  (padded[4*q]),
-        .in1                  (padded[4*q + 1]),
-        .in2                  (padded[4*q + 2]),
-        .in3                  (padded[4*q + 3]),
+        .in0                  (padded[32*h + o]),
+        .in1                  (padded[32*h + 8 + o]),
+        .in2                  (padded[32*h + 16 + o]),
+        .in3                  (padded[32*h + 24 + o]),
         .select               (pick),
         .select_high_inverted (pick_high_inverted),
         .out                  (result)
       );
 
       always_ff @(posedge clk) begin
-        if (select[o][3:2] != 2'(q % 4)) first[q] <= '0;
-        else                              first[q] <= result;
+        if (select[o][5] != 1'(h) || select[o][2:0] != 3'(o)) first[h] <= '0;
+        else                                                   first[h] <= result;
       end
     end
 
-    for (genvar r = 0; r < 4; r++) begin : second_stage
-      logic [8:0] result;
-
-      if (r < 3) begin : full
-        assign result = first[4*r] | first[4*r + 1] | first[4*r + 2] | first[4*r + 3];
-      end else begin : last
-        assign result = first[12];
-      end
-
-      always_ff @(posedge clk) begin
-        if (select[o][5:4] != 2'(r)) second[r] <= '0;
-        else                          second[r] <= result;
-      end
+    always_ff @(posedge clk) begin
+      second      <= first[0] | first[1];
+      selected[o] <= second;
     end
-
-    always_ff @(posedge clk) selected[o] <= second[0] | second[1] | second[2] | second[3];
   end
 
   // TICK OF THE SAMPLE

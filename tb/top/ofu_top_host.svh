@@ -1091,11 +1091,12 @@ task automatic host_spy(input int mask, input int start_bunch, input int reset_c
 endtask
 
 // TRACE CAPTURE
-// Output groups 0 to 3 show the clk_host and clk_rx tap FIFOs (groups 46 to 49), group 4
-// matching and timing (44) and group 5 sort and timing (45). C0 is bunch_zero, C1 the
-// accept and C2 tick phase 0. Variant 1 stores every tick and fires on the first accept
-// after a bunch-counter reset. Variant 2 stores phase-0 ticks and fires when counter 0
-// has seen two accepts after the reset.
+// Each group is shown on the output group wired to it: the clk_rx tap FIFO (groups 48 and
+// 49) on output groups 0 and 1, matching and timing (44) on 4, sort and timing (45) on 5 and
+// the clk_host tap FIFO (46 and 47) on 6 and 7. Output groups 2 and 3 read zero. C0 is
+// bunch_zero, C1 the accept and C2 tick phase 0. Variant 1 stores every tick and fires on
+// the first accept after a bunch-counter reset. Variant 2 stores phase-0 ticks and fires
+// when counter 0 has seen two accepts after the reset.
 task automatic host_trace(input int variant, input int pre_trigger, input int reset_crossing,
                           input int trigger_crossing, input int reads);
   logic [31:0] value, status, window;
@@ -1108,8 +1109,8 @@ task automatic host_trace(input int variant, input int pre_trigger, input int re
 
   // SETTINGS
   u_host.req_clear();
-  u_host.req_write(REG_TRACE + 32'h000, {2'b0, 6'd49, 2'b0, 6'd48, 2'b0, 6'd47, 2'b0, 6'd46});
-  u_host.req_write(REG_TRACE + 32'h004, {2'b0, 6'd0, 2'b0, 6'd0, 2'b0, 6'd45, 2'b0, 6'd44});
+  u_host.req_write(REG_TRACE + 32'h000, {2'b0, 6'd0, 2'b0, 6'd0, 2'b0, 6'd49, 2'b0, 6'd48});
+  u_host.req_write(REG_TRACE + 32'h004, {2'b0, 6'd47, 2'b0, 6'd46, 2'b0, 6'd45, 2'b0, 6'd44});
   for (int c = 0; c < 3; c++)
     for (int w = 0; w < 3; w++) begin
       u_host.req_write(REG_TRACE + 32'h020 + 32'h20 * c + 4 * w, (w == 1 && c < 2) ? 32'h1 << (5 - c) : 32'h0);
@@ -1209,8 +1210,8 @@ task automatic host_trace(input int variant, input int pre_trigger, input int re
   // The lost-sample counters run for the whole run, so they grow at least by the samples
   // that the stored window shows as lost.
   if (variant == 1) begin
-    lost_seen_host = check_stamps(words, entries, 0, "clk_host");
-    lost_seen_rx = check_stamps(words, entries, 18, "clk_rx");
+    lost_seen_host = check_stamps(words, entries, 54, 125.0 * 40000.0 / real'(oscillator_ps), "clk_host");
+    lost_seen_rx = check_stamps(words, entries, 0, 125.0 * (1.0 + u_host.u_phy.rx_ppm * 1.0e-6), "clk_rx");
     u_host.read_expect(REG_TRACE_LOST_HOST, value, "clk_host lost samples");
     if (longint'(value) - lost_host < lost_seen_host)
       host_error($sformatf("TRACE_LOST_HOST grew by %0d during a run whose window lost %0d samples",
@@ -1226,9 +1227,10 @@ endtask
 
 // A tap FIFO sample carries the low 8 bits of its source cycle count. Consecutive samples
 // step by one cycle unless the later one has the lost flag, and over the whole buffer the
-// stamps advance at the source clock rate against the 120 MHz ticks. Returns the samples
-// lost between the stored ones.
-function automatic int check_stamps(input logic [31:0] words [$], input int entries, input int offset, input string name);
+// stamps advance at the source clock rate (MHz) against the 120 MHz ticks. Returns the
+// samples lost between the stored ones.
+function automatic int check_stamps(input logic [31:0] words [$], input int entries, input int offset, input real rate,
+                                    input string name);
   logic [71:0] taps;
   int samples, lost_flags, gaps, previous, first_entry, last_entry, step, lost;
   longint cycles;
@@ -1264,8 +1266,7 @@ function automatic int check_stamps(input logic [31:0] words [$], input int entr
     host_error($sformatf("%s tap FIFO gave %0d samples in %0d ticks", name, samples, entries));
     return lost;
   end
-  expected = real'(last_entry - first_entry) / 120.0
-             * ((offset == 0) ? 125.0 * 40000.0 / real'(oscillator_ps) : 125.0 * (1.0 + u_host.u_phy.rx_ppm * 1.0e-6));
+  expected = real'(last_entry - first_entry) / 120.0 * rate;
   if (real'(cycles) < expected - 24.0 || real'(cycles) > expected + 24.0)
     host_error($sformatf("%s tap stamps advance %0d cycles over %0d ticks, expected %0.1f", name, cycles,
                          last_entry - first_entry, expected));

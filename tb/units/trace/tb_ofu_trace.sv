@@ -218,11 +218,17 @@ module tb_ofu_trace;
     return taps;
   endfunction
 
+  // Output group k shows the groups k, k + 8 and so on up to 50, and zero for any other number.
+  function automatic bit wired(int k, int g);
+    return g % 8 == k && g <= 50;
+  endfunction
+
   function automatic logic [71:0] select_model(logic [413:0] taps, logic [8:0] status);
     logic [71:0] selected;
     for (int k = 0; k < 8; k++) begin
       int g = int'(select_group[k]);
-      if (g < 46) selected[9 * k +: 9] = taps[9 * g +: 9];
+      if (!wired(k, g)) selected[9 * k +: 9] = '0;
+      else if (g < 46) selected[9 * k +: 9] = taps[9 * g +: 9];
       else if (g == 50) selected[9 * k +: 9] = status;
       else selected[9 * k +: 9] = '0;
     end
@@ -235,7 +241,7 @@ module tb_ofu_trace;
     logic [71:0] care = '1;
     for (int k = 0; k < 8; k++) begin
       int g = int'(select_group[k]);
-      if (g >= 46 && g <= 49) begin
+      if (wired(k, g) && g >= 46 && g <= 49) begin
         care[9 * k +: 9] = '0;
         if (!fifo_groups && (g == 46 || g == 48)) care[9 * k + 8] = 1'b1;
       end
@@ -624,14 +630,22 @@ module tb_ofu_trace;
     return {8'(step_random(settings_random)), step_random(settings_random), step_random(settings_random)};
   endfunction
 
-  function automatic int random_sys_group();
-    return below(46);
+  // A clk_sys group that output group k shows.
+  function automatic int random_sys_group(int k);
+    return k + 8 * below((45 - k) / 8 + 1);
+  endfunction
+
+  // A group of another residue, which output group k reads as zero.
+  function automatic int random_unwired_group(int k);
+    int g;
+    do g = below(51); while (g % 8 == k);
+    return g;
   endfunction
 
   // Comparators that always match (empty mask), nothing counted, sequencer never firing,
   // every tick stored.
   task automatic neutral_settings();
-    for (int k = 0; k < 8; k++) select_group[k] = 6'(random_sys_group());
+    for (int k = 0; k < 8; k++) select_group[k] = 6'(random_sys_group(k));
     for (int c = 0; c < 4; c++) begin
       compare_value[c] = random72();
       compare_mask[c] = '0;
@@ -1094,10 +1108,11 @@ module tb_ofu_trace;
     neutral_settings();
     for (int k = 0; k < 8; k++) begin
       int r = below(100);
-      select_group[k] = 6'(r < 78 ? random_sys_group() : r < 86 ? 50 : 51 + below(13));
+      select_group[k] = 6'(r < 72 ? random_sys_group(k) : r < 80 ? 50 : r < 88 ? random_unwired_group(k)
+                                                                                 : 51 + below(13));
     end
-    control_group = random_sys_group();
     control_output = below(8);
+    control_group = random_sys_group(control_output);
     select_group[control_output] = 6'(control_group);
     control_active = 1;
     control_exclusive = below(4) == 0;
@@ -1217,23 +1232,24 @@ module tb_ofu_trace;
              missing_total);
   endtask
 
-  // Groups 46 to 49 in outputs 0 to 3, the trigger event in output 4. Only ticks with a sample
-  // are stored, and the trigger ends the run (P = 2047).
+  // Groups 48 and 49 in outputs 0 and 1, 46 and 47 in outputs 6 and 7, the only outputs wired
+  // to them, and the trigger event in output 4. Only ticks with a sample are stored, and the
+  // trigger ends the run (P = 2047).
   task automatic fifo_settings();
     neutral_settings();
     fifo_groups = 1;
-    select_group[0] = 6'd46;
-    select_group[1] = 6'd47;
-    select_group[2] = 6'd48;
-    select_group[3] = 6'd49;
-    event_group = random_sys_group();
+    select_group[0] = 6'd48;
+    select_group[1] = 6'd49;
+    select_group[6] = 6'd46;
+    select_group[7] = 6'd47;
+    event_group = random_sys_group(4);
     event_from = 32'h7FFF_FFFF;
     event_value = '1;
     select_group[4] = 6'(event_group);
-    compare_mask[0] = 72'(1) << 8;
-    compare_value[0] = 72'(1) << 8;
-    compare_mask[1] = 72'(1) << 26;
-    compare_value[1] = 72'(1) << 26;
+    compare_mask[0] = 72'(1) << 62;
+    compare_value[0] = 72'(1) << 62;
+    compare_mask[1] = 72'(1) << 8;
+    compare_value[1] = 72'(1) << 8;
     compare_mask[2] = 72'h1FF << 36;
     compare_value[2] = 72'h1FF << 36;
     next_mask[0] = 6'b000100;
@@ -1328,14 +1344,14 @@ module tb_ofu_trace;
       int n = record_base + ((code - record_base) % TICKS_PER_CODE + TICKS_PER_CODE) % TICKS_PER_CODE;
       string why = entry_error(window_entries[i], n, i == window_count - 1);
       if (why != "") fail($sformatf("%s entry %0d: %s", name, i, why));
-      if (i < window_count - 1 && !taps[8] && !taps[26])
+      if (i < window_count - 1 && !taps[62] && !taps[8])
         fail($sformatf("%s entry %0d holds no sample, qualifier failed", name, i));
     end
     host_read(TRACE_LOST_HOST, data);
-    collect_samples(0);
+    collect_samples(6);
     check_stream({name, " clk_host"}, host_event_cycle, host_event_value, int'(data) - lost_host_before, host_loss);
     host_read(TRACE_LOST_RX, data);
-    collect_samples(2);
+    collect_samples(0);
     if (rx_held_in_reset) begin
       if (sample_value.size() != 0)
         fail($sformatf("%s: %0d clk_rx samples during the receive reset", name, sample_value.size()));
@@ -1415,8 +1431,28 @@ module tb_ofu_trace;
     quiet_taps();
   endtask
 
-  // Every output group is shown every group number once. Each run stores 21 ticks: the first
-  // twenty and the trigger at the counter limit.
+  // Beside the model, an output group must read zero in every entry for a number that is not
+  // wired to it, and must show every wired group at least once. Groups 46 to 49 are left to the
+  // tap FIFO captures, because their FIFOs are idle here.
+  bit shown [8][51];
+
+  function automatic void check_wiring(string name);
+    if (window_count == 0) begin
+      fail($sformatf("%s: no window to check the wiring", name));
+      return;
+    end
+    for (int k = 0; k < 8; k++) begin
+      int g = int'(select_group[k]);
+      bit nonzero = 0;
+      for (int i = 0; i < window_count; i++) if (window_entries[i][9 * k +: 9] != '0) nonzero = 1;
+      if (!wired(k, g) && nonzero) fail($sformatf("%s: output group %0d shows unwired group %0d", name, k, g));
+      if (wired(k, g) && nonzero) shown[k][g] = 1;
+    end
+  endfunction
+
+  // Every output group is given every group number once, then all eight show groups 8j to 8j + 7
+  // together. Each run stores 21 ticks: the first twenty and the trigger at the counter limit.
+  // Group 50 is kept nonzero, so that it can be seen.
   task automatic test_selection();
     phase_name = "selection";
     for (int rotation = 0; rotation < 64; rotation++) begin
@@ -1424,9 +1460,26 @@ module tb_ofu_trace;
       for (int k = 0; k < 8; k++) select_group[k] = 6'((rotation + 8 * k + (k > 3 ? 5 : 0)) % 64);
       count_trigger(20);
       pre_depth = ENTRIES - 1;
-      host_status = 9'(below(512));
+      host_status = 9'(1 + below(511));
+      window_count = 0;
       capture($sformatf("selection %0d", rotation));
+      check_wiring($sformatf("selection %0d", rotation));
     end
+
+    for (int row = 0; row < 7; row++) begin
+      neutral_settings();
+      for (int k = 0; k < 8; k++) select_group[k] = 6'(8 * row + k);
+      count_trigger(20);
+      pre_depth = ENTRIES - 1;
+      host_status = 9'(1 + below(511));
+      window_count = 0;
+      capture($sformatf("groups %0d to %0d", 8 * row, 8 * row + 7));
+      check_wiring($sformatf("groups %0d to %0d", 8 * row, 8 * row + 7));
+    end
+
+    for (int k = 0; k < 8; k++)
+      for (int g = k; g <= 50; g += 8)
+        if ((g < 46 || g > 49) && !shown[k][g]) fail($sformatf("output group %0d never showed group %0d", k, g));
   endtask
 
   task automatic test_depths();
@@ -1484,7 +1537,7 @@ module tb_ofu_trace;
 
     // The trigger tick is never qualified: bit 1 of the control group clears bit 0.
     neutral_settings();
-    control_group = random_sys_group();
+    control_group = random_sys_group(2);
     select_group[2] = 6'(control_group);
     control_active = 1;
     control_exclusive = 1;
@@ -1508,7 +1561,7 @@ module tb_ofu_trace;
 
     // Stored only where both C0 and C2 hold, trigger on all of K0 and C1.
     neutral_settings();
-    control_group = random_sys_group();
+    control_group = random_sys_group(6);
     select_group[6] = 6'(control_group);
     control_active = 1;
     control_threshold = '{512, 64, 512, 0, 0, 0, 0, 0, 0};
@@ -1529,7 +1582,7 @@ module tb_ofu_trace;
 
     // A chain through all four states, counter 1 restarting the sequencer.
     neutral_settings();
-    control_group = random_sys_group();
+    control_group = random_sys_group(7);
     select_group[7] = 6'(control_group);
     control_active = 1;
     control_threshold = '{256, 64, 64, 32, 0, 0, 0, 0, 0};
@@ -1553,7 +1606,7 @@ module tb_ofu_trace;
 
     // Frequent restarts in both states clear counter 0, which the step to the trigger needs.
     neutral_settings();
-    control_group = random_sys_group();
+    control_group = random_sys_group(3);
     select_group[3] = 6'(control_group);
     control_active = 1;
     control_threshold = '{512, 64, 256, 50, 0, 0, 0, 0, 0};
@@ -1604,7 +1657,7 @@ module tb_ofu_trace;
   task automatic test_saturation();
     phase_name = "saturation";
     neutral_settings();
-    event_group = random_sys_group();
+    event_group = random_sys_group(5);
     select_group[5] = 6'(event_group);
     event_from = 32'h7FFF_FFFF;
     event_value = 9'h100;
