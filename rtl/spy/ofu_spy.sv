@@ -62,6 +62,16 @@ module ofu_spy #(
     return {22'b0, entry[63:32]};
   endfunction
 
+  // Host word 0 and 1 are bits 31:0 of rows 0 and 1, word 2 is frame_ok and bits 83:64 from
+  // row 0, and word 3 reads zero.
+  function automatic logic [31:0] link_word(input logic [53:0] row, input logic [2:0] word);
+    case (word)
+      3'd0, 3'd1: return row[31:0];
+      3'd2:       return {row[52], 11'b0, row[51:32]};
+      default:    return '0;
+    endcase
+  endfunction
+
   // SETTINGS
   logic [11:0] start_bunch   = '0;
   logic [3:0]  playback_mask = '0;
@@ -361,11 +371,11 @@ module ofu_spy #(
 
   // MEMORIES
   // The DP16KD takes over 4 ns from clock to output, so each host read output goes to a
-  // plain register first. The next register of a memory that is not selected holds zero,
-  // so the read data is an OR.
-  logic [3:0][53:0] play_host_data;
-  logic [3:0][53:0] spy_host_data;
-  logic [143:0]     output_host_data;
+  // plain register first. The next register picks the host word next to its memory and
+  // holds zero when that memory is not selected, so the read data is an OR of 32-bit words.
+  logic [3:0][31:0] play_host_data;
+  logic [3:0][31:0] spy_host_data;
+  logic [31:0]      output_host_data;
   logic [3:0]       play_read_wait;
   logic [3:0]       spy_read_wait;
   logic             output_read_wait;
@@ -387,12 +397,12 @@ module ofu_spy #(
     logic [53:0] spy      [1024];
     logic [53:0] play_host_read;
     logic [53:0] play_host_word;
-    logic [53:0] play_host_row;
+    logic [31:0] play_host_row;
     logic [53:0] play_sys_row;
     logic [51:0] play_row0 = '0;
     logic [53:0] spy_host_read;
     logic [53:0] spy_host_word;
-    logic [53:0] spy_host_row;
+    logic [31:0] spy_host_row;
 
     initial begin
       for (int i = 0; i < 1024; i++) begin
@@ -408,7 +418,7 @@ module ofu_spy #(
 
     always_ff @(posedge clk_host) begin
       play_host_word <= play_host_read;
-      play_host_row  <= play_read_held[k] ? play_host_word : '0;
+      play_host_row  <= play_read_held[k] ? link_word(play_host_word, host_word) : '0;
     end
 
     always_ff @(posedge clk_sys) play_sys_row <= playback[play_row_address];
@@ -424,7 +434,7 @@ module ofu_spy #(
 
     always_ff @(posedge clk_host) begin
       spy_host_word <= spy_host_read;
-      spy_host_row  <= spy_read_held[k] ? spy_host_word : '0;
+      spy_host_row  <= spy_read_held[k] ? link_word(spy_host_word, host_word) : '0;
     end
 
     // Played frame: row 0 from the holding register, row 1 live from the EBR.
@@ -452,27 +462,26 @@ module ofu_spy #(
 
   always_ff @(posedge clk_host) begin
     output_host_plain <= output_host_read;
-    output_host_data  <= output_read_held ? output_host_plain : '0;
+    output_host_data  <= '0;
+    if (output_read_held) begin
+      case (host_word)
+        3'd0, 3'd1, 3'd2, 3'd3: output_host_data <= output_host_plain[32 * host_word[1:0] +: 32];
+        3'd4:                   output_host_data <= {16'b0, output_host_plain[143:128]};
+        default:                ;
+      endcase
+    end
   end
 
   // HOST READ DATA
-  logic [53:0] link_host_merge;
-  logic [53:0] link_host_data;
-  logic [31:0] output_host_word;
+  logic [31:0] memory_host_merge;
+  logic [31:0] memory_host_data;
 
   always_comb begin
-    link_host_merge = '0;
-    for (int k = 0; k < 4; k++) link_host_merge = link_host_merge | play_host_data[k] | spy_host_data[k];
+    memory_host_merge = output_host_data;
+    for (int k = 0; k < 4; k++) memory_host_merge = memory_host_merge | play_host_data[k] | spy_host_data[k];
   end
 
-  always_ff @(posedge clk_host) begin
-    link_host_data <= link_host_merge;
-    case (host_word)
-      3'd0, 3'd1, 3'd2, 3'd3: output_host_word <= output_host_data[32 * host_word[1:0] +: 32];
-      3'd4:                   output_host_word <= {16'b0, output_host_data[143:128]};
-      default:                output_host_word <= '0;
-    endcase
-  end
+  always_ff @(posedge clk_host) memory_host_data <= memory_host_merge;
 
   always_ff @(posedge clk_host) begin
     host_reg_read_data <= '0;
@@ -480,9 +489,7 @@ module ofu_spy #(
       case (host_kind)
         KIND_CONTROL: host_reg_read_data <= host_word[0] ? {29'b0, run_ended_by_reset, acknowledge_seen, host_idle}
                                                          : {31'b0, spy_run};
-        KIND_OUTPUT:  host_reg_read_data <= output_host_word;
-        default:      host_reg_read_data <= (host_word == 3'd2) ? {link_host_data[52], 11'b0, link_host_data[51:32]}
-                                          : (host_word == 3'd3) ? 32'b0 : link_host_data[31:0];
+        default:      host_reg_read_data <= memory_host_data;
       endcase
     end
     host_reg_result <= host_stage[4] ? host_result : 3'd0;
