@@ -8,11 +8,11 @@ The recomputed budgets that closed without a change are these:
 - Bank 6 has exactly 12 true-LVDS A/B pairs for the output link, and the ULC GPLL input is on bank 7.
 - The left edge clocks take the ULC PLL output, ECLKBRIDGECS reaches both right banks, and each side has two CLKDIVF.
 - All 156 MULT18X18D are used, 39 per engine, after the engine's measured size moved 13 products per engine from the fabric into the spare blocks (specification, section Engine schedule). The EBR count was later raised by the engine schedule to 174 of 208 (specification, section Engine schedule).
-- The Ethernet load is about 22% of the link at 100 kHz of accepts, and the trace capture needs about 3,700 LUTs against its limit of 10% of the design.
+- The Ethernet load is about 22% of the link at 100 kHz of accepts, and the trace capture needed about 3,700 LUTs against its limit of 10% of the design with the full crossbar of the plan (about 1,500 with the wired selection that replaced it).
 
 The CI time of a full synthesis could not be settled by arithmetic. It was measured at the first landing (README, section Status).
 
-Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows F1 to F4 are faults that the models, testbenches and runs found later in the specification itself, and F5 to F7 faults that the unit testbenches of the host-side units found. The Murphi models of the register transport and of the weight banks are in ``model/murphi``, and each has variant switches that turn a fix off to reproduce its failing case. Every Murphi counterexample trace in ``tests/cases/murphi`` now also runs as a named case of a unit testbench on RTL.
+Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows F1 to F4 are faults that the models, testbenches and runs found later in the specification itself, and F5 to F7 faults that the unit testbenches of the host-side units found. Rows T1 to T3 come from a review of the wired trace selection and of the spy's host read path, made after the change and before it was merged. The Murphi models of the register transport and of the weight banks are in ``model/murphi``, and each has variant switches that turn a fix off to reproduce its failing case. Every Murphi counterexample trace in ``tests/cases/murphi`` now also runs as a named case of a unit testbench on RTL.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -128,3 +128,18 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows F1 t
      - medium
      - The decode is split at nibbles with registers after the nibble parities and after the suffix parities (``rtl/common/gray_crossing.sv``).
      - ``runs/host-units-ooc``: the registers reach 185.0 and 182.2 MHz on clk_host.
+   * - T1
+     - The wired selection shows two tap groups of the same residue modulo 8 never together. Link 0 groups 0 to 2 beside link 1 groups 8 to 10, engine 0's pt (36) beside matching (44), engine 0's status (37) beside the sort (45) and link 1's status (33) beside its frame group 9 cannot be captured in one run, where the full crossbar could.
+     - medium
+     - None in the RTL. The requirement asks for 72 of the taps at a time, which the wiring gives, and the crossbar cost a sixth of the whole design's wirelength. The specification lists what can and cannot be shown together (Trace capture, Taps and selection), and the README lists the restriction as a known weakness. Wiring each group to two output groups would allow every case above at about twice the tree.
+     - Trace unit testbench (``tb/units/trace``): every output group reads zero for a group number of another residue and for 51 to 63, and shows every group wired to it.
+   * - T2
+     - The clear of a first-stage half was decoded from the select of one tick and the multiplexer from the select of the tick before. Output group 0 changed from group 8 to group 32 showed group 40 for the taps of the change tick.
+     - low
+     - The clear is registered beside the multiplexer select, so a change shows the old group and then the new one. No stored entry could show it before either: in the closest case measured in a scratch simulation (a select write and TRACE_RUN in one host request) the run starts 23 ticks after the write, and the tree needs six.
+     - Trace unit testbench, selection phase (steady selections only; the transient itself is not tested).
+   * - T3
+     - The specification said that the clk_rx tap FIFO and the clk_host status levels (48 to 50) can be shown beside any five other groups. Link 0's status (32) shares output group 0 with group 48.
+     - low
+     - The sentence now says one group of each residue 3 to 7.
+     - None needed; a wording fault.

@@ -977,11 +977,11 @@ The taps are grouped in 51 groups of 9 bits. The bits of a group are listed from
      - clk_host status levels
      - link up, receive reset, event FIFO not empty, sender busy, transport busy, snapshot pending, MDIO busy, swap armed, host reset
 
-A three-stage pipelined multiplexer tree gives eight output groups (72 bits). Output group ``o`` is wired to the tap groups whose number is ``o`` modulo 8 (``o``, ``o + 8`` and so on up to 50), so every tap bit has a single load in the tree. The select register holds a group number per output group, and a number of another residue, or 51 to 63, reads as zero. The wiring still shows any one link frame whole (groups ``8k`` to ``8k + 7``), the four link status groups with matching, the sort and the clk_host tap FIFO (groups 32 to 35 and 44 to 47), the eight engine groups (36 to 43), or the clk_rx tap FIFO with the clk_host status levels (48 to 50) beside any five others.
+A three-stage pipelined multiplexer tree gives eight output groups (72 bits). Output group ``o`` is wired to the tap groups whose number is ``o`` modulo 8 (``o``, ``o + 8`` and so on up to 50), so every tap bit has a single load in the tree. The select register holds a group number per output group, and a number of another residue, or 51 to 63, reads as zero. The wiring still shows any one link frame whole (groups ``8k`` to ``8k + 7``), the four link status groups with matching, the sort and the clk_host tap FIFO (groups 32 to 35 and 44 to 47), the eight engine groups (36 to 43), or the clk_rx tap FIFO with the clk_host status levels (48 to 50) beside one group of each residue 3 to 7. Two groups of the same residue are never shown together. So the same slice of two link frames (groups 0 and 8), a link's status beside the part of its frame of the same residue (33 and 9), engine 0's pt beside matching (36 and 44) and engine 0's status beside the sort (37 and 45) cannot be captured in one run.
 
-The first stage is two 4:1 multiplexers per output bit, one for the group numbers below 32 and one for those from 32. A first-stage result that the select does not pick is held at zero by the synchronous reset of its flops, so the second stage is an OR gate and the third a plain register. The bunch number and tick phase go down a three-tick delay beside the tree, so every stored entry carries the tick on which its taps were sampled.
+The first stage is two 4:1 multiplexers per output bit, one for the group numbers below 32 and one for those from 32. A first-stage result that the select does not pick is held at zero by the synchronous reset of its flops, so the second stage is an OR gate and the third a plain register. The clear and the multiplexer take the select from the same register, so a change of the select shows the old group and then the new one. The bunch number and tick phase go down a three-tick delay beside the tree, so every stored entry carries the tick on which its taps were sampled.
 
-We first built a full crossbar, in which every output group could show any tap group. Its 13 4:1 multiplexers per output bit gave every tap bit eight loads and took 3,594 cells, and in the placement of the whole design it added about a sixth to the wirelength (full-size run record, run H), so it was given up for the wiring above. A change of the select is seen mixed for a tick, which no stored entry shows, because the settings are refused while a run is acknowledged.
+We first built a full crossbar, in which every output group could show any tap group. Its 13 4:1 multiplexers per output bit gave every tap bit eight loads and took 3,594 cells, and in the placement of the whole design it added about a sixth to the wirelength (full-size run record, run H), so it was given up for the wiring above.
 
 Trigger and qualifier
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1030,7 +1030,7 @@ LUT budget
      - 300
      -
    * - Total
-     - 1,860
+     - 1,500
      - limit 5,175 (10% of the 51,750 estimate), 5,700 at the 57,000 bottom-up figure
 
 The measured figure comes from hierarchical synthesis and is recorded with the other units.

@@ -270,8 +270,8 @@ module ofu_spy #(
   // HOST ACCESS
   // Cycle 1 decodes and refuses, cycle 2 reads the EBR (and writes row 0 of a playback
   // entry), cycle 3 registers the EBR outputs next to the EBR (and writes row 1), cycle 4
-  // gates them, cycle 5 merges the memories and cycle 6 selects the word. reg_done
-  // follows in cycle 7.
+  // selects the word and gates it, cycle 5 merges the memories and cycle 6 chooses between
+  // them and the control words. reg_done follows in cycle 7.
   logic        host_access;
   logic        host_access_read;
   logic [2:0]  host_result;

@@ -19,16 +19,20 @@ module ofu_trace_select (
   // Output group o is wired to the tap groups o, o + 8, ..., o + 48, so each tap bit has a
   // single load. A group number of another residue, or 51 and above, reads zero. The first
   // stage has one 4:1 multiplexer per half of the group numbers, and a half that the select
-  // bits do not pick is cleared through the synchronous reset of its flops.
+  // does not pick is cleared through the synchronous reset of its flops. The clear is decoded
+  // from the same registered select as the multiplexer, so a change of the select never shows
+  // a third group.
   for (genvar o = 0; o < 8; o++) begin : output_group
     logic [1:0]      pick;
     logic            pick_high_inverted;
+    logic [1:0]      clear;
     logic [1:0][8:0] first;
     logic [8:0]      second;
 
     always_ff @(posedge clk) begin
       pick               <= select[o][4:3];
       pick_high_inverted <= ~select[o][4];
+      for (int h = 0; h < 2; h++) clear[h] <= select[o][5] != 1'(h) || select[o][2:0] != 3'(o);
     end
 
     for (genvar h = 0; h < 2; h++) begin : first_stage
@@ -45,8 +49,8 @@ module ofu_trace_select (
       );
 
       always_ff @(posedge clk) begin
-        if (select[o][5] != 1'(h) || select[o][2:0] != 3'(o)) first[h] <= '0;
-        else                                                   first[h] <= result;
+        if (clear[h]) first[h] <= '0;
+        else          first[h] <= result;
       end
     end
 
