@@ -176,8 +176,6 @@ module ofu_readout #(
   logic [8:0]         ring_out_address;
   logic [IN_BITS-1:0] in_data;
   logic [143:0]       out_data;
-  logic [IN_BITS-1:0] in_word;               // EBR outputs, registered once
-  logic [143:0]       out_word;
 
   always_ff @(posedge clk_sys) begin
     if (ring_in_write) ring_in[ring_in_write_slot] <= ring_in_write_data;
@@ -187,13 +185,6 @@ module ofu_readout #(
   always_ff @(posedge clk_sys) begin
     if (ring_out_write) ring_out[ring_out_write_slot] <= ring_out_write_data;
     out_data <= ring_out[ring_out_address];
-  end
-
-  // The DP16KD takes over 4 ns from clock to output, so its outputs go to one register
-  // each before they fan out.
-  always_ff @(posedge clk_sys) begin
-    in_word  <= in_data;
-    out_word <= out_data;
   end
 
   // ACCEPTS
@@ -520,29 +511,30 @@ module ofu_readout #(
       event_base               <= allocate_pointer[8:0];
     end
 
-    // Ring reads: inputs of T - 1, T, T + 1 in steps 1, 4, 7 and outputs in steps 1, 5, 9,
-    // seen in in_word and out_word two steps later.
-    if (decide_event)       ring_in_address <= head_slot;
-    else if (event_step[2]) ring_in_address <= event_slot + 9'd1;
-    else if (event_step[5]) ring_in_address <= event_slot + 9'd2;
+    // Ring reads: inputs of T - 1, T, T + 1 in steps 2, 5, 8 and outputs in steps 2, 6, 10,
+    // seen in in_data and out_data a step later. The EBR outputs feed the lane registers
+    // without a register of their own.
+    if (event_step[0])      ring_in_address <= event_slot;
+    else if (event_step[3]) ring_in_address <= event_slot + 9'd1;
+    else if (event_step[6]) ring_in_address <= event_slot + 9'd2;
 
-    if (decide_event)       ring_out_address <= head_slot;
-    else if (event_step[3]) ring_out_address <= event_slot + 9'd1;
-    else if (event_step[7]) ring_out_address <= event_slot + 9'd2;
+    if (event_step[0])      ring_out_address <= event_slot;
+    else if (event_step[4]) ring_out_address <= event_slot + 9'd1;
+    else if (event_step[8]) ring_out_address <= event_slot + 9'd2;
 
     if (event_step[2]) begin
-      frames_ok0 <= in_word[339:336];
-      played0    <= in_word[340];
+      frames_ok0 <= in_data[339:336];
+      played0    <= in_data[340];
     end
     if (event_step[5]) begin
-      frames_ok1 <= in_word[339:336];
-      played1    <= in_word[340];
+      frames_ok1 <= in_data[339:336];
+      played1    <= in_data[340];
     end
     if (event_step[8]) begin
       header_hold <= header_word(TYPE_EVENT, event_synchronized_field, event_incomplete,
-                                 played0 || played1 || in_word[340], event_number_field,
+                                 played0 || played1 || in_data[340], event_number_field,
                                  event_triggered, event_accepted,
-                                 {in_word[339:336], frames_ok1, frames_ok0}, 24'b0, event_occupancy);
+                                 {in_data[339:336], frames_ok1, frames_ok0}, 24'b0, event_occupancy);
       header_address <= event_base;
     end
 
@@ -568,11 +560,11 @@ module ofu_readout #(
   logic [143:0]      header_gated;
 
   for (genvar u = 0; u < 7; u++) begin : g_input_unit
-    assign units[u] = in_word[48 * u +: 48];
+    assign units[u] = in_data[48 * u +: 48];
   end
 
   for (genvar u = 7; u < 10; u++) begin : g_output_unit
-    assign units[u] = out_word[48 * (u - 7) +: 48];
+    assign units[u] = out_data[48 * (u - 7) +: 48];
   end
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
