@@ -46,7 +46,7 @@ Other targets, outside CI:
 
 ## Status
 
-Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 72% of the device's logic cells, but its placement does not route and no clock is met yet (Known issues, first item). Without the trace capture and the spy the rest routes, with clk_sys at 104.3 to 112.8 MHz against 120 MHz (`runs/full-size-pnr`, run H).
+Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 70% of the device's logic cells, but its placement does not route and no clock is met yet (Known issues, first item). Without the trace capture and the spy the rest routes, with clk_sys at 104.3 to 112.8 MHz against 120 MHz (`runs/full-size-pnr`, run H). The trace capture's wired selection took a sixth off the whole design's wirelength (run I).
 
 Met, with the commit and run each figure comes from:
 
@@ -90,7 +90,7 @@ The targets are the specification's and are not eased. A figure names the commit
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only) | | open, not analysed |
 | Hold, whole design | no violation on any reported seed | none on the four seeds of run C and on the four routed seeds of run H (two without the trace capture and spy, two without the readout as well); the design with every unit does not route | 132143d, run C; 2d2c374, run H | open |
 | Routed clock crossings | within the specification's bounds | every arc within its bound on five units out of context, and on seed 2 of the design without the trace capture, spy and readout (their rows have no arcs there); the RGMII receive residual fails by construction | `runs/crossing-check`; 2d2c374, `runs/full-size-pnr` run H | open for the whole design |
-| Whole design routes | | does not route: 72% of the logic cells; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s (run G); the second router's overuse stays above 67,000 wires on four seeds of fe917df and two of 2d2c374; without the trace capture and the spy the rest routes with the release options on two seeds | 620b296b, run G; fe917df and 2d2c374, run H | missed by three attempts (runs F, G and H), open |
+| Whole design routes | | does not route: 72% of the logic cells; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s (run G); the second router's overuse stays above 67,000 wires on four seeds of fe917df and two of 2d2c374; without the trace capture and the spy the rest routes with the release options on two seeds (run H); with the wired trace selection (70%) the second router's overuse falls to 36,559 and the first router has 85,631 and 182,120 of about 284,000 arcs left after 4,300 s on two seeds (run I) | 620b296b, run G; fe917df and 2d2c374, run H; 232ae4c and 82bf9e9, run I | missed by three attempts (runs F, G and H), open |
 | Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 6a74652, `make coverage` | met |
 | Trace capture | under 10% of the LUTs (5,175) | 4,208 | 620b296b, `make release` (unit counts) | met |
 | Line coverage | 90% | 93.3% | f8486cd, `make coverage` | met |
@@ -116,7 +116,7 @@ The host port is the Ethernet link (789), the network layer and readout sender (
 
 ## Known issues
 
-- **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the rest of the design routes with the release options on two seeds (clk_sys 107.8 and 111.8 MHz, clk_host 123.2 and 149.6 MHz, clk_rx 194.4 and 209.1 MHz, no hold violation); with the readout kept it still routes (clk_sys 112.8 and 104.3 MHz, clk_host 125.8 and 126.6 MHz, no hold violation), so the trace capture and the spy are what the routing lacks room for, while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units; in the trace capture it is the multiplexer tree (3,594 cells) that costs the wire, a sixth of the whole. The next step is in the structure of the trace capture and the spy (run H, What this decides): a smaller multiplexer tree in the trace capture, the spy memories next to their links. One register per tap bit ahead of the tree, and the link-frame taps taken from the shared frame registers, were tried as synthesis-only experiments and both made the placement longer. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
+- **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the rest of the design routes with the release options on two seeds (clk_sys 107.8 and 111.8 MHz, clk_host 123.2 and 149.6 MHz, clk_rx 194.4 and 209.1 MHz, no hold violation); with the readout kept it still routes (clk_sys 112.8 and 104.3 MHz, clk_host 125.8 and 126.6 MHz, no hold violation), so the trace capture and the spy are what the routing lacks room for, while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units; in the trace capture it is the multiplexer tree (3,594 cells) that costs the wire, a sixth of the whole. Run I replaced the trace capture's crossbar by a wired selection (each tap bit one load instead of eight), which took the placement from 880,959 and 948,310 to 733,357 and 744,970 on two seeds and halved the second router's overuse (36,559 at iteration 6), but the design still does not route: the first router had 85,631 and 182,120 arcs left after about 4,300 s on two seeds of 82bf9e9. The overuse is in the lower middle of the die, where the readout, matching, the spy, the trace capture and the lower parts of the two inner engines share the band below the engines' block RAM rows, and deleting the readout's logic alone takes 157,000 off the wirelength of one seed (run I, What the tap units cost now). The next step is the readout's logic, starting with its event-word lanes (1,440 flip-flops that give every ring output bit three loads), then the spy's logic. One register per tap bit ahead of the old tree, and the link-frame taps taken from the shared frame registers, were tried as synthesis-only experiments and both made the placement longer. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
 - **LUT count over the estimate.** By hierarchical synthesis the design is 60,201 LUTs against the estimate of 51,750 (README, Resources by unit; the chain-head sums add a LUT4 to many chains and save twice as many cells in packing): the engines 32,842 against 27,200, the links 6,663 against 6,000, the host port 6,180 against 5,000, the readout 1,801 against 1,500 and the trace capture 4,208 against 2,500 (under its limit of 5,175). Matching (3,575) and the sort (2,761) are now under their estimates.
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule), and the sort keeps its pt tables in 4 EBR. The design uses 176 of 208.
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C and the two routed seeds of run H's design without the trace capture, spy and readout have no hold violation; runs D to G have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
@@ -124,7 +124,7 @@ The host port is the Ethernet link (789), the network layer and readout sender (
 - **Out-of-context misses.** The engine misses 160 MHz on four of six seeds (155.8 to 159.9 MHz, mean 159.7 MHz), on the net from a layer-2 MULT18X18D into the class-sum chains (`runs/engine-ooc`, attempt 10), and the spy's clk_host on seed 1 (161.2 against 166 MHz, an EBR output routed far, `runs/host-units-ooc`). The sort's worst path is now the DP16KD clock-to-output of its pt tables with 0.3 to 0.65 ns to spare out of context, and the readout's clk_sys has 0.2 ns on seed 2 (162.2 MHz); both may miss in the whole design. Matching's timing depends on `(* keep *)` copies that Yosys keeps apart today (`runs/match-sort-ooc`).
 - **Not run:** the full R9 reference sweep (`reference_sweep_full`): each of its 167 steps is 190,200 crossings with 2.9 million expected frames, which overflowed the testbench's frame table; the table was enlarged (7047bdf) but the sweep, several hours of machine time, was not run again (`runs/top-release`). The other release scenarios passed (`runs/top-release`). The gate-level smoke test covers the traffic scenario only. A crossing-clock stop at every word position of an event record is exercised in the readout unit testbench through the trigger reset that a clock loss causes, not at the top level. The four-state run covers an idle trigger path only (links at zero), so no frame reaches matching in it.
 - **Control nets across the die.** Until fe917df the ten per-unit trigger-reset copies were one flop in the netlist, and until 2d2c374 the strobes `match_strobe` (474 loads in the four engines and the sort), `read_strobe` (424 loads in the four links) and `match_in_strobe` (428 loads in the readout and matching) were single flops whose nets spanned the die; each now has a flop per unit (`flow/replicas.py`). The output link also has its own copy of the tick phase, whose single net crossed the die on one routed seed of run H. None of this has been timed in a routed whole design, and other fan-out-heavy nets (the weight-bank select `active_bank`, the read bunch of the links) were not copied.
-- **Weaknesses found and not fixed.** A host reset during an MDIO transaction stops MDC in the middle of a frame, and a PHY that was in a write phase may take the next preamble as data. The receive FIFO returns the space of a frame one byte per clk_host cycle after its last byte is read, so a reader slower than the line loses frames with less than 4,096 bytes stored. A packet that the readout sender prepared just before SENDER_CONTROL is cleared is held and sent after re-enable with its older set of records. After a link search time-out the link receiver does not clear its wait state and tries the other start point and back (no test reaches it). The receive reset would stay asserted with RXC at 2.5 MHz (10 Mb/s), whose heartbeat edges come every 3.2 µs against a time-out of 512 ns. The transport checks a request before classifying it, so a malformed repeat is rejected rather than answered from the cache; the interface document does not state the order.
+- **Weaknesses found and not fixed.** A host reset during an MDIO transaction stops MDC in the middle of a frame, and a PHY that was in a write phase may take the next preamble as data. The receive FIFO returns the space of a frame one byte per clk_host cycle after its last byte is read, so a reader slower than the line loses frames with less than 4,096 bytes stored. A packet that the readout sender prepared just before SENDER_CONTROL is cleared is held and sent after re-enable with its older set of records. After a link search time-out the link receiver does not clear its wait state and tries the other start point and back (no test reaches it). The receive reset would stay asserted with RXC at 2.5 MHz (10 Mb/s), whose heartbeat edges come every 3.2 µs against a time-out of 512 ns. The transport checks a request before classifying it, so a malformed repeat is rejected rather than answered from the cache; the interface document does not state the order. The trace capture shows two tap groups of the same residue modulo 8 never together (for example the same slice of two link frames, engine 0's pt beside matching, a link's status beside its frame group of the same residue), a restriction of the wired selection that replaced the crossbar (specification, Trace capture; design review T1). The top-level trace scenario checks the stamp rate of the two tap FIFOs, whose clocks differ by too little over its 640 ticks to tell the two apart, so a swap of their output groups would pass that check (the trace unit testbench compares each FIFO's samples with the events of its own domain).
 - **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), DELAYG, IDDRX2F (Q0 oldest), ODDRX2F, IDDRX1F, ODDRX1F, CLKDIVF (ALIGNWD slips one edge-clock cycle), EHXPLLL (CLKOS as a shifted CLKOP) and MULT18X18D were written from their documented behaviour; only the MULT18X18D model is checked, against Yosys's own multiply mapping (the installed Yosys has no simulation model of the block). The external timing budgets mark their assumed figures.
 - **Half order of a 36-bit block RAM read.** Yosys's memory map puts read bits 17 to 0 of a 36-bit pseudo-dual-port DP16KD on DOA, while nextpnr's lowering of the PDPW16KD primitive puts them on DOB, and both write bits 17 to 0 through DIA. Both cannot match the silicon, and the engines' weight memories, the readout ring, the event FIFO and the spy memories use this shape with the Yosys order. The gate-level DP16KD model follows Yosys and is checked against the RTL only; nothing here settles which is right (`runs/ebr-outreg`).
 - **Relock time.** A link relocks in about 7 orbits (624 µs) at the full orbit with running senders. At the short orbit of 60 the worst measured relock is 40.5 orbits against the testbench limit of 45. A crossing-clock loss takes about 15.2 ms to recover, dominated by the assumed PLL lock time.

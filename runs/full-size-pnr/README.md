@@ -485,3 +485,60 @@ The whole design does not route because the units that tap the trigger path (tra
 - Spy memories next to their links.
 
 Short sums back in LUT4, the next step that run G proposed, is not where the wire is: of the 15,668 CCU2C, 13,184 are in the engines' chains of five and nine cells (multipliers and segment sums), and the short chains outside the engines are about 1,000 CCU2C.
+
+## Run I: the wired trace selection, and what the tap units cost after it
+
+No release run. Diagnostic placements with `flow/study/place.sh` (static placer, engine floorplan) and, on the later netlists, `flow/pnr.sh` with the release options and the first router. Every netlist comes from `flow/synth.sh` on the commit named. The figures are nextpnr's wirelength after annealing, and one seed moves it by about 5%, as in run H.
+
+### The trace selection
+
+Run H found the trace capture's crossbar (13 4:1 multiplexers per output bit, eight loads on every tap bit) to cost a sixth of the wirelength. 232ae4c wires output group ``o`` to the tap groups of residue ``o`` modulo 8 only (specification, Trace capture), so that every tap bit has one load and the tree is two 4:1 multiplexers and an OR per output bit. The groups that can no longer be shown together are listed in the specification and in the README's known issues.
+
+| Netlist | LUT4 | FF | Seed 1 | Seed 3 |
+|---|---|---|---|---|
+| c86a1f0, crossbar | 27,833 | 57,347 | 880,959 | 948,310 |
+| 232ae4c, wired selection | 25,906 | 56,338 | 733,357 | 744,970 |
+
+On seed 3 the strict legalization of the logic now adds 216,986 (run H: 422,928 to 566,734), while that of the 462 block RAMs and multipliers still adds 334,674. The second router on the same placement (`place.sh ... router2`) had 67,475 overused wires at iteration 2, 40,572 at iteration 4 and 36,559 at iteration 6, against 71,441 to 88,400 at iteration 4 in run H, and rose again at iteration 7, when it was stopped. So the change halves the overuse and does not route.
+
+![Placement of 232ae4c, seed 3: trace capture red, spy orange, readout blue](placement_232ae4c_seed3_taps.png)
+
+The overuse of iteration 6 sits in the lower middle of the die, x 32 to 88 and y 56 to 96, where the placement holds 22,496 cells: 7,330 of the engines, 4,621 of the readout's 5,986, 3,776 of matching's 5,375, 1,748 of the trace capture, 1,180 of the spy and 2,183 of the link receivers. The non-engine block RAMs (64) are all in the EBR rows at y 70 and 82, because the engines take the rows at y 22 and 46. By net, the engines' own nets carry 45% of the overuse (layer 1 18.6%, layer 2 15.6%, weight memory outputs 4.2%, group data 3.6%), the readout 8% (its ring outputs and event-word lanes) and matching 5%.
+
+![Overuse, 232ae4c seed 3, iteration 6](congestion_232ae4c_seed3_iter6.png)
+
+### The first router
+
+82bf9e9 adds the spy's word selection next to each memory (26,006 LUT4, 56,004 FF; packed into 58,856 logic cells, 70%, and 56,001 FF). `flow/pnr.sh` on seeds 1 and 2 placed at 796,541 and 746,412 and routed 283,886 and 283,976 arcs. The first router still had 182,120 arcs left after 4,122 s on seed 1 and 85,631 after 4,287 s on seed 2, falling by about 17 arcs a second, and both runs were stopped. Run G's netlist had 180,000 to 207,000 left after 4,000 s.
+
+### What the tap units cost now
+
+Units deleted from the 82bf9e9 netlist with `flow/study/cut_units.py`, placed on seed 2 (746,412 with every unit):
+
+| Left out | Cells deleted | Wirelength |
+|---|---|---|
+| readout | 5,543 | 619,762 |
+| readout logic, its 18 block RAMs kept without connections | 5,525 | 589,180 |
+| readout event-word lanes (`u_readout.g_lane`, 1,440 flip-flops and their LUTs) | 1,603 | 680,961 |
+| spy | 2,778 | 623,002 |
+| spy logic, its 28 block RAMs kept without connections | 2,750 | 664,652 |
+| trace capture | 4,839 | 668,073 |
+
+For the readout the block RAM sites are not what costs: with its RAMs kept and only its logic deleted the wire falls further than with both deleted. Its logic costs the most (157,000 on this seed, 65,000 of it in the event-word lanes). Of the spy's 123,000, its logic is 82,000 and its 28 RAMs the rest. Every unit placed in the lower middle of the die costs about 30 to 45 of wirelength per cell, several times its own nets, which is what a band filled beyond the legalizer's reach would give.
+
+### Placement settings tried on 82bf9e9
+
+| Variant | Seed 2 | Other seed |
+|---|---|---|
+| engine floorplan (the flow) | 746,412 | 747,615 (seed 3), 796,541 (seed 1) |
+| engine regions ending at y 74, to keep the engines out of the lower band | 778,901 | 752,869 (seed 1) |
+| engine regions 6 columns wider on each side (`OFU_FLOORPLAN_MARGIN=6`) | 715,134 | 742,066 (seed 3) |
+| no floorplan | 796,755 | 836,761 (seed 3) |
+| no timing-driven placement (`--no-tmdriv`) | 773,553 | 821,639 (seed 3) |
+| block RAMs of engines 1 and 2 below y 40, alone, with the readout's or with the spy's block RAMs in the row at y 22 | 790,000 to 840,000 during annealing, stopped | |
+
+Only the wider engine regions are below the flow on both seeds, by less than the spread of seeds. Moving the engines' block RAMs to free the upper rows for the tap units makes the placement longer.
+
+### The readout's ring registers
+
+a2840e2 feeds the readout's lane registers from the ring block RAMs directly and reads the ring a tick later, so the two registers of 341 and 144 bits behind the ring go (26,063 LUT4, 55,535 FF). Every FIFO word leaves on the same tick as before; the readout bench passes and fails on a ring read a tick early and on one two ticks late, and `make top-test` passes.
