@@ -665,7 +665,7 @@ Every record starts with a 144-bit header word.
      - zero
      -
 
-An event record (type 1) has ten more words with the three crossings ``T - 1``, ``T`` and ``T + 1`` in that order. Each crossing is 480 bits: link 0 frame in bits 83:0, link 1 in 167:84, link 2 in 251:168, link 3 in 335:252 and the output frame in 479:336. The input frames are those given to pair matching (a masked link's frame is zero) and the output frame is the one sent on ``out_link``. The three crossings form a 1,440-bit stream with crossing ``T - 1`` at bits 479:0, and data word ``w`` (1 to 10) holds stream bits ``144w - 1`` down to ``144(w - 1)``.
+An event record (type 1) has ten more words with the three crossings ``T - 1``, ``T`` and ``T + 1`` in that order. Each crossing is 480 bits: link 0 frame in bits 83:0, link 1 in 167:84, link 2 in 251:168, link 3 in 335:252 and the output frame in 479:336. The input frames are those given to pair matching (a masked link's frame is zero) and the output frame is the one sent on ``out_link``. Data words 1 to 9 hold bits 431:0 of the crossings, three words each: data word ``3j + k + 1`` (``j`` and ``k`` 0 to 2) holds bits ``144k + 143`` down to ``144k`` of crossing ``T - 1 + j``. Data word 10 holds bits 479:432 of crossing ``T - 1`` in its bits 47:0, of ``T`` in 95:48 and of ``T + 1`` in 143:96.
 
 A truncated record (type 2) is the header of an accept whose data could not be written. A gap record (type 3) stands for a run of consecutive accepts (event numbers ``first`` to ``first + count - 1``) that found the event FIFO full. Every accept that the readout sees while enabled is in exactly one record. Accepts that are lost because a trigger reset discarded the queue, the gap state or a partial event show as a jump in the event numbers, and the event counter keeps counting through the reset.
 

@@ -543,18 +543,12 @@ module ofu_readout #(
   end
 
   // WORD ASSEMBLY
-  // The three crossings form a stream of 30 units of 48 bits, ten per crossing (seven of
-  // input frames, three of the output frame), and word w holds units 3w - 3 to 3w - 1.
-  // Each unit reaches each of the three lanes of a word exactly once per event, so every
-  // (unit, lane) pair gets a register that holds the unit in its step and zero otherwise.
-  // The zero comes from the flop reset, and the word is an OR of registers. A ten-way
-  // multiplexer per bit would take about twice the LUTs.
-  function automatic int unit_step(input int unit_index, input int lane);
-    for (int stream_unit = lane; stream_unit < 30; stream_unit += 3)
-      if (stream_unit % 10 == unit_index) return stream_unit / 3 + 3;
-    return 0;
-  endfunction
-
+  // A crossing is ten units of 48 bits, seven of input frames and three of the output frame.
+  // Data words 1 to 9 hold units 0 to 8 of the three crossings, three words each, so lane l
+  // of a word always takes unit l, l + 3 or l + 6. Word 10 holds unit 9 of crossing T - 1 in
+  // lane 0, of T in lane 1 and of T + 1 in lane 2, each kept from the step in which its
+  // crossing is read. A unit register holds its unit in its step and is cleared in every
+  // other step through the synchronous reset of its flop, and the word is an OR of registers.
   logic [9:0][47:0]  units;
   logic [2:0][47:0]  lane_word;
   logic [143:0]      header_gated;
@@ -567,20 +561,20 @@ module ofu_readout #(
     assign units[u] = out_data[48 * (u - 7) +: 48];
   end
 
+  // Word w is gated in step w + 2, while event_step[w + 1] is set.
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
-    logic [9:0][47:0] gated;
-    logic [47:0]      lane_or;
+    logic [2:0][47:0] gated;
+    logic [47:0]      last_unit;             // unit 9 of crossing T - 1 + lane
+    logic [47:0]      last_gated;
 
     always_ff @(posedge clk_sys) begin
-      for (int u = 0; u < 10; u++) gated[u] <= event_step[unit_step(u, lane) - 1] ? units[u] : '0;
+      for (int k = 0; k < 3; k++)
+        gated[k] <= (event_step[k + 2] || event_step[k + 5] || event_step[k + 8]) ? units[3 * k + lane] : '0;
+      if (event_step[3 * lane + 4]) last_unit <= units[9];
+      last_gated <= event_step[11] ? last_unit : '0;
     end
 
-    always_comb begin
-      lane_or = '0;
-      for (int u = 0; u < 10; u++) lane_or = lane_or | gated[u];
-    end
-
-    assign lane_word[lane] = lane_or;
+    assign lane_word[lane] = gated[0] | gated[1] | gated[2] | last_gated;
   end
 
   always_ff @(posedge clk_sys) begin

@@ -230,7 +230,7 @@ endfunction
 
 function automatic void check_record(input logic [143:0] words [$]);
   logic [143:0] header;
-  logic [1439:0] stream;
+  logic [2:0][479:0] crossings;
   int type_code, index, count, triggered, first;
   bit any_played, frame_ok;
   header = words[0];
@@ -271,7 +271,8 @@ function automatic void check_record(input logic [143:0] words [$]);
   records_full++;
 
   // EVENT DATA
-  for (int w = 1; w <= 10; w++) stream[144 * (w - 1) +: 144] = words[w];
+  for (int w = 1; w <= 9; w++) crossings[(w - 1) / 3][144 * ((w - 1) % 3) +: 144] = words[w];
+  for (int j = 0; j < 3; j++) crossings[j][479:432] = words[10][48 * j +: 48];
   triggered = accepts[index].crossing + 1 - accepts[index].latency;
   any_played = 1'b0;
   for (int j = 0; j < 3; j++)
@@ -284,15 +285,15 @@ function automatic void check_record(input logic [143:0] words [$]);
   for (int j = 0; j < 3; j++) begin
     for (int link = 0; link < 4; link++) begin
       frame_ok = header[76 + 4 * j + link];
-      if (!input_matches(triggered - 1 + j, link, stream[480 * j + 84 * link +: 84], frame_ok))
+      if (!input_matches(triggered - 1 + j, link, crossings[j][84 * link +: 84], frame_ok))
         host_error($sformatf("event %0d: link %0d frame %021h ok %b of crossing %0d, sent %021h state %0d",
-                             accepts[index].number, link, stream[480 * j + 84 * link +: 84], frame_ok,
+                             accepts[index].number, link, crossings[j][84 * link +: 84], frame_ok,
                              triggered - 1 + j, sender[4 * (triggered - 1 + j) + link][83:0],
                              link_state(triggered - 1 + j, link)));
     end
-    if (out_known[triggered - 1 + j] && stream[480 * j + 336 +: 144] != out_seen[triggered - 1 + j])
+    if (out_known[triggered - 1 + j] && crossings[j][336 +: 144] != out_seen[triggered - 1 + j])
       host_error($sformatf("event %0d: output frame %036h of crossing %0d, the pins carried %036h",
-                           accepts[index].number, stream[480 * j + 336 +: 144], triggered - 1 + j,
+                           accepts[index].number, crossings[j][336 +: 144], triggered - 1 + j,
                            out_seen[triggered - 1 + j]));
   end
 endfunction

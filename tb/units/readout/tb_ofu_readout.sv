@@ -463,9 +463,10 @@ module tb_ofu_readout;
 
   // RECORD CHECK
   function automatic logic [143:0] data_word(input int triggered, input int w);
-    logic [1439:0] stream;
-    stream = {crossing_bits(triggered + 1), crossing_bits(triggered), crossing_bits(triggered - 1)};
-    return stream[144 * w - 1 -: 144];
+    logic [2:0][479:0] crossings;
+    for (int j = 0; j < 3; j++) crossings[j] = crossing_bits(triggered - 1 + j);
+    if (w == 10) return {crossings[2][479:432], crossings[1][479:432], crossings[0][479:432]};
+    return crossings[(w - 1) / 3][144 * ((w - 1) % 3) +: 144];
   endfunction
 
   function automatic logic [11:0] frame_ok_field(input int triggered);
