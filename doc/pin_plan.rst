@@ -220,7 +220,7 @@ With ``--top FILE`` it also compares the port bits of the top-level module again
 Floorplan
 ---------
 
-The LFE5U-85F has its 156 MULT18X18D in three rows of 52 (tile rows 10, 34 and 58) and its 208 EBR in four rows of 52 (tile rows 22, 46, 70 and 82). An engine uses 39 multipliers and 28 EBR, so each engine is held in its own quarter of the die, a full-height strip with 13 multiplier sites in every row and 13 EBR sites in every EBR row. The boundaries lie halfway between the multiplier columns of neighbouring quarters.
+The LFE5U-85F has its 156 MULT18X18D in three rows of 52 (tile rows 10, 34 and 58) and its 208 EBR in four rows of 52 (tile rows 22, 46, 70 and 82). An engine uses 39 multipliers and 28 EBR, so each engine is held in its own quarter of the die, a full-height strip with 13 multiplier sites in every row and 13 EBR sites in every EBR row. The boundaries lie halfway between the multiplier columns of neighbouring quarters, and each region reaches six columns past them, so that neighbouring engines share a band of columns. The overlap gave a shorter placement than disjoint quarters on both seeds tried (``runs/full-size-pnr``, run I).
 
 .. list-table:: Engine regions (``flow/floorplan.py``, run by ``flow/pnr.sh`` before placement)
    :header-rows: 1
@@ -229,16 +229,16 @@ The LFE5U-85F has its 156 MULT18X18D in three rows of 52 (tile rows 10, 34 and 5
      - Columns
      - Rows
    * - 0
-     - 0 to 31
+     - 0 to 37
      - all
    * - 1
-     - 32 to 60
+     - 26 to 66
      - all
    * - 2
-     - 61 to 91
+     - 55 to 97
      - all
    * - 3
-     - 92 to 126
+     - 86 to 126
      - all
 
 The links stay at their banks through the I/O cells, and the other units are not constrained. Regions for the readout, the spy memories and matching with the sort were tried and gave no gain, or could not be legalized by the placer (``runs/full-size-pnr``, run F). The whole design does not route yet on this or any other placement tried.

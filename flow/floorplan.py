@@ -2,7 +2,9 @@
 # holds exactly a quarter of the MULT18X18D sites (13 of each row of 52), so that an engine's
 # multipliers, weight memories and adder trees sit together. Other units are not constrained unless
 # OFU_FLOORPLAN_EXTRA names regions for them (run F of runs/full-size-pnr), and
-# OFU_FLOORPLAN_MARGIN widens every engine region by that many columns on each side.
+# OFU_FLOORPLAN_MARGIN widens every engine region by that many columns on each side. The default
+# of 6 lets neighbouring engines share a band of columns, which gave a shorter placement than
+# disjoint quarters on both seeds tried in run I.
 import os
 import re
 import sys
@@ -13,7 +15,7 @@ from quarters import ENGINES, engine_quarters  # noqa: E402
 
 # ENGINE REGIONS
 quarters, width, height = engine_quarters(ctx)
-margin = int(os.environ.get("OFU_FLOORPLAN_MARGIN", "0"))
+margin = int(os.environ.get("OFU_FLOORPLAN_MARGIN", "6"))
 for k, (first, last) in enumerate(quarters):
     x0 = max(0, first - margin)
     x1 = min(width, last + margin)
