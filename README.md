@@ -46,13 +46,13 @@ Other targets, outside CI:
 
 ## Status
 
-Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 70% of the device's logic cells, but its placement does not route and no clock is met yet (Known issues, first item). Without the trace capture and the spy the rest routes, with clk_sys at 104.3 to 112.8 MHz against 120 MHz (`runs/full-size-pnr`, run H). The trace capture's wired selection took a sixth off the whole design's wirelength (run I).
+Every unit of the specification is built at full size and integrated in `ofu_top`: the four link receivers, pair matching, four network engines with their weight banks, merge and sort, the output link, the clocking and phase measurement, the Ethernet host port (RGMII, MAC, receive FIFO, ARP, IPv4, ICMP echo, UDP, MDIO and PHY reset), the register transport with its response cache, the clk_host and clk_sys registers with the bridge and the monitoring counters, weight loading and the bank swap, the unpaired pt tables as writable RAM, the readout with its event builder and event FIFO, spy and playback on all five links, and the trace capture. Every host action reaches the board through the Ethernet pins. The whole design with every unit packs into 70% of the device's logic cells and routes on all four release seeds with no hold violation (run J), but only clk_rx is met: clk_sys reaches 90.3 MHz and clk_host 107.9 MHz on seed 1 (Known issues, first item). Without the trace capture and the spy the rest routes, with clk_sys at 104.3 to 112.8 MHz against 120 MHz (`runs/full-size-pnr`, run H). The trace capture's wired selection took a sixth off the whole design's wirelength (run I).
 
 Met, with the commit and run each figure comes from:
 
 | Check | Result | Commit, run |
 |---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass, 533 s wall time with `make -j 4` (420 s on 039cf8c) | e15ab4f |
+| `bash .ci/run` on a clean clone with an empty HOME | pass, 457 s wall time with `make -j 4` (533 s on e15ab4f) | 12931f2 |
 | Model unit tests | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | aa51d17, `make model-test` |
 | Unit testbenches | 16 pass: sort blocks (0-1, all 2^16 patterns of the whole network in RTL), sort, matching (with the copies of its output strobe checked on every tick), engine, weight bank, output link, link receiver, Ethernet link, host network layer, register transport, registers and bridge, readout, spy and playback, trace capture, the counter bank, and the timing inputs with the link read point on sampling edges 0 to 2 (`tb/clock/tb_timing.sv`, with the copies of the read strobe checked on every tick; no target ran this bench before); the seven new ones were written from the documents by a different writer than the RTL, and fail on faults planted in copies of the RTL (Ethernet link 9 of 9, network layer 17 of 19 with the other two guarded twice, transport 31 of 31, registers 12 of 12, readout 8 of 8, spy 7 of 7, trace 20 of 20) | aa51d17 (the counter bank from 43352ed, every one run again on 3bde85e), `make unit-test` |
 | Murphi counterexamples on RTL | the three transport traces and the four weight-bank traces run as named cases of the transport and register testbenches | aa51d17, `make unit-test` |
@@ -66,9 +66,9 @@ Met, with the commit and run each figure comes from:
 | Planted bugs | 4 active rows caught (one in the LPF), 1 row equivalent | aa51d17, `make planted` |
 | Pin plan | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | `make check-pins` |
 | Murphi models | transport and weight-bank models pass, 7 broken variants fail as expected, 93 s | a226b1c, `make model` |
-| Whole-design synthesis and pack | 27,769 LUT4, 15,670 CCU2C, 57,345 FF, 176 DP16KD, 156 MULT18X18D; packed by nextpnr into 60,619 of 83,640 logic cells (72%) and 57,342 FF (68%) (60,673 and 27,823 LUT4 on f8486cd, the same RTL; the two syntheses differ in the build identification word, a constant of the register map, and the cause of the difference was not checked further), against 60,546 and 56,893 at cf1503a (before the reset and strobe copies), 72,216 (86%) at 6a74652 and 80,702 (96%) before the carry-chain fix of run E | 039cf8c, `make pack` in CI |
+| Whole-design synthesis and pack | 25,720 LUT4, 15,670 CCU2C, 54,816 FF, 176 DP16KD, 156 MULT18X18D; packed by nextpnr into 58,570 of 83,640 logic cells (70%) and 54,813 FF (65%), against 60,619 and 57,342 at 039cf8c (before the wired trace selection and the readout changes of run I), 72,216 (86%) at 6a74652 and 80,702 (96%) before the carry-chain fix of run E. Two syntheses of the same RTL have differed by about 54 LUT4 (f8486cd and 039cf8c, which differ only in the build identification word, a constant of the register map); the cause was not checked further | 12931f2, `make pack` in CI |
 | Carry-chain head map | proved equal by SAT on every adder kind of the design, two wrong maps fail; 64 six-cell adders pack into 834 logic cells instead of 1,026 | 514d272, `make tool-checks`, `flow/engine/chain_cost.sh` |
-| Line coverage of the RTL by the CI scenarios | 93.3% (3,673 of 3,936 lines) against the specification's 90% | f8486cd, `make coverage` in CI (`runs/line-coverage` has the per-unit figures of d991c02) |
+| Line coverage of the RTL by the CI scenarios | 93.2% (3,671 of 3,937 lines) against the specification's 90% | 12931f2, `make coverage` in CI (`runs/line-coverage` has the per-unit figures of d991c02) |
 | Gate-level smoke test | the traffic scenario on the synthesized netlist: 2,937 exact and 3,041 transition frames equal to the model, 48 ticks on every frame; a changed LUT INIT fails it | netlists of 5e53d3d and 2e23a7c, `runs/gate-smoke`, `make gate-smoke` |
 | Release scenarios | full orbit, full R8 arrival sweep, readout at 100 kHz, weight swap at full orbit, spy and playback, trace capture: every frame equal to the model at 48 ticks | aa51d17 and 19df376, `runs/top-release` |
 | Out of context, trigger path | link receiver 165.2 and 162.8 MHz; sort 178.5 and 175.8 MHz; matching 167.0 and 164.8 MHz, against 160 MHz on seeds 1 and 2. The engine meets it on two of six seeds only (Known issues) | link 01fd3df, `runs/link-ooc`; sort 57ac429, matching b9cc625, `runs/match-sort-ooc` |
@@ -84,40 +84,40 @@ The targets are the specification's and are not eased. A figure names the commit
 
 | Target | Required | Best figure | Commit, run | State |
 |---|---|---|---|---|
-| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 111.1 MHz, seed 2, trigger path only (run C); 112.8 and 104.3 MHz on seeds 1 and 2 of the design without the trace capture and spy, 107.8 and 111.8 MHz without the readout as well (run H); the design with every unit does not route | 132143d, `runs/full-size-pnr` run C; 2d2c374, run H | missed by three attempts (runs D, F and G, each a change the run before it called for), open (Known issues, first item) |
-| clk_host, whole design routed | 125 MHz | 190.4 MHz, seed 2, trigger path only (run C); 125.8 and 126.6 MHz on seeds 1 and 2 without the trace capture and spy, 123.2 (FAIL) and 149.6 MHz without the readout as well (run H); the design with every unit does not route | 132143d, run C; 2d2c374, run H | open |
-| clk_rx (RGMII receive), whole design routed | 125 MHz | 148.3 and 190.3 MHz on seeds 1 and 2 without the trace capture and spy, 194.4 and 209.1 MHz without the readout as well (run H); the whole design never routed | 2d2c374, run H | open |
+| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 90.3 MHz, seed 1, whole design with every unit (run J; 84.1, 87.8 and 82.5 MHz on seeds 2 to 4); 111.1 MHz, seed 2, trigger path only (run C) | 12931f2, `runs/full-size-pnr` run J; 132143d, run C | missed by three attempts (runs D, F and G, each a change the run before it called for), open (Known issues, first item) |
+| clk_host, whole design routed | 125 MHz | 107.9 MHz, seed 1, whole design (run J; 85.8, 94.3 and 95.7 MHz on seeds 2 to 4); 190.4 MHz, trigger path only (run C) | 12931f2, run J; 132143d, run C | open |
+| clk_rx (RGMII receive), whole design routed | 125 MHz | 152.3, 149.1, 159.0 and 155.1 MHz on seeds 1 to 4 of the whole design | 12931f2, run J | met |
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only) | | open, not analysed |
-| Hold, whole design | no violation on any reported seed | none on the four seeds of run C and on the four routed seeds of run H (two without the trace capture and spy, two without the readout as well); the design with every unit does not route | 132143d, run C; 2d2c374, run H | open |
-| Routed clock crossings | within the specification's bounds | every arc within its bound on five units out of context, and on seed 2 of the design without the trace capture, spy and readout (their rows have no arcs there); the RGMII receive residual fails by construction | `runs/crossing-check`; 2d2c374, `runs/full-size-pnr` run H | open for the whole design |
-| Whole design routes | | does not route: 72% of the logic cells; the first router had 180,000 to 207,000 of 292,448 arcs left after 4,000 s (run G); the second router's overuse stays above 67,000 wires on four seeds of fe917df and two of 2d2c374; without the trace capture and the spy the rest routes with the release options on two seeds (run H); with the wired trace selection (70%) the second router's overuse falls to 36,559 and the first router has 85,631 and 182,120 of about 284,000 arcs left after 4,300 s on two seeds (run I) | 620b296b, run G; fe917df and 2d2c374, run H; 232ae4c and 82bf9e9, run I | missed by three attempts (runs F, G and H), open |
+| Hold, whole design | no violation on any reported seed | no violation on the four seeds of the whole design (run J) | 12931f2, run J | met |
+| Routed clock crossings | within the specification's bounds | fails on all four seeds of the whole design: synchronizer hops up to 4.55 ns against 2.0 ns (rows 5, 6, 10, 19 and 20), and the RGMII receive residual by construction | 12931f2, run J | open |
+| Whole design routes | | routes on all four seeds with the release options (routing 1,893 to 4,141 s), after the wired trace selection, the readout and spy changes and the wider engine regions of run I | 12931f2, `runs/full-size-pnr` run J | met |
 | Latency | exactly 16 crossings (48 ticks) | 48 ticks on every checked crossing | 6a74652, `make coverage` | met |
-| Trace capture | under 10% of the LUTs (5,175) | 4,208 | 620b296b, `make release` (unit counts) | met |
-| Line coverage | 90% | 93.3% | f8486cd, `make coverage` | met |
+| Trace capture | under 10% of the LUTs (5,175) | 2,358 | 12931f2, `make release` (unit counts, run J) | met |
+| Line coverage | 90% | 93.2% | 12931f2, `make coverage` | met |
 
 ## Resources by unit
 
-Hierarchical synthesis of the whole design (`make unit-counts`, run by `make release` on a clean export of commit 620b296b). LUT is LUT4 plus two per CCU2C. A carry chain that starts from a constant carry has one LUT4 more (its first sum bit), which saves two logic cells in packing. The estimates are the requirements' table.
+Hierarchical synthesis of the whole design (`make unit-counts`, run by `make release` on a clean clone of commit 12931f2, run J of `runs/full-size-pnr`). LUT is LUT4 plus two per CCU2C. A carry chain that starts from a constant carry has one LUT4 more (its first sum bit), which saves two logic cells in packing. The estimates are the requirements' table.
 
 | Unit | Count | LUT estimate | LUT | FF | EBR estimate | EBR | MULT18X18D estimate | MULT18X18D |
 |---|---|---|---|---|---|---|---|---|
-| Link I/O, gearing, alignment, CRC (4 receivers and the output link) | 5 | 6,000 | 6,663 | 4,325 | 0 | 0 | 0 | 0 |
-| Spy and playback | 5 | 1,750 | 640 | 2,282 | 28 | 28 | 0 | 0 |
-| Pair matching, features | 1 | 4,800 | 3,575 | 1,947 | 0 | 0 | 0 | 0 |
+| Link I/O, gearing, alignment, CRC (4 receivers and the output link) | 5 | 6,000 | 6,680 | 4,325 | 0 | 0 | 0 | 0 |
+| Spy and playback | 5 | 1,750 | 778 | 1,948 | 28 | 28 | 0 | 0 |
+| Pair matching, features | 1 | 4,800 | 3,574 | 1,952 | 0 | 0 | 0 | 0 |
 | Network engine, with the weight bank | 4 | 27,200 | 32,842 | 29,786 | 92 | 112 | 104 | 156 |
-| Merge and sort | 1 | 3,000 | 2,761 | 2,785 | 0 | 4 | 0 | 0 |
-| Readout pipeline, event builder | 1 | 1,500 | 1,801 | 4,270 | 18 | 18 | 0 | 0 |
-| Ethernet host port, registers, counters | 1 | 5,000 | 6,180 | 8,602 | 4 | 4 | 0 | 0 |
-| Trace capture | 1 | 2,500 | 4,208 | 3,865 | 12 | 10 | 0 | 0 |
-| Clocks, phase measurement, timing, reset control, top-level logic | 1 | | 1,531 | 1,159 | | 0 | | 0 |
-| Total | | 51,750 | 60,201 | 59,021 | 154 | 176 | 104 | 156 |
+| Merge and sort | 1 | 3,000 | 2,759 | 2,785 | 0 | 4 | 0 | 0 |
+| Readout pipeline, event builder | 1 | 1,500 | 1,498 | 3,065 | 18 | 18 | 0 | 0 |
+| Ethernet host port, registers, counters | 1 | 5,000 | 6,195 | 8,602 | 4 | 4 | 0 | 0 |
+| Trace capture | 1 | 2,500 | 2,358 | 2,873 | 12 | 10 | 0 | 0 |
+| Clocks, phase measurement, timing, reset control, top-level logic | 1 | | 1,533 | 1,175 | | 0 | | 0 |
+| Total | | 51,750 | 58,217 | 56,511 | 154 | 176 | 104 | 156 |
 
-The host port is the Ethernet link (789), the network layer and readout sender (1,758), the transport (433), the clk_host registers with the bridge (1,772) and the clk_sys registers (1,428). The trace capture is 4,208, under the specification's limit of 5,175 (10% of the estimate). The sort keeps its unpaired pt tables in four DP16KD. The CI pack of commit cf1503a (the same RTL) places 60,546 TRELLIS_COMB of 83,640 (72%) and 56,893 TRELLIS_FF (68%); the same design was 72,216 logic cells (86%) at 6a74652. The reductions are listed in `runs/full-size-pnr` (Reductions after run F, Second round of reductions).
+The host port is the Ethernet link (790), the network layer and readout sender (1,770), the transport (433), the clk_host registers with the bridge (1,781) and the clk_sys registers (1,421). The trace capture is 2,358 with the wired selection (4,208 with the crossbar at 620b296b), under the specification's limit of 5,175 (10% of the estimate). The sort keeps its unpaired pt tables in four DP16KD. The CI pack of commit 12931f2 places 58,570 TRELLIS_COMB of 83,640 (70%) and 54,813 TRELLIS_FF (65%); the same design was 60,546 (72%) at cf1503a and 72,216 logic cells (86%) at 6a74652. The reductions are listed in `runs/full-size-pnr` (Reductions after run F, Second round of reductions, run I).
 
 ## Known issues
 
-- **No clock is met in the whole design with every unit, because its placement does not route (runs D to H).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the rest of the design routes with the release options on two seeds (clk_sys 107.8 and 111.8 MHz, clk_host 123.2 and 149.6 MHz, clk_rx 194.4 and 209.1 MHz, no hold violation); with the readout kept it still routes (clk_sys 112.8 and 104.3 MHz, clk_host 125.8 and 126.6 MHz, no hold violation), so the trace capture and the spy are what the routing lacks room for, while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units; in the trace capture it is the multiplexer tree (3,594 cells) that costs the wire, a sixth of the whole. Run I replaced the trace capture's crossbar by a wired selection (each tap bit one load instead of eight), which took the placement from 880,959 and 948,310 to 733,357 and 744,970 on two seeds and halved the second router's overuse (36,559 at iteration 6), but the design still does not route: the first router had 85,631 and 182,120 arcs left after about 4,300 s on two seeds of 82bf9e9. The overuse is in the lower middle of the die, where the readout, matching, the spy, the trace capture and the lower parts of the two inner engines share the band below the engines' block RAM rows, and deleting the readout's logic alone takes 157,000 off the wirelength of one seed (run I, What the tap units cost now). The next step is the readout's logic, starting with its event-word lanes (1,440 flip-flops that give every ring output bit three loads), then the spy's logic. One register per tap bit ahead of the old tree, and the link-frame taps taken from the shared frame registers, were tried as synthesis-only experiments and both made the placement longer. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
-- **LUT count over the estimate.** By hierarchical synthesis the design is 60,201 LUTs against the estimate of 51,750 (README, Resources by unit; the chain-head sums add a LUT4 to many chains and save twice as many cells in packing): the engines 32,842 against 27,200, the links 6,663 against 6,000, the host port 6,180 against 5,000, the readout 1,801 against 1,500 and the trace capture 4,208 against 2,500 (under its limit of 5,175). Matching (3,575) and the sort (2,761) are now under their estimates.
+- **clk_sys and clk_host are not met in the whole design (run J).** Since 12931f2 the whole design with every unit routes on all four seeds with no hold violation and clk_rx met, but clk_sys reaches 82.5 to 90.3 MHz and clk_host 85.8 to 107.9 MHz, and the routed crossing check fails on synchronizer hops longer than 2.0 ns. The worst paths are link receiver 2's sync state (logic spread from y 7 to y 68) and the readout sender's event FIFO address, driven from the transmitter at the top of the die. No bitstream was packed, because nextpnr stops on the failed clocks. The history of the routing target follows. **Until 12931f2 the whole design did not route (runs D to I).** Three attempts, each a change that the run before it called for, have not produced a routed whole design: run D added the closure changes of run C, run F the engine floorplan of `flow/floorplan.py` (the second router settled at about 50,000 overused wires at 86% of the logic cells), and run G two rounds of reductions (72%; the first router still had 180,000 to 207,000 of 292,448 arcs left after 4,000 s). So the full runs have no post-route Fmax, hold count or crossing check; the best routed clk_sys figure stays 111.1 MHz (run C, commit 132143d, seed 2, trigger path only), and clk_host and clk_rx met their clocks only in run C, without the host-side units. Run H (`runs/full-size-pnr`) found what limits it. `flow/wirelength.py` shows the readout with 12% of the placement's wire from 5% of the cells, and the static placer loses the wire in its strict legalization (625,000 after the analytic placement, 1,060,000 after legalization, 856,000 after annealing on one seed). Placement regions for the readout, the spy and the trace capture, block RAMs fixed at good sites, the annealing placer and HeAP at a lower density were tried and none helped (the annealing placer and HeAP are too slow or stop on this design, and regions for units other than the engines make the legalizer stop). Placements of the same netlist with whole units deleted show where the demand comes from: without the trace capture the wirelength is about a quarter lower, without the spy and the readout also, and without all three the rest of the design routes with the release options on two seeds (clk_sys 107.8 and 111.8 MHz, clk_host 123.2 and 149.6 MHz, clk_rx 194.4 and 209.1 MHz, no hold violation); with the readout kept it still routes (clk_sys 112.8 and 104.3 MHz, clk_host 125.8 and 126.6 MHz, no hold violation), so the trace capture and the spy are what the routing lacks room for, while deleting matching and the sort (more logic cells) helps less. The three units that tap the trigger path take inputs from every part of the die and are placed in pieces among the other units; in the trace capture it is the multiplexer tree (3,594 cells) that costs the wire, a sixth of the whole. Run I replaced the trace capture's crossbar by a wired selection (each tap bit one load instead of eight), which took the placement from 880,959 and 948,310 to 733,357 and 744,970 on two seeds and halved the second router's overuse (36,559 at iteration 6), but the design still does not route: the first router had 85,631 and 182,120 arcs left after about 4,300 s on two seeds of 82bf9e9. The overuse is in the lower middle of the die, where the readout, matching, the spy, the trace capture and the lower parts of the two inner engines share the band below the engines' block RAM rows, and deleting the readout's logic alone takes 157,000 off the wirelength of one seed (run I, What the tap units cost now). The next step is the readout's logic, starting with its event-word lanes (1,440 flip-flops that give every ring output bit three loads), then the spy's logic. One register per tap bit ahead of the old tree, and the link-frame taps taken from the shared frame registers, were tried as synthesis-only experiments and both made the placement longer. The weight EBRs' output registers (`runs/ebr-outreg`) took 3,936 flip-flops out but did not shorten the placement on the one seed tried (944,192 against 906,855), and the short sums that run G proposed to move out of carry chains are not where the wire is.
+- **LUT count over the estimate.** By hierarchical synthesis the design is 58,217 LUTs against the estimate of 51,750 (README, Resources by unit; the chain-head sums add a LUT4 to many chains and save twice as many cells in packing): the engines 32,842 against 27,200, the links 6,680 against 6,000 and the host port 6,195 against 5,000. The readout (1,498), the trace capture (2,358), matching (3,574) and the sort (2,759) are under their estimates.
 - **EBR count over the estimate.** The engines need 28 EBR each (112 in all) against the plan's 23, because each layer has its own address stream and the 16-bit biases need their own bits (specification, section Engine schedule), and the sort keeps its pt tables in 4 EBR. The design uses 176 of 208.
 - **Hold.** nextpnr-ecp5 0.11.1 does analyse hold, including the routed clock skew: a shift register with its clock on fabric routing gives 16 violations and an error exit, and the same design on a global clock gives none (`runs/hold-probe`, `flow/hold/run.sh`). The release table (`flow/pnr_summary.py`) reads the hold count of every seed from its log and fails on a log without its post-route timing section. The four seeds of run C and the two routed seeds of run H's design without the trace capture, spy and readout have no hold violation; runs D to G have no post-route section. The edge clocks, which drive only IOLOGIC, and the transfer from the right edge clock to clk_sys inside the right-side IOLOGIC are not timed.
 - **Clock crossings and the RGMII receive window.** `flow/crossings` checks every routed arc between clocks against the specification's crossing table. On five units out of context, and on seed 2 of run H's design without the trace capture, spy and readout, every arc is within its bound; the whole design has not been checked, because runs D to G did not route. The RGMII receive residual fails by construction: nextpnr models the global clock network with zero delay, so the router's residual is -1.3 ns on every input, and the real insertion delay stays assumed (specification, External timing budgets).

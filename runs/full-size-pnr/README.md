@@ -542,3 +542,33 @@ Only the wider engine regions are below the flow on both seeds, by less than the
 ### The readout's ring registers
 
 a2840e2 feeds the readout's lane registers from the ring block RAMs directly and reads the ring a tick later, so the two registers of 341 and 144 bits behind the ring go (26,063 LUT4, 55,535 FF). Every FIFO word leaves on the same tick as before; the readout bench passes and fails on a ring read a tick early and on one two ticks late, and `make top-test` passes.
+
+## Run J, commit 12931f2: the whole design routes
+
+`make release` on a clean clone of 12931f2 (the changes of run I: wired trace selection, spy word selection, readout lanes with the new data-word layout, engine regions six columns wider). Synthesis packs into 58,570 logic cells (70%), 54,813 FF (66%), 176 of 208 DP16KD and all 156 MULT18X18D. Every seed routed with the first router, the first routed figures of the whole design with every unit. No clock but clk_rx is met, so `flow/pnr.sh` stopped before ecppack and no bitstream was packed.
+
+| Seed | Wirelength after annealing | Routing time | clk_sys (120 MHz) | clk_host (125 MHz) | clk_rx (125 MHz) | Hold violations |
+|---|---|---|---|---|---|---|
+| 1 | 698,098 | 4,141 s | 90.3 FAIL | 107.9 FAIL | 152.3 | 0 |
+| 2 | 689,516 | 1,893 s | 84.1 FAIL | 85.8 FAIL | 149.1 | 0 |
+| 3 | 722,202 | 3,653 s | 87.8 FAIL | 94.3 FAIL | 159.0 | 0 |
+| 4 | 706,557 | 2,145 s | 82.5 FAIL | 95.7 FAIL | 155.1 | 0 |
+
+```
+| build/release/report_seed1.json | 107.9 / 125.0 FAIL | 90.3 / 120.0 FAIL | 152.3 / 125.0 | 0 | no |
+pnr_summary: seed 1 and at least one other seed must meet every clock and hold
+```
+
+![Placement of 12931f2, seed 1](placement_12931f2_seed1.png)
+
+The worst clk_sys path is in link receiver 2 on every seed (11.1 to 12.1 ns, 87% to 88% routing): from the state flops at (111, 7) through `write_slot` to `write_now` at (96, 68) and back to the state enable, the path that run H named for another register. The worst clk_host path on every seed runs from the transmitter's state or skid flag at the top (y 9 to 27) to the readout sender's `event_read_address` beside the event FIFO (y 33 to 52), 9.3 to 11.7 ns with 84% to 89% routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_link[2].u_link_rx.state_TRELLIS_FF_Q_2.Q
+Info:      logic  0.18  1.46 Source g_link[2].u_link_rx.write_slot_LUT4_D_Z_LUT4_Z.F
+Info:    routing  3.77  5.22 Net g_link[2].u_link_rx.error_relock_LUT4_B_D[1] (110,6) -> (96,68)
+```
+
+The routed crossing check (`flow/crossings/check.py`) fails on every seed. Besides the RGMII receive residual, which fails by construction, the hop from the first to the second flop of several two-flop synchronizers is longer than the specification's 2.0 ns: rows 5, 6, 19 and 20 on seed 1 (at most 3.83 ns, `u_host_registers.u_sys_status_sync` into `path_valid_seen`), and rows 5, 6, 10 and 19 on seeds 2 to 4 (at most 4.55 ns). The synchronizer flops are not kept together by any placement rule. The per-unit counts of this run are in the README, Resources by unit.
+
+What follows: the synchronizer pairs need a placement rule that keeps each pair in one slice, the link receiver's sync state needs the register before its enable, and the readout sender's read address needs a register stage between the transmitter and the event FIFO. None of these has been made.
