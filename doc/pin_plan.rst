@@ -241,4 +241,4 @@ The LFE5U-85F has its 156 MULT18X18D in three rows of 52 (tile rows 10, 34 and 5
      - 86 to 126
      - all
 
-The links stay at their banks through the I/O cells, and the other units are not constrained. Regions for the readout, the spy memories and matching with the sort were tried and gave no gain, or could not be legalized by the placer (``runs/full-size-pnr``, run F). The whole design does not route yet on this or any other placement tried.
+The links stay at their banks through the I/O cells, and the other units are not constrained. Regions for the readout, the spy memories and matching with the sort were tried and gave no gain, or could not be legalized by the placer (``runs/full-size-pnr``, run F). With this floorplan the whole design routes on all four release seeds, without meeting clk_sys or clk_host (``runs/full-size-pnr``, run J).

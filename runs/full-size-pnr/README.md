@@ -528,6 +528,8 @@ For the readout the block RAM sites are not what costs: with its RAMs kept and o
 
 ### Placement settings tried on 82bf9e9
 
+"The flow" in this table and in the placements above is the engine floorplan with disjoint quarters, the default of `flow/floorplan.py` until 12931f2. Since then the default is the six-column overlap of the third row, so the `flow/study/place.sh` commands of runs H and I repeat these figures only with `OFU_FLOORPLAN_MARGIN=0`.
+
 | Variant | Seed 2 | Other seed |
 |---|---|---|
 | engine floorplan (the flow) | 746,412 | 747,615 (seed 3), 796,541 (seed 1) |
