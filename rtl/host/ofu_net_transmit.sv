@@ -44,7 +44,7 @@ module ofu_net_transmit (
   input  logic [15:0]   destination_port,
   input  logic [15:0]   source_port,
   output logic          packet_accept,
-  output logic          word_take,
+  output logic          word_take = 1'b0,
   input  logic [143:0]  event_word,
 
   // STATUS AND EVENTS
@@ -327,7 +327,10 @@ module ofu_net_transmit (
   assign rotate    = emit && in_header;
   assign byte_out  = in_header ? header_byte : payload_shift[143:136];
   assign load_word = emit && !final_byte && (in_header ? header_last : word_last);
-  assign word_take = load_word && kind == READOUT;
+
+  // The readout sender sits at the event FIFO, across the die from the framer, so it is told of
+  // a taken word a cycle late. Its next word is due 18 bytes later.
+  always_ff @(posedge clk_host) word_take <= !rst_host && load_word && kind == READOUT;
 
   always_ff @(posedge clk_host) begin
     if (state == PREPARE && prepare_count == 3'(PREPARE_CYCLES - 1)) begin

@@ -187,6 +187,7 @@ module ofu_link_rx
   logic [11:0] tag_after;     // tag of the next frame unless it is a sync frame
   logic        ahead;         // current tag is ORBIT-2, the sync frame comes next
   logic        write_now;
+  logic        write_entry;   // copy of write_now for the alignment buffer
   logic        is_sync;
   logic        sync_fault;
   logic [11:0] tag_next;
@@ -247,7 +248,6 @@ module ofu_link_rx
   always_comb begin
     shift_start = searching && !fresh_anchor && search_timeout;
     is_sync = &word_sync;
-    write_now = state == L_LOCKED && frame_tick;
     ahead = tag_after == LAST_BUNCH;
     tag_next = is_sync ? LAST_BUNCH : tag_after;
     sync_fault = (is_sync && running && !ahead) || (!is_sync && ahead);
@@ -256,6 +256,21 @@ module ofu_link_rx
     step_begin = state == L_STEP && step_tick == 4'd1 && |away;
     pulse = state == L_STEP && !step_tick[0] && step_tick >= 4'd2 && step_tick <= 4'd8;
     step_end = state == L_STEP && step_tick == 4'd9;
+  end
+
+  // WRITE STROBE
+  // The state is L_LOCKED on the next tick exactly when lock_next is set. The write strobe is
+  // formed a tick ahead from it, so the lock decisions start at a flop and not at the state
+  // decode, and the alignment buffer has a kept copy of its own.
+  logic lock_next;
+
+  always_comb
+    lock_next = !rst_sys && ((state == L_SYNC && frame_tick && waited_any && is_sync) ||
+                             (state == L_LOCKED && !(write_now && sync_fault) && !error_relock));
+
+  (* keep *) always_ff @(posedge clk_sys) begin
+    write_now <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
+    write_entry <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
   end
 
   // The lock and running state is also kept as the registered flags locked and link_good, so the
@@ -480,10 +495,11 @@ module ofu_link_rx
 
     state <= state_next;
     running <= running_next;
+
     lane_index <= lane_index_next;
     parallel <= parallel_next;
     stay_locked = state == L_LOCKED && !(write_now && sync_fault) && !error_relock;
-    locked <= !rst_sys && ((state == L_SYNC && frame_tick && waited_any && is_sync) || stay_locked);
+    locked <= lock_next;
     link_good <= !rst_sys && stay_locked && (running || (write_now && !is_sync));
 
     // LANE COMMANDS
@@ -518,14 +534,14 @@ module ofu_link_rx
   assign selected = entries[read_index];
 
   always_ff @(posedge clk_sys)
-    if (write_now) entries[tag_next[3:0]] <= {ticks, is_sync, tag_next[11:4], frame_in};
+    if (write_entry) entries[tag_next[3:0]] <= {ticks, is_sync, tag_next[11:4], frame_in};
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys || state != L_LOCKED) begin
       valid <= '0;
     end else begin
       if (read_strobe) valid[read_index] <= 1'b0;
-      if (write_now) valid[tag_next[3:0]] <= 1'b1;
+      if (write_entry) valid[tag_next[3:0]] <= 1'b1;
     end
   end
 
@@ -537,7 +553,7 @@ module ofu_link_rx
 
   always_ff @(posedge clk_sys) begin
     check_index <= tag_next[3:0];
-    check_write <= write_now;
+    check_write <= write_entry;
   end
 
   always_ff @(posedge clk_sys)

@@ -25,7 +25,8 @@ module ofu_bridge_host #(
   input  logic [1:0]  bridge_result,        // clk_sys, held with the acknowledge
   input  logic [31:0] bridge_read_data,
 
-  output logic        sys_blocked = 1'b1    // accesses end in code 3 without a request
+  output logic        sys_blocked = 1'b1,   // accesses end in code 3 without a request
+  output logic        acknowledge_seen      // bridge_acknowledge synchronized to clk_host
 );
 
   localparam logic [2:0] CLK_SYS_ABSENT = 3'd3;
@@ -46,8 +47,6 @@ module ofu_bridge_host #(
   end
 
   // HANDSHAKE
-  logic acknowledge_seen;
-
   sync_level u_acknowledge_sync (.clk (clk_host), .d (bridge_acknowledge), .q (acknowledge_seen));
 
   typedef enum logic [1:0] {

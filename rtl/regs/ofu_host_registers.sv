@@ -42,6 +42,7 @@ module ofu_host_registers #(
   output logic [15:0]      bridge_address,
   output logic [31:0]      bridge_write_data,
   input  logic             bridge_acknowledge,      // clk_sys level
+  output logic             bridge_acknowledge_seen, // the same level in clk_host
   input  logic [1:0]       bridge_result,           // clk_sys, held with the acknowledge
   input  logic [31:0]      bridge_read_data,
 
@@ -563,7 +564,8 @@ module ofu_host_registers #(
     .bridge_acknowledge (bridge_acknowledge),
     .bridge_result      (bridge_result),
     .bridge_read_data   (bridge_read_data),
-    .sys_blocked        (sys_blocked)
+    .sys_blocked        (sys_blocked),
+    .acknowledge_seen   (bridge_acknowledge_seen)
   );
 
   // SNAPSHOT

@@ -188,6 +188,7 @@ module ofu_registers (
     .bridge_address         (bridge_address),
     .bridge_write_data      (bridge_write_data),
     .bridge_acknowledge     (bridge_acknowledge),
+    .bridge_acknowledge_seen(),
     .bridge_result          (bridge_result),
     .bridge_read_data       (bridge_read_data),
     .trigger_reset          (trigger_reset),

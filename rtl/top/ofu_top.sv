@@ -786,6 +786,7 @@ module ofu_top
   logic [15:0] bridge_address;
   logic [31:0] bridge_write_data;
   logic        bridge_acknowledge;
+  logic        bridge_acknowledge_seen;
   logic [1:0]  bridge_result;
   logic [31:0] bridge_read_data;
   logic [7:0]  snapshot_request;
@@ -826,6 +827,7 @@ module ofu_top
     .bridge_address         (bridge_address),
     .bridge_write_data      (bridge_write_data),
     .bridge_acknowledge     (bridge_acknowledge),
+    .bridge_acknowledge_seen(bridge_acknowledge_seen),
     .bridge_result          (bridge_result),
     .bridge_read_data       (bridge_read_data),
     .trigger_reset          (trigger_reset),
@@ -1092,7 +1094,7 @@ module ofu_top
   assign host_tap_words[2]  = tx_data;
   assign host_tap_words[3]  = {request_valid, request_done, reply_valid, reply_sent, reply_left, transport_busy,
                                host_reset_pending, sender_busy};
-  assign host_tap_words[4]  = {bus_request, bus_write, bus_done, bus_result, bridge_request, bridge_acknowledge};
+  assign host_tap_words[4]  = {bus_request, bus_write, bus_done, bus_result, bridge_request, bridge_acknowledge_seen};
   assign host_tap_words[5]  = bus_address[9:2];
   assign host_tap_words[6]  = bus_address[17:10];
   assign host_tap_words[7]  = bus_read_data[7:0];
