@@ -51,6 +51,7 @@ tool-checks:
 	sh flow/compare/check.sh
 	sh tb/gate/dp16kd_check.sh
 	$(PYTHON) tests/cases/crossings/test_check.py
+	$(PYTHON) tests/cases/timing/test_endpoints.py
 	sh flow/hold/run.sh
 
 # FOUR-STATE START-UP RUN

@@ -6,7 +6,8 @@ usage: flow/replicas.py NETLIST.json
 The top level copies the trigger reset once per unit and the last power-on stage of clk_sys once
 for the clk_sys registers and once for the readout, and the strobes of matching (in and out) and
 of the link read point have a flop per consumer unit, so that no single flop drives a net across
-the die. Yosys merges flops with equal inputs unless the process that makes them is kept, and it
+the die. Each link receiver keeps copies of its write strobe, lock flag and CRC result for its
+alignment buffer or its lanes. Yosys merges flops with equal inputs unless the process that makes them is kept, and it
 then drives every copy's name from the one flop that is left. This reads the synthesized netlist
 and fails unless every copy below is driven by a flip-flop of its own. A name that is missing, a
 bit without a driver or a bit driven by anything but a TRELLIS_FF fails too.
@@ -19,7 +20,7 @@ import sys
 GROUPS = {
     "trigger reset per unit": [("rst_link", k) for k in range(4)]
     + [("rst_engine", k) for k in range(4)]
-    + [("rst_match", 0), ("rst_sort", 0)],
+    + [("rst_match", 0), ("rst_sort", 0), ("rst_trace", 0)],
     "clk_sys power-on per unit": [("power_sys_registers", 0), ("power_sys_readout", 0)],
     "match output strobe per engine and sort": [("match_strobe_unit", k) for k in range(5)],
     "link read strobe per link": [("read_strobe_link", k) for k in range(4)],
@@ -27,6 +28,11 @@ GROUPS = {
     "tick phase bit 0 and its output-link copy": [("phase", 0), ("phase_out_link", 0)],
     "tick phase bit 1 and its output-link copy": [("phase", 1), ("phase_out_link", 1)],
 }
+for link in range(4):
+    prefix = "g_link[%d].u_link_rx." % link
+    GROUPS["link %d write strobe and its buffer copy" % link] = [(prefix + "write_now", 0), (prefix + "write_entry", 0)]
+    GROUPS["link %d lock flag and its buffer copy" % link] = [(prefix + "locked", 0), (prefix + "buffer_open", 0)]
+    GROUPS["link %d CRC result and its lane copy" % link] = [(prefix + "crc_checked", 0), (prefix + "crc_lanes", 0)]
 
 FLOP_TYPES = {"TRELLIS_FF"}
 

@@ -44,13 +44,20 @@ module ofu_timing #(
   // SAMPLING TICK
   // The inputs change once per crossing, so one sample per crossing is used. The sample
   // of clk_sys edge 1 + sample_select after the marked tick is visible on sample_tick.
-  logic [2:0] mark_delay;
+  // sample_tick is taken from the mark delay a tick ahead, so the setting does not reach the
+  // bunch counter in the same tick. A new setting is therefore used one tick later.
+  logic [1:0] mark_delay;
   logic       sample_tick;
 
   // No reset, so a timing input sampled in the first tick after a reset is used.
-  always_ff @(posedge clk_sys) mark_delay <= {mark_delay[1:0], crossing_mark};
-
-  assign sample_tick = mark_delay[(sample_select == 2'd3) ? 2'd2 : sample_select];
+  always_ff @(posedge clk_sys) begin
+    mark_delay <= {mark_delay[0], crossing_mark};
+    unique case (sample_select)
+      2'd0:    sample_tick <= crossing_mark;
+      2'd1:    sample_tick <= mark_delay[0];
+      default: sample_tick <= mark_delay[1];
+    endcase
+  end
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
@@ -63,8 +70,15 @@ module ofu_timing #(
   end
 
   // BUNCH COUNTER
-  // Bunch 0 and phase 0 start on the tick after the sampling tick that shows bc_reset.
+  // Bunch 0 and phase 0 start on the tick after the sampling tick that shows bc_reset. The
+  // sampled input comes from a pad flop on the left edge, so it only selects between the
+  // counted values and the load values at the end.
+  localparam logic [11:0] LOAD_READ_BUNCH = (READ_OFFSET > 0) ? 12'(ORBIT - READ_OFFSET) : 12'd0;
+
   logic        load_zero;
+  logic [1:0]  counted_phase;
+  logic [11:0] counted_bunch;
+  logic [11:0] counted_read_bunch;
   logic [1:0]  next_phase;
   logic [11:0] next_bunch;
   logic [11:0] next_read_bunch;
@@ -72,18 +86,18 @@ module ofu_timing #(
   assign load_zero = sample_tick && bc_reset_sampled;
 
   always_comb begin
-    if (load_zero) begin
-      next_phase = 2'd0;
-      next_bunch = '0;
-    end else if (phase == 2'd2) begin
-      next_phase = 2'd0;
-      next_bunch = (bunch == 12'(ORBIT - 1)) ? '0 : bunch + 1'b1;
+    if (phase == 2'd2) begin
+      counted_phase = 2'd0;
+      counted_bunch = (bunch == 12'(ORBIT - 1)) ? '0 : bunch + 1'b1;
     end else begin
-      next_phase = phase + 1'b1;
-      next_bunch = bunch;
+      counted_phase = phase + 1'b1;
+      counted_bunch = bunch;
     end
-    next_read_bunch = (next_bunch >= 12'(READ_OFFSET)) ? next_bunch - 12'(READ_OFFSET)
-                                                      : next_bunch + 12'(ORBIT - READ_OFFSET);
+    counted_read_bunch = (counted_bunch >= 12'(READ_OFFSET)) ? counted_bunch - 12'(READ_OFFSET)
+                                                            : counted_bunch + 12'(ORBIT - READ_OFFSET);
+    next_phase = load_zero ? 2'd0 : counted_phase;
+    next_bunch = load_zero ? '0 : counted_bunch;
+    next_read_bunch = load_zero ? LOAD_READ_BUNCH : counted_read_bunch;
   end
 
   // A load in step with the count comes on the last tick of bunch ORBIT-1. The first load

@@ -332,36 +332,63 @@ module ofu_net_transmit (
   // a taken word a cycle late. Its next word is due 18 bytes later.
   always_ff @(posedge clk_host) word_take <= !rst_host && load_word && kind == READOUT;
 
+  // The payload register sits at the event FIFO, away from the framer's control, so it has its
+  // own flop for the next load, equal to !final_byte && (in_header ? header_last : word_last).
+  // Its enable is then emit alone and its select load_due.
+  logic load_due;
+
   always_ff @(posedge clk_host) begin
+    logic final_next;
+    logic in_header_next;
+    logic header_last_next;
+    logic word_last_next;
+
+    final_next       = final_byte;
+    in_header_next   = in_header;
+    header_last_next = header_last;
+    word_last_next   = word_last;
+
     if (state == PREPARE && prepare_count == 3'(PREPARE_CYCLES - 1)) begin
       {select, constant} <= SOURCE_TABLE[{kind, 6'd0} * SOURCE_BITS +: SOURCE_BITS];
-      next_index   <= 6'd1;
-      frame_left   <= payload_bytes + (kind == READOUT ? 11'd50 : 11'd42);
-      in_header    <= 1'b1;
-      header_last  <= 1'b0;
-      final_byte   <= 1'b0;
+      next_index       <= 6'd1;
+      frame_left       <= payload_bytes + (kind == READOUT ? 11'd50 : 11'd42);
+      in_header_next   = 1'b1;
+      header_last_next = 1'b0;
+      final_next       = 1'b0;
     end else if (emit) begin
       frame_left <= frame_left - 11'd1;
-      final_byte <= frame_left == 11'd2;
+      final_next = frame_left == 11'd2;
       if (in_header) begin
         {select, constant} <= SOURCE_TABLE[{kind, next_index} * SOURCE_BITS +: SOURCE_BITS];
-        next_index   <= next_index + 6'd1;
-        header_last  <= next_index == (kind == READOUT ? 6'd49 : 6'd41);
-        in_header    <= !header_last;
+        next_index       <= next_index + 6'd1;
+        header_last_next = next_index == (kind == READOUT ? 6'd49 : 6'd41);
+        in_header_next   = !header_last;
       end
       if (load_word) begin
-        word_left <= kind == READOUT ? 5'd17 : 5'd3;
-        word_last <= 1'b0;
-        case (kind)
-          REPLY:   payload_shift <= {reply_word, 112'd0};
-          ECHO:    payload_shift <= {echo_word, 112'd0};
-          default: payload_shift <= event_staged;
-        endcase
+        word_left      <= kind == READOUT ? 5'd17 : 5'd3;
+        word_last_next = 1'b0;
       end else if (!in_header) begin
-        word_left     <= word_left - 5'd1;
-        word_last     <= word_left == 5'd1;
-        payload_shift <= {payload_shift[135:0], 8'h00};
+        word_left      <= word_left - 5'd1;
+        word_last_next = word_left == 5'd1;
       end
+    end
+
+    final_byte  <= final_next;
+    in_header   <= in_header_next;
+    header_last <= header_last_next;
+    word_last   <= word_last_next;
+    load_due    <= !final_next && (in_header_next ? header_last_next : word_last_next);
+  end
+
+  always_ff @(posedge clk_host) begin
+    if (emit && load_due) begin
+      case (kind)
+        REPLY:   payload_shift <= {reply_word, 112'd0};
+        ECHO:    payload_shift <= {echo_word, 112'd0};
+        default: payload_shift <= event_staged;
+      endcase
+    end else if (emit && !in_header) begin
+      payload_shift <= {payload_shift[135:0], 8'h00};
     end
   end
 

@@ -152,6 +152,7 @@ module ofu_link_rx
   logic [6:0]  sync_checked;
   logic        checked;
   logic        crc_checked;
+  logic        crc_lanes;        // copy of crc_checked for the lanes and the lock sequence
   logic        fresh_anchor;
   logic        sync_majority;    // checked frame is a sync frame, possibly with bad lanes
   logic [83:0] frame_in;
@@ -161,11 +162,16 @@ module ofu_link_rx
   ofu_link_crc8 check (.data(frame_in[75:0]), .crc(crc_in));
 
   assign frame_tick = slot == write_slot;
-  assign lane_good = sync_checked | {7{crc_checked}};
+  assign lane_good = sync_checked | {7{crc_lanes}};
   assign sync_majority = $countones(sync_checked) >= 4;
 
-  always_ff @(posedge clk_sys) begin
+  // The buffer and the lanes sit apart, so each has its own copy of the CRC result.
+  (* keep *) always_ff @(posedge clk_sys) begin
     crc_checked <= crc_in == frame_in[83:76];
+    crc_lanes <= crc_in == frame_in[83:76];
+  end
+
+  always_ff @(posedge clk_sys) begin
     sync_checked <= word_sync;
     checked <= frame_tick && !rst_sys;
     fresh_anchor <= $countones(fresh) >= 4;
@@ -188,6 +194,7 @@ module ofu_link_rx
   logic        ahead;         // current tag is ORBIT-2, the sync frame comes next
   logic        write_now;
   logic        write_entry;   // copy of write_now for the alignment buffer
+  logic        buffer_open;   // state is L_LOCKED, copy for the alignment buffer
   logic        is_sync;
   logic        sync_fault;
   logic [11:0] tag_next;
@@ -261,7 +268,7 @@ module ofu_link_rx
   // WRITE STROBE
   // The state is L_LOCKED on the next tick exactly when lock_next is set. The write strobe is
   // formed a tick ahead from it, so the lock decisions start at a flop and not at the state
-  // decode, and the alignment buffer has a kept copy of its own.
+  // decode, and the alignment buffer has kept copies of its own.
   logic lock_next;
 
   always_comb
@@ -271,6 +278,8 @@ module ofu_link_rx
   (* keep *) always_ff @(posedge clk_sys) begin
     write_now <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
     write_entry <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
+    buffer_open <= lock_next;
+    locked <= lock_next;
   end
 
   // The lock and running state is also kept as the registered flags locked and link_good, so the
@@ -422,7 +431,7 @@ module ofu_link_rx
         // taken as data only when most lanes see no sync word at all.
         L_JUDGE: if (checked) begin
           count <= count + 3'd1;
-          if (parallel && !sync_majority && !fresh_anchor && !crc_checked) state_next = L_LOAD;
+          if (parallel && !sync_majority && !fresh_anchor && !crc_lanes) state_next = L_LOAD;
           else if (round_end) begin
             state_next = L_ROUND;
           end
@@ -499,7 +508,6 @@ module ofu_link_rx
     lane_index <= lane_index_next;
     parallel <= parallel_next;
     stay_locked = state == L_LOCKED && !(write_now && sync_fault) && !error_relock;
-    locked <= lock_next;
     link_good <= !rst_sys && stay_locked && (running || (write_now && !is_sync));
 
     // LANE COMMANDS
@@ -537,7 +545,7 @@ module ofu_link_rx
     if (write_entry) entries[tag_next[3:0]] <= {ticks, is_sync, tag_next[11:4], frame_in};
 
   always_ff @(posedge clk_sys) begin
-    if (rst_sys || state != L_LOCKED) begin
+    if (rst_sys || !buffer_open) begin
       valid <= '0;
     end else begin
       if (read_strobe) valid[read_index] <= 1'b0;
@@ -649,7 +657,7 @@ module ofu_link_rx
       zero_threshold <= error_threshold == '0;
 
       // Smallest write-to-read margin since lock
-      if (state != L_LOCKED) margin <= '0;
+      if (!buffer_open) margin <= '0;
       else if (!running) margin <= '1;
       else if (read_taken && read_hit && (slack < {2'b00, margin})) margin <= slack[7:0];
     end

@@ -390,23 +390,37 @@ module ofu_match (
   end
 
   // FEATURES AND REGION
-  for (genvar k = 0; k < 4; k++) begin : pair
-    logic [23:0] bc, ec;
-    logic [7:0]  dphi, x5, x6;
-    logic [6:0]  dpt;
-    logic [5:0]  deta;
+  // The features of the late pair are formed once, beside those of every slot, and late_slot
+  // only picks between the results. It no longer selects the operands ahead of the subtracts.
+  function automatic logic [79:0] features(input logic [23:0] bc, input logic [23:0] ec);
+    logic [7:0] dphi, x5, x6;
+    logic [6:0] dpt;
+    logic [5:0] deta;
 
-    assign bc   = late_slot[k] ? candidates_second[5] : slot_barrel_candidate[k];
-    assign ec   = late_slot[k] ? late_endcap_candidate : slot_endcap_candidate[k];
-    assign dphi = {1'b0, cand_phi(ec)} - {1'b0, cand_phi(bc)};
-    assign deta = {1'b0, cand_eta(ec)} - {1'b0, cand_eta(bc)};
-    assign dpt  = (cand_pt(bc) >= cand_pt(ec)) ? cand_pt(bc) - cand_pt(ec) : cand_pt(ec) - cand_pt(bc);
+    dphi = {1'b0, cand_phi(ec)} - {1'b0, cand_phi(bc)};
+    deta = {1'b0, cand_eta(ec)} - {1'b0, cand_eta(bc)};
+    dpt  = (cand_pt(bc) >= cand_pt(ec)) ? cand_pt(bc) - cand_pt(ec) : cand_pt(ec) - cand_pt(bc);
 
     // 128 + 8*dphi and 128 + 16*deta saturate outside -16..15 and -8..7
-    assign x5 = (dphi[7:4] == 4'b0000 || dphi[7:4] == 4'b1111) ? {~dphi[4], dphi[3:0], 3'b000}
-                                                               : (dphi[7] ? 8'd0 : 8'd255);
-    assign x6 = (deta[5:3] == 3'b000 || deta[5:3] == 3'b111) ? {~deta[3], deta[2:0], 4'b0000}
-                                                             : (deta[5] ? 8'd0 : 8'd255);
+    x5 = (dphi[7:4] == 4'b0000 || dphi[7:4] == 4'b1111) ? {~dphi[4], dphi[3:0], 3'b000}
+                                                        : (dphi[7] ? 8'd0 : 8'd255);
+    x6 = (deta[5:3] == 3'b000 || deta[5:3] == 3'b111) ? {~deta[3], deta[2:0], 4'b0000}
+                                                      : (deta[5] ? 8'd0 : 8'd255);
+
+    return {8'(cand_pt(bc)) + 8'(cand_pt(ec)), {dpt, 1'b0},
+            cand_charge(bc), cand_charge(ec), cand_quality(bc), cand_quality(ec), 4'b0000,
+            x6, x5, {cand_phi(bc), 1'b0}, {cand_eta(ec), 3'b000},
+            {cand_eta(bc), 3'b000}, {cand_pt(ec), 1'b0}, {cand_pt(bc), 1'b0}};
+  endfunction
+
+  logic [79:0] late_features;
+
+  assign late_features = features(candidates_second[5], late_endcap_candidate);
+
+  for (genvar k = 0; k < 4; k++) begin : pair
+    logic [79:0] slot_features;
+
+    assign slot_features = features(slot_barrel_candidate[k], slot_endcap_candidate[k]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -417,12 +431,10 @@ module ofu_match (
         pair_endcap[k]   <= '0;
       end else if (strobe_delay[5]) begin
         pair_valid[k]    <= |slot_barrel[k];
-        pair_features[k] <= {80{|slot_barrel[k]}}
-                            & {8'(cand_pt(bc)) + 8'(cand_pt(ec)), {dpt, 1'b0},
-                               cand_charge(bc), cand_charge(ec), cand_quality(bc), cand_quality(ec), 4'b0000,
-                               x6, x5, {cand_phi(bc), 1'b0}, {cand_eta(ec), 3'b000},
-                               {cand_eta(bc), 3'b000}, {cand_pt(ec), 1'b0}, {cand_pt(bc), 1'b0}};
-        pair_region[k]   <= {bc[15:14], bc[10:9]};  // eta and phi quarters
+        pair_features[k] <= {80{|slot_barrel[k]}} & (late_slot[k] ? late_features : slot_features);
+        // eta and phi quarters
+        pair_region[k]   <= late_slot[k] ? {candidates_second[5][15:14], candidates_second[5][10:9]}
+                                         : {slot_barrel_candidate[k][15:14], slot_barrel_candidate[k][10:9]};
         pair_barrel[k]   <= encode(slot_barrel[k]);
         pair_endcap[k]   <= encode(slot_endcap[k]);
       end

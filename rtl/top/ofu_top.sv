@@ -163,6 +163,7 @@ module ofu_top
   logic [3:0] rst_engine;
   logic       rst_match;
   logic       rst_sort;
+  logic       rst_trace;
 
   for (genvar k = 0; k < 4; k++) begin : g_unit_reset
     logic link_copy;
@@ -180,6 +181,7 @@ module ofu_top
   (* keep *) always_ff @(posedge clk_sys) begin
     rst_match <= rst_sys;
     rst_sort  <= rst_sys;
+    rst_trace <= rst_sys;
   end
 
   ofu_reset_sync u_rst_measure_sync (
@@ -1127,7 +1129,7 @@ module ofu_top
   // TRACE CAPTURE
   ofu_trace u_trace (
     .clk_sys             (clk_sys),
-    .rst_sys             (rst_sys),
+    .rst_sys             (rst_trace),
     .taps_sys            (taps_sys),
     .bunch               (bunch),
     .phase               (phase),

@@ -1,0 +1,1 @@
+FREQUENCY PORT "clk" 100 MHZ;
