@@ -52,6 +52,7 @@ tool-checks:
 	sh tb/gate/dp16kd_check.sh
 	$(PYTHON) tests/cases/crossings/test_check.py
 	$(PYTHON) tests/cases/timing/test_endpoints.py
+	$(PYTHON) tests/cases/pairs/test_pairs.py
 	sh flow/hold/run.sh
 
 # FOUR-STATE START-UP RUN

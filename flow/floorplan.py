@@ -1,7 +1,8 @@
 # nextpnr pre-place script: each network engine is placed in its own quarter of the die, which
 # holds exactly a quarter of the MULT18X18D sites (13 of each row of 52), so that an engine's
-# multipliers, weight memories and adder trees sit together. Other units are not constrained unless
-# OFU_FLOORPLAN_EXTRA names regions for them (run F of runs/full-size-pnr), and
+# multipliers, weight memories and adder trees sit together. The timing unit has a small region
+# at its pads. Other units are not constrained unless OFU_FLOORPLAN_EXTRA names regions for them
+# (run F of runs/full-size-pnr; links, one box per link receiver at its bank corner), and
 # OFU_FLOORPLAN_MARGIN widens every engine region by that many columns on each side. The default
 # of 6 lets neighbouring engines share a band of columns, which gave a shorter placement than
 # disjoint quarters on both seeds tried in run I.
@@ -24,6 +25,14 @@ for k, (first, last) in enumerate(quarters):
 
 rules = [(re.compile(r"^g_engine\[%d\]\." % k), "engine%d" % k) for k in range(ENGINES)]
 
+# TIMING UNIT
+# The bunch counter is placed beside the pad flops of bc_reset, ev_reset and l1_accept on the
+# left edge (y 20 and near), because the sampled bc_reset enters the counter in the tick of its
+# sample. The per-consumer copies of the read strobe, the read bunch and the phase stay free, so
+# that each lands beside its unit.
+ctx.createRectangularRegion("timing", 1, 10, 16, 32)
+rules.append((re.compile(r"^u_timing\.(?!g_read_strobe|g_read_bunch|phase_out_link)"), "timing"))
+
 # OTHER REGIONS
 half = width // 2
 extra = [name for name in os.environ.get("OFU_FLOORPLAN_EXTRA", "").split(",") if name]
@@ -39,6 +48,11 @@ for name in extra:
     elif name == "readout_lower":
         ctx.createRectangularRegion("readout", half + 1, 56, width, height)
         rules.append((re.compile(r"^u_readout\."), "readout"))
+    elif name == "links":
+        boxes = [(0, 55, 40, height), (0, 0, 40, 45), (width - 40, 0, width, 45), (width - 40, 55, width, height)]
+        for link, (x0, y0, x1, y1) in enumerate(boxes):
+            ctx.createRectangularRegion("link%d" % link, x0, y0, x1, y1)
+            rules.append((re.compile(r"^g_link\[%d\]\.u_link_rx\." % link), "link%d" % link))
     elif name == "hub":
         ctx.createRectangularRegion("hub", 32, 16, 95, 56)
         rules.append((re.compile(r"^(u_match|u_sort)\."), "hub"))
@@ -56,3 +70,5 @@ for name, cell in list(ctx.cells):
 print("floorplan: cells per region %s" % sorted(placed.items()))
 if any(placed.get("engine%d" % k, 0) == 0 for k in range(ENGINES)):
     raise RuntimeError("floorplan: an engine region received no cells")
+if placed.get("timing", 0) == 0:
+    raise RuntimeError("floorplan: the timing region received no cells")

@@ -28,6 +28,9 @@ GROUPS = {
     "tick phase bit 0 and its output-link copy": [("phase", 0), ("phase_out_link", 0)],
     "tick phase bit 1 and its output-link copy": [("phase", 1), ("phase_out_link", 1)],
 }
+for bit in range(12):
+    GROUPS["read bunch bit %d and its link copies" % bit] = [("read_bunch", bit)] + [
+        ("read_bunch_link", 12 * link + bit) for link in range(4)]
 for link in range(4):
     prefix = "g_link[%d].u_link_rx." % link
     GROUPS["link %d write strobe and its buffer copy" % link] = [(prefix + "write_now", 0), (prefix + "write_entry", 0)]

@@ -18,6 +18,7 @@ module ofu_timing #(
   output logic        read_strobe,
   output logic [3:0]  read_strobe_link,  // one copy of read_strobe per link receiver
   output logic [11:0] read_bunch,
+  output logic [3:0][11:0] read_bunch_link,  // one copy of read_bunch per link receiver
   output logic        l1_accept,
   output logic        ev_reset,
   output logic        bc_reset,          // one tick per sampled bunch-counter reset
@@ -126,7 +127,7 @@ module ofu_timing #(
 
   // One flop per link receiver, equal to read_strobe on every edge, so that no strobe net spans
   // the die. Each is a scalar in a kept process, because Yosys merges equal flops otherwise
-  // (flow/replicas.py checks the netlist).
+  // (flow/replicas.py checks the netlist). The read bunch has a copy per link in the same way.
   for (genvar k = 0; k < 4; k++) begin : g_read_strobe
     logic copy;
 
@@ -136,6 +137,19 @@ module ofu_timing #(
     end
 
     assign read_strobe_link[k] = copy;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_read_bunch
+    for (genvar b = 0; b < 12; b++) begin : g_bit
+      logic copy;
+
+      (* keep *) always_ff @(posedge clk_sys) begin
+        if (rst_sys)                 copy <= 1'b0;
+        else if (next_phase == 2'd0) copy <= next_read_bunch[b];
+      end
+
+      assign read_bunch_link[k][b] = copy;
+    end
   end
 
   always_ff @(posedge clk_sys) begin

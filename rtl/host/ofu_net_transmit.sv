@@ -336,6 +336,7 @@ module ofu_net_transmit (
   // own flop for the next load, equal to !final_byte && (in_header ? header_last : word_last).
   // Its enable is then emit alone and its select load_due.
   logic load_due;
+  logic emit_payload;   // equal to emit, from copies beside the payload register
 
   always_ff @(posedge clk_host) begin
     logic final_next;
@@ -381,13 +382,13 @@ module ofu_net_transmit (
   end
 
   always_ff @(posedge clk_host) begin
-    if (emit && load_due) begin
+    if (emit_payload && load_due) begin
       case (kind)
         REPLY:   payload_shift <= {reply_word, 112'd0};
         ECHO:    payload_shift <= {echo_word, 112'd0};
         default: payload_shift <= event_staged;
       endcase
-    end else if (emit && !in_header) begin
+    end else if (emit_payload && !in_header) begin
       payload_shift <= {payload_shift[135:0], 8'h00};
     end
   end
@@ -409,25 +410,46 @@ module ofu_net_transmit (
 
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
-      tx_valid   <= 1'b0;
-      skid_valid <= 1'b0;
+      tx_valid <= 1'b0;
     end else if (!tx_valid || tx_ready) begin
       if (skid_valid) begin
-        tx_valid   <= 1'b1;
-        tx_data    <= skid_data;
-        tx_last    <= skid_last;
-        skid_valid <= 1'b0;
+        tx_valid <= 1'b1;
+        tx_data  <= skid_data;
+        tx_last  <= skid_last;
       end else begin
         tx_valid <= emit;
         tx_data  <= byte_out;
         tx_last  <= final_byte;
       end
     end else if (emit) begin
-      skid_valid <= 1'b1;
-      skid_data  <= byte_out;
-      skid_last  <= final_byte;
+      skid_data <= byte_out;
+      skid_last <= final_byte;
     end
   end
+
+  // The payload register sits at the event FIFO, so it takes its emit from copies of the skid
+  // flag and of the SEND state, each equal to the original on every cycle.
+  logic skid_next;
+  logic send_next;
+  logic skid_copy = 1'b0;
+  logic send_copy = 1'b0;
+
+  always_comb begin
+    if (rst_host)                  skid_next = 1'b0;
+    else if (!tx_valid || tx_ready) skid_next = 1'b0;
+    else if (emit)                 skid_next = 1'b1;
+    else                           skid_next = skid_valid;
+    send_next = !rst_host && ((state == PREPARE && prepare_count == 3'(PREPARE_CYCLES - 1)) ||
+                              (state == SEND && !(emit && final_byte)));
+  end
+
+  (* keep *) always_ff @(posedge clk_host) begin
+    skid_valid <= skid_next;
+    skid_copy  <= skid_next;
+    send_copy  <= send_next;
+  end
+
+  assign emit_payload = send_copy && !skid_copy;
 
   // STATE
   assign local_done  = state == DRAIN && frame_taken && (kind == ARP || kind == ECHO);

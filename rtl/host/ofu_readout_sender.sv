@@ -29,15 +29,16 @@ module ofu_readout_sender (
 
   localparam logic [6:0] MAX_WORDS = 7'd81;
 
-  typedef enum logic [2:0] {
-    IDLE         = 3'd0,
-    SCAN_ADDRESS = 3'd1,
-    SCAN_WAIT    = 3'd2,
-    SCAN_DATA    = 3'd3,
-    SIZE         = 3'd4,
-    READY        = 3'd5,
-    SEND         = 3'd6,
-    SETTLE       = 3'd7
+  typedef enum logic [3:0] {
+    IDLE         = 4'd0,
+    SCAN_ADDRESS = 4'd1,
+    SCAN_WAIT    = 4'd2,
+    SCAN_HOLD    = 4'd3,
+    SCAN_DATA    = 4'd4,
+    SIZE         = 4'd5,
+    READY        = 4'd6,
+    SEND         = 4'd7,
+    SETTLE       = 4'd8
   } state_t;
 
   state_t state = IDLE;
@@ -47,15 +48,20 @@ module ofu_readout_sender (
   logic [3:0] record_type;
   logic       event_record;
 
-  // The type is registered straight from the EBR output, so it belongs to the address of two
-  // cycles before.
-  always_ff @(posedge clk_host) record_type <= event_word[143:140];
+  // The type is registered straight from the EBR output, which sits away from this logic, and
+  // then once more beside it, so it belongs to the address of three cycles before.
+  logic [3:0] record_type_early;
+
+  always_ff @(posedge clk_host) begin
+    record_type_early <= event_word[143:140];
+    record_type       <= record_type_early;
+  end
 
   assign event_record = record_type == 4'd1;
 
   // SCAN
   // The packet size must be in the headers before the first record goes out, so the records
-  // are walked header by header ahead of the read pointer, three cycles each.
+  // are walked header by header ahead of the read pointer, four cycles each.
   logic [3:0] record_words;
   logic       record_fits;
   logic       record_fills;
@@ -102,6 +108,9 @@ module ofu_readout_sender (
           state <= SCAN_WAIT;
 
         SCAN_WAIT:
+          state <= SCAN_HOLD;
+
+        SCAN_HOLD:
           state <= SCAN_DATA;
 
         SCAN_DATA:

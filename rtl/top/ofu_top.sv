@@ -278,6 +278,7 @@ module ofu_top
   logic [3:0]  read_strobe_link;   // copies of read_strobe, one per link receiver
   logic [1:0]  phase_out_link;     // copy of phase for the output link
   logic [11:0] read_bunch;
+  logic [3:0][11:0] read_bunch_link;
   logic        accept;
   logic        event_reset;
   logic        bunch_reset;
@@ -302,6 +303,7 @@ module ofu_top
     .read_strobe_link (read_strobe_link),
     .phase_out_link   (phase_out_link),
     .read_bunch    (read_bunch),
+    .read_bunch_link (read_bunch_link),
     .l1_accept     (accept),
     .ev_reset      (event_reset),
     .bc_reset      (bunch_reset),
@@ -335,7 +337,7 @@ module ofu_top
       .lane_pad        (link_in[7 * k +: 7]),
       .phase           (phase),
       .read_strobe     (read_strobe_link[k]),
-      .read_bunch      (read_bunch),
+      .read_bunch      (read_bunch_link[k]),
       .mask_force      (link_mask[k]),
       .error_threshold (link_threshold[k]),
       .frame_strobe    (frame_strobe[k]),
@@ -1087,8 +1089,10 @@ module ofu_top
   assign taps_sys[9 * 45 +: 9] = {sort_strobe, sort_muons[3][31], sort_muons[2][31], sort_muons[1][31],
                                   sort_muons[0][31], timing_valid, path_valid, event_reset, 1'b0};
 
-  assign host_status = {receive_link_up, receive_reset, event_words_waiting != 10'd0, sender_busy, transport_busy,
-                        snapshot_pending, mdio_busy, bank_armed, rst_host};
+  // Registered in clk_host, so that no gate output reaches the clk_sys synchronizer
+  always_ff @(posedge clk_host)
+    host_status <= {receive_link_up, receive_reset, event_words_waiting != 10'd0, sender_busy, transport_busy,
+                    snapshot_pending, mdio_busy, bank_armed, rst_host};
 
   // Tap words of the trace capture, selected by TRACE_HOST_TAP and TRACE_RX_TAP.
   assign host_tap_words[0]  = rx_data;

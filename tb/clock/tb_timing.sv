@@ -54,6 +54,7 @@ module tb_timing;
   logic        bunch_zero, timing_valid, read_strobe, l1_accept, ev_reset;
   logic [3:0]  read_strobe_link;
   logic [1:0]  phase_out_link;
+  logic [3:0][11:0] read_bunch_link;
   logic [11:0] read_bunch;
 
   ofu_timing #(.ORBIT (ORBIT), .READ_OFFSET (READ_OFFSET)) u_timing (
@@ -71,6 +72,7 @@ module tb_timing;
     .read_strobe   (read_strobe),
     .read_strobe_link (read_strobe_link),
     .phase_out_link   (phase_out_link),
+    .read_bunch_link  (read_bunch_link),
     .read_bunch    (read_bunch),
     .l1_accept     (l1_accept),
     .ev_reset      (ev_reset)
@@ -103,6 +105,8 @@ module tb_timing;
     #1;
     if (read_strobe_link !== {4{read_strobe}})
       fail($sformatf("read_strobe_link %b with read_strobe %b", read_strobe_link, read_strobe));
+    if (read_bunch_link !== {4{read_bunch}})
+      fail($sformatf("read_bunch_link %h with read_bunch %h", read_bunch_link, read_bunch));
     if (phase_out_link !== phase)
       fail($sformatf("phase_out_link %0d with phase %0d", phase_out_link, phase));
     if (reset_before) begin
