@@ -549,7 +549,7 @@ Alignment buffer
 
 The buffer has 16 entries. A frame with tag ``t`` goes to entry ``t mod 16`` with its full 12-bit tag, a sync flag and the tick of the write. The read takes entry ``read_bunch mod 16`` and accepts it only if it is valid and its tag equals ``read_bunch``. A read consumes its entry, and all entries are dropped whenever the link is not locked. A frame from an earlier crossing therefore never passes as the current one, whatever the arrival, because its 12-bit tag differs. A frame written on the tick of its read or later is missing at that read.
 
-The frame is output on ``frame_strobe`` with ``frame_ok`` high only if the link is locked and running, the entry matches, the CRC and bunch field are good and ``mask_force`` is low. Otherwise the frame is zero and ``frame_ok`` is low. ``masked`` is high while ``mask_force`` is set or the link is not locked and running. It is registered with the frame, so a frame with ``frame_ok`` low on a link that is not masked always comes with an event on the same tick.
+The frame is output on ``frame_strobe`` with ``frame_ok`` high only if the link is locked and running, the entry matches, the CRC and bunch field are good and ``mask_force`` is low. Otherwise the frame is zero and ``frame_ok`` is low. ``masked`` is high while ``mask_force`` is set or the link is not locked and running. The receiver holds ``mask_force`` in a register of its own, because the setting comes from across the die, so both use its value of the tick before. It is registered with the frame, so a frame with ``frame_ok`` low on a link that is not masked always comes with an event on the same tick.
 
 Latency and margin
 ~~~~~~~~~~~~~~~~~~

@@ -596,6 +596,12 @@ module ofu_link_rx
   end
 
   // FRAME CHECKS
+  // The mask setting comes from the clk_sys registers across the die and is held here first, so
+  // a new setting takes effect one tick later.
+  logic        mask_held;
+
+  always_ff @(posedge clk_sys) mask_held <= mask_force;
+
   logic        crc_good;
   logic        bunch_good;
   logic        frame_good;
@@ -611,7 +617,7 @@ module ofu_link_rx
     crc_good = read_crc;
     bunch_good = read_bunch_good;
     frame_good = read_hit && (read_sync || (crc_good && bunch_good));
-    accept = link_good && frame_good && !mask_force;
+    accept = link_good && frame_good && !mask_held;
     slack = {read_age, spare_bits};
     error_now = read_taken && link_good && !frame_good;
   end
@@ -673,7 +679,7 @@ module ofu_link_rx
   // explained by masked or by an event of the same tick.
   always_ff @(posedge clk_sys) begin
     if (rst_sys) masked <= 1'b1;
-    else masked <= mask_force || !link_good;
+    else masked <= mask_held || !link_good;
   end
 
 endmodule

@@ -333,6 +333,7 @@ module ofu_match (
   logic [3:0][23:0] slot_barrel_candidate, slot_endcap_candidate;
   logic [23:0]      late_endcap, late_endcap_candidate;
   logic [3:0]       late_slot;
+  logic [3:0]       slot_used;           // slot_barrel not zero
   logic [11:0]      used_next;
 
   assign chosen = {{6{open4}} & chosen_third[4], chosen_third[3:0]};
@@ -367,6 +368,7 @@ module ofu_match (
 
     always_ff @(posedge clk) begin
       slot_barrel[k]           <= {late_select[k], barrel};
+      slot_used[k]             <= late_select[k] || |barrel;
       slot_endcap[k]           <= endcap | ({6{late_select[k]}} & pick5);
       slot_barrel_candidate[k] <= barrel_candidate;
       slot_endcap_candidate[k] <= endcap_candidate;
@@ -430,8 +432,8 @@ module ofu_match (
         pair_barrel[k]   <= '0;
         pair_endcap[k]   <= '0;
       end else if (strobe_delay[5]) begin
-        pair_valid[k]    <= |slot_barrel[k];
-        pair_features[k] <= {80{|slot_barrel[k]}} & (late_slot[k] ? late_features : slot_features);
+        pair_valid[k]    <= slot_used[k];
+        pair_features[k] <= {80{slot_used[k]}} & (late_slot[k] ? late_features : slot_features);
         // eta and phi quarters
         pair_region[k]   <= late_slot[k] ? {candidates_second[5][15:14], candidates_second[5][10:9]}
                                          : {slot_barrel_candidate[k][15:14], slot_barrel_candidate[k][10:9]};
