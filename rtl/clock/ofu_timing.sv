@@ -139,6 +139,12 @@ module ofu_timing #(
     assign read_strobe_link[k] = copy;
   end
 
+  // read_bunch itself is kept too, or Yosys drives it from one of its copies
+  (* keep *) always_ff @(posedge clk_sys) begin
+    if (rst_sys)                 read_bunch <= '0;
+    else if (next_phase == 2'd0) read_bunch <= next_read_bunch;
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_read_bunch
     for (genvar b = 0; b < 12; b++) begin : g_bit
       logic copy;
@@ -158,7 +164,6 @@ module ofu_timing #(
       bunch_zero   <= 1'b0;
       timing_valid <= 1'b0;
       read_strobe  <= 1'b0;
-      read_bunch   <= '0;
       bc_reset     <= 1'b0;
       orbit_error  <= 1'b0;
     end else begin
@@ -166,7 +171,6 @@ module ofu_timing #(
       bunch_zero   <= load_zero;
       timing_valid <= timing_valid || load_zero;
       read_strobe  <= read_strobe_next;
-      if (next_phase == 2'd0) read_bunch <= next_read_bunch;
       bc_reset     <= load_zero;
       orbit_error  <= load_zero && timing_valid && out_of_step;
     end
