@@ -241,4 +241,4 @@ The LFE5U-85F has its 156 MULT18X18D in three rows of 52 (tile rows 10, 34 and 5
      - 86 to 126
      - all
 
-The links stay at their banks through the I/O cells, and the other units are not constrained. Regions for the readout, the spy memories and matching with the sort were tried and gave no gain, or could not be legalized by the placer (``runs/full-size-pnr``, run F). With this floorplan the whole design routes on all four release seeds, without meeting clk_sys or clk_host (``runs/full-size-pnr``, run J).
+The timing unit's bunch counter has a small region (x 1 to 16, y 10 to 32) beside the pads of its timing inputs (F2, F1, E4), because the sampled ``bc_reset`` enters the counter in the tick of its sample. Its per-unit copies of the read strobe, the read bunch and the phase are left free to sit beside their units. The links stay at their banks through the I/O cells, and the other units are not constrained. Regions for the readout, the spy memories and matching with the sort were tried and gave no gain, or could not be legalized by the placer (``runs/full-size-pnr``, run F), and regions for the four link receivers at their bank corners stopped the placer's strict legalization (``runs/full-size-pnr``, run M). With this floorplan the whole design routes on all four release seeds, without meeting clk_sys or clk_host (``runs/full-size-pnr``, run J).

@@ -1000,7 +1000,7 @@ The buffer is 2,048 entries of 86 bits (72 tap bits, the 12-bit bunch number and
 Taps from other clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Taps from clk_host and clk_rx are qualified in their own domain and crossed as samples. Each domain has one 8-bit tap word. A sample is taken on a change of the word or on a value-and-mask match, as TRACE_HOST_TAP and TRACE_RX_TAP select, and only while the run request is seen in that domain. It is stamped with the low 8 bits of the domain's cycle count and pushed into a 16-entry dual-clock FIFO in distributed RAM, which clk_sys drains at one entry per tick. The stamp orders samples and shows their spacing, which the clk_sys tick of the entry alone would not, because the sample waited a variable time in the FIFO. A stream sampled on every cycle would come at 125 M samples/s against a drain of 120 M/s and fill 16 entries in 3.2 µs, so samples are qualified. A sample that finds the FIFO full is dropped and counted in its lost-sample counter, and the next sample written carries the lost bit. Slow status of clk_host crosses as two-flop synchronized levels in group 50.
+Taps from clk_host and clk_rx are qualified in their own domain and crossed as samples. Each domain has one 8-bit tap word. A sample is taken on a change of the word or on a value-and-mask match, as TRACE_HOST_TAP and TRACE_RX_TAP select, and only while the run request is seen in that domain. It is stamped with the low 8 bits of the domain's cycle count and pushed into a 16-entry dual-clock FIFO in distributed RAM, which clk_sys drains at one entry per tick. The stamp orders samples and shows their spacing, which the clk_sys tick of the entry alone would not, because the sample waited a variable time in the FIFO. A stream sampled on every cycle would come at 125 M samples/s against a drain of 120 M/s and fill 16 entries in 3.2 µs, so samples are qualified. A sample that finds the FIFO full is dropped and counted in its lost-sample counter, and the next sample written carries the lost bit. Slow status of clk_host is registered in clk_host and crosses as two-flop synchronized levels in group 50.
 
 LUT budget
 ~~~~~~~~~~

@@ -574,3 +574,56 @@ Info:    routing  3.77  5.22 Net g_link[2].u_link_rx.error_relock_LUT4_B_D[1] (1
 The routed crossing check (`flow/crossings/check.py`) fails on every seed. Besides the RGMII receive residual, which fails by construction, the hop from the first to the second flop of several two-flop synchronizers is longer than the specification's 2.0 ns: rows 5, 6, 19 and 20 on seed 1 (at most 3.83 ns, `u_host_registers.u_sys_status_sync` into `path_valid_seen`), and rows 5, 6, 10 and 19 on seeds 2 to 4 (at most 4.55 ns). The synchronizer flops are not kept together by any placement rule. The per-unit counts of this run are in the README, Resources by unit.
 
 What follows: the synchronizer pairs need a placement rule that keeps each pair in one slice, the link receiver's sync state needs the register before its enable, and the readout sender's read address needs a register stage between the transmitter and the event FIFO. None of these has been made.
+
+## Endpoint reports
+
+nextpnr prints one critical path per clock, so run J showed only link receiver 2's sync state and the readout sender's address. `flow/timing/endpoints.py` runs inside nextpnr on a routed design (`--run`, after loading the JSON that `--write` gave) and times every register input from launches of its own clock: route delays of the loaded routing from `ctx.getNetinfoRouteDelay`, cell arcs per pin pair from the Trellis timing database of the speed grade, carry arcs split as nextpnr splits them. It lists the failing endpoints by unit and the worst 40 distinct paths per clock. On run J it reproduces nextpnr's critical paths of seeds 1 and 3 to within 0.005 ns, net by net, and finds 205 and 89 failing clk_sys endpoints and 13 and 110 failing clk_host endpoints. Its approximations (fixed I/O register figures, no clock skew) are printed at the top of every report. `make release` now writes one per seed (`endpoints_seedN.txt`), and `tests/cases/timing/test_endpoints.py` runs in `make tool-checks`.
+
+On run J the clk_sys list, seed 1 and 3 together, is link receivers 0 to 2 (lock state, CRC result into the lanes, lane sync flags into the alignment buffer's valid bits), the timing unit (TIMING_CONFIG and the `bc_reset` pad flop into the bunch counter, 9.6 to 10.2 ns), matching (`late_slot` into the features, 8.8 to 9.3 ns), the trigger reset into the trace capture and the readout's counters (8.4 to 8.9 ns). The clk_host list is the framer's emit into the sender and into its own payload register.
+
+## Run K, commit f4b5fcb: the write strobe and the word hand-over
+
+f4b5fcb forms the link receiver's write strobe a tick ahead from the next lock state, with a kept copy for the buffer, tells the readout sender of a taken word a cycle late from a flop, and taps the bridge acknowledge synchronized to clk_host (run J listed the raw clk_sys level in host tap word 4 as an arc outside the crossing table). `make release` on a clean clone:
+
+| Seed | Routing time | clk_sys (120 MHz) | clk_host (125 MHz) | clk_rx (125 MHz) | Hold violations | Failing endpoints, clk_sys / clk_host |
+|---|---|---|---|---|---|---|
+| 1 | 1,747 s | 98.7 FAIL | 88.2 FAIL | 140.1 | 0 | 33 / 168 |
+| 2 | 3,463 s | 93.2 FAIL | 118.8 FAIL | 151.2 | 0 | 74 / 2 |
+| 3 | 6,701 s | 106.1 FAIL | 129.7 | 163.0 | 0 | 97 / 0 |
+| 4 | 3,461 s | 96.2 FAIL | 97.9 FAIL | 157.6 | 0 | 146 / 169 |
+
+clk_sys gains 8 to 18 MHz on every seed and clk_host is met on seed 3 for the first time in the whole design. The crossing arc outside the table is gone on every seed. The crossing check still fails on synchronizer pairs over 2.0 ns (rows 1, 3, 5 to 8, 10 and 19 among the seeds, up to 3.86 ns) and on the RGMII residual. The worst clk_host paths of seeds 1 and 4 start at the framer's `header_last` and end in its own word counters and payload register at the event FIFO (11.3 ns, 10.6 ns of routing), and the framer is now the unit that spans the die.
+
+![Placement of f4b5fcb, seed 3](placement_f4b5fcb_seed3.png)
+
+## Run L, commit 2d63a43: the first endpoint fixes
+
+2d63a43 takes the timing unit's sampling tick from the mark delay a tick ahead and uses the sampled `bc_reset` only in the last select of the bunch counter, forms the late pair's features once in matching, gives the link receiver copies of its lock flag and CRC result for the buffer and the lanes, gives the framer's payload register its own `load_due` flop and gives the trace capture its own trigger-reset copy. `make release` on a clean clone:
+
+| Seed | Routing time | clk_sys (120 MHz) | clk_host (125 MHz) | clk_rx (125 MHz) | Hold violations | Failing endpoints, clk_sys / clk_host |
+|---|---|---|---|---|---|---|
+| 1 | 4,724 s | 91.6 FAIL | 111.7 FAIL | 135.2 | 0 | 363 / 4 |
+| 2 | 3,611 s | 99.1 FAIL | 111.3 FAIL | 167.3 | 0 | 131 / 128 |
+| 4 | 5,036 s | 97.6 FAIL | 115.3 FAIL | 156.9 | 0 | 215 / 35 |
+
+L_SEED3_ROW
+
+clk_host improves on the seeds that run K missed (the framer's word counters are gone from the list), but clk_sys is no better than run K. The lists show what is left:
+
+- The sampled `bc_reset` still crosses from its pad flop at (0, 20) to the timing unit in the middle of the die (8 ns of routing, 9.2 to 9.7 ns on three seeds).
+- Matching's `slot_barrel` OR into the 80 feature bits (10.9 ns on seed 1) and its first scorer (9.9 ns).
+- The link receivers' lane sync flags into the lock state and the buffer's valid bits (8.9 to 10.1 ns), and `mask_force` from the clk_sys registers into the frame clear (10.6 ns).
+- The trigger reset into the readout's 32-bit counters (9.4 ns on seed 4, through the carry chain).
+- On clk_host the readout sender's record type, registered beside the event FIFO's block RAM at (25, 67), into its scan logic at (64, 17 to 39), 9.0 ns.
+
+```
+  1  10.916 ns  slack -2.583  logic 1.295  route 9.621  u_match.slot_barrel_TRELLIS_FF_Q_1 > u_match.pair_features_TRELLIS_FF_Q_194.DI
+  2  10.616 ns  slack -2.283  logic 1.222  route 9.394  g_link[0].u_link_rx.mask_force_TRELLIS_FF_Q > g_link[0].u_link_rx.frame_TRELLIS_FF_Q_26.LSR
+  6   9.696 ns  slack -1.363  logic 1.220  route 8.476  bc_reset$tr_io$IOL > u_timing.next_read_bunch_..._TRELLIS_FF_Q_1.DI
+```
+
+## Synchronizer pairs placed together
+
+`flow/crossings/pairs.py`, a `--pre-route` hook now in `flow/pnr.sh`, moves the earlier flops of every synchronizer chain (flops of `sync_level.sv` and `ofu_reset_sync.sv` linked Q to data on one clock) into the slice of the next flop, or the nearest legal FF site, last flop first. It fails when a flop finds no legal site within 16 tiles or when a design with synchronizer cells has no chain. The first flop's input arc gets longer, which only the unbounded rows take. The 12931f2 netlist of run J was placed and routed again on seed 1 with the hook: 176 flops moved and 82 left in place, every crossing row's pair under 2.0 ns (worst 1.23 ns, row C2, against 3.83 ns in run J), the rest of the check as in run J (the arc outside the table, since fixed in f4b5fcb, and the RGMII residual). The same seed gave clk_sys 89.8 and clk_host 106.5 MHz against 90.3 and 107.9 MHz without the hook, routed in 4,793 s. Seeds 2 to 4 were not repeated. `tests/cases/pairs/test_pairs.py` places a small two-clock design with the sources forced across the die, checks that every pair ends in one tile under 2.0 ns, and checks the errors on a full area and on a netlist without source attributes; it failed on all four pairs with the hook disabled.
+
+The two-flop synchronizer of the clk_host status levels of trace group 50 took its input from a gate (`event_words_waiting != 0` and others); the levels are now registered in clk_host first (e9c29d0).
