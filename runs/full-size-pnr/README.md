@@ -606,7 +606,7 @@ clk_sys gains 8 to 18 MHz on every seed and clk_host is met on seed 3 for the fi
 | 2 | 3,611 s | 99.1 FAIL | 111.3 FAIL | 167.3 | 0 | 131 / 128 |
 | 4 | 5,036 s | 97.6 FAIL | 115.3 FAIL | 156.9 | 0 | 215 / 35 |
 
-L_SEED3_ROW
+Seed 3 was still routing after 12,500 s (52,000 arcs left) when the results were recorded, and is not reported.
 
 clk_host improves on the seeds that run K missed (the framer's word counters are gone from the list), but clk_sys is no better than run K. The lists show what is left:
 
@@ -627,3 +627,28 @@ clk_host improves on the seeds that run K missed (the framer's word counters are
 `flow/crossings/pairs.py`, a `--pre-route` hook now in `flow/pnr.sh`, moves the earlier flops of every synchronizer chain (flops of `sync_level.sv` and `ofu_reset_sync.sv` linked Q to data on one clock) into the slice of the next flop, or the nearest legal FF site, last flop first. It fails when a flop finds no legal site within 16 tiles or when a design with synchronizer cells has no chain. The first flop's input arc gets longer, which only the unbounded rows take. The 12931f2 netlist of run J was placed and routed again on seed 1 with the hook: 176 flops moved and 82 left in place, every crossing row's pair under 2.0 ns (worst 1.23 ns, row C2, against 3.83 ns in run J), the rest of the check as in run J (the arc outside the table, since fixed in f4b5fcb, and the RGMII residual). The same seed gave clk_sys 89.8 and clk_host 106.5 MHz against 90.3 and 107.9 MHz without the hook, routed in 4,793 s. Seeds 2 to 4 were not repeated. `tests/cases/pairs/test_pairs.py` places a small two-clock design with the sources forced across the die, checks that every pair ends in one tile under 2.0 ns, and checks the errors on a full area and on a netlist without source attributes; it failed on all four pairs with the hook disabled.
 
 The two-flop synchronizer of the clk_host status levels of trace group 50 took its input from a gate (`event_words_waiting != 0` and others); the levels are now registered in clk_host first (e9c29d0).
+
+## Run M, commit bbe8018: the second round and the pair hook
+
+bbe8018 adds what runs K and L listed: the pre-route pair hook in `flow/pnr.sh`, the timing unit's region beside its pads and a read-bunch copy per link, the sender's twice-registered record type, kept copies of the skid flag and SEND state for the framer's payload register, the registered group-50 status, the link receiver's held `mask_force` and matching's slot-used flop. The first attempt of this round (ea4306f) stopped in synthesis, because Yosys drove `read_bunch` from one of its copies and `flow/replicas.py` failed; bbe8018 keeps `read_bunch` in a process of its own. `make release` on a clean clone, results as recorded at 17:50 (placement 20 minutes, then routing):
+
+| Seed | Routing time | clk_sys (120 MHz) | clk_host (125 MHz) | clk_rx (125 MHz) | Crossing check |
+|---|---|---|---|---|---|
+| 1 | 5,231 s | 82.3 FAIL | 140.7 | 163.8 | every row within its bounds (worst pair 1.21 ns, row 13); RGMII residual fails by construction |
+| 2 | still routing after 5,800 s, 19,000 arcs left | | | | |
+| 3, 4 | still routing after 5,600 s, 88,000 arcs left | | | | |
+
+clk_host is met on seed 1 for the first time, and the routed crossing check passes every row of the table on a seed of the whole design for the first time; only the RGMII residual fails, by construction. clk_sys is worse than run K on seed 1. Its worst path is link receiver 3's lock state again, now through `error_relock`'s logic, which the placer put beside the `error_relock` flop at the read side (70, 40), 80 columns from the state at (108, 91):
+
+```
+Info:    routing  2.08  4.17 Net g_link[3].u_link_rx.error_relock_LUT4_A_C_LUT4_Z_D[0] (108,90) -> (107,56)
+Info:    routing  2.81  7.16 Net g_link[3].u_link_rx.error_relock_LUT4_A_C[1] (70,40) -> ...
+Info:    routing  4.14  11.48 Net g_link[3].u_link_rx.error_relock_LUT4_A_Z[1] (70,40) -> (108,91)
+Info:      setup  0.00  12.15 Source g_link[3].u_link_rx.state_TRELLIS_FF_Q.CE
+```
+
+The next change is a kept copy of `error_relock` for the lock state, so that the state's enable takes only flops from the read side. It has not been made.
+
+Regions for the four link receivers at their bank corners (`OFU_FLOORPLAN_EXTRA=links`, boxes 40 columns wide and about 40 rows high) were tried on the 2d63a43 netlist, seed 2, beside the release: the static placer's strict legalization of 53,805 cells had not finished after 35 minutes (the same step takes seconds without them) and the run was ended. The same netlist with only the timing region and the pair hook (seed 2) was still routing when the results were recorded.
+
+Three closure attempts (runs K, L and M), each made of the fixes that the routed reports of the run before called for, have not met clk_sys. The best figure stays 106.1 MHz (run K, seed 3), limited by routing across the die between the link receivers' lanes at the pins and their buffers, the timing inputs and the bunch counter, matching, and the readout's counters.
