@@ -700,17 +700,27 @@ shared band timing+engine0+engine1+engine2+engine3       32708/83640 39%       2
 | Seed | Wirelength after annealing | clk_sys estimate (120 MHz) | clk_host estimate (125 MHz) | clk_rx estimate (125 MHz) | Routing |
 |---|---|---|---|---|---|
 | 1 | 685,764 | 68.38 MHz | 104.13 MHz | 141.38 MHz | routed, clk_sys 93.44, clk_host 138.93, clk_rx 181.32 MHz, hold violations 0 |
-| 2 | 711,783 | 72.36 MHz | 79.78 MHz | 139.51 MHz | still routing when recorded: 15,772 arcs left after 4751.83 s |
-| 3 | 727,731 | 75.41 MHz | 96.07 MHz | 154.70 MHz | still routing when recorded: 79,359 arcs left after 4620.34 s |
-| 4 | 703,777 | 74.74 MHz | 93.84 MHz | 179.05 MHz | still routing when recorded: 85,307 arcs left after 4492.35 s |
+| 2 | 711,783 | 72.36 MHz | 79.78 MHz | 139.51 MHz | routed in 5,179 s (router), clk_sys 97.71, clk_host 109.05, clk_rx 154.94 MHz |
+| 3 | 727,731 | 75.41 MHz | 96.07 MHz | 154.70 MHz | ended by the stop of the machine's runs with 79,359 arcs left after 4620.34 s, no result |
+| 4 | 703,777 | 74.74 MHz | 93.84 MHz | 179.05 MHz | ended by the stop of the machine's runs with 85,307 arcs left after 4492.35 s, no result |
 
-Routed seeds: seed 1 clk_sys 93.44 MHz, clk_host 138.93 MHz, clk_rx 181.32 MHz, 0 hold violations.
+Routed seeds: seed 1 clk_sys 93.44 MHz, clk_host 138.93 MHz, clk_rx 181.32 MHz, 0 hold violations. Seed 2 finished routing after the record above was first written and before the runs were stopped: clk_sys 97.71 MHz, clk_host 109.05 MHz (missed) and clk_rx 154.94 MHz. Its worst clk_sys path has the same shape as seed 1's, link receiver 0's lock state through `error_relock`'s logic placed at (49, 56), 41 columns from the lanes; its worst clk_host path starts at the network layer's `reply_started` flop, which the placer put at (49, 26), 59 columns from the rest of the transmit logic at (108, 6) under the host port's pins:
+
+```
+Info:    routing  3.34  5.31 Net g_link[0].u_link_rx.error_relock_LUT4_A_C_LUT4_Z_D[1] (8,81) -> (49,56)
+Info:    routing  3.40  9.54 Net g_link[0].u_link_rx.error_relock_LUT4_A_Z[2] (49,56) -> (8,85)
+Info: 1.29 ns logic, 8.94 ns routing
+Info:    routing  3.70  4.10 Net u_host_net.u_transmit.reply_started (49,26) -> (108,6)
+Info: 1.94 ns logic, 7.23 ns routing
+```
+
+The crossing check, hold count and endpoint report of seed 2 were not run, because the release's summary step waits for all four seeds and seeds 3 and 4 never finished.
 
 | Figure | Run K, seed 3 (f4b5fcb) | Run M, seed 1 (bbe8018) | Run N (15e0b35) |
 |---|---|---|---|
-| clk_sys, routed | 106.1 MHz | 82.3 MHz | 93.44 MHz (seed 1) |
-| clk_host, routed | 129.7 MHz | 140.7 MHz | 138.93 MHz (seed 1) |
-| clk_rx, routed | 163.0 MHz | 163.8 MHz | 181.32 MHz (seed 1) |
+| clk_sys, routed | 106.1 MHz | 82.3 MHz | 93.44 MHz (seed 1), 97.71 MHz (seed 2) |
+| clk_host, routed | 129.7 MHz | 140.7 MHz | 138.93 MHz (seed 1), 109.05 MHz (seed 2) |
+| clk_rx, routed | 163.0 MHz | 163.8 MHz | 181.32 MHz (seed 1), 154.94 MHz (seed 2) |
 | Engine carry-head cells in the engine strips | none | none | all 2,032 |
 
 Seed 1 routed in 4,206 s. It meets clk_host (138.9 MHz) and clk_rx (181.3 MHz) with no hold violation, and misses clk_sys at 93.4 MHz. Its worst clk_sys path is link receiver 0's lock state again, as in run M, through `error_relock`'s logic, which the placer put at (50, 49), 40 columns and 35 rows from the lane flops at (12, 83):
