@@ -204,7 +204,7 @@ phy_reset_n   out    C10   PT56A   0     A/B   ..      ..         ..            
 I/O settings and board termination
 ----------------------------------
 
-The LPF sets the I/O standard of every port and the on-chip termination of the LVDS inputs, and nothing else. Drive, slew and pull mode are therefore those that the Project Trellis bit database gives the base type of each pin. An LVCMOS33 output drives 8 mA with slow slew, and a single-ended input has hysteresis and a weak pull-down. The settings and what the board adds are listed by port group.
+The LPF sets the I/O standard of every port, the on-chip termination of the LVDS inputs and fast slew with an explicit 8 mA drive on the RGMII transmit pins, and nothing else. Drive, slew and pull mode of the other pins are those that the Project Trellis bit database gives the base type of each pin. An LVCMOS33 output drives 8 mA with slow slew, and a single-ended input has hysteresis and a weak pull-down. The settings and what the board adds are listed by port group.
 
 .. list-table:: Electrical settings by port group
    :header-rows: 1
@@ -243,7 +243,7 @@ The LPF sets the I/O standard of every port and the on-chip termination of the L
    * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
      - LVCMOS33 output
      - none
-     - 8 mA, slow
+     - 8 mA, fast (``SLEWRATE=FAST DRIVE=8``)
      - series termination at the FPGA, traces matched to TXC within 0.1 ns
    * - ``mdc``
      - LVCMOS33 output
@@ -261,7 +261,7 @@ The LPF sets the I/O standard of every port and the on-chip termination of the L
      - 8 mA, slow
      - pull-down, so that the PHY stays in reset until configuration ends
 
-The trace matching is the 0.1 ns of board mismatch in the RGMII budgets of the specification (External timing budgets). Those budgets also assume that the transmit pins switch within the 0.75 ns rise time of RGMII version 2.0, which slow slew is not shown to meet. The transmit pins should be given ``SLEWRATE=FAST`` and an explicit drive in ``flow/pin_plan.py``, and the table then follows.
+The trace matching is the 0.1 ns of board mismatch in the RGMII budgets of the specification (External timing budgets). Those budgets also assume that the transmit pins switch within the 0.75 ns rise time of RGMII version 2.0, so the transmit pins have fast slew. Whether 8 mA at fast slew gives that edge at the PHY depends on the trace and its series resistor, and is to be shown with the I/O buffer model of the device when the board is laid out; it has not been simulated here.
 
 Reserved and spare pins
 -----------------------

@@ -1424,7 +1424,7 @@ The unit adds the clock delay. TXD and TX_CTL leave ODDRX1F on clk_host, TXC lea
      - 0.25
      - each side
 
-The budget assumes that the transmit pins switch within the 0.75 ns rise and fall time of the same section. The LPF leaves them at the default slow slew and 8 mA, which is not shown to meet it, so this line is open.
+The budget assumes that the transmit pins switch within the 0.75 ns rise and fall time of the same section. The LPF gives them fast slew and 8 mA. The edge at the PHY also depends on the board trace and has not been simulated, so this line stays open until the board's signal-integrity check.
 
 RGMII receive
 ~~~~~~~~~~~~~

@@ -4,7 +4,8 @@
 # more block RAMs or multipliers than it has. Where regions share a band, the band's sites are
 # counted once against the cells of all the regions that share it.
 #
-# OFU_FLOORPLAN selects the arrangement ("strips", the default, or "units"). OFU_CAPACITY_TXT
+# OFU_FLOORPLAN selects the arrangement ("strips", the default, or "units"). OFU_STRIP_EXTRA adds
+# regions of the per-unit table to the strips by name (NAME[,NAME...]). OFU_CAPACITY_TXT
 # names the file for the table. OFU_REGION_OVERRIDE replaces the rectangles of named regions
 # (NAME=X0,Y0,X1,Y1[;NAME=...]) for studies and for the check's failing case.
 import collections
@@ -28,6 +29,10 @@ elif arrangement == "strips":
     for k, (first, last) in enumerate(quarters):
         box = (max(0, first - regions.MARGIN), 0, min(width, last + regions.MARGIN), height)
         table.append(("engine%d" % k, [box], [box]))
+    extra = [name for name in os.environ.get("OFU_STRIP_EXTRA", "").split(",") if name.strip()]
+    for name, logic, _ in regions.REGIONS:
+        if name in extra:
+            table.append((name, list(logic), list(logic)))
     shared = True
 else:
     raise RuntimeError("floorplan: unknown arrangement %s" % arrangement)

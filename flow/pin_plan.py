@@ -18,6 +18,11 @@ VCCIO = {0: "3.3", 1: "3.3", 2: "2.5", 3: "2.5", 6: "2.5", 7: "2.5"}
 # An LVDS port names its P ball, the N ball is the other pin of the pair.
 
 
+# RGMII transmit edges must meet the 0.75 ns rise and fall time of RGMII version 2.0, which the
+# default slow slew is not shown to meet.
+FAST_OUTPUTS = {"rgmii_txc", "rgmii_tx_ctl", "rgmii_txd"}
+
+
 def bus(name, direction, balls, standard):
     return [(f"{name}[{index}]", direction, ball, standard) for index, ball in enumerate(balls)]
 
@@ -104,6 +109,8 @@ def write_lpf(pins):
             options = f"IO_TYPE={standard}"
             if standard == "LVDS" and direction == "in":
                 options += " DIFFRESISTOR=100"
+            if port.split("[")[0] in FAST_OUTPUTS:
+                options += " SLEWRATE=FAST DRIVE=8"
             lines.append(f'IOBUF PORT "{port}" {options};')
         lines.append("")
     return "\n".join(lines)
