@@ -741,3 +741,18 @@ The placement below is of the strips arrangement with the carry-head cells const
 ![Strips arrangement, 92e80d0, seed 1, cells by unit](placement_strips_92e80d0_seed1.png)
 
 The host port (olive) and the trace capture (pink) lie across the right half and the middle of the die, matching (green) is split between the bottom and the engine band, and the readout (navy) and the spy (brown) are strung through the middle engines. The engines stay in their strips.
+
+## Placers and regions on the netlist of 15e0b35
+
+Placement-only runs (`--no-route`) of the release netlist of run N, to find a placer or an arrangement that holds units in regions of their own. Each was given at least 17 minutes in the step named, against seconds for the strips arrangement on the same netlist.
+
+| Placer | Arrangement | Seeds | Result |
+|---|---|---|---|
+| simulated annealing (`--placer sa`) | every unit in its region (capacity table of run N, logic regions filled 35% to 78%) | 1, 2 | initial placement stopped at 92,500 and 96,500 of 114,173 cells and made no progress for more than 10 minutes, ended |
+| HeAP (`--placer heap`), placement time-out 1 | every unit in its region | 2 | `Unable to find legal placement for cell 'g_engine[0].u_engine.layer1.g_multiply[40].multiply.g_quad[1].add.g_cell[0].slice$CCU2_COMB0' ... after 180273922 attempts` |
+| HeAP, no placement time-out | every unit in its region | 1 | no progress in its first legalization for 17 minutes, ended |
+| HeAP | engine strips, timing box, link boxes of the per-unit table | 1, 2 | `Unable to find legal placement for cell 'u_timing.timing_valid_TRELLIS_FF_Q_DI_LUT4_D' ... after 22534241 attempts` on both |
+| static | engine strips, timing box, link boxes of the per-unit table (link regions 75% to 77% full) | 1, 2 | strict legalization of the logic not finished after 30 minutes, ended |
+| static | as above, link boxes widened to 16 to 20 columns (48% to 62% full) | 1, 2 | not finished after 25 minutes, ended |
+
+No logic cluster holds cells of two different regions in the strips arrangement with link boxes (a pre-place probe over every carry chain, distributed RAM and LUT with the one flip-flop it feeds found 0 of 13,423), so the stalls are not split clusters. The static placer's legalizer explains them (nextpnr 0.11.1, `common/place/placer_static.cc`, `legalise_placement_strict`): a cell searches a square around its analytic position whose side grows by one tile after ten times its radius in draws, and while that radius exceeds the rip-up radius it takes an occupied site even when a free one is in reach, sending the cell it displaces back to the queue. The rip-up radius starts at 2 and doubles only after as many placements as there are cells (53,966 here). A link receiver's read side lies 30 to 40 tiles from its box in the analytic placement, so its cells displace each other for several doublings before they settle. Only the 40-by-40 link boxes of run M, which contain most of the analytic positions, legalized (92e80d0). So no placer of nextpnr 0.11.1 places this netlist with the link receivers held near their banks, and the clock work goes on in the RTL: registered copies per region and fixes of the paths that the routed reports name.
