@@ -755,4 +755,4 @@ Placement-only runs (`--no-route`) of the release netlist of run N, to find a pl
 | static | engine strips, timing box, link boxes of the per-unit table (link regions 75% to 77% full) | 1, 2 | strict legalization of the logic not finished after 30 minutes, ended |
 | static | as above, link boxes widened to 16 to 20 columns (48% to 62% full) | 1, 2 | not finished after 25 minutes, ended |
 
-No logic cluster holds cells of two different regions in the strips arrangement with link boxes (a pre-place probe over every carry chain, distributed RAM and LUT with the one flip-flop it feeds found 0 of 13,423), so the stalls are not split clusters. The static placer's legalizer explains them (nextpnr 0.11.1, `common/place/placer_static.cc`, `legalise_placement_strict`): a cell searches a square around its analytic position whose side grows by one tile after ten times its radius in draws, and while that radius exceeds the rip-up radius it takes an occupied site even when a free one is in reach, sending the cell it displaces back to the queue. The rip-up radius starts at 2 and doubles only after as many placements as there are cells (53,966 here). A link receiver's read side lies 30 to 40 tiles from its box in the analytic placement, so its cells displace each other for several doublings before they settle. Only the 40-by-40 link boxes of run M, which contain most of the analytic positions, legalized (92e80d0). So no placer of nextpnr 0.11.1 places this netlist with the link receivers held near their banks, and the clock work goes on in the RTL: registered copies per region and fixes of the paths that the routed reports name.
+No logic cluster holds cells of two different regions in the strips arrangement with link boxes (a pre-place probe over every carry chain, distributed RAM and LUT with the one flip-flop it feeds found 0 of 13,423), so the stalls are not split clusters. The static placer's legalizer explains them (nextpnr 0.11.1, `common/place/placer_static.cc`, `legalise_placement_strict`): a cell searches a square around its analytic position whose side grows by one tile after ten times its radius in draws, and while that radius exceeds the rip-up radius it takes an occupied site even when a free one is in reach, sending the cell it displaces back to the queue. The rip-up radius starts at 2 and doubles only after as many placements as there are cells (53,966 here). In the placements of run N a link receiver's read-side logic lies 30 to 40 tiles from its box (link 0's at (50, 49) on seed 1 and (49, 56) on seed 2), so if the analytic positions are similar its cells displace each other for several doublings before they settle. Only the 40-by-40 link boxes of run M, which contain most of the analytic positions, legalized (92e80d0). So no placer of nextpnr 0.11.1 places this netlist with the link receivers held near their banks, and the clock work goes on in the RTL: registered copies per region and fixes of the paths that the routed reports name.
