@@ -199,6 +199,7 @@ module ofu_link_rx
   logic        sync_fault;
   logic [11:0] tag_next;
   logic        error_relock;
+  logic        error_relock_state;   // copy of error_relock for the lock state
   logic        link_good;     // locked and running
 
   // Eye centre of one lane
@@ -273,7 +274,7 @@ module ofu_link_rx
 
   always_comb
     lock_next = !rst_sys && ((state == L_SYNC && frame_tick && waited_any && is_sync) ||
-                             (state == L_LOCKED && !(write_now && sync_fault) && !error_relock));
+                             (state == L_LOCKED && !(write_now && sync_fault) && !error_relock_state));
 
   (* keep *) always_ff @(posedge clk_sys) begin
     write_now <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
@@ -498,7 +499,7 @@ module ofu_link_rx
             if (!is_sync) running_next = 1'b1;
             if (sync_fault) state_next = L_LOAD;
           end
-          if (error_relock) state_next = L_LOAD;
+          if (error_relock_state) state_next = L_LOAD;
         end
 
         default: state_next = L_LOAD;
@@ -627,10 +628,18 @@ module ofu_link_rx
 
   // The relock decision is registered, so the threshold compare and the read checks do not reach
   // the lock state in the same tick. The link leaves the locked state one tick after the read.
-  always_ff @(posedge clk_sys) begin
-    if (rst_sys) error_relock <= 1'b0;
-    else if (read_first) error_relock <= error_now && zero_threshold;
-    else error_relock <= read_taken && link_good && (over_threshold || (error_now && at_threshold));
+  // The lock state and lock_next take their own copy, placed with the state at the lanes, and
+  // error_relock serves link_good at the read side. With one flop the placer pulled the shared
+  // lock logic to the read side and back.
+  logic relock_next;
+
+  always_comb
+    if (read_first) relock_next = error_now && zero_threshold;
+    else relock_next = read_taken && link_good && (over_threshold || (error_now && at_threshold));
+
+  (* keep *) always_ff @(posedge clk_sys) begin
+    error_relock <= !rst_sys && relock_next;
+    error_relock_state <= !rst_sys && relock_next;
   end
 
   always_ff @(posedge clk_sys) begin
