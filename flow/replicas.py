@@ -6,12 +6,12 @@ usage: flow/replicas.py NETLIST.json
 The top level copies the trigger reset once per unit and the last power-on stage of clk_sys once
 for the clk_sys registers and once for the readout, and the strobes of matching (in and out) and
 of the link read point have a flop per consumer unit, so that no single flop drives a net across
-the die. Each link receiver keeps copies of its write strobe, lock flag and CRC result for its
-alignment buffer or its lanes, and of its relock decision for its lock state. Yosys merges flops
-with equal inputs unless the process that makes them is kept, and it then drives every copy's name
-from the one flop that is left. This reads the synthesized netlist and fails unless every copy
-below is driven by a flip-flop of its own. A name that is missing, a bit without a driver or a bit
-driven by anything but a TRELLIS_FF fails too.
+the die. Each link receiver keeps copies of its write strobe and lock flag for its alignment
+buffer and of its relock decision for its lock state. Yosys merges flops with equal inputs unless
+the process that makes them is kept, and it then drives every copy's name from the one flop that
+is left. This reads the synthesized netlist and fails unless every copy below is driven by a
+flip-flop of its own. A name that is missing, a bit without a driver or a bit driven by anything
+but a TRELLIS_FF fails too.
 """
 import json
 import sys
@@ -36,7 +36,6 @@ for link in range(4):
     prefix = "g_link[%d].u_link_rx." % link
     GROUPS["link %d write strobe and its buffer copy" % link] = [(prefix + "write_now", 0), (prefix + "write_entry", 0)]
     GROUPS["link %d lock flag and its buffer copy" % link] = [(prefix + "locked", 0), (prefix + "buffer_open", 0)]
-    GROUPS["link %d CRC result and its lane copy" % link] = [(prefix + "crc_checked", 0), (prefix + "crc_lanes", 0)]
     GROUPS["link %d relock decision and its lock-state copy" % link] = [(prefix + "error_relock", 0),
                                                                     (prefix + "error_relock_state", 0)]
 

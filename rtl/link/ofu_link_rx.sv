@@ -152,7 +152,6 @@ module ofu_link_rx
   logic [6:0]  sync_checked;
   logic        checked;
   logic        crc_checked;
-  logic        crc_lanes;        // copy of crc_checked for the lanes and the lock sequence
   logic        fresh_anchor;
   logic        sync_majority;    // checked frame is a sync frame, possibly with bad lanes
   logic [83:0] frame_in;
@@ -162,16 +161,14 @@ module ofu_link_rx
   ofu_link_crc8 check (.data(frame_in[75:0]), .crc(crc_in));
 
   assign frame_tick = slot == write_slot;
-  assign lane_good = sync_checked | {7{crc_lanes}};
+  assign lane_good = sync_checked | {7{crc_checked}};
   assign sync_majority = $countones(sync_checked) >= 4;
 
-  // The buffer and the lanes sit apart, so each has its own copy of the CRC result.
-  (* keep *) always_ff @(posedge clk_sys) begin
-    crc_checked <= crc_in == frame_in[83:76];
-    crc_lanes <= crc_in == frame_in[83:76];
-  end
-
+  // The CRC result has one flop, beside its tree at the lanes, and the buffer takes it from there.
+  // A copy for the buffer would share the tree and pull it away from the lanes. A read on the tick
+  // after the write uses the result on that tick, so the buffer has no tick for a register of its own.
   always_ff @(posedge clk_sys) begin
+    crc_checked <= crc_in == frame_in[83:76];
     sync_checked <= word_sync;
     checked <= frame_tick && !rst_sys;
     fresh_anchor <= $countones(fresh) >= 4;
@@ -435,7 +432,7 @@ module ofu_link_rx
         // taken as data only when most lanes see no sync word at all.
         L_JUDGE: if (checked) begin
           count <= count + 3'd1;
-          if (parallel && !sync_majority && !fresh_anchor && !crc_lanes) state_next = L_LOAD;
+          if (parallel && !sync_majority && !fresh_anchor && !crc_checked) state_next = L_LOAD;
           else if (round_end) begin
             state_next = L_ROUND;
           end
