@@ -7,11 +7,11 @@ The top level copies the trigger reset once per unit and the last power-on stage
 for the clk_sys registers and once for the readout, and the strobes of matching (in and out) and
 of the link read point have a flop per consumer unit, so that no single flop drives a net across
 the die. Each link receiver keeps copies of its write strobe and lock flag for its alignment
-buffer and of its relock decision for its lock state. Yosys merges flops with equal inputs unless
-the process that makes them is kept, and it then drives every copy's name from the one flop that
-is left. This reads the synthesized netlist and fails unless every copy below is driven by a
-flip-flop of its own. A name that is missing, a bit without a driver or a bit driven by anything
-but a TRELLIS_FF fails too.
+buffer and of its relock decision for its lock state, and the sort keeps copies of the select of
+its merger's second operand. Yosys merges flops with equal inputs unless the process that makes
+them is kept, and it then drives every copy's name from the one flop that is left. This reads the
+synthesized netlist and fails unless every copy below is driven by a flip-flop of its own. A name
+that is missing, a bit without a driver or a bit driven by anything but a TRELLIS_FF fails too.
 """
 import json
 import sys
@@ -38,6 +38,8 @@ for link in range(4):
     GROUPS["link %d lock flag and its buffer copy" % link] = [(prefix + "locked", 0), (prefix + "buffer_open", 0)]
     GROUPS["link %d relock decision and its lock-state copy" % link] = [(prefix + "error_relock", 0),
                                                                     (prefix + "error_relock_state", 0)]
+GROUPS["sort merger select and its copies"] = [("u_sort.match_delay", 10)] + [    # match_delay[11]
+    ("u_sort.second_key_select", k) for k in range(4)] + [("u_sort.second_record_select", k) for k in range(4)]
 
 FLOP_TYPES = {"TRELLIS_FF"}
 

@@ -182,7 +182,27 @@ module ofu_sort
     if (match_delay[8])       group_last  <= group_sorted;
   end
 
-  assign merge_second = match_delay[11] ? group_last : group_sorted;
+  // The second operand is selected by kept copies of match_delay[11], one for the key bits and one
+  // for the rest of each item, so that each select starts at a flop beside the merger's first layer.
+  logic [3:0] second_key_select;
+  logic [3:0] second_record_select;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      second_key_select    <= '0;
+      second_record_select <= '0;
+    end else begin
+      second_key_select    <= {4{match_delay[10]}};
+      second_record_select <= {4{match_delay[10]}};
+    end
+  end
+
+  always_comb
+    for (int k = 0; k < 4; k++) begin
+      merge_second[k]        = second_record_select[k] ? group_last[k] : group_sorted[k];
+      merge_second[k][35:26] = second_key_select[k] ? group_last[k][35:26] : group_sorted[k][35:26];
+      merge_second[k][3:0]   = second_key_select[k] ? group_last[k][3:0] : group_sorted[k][3:0];
+    end
 
   merger #(.PIPELINE(3'b111)) merge_candidates (
     .clk    (clk),
