@@ -1,0 +1,68 @@
+#!/bin/sh
+# usage: flow/equiv/check.sh link_rx|sort REVISION
+set -eu
+
+unit=${1:?usage: flow/equiv/check.sh link_rx|sort REVISION}
+revision=${2:?usage: flow/equiv/check.sh link_rx|sort REVISION}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/equiv/$unit
+mkdir -p "$out"
+cd "$root"
+
+case $unit in
+  link_rx)
+    top=ofu_link_rx
+    changed=rtl/link/ofu_link_rx.sv
+    sources="flow/link/ooc_io.sv rtl/common/ofu_pkg.sv rtl/link/ofu_link_crc8.sv rtl/link/ofu_link_lane.sv" ;;
+  sort)
+    top=ofu_sort
+    changed=rtl/sort/ofu_sort.sv
+    sources="rtl/common/ofu_pkg.sv rtl/sort/sort_item_pkg.sv rtl/sort/sort_exchange.sv rtl/sort/sorter4.sv
+             rtl/sort/merger.sv rtl/sort/pt_table.sv" ;;
+  *)
+    echo "check.sh: unknown unit $unit" >&2
+    exit 2 ;;
+esac
+
+git show "$revision:$changed" > "$out/gold.sv"
+
+# The other sources are taken from the checkout for both sides. The lane I/O cells are the
+# fabric stand-ins of the out-of-context run, so that both sides are plain logic.
+# Copies of a flop that are kept apart for placement are merged on both sides before the
+# comparison, as Yosys merges them without the keep attribute.
+cat > "$out/check.ys" <<EOF_CHECK
+read_slang $(echo $sources) $out/gold.sv --top $top
+hierarchy -top $top
+proc
+flatten
+rename $top gold
+design -stash gold
+read_slang $(echo $sources) $changed --top $top
+hierarchy -top $top
+proc
+flatten
+rename $top gate
+design -copy-from gold -as gold gold
+memory -nomap
+memory_map
+dffunmap
+setattr -unset keep
+opt_merge
+opt_clean
+equiv_make gold gate equiv
+hierarchy -top equiv
+opt_clean
+equiv_simple -seq 2
+equiv_induct -seq 2
+equiv_status -assert
+EOF_CHECK
+
+status=0
+TMPDIR=/tmp timeout 1800 yosys -q -l "$out/check.log" "$out/check.ys" > /dev/null 2>&1 || status=$?
+grep -A3 "Executing EQUIV_STATUS" "$out/check.log" | tail -n +2 || true
+if [ $status -ne 0 ]; then
+  grep "ERROR" "$out/check.log" | head -3 >&2
+  echo "equiv $unit: FAIL against $revision, log $out/check.log" >&2
+  exit 1
+fi
+echo "equiv $unit: PASS against $revision"
