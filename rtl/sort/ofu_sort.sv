@@ -197,12 +197,11 @@ module ofu_sort
     end
   end
 
-  always_comb
-    for (int k = 0; k < 4; k++) begin
-      merge_second[k]        = second_record_select[k] ? group_last[k] : group_sorted[k];
-      merge_second[k][35:26] = second_key_select[k] ? group_last[k][35:26] : group_sorted[k][35:26];
-      merge_second[k][3:0]   = second_key_select[k] ? group_last[k][3:0] : group_sorted[k][3:0];
-    end
+  for (genvar k = 0; k < 4; k++) begin : second_operand
+    assign merge_second[k] = {second_key_select[k]    ? group_last[k][35:26] : group_sorted[k][35:26],
+                              second_record_select[k] ? group_last[k][25:4]  : group_sorted[k][25:4],
+                              second_key_select[k]    ? group_last[k][3:0]   : group_sorted[k][3:0]};
+  end
 
   merger #(.PIPELINE(3'b111)) merge_candidates (
     .clk    (clk),
