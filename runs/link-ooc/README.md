@@ -129,3 +129,42 @@ Commits cc0d7f9 to 01fd3df keep the lane's start point as one bit, because the d
 | 01fd3df | 2 | 1,688 | 1,029 | 162.8 MHz |
 
 A side-by-side Verilator run of the old and new receiver on the models of `tb/primitives` (six seeds of 400,000 ticks at ORBIT 60 and two at ORBIT 100, with noise, CRC errors, dead lanes, bit slips, skew up to 9 bits, jitter up to 700 ps and resets) showed no difference on any output and caught two planted faults. The lane is equal only as the receiver drives it: it relies on the delay being at 16 or 26 when the start point is used, and on `round_begin` and `round_end` never being asserted together. The link testbench, lint, the four-state run and `make top-test` pass. Sharing XOR terms in the CRC saved 14 cells after placement and missed timing (148.8 and 157.0 MHz), so it was dropped.
+
+## Lock state and CRC result apart from the read side
+
+In run N of the whole design (15e0b35, seed 1, `runs/full-size-pnr`) the worst clk_sys endpoint was the lock state of link receiver 0 (-2.37 ns), and link 3 failed the same way (-1.32 ns). The state's clock enable, its next state and `lock_next` were built in LUTs that they shared with `link_good` through `error_relock`, and that flop is loaded from the alignment read and the frame checks, which the placer draws towards matching, the spy and the trace capture. The shared LUTs went with it, 40 columns from the lanes:
+
+```
+launch g_link[0].u_link_rx.lanes[1].lane.word_sync_TRELLIS_FF_Q.Q (13,83)
+net 3.577 error_relock_LUT4_A_C_LUT4_Z_D[1] > error_relock_LUT4_A_C_LUT4_Z.C (50,49)
+net 3.672 error_relock_LUT4_A_Z[2] > sync_timeout_LUT4_A_Z_LUT4_D.B (7,86)
+net 0.698 > state_TRELLIS_FF_Q_3.CE (6,88)
+```
+
+The same report has the CRC check at -0.76 ns, from a lane word at (25,74) through the CRC tree at (60,71) to `crc_checked` at (59,65). `crc_checked` (for the buffer) and `crc_lanes` (for the lanes) had equal inputs, so they shared one tree, and the tree was placed between them.
+
+Changes (fad725f, 40cd923):
+
+- The lock state and `lock_next` take `error_relock_state`, a kept copy of the relock decision with the same next value. `error_relock` now feeds `link_good` only. Every input of the state's enable and next-state logic is a flop of the lane side.
+- The CRC result is one flop, `crc_checked`, beside its tree. The buffer's flag write and the read bypass take it from that flop, so the buffer is reached flop to flop with at most the bypass select between. A read on the tick after the write uses the result on that tick, so there is no tick for a register of the buffer's own.
+
+`flow/equiv/check.sh link_rx 661fc9d` proves the receiver equal to 661fc9d (3,136 `$equiv` cells proven by `equiv_simple` and `equiv_induct`, lane I/O cells replaced by the stand-ins of `flow/link/ooc_io.sv`). The induction assumes that the registers of both sides start equal. The new copy is loaded on every tick from the same value as its original, so that holds from the first clock edge. The check fails on faults planted in a copy (the copy gated by `mask_held`, the CRC compared on 7 bits), naming `lock_next` and the CRC flop as unproven.
+
+The synthesized whole designs of a9b7c8e and ee87f9a pass `flow/replicas.py` with the new group (`link 0 relock decision and its lock-state copy, 2 of 2 copies on flops of their own`, the same for links 1 to 3). With the keep attribute removed from the copy's process, in a throw-away copy of a9b7c8e, Yosys merges the two and the check stops the synthesis:
+
+```
+replicas: link 0 relock decision and its lock-state copy: g_link[0].u_link_rx.error_relock[0] and g_link[0].u_link_rx.error_relock_state[0] share the flop g_link[0].u_link_rx.error_relock_state_TRELLIS_FF_Q
+```
+
+Out of context (`flow/link/ooc.sh SEED` at 661fc9d and at a9b7c8e, the endpoint lists from the same nextpnr command with `--post-route flow/timing/endpoints.py` and `OFU_CLOCK_PERIODS=clk_sys=6.25,clk_edge=4.1667`):
+
+| Seed | 661fc9d clk_sys | a9b7c8e clk_sys | Worst path, 661fc9d | Worst path, a9b7c8e |
+|---|---|---|---|---|
+| 1 | 156.3 MHz | 169.1 MHz | lane word > `crc_checked`, 6.40 ns | lane word > `crc_checked`, 5.92 ns |
+| 2 | 164.3 MHz | 171.9 MHz | state > `centre_load` reset, 6.09 ns | state > state enable, 5.82 ns |
+| 3 | 166.4 MHz | 173.8 MHz | state > `centre_load` reset, 6.01 ns | state > lane `active`, 5.76 ns |
+| 4 | 164.6 MHz | 161.6 MHz | `round_end` > lane target, 6.07 ns | `round_end` > lane target, 6.19 ns |
+
+Both versions take 1,034 flip-flops, and the logic cells go from 1,689 to 1,705. Out of context nothing draws the read side away from the lanes, so these runs show the receiver on its own only. Three seeds are faster, and seed 4 is slower on a lane path that the change does not touch. They cannot show the effect on the paths of run N. The state's enable paths lie between 5.29 and 5.95 ns in both versions.
+
+The receiver is the same in a9b7c8e and ee87f9a. The link testbench (`bash tb/units/run.sh link_rx`), lint, the four-state run and the CI scenarios of the top-level testbench pass on ee87f9a. In the whole-design synthesis the boundary report (a listed miss) counts 1,598 nets that leave a region through logic and 664 that reach several regions, against 1,613 and 666 at 661fc9d. Not run: a whole-design placement and routing with these changes, so the figures of run N stand until the next release run.

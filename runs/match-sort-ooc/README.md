@@ -199,3 +199,31 @@ The sort (76e726c to 57ac429) runs one 4-key sorter over the three groups that t
 Seeds 3 and 4 give 165.3 and 160.8 MHz for matching and 178.8 and 168.1 MHz for the sort. Side-by-side Verilator runs of the old and new module showed no difference on any output on any tick: matching against ab377ef and 8723695 (three runs of 400,000 ticks, strobes 3 to 8 ticks apart, windows of 0 and the maximum, candidates at the window edges, 0 to 4 pairs), the sort against 8723695 (4.2 million ticks, match strobes a multiple of 3 ticks apart, writes aimed at the entries being read). Each caught faults planted in a copy. A SAT miter proves the scorer arithmetic and the order compare of matching equal to the old expressions. The matching, sort and sort-block testbenches, lint, the four-state run, `make top-test` and, for the sort, `make gate-smoke` pass.
 
 Not checked: the strobe-tick path from the input port into scorer 0 is timed only in the whole design, and a bounded SAT check of the whole sort timed out at 900 s. The sort's worst path out of context is now the DP16KD clock-to-output plus routing (5.6 to 6.0 ns of 6.25 ns). Matching's copies depend on Yosys keeping the registers of `(* keep *)` processes apart.
+
+## Select of the second merger operand
+
+In run N of the whole design (15e0b35, seed 1, `runs/full-size-pnr`) merge and sort had 20 failing clk_sys endpoints, worst -0.39 ns. The worst ran from `match_delay[11]` at (28,89) through the select of `merge_second` and the first-layer compare of the pre-sort merger at (44,54) back to the merger's layer-1 multiplexer at (24,88) and its `stage1` register. The one tap selected all 144 bits of the merger's second operand (`match_delay[11] ? group_last : group_sorted`), and its loads were spread so far that the compare was placed away from both ends.
+
+The second operand is now selected by eight kept copies of the tap (4c17e2e, written per item in ee87f9a so that Icarus can elaborate it), `second_key_select[k]` for the 14 key bits and `second_record_select[k]` for the other 22 bits of item k. Each copy is loaded from `match_delay[10]` with the reset of `match_delay`, so it equals `match_delay[11]` on every tick, and no tick is added. Registering `merge_second` itself would need the sorter's output a tick early, because group 1 leaves the sorter on the tick that the merger takes it.
+
+`flow/equiv/check.sh sort 661fc9d` proves `ofu_sort` equal to 661fc9d (12,387 `$equiv` cells proven by `equiv_simple` and `equiv_induct`, kept copies merged on both sides first), and fails with 14 unproven cells when one copy is loaded from `match_delay[9]` instead. The synthesized whole designs of a9b7c8e and ee87f9a pass `flow/replicas.py` (`sort merger select and its copies, 9 of 9 copies on flops of their own`). With the keep attribute removed, in a throw-away copy of a9b7c8e, Yosys folds all eight copies into the tap and the check stops the synthesis:
+
+```
+replicas: sort merger select and its copies, 1 of 9 copies on flops of their own
+replicas: sort merger select and its copies: u_sort.match_delay[10] and u_sort.second_key_select[0] share the flop u_sort.match_delay_TRELLIS_FF_Q_12
+```
+
+(The check names bits by their index in the net, so `match_delay[10]` there is `match_delay[11]` of the RTL, whose range starts at 1.)
+
+Out of context (`flow/units/ooc.sh ofu_sort SEED` at 661fc9d and at ee87f9a, the endpoint lists from the same nextpnr command with `--post-route flow/timing/endpoints.py` and `OFU_CLOCK_PERIODS=clk=6.25`). The worst path of every run is still the DP16KD table read (5.6 to 5.9 ns), which exists only out of context, so the table also gives the worst path into the merger's `stage1`:
+
+| Seed | 661fc9d clk | ee87f9a clk | Worst into `stage1`, 661fc9d | Worst into `stage1`, ee87f9a |
+|---|---|---|---|---|
+| 1 | 172.6 MHz | 172.6 MHz | 5.45 ns from `match_delay[11]` | 4.76 ns from a `second_key_select` copy |
+| 2 | 172.5 MHz | 175.5 MHz | 5.50 ns from `match_delay[11]` | 4.95 ns from a `second_key_select` copy |
+| 3 | 172.5 MHz | 170.2 MHz | 5.35 ns from `match_delay[11]` | 4.83 ns from a `second_key_select` copy |
+| 4 | 169.0 MHz | 175.4 MHz | 5.26 ns from `match_delay[11]` | 4.91 ns from `group_sorted` |
+
+The clk figures follow the table read and say little about the merger. a9b7c8e, whose netlist differs from ee87f9a's only in how the operand select is written, gave 178.8, 175.5, 174.4 and 176.3 MHz on the same seeds. The worst path into `stage1` is 0.3 to 0.7 ns shorter on every seed. The sort keeps 4 DP16KD out of context and goes from 2,407 to 2,415 flip-flops and from 2,644 to 2,645 logic cells.
+
+The sort and sort-block testbenches, lint, the four-state run and the CI scenarios of the top-level testbench pass on ee87f9a. Not run: a whole-design placement and routing with the copies, so the -0.39 ns of run N is not yet re-measured.
