@@ -152,7 +152,6 @@ module ofu_link_rx
   logic [6:0]  sync_checked;
   logic        checked;
   logic        crc_checked;
-  logic        crc_lanes;        // copy of crc_checked for the lanes and the lock sequence
   logic        fresh_anchor;
   logic        sync_majority;    // checked frame is a sync frame, possibly with bad lanes
   logic [83:0] frame_in;
@@ -162,16 +161,14 @@ module ofu_link_rx
   ofu_link_crc8 check (.data(frame_in[75:0]), .crc(crc_in));
 
   assign frame_tick = slot == write_slot;
-  assign lane_good = sync_checked | {7{crc_lanes}};
+  assign lane_good = sync_checked | {7{crc_checked}};
   assign sync_majority = $countones(sync_checked) >= 4;
 
-  // The buffer and the lanes sit apart, so each has its own copy of the CRC result.
-  (* keep *) always_ff @(posedge clk_sys) begin
-    crc_checked <= crc_in == frame_in[83:76];
-    crc_lanes <= crc_in == frame_in[83:76];
-  end
-
+  // The CRC result has one flop, beside its tree at the lanes, and the buffer takes it from there.
+  // A copy for the buffer would share the tree and pull it away from the lanes. A read on the tick
+  // after the write uses the result on that tick, so the buffer has no tick for a register of its own.
   always_ff @(posedge clk_sys) begin
+    crc_checked <= crc_in == frame_in[83:76];
     sync_checked <= word_sync;
     checked <= frame_tick && !rst_sys;
     fresh_anchor <= $countones(fresh) >= 4;
@@ -199,6 +196,7 @@ module ofu_link_rx
   logic        sync_fault;
   logic [11:0] tag_next;
   logic        error_relock;
+  logic        error_relock_state;   // copy of error_relock for the lock state
   logic        link_good;     // locked and running
 
   // Eye centre of one lane
@@ -273,7 +271,7 @@ module ofu_link_rx
 
   always_comb
     lock_next = !rst_sys && ((state == L_SYNC && frame_tick && waited_any && is_sync) ||
-                             (state == L_LOCKED && !(write_now && sync_fault) && !error_relock));
+                             (state == L_LOCKED && !(write_now && sync_fault) && !error_relock_state));
 
   (* keep *) always_ff @(posedge clk_sys) begin
     write_now <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
@@ -434,7 +432,7 @@ module ofu_link_rx
         // taken as data only when most lanes see no sync word at all.
         L_JUDGE: if (checked) begin
           count <= count + 3'd1;
-          if (parallel && !sync_majority && !fresh_anchor && !crc_lanes) state_next = L_LOAD;
+          if (parallel && !sync_majority && !fresh_anchor && !crc_checked) state_next = L_LOAD;
           else if (round_end) begin
             state_next = L_ROUND;
           end
@@ -498,7 +496,7 @@ module ofu_link_rx
             if (!is_sync) running_next = 1'b1;
             if (sync_fault) state_next = L_LOAD;
           end
-          if (error_relock) state_next = L_LOAD;
+          if (error_relock_state) state_next = L_LOAD;
         end
 
         default: state_next = L_LOAD;
@@ -627,10 +625,18 @@ module ofu_link_rx
 
   // The relock decision is registered, so the threshold compare and the read checks do not reach
   // the lock state in the same tick. The link leaves the locked state one tick after the read.
-  always_ff @(posedge clk_sys) begin
-    if (rst_sys) error_relock <= 1'b0;
-    else if (read_first) error_relock <= error_now && zero_threshold;
-    else error_relock <= read_taken && link_good && (over_threshold || (error_now && at_threshold));
+  // The lock state and lock_next take their own copy, placed with the state at the lanes, and
+  // error_relock serves link_good at the read side. With one flop the placer pulled the shared
+  // lock logic to the read side and back.
+  logic relock_next;
+
+  always_comb
+    if (read_first) relock_next = error_now && zero_threshold;
+    else relock_next = read_taken && link_good && (over_threshold || (error_now && at_threshold));
+
+  (* keep *) always_ff @(posedge clk_sys) begin
+    error_relock <= !rst_sys && relock_next;
+    error_relock_state <= !rst_sys && relock_next;
   end
 
   always_ff @(posedge clk_sys) begin
