@@ -756,3 +756,5 @@ Placement-only runs (`--no-route`) of the release netlist of run N, to find a pl
 | static | as above, link boxes widened to 16 to 20 columns (48% to 62% full) | 1, 2 | not finished after 25 minutes, ended |
 
 No logic cluster holds cells of two different regions in the strips arrangement with link boxes (a pre-place probe over every carry chain, distributed RAM and LUT with the one flip-flop it feeds found 0 of 13,423), so the stalls are not split clusters. The static placer's legalizer explains them (nextpnr 0.11.1, `common/place/placer_static.cc`, `legalise_placement_strict`): a cell searches a square around its analytic position whose side grows by one tile after ten times its radius in draws, and while that radius exceeds the rip-up radius it takes an occupied site even when a free one is in reach, sending the cell it displaces back to the queue. The rip-up radius starts at 2 and doubles only after as many placements as there are cells (53,966 here). In the placements of run N a link receiver's read-side logic lies 30 to 40 tiles from its box (link 0's at (50, 49) on seed 1 and (49, 56) on seed 2), so if the analytic positions are similar its cells displace each other for several doublings before they settle. Only the 40-by-40 link boxes of run M, which contain most of the analytic positions, legalized (92e80d0). So no placer of nextpnr 0.11.1 places this netlist with the link receivers held near their banks, and the clock work goes on in the RTL: registered copies per region and fixes of the paths that the routed reports name.
+
+A two-pass placement was tried as well (`flow/seeded.py`, a pre-place script for `--placer sa`): every cell goes back to its site of a first placement (here the routed seed 1 of run N), the cells of the four link receivers are freed and constrained to boxes at their banks, and the cells that the first placement put inside a box are freed and kept out of the boxes, each taking the nearest free site when it is not part of a chain or a distributed RAM. The annealer then places only the freed cells. The boxes hold 2,708 to 2,720 cells each, but 14,029 other cells lay inside them, mostly engine carry chains, and the 9,383 of those that could not be settled beside their old sites were scattered by the annealer's random start. Its wirelength was 6.6 million after 35 iterations, against 685,764 for the whole first placement, and it was ended. A first version that freed all displaced cells to the annealer reached 6.5 million and then stopped in `Legalising relative constraints` on a chain of link receiver 2 (`failed to place chain starting at cell 'g_link[2].u_link_rx.lanes[6].lane.aligned_history_TRELLIS_FF_Q_3'`). The script stays for a placement whose boxes are clear of other units; it is not part of the flow.
