@@ -73,7 +73,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 ## Known issues
 
 - **clk_sys and clk_host are missed in the routed whole design.** The best routed figures are 106.1 MHz for clk_sys (seed 3 of run K, f4b5fcb) and 140.7 MHz for clk_host (seed 1 of run M, bbe8018), and clk_host has never met on two seeds of one run. The routed reports agree that 85% to 90% of each failing path is routing between cells that the placer spread over the die. Run N (15e0b35), with the engines' carry-head cells now inside their strips, routed seed 1 at 93.4 MHz for clk_sys and 138.9 MHz for clk_host (met), with 65 of 75,250 clk_sys endpoints failing (the timing unit, merge and sort, and three link receivers, whose lock-state logic was placed 40 columns from its lanes on the worst path, -2.37 ns); seed 2 routed at 97.7 MHz for clk_sys and 109.1 MHz for clk_host with the same link-0 lock-state path, and seeds 3 and 4 were ended unrouted when the machine's runs were stopped. A kept copy of `error_relock` for the lock state, one CRC flop beside its tree and kept copies of the sort's merger select have since been made (fad725f to ee87f9a, proved equal to the receiver and sort before them, `runs/link-ooc` and `runs/match-sort-ooc`), but no whole-design run has placed them yet. Runs K, L and M (`runs/full-size-pnr`) fixed the worst endpoints of the run before and count as one closure attempt; the per-unit floorplan of run N is the second kind of attempt, and it did not reach routing. So the clocks are open, not yet given up under the three-attempt rule. The next attempts are a placer or placement flow that honours the per-unit regions, and the boundary registers below.
-- **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. The release keeps the engine strips, the timing box and the link boxes, which legalize in seconds (run N).
+- **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. On the release netlist the annealing placer stalled in its initial placement with a region for every unit, and neither the static placer nor HeAP placed link boxes near the banks at 48% to 77% fill; a two-pass placement that anneals the link receivers into boxes over a first placement ended at ten times its wirelength (`runs/full-size-pnr`, Placers and regions on the netlist of 15e0b35). The release keeps the engine strips and the timing box, which legalize in seconds (run N).
 - **Nets between regions are not yet register to register.** `flow/boundaries.py` finds 1,581 nets that leave a region of the per-unit table through logic and 665 that reach more than one region (release netlist, `boundaries.txt` of `flow/synth.sh`). The largest groups are the playback multiplexer between the spy and matching, the trace capture's tap inputs, the event FIFO and the clk_sys settings. No boundary register was added, so the latency table is unchanged at 48 ticks; each one on the trigger path must be paid for in it. The check runs in every synthesis and is a listed miss.
 - **R9 sweep at full length.** The full top-level R9 sweep keeps PHASE_EXPECTED at its power-on value for every skew. At 2,100 ps the reference edge then sits on the phase check's decision boundary, and one of the 20 restarts takes the other clk_sys phase, so its output frames move by two bits (`runs/top-release`, listed misses `reference_sweep_full:42` and `reference_step_2100`). A probe shows 6,250 ps failing the same way. Steps 0 to 93 ran (93 pass), steps 94 to 166 had not finished. The RTL follows the plan, which wants the board's PHASE_EXPECTED written, as the clock testbench does for every skew; the sweep should write it too, and a flag for a marginal decision in PHASE_MEASURED would show a setting that does not fit the board.
 - **Input-link lock search against the budgeted eye.** The budget of the input links leaves an eye of 843 ps (specification, External timing budgets), but the lock search's two start points 1,000 ps apart with checks at plus and minus 400 ps need 1,883 ps, and a range that runs into the end of the scan is centred 1,000 ps from its bounded end, which needs 1,275 ps. The testbenches model an ideal eye and cannot show it. The link receiver's search has to change.
