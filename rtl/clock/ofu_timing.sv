@@ -79,10 +79,8 @@ module ofu_timing #(
   logic        load_zero;
   logic [1:0]  counted_phase;
   logic [11:0] counted_bunch;
-  logic [11:0] counted_read_bunch;
   logic [1:0]  next_phase;
   logic [11:0] next_bunch;
-  logic [11:0] next_read_bunch;
 
   assign load_zero = sample_tick && bc_reset_sampled;
 
@@ -94,12 +92,28 @@ module ofu_timing #(
       counted_phase = phase + 1'b1;
       counted_bunch = bunch;
     end
-    counted_read_bunch = (counted_bunch >= 12'(READ_OFFSET)) ? counted_bunch - 12'(READ_OFFSET)
-                                                            : counted_bunch + 12'(ORBIT - READ_OFFSET);
     next_phase = load_zero ? 2'd0 : counted_phase;
     next_bunch = load_zero ? '0 : counted_bunch;
-    next_read_bunch = load_zero ? LOAD_READ_BUNCH : counted_read_bunch;
   end
+
+  // READ BUNCH AHEAD
+  // The read bunch of the next counted load is computed from bunch a tick early, so that
+  // read_bunch and its copies at the links load from a flop through one LUT. A counted load comes
+  // only on a phase-2 tick, and bunch has then held its value since the tick before.
+  logic [11:0] stepped_bunch;
+  logic [11:0] counted_read_bunch;
+  logic [11:0] ahead_read_bunch;
+  logic [11:0] next_read_bunch;
+
+  always_comb begin
+    stepped_bunch = (bunch == 12'(ORBIT - 1)) ? '0 : bunch + 1'b1;
+    counted_read_bunch = (stepped_bunch >= 12'(READ_OFFSET)) ? stepped_bunch - 12'(READ_OFFSET)
+                                                            : stepped_bunch + 12'(ORBIT - READ_OFFSET);
+  end
+
+  always_ff @(posedge clk_sys) ahead_read_bunch <= counted_read_bunch;
+
+  assign next_read_bunch = load_zero ? LOAD_READ_BUNCH : ahead_read_bunch;
 
   // A load in step with the count comes on the last tick of bunch ORBIT-1. The first load
   // after a trigger reset has no count to be in step with, so it is never an error.
