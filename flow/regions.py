@@ -53,15 +53,18 @@ REGIONS = [
 
 # UNITS
 # Cell names are matched after any $techmapNNN\ prefix that the carry-head map leaves. Each
-# per-unit copy of a control flop is placed with the unit that it serves.
+# per-unit copy of a control flop is placed with the unit that it serves, and a timing output whose
+# name ends in a region is a copy for that region.
 UNIT_RULES = [
     (r"g_engine\[(\d)\]\.", "engine{0}"),
     (r"g_unit_reset\[(\d)\]\.engine_copy", "engine{0}"),
+    (r"u_weight_bank\.g_engine_bank\[(\d)\]", "engine{0}"),
     (r"g_link\[(\d)\]\.", "link{0}"),
     (r"g_unit_reset\[(\d)\]\.link_copy", "link{0}"),
     (r"u_timing\.g_read_strobe\[(\d)\]", "link{0}"),
     (r"u_timing\.g_read_bunch\[(\d)\]", "link{0}"),
     (r"u_timing\.phase_out_link", "sort"),
+    (r"(u_timing\.)?(phase|bunch_zero|timing_valid|l1_accept|accept|ev_reset|event_reset)_(host|readout|registers|spy|trace)(?![a-z])", "{2}"),
     (r"(u_timing|u_phase_measure|u_rst_measure_sync|rst_measure|link_bunch|phase_failed|phase_passed|path_valid)", "timing"),
     (r"(u_match|match_frame|match_frame_ok|match_bunch|match_in_strobe|match_played|match_strobe|rst_match)", "match"),
     (r"(u_sort|u_out_link|out_bunch|out_timing_valid|sort_strobe|rst_sort)", "sort"),

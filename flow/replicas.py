@@ -7,7 +7,9 @@ The top level copies the trigger reset once per unit and the last power-on stage
 for the clk_sys registers and once for the readout, and the strobes of matching (in and out) and
 of the link read point have a flop per consumer unit, so that no single flop drives a net across
 the die. Each link receiver keeps copies of its write strobe, lock flag and CRC result for its
-alignment buffer or its lanes. Yosys merges flops with equal inputs unless the process that makes them is kept, and it
+alignment buffer or its lanes. The timing unit gives the tick phase, its strobes and timing_valid
+a copy per region of loads, and the weight bank gives each engine a copy of the active bank.
+Yosys merges flops with equal inputs unless the process that makes them is kept, and it
 then drives every copy's name from the one flop that is left. This reads the synthesized netlist
 and fails unless every copy below is driven by a flip-flop of its own. A name that is missing, a
 bit without a driver or a bit driven by anything but a TRELLIS_FF fails too.
@@ -25,9 +27,16 @@ GROUPS = {
     "match output strobe per engine and sort": [("match_strobe_unit", k) for k in range(5)],
     "link read strobe per link": [("read_strobe_link", k) for k in range(4)],
     "match input strobe for matching and readout": [("match_in_strobe", 0), ("readout_in_strobe", 0)],
-    "tick phase bit 0 and its output-link copy": [("phase", 0), ("phase_out_link", 0)],
-    "tick phase bit 1 and its output-link copy": [("phase", 1), ("phase_out_link", 1)],
+    "accept per region": [("accept", 0), ("accept_registers", 0), ("accept_trace", 0)],
+    "event-counter reset per region": [("event_reset", 0), ("event_reset_registers", 0), ("event_reset_trace", 0)],
+    "bunch zero per region": [("bunch_zero", 0), ("bunch_reset", 0), ("bunch_zero_spy", 0), ("bunch_zero_trace", 0)],
+    "timing valid per region": [("timing_valid", 0)] + [
+        ("timing_valid_" + region, 0) for region in ("host", "readout", "registers", "trace")],
+    "active bank per engine": [("active_bank", 0)] + [("active_bank_engine", k) for k in range(4)],
 }
+for bit in range(2):
+    GROUPS["tick phase bit %d and its region copies" % bit] = [
+        (name, bit) for name in ("phase", "phase_out_link", "phase_registers", "phase_trace")]
 for bit in range(12):
     GROUPS["read bunch bit %d and its link copies" % bit] = [("read_bunch", bit)] + [
         ("read_bunch_link", 12 * link + bit) for link in range(4)]

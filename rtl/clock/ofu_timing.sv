@@ -12,15 +12,27 @@ module ofu_timing #(
   input  logic [1:0]  sample_select,     // sampling edge, 0 is the first after the crossing-clock edge
   output logic [1:0]  phase,
   output logic [1:0]  phase_out_link,    // copy of phase for the output link
+  output logic [1:0]  phase_registers,   // copy of phase for the clk_sys registers
+  output logic [1:0]  phase_trace,       // copy of phase for the trace capture
   output logic [11:0] bunch,
   output logic        bunch_zero,
+  output logic        bunch_zero_spy,
+  output logic        bunch_zero_trace,
   output logic        timing_valid,
+  output logic        timing_valid_host,
+  output logic        timing_valid_readout,
+  output logic        timing_valid_registers,
+  output logic        timing_valid_trace,
   output logic        read_strobe,
   output logic [3:0]  read_strobe_link,  // one copy of read_strobe per link receiver
   output logic [11:0] read_bunch,
   output logic [3:0][11:0] read_bunch_link,  // one copy of read_bunch per link receiver
   output logic        l1_accept,
+  output logic        l1_accept_registers,
+  output logic        l1_accept_trace,
   output logic        ev_reset,
+  output logic        ev_reset_registers,
+  output logic        ev_reset_trace,
   output logic        bc_reset,          // one tick per sampled bunch-counter reset
   output logic        orbit_error        // a bunch-counter reset away from bunch ORBIT-1
 );
@@ -60,14 +72,22 @@ module ofu_timing #(
     endcase
   end
 
-  always_ff @(posedge clk_sys) begin
-    if (rst_sys) begin
-      l1_accept <= 1'b0;
-      ev_reset  <= 1'b0;
-    end else begin
-      l1_accept <= sample_tick && l1_accept_sampled;
-      ev_reset  <= sample_tick && ev_reset_sampled;
-    end
+  // The accept and the event-counter reset have a flop for each region that loads them, equal on
+  // every edge. Every copy is a scalar in a kept process, because Yosys merges equal flops
+  // otherwise (flow/replicas.py checks the netlist).
+  logic accept_next;
+  logic event_reset_next;
+
+  assign accept_next      = !rst_sys && sample_tick && l1_accept_sampled;
+  assign event_reset_next = !rst_sys && sample_tick && ev_reset_sampled;
+
+  (* keep *) always_ff @(posedge clk_sys) begin
+    l1_accept           <= accept_next;
+    l1_accept_registers <= accept_next;
+    l1_accept_trace     <= accept_next;
+    ev_reset            <= event_reset_next;
+    ev_reset_registers  <= event_reset_next;
+    ev_reset_trace      <= event_reset_next;
   end
 
   // BUNCH COUNTER
@@ -121,16 +141,20 @@ module ofu_timing #(
 
   assign out_of_step = !(phase == 2'd2 && bunch == 12'(ORBIT - 1));
 
-  // The output link's serializer sits at the pins of its bank, away from the other loads of the
-  // phase, so it has a copy of its own. Both are in a kept process, so that Yosys keeps them apart
+  // The output link's serializer, the clk_sys registers and the trace capture each have a copy of
+  // the phase, away from its other loads. All are in a kept process, so that Yosys keeps them apart
   // (flow/replicas.py checks the netlist).
   (* keep *) always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
-      phase          <= '0;
-      phase_out_link <= '0;
+      phase           <= '0;
+      phase_out_link  <= '0;
+      phase_registers <= '0;
+      phase_trace     <= '0;
     end else begin
-      phase          <= next_phase;
-      phase_out_link <= next_phase;
+      phase           <= next_phase;
+      phase_out_link  <= next_phase;
+      phase_registers <= next_phase;
+      phase_trace     <= next_phase;
     end
   end
 
@@ -174,19 +198,39 @@ module ofu_timing #(
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
-      bunch        <= '0;
-      bunch_zero   <= 1'b0;
-      timing_valid <= 1'b0;
-      read_strobe  <= 1'b0;
-      bc_reset     <= 1'b0;
-      orbit_error  <= 1'b0;
+      bunch       <= '0;
+      read_strobe <= 1'b0;
+      orbit_error <= 1'b0;
     end else begin
-      bunch        <= next_bunch;
-      bunch_zero   <= load_zero;
-      timing_valid <= timing_valid || load_zero;
-      read_strobe  <= read_strobe_next;
-      bc_reset     <= load_zero;
-      orbit_error  <= load_zero && timing_valid && out_of_step;
+      bunch       <= next_bunch;
+      read_strobe <= read_strobe_next;
+      orbit_error <= load_zero && timing_valid && out_of_step;
+    end
+  end
+
+  // REGION COPIES
+  // bunch_zero and bc_reset both serve the clk_sys registers (the weight bank and the counters).
+  (* keep *) always_ff @(posedge clk_sys) begin
+    if (rst_sys) begin
+      bunch_zero             <= 1'b0;
+      bunch_zero_spy         <= 1'b0;
+      bunch_zero_trace       <= 1'b0;
+      bc_reset               <= 1'b0;
+      timing_valid           <= 1'b0;
+      timing_valid_host      <= 1'b0;
+      timing_valid_readout   <= 1'b0;
+      timing_valid_registers <= 1'b0;
+      timing_valid_trace     <= 1'b0;
+    end else begin
+      bunch_zero             <= load_zero;
+      bunch_zero_spy         <= load_zero;
+      bunch_zero_trace       <= load_zero;
+      bc_reset               <= load_zero;
+      timing_valid           <= timing_valid || load_zero;
+      timing_valid_host      <= timing_valid || load_zero;
+      timing_valid_readout   <= timing_valid || load_zero;
+      timing_valid_registers <= timing_valid || load_zero;
+      timing_valid_trace     <= timing_valid || load_zero;
     end
   end
 

@@ -10,7 +10,8 @@ module ofu_weight_bank
   input  logic clk_sys,
   input  logic rst_sys,
   input  logic bunch_zero,
-  output logic active_bank
+  output logic active_bank,
+  output logic [3:0] active_bank_engine   // one copy of active_bank per engine
 );
 
   localparam int DRAIN_TICKS = ENGINE_LATENCY - 1;
@@ -26,10 +27,23 @@ module ofu_weight_bank
   sync_level sync_requested (.clk(clk_sys), .d(requested_delay[1]), .q(requested_sys));
 
   // Only power-on clears the active bank, so a reset on either side can neither start nor lose a swap.
+  // Each engine reads a copy of its own, equal to active_bank on every edge, so the drain line
+  // below also follows the last engine to swap. Every copy is a scalar in a kept process, because
+  // Yosys merges equal flops otherwise (flow/replicas.py checks the netlist).
   initial active_bank = 1'b0;
 
-  always_ff @(posedge clk_sys) begin
+  (* keep *) always_ff @(posedge clk_sys) begin
     if (bunch_zero && !rst_sys) active_bank <= requested_sys;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_engine_bank
+    logic copy = 1'b0;
+
+    (* keep *) always_ff @(posedge clk_sys) begin
+      if (bunch_zero && !rst_sys) copy <= requested_sys;
+    end
+
+    assign active_bank_engine[k] = copy;
   end
 
   // DRAIN LINE

@@ -270,17 +270,30 @@ module ofu_top
   );
 
   // TIMING
+  // Outputs with a region suffix are copies of the output without it, one per region of loads.
   logic [1:0]  phase;
+  logic [1:0]  phase_out_link;
+  logic [1:0]  phase_registers;
+  logic [1:0]  phase_trace;
   logic [11:0] bunch;
   logic        bunch_zero;
+  logic        bunch_zero_spy;
+  logic        bunch_zero_trace;
   logic        timing_valid;
+  logic        timing_valid_host;
+  logic        timing_valid_readout;
+  logic        timing_valid_registers;
+  logic        timing_valid_trace;
   logic        read_strobe;
   logic [3:0]  read_strobe_link;   // copies of read_strobe, one per link receiver
-  logic [1:0]  phase_out_link;     // copy of phase for the output link
   logic [11:0] read_bunch;
   logic [3:0][11:0] read_bunch_link;
   logic        accept;
+  logic        accept_registers;
+  logic        accept_trace;
   logic        event_reset;
+  logic        event_reset_registers;
+  logic        event_reset_trace;
   logic        bunch_reset;
   logic        orbit_error;
 
@@ -296,16 +309,28 @@ module ofu_top
     .crossing_mark (crossing_mark),
     .sample_select (timing_config),
     .phase         (phase),
+    .phase_out_link   (phase_out_link),
+    .phase_registers  (phase_registers),
+    .phase_trace      (phase_trace),
     .bunch         (bunch),
     .bunch_zero    (bunch_zero),
+    .bunch_zero_spy   (bunch_zero_spy),
+    .bunch_zero_trace (bunch_zero_trace),
     .timing_valid  (timing_valid),
+    .timing_valid_host      (timing_valid_host),
+    .timing_valid_readout   (timing_valid_readout),
+    .timing_valid_registers (timing_valid_registers),
+    .timing_valid_trace     (timing_valid_trace),
     .read_strobe   (read_strobe),
     .read_strobe_link (read_strobe_link),
-    .phase_out_link   (phase_out_link),
     .read_bunch    (read_bunch),
     .read_bunch_link (read_bunch_link),
     .l1_accept     (accept),
+    .l1_accept_registers (accept_registers),
+    .l1_accept_trace     (accept_trace),
     .ev_reset      (event_reset),
+    .ev_reset_registers  (event_reset_registers),
+    .ev_reset_trace      (event_reset_trace),
     .bc_reset      (bunch_reset),
     .orbit_error   (orbit_error)
   );
@@ -434,9 +459,10 @@ module ofu_top
   );
 
   // WEIGHT BANK
-  logic active_bank;
-  logic active_bank_host;
-  logic bank_armed;
+  logic       active_bank;
+  logic [3:0] active_bank_engine;   // copies of active_bank, one per engine
+  logic       active_bank_host;
+  logic       bank_armed;
 
   ofu_weight_bank u_weight_bank (
     .clk_host         (clk_host),
@@ -446,8 +472,9 @@ module ofu_top
     .armed            (bank_armed),
     .clk_sys          (clk_sys),
     .rst_sys          (rst_sys),
-    .bunch_zero       (bunch_zero),
-    .active_bank      (active_bank)
+    .bunch_zero         (bunch_zero),
+    .active_bank        (active_bank),
+    .active_bank_engine (active_bank_engine)
   );
 
   // NETWORK ENGINES
@@ -464,7 +491,7 @@ module ofu_top
       .in_valid       (pair_valid[k]),
       .features       (pair_features[k]),
       .region         (pair_region[k]),
-      .bank           (active_bank),
+      .bank           (active_bank_engine[k]),
       .out_strobe     (engine_strobe[k]),
       .out_valid      (engine_valid[k]),
       .pt             (engine_pt[k]),
@@ -852,7 +879,7 @@ module ofu_top
     .host_reset_request     (host_reset_request),
     .phase_expected         (setting_phase_expected),
     .phase_tolerance        (setting_phase_tolerance),
-    .timing_valid           (timing_valid),
+    .timing_valid           (timing_valid_host),
     .path_valid             (path_valid),
     .phase_edge_ps          (phase_edge_ps),
     .phase_corrected        (phase_corrected),
@@ -967,13 +994,13 @@ module ofu_top
     .snapshot_request       (snapshot_request),
     .snapshot_sys           (snapshot_sys),
     .bunch                  (bunch),
-    .phase                  (phase),
-    .timing_valid           (timing_valid),
+    .phase                  (phase_registers),
+    .timing_valid           (timing_valid_registers),
     .event_synchronized     (event_synchronized),
     .event_number           (event_number),
     .bc_reset               (bunch_reset),
-    .ev_reset               (event_reset),
-    .l1_accept              (accept),
+    .ev_reset               (event_reset_registers),
+    .l1_accept              (accept_registers),
     .orbit_error            (orbit_error),
     .timing_config          (timing_config),
     .link_locked            (link_locked),
@@ -1002,7 +1029,7 @@ module ofu_top
     .rst_sys             (rst_sys),
     .rst_power_sys       (power_sys_readout),
     .bunch               (bunch),
-    .timing_valid        (timing_valid),
+    .timing_valid        (timing_valid_readout),
     .l1_accept           (accept),
     .ev_reset            (event_reset),
     .snapshot_sys        (snapshot_sys),
@@ -1036,7 +1063,7 @@ module ofu_top
   ofu_spy #(.ORBIT(ORBIT)) u_spy (
     .clk_sys             (clk_sys),
     .rst_sys             (rst_sys),
-    .bunch_zero          (bunch_zero),
+    .bunch_zero          (bunch_zero_spy),
     .link_strobe         (frame_strobe[0]),
     .link_bunch          (link_bunch),
     .playback_enable     (playback_enable),
@@ -1085,9 +1112,9 @@ module ofu_top
                                                  engine_displacement[unit]};
   end
 
-  assign taps_sys[9 * 44 +: 9] = {match_strobe, pair_valid, phase, bunch_zero, accept};
+  assign taps_sys[9 * 44 +: 9] = {match_strobe, pair_valid, phase_trace, bunch_zero_trace, accept_trace};
   assign taps_sys[9 * 45 +: 9] = {sort_strobe, sort_muons[3][31], sort_muons[2][31], sort_muons[1][31],
-                                  sort_muons[0][31], timing_valid, path_valid, event_reset, 1'b0};
+                                  sort_muons[0][31], timing_valid_trace, path_valid, event_reset_trace, 1'b0};
 
   // Registered in clk_host, so that no gate output reaches the clk_sys synchronizer
   always_ff @(posedge clk_host)
@@ -1136,7 +1163,7 @@ module ofu_top
     .rst_sys             (rst_trace),
     .taps_sys            (taps_sys),
     .bunch               (bunch),
-    .phase               (phase),
+    .phase               (phase_trace),
     .clk_host            (clk_host),
     .rst_host            (rst_host),
     .rst_power           (rst_power),

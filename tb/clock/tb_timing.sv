@@ -56,6 +56,10 @@ module tb_timing;
   logic [1:0]  phase_out_link;
   logic [3:0][11:0] read_bunch_link;
   logic [11:0] read_bunch;
+  logic [1:0]  phase_registers, phase_trace;
+  logic        bunch_zero_spy, bunch_zero_trace, bc_reset;
+  logic        timing_valid_host, timing_valid_readout, timing_valid_registers, timing_valid_trace;
+  logic        l1_accept_registers, l1_accept_trace, ev_reset_registers, ev_reset_trace;
 
   ofu_timing #(.ORBIT (ORBIT), .READ_OFFSET (READ_OFFSET)) u_timing (
     .clk_sys       (clk_sys),
@@ -75,7 +79,20 @@ module tb_timing;
     .read_bunch_link  (read_bunch_link),
     .read_bunch    (read_bunch),
     .l1_accept     (l1_accept),
-    .ev_reset      (ev_reset)
+    .ev_reset      (ev_reset),
+    .phase_registers        (phase_registers),
+    .phase_trace            (phase_trace),
+    .bunch_zero_spy         (bunch_zero_spy),
+    .bunch_zero_trace       (bunch_zero_trace),
+    .bc_reset               (bc_reset),
+    .timing_valid_host      (timing_valid_host),
+    .timing_valid_readout   (timing_valid_readout),
+    .timing_valid_registers (timing_valid_registers),
+    .timing_valid_trace     (timing_valid_trace),
+    .l1_accept_registers    (l1_accept_registers),
+    .l1_accept_trace        (l1_accept_trace),
+    .ev_reset_registers     (ev_reset_registers),
+    .ev_reset_trace         (ev_reset_trace)
   );
 
   // REFERENCE
@@ -109,6 +126,18 @@ module tb_timing;
       fail($sformatf("read_bunch_link %h with read_bunch %h", read_bunch_link, read_bunch));
     if (phase_out_link !== phase)
       fail($sformatf("phase_out_link %0d with phase %0d", phase_out_link, phase));
+    if ({phase_registers, phase_trace} !== {2{phase}})
+      fail($sformatf("phase copies %0d and %0d with phase %0d", phase_registers, phase_trace, phase));
+    if ({bunch_zero_spy, bunch_zero_trace, bc_reset} !== {3{bunch_zero}})
+      fail($sformatf("bunch-zero copies %b with bunch_zero %b", {bunch_zero_spy, bunch_zero_trace, bc_reset},
+                     bunch_zero));
+    if ({timing_valid_host, timing_valid_readout, timing_valid_registers, timing_valid_trace} !== {4{timing_valid}})
+      fail($sformatf("timing_valid copies %b with timing_valid %b", {timing_valid_host, timing_valid_readout,
+                     timing_valid_registers, timing_valid_trace}, timing_valid));
+    if ({l1_accept_registers, l1_accept_trace} !== {2{l1_accept}})
+      fail($sformatf("accept copies %b with l1_accept %b", {l1_accept_registers, l1_accept_trace}, l1_accept));
+    if ({ev_reset_registers, ev_reset_trace} !== {2{ev_reset}})
+      fail($sformatf("event-reset copies %b with ev_reset %b", {ev_reset_registers, ev_reset_trace}, ev_reset));
     if (reset_before) begin
       load_tick = -1;
       if (timing_valid !== 1'b0 || read_strobe !== 1'b0 || bunch_zero !== 1'b0 || l1_accept !== 1'b0)

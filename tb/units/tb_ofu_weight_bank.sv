@@ -21,6 +21,7 @@ module tb_ofu_weight_bank;
   logic active_bank_host, armed;
   logic bunch_zero;
   logic active_bank;
+  logic [3:0] active_bank_engine;
 
   ofu_weight_bank dut (.*);
 
@@ -52,6 +53,8 @@ module tb_ofu_weight_bank;
   end
 
   always @(negedge clk_sys) begin
+    if (active_bank_engine !== {4{active_bank}})
+      fail($sformatf("engine copies %b differ from active_bank %b", active_bank_engine, active_bank));
     if (active_bank !== 1'b0 && active_bank !== 1'b1) fail("active_bank unknown");
     else if (expected_known && active_bank !== expected_active)
       fail($sformatf("active_bank %b, expected %b", active_bank, expected_active));
