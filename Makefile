@@ -54,6 +54,7 @@ tool-checks:
 	$(PYTHON) tests/cases/edge_clocks/test_edge_clocks.py
 	sh flow/ebr/half_order.sh
 	$(PYTHON) tests/cases/floorplan/test_capacity.py
+	$(PYTHON) tests/cases/floorplan/test_replicas.py
 	$(PYTHON) tests/cases/timing/test_endpoints.py
 	$(PYTHON) tests/cases/pairs/test_pairs.py
 	sh flow/hold/run.sh

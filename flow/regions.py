@@ -54,11 +54,15 @@ REGIONS = [
 # UNITS
 # Cell names are matched after any $techmapNNN\ prefix that the carry-head map leaves. Each
 # per-unit copy of a control flop is placed with the unit that it serves, and a timing output whose
-# name ends in a region is a copy for that region.
+# name ends in a region is a copy for that region. Yosys names the flops of LINK_CONTROL's mask
+# bit and of matching's pair_valid after the input ports of the receiver and the engine, but they
+# belong to the clk_sys registers and to matching.
 UNIT_RULES = [
+    (r"g_engine\[\d\]\.u_engine\.in_valid_", "match"),
     (r"g_engine\[(\d)\]\.", "engine{0}"),
     (r"g_unit_reset\[(\d)\]\.engine_copy", "engine{0}"),
     (r"u_weight_bank\.g_engine_bank\[(\d)\]", "engine{0}"),
+    (r"g_link\[\d\]\.u_link_rx\.mask_force_", "registers"),
     (r"g_link\[(\d)\]\.", "link{0}"),
     (r"g_unit_reset\[(\d)\]\.link_copy", "link{0}"),
     (r"u_timing\.g_read_strobe\[(\d)\]", "link{0}"),

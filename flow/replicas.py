@@ -5,17 +5,27 @@ usage: flow/replicas.py NETLIST.json
 
 The top level copies the trigger reset once per unit and the last power-on stage of clk_sys once
 for the clk_sys registers and once for the readout, and the strobes of matching (in and out) and
-of the link read point have a flop per consumer unit, so that no single flop drives a net across
-the die. Each link receiver keeps copies of its write strobe, lock flag and CRC result for its
-alignment buffer or its lanes. The timing unit gives the tick phase, its strobes and timing_valid
-a copy per region of loads, and the weight bank gives each engine a copy of the active bank.
-Yosys merges flops with equal inputs unless the process that makes them is kept, and it
-then drives every copy's name from the one flop that is left. This reads the synthesized netlist
-and fails unless every copy below is driven by a flip-flop of its own. A name that is missing, a
-bit without a driver or a bit driven by anything but a TRELLIS_FF fails too.
+of the link read point have a flop per consumer unit. Each link receiver keeps copies of its write
+strobe, lock flag and CRC result for its alignment buffer or its lanes. The timing unit gives the
+tick phase, its strobes and timing_valid a copy per region of loads, and the weight bank gives
+each engine a copy of the active bank.
+
+Yosys merges flops with equal inputs unless the process that makes them is kept, and it then
+drives every copy's name from the one flop that is left. This reads the synthesized netlist and
+fails unless every copy below is driven by a flip-flop of its own, and unless the loads of each
+copy lie in at most one placement region besides the copy's own (flow/regions.py), so that no
+copy serves two regions. A name that is missing, a bit without a driver, a bit driven by anything
+but a TRELLIS_FF and a copy or load that no region claims fail too. A copy in LISTED_MISSES that
+serves several regions is reported as a listed miss, and one that no longer does fails, so that
+the list stays true.
 """
 import json
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from boundaries import PLACED_ELSEWHERE  # noqa: E402
+from regions import region_of  # noqa: E402
 
 # GROUPS OF COPIES
 # Each entry is (net name, bit); within a group every bit must have its own driving flop.
@@ -46,30 +56,51 @@ for link in range(4):
     GROUPS["link %d lock flag and its buffer copy" % link] = [(prefix + "locked", 0), (prefix + "buffer_open", 0)]
     GROUPS["link %d CRC result and its lane copy" % link] = [(prefix + "crc_checked", 0), (prefix + "crc_lanes", 0)]
 
+# LISTED MISSES
+# Copies known to serve several regions, each with its cause.
+LISTED_MISSES = {
+    "rst_trace[0]": "the trace bus port's request logic is mapped into LUTs named after readout and register nets",
+}
+for link in range(4):
+    LISTED_MISSES["g_link[%d].u_link_rx.locked[0]" % link] = "the lock flag is read by the registers and the trace taps"
+
 FLOP_TYPES = {"TRELLIS_FF"}
 
 
-def drivers(module):
-    result = {}
+def connections(module):
+    """Driving cells of every bit, and its load cells that the floorplan places."""
+    drivers, loads = {}, {}
     for name, cell in module["cells"].items():
         for port, bits in cell["connections"].items():
-            if cell.get("port_directions", {}).get(port) != "output":
+            output = cell.get("port_directions", {}).get(port) == "output"
+            if not output and cell["type"] in PLACED_ELSEWHERE:
                 continue
             for bit in bits:
                 if isinstance(bit, int):
-                    result.setdefault(bit, []).append((name, cell["type"]))
-    return result
+                    (drivers if output else loads).setdefault(bit, []).append((name, cell["type"]))
+    return drivers, loads
 
 
-def check(netlist):
+def served_regions(cell, bit, loads):
+    """The copy's own region, the other regions that its loads lie in, and the unclaimed loads."""
+    home = region_of(cell)
+    regions = {region_of(load) for load, _ in loads.get(bit, [])}
+    unclaimed = sorted(load for load, _ in loads.get(bit, []) if region_of(load) is None)
+    return home, sorted(regions - {home, None}), unclaimed
+
+
+def check(netlist, groups=None, misses=None):
+    groups = GROUPS if groups is None else groups
+    misses = LISTED_MISSES if misses is None else misses
     module = netlist["modules"].get("ofu_top")
     if module is None:
         return ["module ofu_top not in the netlist"]
     names = module["netnames"]
-    driven_by = drivers(module)
+    driven_by, loads = connections(module)
     errors = []
-    for group, members in GROUPS.items():
+    for group, members in groups.items():
         seen = {}
+        apart = 0
         for net, index in members:
             label = "%s[%d]" % (net, index)
             if net not in names:
@@ -95,7 +126,24 @@ def check(netlist):
                 errors.append("%s: %s and %s share the flop %s" % (group, seen[cell], label, cell))
                 continue
             seen[cell] = label
-        print("replicas: %s, %d of %d copies on flops of their own" % (group, len(seen), len(members)))
+
+            # REGIONS OF THE LOADS
+            home, others, unclaimed = served_regions(cell, bit, loads)
+            if home is None:
+                errors.append("%s: %s is driven by %s, which no region claims" % (group, label, cell))
+            elif unclaimed:
+                errors.append("%s: %s loads %s, which no region claims" % (group, label, unclaimed[0]))
+            elif len(others) > 1 and label in misses:
+                print("replicas: listed miss: %s from %s (%s) serves %s, %s"
+                      % (label, cell, home, ", ".join(others), misses[label]))
+            elif len(others) > 1:
+                errors.append("%s: %s from %s (%s) serves %s" % (group, label, cell, home, ", ".join(others)))
+            elif label in misses:
+                errors.append("%s: %s is a listed miss but serves %s only" % (group, label, ", ".join([home] + others)))
+            else:
+                apart += 1
+        print("replicas: %s, %d of %d copies on flops of their own, %d serving one region besides their own"
+              % (group, len(seen), len(members), apart))
     return errors
 
 

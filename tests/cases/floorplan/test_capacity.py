@@ -52,7 +52,11 @@ class Rules(unittest.TestCase):
                                 ("u_timing.bunch", "timing"), ("u_spy.g_link[0].memory", "spy"),
                                 ("u_host_registers.x", "host"), ("u_sys_registers.x", "registers"),
                                 ("match_frame_TRELLIS_FF_Q", "match"), ("out_bunch_TRELLIS_FF_Q", "sort"),
-                                ("power_sys_readout", "readout")]:
+                                ("power_sys_readout", "readout"), ("u_timing.phase_trace_TRELLIS_FF_Q", "trace"),
+                                ("u_timing.timing_valid_host_TRELLIS_FF_Q_1", "host"),
+                                ("u_weight_bank.g_engine_bank[3].copy", "engine3"),
+                                ("g_link[1].u_link_rx.mask_force_TRELLIS_FF_Q", "registers"),
+                                ("g_engine[2].u_engine.in_valid_TRELLIS_FF_Q", "match")]:
             self.assertEqual(regions.region_of(example), region, example)
             self.assertIn(region, names)
         self.assertIsNone(regions.region_of("nothing_known"))
