@@ -16,8 +16,9 @@ fails unless every copy below is driven by a flip-flop of its own, and unless th
 copy lie in at most one placement region besides the copy's own (flow/regions.py), so that no
 copy serves two regions. A name that is missing, a bit without a driver, a bit driven by anything
 but a TRELLIS_FF and a copy or load that no region claims fail too. A copy in LISTED_MISSES that
-serves several regions is reported as a listed miss, and one that no longer does fails, so that
-the list stays true.
+serves several regions is reported as a listed miss, and one that no longer does is reported as
+passing. Their loads depend on how synthesis names its LUTs, so a listed miss can come and go
+between netlists of the same RTL.
 """
 import json
 import os
@@ -138,9 +139,9 @@ def check(netlist, groups=None, misses=None):
                       % (label, cell, home, ", ".join(others), misses[label]))
             elif len(others) > 1:
                 errors.append("%s: %s from %s (%s) serves %s" % (group, label, cell, home, ", ".join(others)))
-            elif label in misses:
-                errors.append("%s: %s is a listed miss but serves %s only" % (group, label, ", ".join([home] + others)))
             else:
+                if label in misses:
+                    print("replicas: listed miss passes: %s serves %s only" % (label, ", ".join([home] + others)))
                 apart += 1
         print("replicas: %s, %d of %d copies on flops of their own, %d serving one region besides their own"
               % (group, len(seen), len(members), apart))

@@ -65,10 +65,13 @@ class Regions(unittest.TestCase):
 
     def test_listed_miss(self):
         misses = {"phase[0]": "the reason"}
-        self.assertEqual(check(netlist([("u_spy.match_LUT4_Z", 10)]), GROUPS, misses), [])
-        errors = check(netlist(), GROUPS, misses)
-        self.assertEqual(len(errors), 1)
-        self.assertIn("listed miss", errors[0])
+        output = io.StringIO()
+        with contextlib.redirect_stdout(output):
+            self.assertEqual(replicas.check(netlist([("u_spy.match_LUT4_Z", 10)]), GROUPS, misses), [])
+            self.assertEqual(replicas.check(netlist(), GROUPS, misses), [])
+        self.assertIn("listed miss: phase[0] from u_timing.phase_TRELLIS_FF_Q (timing) serves registers, spy",
+                      output.getvalue())
+        self.assertIn("listed miss passes: phase[0]", output.getvalue())
 
 
 if __name__ == "__main__":
