@@ -3,12 +3,14 @@
 
 usage: flow/replicas.py NETLIST.json
 
-The top level copies the trigger reset once per unit and the last power-on stage of clk_sys once
-for the clk_sys registers and once for the readout, and the strobes of matching (in and out) and
-of the link read point have a flop per consumer unit. Each link receiver keeps copies of its write
-strobe, lock flag and CRC result for its alignment buffer or its lanes. The timing unit gives the
-tick phase, its strobes and timing_valid a copy per region of loads, and the weight bank gives
-each engine a copy of the active bank.
+The top level copies the trigger reset once per unit, and the timing unit, the output link, the
+readout, the spy and the timing unit's copies at each link take last stages of the trigger reset's
+synchronizer of their own. The last power-on stage of clk_sys is copied for the clk_sys registers
+and for the readout, and the strobes of matching (in and out) and of the link read point have a
+flop per consumer unit. Each link
+receiver keeps copies of its write strobe, lock flag and CRC result for its alignment buffer or its
+lanes. The timing unit gives the tick phase, its strobes and timing_valid a copy per region of
+loads, and the weight bank gives each engine a copy of the active bank.
 
 Yosys merges flops with equal inputs unless the process that makes them is kept, and it then
 drives every copy's name from the one flop that is left. This reads the synthesized netlist and
@@ -34,6 +36,9 @@ GROUPS = {
     "trigger reset per unit": [("rst_link", k) for k in range(4)]
     + [("rst_engine", k) for k in range(4)]
     + [("rst_match", 0), ("rst_sort", 0), ("rst_trace", 0)],
+    "trigger reset synchronizer stage per unit": [
+        ("rst_sys_" + unit, 0) for unit in ("timing", "out_link", "readout", "spy")]
+    + [("rst_sys_link", k) for k in range(4)],
     "clk_sys power-on per unit": [("power_sys_registers", 0), ("power_sys_readout", 0)],
     "match output strobe per engine and sort": [("match_strobe_unit", k) for k in range(5)],
     "link read strobe per link": [("read_strobe_link", k) for k in range(4)],

@@ -5,6 +5,7 @@ module ofu_timing #(
 ) (
   input  logic        clk_sys,
   input  logic        rst_sys,
+  input  logic [3:0]  rst_sys_link,      // equal to rst_sys, for the copies at each link receiver
   input  logic        bc_reset_pin,
   input  logic        ev_reset_pin,
   input  logic        l1_accept_pin,
@@ -104,6 +105,12 @@ module ofu_timing #(
 
   assign load_zero = sample_tick && bc_reset_sampled;
 
+  function automatic logic [1:0] step_phase(input logic [1:0] current, input logic load);
+    if (load)                 return 2'd0;
+    else if (current == 2'd2) return 2'd0;
+    else                      return current + 1'b1;
+  endfunction
+
   always_comb begin
     if (phase == 2'd2) begin
       counted_phase = 2'd0;
@@ -112,7 +119,7 @@ module ofu_timing #(
       counted_phase = phase + 1'b1;
       counted_bunch = bunch;
     end
-    next_phase = load_zero ? 2'd0 : counted_phase;
+    next_phase = step_phase(phase, load_zero);
     next_bunch = load_zero ? '0 : counted_bunch;
   end
 
@@ -158,7 +165,7 @@ module ofu_timing #(
     end
   end
 
-  // The read strobe's next value, shared by read_strobe and its copies.
+  // READ POINT
   logic read_strobe_next;
 
   assign read_strobe_next = (timing_valid || load_zero) && next_phase == 2'd0;
@@ -166,12 +173,30 @@ module ofu_timing #(
   // One flop per link receiver, equal to read_strobe on every edge, so that no strobe net spans
   // the die. Each is a scalar in a kept process, because Yosys merges equal flops otherwise
   // (flow/replicas.py checks the netlist). The read bunch has a copy per link in the same way.
+  // Each link also counts its own copies of the phase and of timing_valid, from their own values
+  // and load_zero, so that the next-value logic of its copies reads no flop that other regions
+  // load.
+  logic [3:0] read_load_link;   // next_phase is 0, per link
+
   for (genvar k = 0; k < 4; k++) begin : g_read_strobe
-    logic copy;
+    logic       copy;
+    logic [1:0] phase_copy;
+    logic       valid_copy;
+    logic [1:0] next_phase_copy;
+
+    assign next_phase_copy   = step_phase(phase_copy, load_zero);
+    assign read_load_link[k] = next_phase_copy == 2'd0;
 
     (* keep *) always_ff @(posedge clk_sys) begin
-      if (rst_sys) copy <= 1'b0;
-      else         copy <= read_strobe_next;
+      if (rst_sys_link[k]) begin
+        copy       <= 1'b0;
+        phase_copy <= '0;
+        valid_copy <= 1'b0;
+      end else begin
+        copy       <= (valid_copy || load_zero) && read_load_link[k];
+        phase_copy <= next_phase_copy;
+        valid_copy <= valid_copy || load_zero;
+      end
     end
 
     assign read_strobe_link[k] = copy;
@@ -188,8 +213,8 @@ module ofu_timing #(
       logic copy;
 
       (* keep *) always_ff @(posedge clk_sys) begin
-        if (rst_sys)                 copy <= 1'b0;
-        else if (next_phase == 2'd0) copy <= next_read_bunch[b];
+        if (rst_sys_link[k])        copy <= 1'b0;
+        else if (read_load_link[k]) copy <= next_read_bunch[b];
       end
 
       assign read_bunch_link[k][b] = copy;

@@ -143,19 +143,28 @@ module ofu_top
     .phase_correction_count (phase_correction_count)
   );
 
-  logic rst_sys;
-  logic rst_measure;
+  logic       rst_sys;
+  logic       rst_sys_timing;
+  logic [3:0] rst_sys_link;     // for the timing unit's copies at each link receiver
+  logic       rst_sys_out_link;
+  logic       rst_sys_readout;
+  logic       rst_sys_spy;
+  logic       rst_measure;
 
-  ofu_reset_sync u_rst_sys_sync (
+  // The timing unit, its copies at the links, the output link, the readout and the spy take last
+  // stages of the synchronizer of their own, equal to rst_sys and asserted while clk_sys is
+  // stopped. They stay beside the synchronizer, whose stage-to-stage routes the crossing check
+  // bounds.
+  ofu_reset_sync #(.COPIES(9)) u_rst_sys_sync (
     .clk       (clk_sys),
     .reset_in  (trigger_reset),
-    .reset_out (rst_sys)
+    .reset_out ({rst_sys_spy, rst_sys_readout, rst_sys_out_link, rst_sys_link, rst_sys_timing, rst_sys})
   );
 
   // UNIT RESETS
   // One registered copy of the trigger reset per unit, kept apart so that synthesis cannot merge
   // them back into one flop whose net spans the die. Every copy is one tick behind rst_sys, so
-  // the units still leave reset together. The output link keeps rst_sys itself, because its
+  // the units still leave reset together. The output link keeps a synchronizer stage, because its
   // ODDRX2F reset must assert while clk_sys is stopped. Each copy is a scalar of its own in a
   // kept process: Yosys merges the flops of a kept variable alone, and the bits of one kept
   // vector, and then drives every copy from one flop (flow/replicas.py checks the netlist).
@@ -302,7 +311,8 @@ module ofu_top
     .READ_OFFSET (READ_OFFSET)
   ) u_timing (
     .clk_sys       (clk_sys),
-    .rst_sys       (rst_sys),
+    .rst_sys       (rst_sys_timing),
+    .rst_sys_link  (rst_sys_link),
     .bc_reset_pin  (bc_reset),
     .ev_reset_pin  (ev_reset),
     .l1_accept_pin (l1_accept),
@@ -545,13 +555,10 @@ module ofu_top
   always_ff @(posedge clk_sys) begin
     out_bunch <= (read_bunch >= 12'(PATH_CROSSINGS - 1)) ? read_bunch - 12'(PATH_CROSSINGS - 1)
                                                          : read_bunch + 12'(ORBIT - PATH_CROSSINGS + 1);
-    if (rst_sys) begin
-      out_timing_valid <= 1'b0;
-      path_valid       <= 1'b0;
-    end else begin
-      out_timing_valid <= timing_valid;
-      if (sort_strobe) path_valid <= 1'b1;
-    end
+    if (rst_sys_out_link) out_timing_valid <= 1'b0;
+    else                  out_timing_valid <= timing_valid;
+    if (rst_sys_timing)   path_valid <= 1'b0;
+    else if (sort_strobe) path_valid <= 1'b1;
   end
 
   logic         out_frame_strobe;
@@ -561,7 +568,7 @@ module ofu_top
   ofu_out_link #(.ORBIT(ORBIT)) u_out_link (
     .clk_edge     (clk_edge_left),
     .clk_sys      (clk_sys),
-    .rst_sys      (rst_sys),
+    .rst_sys      (rst_sys_out_link),
     .phase        (phase_out_link),
     .in_strobe    (sort_strobe),
     .muons        (sort_muons),
@@ -1026,7 +1033,7 @@ module ofu_top
   // READOUT
   ofu_readout #(.ORBIT(ORBIT)) u_readout (
     .clk_sys             (clk_sys),
-    .rst_sys             (rst_sys),
+    .rst_sys             (rst_sys_readout),
     .rst_power_sys       (power_sys_readout),
     .bunch               (bunch),
     .timing_valid        (timing_valid_readout),
@@ -1062,7 +1069,7 @@ module ofu_top
   // SPY AND PLAYBACK
   ofu_spy #(.ORBIT(ORBIT)) u_spy (
     .clk_sys             (clk_sys),
-    .rst_sys             (rst_sys),
+    .rst_sys             (rst_sys_spy),
     .bunch_zero          (bunch_zero_spy),
     .link_strobe         (frame_strobe[0]),
     .link_bunch          (link_bunch),

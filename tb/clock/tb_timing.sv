@@ -64,6 +64,7 @@ module tb_timing;
   ofu_timing #(.ORBIT (ORBIT), .READ_OFFSET (READ_OFFSET)) u_timing (
     .clk_sys       (clk_sys),
     .rst_sys       (rst_sys),
+    .rst_sys_link  ({4{rst_sys}}),
     .bc_reset_pin  (bc_reset_pin),
     .ev_reset_pin  (ev_reset_pin),
     .l1_accept_pin (l1_accept_pin),
