@@ -5,6 +5,7 @@ module ofu_timing #(
 ) (
   input  logic        clk_sys,
   input  logic        rst_sys,
+  input  logic [3:0]  rst_sys_link,      // equal to rst_sys, for the copies at each link receiver
   input  logic        bc_reset_pin,
   input  logic        ev_reset_pin,
   input  logic        l1_accept_pin,
@@ -12,15 +13,27 @@ module ofu_timing #(
   input  logic [1:0]  sample_select,     // sampling edge, 0 is the first after the crossing-clock edge
   output logic [1:0]  phase,
   output logic [1:0]  phase_out_link,    // copy of phase for the output link
+  output logic [1:0]  phase_registers,   // copy of phase for the clk_sys registers
+  output logic [1:0]  phase_trace,       // copy of phase for the trace capture
   output logic [11:0] bunch,
   output logic        bunch_zero,
+  output logic        bunch_zero_spy,
+  output logic        bunch_zero_trace,
   output logic        timing_valid,
+  output logic        timing_valid_host,
+  output logic        timing_valid_readout,
+  output logic        timing_valid_registers,
+  output logic        timing_valid_trace,
   output logic        read_strobe,
   output logic [3:0]  read_strobe_link,  // one copy of read_strobe per link receiver
   output logic [11:0] read_bunch,
   output logic [3:0][11:0] read_bunch_link,  // one copy of read_bunch per link receiver
   output logic        l1_accept,
+  output logic        l1_accept_registers,
+  output logic        l1_accept_trace,
   output logic        ev_reset,
+  output logic        ev_reset_registers,
+  output logic        ev_reset_trace,
   output logic        bc_reset,          // one tick per sampled bunch-counter reset
   output logic        orbit_error        // a bunch-counter reset away from bunch ORBIT-1
 );
@@ -60,14 +73,22 @@ module ofu_timing #(
     endcase
   end
 
-  always_ff @(posedge clk_sys) begin
-    if (rst_sys) begin
-      l1_accept <= 1'b0;
-      ev_reset  <= 1'b0;
-    end else begin
-      l1_accept <= sample_tick && l1_accept_sampled;
-      ev_reset  <= sample_tick && ev_reset_sampled;
-    end
+  // The accept and the event-counter reset have a flop for each region that loads them, equal on
+  // every edge. Every copy is a scalar in a kept process, because Yosys merges equal flops
+  // otherwise (flow/replicas.py checks the netlist).
+  logic accept_next;
+  logic event_reset_next;
+
+  assign accept_next      = !rst_sys && sample_tick && l1_accept_sampled;
+  assign event_reset_next = !rst_sys && sample_tick && ev_reset_sampled;
+
+  (* keep *) always_ff @(posedge clk_sys) begin
+    l1_accept           <= accept_next;
+    l1_accept_registers <= accept_next;
+    l1_accept_trace     <= accept_next;
+    ev_reset            <= event_reset_next;
+    ev_reset_registers  <= event_reset_next;
+    ev_reset_trace      <= event_reset_next;
   end
 
   // BUNCH COUNTER
@@ -79,12 +100,16 @@ module ofu_timing #(
   logic        load_zero;
   logic [1:0]  counted_phase;
   logic [11:0] counted_bunch;
-  logic [11:0] counted_read_bunch;
   logic [1:0]  next_phase;
   logic [11:0] next_bunch;
-  logic [11:0] next_read_bunch;
 
   assign load_zero = sample_tick && bc_reset_sampled;
+
+  function automatic logic [1:0] step_phase(input logic [1:0] current, input logic load);
+    if (load)                 return 2'd0;
+    else if (current == 2'd2) return 2'd0;
+    else                      return current + 1'b1;
+  endfunction
 
   always_comb begin
     if (phase == 2'd2) begin
@@ -94,12 +119,28 @@ module ofu_timing #(
       counted_phase = phase + 1'b1;
       counted_bunch = bunch;
     end
-    counted_read_bunch = (counted_bunch >= 12'(READ_OFFSET)) ? counted_bunch - 12'(READ_OFFSET)
-                                                            : counted_bunch + 12'(ORBIT - READ_OFFSET);
-    next_phase = load_zero ? 2'd0 : counted_phase;
+    next_phase = step_phase(phase, load_zero);
     next_bunch = load_zero ? '0 : counted_bunch;
-    next_read_bunch = load_zero ? LOAD_READ_BUNCH : counted_read_bunch;
   end
+
+  // READ BUNCH AHEAD
+  // The read bunch of the next counted load is computed from bunch a tick early, so that
+  // read_bunch and its copies at the links load from a flop through one LUT. A counted load comes
+  // only on a phase-2 tick, and bunch has then held its value since the tick before.
+  logic [11:0] stepped_bunch;
+  logic [11:0] counted_read_bunch;
+  logic [11:0] ahead_read_bunch;
+  logic [11:0] next_read_bunch;
+
+  always_comb begin
+    stepped_bunch = (bunch == 12'(ORBIT - 1)) ? '0 : bunch + 1'b1;
+    counted_read_bunch = (stepped_bunch >= 12'(READ_OFFSET)) ? stepped_bunch - 12'(READ_OFFSET)
+                                                            : stepped_bunch + 12'(ORBIT - READ_OFFSET);
+  end
+
+  always_ff @(posedge clk_sys) ahead_read_bunch <= counted_read_bunch;
+
+  assign next_read_bunch = load_zero ? LOAD_READ_BUNCH : ahead_read_bunch;
 
   // A load in step with the count comes on the last tick of bunch ORBIT-1. The first load
   // after a trigger reset has no count to be in step with, so it is never an error.
@@ -107,20 +148,24 @@ module ofu_timing #(
 
   assign out_of_step = !(phase == 2'd2 && bunch == 12'(ORBIT - 1));
 
-  // The output link's serializer sits at the pins of its bank, away from the other loads of the
-  // phase, so it has a copy of its own. Both are in a kept process, so that Yosys keeps them apart
+  // The output link's serializer, the clk_sys registers and the trace capture each have a copy of
+  // the phase, away from its other loads. All are in a kept process, so that Yosys keeps them apart
   // (flow/replicas.py checks the netlist).
   (* keep *) always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
-      phase          <= '0;
-      phase_out_link <= '0;
+      phase           <= '0;
+      phase_out_link  <= '0;
+      phase_registers <= '0;
+      phase_trace     <= '0;
     end else begin
-      phase          <= next_phase;
-      phase_out_link <= next_phase;
+      phase           <= next_phase;
+      phase_out_link  <= next_phase;
+      phase_registers <= next_phase;
+      phase_trace     <= next_phase;
     end
   end
 
-  // The read strobe's next value, shared by read_strobe and its copies.
+  // READ POINT
   logic read_strobe_next;
 
   assign read_strobe_next = (timing_valid || load_zero) && next_phase == 2'd0;
@@ -128,12 +173,30 @@ module ofu_timing #(
   // One flop per link receiver, equal to read_strobe on every edge, so that no strobe net spans
   // the die. Each is a scalar in a kept process, because Yosys merges equal flops otherwise
   // (flow/replicas.py checks the netlist). The read bunch has a copy per link in the same way.
+  // Each link also counts its own copies of the phase and of timing_valid, from their own values
+  // and load_zero, so that the next-value logic of its copies reads no flop that other regions
+  // load.
+  logic [3:0] read_load_link;   // next_phase is 0, per link
+
   for (genvar k = 0; k < 4; k++) begin : g_read_strobe
-    logic copy;
+    logic       copy;
+    logic [1:0] phase_copy;
+    logic       valid_copy;
+    logic [1:0] next_phase_copy;
+
+    assign next_phase_copy   = step_phase(phase_copy, load_zero);
+    assign read_load_link[k] = next_phase_copy == 2'd0;
 
     (* keep *) always_ff @(posedge clk_sys) begin
-      if (rst_sys) copy <= 1'b0;
-      else         copy <= read_strobe_next;
+      if (rst_sys_link[k]) begin
+        copy       <= 1'b0;
+        phase_copy <= '0;
+        valid_copy <= 1'b0;
+      end else begin
+        copy       <= (valid_copy || load_zero) && read_load_link[k];
+        phase_copy <= next_phase_copy;
+        valid_copy <= valid_copy || load_zero;
+      end
     end
 
     assign read_strobe_link[k] = copy;
@@ -150,8 +213,8 @@ module ofu_timing #(
       logic copy;
 
       (* keep *) always_ff @(posedge clk_sys) begin
-        if (rst_sys)                 copy <= 1'b0;
-        else if (next_phase == 2'd0) copy <= next_read_bunch[b];
+        if (rst_sys_link[k])        copy <= 1'b0;
+        else if (read_load_link[k]) copy <= next_read_bunch[b];
       end
 
       assign read_bunch_link[k][b] = copy;
@@ -160,19 +223,39 @@ module ofu_timing #(
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
-      bunch        <= '0;
-      bunch_zero   <= 1'b0;
-      timing_valid <= 1'b0;
-      read_strobe  <= 1'b0;
-      bc_reset     <= 1'b0;
-      orbit_error  <= 1'b0;
+      bunch       <= '0;
+      read_strobe <= 1'b0;
+      orbit_error <= 1'b0;
     end else begin
-      bunch        <= next_bunch;
-      bunch_zero   <= load_zero;
-      timing_valid <= timing_valid || load_zero;
-      read_strobe  <= read_strobe_next;
-      bc_reset     <= load_zero;
-      orbit_error  <= load_zero && timing_valid && out_of_step;
+      bunch       <= next_bunch;
+      read_strobe <= read_strobe_next;
+      orbit_error <= load_zero && timing_valid && out_of_step;
+    end
+  end
+
+  // REGION COPIES
+  // bunch_zero and bc_reset both serve the clk_sys registers (the weight bank and the counters).
+  (* keep *) always_ff @(posedge clk_sys) begin
+    if (rst_sys) begin
+      bunch_zero             <= 1'b0;
+      bunch_zero_spy         <= 1'b0;
+      bunch_zero_trace       <= 1'b0;
+      bc_reset               <= 1'b0;
+      timing_valid           <= 1'b0;
+      timing_valid_host      <= 1'b0;
+      timing_valid_readout   <= 1'b0;
+      timing_valid_registers <= 1'b0;
+      timing_valid_trace     <= 1'b0;
+    end else begin
+      bunch_zero             <= load_zero;
+      bunch_zero_spy         <= load_zero;
+      bunch_zero_trace       <= load_zero;
+      bc_reset               <= load_zero;
+      timing_valid           <= timing_valid || load_zero;
+      timing_valid_host      <= timing_valid || load_zero;
+      timing_valid_readout   <= timing_valid || load_zero;
+      timing_valid_registers <= timing_valid || load_zero;
+      timing_valid_trace     <= timing_valid || load_zero;
     end
   end
 
