@@ -12,7 +12,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --placer static --seed "$seed" \
   --pre-pack flow/carry/carry_ends.py \
   --pre-place flow/floorplan.py \
-  --pre-route flow/crossings/pairs.py \
+  --pre-route flow/repair.py \
   --post-route flow/crossings/dump.py \
   --report "$out/report_seed$seed.json" \
   --write "$out/placed_seed$seed.json" \

@@ -7,7 +7,7 @@ import re
 # flop. Before routing it is moved into the slice of the next flop, or the nearest legal site.
 SYNCHRONIZERS = ("sync_level.sv", "ofu_reset_sync.sv")
 RADIUS = 3     # tiles, beyond which a move is reported
-LIMIT = 16     # tiles, beyond which the hook fails
+LIMIT = 32     # tiles, beyond which the hook fails (the routed crossing check judges the hop)
 CLOCK_BUFFERS = ("DCCA", "DCSC", "TRELLIS_ECLKBUF", "ECLKBRIDGECS")
 
 
