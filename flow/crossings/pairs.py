@@ -1,5 +1,6 @@
 # usage: nextpnr-ecp5 ... --pre-route flow/crossings/pairs.py
 
+import os
 import re
 
 # The first flop of a synchronizer takes its input from another clock and drives a path with a
@@ -7,7 +8,7 @@ import re
 # flop. Before routing it is moved into the slice of the next flop, or the nearest legal site.
 SYNCHRONIZERS = ("sync_level.sv", "ofu_reset_sync.sv")
 RADIUS = 3     # tiles, beyond which a move is reported
-LIMIT = 32     # tiles, beyond which the hook fails (the routed crossing check judges the hop)
+LIMIT = int(os.environ.get("OFU_PAIRS_LIMIT", "32"))   # tiles, beyond which the hook fails
 CLOCK_BUFFERS = ("DCCA", "DCSC", "TRELLIS_ECLKBUF", "ECLKBRIDGECS")
 
 

@@ -1,4 +1,5 @@
 # usage: nextpnr-ecp5 ... --pre-route tests/cases/pairs/crowd.py (from the checkout root)
+import os
 import re
 
 # Every flop site within the hook's limit of the second flop of level bit 0 is taken by a filler
@@ -6,7 +7,9 @@ import re
 hook = "flow/crossings/pairs.py"
 with open(hook) as handle:
     hook_text = handle.read()
-RADIUS = int(re.search(r"^LIMIT = (\d+)", hook_text, re.M).group(1))
+# The hook's search limit is lowered for this case, so that a small design can fill it.
+RADIUS = 16
+os.environ["OFU_PAIRS_LIMIT"] = str(RADIUS)
 anchor = ctx.getBelLocation(ctx.cells["u_level_sync.stable_TRELLIS_FF_Q"].bel)
 
 

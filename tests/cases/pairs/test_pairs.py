@@ -14,7 +14,7 @@ SOURCES = ["rtl/common/sync_level.sv", "rtl/clock/ofu_reset_sync.sv", "tests/cas
 SYNCHRONIZERS = ("sync_level.sv", "ofu_reset_sync.sv")
 PAIR_BOUND_NS = 2.0
 PAIRS = 4     # two level bits and two steps of the reset chain
-FILL = 20000  # filler flops, more than the free sites within the hook's limit of one second flop
+FILL = 4000   # filler flops, more than the free sites within 16 tiles of one second flop
 
 
 def require(tool):
