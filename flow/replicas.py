@@ -8,9 +8,8 @@ readout, the spy and the timing unit's copies at each link take last stages of t
 synchronizer of their own. The last power-on stage of clk_sys is copied for the clk_sys registers
 and for the readout, and the strobes of matching (in and out) and of the link read point have a
 flop per consumer unit. Each link
-receiver keeps copies of its write strobe and lock flag for its alignment buffer and of its relock
-decision for its lock state, and the sort keeps copies of the select of its merger's second
-operand. The timing unit gives the tick phase, its strobes and timing_valid a copy per region of
+receiver keeps copies of its write strobe and lock flag for its alignment buffer, and the sort
+keeps copies of the select of its merger's second operand. The timing unit gives the tick phase, its strobes and timing_valid a copy per region of
 loads, and the weight bank gives each engine a copy of the active bank.
 
 Yosys merges flops with equal inputs unless the process that makes them is kept, and it then
@@ -61,8 +60,6 @@ for link in range(4):
     prefix = "g_link[%d].u_link_rx." % link
     GROUPS["link %d write strobe and its buffer copy" % link] = [(prefix + "write_now", 0), (prefix + "write_entry", 0)]
     GROUPS["link %d lock flag and its buffer copy" % link] = [(prefix + "locked", 0), (prefix + "buffer_open", 0)]
-    GROUPS["link %d relock decision and its lock-state copy" % link] = [(prefix + "error_relock", 0),
-                                                                    (prefix + "error_relock_state", 0)]
 GROUPS["sort merger select and its copies"] = [("u_sort.match_delay", 10)] + [    # match_delay[11]
     ("u_sort.second_key_select", k) for k in range(4)] + [("u_sort.second_record_select", k) for k in range(4)]
 

@@ -196,7 +196,6 @@ module ofu_link_rx
   logic        sync_fault;
   logic [11:0] tag_next;
   logic        error_relock;
-  logic        error_relock_state;   // copy of error_relock for the lock state
   logic        link_good;     // locked and running
 
   // Eye centre of one lane
@@ -271,7 +270,7 @@ module ofu_link_rx
 
   always_comb
     lock_next = !rst_sys && ((state == L_SYNC && frame_tick && waited_any && is_sync) ||
-                             (state == L_LOCKED && !(write_now && sync_fault) && !error_relock_state));
+                             (state == L_LOCKED && !(write_now && sync_fault) && !error_relock));
 
   (* keep *) always_ff @(posedge clk_sys) begin
     write_now <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
@@ -280,15 +279,17 @@ module ofu_link_rx
     locked <= lock_next;
   end
 
-  // The lock and running state is also kept as the registered flags locked and link_good, so the
-  // read checks and the mask do not decode the state. They are formed from the two ways into and
-  // out of L_LOCKED rather than from the whole next state, which keeps them off the longest paths.
+  // LINK GOOD
+  // Locked and running is the AND of two flops at the lanes, so the read checks and the mask do
+  // not decode the state. A flag registered from the lock terms made the placer pull the lock logic
+  // that it shares with the state toward the read side (runs N and O).
+  assign link_good = locked && running;
+
   always_ff @(posedge clk_sys) begin
     link_state_t state_next;
     logic        running_next;
     logic [2:0]  lane_index_next;
     logic        parallel_next;
-    logic        stay_locked;
 
     state_next = state;
     running_next = running;
@@ -496,7 +497,7 @@ module ofu_link_rx
             if (!is_sync) running_next = 1'b1;
             if (sync_fault) state_next = L_LOAD;
           end
-          if (error_relock_state) state_next = L_LOAD;
+          if (error_relock) state_next = L_LOAD;
         end
 
         default: state_next = L_LOAD;
@@ -508,8 +509,6 @@ module ofu_link_rx
 
     lane_index <= lane_index_next;
     parallel <= parallel_next;
-    stay_locked = state == L_LOCKED && !(write_now && sync_fault) && !error_relock;
-    link_good <= !rst_sys && stay_locked && (running || (write_now && !is_sync));
 
     // LANE COMMANDS
     // The lane commands leave the controller from flops and are formed a tick ahead. Checked
@@ -625,19 +624,14 @@ module ofu_link_rx
 
   // The relock decision is registered, so the threshold compare and the read checks do not reach
   // the lock state in the same tick. The link leaves the locked state one tick after the read.
-  // The lock state and lock_next take their own copy, placed with the state at the lanes, and
-  // error_relock serves link_good at the read side. With one flop the placer pulled the shared
-  // lock logic to the read side and back.
   logic relock_next;
 
   always_comb
     if (read_first) relock_next = error_now && zero_threshold;
     else relock_next = read_taken && link_good && (over_threshold || (error_now && at_threshold));
 
-  (* keep *) always_ff @(posedge clk_sys) begin
+  always_ff @(posedge clk_sys)
     error_relock <= !rst_sys && relock_next;
-    error_relock_state <= !rst_sys && relock_next;
-  end
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
