@@ -758,3 +758,24 @@ Placement-only runs (`--no-route`) of the release netlist of run N, to find a pl
 No logic cluster holds cells of two different regions in the strips arrangement with link boxes (a pre-place probe over every carry chain, distributed RAM and LUT with the one flip-flop it feeds found 0 of 13,423), so the stalls are not split clusters. The static placer's legalizer explains them (nextpnr 0.11.1, `common/place/placer_static.cc`, `legalise_placement_strict`): a cell searches a square around its analytic position whose side grows by one tile after ten times its radius in draws, and while that radius exceeds the rip-up radius it takes an occupied site even when a free one is in reach, sending the cell it displaces back to the queue. The rip-up radius starts at 2 and doubles only after as many placements as there are cells (53,966 here). In the placements of run N a link receiver's read-side logic lies 30 to 40 tiles from its box (link 0's at (50, 49) on seed 1 and (49, 56) on seed 2), so if the analytic positions are similar its cells displace each other for several doublings before they settle. Only the 40-by-40 link boxes of run M, which contain most of the analytic positions, legalized (92e80d0). So no placer of nextpnr 0.11.1 places this netlist with the link receivers held near their banks, and the clock work goes on in the RTL: registered copies per region and fixes of the paths that the routed reports name.
 
 A two-pass placement was tried as well (`flow/seeded.py`, a pre-place script for `--placer sa`): every cell goes back to its site of a first placement (here the routed seed 1 of run N), the cells of the four link receivers are freed and constrained to boxes at their banks, and the cells that the first placement put inside a box are freed and kept out of the boxes, each taking the nearest free site when it is not part of a chain or a distributed RAM. The annealer then places only the freed cells. The boxes hold 2,708 to 2,720 cells each, but 14,029 other cells lay inside them, mostly engine carry chains, and the 9,383 of those that could not be settled beside their old sites were scattered by the annealer's random start. Its wirelength was 6.6 million after 35 iterations, against 685,764 for the whole first placement, and it was ended. A first version that freed all displaced cells to the annealer reached 6.5 million and then stopped in `Legalising relative constraints` on a chain of link receiver 2 (`failed to place chain starting at cell 'g_link[2].u_link_rx.lanes[6].lane.aligned_history_TRELLIS_FF_Q_3'`). The script stays for a placement whose boxes are clear of other units; it is not part of the flow.
+
+## Run O, commit 9130b61: the link receiver and sort path changes
+
+`make release` on a clean clone of 9130b61, which adds to 15e0b35 the kept copy of the relock decision for each link receiver's lock state, one CRC flop at the lanes and eight kept copies of the sort merger's select (each proved equal to the RTL before it by `flow/equiv/check.sh`). Same arrangement as run N.
+
+| Seed | Wirelength after annealing | Routing | clk_sys | clk_host | clk_rx | Failing endpoints, clk_sys and clk_host |
+|---|---|---|---|---|---|---|
+| 1 | 669,654 | 3,449 s | 91.77 MHz | 139.30 MHz | 173.43 MHz | 68 and 0 |
+| 2 | 654,115 | 2,845 s | 89.17 MHz | 123.53 MHz | 192.98 MHz | 32 and 11 |
+| 3 | 699,201 | ended with 53,385 arcs left after 4,298 s | | | | |
+| 4 | 686,894 | stopped in the synchronizer pairs hook | | | | |
+
+The merge and sort endpoints are gone from the endpoint reports of both routed seeds, and the timing unit's read bunch copies still fail on seed 1 (16 endpoints, -0.32 ns). The link receivers' lock state is still the worst path on both seeds (-2.56 and -2.88 ns). The copy of the relock decision did reach the state alone, but the flag `link_good`, registered in the same process from the lock terms and read only at the read side, shares its LUTs with the state's enable, and the placer put those shared LUTs between the lanes and the read side:
+
+```
+Info:    routing  2.84  4.95 Net g_link[0].u_link_rx.error_relock_LUT4_A_D_LUT4_Z_D_LUT4_Z_C[1] (6,81) -> (43,61)
+Info:    routing  2.97  10.14 Net g_link[0].u_link_rx.error_relock_state_LUT4_C_Z[2] (51,61) -> (9,83)
+Info:      setup  0.00  10.90 Source g_link[0].u_link_rx.state_TRELLIS_FF_Q_3.CE
+```
+
+38158f8 therefore forms `link_good` as the AND of the lock flag and the running flag, both flops at the lanes, which equals the registered flag on every tick (proved against 661fc9d; a planted `link_good = locked` fails the proof), and drops the relock copy. Seed 4 stopped before routing, because the pairs hook found no legal flop site within its 16-tile limit of an RGMII receive synchronizer's second flop at the top right corner (`no legal flop site for u_eth_link.u_rx_fifo.u_release_crossing.u_sync.meta_TRELLIS_FF_Q_11`; of the 1,768 flop sites within reach, 1,357 were taken and 411 were of another control set). The hook now searches 32 tiles before it fails, and the routed crossing check judges the hop. The crossing check passes on both routed seeds.
