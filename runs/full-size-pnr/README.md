@@ -779,3 +779,22 @@ Info:      setup  0.00  10.90 Source g_link[0].u_link_rx.state_TRELLIS_FF_Q_3.CE
 ```
 
 38158f8 therefore forms `link_good` as the AND of the lock flag and the running flag, both flops at the lanes, which equals the registered flag on every tick (proved against 661fc9d; a planted `link_good = locked` fails the proof), and drops the relock copy. Seed 4 stopped before routing, because the pairs hook found no legal flop site within its 16-tile limit of an RGMII receive synchronizer's second flop at the top right corner (`no legal flop site for u_eth_link.u_rx_fifo.u_release_crossing.u_sync.meta_TRELLIS_FF_Q_11`; of the 1,768 flop sites within reach, 1,357 were taken and 411 were of another control set). The hook now searches 32 tiles before it fails, and the routed crossing check judges the hop. The crossing check passes on both routed seeds.
+
+## Stranded cells and the pre-route repair
+
+The routed placements show cells that the legalizer left far from every cell they connect to: on seed 2 of run N the network layer's `reply_started` flop sits at (49, 26) with its five neighbours around (108, 11), and the trace capture's `at_limit` flop at (111, 37) with its logic at (83, 12). Both start the worst paths of their clocks on that seed. A scan of seed 2 (every LUT and flip-flop, neighbours through nets of at most 24 cells) finds 514 cells whose nearest neighbour is 20 or more tiles away and 2,202 at 10 or more. The static placer's final refinement moves cells by a few tiles only, so it does not bring them back.
+
+`flow/repair.py` runs before routing, ahead of the synchronizer pairs hook. A free LUT or flip-flop whose nearest neighbour is 10 or more tiles away moves to the nearest legal site of its neighbours' median, together with the flip-flop it feeds in its slice, and the move is kept only if it shortens both the distance to the nearest neighbour and the sum over all neighbours. Engine and timing-box cells, carry chains, distributed RAMs and synchronizer flops stay.
+
+A study route of run N's seed 1 placement with an earlier form of the repair (which kept every legal move) moved 1,137 cells. nextpnr loses the PLL-derived clock constraints when it reads a placed netlist (`--no-pack --no-place`), so this route was timed against its 12 MHz default and is not a release figure. Its endpoint report against the real periods:
+
+| | Run N seed 1 | Same placement, repaired |
+|---|---|---|
+| clk_sys failing endpoints | 65 | 36 |
+| timing unit | 25, worst -0.46 ns | 0 |
+| merge and sort | 20, -0.39 ns | 14, -0.42 ns |
+| link receivers 0, 1, 3 | 11, 5 and 4, worst -2.37 ns | 12, 6 and 4, worst -2.62 ns |
+| clk_host | 0 failing, 0.80 ns to spare | 0 failing, 0.96 ns to spare |
+| clk_sys, nextpnr | 93.44 MHz | 91.32 MHz (router timed at 12 MHz) |
+
+The repair is part of `flow/pnr.sh` from 7367aec on.
