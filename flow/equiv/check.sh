@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: flow/equiv/check.sh link_rx|sort REVISION
+# usage: flow/equiv/check.sh link_rx|sort|host_net REVISION
 set -eu
 
-unit=${1:?usage: flow/equiv/check.sh link_rx|sort REVISION}
-revision=${2:?usage: flow/equiv/check.sh link_rx|sort REVISION}
+unit=${1:?usage: flow/equiv/check.sh link_rx|sort|host_net REVISION}
+revision=${2:?usage: flow/equiv/check.sh link_rx|sort|host_net REVISION}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/equiv/$unit
 mkdir -p "$out"
@@ -19,25 +19,34 @@ case $unit in
     changed=rtl/sort/ofu_sort.sv
     sources="rtl/common/ofu_pkg.sv rtl/sort/sort_item_pkg.sv rtl/sort/sort_exchange.sv rtl/sort/sorter4.sv
              rtl/sort/merger.sv rtl/sort/pt_table.sv" ;;
+  host_net)
+    top=ofu_host_net
+    changed="rtl/host/ofu_net_transmit.sv rtl/host/ofu_readout_sender.sv rtl/host/ofu_host_net.sv"
+    sources="rtl/host/ofu_net_receive.sv" ;;
   *)
     echo "check.sh: unknown unit $unit" >&2
     exit 2 ;;
 esac
 
-git show "$revision:$changed" > "$out/gold.sv"
+mkdir -p "$out/gold"
+gold=""
+for file in $changed; do
+  git show "$revision:$file" > "$out/gold/$(basename "$file")"
+  gold="$gold $out/gold/$(basename "$file")"
+done
 
 # The other sources are taken from the checkout for both sides. The lane I/O cells are the
 # fabric stand-ins of the out-of-context run, so that both sides are plain logic.
 # Copies of a flop that are kept apart for placement are merged on both sides before the
 # comparison, as Yosys merges them without the keep attribute.
 cat > "$out/check.ys" <<EOF_CHECK
-read_slang $(echo $sources) $out/gold.sv --top $top
+read_slang $(echo $sources $gold) --top $top
 hierarchy -top $top
 proc
 flatten
 rename $top gold
 design -stash gold
-read_slang $(echo $sources) $changed --top $top
+read_slang $(echo $sources $changed) --top $top
 hierarchy -top $top
 proc
 flatten

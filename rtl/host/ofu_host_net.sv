@@ -72,7 +72,7 @@ module ofu_host_net (
   logic [31:0]  echo_identifier_sequence;
   logic [15:0]  echo_checksum;
   logic [10:0]  echo_data_length;
-  logic         packet_ready, packet_accept, word_take;
+  logic         packet_ready, readout_open, word_take;
   logic [6:0]   packet_words;
   logic [10:0]  packet_bytes;
   logic         framer_idle;
@@ -139,6 +139,7 @@ module ofu_host_net (
     .echo_read_data           (request_read_data),
     .local_done               (local_done),
     .packet_ready             (packet_ready),
+    .readout_open             (readout_open),
     .packet_words             (packet_words),
     .packet_bytes             (packet_bytes),
     .packet_counter           (packet_counter),
@@ -146,7 +147,6 @@ module ofu_host_net (
     .destination_ip           (destination_ip),
     .destination_port         (destination_port),
     .source_port              (source_port),
-    .packet_accept            (packet_accept),
     .word_take                (word_take),
     .event_word               (event_word),
     .framer_idle              (framer_idle),
@@ -170,7 +170,7 @@ module ofu_host_net (
     .packet_ready        (packet_ready),
     .packet_words        (packet_words),
     .packet_bytes        (packet_bytes),
-    .packet_accept       (packet_accept),
+    .readout_open        (readout_open),
     .word_take           (word_take),
     .sender_busy         (sender_busy),
     .packet_counter      (packet_counter),

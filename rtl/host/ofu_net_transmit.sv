@@ -36,6 +36,8 @@ module ofu_net_transmit (
 
   // READOUT PACKETS
   input  logic          packet_ready,
+  (* keep *)
+  output logic          readout_open,       // a ready packet is accepted on this cycle
   input  logic [6:0]    packet_words,
   input  logic [10:0]   packet_bytes,       // record bytes, 18 per word
   input  logic [31:0]   packet_counter,
@@ -43,7 +45,6 @@ module ofu_net_transmit (
   input  logic [31:0]   destination_ip,
   input  logic [15:0]   destination_port,
   input  logic [15:0]   source_port,
-  output logic          packet_accept,
   output logic          word_take = 1'b0,
   input  logic [143:0]  event_word,
 
@@ -73,26 +74,40 @@ module ofu_net_transmit (
   } state_t;
 
   state_t state = IDLE;
+  state_t state_next;
+  logic   idle = 1'b1;            // state == IDLE
   kind_t  kind;
-  kind_t  chosen;
-  logic   start;
   logic   reply_started = 1'b0;   // held until the transport drops reply_valid
   logic   emit;
   logic   rotate;
   logic   frame_taken;
 
   // SOURCE CHOICE
-  // A register reply goes first, then the local replies, and a readout packet last.
+  // A register reply goes first, then the local replies, and a readout packet last. The
+  // choice, request_waiting and start are kept nets, so that start is formed in two LUT levels
+  // from flops and is not merged into the logic of its loads.
+  (* keep *) kind_t chosen;
+  (* keep *) logic  request_waiting;   // a reply or a local reply
+  (* keep *) logic  start;
+
   always_comb begin
-    start  = state == IDLE;
-    chosen = READOUT;
     if (reply_valid && !reply_started) chosen = REPLY;
     else if (arp_pending)              chosen = ARP;
     else if (echo_pending)             chosen = ECHO;
-    else if (!packet_ready || host_reset_pending) start = 1'b0;
+    else                               chosen = READOUT;
   end
 
-  assign packet_accept = start && chosen == READOUT;
+  assign request_waiting = (reply_valid && !reply_started) || arp_pending || echo_pending;
+  assign start           = idle && (request_waiting || (packet_ready && !host_reset_pending));
+
+  // The readout sender forms its accept away from the framer, from readout_open and its own
+  // flops. readout_open is taken from kept copies of the idle flag and of reply_started, which
+  // the placer can put beside the sender.
+  logic idle_accept          = 1'b1;
+  logic reply_started_accept = 1'b0;
+
+  assign readout_open = idle_accept && !(reply_valid && !reply_started_accept) && !arp_pending &&
+                        !echo_pending;
 
   // HEADER BYTE TABLE
   // For every kind and header byte the table gives the field that supplies the byte, as a
@@ -197,42 +212,46 @@ module ofu_net_transmit (
   logic [31:0] trailer;                // echo identifier and sequence, or the packet counter
   logic [6:0]  readout_words;
 
+  // The load is under idle and the rotation under its complement, so start enables the
+  // registers but does not select their next value.
   always_ff @(posedge clk_host) begin
-    if (start) begin
-      kind      <= chosen;
-      frame_mac <= unit_mac;
-      frame_ip  <= unit_ip;
-      case (chosen)
-        REPLY: begin
-          peer_mac      <= reply_mac;
-          peer_ip       <= reply_ip;
-          local_port    <= REQUEST_PORT;
-          peer_port     <= reply_port;
-          payload_bytes <= {reply_words, 2'b00};
-        end
-        ARP: begin
-          peer_mac      <= local_peer_mac;
-          peer_ip       <= local_peer_ip;
-          payload_bytes <= '0;
-        end
-        ECHO: begin
-          peer_mac      <= local_peer_mac;
-          peer_ip       <= local_peer_ip;
-          local_port    <= 16'h0000;
-          peer_port     <= echo_checksum;
-          payload_bytes <= echo_data_length;
-          trailer       <= echo_identifier_sequence;
-        end
-        READOUT: begin
-          peer_mac      <= destination_mac;
-          peer_ip       <= destination_ip;
-          local_port    <= source_port;
-          peer_port     <= destination_port;
-          payload_bytes <= packet_bytes;
-          trailer       <= packet_counter;
-          readout_words <= packet_words;
-        end
-      endcase
+    if (idle) begin
+      if (start) begin
+        kind      <= chosen;
+        frame_mac <= unit_mac;
+        frame_ip  <= unit_ip;
+        case (chosen)
+          REPLY: begin
+            peer_mac      <= reply_mac;
+            peer_ip       <= reply_ip;
+            local_port    <= REQUEST_PORT;
+            peer_port     <= reply_port;
+            payload_bytes <= {reply_words, 2'b00};
+          end
+          ARP: begin
+            peer_mac      <= local_peer_mac;
+            peer_ip       <= local_peer_ip;
+            payload_bytes <= '0;
+          end
+          ECHO: begin
+            peer_mac      <= local_peer_mac;
+            peer_ip       <= local_peer_ip;
+            local_port    <= 16'h0000;
+            peer_port     <= echo_checksum;
+            payload_bytes <= echo_data_length;
+            trailer       <= echo_identifier_sequence;
+          end
+          READOUT: begin
+            peer_mac      <= destination_mac;
+            peer_ip       <= destination_ip;
+            local_port    <= source_port;
+            peer_port     <= destination_port;
+            payload_bytes <= packet_bytes;
+            trailer       <= packet_counter;
+            readout_words <= packet_words;
+          end
+        endcase
+      end
     end else if (rotate) begin
       if (select[PEER_MAC])   peer_mac   <= {peer_mac[39:0], peer_mac[47:40]};
       if (select[FRAME_MAC])  frame_mac  <= {frame_mac[39:0], frame_mac[47:40]};
@@ -453,50 +472,62 @@ module ofu_net_transmit (
 
   // STATE
   assign local_done  = state == DRAIN && frame_taken && (kind == ARP || kind == ECHO);
-  assign framer_idle = state == IDLE;
+  assign framer_idle = idle;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE:
+        if (start) state_next = PREPARE;
+      PREPARE:
+        if (prepare_count == 3'(PREPARE_CYCLES - 1)) state_next = SEND;
+      SEND:
+        if (emit && final_byte) state_next = DRAIN;
+
+      // The reply counts as sent once the MAC has also sent its FCS and gap.
+      DRAIN:
+        if (frame_taken && kind == REPLY) state_next = SETTLE;
+        else if (frame_taken)             state_next = IDLE;
+      SETTLE:
+        if (tx_idle) state_next = IDLE;
+      default:
+        state_next = IDLE;
+    endcase
+    if (rst_host) state_next = IDLE;
+  end
 
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
-      state         <= IDLE;
-      reply_started <= 1'b0;
-      reply_sent    <= 1'b0;
-      tx_frame      <= 1'b0;
-      arp_reply     <= 1'b0;
-      icmp_reply    <= 1'b0;
-    end else begin
       reply_sent <= 1'b0;
+      tx_frame   <= 1'b0;
+      arp_reply  <= 1'b0;
+      icmp_reply <= 1'b0;
+    end else begin
+      reply_sent <= state == SETTLE && tx_idle;
       tx_frame   <= state == DRAIN && frame_taken;
       arp_reply  <= state == DRAIN && frame_taken && kind == ARP;
       icmp_reply <= state == DRAIN && frame_taken && kind == ECHO;
-
-      if (!reply_valid)                    reply_started <= 1'b0;
-      else if (start && chosen == REPLY)   reply_started <= 1'b1;
-
-      case (state)
-        IDLE: begin
-          prepare_count <= '0;
-          if (start) state <= PREPARE;
-        end
-        PREPARE: begin
-          prepare_count <= prepare_count + 3'd1;
-          if (prepare_count == 3'(PREPARE_CYCLES - 1)) state <= SEND;
-        end
-        SEND:
-          if (emit && final_byte) state <= DRAIN;
-
-        // The reply counts as sent once the MAC has also sent its FCS and gap.
-        DRAIN:
-          if (frame_taken && kind == REPLY) state <= SETTLE;
-          else if (frame_taken)             state <= IDLE;
-        SETTLE:
-          if (tx_idle) begin
-            reply_sent <= 1'b1;
-            state      <= IDLE;
-          end
-        default:
-          state <= IDLE;
-      endcase
     end
+
+    if (!rst_host && state == IDLE)         prepare_count <= '0;
+    else if (!rst_host && state == PREPARE) prepare_count <= prepare_count + 3'd1;
+  end
+
+  // Idle flag, reply_started and their copies for the accept
+  logic reply_started_next;
+
+  always_comb begin
+    reply_started_next = reply_started;
+    if (rst_host || !reply_valid)      reply_started_next = 1'b0;
+    else if (start && chosen == REPLY) reply_started_next = 1'b1;
+  end
+
+  (* keep *) always_ff @(posedge clk_host) begin
+    state                <= state_next;
+    idle                 <= state_next == IDLE;
+    idle_accept          <= state_next == IDLE;
+    reply_started        <= reply_started_next;
+    reply_started_accept <= reply_started_next;
   end
 
 endmodule

@@ -14,10 +14,11 @@ module ofu_readout_sender (
   output logic          event_release = 1'b0,
 
   // FRAMER
+  (* keep *)
   output logic          packet_ready,
   output logic [6:0]    packet_words,
   output logic [10:0]   packet_bytes,
-  input  logic          packet_accept,
+  input  logic          readout_open,
   input  logic          word_take,
 
   // STATUS
@@ -75,8 +76,45 @@ module ofu_readout_sender (
   // disabled. At a re-enable it is given up and prepared again from its first record.
   logic packet_offered = 1'b0;
   logic enable_dropped = 1'b0;   // sender_enable low since this packet's scan began
+  logic give_up;
 
-  assign packet_ready = packet_offered && !(enable_dropped && sender_enable);
+  assign give_up = host_reset_pending || (enable_dropped && sender_enable);
+
+  // The accept is a kept net over readout_open, the offer and the READY decode, so that it is
+  // not merged into the logic of its loads.
+  (* keep *) logic offer_open;
+  (* keep *) logic in_ready;
+  (* keep *) logic packet_take;       // the framer accepts the offered packet
+
+  assign offer_open  = packet_offered && !(enable_dropped && sender_enable);
+  assign in_ready    = state == READY;
+  assign packet_take = in_ready && readout_open && offer_open && !host_reset_pending;
+
+  // The framer starts a frame on packet_ready, so the offer has kept copies beside the framer.
+  logic packet_offered_framer = 1'b0;
+  logic enable_dropped_framer = 1'b0;
+  logic packet_offered_next;
+  logic enable_dropped_next;
+
+  assign packet_ready = packet_offered_framer && !(enable_dropped_framer && sender_enable);
+
+  always_comb begin
+    enable_dropped_next = enable_dropped;
+    if (rst_host || state == IDLE || state == SEND || state == SETTLE) enable_dropped_next = 1'b0;
+    else if (!sender_enable)                                           enable_dropped_next = 1'b1;
+
+    packet_offered_next = packet_offered;
+    if (rst_host)                                  packet_offered_next = 1'b0;
+    else if (state == SIZE)                        packet_offered_next = packet_words != 7'd0;
+    else if (packet_take || (in_ready && give_up)) packet_offered_next = 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge clk_host) begin
+    packet_offered        <= packet_offered_next;
+    enable_dropped        <= enable_dropped_next;
+    packet_offered_framer <= packet_offered_next;
+    enable_dropped_framer <= enable_dropped_next;
+  end
 
   // SEND
   logic [6:0] words_left;
@@ -85,15 +123,13 @@ module ofu_readout_sender (
 
   always_ff @(posedge clk_host) begin
     if (rst_power) packet_counter <= '0;
-    else if (!rst_host && state == READY && packet_accept) packet_counter <= packet_counter + 32'd1;
+    else if (!rst_host && packet_take) packet_counter <= packet_counter + 32'd1;
   end
 
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
       state          <= IDLE;
       event_release  <= 1'b0;
-      packet_offered <= 1'b0;
-      enable_dropped <= 1'b0;
       sender_busy    <= 1'b0;
       packet_sent    <= 1'b0;
       record_sent    <= 1'b0;
@@ -101,9 +137,6 @@ module ofu_readout_sender (
       event_release <= 1'b0;
       packet_sent   <= 1'b0;
       record_sent   <= 1'b0;
-
-      if (state == IDLE || state == SEND || state == SETTLE) enable_dropped <= 1'b0;
-      else if (!sender_enable)                                 enable_dropped <= 1'b1;
 
       case (state)
         IDLE:
@@ -140,7 +173,6 @@ module ofu_readout_sender (
         SIZE: begin
           event_read_address <= first_address;
           packet_bytes       <= {packet_words, 4'd0} + {3'd0, packet_words, 1'b0};
-          packet_offered     <= packet_words != 7'd0;
           sender_busy        <= packet_words != 7'd0;
           if (packet_words != 7'd0) state <= READY;
           else                      state <= IDLE;
@@ -150,15 +182,13 @@ module ofu_readout_sender (
         // reset never waits for it, and when the sender is enabled again after a clear. Its
         // records stay in the FIFO.
         READY:
-          if (packet_accept) begin
-            packet_offered <= 1'b0;
-            words_left     <= packet_words;
-            record_left    <= '0;
-            state          <= SEND;
-          end else if (host_reset_pending || (enable_dropped && sender_enable)) begin
-            packet_offered <= 1'b0;
-            sender_busy    <= 1'b0;
-            state          <= IDLE;
+          if (packet_take) begin
+            words_left  <= packet_words;
+            record_left <= '0;
+            state       <= SEND;
+          end else if (give_up) begin
+            sender_busy <= 1'b0;
+            state       <= IDLE;
           end
 
         SEND:
