@@ -40,6 +40,14 @@ for link in range(4):
                                                                     (prefix + "error_relock_state", 0)]
 GROUPS["sort merger select and its copies"] = [("u_sort.match_delay", 10)] + [    # match_delay[11]
     ("u_sort.second_key_select", k) for k in range(4)] + [("u_sort.second_record_select", k) for k in range(4)]
+GROUPS["network layer idle flag and its accept copy"] = [("u_host_net.u_transmit.idle", 0),
+                                                        ("u_host_net.u_transmit.idle_accept", 0)]
+GROUPS["network layer reply_started and its accept copy"] = [("u_host_net.u_transmit.reply_started", 0),
+                                                            ("u_host_net.u_transmit.reply_started_accept", 0)]
+GROUPS["readout sender offer and its framer copy"] = [("u_host_net.u_sender.packet_offered", 0),
+                                                     ("u_host_net.u_sender.packet_offered_framer", 0)]
+GROUPS["readout sender enable drop and its framer copy"] = [("u_host_net.u_sender.enable_dropped", 0),
+                                                           ("u_host_net.u_sender.enable_dropped_framer", 0)]
 
 FLOP_TYPES = {"TRELLIS_FF"}
 
