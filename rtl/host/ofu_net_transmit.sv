@@ -474,26 +474,36 @@ module ofu_net_transmit (
   assign local_done  = state == DRAIN && frame_taken && (kind == ARP || kind == ECHO);
   assign framer_idle = idle;
 
+  // The next state of a busy framer is a kept net that does not depend on start, so start
+  // reaches the state and idle flops through one LUT.
+  (* keep *) state_t busy_next;
+  (* keep *) logic   busy_ends;   // busy_next == IDLE
+
   always_comb begin
-    state_next = state;
+    busy_next = state;
     case (state)
-      IDLE:
-        if (start) state_next = PREPARE;
       PREPARE:
-        if (prepare_count == 3'(PREPARE_CYCLES - 1)) state_next = SEND;
+        if (prepare_count == 3'(PREPARE_CYCLES - 1)) busy_next = SEND;
       SEND:
-        if (emit && final_byte) state_next = DRAIN;
+        if (emit && final_byte) busy_next = DRAIN;
 
       // The reply counts as sent once the MAC has also sent its FCS and gap.
       DRAIN:
-        if (frame_taken && kind == REPLY) state_next = SETTLE;
-        else if (frame_taken)             state_next = IDLE;
+        if (frame_taken && kind == REPLY) busy_next = SETTLE;
+        else if (frame_taken)             busy_next = IDLE;
       SETTLE:
-        if (tx_idle) state_next = IDLE;
+        if (tx_idle) busy_next = IDLE;
       default:
-        state_next = IDLE;
+        busy_next = IDLE;
     endcase
-    if (rst_host) state_next = IDLE;
+  end
+
+  assign busy_ends = busy_next == IDLE;
+
+  always_comb begin
+    if (rst_host)  state_next = IDLE;
+    else if (idle) state_next = start ? PREPARE : IDLE;
+    else           state_next = busy_next;
   end
 
   always_ff @(posedge clk_host) begin
@@ -514,18 +524,18 @@ module ofu_net_transmit (
   end
 
   // Idle flag, reply_started and their copies for the accept
+  // A waiting reply is always the choice of an idle framer, so reply_started is set from idle
+  // and not from start.
+  logic idle_next;
   logic reply_started_next;
 
-  always_comb begin
-    reply_started_next = reply_started;
-    if (rst_host || !reply_valid)      reply_started_next = 1'b0;
-    else if (start && chosen == REPLY) reply_started_next = 1'b1;
-  end
+  assign idle_next          = rst_host || (idle ? !start : busy_ends);
+  assign reply_started_next = !rst_host && reply_valid && (reply_started || idle);
 
   (* keep *) always_ff @(posedge clk_host) begin
     state                <= state_next;
-    idle                 <= state_next == IDLE;
-    idle_accept          <= state_next == IDLE;
+    idle                 <= idle_next;
+    idle_accept          <= idle_next;
     reply_started        <= reply_started_next;
     reply_started_accept <= reply_started_next;
   end
