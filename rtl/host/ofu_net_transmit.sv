@@ -501,9 +501,10 @@ module ofu_net_transmit (
   assign busy_ends = busy_next == IDLE;
 
   always_comb begin
-    if (rst_host)  state_next = IDLE;
-    else if (idle) state_next = start ? PREPARE : IDLE;
-    else           state_next = busy_next;
+    if (rst_host)           state_next = IDLE;
+    else if (idle && start) state_next = PREPARE;
+    else if (idle)          state_next = IDLE;
+    else                    state_next = busy_next;
   end
 
   always_ff @(posedge clk_host) begin
