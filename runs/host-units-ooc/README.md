@@ -33,3 +33,35 @@ The 28 clk_sys and 10 clk_host counters keep per counter only a low part stepped
 The readout compares its FIFO room and limits against constants bit by bit instead of on carry chains. The output link sums 53 shared groups of four payload bits once in its check word (573 to 474 LUT4, listed by `flow/outlink/check_groups.py`), and the phase measurement forms its expected position and tolerance in one multiply, with constant compares bit by bit (807 to 741 cells). Those two cannot be run by `ooc.sh` because nextpnr rejects their I/O cells without pads; with flop stand-ins for the I/O cells, in a harness that is not committed, they reached 202.0 and 228.0 MHz (output link) and 180.0 and 184.3 MHz (phase measurement).
 
 Side-by-side simulations of old and new showed no difference on any output: the registers (four runs of 250,000 clk_host ticks, events at full rate, snapshots and reads on both clocks, three planted faults caught), the readout, output link and phase measurement (300,000 ticks or more each, a planted fault caught in each). Yosys `equiv_induct` proves the output link and readout equal to their old versions. The registers, transport, new counter-bank, readout, output link and host network testbenches, lint, the four-state run and `make top-test` pass. Not checked: the counters' wrap at 2^32 is reached only in the counter-bank testbench, there is no formal proof of the counters, and the harness runs of the output link and phase measurement are not repeatable from the repository.
+
+## Network layer source choice
+
+Run N seed 2 (15e0b35) missed clk_host at 109.1 MHz. Its 107 failing endpoints all started at `u_transmit.reply_started`, which the placer put at (49, 26), 59 columns from the rest of the transmit logic at (108, 6). The worst path took 9.17 ns, 1.94 ns of logic in seven LUTs and 7.23 ns of routing, from that flop through the source choice, `start` and `packet_accept` into the sender's record and packet state. One flop of the choice fed both the framer's description registers and the sender's accept, and the choice, `start` and both next-state functions were mapped as one deep cone.
+
+We restructured the network layer without changing its behaviour on any clk_host edge:
+
+- The framer keeps IDLE in a flop of its own (`idle`). The choice, `request_waiting` and `start` are kept nets, so `start` is formed in two LUT levels from flops.
+- The next state of a busy framer (`busy_next`) does not depend on `start`, so `start` reaches the state and idle flops through one LUT. `reply_started` is set from `idle`, because a waiting reply is always the choice of an idle framer.
+- The description registers load under `idle` and rotate under its complement, so `start` enables them but does not select their value.
+- The sender forms its accept (`packet_take`) from `readout_open`, which is taken from kept copies of `idle` and `reply_started` (`idle_accept`, `reply_started_accept`), and from its own offer flags. The framer's `packet_ready` comes from kept copies of the offer flags (`packet_offered_framer`, `enable_dropped_framer`). No flop of the choice serves both ends, and `flow/replicas.py` fails the synthesis if a copy is merged.
+
+`flow/equiv/check.sh host_net 9130b61` proves the changed transmit framer, sender and network layer equal to 9130b61 (17,978 `$equiv` cells, receive side from the checkout). It fails on three faults planted in a copy of the checkout (status 1, "equiv host_net: FAIL against 9130b61"), and reports the first unproven cell:
+
+| Planted fault | Unproven cell |
+|---|---|
+| `readout_open` without `!echo_pending` | `u_transmit.packet_ready_gold` against `u_sender.offer_open_gate` |
+| `give_up` without `host_reset_pending` | the same cell |
+| `reply_started_accept` loaded from `reply_started` instead of its next value | the same cell |
+
+The replicas check passes on the synthesis of 6e93a81 and of the tree of 1cd7ec5 (recorded as 9d2b0c8 in two commit messages, the same tree before its message was corrected), and it fails on a copy with the keep attribute removed from the two processes that make the copies ("u_host_net.u_transmit.idle[0] and u_host_net.u_transmit.idle_accept[0] share the flop u_host_net.u_transmit.idle_accept_TRELLIS_FF_Q", and the same for the other three groups).
+
+| Commit | Comb cells | FF | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|
+| 9130b61 (before) | 1,794 | 1,474 | clk_host 173.2 | clk_host 175.5 |
+| 6e93a81 (after) | 1,794 | 1,479 | clk_host 188.6 | clk_host 184.9 |
+
+The out-of-context figures say little about the changed paths, because a unit placed alone keeps the choice flops beside their loads. Before the change the worst clk_host path on both seeds is the request buffer's DP16KD output into `echo_word` (4.26 ns clock-to-output and 1.4 to 1.5 ns of routing). After it, seed 1's worst path is 5.30 ns from `echo_pending` through `request_waiting`, `start` and three more LUTs to a `local_port` enable, and seed 2's is in the receive side. An out-of-context run of 9130b61 with `reply_started` pinned at (49, 26), made with a placement script that is not committed, did not reproduce the far flop either, because the placer moved the framer's logic toward it (174.7 MHz against 125 MHz).
+
+The kept nets bound the decision itself, not the logic of its loads. Counted over the LUT4 cells of the whole-design synthesis of 6e93a81 (by a script that is not committed), the deepest path from `reply_started` still runs through seven LUTs (to the `peer_port` enable), and the deepest from `idle_accept` through six (to the `record_left` reset of the sender), because ABC maps the loads of `start` and `packet_take` as shared chains. So the change separates the two ends, but a flop of the choice placed far away can still have six or seven LUTs after it.
+
+Not run: the whole design has not been placed and routed with this change, so whether seed 2 of run N now meets clk_host is open. The out-of-context figures were not repeated after the Icarus fix (2c2ee03), which changes no logic.
