@@ -7,10 +7,11 @@ The top level copies the trigger reset once per unit, and the timing unit, the o
 readout, the spy and the timing unit's copies at each link take last stages of the trigger reset's
 synchronizer of their own. The last power-on stage of clk_sys is copied for the clk_sys registers
 and for the readout, and the strobes of matching (in and out) and of the link read point have a
-flop per consumer unit. Each link
-receiver keeps copies of its write strobe and lock flag for its alignment buffer, and the sort
-keeps copies of the select of its merger's second operand. The timing unit gives the tick phase, its strobes and timing_valid a copy per region of
-loads, and the weight bank gives each engine a copy of the active bank.
+flop per consumer unit. Each link receiver keeps copies of its write strobe and lock flag for its
+alignment buffer, and the sort keeps copies of the select of its merger's second operand. The
+timing unit gives the tick phase, its strobes and timing_valid a copy per region of loads, and the
+weight bank gives each engine a copy of the active bank. The network layer's framer and readout
+sender keep their own copies of the idle flag, the reply flag and the offer flags.
 
 Yosys merges flops with equal inputs unless the process that makes them is kept, and it then
 drives every copy's name from the one flop that is left. This reads the synthesized netlist and
