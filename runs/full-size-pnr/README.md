@@ -798,3 +798,60 @@ A study route of run N's seed 1 placement with an earlier form of the repair (wh
 | clk_sys, nextpnr | 93.44 MHz | 91.32 MHz (router timed at 12 MHz) |
 
 The repair is part of `flow/pnr.sh` from 7367aec on.
+
+## Runs P and Q: region copies, path changes and the repair
+
+Two `make release` runs on clean clones, side by side. Run P is 7367aec: run O's RTL with the region copies (the timing unit's read bunch from a precomputed register, kept copies of the phase, strobes, `timing_valid` and the trigger reset per region of loads, the active weight bank per engine), the pre-route repair and the 32-tile pairs limit. Run Q is 38158f8: run P with `link_good` formed from the lock and running flops. The arrangement is run N's (engine strips and timing box). Seeds that had not finished routing when the results were recorded were ended by the stop of the machine's runs, and the release's own summary, crossing checks and endpoint reports wait for all four seeds, so for the routed seeds they were run by hand with the same commands (`flow/crossings/check.py`, `flow/timing/endpoints.py`, `flow/pnr_summary.py`). nextpnr ends with an error status when a clock fails, so `flow/pnr.sh` does not reach ecppack; ecppack packed seed 1 of run Q by hand (2,335,693 bytes, 2.6 s).
+
+Capacity table of run Q, seed 1:
+
+```
+region              TRELLIS_COMB            TRELLIS_FF          TRELLIS_RAMW                DP16KD            MULT18X18D
+timing                80/2520 3%            48/2520 2%              0/315 0%                0/6 0%                0/6 0%
+engine0           8154/24480 33%        7289/24480 30%             0/3060 0%             28/64 44%             39/48 81%
+engine1           8152/27880 29%        7289/27880 26%             0/3485 0%             28/72 39%             39/54 72%
+engine2           8154/29240 28%        7289/29240 25%             0/3655 0%             28/72 39%             39/54 72%
+engine3           8154/26520 31%        7289/26520 27%             0/3315 0%             28/64 44%             39/48 81%
+shared band timing+engine0+engine1+engine2+engine3       32694/83640 39%       29204/83640 35%            0/10455 0%           112/208 54%          156/156 100%
+```
+
+| Run, seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host |
+|---|---|---|---|---|---|---|---|---|---|
+| P, 1 | 697,375 | | not finished when recorded | | | | | | |
+| P, 2 | 687,012 | | 2,813 s | 71.11 MHz | 123.98 MHz | 164.91 MHz | 0 | pass | 236 and 12 |
+| P, 3 | 676,988 | | 2,804 s | 96.52 MHz | 123.23 MHz | 183.65 MHz | 0 | pass | 26 and 1 |
+| P, 4 | 734,546 | | not finished when recorded | | | | | | |
+| Q, 1 | 652,588 | 351 | 1,864 s | 92.54 MHz | 140.27 MHz | 175.56 MHz | 0 | pass | 56 and 0 |
+| Q, 2 | 725,403 | 507 | not finished when recorded | | | | | | |
+| Q, 3 | 693,418 | 366 | not finished when recorded | | | | | | |
+| Q, 4 | 712,587 | 391 | not finished when recorded | | | | | | |
+
+The endpoint reports agree across the routed seeds: the timing unit and merge and sort no longer fail on any of them, and the clk_sys misses are in the four link receivers (Q seed 1: links 3, 2, 0 and 1 with 30, 19, 6 and 1 endpoints, worst -2.47 ns, and nothing else), apart from a few tenths of a nanosecond in matching, the output link and the spy on run P. clk_host fails on run P by 0.07 and 0.12 ns in the spy's host port and is met on run Q seed 1 with 0.87 ns to spare.
+
+The link receivers remain the limit, now through other shared logic. On run Q seed 1 the lock state of link 3 takes its enable from LUTs that combine the relock decision with the lane-side terms, and the placer put them at (78, 38), 50 rows from the state at (96, 93); on run P seed 2 the sync-word decode of link 0 (`is_sync`), which also feeds the alignment buffer's entries and tags, sits at (56, 51), 50 columns from its lanes, and the state's tag register at (55, 38):
+
+```
+Info:    routing  2.93  5.41 Net g_link[3].u_link_rx.error_relock_LUT4_C_D_LUT4_Z_C[1] (82,93) -> (78,39)
+Info:    routing  3.49  10.34 Net g_link[3].u_link_rx.error_relock_LUT4_C_Z[2] (78,38) -> (96,93)
+Info:      setup  0.00  10.81 Source g_link[3].u_link_rx.state_TRELLIS_FF_Q_3.CE
+Info:    routing  3.92  5.61 Net g_link[0].u_link_rx.is_sync_LUT4_Z_D[3] (5,81) -> (56,51)
+Info:    routing  3.14  8.93 Net g_link[0].u_link_rx.is_sync (56,51) -> (18,81)
+Info:    routing  3.18  12.81 Net g_link[0].u_link_rx.lock_next_LUT4_Z_D[1] (18,81) -> (55,50)
+Info:      setup  0.00  14.06 Source g_link[0].u_link_rx.tag_after_TRELLIS_FF_Q_1.CE
+```
+
+Each receiver has flops whose inputs are formed at one end and whose outputs are used at the other (the relock decision, the sync-word flags into the buffer), and every behaviour-preserving change so far has moved the shared logic rather than removed it. Two ways remain: a register hop in each direction between the lane side and the read side, which delays the relock decision and the buffer writes by a tick and needs the link's timing in the specification derived again, or a placer that holds each receiver at its bank (see Placers and regions above).
+
+| Figure | Run K, seed 3 (f4b5fcb) | Run M, seed 1 (bbe8018) | Run N, seed 1 (15e0b35) | Run O, seed 1 (9130b61) | Run P, seed 3 (7367aec) | Run Q, seed 1 (38158f8) |
+|---|---|---|---|---|---|---|
+| clk_sys, routed | 106.1 MHz | 82.3 MHz | 93.44 MHz | 91.77 MHz | 96.52 MHz | 92.54 MHz |
+| clk_host, routed | 129.7 MHz | 140.7 MHz | 138.93 MHz | 139.30 MHz | 123.23 MHz | 140.27 MHz |
+| clk_rx, routed | 163.0 MHz | 163.8 MHz | 181.32 MHz | 173.43 MHz | 183.65 MHz | 175.56 MHz |
+| Failing clk_sys endpoints | | | 65 | 68 | 26 | 56 |
+| Units with failing clk_sys endpoints | | | timing, sort, links | links, timing, output link, matching | links, matching | links only |
+
+The placement of run Q seed 1, drawn by `python3 flow/placement_png.py placed_seed1.json placement_38158f8_seed1.png regions`. Each cell has the colour of the region of the per-unit table that it belongs to, and the outlines are that table's logic rectangles. Legend: black timing, red link 0, orange link 1, yellow link 2, lime link 3, olive host port, green matching, blue engine 0, cyan engine 1, purple engine 2, magenta engine 3, maroon merge and sort with the output link, brown spy and playback, navy readout, grey clk_sys registers, pink trace capture.
+
+![Run Q, 38158f8, seed 1, cells by unit](placement_38158f8_seed1.png)
+
+Runs K to M (fixes of the worst endpoints), run N (a region for every unit, which no placer of nextpnr 0.11.1 placed, so the engine strips stayed) and runs O to Q (a registered copy per region, path changes proved equal to the RTL before them, and the pre-route repair) are three attempts of different kinds. None met clk_sys at 120 MHz. Its best routed figure stays 106.1 MHz (run K seed 3), and the limit is the spread of the link receivers between their lanes and their read side.
