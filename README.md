@@ -4,7 +4,7 @@ The overlap fusion unit (OFU) is the FPGA image of a Level-1 muon trigger board.
 
 ## Release 1.0
 
-Release 1.0 is the RTL, constraints and flow of commit 15e0b35, with the place-and-route figures of run N, which `make release` made on a clean clone of that commit (`runs/full-size-pnr`, run N). Later commits change documents, tests and records only. The release meets every target in the Met table. It misses clk_sys and clk_host in the routed whole design, and these stay open with the other items of the Open table: the floorplan with a region for every unit did not place, and no second or third attempt of another kind has been made, so the three-attempt rule has not been reached. nextpnr writes the routed configuration of a seed even when it reports a missed clock, and ecppack packs seed 1's (run N), but that image does not meet clk_sys and is not released.
+Release 1.0 is the RTL, constraints and flow of commit 15e0b35, with the place-and-route figures of run N, which `make release` made on a clean clone of that commit (`runs/full-size-pnr`, run N). Since then the RTL has changed without changing behaviour (registered copies per placement region, the link receiver's lock logic, the sort's merger select, the timing unit's read bunch and the network layer's transmit choice, each proved equal to the RTL before it with `flow/equiv/check.sh` or a Yosys miter), the flow repairs stranded cells before routing and the RGMII transmit pins have fast slew. Runs O, P and Q (`make release` on clean clones of 9130b61, 7367aec and 38158f8) give the whole-design figures of these changes; the network layer change (f6c557c) has not yet been placed. The release meets every target in the Met table. clk_sys at 120 MHz has been missed by three closure attempts of different kinds and is a known issue under the three-attempt rule, with its best figure and cause; clk_host has met on one seed of a run but not yet on two. nextpnr writes the routed configuration of a seed even when it reports a missed clock, and ecppack packs it (run Q seed 1), but that image does not meet clk_sys and is not released.
 
 ## Documents
 
@@ -39,21 +39,21 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | Required | Result | Commit, run |
 |---|---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 562 s wall time with `make -j 4` beside four place-and-route runs and two long simulations | 9fb9612 |
+| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 574 s wall time with `make -j 4` beside eight place-and-route runs | 3ea39b7 |
 | Model unit tests | pass | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | 9fb9612, `make model-test` in CI |
 | Unit testbenches | pass | 17 pass, among them the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset | 9fb9612, `make unit-test` in CI |
 | Top-level testbench against the model, orbit 60 | every output frame equal to the model | 18 scenarios pass, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps | 9fb9612, `make coverage` in CI |
 | Latency | 16 crossings, the same after every start | 48 ticks on every checked crossing, also after trigger resets, clock losses and a refused PLL lock | 9fb9612, `make coverage` in CI |
-| Line coverage of the top-level testbench | 90% | 93.2% (3,741 of 4,015 lines) | 9fb9612, `make coverage` in CI |
+| Line coverage of the top-level testbench | 90% | 93.3% (3,795 of 4,069 lines) | 3ea39b7, `make coverage` in CI |
 | Four-state run (Icarus) | no unknown control output after reset | no unknown pin or control level on 1,594 clk_sys and 10,687 clk_host edges after the trigger reset, with two orbits of link traffic through matching, the engines and the sort | 9fb9612, `make fourstate` in CI |
 | Full-length runs (Verilator) | the stated rates | six long scenarios pass: full orbit of 3564, the R8 arrival sweep in full, readout at 100 kHz of accepts with 1,366 accepts each in exactly one record and no packet lost, the weight swap across a clock loss at the full orbit, spy and playback of 512 crossings, and the trace capture; 48.000 ticks on every frame | ac610cd, `runs/top-release` |
 | Gate-level smoke test | passes on the synthesized netlist | the traffic scenario on the synthesized netlist, 2,937 exact and 3,041 transition frames equal to the model at 48 ticks | ac610cd, `runs/gate-smoke` |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 8 active rows caught (one in the LPF, four among the host-side units and the readout), 3 rows shown equivalent | 9fb9612, `make planted` in CI |
 | Pins | every port with its pin and I/O standard | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | 9fb9612, `make check-pins` in CI |
 | Edge clocks | ECLKSYNCB and ECLKBRIDGECS drive only the gearing cells and dividers | passes on the release netlist, fails on 18 bad cases | 15e0b35, `flow/edge_clocks.py` in `flow/synth.sh` |
-| clk_rx (RGMII receive), whole design routed | 125 MHz | 181.3 MHz on seed 1 of run N; 140.1 to 163.8 MHz on every routed seed of runs K to M | 15e0b35, run N seed 1; runs K to M |
-| Hold, whole design routed | no violation on any reported seed | no violation on seed 1 of run N and on every routed seed of runs J to M | 15e0b35, run N seed 1; runs J to M |
-| Routed clock crossings | every crossing listed, synchronized and within its bound | every row within its bound on seed 1 of run N (and of run M), the RGMII receive row judged by its budget | 15e0b35, run N seed 1 |
+| clk_rx (RGMII receive), whole design routed | 125 MHz | 175.6 MHz on seed 1 of run Q, 164.9 and 183.7 MHz on seeds 2 and 3 of run P; 140.1 to 193.0 MHz on every routed seed of runs K to O | 38158f8, run Q seed 1; runs K to P |
+| Hold, whole design routed | no violation on any reported seed | no violation on every routed seed of runs J to Q | 38158f8, run Q seed 1; runs J to P |
+| Routed clock crossings | every crossing listed, synchronized and within its bound | every row within its bound on seed 1 of run Q, seeds 2 and 3 of run P, seeds 1 and 2 of run O and seed 1 of run N, the RGMII receive row judged by its budget | 38158f8, run Q seed 1; runs N to P |
 | External timing budgets | a budget for every external interface, assumed figures marked | input links, output link, timing inputs, RGMII receive and transmit, MDIO and PHY reset, the right-side edge clock (specification, External timing budgets); two budgets show a shortfall (Open) | 15e0b35 |
 | Trace capture | under 10% of the LUTs | 2,367 LUTs against 5,175 (unit counts of run N) | 15e0b35, run N unit counts |
 | Half order of 36-bit block RAM reads | settled | Yosys's order (bits 17 to 0 on DOA) agrees with a published board bench on an LFE5U-85; our own check holds the weight memory to it through Yosys and nextpnr (`runs/ebr-half-order`) | 15e0b35, `flow/ebr/half_order.sh` in CI |
@@ -62,19 +62,19 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | Required | Best figure | Commit, run | Why open |
 |---|---|---|---|---|
-| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 93.4 MHz on seed 1 and 97.7 MHz on seed 2 of run N, seeds 3 and 4 ended unrouted; best 106.1 MHz, seed 3 of run K (f4b5fcb) | 15e0b35, run N | routing across the die between the link receivers, the timing unit, matching and the readout counters (Known issues) |
-| clk_host, whole design routed | 125 MHz on seed 1 and one other seed | 138.9 MHz on seed 1 of run N (met), 109.1 MHz on seed 2, seeds 3 and 4 ended unrouted; 140.7 MHz on seed 1 of run M, 129.7 MHz on seed 3 of run K, never seed 1 and another seed of one run | 15e0b35, run N | as clk_sys |
-| Bitstream of a closed image | ecppack on the committed seed's routed design | ecppack packs seed 1's routed configuration (2,335,693 bytes), which misses clk_sys | 15e0b35, run N | waits for the clocks |
-| A region for every unit | placed and routed with register-only hops between regions | capacity table within limits, not legalized by either placer; 1,581 nets between regions not flop to flop | 3ae0e39, run N | the static placer ignores regions in its analytic step (Known issues) |
+| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 92.5 MHz on seed 1 of run Q, 96.5 and 71.1 MHz on seeds 3 and 2 of run P, other seeds unfinished when recorded; best 106.1 MHz, seed 3 of run K (f4b5fcb) | 38158f8, run Q; 7367aec, run P | missed by three attempts of different kinds; only the link receivers still fail, spread between their lanes and their read side (Known issues) |
+| clk_host, whole design routed | 125 MHz on seed 1 and one other seed | 140.3 MHz on seed 1 of run Q (met), seeds 2 to 4 unfinished when recorded; 124.0 and 123.2 MHz on seeds 2 and 3 of run P; never seed 1 and another seed of one run | 38158f8, run Q; 7367aec, run P | two routed seeds of one run not yet obtained; the run P misses are 0.07 and 0.12 ns in the spy's host port |
+| Bitstream of a closed image | ecppack on the committed seed's routed design | ecppack packs seed 1's routed configuration of run Q (2,335,693 bytes), which misses clk_sys | 38158f8, run Q | waits for the clocks |
+| A region for every unit | placed and routed with register-only hops between regions | capacity table within limits; not placed by the static, HeAP or annealing placer of nextpnr 0.11.1, nor by a two-pass placement; 1,552 nets between regions not flop to flop at 3ea39b7 | 3ae0e39, run N; 15e0b35 placer study | no placer available holds the units in their regions (Known issues) |
 | R9 reference sweep at full length | one output timing for every skew step | steps 0 to 93 (0 to 4,650 ps) run at 92e80d0: step 42 (2,100 ps) fails, the other 93 pass; a probe shows 6,250 ps failing the same way; steps 94 to 166 not finished at landing | 92e80d0, `runs/top-release` | the top-level sweep keeps the power-on PHASE_EXPECTED, and at 2,100 ps the reference edge lies on the decision boundary (listed miss `reference_step_2100`) |
 | Input-link lock search against the budgeted eye | locks at every lane phase | needs an eye of 1,883 ps, budget gives 843 ps | 15e0b35, specification, External timing budgets | the search's two start points and checks are too far apart (Known issues) |
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only); the right-side transfer into clk_sys has 0.43 ns on assumed figures | 15e0b35 | judged by budget only |
 
 ## Known issues
 
-- **clk_sys and clk_host are missed in the routed whole design.** The best routed figures are 106.1 MHz for clk_sys (seed 3 of run K, f4b5fcb) and 140.7 MHz for clk_host (seed 1 of run M, bbe8018), and clk_host has never met on two seeds of one run. The routed reports agree that 85% to 90% of each failing path is routing between cells that the placer spread over the die. Run N (15e0b35), with the engines' carry-head cells now inside their strips, routed seed 1 at 93.4 MHz for clk_sys and 138.9 MHz for clk_host (met), with 65 of 75,250 clk_sys endpoints failing (the timing unit, merge and sort, and three link receivers, whose lock-state logic was placed 40 columns from its lanes on the worst path, -2.37 ns); seed 2 routed at 97.7 MHz for clk_sys and 109.1 MHz for clk_host with the same link-0 lock-state path, and seeds 3 and 4 were ended unrouted when the machine's runs were stopped. A kept copy of `error_relock` for the lock state, one CRC flop beside its tree and kept copies of the sort's merger select have since been made (fad725f to ee87f9a, proved equal to the receiver and sort before them, `runs/link-ooc` and `runs/match-sort-ooc`), but no whole-design run has placed them yet. Runs K, L and M (`runs/full-size-pnr`) fixed the worst endpoints of the run before and count as one closure attempt; the per-unit floorplan of run N is the second kind of attempt, and it did not reach routing. So the clocks are open, not yet given up under the three-attempt rule. The next attempts are a placer or placement flow that honours the per-unit regions, and the boundary registers below.
+- **clk_sys is missed under the three-attempt rule, and clk_host has not met on two seeds of one run.** Three closure attempts of different kinds have been run (`runs/full-size-pnr`): fixes of the worst endpoints of each run (runs K to M), a region for every unit, which no placer of nextpnr 0.11.1 placed, so the engine strips stayed (run N), and registered copies per placement region with path changes proved equal to the RTL before them and a pre-route repair of stranded cells (runs O to Q). The best clk_sys figure stays 106.1 MHz (seed 3 of run K, f4b5fcb); the latest are 92.5 MHz on seed 1 of run Q and 96.5 MHz on seed 3 of run P. The third attempt cleared the timing unit and merge and sort from every routed seed, and what is left is the link receivers (run Q seed 1: 56 failing endpoints, all in the four receivers, worst -2.47 ns). Each receiver has flops formed at one end and used at the other (the relock decision, the sync-word flags into the alignment buffer), and the placer puts the logic they share with the lock state between the lanes and the read side, up to 50 tiles from the lanes. The next changes are a register hop in each direction between the lane side and the read side, which delays the relock and the buffer writes by a tick and needs the link's timing in the specification derived again, or a placer that holds each receiver at its bank. clk_host met on seed 1 of run Q at 140.3 MHz with 0.87 ns to spare; seeds 2 to 4 of run Q had not finished routing when recorded, and seeds 2 and 3 of run P missed it by 0.07 and 0.12 ns in the spy's host port. The network layer change of f6c557c, which shortens the transmit choice after a far flop (`runs/host-units-ooc`), has not yet been placed in a whole-design run.
 - **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. On the release netlist the annealing placer stalled in its initial placement with a region for every unit, and neither the static placer nor HeAP placed link boxes near the banks at 48% to 77% fill; a two-pass placement that anneals the link receivers into boxes over a first placement ended at ten times its wirelength (`runs/full-size-pnr`, Placers and regions on the netlist of 15e0b35). The release keeps the engine strips and the timing box, which legalize in seconds (run N).
-- **Nets between regions are not yet register to register.** `flow/boundaries.py` finds 1,581 nets that leave a region of the per-unit table through logic and 665 that reach more than one region (release netlist, `boundaries.txt` of `flow/synth.sh`). The largest groups are the playback multiplexer between the spy and matching, the trace capture's tap inputs, the event FIFO and the clk_sys settings. No boundary register was added, so the latency table is unchanged at 48 ticks; each one on the trigger path must be paid for in it. The check runs in every synthesis and is a listed miss.
+- **Nets between regions are not yet register to register.** `flow/boundaries.py` finds 1,552 nets that leave a region of the per-unit table through logic and 662 that reach more than one region (3ea39b7, `boundaries.txt` of `flow/synth.sh`). The largest groups are the playback multiplexer between the spy and matching, the trace capture's tap inputs, the event FIFO and the clk_sys settings. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank) are checked by `flow/replicas.py`, which fails when a copy serves two regions; the count of nets reaching several regions hardly falls, because every copy of a signal takes the same input and that input then reaches every copy's region. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added, so the latency table is unchanged at 48 ticks; each one on the trigger path must be paid for in it. The boundary check runs in every synthesis and is a listed miss.
 - **R9 sweep at full length.** The full top-level R9 sweep keeps PHASE_EXPECTED at its power-on value for every skew. At 2,100 ps the reference edge then sits on the phase check's decision boundary, and one of the 20 restarts takes the other clk_sys phase, so its output frames move by two bits (`runs/top-release`, listed misses `reference_sweep_full:42` and `reference_step_2100`). A probe shows 6,250 ps failing the same way. Steps 0 to 93 ran (93 pass), steps 94 to 166 had not finished. The RTL follows the plan, which wants the board's PHASE_EXPECTED written, as the clock testbench does for every skew; the sweep should write it too, and a flag for a marginal decision in PHASE_MEASURED would show a setting that does not fit the board.
 - **Input-link lock search against the budgeted eye.** The budget of the input links leaves an eye of 843 ps (specification, External timing budgets), but the lock search's two start points 1,000 ps apart with checks at plus and minus 400 ps need 1,883 ps, and a range that runs into the end of the scan is centred 1,000 ps from its bounded end, which needs 1,275 ps. The testbenches model an ideal eye and cannot show it. The link receiver's search has to change.
 - **RGMII transmit edge rate.** The LPF now gives the RGMII transmit pins fast slew and 8 mA (`flow/pin_plan.py`), but whether their edge at the PHY meets RGMII's 0.75 ns rise time depends on the board trace and has not been simulated (doc/pin_plan.rst).
