@@ -141,8 +141,8 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows V1 t
    * - F3
      - Per-region copies with identical inputs are merged by Yosys into one flop that drives every region, and nothing reports it.
      - medium
-     - Keep attributes on the copies, ``flow/replicas.py`` on every synthesis, and ``flow/boundaries.py``, which lists every flop whose loads lie in more than one region.
-     - ``flow/replicas.py`` fails on the netlist of 2cd53b0, where nine of ten reset copies shared one flop. ``flow/boundaries.py`` runs in ``flow/synth.sh`` and is a listed miss (1,581 nets leave a region through logic and 665 reach several regions on the release netlist of 15e0b35).
+     - Keep attributes on the copies, ``flow/replicas.py`` on every synthesis, which fails when two copies share a flop or when a copy's loads lie in more than one region besides its own, and ``flow/boundaries.py``, which lists every flop whose loads lie in more than one region.
+     - ``flow/replicas.py`` fails on the netlist of 2cd53b0, where nine of ten reset copies shared one flop, and on the RTL of 77d0e65 synthesized with the keep attributes of the region copies removed (copies sharing a flop and serving several regions); ``tests/cases/floorplan/test_replicas.py`` in ``make tool-checks``. ``flow/boundaries.py`` runs in ``flow/synth.sh`` and is a listed miss (1,552 nets leave a region through logic and 662 reach several regions at 3ea39b7).
    * - F4
      - A host write to the new shadow bank lands in weights that a pair still in flight reads, if the active bank returns to clk_host before the old bank's last pair leaves.
      - medium
@@ -152,7 +152,7 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows V1 t
      - A placement gate that routes only placements whose estimate meets every clock would leave a release seed without a routed report.
      - medium
      - The gate is for exploration only (``flow/explore.sh``). ``make release`` routes all four seeds whatever their estimate.
-     - Run N in ``runs/full-size-pnr``, all four seeds reported.
+     - ``flow/release.sh`` starts all four seeds and waits for them. In runs N, P and Q (``runs/full-size-pnr``) the seeds that had not finished routing when the results were recorded were ended with the machine's runs, so those runs report fewer than four routed seeds.
    * - T1
      - The wired selection shows two tap groups of the same residue modulo 8 never together. Link 0 groups 0 to 2 beside link 1 groups 8 to 10, engine 0's pt (36) beside matching (44), engine 0's status (37) beside the sort (45) and link 1's status (33) beside its frame group 9 cannot be captured in one run, where the full crossbar could.
      - medium
