@@ -349,15 +349,13 @@ The release uses the strips arrangement, the one that nextpnr's static placer le
      - quarter 0 to 31, 32 to 60, 61 to 91 and 92 to 126, each widened by 6 columns on both sides (0 to 37, 26 to 66, 55 to 97, 86 to 126)
      - all
    * - timing
-     - the timing unit and the phase measurement, without the per-link copies of the read strobe and read bunch and the output link's phase copy
+     - the timing unit's own cells (``u_timing``), without the per-link copies of the read strobe and read bunch and its other region copies
      - 1 to 16
      - 10 to 32
-   * - link0 to link3
-     - ``g_link[k]``, its reset copy and its copies of the read strobe and read bunch
-     - 0 to 40 (links 0 and 1), 86 to 126 (links 2 and 3)
-     - 55 to 95 (links 0 and 3), 0 to 45 (links 1 and 2)
 
-Neighbouring engines share a band of 12 columns, and each link box lies over an outer engine strip. The capacity table therefore gives each region against all the sites of its rectangle and then the shared group as a whole, the sites of the union against the cells of every region in it. The other units (matching, merge and sort with the output link, the readout, spy and playback, the trace capture, the clk_sys registers and the host port) are placed freely. The table of the release netlist is given below, as written by the release run of 15e0b35 (``capacity_seed1.txt``):
+Neighbouring engines share a band of 12 columns, and the timing box lies over engine 0's strip. The capacity table therefore gives each region against all the sites of its rectangle and then the shared group as a whole, the sites of the union against the cells of every region in it. The other units (the link receivers, matching, merge and sort with the output link, the readout, spy and playback, the trace capture, the clk_sys registers and the host port) are placed freely. Boxes for the link receivers at their banks did not legalize on the release netlist (``runs/full-size-pnr``); ``OFU_STRIP_EXTRA`` adds regions of the per-unit table to the strips for such studies.
+
+Before routing, ``flow/repair.py`` moves each free LUT or flip-flop whose nearest neighbour is 10 or more tiles away to the nearest legal site of its neighbours' median, with the flip-flop it feeds, when that shortens its nets, and then the synchronizer pairs hook places the first flop of every synchronizer beside the second. The table of the release netlist is given below, as written by the release run of 15e0b35 (``capacity_seed1.txt``):
 
 .. code-block:: text
 
