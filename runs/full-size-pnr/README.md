@@ -822,11 +822,11 @@ shared band timing+engine0+engine1+engine2+engine3       32694/83640 39%       2
 | P, 3 | 676,988 | | 2,804 s | 96.52 MHz | 123.23 MHz | 183.65 MHz | 0 | pass | 26 and 1 |
 | P, 4 | 734,546 | | not finished when recorded | | | | | | |
 | Q, 1 | 652,588 | 351 | 1,864 s | 92.54 MHz | 140.27 MHz | 175.56 MHz | 0 | pass | 56 and 0 |
-| Q, 2 | 725,403 | 507 | not finished when recorded | | | | | | |
+| Q, 2 | 725,403 | 507 | 5,772 s | 90.28 MHz | 127.34 MHz | 206.48 MHz | 0 | pass | 74 and 0 |
 | Q, 3 | 693,418 | 366 | not finished when recorded | | | | | | |
 | Q, 4 | 712,587 | 391 | not finished when recorded | | | | | | |
 
-The endpoint reports agree across the routed seeds: the timing unit and merge and sort no longer fail on any of them, and the clk_sys misses are in the four link receivers (Q seed 1: links 3, 2, 0 and 1 with 30, 19, 6 and 1 endpoints, worst -2.47 ns, and nothing else), apart from a few tenths of a nanosecond in matching, the output link and the spy on run P. clk_host fails on run P by 0.07 and 0.12 ns in the spy's host port and is met on run Q seed 1 with 0.87 ns to spare.
+The endpoint reports agree across the routed seeds: the timing unit and merge and sort no longer fail on any of them, and the clk_sys misses are in the four link receivers (Q seed 1: links 3, 2, 0 and 1 with 30, 19, 6 and 1 endpoints, worst -2.47 ns, and nothing else; Q seed 2: links 1, 3, 2 and 0 with 51, 10, 8 and 5, worst -2.74 ns, and nothing else), apart from a few tenths of a nanosecond in matching, the output link and the spy on run P. clk_host fails on run P by 0.07 and 0.12 ns in the spy's host port and is met on seeds 1 and 2 of run Q (140.27 and 127.34 MHz, no hold violation, crossing check passing on both), the first run with clk_host met on seed 1 and another seed.
 
 The link receivers remain the limit, now through other shared logic. On run Q seed 1 the lock state of link 3 takes its enable from LUTs that combine the relock decision with the lane-side terms, and the placer put them at (78, 38), 50 rows from the state at (96, 93); on run P seed 2 the sync-word decode of link 0 (`is_sync`), which also feeds the alignment buffer's entries and tags, sits at (56, 51), 50 columns from its lanes, and the state's tag register at (55, 38):
 
