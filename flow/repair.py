@@ -8,25 +8,17 @@
 # flip-flop whose nearest neighbour is at least NEAR tiles away goes to the nearest legal site of
 # the neighbours' median. A LUT moves together with the flip-flop that it feeds in its slice.
 import collections
-import re
 import statistics
 import sys
 
 sys.path.insert(0, "flow")
 import regions  # noqa: E402
+from netlist_access import SYNCHRONIZERS, items, source_file  # noqa: E402
 
 NEAR = 10        # tiles to the nearest neighbour that make a cell stranded
 SEARCH = 8       # tiles searched around the median
 FANOUT = 24      # nets with more cells are not counted as neighbours
 PASSES = 2
-SYNCHRONIZERS = ("sync_level.sv", "ofu_reset_sync.sv")   # placed by flow/crossings/pairs.py
-
-
-def items(mapping):
-    result = {}
-    for entry in mapping:
-        result[entry.first] = entry.second
-    return result
 
 
 def feeds_flop(cell):
@@ -76,15 +68,13 @@ def connected(cell):
     return result
 
 
-def source_file(cell):
-    text = str(items(cell.attrs).get("src", "")).split("|")[0]
-    match = re.match(r"(?:.*/)?([^/:]+):\d+", text)
-    return match.group(1) if match else ""
+def site_of(bel):
+    location = ctx.getBelLocation(bel)
+    return location.x, location.y, location.z
 
 
 def location_of(cell):
-    location = ctx.getBelLocation(cell.bel)
-    return location.x, location.y, location.z
+    return site_of(cell.bel)
 
 
 # A flip-flop at z takes DI from the LUT at z - 1 of its tile.
@@ -111,13 +101,11 @@ def neighbours(cell, skip):
     result = []
     for entry in cell.ports:
         net = entry.second.net
-        if net is None or entry.first in ("CLK", "LSR", "CE") or len(net.users) > FANOUT:
+        if net is None or entry.first in ("CLK", "LSR", "CE") or len(net.users) + 1 > FANOUT:
             continue
         others = [net.driver.cell]
         for user in net.users:
             others.append(user.cell)
-        if len(others) > FANOUT:
-            continue
         for other in others:
             if other is not None and other.name not in skip and other.bel:
                 location = ctx.getBelLocation(other.bel)
@@ -156,8 +144,8 @@ def relocate(group, centre):
     strength = group[0].belStrength
     for cell in group:
         ctx.unbindBel(cell.bel)
-    lowest = min(location_of_old(bel)[2] for bel in old)
-    offsets = [location_of_old(bel)[2] - lowest for bel in old]
+    lowest = min(site_of(bel)[2] for bel in old)
+    offsets = [site_of(bel)[2] - lowest for bel in old]
     lone_flop = len(group) == 1 and group[0].type == "TRELLIS_FF"
     for radius in range(0, SEARCH + 1):
         for x in range(centre[0] - radius, centre[0] + radius + 1):
@@ -174,13 +162,8 @@ def relocate(group, centre):
     return False
 
 
-def location_of_old(bel):
-    location = ctx.getBelLocation(bel)
-    return location.x, location.y, location.z
-
-
 # MOVES
-moved, failed, saved, stranded = 0, 0, 0, 0
+moved, failed, saved = 0, 0, 0
 examples = []
 for attempt in range(PASSES):
     found = []
@@ -203,7 +186,6 @@ for attempt in range(PASSES):
         nearest = min(abs(x - px) + abs(y - py) for px, py in around)
         if nearest >= NEAR:
             found.append((name, group, around, nearest))
-    stranded += len(found)
     print("repair: pass %d, %d stranded groups" % (attempt + 1, len(found)), flush=True)
     for name, group, around, nearest in found:
         cell = group[0] if group[0].name == name else group[-1]

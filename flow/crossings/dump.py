@@ -8,19 +8,13 @@ import re
 import shutil
 import sys
 
+sys.path.insert(0, "flow")
+from netlist_access import items  # noqa: E402
+
 sys.setrecursionlimit(100000)
 
 
 # ACCESS TO THE NETLIST
-# The maps of the Python API yield key-value pairs and their iterators cannot be iterated
-# again, so they are copied into dictionaries.
-def items(mapping):
-    result = {}
-    for entry in mapping:
-        result[entry.first] = entry.second
-    return result
-
-
 def net_user(net, cell_name, port):
     for user in net.users:
         if user.cell.name == cell_name and user.port == port:

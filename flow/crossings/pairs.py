@@ -1,31 +1,20 @@
 # usage: nextpnr-ecp5 ... --pre-route flow/crossings/pairs.py
 
 import os
-import re
+import sys
+
+sys.path.insert(0, "flow")
+from netlist_access import SYNCHRONIZERS, items, source_file  # noqa: E402
 
 # The first flop of a synchronizer takes its input from another clock and drives a path with a
 # whole period of slack, so the placer leaves it anywhere between its source and the second
 # flop. Before routing it is moved into the slice of the next flop, or the nearest legal site.
-SYNCHRONIZERS = ("sync_level.sv", "ofu_reset_sync.sv")
 RADIUS = 3     # tiles, beyond which a move is reported
 LIMIT = int(os.environ.get("OFU_PAIRS_LIMIT", "32"))   # tiles, beyond which the hook fails
 CLOCK_BUFFERS = ("DCCA", "DCSC", "TRELLIS_ECLKBUF", "ECLKBRIDGECS")
 
 
 # ACCESS TO THE NETLIST
-def items(mapping):
-    result = {}
-    for entry in mapping:
-        result[entry.first] = entry.second
-    return result
-
-
-def source_file(cell):
-    text = str(items(cell.attrs).get("src", "")).split("|")[0]
-    match = re.match(r"(?:.*/)?([^/:]+):\d+", text)
-    return match.group(1) if match else ""
-
-
 def clock_name(net):
     for _ in range(8):
         driver = net.driver.cell

@@ -5,7 +5,11 @@ import json
 import os
 import re
 import shutil
+import sys
 import time
+
+sys.path.insert(0, "flow")
+from netlist_access import items  # noqa: E402
 
 start = time.time()
 
@@ -15,15 +19,6 @@ def fail(message):
 
 
 # ACCESS TO THE NETLIST
-# The maps of the Python API yield key-value pairs and their iterators cannot be iterated
-# again, so they are copied into dictionaries.
-def items(mapping):
-    result = {}
-    for entry in mapping:
-        result[entry.first] = entry.second
-    return result
-
-
 def command_option(name):
     try:
         with open("/proc/self/cmdline", "rb") as handle:
