@@ -39,7 +39,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | Required | Result | Commit, run |
 |---|---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 642 s wall time with `make -j 4` beside four place-and-route runs (574 s at 3ea39b7) | 4de46ce |
+| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 583 s wall time with `make -j 4` (642 s at 4de46ce, 574 s at 3ea39b7) | f474dee |
 | Model unit tests | pass | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | 9fb9612, `make model-test` in CI |
 | Unit testbenches | pass | 17 pass, among them the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset | 9fb9612, `make unit-test` in CI |
 | Top-level testbench against the model, orbit 60 | every output frame equal to the model | 18 scenarios pass, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps | 9fb9612, `make coverage` in CI |
