@@ -352,18 +352,20 @@ Bunch tracking and checks
 
 The link locks on its first sync frame after all lanes are locked and sets its bunch number to ``ORBIT-1`` there. The next frame has bunch 0, and the number counts up to ``ORBIT-1``, where the next sync frame must come. A missing sync frame, or a sync frame elsewhere after the sender's orbit has started, relocks the link. The link is running from its first frame that is not a sync frame.
 
-The CRC-8 of every written frame is computed on the write tick and stored with its entry one tick later. A read on that tick, the earliest that can accept the entry, takes the result directly. The same result judges the eye scan. At the read the frame is checked:
+The CRC-8 of every written frame is computed on the write tick and registered twice, once for the eye scan at the lanes and once for the buffer. At the read the frame is checked:
 
 - ``missing_frame``: the buffer entry for ``read_bunch`` is empty or holds another tag. This is the case of a frame that was late or never arrived.
 - ``crc_error``: the CRC-8 of the frame is wrong.
 - ``bunch_error``: the CRC is good but the 4-bit bunch field differs from the low 4 bits of the tag.
 
-A sync frame that is read at its tag is good and gives a zero frame. Events are raised only while the link is locked and running, one per read at most, and each counts toward ``error_threshold``. The count restarts at the read of bunch 0. More than ``error_threshold`` errors in one orbit relock the link.
+A sync frame that is read at its tag is good and gives a zero frame. Events are raised only while the link is locked and running, one per read at most, and each counts toward ``error_threshold``. The count restarts at the read of bunch 0. More than ``error_threshold`` errors in one orbit relock the link. The relock decision is registered at the read side and again at the lock state, so ``locked`` falls on the fourth tick after the read strobe whose check decided it, a tick before the next read is checked.
 
 Alignment buffer
 ~~~~~~~~~~~~~~~~
 
-The buffer has 16 entries. A frame with tag ``t`` goes to entry ``t mod 16`` with its full 12-bit tag, a sync flag and the tick of the write. The read takes entry ``read_bunch mod 16`` and accepts it only if it is valid and its tag equals ``read_bunch``. A read consumes its entry, and all entries are dropped whenever the link is not locked. A frame from an earlier crossing therefore never passes as the current one, whatever the arrival, because its 12-bit tag differs. A frame written on the tick of its read or later is missing at that read.
+The buffer has 16 entries. A frame with tag ``t`` goes to entry ``t mod 16`` with its full 12-bit tag, a sync flag, its CRC result and the tick of the write. The read takes entry ``read_bunch mod 16`` and accepts it only if it is valid and its tag equals ``read_bunch``. A read consumes its entry, and all entries are dropped whenever the link is not locked. A frame from an earlier crossing therefore never passes as the current one, whatever the arrival, because its 12-bit tag differs. A frame written on the tick of its read or later is missing at that read.
+
+The write tick is the tick on which the frame, its tag and its write strobe are registered in a stage beside the lanes. The entry is loaded from the stage on the next tick, the earliest tick on which the frame can be read, and a read on that tick takes the stage instead of the entry. The stage keeps the buffer's write decode apart from the lock state, which otherwise shared logic that was placed between the lanes and the read side.
 
 The frame is output on ``frame_strobe`` with ``frame_ok`` high only if the link is locked and running, the entry matches, the CRC and bunch field are good and ``mask_force`` is low. Otherwise the frame is zero and ``frame_ok`` is low. ``masked`` is high while ``mask_force`` is set or the link is not locked and running. The receiver holds ``mask_force`` in a register of its own, because the setting comes from across the die, so both use its value of the tick before. It is registered with the frame, so a frame with ``frame_ok`` low on a link that is not masked always comes with an event on the same tick.
 

@@ -164,11 +164,16 @@ module ofu_link_rx
   assign lane_good = sync_checked | {7{crc_checked}};
   assign sync_majority = $countones(sync_checked) >= 4;
 
-  // The CRC result has one flop, beside its tree at the lanes, and the buffer takes it from there.
-  // A copy for the buffer would share the tree and pull it away from the lanes. A read on the tick
-  // after the write uses the result on that tick, so the buffer has no tick for a register of its own.
-  always_ff @(posedge clk_sys) begin
+  // The lanes and the alignment buffer have their own flops of the CRC result, because the two
+  // ends of the receiver are placed apart and a shared flop pulled the result to the read side.
+  logic crc_buffer;
+
+  (* keep *) always_ff @(posedge clk_sys) begin
     crc_checked <= crc_in == frame_in[83:76];
+    crc_buffer <= crc_in == frame_in[83:76];
+  end
+
+  always_ff @(posedge clk_sys) begin
     sync_checked <= word_sync;
     checked <= frame_tick && !rst_sys;
     fresh_anchor <= $countones(fresh) >= 4;
@@ -196,6 +201,7 @@ module ofu_link_rx
   logic        sync_fault;
   logic [11:0] tag_next;
   logic        error_relock;
+  logic        relock;        // error_relock held at the lock state
   logic        link_good;     // locked and running
 
   // Eye centre of one lane
@@ -270,7 +276,7 @@ module ofu_link_rx
 
   always_comb
     lock_next = !rst_sys && ((state == L_SYNC && frame_tick && waited_any && is_sync) ||
-                             (state == L_LOCKED && !(write_now && sync_fault) && !error_relock));
+                             (state == L_LOCKED && !(write_now && sync_fault) && !relock));
 
   (* keep *) always_ff @(posedge clk_sys) begin
     write_now <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
@@ -497,7 +503,7 @@ module ofu_link_rx
             if (!is_sync) running_next = 1'b1;
             if (sync_fault) state_next = L_LOAD;
           end
-          if (error_relock) state_next = L_LOAD;
+          if (relock) state_next = L_LOAD;
         end
 
         default: state_next = L_LOAD;
@@ -526,8 +532,12 @@ module ofu_link_rx
   // Entry n holds the frame whose tag has n in its low four bits, so only the upper eight tag bits
   // are stored. An entry is consumed by its read and all entries are dropped whenever the link is
   // not locked.
+  // A frame is staged in flops at the lanes for one tick and written from there, so the write
+  // decode and the lock state have no path in common. A read on the tick of the write takes the
+  // staged frame.
   typedef struct packed {
     logic [7:0]  written;
+    logic        crc;
     logic        sync;
     logic [11:4] tag;
     logic [83:0] frame;
@@ -535,37 +545,41 @@ module ofu_link_rx
 
   entry_t             entries [ENTRIES];
   logic [ENTRIES-1:0] valid;
+  entry_t             staged;
+  logic [7:0]         stage_ticks;
+  logic               stage_sync;
+  logic [11:0]        stage_tag;
+  logic [83:0]        stage_frame;
+  logic               stage_write;
+  logic               staged_read;   // read of the staged entry
   entry_t             selected;
   logic [3:0]         read_index;
 
+  always_ff @(posedge clk_sys) begin
+    stage_write <= write_entry;
+    stage_ticks <= ticks;
+    stage_sync <= is_sync;
+    stage_tag <= tag_next;
+    stage_frame <= frame_in;
+  end
+
+  assign staged = {stage_ticks, crc_buffer, stage_sync, stage_tag[11:4], stage_frame};
+
   assign read_index = read_bunch[3:0];
-  assign selected = entries[read_index];
+  assign staged_read = stage_write && stage_tag[3:0] == read_index;
+  assign selected = staged_read ? staged : entries[read_index];
 
   always_ff @(posedge clk_sys)
-    if (write_entry) entries[tag_next[3:0]] <= {ticks, is_sync, tag_next[11:4], frame_in};
+    if (stage_write) entries[stage_tag[3:0]] <= staged;
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys || !buffer_open) begin
       valid <= '0;
     end else begin
+      if (stage_write) valid[stage_tag[3:0]] <= 1'b1;
       if (read_strobe) valid[read_index] <= 1'b0;
-      if (write_entry) valid[tag_next[3:0]] <= 1'b1;
     end
   end
-
-  // The CRC result of an entry is stored one tick after its write, in a memory of its own. A
-  // read on that tick takes it from the check write.
-  logic       crc_flags [ENTRIES];
-  logic [3:0] check_index;
-  logic       check_write;
-
-  always_ff @(posedge clk_sys) begin
-    check_index <= tag_next[3:0];
-    check_write <= write_entry;
-  end
-
-  always_ff @(posedge clk_sys)
-    if (check_write) crc_flags[check_index] <= crc_checked;
 
   // ALIGNMENT READ
   logic        read_taken;
@@ -585,8 +599,8 @@ module ofu_link_rx
       read_taken <= read_strobe;
     end
     if (read_strobe) begin
-      read_crc <= (check_write && check_index == read_index) ? crc_checked : crc_flags[read_index];
-      read_hit <= valid[read_index] && selected.tag == read_bunch[11:4];
+      read_crc <= selected.crc;
+      read_hit <= (staged_read || valid[read_index]) && selected.tag == read_bunch[11:4];
       read_bunch_good <= selected.frame[75:72] == read_bunch[3:0];
       read_sync <= selected.sync;
       read_frame <= selected.frame;
@@ -622,8 +636,9 @@ module ofu_link_rx
     error_now = read_taken && link_good && !frame_good;
   end
 
-  // The relock decision is registered, so the threshold compare and the read checks do not reach
-  // the lock state in the same tick. The link leaves the locked state one tick after the read.
+  // The relock decision is registered at the read side and again at the lock state, so that no
+  // path runs from one end of the receiver to the other through logic. The lock flag still falls
+  // before the next read is checked.
   logic relock_next;
 
   always_comb
@@ -632,6 +647,9 @@ module ofu_link_rx
 
   always_ff @(posedge clk_sys)
     error_relock <= !rst_sys && relock_next;
+
+  (* keep *) always_ff @(posedge clk_sys)
+    relock <= !rst_sys && error_relock;
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
