@@ -168,3 +168,18 @@ Out of context (`flow/link/ooc.sh SEED` at 661fc9d and at a9b7c8e, the endpoint 
 Both versions take 1,034 flip-flops, and the logic cells go from 1,689 to 1,705. Out of context nothing draws the read side away from the lanes, so these runs show the receiver on its own only. Three seeds are faster, and seed 4 is slower on a lane path that the change does not touch. They cannot show the effect on the paths of run N. The state's enable paths lie between 5.29 and 5.95 ns in both versions.
 
 The receiver is the same in a9b7c8e and ee87f9a. The link testbench (`bash tb/units/run.sh link_rx`), lint, the four-state run and the CI scenarios of the top-level testbench pass on ee87f9a. In the whole-design synthesis the boundary report (a listed miss) counts 1,598 nets that leave a region through logic and 664 that reach several regions, against 1,613 and 666 at 661fc9d. Not run: a whole-design placement and routing with these changes, so the figures of run N stand until the next release run.
+
+## Buffer stage and relock register
+
+The routed seeds of runs O to Q (`runs/full-size-pnr`) still fail clk_sys in the receivers, on paths that leave the lanes, pass LUTs placed near the read side and come back: the state's enable through `error_relock`, `is_sync` into `lock_next` and `tag_after`, and `crc_checked` into the lanes' scan checks. Those LUTs were shared with the alignment buffer's write decode and the relock decision, both loaded at the read side. 8f4a279 stages the frame, its tag, sync flag, tick and write strobe in flops beside the lanes for one tick and writes the entry from there, with a read on that tick taking the stage; the CRC result gets a second kept flop for the buffer (which now stores it in the entry); and the relock decision is registered again beside the lock state. The read timing at the ports is unchanged, and the lock flag falls one tick later after a relock decision.
+
+`flow/link/ooc.sh SEED` at 8f4a279:
+
+| Seed | a9b7c8e clk_sys | 8f4a279 clk_sys | Worst path, 8f4a279 |
+|---|---|---|---|
+| 1 | 169.1 MHz | 171.06 MHz | lane `away` > lane sample register |
+| 2 | 171.9 MHz | 177.94 MHz | state > lane `active` |
+| 3 | 173.8 MHz | 174.16 MHz | lane `away` > lane sample register |
+| 4 | 161.6 MHz | 171.35 MHz | `lane_index` > lane `upper_bounded` |
+
+The receiver takes 1,134 flip-flops and 1,771 logic cells, against 1,034 and 1,705, for the 100 flops of the stage. The worst paths of every seed stay inside the lane side. The link testbench passes with the same figures as before the change (21,414 reads, reads fail from a delay of 8 bits) and fails with the stage bypass removed (`sweep: reads fail from a delay of 4 bits with a margin of 7`) or with the relock register held low (`frame_ok 1 masked 0, expected masked`). The change is not equal to the RTL before it, because of the relock tick, so `flow/equiv/check.sh` was not used.
