@@ -29,7 +29,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | What it runs |
 |---|---|
-| `make release` | synthesis, place and route of seeds 1 to 4 side by side with the capacity table, hold count, routed crossing check and endpoint report of each seed, per-unit counts, ecppack where a seed meets its clocks |
+| `make release` | synthesis, place and route of seeds 1 to 4 side by side with the capacity table, then for each seed as soon as it is routed its crossing check, endpoint report and ecppack (a seed that misses a clock is packed and reported too, and fails the target), per-unit counts and the summary of the four seeds |
 | `sh flow/explore.sh STAGE` | placement only of four seeds with the wirelength by unit and the placer's estimate, for floorplan studies |
 | `make top-release` | the full-orbit top-level runs and the full R8 and R9 sweeps |
 | `make gate-smoke` | the traffic scenario on the synthesized netlist |
