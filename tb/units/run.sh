@@ -5,6 +5,21 @@ set -euo pipefail
 
 unit=${1:?unit name}
 root=$(cd "$(dirname "$0")/../.." && pwd)
+units="sort_blocks sort match engine weight_bank out_link link_rx timing"
+
+# LISTED MISSES
+# A unit listed in known_misses.txt is a miss that stays in. Its failure is reported and does not
+# fail the run, and a pass fails the run until the line is removed. Only the units of this script
+# can be listed, and only a simulation that ends with its own FAIL line counts as the miss.
+misses=$root/tests/cases/units/known_misses.txt
+[ -f "$misses" ] || { echo "FAIL missing $misses" >&2; exit 1; }
+while IFS= read -r line || [ -n "$line" ]; do
+  name=${line%% *}
+  if ! [[ "$line" =~ ^[a-z0-9_]+\ [^\ ] ]] || ! [[ " $units " == *" $name "* ]]; then
+    echo "FAIL unparsed line in $misses: $line" >&2
+    exit 1
+  fi
+done < "$misses"
 
 if [ "$unit" != all ] && [ -f "$root/tb/units/$unit/run.sh" ]; then
   exec bash "$root/tb/units/$unit/run.sh"
@@ -12,17 +27,20 @@ fi
 
 if [ "$unit" = all ]; then
   failed=""
-  for each in sort_blocks sort match engine weight_bank out_link link_rx timing \
-      $(cd "$root/tb/units" && ls -d */ 2>/dev/null | tr -d /); do
+  for each in $units $(cd "$root/tb/units" && ls -d */ 2>/dev/null | tr -d /); do
     "$0" $each || failed="$failed $each"
   done
   if [ -n "$failed" ]; then
     echo "FAIL units:$failed" >&2
     exit 1
   fi
-  echo "PASS all units"
+  listed=$(cut -d' ' -f1 "$misses" | tr '\n' ' ')
+  echo "PASS all units${listed:+, listed misses: ${listed% }}"
   exit 0
 fi
+
+reason=$(grep "^$unit " "$misses" | cut -d' ' -f2- || true)
+missed=0
 
 out=$root/build/unittb/$unit
 vectors=$out/vectors
@@ -53,8 +71,12 @@ simulate() {
   shift
   local status=0
   timeout 120 "$out/obj/V$top" "$@" >"$log" 2>&1 || status=$?
-  grep -E '^(PASS|FAIL)' "$log" | head -30
+  grep -E '^(PASS|FAIL)' "$log" | head -30 || true
   if [ $status -ne 0 ] || ! grep -q '^PASS' "$log"; then
+    if [ -n "$reason" ] && [ $status -ne 124 ] && grep -q "^FAIL $top" "$log"; then
+      missed=1
+      return 0
+    fi
     tail -5 "$log" >&2
     echo "FAIL $unit: simulation exit status $status, log $log" >&2
     exit 1
@@ -130,4 +152,12 @@ case $unit in
     exit 2 ;;
 esac
 
+if [ -n "$reason" ]; then
+  if [ $missed -eq 0 ]; then
+    echo "FAIL $unit: passes but is listed in $misses" >&2
+    exit 1
+  fi
+  echo "KNOWN MISS $unit: $reason"
+  exit 0
+fi
 echo "PASS $unit"
