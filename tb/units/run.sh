@@ -1,11 +1,12 @@
 #!/bin/bash
-# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|timing|DIRECTORY
+# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|timing|DIRECTORY
 # A unit with a folder of its own, tb/units/DIRECTORY, is run by the run.sh in that folder.
+# LINK_EYE_PS sets the open eye of the link_eye sender in ps (843 unless set).
 set -euo pipefail
 
 unit=${1:?unit name}
 root=$(cd "$(dirname "$0")/../.." && pwd)
-units="sort_blocks sort match engine weight_bank out_link link_rx timing"
+units="sort_blocks sort match engine weight_bank out_link link_rx link_eye timing"
 
 # LISTED MISSES
 # A unit listed in known_misses.txt is a miss that stays in. Its failure is reported and does not
@@ -71,7 +72,7 @@ simulate() {
   shift
   local status=0
   timeout 120 "$out/obj/V$top" "$@" >"$log" 2>&1 || status=$?
-  grep -E '^(PASS|FAIL)' "$log" | head -30 || true
+  grep -E '^(PASS|FAIL|PHASE)' "$log" | head -60 || true
   if [ $status -ne 0 ] || ! grep -q '^PASS' "$log"; then
     if [ -n "$reason" ] && [ $status -ne 124 ] && grep -q "^FAIL $top" "$log"; then
       missed=1
@@ -138,6 +139,13 @@ case $unit in
       tb/units/tb_ofu_link_rx.sv
     simulate link +vectors="$vectors/link_rx.hex"
     simulate search_timeout +vectors="$vectors/link_rx.hex" +search_timeout ;;
+
+  link_eye)
+    top=tb_ofu_link_eye
+    build $top -GORBIT=60 ${LINK_EYE_PS:+-GEYE_PS=$LINK_EYE_PS} rtl/common/ofu_pkg.sv tb/primitives/delayf.sv \
+      tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv
+    simulate running
+    simulate idle +idle ;;
 
   timing)
     # Sampling edges 0 to 2, the three ticks of a crossing.
