@@ -400,6 +400,35 @@ The testbenches use behavioral models in ``tb/primitives/``, written from the EC
 - DELAYF: 128 taps of 25 ps (parameter ``TAP_PS``), transport delay, LOADN low loads ``DEL_VALUE``, a rising edge of MOVE moves one tap (DIRECTION low for more delay, saturating at 0 and 127), CFLAG high at the end of the range in the current direction.
 - IDDRX2F: D sampled on both ECLK edges, the four samples of one SCLK period presented on Q0 (oldest) to Q3 after the SCLK edge that ends the period. ALIGNWD is not modelled and is tied low in the receiver.
 
+The eye testbench (``tb/units/tb_ofu_link_eye.sv``, unit ``link_eye``) closes the eye that these models leave open. Its sender moves each data edge of each lane by an independent draw, uniform over the unit interval less the open eye (``EYE_PS``, 843 ps by default as in the input link budget). The draw stands for the sender jitter, the cable's intersymbol interference and crosstalk, the clk_edge jitter and the IDDRX2F setup and hold. The lanes have fixed skews of 0 to 3 ns and a triangle drift of ±100 ps over 160 crossings. The link phase is swept over one unit interval in 24 steps, once with a running sender and once with an idle sender that starts its orbit after the lock. At each phase the receiver is reset and must lock within 45 orbits at ``ORBIT`` 60, the bound that Lock time gives for a relock on a running sender, which is applied to the idle sender too. It must then give ``frame_ok``, no event and the frame that was sent on each of the 300 reads from the next bunch 0. With the budgeted eye it fails and is a listed miss of the unit testbenches.
+
+.. list-table:: Eye testbench on the receiver of 9615464, phases failing out of 24 (``LINK_EYE_PS=EYE bash tb/units/run.sh link_eye`` at 803907b)
+   :header-rows: 1
+
+   * - Open eye, ps
+     - Running sender
+     - Idle sender
+   * - 2,083 (ideal edges)
+     - 0
+     - 0
+   * - 1,883
+     - 0
+     - 2
+   * - 1,600
+     - 0
+     - 0
+   * - 1,275
+     - 10
+     - 0
+   * - 1,083
+     - 18
+     - 11
+   * - 843
+     - 24, none locks
+     - 19
+
+Each row is one seed, so the counts are a sample and need not fall as the eye widens. In the two idle phases that fail at 1,883 ps all lanes pass the search several times, and each time the link starts again before it locks.
+
 Pair matching
 -------------
 
