@@ -229,9 +229,8 @@ module tb_ofu_link_eye #(
   end
 
   // PHASE STEPS
-  // The specification bounds a relock on a running sender to 45 orbits at ORBIT 60 (Lock time).
-  // It states no bound for an idle sender, which gives an anchor on every crossing, so the
-  // idle sweep is held to the same one.
+  // A relock on a running sender must take at most 45 orbits at ORBIT 60. An idle sender gives
+  // an anchor on every crossing and has no bound of its own, so it is held to the same one.
   localparam int LOCK_CROSSINGS = 45 * ORBIT;
 
   task automatic restart(input int value_ps, input bit idle);
