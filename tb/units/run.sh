@@ -1,10 +1,26 @@
 #!/bin/bash
-# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|timing|DIRECTORY
+# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|timing|DIRECTORY
 # A unit with a folder of its own, tb/units/DIRECTORY, is run by the run.sh in that folder.
+# LINK_EYE_PS sets the open eye of the link_eye sender in ps (843 unless set).
 set -euo pipefail
 
 unit=${1:?unit name}
 root=$(cd "$(dirname "$0")/../.." && pwd)
+units="sort_blocks sort match engine weight_bank out_link link_rx link_eye timing"
+
+# LISTED MISSES
+# A unit listed in known_misses.txt is a miss that stays in. Its failure is reported and does not
+# fail the run, and a pass fails the run until the line is removed. Only the units of this script
+# can be listed, and only a simulation that ends with its own FAIL line counts as the miss.
+misses=$root/tests/cases/units/known_misses.txt
+[ -f "$misses" ] || { echo "FAIL missing $misses" >&2; exit 1; }
+while IFS= read -r line || [ -n "$line" ]; do
+  name=${line%% *}
+  if ! [[ "$line" =~ ^[a-z0-9_]+\ [^\ ] ]] || ! [[ " $units " == *" $name "* ]]; then
+    echo "FAIL unparsed line in $misses: $line" >&2
+    exit 1
+  fi
+done < "$misses"
 
 if [ "$unit" != all ] && [ -f "$root/tb/units/$unit/run.sh" ]; then
   exec bash "$root/tb/units/$unit/run.sh"
@@ -12,17 +28,20 @@ fi
 
 if [ "$unit" = all ]; then
   failed=""
-  for each in sort_blocks sort match engine weight_bank out_link link_rx timing \
-      $(cd "$root/tb/units" && ls -d */ 2>/dev/null | tr -d /); do
+  for each in $units $(cd "$root/tb/units" && ls -d */ 2>/dev/null | tr -d /); do
     "$0" $each || failed="$failed $each"
   done
   if [ -n "$failed" ]; then
     echo "FAIL units:$failed" >&2
     exit 1
   fi
-  echo "PASS all units"
+  listed=$(cut -d' ' -f1 "$misses" | tr '\n' ' ')
+  echo "PASS all units${listed:+, listed misses: ${listed% }}"
   exit 0
 fi
+
+reason=$(grep "^$unit " "$misses" | cut -d' ' -f2- || true)
+missed=0
 
 out=$root/build/unittb/$unit
 vectors=$out/vectors
@@ -53,8 +72,12 @@ simulate() {
   shift
   local status=0
   timeout 120 "$out/obj/V$top" "$@" >"$log" 2>&1 || status=$?
-  grep -E '^(PASS|FAIL)' "$log" | head -30
+  grep -E '^(PASS|FAIL|PHASE)' "$log" | head -60 || true
   if [ $status -ne 0 ] || ! grep -q '^PASS' "$log"; then
+    if [ -n "$reason" ] && [ $status -ne 124 ] && grep -q "^FAIL $top" "$log"; then
+      missed=1
+      return 0
+    fi
     tail -5 "$log" >&2
     echo "FAIL $unit: simulation exit status $status, log $log" >&2
     exit 1
@@ -117,6 +140,13 @@ case $unit in
     simulate link +vectors="$vectors/link_rx.hex"
     simulate search_timeout +vectors="$vectors/link_rx.hex" +search_timeout ;;
 
+  link_eye)
+    top=tb_ofu_link_eye
+    build $top -GORBIT=60 ${LINK_EYE_PS:+-GEYE_PS=$LINK_EYE_PS} rtl/common/ofu_pkg.sv tb/primitives/delayf.sv \
+      tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv
+    simulate running
+    simulate idle +idle ;;
+
   timing)
     # Sampling edges 0 to 2, the three ticks of a crossing.
     top=tb_timing
@@ -130,4 +160,12 @@ case $unit in
     exit 2 ;;
 esac
 
+if [ -n "$reason" ]; then
+  if [ $missed -eq 0 ]; then
+    echo "FAIL $unit: passes but is listed in $misses" >&2
+    exit 1
+  fi
+  echo "KNOWN MISS $unit: $reason"
+  exit 0
+fi
 echo "PASS $unit"
