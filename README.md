@@ -41,7 +41,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 |---|---|---|---|
 | `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 583 s wall time with `make -j 4` (642 s at 4de46ce, 574 s at 3ea39b7) | f474dee |
 | Model unit tests | pass | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | 9fb9612, `make model-test` in CI |
-| Unit testbenches | pass | 17 pass, among them the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset | 9fb9612, `make unit-test` in CI |
+| Unit testbenches | pass | 17 pass and the eye testbench of the link receiver is a listed miss (Known issues), among them the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset | 9fb9612, `make unit-test` in CI |
 | Top-level testbench against the model, orbit 60 | every output frame equal to the model | 18 scenarios pass, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps | 9fb9612, `make coverage` in CI |
 | Latency | 16 crossings, the same after every start | 48 ticks on every checked crossing, also after trigger resets, clock losses and a refused PLL lock | 9fb9612, `make coverage` in CI |
 | Line coverage of the top-level testbench | 90% | 93.3% (3,795 of 4,069 lines) | 3ea39b7, `make coverage` in CI |
@@ -76,7 +76,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 - **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. On the release netlist the annealing placer stalled in its initial placement with a region for every unit, and neither the static placer nor HeAP placed link boxes near the banks at 48% to 77% fill; a two-pass placement that anneals the link receivers into boxes over a first placement ended at ten times its wirelength (`runs/full-size-pnr`, Placers and regions on the netlist of 15e0b35). The release keeps the engine strips and the timing box, which legalize in seconds (run N).
 - **Nets between regions are not yet register to register.** `flow/boundaries.py` finds 1,552 nets that leave a region of the per-unit table through logic and 662 that reach more than one region (3ea39b7, `boundaries.txt` of `flow/synth.sh`). The largest groups are the playback multiplexer between the spy and matching, the trace capture's tap inputs, the event FIFO and the clk_sys settings. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank) are checked by `flow/replicas.py`, which fails when a copy serves two regions; the count of nets reaching several regions hardly falls, because every copy of a signal takes the same input and that input then reaches every copy's region. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added, so the latency table is unchanged at 48 ticks; each one on the trigger path must be paid for in it. The boundary check runs in every synthesis and is a listed miss.
 - **R9 sweep at full length.** The full top-level R9 sweep keeps PHASE_EXPECTED at its power-on value for every skew. At 2,100 ps the reference edge then sits on the phase check's decision boundary, and one of the 20 restarts takes the other clk_sys phase, so its output frames move by two bits (`runs/top-release`, listed misses `reference_sweep_full:42` and `reference_step_2100`). A probe shows 6,250 ps failing the same way. Steps 0 to 93 ran (93 pass), steps 94 to 166 had not finished. The RTL follows the plan, which wants the board's PHASE_EXPECTED written, as the clock testbench does for every skew; the sweep should write it too, and a flag for a marginal decision in PHASE_MEASURED would show a setting that does not fit the board.
-- **Input-link lock search against the budgeted eye.** The budget of the input links leaves an eye of 843 ps (specification, External timing budgets), but the lock search's two start points 1,000 ps apart with checks at plus and minus 400 ps need 1,883 ps, and a range that runs into the end of the scan is centred 1,000 ps from its bounded end, which needs 1,275 ps. The testbenches model an ideal eye and cannot show it. The link receiver's search has to change. The eye testbench, whose sender leaves the budgeted 843 ps of eye open, fails at all 24 lane phases with a running sender and at 19 of 24 with an idle one (803907b), and is the listed miss `link_eye` of the unit testbenches (`tests/cases/units/known_misses.txt`, specification, DELAYF and IDDRX2F models).
+- **Input-link lock search against the budgeted eye.** The budget of the input links leaves an eye of 843 ps (specification, External timing budgets), but the lock search's two start points 1,000 ps apart with checks at plus and minus 400 ps need 1,883 ps, and a range that runs into the end of the scan is centred 1,000 ps from its bounded end, which needs 1,275 ps. The link receiver's search has to change. The eye testbench, whose sender leaves the budgeted 843 ps of eye open, fails at all 24 lane phases with a running sender and at 19 of 24 with an idle one (803907b), and is the listed miss `link_eye` of the unit testbenches (`tests/cases/units/known_misses.txt`, specification, DELAYF and IDDRX2F models).
 - **RGMII transmit edge rate.** The LPF now gives the RGMII transmit pins fast slew and 8 mA (`flow/pin_plan.py`), but whether their edge at the PHY meets RGMII's 0.75 ns rise time depends on the board trace and has not been simulated (doc/pin_plan.rst).
 - **Outcomes that look wrong at the register interface.** A spy or trace run request set in the first clk_host cycles after the controller releases the trigger reset reaches clk_sys while it is still in reset and is lost (a probe lost 3 of 67 such writes); the host must not set a run request while CONTROLLER_STATUS bit 4 is set. Changing TIMING_CONFIG while timing inputs arrive can sample one crossing's input twice or not at all. `ofu_net_receive` discards the frame that is open at a host reset while `ofu_rx_fifo` rewinds and delivers it again. Each is stated in doc/interface.rst, Order of requests, as present behaviour.
 - **Narrow test margins.** The swap-window case writes one clk_host cycle before a write would be refused, and it catches a drain line shorter than about 5 ticks, not every one below 19. The trace case tells the two tap FIFOs apart in one direction only, by a start-up offset of about 4 cycles. The readout case of a burst after a trigger reset catches a builder that starts late only when the burst begins within a crossing of the release.
