@@ -855,3 +855,55 @@ The placement of run Q seed 1, drawn by `python3 flow/placement_png.py placed_se
 ![Run Q, 38158f8, seed 1, cells by unit](placement_38158f8_seed1.png)
 
 Runs K to M (fixes of the worst endpoints), run N (a region for every unit, which no placer of nextpnr 0.11.1 placed, so the engine strips stayed) and runs O to Q (a registered copy per region, path changes proved equal to the RTL before them, and the pre-route repair) are three attempts of different kinds. None met clk_sys at 120 MHz. Its best routed figure stays 106.1 MHz (run K seed 3), and the limit is the spread of the link receivers between their lanes and their read side.
+
+## Run R, commit 8f4a279: the link receiver's buffer stage and relock register
+
+`make release` on a clean clone of 8f4a279, which adds to run Q the link receiver change of the last section's two ways, a register hop between the lane side and the read side in each direction (`runs/link-ooc`, Buffer stage and relock register):
+
+- The alignment buffer is written from a stage of flops beside the lanes (frame, tag, sync flag, write tick and write strobe), and a read on the stage's tick takes the stage. The read timing at the ports is unchanged (specification, Alignment buffer).
+- The CRC result has a kept flop for the lanes and one for the buffer, which stores it in the entry.
+- The relock decision is registered again beside the lock state, so the lock flag falls one tick later, still before the next read is checked (specification, Bunch tracking and checks).
+
+The arrangement, the repair and the pairs hook are those of run Q. `flow/pnr.sh` now runs the crossing check, the endpoint report and ecppack for each seed as soon as it is routed, also on a seed that misses a clock, so a seed's figures no longer wait for the others.
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 746,269 | 511 | not finished when recorded | | | | | | | |
+| 2 | 739,638 | 526 | not finished when recorded | | | | | | | |
+| 3 | 696,602 | 586 | 3,530 s | 113.61 MHz | 113.08 MHz | 170.30 MHz | 0 | pass | 8 and 1 | packed, 2,335,693 bytes |
+| 4 | 714,705 | 491 | 3,931 s | 124.67 MHz | 134.79 MHz | 181.39 MHz | 0 | pass | 0 and 0 | packed, 2,335,693 bytes |
+
+Seed 4 is the first routed seed of the whole design that meets every clock: clk_sys 124.67 MHz, clk_host 134.79 MHz and clk_rx 181.39 MHz, no hold violation, the crossing check passing on all its rows and ecppack packing its configuration. Its endpoint report has no failing endpoint in any clock, and its worst clk_sys endpoint is a link receiver path inside the lane side (0.31 ns to spare):
+
+```
+clk_host    8.000  built-in   20547   0   7.419   0.581
+clk_sys     8.333  built-in   75700   0   8.021   0.312
+g_link[2].u_link_rx    2776   0   8.021   0.312
+u_trace.u_sys_port     2144   0   7.887   0.446
+```
+
+On seed 3 the misses are small and in two places. Links 3 and 1 fail by 0.47 and 0.25 ns, on the sync-word decode `is_sync`, which the stage now also loads, and on the CRC tree of the buffer's copy; the network layer's transmit fails clk_host by 0.84 ns from `load_due` through two LUTs to the reset input of the payload shift register, which spans the distance to the event FIFO:
+
+```
+Info: net  2.679  g_link[3].u_link_rx.is_sync > g_link[3].u_link_rx.write_now_LUT4_A_Z_LUT4_Z.C (66,64)
+Info: net  2.065  g_link[3].u_link_rx.write_now_LUT4_A_Z[1] > g_link[3].u_link_rx.relock_LUT4_B.C (76,87)
+Info: net  2.880  u_host_net.u_transmit.load_due > u_host_net.u_transmit.load_due_LUT4_C.C (89,40)
+Info: net  2.533  u_host_net.u_transmit.load_due_LUT4_C_Z[1] > ...payload_shift_TRELLIS_FF_Q_1_LSR_LUT4_Z.C (55,29)
+```
+
+The capacity table of the strips arrangement is that of run Q within four cells (engine regions 8,152 to 8,153 logic cells, the shared band 32,690 of 83,640). The first router took 3,530 to 3,931 s on the routed seeds, against 1,864 to 5,772 s in run Q.
+
+Before and after:
+
+| Figure | Run K, seed 3 (f4b5fcb) | Run M, seed 1 (bbe8018) | Run Q, seed 1 (38158f8) | Run R, seed 4 (8f4a279) | Run R, seed 3 (8f4a279) |
+|---|---|---|---|---|---|
+| clk_sys, routed | 106.1 MHz | 82.3 MHz | 92.54 MHz | 124.67 MHz | 113.61 MHz |
+| clk_host, routed | 129.7 MHz | 140.7 MHz | 140.27 MHz | 134.79 MHz | 113.08 MHz |
+| clk_rx, routed | 163.0 MHz | 163.8 MHz | 175.56 MHz | 181.39 MHz | 170.30 MHz |
+| Failing clk_sys endpoints | | | 56 | 0 | 8 |
+
+The placement of run R seed 4 (`python3 flow/placement_png.py placed_seed4.json placement_8f4a279_seed4.png regions`, same legend as run Q's picture: black timing, red link 0, orange link 1, yellow link 2, lime link 3, olive host port, green matching, blue engine 0, cyan engine 1, purple engine 2, magenta engine 3, maroon merge and sort with the output link, brown spy and playback, navy readout, grey clk_sys registers, pink trace capture):
+
+![Run R, 8f4a279, seed 4, cells by unit](placement_8f4a279_seed4.png)
+
+The release target needs seed 1 and one other seed. With seed 1 unrouted when this was recorded, run R meets it on seed 4 only.
