@@ -173,11 +173,11 @@ module ofu_link_rx
   (* keep *) always_ff @(posedge clk_sys) begin
     crc_checked <= crc_in == frame_in[83:76];
     crc_buffer <= crc_in == frame_in[83:76];
+    sync_checked <= word_sync;
     sync_buffer <= word_sync;
   end
 
   always_ff @(posedge clk_sys) begin
-    sync_checked <= word_sync;
     checked <= frame_tick && !rst_sys;
     fresh_anchor <= $countones(fresh) >= 4;
   end
