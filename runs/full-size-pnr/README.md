@@ -868,8 +868,8 @@ The arrangement, the repair and the pairs hook are those of run Q. `flow/pnr.sh`
 
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|
-| 1 | 746,269 | 511 | not finished when recorded | | | | | | | |
-| 2 | 739,638 | 526 | not finished when recorded | | | | | | | |
+| 1 | 746,269 | 511 | not finished, no report | | | | | | | |
+| 2 | 739,638 | 526 | not finished, no report | | | | | | | |
 | 3 | 696,602 | 586 | 3,530 s | 113.61 MHz | 113.08 MHz | 170.30 MHz | 0 | pass | 8 and 1 | packed, 2,335,693 bytes |
 | 4 | 714,705 | 491 | 3,931 s | 124.67 MHz | 134.79 MHz | 181.39 MHz | 0 | pass | 0 and 0 | packed, 2,335,693 bytes |
 
@@ -906,4 +906,16 @@ The placement of run R seed 4 (`python3 flow/placement_png.py placed_seed4.json 
 
 ![Run R, 8f4a279, seed 4, cells by unit](placement_8f4a279_seed4.png)
 
-The release target needs seed 1 and one other seed. With seed 1 unrouted when this was recorded, run R meets it on seed 4 only.
+The release target needs seed 1 and one other seed. Seeds 1 and 2 were still in the first router after 2 hours and 50 minutes (seed 1 with about 35,000 arcs left to route, seed 2 with about 115,000) when the machine that ran them was stopped, and their build folder was lost with it, so they have no report. Run R meets the target on seed 4 only.
+
+## Run S, branch of 4e06fb8: the sync flags beside their buffer copies
+
+On seed 3 of run R the link path left runs from a lane's sync flag through `is_sync` to LUTs placed near the stage and back to the lock state. The stage now takes the sync-word flags from kept flops of its own (`sync_buffer`) and the tag before the sync choice (`stage_tag_after`), and forms the entry's sync flag and tag after the stage, so `is_sync` and the next tag have loads at the lanes only. `flow/equiv/check.sh link_rx` proves the receiver equal to that of 8f4a279 (3,229 equivalences).
+
+The first synthesis of the change (0cd97b4) stopped in `flow/replicas.py`, because Yosys merged a lane's sync flag with its kept copy when only the copy was kept:
+
+```
+sync_checked[6] and sync_buffer[6] share the flop sync_buffer_TRELLIS_FF_Q_5
+```
+
+The flags moved into the kept process beside their copies (4e06fb8), and the synthesis of `make release` on a clone of 4e06fb8 passed every check. Its four seeds were in placement or routing (seed 1 at a wirelength of about 681,000 in annealing) when the machine was stopped, so run S has no placed or routed figures. The change went to main unchanged (merge fe1744b) and is routed in run T.
