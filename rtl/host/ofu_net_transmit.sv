@@ -351,64 +351,84 @@ module ofu_net_transmit (
   // a taken word a cycle late. Its next word is due 18 bytes later.
   always_ff @(posedge clk_host) word_take <= !rst_host && load_word && kind == READOUT;
 
-  // The payload register sits at the event FIFO, away from the framer's control, so it has its
-  // own flop for the next load, equal to !final_byte && (in_header ? header_last : word_last).
-  // Its enable is then emit alone and its select load_due.
-  logic load_due;
+  // The payload register sits at the event FIFO, away from the framer's control, so its load
+  // and shift conditions come from flops of their own, decoded a cycle ahead with the kind of
+  // the frame. A load is due when !final_byte && (in_header ? header_last : word_last).
+  logic load_reply_due;
+  logic load_echo_due;
+  logic load_event_due;
+  logic advance_due;    // a load or a shift is due
   logic emit_payload;   // equal to emit, from copies beside the payload register
 
-  always_ff @(posedge clk_host) begin
-    logic final_next;
-    logic in_header_next;
-    logic header_last_next;
-    logic word_last_next;
+  logic final_next;
+  logic in_header_next;
+  logic header_last_next;
+  logic word_last_next;
+  logic prepare_last;
 
+  assign prepare_last = state == PREPARE && prepare_count == 3'(PREPARE_CYCLES - 1);
+
+  always_comb begin
     final_next       = final_byte;
     in_header_next   = in_header;
     header_last_next = header_last;
     word_last_next   = word_last;
 
-    if (state == PREPARE && prepare_count == 3'(PREPARE_CYCLES - 1)) begin
-      {select, constant} <= SOURCE_TABLE[{kind, 6'd0} * SOURCE_BITS +: SOURCE_BITS];
-      next_index       <= 6'd1;
-      frame_left       <= payload_bytes + (kind == READOUT ? 11'd50 : 11'd42);
+    if (prepare_last) begin
       in_header_next   = 1'b1;
       header_last_next = 1'b0;
       final_next       = 1'b0;
     end else if (emit) begin
-      frame_left <= frame_left - 11'd1;
       final_next = frame_left == 11'd2;
       if (in_header) begin
-        {select, constant} <= SOURCE_TABLE[{kind, next_index} * SOURCE_BITS +: SOURCE_BITS];
-        next_index       <= next_index + 6'd1;
         header_last_next = next_index == (kind == READOUT ? 6'd49 : 6'd41);
         in_header_next   = !header_last;
       end
-      if (load_word) begin
-        word_left      <= kind == READOUT ? 5'd17 : 5'd3;
-        word_last_next = 1'b0;
-      end else if (!in_header) begin
-        word_left      <= word_left - 5'd1;
-        word_last_next = word_left == 5'd1;
+      if (load_word)       word_last_next = 1'b0;
+      else if (!in_header) word_last_next = word_left == 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk_host) begin
+    if (prepare_last) begin
+      {select, constant} <= SOURCE_TABLE[{kind, 6'd0} * SOURCE_BITS +: SOURCE_BITS];
+      next_index <= 6'd1;
+      frame_left <= payload_bytes + (kind == READOUT ? 11'd50 : 11'd42);
+    end else if (emit) begin
+      frame_left <= frame_left - 11'd1;
+      if (in_header) begin
+        {select, constant} <= SOURCE_TABLE[{kind, next_index} * SOURCE_BITS +: SOURCE_BITS];
+        next_index <= next_index + 6'd1;
       end
+      if (load_word)       word_left <= kind == READOUT ? 5'd17 : 5'd3;
+      else if (!in_header) word_left <= word_left - 5'd1;
     end
 
     final_byte  <= final_next;
     in_header   <= in_header_next;
     header_last <= header_last_next;
     word_last   <= word_last_next;
-    load_due    <= !final_next && (in_header_next ? header_last_next : word_last_next);
+  end
+
+  (* keep *) always_ff @(posedge clk_host) begin
+    logic  load_next;
+    kind_t kind_next;
+
+    load_next = !final_next && (in_header_next ? header_last_next : word_last_next);
+    kind_next = idle && start ? chosen : kind;
+
+    load_reply_due <= load_next && kind_next == REPLY;
+    load_echo_due  <= load_next && kind_next == ECHO;
+    load_event_due <= load_next && kind_next != REPLY && kind_next != ECHO;
+    advance_due    <= load_next || !in_header_next;
   end
 
   always_ff @(posedge clk_host) begin
-    if (emit_payload && load_due) begin
-      case (kind)
-        REPLY:   payload_shift <= {reply_word, 112'd0};
-        ECHO:    payload_shift <= {echo_word, 112'd0};
-        default: payload_shift <= event_staged;
-      endcase
-    end else if (emit_payload && !in_header) begin
-      payload_shift <= {payload_shift[135:0], 8'h00};
+    if (emit_payload && advance_due) begin
+      if (load_reply_due)      payload_shift <= {reply_word, 112'd0};
+      else if (load_echo_due)  payload_shift <= {echo_word, 112'd0};
+      else if (load_event_due) payload_shift <= event_staged;
+      else                     payload_shift <= {payload_shift[135:0], 8'h00};
     end
   end
 
