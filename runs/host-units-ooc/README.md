@@ -65,3 +65,22 @@ The out-of-context figures say little about the changed paths, because a unit pl
 The kept nets bound the decision itself, not the logic of its loads. Counted over the LUT4 cells of the whole-design synthesis of 6e93a81 (by a script that is not committed), the deepest path from `reply_started` still runs through seven LUTs (to the `peer_port` enable), and the deepest from `idle_accept` through six (to the `record_left` reset of the sender), because ABC maps the loads of `start` and `packet_take` as shared chains. So the change separates the two ends, but a flop of the choice placed far away can still have six or seven LUTs after it.
 
 Not run: the whole design has not been placed and routed with this change, so whether seed 2 of run N now meets clk_host is open. The out-of-context figures were not repeated after the Icarus fix (2c2ee03), which changes no logic.
+
+## Payload register conditions
+
+Seed 3 of run R (8f4a279) missed clk_host by 0.84 ns in the network layer's transmit framer. The path ran from `load_due`, which sits with the framer's control, through a LUT beside it that decoded the frame's kind, across the die to a second LUT and the reset input of the payload shift register, which the placer spreads beside the event FIFO:
+
+```
+Info: net  2.880  u_host_net.u_transmit.load_due > u_host_net.u_transmit.load_due_LUT4_C.C (89,40)
+Info: net  2.533  u_host_net.u_transmit.load_due_LUT4_C_Z[1] > ...payload_shift_TRELLIS_FF_Q_1_LSR_LUT4_Z.C (55,29)
+```
+
+The register now takes its conditions from four kept flops (`load_reply_due`, `load_echo_due`, `load_event_due` and `advance_due`), decoded a cycle ahead from the next values of the framer's flags and the next kind, so only `emit_payload` meets them in a LUT before the register. The framer's flag updates moved into a combinational block of their own so that both processes read the same next values.
+
+`flow/equiv/check.sh host_net e6a2d4b` proves the change equal (17,993 `$equiv` cells). With `load_echo_due` decoded from the present kind instead of the next one, it fails with 144 unproven cells at `payload_shift`. Lint and the host_net, eth_link, phy_modes and transport testbenches pass.
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) | Worst path |
+|---|---|---|---|
+| 3206cd2 | clk_host 166.6 | clk_host 171.4 | request buffer DP16KD output into `echo_word` (seed 1) |
+
+Out of context the unit keeps the framer and the payload register together, so these figures do not show the path of run R. The figures before the change were not run again on this machine; the last ones are those of 6e93a81 above. The whole-design figures come from run U.
