@@ -415,7 +415,8 @@ module ofu_net_transmit (
     kind_t kind_next;
 
     load_next = !final_next && (in_header_next ? header_last_next : word_last_next);
-    kind_next = idle && start ? chosen : kind;
+    if (idle && start) kind_next = chosen;
+    else               kind_next = kind;
 
     load_reply_due <= load_next && kind_next == REPLY;
     load_echo_due  <= load_next && kind_next == ECHO;
