@@ -7,7 +7,7 @@ The top level copies the trigger reset once per unit, and the timing unit, the o
 readout, the spy and the timing unit's copies at each link take last stages of the trigger reset's
 synchronizer of their own. The last power-on stage of clk_sys is copied for the clk_sys registers
 and for the readout, and the strobes of matching (in and out) and of the link read point have a
-flop per consumer unit. Each link receiver keeps copies of its write strobe, lock flag, CRC result and sync flags for its
+flop per consumer unit. Each link receiver keeps copies of its write strobe, lock flag and CRC result for its
 alignment buffer, and the sort keeps copies of the select of its merger's second operand. The
 timing unit gives the tick phase, its strobes and timing_valid a copy per region of loads, and the
 weight bank gives each engine a copy of the active bank. The network layer's framer and readout
@@ -62,9 +62,6 @@ for link in range(4):
     GROUPS["link %d write strobe and its buffer copy" % link] = [(prefix + "write_now", 0), (prefix + "write_entry", 0)]
     GROUPS["link %d lock flag and its buffer copy" % link] = [(prefix + "locked", 0), (prefix + "buffer_open", 0)]
     GROUPS["link %d CRC result and its buffer copy" % link] = [(prefix + "crc_checked", 0), (prefix + "crc_buffer", 0)]
-    for lane in range(7):
-        GROUPS["link %d lane %d sync flag and its buffer copy" % (link, lane)] = [
-            (prefix + "sync_checked", lane), (prefix + "sync_buffer", lane)]
 GROUPS["sort merger select and its copies"] = [("u_sort.match_delay", 10)] + [    # match_delay[11]
     ("u_sort.second_key_select", k) for k in range(4)] + [("u_sort.second_record_select", k) for k in range(4)]
 GROUPS["network layer idle flag and its accept copy"] = [("u_host_net.u_transmit.idle", 0),

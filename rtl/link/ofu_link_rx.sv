@@ -164,20 +164,17 @@ module ofu_link_rx
   assign lane_good = sync_checked | {7{crc_checked}};
   assign sync_majority = $countones(sync_checked) >= 4;
 
-  // The lanes and the alignment buffer have their own flops of the CRC result and the sync-word
-  // flags, because the two ends of the receiver are placed apart and a shared flop pulled the
-  // result to the read side.
-  logic       crc_buffer;
-  logic [6:0] sync_buffer;
+  // The lanes and the alignment buffer have their own flops of the CRC result, because the two
+  // ends of the receiver are placed apart and a shared flop pulled the result to the read side.
+  logic crc_buffer;
 
   (* keep *) always_ff @(posedge clk_sys) begin
     crc_checked <= crc_in == frame_in[83:76];
     crc_buffer <= crc_in == frame_in[83:76];
-    sync_checked <= word_sync;
-    sync_buffer <= word_sync;
   end
 
   always_ff @(posedge clk_sys) begin
+    sync_checked <= word_sync;
     checked <= frame_tick && !rst_sys;
     fresh_anchor <= $countones(fresh) >= 4;
   end
@@ -551,7 +548,6 @@ module ofu_link_rx
   entry_t             staged;
   logic [7:0]         stage_ticks;
   logic               stage_sync;
-  logic [11:0]        stage_tag_after;
   logic [11:0]        stage_tag;
   logic [83:0]        stage_frame;
   logic               stage_write;
@@ -562,14 +558,11 @@ module ofu_link_rx
   always_ff @(posedge clk_sys) begin
     stage_write <= write_entry;
     stage_ticks <= ticks;
-    stage_tag_after <= tag_after;
+    stage_sync <= is_sync;
+    stage_tag <= tag_next;
     stage_frame <= frame_in;
   end
 
-  // The tag is formed again after the stage, from copies, so that the sync-word decode at the
-  // lanes has no load at the buffer.
-  assign stage_sync = &sync_buffer;
-  assign stage_tag = stage_sync ? LAST_BUNCH : stage_tag_after;
   assign staged = {stage_ticks, crc_buffer, stage_sync, stage_tag[11:4], stage_frame};
 
   assign read_index = read_bunch[3:0];
