@@ -918,4 +918,59 @@ The first synthesis of the change (0cd97b4) stopped in `flow/replicas.py`, becau
 sync_checked[6] and sync_buffer[6] share the flop sync_buffer_TRELLIS_FF_Q_5
 ```
 
-The flags moved into the kept process beside their copies (4e06fb8), and the synthesis of `make release` on a clone of 4e06fb8 passed every check. Its four seeds were in placement or routing (seed 1 at a wirelength of about 681,000 in annealing) when the machine was stopped, so run S has no placed or routed figures. The change went to main unchanged (merge fe1744b) and is routed in run T.
+The flags moved into the kept process beside their copies (4e06fb8), and the synthesis of `make release` on a clone of 4e06fb8 passed every check. Its four seeds were in placement or routing (seed 1 at a wirelength of about 681,000 in annealing) when the machine was stopped, so run S has no placed or routed figures. The change went to main unchanged (merge fe1744b), was routed in run T and was then taken back (02f03f7).
+
+## Run T, commit fe1744b: the sync flags beside their buffer copies
+
+`make release` on a clean clone of fe1744b, which is run R with the change of run S. All four seeds routed, and none meets clk_sys:
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 686,539 | 502 | 2,592 s | 84.07 MHz | 126.53 MHz | 174.95 MHz | 0 | pass | 171 and 0 | packed, 2,335,693 bytes |
+| 2 | 723,668 | 626 | 7,885 s | 93.88 MHz | 123.6 MHz | 171.0 MHz | 0 | pass | 60 and 3 | packed, 2,335,693 bytes |
+| 3 | 678,402 | 365 | 5,268 s | 99.71 MHz | 130.2 MHz | 155.5 MHz | 0 | pass | 71 and 0 | packed, 2,335,693 bytes |
+| 4 | 727,813 | 691 | 6,239 s | 85.32 MHz | 121.2 MHz | 170.0 MHz | 0 | pass | 73 and 5 | packed, 2,335,693 bytes |
+
+On every seed the worst clk_sys paths are in the link receivers, and on seed 1 148 of the 171 failing endpoints are in link 3. They start at a lane's `word_sync` or at the lock state, beside the bank, run to a LUT placed with the read side and come back to the lock state:
+
+```
+clk_sys   8.333  built-in   75676   171   11.895   -3.562
+g_link[3].u_link_rx    2770   148   11.895   -3.562
+Info: net  3.761  ...write_now_LUT4_A_Z_LUT4_Z_D_LUT4_D_Z[2] > g_link[3].u_link_rx.write_now_LUT4_A_Z_LUT4_Z.C (75,36)
+Info: net  3.492  g_link[3].u_link_rx.write_now_LUT4_A_Z[1] > g_link[3].u_link_rx.relock_LUT4_B.C (102,81)
+```
+
+The LUT at (75,36) forms the enable of the tag counter `tag_after` from the sync-word decode and the write strobe, and ABC shares it with the lock term `write_now && sync_fault`. The placer put all twelve `tag_after` flops and their carry chain at (74..76, 33..35), beside the read side, because their only loads besides the lock logic are the stage flops `stage_tag_after`, and those went next to the buffer entries that they feed. The lock state at (106..108, 89) then reaches the counter and comes back, two long nets on one path. The second path of seed 1 starts at `sync_buffer`, of which the placer put four flops at the lanes and three at the read side, and runs through the AND that forms `stage_sync` into the tag select, the buffer write and the read age (-3.14 ns).
+
+Out of context the receiver of fe1744b misses 160 MHz on every seed (`runs/link-ooc`, The buffer stage taken back), so the change that removed the `is_sync` path of run R's seed 3 made the read side deeper. It was taken back on main (02f03f7), and the receiver is again that of 8f4a279. What this run shows for the next attempt is that one flop between the lanes and the read side is not a hop, because the placer can put it at either end and its logic follows it. A hop needs a kept flop at each end, and the lock logic must not read a flop that the stage pulls away, such as `tag_after` through `ahead` (specification, Bunch tracking and checks).
+
+The placement of seed 1 (`python3 flow/placement_png.py placed_seed1.json placement_fe1744b_seed1.png regions`, legend as for run R):
+
+![Run T, fe1744b, seed 1, cells by unit](placement_fe1744b_seed1.png)
+
+## Run U, commit 3206cd2: the payload register conditions
+
+`make release` on a clean clone of 3206cd2, which adds to run T the network layer change of `runs/host-units-ooc` (Payload register conditions), started while run T was routing and before its results were known, so it carries the receiver of fe1744b too.
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 659,074 | 478 | 1,927 s | 95.36 MHz | 116.60 MHz | 178.60 MHz | 0 | pass | 96 and 34 |
+| 2 to 4 | | | still routing when recorded, 25,000 to 78,000 wires overused | | | | | | |
+
+clk_sys fails in the four link receivers, as in run T. clk_host fails in the spy's host port (32 endpoints, -0.38 ns, from the trace register address through the spy's result decode) and twice in the transmit framer, where the payload register now spans from (20,53) to (13,76), far from the framer at (96,11), and its reset is still two LUTs and two long nets from the framer's skid flop:
+
+```
+Info: net  4.467  u_host_net.u_transmit.skid_copy_LUT4_C_Z[2] > ...payload_shift_TRELLIS_FF_Q_80_LSR_LUT4_Z.D (20,53)
+Info: net  1.754  u_host_net.u_transmit.payload_shift_TRELLIS_FF_Q_80_LSR > ...payload_shift_TRELLIS_FF_Q_109.LSR (13,76)
+```
+
+So the change moved the path's start from `load_due` to `skid_copy` and did not shorten it. The register's conditions are kept flops now, but `emit_payload` is still formed from two flops (`send_copy && !skid_copy`) in a LUT that the placer keeps near the framer. The change stays on main because it is proved equal and does no harm, and its whole-design effect is not shown.
+
+Before and after:
+
+| Figure | Run R, seed 4 (8f4a279) | Run R, seed 3 (8f4a279) | Run T, best seed 3 (fe1744b) | Run T, seed 1 (fe1744b) | Run U, seed 1 (3206cd2) |
+|---|---|---|---|---|---|
+| clk_sys, routed | 124.67 MHz | 113.61 MHz | 99.71 MHz | 84.07 MHz | 95.36 MHz |
+| clk_host, routed | 134.79 MHz | 113.08 MHz | 130.2 MHz | 126.53 MHz | 116.60 MHz |
+| clk_rx, routed | 181.39 MHz | 170.30 MHz | 155.5 MHz | 174.95 MHz | 178.60 MHz |
+| Failing clk_sys endpoints | 0 | 8 | 71 | 171 | 96 |

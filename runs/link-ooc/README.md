@@ -183,3 +183,16 @@ The routed seeds of runs O to Q (`runs/full-size-pnr`) still fail clk_sys in the
 | 4 | 161.6 MHz | 171.35 MHz | `lane_index` > lane `upper_bounded` |
 
 The receiver takes 1,134 flip-flops and 1,771 logic cells, against 1,034 and 1,705, for the 100 flops of the stage. The worst paths of every seed stay inside the lane side. The link testbench passes with the same figures as before the change (21,414 reads, reads fail from a delay of 8 bits) and fails with the stage bypass removed (`sweep: reads fail from a delay of 4 bits with a margin of 7`) or with the relock register held low (`frame_ok 1 masked 0, expected masked`). The change is not equal to the RTL before it, because of the relock tick, so `flow/equiv/check.sh` was not used.
+
+## The buffer stage taken back
+
+The change of fe1744b took the stage's sync flags from kept flops of their own (`sync_buffer`) and formed `stage_sync` and the tag after the stage. It was proved equal to 8f4a279 and passed the link testbench, but it was not timed out of context before the whole-design run T. Both receivers, timed on one machine with `flow/link/ooc.sh`:
+
+| Seed | 8f4a279 clk_sys | fe1744b clk_sys | Worst path, fe1744b |
+|---|---|---|---|
+| 1 | 171.06 MHz | 144.20 MHz | starts at a `sync_buffer` flop |
+| 2 | 177.94 MHz | 136.13 MHz | starts at a `sync_buffer` flop |
+| 3 | 174.16 MHz | 135.37 MHz | starts at a `sync_buffer` flop |
+| 4 | 171.35 MHz | 136.43 MHz | starts at a `sync_buffer` flop |
+
+The AND of the seven flags now comes before the tag select, the staged-read compare and the buffer write, where the stage had given them a flop. In the whole design every seed of run T missed clk_sys in the receivers (`runs/full-size-pnr`, run T). Main went back to the receiver of 8f4a279 (02f03f7), whose figures above are those of the section Buffer stage and relock register, repeated on this machine.
