@@ -1274,7 +1274,7 @@ The lock procedure of Lane lock asks more of the eye than the sampling point doe
      - 1,275
      - not met, 432 ps short
 
-With the budgeted eye the centring holds, but at most lane phases the search can pass only when jitter lets a check through, which no budget can bound. The receiver testbenches model DELAYF and IDDRX2F with an ideal eye and do not show this. It stays open until the search needs less of the eye or the eye is measured wider.
+With the budgeted eye the centring holds, but at most lane phases the search can pass only when jitter lets a check through, which no budget can bound. The link testbench models DELAYF and IDDRX2F with an ideal eye and does not show this, while the eye testbench (DELAYF and IDDRX2F models) does (24 of 24 phases fail with a running sender and 19 of 24 with an idle one). It stays open until the search needs less of the eye or the eye is measured wider.
 
 .. list-table:: Lane and link skew
    :header-rows: 1
