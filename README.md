@@ -72,7 +72,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 ## Known issues
 
-- **clk_sys on seed 1 and one other seed.** Three closure attempts of different kinds missed clk_sys (`runs/full-size-pnr`): fixes of the worst endpoints of each run (runs K to M, best 106.1 MHz on seed 3 of run K, f4b5fcb), a region for every unit, which no placer of nextpnr 0.11.1 placed, so the engine strips stayed (run N), and registered copies per placement region with path changes proved equal to the RTL before them and a pre-route repair of stranded cells (runs O to Q, 92.5 MHz on seed 1 of run Q), after which only the link receivers failed. A fourth attempt adds a register hop each way between each receiver's lanes and its read side (run R, 8f4a279). Seed 4 of run R meets every clock (clk_sys 124.67 MHz, clk_host 134.79 MHz), seed 3 misses clk_sys by 0.47 ns in links 3 and 1 and clk_host by 0.84 ns in the network layer, and seeds 1 and 2 were still routing when the machine running them was stopped. A change that took the stage's sync flags from flops of their own (fe1744b, runs T and U) made the read side deeper, missed 160 MHz out of context and clk_sys on all four seeds of run T (84.1 to 99.7 MHz), and was taken back (02f03f7). Run T shows what is left: one flop between the lanes and the read side is not a hop, because the placer puts it at either end, and the tag counter `tag_after`, which the lock state reads, follows the stage to the read side. A hop needs a kept flop at each end, and the lock state must read its own registered copy of the tag compare. That change and a release run of main (02f03f7 or later) are open. The network layer's payload register (3206cd2, proved equal) did not shorten the clk_host path on run U seed 1 (116.6 MHz, `skid_copy` through two LUTs to the register's reset), and seeds 2 to 4 of run U were still routing when recorded. The first router takes 1,900 s to more than 10,000 s per seed on this design.
+- **clk_sys on seed 1 and one other seed.** Three closure attempts of different kinds missed clk_sys (`runs/full-size-pnr`): fixes of the worst endpoints of each run (runs K to M, best 106.1 MHz on seed 3 of run K, f4b5fcb), a region for every unit, which no placer of nextpnr 0.11.1 placed, so the engine strips stayed (run N), and registered copies per placement region with path changes proved equal to the RTL before them and a pre-route repair of stranded cells (runs O to Q, 92.5 MHz on seed 1 of run Q), after which only the link receivers failed. A fourth attempt adds a register hop each way between each receiver's lanes and its read side (run R, 8f4a279). Seed 4 of run R meets every clock (clk_sys 124.67 MHz, clk_host 134.79 MHz), seed 3 misses clk_sys by 0.47 ns in links 3 and 1 and clk_host by 0.84 ns in the network layer, and seeds 1 and 2 were still routing when the machine running them was stopped. A change that took the stage's sync flags from flops of their own (fe1744b, runs T and U) made the read side deeper, missed 160 MHz out of context and clk_sys on all four seeds of run T (84.1 to 99.7 MHz), and was taken back (02f03f7). Run T shows what is left: one flop between the lanes and the read side is not a hop, because the placer puts it at either end, and the tag counter `tag_after`, which the lock state reads, follows the stage to the read side. A hop needs a kept flop at each end, and the lock state must read its own registered copy of the tag compare. That change and a release run of main (02f03f7 or later) are open. The network layer's payload register (3206cd2, proved equal) did not shorten the clk_host path on run U seed 1 (116.6 MHz, `skid_copy` through two LUTs to the register's reset), and seeds 2 to 4 of run U were stopped unrouted after about 11,200 s in the router, because they carry the receiver that was taken back. The first router takes 1,900 s to more than 10,000 s per seed on this design.
 - **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. On the release netlist the annealing placer stalled in its initial placement with a region for every unit, and neither the static placer nor HeAP placed link boxes near the banks at 48% to 77% fill; a two-pass placement that anneals the link receivers into boxes over a first placement ended at ten times its wirelength (`runs/full-size-pnr`, Placers and regions on the netlist of 15e0b35). The release keeps the engine strips and the timing box, which legalize in seconds (run N).
 - **Nets between regions are not yet register to register.** `flow/boundaries.py` finds 1,552 nets that leave a region of the per-unit table through logic and 662 that reach more than one region (3ea39b7, `boundaries.txt` of `flow/synth.sh`). The largest groups are the playback multiplexer between the spy and matching, the trace capture's tap inputs, the event FIFO and the clk_sys settings. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank) are checked by `flow/replicas.py`, which fails when a copy serves two regions; the count of nets reaching several regions hardly falls, because every copy of a signal takes the same input and that input then reaches every copy's region. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added, so the latency table is unchanged at 48 ticks; each one on the trigger path must be paid for in it. The boundary check runs in every synthesis and is a listed miss.
 - **R9 sweep at full length.** The full top-level R9 sweep keeps PHASE_EXPECTED at its power-on value for every skew. At 2,100 ps the reference edge then sits on the phase check's decision boundary, and one of the 20 restarts takes the other clk_sys phase, so its output frames move by two bits (`runs/top-release`, listed misses `reference_sweep_full:42` and `reference_step_2100`). A probe shows 6,250 ps failing the same way. Steps 0 to 93 ran (93 pass), steps 94 to 166 had not finished. The RTL follows the plan, which wants the board's PHASE_EXPECTED written, as the clock testbench does for every skew; the sweep should write it too, and a flag for a marginal decision in PHASE_MEASURED would show a setting that does not fit the board.

@@ -955,7 +955,7 @@ The placement of seed 1 (`python3 flow/placement_png.py placed_seed1.json placem
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host |
 |---|---|---|---|---|---|---|---|---|---|
 | 1 | 659,074 | 478 | 1,927 s | 95.36 MHz | 116.60 MHz | 178.60 MHz | 0 | pass | 96 and 34 |
-| 2 to 4 | | | still routing when recorded, 25,000 to 78,000 wires overused | | | | | | |
+| 2 to 4 | | | stopped after about 11,200 s of routing with 19,000 to 75,000 wires still overused, since the receiver they carry had been taken back | | | | | | |
 
 clk_sys fails in the four link receivers, as in run T. clk_host fails in the spy's host port (32 endpoints, -0.38 ns, from the trace register address through the spy's result decode) and twice in the transmit framer, where the payload register now spans from (20,53) to (13,76), far from the framer at (96,11), and its reset is still two LUTs and two long nets from the framer's skid flop:
 
