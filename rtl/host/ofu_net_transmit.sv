@@ -479,8 +479,7 @@ module ofu_net_transmit (
     else if (!tx_valid || tx_ready) skid_next = 1'b0;
     else if (emit)                 skid_next = 1'b1;
     else                           skid_next = skid_valid;
-    send_next = !rst_host && ((state == PREPARE && prepare_count == 3'(PREPARE_CYCLES - 1)) ||
-                              (state == SEND && !(emit && final_byte)));
+    send_next = !rst_host && (prepare_last || (state == SEND && !(emit && final_byte)));
   end
 
   (* keep *) always_ff @(posedge clk_host) begin
