@@ -59,8 +59,13 @@ for bit in range(12):
         ("read_bunch_link", 12 * link + bit) for link in range(4)]
 for link in range(4):
     prefix = "g_link[%d].u_link_rx." % link
-    GROUPS["link %d write strobe and its buffer copy" % link] = [(prefix + "write_now", 0), (prefix + "write_entry", 0)]
-    GROUPS["link %d lock flag and its buffer copy" % link] = [(prefix + "locked", 0), (prefix + "buffer_open", 0)]
+    GROUPS["link %d write strobe and its buffer and tag copies" % link] = [
+        (prefix + "write_now", 0), (prefix + "write_entry", 0), (prefix + "write_tag", 0)]
+    GROUPS["link %d lock flag and its buffer and tag copies" % link] = [
+        (prefix + "locked", 0), (prefix + "buffer_open", 0), (prefix + "tag_open", 0)]
+    for lane in range(7):
+        GROUPS["link %d lane %d sync flag and its tag copy" % (link, lane)] = [
+            (prefix + "lanes[%d].lane.word_sync" % lane, 0), (prefix + "lanes[%d].lane.word_sync_tag" % lane, 0)]
     GROUPS["link %d CRC result and its buffer copy" % link] = [(prefix + "crc_checked", 0), (prefix + "crc_buffer", 0)]
 GROUPS["sort merger select and its copies"] = [("u_sort.match_delay", 10)] + [    # match_delay[11]
     ("u_sort.second_key_select", k) for k in range(4)] + [("u_sort.second_record_select", k) for k in range(4)]

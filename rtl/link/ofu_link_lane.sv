@@ -31,6 +31,7 @@ module ofu_link_lane
   output logic        upper_bounded,
   output logic        lower_bounded,
   output logic        word_sync,     // word is the sync word
+  output logic        word_sync_tag, // copy of word_sync for the bunch tag
   output logic [11:0] word,          // last complete lane word, first bit in bit 11
   output logic [3:0]  word_end       // slot and sample of the last word bit
 );
@@ -79,11 +80,12 @@ module ofu_link_lane
 
   assign aligned = window[4'd6 - {2'b00, word_end[1:0]} -: 4];
 
-  always_ff @(posedge clk_sys) begin
+  (* keep *) always_ff @(posedge clk_sys) begin
     aligned_history <= {aligned_history[3:0], aligned};
     if (slot == word_end[3:2]) begin
       word <= {aligned_history, aligned};
       word_sync <= match[word_end[1:0]];
+      word_sync_tag <= match[word_end[1:0]];
     end
   end
 

@@ -103,6 +103,7 @@ module ofu_link_rx
   logic [6:0]       upper_bounded;
   logic [6:0]       lower_bounded;
   logic [6:0]       word_sync;
+  logic [6:0]       word_sync_tag;
   logic [6:0][11:0] words;
   logic [6:0][3:0]  ends;
 
@@ -137,6 +138,7 @@ module ofu_link_rx
       .upper_bounded(upper_bounded[l]),
       .lower_bounded(lower_bounded[l]),
       .word_sync(word_sync[l]),
+      .word_sync_tag(word_sync_tag[l]),
       .word(words[l]),
       .word_end(ends[l])
     );
@@ -193,9 +195,11 @@ module ofu_link_rx
   logic [2:0]  lane_index;
   logic        running;
   logic [11:0] tag_after;     // tag of the next frame unless it is a sync frame
-  logic        ahead;         // current tag is ORBIT-2, the sync frame comes next
+  logic        ahead;         // current tag is ORBIT-2, the sync frame comes next, for the lock state
   logic        write_now;
   logic        write_entry;   // copy of write_now for the alignment buffer
+  logic        write_tag;     // copy of write_now for the bunch tag
+  logic        tag_open;      // state is L_LOCKED, copy for the bunch tag
   logic        buffer_open;   // state is L_LOCKED, copy for the alignment buffer
   logic        is_sync;
   logic        sync_fault;
@@ -258,8 +262,6 @@ module ofu_link_rx
   always_comb begin
     shift_start = searching && !fresh_anchor && search_timeout;
     is_sync = &word_sync;
-    ahead = tag_after == LAST_BUNCH;
-    tag_next = is_sync ? LAST_BUNCH : tag_after;
     sync_fault = (is_sync && running && !ahead) || (!is_sync && ahead);
     load = state == L_LOAD;
     capture = state != L_LOAD;
@@ -281,8 +283,37 @@ module ofu_link_rx
   (* keep *) always_ff @(posedge clk_sys) begin
     write_now <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
     write_entry <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
+    write_tag <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
+    tag_open <= lock_next;
     buffer_open <= lock_next;
     locked <= lock_next;
+  end
+
+  // BUNCH TAG
+  // The tag counter goes with the buffer stage toward the read side, so it takes the sync-word
+  // flags, the write strobe and the lock flag from copies of its own, and the lock state reads a
+  // registered copy of its compare (ahead). Logic that the two ends shared was placed at the
+  // counter and put two long nets on one lock path.
+  logic       is_sync_tag;
+  logic       ahead_tag;
+
+  assign is_sync_tag = &word_sync_tag;
+  assign ahead_tag = tag_after == LAST_BUNCH;
+  assign tag_next = is_sync_tag ? LAST_BUNCH : tag_after;
+
+  always_ff @(posedge clk_sys) begin
+    if (!tag_open) begin
+      tag_after <= '0;
+      ahead <= LAST_BUNCH == 12'd0;
+    end else if (write_tag) begin
+      if (is_sync_tag || ahead_tag) begin
+        tag_after <= '0;
+        ahead <= LAST_BUNCH == 12'd0;
+      end else begin
+        tag_after <= tag_after + 12'd1;
+        ahead <= tag_after == LAST_BUNCH - 12'd1;
+      end
+    end
   end
 
   // LINK GOOD
@@ -308,7 +339,6 @@ module ofu_link_rx
     if (rst_sys) begin
       state_next = L_LOAD;
       running_next = 1'b0;
-      tag_after <= '0;
       skew_run <= 1'b0;
       skew_first <= '0;
       skew_other <= '0;
@@ -488,7 +518,6 @@ module ofu_link_rx
 
         L_SYNC: begin
           if (frame_tick && waited_any && is_sync) begin
-            tag_after <= '0;
             running_next = 1'b0;
             state_next = L_LOCKED;
           end else if (sync_timeout) begin
@@ -498,8 +527,6 @@ module ofu_link_rx
 
         L_LOCKED: begin
           if (write_now) begin
-            if (is_sync || ahead) tag_after <= '0;
-            else tag_after <= tag_after + 12'd1;
             if (!is_sync) running_next = 1'b1;
             if (sync_fault) state_next = L_LOAD;
           end
@@ -558,7 +585,7 @@ module ofu_link_rx
   always_ff @(posedge clk_sys) begin
     stage_write <= write_entry;
     stage_ticks <= ticks;
-    stage_sync <= is_sync;
+    stage_sync <= is_sync_tag;
     stage_tag <= tag_next;
     stage_frame <= frame_in;
   end
