@@ -618,6 +618,21 @@ module ofu_link_rx
   logic        read_first;   // read of bunch 0
   logic [7:0]  read_age;
 
+  // The tag and bunch compares are made for the staged and the stored entry side by side and the
+  // staged-read select comes last, so the staged tag does not pass through the entry mux and the
+  // compare in series.
+  logic        staged_hit;
+  logic        stored_hit;
+  logic        staged_bunch_good;
+  logic        stored_bunch_good;
+
+  always_comb begin
+    staged_hit = staged.tag == read_bunch[11:4];
+    stored_hit = valid[read_index] && entries[read_index].tag == read_bunch[11:4];
+    staged_bunch_good = staged.frame[75:72] == read_bunch[3:0];
+    stored_bunch_good = entries[read_index].frame[75:72] == read_bunch[3:0];
+  end
+
   // Kept, because read_first is the same in every link and a merged copy would span the die.
   (* keep *) always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
@@ -627,8 +642,8 @@ module ofu_link_rx
     end
     if (read_strobe) begin
       read_crc <= selected.crc;
-      read_hit <= (staged_read || valid[read_index]) && selected.tag == read_bunch[11:4];
-      read_bunch_good <= selected.frame[75:72] == read_bunch[3:0];
+      read_hit <= staged_read ? staged_hit : stored_hit;
+      read_bunch_good <= staged_read ? staged_bunch_good : stored_bunch_good;
       read_sync <= selected.sync;
       read_frame <= selected.frame;
       read_first <= read_bunch == 12'd0;
