@@ -171,8 +171,10 @@ module ofu_spy #(
               running <= 1'b1;
             end
           end
+          // Done on the edge of the 512th output capture, so that SPY_SYS_STATUS never
+          // shows the running state with 512 crossings captured.
           STATE_RUNNING: begin
-            if (output_index[9]) begin
+            if (output_capture && output_index[8:0] == 9'd511) begin
               state    <= STATE_DONE;
               running  <= 1'b0;
               run_done <= 1'b1;
@@ -218,60 +220,88 @@ module ofu_spy #(
   end
 
   // HOST ACCESS DECODE
+  // The address from the host registers is decoded on its way in and the request is held in
+  // flops of the spy with its decode, so the refusal and the run control below start from
+  // flops next to them, not from the address register at the host registers.
   localparam logic [2:0] KIND_CONTROL  = 3'd0;
   localparam logic [2:0] KIND_PLAYBACK = 3'd1;
   localparam logic [2:0] KIND_SPY      = 3'd2;
   localparam logic [2:0] KIND_OUTPUT   = 3'd3;
+
+  logic [2:0]  decode_kind;
+  logic        decode_decoded;
+  logic        decode_reserved;
+  logic        decode_read_only;
+  logic [1:0]  decode_link;
+  logic [8:0]  decode_entry;
+  logic [2:0]  decode_word;
+
+  always_comb begin
+    decode_kind      = KIND_CONTROL;
+    decode_link      = host_reg_address[14:13];
+    decode_entry     = host_reg_address[12:4];
+    decode_word      = {1'b0, host_reg_address[3:2]};
+    decode_decoded   = host_reg_address[1:0] == 2'b00;
+    decode_reserved  = 1'b0;
+    decode_read_only = 1'b0;
+    if (host_reg_address[20:8] == 13'h006) begin
+      decode_decoded   = decode_decoded && host_reg_address[7:3] == '0;
+      decode_read_only = host_reg_address[2];
+    end else if (host_reg_address[20:15] == 6'b100000) begin
+      decode_kind      = KIND_PLAYBACK;
+      decode_reserved  = host_reg_address[3:2] == 2'd3;
+    end else if (host_reg_address[20:15] == 6'b100001) begin
+      decode_kind      = KIND_SPY;
+      decode_reserved  = host_reg_address[3:2] == 2'd3;
+      decode_read_only = 1'b1;
+    end else if (host_reg_address[20:14] == 7'b1000100) begin
+      decode_kind      = KIND_OUTPUT;
+      decode_entry     = host_reg_address[13:5];
+      decode_word      = host_reg_address[4:2];
+      decode_reserved  = host_reg_address[4:2] > 3'd4;
+      decode_read_only = 1'b1;
+    end else begin
+      decode_decoded   = 1'b0;
+    end
+  end
 
   logic        spy_run;
   logic        run_ended_by_reset;
   logic        acknowledge_seen;
   logic        done_seen;
   logic        host_idle;
+  logic        host_request;
+  logic        host_write;
+  logic [31:0] host_write_data;
   logic [2:0]  request_kind;
-  logic        request_decoded;
-  logic        request_reserved;
-  logic        request_read_only;
+  logic        request_memory;      // a memory access, refused unless the host side is idle
+  logic        request_control;     // a write of SPY_RUN
+  logic [2:0]  request_result;      // the result unless the memory access is refused
   logic [1:0]  request_link;
   logic [8:0]  request_entry;
   logic [2:0]  request_word;
 
-  assign host_idle = !spy_run && !acknowledge_seen;
-
-  always_comb begin
-    request_kind      = KIND_CONTROL;
-    request_link      = host_reg_address[14:13];
-    request_entry     = host_reg_address[12:4];
-    request_word      = {1'b0, host_reg_address[3:2]};
-    request_decoded   = host_reg_address[1:0] == 2'b00;
-    request_reserved  = 1'b0;
-    request_read_only = 1'b0;
-    if (host_reg_address[20:8] == 13'h006) begin
-      request_decoded   = request_decoded && host_reg_address[7:3] == '0;
-      request_read_only = host_reg_address[2];
-    end else if (host_reg_address[20:15] == 6'b100000) begin
-      request_kind      = KIND_PLAYBACK;
-      request_reserved  = host_reg_address[3:2] == 2'd3;
-    end else if (host_reg_address[20:15] == 6'b100001) begin
-      request_kind      = KIND_SPY;
-      request_reserved  = host_reg_address[3:2] == 2'd3;
-      request_read_only = 1'b1;
-    end else if (host_reg_address[20:14] == 7'b1000100) begin
-      request_kind      = KIND_OUTPUT;
-      request_entry     = host_reg_address[13:5];
-      request_word      = host_reg_address[4:2];
-      request_reserved  = host_reg_address[4:2] > 3'd4;
-      request_read_only = 1'b1;
-    end else begin
-      request_decoded   = 1'b0;
-    end
+  (* keep *) always_ff @(posedge clk_host) begin
+    host_request    <= host_reg_request && !rst_host;
+    host_write      <= host_reg_write;
+    host_write_data <= host_reg_write_data;
+    request_kind    <= decode_kind;
+    request_memory  <= decode_decoded && decode_kind != KIND_CONTROL;
+    request_control <= decode_decoded && decode_kind == KIND_CONTROL && !host_reg_address[2] && host_reg_write;
+    request_result  <= !decode_decoded ? 3'd1 :
+                       (host_reg_write && (decode_read_only || decode_reserved)) ? 3'd2 : 3'd0;
+    request_link    <= decode_link;
+    request_entry   <= decode_entry;
+    request_word    <= decode_word;
   end
 
+  assign host_idle = !spy_run && !acknowledge_seen;
+
   // HOST ACCESS
-  // Cycle 1 decodes and refuses, cycle 2 reads the EBR (and writes row 0 of a playback
-  // entry), cycle 3 registers the EBR outputs next to the EBR (and writes row 1), cycle 4
-  // selects the word and gates it, cycle 5 merges the memories and cycle 6 chooses between
-  // them and the control words. reg_done follows in cycle 7.
+  // Cycle 1 holds the request, cycle 2 decodes and refuses, cycle 3 reads the EBR (and
+  // writes row 0 of a playback entry), cycle 4 registers the EBR outputs next to the EBR (and
+  // writes row 1), cycle 5 selects the word and gates it, cycle 6 merges the memories and
+  // cycle 7 chooses between them and the control words. reg_done follows in cycle 8.
   logic        host_access;
   logic        host_access_read;
   logic [2:0]  host_result;
@@ -292,32 +322,29 @@ module ofu_spy #(
   logic        host_ok;
   logic        host_memory_write;
 
-  always_comb begin
-    host_result_next = 3'd0;
-    if (!request_decoded)                                                host_result_next = 3'd1;
-    else if (request_kind != KIND_CONTROL && !host_idle)                 host_result_next = 3'd2;
-    else if (host_reg_write && (request_read_only || request_reserved))  host_result_next = 3'd2;
-  end
+  // Decode error first, then a memory access while the host side is not idle, then a write of
+  // a read-only or reserved word.
+  assign host_result_next = (request_memory && !host_idle) ? 3'd2 : request_result;
 
-  assign host_ok           = host_reg_request && !rst_host && host_result_next == 3'd0;
-  assign host_memory_write = host_ok && host_reg_write && request_kind == KIND_PLAYBACK;
+  assign host_ok           = host_request && !rst_host && host_result_next == 3'd0;
+  assign host_memory_write = host_ok && host_write && request_kind == KIND_PLAYBACK;
 
   always_ff @(posedge clk_host) begin
-    if (host_reg_request) begin
+    if (host_request) begin
       host_result      <= host_result_next;
       host_kind        <= request_kind;
       host_word        <= request_word;
-      host_access_read <= !host_reg_write;
+      host_access_read <= !host_write;
       host_row_address <= {request_entry, request_kind != KIND_OUTPUT && request_word == 3'd1};
       host_entry       <= request_entry;
-      play_write_row   <= row_low({1'b0, host_reg_write_data[19:0], holding_word1, holding_word0});
+      play_write_row   <= row_low({1'b0, host_write_data[19:0], holding_word1, holding_word0});
     end
 
     for (int k = 0; k < 4; k++) begin
-      play_read_select[k] <= host_ok && !host_reg_write && request_kind == KIND_PLAYBACK && request_link == 2'(k);
-      spy_read_select[k]  <= host_ok && !host_reg_write && request_kind == KIND_SPY && request_link == 2'(k);
+      play_read_select[k] <= host_ok && !host_write && request_kind == KIND_PLAYBACK && request_link == 2'(k);
+      spy_read_select[k]  <= host_ok && !host_write && request_kind == KIND_SPY && request_link == 2'(k);
     end
-    output_read_select <= host_ok && !host_reg_write && request_kind == KIND_OUTPUT;
+    output_read_select <= host_ok && !host_write && request_kind == KIND_OUTPUT;
 
     if (rst_host) begin
       host_access     <= 1'b0;
@@ -327,12 +354,12 @@ module ofu_spy #(
       holding_word0   <= '0;
       holding_word1   <= '0;
     end else begin
-      host_access     <= host_reg_request;
+      host_access     <= host_request;
       host_stage      <= {host_stage[3:1], host_access};
       play_write      <= '0;
       play_second_row <= 1'b0;
-      if (host_memory_write && request_word == 3'd0) holding_word0 <= host_reg_write_data;
-      if (host_memory_write && request_word == 3'd1) holding_word1 <= host_reg_write_data;
+      if (host_memory_write && request_word == 3'd0) holding_word0 <= host_write_data;
+      if (host_memory_write && request_word == 3'd1) holding_word1 <= host_write_data;
       if (host_memory_write && request_word == 3'd2) begin
         play_write[request_link] <= 1'b1;
         play_second_row          <= 1'b1;
@@ -355,9 +382,9 @@ module ofu_spy #(
       run_ended_by_reset <= 1'b1;
     end else if (done_seen) begin
       spy_run            <= 1'b0;
-    end else if (host_ok && host_reg_write && request_kind == KIND_CONTROL && !host_reg_address[2]) begin
-      spy_run <= host_reg_write_data[0];
-      if (host_reg_write_data[0] && !spy_run) run_ended_by_reset <= 1'b0;
+    end else if (host_ok && request_control) begin
+      spy_run <= host_write_data[0];
+      if (host_write_data[0] && !spy_run) run_ended_by_reset <= 1'b0;
     end
   end
 
