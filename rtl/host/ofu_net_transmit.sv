@@ -357,8 +357,7 @@ module ofu_net_transmit (
   logic load_reply_due;
   logic load_echo_due;
   logic load_event_due;
-  logic advance_due;    // a load or a shift is due
-  logic emit_payload;   // equal to emit, from copies beside the payload register
+  logic advance_now = 1'b0;   // equal to emit when a load or a shift is due
 
   logic final_next;
   logic in_header_next;
@@ -410,22 +409,25 @@ module ofu_net_transmit (
     word_last   <= word_last_next;
   end
 
+  logic load_next;
+  logic advance_next;   // a load or a shift is due on the next emit
+
+  assign load_next    = !final_next && (in_header_next ? header_last_next : word_last_next);
+  assign advance_next = load_next || !in_header_next;
+
   (* keep *) always_ff @(posedge clk_host) begin
-    logic  load_next;
     kind_t kind_next;
 
-    load_next = !final_next && (in_header_next ? header_last_next : word_last_next);
     if (idle && start) kind_next = chosen;
     else               kind_next = kind;
 
     load_reply_due <= load_next && kind_next == REPLY;
     load_echo_due  <= load_next && kind_next == ECHO;
     load_event_due <= load_next && kind_next != REPLY && kind_next != ECHO;
-    advance_due    <= load_next || !in_header_next;
   end
 
   always_ff @(posedge clk_host) begin
-    if (emit_payload && advance_due) begin
+    if (advance_now) begin
       if (load_reply_due)      payload_shift <= {reply_word, 112'd0};
       else if (load_echo_due)  payload_shift <= {echo_word, 112'd0};
       else if (load_event_due) payload_shift <= event_staged;
@@ -467,12 +469,12 @@ module ofu_net_transmit (
     end
   end
 
-  // The payload register sits at the event FIFO, so it takes its emit from copies of the skid
-  // flag and of the SEND state, each equal to the original on every cycle.
+  // The payload register sits at the event FIFO, so its advance is one kept flop, decoded a cycle
+  // ahead from the next skid flag, the next SEND state and the next advance condition. The flop
+  // is equal to emit && (a load or a shift is due) on every cycle, and its net crosses the die
+  // from a flop to the register's enable through no more than one LUT.
   logic skid_next;
   logic send_next;
-  logic skid_copy = 1'b0;
-  logic send_copy = 1'b0;
 
   always_comb begin
     if (rst_host)                  skid_next = 1'b0;
@@ -483,12 +485,9 @@ module ofu_net_transmit (
   end
 
   (* keep *) always_ff @(posedge clk_host) begin
-    skid_valid <= skid_next;
-    skid_copy  <= skid_next;
-    send_copy  <= send_next;
+    skid_valid  <= skid_next;
+    advance_now <= send_next && !skid_next && advance_next;
   end
-
-  assign emit_payload = send_copy && !skid_copy;
 
   // STATE
   assign local_done  = state == DRAIN && frame_taken && (kind == ARP || kind == ECHO);
