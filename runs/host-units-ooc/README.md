@@ -84,3 +84,18 @@ The register now takes its conditions from four kept flops (`load_reply_due`, `l
 | 3206cd2 | clk_host 166.6 | clk_host 171.4 | request buffer DP16KD output into `echo_word` (seed 1) |
 
 Out of context the unit keeps the framer and the payload register together, so these figures do not show the path of run R. The figures before the change were not run again on this machine; the last ones are those of 6e93a81 above. The whole-design figures come from run U.
+
+## Payload advance and spy request
+
+Run U seed 1 (3206cd2) missed clk_host by 0.58 ns on the payload register again. The path began at `skid_copy`, went through a LUT beside the framer that formed `emit_payload && advance_due`, then 4.47 ns across the die to the reset LUT and 1.75 ns to the spread register. The same seed missed by 0.38 ns in the spy, from the address register of the host registers through ten LUTs of the spy's decode, `host_result_next` and the `SPY_RUN` control into the enables of `spy_run` and `run_ended_by_reset`.
+
+- The payload register now advances on one kept flop, `advance_now`, equal to `emit && (load or shift due)` on every cycle and decoded a cycle ahead from the next skid flag, the next SEND state and the next advance condition (b55aaf9). `flow/equiv/check.sh host_net 5fa28c2` proves it equal (17,999 cells). With the skid term dropped from the flop's next value it fails with 144 unproven cells.
+- The spy decodes the request on its way in and holds it with its decode in kept flops (433092f), so the refusal and the run control start from flops of their own. `reg_done` now comes in cycle 8 of an access instead of 7. The shifted timing made the spy testbench read `SPY_SYS_STATUS` as running with 512 crossings captured (`crossings captured 512 while running`), which the run state showed for one clk_sys cycle before it went to done. The run now goes to done on the edge of the 512th output capture, and the testbench passes at both host periods.
+
+| Unit and commit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) | Worst path |
+|---|---|---|---|---|---|
+| ofu_host_net, b55aaf9 | clk_host 169.4 | clk_host **163.2** | clk_host 168.1 | clk_host 168.2 | request buffer DP16KD output into `echo_word` (seed 2) |
+| ofu_spy, 433092f | clk_sys 173.9, clk_host **165.3** | clk_sys 168.3, clk_host 180.9 | clk_sys 175.7, clk_host **159.9** | clk_sys 177.1, clk_host **164.4** | spy and output memory DP16KD outputs into their host flops |
+| ofu_spy with the request flops only, first version | clk_sys 173.9, clk_host **163.9** | clk_sys 168.3, clk_host 180.9 | clk_sys 175.7, clk_host **164.0** | clk_sys 175.6, clk_host 169.4 | decode into the `holding_word1` enable (seed 1) |
+
+The misses of 166 MHz are the DP16KD clock-to-output (4.26 ns) and the route to the first fabric flop, the limit described at the top of this page, with more than 1.7 ns of slack at the device's 125 MHz. The first version of the spy change held only the raw request and still decoded it in the access cycle, so its worst path remained the decode. The whole-design figures come from run W.
