@@ -95,7 +95,7 @@ Run U seed 1 (3206cd2) missed clk_host by 0.58 ns on the payload register again.
 | Unit and commit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) | Worst path |
 |---|---|---|---|---|---|
 | ofu_host_net, b55aaf9 | clk_host 169.4 | clk_host **163.2** | clk_host 168.1 | clk_host 168.2 | request buffer DP16KD output into `echo_word` (seed 2) |
-| ofu_spy, 433092f | clk_sys 173.9, clk_host **165.3** | clk_sys 168.3, clk_host 180.9 | clk_sys 175.7, clk_host **159.9** | clk_sys 177.1, clk_host **164.4** | spy and output memory DP16KD outputs into their host flops |
+| ofu_spy, 433092f | clk_sys 172.9, clk_host **165.3** | clk_sys 177.1, clk_host 168.0 | clk_sys 189.4, clk_host **159.9** | clk_sys 184.9, clk_host **164.4** | spy and output memory DP16KD outputs into their host flops |
 | ofu_spy with the request flops only, first version | clk_sys 173.9, clk_host **163.9** | clk_sys 168.3, clk_host 180.9 | clk_sys 175.7, clk_host **164.0** | clk_sys 175.6, clk_host 169.4 | decode into the `holding_word1` enable (seed 1) |
 
 The misses of 166 MHz are the DP16KD clock-to-output (4.26 ns) and the route to the first fabric flop, the limit described at the top of this page, with more than 1.7 ns of slack at the device's 125 MHz. The first version of the spy change held only the raw request and still decoded it in the access cycle, so its worst path remained the decode. The whole-design figures come from run W.
