@@ -103,6 +103,7 @@ module ofu_link_rx
   logic [6:0]       upper_bounded;
   logic [6:0]       lower_bounded;
   logic [6:0]       word_sync;
+  logic [6:0]       word_sync_tag;
   logic [6:0][11:0] words;
   logic [6:0][3:0]  ends;
 
@@ -137,6 +138,7 @@ module ofu_link_rx
       .upper_bounded(upper_bounded[l]),
       .lower_bounded(lower_bounded[l]),
       .word_sync(word_sync[l]),
+      .word_sync_tag(word_sync_tag[l]),
       .word(words[l]),
       .word_end(ends[l])
     );
@@ -193,9 +195,11 @@ module ofu_link_rx
   logic [2:0]  lane_index;
   logic        running;
   logic [11:0] tag_after;     // tag of the next frame unless it is a sync frame
-  logic        ahead;         // current tag is ORBIT-2, the sync frame comes next
+  logic        ahead;         // current tag is ORBIT-2, the sync frame comes next, for the lock state
   logic        write_now;
   logic        write_entry;   // copy of write_now for the alignment buffer
+  logic        write_tag;     // copy of write_now for the bunch tag
+  logic        tag_open;      // state is L_LOCKED, copy for the bunch tag
   logic        buffer_open;   // state is L_LOCKED, copy for the alignment buffer
   logic        is_sync;
   logic        sync_fault;
@@ -258,8 +262,6 @@ module ofu_link_rx
   always_comb begin
     shift_start = searching && !fresh_anchor && search_timeout;
     is_sync = &word_sync;
-    ahead = tag_after == LAST_BUNCH;
-    tag_next = is_sync ? LAST_BUNCH : tag_after;
     sync_fault = (is_sync && running && !ahead) || (!is_sync && ahead);
     load = state == L_LOAD;
     capture = state != L_LOAD;
@@ -281,8 +283,37 @@ module ofu_link_rx
   (* keep *) always_ff @(posedge clk_sys) begin
     write_now <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
     write_entry <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
+    write_tag <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
+    tag_open <= lock_next;
     buffer_open <= lock_next;
     locked <= lock_next;
+  end
+
+  // BUNCH TAG
+  // The tag counter goes with the buffer stage toward the read side, so it takes the sync-word
+  // flags, the write strobe and the lock flag from copies of its own, and the lock state reads a
+  // registered copy of its compare (ahead). Logic that the two ends shared was placed at the
+  // counter and put two long nets on one lock path.
+  logic       is_sync_tag;
+  logic       ahead_tag;
+
+  assign is_sync_tag = &word_sync_tag;
+  assign ahead_tag = tag_after == LAST_BUNCH;
+  assign tag_next = is_sync_tag ? LAST_BUNCH : tag_after;
+
+  always_ff @(posedge clk_sys) begin
+    if (!tag_open) begin
+      tag_after <= '0;
+      ahead <= LAST_BUNCH == 12'd0;
+    end else if (write_tag) begin
+      if (is_sync_tag || ahead_tag) begin
+        tag_after <= '0;
+        ahead <= LAST_BUNCH == 12'd0;
+      end else begin
+        tag_after <= tag_after + 12'd1;
+        ahead <= tag_after == LAST_BUNCH - 12'd1;
+      end
+    end
   end
 
   // LINK GOOD
@@ -308,7 +339,6 @@ module ofu_link_rx
     if (rst_sys) begin
       state_next = L_LOAD;
       running_next = 1'b0;
-      tag_after <= '0;
       skew_run <= 1'b0;
       skew_first <= '0;
       skew_other <= '0;
@@ -488,7 +518,6 @@ module ofu_link_rx
 
         L_SYNC: begin
           if (frame_tick && waited_any && is_sync) begin
-            tag_after <= '0;
             running_next = 1'b0;
             state_next = L_LOCKED;
           end else if (sync_timeout) begin
@@ -498,8 +527,6 @@ module ofu_link_rx
 
         L_LOCKED: begin
           if (write_now) begin
-            if (is_sync || ahead) tag_after <= '0;
-            else tag_after <= tag_after + 12'd1;
             if (!is_sync) running_next = 1'b1;
             if (sync_fault) state_next = L_LOAD;
           end
@@ -552,13 +579,14 @@ module ofu_link_rx
   logic [83:0]        stage_frame;
   logic               stage_write;
   logic               staged_read;   // read of the staged entry
+  entry_t             stored;
   entry_t             selected;
   logic [3:0]         read_index;
 
   always_ff @(posedge clk_sys) begin
     stage_write <= write_entry;
     stage_ticks <= ticks;
-    stage_sync <= is_sync;
+    stage_sync <= is_sync_tag;
     stage_tag <= tag_next;
     stage_frame <= frame_in;
   end
@@ -567,7 +595,8 @@ module ofu_link_rx
 
   assign read_index = read_bunch[3:0];
   assign staged_read = stage_write && stage_tag[3:0] == read_index;
-  assign selected = staged_read ? staged : entries[read_index];
+  assign stored = entries[read_index];
+  assign selected = staged_read ? staged : stored;
 
   always_ff @(posedge clk_sys)
     if (stage_write) entries[stage_tag[3:0]] <= staged;
@@ -591,6 +620,21 @@ module ofu_link_rx
   logic        read_first;   // read of bunch 0
   logic [7:0]  read_age;
 
+  // The tag and bunch compares are made for the staged and the stored entry side by side and the
+  // staged-read select comes last, so the staged tag does not pass through the entry mux and the
+  // compare in series.
+  logic        staged_hit;
+  logic        stored_hit;
+  logic        staged_bunch_good;
+  logic        stored_bunch_good;
+
+  always_comb begin
+    staged_hit = staged.tag == read_bunch[11:4];
+    stored_hit = valid[read_index] && stored.tag == read_bunch[11:4];
+    staged_bunch_good = staged.frame[75:72] == read_bunch[3:0];
+    stored_bunch_good = stored.frame[75:72] == read_bunch[3:0];
+  end
+
   // Kept, because read_first is the same in every link and a merged copy would span the die.
   (* keep *) always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
@@ -600,8 +644,8 @@ module ofu_link_rx
     end
     if (read_strobe) begin
       read_crc <= selected.crc;
-      read_hit <= (staged_read || valid[read_index]) && selected.tag == read_bunch[11:4];
-      read_bunch_good <= selected.frame[75:72] == read_bunch[3:0];
+      read_hit <= staged_read ? staged_hit : stored_hit;
+      read_bunch_good <= staged_read ? staged_bunch_good : stored_bunch_good;
       read_sync <= selected.sync;
       read_frame <= selected.frame;
       read_first <= read_bunch == 12'd0;
