@@ -22,7 +22,7 @@ module ofu_link_lane
   input  logic        centre_load,
   input  logic [4:0]  centre,
   output logic        fresh,         // sync word seen in the last few ticks
-  output logic        confirmed,     // same word boundary at the start point and 4 points either side
+  output logic        confirmed,     // same word boundary at the start point and 3 points either side
   output logic        away,          // delay not yet at its target, one tick late
   output logic        done,          // scan finished
   output logic [4:0]  tap,           // delay in scan points of 4 taps
@@ -36,8 +36,11 @@ module ofu_link_lane
   output logic [3:0]  word_end       // slot and sample of the last word bit
 );
 
-  localparam logic [4:0] START_LOW   = 5'd16;    // tap 64
-  localparam logic [4:0] START_HIGH  = 5'd26;    // tap 104
+  // Start points are even and kept as half the point, from 4 to 26
+  localparam logic [3:0] FIRST_START = 4'd8;     // point 16, tap 64
+  localparam logic [3:0] LOW_START   = 4'd2;
+  localparam logic [3:0] HIGH_START  = 4'd13;
+  localparam logic [3:0] START_WRAP  = 4'd11;    // 22 points, a bit time and 117 ps
   localparam logic [4:0] LAST_POINT  = 5'd31;
   localparam int         FRESH_TICKS = 5;
 
@@ -115,13 +118,19 @@ module ofu_link_lane
   typedef enum logic [1:0] {P_UP, P_DOWN, P_DONE} scan_phase_t;
 
   scan_phase_t phase;
+  logic        stepped;        // first step of the upward scan taken
   logic        stepping;
   logic        passed;
-  logic [1:0]  check;          // boundary recorded, held at start + 4, held at start - 4
+  logic [1:0]  check;          // boundary recorded, held at start - 3, held at start + 3
   logic        advance;        // boundary seen again, one tick ahead of evaluate
-  logic        start_high;     // start point 26, else 16
-  logic [4:0]  check_point;    // start + 4, start - 4, then start
-  logic [4:0]  next_start;     // start points 16 and 26 in turn
+  logic [3:0]  start;          // start point, in steps of 2 points
+  logic [3:0]  start_sum;
+  logic [3:0]  start_next;     // start point after a failed step
+  logic [4:0]  start_point;
+  logic [4:0]  lower_check;
+  logic [4:0]  upper_check;
+  logic [4:0]  first_up;       // start + 4, first point of the upward scan
+  logic [4:0]  check_point;    // start - 3, start + 3, then start
   logic        lower_target;
   logic        step_up;
   logic [4:0]  step_point;     // target one point up or down
@@ -130,18 +139,35 @@ module ofu_link_lane
   assign done = phase[1];        // P_DONE is the only phase with bit 1 set
   assign confirmed = check == 2'd3;
 
-  // The delay sits at 16 or 26 whenever the start point is used, so one bit of the delay
-  // tells them apart and the check points are constants.
-  always_comb begin
-    next_start = start_high ? START_LOW : START_HIGH;
-    unique case ({start_high, check})
-      3'b000:  check_point = START_LOW + 5'd4;
-      3'b001:  check_point = START_LOW - 5'd4;
-      3'b100:  check_point = START_HIGH + 5'd4;
-      3'b101:  check_point = START_HIGH - 5'd4;
-      default: check_point = start_high ? START_HIGH : START_LOW;
+  assign start_point = {start, 1'b0};
+  assign lower_check = {start - 4'd2, 1'b1};
+  assign upper_check = {start + 4'd1, 1'b1};
+  assign first_up    = {start + 4'd2, 1'b0};
+
+  // A locked lane has no further check, so its check point is the lower one, to which the
+  // scan returns after its upward part.
+  always_comb
+    unique case (check)
+      2'd1:    check_point = upper_check;
+      2'd2:    check_point = start_point;
+      default: check_point = lower_check;
     endcase
-  end
+
+  // START POINT WALK
+  // A miss moves the start 4 points up, a failed lower check 2 points up and a failed upper check
+  // 2 points down. A locked lane that loses its boundary starts again at the same point.
+  always_comb
+    unique case (check)
+      2'd0:    start_sum = start + 4'd2;
+      2'd1:    start_sum = start + 4'd1;
+      2'd2:    start_sum = start - 4'd1;
+      default: start_sum = start;
+    endcase
+
+  always_ff @(posedge clk_sys)
+    if (start_sum > HIGH_START) start_next <= start_sum - START_WRAP;
+    else if (start_sum < LOW_START) start_next <= start_sum + START_WRAP;
+    else start_next <= start_sum;
 
   // One adder serves the scan steps and the bound of a failed round, and its carry marks the ends
   // of the range. A failed round steps the other way from a round begin of the same phase. The
@@ -155,8 +181,9 @@ module ofu_link_lane
   logic round_failed;   // round failed in the up or down scan
   logic round_top;      // scan reached point 31
   logic round_step;
-  logic use_next;
+  logic restart;        // search goes on from the next start point
   logic use_step;
+  logic use_first;
   logic target_move;
   logic [4:0] fixed_point;
   logic [4:0] target_next;
@@ -166,13 +193,15 @@ module ofu_link_lane
   always_comb begin
     round_top = active && round_begin && phase == P_UP && step_carry;
     round_step = active && round_begin && ((phase == P_UP && !step_carry) || (phase == P_DOWN && step_carry));
-    use_next = !round_failed && !round_top && (shift_start || (evaluate && !advance));
-    use_step = round_failed ? phase != P_UP : round_step;
-    target_move = centre_load || round_failed || round_top || round_step || shift_start ||
-                  (evaluate && !(advance && check == 2'd3));
-    fixed_point = use_next ? next_start : check_point;
+    restart = (shift_start && check != 2'd3) || (evaluate && !advance);
+    use_first = round_step && phase == P_UP && !stepped;
+    use_step = round_failed ? phase != P_UP : round_step && !use_first;
+    target_move = centre_load || round_failed || round_top || round_step || restart ||
+                  (evaluate && check != 2'd3);
+    fixed_point = restart && !round_failed && !round_top ? {start_next, 1'b0} : check_point;
     if (centre_load) target_next = centre;
     else if (use_step) target_next = step_point;
+    else if (use_first) target_next = first_up;
     else target_next = fixed_point;
   end
 
@@ -184,8 +213,10 @@ module ofu_link_lane
       stepping <= 1'b0;
       away <= 1'b0;
       tap <= '0;
-      target <= START_LOW;
+      target <= {FIRST_START, 1'b0};
+      start <= FIRST_START;
       phase <= P_UP;
+      stepped <= 1'b0;
       check <= '0;
       word_end <= '0;
       upper_bounded <= 1'b0;
@@ -194,7 +225,6 @@ module ofu_link_lane
       load_n <= 1'b1;
       away <= tap != target;
       lower_target <= target < tap;
-      if (check == 2'd0) start_high <= tap[3];
       advance <= fresh && (check == 2'd0 || candidate == word_end);
 
       // Delay steps of 4 taps
@@ -208,22 +238,26 @@ module ofu_link_lane
         stepping <= 1'b0;
       end
 
-      // A word boundary must hold 4 points above and below the start point before the lane is
+      // A word boundary must hold 3 points below and above the start point before the lane is
       // locked. A start point near a bit edge would flip with drift and fail the CRC of the
-      // frames that judge the other lanes. A lane that loses its boundary tries the other
-      // start point.
+      // frames that judge the other lanes.
       if (evaluate) begin
         if (!advance) check <= 2'd0;
         else if (check != 2'd3) check <= check + 2'd1;
         if (check == 2'd0) word_end <= candidate;
       end
-      if (shift_start) check <= 2'd0;
+      if (restart) begin
+        check <= 2'd0;
+        start <= start_next;
+      end
 
-      // Scan up from the start point to the first failing point, then down from the start point.
-      // The points between were judged on the way up, except when the top point is reached, after
-      // which the start point is judged again. A locked lane may still sit at its last check
-      // point, and the first step of the scan returns it to its start point.
+      // Scan up from the point above the upper check to the first failing point, then down from
+      // the point below the lower check. The check points and the points between them passed
+      // the search and are not judged again, except the lower check point after the top point
+      // is reached. A locked lane may still sit at its upper check point, and the first step of
+      // the scan moves it on.
       if (round_top) phase <= P_DOWN;
+      if (active && round_begin) stepped <= 1'b1;
       else if (active && round_begin && phase == P_DOWN && !step_carry) phase <= P_DONE;
       if (round_begin) passed <= 1'b1;
       else if (frame_check && !frame_good) passed <= 1'b0;

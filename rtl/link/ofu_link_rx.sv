@@ -31,8 +31,7 @@ module ofu_link_rx
   localparam int SYNC_LIMIT    = 2 * ORBIT + 2;
   localparam int SETTLE_TICKS  = 6;
   localparam int JUDGE_FRAMES  = 4;
-  localparam logic [4:0] HALF_UI      = 5'd10;   // 40 taps
-  localparam logic [4:0] MIN_HALF_EYE = 5'd2;    // 8 taps
+  localparam logic [4:0] CUT_CENTRE = 5'd4;     // 16 taps from the bounded end
   localparam logic [11:0] LAST_BUNCH = 12'(ORBIT - 1);
 
   // The lanes run on their own three-tick count, so a jump of the tick phase at a
@@ -209,12 +208,10 @@ module ofu_link_rx
   logic        link_good;     // locked and running
 
   // Eye centre of one lane
-  logic [4:0]        lower_point;
-  logic [4:0]        upper_point;
-  logic [1:0]        bounds;
-  logic [5:0]        point_sum;
-  logic signed [5:0] width;
-  logic              narrow;
+  logic [4:0] lower_point;
+  logic [4:0] upper_point;
+  logic [1:0] bounds;
+  logic [5:0] point_sum;
 
   // LANE SKEW
   // Each lane is tried as the earliest, one lane pair per tick. The smallest spread of the
@@ -475,42 +472,31 @@ module ofu_link_rx
           end
         end
 
-        // One lane per five ticks: bounds, sum and width, centre, narrow range, check
+        // One lane per four ticks: bounds, sum, centre, load. The scan starts outside the check
+        // points, so every range is at least 6 points wide and its centre lies at least 3 points
+        // inside every bounded end.
         L_CENTRE: begin
-          count <= (count == 3'd4) ? 3'd0 : count + 3'd1;
+          count <= (count == 3'd3) ? 3'd0 : count + 3'd1;
           unique case (count)
             3'd0: begin
               lower_point <= targets[lane_index];
               upper_point <= uppers[lane_index];
               bounds <= {upper_bounded[lane_index], lower_bounded[lane_index]};
             end
-            3'd1: begin
-              point_sum <= {1'b0, lower_point} + {1'b0, upper_point};
-              width <= signed'({1'b0, upper_point}) - signed'({1'b0, lower_point});
-            end
+            3'd1: point_sum <= {1'b0, lower_point} + {1'b0, upper_point};
             3'd2: begin
-              if (bounds == 2'b11 || bounds == 2'b00) centre <= point_sum[5:1];
-              else if (bounds == 2'b10) centre <= (width >= 6'sd10) ? upper_point - HALF_UI : lower_point;
-              else centre <= (width >= 6'sd10) ? lower_point + HALF_UI : upper_point;
-            end
-            // The centre is at least 2 points inside every bounded end, unless the range is
-            // narrower than 4 points, or than 2 points when only one end is bounded.
-            3'd3: begin
-              if (bounds == 2'b11) narrow <= width < 2 * signed'({1'b0, MIN_HALF_EYE});
-              else narrow <= bounds != 2'b00 && width < signed'({1'b0, MIN_HALF_EYE});
+              if (bounds == 2'b10) centre <= upper_point - CUT_CENTRE;
+              else if (bounds == 2'b01) centre <= lower_point + CUT_CENTRE;
+              else centre <= point_sum[5:1];
             end
             default: begin
-              if (narrow) begin
-                state_next = L_LOAD;
-              end else begin
-                centre_load[lane_index] <= 1'b1;
-                lane_index_next = lane_index + 3'd1;
-                if (lane_index == 3'(LANES_IN - 1)) after_step <= L_SYNC;
-                else after_step <= L_ROUND;
-                if (lane_index == 3'(LANES_IN - 1) || !parallel) begin
-                  step_tick <= 4'd15;
-                  state_next = L_STEP;
-                end
+              centre_load[lane_index] <= 1'b1;
+              lane_index_next = lane_index + 3'd1;
+              if (lane_index == 3'(LANES_IN - 1)) after_step <= L_SYNC;
+              else after_step <= L_ROUND;
+              if (lane_index == 3'(LANES_IN - 1) || !parallel) begin
+                step_tick <= 4'd15;
+                state_next = L_STEP;
               end
             end
           endcase
