@@ -38,9 +38,6 @@ module ofu_link_lane
 
   // Start points are even and kept as half the point, from 4 to 26
   localparam logic [3:0] FIRST_START = 4'd8;     // point 16, tap 64
-  localparam logic [3:0] LOW_START   = 4'd2;
-  localparam logic [3:0] HIGH_START  = 4'd13;
-  localparam logic [3:0] START_WRAP  = 4'd11;    // 22 points, a bit time and 117 ps
   localparam logic [4:0] LAST_POINT  = 5'd31;
   localparam int         FRESH_TICKS = 5;
 
@@ -122,15 +119,15 @@ module ofu_link_lane
   logic        stepping;
   logic        passed;
   logic [1:0]  check;          // boundary recorded, held at start - 3, held at start + 3
-  logic        advance;        // boundary seen again, one tick ahead of evaluate
+  logic        advance;        // boundary seen again, two ticks ahead of evaluate
+  logic        advance_held;   // advance one tick later, applied by evaluate
+  logic        timeout_fail;   // shift_start one tick late, the next point is formed as a failure
+  logic        timeout_move;   // shift_start two ticks late, the lane moves
+  logic        failing;
   logic [3:0]  start;          // start point, in steps of 2 points
+  logic [3:0]  start_step;
   logic [3:0]  start_sum;
-  logic [3:0]  start_next;     // start point after a failed step
-  logic [4:0]  start_point;
-  logic [4:0]  lower_check;
-  logic [4:0]  upper_check;
-  logic [4:0]  first_up;       // start + 4, first point of the upward scan
-  logic [4:0]  check_point;    // start - 3, start + 3, then start
+  logic [4:0]  jump;           // next check, start or scan point
   logic        lower_target;
   logic        step_up;
   logic [4:0]  step_point;     // target one point up or down
@@ -139,35 +136,39 @@ module ofu_link_lane
   assign done = phase[1];        // P_DONE is the only phase with bit 1 set
   assign confirmed = check == 2'd3;
 
-  assign start_point = {start, 1'b0};
-  assign lower_check = {start - 4'd2, 1'b1};
-  assign upper_check = {start + 4'd1, 1'b1};
-  assign first_up    = {start + 4'd2, 1'b0};
-
-  // A locked lane has no further check, so its check point is the lower one, to which the
-  // scan returns after its upward part.
-  always_comb
-    unique case (check)
-      2'd1:    check_point = upper_check;
-      2'd2:    check_point = start_point;
-      default: check_point = lower_check;
-    endcase
-
   // START POINT WALK
-  // A miss moves the start 4 points up, a failed lower check 2 points up and a failed upper check
-  // 2 points down. A locked lane that loses its boundary starts again at the same point.
-  always_comb
-    unique case (check)
-      2'd0:    start_sum = start + 4'd2;
-      2'd1:    start_sum = start + 4'd1;
-      2'd2:    start_sum = start - 4'd1;
-      default: start_sum = start;
-    endcase
+  // The check points are 3 points below and above the start point. A miss moves the start
+  // 4 points up, a failed lower check 2 points up and a failed upper check 2 points down, and a
+  // locked lane that loses its boundary starts again at the same point. A start point above 26
+  // is taken 24 points lower and one below 4 the same amount higher. The next point is formed a
+  // tick ahead from the registered comparison, so one adder serves both outcomes. A search
+  // time-out moves the lanes two ticks after shift_start, so that shift_start only reaches flops.
+  // For a locked lane the next point is the first point of the upward scan (start + 4) and,
+  // once the scan has stepped, the lower check point, where the downward scan begins.
+  assign failing = timeout_fail || !advance;
 
-  always_ff @(posedge clk_sys)
-    if (start_sum > HIGH_START) start_next <= start_sum - START_WRAP;
-    else if (start_sum < LOW_START) start_next <= start_sum + START_WRAP;
-    else start_next <= start_sum;
+  always_comb begin
+    unique case ({check, failing})
+      3'b000:  start_step = 4'd14;    // start - 3
+      3'b001:  start_step = 4'd2;
+      3'b010:  start_step = 4'd1;     // start + 3
+      3'b011:  start_step = 4'd1;
+      3'b100:  start_step = 4'd0;
+      3'b101:  start_step = 4'd15;
+      default: start_step = stepped ? 4'd14 : 4'd2;
+    endcase
+    start_sum = start + start_step;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    timeout_fail <= shift_start;
+    timeout_move <= timeout_fail;
+    jump[0] <= (check == 2'd3) ? stepped : !failing && !check[1];
+    if (!failing || check == 2'd3) jump[4:1] <= start_sum;
+    else if (start_sum >= 4'd14) jump[4:1] <= {2'b00, start_sum[1:0]};
+    else if (start_sum == 4'd1) jump[4:1] <= 4'd13;
+    else jump[4:1] <= start_sum;
+  end
 
   // One adder serves the scan steps and the bound of a failed round, and its carry marks the ends
   // of the range. A failed round steps the other way from a round begin of the same phase. The
@@ -176,16 +177,15 @@ module ofu_link_lane
   assign {step_carry, step_point} = {1'b0, target} + {1'b0, {4{!step_up}}, 1'b1};
 
   // NEXT TARGET
-  // A target moves to a start or check point, one point up or down, or to the centre, and
-  // holds otherwise. The frame result arrives late in the tick and only enters the selects.
+  // A target moves to a check or start point, one point up or down, back to the lower check
+  // point or to the centre, and holds otherwise. The frame result arrives late in the tick and
+  // only enters the selects.
   logic round_failed;   // round failed in the up or down scan
   logic round_top;      // scan reached point 31
   logic round_step;
   logic restart;        // search goes on from the next start point
   logic use_step;
-  logic use_first;
   logic target_move;
-  logic [4:0] fixed_point;
   logic [4:0] target_next;
 
   assign round_failed = active && round_end && !(passed && frame_good) && (phase == P_UP || phase == P_DOWN);
@@ -193,16 +193,13 @@ module ofu_link_lane
   always_comb begin
     round_top = active && round_begin && phase == P_UP && step_carry;
     round_step = active && round_begin && ((phase == P_UP && !step_carry) || (phase == P_DOWN && step_carry));
-    restart = (shift_start && check != 2'd3) || (evaluate && !advance);
-    use_first = round_step && phase == P_UP && !stepped;
-    use_step = round_failed ? phase != P_UP : round_step && !use_first;
+    restart = (timeout_move || (evaluate && !advance_held)) && check != 2'd3;
+    use_step = round_failed ? phase != P_UP : round_step && stepped;
     target_move = centre_load || round_failed || round_top || round_step || restart ||
                   (evaluate && check != 2'd3);
-    fixed_point = restart && !round_failed && !round_top ? {start_next, 1'b0} : check_point;
     if (centre_load) target_next = centre;
     else if (use_step) target_next = step_point;
-    else if (use_first) target_next = first_up;
-    else target_next = fixed_point;
+    else target_next = jump;
   end
 
   always_ff @(posedge clk_sys) begin
@@ -226,6 +223,7 @@ module ofu_link_lane
       away <= tap != target;
       lower_target <= target < tap;
       advance <= fresh && (check == 2'd0 || candidate == word_end);
+      advance_held <= advance;
 
       // Delay steps of 4 taps
       if (step_begin) begin
@@ -242,13 +240,13 @@ module ofu_link_lane
       // locked. A start point near a bit edge would flip with drift and fail the CRC of the
       // frames that judge the other lanes.
       if (evaluate) begin
-        if (!advance) check <= 2'd0;
+        if (!advance_held) check <= 2'd0;
         else if (check != 2'd3) check <= check + 2'd1;
         if (check == 2'd0) word_end <= candidate;
       end
       if (restart) begin
         check <= 2'd0;
-        start <= start_next;
+        start <= jump[4:1];
       end
 
       // Scan up from the point above the upper check to the first failing point, then down from

@@ -56,8 +56,9 @@ module ofu_link_rx
   logic        waited_any;    // waited is not zero
   logic        wait_clear;
   logic        search_timeout;
-  logic        searching;     // state is L_SEARCH
+  logic        searching;     // state is L_SEARCH, from its second tick
   logic        sync_timeout;
+  logic        settled;       // no lane away on the last tick
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
@@ -177,6 +178,7 @@ module ofu_link_rx
   always_ff @(posedge clk_sys) begin
     sync_checked <= word_sync;
     checked <= frame_tick && !rst_sys;
+    settled <= !(|away);
     fresh_anchor <= $countones(fresh) >= 4;
   end
 
@@ -262,7 +264,7 @@ module ofu_link_rx
     sync_fault = (is_sync && running && !ahead) || (!is_sync && ahead);
     load = state == L_LOAD;
     capture = state != L_LOAD;
-    step_begin = state == L_STEP && step_tick == 4'd1 && |away;
+    step_begin = state == L_STEP && step_tick == 4'd1;
     pulse = state == L_STEP && !step_tick[0] && step_tick >= 4'd2 && step_tick <= 4'd8;
     step_end = state == L_STEP && step_tick == 4'd9;
   end
@@ -358,10 +360,11 @@ module ofu_link_rx
         end
 
         // Steps of 4 taps, one MOVE pulse every two ticks, until every lane is at its target.
-        // The first tick lets a new target reach the registered away flags.
+        // The first two ticks let a new target reach the registered away flags and the settled
+        // flag, which keeps the lanes' OR off the state's enable.
         L_STEP: begin
           step_tick <= (step_tick == 4'd9 || step_tick == 4'd15) ? 4'd0 : step_tick + 4'd1;
-          if (step_tick == 4'd1 && !(|away)) begin
+          if (step_tick == 4'd2 && settled) begin
             wait_clear <= 1'b1;
             count <= '0;
             state_next = after_step;
@@ -370,8 +373,10 @@ module ofu_link_rx
 
         // An anchor is a sync word on at least four lanes within a few ticks. Random data
         // gives one on a single lane about ten times per orbit, but almost never on four.
-        // The wait is also cleared at a time-out. The registered search_timeout would otherwise
-        // still be set on the first search tick at the new start point and send the search back.
+        // A move to a new start point can outlast the search time-out, and the registered
+        // search_timeout is still set on the first search tick, so the time-out is taken only
+        // from the second one. The lanes take their new targets two ticks after a time-out, so
+        // the step waits a tick longer.
         L_SEARCH: begin
           count <= '0;
           if (fresh_anchor) begin
@@ -379,13 +384,13 @@ module ofu_link_rx
           end else if (shift_start) begin
             wait_clear <= 1'b1;
             after_step <= L_SEARCH;
-            step_tick <= 4'd15;
+            step_tick <= 4'd14;
             state_next = L_STEP;
           end
         end
 
-        // Late lanes get two more ticks to show their sync word. The lanes judge it one tick
-        // later, from a registered compare.
+        // Late lanes get two more ticks to show their sync word. The lanes judge it two ticks
+        // later, from a registered compare and the next point formed from it.
         L_ANCHOR: begin
           count <= count + 3'd1;
           if (evaluate) begin
@@ -532,9 +537,8 @@ module ofu_link_rx
     // LANE COMMANDS
     // The lane commands leave the controller from flops and are formed a tick ahead. Checked
     // frames are three ticks apart, so the state cannot leave L_JUDGE on the tick before one.
-    evaluate <= !rst_sys && state == L_ANCHOR && count == 3'd1;
-    searching <= !rst_sys && ((state == L_SEARCH && !fresh_anchor && !shift_start) ||
-                              (state == L_STEP && step_tick == 4'd1 && !(|away) && after_step == L_SEARCH));
+    evaluate <= !rst_sys && state == L_ANCHOR && count == 3'd2;
+    searching <= !rst_sys && state == L_SEARCH && !fresh_anchor && !shift_start;
     judge_check <= !rst_sys && frame_tick &&
                    (state == L_JUDGE || (state == L_SETTLE && count == 3'(SETTLE_TICKS - 1)));
     round_end <= !rst_sys && frame_tick && state == L_JUDGE && count == 3'(JUDGE_FRAMES - 1);

@@ -360,10 +360,10 @@ module tb_ofu_link_rx #(
 
   // SEARCH TIME-OUT
   // The DELAYF models give the delay of every lane. A dwell is a run of ticks with all lanes at
-  // the next start point of the time-out walk, 4 points up each time and 22 down after point 26.
+  // the next start point of the time-out walk, 4 points up each time and 24 down after point 24.
   localparam int SEARCH_CROSSINGS = ORBIT + 4;
   localparam int DWELL_SLACK      = 8;       // crossings from the time-out to the first MOVE
-  localparam int START_TAPS [11]  = '{64, 80, 96, 24, 40, 56, 72, 88, 104, 32, 48};
+  localparam int START_TAPS [6]   = '{64, 80, 96, 16, 32, 48};
 
   int lane_taps [7];
 
@@ -389,7 +389,7 @@ module tb_ofu_link_rx #(
       int  tap;
       bit  at_start;
       tap = lane_taps[0];
-      at_start = lanes_together() && tap == START_TAPS[dwell_taps.size() % 11];
+      at_start = lanes_together() && tap == START_TAPS[dwell_taps.size() % 6];
       if (dwell_tap >= 0 && tap != dwell_tap) begin
         dwell_taps.push_back(dwell_tap);
         dwell_ticks.push_back(now_tick() - dwell_first);
