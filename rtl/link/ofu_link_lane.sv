@@ -255,8 +255,8 @@ module ofu_link_lane
       // is reached. A locked lane may still sit at its upper check point, and the first step of
       // the scan moves it on.
       if (round_top) phase <= P_DOWN;
-      if (active && round_begin) stepped <= 1'b1;
       else if (active && round_begin && phase == P_DOWN && !step_carry) phase <= P_DONE;
+      if (active && round_begin) stepped <= 1'b1;
       if (round_begin) passed <= 1'b1;
       else if (frame_check && !frame_good) passed <= 1'b0;
       if (round_failed) begin
