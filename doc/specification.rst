@@ -299,14 +299,14 @@ Lane lock
 
 The lanes count their words on a free-running three-tick count of their own, so a jump of the tick phase at a bunch-counter reset never breaks word lock. The DELAYF starts at tap 0 (LOADN low, ``DEL_VALUE`` 0) and is moved one tap per MOVE pulse, DIRECTION low for a longer delay. We take the DELAYF as 128 taps of about 25 ps, which is 3.2 ns or 1.5 bit times. The receiver moves a delay in scan points of 4 taps (100 ps), one MOVE pulse every two ticks, and keeps the point of every lane in a 5-bit register. All seven lanes are locked together by one link controller in four steps:
 
-- Search. Every lane starts at point 16 (tap 64) and compares a 12-bit window against 0xF34 at each of the 4 samples of a tick. A sync word on at least four lanes within 5 ticks is an anchor. Every lane that saw the sync word up to two ticks after the anchor records its position (tick and sample) and is moved 4 points (16 taps, about 400 ps) above its start point. It must show the same position there at the next anchor, and again at the anchor after that, 4 points below its start point. A lane that passes both checks returns to its start point and is word locked. A lane that misses the sync word or shows another position moves to the other start point (16 or 26, which is tap 64 or 104) and starts again. Without an anchor for ``ORBIT + 4`` crossings, all lanes move to the other start point once. The wait is cleared at the time-out and counts again from the tick on which the lanes reach the new start point, so every start point is searched for the full ``ORBIT + 4`` crossings before the lanes move again.
+- Search. Every lane starts at point 16 (tap 64) and compares a 12-bit window against 0xF34 at each of the 4 samples of a tick. A sync word on at least four lanes within 5 ticks is an anchor. Every lane that saw the sync word up to two ticks after the anchor records its position (tick and sample) and is moved 3 points (12 taps, about 300 ps) below its start point. It must show the same position there at the next anchor, and again at the anchor after that, 3 points above its start point. A lane that passes both checks returns to its start point and is word locked. A lane that fails a step moves its start point and starts again, 4 points up after a miss at the start point, 2 points up after a failed lower check and 2 points down after a failed upper check. Start points are even and lie between 4 and 26. A start point above 26 is taken 24 points lower, and one below 4 is taken 24 points higher. A word-locked lane that misses an anchor or shows another position starts again at its start point. Without an anchor for ``ORBIT + 4`` crossings, every lane that is not word locked moves as if its pending step had failed. The wait counts again from the tick on which the lanes reach their new points, and a time-out is taken only from the second tick of the search, so every start point is searched for the full ``ORBIT + 4`` crossings, also after a move that took longer than that.
 - Skew. The lane positions give the write tick of the link, as described under lane assembly.
-- Scan. Each lane is stepped up from its start point, one point per round, until a point fails or point 31 (tap 124) is reached, and then down from the point below its start point until a point fails or point 0 is reached. The first step of the scan also returns the lanes from their last check point. After point 31 the start point is judged once more before the downward scan. A point passes when the next 4 frames pass. With an idle sender a frame passes for a lane whose word is the sync word, so all lanes are scanned together. With a running sender a frame passes on a good CRC-8, so one lane is scanned at a time while the others sit at good points.
-- Centre. A range of good points bounded by failures on both sides gets its centre in the middle. A range that reaches the end of the scan on one side gets its centre 10 points (40 taps, about half a bit time) from its bounded end, or at the end of the scan if the range is narrower. The centre must lie at least 2 points (8 taps) inside every bounded end, otherwise the link starts again. The end of the scan is not an edge of the eye, so it sets no such limit. A lane is moved to its centre as soon as its scan ends.
+- Scan. Each lane is stepped up from the point above its upper check point (start point + 4), one point per round, until a point fails or point 31 (tap 124) is reached, and then down from the point below its lower check point (start point - 4) until a point fails or point 0 is reached. The check points and the points between them passed the search and are not judged again, except that the lower check point is judged once more after point 31. The first step of the scan also moves the lane from its last check point. A point passes when the next 4 frames pass. With an idle sender a frame passes for a lane whose word is the sync word, so all lanes are scanned together. With a running sender a frame passes on a good CRC-8, so one lane is scanned at a time while the others sit at good points.
+- Centre. A range of good points bounded by failures on both sides gets its centre in the middle. A range that reaches the end of the scan on one side gets its centre 4 points (16 taps, about 400 ps) from its bounded end. The end of the scan is not an edge of the eye. Every range holds the start point and both check points, so it is at least 6 points wide and its centre lies at least 3 points inside every bounded end. A lane is moved to its centre as soon as its scan ends.
 
 Because the scan stops at the first failing point on each side, the centre lies inside the eye that holds the start point, and the word boundary found in the search holds there. The scan range of 1.5 bit times always holds at least one end of that eye.
 
-The checks 4 points either side of the start point keep every lane at least about 400 ps from a bit edge before any lane is scanned, less the drift between the checks. This matters for running senders. A frame fails its CRC when any lane slips, so while one lane is scanned the others must stay at good points. A lane locked next to a bit edge flips its word boundary as the lanes drift, fails frames at random and cuts the eye of every lane scanned before it, so the centring fails and the link starts again. Points 16 and 26 lie 1 ns apart, so for any phase of a lane at least one of them is more than 500 ps from both bit edges.
+The checks keep every lane at least 300 ps from a bit edge, less the spread of the tap delay, before any lane is scanned. This matters for running senders. A frame fails its CRC when any lane slips, so while one lane is scanned the others must stay at good points. A lane locked next to a bit edge flips its word boundary as the lanes drift, fails frames at random and cuts the eye of every lane scanned before it. The check distance, the steps of the start point and the centre of a cut range are derived from the eye budget in External timing budgets, Input links.
 
 Random data matches 0xF34 about ten times per orbit on each lane, but a match on four lanes within 5 ticks happens about once in 4,000 orbits. A false anchor costs one more anchor and never a lock, because the positions must repeat.
 
@@ -315,31 +315,32 @@ The receiver does not track drift after lock. A lane whose sampling point drifts
 Lock time
 ~~~~~~~~~
 
-The search needs three anchors, one at the start point and one at each check point. An idle sender gives one on every crossing and a running sender one per orbit. A scan round takes 30 ticks (10 crossings), and a lane needs about 20 rounds. The link then waits for its sync frame, up to one orbit.
+A lane needs three anchors at a start point that passes, one at the start point and one at each check point. A miss costs one anchor, a failed lower check two and a failed upper check three. The link waits for its slowest lane, and an anchor needs four lanes that see the sync word, which the word-locked lanes give from their start points. Counted over the lane phase in steps of 1 ps, with an eye open for 843 ps and closed elsewhere, a lane needs at most 13 anchors and 6.7 on average. The worst case takes a start point back into its range, 24 points (a bit time and 317 ps) lower, where the walk repeats part of the eye. With an eye as wide as the bit a lane needs 3 anchors at 71% of the phases and at most 9.
 
-A link relocks on a running sender within 45 orbits at ``ORBIT`` 60 (2,700 crossings, 68 us), without starting its lock sequence again. This must hold with 0 to 3 ns of lane skew and a triangle drift of ±100 ps over 160 crossings, and the receiver testbench checks it on six relocks in a row. At the full orbit the scan takes less than one orbit, and the relock takes about 7 orbits (620 us), most of it waiting for anchors.
+An idle sender gives an anchor on every crossing and a running sender one per orbit. A scan round takes about 10 crossings, and a lane needs one round for every point of its range outside the checks, plus one at each failing end. With the eye of the testbenches that is about 15 rounds. The link then waits for its sync frame, up to one orbit.
 
-.. list-table:: Lock times, measured in the receiver testbenches
+A link relocks on a running sender within 45 orbits at ``ORBIT`` 60 (2,700 crossings, 68 us), without starting its lock sequence again. This must hold with 0 to 3 ns of lane skew and a triangle drift of ±100 ps over 160 crossings, and the receiver testbench checks it on six relocks in a row. At the full orbit the scan takes less than one orbit, and the lock time is set by the anchors. With the budgeted eye a relock takes up to 13 orbits of anchors, the scan and the sync frame, about 15 orbits (1.3 ms).
+
+.. list-table:: Lock times, measured in the receiver testbenches at 7287a62 with the fix of b173421
    :header-rows: 1
 
    * - Case
      - Orbit 60
      - Orbit 3564
-   * - Lock on an idle sender
+   * - Lock on an idle sender, link testbench
+     - 6.2 orbits (370 crossings, 9 us)
      - not measured
+   * - Lock on an idle sender after the trigger reset is released, top-level testbench, 0 to 3 ns skew, ±100 ps drift over 160 crossings
+     - 8.6 to 12.6 orbits (13 to 19 us)
+     - 0.19 to 0.20 orbits (675 to 712 crossings, 17 to 18 us)
+   * - Relock on a running sender, link testbench, 0 to 6 ns skew in whole bits, no drift
+     - 32.0 and 32.3 orbits (48 us)
      - not measured
-   * - First lock, sender starts its orbit during the lock
-     - 34.7 orbits (52 us)
-     - 7.0 orbits (624 us)
-   * - Relock on a running sender, 0 to 1.4 ns skew, slow drift
-     - 36.5 orbits (55 us)
-     - 7.0 orbits (624 us)
-   * - Relock on a running sender, 0 to 3 ns skew, ±100 ps drift over 160 crossings
-     - 33.5 to 40.5 orbits (50 to 61 us)
+   * - Relock on a running sender, top-level testbench, 0 to 3 ns skew, ±100 ps drift over 160 crossings
+     - 26.9 to 40.0 orbits (40 to 60 us)
      - not measured
 
-With a running sender the scan of seven lanes one at a time takes about 2,000 crossings, which is 34 orbits of 60 crossings but less than one orbit of 3564.
-
+The top-level figures come from the trigger reset, clock loss and arrival sweep scenarios, from the release of the trigger reset or the arrival step to the lock of each link. The arrival sweep does not pass. After its third step a lane of link 3 was centred 4 points below its last good point, and two orbits after the lock its sync word came at two positions in turn, so the link relocked and missed the limit of 45 orbits. Between the scan and the lock the edge of that lane had moved by about 400 ps, more than the ±100 ps drift of the testbench, and the cause is not yet known. No lock time was measured with a finite eye.
 Lane assembly and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1197,7 +1198,7 @@ Every external interface has a budget below. A figure marked assumed is not yet 
 - the ECP5 and ECP5-5G High-Speed I/O Interface technical note, cited by section, which takes them from the External Switching Characteristics of the ECP5 and ECP5-5G Family Data Sheet
 - the Project Trellis timing database of speed grade 8 (cells IOLOGIC and PIO), which is what nextpnr times with
 
-A budget holds when its margin is zero or more. One of them does not hold and is open, because the lock search of the input links cannot be relied on at most lane phases. The edge rate of the RGMII transmit pins is not shown either.
+A budget holds when its margin is zero or more. The edge rate of the RGMII transmit pins is not shown.
 
 Input links
 ~~~~~~~~~~~
@@ -1253,7 +1254,11 @@ The receiver samples at the centre of the good points of its scan. The DELAYF is
      - 146
      -
 
-The lock procedure of Lane lock asks more of the eye than the sampling point does. A start point passes the search only if the eye holds it and the check points 400 ps on either side. The two start points lie 1,000 ps apart and the bit edges 2,083 ps, so every lane phase has a passing start point only if the eye is at least 1,083 ps wider than the 800 ps of the checks. A range that reaches the end of the scan is centred 1,000 ps from its bounded end, which keeps the per-side allowance of 275 ps (quantization, tap spread and drift) from the unseen edge only when the eye is at least 1,275 ps wide.
+The lock procedure of Lane lock works with the same eye. Its three distances follow from the allowance of 275 ps on each side (quantization, tap spread and drift):
+
+- Check distance, 3 points. A start point whose checks pass lies more than 300 ps from both bit edges, less 25 ps of tap spread, which is the allowance of 275 ps. It covers the 200 ps of drift, and the 200 ps between the extremes of the ±100 ps drift of the testbenches, while the other lanes are scanned. Checks at 2 points would leave 175 ps.
+- Start point step, 2 points. The start points whose checks pass form a range of 843 - 600 - 25 = 218 ps in every eye, so a start point that moves in steps of 200 ps cannot step over it. A failed lower check moves the start point up and a failed upper check moves it down, towards that range. A miss moves it by 4 points, less than the eye, so a start point in the closed part of the bit cannot step over an eye either.
+- Centre distance of a cut range, 4 points. The bounded edge lies less than one point beyond the last good point, and the unseen edge at least 843 ps beyond the bounded one. A centre ``d`` points from the last good point is therefore at least ``100 d`` ps from the bounded edge and more than ``743 - 100 d`` ps from the unseen one. Both exceed 275 ps for ``d`` of 3 or 4, and 4 leaves the larger of the two smaller margins (68 ps against 25 ps).
 
 .. list-table:: What the lock procedure needs from the eye
    :header-rows: 1
@@ -1261,20 +1266,20 @@ The lock procedure of Lane lock asks more of the eye than the sampling point doe
    * - Step
      - Open eye needed, ps
      - With the budgeted 843 ps
-   * - Centre of a bounded range, 2 points inside each end
-     - 500
-     - met, 343 ps to spare
-   * - Search at one start point, checks at ±400 ps
-     - 800
-     - met only for a start point within 21 ps of the eye centre
-   * - Search at every lane phase, 800 + 1,083
-     - 1,883
-     - not met, 1,040 ps short
-   * - Centre of a range cut by the end of the scan, 1,000 + 275
-     - 1,275
-     - not met, 432 ps short
+   * - Centre of a bounded range, 275 on each side
+     - 550
+     - met, 293 ps to spare
+   * - Search at one start point, checks at ±300 and tap spread, 600 + 25
+     - 625
+     - met, 218 ps to spare
+   * - Search at every lane phase, start point steps of 200, 625 + 200
+     - 825
+     - met, 18 ps to spare
+   * - Centre of a range cut by the end of the scan, 100 + 400 + 275
+     - 775
+     - met, 68 ps to spare
 
-With the budgeted eye the centring holds, but at most lane phases the search can pass only when jitter lets a check through, which no budget can bound. The link testbench models DELAYF and IDDRX2F with an ideal eye and does not show this, while the eye testbench (DELAYF and IDDRX2F models) does (24 of 24 phases fail with a running sender and 19 of 24 with an idle one). It stays open until the search needs less of the eye or the eye is measured wider.
+The search at every lane phase has the smallest margin, and it rests on the assumed tap spread. The link testbench models DELAYF and IDDRX2F with an ideal eye and does not show these margins. The eye testbench closes the eye outside the budgeted 843 ps (DELAYF and IDDRX2F models).
 
 .. list-table:: Lane and link skew
    :header-rows: 1

@@ -196,3 +196,55 @@ The change of fe1744b took the stage's sync flags from kept flops of their own (
 | 4 | 171.35 MHz | 136.43 MHz | starts at a `sync_buffer` flop |
 
 The AND of the seven flags now comes before the tag select, the staged-read compare and the buffer write, where the stage had given them a flop. In the whole design every seed of run T missed clk_sys in the receivers (`runs/full-size-pnr`, run T). Main went back to the receiver of 8f4a279 (02f03f7), whose figures above are those of the section Buffer stage and relock register, repeated on this machine.
+
+## Lane lock search for the budgeted eye
+
+The input-link budget leaves an open eye of 843 ps at the IDDRX2F (specification, External timing budgets, Input links). The search with start points 16 and 26 and checks 4 points either side needed 1,883 ps for every lane phase to have a passing start point, and a range cut by the end of the scan was centred 10 points from its bounded end, which needed 1,275 ps. The search now walks its start point. The checks are 3 points below and above it, a miss moves it 4 points up, a failed lower check 2 up and a failed upper check 2 down, and a start point beyond 4 to 26 is taken 24 points back. The scan starts outside the check points, and a cut range is centred 4 points from its bounded end. The specification derives these distances and redoes the table of what the lock procedure needs from the eye (625 to 825 ps, each met with 18 ps or more to spare).
+
+We counted the walk over every lane phase in steps of 1 ps with a throw-away script that models an eye open for a given width and closed elsewhere. It is not part of the repository.
+
+| Eye | Phases without a lock | Anchors, worst | Anchors, mean | Smallest distance of the start point to an edge |
+|---|---|---|---|---|
+| 843 ps | 0 | 13 | 6.7 | 300 ps |
+| 825 ps | 0 | 13 | 6.8 | 300 ps |
+| 800 ps, delay 25 ps long over the scan | 64 of 2,083 | 13 | 6.8 | 302 ps |
+| 2,083 ps | 0 | 9 | 4.0 | 300 ps |
+
+With the delay 25 ps long or short over the scan, the 843 ps eye still locks at every phase.
+
+The first version of the new lane (aab64fd) formed the check points, the next start point and the first scan point with separate adders. It took 1,985 logic cells and missed 160 MHz on seeds 2 and 3 (157.4 MHz), on the boundary comparison and `search_timeout` into the lane target. The lane now forms its next point a tick ahead with one 4-bit adder on the start point, from the registered comparison, so the lanes evaluate an anchor a tick later and move two ticks after a time-out. A version that kept the lower check point in a register of its own took 1,884 cells and missed all four seeds (152.9 to 154.3 MHz) on the read side and the CRC, and one without the registered OR of the lanes' away flags missed seed 2 at 158.9 MHz on that OR into the state's enable.
+
+`flow/link/ooc.sh SEED`, before at 9615464 (the receiver of 8f4a279) and after at b173421:
+
+| Seed | Before clk_sys | After clk_sys | Worst path, after |
+|---|---|---|---|
+| 1 | 171.06 MHz | 169.06 MHz | `lane_index` > state enable |
+| 2 | 177.94 MHz | 166.97 MHz | `round_end` > lane `upper` |
+| 3 | 174.16 MHz | 172.95 MHz | lane `check` > `step_tick` enable |
+| 4 | 171.35 MHz | 171.06 MHz | `round_end` > lane `upper` |
+
+| Item | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 1,771 | 1,862 |
+| TRELLIS_FF | 1,134 | 1,201 |
+| Lane alone, LUT4 and CCU2C (`synth_ecp5 -nowidelut`) | 100 and 8 | 113 and 8 |
+
+The receiver grows by 91 logic cells (5%), mostly the start point, its adder and the wrap in each lane.
+
+The link testbench (`bash tb/units/run.sh link_rx`) passes with 17,586 reads, reads failing from a delay of 8 bits as before. The idle lock takes 370 crossings (486 before) and the two relocks 1,935 and 1,921 crossings (2,175 and 2,161), because the scan no longer judges the points between the checks. Its search time-out case expects the dwells at taps 64, 80, 96, 16, 32 and 48 in turn. Three faults were caught on the way:
+
+- With the miss step planted as 2 points instead of 4 the search time-out case fails (`lane 0 turned back at tap 84 on its way from tap 96`).
+- A move to a far start point outlasted the search time-out, and the stale `search_timeout` moved the lanes on at once (`dwell 3 at tap 16 lasted 3 crossings, less than the search time-out of 64`). The time-out is now taken from the second search tick.
+- The first-step flag of the scan was set in the branch on which the end of the downward scan hung, so a lane that reached point 0 never finished its scan. The link testbench passed, because its lanes always fail below, but in the top-level traffic scenario links 1 to 3 never locked (`links locked 0001` up to crossing 9,000). b173421 fixes it.
+
+At b173421 lint and the four-state run pass (1,414 clk_sys and 10,499 clk_host edges checked), and so do 17 of the 18 CI scenarios of the top-level testbench and full_orbit, run with `TOPTB_JOBS=2`. arrival_sweep fails and is a listed miss. After its third step a lane of link 3 with the range 0 to 21 (cut at point 0) was centred at point 17, and two orbits after the lock its sync word came at two positions in turn, as a probe in a copy of the receiver showed:
+
+```
+crossing 22503: lane 4 sync position 3, point 17, delay cell tap 68
+crossing 22563: lane 4 sync position 3, point 17, delay cell tap 68
+crossing 22623: lane 4 sync position 4, point 17, delay cell tap 68
+```
+
+During its scan around crossing 22,000 points 16 to 21 passed four frames each, so the edge of that lane moved by about 400 ps before the lock, where the testbench drifts each lane by ±100 ps. We have not found why. The old rule put such a centre 10 points from the bounded end and would not have shown it. Against the budgeted eye the centre cannot move further than 4 points from the bounded end without losing the allowance from the unseen edge, so this needs either the cause of the movement or a cut-range rule that also watches the lock.
+
+Not run: a testbench with a finite eye, a whole-design synthesis and placement, the equivalence check (the lock function changed), a relock at the full orbit.
