@@ -25,6 +25,7 @@ module ofu_link_lane
   output logic        confirmed,     // same word boundary at the start point and 3 points either side
   output logic        away,          // delay not yet at its target, one tick late
   output logic        done,          // scan finished
+  output logic        told,          // a frame of this round could show a slip of this lane
   output logic [4:0]  tap,           // delay in scan points of 4 taps
   output logic [4:0]  target,
   output logic [4:0]  upper,         // last good point above the start
@@ -77,6 +78,8 @@ module ofu_link_lane
   // word_end changes only in the search.
   logic [3:0] aligned;
   logic [7:0] aligned_history;
+  logic       word_varied;    // word has a bit edge
+  logic       varied_checked; // word_varied of the frame being judged
 
   assign aligned = window[4'd6 - {2'b00, word_end[1:0]} -: 4];
 
@@ -86,8 +89,11 @@ module ofu_link_lane
       word <= {aligned_history, aligned};
       word_sync <= match[word_end[1:0]];
       word_sync_tag <= match[word_end[1:0]];
+      word_varied <= {aligned_history, aligned} != 12'h000 && {aligned_history, aligned} != 12'hFFF;
     end
   end
+
+  always_ff @(posedge clk_sys) varied_checked <= word_varied;
 
   // SYNC SEARCH
   logic [3:0] match_seen;
@@ -188,7 +194,8 @@ module ofu_link_lane
   logic target_move;
   logic [4:0] target_next;
 
-  assign round_failed = active && round_end && !(passed && frame_good) && (phase == P_UP || phase == P_DOWN);
+  assign round_failed = active && round_end && !(passed && frame_good && told) &&
+                        (phase == P_UP || phase == P_DOWN);
 
   always_comb begin
     round_top = active && round_begin && phase == P_UP && step_carry;
@@ -218,6 +225,7 @@ module ofu_link_lane
       word_end <= '0;
       upper_bounded <= 1'b0;
       lower_bounded <= 1'b0;
+      told <= 1'b0;
     end else begin
       load_n <= 1'b1;
       away <= tap != target;
@@ -259,6 +267,13 @@ module ofu_link_lane
       if (active && round_begin) stepped <= 1'b1;
       if (round_begin) passed <= 1'b1;
       else if (frame_check && !frame_good) passed <= 1'b0;
+
+      // A lane word without a bit edge looks the same after a slip of one bit when the next
+      // bit has its value too, so its frame passes the CRC either way. Empty candidates are
+      // zero, so a running sender sends such words most of the time. A round counts a point as
+      // good only after a frame that fails or has a bit edge in this lane's word.
+      if (round_begin) told <= 1'b0;
+      else if (frame_check && (!frame_good || varied_checked)) told <= 1'b1;
       if (round_failed) begin
         if (phase == P_UP) begin
           upper_bounded <= 1'b1;

@@ -31,6 +31,7 @@ module ofu_link_rx
   localparam int SYNC_LIMIT    = 2 * ORBIT + 2;
   localparam int SETTLE_TICKS  = 6;
   localparam int JUDGE_FRAMES  = 4;
+  localparam int JUDGE_LIMIT   = 16;    // frames of a round without a telling frame
   localparam logic [4:0] CUT_CENTRE = 5'd4;     // 16 taps from the bounded end
   localparam logic [11:0] LAST_BUNCH = 12'(ORBIT - 1);
 
@@ -97,6 +98,7 @@ module ofu_link_rx
   logic [6:0]       fresh;
   logic [6:0]       away;
   logic [6:0]       done;
+  logic [6:0]       told;
   logic [6:0][4:0]  taps;
   logic [6:0][4:0]  targets;
   logic [6:0][4:0]  uppers;
@@ -132,6 +134,7 @@ module ofu_link_rx
       .confirmed(lane_locked[l]),
       .away(away[l]),
       .done(done[l]),
+      .told(told[l]),
       .tap(taps[l]),
       .target(targets[l]),
       .upper(uppers[l]),
@@ -155,6 +158,7 @@ module ofu_link_rx
   logic        checked;
   logic        crc_checked;
   logic        fresh_anchor;
+  logic        told_all;         // every active lane has judged a telling frame in this round
   logic        sync_majority;    // checked frame is a sync frame, possibly with bad lanes
   logic [83:0] frame_in;
 
@@ -179,6 +183,7 @@ module ofu_link_rx
     sync_checked <= word_sync;
     checked <= frame_tick && !rst_sys;
     settled <= !(|away);
+    told_all <= &(told | ~active);
     fresh_anchor <= $countones(fresh) >= 4;
   end
 
@@ -191,7 +196,7 @@ module ofu_link_rx
   link_state_t state;
   link_state_t after_step;
   logic [3:0]  step_tick;
-  logic [2:0]  count;
+  logic [3:0]  count;
   logic        parallel;      // idle sender, every lane judged on its own sync word
   logic [2:0]  lane_index;
   logic        running;
@@ -392,7 +397,7 @@ module ofu_link_rx
         // Late lanes get two more ticks to show their sync word. The lanes judge it two ticks
         // later, from a registered compare and the next point formed from it.
         L_ANCHOR: begin
-          count <= count + 3'd1;
+          count <= count + 4'd1;
           if (evaluate) begin
             state_next = L_EVALUATED;
           end
@@ -426,9 +431,9 @@ module ofu_link_rx
 
         // The spread check waits for the pipeline and the latest position to settle
         L_SKEW_DONE: begin
-          count <= count + 3'd1;
+          count <= count + 4'd1;
           skew_first <= '0;
-          if (count == 3'd7) begin
+          if (count == 4'd7) begin
             write_slot <= (latest_end[3:2] == 2'd2) ? 2'd0 : latest_end[3:2] + 2'd1;
             spare_bits <= 2'd3 - latest_end[1:0];
             if (best_spread > 4'(MAX_SKEW)) state_next = L_LOAD;
@@ -459,8 +464,8 @@ module ofu_link_rx
         end
 
         L_SETTLE: begin
-          count <= count + 3'd1;
-          if (count == 3'(SETTLE_TICKS - 1)) begin
+          count <= count + 4'd1;
+          if (count == 4'(SETTLE_TICKS - 1)) begin
             count <= '0;
             state_next = L_JUDGE;
           end
@@ -470,7 +475,7 @@ module ofu_link_rx
         // lane that slips by one bit on an idle sender still sees the sync word, so the frame is
         // taken as data only when most lanes see no sync word at all.
         L_JUDGE: if (checked) begin
-          count <= count + 3'd1;
+          count <= count + 4'd1;
           if (parallel && !sync_majority && !fresh_anchor && !crc_checked) state_next = L_LOAD;
           else if (round_end) begin
             state_next = L_ROUND;
@@ -481,15 +486,15 @@ module ofu_link_rx
         // points, so every range is at least 6 points wide and its centre lies at least 3 points
         // inside every bounded end.
         L_CENTRE: begin
-          count <= (count == 3'd3) ? 3'd0 : count + 3'd1;
+          count <= (count == 4'd3) ? 4'd0 : count + 4'd1;
           unique case (count)
-            3'd0: begin
+            4'd0: begin
               lower_point <= targets[lane_index];
               upper_point <= uppers[lane_index];
               bounds <= {upper_bounded[lane_index], lower_bounded[lane_index]};
             end
-            3'd1: point_sum <= {1'b0, lower_point} + {1'b0, upper_point};
-            3'd2: begin
+            4'd1: point_sum <= {1'b0, lower_point} + {1'b0, upper_point};
+            4'd2: begin
               if (bounds == 2'b10) centre <= upper_point - CUT_CENTRE;
               else if (bounds == 2'b01) centre <= lower_point + CUT_CENTRE;
               else centre <= point_sum[5:1];
@@ -537,11 +542,15 @@ module ofu_link_rx
     // LANE COMMANDS
     // The lane commands leave the controller from flops and are formed a tick ahead. Checked
     // frames are three ticks apart, so the state cannot leave L_JUDGE on the tick before one.
-    evaluate <= !rst_sys && state == L_ANCHOR && count == 3'd2;
+    // A round ends with its fourth judged frame or the first one after that once every active
+    // lane has judged a telling frame, and after JUDGE_LIMIT frames in any case. A lane without
+    // a telling frame then fails the point.
+    evaluate <= !rst_sys && state == L_ANCHOR && count == 4'd2;
     searching <= !rst_sys && state == L_SEARCH && !fresh_anchor && !shift_start;
     judge_check <= !rst_sys && frame_tick &&
-                   (state == L_JUDGE || (state == L_SETTLE && count == 3'(SETTLE_TICKS - 1)));
-    round_end <= !rst_sys && frame_tick && state == L_JUDGE && count == 3'(JUDGE_FRAMES - 1);
+                   (state == L_JUDGE || (state == L_SETTLE && count == 4'(SETTLE_TICKS - 1)));
+    round_end <= !rst_sys && frame_tick && state == L_JUDGE &&
+                 ((count >= 4'(JUDGE_FRAMES - 1) && told_all) || count == 4'(JUDGE_LIMIT - 1));
     for (int l = 0; l < LANES_IN; l++) active[l] <= parallel_next || lane_index_next == 3'(l);
   end
 
