@@ -617,19 +617,23 @@ module ofu_link_rx
   logic        read_first;   // read of bunch 0
   logic [7:0]  read_age;
 
-  // The tag and bunch compares are made for the staged and the stored entry side by side and the
-  // staged-read select comes last, so the staged tag does not pass through the entry mux and the
-  // compare in series.
+  // The tag and bunch compares and the age are formed for the staged and the stored entry side
+  // by side and the staged-read select comes last, so the staged tag does not pass through the
+  // entry mux and a compare or the age adder in series.
   logic        staged_hit;
   logic        stored_hit;
   logic        staged_bunch_good;
   logic        stored_bunch_good;
+  logic [7:0]  staged_age;
+  logic [7:0]  stored_age;
 
   always_comb begin
     staged_hit = staged.tag == read_bunch[11:4];
     stored_hit = valid[read_index] && entries[read_index].tag == read_bunch[11:4];
     staged_bunch_good = staged.frame[75:72] == read_bunch[3:0];
     stored_bunch_good = entries[read_index].frame[75:72] == read_bunch[3:0];
+    staged_age = ticks + ~stage_ticks;
+    stored_age = ticks + ~entries[read_index].written;
   end
 
   // Kept, because read_first is the same in every link and a merged copy would span the die.
@@ -646,7 +650,7 @@ module ofu_link_rx
       read_sync <= selected.sync;
       read_frame <= selected.frame;
       read_first <= read_bunch == 12'd0;
-      read_age <= ticks + ~selected.written;
+      read_age <= staged_read ? staged_age : stored_age;
     end
   end
 
