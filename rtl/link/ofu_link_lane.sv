@@ -1,7 +1,9 @@
 // One input lane: delay cell, 4:1 gearbox, sync word search and the delay state of the eye scan.
 module ofu_link_lane
   import ofu_pkg::*;
-(
+#(
+  parameter int LANE = 0               // the word holds frame bits 12 LANE to 12 LANE + 11
+) (
   input  logic        clk_edge,
   input  logic        clk_sys,
   input  logic        rst_sys,
@@ -34,6 +36,7 @@ module ofu_link_lane
   output logic        word_sync,     // word is the sync word
   output logic        word_sync_tag, // copy of word_sync for the bunch tag
   output logic [11:0] word,          // last complete lane word, first bit in bit 11
+  output logic [7:0]  word_check,    // CRC-8 part of the word, with the received CRC bits added
   output logic [3:0]  word_end       // slot and sample of the last word bit
 );
 
@@ -76,20 +79,35 @@ module ofu_link_lane
   // aligned bits of three ticks, so the position select is 4 bits wide instead of 12. The first two
   // words after word_end changes mix two positions. No lane word is used that early, because
   // word_end changes only in the search.
-  logic [3:0] aligned;
-  logic [7:0] aligned_history;
-  logic       word_varied;    // word has a bit edge
-  logic       varied_checked; // word_varied of the frame being judged
+  logic [3:0]  aligned;
+  logic [7:0]  aligned_history;
+  logic [11:0] word_next;
+  logic        word_varied;    // word has a bit edge
+  logic        varied_checked; // word_varied of the frame being judged
 
   assign aligned = window[4'd6 - {2'b00, word_end[1:0]} -: 4];
+  assign word_next = {aligned_history, aligned};
+
+  // CRC PART
+  // The CRC-8 is linear, so the CRC of a frame is the sum of the CRCs of its lane words, each
+  // placed at its frame bits with zeros elsewhere (the initial value is added seven times, which
+  // is once). Each lane forms its part before the word register, and the receiver only adds the
+  // seven parts and tests for zero, instead of a tree over 76 bits after the word registers.
+  logic [83:0] placed;
+  logic [7:0]  part;
+
+  assign placed = 84'(word_next) << (12 * LANE);
+
+  ofu_link_crc8 part_crc (.data(placed[75:0]), .crc(part));
 
   (* keep *) always_ff @(posedge clk_sys) begin
     aligned_history <= {aligned_history[3:0], aligned};
     if (slot == word_end[3:2]) begin
-      word <= {aligned_history, aligned};
+      word <= word_next;
+      word_check <= part ^ placed[83:76];
       word_sync <= match[word_end[1:0]];
       word_sync_tag <= match[word_end[1:0]];
-      word_varied <= {aligned_history, aligned} != 12'h000 && {aligned_history, aligned} != 12'hFFF;
+      word_varied <= word_next != 12'h000 && word_next != 12'hFFF;
     end
   end
 

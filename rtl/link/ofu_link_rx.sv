@@ -107,10 +107,11 @@ module ofu_link_rx
   logic [6:0]       word_sync;
   logic [6:0]       word_sync_tag;
   logic [6:0][11:0] words;
+  logic [6:0][7:0]  word_checks;
   logic [6:0][3:0]  ends;
 
   for (genvar l = 0; l < LANES_IN; l++) begin : lanes
-    ofu_link_lane lane (
+    ofu_link_lane #(.LANE(l)) lane (
       .clk_edge(clk_edge),
       .clk_sys(clk_sys),
       .rst_sys(rst_sys),
@@ -143,6 +144,7 @@ module ofu_link_rx
       .word_sync(word_sync[l]),
       .word_sync_tag(word_sync_tag[l]),
       .word(words[l]),
+      .word_check(word_checks[l]),
       .word_end(ends[l])
     );
   end
@@ -153,7 +155,7 @@ module ofu_link_rx
   logic [1:0]  write_slot;
   logic [1:0]  spare_bits;
   logic        frame_tick;
-  logic [7:0]  crc_in;
+  logic [7:0]  syndrome;         // CRC-8 of the frame data added to its CRC field
   logic [6:0]  sync_checked;
   logic        checked;
   logic        crc_checked;
@@ -164,7 +166,10 @@ module ofu_link_rx
 
   assign frame_in = words;
 
-  ofu_link_crc8 check (.data(frame_in[75:0]), .crc(crc_in));
+  always_comb begin
+    syndrome = '0;
+    for (int l = 0; l < LANES_IN; l++) syndrome ^= word_checks[l];
+  end
 
   assign frame_tick = slot == write_slot;
   assign lane_good = sync_checked | {7{crc_checked}};
@@ -175,8 +180,8 @@ module ofu_link_rx
   logic crc_buffer;
 
   (* keep *) always_ff @(posedge clk_sys) begin
-    crc_checked <= crc_in == frame_in[83:76];
-    crc_buffer <= crc_in == frame_in[83:76];
+    crc_checked <= syndrome == 8'h00;
+    crc_buffer <= syndrome == 8'h00;
   end
 
   always_ff @(posedge clk_sys) begin
