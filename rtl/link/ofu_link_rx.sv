@@ -584,6 +584,7 @@ module ofu_link_rx
   logic               stage_write;
   logic               staged_read;   // read of the staged entry
   entry_t             selected;
+  entry_t             stored;        // entry at the read index
   logic [3:0]         read_index;
 
   always_ff @(posedge clk_sys) begin
@@ -598,7 +599,8 @@ module ofu_link_rx
 
   assign read_index = read_bunch[3:0];
   assign staged_read = stage_write && stage_tag[3:0] == read_index;
-  assign selected = staged_read ? staged : entries[read_index];
+  assign stored = entries[read_index];
+  assign selected = staged_read ? staged : stored;
 
   always_ff @(posedge clk_sys)
     if (stage_write) entries[stage_tag[3:0]] <= staged;
@@ -634,11 +636,11 @@ module ofu_link_rx
 
   always_comb begin
     staged_hit = staged.tag == read_bunch[11:4];
-    stored_hit = valid[read_index] && entries[read_index].tag == read_bunch[11:4];
+    stored_hit = valid[read_index] && stored.tag == read_bunch[11:4];
     staged_bunch_good = staged.frame[75:72] == read_bunch[3:0];
-    stored_bunch_good = entries[read_index].frame[75:72] == read_bunch[3:0];
+    stored_bunch_good = stored.frame[75:72] == read_bunch[3:0];
     staged_age = ticks + ~stage_ticks;
-    stored_age = ticks + ~entries[read_index].written;
+    stored_age = ticks + ~stored.written;
   end
 
   // Kept, because read_first is the same in every link and a merged copy would span the die.
