@@ -301,12 +301,12 @@ The lanes count their words on a free-running three-tick count of their own, so 
 
 - Search. Every lane starts at point 16 (tap 64) and compares a 12-bit window against 0xF34 at each of the 4 samples of a tick. A sync word on at least four lanes within 5 ticks is an anchor. Every lane that saw the sync word up to two ticks after the anchor records its position (tick and sample) and is moved 3 points (12 taps, about 300 ps) below its start point. It must show the same position there at the next anchor, and again at the anchor after that, 3 points above its start point. A lane that passes both checks returns to its start point and is word locked. A lane that fails a step moves its start point and starts again, 4 points up after a miss at the start point, 2 points up after a failed lower check and 2 points down after a failed upper check. Start points are even and lie between 4 and 26. A start point above 26 is taken 24 points lower, and one below 4 is taken 24 points higher. A word-locked lane that misses an anchor or shows another position starts again at its start point. Without an anchor for ``ORBIT + 4`` crossings, every lane that is not word locked moves as if its pending step had failed. The wait counts again from the tick on which the lanes reach their new points, and a time-out is taken only from the second tick of the search, so every start point is searched for the full ``ORBIT + 4`` crossings, also after a move that took longer than that.
 - Skew. The lane positions give the write tick of the link, as described under lane assembly.
-- Scan. Each lane is stepped up from the point above its upper check point (start point + 4), one point per round, until a point fails or point 31 (tap 124) is reached, and then down from the point below its lower check point (start point - 4) until a point fails or point 0 is reached. The check points and the points between them passed the search and are not judged again, except that the lower check point is judged once more after point 31. The first step of the scan also moves the lane from its last check point. A point passes when the next 4 frames pass. With an idle sender a frame passes for a lane whose word is the sync word, so all lanes are scanned together. With a running sender a frame passes on a good CRC-8, so one lane is scanned at a time while the others sit at good points.
+- Scan. Each lane is stepped up from the point above its upper check point (start point + 4), one point per round, until a point fails or point 31 (tap 124) is reached, and then down from the point below its lower check point (start point - 4) until a point fails or point 0 is reached. The check points and the points between them passed the search and are not judged again, except that the lower check point is judged once more after point 31. The first step of the scan also moves the lane from its last check point. With an idle sender a frame passes for a lane whose word is the sync word, so all lanes are scanned together. With a running sender a frame passes on a good CRC-8, so one lane is scanned at a time while the others sit at good points. A frame tells whether a lane has slipped only when it fails or when the lane's word has a bit edge. A word of twelve equal bits reads the same after a slip of one bit when the bit beyond it is equal too, and empty candidates are zero. A round judges at least 4 frames and ends with the first frame after every judged lane has had a telling frame. A point passes when all its frames pass and a telling frame came before the last one. After 16 frames without a telling frame the round ends and the point fails, which can only narrow the range.
 - Centre. A range of good points bounded by failures on both sides gets its centre in the middle. A range that reaches the end of the scan on one side gets its centre 4 points (16 taps, about 400 ps) from its bounded end. The end of the scan is not an edge of the eye. Every range holds the start point and both check points, so it is at least 6 points wide and its centre lies at least 3 points inside every bounded end. A lane is moved to its centre as soon as its scan ends.
 
 Because the scan stops at the first failing point on each side, the centre lies inside the eye that holds the start point, and the word boundary found in the search holds there. The scan range of 1.5 bit times always holds at least one end of that eye.
 
-The checks keep every lane at least 300 ps from a bit edge, less the spread of the tap delay, before any lane is scanned. This matters for running senders. A frame fails its CRC when any lane slips, so while one lane is scanned the others must stay at good points. A lane locked next to a bit edge flips its word boundary as the lanes drift, fails frames at random and cuts the eye of every lane scanned before it. The check distance, the steps of the start point and the centre of a cut range are derived from the eye budget in External timing budgets, Input links.
+The checks keep every lane at least 300 ps from a bit edge, less the spread of the tap delay, before any lane is scanned. This matters for running senders. A frame fails its CRC when a slip of any lane changes its word, so while one lane is scanned the others must stay at good points. A lane locked next to a bit edge flips its word boundary as the lanes drift, fails frames at random and cuts the eye of every lane scanned before it. The check distance, the steps of the start point and the centre of a cut range are derived from the eye budget in External timing budgets, Input links.
 
 Random data matches 0xF34 about ten times per orbit on each lane, but a match on four lanes within 5 ticks happens about once in 4,000 orbits. A false anchor costs one more anchor and never a lock, because the positions must repeat.
 
@@ -317,11 +317,11 @@ Lock time
 
 A lane needs three anchors at a start point that passes, one at the start point and one at each check point. A miss costs one anchor, a failed lower check two and a failed upper check three. The link waits for its slowest lane, and an anchor needs four lanes that see the sync word, which the word-locked lanes give from their start points. Counted over the lane phase in steps of 1 ps, with an eye open for 843 ps and closed elsewhere, a lane needs at most 13 anchors and 6.7 on average. The worst case takes a start point back into its range, 24 points (a bit time and 317 ps) lower, where the walk repeats part of the eye. With an eye as wide as the bit a lane needs 3 anchors at 71% of the phases and at most 9.
 
-An idle sender gives an anchor on every crossing and a running sender one per orbit. A scan round takes about 10 crossings, and a lane needs one round for every point of its range outside the checks, plus one at each failing end. With the eye of the testbenches that is about 15 rounds. The link then waits for its sync frame, up to one orbit.
+An idle sender gives an anchor on every crossing and a running sender one per orbit. A scan round takes about 10 crossings, and a lane needs one round for every point of its range outside the checks, plus one at each failing end. A round waits longer for a lane whose words seldom have a bit edge. In the top-level traffic about 78% of the data words of lanes 0 to 5 have no bit edge, so a round there takes about 2 frames more on average. With the eye of the testbenches that is about 15 rounds. The link then waits for its sync frame, up to one orbit.
 
 A link relocks on a running sender within 45 orbits at ``ORBIT`` 60 (2,700 crossings, 68 us), without starting its lock sequence again. This must hold with 0 to 3 ns of lane skew and a triangle drift of ±100 ps over 160 crossings, and the receiver testbench checks it on six relocks in a row. At the full orbit the scan takes less than one orbit, and the lock time is set by the anchors. With the budgeted eye a relock takes up to 13 orbits of anchors, the scan and the sync frame, about 15 orbits (1.3 ms).
 
-.. list-table:: Lock times, measured in the receiver testbenches at 7287a62 with the fix of b173421
+.. list-table:: Lock times, measured in the receiver testbenches at 680d111 (full orbit at 42f61dd, proved equal to it)
    :header-rows: 1
 
    * - Case
@@ -331,16 +331,17 @@ A link relocks on a running sender within 45 orbits at ``ORBIT`` 60 (2,700 cross
      - 6.2 orbits (370 crossings, 9 us)
      - not measured
    * - Lock on an idle sender after the trigger reset is released, top-level testbench, 0 to 3 ns skew, ±100 ps drift over 160 crossings
-     - 8.6 to 12.6 orbits (13 to 19 us)
+     - 8.6 to 12.3 orbits (13 to 18 us)
      - 0.19 to 0.20 orbits (675 to 712 crossings, 17 to 18 us)
    * - Relock on a running sender, link testbench, 0 to 6 ns skew in whole bits, no drift
      - 32.0 and 32.3 orbits (48 us)
      - not measured
    * - Relock on a running sender, top-level testbench, 0 to 3 ns skew, ±100 ps drift over 160 crossings
-     - 26.9 to 40.0 orbits (40 to 60 us)
+     - 27.9 to 41.7 orbits (42 to 63 us)
      - not measured
 
-The top-level figures come from the trigger reset, clock loss and arrival sweep scenarios, from the release of the trigger reset or the arrival step to the lock of each link. The arrival sweep does not pass. After its third step a lane of link 3 was centred 4 points below its last good point, and two orbits after the lock its sync word came at two positions in turn, so the link relocked and missed the limit of 45 orbits. Between the scan and the lock the edge of that lane had moved by about 400 ps, more than the ±100 ps drift of the testbench, and the cause is not yet known. No lock time was measured with a finite eye.
+The top-level figures come from the trigger reset, clock loss and arrival sweep scenarios, from the release of the trigger reset or the arrival step to the lock of each link. The longest is the relock after the third arrival step, 2,502 crossings against the limit of 2,700. The eye testbench locks on a running sender after 1,255 to 2,035 crossings and on an idle one after 462 to 1,737 crossings, with the budgeted eye of 843 ps.
+
 Lane assembly and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -353,7 +354,7 @@ Bunch tracking and checks
 
 The link locks on its first sync frame after all lanes are locked and sets its bunch number to ``ORBIT-1`` there. The next frame has bunch 0, and the number counts up to ``ORBIT-1``, where the next sync frame must come. A missing sync frame, or a sync frame elsewhere after the sender's orbit has started, relocks the link. The link is running from its first frame that is not a sync frame.
 
-The CRC-8 of every written frame is computed on the write tick and registered twice, once for the eye scan at the lanes and once for the buffer. At the read the frame is checked:
+Each lane forms the CRC-8 of its word placed at its frame bits, with zeros elsewhere, and loads it with the word. The lane that carries the CRC field adds the received bits. The CRC is linear, so the seven parts add up to the CRC of the frame plus its CRC field (the initial value is added seven times, which is once). The receiver tests their sum for zero on the write tick and registers the result twice, once for the eye scan at the lanes and once for the buffer. At the read the frame is checked:
 
 - ``missing_frame``: the buffer entry for ``read_bunch`` is empty or holds another tag. This is the case of a frame that was late or never arrived.
 - ``crc_error``: the CRC-8 of the frame is wrong.
@@ -401,7 +402,7 @@ The testbenches use behavioral models in ``tb/primitives/``, written from the EC
 - DELAYF: 128 taps of 25 ps (parameter ``TAP_PS``), transport delay, LOADN low loads ``DEL_VALUE``, a rising edge of MOVE moves one tap (DIRECTION low for more delay, saturating at 0 and 127), CFLAG high at the end of the range in the current direction.
 - IDDRX2F: D sampled on both ECLK edges, the four samples of one SCLK period presented on Q0 (oldest) to Q3 after the SCLK edge that ends the period. ALIGNWD is not modelled and is tied low in the receiver.
 
-The eye testbench (``tb/units/tb_ofu_link_eye.sv``, unit ``link_eye``) closes the eye that these models leave open. Its sender moves each data edge of each lane by an independent draw, uniform over the unit interval less the open eye (``EYE_PS``, 843 ps by default as in the input link budget). The draw stands for the sender jitter, the cable's intersymbol interference and crosstalk, the clk_edge jitter and the IDDRX2F setup and hold. The lanes have fixed skews of 0 to 3 ns and a triangle drift of ±100 ps over 160 crossings. The link phase is swept over one unit interval in 24 steps, once with a running sender and once with an idle sender that starts its orbit after the lock. At each phase the receiver is reset and must lock within 45 orbits at ``ORBIT`` 60, the bound that Lock time gives for a relock on a running sender, which is applied to the idle sender too. It must then give ``frame_ok``, no event and the frame that was sent on each of the 300 reads from the next bunch 0. With the budgeted eye it fails and is a listed miss of the unit testbenches.
+The eye testbench (``tb/units/tb_ofu_link_eye.sv``, unit ``link_eye``) closes the eye that these models leave open. Its sender moves each data edge of each lane by an independent draw, uniform over the unit interval less the open eye (``EYE_PS``, 843 ps by default as in the input link budget). The draw stands for the sender jitter, the cable's intersymbol interference and crosstalk, the clk_edge jitter and the IDDRX2F setup and hold. The lanes have fixed skews of 0 to 3 ns and a triangle drift of ±100 ps over 160 crossings. The link phase is swept over one unit interval in 24 steps, once with a running sender and once with an idle sender that starts its orbit after the lock. At each phase the receiver is reset and must lock within 45 orbits at ``ORBIT`` 60, the bound that Lock time gives for a relock on a running sender, which is applied to the idle sender too. It must then give ``frame_ok``, no event and the frame that was sent on each of the 300 reads from the next bunch 0. With the budgeted eye and the search of Lane lock (680d111) every phase locks, every idle phase passes and 22 of 24 running phases pass. Phases 3 (260 ps) and 19 (1,649 ps) fail 39 and 5 of 300 reads on the CRC, because a check passed by chance near an edge of the eye, so the unit stays a listed miss of the unit testbenches. The figures below are those of the search that it replaced.
 
 .. list-table:: Eye testbench on the receiver of 9615464, phases failing out of 24 (``LINK_EYE_PS=EYE bash tb/units/run.sh link_eye`` at 803907b)
    :header-rows: 1
@@ -1279,7 +1280,7 @@ The lock procedure of Lane lock works with the same eye. Its three distances fol
      - 775
      - met, 68 ps to spare
 
-The search at every lane phase has the smallest margin, and it rests on the assumed tap spread. The link testbench models DELAYF and IDDRX2F with an ideal eye and does not show these margins. The eye testbench closes the eye outside the budgeted 843 ps (DELAYF and IDDRX2F models).
+The search at every lane phase has the smallest margin, and it rests on the assumed tap spread. The link testbench models DELAYF and IDDRX2F with an ideal eye and does not show these margins. The eye testbench closes the eye outside the budgeted 843 ps (DELAYF and IDDRX2F models). There every lane phase locks, but 2 of 24 phases with a running sender then fail frames, because a check can pass by chance inside the jitter of the closed part of the bit, which this derivation does not allow for.
 
 .. list-table:: Lane and link skew
    :header-rows: 1

@@ -67,7 +67,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 | Bitstream of a closed image | ecppack on the committed seed's routed design | the flow packs every routed seed; seed 4 of run R meets every clock and packs (2,335,693 bytes), seed 1 has no routed design | 8f4a279, run R | waits for seed 1 to meet every clock |
 | A region for every unit | placed and routed with register-only hops between regions | capacity table within limits; not placed by the static, HeAP or annealing placer of nextpnr 0.11.1, nor by a two-pass placement; 1,552 nets between regions not flop to flop at 3ea39b7 | 3ae0e39, run N; 15e0b35 placer study | no placer available holds the units in their regions (Known issues) |
 | R9 reference sweep at full length | one output timing for every skew step | steps 0 to 93 (0 to 4,650 ps) run at 92e80d0: step 42 (2,100 ps) fails, the other 93 pass; a probe shows 6,250 ps failing the same way; steps 94 to 166 not finished at landing | 92e80d0, `runs/top-release` | the top-level sweep keeps the power-on PHASE_EXPECTED, and at 2,100 ps the reference edge lies on the decision boundary (listed miss `reference_step_2100`) |
-| Input-link lock search against the budgeted eye | locks at every lane phase | needs an eye of 1,883 ps, budget gives 843 ps | 15e0b35, specification, External timing budgets | the search's two start points and checks are too far apart (Known issues) |
+| Input-link lock search against the budgeted eye | locks at every lane phase and reads clean | every phase locks, every idle phase and 22 of 24 running phases read clean, running phases 3 and 19 fail 39 and 5 of 300 reads | 680d111, `bash tb/units/run.sh link_eye` | a search check can pass by chance in the jitter of the closed part of the bit (Known issues) |
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only); the right-side transfer into clk_sys has 0.43 ns on assumed figures | 15e0b35 | judged by budget only |
 
 ## Known issues
@@ -76,7 +76,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 - **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. On the release netlist the annealing placer stalled in its initial placement with a region for every unit, and neither the static placer nor HeAP placed link boxes near the banks at 48% to 77% fill; a two-pass placement that anneals the link receivers into boxes over a first placement ended at ten times its wirelength (`runs/full-size-pnr`, Placers and regions on the netlist of 15e0b35). The release keeps the engine strips and the timing box, which legalize in seconds (run N).
 - **Nets between regions are not yet register to register.** `flow/boundaries.py` finds 1,552 nets that leave a region of the per-unit table through logic and 662 that reach more than one region (3ea39b7, `boundaries.txt` of `flow/synth.sh`). The largest groups are the playback multiplexer between the spy and matching, the trace capture's tap inputs, the event FIFO and the clk_sys settings. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank) are checked by `flow/replicas.py`, which fails when a copy serves two regions; the count of nets reaching several regions hardly falls, because every copy of a signal takes the same input and that input then reaches every copy's region. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added, so the latency table is unchanged at 48 ticks; each one on the trigger path must be paid for in it. The boundary check runs in every synthesis and is a listed miss.
 - **R9 sweep at full length.** The full top-level R9 sweep keeps PHASE_EXPECTED at its power-on value for every skew. At 2,100 ps the reference edge then sits on the phase check's decision boundary, and one of the 20 restarts takes the other clk_sys phase, so its output frames move by two bits (`runs/top-release`, listed misses `reference_sweep_full:42` and `reference_step_2100`). A probe shows 6,250 ps failing the same way. Steps 0 to 93 ran (93 pass), steps 94 to 166 had not finished. The RTL follows the plan, which wants the board's PHASE_EXPECTED written, as the clock testbench does for every skew; the sweep should write it too, and a flag for a marginal decision in PHASE_MEASURED would show a setting that does not fit the board.
-- **Input-link lock search against the budgeted eye.** The budget of the input links leaves an eye of 843 ps (specification, External timing budgets), but the lock search's two start points 1,000 ps apart with checks at plus and minus 400 ps need 1,883 ps, and a range that runs into the end of the scan is centred 1,000 ps from its bounded end, which needs 1,275 ps. The link receiver's search has to change. The eye testbench, whose sender leaves the budgeted 843 ps of eye open, fails at all 24 lane phases with a running sender and at 19 of 24 with an idle one (803907b), and is the listed miss `link_eye` of the unit testbenches (`tests/cases/units/known_misses.txt`, specification, DELAYF and IDDRX2F models).
+- **Input-link lock search against the budgeted eye.** The search walks its start point with checks 3 points either side and centres a cut range 4 points from its bounded end, so its steps fit the 843 ps eye of the input-link budget (specification, Lane lock and External timing budgets). The eye testbench, whose sender leaves exactly that eye open, locks at every lane phase, and every idle phase and 22 of 24 running phases then read clean (680d111). Running phases 3 and 19 fail 39 and 5 of 300 reads on the CRC, because a check passed by chance inside the jitter of the closed part of the bit and a lane locked at an eye edge. The unit stays the listed miss `link_eye` (`tests/cases/units/known_misses.txt`, `runs/link-ooc`). The top-level relocks on sparse traffic now use up to 93% of the limit of 45 orbits (2,502 of 2,700 crossings), because a scan point waits for a frame whose word in the scanned lane has a bit edge.
 - **RGMII transmit edge rate.** The LPF now gives the RGMII transmit pins fast slew and 8 mA (`flow/pin_plan.py`), but whether their edge at the PHY meets RGMII's 0.75 ns rise time depends on the board trace and has not been simulated (doc/pin_plan.rst).
 - **Outcomes that look wrong at the register interface.** A spy or trace run request set in the first clk_host cycles after the controller releases the trigger reset reaches clk_sys while it is still in reset and is lost (a probe lost 3 of 67 such writes); the host must not set a run request while CONTROLLER_STATUS bit 4 is set. Changing TIMING_CONFIG while timing inputs arrive can sample one crossing's input twice or not at all. `ofu_net_receive` discards the frame that is open at a host reset while `ofu_rx_fifo` rewinds and delivers it again. Each is stated in doc/interface.rst, Order of requests, as present behaviour.
 - **Narrow test margins.** The swap-window case writes one clk_host cycle before a write would be refused, and it catches a drain line shorter than about 5 ticks, not every one below 19. The trace case tells the two tap FIFOs apart in one direction only, by a start-up offset of about 4 cycles. The readout case of a burst after a trigger reset catches a builder that starts late only when the burst begins within a crossing of the release.

@@ -248,3 +248,83 @@ crossing 22623: lane 4 sync position 4, point 17, delay cell tap 68
 During its scan around crossing 22,000 points 16 to 21 passed four frames each, so the edge of that lane moved by about 400 ps before the lock, where the testbench drifts each lane by ±100 ps. We have not found why. The old rule put such a centre 10 points from the bounded end and would not have shown it. Against the budgeted eye the centre cannot move further than 4 points from the bounded end without losing the allowance from the unseen edge, so this needs either the cause of the movement or a cut-range rule that also watches the lock.
 
 Not run: a testbench with a finite eye, a whole-design synthesis and placement, the equivalence check (the lock function changed), a relock at the full orbit.
+
+## Lane lock search on the receiver of b55aaf9
+
+The walking search of the section above (aab64fd, 7287a62, b173421 and 314b0f5) was applied to the receiver of b55aaf9 as 322b348, 3f7f2aa, 2014e30 and 15fc0c0. It sits beside the kept tag copies of b201123 and the split read compares of 5fa28c2 without a conflict in the RTL, and `git diff b173421 15fc0c0 -- rtl/link` is exactly the change from 8f4a279 to b55aaf9. The buffer-stage copies of fe1744b are not part of it.
+
+At 15fc0c0 the link testbench passes (17,586 reads, reads fail from a delay of 8 bits, relocks after 1,935 and 1,921 crossings). The eye testbench (843 ps) locks at every phase. Every idle phase passes, and running phases 3 and 19 fail 39 and 5 of 300 reads on the CRC, as after the merge of main above, so `link_eye` stays a listed miss. arrival_sweep fails as described above.
+
+### Cause of the arrival_sweep failure
+
+The scan passed points beyond the bit edge of lane 4 of link 3, because the frames that judged them could not show a slip of that lane. A lane word of twelve equal bits reads the same after a slip of one bit when the bit beyond it is equal too, so the frame keeps its CRC. Empty candidates are zero. In the sender plan of arrival_sweep 77.4 to 77.9% of the data words of lanes 0 to 5 are 000 or fff, and a one-bit slip leaves the word unchanged in 59 to 74% of the data frames, depending on the lane and the direction of the slip. Lane 6 carries the bunch field and the CRC and always has edges. Four judged frames in a row without an edge are therefore common.
+
+A probe in a copy of the top-level testbench (not committed) logged the lane words of every frame of link 3, the judged frames, the lane's point and the phase of the delayed data edges from the crossing-clock edge modulo 2,083 ps. The ECLK samples fall at phase 0 of that count, since the trigger PLL starts its output on the crossing edge. In the third step lane 4 was scanned upward from point 16:
+
+| Point | Judged crossings | Lane 4 word of the judged frames | Result | Data edge phase |
+|---|---|---|---|---|
+| 16 | 21,983 to 21,986 | 000, 48e, 000, 000 | pass | 2,056 ps |
+| 17 | 21,994 to 21,997 | 000, 000, 000, 000 | pass | 38 to 50 ps |
+| 18 | 22,005 to 22,008 | 000, 000, 000, 000 | pass | 78 to 123 ps |
+| 19 | 22,016 to 22,019 | 000, 000, 000, 000 | pass | 103 to 198 ps |
+| 20 | 22,027 to 22,030 | 000, 000, 000, 000 | pass | 178 ps |
+| 21 | 22,038 to 22,041 | 000, 000, 000, 000 | pass | 250 ps |
+| 22 | 22,049 to 22,052 | 000, 0d6, 000, 645 | fail | 323 to 408 ps |
+
+The data edge crossed the sample between points 16 and 17, so the lane slipped by one bit from point 17 on. The frames that came while the lane moved or settled show it. Lane 4 words 30c (crossing 21,993), 5fe (22,004) and 02a (22,014) failed the CRC but were not judged, and the sync frame of crossing 22,020 showed the sync word one sample later than the recorded position. The downward scan passed points 8 to 0, so the range 0 to 21 was cut at point 0 and centred at 21 - 4 = 17, on the edge. After the lock the data edges of lane 4 moved between 1,973 and 75 ps with the ±100 ps drift, and the sync position went from 3 to 4 and back in step with it.
+
+These were ruled out on the way:
+
+- The arrival steps come at crossings 13,300, 16,800, 20,300 and 23,800, and the lane's sender edges moved only with the triangle drift (273 to 474 ps from the crossing edge modulo the bit).
+- The delay cell sat at 4 taps per point at every logged crossing (tap 68 at point 17).
+- The cut-range rule has the right sign (upper bounded, centre = upper - 4), and the downward scan ends at point 0 as b173421 intended.
+- The judged frames come at least 10 ticks after the last MOVE pulse, and the frames that failed before them were real slips, not stale ones.
+
+The old centre rule (10 points from the bounded end) hid the fault here. A bounded range on both sides can be widened the same way, so the fault is not limited to cut ranges.
+
+### Fix
+
+8e57065 lets a round count a point as good only after a telling frame, one that fails or whose word in the judged lane has a bit edge. Each lane registers that flag with its word and keeps a `told` flag per round. The controller ends a round with its fourth judged frame, or with the first frame after every active lane has told, and after 16 frames in any case. A lane that has not told by the end of the round fails the point, which can only narrow its range. Frames of random data always tell, so the link and eye testbenches give exactly the figures of 15fc0c0.
+
+| Test at 680d111 | Result |
+|---|---|
+| `bash tb/units/run.sh link_rx` | pass, 17,586 reads, reads fail from a delay of 8 bits, relocks after 1,935 and 1,921 crossings, idle lock after 370 |
+| `bash tb/units/run.sh link_eye` | listed miss: 24 of 24 idle phases pass (locks after 462 to 1,737 crossings), 22 of 24 running phases pass (locks after 1,255 to 2,035 crossings), phases 3 and 19 fail 39 and 5 of 300 reads on the CRC |
+| `TOPTB_JOBS=3 sh tb/top/run.sh ci` | 18 of 18 scenarios and the host loopback pass, arrival_sweep included |
+| `make lint` | pass |
+
+The relocks of arrival_sweep take 2,361, 2,341, 2,502 and 2,481 crossings after the four steps (15fc0c0: 2,361, 2,401 and 2,202, after which the link dropped its lock at crossing 22,622 and took 2,841 crossings from the fourth step), against the limit of 2,700. Rounds on sparse traffic are longer, so the third relock uses 93% of the limit, and trigger_reset and clock_loss relock after 2,129 to 2,429 and 1,675 to 2,035 crossings. That margin is thin and is the cost of the fix.
+
+### Timing out of context
+
+The search change made seeds 3 and 4 miss 160 MHz on the read side, on a path that it does not touch. Two changes followed:
+
+- b9f567a forms the read age for the staged and the stored entry side by side, as 5fa28c2 did for the compares (proved equal to 8e57065 with `flow/equiv/check.sh link_rx`, 3,293 equivalences).
+- 680d111 moves the CRC-8 into the lanes. Each lane forms the CRC of its word placed at its frame bits before the word register, and the receiver adds the seven parts and tests for zero. The check from a lane word to `crc_buffer` had been 7 LUT levels (1.65 ns logic, 4.59 ns routing) and the only endpoint of seed 3 at zero slack. A throw-away Yosys miter proved that the parts add up to the CRC check for every frame, and it failed with the received bits of lane 6 taken one bit low. `flow/equiv/check.sh` leaves `crc_buffer` unproven, because its induction does not know that `word_check` holds the part of its word.
+- 42f61dd names the entry at the read index (`stored`), because Icarus aborted on `entries[read_index].tag` in a process, so the four-state run had stopped at elaboration since 5fa28c2 (b55aaf9 included). Proved equal to 680d111 (3,413 equivalences). The four-state run passes again (1,414 clk_sys and 10,499 clk_host edges, no unknown control value).
+
+`flow/link/ooc.sh SEED` on seeds 1 to 4, clk_sys in MHz:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Logic cells | Flip-flops |
+|---|---|---|---|---|---|---|
+| b55aaf9 (recorded with 5fa28c2) | 160.98 | 167.70 | 172.68 | 161.79 | | |
+| 15fc0c0, search applied | 174.22 | 170.62 | 180.02 | 180.67 | 1,866 | 1,211 |
+| 8e57065, telling frames | 161.19 | 169.03 | 150.53 | 158.43 | 1,939 | 1,234 |
+| b9f567a, read age | 170.50 | 173.64 | 160.00 (fail) | 169.29 | 1,938 | 1,234 |
+| 680d111, CRC in the lanes | 170.13 | 168.32 | 168.21 | 176.87 | 1,975 | 1,290 |
+| 42f61dd | 170.42 | 164.58 | 172.44 | 172.74 | 1,977 | 1,290 |
+
+Worst clk_sys path of each seed at 42f61dd:
+
+| Seed | Path |
+|---|---|
+| 1 | `round_end` > lane 5 `upper` reset |
+| 2 | state > `centre_load` reset |
+| 3 | lane 6 `timeout_fail` > lane 0 `jump` (Yosys merged the seven equal flops) |
+| 4 | lane 2 `word_sync` > `write_entry` |
+
+Seeds 3 and 4 of 8e57065 ran from `stage_tag` through the staged-read select into the `read_age` adder (6.64 and 6.31 ns). The CRC parts cost 56 flip-flops and 37 logic cells more than b9f567a. The telling-frame logic cost 73 logic cells and 23 flip-flops.
+
+full_orbit (`sh tb/top/run.sh full_orbit`) passes at 42f61dd, the links locking 675 to 712 crossings after the trigger reset is released, as at b173421.
+
+Not run: a whole-design placement, a relock at the full orbit, the eye testbench with sparse frames, the line coverage run. No test of the unit testbenches has sparse frames, so only the top-level testbench covers the fix.
