@@ -1,12 +1,13 @@
 #!/bin/bash
-# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|timing|DIRECTORY
+# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|link_sparse|timing|DIRECTORY
 # A unit with a folder of its own, tb/units/DIRECTORY, is run by the run.sh in that folder.
-# LINK_EYE_PS sets the open eye of the link_eye sender in ps (843 unless set).
+# LINK_EYE_PS sets the open eye of the link_eye sender in ps (843 unless set), and LINK_EYE_EMPTY its
+# share of empty candidates in percent (0 unless set).
 set -euo pipefail
 
 unit=${1:?unit name}
 root=$(cd "$(dirname "$0")/../.." && pwd)
-units="sort_blocks sort match engine weight_bank out_link link_rx link_eye timing"
+units="sort_blocks sort match engine weight_bank out_link link_rx link_eye link_sparse timing"
 
 # LISTED MISSES
 # A unit listed in known_misses.txt is a miss that stays in. Its failure is reported and does not
@@ -142,10 +143,18 @@ case $unit in
 
   link_eye)
     top=tb_ofu_link_eye
-    build $top -GORBIT=60 ${LINK_EYE_PS:+-GEYE_PS=$LINK_EYE_PS} rtl/common/ofu_pkg.sv tb/primitives/delayf.sv \
-      tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv
+    build $top -GORBIT=60 ${LINK_EYE_PS:+-GEYE_PS=$LINK_EYE_PS} ${LINK_EYE_EMPTY:+-GEMPTY_PERCENT=$LINK_EYE_EMPTY} \
+      rtl/common/ofu_pkg.sv tb/primitives/delayf.sv tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv
     simulate running
     simulate idle +idle ;;
+
+  # The eye testbench with ideal edges and 80% empty candidates, whose lane words mostly have no
+  # bit edge, so a scan that counts such frames passes points beyond the edge.
+  link_sparse)
+    top=tb_ofu_link_eye
+    build $top -GORBIT=60 -GEYE_PS=2083 -GEMPTY_PERCENT=80 rtl/common/ofu_pkg.sv tb/primitives/delayf.sv \
+      tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv
+    simulate running ;;
 
   timing)
     # Sampling edges 0 to 2, the three ticks of a crossing.

@@ -4,6 +4,7 @@ module tb_ofu_link_eye #(
   parameter int EYE_PS          = 843,    // open eye of the input link budget
   parameter int PHASES          = 24,     // lane phases over one unit interval
   parameter int CHECK_CROSSINGS = 300,
+  parameter int EMPTY_PERCENT   = 0,      // share of empty (zero) candidates in data frames
   parameter int SEED            = 1
 );
 
@@ -89,7 +90,7 @@ module tb_ofu_link_eye #(
 
   function automatic logic [83:0] sent_frame(input longint c);
     logic [11:0] bunch;
-    logic [63:0] low, high;
+    logic [63:0] low, high, empty;
     logic [75:0] data;
     if (c < run_start) return {7{SYNC_WORD}};
     bunch = bunch_of(c);
@@ -97,6 +98,9 @@ module tb_ofu_link_eye #(
     low  = mix({32'(SEED), 32'(2 * c)});
     high = mix({32'(SEED), 32'(2 * c + 1)});
     data = {bunch[3:0], high[7:0], low};
+    empty = mix({32'(SEED) ^ 32'h0000_e000, 32'(c)});
+    for (int k = 0; k < 3; k++)
+      if (int'(empty[16 * k +: 16]) % 100 < EMPTY_PERCENT) data[24 * k +: 24] = '0;
     return {crc8(data), data};
   endfunction
 
