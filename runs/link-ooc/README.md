@@ -327,4 +327,8 @@ Seeds 3 and 4 of 8e57065 ran from `stage_tag` through the staged-read select int
 
 full_orbit (`sh tb/top/run.sh full_orbit`) passes at 42f61dd, the links locking 675 to 712 crossings after the trigger reset is released, as at b173421.
 
-Not run: a whole-design placement, a relock at the full orbit, the eye testbench with sparse frames, the line coverage run. No test of the unit testbenches has sparse frames, so only the top-level testbench covers the fix.
+The unit testbenches had random frames only, so the fault was seen only in the top-level testbench. a4ef6ce adds the unit `link_sparse`, the eye testbench with ideal edges and 80% of the candidates empty. It passes at a4ef6ce (24 of 24 phases, locks after 1,975 to 2,515 crossings). On the receiver of 15fc0c0 it fails 3 of 24 phases: phases 2 and 5 do not lock within 2,700 crossings and phase 21 locks and then fails 189 of 300 reads.
+
+arrival_sweep_full (24 steps, `sh tb/top/run.sh arrival_sweep_full`) passes at 42f61dd in 280 s. The whole-design synthesis of 42f61dd (`sh flow/synth.sh synth`) passes `flow/replicas.py`, the CRC result and its buffer copy on flops of their own in every link, and the boundary report (a listed miss) counts 1,536 nets that leave a region through logic and 627 that reach several regions.
+
+Not run: a whole-design placement, a relock at the full orbit, the line coverage run. The relocks on sparse traffic leave 7% of the limit of 45 orbits in arrival_sweep and the link_sparse unit locks after up to 2,515 of 2,700 crossings, so a sparser sender or a wider eye may exceed it.
