@@ -261,7 +261,7 @@ The scan passed points beyond the bit edge of lane 4 of link 3, because the fram
 
 A probe in a copy of the top-level testbench (not committed) logged the lane words of every frame of link 3, the judged frames, the lane's point and the phase of the delayed data edges from the crossing-clock edge modulo 2,083 ps. The ECLK samples fall at phase 0 of that count, since the trigger PLL starts its output on the crossing edge. In the third step lane 4 was scanned upward from point 16:
 
-| Point | Judged crossings | Lane 4 word of the judged frames | Result | Data edge phase |
+| Point | Judged crossings | Lane 4 word of the judged frames | Result | Data edge phase in the 10 crossings of the point |
 |---|---|---|---|---|
 | 16 | 21,983 to 21,986 | 000, 48e, 000, 000 | pass | 2,056 ps |
 | 17 | 21,994 to 21,997 | 000, 000, 000, 000 | pass | 38 to 50 ps |
@@ -331,4 +331,6 @@ The unit testbenches had random frames only, so the fault was seen only in the t
 
 arrival_sweep_full (24 steps, `sh tb/top/run.sh arrival_sweep_full`) passes at 42f61dd in 280 s. The whole-design synthesis of 42f61dd (`sh flow/synth.sh synth`) passes `flow/replicas.py`, the CRC result and its buffer copy on flops of their own in every link, and the boundary report (a listed miss) counts 1,536 nets that leave a region through logic and 627 that reach several regions.
 
-Not run: a whole-design placement, a relock at the full orbit, the line coverage run. The relocks on sparse traffic leave 7% of the limit of 45 orbits in arrival_sweep and the link_sparse unit locks after up to 2,515 of 2,700 crossings, so a sparser sender or a wider eye may exceed it.
+`sh tb/top/coverage.sh` at 42f61dd (`TOPTB_JOBS=3`) passes the 18 CI scenarios again on the model with line coverage and gives 93.4% of the RTL lines (3,843 of 4,116), 94.6% in `rtl/link` (401 of 424).
+
+Not run: a whole-design placement, a relock at the full orbit, a running sender whose candidates are all empty for many orbits (the scan then fails every point outside the checks and centres each lane at its start point). The relocks on sparse traffic leave 7% of the limit of 45 orbits in arrival_sweep and the link_sparse unit locks after up to 2,515 of 2,700 crossings, so a sparser sender or a wider eye may exceed it.
