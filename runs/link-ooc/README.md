@@ -333,4 +333,4 @@ arrival_sweep_full (24 steps, `sh tb/top/run.sh arrival_sweep_full`) passes at 4
 
 `sh tb/top/coverage.sh` at 42f61dd (`TOPTB_JOBS=3`) passes the 18 CI scenarios again on the model with line coverage and gives 93.4% of the RTL lines (3,843 of 4,116), 94.6% in `rtl/link` (401 of 424).
 
-Not run: a whole-design placement, a relock at the full orbit, a running sender whose candidates are all empty for many orbits (the scan then fails every point outside the checks and centres each lane at its start point). The relocks on sparse traffic leave 7% of the limit of 45 orbits in arrival_sweep and the link_sparse unit locks after up to 2,515 of 2,700 crossings, so a sparser sender or a wider eye may exceed it.
+Not run: a whole-design placement, a relock at the full orbit, a running sender whose candidates are all empty for many orbits (by the rule of 8e57065 the scan would then fail every point outside the checks and centre each lane at its start point). The relocks on sparse traffic leave 7% of the limit of 45 orbits in arrival_sweep and the link_sparse unit locks after up to 2,515 of 2,700 crossings, so a sparser sender or a wider eye may exceed it.
