@@ -31,8 +31,8 @@ module ofu_link_rx
   localparam int SYNC_LIMIT    = 2 * ORBIT + 2;
   localparam int SETTLE_TICKS  = 6;
   localparam int JUDGE_FRAMES  = 4;
-  localparam logic [4:0] HALF_UI      = 5'd10;   // 40 taps
-  localparam logic [4:0] MIN_HALF_EYE = 5'd2;    // 8 taps
+  localparam int JUDGE_LIMIT   = 16;    // frames of a round without a telling frame
+  localparam logic [4:0] CUT_CENTRE = 5'd4;     // 16 taps from the bounded end
   localparam logic [11:0] LAST_BUNCH = 12'(ORBIT - 1);
 
   // The lanes run on their own three-tick count, so a jump of the tick phase at a
@@ -57,8 +57,9 @@ module ofu_link_rx
   logic        waited_any;    // waited is not zero
   logic        wait_clear;
   logic        search_timeout;
-  logic        searching;     // state is L_SEARCH
+  logic        searching;     // state is L_SEARCH, from its second tick
   logic        sync_timeout;
+  logic        settled;       // no lane away on the last tick
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
@@ -97,6 +98,7 @@ module ofu_link_rx
   logic [6:0]       fresh;
   logic [6:0]       away;
   logic [6:0]       done;
+  logic [6:0]       told;
   logic [6:0][4:0]  taps;
   logic [6:0][4:0]  targets;
   logic [6:0][4:0]  uppers;
@@ -105,10 +107,11 @@ module ofu_link_rx
   logic [6:0]       word_sync;
   logic [6:0]       word_sync_tag;
   logic [6:0][11:0] words;
+  logic [6:0][7:0]  word_checks;
   logic [6:0][3:0]  ends;
 
   for (genvar l = 0; l < LANES_IN; l++) begin : lanes
-    ofu_link_lane lane (
+    ofu_link_lane #(.LANE(l)) lane (
       .clk_edge(clk_edge),
       .clk_sys(clk_sys),
       .rst_sys(rst_sys),
@@ -132,6 +135,7 @@ module ofu_link_rx
       .confirmed(lane_locked[l]),
       .away(away[l]),
       .done(done[l]),
+      .told(told[l]),
       .tap(taps[l]),
       .target(targets[l]),
       .upper(uppers[l]),
@@ -140,6 +144,7 @@ module ofu_link_rx
       .word_sync(word_sync[l]),
       .word_sync_tag(word_sync_tag[l]),
       .word(words[l]),
+      .word_check(word_checks[l]),
       .word_end(ends[l])
     );
   end
@@ -150,17 +155,21 @@ module ofu_link_rx
   logic [1:0]  write_slot;
   logic [1:0]  spare_bits;
   logic        frame_tick;
-  logic [7:0]  crc_in;
+  logic [7:0]  syndrome;         // CRC-8 of the frame data added to its CRC field
   logic [6:0]  sync_checked;
   logic        checked;
   logic        crc_checked;
   logic        fresh_anchor;
+  logic        told_all;         // every active lane has judged a telling frame in this round
   logic        sync_majority;    // checked frame is a sync frame, possibly with bad lanes
   logic [83:0] frame_in;
 
   assign frame_in = words;
 
-  ofu_link_crc8 check (.data(frame_in[75:0]), .crc(crc_in));
+  always_comb begin
+    syndrome = '0;
+    for (int l = 0; l < LANES_IN; l++) syndrome ^= word_checks[l];
+  end
 
   assign frame_tick = slot == write_slot;
   assign lane_good = sync_checked | {7{crc_checked}};
@@ -171,13 +180,15 @@ module ofu_link_rx
   logic crc_buffer;
 
   (* keep *) always_ff @(posedge clk_sys) begin
-    crc_checked <= crc_in == frame_in[83:76];
-    crc_buffer <= crc_in == frame_in[83:76];
+    crc_checked <= syndrome == 8'h00;
+    crc_buffer <= syndrome == 8'h00;
   end
 
   always_ff @(posedge clk_sys) begin
     sync_checked <= word_sync;
     checked <= frame_tick && !rst_sys;
+    settled <= !(|away);
+    told_all <= &(told | ~active);
     fresh_anchor <= $countones(fresh) >= 4;
   end
 
@@ -190,7 +201,7 @@ module ofu_link_rx
   link_state_t state;
   link_state_t after_step;
   logic [3:0]  step_tick;
-  logic [2:0]  count;
+  logic [3:0]  count;
   logic        parallel;      // idle sender, every lane judged on its own sync word
   logic [2:0]  lane_index;
   logic        running;
@@ -209,12 +220,10 @@ module ofu_link_rx
   logic        link_good;     // locked and running
 
   // Eye centre of one lane
-  logic [4:0]        lower_point;
-  logic [4:0]        upper_point;
-  logic [1:0]        bounds;
-  logic [5:0]        point_sum;
-  logic signed [5:0] width;
-  logic              narrow;
+  logic [4:0] lower_point;
+  logic [4:0] upper_point;
+  logic [1:0] bounds;
+  logic [5:0] point_sum;
 
   // LANE SKEW
   // Each lane is tried as the earliest, one lane pair per tick. The smallest spread of the
@@ -265,7 +274,7 @@ module ofu_link_rx
     sync_fault = (is_sync && running && !ahead) || (!is_sync && ahead);
     load = state == L_LOAD;
     capture = state != L_LOAD;
-    step_begin = state == L_STEP && step_tick == 4'd1 && |away;
+    step_begin = state == L_STEP && step_tick == 4'd1;
     pulse = state == L_STEP && !step_tick[0] && step_tick >= 4'd2 && step_tick <= 4'd8;
     step_end = state == L_STEP && step_tick == 4'd9;
   end
@@ -361,10 +370,11 @@ module ofu_link_rx
         end
 
         // Steps of 4 taps, one MOVE pulse every two ticks, until every lane is at its target.
-        // The first tick lets a new target reach the registered away flags.
+        // The first two ticks let a new target reach the registered away flags and the settled
+        // flag, which keeps the lanes' OR off the state's enable.
         L_STEP: begin
           step_tick <= (step_tick == 4'd9 || step_tick == 4'd15) ? 4'd0 : step_tick + 4'd1;
-          if (step_tick == 4'd1 && !(|away)) begin
+          if (step_tick == 4'd2 && settled) begin
             wait_clear <= 1'b1;
             count <= '0;
             state_next = after_step;
@@ -373,8 +383,10 @@ module ofu_link_rx
 
         // An anchor is a sync word on at least four lanes within a few ticks. Random data
         // gives one on a single lane about ten times per orbit, but almost never on four.
-        // The wait is also cleared at a time-out. The registered search_timeout would otherwise
-        // still be set on the first search tick at the new start point and send the search back.
+        // A move to a new start point can outlast the search time-out, and the registered
+        // search_timeout is still set on the first search tick, so the time-out is taken only
+        // from the second one. The lanes take their new targets two ticks after a time-out, so
+        // the step waits a tick longer.
         L_SEARCH: begin
           count <= '0;
           if (fresh_anchor) begin
@@ -382,15 +394,15 @@ module ofu_link_rx
           end else if (shift_start) begin
             wait_clear <= 1'b1;
             after_step <= L_SEARCH;
-            step_tick <= 4'd15;
+            step_tick <= 4'd14;
             state_next = L_STEP;
           end
         end
 
-        // Late lanes get two more ticks to show their sync word. The lanes judge it one tick
-        // later, from a registered compare.
+        // Late lanes get two more ticks to show their sync word. The lanes judge it two ticks
+        // later, from a registered compare and the next point formed from it.
         L_ANCHOR: begin
-          count <= count + 3'd1;
+          count <= count + 4'd1;
           if (evaluate) begin
             state_next = L_EVALUATED;
           end
@@ -424,9 +436,9 @@ module ofu_link_rx
 
         // The spread check waits for the pipeline and the latest position to settle
         L_SKEW_DONE: begin
-          count <= count + 3'd1;
+          count <= count + 4'd1;
           skew_first <= '0;
-          if (count == 3'd7) begin
+          if (count == 4'd7) begin
             write_slot <= (latest_end[3:2] == 2'd2) ? 2'd0 : latest_end[3:2] + 2'd1;
             spare_bits <= 2'd3 - latest_end[1:0];
             if (best_spread > 4'(MAX_SKEW)) state_next = L_LOAD;
@@ -457,8 +469,8 @@ module ofu_link_rx
         end
 
         L_SETTLE: begin
-          count <= count + 3'd1;
-          if (count == 3'(SETTLE_TICKS - 1)) begin
+          count <= count + 4'd1;
+          if (count == 4'(SETTLE_TICKS - 1)) begin
             count <= '0;
             state_next = L_JUDGE;
           end
@@ -468,49 +480,38 @@ module ofu_link_rx
         // lane that slips by one bit on an idle sender still sees the sync word, so the frame is
         // taken as data only when most lanes see no sync word at all.
         L_JUDGE: if (checked) begin
-          count <= count + 3'd1;
+          count <= count + 4'd1;
           if (parallel && !sync_majority && !fresh_anchor && !crc_checked) state_next = L_LOAD;
           else if (round_end) begin
             state_next = L_ROUND;
           end
         end
 
-        // One lane per five ticks: bounds, sum and width, centre, narrow range, check
+        // One lane per four ticks: bounds, sum, centre, load. The scan starts outside the check
+        // points, so every range is at least 6 points wide and its centre lies at least 3 points
+        // inside every bounded end.
         L_CENTRE: begin
-          count <= (count == 3'd4) ? 3'd0 : count + 3'd1;
+          count <= (count == 4'd3) ? 4'd0 : count + 4'd1;
           unique case (count)
-            3'd0: begin
+            4'd0: begin
               lower_point <= targets[lane_index];
               upper_point <= uppers[lane_index];
               bounds <= {upper_bounded[lane_index], lower_bounded[lane_index]};
             end
-            3'd1: begin
-              point_sum <= {1'b0, lower_point} + {1'b0, upper_point};
-              width <= signed'({1'b0, upper_point}) - signed'({1'b0, lower_point});
-            end
-            3'd2: begin
-              if (bounds == 2'b11 || bounds == 2'b00) centre <= point_sum[5:1];
-              else if (bounds == 2'b10) centre <= (width >= 6'sd10) ? upper_point - HALF_UI : lower_point;
-              else centre <= (width >= 6'sd10) ? lower_point + HALF_UI : upper_point;
-            end
-            // The centre is at least 2 points inside every bounded end, unless the range is
-            // narrower than 4 points, or than 2 points when only one end is bounded.
-            3'd3: begin
-              if (bounds == 2'b11) narrow <= width < 2 * signed'({1'b0, MIN_HALF_EYE});
-              else narrow <= bounds != 2'b00 && width < signed'({1'b0, MIN_HALF_EYE});
+            4'd1: point_sum <= {1'b0, lower_point} + {1'b0, upper_point};
+            4'd2: begin
+              if (bounds == 2'b10) centre <= upper_point - CUT_CENTRE;
+              else if (bounds == 2'b01) centre <= lower_point + CUT_CENTRE;
+              else centre <= point_sum[5:1];
             end
             default: begin
-              if (narrow) begin
-                state_next = L_LOAD;
-              end else begin
-                centre_load[lane_index] <= 1'b1;
-                lane_index_next = lane_index + 3'd1;
-                if (lane_index == 3'(LANES_IN - 1)) after_step <= L_SYNC;
-                else after_step <= L_ROUND;
-                if (lane_index == 3'(LANES_IN - 1) || !parallel) begin
-                  step_tick <= 4'd15;
-                  state_next = L_STEP;
-                end
+              centre_load[lane_index] <= 1'b1;
+              lane_index_next = lane_index + 3'd1;
+              if (lane_index == 3'(LANES_IN - 1)) after_step <= L_SYNC;
+              else after_step <= L_ROUND;
+              if (lane_index == 3'(LANES_IN - 1) || !parallel) begin
+                step_tick <= 4'd15;
+                state_next = L_STEP;
               end
             end
           endcase
@@ -546,12 +547,15 @@ module ofu_link_rx
     // LANE COMMANDS
     // The lane commands leave the controller from flops and are formed a tick ahead. Checked
     // frames are three ticks apart, so the state cannot leave L_JUDGE on the tick before one.
-    evaluate <= !rst_sys && state == L_ANCHOR && count == 3'd1;
-    searching <= !rst_sys && ((state == L_SEARCH && !fresh_anchor && !shift_start) ||
-                              (state == L_STEP && step_tick == 4'd1 && !(|away) && after_step == L_SEARCH));
+    // A round ends with its fourth judged frame or the first one after that once every active
+    // lane has judged a telling frame, and after JUDGE_LIMIT frames in any case. A lane without
+    // a telling frame then fails the point.
+    evaluate <= !rst_sys && state == L_ANCHOR && count == 4'd2;
+    searching <= !rst_sys && state == L_SEARCH && !fresh_anchor && !shift_start;
     judge_check <= !rst_sys && frame_tick &&
-                   (state == L_JUDGE || (state == L_SETTLE && count == 3'(SETTLE_TICKS - 1)));
-    round_end <= !rst_sys && frame_tick && state == L_JUDGE && count == 3'(JUDGE_FRAMES - 1);
+                   (state == L_JUDGE || (state == L_SETTLE && count == 4'(SETTLE_TICKS - 1)));
+    round_end <= !rst_sys && frame_tick && state == L_JUDGE &&
+                 ((count >= 4'(JUDGE_FRAMES - 1) && told_all) || count == 4'(JUDGE_LIMIT - 1));
     for (int l = 0; l < LANES_IN; l++) active[l] <= parallel_next || lane_index_next == 3'(l);
   end
 
@@ -579,8 +583,8 @@ module ofu_link_rx
   logic [83:0]        stage_frame;
   logic               stage_write;
   logic               staged_read;   // read of the staged entry
-  entry_t             stored;
   entry_t             selected;
+  entry_t             stored;        // entry at the read index
   logic [3:0]         read_index;
 
   always_ff @(posedge clk_sys) begin
@@ -620,19 +624,23 @@ module ofu_link_rx
   logic        read_first;   // read of bunch 0
   logic [7:0]  read_age;
 
-  // The tag and bunch compares are made for the staged and the stored entry side by side and the
-  // staged-read select comes last, so the staged tag does not pass through the entry mux and the
-  // compare in series.
+  // The tag and bunch compares and the age are formed for the staged and the stored entry side
+  // by side and the staged-read select comes last, so the staged tag does not pass through the
+  // entry mux and a compare or the age adder in series.
   logic        staged_hit;
   logic        stored_hit;
   logic        staged_bunch_good;
   logic        stored_bunch_good;
+  logic [7:0]  staged_age;
+  logic [7:0]  stored_age;
 
   always_comb begin
     staged_hit = staged.tag == read_bunch[11:4];
     stored_hit = valid[read_index] && stored.tag == read_bunch[11:4];
     staged_bunch_good = staged.frame[75:72] == read_bunch[3:0];
     stored_bunch_good = stored.frame[75:72] == read_bunch[3:0];
+    staged_age = ticks + ~stage_ticks;
+    stored_age = ticks + ~stored.written;
   end
 
   // Kept, because read_first is the same in every link and a merged copy would span the die.
@@ -649,7 +657,7 @@ module ofu_link_rx
       read_sync <= selected.sync;
       read_frame <= selected.frame;
       read_first <= read_bunch == 12'd0;
-      read_age <= ticks + ~selected.written;
+      read_age <= staged_read ? staged_age : stored_age;
     end
   end
 

@@ -196,3 +196,141 @@ The change of fe1744b took the stage's sync flags from kept flops of their own (
 | 4 | 171.35 MHz | 136.43 MHz | starts at a `sync_buffer` flop |
 
 The AND of the seven flags now comes before the tag select, the staged-read compare and the buffer write, where the stage had given them a flop. In the whole design every seed of run T missed clk_sys in the receivers (`runs/full-size-pnr`, run T). Main went back to the receiver of 8f4a279 (02f03f7), whose figures above are those of the section Buffer stage and relock register, repeated on this machine.
+
+## Lane lock search for the budgeted eye
+
+The input-link budget leaves an open eye of 843 ps at the IDDRX2F (specification, External timing budgets, Input links). The search with start points 16 and 26 and checks 4 points either side needed 1,883 ps for every lane phase to have a passing start point, and a range cut by the end of the scan was centred 10 points from its bounded end, which needed 1,275 ps. The search now walks its start point. The checks are 3 points below and above it, a miss moves it 4 points up, a failed lower check 2 up and a failed upper check 2 down, and a start point beyond 4 to 26 is taken 24 points back. The scan starts outside the check points, and a cut range is centred 4 points from its bounded end. The specification derives these distances and redoes the table of what the lock procedure needs from the eye (625 to 825 ps, each met with 18 ps or more to spare).
+
+We counted the walk over every lane phase in steps of 1 ps with a throw-away script that models an eye open for a given width and closed elsewhere. It is not part of the repository.
+
+| Eye | Phases without a lock | Anchors, worst | Anchors, mean | Smallest distance of the start point to an edge |
+|---|---|---|---|---|
+| 843 ps | 0 | 13 | 6.7 | 300 ps |
+| 825 ps | 0 | 13 | 6.8 | 300 ps |
+| 800 ps, delay 25 ps long over the scan | 64 of 2,083 | 13 | 6.8 | 302 ps |
+| 2,083 ps | 0 | 9 | 4.0 | 300 ps |
+
+With the delay 25 ps long or short over the scan, the 843 ps eye still locks at every phase.
+
+The first version of the new lane (aab64fd) formed the check points, the next start point and the first scan point with separate adders. It took 1,985 logic cells and missed 160 MHz on seeds 2 and 3 (157.4 MHz), on the boundary comparison and `search_timeout` into the lane target. The lane now forms its next point a tick ahead with one 4-bit adder on the start point, from the registered comparison, so the lanes evaluate an anchor a tick later and move two ticks after a time-out. A version that kept the lower check point in a register of its own took 1,884 cells and missed all four seeds (152.9 to 154.3 MHz) on the read side and the CRC, and one without the registered OR of the lanes' away flags missed seed 2 at 158.9 MHz on that OR into the state's enable.
+
+`flow/link/ooc.sh SEED`, before at 9615464 (the receiver of 8f4a279) and after at b173421:
+
+| Seed | Before clk_sys | After clk_sys | Worst path, after |
+|---|---|---|---|
+| 1 | 171.06 MHz | 169.06 MHz | `lane_index` > state enable |
+| 2 | 177.94 MHz | 166.97 MHz | `round_end` > lane `upper` |
+| 3 | 174.16 MHz | 172.95 MHz | lane `check` > `step_tick` enable |
+| 4 | 171.35 MHz | 171.06 MHz | `round_end` > lane `upper` |
+
+| Item | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 1,771 | 1,862 |
+| TRELLIS_FF | 1,134 | 1,201 |
+| Lane alone, LUT4 and CCU2C (`synth_ecp5 -nowidelut`) | 100 and 8 | 113 and 8 |
+
+The receiver grows by 91 logic cells (5%), mostly the start point, its adder and the wrap in each lane.
+
+The link testbench (`bash tb/units/run.sh link_rx`) passes with 17,586 reads, reads failing from a delay of 8 bits as before. The idle lock takes 370 crossings (486 before) and the two relocks 1,935 and 1,921 crossings (2,175 and 2,161), because the scan no longer judges the points between the checks. Its search time-out case expects the dwells at taps 64, 80, 96, 16, 32 and 48 in turn. Three faults were caught on the way:
+
+- With the miss step planted as 2 points instead of 4 the search time-out case fails (`lane 0 turned back at tap 84 on its way from tap 96`).
+- A move to a far start point outlasted the search time-out, and the stale `search_timeout` moved the lanes on at once (`dwell 3 at tap 16 lasted 3 crossings, less than the search time-out of 64`). The time-out is now taken from the second search tick.
+- The first-step flag of the scan was set in the branch on which the end of the downward scan hung, so a lane that reached point 0 never finished its scan. The link testbench passed, because its lanes always fail below, but in the top-level traffic scenario links 1 to 3 never locked (`links locked 0001` up to crossing 9,000). b173421 fixes it.
+
+At b173421 lint and the four-state run pass (1,414 clk_sys and 10,499 clk_host edges checked), and so do 17 of the 18 CI scenarios of the top-level testbench and full_orbit, run with `TOPTB_JOBS=2`. arrival_sweep fails and is a listed miss. After its third step a lane of link 3 with the range 0 to 21 (cut at point 0) was centred at point 17, and two orbits after the lock its sync word came at two positions in turn, as a probe in a copy of the receiver showed:
+
+```
+crossing 22503: lane 4 sync position 3, point 17, delay cell tap 68
+crossing 22563: lane 4 sync position 3, point 17, delay cell tap 68
+crossing 22623: lane 4 sync position 4, point 17, delay cell tap 68
+```
+
+During its scan around crossing 22,000 points 16 to 21 passed four frames each, so the edge of that lane moved by about 400 ps before the lock, where the testbench drifts each lane by ±100 ps. We have not found why. The old rule put such a centre 10 points from the bounded end and would not have shown it. Against the budgeted eye the centre cannot move further than 4 points from the bounded end without losing the allowance from the unseen edge, so this needs either the cause of the movement or a cut-range rule that also watches the lock.
+
+Not run: a testbench with a finite eye, a whole-design synthesis and placement, the equivalence check (the lock function changed), a relock at the full orbit.
+
+## Lane lock search on the receiver of b55aaf9
+
+The walking search of the section above (aab64fd, 7287a62, b173421 and 314b0f5) was applied to the receiver of b55aaf9 as 322b348, 3f7f2aa, 2014e30 and 15fc0c0. It sits beside the kept tag copies of b201123 and the split read compares of 5fa28c2 without a conflict in the RTL, and `git diff b173421 15fc0c0 -- rtl/link` is exactly the change from 8f4a279 to b55aaf9. The buffer-stage copies of fe1744b are not part of it.
+
+At 15fc0c0 the link testbench passes (17,586 reads, reads fail from a delay of 8 bits, relocks after 1,935 and 1,921 crossings). The eye testbench (843 ps) locks at every phase. Every idle phase passes, and running phases 3 and 19 fail 39 and 5 of 300 reads on the CRC, as after the merge of main above, so `link_eye` stays a listed miss. arrival_sweep fails as described above.
+
+### Cause of the arrival_sweep failure
+
+The scan passed points beyond the bit edge of lane 4 of link 3, because the frames that judged them could not show a slip of that lane. A lane word of twelve equal bits reads the same after a slip of one bit when the bit beyond it is equal too, so the frame keeps its CRC. Empty candidates are zero. In the sender plan of arrival_sweep 77.4 to 77.9% of the data words of lanes 0 to 5 are 000 or fff, and a one-bit slip leaves the word unchanged in 59 to 74% of the data frames, depending on the lane and the direction of the slip. Lane 6 carries the bunch field and the CRC and always has edges. Four judged frames in a row without an edge are therefore common.
+
+A probe in a copy of the top-level testbench (not committed) logged the lane words of every frame of link 3, the judged frames, the lane's point and the phase of the delayed data edges from the crossing-clock edge modulo 2,083 ps. The ECLK samples fall at phase 0 of that count, since the trigger PLL starts its output on the crossing edge. In the third step lane 4 was scanned upward from point 16:
+
+| Point | Judged crossings | Lane 4 word of the judged frames | Result | Data edge phase in the 10 crossings of the point |
+|---|---|---|---|---|
+| 16 | 21,983 to 21,986 | 000, 48e, 000, 000 | pass | 2,056 ps |
+| 17 | 21,994 to 21,997 | 000, 000, 000, 000 | pass | 38 to 50 ps |
+| 18 | 22,005 to 22,008 | 000, 000, 000, 000 | pass | 78 to 123 ps |
+| 19 | 22,016 to 22,019 | 000, 000, 000, 000 | pass | 103 to 198 ps |
+| 20 | 22,027 to 22,030 | 000, 000, 000, 000 | pass | 178 ps |
+| 21 | 22,038 to 22,041 | 000, 000, 000, 000 | pass | 250 ps |
+| 22 | 22,049 to 22,052 | 000, 0d6, 000, 645 | fail | 323 to 408 ps |
+
+The data edge crossed the sample between points 16 and 17, so the lane slipped by one bit from point 17 on. The frames that came while the lane moved or settled show it. Lane 4 words 30c (crossing 21,993), 5fe (22,004) and 02a (22,014) failed the CRC but were not judged, and the sync frame of crossing 22,020 showed the sync word one sample later than the recorded position. The downward scan passed points 8 to 0, so the range 0 to 21 was cut at point 0 and centred at 21 - 4 = 17, on the edge. After the lock the data edges of lane 4 moved between 1,973 and 75 ps with the ±100 ps drift, and the sync position went from 3 to 4 and back in step with it.
+
+These were ruled out on the way:
+
+- The arrival steps come at crossings 13,300, 16,800, 20,300 and 23,800, and the lane's sender edges moved only with the triangle drift (273 to 474 ps from the crossing edge modulo the bit).
+- The delay cell sat at 4 taps per point at every logged crossing (tap 68 at point 17).
+- The cut-range rule has the right sign (upper bounded, centre = upper - 4), and the downward scan ends at point 0 as b173421 intended.
+- The judged frames come at least 10 ticks after the last MOVE pulse, and the frames that failed before them were real slips, not stale ones.
+
+The old centre rule (10 points from the bounded end) hid the fault here. A bounded range on both sides can be widened the same way, so the fault is not limited to cut ranges.
+
+### Fix
+
+8e57065 lets a round count a point as good only after a telling frame, one that fails or whose word in the judged lane has a bit edge. Each lane registers that flag with its word and keeps a `told` flag per round. The controller ends a round with its fourth judged frame, or with the first frame after every active lane has told, and after 16 frames in any case. A lane that has not told by the end of the round fails the point, which can only narrow its range. Frames of random data always tell, so the link and eye testbenches give exactly the figures of 15fc0c0.
+
+| Test at 680d111 | Result |
+|---|---|
+| `bash tb/units/run.sh link_rx` | pass, 17,586 reads, reads fail from a delay of 8 bits, relocks after 1,935 and 1,921 crossings, idle lock after 370 |
+| `bash tb/units/run.sh link_eye` | listed miss: 24 of 24 idle phases pass (locks after 462 to 1,737 crossings), 22 of 24 running phases pass (locks after 1,255 to 2,035 crossings), phases 3 and 19 fail 39 and 5 of 300 reads on the CRC |
+| `TOPTB_JOBS=3 sh tb/top/run.sh ci` | 18 of 18 scenarios and the host loopback pass, arrival_sweep included |
+| `make lint` | pass |
+
+The relocks of arrival_sweep take 2,361, 2,341, 2,502 and 2,481 crossings after the four steps (15fc0c0: 2,361, 2,401 and 2,202, after which the link dropped its lock at crossing 22,622 and took 2,841 crossings from the fourth step), against the limit of 2,700. Rounds on sparse traffic are longer, so the third relock uses 93% of the limit, and trigger_reset and clock_loss relock after 2,129 to 2,429 and 1,675 to 2,035 crossings. That margin is thin and is the cost of the fix.
+
+### Timing out of context
+
+The search change made seeds 3 and 4 miss 160 MHz on the read side, on a path that it does not touch. Two changes followed:
+
+- b9f567a forms the read age for the staged and the stored entry side by side, as 5fa28c2 did for the compares (proved equal to 8e57065 with `flow/equiv/check.sh link_rx`, 3,293 equivalences).
+- 680d111 moves the CRC-8 into the lanes. Each lane forms the CRC of its word placed at its frame bits before the word register, and the receiver adds the seven parts and tests for zero. The check from a lane word to `crc_buffer` had been 7 LUT levels (1.65 ns logic, 4.59 ns routing) and the only endpoint of seed 3 at zero slack. A throw-away Yosys miter proved that the parts add up to the CRC check for every frame, and it failed with the received bits of lane 6 taken one bit low. `flow/equiv/check.sh` leaves `crc_buffer` unproven, because its induction does not know that `word_check` holds the part of its word.
+- 42f61dd names the entry at the read index (`stored`), because Icarus aborted on `entries[read_index].tag` in a process, so the four-state run had stopped at elaboration since 5fa28c2 (b55aaf9 included). Proved equal to 680d111 (3,413 equivalences). The four-state run passes again (1,414 clk_sys and 10,499 clk_host edges, no unknown control value).
+
+`flow/link/ooc.sh SEED` on seeds 1 to 4, clk_sys in MHz:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Logic cells | Flip-flops |
+|---|---|---|---|---|---|---|
+| b55aaf9 (recorded with 5fa28c2) | 160.98 | 167.70 | 172.68 | 161.79 | | |
+| 15fc0c0, search applied | 174.22 | 170.62 | 180.02 | 180.67 | 1,866 | 1,211 |
+| 8e57065, telling frames | 161.19 | 169.03 | 150.53 | 158.43 | 1,939 | 1,234 |
+| b9f567a, read age | 170.50 | 173.64 | 160.00 (fail) | 169.29 | 1,938 | 1,234 |
+| 680d111, CRC in the lanes | 170.13 | 168.32 | 168.21 | 176.87 | 1,975 | 1,290 |
+| 42f61dd | 170.42 | 164.58 | 172.44 | 172.74 | 1,977 | 1,290 |
+
+Worst clk_sys path of each seed at 42f61dd:
+
+| Seed | Path |
+|---|---|
+| 1 | `round_end` > lane 5 `upper` reset |
+| 2 | state > `centre_load` reset |
+| 3 | lane 6 `timeout_fail` > lane 0 `jump` (Yosys merged the seven equal flops) |
+| 4 | lane 2 `word_sync` > `write_entry` |
+
+Seeds 3 and 4 of 8e57065 ran from `stage_tag` through the staged-read select into the `read_age` adder (6.64 and 6.31 ns). The CRC parts cost 56 flip-flops and 37 logic cells more than b9f567a. The telling-frame logic cost 73 logic cells and 23 flip-flops.
+
+full_orbit (`sh tb/top/run.sh full_orbit`) passes at 42f61dd, the links locking 675 to 712 crossings after the trigger reset is released, as at b173421.
+
+The unit testbenches had random frames only, so the fault was seen only in the top-level testbench. a4ef6ce adds the unit `link_sparse`, the eye testbench with ideal edges and 80% of the candidates empty. It passes at a4ef6ce (24 of 24 phases, locks after 1,975 to 2,515 crossings). On the receiver of 15fc0c0 it fails 3 of 24 phases: phases 2 and 5 do not lock within 2,700 crossings and phase 21 locks and then fails 189 of 300 reads.
+
+arrival_sweep_full (24 steps, `sh tb/top/run.sh arrival_sweep_full`) passes at 42f61dd in 280 s. The whole-design synthesis of 42f61dd (`sh flow/synth.sh synth`) passes `flow/replicas.py`, the CRC result and its buffer copy on flops of their own in every link, and the boundary report (a listed miss) counts 1,536 nets that leave a region through logic and 627 that reach several regions.
+
+`sh tb/top/coverage.sh` at 42f61dd (`TOPTB_JOBS=3`) passes the 18 CI scenarios again on the model with line coverage and gives 93.4% of the RTL lines (3,843 of 4,116), 94.6% in `rtl/link` (401 of 424).
+
+Not run: a whole-design placement, a relock at the full orbit, a running sender whose candidates are all empty for many orbits (by the rule of 8e57065 the scan would then fail every point outside the checks and centre each lane at its start point). The relocks on sparse traffic leave 7% of the limit of 45 orbits in arrival_sweep and the link_sparse unit locks after up to 2,515 of 2,700 crossings, so a sparser sender or a wider eye may exceed it.
