@@ -25,7 +25,7 @@ done
 failed=0
 for size in 28 10; do
   obj=$out/obj${tag}_$size
-  if ! timeout 120 verilator --binary --timing -j 4 --Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+  if ! timeout 300 verilator --binary --timing -j 4 --Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
       -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -GCOUNTERS=$size \
       --top-module tb_ofu_snapshot_counters -Mdir "$obj" "$source" \
       tb/units/counters/tb_ofu_snapshot_counters.sv >"$out/build${tag}_$size.log" 2>&1; then

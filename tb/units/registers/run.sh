@@ -62,7 +62,7 @@ for name in $traces; do
   fi
 done
 
-if ! timeout 90 verilator --binary --timing --timescale 1ps/1ps -j 2 --Wno-fatal -Wno-DECLFILENAME \
+if ! timeout 300 verilator --binary --timing --timescale 1ps/1ps -j 2 --Wno-fatal -Wno-DECLFILENAME \
     -Wno-UNUSEDSIGNAL -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
     --top-module tb_ofu_registers -Mdir "$obj" $sources \
     tb/units/registers/tb_register_target.sv tb/units/registers/tb_ofu_registers.sv \
