@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: flow/equiv/check.sh link_rx|sort|host_net REVISION
+# usage: flow/equiv/check.sh link_rx|sort|host_net|host_registers REVISION
 set -eu
 
-unit=${1:?usage: flow/equiv/check.sh link_rx|sort|host_net REVISION}
-revision=${2:?usage: flow/equiv/check.sh link_rx|sort|host_net REVISION}
+unit=${1:?usage: flow/equiv/check.sh link_rx|sort|host_net|host_registers REVISION}
+revision=${2:?usage: flow/equiv/check.sh link_rx|sort|host_net|host_registers REVISION}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/equiv/$unit
 mkdir -p "$out"
@@ -23,6 +23,11 @@ case $unit in
     top=ofu_host_net
     changed="rtl/host/ofu_net_transmit.sv rtl/host/ofu_readout_sender.sv rtl/host/ofu_host_net.sv"
     sources="rtl/host/ofu_net_receive.sv" ;;
+  host_registers)
+    top=ofu_host_registers
+    changed=rtl/regs/ofu_host_registers.sv
+    sources="rtl/common/ofu_pkg.sv rtl/common/sync_level.sv rtl/common/held_crossing.sv rtl/common/gray_crossing.sv
+             rtl/regs/ofu_bridge_host.sv rtl/regs/ofu_snapshot_counter.sv" ;;
   *)
     echo "check.sh: unknown unit $unit" >&2
     exit 2 ;;

@@ -372,8 +372,18 @@ module ofu_host_registers #(
     (decoded_select[WEIGHT_BANK]  && armed_seen) ||
     (decoded_select[WEIGHT_WRITE] && (armed_seen || weight_address_select[6] == active_bank_seen)));
 
+  // The register code is a constant at every call, so a register's write enable carries only
+  // its own refusal and not the states of the MDIO and weight registers. The select is one-hot,
+  // so this equals the refusal by state_refused.
   function automatic logic write_to(input logic [5:0] code);
-    return decoded && decoded_write_allowed && decoded_select[code] && !state_refused;
+    logic refused;
+    case (code)
+      MDIO_COMMAND: refused = mdio_busy_seen || mdio_start;
+      WEIGHT_BANK:  refused = armed_seen;
+      WEIGHT_WRITE: refused = armed_seen || weight_address_select[6] == active_bank_seen;
+      default:      refused = 1'b0;
+    endcase
+    return decoded && decoded_write_allowed && decoded_select[code] && !refused;
   endfunction
 
   // SETTINGS
