@@ -99,3 +99,21 @@ Run U seed 1 (3206cd2) missed clk_host by 0.58 ns on the payload register again.
 | ofu_spy with the request flops only, first version | clk_sys 173.9, clk_host **163.9** | clk_sys 168.3, clk_host 180.9 | clk_sys 175.7, clk_host **164.0** | clk_sys 175.6, clk_host 169.4 | decode into the `holding_word1` enable (seed 1) |
 
 The misses of 166 MHz are the DP16KD clock-to-output (4.26 ns) and the route to the first fabric flop, the limit described at the top of this page, with more than 1.7 ns of slack at the device's 125 MHz. The first version of the spy change held only the raw request and still decoded it in the access cycle, so its worst path remained the decode. The whole-design figures come from run W.
+
+## Register write enables
+
+Run W seed 4 (b55aaf9) met clk_sys and missed clk_host by 0.58 ns in the host registers. The path ran from `mdio_start`, which also feeds a trace tap, through the shared refusal term `state_refused` into the enables of every setting:
+
+```
+  1  8.582 ns  slack -0.582  logic 1.295  route 7.287  u_host_registers.mdio_start_TRELLIS_FF_Q > u_host_registers.weight_address_select_TRELLIS_FF_Q_2.CE
+       net     1.934   host_tap_words[92] > u_host_registers.active_bank_seen_LUT4_C_D_LUT4_Z.B (89,9)
+       net     1.744   ...active_bank_seen_LUT4_C_Z_LUT4_D_Z[1] > ...decoded_write_allowed_LUT4_C_Z_LUT4_C_Z_LUT4_Z.D (92,35)
+```
+
+Each write enable now carries only the refusal of its own register (MDIO command, weight bank or weight write), since the decoded select is one-hot (6d98d39). `flow/equiv/check.sh host_registers 5146f12` proves it equal (3,824 cells), and with the weight bank's refusal dropped it fails with one unproven cell. Lint and the registers testbench pass.
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
+|---|---|---|---|---|
+| ofu_registers, 6d98d39 | clk_sys 171.6, clk_host **165.9** | clk_sys 192.4, clk_host 178.5 | clk_sys 183.7, clk_host 169.5 | clk_sys 192.3, clk_host 173.0 |
+
+Seed 1 misses 166 MHz by 3 ps on the lookup decode into `decoded_write_allowed` (six LUTs from `lookup_code`), a path that the change does not touch. The change has not been placed in the whole design.
