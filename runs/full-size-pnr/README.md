@@ -974,3 +974,52 @@ Before and after:
 | clk_host, routed | 134.79 MHz | 113.08 MHz | 130.2 MHz | 126.53 MHz | 116.60 MHz |
 | clk_rx, routed | 181.39 MHz | 170.30 MHz | 155.5 MHz | 174.95 MHz | 178.60 MHz |
 | Failing clk_sys endpoints | 0 | 8 | 71 | 171 | 96 |
+
+## Run V, commit cfc1134: main with the receiver of run R
+
+`make release` on a clean clone of cfc1134, which is the receiver of run R (8f4a279) with the network layer's payload register conditions of run U.
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 691,658 | 534 | 3,546 s | 97.25 MHz | 136.50 MHz | 150.81 MHz | 0 | pass | 15 and 0 | packed, 2,335,693 bytes |
+| 2 | 716,170 | 410 | 10,301 s | 99.1 MHz | 137.5 MHz | 149.7 MHz | 0 | pass | 17 and 0 | packed, 2,335,693 bytes |
+| 3 | 718,150 | 483 | 11,857 s | 121.0 MHz | 133.7 MHz | 168.8 MHz | 0 | pass | 0 and 0 | packed, 2,335,693 bytes |
+| 4 | 701,195 | 433 | still routing when recorded | | | | | | | |
+
+Seed 3 meets every clock, the second seed after seed 4 of run R to do so. clk_host meets on the three routed seeds, so the payload register conditions and the spy decode no longer fail there. Seeds 1 and 2 miss clk_sys in the link receivers, link 3 worst on both. The path starts at the lock state or at a lane's `word_sync`, beside the lanes, and goes through a LUT that the placer put about 40 columns away before it comes back to the lock state:
+
+```
+g_link[3].u_link_rx    2776   8   10.283   -1.950          (seed 1)
+Info: net  3.322  ...relock_LUT4_B_D_LUT4_Z_D[1] > g_link[3].u_link_rx.running_TRELLIS_FF_Q_DI_LUT4_D.B (63,59)
+Info: net  2.495  g_link[3].u_link_rx.relock_LUT4_B_D[1] > g_link[3].u_link_rx.relock_LUT4_B.C (93,84)
+Info: net  3.394  g_link[3].u_link_rx.is_sync > g_link[3].u_link_rx.running_TRELLIS_FF_Q_DI_LUT4_D.C (75,51)   (seed 2)
+```
+
+The far LUT takes `is_sync`, the AND of the lanes' sync flags, which in this receiver also feeds the stage flop `stage_sync` at the read side, so the LUT is pulled toward the read side. That is the mechanism that run T showed for the tag counter. In the receiver of run W the stage takes its sync flag from the lanes' own copies (`word_sync_tag`) and `is_sync` serves the lock state only.
+
+## Run W, commit b55aaf9: the tag counter's copies, the split read compares, the spy request and the payload advance
+
+`make release` on a clean clone of b55aaf9, which adds to run V the bunch tag counter with kept copies of the sync flags, write strobe and lock flag and a registered `ahead` (b201123), the read compares made side by side (5fa28c2, `runs/link-ooc`), the spy's request stage and the payload advance flop (433092f and b55aaf9, `runs/host-units-ooc`).
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 724,892 | 563 | 9,056 s | 114.4 MHz | 133.6 MHz | 185.1 MHz | 0 | pass | 27 and 0 | packed, 2,335,693 bytes |
+| 2 | | | still routing when recorded | | | | | | | |
+| 3 | | | still routing when recorded | | | | | | | |
+| 4 | 728,370 | 566 | 6,011 s | 120.39 MHz | 116.52 MHz | 184.57 MHz | 0 | pass | 0 and 10 | packed, 2,335,693 bytes |
+
+The link receivers no longer dominate. On seed 1 the 27 failing clk_sys endpoints are spread over matching (6, -0.41 ns, from `match_frame` across the die into a scorer's phi gap adder), link 3 (19, -0.10 ns, `running` into the frame register's reset), link 1 (one, -0.07 ns, a lane word into the CRC compare) and engine 2 (one, -0.05 ns). The CRC path is the one that the CRC-8 formed from lane shares removes (680d111, `runs/link-ooc`). Seed 4 meets clk_sys and misses clk_host by 0.58 ns in the host registers, from `mdio_start` through the shared refusal term into every setting's enable. 6d98d39 gives each enable only its own refusal (`runs/host-units-ooc`, Register write enables); it is proved equal and has not been placed.
+
+The placement of seed 4 (`python3 flow/placement_png.py placed_seed4.json placement_b55aaf9_seed4.png regions`, legend as for run R):
+
+![Run W, b55aaf9, seed 4, cells by unit](placement_b55aaf9_seed4.png)
+
+Before and after:
+
+| Figure | Run R, seed 4 (8f4a279) | Run V, seed 1 (cfc1134) | Run V, seed 3 (cfc1134) | Run W, seed 1 (b55aaf9) | Run W, seed 4 (b55aaf9) |
+|---|---|---|---|---|---|
+| clk_sys, routed | 124.67 MHz | 97.25 MHz | 121.0 MHz | 114.4 MHz | 120.39 MHz |
+| clk_host, routed | 134.79 MHz | 136.50 MHz | 133.7 MHz | 133.6 MHz | 116.52 MHz |
+| clk_rx, routed | 181.39 MHz | 150.81 MHz | 168.8 MHz | 185.1 MHz | 184.57 MHz |
+| Failing clk_sys endpoints | 0 | 15 | 0 | 27 | 0 |
+| Worst clk_sys unit | | link 3, -1.95 ns | | matching, -0.41 ns | |
