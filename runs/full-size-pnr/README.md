@@ -1023,3 +1023,35 @@ Before and after:
 | clk_rx, routed | 181.39 MHz | 150.81 MHz | 168.8 MHz | 185.1 MHz | 184.57 MHz |
 | Failing clk_sys endpoints | 0 | 15 | 0 | 27 | 0 |
 | Worst clk_sys unit | | link 3, -1.95 ns | | matching, -0.41 ns | |
+
+## Run X, commit 3733804: the lane lock search and the CRC-8 from lane shares
+
+`make release` on a clean clone of 3733804, which adds to run W the lane lock search for the budgeted eye, the scan rule that waits for a telling frame, the read age formed side by side and the CRC-8 formed from lane shares (`runs/link-ooc`). It does not have the host registers' own write refusals (6d98d39).
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 722,714 | 676 | 4,438 s | 122.2 MHz | 143.2 MHz | 198.8 MHz | 0 | pass | 0 and 0 | packed, 2,335,693 bytes |
+| 2 | | | still routing when recorded | | | | | | | |
+| 3 | | | still routing when recorded | | | | | | | |
+| 4 | 717,837 | 649 | 4,050 s | 104.8 MHz | 123.9 MHz | 192.9 MHz | 0 | pass | 35 and 1 | packed, 2,335,693 bytes |
+
+Seed 1 meets every clock for the first time in any run, with 0.149 ns of clk_sys slack (output link, `out_timing_valid` into a serializer's reset) and 1.02 ns of clk_host slack. Seed 4 misses clk_sys in link 1 only, all 35 endpoints on one path family, from `running` beside the lanes through `accept` into the reset of the frame register, which sits toward matching:
+
+```
+g_link[1].u_link_rx    3070   35   9.545   -1.212
+Info: net  3.067  g_link[1].u_link_rx.running > g_link[1].u_link_rx.mask_held_LUT4_D.C (56,32)
+Info: net  3.395  g_link[1].u_link_rx.accept_LUT4_D_Z > g_link[1].u_link_rx.frame_TRELLIS_FF_Q_69.LSR (79,64)
+```
+
+`link_good` is the AND of the lock flag and `running`, both beside the lanes, and the read side uses it in the same cycle as its own checks. The read side has a kept copy of the lock flag (`buffer_open`) but not of `running`, so the next step is a kept read-side copy of `running` with the same next value. `running_next` is a variable of the state process, so the copy needs it as a signal of its own, without the shared-logic pull that runs N and O showed for a registered link-good flag. It has not been written. Seed 4 also misses clk_host by 0.07 ns in the host registers (`decoded_select` into a setting's enable), which 6d98d39 shortens.
+
+The placement of seed 1 (`python3 flow/placement_png.py placed_seed1.json placement_3733804_seed1.png regions`, legend as for run R):
+
+![Run X, 3733804, seed 1, cells by unit](placement_3733804_seed1.png)
+
+| Figure | Run K, seed 3 (f4b5fcb) | Run M, seed 1 (bbe8018) | Run R, seed 4 (8f4a279) | Run W, seed 1 (b55aaf9) | Run X, seed 1 (3733804) | Run X, seed 4 (3733804) |
+|---|---|---|---|---|---|---|
+| clk_sys, routed | 106.1 MHz | 82.3 MHz | 124.67 MHz | 114.4 MHz | 122.2 MHz | 104.8 MHz |
+| clk_host, routed | 129.7 MHz | 140.7 MHz | 134.79 MHz | 133.6 MHz | 143.2 MHz | 123.9 MHz |
+| clk_rx, routed | 163.0 MHz | 163.8 MHz | 181.39 MHz | 185.1 MHz | 198.8 MHz | 192.9 MHz |
+| Failing clk_sys endpoints | 97 | | 0 | 27 | 0 | 35 |
