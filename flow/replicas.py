@@ -8,7 +8,7 @@ readout, the spy and the timing unit's copies at each link take last stages of t
 synchronizer of their own. The last power-on stage of clk_sys is copied for the clk_sys registers
 and for the readout, and the strobes of matching (in and out) and of the link read point have a
 flop per consumer unit. Each link receiver keeps copies of its write strobe, lock flag and CRC result for its
-alignment buffer, and the sort keeps copies of the select of its merger's second operand. The
+alignment buffer and of its running flag for its read side, and the sort keeps copies of the select of its merger's second operand. The
 timing unit gives the tick phase, its strobes and timing_valid a copy per region of loads, and the
 weight bank gives each engine a copy of the active bank. The network layer's framer and readout
 sender keep their own copies of the idle flag, the reply flag and the offer flags.
@@ -66,6 +66,7 @@ for link in range(4):
     for lane in range(7):
         GROUPS["link %d lane %d sync flag and its tag copy" % (link, lane)] = [
             (prefix + "lanes[%d].lane.word_sync" % lane, 0), (prefix + "lanes[%d].lane.word_sync_tag" % lane, 0)]
+    GROUPS["link %d running flag and its read copy" % link] = [(prefix + "running", 0), (prefix + "running_read", 0)]
     GROUPS["link %d CRC result and its buffer copy" % link] = [(prefix + "crc_checked", 0), (prefix + "crc_buffer", 0)]
 GROUPS["sort merger select and its copies"] = [("u_sort.match_delay", 10)] + [    # match_delay[11]
     ("u_sort.second_key_select", k) for k in range(4)] + [("u_sort.second_record_select", k) for k in range(4)]

@@ -284,10 +284,19 @@ module ofu_link_rx
   // formed a tick ahead from it, so the lock decisions start at a flop and not at the state
   // decode, and the alignment buffer has kept copies of its own.
   logic lock_next;
+  logic running_next;
+  logic running_read;   // copy of running for the read side
 
   always_comb
     lock_next = !rst_sys && ((state == L_SYNC && frame_tick && waited_any && is_sync) ||
                              (state == L_LOCKED && !(write_now && sync_fault) && !relock));
+
+  always_comb begin
+    if (rst_sys || state == L_LOAD)                                  running_next = 1'b0;
+    else if (state == L_SYNC && frame_tick && waited_any && is_sync) running_next = 1'b0;
+    else if (state == L_LOCKED && write_now && !is_sync)             running_next = 1'b1;
+    else                                                             running_next = running;
+  end
 
   (* keep *) always_ff @(posedge clk_sys) begin
     write_now <= lock_next && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
@@ -296,6 +305,8 @@ module ofu_link_rx
     tag_open <= lock_next;
     buffer_open <= lock_next;
     locked <= lock_next;
+    running <= running_next;
+    running_read <= running_next;
   end
 
   // BUNCH TAG
@@ -326,19 +337,18 @@ module ofu_link_rx
   end
 
   // LINK GOOD
-  // Locked and running is the AND of two flops at the lanes, so the read checks and the mask do
-  // not decode the state. A flag registered from the lock terms made the placer pull the lock logic
-  // that it shares with the state toward the read side (runs N and O).
-  assign link_good = locked && running;
+  // Locked and running is the AND of the read side's own copies of the two flags, so the read
+  // checks and the mask neither decode the state nor reach back to the lanes. A flag registered
+  // from the lock terms made the placer pull the lock logic that it shares with the state toward
+  // the read side (runs N and O).
+  assign link_good = buffer_open && running_read;
 
   always_ff @(posedge clk_sys) begin
     link_state_t state_next;
-    logic        running_next;
     logic [2:0]  lane_index_next;
     logic        parallel_next;
 
     state_next = state;
-    running_next = running;
     lane_index_next = lane_index;
     parallel_next = parallel;
     round_begin <= 1'b0;
@@ -347,7 +357,6 @@ module ofu_link_rx
 
     if (rst_sys) begin
       state_next = L_LOAD;
-      running_next = 1'b0;
       skew_run <= 1'b0;
       skew_first <= '0;
       skew_other <= '0;
@@ -361,7 +370,6 @@ module ofu_link_rx
       unique case (state)
         L_LOAD: begin
           parallel_next = 1'b0;
-          running_next = 1'b0;
           lane_index_next = '0;
           wait_clear <= 1'b1;
           after_step <= L_SEARCH;
@@ -519,7 +527,6 @@ module ofu_link_rx
 
         L_SYNC: begin
           if (frame_tick && waited_any && is_sync) begin
-            running_next = 1'b0;
             state_next = L_LOCKED;
           end else if (sync_timeout) begin
             state_next = L_LOAD;
@@ -527,10 +534,7 @@ module ofu_link_rx
         end
 
         L_LOCKED: begin
-          if (write_now) begin
-            if (!is_sync) running_next = 1'b1;
-            if (sync_fault) state_next = L_LOAD;
-          end
+          if (write_now && sync_fault) state_next = L_LOAD;
           if (relock) state_next = L_LOAD;
         end
 
@@ -539,7 +543,6 @@ module ofu_link_rx
     end
 
     state <= state_next;
-    running <= running_next;
 
     lane_index <= lane_index_next;
     parallel <= parallel_next;
