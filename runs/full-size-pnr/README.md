@@ -984,9 +984,9 @@ Before and after:
 | 1 | 691,658 | 534 | 3,546 s | 97.25 MHz | 136.50 MHz | 150.81 MHz | 0 | pass | 15 and 0 | packed, 2,335,693 bytes |
 | 2 | 716,170 | 410 | 10,301 s | 99.1 MHz | 137.5 MHz | 149.7 MHz | 0 | pass | 17 and 0 | packed, 2,335,693 bytes |
 | 3 | 718,150 | 483 | 11,857 s | 121.0 MHz | 133.7 MHz | 168.8 MHz | 0 | pass | 0 and 0 | packed, 2,335,693 bytes |
-| 4 | 701,195 | 433 | still routing when recorded | | | | | | | |
+| 4 | 701,195 | 433 | 14,694 s | 118.3 MHz | 123.8 MHz | 157.6 MHz | 0 | pass | 2 and 3 | packed, 2,335,693 bytes |
 
-Seed 3 meets every clock, the second seed after seed 4 of run R to do so. clk_host meets on the three routed seeds, so the payload register conditions and the spy decode no longer fail there. Seeds 1 and 2 miss clk_sys in the link receivers, link 3 worst on both. The path starts at the lock state or at a lane's `word_sync`, beside the lanes, and goes through a LUT that the placer put about 40 columns away before it comes back to the lock state:
+Seed 3 meets every clock, the second seed after seed 4 of run R to do so. Seed 4 misses clk_sys by 0.12 ns in link 3 (the same `word_sync` path) and clk_host by 0.08 ns in the host registers' weight write enables. clk_host meets on seeds 1 to 3, so the payload register conditions and the spy decode no longer fail there. Seeds 1 and 2 miss clk_sys in the link receivers, link 3 worst on both. The path starts at the lock state or at a lane's `word_sync`, beside the lanes, and goes through a LUT that the placer put about 40 columns away before it comes back to the lock state:
 
 ```
 g_link[3].u_link_rx    2776   8   10.283   -1.950          (seed 1)
@@ -1004,11 +1004,11 @@ The far LUT takes `is_sync`, the AND of the lanes' sync flags, which in this rec
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 724,892 | 563 | 9,056 s | 114.4 MHz | 133.6 MHz | 185.1 MHz | 0 | pass | 27 and 0 | packed, 2,335,693 bytes |
-| 2 | | | still routing when recorded | | | | | | | |
-| 3 | | | still routing when recorded | | | | | | | |
+| 2 | 720,883 | 641 | 9,964 s | 110.4 MHz | 123.5 MHz | 199.1 MHz | 0 | pass | 10 and 1 | packed, 2,335,693 bytes |
+| 3 | | | still routing after 11,800 s when recorded | | | | | | | |
 | 4 | 728,370 | 566 | 6,011 s | 120.39 MHz | 116.52 MHz | 184.57 MHz | 0 | pass | 0 and 10 | packed, 2,335,693 bytes |
 
-The link receivers no longer dominate. On seed 1 the 27 failing clk_sys endpoints are spread over matching (6, -0.41 ns, from `match_frame` across the die into a scorer's phi gap adder), link 3 (19, -0.10 ns, `running` into the frame register's reset), link 1 (one, -0.07 ns, a lane word into the CRC compare) and engine 2 (one, -0.05 ns). The CRC path is the one that the CRC-8 formed from lane shares removes (680d111, `runs/link-ooc`). Seed 4 meets clk_sys and misses clk_host by 0.58 ns in the host registers, from `mdio_start` through the shared refusal term into every setting's enable. 6d98d39 gives each enable only its own refusal (`runs/host-units-ooc`, Register write enables); it is proved equal and has not been placed.
+The link receivers no longer dominate. On seed 1 the 27 failing clk_sys endpoints are spread over matching (6, -0.41 ns, from `match_frame` across the die into a scorer's phi gap adder), link 3 (19, -0.10 ns, `running` into the frame register's reset), link 1 (one, -0.07 ns, a lane word into the CRC compare) and engine 2 (one, -0.05 ns). The CRC path is the one that the CRC-8 formed from lane shares removes (680d111, `runs/link-ooc`). Seed 2 misses clk_sys by 0.72 ns from engine 0's output strobe into the clk_sys counters, by 0.44 ns in link 1 from `stage_tag` into the read age (which b9f567a forms side by side) and by 0.07 ns in link 2's CRC compare, and clk_host by 0.10 ns in the host registers. Seed 4 meets clk_sys and misses clk_host by 0.58 ns in the host registers, from `mdio_start` through the shared refusal term into every setting's enable. 6d98d39 gives each enable only its own refusal (`runs/host-units-ooc`, Register write enables); it is proved equal and has not been placed.
 
 The placement of seed 4 (`python3 flow/placement_png.py placed_seed4.json placement_b55aaf9_seed4.png regions`, legend as for run R):
 
@@ -1043,7 +1043,7 @@ Info: net  3.067  g_link[1].u_link_rx.running > g_link[1].u_link_rx.mask_held_LU
 Info: net  3.395  g_link[1].u_link_rx.accept_LUT4_D_Z > g_link[1].u_link_rx.frame_TRELLIS_FF_Q_69.LSR (79,64)
 ```
 
-`link_good` is the AND of the lock flag and `running`, both beside the lanes, and the read side uses it in the same cycle as its own checks. The read side has a kept copy of the lock flag (`buffer_open`) but not of `running`, so the next step is a kept read-side copy of `running` with the same next value. `running_next` is a variable of the state process, so the copy needs it as a signal of its own, without the shared-logic pull that runs N and O showed for a registered link-good flag. It has not been written. Seed 4 also misses clk_host by 0.07 ns in the host registers (`decoded_select` into a setting's enable), which 6d98d39 shortens.
+`link_good` was the AND of the lock flag and `running`, both beside the lanes, and the read side used it in the same cycle as its own checks. The read side had a kept copy of the lock flag (`buffer_open`) but not of `running`. ec165ba gives it a kept copy `running_read` with the same next value (`runs/link-ooc`, The read side's copy of running); it is proved equal and has not been placed. Seed 4 also misses clk_host by 0.07 ns in the host registers (`decoded_select` into a setting's enable), which 6d98d39 shortens.
 
 The placement of seed 1 (`python3 flow/placement_png.py placed_seed1.json placement_3733804_seed1.png regions`, legend as for run R):
 

@@ -334,3 +334,16 @@ arrival_sweep_full (24 steps, `sh tb/top/run.sh arrival_sweep_full`) passes at 4
 `sh tb/top/coverage.sh` at 42f61dd (`TOPTB_JOBS=3`) passes the 18 CI scenarios again on the model with line coverage and gives 93.4% of the RTL lines (3,843 of 4,116), 94.6% in `rtl/link` (401 of 424).
 
 Not run: a whole-design placement, a relock at the full orbit, a running sender whose candidates are all empty for many orbits (by the rule of 8e57065 the scan would then fail every point outside the checks and centre each lane at its start point). The relocks on sparse traffic leave 7% of the limit of 45 orbits in arrival_sweep and the link_sparse unit locks after up to 2,515 of 2,700 crossings, so a sparser sender or a wider eye may exceed it.
+
+## The read side's copy of running
+
+Run X seed 4 (3733804) missed clk_sys by 1.21 ns in link 1 on one path family, from `running` beside the lanes through `accept` into the reset of the frame register (`runs/full-size-pnr`, run X). `link_good` was the AND of `locked` and `running`, both at the lock state. The read side now forms it from the buffer's copy of the lock flag and a kept copy `running_read`, which takes the same next value as `running` from a combinational block outside the state process (ec165ba). `flow/equiv/check.sh link_rx` proves it equal to its parent (3,515 cells) and fails with the copy loaded from `running` instead of its next value. `flow/replicas.py` checks the four copies and fails on run X's netlist, which lacks them. Lint, the four-state run and the link testbench (17,586 reads) pass.
+
+| Seed | clk_sys at 42f61dd | clk_sys at ec165ba |
+|---|---|---|
+| 1 | 170.42 MHz | 167.17 MHz |
+| 2 | 164.58 MHz | 179.40 MHz |
+| 3 | 172.44 MHz | 171.09 MHz |
+| 4 | 172.74 MHz | 176.65 MHz |
+
+The receiver takes 1,973 logic cells and 1,291 flip-flops out of context. It has not been placed in the whole design.
