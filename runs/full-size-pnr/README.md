@@ -1005,7 +1005,7 @@ The far LUT takes `is_sync`, the AND of the lanes' sync flags, which in this rec
 |---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 724,892 | 563 | 9,056 s | 114.4 MHz | 133.6 MHz | 185.1 MHz | 0 | pass | 27 and 0 | packed, 2,335,693 bytes |
 | 2 | 720,883 | 641 | 9,964 s | 110.4 MHz | 123.5 MHz | 199.1 MHz | 0 | pass | 10 and 1 | packed, 2,335,693 bytes |
-| 3 | | | still routing after 11,800 s when recorded | | | | | | | |
+| 3 | | | stopped at landing after 13,460 s of routing, 18,900 wires still overused | | | | | | | |
 | 4 | 728,370 | 566 | 6,011 s | 120.39 MHz | 116.52 MHz | 184.57 MHz | 0 | pass | 0 and 10 | packed, 2,335,693 bytes |
 
 The link receivers no longer dominate. On seed 1 the 27 failing clk_sys endpoints are spread over matching (6, -0.41 ns, from `match_frame` across the die into a scorer's phi gap adder), link 3 (19, -0.10 ns, `running` into the frame register's reset), link 1 (one, -0.07 ns, a lane word into the CRC compare) and engine 2 (one, -0.05 ns). The CRC path is the one that the CRC-8 formed from lane shares removes (680d111, `runs/link-ooc`). Seed 2 misses clk_sys by 0.72 ns from engine 0's output strobe into the clk_sys counters, by 0.44 ns in link 1 from `stage_tag` into the read age (which b9f567a forms side by side) and by 0.07 ns in link 2's CRC compare, and clk_host by 0.10 ns in the host registers. Seed 4 meets clk_sys and misses clk_host by 0.58 ns in the host registers, from `mdio_start` through the shared refusal term into every setting's enable. 6d98d39 gives each enable only its own refusal (`runs/host-units-ooc`, Register write enables); it is proved equal and has not been placed.
@@ -1031,8 +1031,8 @@ Before and after:
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 722,714 | 676 | 4,438 s | 122.2 MHz | 143.2 MHz | 198.8 MHz | 0 | pass | 0 and 0 | packed, 2,335,693 bytes |
-| 2 | | | still routing when recorded | | | | | | | |
-| 3 | | | still routing when recorded | | | | | | | |
+| 2 | | | stopped at landing after 7,230 s of routing, 71,400 wires still overused | | | | | | | |
+| 3 | | | stopped at landing after 7,300 s of routing, 31,600 wires still overused | | | | | | | |
 | 4 | 717,837 | 649 | 4,050 s | 104.8 MHz | 123.9 MHz | 192.9 MHz | 0 | pass | 35 and 1 | packed, 2,335,693 bytes |
 
 Seed 1 meets every clock for the first time in any run, with 0.149 ns of clk_sys slack (output link, `out_timing_valid` into a serializer's reset) and 1.02 ns of clk_host slack. Seed 4 misses clk_sys in link 1 only, all 35 endpoints on one path family, from `running` beside the lanes through `accept` into the reset of the frame register, which sits toward matching:
