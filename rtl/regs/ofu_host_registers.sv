@@ -360,6 +360,9 @@ module ofu_host_registers #(
   logic armed_seen = 1'b0;
   logic active_bank_seen = 1'b0;
   logic state_refused;
+  logic mdio_refused;           // a write of MDIO_COMMAND
+  logic bank_refused;           // a write of WEIGHT_BANK
+  logic weight_write_refused;   // a write of WEIGHT_WRITE
 
   always_ff @(posedge clk_host) begin
     mdio_busy_seen   <= mdio_busy;
@@ -367,10 +370,14 @@ module ofu_host_registers #(
     active_bank_seen <= active_bank_host;
   end
 
+  assign mdio_refused         = mdio_busy_seen || mdio_start;
+  assign bank_refused         = armed_seen;
+  assign weight_write_refused = armed_seen || weight_address_select[6] == active_bank_seen;
+
   assign state_refused = decoded_write && (
-    (decoded_select[MDIO_COMMAND] && (mdio_busy_seen || mdio_start)) ||
-    (decoded_select[WEIGHT_BANK]  && armed_seen) ||
-    (decoded_select[WEIGHT_WRITE] && (armed_seen || weight_address_select[6] == active_bank_seen)));
+    (decoded_select[MDIO_COMMAND] && mdio_refused) ||
+    (decoded_select[WEIGHT_BANK]  && bank_refused) ||
+    (decoded_select[WEIGHT_WRITE] && weight_write_refused));
 
   // The register code is a constant at every call, so a register's write enable carries only
   // its own refusal and not the states of the MDIO and weight registers. The select is one-hot,
@@ -378,9 +385,9 @@ module ofu_host_registers #(
   function automatic logic write_to(input logic [5:0] code);
     logic refused;
     case (code)
-      MDIO_COMMAND: refused = mdio_busy_seen || mdio_start;
-      WEIGHT_BANK:  refused = armed_seen;
-      WEIGHT_WRITE: refused = armed_seen || weight_address_select[6] == active_bank_seen;
+      MDIO_COMMAND: refused = mdio_refused;
+      WEIGHT_BANK:  refused = bank_refused;
+      WEIGHT_WRITE: refused = weight_write_refused;
       default:      refused = 1'b0;
     endcase
     return decoded && decoded_write_allowed && decoded_select[code] && !refused;
