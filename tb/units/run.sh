@@ -8,6 +8,7 @@ set -euo pipefail
 unit=${1:?unit name}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 units="sort_blocks sort match engine weight_bank out_link link_rx link_eye link_sparse timing"
+eye_sources="rtl/common/ofu_pkg.sv tb/primitives/delayf.sv tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv"
 
 # LISTED MISSES
 # A unit listed in known_misses.txt is a miss that stays in. Its failure is reported and does not
@@ -144,7 +145,7 @@ case $unit in
   link_eye)
     top=tb_ofu_link_eye
     build $top -GORBIT=60 ${LINK_EYE_PS:+-GEYE_PS=$LINK_EYE_PS} ${LINK_EYE_EMPTY:+-GEMPTY_PERCENT=$LINK_EYE_EMPTY} \
-      rtl/common/ofu_pkg.sv tb/primitives/delayf.sv tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv
+      $eye_sources
     simulate running
     simulate idle +idle ;;
 
@@ -152,8 +153,7 @@ case $unit in
   # bit edge, so a scan that counts such frames passes points beyond the edge.
   link_sparse)
     top=tb_ofu_link_eye
-    build $top -GORBIT=60 -GEYE_PS=2083 -GEMPTY_PERCENT=80 rtl/common/ofu_pkg.sv tb/primitives/delayf.sv \
-      tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv
+    build $top -GORBIT=60 -GEYE_PS=2083 -GEMPTY_PERCENT=80 $eye_sources
     simulate running ;;
 
   timing)
