@@ -49,6 +49,7 @@ tool-checks:
 	sh flow/engine/multiplier_check.sh
 	sh flow/carry/check.sh
 	sh flow/compare/check.sh
+	sh flow/link/crc_parts.sh
 	sh tb/gate/dp16kd_check.sh
 	$(PYTHON) tests/cases/crossings/test_check.py
 	$(PYTHON) tests/cases/edge_clocks/test_edge_clocks.py
