@@ -10,9 +10,9 @@ The recomputed budgets that closed without a change are these:
 - All 156 MULT18X18D are used, 39 per engine, after the engine's measured size moved 13 products per engine from the fabric into the spare blocks (specification, section Engine schedule). The EBR count was later raised by the engine schedule to 174 of 208 (specification, section Engine schedule).
 - The Ethernet load is about 22% of the link at 100 kHz of accepts, and the trace capture needed about 3,700 LUTs against its limit of 10% of the design with the full crossbar of the plan (about 1,500 with the wired selection that replaced it).
 
-The CI time of a full synthesis could not be settled by arithmetic. It was measured at the first landing (README, section Status).
+The CI time of a full synthesis could not be settled by arithmetic. It was measured on the CI runs (README, Met).
 
-Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows V1 to V4 are faults that the models, testbenches and runs found later in the specification itself, and V5 to V7 faults that the unit testbenches of the host-side units found. Rows F1 to F5 come from the review of the floorplan change (architecture section Floorplan and closure), which one reviewer worked against the measured counts and the site rows. Rows T1 to T3 come from a review of the wired trace selection and of the spy's host read path, made after the change and before it was merged. The Murphi models of the register transport and of the weight banks are in ``model/murphi``, and each has variant switches that turn a fix off to reproduce its failing case. Every Murphi counterexample trace in ``tests/cases/murphi`` now also runs as a named case of a unit testbench on RTL.
+Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows V1 to V4 are faults that the models, testbenches and runs found later in the specification itself, and V5 to V7 faults that the unit testbenches of the host-side units found. Rows F1 to F5 come from the review of the floorplan change (architecture section Floorplan and closure), worked against the measured counts and the site rows. Rows T1 to T3 come from a review of the wired trace selection and of the spy's host read path, made after the change and before it was merged. The Murphi models of the register transport and of the weight banks are in ``model/murphi``, and each has variant switches that turn a fix off to reproduce its failing case. Every Murphi counterexample trace in ``tests/cases/murphi`` now also runs as a named case of a unit testbench on RTL.
 
 .. list-table:: Findings
    :header-rows: 1

@@ -116,7 +116,7 @@ The device is nearly full, and the placement shows it. The analytic placer ends 
 
 In run C the same estimate was 87.3 MHz for clk_sys and 204.5 MHz for clk_host on seed 2, and routing gave 111.1 and 190.4 MHz. The slack histogram of seed 2 has several thousand endpoints below zero, spread over every unit, not a tail of a few paths. clk_host, which met its clock by 50% in run C, now misses too, so the cause is the density, not a path of one unit.
 
-The router (nextpnr's first router, as in runs A to C) started from about 338,000 arcs on every seed. After 90 to 100 minutes it still had 198,000 to 207,000 arcs to route (seed 1: 338,221 to 197,815 after 5,686 s; seed 2: 338,053 to 206,724 after 5,877 s), with the share of ripped-up arcs rising, while run C routed its 254,000 arcs in 20 minutes. The session had to land, so the run was stopped before routing ended: it has no post-route Fmax, no hold count and no crossing check, and `flow/pnr_summary.py` would fail on its logs for that reason.
+The router (nextpnr's first router, as in runs A to C) started from about 338,000 arcs on every seed. After 90 to 100 minutes it still had 198,000 to 207,000 arcs to route (seed 1: 338,221 to 197,815 after 5,686 s; seed 2: 338,053 to 206,724 after 5,877 s), with the share of ripped-up arcs rising, while run C routed its 254,000 arcs in 20 minutes. The run was stopped before routing ended: it has no post-route Fmax, no hold count and no crossing check, and `flow/pnr_summary.py` would fail on its logs for that reason.
 
 The picture below is the placement of seed 2, made again with `--no-route` from the same netlist and seed (same legalized wirelength, 1,054,967, and the same timing estimate as in the run). The host-side units and the other logic shown in grey take most of the left half and the top rows of the die, and the four engines fill the right half.
 
@@ -182,7 +182,7 @@ The picture is the placement of seed 2 (`--no-route`, from a synthesis of the sa
 
 The RTL of 19df376 (write-port copies and bias copies, 58,418 FF) was synthesized and placed on seed 2 without routing, as a check of the fix and not as a release run. The weight write nets now reach 95 tiles at most (the per-layer copies, 11 loads each) instead of 156, nets longer than 40 tiles fell from about 4,300 to 3,687 and nets longer than 120 tiles from 100 to 7. The placement estimate moved little: clk_sys 73.6 MHz, clk_host 80.0 MHz, clk_rx 123.3 MHz (run E seed 2: 76.4, 87.4 and 104.7 MHz; the same seed on the same netlist without routing gave 71.5, 57.9 and 129.0 MHz, so the estimate varies by more than the fix moves it). The widest clk_sys nets are now the sort's strobe taps (144 tiles, 217 loads), `rst_sys` (134 tiles), the match strobe (119 tiles, 510 loads) and the engines' weight and operand registers, which again point at the spread of the placement rather than at one unit.
 
-Seed 3 of run E was left routing with the first router until the session had to land. It had 126,890 arcs left after 10,188 s (2.8 hours) and was stopped there. `make release` then failed, as it must, on the missing reports and crossing dumps of every seed.
+Seed 3 of run E was left routing with the first router until it was stopped. It had 126,890 arcs left after 10,188 s (2.8 hours) and was stopped there. `make release` then failed, as it must, on the missing reports and crossing dumps of every seed.
 
 ## Run F, commit 7047bdf: where the placement does not route
 
@@ -275,7 +275,7 @@ Since the second router does not settle, the release flow's first router was run
 | 8,000 s | 93,191 | 129,647 | |
 | 10,188 s | | | 126,890 |
 
-Seed 1 needs about half the time of run E to reach the same count, but its rate had fallen to about 5 arcs a second, with some 90,000 left, when the session had to land. Both runs were stopped there, at 8,200 seconds of routing, without timing, hold or crossing figures. Placement estimates: seed 1 73.1 MHz for clk_sys, 75.9 MHz for clk_host and 103.5 MHz for clk_rx, seed 2 as the `quarters` row.
+Seed 1 needs about half the time of run E to reach the same count, but its rate had fallen to about 5 arcs a second, with some 90,000 left. Both runs were stopped there, at 8,200 seconds of routing, without timing, hold or crossing figures. Placement estimates: seed 1 73.1 MHz for clk_sys, 75.9 MHz for clk_host and 103.5 MHz for clk_rx, seed 2 as the `quarters` row.
 
 ## Reductions after run F
 
@@ -1005,7 +1005,7 @@ The far LUT takes `is_sync`, the AND of the lanes' sync flags, which in this rec
 |---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 724,892 | 563 | 9,056 s | 114.4 MHz | 133.6 MHz | 185.1 MHz | 0 | pass | 27 and 0 | packed, 2,335,693 bytes |
 | 2 | 720,883 | 641 | 9,964 s | 110.4 MHz | 123.5 MHz | 199.1 MHz | 0 | pass | 10 and 1 | packed, 2,335,693 bytes |
-| 3 | | | stopped at landing after 13,460 s of routing, 18,900 wires still overused | | | | | | | |
+| 3 | | | stopped after 13,460 s of routing, 18,900 wires still overused | | | | | | | |
 | 4 | 728,370 | 566 | 6,011 s | 120.39 MHz | 116.52 MHz | 184.57 MHz | 0 | pass | 0 and 10 | packed, 2,335,693 bytes |
 
 The link receivers no longer dominate. On seed 1 the 27 failing clk_sys endpoints are spread over matching (6, -0.41 ns, from `match_frame` across the die into a scorer's phi gap adder), link 3 (19, -0.10 ns, `running` into the frame register's reset), link 1 (one, -0.07 ns, a lane word into the CRC compare) and engine 2 (one, -0.05 ns). The CRC path is the one that the CRC-8 formed from lane shares removes (680d111, `runs/link-ooc`). Seed 2 misses clk_sys by 0.72 ns from engine 0's output strobe into the clk_sys counters, by 0.44 ns in link 1 from `stage_tag` into the read age (which b9f567a forms side by side) and by 0.07 ns in link 2's CRC compare, and clk_host by 0.10 ns in the host registers. Seed 4 meets clk_sys and misses clk_host by 0.58 ns in the host registers, from `mdio_start` through the shared refusal term into every setting's enable. 6d98d39 gives each enable only its own refusal (`runs/host-units-ooc`, Register write enables); it is proved equal and has not been placed.
@@ -1031,8 +1031,8 @@ Before and after:
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 722,714 | 676 | 4,438 s | 122.2 MHz | 143.2 MHz | 198.8 MHz | 0 | pass | 0 and 0 | packed, 2,335,693 bytes |
-| 2 | | | stopped at landing after 7,230 s of routing, 71,400 wires still overused | | | | | | | |
-| 3 | | | stopped at landing after 7,300 s of routing, 31,600 wires still overused | | | | | | | |
+| 2 | | | stopped after 7,230 s of routing, 71,400 wires still overused | | | | | | | |
+| 3 | | | stopped after 7,300 s of routing, 31,600 wires still overused | | | | | | | |
 | 4 | 717,837 | 649 | 4,050 s | 104.8 MHz | 123.9 MHz | 192.9 MHz | 0 | pass | 35 and 1 | packed, 2,335,693 bytes |
 
 Seed 1 meets every clock for the first time in any run, with 0.149 ns of clk_sys slack (output link, `out_timing_valid` into a serializer's reset) and 1.02 ns of clk_host slack. Seed 4 misses clk_sys in link 1 only, all 35 endpoints on one path family, from `running` beside the lanes through `accept` into the reset of the frame register, which sits toward matching:

@@ -33,7 +33,7 @@ The full R9 sweep is recorded below; it ran on 92e80d0, whose phase-measurement 
 
 ## Full R9 sweep
 
-`reference_sweep_full` did not run. Every step of the sweep (167 skews, 20 restarts each) is a simulation of 190,200 crossings with 2.9 million expected frames, more than the testbench's table of 2,097,152, and every step stopped at once with "$readmem file address beyond bounds of array". The table was doubled afterwards (7047bdf). The plan of one step takes about 8 minutes of Python before the simulation starts, so the whole sweep is several hours of machine time and was not started again in this session.
+`reference_sweep_full` did not run. Every step of the sweep (167 skews, 20 restarts each) is a simulation of 190,200 crossings with 2.9 million expected frames, more than the testbench's table of 2,097,152, and every step stopped at once with "$readmem file address beyond bounds of array". The table was doubled afterwards (7047bdf). The plan of one step takes about 8 minutes of Python before the simulation starts, so the whole sweep is several hours of machine time and has not been started again.
 
 ## Full R9 sweep at 92e80d0
 
@@ -109,4 +109,4 @@ Step 125 (6,250 ps) has no margin and is expected to fail in the full sweep. The
 
 Steps 60 to 166 of the sweep and the proposed fixes were not simulated. The probe runs have six restarts per skew, not the 20 of a sweep step.
 
-At landing, steps 0 to 93 (0 to 4,650 ps) had finished: step 42 failed and the other 93 passed. Steps 94 to 166, among them step 125 (6,250 ps), which the probe above expects to fail, had not run.
+When the sweep was stopped, steps 0 to 93 (0 to 4,650 ps) had finished: step 42 failed and the other 93 passed. Steps 94 to 166, among them step 125 (6,250 ps), which the probe above expects to fail, had not run.
