@@ -100,19 +100,22 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
+# A flop that feeds the last-stage copies of a reset synchronizer, one per placement region, may
+# have copies across the whole die. It must lie within the limit of its nearest copy, and the
+# farthest copy decides the order as for a single next flop.
 def candidates(targets, current):
+    tiles = {(x, y) for x0, y0, _ in targets
+             for x in range(x0 - LIMIT, x0 + LIMIT + 1) for y in range(y0 - LIMIT, y0 + LIMIT + 1)}
     result = []
-    x0, y0 = targets[0][0], targets[0][1]
-    for x in range(x0 - LIMIT, x0 + LIMIT + 1):
-        for y in range(y0 - LIMIT, y0 + LIMIT + 1):
-            for z, bel in flop_sites.get((x, y), []):
-                place = (x, y, z // 8)
-                far = max(distance(place, target) for target in targets)
-                if far > LIMIT:
-                    continue
-                other_slice = place not in targets
-                total = sum(distance(place, target) for target in targets)
-                result.append(((far, other_slice, bel != current, total, bel), bel))
+    for x, y in tiles:
+        for z, bel in flop_sites.get((x, y), []):
+            place = (x, y, z // 8)
+            if min(distance(place, target) for target in targets) > LIMIT:
+                continue
+            far = max(distance(place, target) for target in targets)
+            other_slice = place not in targets
+            total = sum(distance(place, target) for target in targets)
+            result.append(((far, other_slice, bel != current, total, bel), bel))
     return [bel for key, bel in sorted(result)]
 
 
