@@ -838,7 +838,7 @@ The taps are grouped in 51 groups of 9 bits. The bits of a group are listed from
 
 A three-stage pipelined multiplexer tree gives eight output groups (72 bits). Output group ``o`` is wired to the tap groups whose number is ``o`` modulo 8 (``o``, ``o + 8`` and so on up to 50), so every tap bit has a single load in the tree. The select register holds a group number per output group, and a number of another residue, or 51 to 63, reads as zero. The wiring still shows any one link frame whole (groups ``8k`` to ``8k + 7``), the four link status groups with matching, the sort and the clk_host tap FIFO (groups 32 to 35 and 44 to 47), the eight engine groups (36 to 43), or the clk_rx tap FIFO with the clk_host status levels (48 to 50) beside one group of each residue 3 to 7. Two groups of the same residue are never shown together. So the same slice of two link frames (groups 0 and 8), a link's status beside the part of its frame of the same residue (33 and 9), engine 0's pt beside matching (36 and 44) and engine 0's status beside the sort (37 and 45) cannot be captured in one run.
 
-The first stage is two 4:1 multiplexers per output bit, one for the group numbers below 32 and one for those from 32. A first-stage result that the select does not pick is held at zero by the synchronous reset of its flops, so the second stage is an OR gate and the third a plain register. The clear and the multiplexer take the select from the same register, so a change of the select shows the old group and then the new one. The bunch number and tick phase go down a three-tick delay beside the tree, so every stored entry carries the tick on which its taps were sampled.
+The first stage is two 4:1 multiplexers per output bit, one for the group numbers below 32 and one for those from 32. A first-stage result that the select does not pick is held at zero by the synchronous reset of its flops, so the second stage is an OR gate and the third a plain register. The clear and the multiplexer take the select from the same register, so a change of the select shows the old group and then the new one. The 51 groups enter the tree through an input register in the trace capture's region, so a tap net from another unit ends on a flop. The bunch number and tick phase go down a four-tick delay beside the input register and the tree, and every stored entry carries the tick on which its taps were at the trace capture's ports.
 
 We first built a full crossbar, in which every output group could show any tap group. Its 13 4:1 multiplexers per output bit gave every tap bit eight loads and took 3,594 cells, and in the placement of the whole design it added about a sixth to the wirelength (full-size run record, run H), so it was given up for the wiring above.
 
@@ -859,7 +859,7 @@ The buffer is 2,048 entries of 86 bits (72 tap bits, the 12-bit bunch number and
 Taps from other clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Taps from clk_host and clk_rx are qualified in their own domain and crossed as samples. Each domain has one 8-bit tap word. A sample is taken on a change of the word or on a value-and-mask match, as TRACE_HOST_TAP and TRACE_RX_TAP select, and only while the run request is seen in that domain. It is stamped with the low 8 bits of the domain's cycle count and pushed into a 16-entry dual-clock FIFO in distributed RAM, which clk_sys drains at one entry per tick. The stamp orders samples and shows their spacing, which the clk_sys tick of the entry alone would not, because the sample waited a variable time in the FIFO. A stream sampled on every cycle would come at 125 M samples/s against a drain of 120 M/s and fill 16 entries in 3.2 µs, so samples are qualified. A sample that finds the FIFO full is dropped and counted in its lost-sample counter, and the next sample written carries the lost bit. Slow status of clk_host is registered in clk_host and crosses as two-flop synchronized levels in group 50.
+Taps from clk_host and clk_rx are qualified in their own domain and crossed as samples. Each domain has one 8-bit tap word. A sample is taken on a change of the word or on a value-and-mask match, as TRACE_HOST_TAP and TRACE_RX_TAP select, and only while the run request is seen in that domain. The tap words, the run level and the reset of each domain pass through an input register before the qualifier. A sample is stamped with the low 8 bits of the domain's cycle count at the edge that took its word at the port, and pushed into a 16-entry dual-clock FIFO in distributed RAM, which clk_sys drains at one entry per tick. The stamp orders samples and shows their spacing, which the clk_sys tick of the entry alone would not, because the sample waited a variable time in the FIFO. A stream sampled on every cycle would come at 125 M samples/s against a drain of 120 M/s and fill 16 entries in 3.2 µs, so samples are qualified. A sample that finds the FIFO full is dropped and counted in its lost-sample counter, and the next sample written carries the lost bit. Slow status of clk_host is registered in clk_host and crosses as two-flop synchronized levels in group 50.
 
 LUT budget
 ~~~~~~~~~~

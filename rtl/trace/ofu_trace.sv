@@ -68,6 +68,12 @@ module ofu_trace (
   //   14      reply read address, bits 7:0                        zero
   //   15      request read address, bits 7:0                      zero
 
+  // TIED TAP BITS
+  // The top level ties bit 0 of group 45, and bits 1:0 of word 4 and words 11 to 15 of
+  // rx_tap_words, to zero.
+  localparam logic [458:0] SYS_WIRED = ~(459'(1) << (9 * 45));
+  localparam logic [127:0] RX_WIRED  = {40'd0, 48'hFFFF_FFFF_FFFF, 8'hFC, 32'hFFFF_FFFF};
+
   // RUN LEVELS
   logic run_request;
   logic run_request_sys;
@@ -142,7 +148,7 @@ module ofu_trace (
 
   // TRACE_RX_TAP is used in clk_rx without a synchronizer. It is written only while the trace
   // is idle, and clk_rx samples only after the run request has passed its synchronizer.
-  ofu_trace_tap_fifo #(.LOST_WIDTH(8)) u_rx_fifo (
+  ofu_trace_tap_fifo #(.LOST_WIDTH(8), .WIRED(RX_WIRED)) u_rx_fifo (
     .clk_source   (clk_rx),
     .rst_source   (rst_rx),
     .clear_lost   (1'b0),
@@ -250,7 +256,7 @@ module ofu_trace (
   assign groups = {status_sys, rx_stamp_group, rx_sample_group, host_stamp_group, host_sample_group,
                    taps_sys};
 
-  ofu_trace_select u_select (
+  ofu_trace_select #(.WIRED(SYS_WIRED)) u_select (
     .clk            (clk_sys),
     .groups         (groups),
     .bunch          (bunch),

@@ -1,5 +1,7 @@
-// Three-stage multiplexer tree that shows eight of the 51 tap groups.
-module ofu_trace_select (
+// Input register and three-stage multiplexer tree that shows eight of the 51 tap groups.
+module ofu_trace_select #(
+  parameter logic [458:0] WIRED = '1   // tap bits that carry a signal
+) (
   input  logic             clk,
   input  logic [50:0][8:0] groups,
   input  logic [11:0]      bunch,
@@ -10,10 +12,20 @@ module ofu_trace_select (
   output logic [1:0]       selected_phase
 );
 
+  // INPUT REGISTER
+  // Every tap bit is registered in the trace region before the tree. A tap net from another
+  // unit then ends on a flop and not in a multiplexer LUT. These flops and the tick delay start
+  // at one, because Yosys merges flops with equal inputs and equal initial values, and the
+  // engines and the readout register some of the same signals in flops of their own. A bit tied
+  // to zero starts at zero, so that its flop is removed as a constant.
+  logic [50:0][8:0] groups_held = WIRED;
+
+  always_ff @(posedge clk) groups_held <= groups;
+
   // GROUP NUMBERS 0 TO 63
   logic [63:0][8:0] padded;
 
-  assign padded = {117'b0, groups};
+  assign padded = {117'b0, groups_held};
 
   // TREE
   // Output group o is wired to the tap groups o, o + 8, ..., o + 48, so each tap bit has a
@@ -61,11 +73,13 @@ module ofu_trace_select (
   end
 
   // TICK OF THE SAMPLE
-  logic [2:0][13:0] tick_delay;
+  // The delay covers the input register and the three stages of the tree. An entry then carries
+  // the tick on which its taps were at the ports.
+  logic [3:0][13:0] tick_delay = '1;
 
-  always_ff @(posedge clk) tick_delay <= {tick_delay[1:0], bunch, phase};
+  always_ff @(posedge clk) tick_delay <= {tick_delay[2:0], bunch, phase};
 
-  assign {selected_bunch, selected_phase} = tick_delay[2];
+  assign {selected_bunch, selected_phase} = tick_delay[3];
 
 endmodule
 

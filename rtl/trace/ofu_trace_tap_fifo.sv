@@ -1,6 +1,7 @@
 // Tap word qualifier of one clock domain and its 16-entry sample FIFO into clk_sys.
 module ofu_trace_tap_fifo #(
-  parameter int LOST_WIDTH = 32
+  parameter int LOST_WIDTH = 32,
+  parameter logic [127:0] WIRED = '1   // tap bits that carry a signal
 ) (
   // SOURCE DOMAIN
   input  logic             clk_source,
@@ -20,16 +21,33 @@ module ofu_trace_tap_fifo #(
   output logic [8:0]       stamp_group = '0    // lost, stamp
 );
 
+  // INPUT REGISTER
+  // The tap words, the run level and the reset are registered together, so the qualifier sees
+  // them in the same relation as at the ports. The word flops start at one, so that Yosys does
+  // not merge them with flops of the host registers that hold the same signals from zero. A bit
+  // tied to zero starts at zero, so that its flop is removed as a constant.
+  logic [15:0][7:0] words_held = WIRED;
+  logic             run_held = 1'b0;
+  logic             reset_held = 1'b1;
+
+  always_ff @(posedge clk_source) begin
+    words_held <= tap_words;
+    run_held   <= run_seen;
+    reset_held <= rst_source;
+  end
+
   // QUALIFIER
   // The previous word is loaded on every cycle, also in reset, so a sample is never taken for a
-  // change that happened before the run or during a reset.
+  // change that happened before the run or during a reset. The cycle count starts at 255 to
+  // make up for the input register, so a stamp still names the edge that took the word at the
+  // port.
   logic [7:0] word = '0;
   logic [7:0] previous = '0;
-  logic [7:0] cycle = '0;
+  logic [7:0] cycle = 8'hFF;
 
   always_ff @(posedge clk_source) begin
     cycle    <= cycle + 8'd1;
-    word     <= tap_words[word_select];
+    word     <= words_held[word_select];
     previous <= word;
   end
 
@@ -38,7 +56,7 @@ module ofu_trace_tap_fifo #(
   logic [7:0] sample_stamp = '0;
 
   always_ff @(posedge clk_source) begin
-    sample       <= run_seen && !rst_source
+    sample       <= run_held && !reset_held
                     && (on_match ? ((word ^ match_value) & match_mask) == 8'd0 : word != previous);
     sample_value <= word;
     sample_stamp <= cycle;
@@ -65,7 +83,7 @@ module ofu_trace_tap_fifo #(
   always_ff @(posedge clk_source) begin
     if (sample && !full) write_pointer <= write_pointer + 5'd1;
 
-    if (!run_seen)           lost_pending <= 1'b0;
+    if (!run_held)           lost_pending <= 1'b0;
     else if (sample && full) lost_pending <= 1'b1;
     else if (sample)         lost_pending <= 1'b0;
 

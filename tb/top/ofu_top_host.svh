@@ -1355,7 +1355,8 @@ endtask
 // The testbench counts the clk_host and clk_rx edges itself and notes both counts at every
 // trace buffer write. A sample's stamp is its domain's count at the sample, so the count at
 // the write minus the stamp is the sample's age in cycles of that domain. A sample waits at most
-// 16 ticks (17 cycles) in a full FIFO and about 4 cycles in the registers around it.
+// 16 ticks (17 cycles) in a full FIFO and about 6 cycles in the registers around it, the input
+// registers of the tap words and of the selection included.
 // +trace_groups_swapped checks each output group against the other domain, which must fail.
 localparam int TAP_AGE_LIMIT = 24;
 
