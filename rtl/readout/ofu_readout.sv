@@ -687,12 +687,25 @@ module ofu_readout #(
   );
 
   // REGISTERS
-  // Offsets 0x300 to 0x328. The access is decoded in the request tick and executed one
-  // tick later, and reg_done follows on the tick after that.
+  // Offsets 0x300 to 0x328. The request is taken into plain flops of the readout first, so
+  // the route from the clk_sys registers carries no logic. The access is decoded in the next
+  // tick, executed one tick later, and reg_done follows on the tick after that.
   localparam logic [5:0] INDEX_CONTROL = 6'h00;
   localparam logic [5:0] INDEX_LATENCY = 6'h01;
   localparam logic [5:0] INDEX_STATUS  = 6'h02;
   localparam logic [5:0] INDEX_COUNTER = 6'h04;   // 0x310, the first of seven counters
+
+  logic        hop_request = 1'b0;
+  logic        hop_write;
+  logic [20:0] hop_address;
+  logic [31:0] hop_data;
+
+  always_ff @(posedge clk_sys) begin
+    hop_request <= reg_request;
+    hop_write   <= reg_write;
+    hop_address <= reg_address;
+    hop_data    <= reg_write_data;
+  end
 
   logic        access;
   logic        access_write;
@@ -701,14 +714,14 @@ module ofu_readout #(
   logic [31:0] access_data;
 
   always_ff @(posedge clk_sys) begin
-    access_write   <= reg_write;
-    access_index   <= reg_address[7:2];
-    access_data    <= reg_write_data;
-    access_decoded <= reg_address[20:8] == 13'h003 && reg_address[1:0] == 2'b00 &&
-                      (!at_least(11'(reg_address[7:2]), 11'h03) ||
-                       (at_least(11'(reg_address[7:2]), 11'h04) && !at_least(11'(reg_address[7:2]), 11'h0B)));
+    access_write   <= hop_write;
+    access_index   <= hop_address[7:2];
+    access_data    <= hop_data;
+    access_decoded <= hop_address[20:8] == 13'h003 && hop_address[1:0] == 2'b00 &&
+                      (!at_least(11'(hop_address[7:2]), 11'h03) ||
+                       (at_least(11'(hop_address[7:2]), 11'h04) && !at_least(11'(hop_address[7:2]), 11'h0B)));
     if (rst_sys) access <= 1'b0;
-    else         access <= reg_request;
+    else         access <= hop_request;
   end
 
   logic [8:0] latency_value;

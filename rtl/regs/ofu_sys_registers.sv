@@ -343,6 +343,31 @@ module ofu_sys_registers (
         read_merged[g] = read_merged[g] | (read_source[8*g + i] & {32{decoded_read_select[8*g + i]}});
   end
 
+  // RETURN HOPS
+  // The answers of the forwarded blocks are taken into plain flops here before they are
+  // combined, so the routes back from the other regions carry no logic.
+  logic        readout_done = 1'b0;
+  logic [2:0]  readout_result = OK;
+  logic [31:0] readout_read_data = '0;
+  logic        spy_done = 1'b0;
+  logic [2:0]  spy_result = OK;
+  logic [31:0] spy_read_data = '0;
+  logic        trace_done = 1'b0;
+  logic [2:0]  trace_result = OK;
+  logic [31:0] trace_read_data = '0;
+
+  always_ff @(posedge clk_sys) begin
+    readout_done      <= readout_reg_done;
+    readout_result    <= readout_reg_result;
+    readout_read_data <= readout_reg_read_data;
+    spy_done          <= spy_reg_done;
+    spy_result        <= spy_reg_result;
+    spy_read_data     <= spy_reg_read_data;
+    trace_done        <= trace_reg_done;
+    trace_result      <= trace_reg_result;
+    trace_read_data   <= trace_reg_read_data;
+  end
+
   // EXECUTE
   // Own registers answer two ticks after the select: the check and the first half of the read
   // multiplexer, then the second half.
@@ -383,7 +408,7 @@ module ofu_sys_registers (
       forward_write       <= lookup_write;
       forward_address     <= lookup_address;
       forward_data        <= lookup_data;
-    end else if (forwarding && (readout_reg_done || spy_reg_done || trace_reg_done)) begin
+    end else if (forwarding && (readout_done || spy_done || trace_done)) begin
       forwarding <= 1'b0;
     end
   end
@@ -439,19 +464,19 @@ module ofu_sys_registers (
     end else if (forwarding) begin
       unique case (forward_target)
         READOUT: begin
-          done      <= readout_reg_done;
-          result    <= readout_reg_result;
-          read_data <= readout_reg_read_data;
+          done      <= readout_done;
+          result    <= readout_result;
+          read_data <= readout_read_data;
         end
         SPY: begin
-          done      <= spy_reg_done;
-          result    <= spy_reg_result;
-          read_data <= spy_reg_read_data;
+          done      <= spy_done;
+          result    <= spy_result;
+          read_data <= spy_read_data;
         end
         default: begin
-          done      <= trace_reg_done;
-          result    <= trace_reg_result;
-          read_data <= trace_reg_read_data;
+          done      <= trace_done;
+          result    <= trace_result;
+          read_data <= trace_read_data;
         end
       endcase
     end

@@ -525,7 +525,20 @@ module ofu_spy #(
   end
 
   // SYS REGISTERS
-  // SPY_CONFIG at 0x400, SPY_SYS_STATUS at 0x404.
+  // SPY_CONFIG at 0x400, SPY_SYS_STATUS at 0x404. The request is taken into plain flops of the
+  // spy before it is decoded, so the route from the clk_sys registers carries no logic.
+  logic        sys_hop_request = 1'b0;
+  logic        sys_hop_write;
+  logic [20:0] sys_hop_address;
+  logic [31:0] sys_hop_data;
+
+  always_ff @(posedge clk_sys) begin
+    sys_hop_request <= sys_reg_request;
+    sys_hop_write   <= sys_reg_write;
+    sys_hop_address <= sys_reg_address;
+    sys_hop_data    <= sys_reg_write_data;
+  end
+
   logic        sys_access;
   logic        sys_write;
   logic        sys_decoded;
@@ -533,12 +546,12 @@ module ofu_spy #(
   logic [31:0] sys_data;
 
   always_ff @(posedge clk_sys) begin
-    sys_write   <= sys_reg_write;
-    sys_status  <= sys_reg_address[2];
-    sys_data    <= sys_reg_write_data;
-    sys_decoded <= sys_reg_address[20:8] == 13'h004 && sys_reg_address[7:3] == '0 && sys_reg_address[1:0] == 2'b00;
+    sys_write   <= sys_hop_write;
+    sys_status  <= sys_hop_address[2];
+    sys_data    <= sys_hop_data;
+    sys_decoded <= sys_hop_address[20:8] == 13'h004 && sys_hop_address[7:3] == '0 && sys_hop_address[1:0] == 2'b00;
     if (rst_sys) sys_access <= 1'b0;
-    else         sys_access <= sys_reg_request;
+    else         sys_access <= sys_hop_request;
   end
 
   always_ff @(posedge clk_sys) begin

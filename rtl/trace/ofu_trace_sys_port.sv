@@ -59,13 +59,15 @@ module ofu_trace_sys_port (
   localparam logic [5:0] TRACE_WINDOW      = 6'h39;
 
   // COMMAND
+  // The port is taken into plain flops, and the reset gates the next stage, so the route from
+  // the clk_sys registers ends on a flop with no logic before it.
   logic        request = 1'b0;
   logic        request_write;
   logic [20:0] request_address;
   logic [31:0] request_data;
 
   always_ff @(posedge clk) begin
-    request         <= reg_request && !rst;
+    request         <= reg_request;
     request_write   <= reg_write;
     request_address <= reg_address;
     request_data    <= reg_write_data;
