@@ -757,11 +757,11 @@ Timing inputs and clk_sys settings
    * - ``ev_reset`` and ``l1_accept`` in the same crossing
      - The event counter is cleared first, and the accept gets event number 1.
    * - TIMING_CONFIG write and the timing inputs
-     - The new edge is used from the tick after the write. Moving the edge later can sample the inputs of one crossing twice, and moving it earlier can miss them, so TIMING_CONFIG is written only while no bunch-counter reset, event-counter reset or accept can arrive.
+     - The new edge is used from the second tick after the write. Moving the edge later can sample the inputs of one crossing twice, and moving it earlier can miss them, so TIMING_CONFIG is written only while no bunch-counter reset, event-counter reset or accept can arrive.
    * - MATCH_WINDOWS write and a crossing
      - Both windows apply from the first matching input strobe after the write tick.
    * - LINK_CONTROL or LINK_THRESHOLD write and a crossing
-     - The new value applies from the first alignment read two ticks or more after the write tick.
+     - A new LINK_CONTROL value applies from the first alignment read two ticks or more after the write tick, and a new LINK_THRESHOLD value from the first read three ticks or more after it (specification, Link receiver).
    * - unpaired pt table write and a crossing's lookup
      - The write changes one entry on one clk_sys tick. A lookup on that tick or later uses the new value, and an earlier one the old value. The lookups of one crossing take three ticks, so a crossing in flight during a sequence of writes can see a mixture, and the host masks the links or accepts that.
 

@@ -369,7 +369,7 @@ The buffer has 16 entries. A frame with tag ``t`` goes to entry ``t mod 16`` wit
 
 The write tick is the tick on which the frame, its tag and its write strobe are registered in a stage beside the lanes. The entry is loaded from the stage on the next tick, the earliest tick on which the frame can be read, and a read on that tick takes the stage instead of the entry. The stage keeps the buffer's write decode apart from the lock state, which otherwise shared logic that was placed between the lanes and the read side.
 
-The frame is output on ``frame_strobe`` with ``frame_ok`` high only if the link is locked and running, the entry matches, the CRC and bunch field are good and ``mask_force`` is low. Otherwise the frame is zero and ``frame_ok`` is low. ``masked`` is high while ``mask_force`` is set or the link is not locked and running. The receiver holds ``mask_force`` in a register of its own, because the setting comes from across the die, so both use its value of the tick before. It is registered with the frame, so a frame with ``frame_ok`` low on a link that is not masked always comes with an event on the same tick.
+The frame is output on ``frame_strobe`` with ``frame_ok`` high only if the link is locked and running, the entry matches, the CRC and bunch field are good and ``mask_force`` is low. Otherwise the frame is zero and ``frame_ok`` is low. ``masked`` is high while ``mask_force`` is set or the link is not locked and running. The receiver holds ``mask_force`` in a register of its own, because the setting comes from across the die, so both use its value of the tick before. The top level holds ``error_threshold`` in a register beside each receiver for the same reason, and the receiver compares the count with it a tick ahead, so a new threshold reaches the relock decision a tick after a new mask. It is registered with the frame, so a frame with ``frame_ok`` low on a link that is not masked always comes with an event on the same tick.
 
 Latency and margin
 ~~~~~~~~~~~~~~~~~~

@@ -56,7 +56,8 @@ REGIONS = [
 # per-unit copy of a control flop is placed with the unit that it serves, and a timing output whose
 # name ends in a region is a copy for that region. Yosys names the flops of LINK_CONTROL's mask
 # bit and of matching's pair_valid after the input ports of the receiver and the engine, but they
-# belong to the clk_sys registers and to matching.
+# belong to the clk_sys registers and to matching. The flop and LUTs of the clk_sys heartbeat take
+# the name of the top-level net, but they are the phase measurement's counter.
 UNIT_RULES = [
     (r"g_engine\[\d\]\.u_engine\.in_valid_", "match"),
     (r"g_engine\[(\d)\]\.", "engine{0}"),
@@ -69,13 +70,13 @@ UNIT_RULES = [
     (r"u_timing\.g_read_bunch\[(\d)\]", "link{0}"),
     (r"u_timing\.phase_out_link", "sort"),
     (r"(u_timing\.)?(phase|bunch_zero|timing_valid|l1_accept|accept|ev_reset|event_reset)_(host|readout|registers|spy|trace)(?![a-z])", "{2}"),
-    (r"(u_timing|u_phase_measure|u_rst_measure_sync|rst_measure|link_bunch|phase_failed|phase_passed|path_valid)", "timing"),
+    (r"(u_timing|u_phase_measure|u_rst_measure_sync|rst_measure|link_bunch|phase_failed|phase_passed|path_valid|heartbeat)", "timing"),
     (r"(u_match|match_frame|match_frame_ok|match_bunch|match_in_strobe|match_played|match_strobe|rst_match)", "match"),
     (r"(u_sort|u_out_link|out_bunch|out_timing_valid|sort_strobe|rst_sort)", "sort"),
     (r"(u_readout|readout_in_strobe|power_sys_readout)", "readout"),
     (r"u_spy\.", "spy"),
     (r"(u_trace|rst_trace)", "trace"),
-    (r"(u_sys_registers|u_setting_sync|u_weight_bank|u_rst_sys_sync|rst_sys|power_sys|power_sys_registers|trigger_pll_locked|heartbeat|bank_armed)", "registers"),
+    (r"(u_sys_registers|u_setting_sync|u_weight_bank|u_rst_sys_sync|rst_sys|power_sys|power_sys_registers|trigger_pll_locked|bank_armed)", "registers"),
     (r"(u_eth_link|u_host_net|u_transport|u_host_registers|u_reset_control|u_rst_rx_sync|u_mdio_buffer|host_status|host_pll_locked|mdio_in|power_rx|rst_power_rx|rst_rx|receive_link_up)", "host"),
 ]
 _RULES = [(re.compile("^" + pattern), region) for pattern, region in UNIT_RULES]

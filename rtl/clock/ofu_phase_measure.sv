@@ -215,14 +215,19 @@ module ofu_phase_measure #(
   // SETTINGS IN TAPS
   // The expected position is read only in FOLD and the tolerance only in DECIDE, so one
   // product serves both. The expected position is taken in SUM and the tolerance in SPLIT,
-  // and each is converted two ticks later.
+  // and each is converted two ticks later. Both settings arrive from the synchronizer beside
+  // the clk_sys registers and are copied into plain flops here before the choice.
+  logic [13:0] expected_copy;
+  logic [11:0] tolerance_copy;
   logic [13:0] setting_held;
   logic [23:0] setting_product;
   logic [9:0]  expected_taps;
   logic [9:0]  tolerance_taps;
 
   always_ff @(posedge clk_sys) begin
-    setting_held    <= (state == SPLIT) ? 14'(tolerance_ps) : expected_ps;
+    expected_copy   <= expected_ps;
+    tolerance_copy  <= tolerance_ps;
+    setting_held    <= (state == SPLIT) ? 14'(tolerance_copy) : expected_copy;
     setting_product <= scaled(24'(setting_held), TAPS_PER_KPS);
     if (state == SPLIT)
       expected_taps <= at_least(11'(setting_product[19:10]), 11'(TICK_TAPS)) ? 10'(TICK_TAPS - 1) : setting_product[19:10];

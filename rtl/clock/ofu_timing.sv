@@ -59,14 +59,18 @@ module ofu_timing #(
   // The inputs change once per crossing, so one sample per crossing is used. The sample
   // of clk_sys edge 1 + sample_select after the marked tick is visible on sample_tick.
   // sample_tick is taken from the mark delay a tick ahead, so the setting does not reach the
-  // bunch counter in the same tick. A new setting is therefore used one tick later.
+  // bunch counter in the same tick. The setting comes from the clk_sys registers across the die
+  // and is held here first. A new setting is therefore used two ticks later.
+  logic [1:0] select_held;
   logic [1:0] mark_delay;
   logic       sample_tick;
+
+  always_ff @(posedge clk_sys) select_held <= sample_select;
 
   // No reset, so a timing input sampled in the first tick after a reset is used.
   always_ff @(posedge clk_sys) begin
     mark_delay <= {mark_delay[0], crossing_mark};
-    unique case (sample_select)
+    unique case (select_held)
       2'd0:    sample_tick <= crossing_mark;
       2'd1:    sample_tick <= mark_delay[0];
       default: sample_tick <= mark_delay[1];

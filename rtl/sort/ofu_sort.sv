@@ -83,7 +83,20 @@ module ofu_sort
   end
 
   // UNPAIRED PT TABLES
-  // The kind field stays zero on the sort path and is restored from the tag at the output.
+  // The kind field stays zero on the sort path and is restored from the tag at the output. The
+  // table writes come from the clk_sys registers across the die and are held here first.
+  logic       write_held = 1'b0;
+  logic       endcap_held;
+  logic [6:0] index_held;
+  logic [8:0] data_held;
+
+  always_ff @(posedge clk) begin
+    write_held  <= table_write;
+    endcap_held <= table_endcap;
+    index_held  <= table_index;
+    data_held   <= table_data;
+  end
+
   logic [3:0][8:0] read_data, forward_data;
   logic [3:0]      forward;
   item_t [3:0]     group_items;
@@ -116,9 +129,9 @@ module ofu_sort
 
     pt_table #(.TABLE_FILE(ENDCAP ? ENDCAP_TABLE_FILE : BARREL_TABLE_FILE)) lookup (
       .clk          (clk),
-      .write        (table_write && (ENDCAP ? table_endcap : !table_endcap)),
-      .write_index  (table_index),
-      .write_data   (table_data),
+      .write        (write_held && (ENDCAP ? endcap_held : !endcap_held)),
+      .write_index  (index_held),
+      .write_data   (data_held),
       .read_index   (read_index),
       .read_data    (read_data[copy]),
       .forward      (forward[copy]),

@@ -365,6 +365,12 @@ module ofu_top
 
     assign clk_edge = k < 2 ? clk_edge_left : clk_edge_right;
 
+    // The threshold comes from the clk_sys registers across the die and is held beside the
+    // receiver first, so a new threshold reaches the relock decision a tick after a new mask.
+    logic [15:0] threshold_held;
+
+    always_ff @(posedge clk_sys) threshold_held <= link_threshold[k];
+
     ofu_link_rx #(.ORBIT(ORBIT)) u_link_rx (
       .clk_edge        (clk_edge),
       .clk_sys         (clk_sys),
@@ -374,7 +380,7 @@ module ofu_top
       .read_strobe     (read_strobe_link[k]),
       .read_bunch      (read_bunch_link[k]),
       .mask_force      (link_mask[k]),
-      .error_threshold (link_threshold[k]),
+      .error_threshold (threshold_held),
       .frame_strobe    (frame_strobe[k]),
       .frame           (frame[k]),
       .frame_ok        (frame_ok[k]),
