@@ -128,7 +128,7 @@ Register bus
 
 The register bus has one master, the register transport of the host port, and carries one access at a time. Addresses and data are 32 bits wide. Addresses are byte addresses, and every register is a 32-bit word on a 4-byte boundary. Fields not listed in the map read as zero and are ignored on a write.
 
-The address decoder sits in clk_host. Targets in clk_host are reached directly. Targets in clk_sys, in the range 0x0002_0000 to 0x0002_FFFF, are reached through a bridge. The bridge raises a request level with the address, the write flag and the write data held stable, clk_sys executes the access once and raises an acknowledge level with the read data held stable, and the request and acknowledge then return to zero in that order. The bridge answers a bus error without raising the request while the clock and reset controller holds the trigger reset. It answers a bus error after a timeout of 256 clk_host cycles (2.048 µs) when no acknowledge arrives, which happens only when clk_sys stops during the access. A clk_sys access otherwise takes about 15 clk_host cycles.
+The address decoder sits in clk_host. Targets in clk_host are reached directly. Targets in clk_sys, in the range 0x0002_0000 to 0x0002_FFFF, are reached through a bridge. The bridge raises a request level with the address, the write flag and the write data held stable, clk_sys executes the access once and raises an acknowledge level with the read data held stable, and the request and acknowledge then return to zero in that order. The bridge answers a bus error without raising the request while the clock and reset controller holds the trigger reset. It answers a bus error after a timeout of 256 clk_host cycles (2.048 µs) when no acknowledge arrives, which happens only when clk_sys stops during the access. A clk_sys access otherwise takes about 16 clk_host cycles, and about two more for a register of the readout, the spy or the trace capture.
 
 Every access ends with one of these results, which the transport returns as the status of the operation.
 

@@ -698,20 +698,20 @@ module ofu_readout #(
   logic        hop_request = 1'b0;
   logic        hop_write;
   logic [20:0] hop_address;
-  logic [31:0] hop_data;
+  logic [8:0]  hop_data;
 
   always_ff @(posedge clk_sys) begin
     hop_request <= reg_request;
     hop_write   <= reg_write;
     hop_address <= reg_address;
-    hop_data    <= reg_write_data;
+    hop_data    <= reg_write_data[8:0];
   end
 
   logic        access;
   logic        access_write;
   logic        access_decoded;
   logic [5:0]  access_index;
-  logic [31:0] access_data;
+  logic [8:0]  access_data;
 
   always_ff @(posedge clk_sys) begin
     access_write   <= hop_write;

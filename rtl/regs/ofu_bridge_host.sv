@@ -49,6 +49,19 @@ module ofu_bridge_host #(
   // HANDSHAKE
   sync_level u_acknowledge_sync (.clk (clk_host), .d (bridge_acknowledge), .q (acknowledge_seen));
 
+  // The read data and result are copied into plain flops on every cycle, so the crossing ends
+  // on flops with no logic before them. An access ends a cycle after its acknowledge is seen, so
+  // the copy that it uses is taken on the edge that sampled the bus directly before.
+  logic        acknowledge_late = 1'b0;
+  logic [1:0]  result_copy = '0;
+  logic [31:0] read_data_copy = '0;
+
+  always_ff @(posedge clk_host) begin
+    acknowledge_late <= acknowledge_seen;
+    result_copy      <= bridge_result;
+    read_data_copy   <= bridge_read_data;
+  end
+
   typedef enum logic [1:0] {
     IDLE  = 2'd0,
     ISSUE = 2'd1,          // waits for the acknowledge of an earlier access to drop
@@ -102,15 +115,16 @@ module ofu_bridge_host #(
           end
         end
 
+        // The acknowledge seen on the timeout cycle still ends the access with its own result.
         WAIT: begin
           timer <= timer + 1'b1;
-          if (acknowledge_seen) begin
+          if (acknowledge_late) begin
             reg_done       <= 1'b1;
-            reg_result     <= {1'b0, bridge_result};
-            reg_read_data  <= bridge_read_data;
+            reg_result     <= {1'b0, result_copy};
+            reg_read_data  <= read_data_copy;
             bridge_request <= 1'b0;
             state          <= IDLE;
-          end else if (timed_out) begin
+          end else if (timed_out && !acknowledge_seen) begin
             reg_done       <= 1'b1;
             reg_result     <= CLK_SYS_ABSENT;
             reg_read_data  <= '0;

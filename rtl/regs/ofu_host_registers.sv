@@ -740,6 +740,25 @@ module ofu_host_registers #(
         read_merged[g] = read_merged[g] | (read_source[8*g + i] & {32{decoded_read_select[8*g + i]}});
   end
 
+  // RETURN HOPS
+  // The answers of the spy and the trace are taken into plain flops here before they are
+  // combined, so the routes back from their regions carry no logic.
+  logic        spy_done = 1'b0;
+  logic [2:0]  spy_result = OK;
+  logic [31:0] spy_read_data = '0;
+  logic        trace_done = 1'b0;
+  logic [2:0]  trace_result = OK;
+  logic [31:0] trace_read_data = '0;
+
+  always_ff @(posedge clk_host) begin
+    spy_done        <= spy_reg_done;
+    spy_result      <= spy_reg_result;
+    spy_read_data   <= spy_reg_read_data;
+    trace_done      <= trace_reg_done;
+    trace_result    <= trace_reg_result;
+    trace_read_data <= trace_reg_read_data;
+  end
+
   // EXECUTE
   logic             answer = 1'b0;
   logic [2:0]       answer_result = OK;
@@ -760,7 +779,9 @@ module ofu_host_registers #(
       answer_result <= !decoded_own ? DECODE_ERROR : (decoded_refused || state_refused) ? REFUSED : OK;
     end
 
-    // Forwarded blocks get their request straight from the lookup.
+    // Forwarded blocks get their request straight from the lookup. The spy and the trace load
+    // their copies of the access only for their own requests, so that synthesis keeps the copies
+    // apart and no flop drives both regions.
     if (rst_host) begin
       forwarding <= 1'b0;
     end else if (lookup) begin
@@ -769,16 +790,20 @@ module ofu_host_registers #(
       else if (lookup_trace) forward_target <= TRACE;
       else                   forward_target <= BRIDGE;
 
-      bridge_access        <= lookup_bridge;
-      spy_reg_request      <= lookup_spy;
-      spy_reg_write        <= lookup_write;
-      spy_reg_address      <= lookup_address;
-      spy_reg_write_data   <= lookup_data;
-      trace_reg_request    <= lookup_trace;
-      trace_reg_write      <= lookup_write;
-      trace_reg_address    <= lookup_address;
-      trace_reg_write_data <= lookup_data;
-    end else if (forwarding && (spy_reg_done || trace_reg_done || bridge_done)) begin
+      bridge_access     <= lookup_bridge;
+      spy_reg_request   <= lookup_spy;
+      trace_reg_request <= lookup_trace;
+      if (lookup_spy) begin
+        spy_reg_write      <= lookup_write;
+        spy_reg_address    <= lookup_address;
+        spy_reg_write_data <= lookup_data;
+      end
+      if (lookup_trace) begin
+        trace_reg_write      <= lookup_write;
+        trace_reg_address    <= lookup_address;
+        trace_reg_write_data <= lookup_data;
+      end
+    end else if (forwarding && (spy_done || trace_done || bridge_done)) begin
       forwarding <= 1'b0;
     end
   end
@@ -796,14 +821,14 @@ module ofu_host_registers #(
     end else if (forwarding) begin
       unique case (forward_target)
         SPY: begin
-          bus_done      <= spy_reg_done;
-          bus_result    <= spy_reg_result;
-          bus_read_data <= spy_reg_read_data;
+          bus_done      <= spy_done;
+          bus_result    <= spy_result;
+          bus_read_data <= spy_read_data;
         end
         TRACE: begin
-          bus_done      <= trace_reg_done;
-          bus_result    <= trace_reg_result;
-          bus_read_data <= trace_reg_read_data;
+          bus_done      <= trace_done;
+          bus_result    <= trace_result;
+          bus_read_data <= trace_read_data;
         end
         default: begin
           bus_done      <= bridge_done;

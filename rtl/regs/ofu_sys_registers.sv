@@ -376,9 +376,15 @@ module ofu_sys_registers (
   logic [7:0][31:0] read_group = '0;
   logic             forwarding = 1'b0;
   forward_t         forward_target = READOUT;
-  logic             forward_write = 1'b0;       // shared by the three forwarded blocks
-  logic [15:0]      forward_address = '0;
-  logic [31:0]      forward_data = '0;
+  logic             readout_write = 1'b0;
+  logic [15:0]      readout_address = '0;
+  logic [31:0]      readout_write_data = '0;
+  logic             spy_write = 1'b0;
+  logic [15:0]      spy_address = '0;
+  logic [31:0]      spy_write_data = '0;
+  logic             trace_write = 1'b0;
+  logic [15:0]      trace_address = '0;
+  logic [31:0]      trace_write_data = '0;
 
   always_ff @(posedge clk_sys) begin
     answer              <= 1'b0;
@@ -393,7 +399,9 @@ module ofu_sys_registers (
       answer_result <= !decoded_known ? DECODE_ERROR : decoded_refused ? REFUSED : OK;
     end
 
-    // Forwarded blocks get their request straight from the lookup.
+    // Forwarded blocks get their request straight from the lookup. Each block has its own
+    // copy of the access, loaded only for its own requests, so that synthesis keeps the copies
+    // apart and no flop drives two regions.
     if (rst_sys) begin
       forwarding <= 1'b0;
     end else if (lookup) begin
@@ -405,23 +413,35 @@ module ofu_sys_registers (
       readout_reg_request <= lookup_readout;
       spy_reg_request     <= lookup_spy;
       trace_reg_request   <= lookup_trace;
-      forward_write       <= lookup_write;
-      forward_address     <= lookup_address;
-      forward_data        <= lookup_data;
+      if (lookup_readout) begin
+        readout_write      <= lookup_write;
+        readout_address    <= lookup_address;
+        readout_write_data <= lookup_data;
+      end
+      if (lookup_spy) begin
+        spy_write      <= lookup_write;
+        spy_address    <= lookup_address;
+        spy_write_data <= lookup_data;
+      end
+      if (lookup_trace) begin
+        trace_write      <= lookup_write;
+        trace_address    <= lookup_address;
+        trace_write_data <= lookup_data;
+      end
     end else if (forwarding && (readout_done || spy_done || trace_done)) begin
       forwarding <= 1'b0;
     end
   end
 
-  assign readout_reg_write      = forward_write;
-  assign readout_reg_address    = {5'd0, forward_address};
-  assign readout_reg_write_data = forward_data;
-  assign spy_reg_write          = forward_write;
-  assign spy_reg_address        = {5'd0, forward_address};
-  assign spy_reg_write_data     = forward_data;
-  assign trace_reg_write        = forward_write;
-  assign trace_reg_address      = {5'd0, forward_address};
-  assign trace_reg_write_data   = forward_data;
+  assign readout_reg_write      = readout_write;
+  assign readout_reg_address    = {5'd0, readout_address};
+  assign readout_reg_write_data = readout_write_data;
+  assign spy_reg_write          = spy_write;
+  assign spy_reg_address        = {5'd0, spy_address};
+  assign spy_reg_write_data     = spy_write_data;
+  assign trace_reg_write        = trace_write;
+  assign trace_reg_address      = {5'd0, trace_address};
+  assign trace_reg_write_data   = trace_write_data;
 
   // SETTINGS
   always_ff @(posedge clk_sys) begin

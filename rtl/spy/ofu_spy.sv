@@ -220,9 +220,21 @@ module ofu_spy #(
   end
 
   // HOST ACCESS DECODE
-  // The address from the host registers is decoded on its way in and the request is held in
-  // flops of the spy with its decode, so the refusal and the run control below start from
-  // flops next to them, not from the address register at the host registers.
+  // The request from the host registers is taken into plain flops of the spy, so that route
+  // carries no logic. It is then decoded on its way into a second set of flops, so the refusal
+  // and the run control below start from flops next to them.
+  logic        host_hop_request = 1'b0;
+  logic        host_hop_write;
+  logic [20:0] host_hop_address;
+  logic [31:0] host_hop_data;
+
+  always_ff @(posedge clk_host) begin
+    host_hop_request <= host_reg_request;
+    host_hop_write   <= host_reg_write;
+    host_hop_address <= host_reg_address;
+    host_hop_data    <= host_reg_write_data;
+  end
+
   localparam logic [2:0] KIND_CONTROL  = 3'd0;
   localparam logic [2:0] KIND_PLAYBACK = 3'd1;
   localparam logic [2:0] KIND_SPY      = 3'd2;
@@ -238,27 +250,27 @@ module ofu_spy #(
 
   always_comb begin
     decode_kind      = KIND_CONTROL;
-    decode_link      = host_reg_address[14:13];
-    decode_entry     = host_reg_address[12:4];
-    decode_word      = {1'b0, host_reg_address[3:2]};
-    decode_decoded   = host_reg_address[1:0] == 2'b00;
+    decode_link      = host_hop_address[14:13];
+    decode_entry     = host_hop_address[12:4];
+    decode_word      = {1'b0, host_hop_address[3:2]};
+    decode_decoded   = host_hop_address[1:0] == 2'b00;
     decode_reserved  = 1'b0;
     decode_read_only = 1'b0;
-    if (host_reg_address[20:8] == 13'h006) begin
-      decode_decoded   = decode_decoded && host_reg_address[7:3] == '0;
-      decode_read_only = host_reg_address[2];
-    end else if (host_reg_address[20:15] == 6'b100000) begin
+    if (host_hop_address[20:8] == 13'h006) begin
+      decode_decoded   = decode_decoded && host_hop_address[7:3] == '0;
+      decode_read_only = host_hop_address[2];
+    end else if (host_hop_address[20:15] == 6'b100000) begin
       decode_kind      = KIND_PLAYBACK;
-      decode_reserved  = host_reg_address[3:2] == 2'd3;
-    end else if (host_reg_address[20:15] == 6'b100001) begin
+      decode_reserved  = host_hop_address[3:2] == 2'd3;
+    end else if (host_hop_address[20:15] == 6'b100001) begin
       decode_kind      = KIND_SPY;
-      decode_reserved  = host_reg_address[3:2] == 2'd3;
+      decode_reserved  = host_hop_address[3:2] == 2'd3;
       decode_read_only = 1'b1;
-    end else if (host_reg_address[20:14] == 7'b1000100) begin
+    end else if (host_hop_address[20:14] == 7'b1000100) begin
       decode_kind      = KIND_OUTPUT;
-      decode_entry     = host_reg_address[13:5];
-      decode_word      = host_reg_address[4:2];
-      decode_reserved  = host_reg_address[4:2] > 3'd4;
+      decode_entry     = host_hop_address[13:5];
+      decode_word      = host_hop_address[4:2];
+      decode_reserved  = host_hop_address[4:2] > 3'd4;
       decode_read_only = 1'b1;
     end else begin
       decode_decoded   = 1'b0;
@@ -282,14 +294,14 @@ module ofu_spy #(
   logic [2:0]  request_word;
 
   (* keep *) always_ff @(posedge clk_host) begin
-    host_request    <= host_reg_request && !rst_host;
-    host_write      <= host_reg_write;
-    host_write_data <= host_reg_write_data;
+    host_request    <= host_hop_request && !rst_host;
+    host_write      <= host_hop_write;
+    host_write_data <= host_hop_data;
     request_kind    <= decode_kind;
     request_memory  <= decode_decoded && decode_kind != KIND_CONTROL;
-    request_control <= decode_decoded && decode_kind == KIND_CONTROL && !host_reg_address[2] && host_reg_write;
+    request_control <= decode_decoded && decode_kind == KIND_CONTROL && !host_hop_address[2] && host_hop_write;
     request_result  <= !decode_decoded ? 3'd1 :
-                       (host_reg_write && (decode_read_only || decode_reserved)) ? 3'd2 : 3'd0;
+                       (host_hop_write && (decode_read_only || decode_reserved)) ? 3'd2 : 3'd0;
     request_link    <= decode_link;
     request_entry   <= decode_entry;
     request_word    <= decode_word;
@@ -298,10 +310,11 @@ module ofu_spy #(
   assign host_idle = !spy_run && !acknowledge_seen;
 
   // HOST ACCESS
-  // Cycle 1 holds the request, cycle 2 decodes and refuses, cycle 3 reads the EBR (and
-  // writes row 0 of a playback entry), cycle 4 registers the EBR outputs next to the EBR (and
-  // writes row 1), cycle 5 selects the word and gates it, cycle 6 merges the memories and
-  // cycle 7 chooses between them and the control words. reg_done follows in cycle 8.
+  // Cycle 1 holds the raw request, cycle 2 holds it with its decode, cycle 3 refuses,
+  // cycle 4 reads the EBR (and writes row 0 of a playback entry), cycle 5 registers the EBR
+  // outputs next to the EBR (and writes row 1), cycle 6 selects the word and gates it, cycle 7
+  // merges the memories and cycle 8 chooses between them and the control words. reg_done
+  // follows in cycle 9.
   logic        host_access;
   logic        host_access_read;
   logic [2:0]  host_result;
@@ -530,20 +543,20 @@ module ofu_spy #(
   logic        sys_hop_request = 1'b0;
   logic        sys_hop_write;
   logic [20:0] sys_hop_address;
-  logic [31:0] sys_hop_data;
+  logic [19:0] sys_hop_data;
 
   always_ff @(posedge clk_sys) begin
     sys_hop_request <= sys_reg_request;
     sys_hop_write   <= sys_reg_write;
     sys_hop_address <= sys_reg_address;
-    sys_hop_data    <= sys_reg_write_data;
+    sys_hop_data    <= sys_reg_write_data[19:0];
   end
 
   logic        sys_access;
   logic        sys_write;
   logic        sys_decoded;
   logic        sys_status;
-  logic [31:0] sys_data;
+  logic [19:0] sys_data;
 
   always_ff @(posedge clk_sys) begin
     sys_write   <= sys_hop_write;

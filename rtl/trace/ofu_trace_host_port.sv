@@ -54,7 +54,9 @@ module ofu_trace_host_port (
 
   // COMMAND
   // An access is answered four cycles after its request, so the entry of a pointer moved by the
-  // previous access has passed the EBR and both entry registers.
+  // previous access has passed the EBR and both entry registers. The port is taken into plain
+  // flops and the reset gates the next stage, so the route from the host registers ends on a
+  // flop with no logic before it.
   logic        request = 1'b0;
   logic        request_write;
   logic [20:0] request_address;
@@ -71,7 +73,7 @@ module ofu_trace_host_port (
   logic [31:0] command_data;
 
   always_ff @(posedge clk) begin
-    request         <= reg_request && !rst;
+    request         <= reg_request;
     request_write   <= reg_write;
     request_address <= reg_address;
     request_data    <= reg_write_data;

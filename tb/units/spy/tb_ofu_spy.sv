@@ -232,12 +232,13 @@ module tb_ofu_spy;
 
   always @(posedge clk_host) begin
     host_cycle++;
-    if (host_reg_done && host_cycle - host_last_request > 9) fail("host_reg_done without a request");
+    if (host_reg_done && host_cycle - host_last_request > 10) fail("host_reg_done without a request");
   end
 
   // Tasks drive the DUT on the falling edge and read its outputs there, because Verilator lets
   // a write that a task makes on the rising edge reach the DUT on that same edge. A request
-  // made in the middle of cycle R is taken at the end of R, and reg_done must come in R + 1 to R + 8.
+  // made in the middle of cycle R is taken at the end of R, and reg_done must come in R + 1 to R + 8
+  // on clk_sys and in R + 1 to R + 9 on clk_host.
   task automatic sys_access(input bit write, input logic [20:0] address, input logic [31:0] data,
                             output logic [2:0] result, output logic [31:0] read_data);
     int cycles;
@@ -281,11 +282,11 @@ module tb_ofu_spy;
       @(negedge clk_host);
       host_reg_request = 1'b0;
       cycles++;
-    end while (!host_reg_done && cycles < 8);
+    end while (!host_reg_done && cycles < 9);
     result    = host_reg_result;
     read_data = host_reg_read_data;
     if (!host_reg_done) begin
-      fail($sformatf("no host_reg_done within 8 cycles for address %06h", address));
+      fail($sformatf("no host_reg_done within 9 cycles for address %06h", address));
       result = 3'd7;
     end
     @(negedge clk_host);
