@@ -68,11 +68,11 @@ module ofu_bridge_host #(
     WAIT  = 2'd2
   } state_t;
 
+  // The timeout is compared a cycle ahead, so the end of an access does not wait for the
+  // timer's compare. timed_out is set exactly while the timer holds TIMEOUT_CYCLES - 2.
   state_t     state = IDLE;
   logic [8:0] timer = '0;
-  logic       timed_out;
-
-  assign timed_out = timer == 9'(TIMEOUT_CYCLES - 2);
+  logic       timed_out = 1'b0;
 
   always_ff @(posedge clk_host) begin
     reg_done <= 1'b0;
@@ -84,7 +84,8 @@ module ofu_bridge_host #(
       unique case (state)
         // The address, write flag and data change only here, while the request level is low.
         IDLE: begin
-          timer <= '0;
+          timer     <= '0;
+          timed_out <= 1'b0;
           if (reg_request) begin
             bridge_write      <= reg_write;
             bridge_address    <= reg_address;
@@ -103,7 +104,8 @@ module ofu_bridge_host #(
         end
 
         ISSUE: begin
-          timer <= timer + 1'b1;
+          timer     <= timer + 1'b1;
+          timed_out <= timer == 9'(TIMEOUT_CYCLES - 3);
           if (timed_out) begin
             reg_done      <= 1'b1;
             reg_result    <= CLK_SYS_ABSENT;
@@ -117,7 +119,8 @@ module ofu_bridge_host #(
 
         // The acknowledge seen on the timeout cycle still ends the access with its own result.
         WAIT: begin
-          timer <= timer + 1'b1;
+          timer     <= timer + 1'b1;
+          timed_out <= timer == 9'(TIMEOUT_CYCLES - 3);
           if (acknowledge_late) begin
             reg_done       <= 1'b1;
             reg_result     <= {1'b0, result_copy};
