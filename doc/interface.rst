@@ -128,7 +128,7 @@ Register bus
 
 The register bus has one master, the register transport of the host port, and carries one access at a time. Addresses and data are 32 bits wide. Addresses are byte addresses, and every register is a 32-bit word on a 4-byte boundary. Fields not listed in the map read as zero and are ignored on a write.
 
-The address decoder sits in clk_host. Targets in clk_host are reached directly. Targets in clk_sys, in the range 0x0002_0000 to 0x0002_FFFF, are reached through a bridge. The bridge raises a request level with the address, the write flag and the write data held stable, clk_sys executes the access once and raises an acknowledge level with the read data held stable, and the request and acknowledge then return to zero in that order. The bridge answers a bus error without raising the request while the clock and reset controller holds the trigger reset. It answers a bus error after a timeout of 256 clk_host cycles (2.048 µs) when no acknowledge arrives, which happens only when clk_sys stops during the access. A clk_sys access otherwise takes about 15 clk_host cycles.
+The address decoder sits in clk_host. Targets in clk_host are reached directly. Targets in clk_sys, in the range 0x0002_0000 to 0x0002_FFFF, are reached through a bridge. The bridge raises a request level with the address, the write flag and the write data held stable, clk_sys executes the access once and raises an acknowledge level with the read data held stable, and the request and acknowledge then return to zero in that order. The bridge answers a bus error without raising the request while the clock and reset controller holds the trigger reset. It answers a bus error after a timeout of 256 clk_host cycles (2.048 µs) when no acknowledge arrives, which happens only when clk_sys stops during the access. A clk_sys access otherwise takes about 16 clk_host cycles, and about two more for a register of the readout, the spy or the trace capture.
 
 Every access ends with one of these results, which the transport returns as the status of the operation.
 
@@ -757,11 +757,11 @@ Timing inputs and clk_sys settings
    * - ``ev_reset`` and ``l1_accept`` in the same crossing
      - The event counter is cleared first, and the accept gets event number 1.
    * - TIMING_CONFIG write and the timing inputs
-     - The new edge is used from the tick after the write. Moving the edge later can sample the inputs of one crossing twice, and moving it earlier can miss them, so TIMING_CONFIG is written only while no bunch-counter reset, event-counter reset or accept can arrive.
+     - The new edge is used from the second tick after the write. Moving the edge later can sample the inputs of one crossing twice, and moving it earlier can miss them, so TIMING_CONFIG is written only while no bunch-counter reset, event-counter reset or accept can arrive.
    * - MATCH_WINDOWS write and a crossing
      - Both windows apply from the first matching input strobe after the write tick.
    * - LINK_CONTROL or LINK_THRESHOLD write and a crossing
-     - The new value applies from the first alignment read two ticks or more after the write tick.
+     - A new LINK_CONTROL value applies from the first alignment read two ticks or more after the write tick, and a new LINK_THRESHOLD value from the first read three ticks or more after it (specification, Link receiver).
    * - unpaired pt table write and a crossing's lookup
      - The write changes one entry on one clk_sys tick. A lookup on that tick or later uses the new value, and an earlier one the old value. The lookups of one crossing take three ticks, so a crossing in flight during a sequence of writes can see a mixture, and the host masks the links or accepts that.
 

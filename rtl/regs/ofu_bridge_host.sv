@@ -49,17 +49,30 @@ module ofu_bridge_host #(
   // HANDSHAKE
   sync_level u_acknowledge_sync (.clk (clk_host), .d (bridge_acknowledge), .q (acknowledge_seen));
 
+  // The read data and result are copied into plain flops on every cycle, so the crossing ends
+  // on flops with no logic before them. An access ends a cycle after its acknowledge is seen, so
+  // the copy that it uses is taken on the edge that sampled the bus directly before.
+  logic        acknowledge_late = 1'b0;
+  logic [1:0]  result_copy = '0;
+  logic [31:0] read_data_copy = '0;
+
+  always_ff @(posedge clk_host) begin
+    acknowledge_late <= acknowledge_seen;
+    result_copy      <= bridge_result;
+    read_data_copy   <= bridge_read_data;
+  end
+
   typedef enum logic [1:0] {
     IDLE  = 2'd0,
     ISSUE = 2'd1,          // waits for the acknowledge of an earlier access to drop
     WAIT  = 2'd2
   } state_t;
 
+  // The timeout is compared a cycle ahead, so the end of an access does not wait for the
+  // timer's compare. timed_out is set exactly while the timer holds TIMEOUT_CYCLES - 2.
   state_t     state = IDLE;
   logic [8:0] timer = '0;
-  logic       timed_out;
-
-  assign timed_out = timer == 9'(TIMEOUT_CYCLES - 2);
+  logic       timed_out = 1'b0;
 
   always_ff @(posedge clk_host) begin
     reg_done <= 1'b0;
@@ -71,7 +84,8 @@ module ofu_bridge_host #(
       unique case (state)
         // The address, write flag and data change only here, while the request level is low.
         IDLE: begin
-          timer <= '0;
+          timer     <= '0;
+          timed_out <= 1'b0;
           if (reg_request) begin
             bridge_write      <= reg_write;
             bridge_address    <= reg_address;
@@ -90,7 +104,8 @@ module ofu_bridge_host #(
         end
 
         ISSUE: begin
-          timer <= timer + 1'b1;
+          timer     <= timer + 1'b1;
+          timed_out <= timer == 9'(TIMEOUT_CYCLES - 3);
           if (timed_out) begin
             reg_done      <= 1'b1;
             reg_result    <= CLK_SYS_ABSENT;
@@ -102,15 +117,17 @@ module ofu_bridge_host #(
           end
         end
 
+        // The acknowledge seen on the timeout cycle still ends the access with its own result.
         WAIT: begin
-          timer <= timer + 1'b1;
-          if (acknowledge_seen) begin
+          timer     <= timer + 1'b1;
+          timed_out <= timer == 9'(TIMEOUT_CYCLES - 3);
+          if (acknowledge_late) begin
             reg_done       <= 1'b1;
-            reg_result     <= {1'b0, bridge_result};
-            reg_read_data  <= bridge_read_data;
+            reg_result     <= {1'b0, result_copy};
+            reg_read_data  <= read_data_copy;
             bridge_request <= 1'b0;
             state          <= IDLE;
-          end else if (timed_out) begin
+          end else if (timed_out && !acknowledge_seen) begin
             reg_done       <= 1'b1;
             reg_result     <= CLK_SYS_ABSENT;
             reg_read_data  <= '0;

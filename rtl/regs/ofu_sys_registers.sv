@@ -343,6 +343,31 @@ module ofu_sys_registers (
         read_merged[g] = read_merged[g] | (read_source[8*g + i] & {32{decoded_read_select[8*g + i]}});
   end
 
+  // RETURN HOPS
+  // The answers of the forwarded blocks are taken into plain flops here before they are
+  // combined, so the routes back from the other regions carry no logic.
+  logic        readout_done = 1'b0;
+  logic [2:0]  readout_result = OK;
+  logic [31:0] readout_read_data = '0;
+  logic        spy_done = 1'b0;
+  logic [2:0]  spy_result = OK;
+  logic [31:0] spy_read_data = '0;
+  logic        trace_done = 1'b0;
+  logic [2:0]  trace_result = OK;
+  logic [31:0] trace_read_data = '0;
+
+  always_ff @(posedge clk_sys) begin
+    readout_done      <= readout_reg_done;
+    readout_result    <= readout_reg_result;
+    readout_read_data <= readout_reg_read_data;
+    spy_done          <= spy_reg_done;
+    spy_result        <= spy_reg_result;
+    spy_read_data     <= spy_reg_read_data;
+    trace_done        <= trace_reg_done;
+    trace_result      <= trace_reg_result;
+    trace_read_data   <= trace_reg_read_data;
+  end
+
   // EXECUTE
   // Own registers answer two ticks after the select: the check and the first half of the read
   // multiplexer, then the second half.
@@ -351,9 +376,15 @@ module ofu_sys_registers (
   logic [7:0][31:0] read_group = '0;
   logic             forwarding = 1'b0;
   forward_t         forward_target = READOUT;
-  logic             forward_write = 1'b0;       // shared by the three forwarded blocks
-  logic [15:0]      forward_address = '0;
-  logic [31:0]      forward_data = '0;
+  logic             readout_write = 1'b0;
+  logic [15:0]      readout_address = '0;
+  logic [31:0]      readout_write_data = '0;
+  logic             spy_write = 1'b0;
+  logic [15:0]      spy_address = '0;
+  logic [31:0]      spy_write_data = '0;
+  logic             trace_write = 1'b0;
+  logic [15:0]      trace_address = '0;
+  logic [31:0]      trace_write_data = '0;
 
   always_ff @(posedge clk_sys) begin
     answer              <= 1'b0;
@@ -368,7 +399,9 @@ module ofu_sys_registers (
       answer_result <= !decoded_known ? DECODE_ERROR : decoded_refused ? REFUSED : OK;
     end
 
-    // Forwarded blocks get their request straight from the lookup.
+    // Forwarded blocks get their request straight from the lookup. Each block has its own
+    // copy of the access, loaded only for its own requests, so that synthesis keeps the copies
+    // apart and no flop drives two regions.
     if (rst_sys) begin
       forwarding <= 1'b0;
     end else if (lookup) begin
@@ -380,23 +413,35 @@ module ofu_sys_registers (
       readout_reg_request <= lookup_readout;
       spy_reg_request     <= lookup_spy;
       trace_reg_request   <= lookup_trace;
-      forward_write       <= lookup_write;
-      forward_address     <= lookup_address;
-      forward_data        <= lookup_data;
-    end else if (forwarding && (readout_reg_done || spy_reg_done || trace_reg_done)) begin
+      if (lookup_readout) begin
+        readout_write      <= lookup_write;
+        readout_address    <= lookup_address;
+        readout_write_data <= lookup_data;
+      end
+      if (lookup_spy) begin
+        spy_write      <= lookup_write;
+        spy_address    <= lookup_address;
+        spy_write_data <= lookup_data;
+      end
+      if (lookup_trace) begin
+        trace_write      <= lookup_write;
+        trace_address    <= lookup_address;
+        trace_write_data <= lookup_data;
+      end
+    end else if (forwarding && (readout_done || spy_done || trace_done)) begin
       forwarding <= 1'b0;
     end
   end
 
-  assign readout_reg_write      = forward_write;
-  assign readout_reg_address    = {5'd0, forward_address};
-  assign readout_reg_write_data = forward_data;
-  assign spy_reg_write          = forward_write;
-  assign spy_reg_address        = {5'd0, forward_address};
-  assign spy_reg_write_data     = forward_data;
-  assign trace_reg_write        = forward_write;
-  assign trace_reg_address      = {5'd0, forward_address};
-  assign trace_reg_write_data   = forward_data;
+  assign readout_reg_write      = readout_write;
+  assign readout_reg_address    = {5'd0, readout_address};
+  assign readout_reg_write_data = readout_write_data;
+  assign spy_reg_write          = spy_write;
+  assign spy_reg_address        = {5'd0, spy_address};
+  assign spy_reg_write_data     = spy_write_data;
+  assign trace_reg_write        = trace_write;
+  assign trace_reg_address      = {5'd0, trace_address};
+  assign trace_reg_write_data   = trace_write_data;
 
   // SETTINGS
   always_ff @(posedge clk_sys) begin
@@ -439,19 +484,19 @@ module ofu_sys_registers (
     end else if (forwarding) begin
       unique case (forward_target)
         READOUT: begin
-          done      <= readout_reg_done;
-          result    <= readout_reg_result;
-          read_data <= readout_reg_read_data;
+          done      <= readout_done;
+          result    <= readout_result;
+          read_data <= readout_read_data;
         end
         SPY: begin
-          done      <= spy_reg_done;
-          result    <= spy_reg_result;
-          read_data <= spy_reg_read_data;
+          done      <= spy_done;
+          result    <= spy_result;
+          read_data <= spy_read_data;
         end
         default: begin
-          done      <= trace_reg_done;
-          result    <= trace_reg_result;
-          read_data <= trace_reg_read_data;
+          done      <= trace_done;
+          result    <= trace_result;
+          read_data <= trace_read_data;
         end
       endcase
     end
