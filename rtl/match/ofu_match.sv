@@ -4,6 +4,7 @@ module ofu_match (
   input  logic              rst,
   input  logic              in_strobe,
   input  logic [11:0][23:0] candidates,
+  input  logic [11:0][23:0] candidates_played,   // ORed with candidates
   input  logic [6:0]        phi_window,
   input  logic [4:0]        eta_window,
   output logic              out_strobe,
@@ -55,12 +56,21 @@ module ofu_match (
     assign out_strobe_copy[k] = copy;
   end
 
+  // CANDIDATE INPUTS
+  // The link and playback candidates come from two register sets, one of them zero for each link,
+  // and their OR is formed inside the operand selects below, which keeps each select bit one LUT4
+  // behind the registers. The inputs are read on the strobe tick only. The scorers also read them
+  // live on the other ticks, but those results reach no output.
+  logic [11:0][23:0] candidates_in;
+
+  assign candidates_in = candidates | candidates_played;
+
   // CANDIDATE COPIES
   logic [11:0][23:0] candidates_first;   // ticks 1 to 3
   logic [11:0][23:0] candidates_second;  // ticks 4 to 6
 
   always_ff @(posedge clk) begin
-    if (in_strobe)       candidates_first  <= candidates;
+    if (in_strobe)       candidates_first  <= candidates_in;
     if (strobe_delay[3]) candidates_second <= candidates_first;
   end
 
@@ -95,7 +105,7 @@ module ofu_match (
       end
     end
 
-    assign score_endcap[e] = endcap_pass[e] ? candidates_first[6 + e] : candidates[6 + e];
+    assign score_endcap[e] = endcap_pass[e] ? candidates_first[6 + e] : candidates_in[6 + e];
   end
 
   for (genvar u = 0; u < 3; u++) begin : scorer
@@ -104,7 +114,7 @@ module ofu_match (
     for (genvar h = 0; h < 2; h++) begin : half
       (* keep *) always_ff @(posedge clk) barrel_pass[u][h] <= !rst && in_strobe;
 
-      assign barrel_operand[h] = barrel_pass[u][h] ? candidates_first[u + 3] : candidates[u];
+      assign barrel_operand[h] = barrel_pass[u][h] ? candidates_first[u + 3] : candidates_in[u];
     end
 
     for (genvar e = 0; e < 6; e++) begin : endcap_window

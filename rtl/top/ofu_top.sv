@@ -455,6 +455,7 @@ module ofu_top
     .rst            (rst_match),
     .in_strobe      (match_in_strobe),
     .candidates     (candidates),
+    .candidates_played ('0),
     .phi_window     (phi_window),
     .eta_window     (eta_window),
     .out_strobe     (match_strobe),

@@ -109,6 +109,7 @@ case $unit in
     python3 tb/units/cases.py match "$vectors"
     build $top rtl/common/ofu_pkg.sv rtl/match/*.sv tb/units/tb_ofu_match.sv
     simulate model +vectors="$vectors/match.hex" +mid_reset
+    simulate split +vectors="$vectors/match.hex" +split
     simulate cases +vectors="$vectors/match_cases.hex" ;;
 
   engine)

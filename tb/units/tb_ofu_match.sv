@@ -9,6 +9,7 @@ module tb_ofu_match;
   logic              rst;
   logic              in_strobe;
   logic [11:0][23:0] candidates;
+  logic [11:0][23:0] candidates_played;
   logic [6:0]        phi_window;
   logic [4:0]        eta_window;
   logic              out_strobe;
@@ -97,7 +98,23 @@ module tb_ofu_match;
   // tick of crossing RESET_AT - 1. A strobe inside the reset is ignored, results
   // not out before the reset are dropped, and crossing RESET_AT has its strobe
   // on the first tick after the reset.
+  // Both candidate inputs carry random words on every tick without a strobe,
+  // because matching must read them on the strobe tick only. With +split, the
+  // links of crossing n whose bit is set in n mod 16 come on candidates_played
+  // and the others on candidates, the other input being zero, as from the
+  // link and playback registers of the top level.
   localparam int RESET_TICKS = 5;
+
+  task automatic drive_candidates(input logic [11:0][23:0] values, input int n);
+    logic [3:0] split;
+    split = $test$plusargs("split") ? 4'(n) : 4'b0000;
+    for (int i = 0; i < 12; i++) begin
+      int link;
+      link = i < 6 ? i / 3 : 2 + (i - 6) / 3;
+      candidates[i]        = split[link] ? 24'd0 : values[i];
+      candidates_played[i] = split[link] ? values[i] : 24'd0;
+    end
+  endtask
 
   task automatic run_traffic();
     int total = crossings.size();
@@ -167,16 +184,19 @@ module tb_ofu_match;
       // Input side
       rst = in_reset;
       in_strobe = 1'b0;
+      for (int i = 0; i < 12; i++) begin
+        candidates[i]        = 24'($urandom);
+        candidates_played[i] = 24'($urandom);
+      end
       if (strobe_of.exists(t)) begin
         in_strobe  = 1'b1;
-        candidates = crossings[strobe_of[t]].candidates;
+        drive_candidates(crossings[strobe_of[t]].candidates, strobe_of[t]);
         phi_window = crossings[strobe_of[t]].phi_window;
         eta_window = crossings[strobe_of[t]].eta_window;
       end else if (t == reset_first + 2) begin
         in_strobe  = 1'b1;
-        candidates = crossings[0].candidates;
+        drive_candidates(crossings[0].candidates, 0);
       end else if (t % 3 == 0 && t > 3 * total) begin
-        candidates = {12{24'hC3C3C3}};
         phi_window = 7'd127;
         eta_window = 5'd31;
       end
@@ -193,6 +213,7 @@ module tb_ofu_match;
     rst        = 1'b1;
     in_strobe  = 1'b0;
     candidates = '0;
+    candidates_played = '0;
     phi_window = PHI_WINDOW_DEFAULT;
     eta_window = ETA_WINDOW_DEFAULT;
     repeat (5) @(negedge clk);
@@ -206,6 +227,7 @@ module tb_ofu_match;
       $fatal(1);
     end
     if ($test$plusargs("mid_reset")) $display("PASS tb_ofu_match: %0d crossings, reset in mid-traffic", crossings.size());
+    else if ($test$plusargs("split")) $display("PASS tb_ofu_match: %0d crossings, links split between the inputs", crossings.size());
     else $display("PASS tb_ofu_match: %0d crossings", crossings.size());
     $finish;
   end
