@@ -4,7 +4,7 @@ module ofu_match (
   input  logic              rst,
   input  logic              in_strobe,
   input  logic [11:0][23:0] candidates,
-  input  logic [11:0][23:0] candidates_played,   // ORed with candidates
+  input  logic [11:0][23:0] candidates_played,   // ORed with candidates, one of the two zero
   input  logic [6:0]        phi_window,
   input  logic [4:0]        eta_window,
   output logic              out_strobe,
@@ -57,20 +57,24 @@ module ofu_match (
   end
 
   // CANDIDATE INPUTS
-  // The link and playback candidates come from two register sets, one of them zero for each link,
-  // and their OR is formed inside the operand selects below, which keeps each select bit one LUT4
-  // behind the registers. The inputs are read on the strobe tick only. The scorers also read them
-  // live on the other ticks, but those results reach no output.
+  // The link and playback candidates come from two register sets of the top level, one of them
+  // zero for each link on the strobe tick. Their OR is formed inside the operand selects below, so
+  // each select bit stays one LUT4 behind the input registers. The inputs are read on the strobe
+  // tick only. The scorers also read them live on the other ticks, but those results reach no
+  // output.
   logic [11:0][23:0] candidates_in;
 
   assign candidates_in = candidates | candidates_played;
 
   // CANDIDATE COPIES
+  // The first copy takes the XOR of the inputs, which equals their OR because one of them is zero.
+  // With the OR, Yosys shares one LUT between the copy and the operand selects below and puts a
+  // second LUT in each select.
   logic [11:0][23:0] candidates_first;   // ticks 1 to 3
   logic [11:0][23:0] candidates_second;  // ticks 4 to 6
 
   always_ff @(posedge clk) begin
-    if (in_strobe)       candidates_first  <= candidates_in;
+    if (in_strobe)       candidates_first  <= candidates ^ candidates_played;
     if (strobe_delay[3]) candidates_second <= candidates_first;
   end
 
