@@ -7,7 +7,8 @@ The top level copies the trigger reset once per unit, and the timing unit, the o
 readout, the spy and the timing unit's copies at each link take last stages of the trigger reset's
 synchronizer of their own. The last power-on stage of clk_sys is copied for the clk_sys registers
 and for the readout, and the strobes of matching (in and out) and of the link read point have a
-flop per consumer unit. Each link receiver keeps copies of its write strobe, lock flag and CRC result for its
+flop per consumer unit. The frames, frame_ok flags and bunch given to the spy and the readout have a
+copy for each. Each link receiver keeps copies of its write strobe, lock flag and CRC result for its
 alignment buffer and of its running flag for its read side, and the sort keeps copies of the select of its merger's second operand. The
 timing unit gives the tick phase, its strobes and timing_valid a copy per region of loads, and the
 weight bank gives each engine a copy of the active bank. The network layer's framer and readout
@@ -43,7 +44,7 @@ GROUPS = {
     "clk_sys power-on per unit": [("power_sys_registers", 0), ("power_sys_readout", 0)],
     "match output strobe per engine and sort": [("match_strobe_unit", k) for k in range(5)],
     "link read strobe per link": [("read_strobe_link", k) for k in range(4)],
-    "match input strobe for matching and readout": [("match_in_strobe", 0), ("readout_in_strobe", 0)],
+    "match input strobe for matching and readout": [("match_in_strobe", 0), ("readout_in_strobe_ahead", 0)],
     "accept per region": [("accept", 0), ("accept_registers", 0), ("accept_trace", 0)],
     "event-counter reset per region": [("event_reset", 0), ("event_reset_registers", 0), ("event_reset_trace", 0)],
     "bunch zero per region": [("bunch_zero", 0), ("bunch_reset", 0), ("bunch_zero_spy", 0), ("bunch_zero_trace", 0)],
@@ -57,6 +58,12 @@ for bit in range(2):
 for bit in range(12):
     GROUPS["read bunch bit %d and its link copies" % bit] = [("read_bunch", bit)] + [
         ("read_bunch_link", 12 * link + bit) for link in range(4)]
+for link in range(4):
+    GROUPS["link %d frame copies for the spy and the readout" % link] = [
+        (name, 84 * link + bit) for name in ("match_frame_spy", "match_frame_readout") for bit in range(84)]
+GROUPS["frame_ok and bunch copies for the spy and the readout"] = [
+    (name, bit) for name in ("match_frame_ok_spy", "match_frame_ok_readout") for bit in range(4)] + [
+    (name, bit) for name in ("match_bunch_spy", "match_bunch_readout") for bit in range(12)]
 for link in range(4):
     prefix = "g_link[%d].u_link_rx." % link
     GROUPS["link %d write strobe and its buffer and tag copies" % link] = [

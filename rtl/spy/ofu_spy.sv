@@ -9,6 +9,7 @@ module ofu_spy #(
   input  logic             link_strobe,
   input  logic [11:0]      link_bunch,
   output logic [3:0]       playback_enable,
+  output logic [3:0]       playback_disable,   // complement of playback_enable
   output logic [3:0][83:0] playback_frame,
   input  logic             match_strobe_in,
   input  logic [3:0][83:0] match_frame,
@@ -143,21 +144,24 @@ module ofu_spy #(
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys || !run_request) begin
-      state           <= STATE_IDLE;
-      running         <= 1'b0;
-      run_acknowledge <= 1'b0;
-      run_done        <= 1'b0;
-      play_pending    <= 1'b0;
-      playback_enable <= '0;
-      play_index      <= '0;
-      spy_index       <= '0;
-      output_index    <= '0;
-      spy_started     <= 1'b0;
-      output_started  <= 1'b0;
+      state            <= STATE_IDLE;
+      running          <= 1'b0;
+      run_acknowledge  <= 1'b0;
+      run_done         <= 1'b0;
+      play_pending     <= 1'b0;
+      playback_enable  <= '0;
+      playback_disable <= '1;
+      play_index       <= '0;
+      spy_index        <= '0;
+      output_index     <= '0;
+      spy_started      <= 1'b0;
+      output_started   <= 1'b0;
     end else begin
-      play_pending    <= (state == STATE_WAIT_START && start_next) || (running && !play_index[9]);
-      playback_enable <= ((state == STATE_WAIT_START && start_next) || (running && !play_index[9]))
-                         ? playback_mask : 4'b0;
+      play_pending     <= (state == STATE_WAIT_START && start_next) || (running && !play_index[9]);
+      playback_enable  <= ((state == STATE_WAIT_START && start_next) || (running && !play_index[9]))
+                          ? playback_mask : 4'b0;
+      playback_disable <= ((state == STATE_WAIT_START && start_next) || (running && !play_index[9]))
+                          ? ~playback_mask : 4'b1111;
 
       if (run_start) begin
         state           <= STATE_WAIT_RESET;

@@ -390,53 +390,97 @@ module ofu_top
 
   // LINK-TO-MATCHING BOUNDARY
   // The margin tick of the latency budget sits here, so the frames of the right-side links have a
-  // whole tick to cross the die. Playback frames replace the aligned frames in the same register.
+  // whole tick to cross the die. Each link has a register for its aligned frame and one for its
+  // playback frame, each loaded straight from its source, and matching takes their OR. The one
+  // not selected is held at zero by its synchronous reset, which keeps the select out of the path.
   // The bunch of the frames at the link strobe is the read bunch of the alignment read two ticks
   // before, which the next read replaces only a tick after the strobe.
   logic [11:0]       link_bunch;
   logic [3:0]        playback_enable;
+  logic [3:0]        playback_disable;
   logic [3:0][83:0]  playback_frame;
   logic              match_in_strobe;
+  logic              readout_in_strobe_ahead;
   logic              readout_in_strobe;
-  logic [3:0][83:0]  match_frame;
-  logic [3:0]        match_frame_ok;
-  logic [11:0]       match_bunch;
+  logic              spy_in_strobe;
+  logic [3:0][83:0]  match_frame_link;
+  logic [3:0][83:0]  match_frame_play;
+  logic [3:0]        match_frame_link_ok;
+  logic [3:0]        match_frame_enable;   // playback_enable at the link strobe
+  logic [3:0][83:0]  match_frame_spy;
+  logic [3:0][83:0]  match_frame_readout;
+  logic [3:0]        match_frame_ok_spy;
+  logic [3:0]        match_frame_ok_readout;
+  logic [11:0]       match_bunch_spy;
+  logic [11:0]       match_bunch_readout;
   logic              match_played;
 
   always_ff @(posedge clk_sys) begin
     if (read_strobe) link_bunch <= read_bunch;
   end
 
-  // The register loads on the link strobe and holds for the crossing, because the playback frames
-  // are valid on the strobe tick only.
-  // The strobe has a flop for matching (and the spy) and one for the readout, kept apart as the
-  // unit resets.
+  // The strobe has a flop for matching and one for the readout, kept apart as the unit resets.
+  // The readout and the spy take their copies of the frames a tick after matching, on strobes of
+  // their own a tick later. The readout's first stage has no reset, because two equal reset gates
+  // are merged into one LUT that feeds both regions. rst_match lasts at least three ticks, so the
+  // reset of the second stage blocks the same strobes.
   (* keep *) always_ff @(posedge clk_sys) begin
-    match_in_strobe   <= rst_match ? 1'b0 : frame_strobe[0];
-    readout_in_strobe <= rst_match ? 1'b0 : frame_strobe[0];
+    match_in_strobe         <= rst_match ? 1'b0 : frame_strobe[0];
+    readout_in_strobe_ahead <= frame_strobe[0];
+    readout_in_strobe       <= rst_match ? 1'b0 : readout_in_strobe_ahead;
+    spy_in_strobe           <= match_in_strobe;
   end
 
+  // The registers load on the link strobe and hold for the crossing, because the playback frames
+  // are valid on the strobe tick only. The resets follow playback_enable on every tick, so a run
+  // that starts or ends between strobes can clear a frame before the next strobe. Matching reads
+  // the frames only on the tick after the strobe, and the copies are loaded on that tick, so all
+  // of them see exactly the values that the strobe loaded.
   always_ff @(posedge clk_sys) begin
+    for (int link = 0; link < 4; link++) begin
+      if (playback_enable[link])  match_frame_link[link] <= '0;
+      else if (frame_strobe[0])   match_frame_link[link] <= frame[link];
+      if (playback_disable[link]) match_frame_play[link] <= '0;
+      else if (frame_strobe[0])   match_frame_play[link] <= playback_frame[link];
+    end
+
     if (frame_strobe[0]) begin
-      match_bunch  <= link_bunch;
-      match_played <= |playback_enable;
-      for (int link = 0; link < 4; link++) begin
-        match_frame[link]    <= playback_enable[link] ? playback_frame[link] : frame[link];
-        match_frame_ok[link] <= playback_enable[link] || frame_ok[link];
-      end
+      match_frame_enable  <= playback_enable;
+      match_frame_link_ok <= frame_ok;
+    end
+  end
+
+  // Copies for the spy and the readout
+  // The spy and the readout have a copy each, in a kept process, because Yosys merges equal
+  // registers and one register would then load two regions besides its own (flow/replicas.py).
+  (* keep *) always_ff @(posedge clk_sys) begin
+    if (frame_strobe[0]) begin
+      match_bunch_spy     <= link_bunch;
+      match_bunch_readout <= link_bunch;
+    end
+
+    if (match_in_strobe) begin
+      match_frame_spy        <= match_frame_link | match_frame_play;
+      match_frame_readout    <= match_frame_link | match_frame_play;
+      match_frame_ok_spy     <= match_frame_enable | match_frame_link_ok;
+      match_frame_ok_readout <= match_frame_enable | match_frame_link_ok;
+      match_played           <= |match_frame_enable;
     end
   end
 
   // CANDIDATES
   // Barrel b is candidate b mod 3 of link b / 3, endcap e is candidate e mod 3 of link 2 + e / 3.
   logic [11:0][23:0] candidates;
+  logic [11:0][23:0] candidates_played;
 
   for (genvar b = 0; b < 6; b++) begin : g_barrel
-    assign candidates[b] = match_frame[b / 3][24 * (b % 3) +: 24];
+    assign candidates[b]        = match_frame_link[b / 3][24 * (b % 3) +: 24];
+    assign candidates_played[b] = match_frame_play[b / 3][24 * (b % 3) +: 24];
   end
 
   for (genvar e = 0; e < 6; e++) begin : g_endcap
-    assign candidates[6 + e] = match_frame[2 + e / 3][24 * (e % 3) +: 24];
+    assign candidates[6 + e]        = match_frame_link[2 + e / 3][24 * (e % 3) +: 24];
+    assign candidates_played[6 + e] = match_frame_play[2 + e / 3][24 * (e % 3) +: 24];
   end
 
   // PAIR MATCHING
@@ -455,7 +499,7 @@ module ofu_top
     .rst            (rst_match),
     .in_strobe      (match_in_strobe),
     .candidates     (candidates),
-    .candidates_played ('0),
+    .candidates_played (candidates_played),
     .phi_window     (phi_window),
     .eta_window     (eta_window),
     .out_strobe     (match_strobe),
@@ -1042,9 +1086,9 @@ module ofu_top
     .ev_reset            (event_reset),
     .snapshot_sys        (snapshot_sys),
     .match_strobe_in     (readout_in_strobe),
-    .match_frame         (match_frame),
-    .match_frame_ok      (match_frame_ok),
-    .match_bunch         (match_bunch),
+    .match_frame         (match_frame_readout),
+    .match_frame_ok      (match_frame_ok_readout),
+    .match_bunch         (match_bunch_readout),
     .match_played        (match_played),
     .out_frame_strobe    (out_frame_strobe),
     .out_frame           (out_frame),
@@ -1075,11 +1119,12 @@ module ofu_top
     .link_strobe         (frame_strobe[0]),
     .link_bunch          (link_bunch),
     .playback_enable     (playback_enable),
+    .playback_disable    (playback_disable),
     .playback_frame      (playback_frame),
-    .match_strobe_in     (match_in_strobe),
-    .match_frame         (match_frame),
-    .match_frame_ok      (match_frame_ok),
-    .match_bunch         (match_bunch),
+    .match_strobe_in     (spy_in_strobe),
+    .match_frame         (match_frame_spy),
+    .match_frame_ok      (match_frame_ok_spy),
+    .match_bunch         (match_bunch_spy),
     .out_frame_strobe    (out_frame_strobe),
     .out_frame           (out_frame),
     .out_frame_bunch     (out_frame_bunch),

@@ -40,6 +40,7 @@ module tb_ofu_spy;
   logic             link_strobe = 1'b0;
   logic [11:0]      link_bunch = '0;
   logic [3:0]       playback_enable;
+  logic [3:0]       playback_disable;
   logic [3:0][83:0] playback_frame;
   logic             match_strobe_in = 1'b0;
   logic [3:0][83:0] match_frame = '0;
@@ -164,6 +165,9 @@ module tb_ofu_spy;
     bit         reset;
     int         link_crossing;
     logic [3:0] link_ok;
+
+    if (tick > 0 && playback_disable !== ~playback_enable)
+      fail($sformatf("playback_disable %04b with playback_enable %04b", playback_disable, playback_enable));
 
     // Playback on the link strobe of the cycle that ends here.
     if (link_strobe) begin
