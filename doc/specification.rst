@@ -784,7 +784,7 @@ A run starts when clk_sys sees a new run request. It waits for the next bunch-co
 - spy entry ``i`` of each link receives the frame and frame_ok given to pair matching,
 - output spy entry ``i`` receives the output frame of crossing ``B + i``, which is written 16 crossings later.
 
-The run then raises its done level. Playback frames enter after the CRC and bunch checks, so their bits 83:72 are stored and read out but used by nothing. During playback the output link sends the results of the played frames, and the readout flags the events that contain them. A trigger reset ends a run, and the host sees it in SPY_RUN_STATUS. The memories are cleared only at power-on.
+The run then raises its done level. Playback frames enter after the CRC and bunch checks, so their bits 83:72 are stored and read out but used by nothing. The aligned and the played frames are held in separate registers at the input of pair matching, with the unused one at zero. The spy and the readout capture the frames from copies of their own, loaded on pair matching's input strobe, so they take them one tick after pair matching reads them. During playback the output link sends the results of the played frames, and the readout flags the events that contain them. A trigger reset ends a run, and the host sees it in SPY_RUN_STATUS. The memories are cleared only at power-on.
 
 Trace capture
 -------------
