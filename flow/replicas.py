@@ -88,9 +88,7 @@ GROUPS["readout sender enable drop and its framer copy"] = [("u_host_net.u_sende
 
 # LISTED MISSES
 # Copies known to serve several regions, each with its cause.
-LISTED_MISSES = {
-    "rst_trace[0]": "the trace bus port's request logic is mapped into LUTs named after readout and register nets",
-}
+LISTED_MISSES = {}
 for link in range(4):
     LISTED_MISSES["g_link[%d].u_link_rx.locked[0]" % link] = "the lock flag is read by the registers and the trace taps"
 
