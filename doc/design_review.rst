@@ -136,13 +136,13 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows V1 t
    * - F2
      - Four region boundaries on the trigger path, each with a new flop, give 51 ticks (17 crossings) against 48.
      - high
-     - No boundary flop was added in this release, so the latency table is unchanged at 48 ticks. Where a hop is added later, it is paid for in the same path or both units share a region.
+     - No boundary flop was added on the trigger path, so the latency table is unchanged at 48 ticks. The link-to-matching hop is the margin tick, and the playback select there is held in the resets of two input registers instead of a tick. Where a hop is added later, it is paid for in the same path or both units share a region.
      - Top-level latency check, 48 ticks on every crossing (``make coverage``). The nets between regions that are not yet flop to flop are listed by ``flow/boundaries.py`` (README, Known issues).
    * - F3
      - Per-region copies with identical inputs are merged by Yosys into one flop that drives every region, and nothing reports it.
      - medium
      - Keep attributes on the copies, ``flow/replicas.py`` on every synthesis, which fails when two copies share a flop or when a copy's loads lie in more than one region besides its own, and ``flow/boundaries.py``, which lists every flop whose loads lie in more than one region.
-     - ``flow/replicas.py`` fails on the netlist of 2cd53b0, where nine of ten reset copies shared one flop, and on the RTL of 77d0e65 synthesized with the keep attributes of the region copies removed (copies sharing a flop and serving several regions); ``tests/cases/floorplan/test_replicas.py`` in ``make tool-checks``. ``flow/boundaries.py`` runs in ``flow/synth.sh`` and is a listed miss (1,552 nets leave a region through logic and 662 reach several regions at 3ea39b7).
+     - ``flow/replicas.py`` fails on the netlist of 2cd53b0, where nine of ten reset copies shared one flop, and on the RTL of 77d0e65 synthesized with the keep attributes of the region copies removed (copies sharing a flop and serving several regions); ``tests/cases/floorplan/test_replicas.py`` in ``make tool-checks``. ``flow/boundaries.py`` runs in ``flow/synth.sh`` and is a listed miss (368 nets leave a region through logic and 537 reach several regions at cdc6241, against 1,570 and 627 at ae2f49e).
    * - F4
      - A host write to the new shadow bank lands in weights that a pair still in flight reads, if the active bank returns to clk_host before the old bank's last pair leaves.
      - medium

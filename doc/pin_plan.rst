@@ -392,4 +392,4 @@ Per-unit arrangement
    registers          1416/3680 38%         2859/3680 78%              0/460 0%                0/0 0%                0/0 0%
    trace              2197/3840 57%         2862/3840 75%             26/480 5%             10/19 53%                0/0 0%
 
-Every region is within the 80% fill limit, but the static placer of nextpnr 0.11.1 does not finish legalizing it, because its analytic placement ignores regions, and HeAP stops at its first legalization. The table is kept for a placer that honours regions. The nets that would cross its boundaries are listed by ``flow/boundaries.py`` (1,581 not flop to flop on the release netlist of 15e0b35), so a boundary register on the trigger path is still to be added and paid for in the latency table.
+Every region is within the 80% fill limit, but the static placer of nextpnr 0.11.1 does not finish legalizing it, because its analytic placement ignores regions, and HeAP stops at its first legalization. The table is kept for a placer that honours regions. The nets that would cross its boundaries are listed by ``flow/boundaries.py`` (1,581 not flop to flop on the release netlist of 15e0b35, 368 at cdc6241). The largest group left is on the trigger path, from matching into the sort's unpaired-table lookup, where a boundary register would still have to be paid for in the latency table.

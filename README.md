@@ -65,7 +65,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 |---|---|---|---|---|
 | clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 122.2 MHz on seed 1 and 104.8 MHz on seed 4 of run X, seeds 2 and 3 stopped unrouted; 124.67 MHz on seed 4 of run R; 121.0 MHz on seed 3 of run V; 120.39 MHz on seed 4 of run W | 3733804, run X; 8f4a279, run R; cfc1134, run V; b55aaf9, run W | seed 1 meets in run X, but no second seed of the same run has met yet (Known issues) |
 | Bitstream of a closed image | ecppack on the committed seed's routed design | the flow packs every routed seed; seed 1 of run X meets every clock and packs (2,335,693 bytes), as do seed 4 of run R and seed 3 of run V | 3733804, run X | a closed image needs seed 1 and a second seed of the same run |
-| A region for every unit | placed and routed with register-only hops between regions | capacity table within limits; not placed by the static, HeAP or annealing placer of nextpnr 0.11.1, nor by a two-pass placement; 1,552 nets between regions not flop to flop at 3ea39b7 | 3ae0e39, run N; 15e0b35 placer study | no placer available holds the units in their regions (Known issues) |
+| A region for every unit | placed and routed with register-only hops between regions | capacity table within limits; not placed by the static, HeAP or annealing placer of nextpnr 0.11.1, nor by a two-pass placement; 368 nets between regions not flop to flop at cdc6241 (1,570 at ae2f49e), not yet placed | 3ae0e39, run N; 15e0b35 placer study; cdc6241, `flow/synth.sh` | no placer available holds the units in their regions (Known issues) |
 | R9 reference sweep at full length | one output timing for every skew step | steps 0 to 93 (0 to 4,650 ps) run at 92e80d0: step 42 (2,100 ps) fails, the other 93 pass; a probe shows 6,250 ps failing the same way; steps 94 to 166 not finished when the sweep was stopped | 92e80d0, `runs/top-release` | the top-level sweep keeps the power-on PHASE_EXPECTED, and at 2,100 ps the reference edge lies on the decision boundary (listed miss `reference_step_2100`) |
 | Input-link lock search against the budgeted eye | locks at every lane phase and reads clean | every phase locks, every idle phase and 22 of 24 running phases read clean, running phases 3 and 19 fail 39 and 5 of 300 reads | 680d111, `bash tb/units/run.sh link_eye` | a search check can pass by chance in the jitter of the closed part of the bit (Known issues) |
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only); the right-side transfer into clk_sys has 0.43 ns on assumed figures | 15e0b35 | judged by budget only |
@@ -74,7 +74,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 - **clk_sys on seed 1 and one other seed.** Three closure attempts of different kinds missed clk_sys (`runs/full-size-pnr`): fixes of the worst endpoints of each run (runs K to M, best 106.1 MHz on seed 3 of run K, f4b5fcb), a region for every unit, which no placer of nextpnr 0.11.1 placed, so the engine strips stayed (run N), and registered copies per placement region with path changes proved equal to the RTL before them and a pre-route repair of stranded cells (runs O to Q, 92.5 MHz on seed 1 of run Q), after which only the link receivers failed. A fourth attempt adds a register hop each way between each receiver's lanes and its read side (run R, 8f4a279). Seed 4 of run R meets every clock (clk_sys 124.67 MHz, clk_host 134.79 MHz), seed 3 misses clk_sys by 0.47 ns in links 3 and 1 and clk_host by 0.84 ns in the network layer, and seeds 1 and 2 were still routing when the machine running them was stopped. A change that took the stage's sync flags from flops of their own (fe1744b, runs T and U) made the read side deeper, missed 160 MHz out of context and clk_sys on all four seeds of run T (84.1 to 99.7 MHz), and was taken back (02f03f7). Run T shows what is left: one flop between the lanes and the read side is not a hop, because the placer puts it at either end, and the tag counter `tag_after`, which the lock state reads, follows the stage to the read side. A hop needs a kept flop at each end, and the lock state must read its own registered copy of the tag compare. Run V (cfc1134, the receiver of run R) meets every clock on seed 3 (clk_sys 121.0 MHz) and misses clk_sys on seeds 1 and 2 (97.25 and 99.1 MHz) through a LUT that `is_sync` pulls toward the read side, and seed 4 at 118.3 MHz; clk_host meets on seeds 1 to 3. Run W (b55aaf9) gives the tag counter its own copies and a registered `ahead` and splits the read compares (link receiver out of context 161.0 to 172.7 MHz on four seeds). It meets clk_sys on seed 4 (120.39 MHz) but misses clk_host there by 0.58 ns in the host registers' shared refusal term, and seed 1 misses clk_sys by 0.41 ns over matching, links 3 and 1 and engine 2 with 27 endpoints. Main now has the CRC-8 from lane shares (which removes the link 1 path), the lock search for the budgeted eye (3733804) and the host registers' own write refusals (6d98d39, proved equal). Run X (3733804) has the first two and meets every clock on seed 1 (clk_sys 122.2 MHz, 0 failing endpoints). Its seed 4 misses clk_sys by 1.21 ns in link 1 on one path family, from `running` beside the lanes through `accept` into the frame register's reset, which ec165ba removes with a kept read-side copy of `running` (proved equal, out of context 167.17 to 179.40 MHz, not placed), and seeds 2 and 3 were stopped unrouted. The first router takes 1,900 s to about 14,700 s per seed on this design, so a release of four seeds needs about four hours.
 - **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. On the release netlist the annealing placer stalled in its initial placement with a region for every unit, and neither the static placer nor HeAP placed link boxes near the banks at 48% to 77% fill; a two-pass placement that anneals the link receivers into boxes over a first placement ended at ten times its wirelength (`runs/full-size-pnr`, Placers and regions on the netlist of 15e0b35). The release keeps the engine strips and the timing box, which legalize in seconds (run N).
-- **Nets between regions are not yet register to register.** `flow/boundaries.py` finds 1,552 nets that leave a region of the per-unit table through logic and 662 that reach more than one region (3ea39b7, `boundaries.txt` of `flow/synth.sh`). The largest groups are the playback multiplexer between the spy and matching, the trace capture's tap inputs, the event FIFO and the clk_sys settings. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank) are checked by `flow/replicas.py`, which fails when a copy serves two regions; the count of nets reaching several regions hardly falls, because every copy of a signal takes the same input and that input then reaches every copy's region. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added, so the latency table is unchanged at 48 ticks; each one on the trigger path must be paid for in it. The boundary check runs in every synthesis and is a listed miss.
+- **Nets between regions are not yet all register to register.** `flow/boundaries.py` finds 368 nets that leave a region of the per-unit table through logic and 537 that reach more than one region (cdc6241, `boundaries.txt` of `flow/synth.sh integrate`), against 1,570 and 627 on the release netlist of ae2f49e (run Y). The trace capture now registers every tap in the tap's own domain before its selection, the target ports of both register blocks register the requests they receive and the register blocks register every answer before combining them, every clk_sys setting reaches its unit through a flop of its own, and the aligned and played frames enter pair matching in registers of their own, the one not selected held at zero through its synchronous reset, so the playback select adds neither a tick nor a LUT level. The largest groups left are the candidates from matching into the sort's unpaired-table lookup (107 nets, on the trigger path, where a boundary register would cost a tick of the latency table), the read bunch of the timing unit into the four link receivers (64) and the bunch numbers into the spy and the readout. The counts move by a few dozen between syntheses of the same logic, because the build number is a synthesis parameter and changes the names of Yosys's LUTs, by which the region rules assign cells. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank, and the frames for the spy and the readout) are checked by `flow/replicas.py`, which fails when a copy serves two regions. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added on the trigger path, so the latency table is unchanged at 48 ticks. The boundary check runs in every synthesis and is a listed miss. The changes after ae2f49e that make these hops have passed the unit and top-level testbenches but have not been placed and routed.
 - **R9 sweep at full length.** The full top-level R9 sweep keeps PHASE_EXPECTED at its power-on value for every skew. At 2,100 ps the reference edge then sits on the phase check's decision boundary, and one of the 20 restarts takes the other clk_sys phase, so its output frames move by two bits (`runs/top-release`, listed misses `reference_sweep_full:42` and `reference_step_2100`). A probe shows 6,250 ps failing the same way. Steps 0 to 93 ran (93 pass), steps 94 to 166 had not finished. The RTL follows the plan, which wants the board's PHASE_EXPECTED written, as the clock testbench does for every skew; the sweep should write it too, and a flag for a marginal decision in PHASE_MEASURED would show a setting that does not fit the board.
 - **Input-link lock search against the budgeted eye.** The search walks its start point with checks 3 points either side and centres a cut range 4 points from its bounded end, so its steps fit the 843 ps eye of the input-link budget (specification, Lane lock and External timing budgets). The eye testbench, whose sender leaves exactly that eye open, locks at every lane phase, and every idle phase and 22 of 24 running phases then read clean (680d111). Running phases 3 and 19 fail 39 and 5 of 300 reads on the CRC, because a check passed by chance inside the jitter of the closed part of the bit and a lane locked at an eye edge. The unit stays the listed miss `link_eye` (`tests/cases/units/known_misses.txt`, `runs/link-ooc`). The top-level relocks on sparse traffic now use up to 93% of the limit of 45 orbits (2,502 of 2,700 crossings), because a scan point waits for a frame whose word in the scanned lane has a bit edge.
 - **RGMII transmit edge rate.** The LPF now gives the RGMII transmit pins fast slew and 8 mA (`flow/pin_plan.py`), but whether their edge at the PHY meets RGMII's 0.75 ns rise time depends on the board trace and has not been simulated (doc/pin_plan.rst).

@@ -117,3 +117,16 @@ Each write enable now carries only the refusal of its own register (MDIO command
 | ofu_registers, 6d98d39 | clk_sys 171.6, clk_host **165.9** | clk_sys 192.4, clk_host 178.5 | clk_sys 183.7, clk_host 169.5 | clk_sys 192.3, clk_host 173.0 |
 
 Seed 1 misses 166 MHz by 3 ps on the lookup decode into `decoded_write_allowed` (six LUTs from `lookup_code`), a path that the change does not touch. The change has not been placed in the whole design.
+
+## Register-only hops of the trace taps and the register bus
+
+The trace capture registers every tap in the tap's own domain before its selection (cb17f88), and the register ports and register blocks register requests and answers at each region's edge (17f7d5e to 6415f5f). Both units were run alone again on seeds 1 and 2 (trace) and 1 to 4 (registers) at those commits and at ae2f49e.
+
+| Unit | Commit | Comb cells | FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
+|---|---|---|---|---|---|---|---|
+| ofu_trace | ae2f49e | 2,453 | 2,873 | clk_sys 184.2, clk_host 193.8, clk_rx 228.4 | clk_sys 163.5, clk_host 173.6, clk_rx 225.8 | | |
+| ofu_trace | cb17f88 | 2,454 | 3,606 | clk_sys 170.5, clk_host 178.0, clk_rx 242.5 | clk_sys 172.1, clk_host 175.8, clk_rx 226.0 | | |
+| ofu_registers | ae2f49e | 3,169 | 5,890 | clk_host 172.2, clk_sys 184.3 | clk_host 174.8, clk_sys 185.8 | clk_host 167.2, clk_sys 191.3 | clk_host **163.6**, clk_sys 186.4 |
+| ofu_registers | 6415f5f | 3,142 | 6,254 | clk_host 179.6, clk_sys 192.8 | clk_host 166.9, clk_sys 181.4 | clk_host 180.4, clk_sys 180.9 | clk_host 175.4, clk_sys 173.3 |
+
+The trace figures of the first table above (4,708 comb cells) are from before the wired selection and no longer describe the unit. The trace's worst clk_sys path is now the sys port's write enable and its clk_host limit is still the buffer's block RAM output. At 6701b46 the registers missed clk_host on seeds 1 and 3 (156.1 and 159.9 MHz, the lookup decode and the bridge timeout), and 6415f5f sets the bridge's timeout flag a cycle ahead from the timer, after which every seed meets. A Yosys induction proof showed that bridge equal to the one before it and failed with the flag set from the wrong count; it is not committed. `flow/equiv/check.sh host_registers` no longer proves the register block equal to ae2f49e, because every answer now takes a cycle more. Neither change has been placed in the whole design.

@@ -227,3 +227,16 @@ Out of context (`flow/units/ooc.sh ofu_sort SEED` at 661fc9d and at ee87f9a, the
 The clk figures follow the table read and say little about the merger. a9b7c8e, whose netlist differs from ee87f9a's only in how the operand select is written, gave 178.8, 175.5, 174.4 and 176.3 MHz on the same seeds. The worst path into `stage1` is 0.3 to 0.7 ns shorter on every seed. The sort keeps 4 DP16KD out of context and goes from 2,407 to 2,415 flip-flops and from 2,644 to 2,645 logic cells.
 
 The sort and sort-block testbenches, lint, the four-state run and the CI scenarios of the top-level testbench pass on ee87f9a. Not run: a whole-design placement and routing with the copies, so the -0.39 ns of run N is not yet re-measured.
+
+## Two candidate inputs
+
+Pair matching takes the aligned and the played candidates on two inputs, one of them zero for each link on the strobe tick, and forms their OR inside the operand selects, so each select bit stays one LUT4 behind the input registers (7b13521, 3fc589e). The first candidate copy takes the XOR of the two inputs, which equals the OR here. With the OR, Yosys shared a LUT between the copy and the selects and left 396 carry inputs two LUTs behind the inputs.
+
+| Seed | 41dcdba (MHz) | 3fc589e (MHz) |
+|---|---|---|
+| 1 | 161.6 | 164.0 |
+| 2 | 169.4 | 161.2 |
+| 3 | 163.0 | **159.2** |
+| 4 | 161.6 | 161.7 |
+
+The mean falls by about 2.4 MHz and seed 3 misses the unit's 160 MHz. The worst paths are of the same kind as before (a first-copy flop or a pass flag, the operand select, scorer 0's subtractor and the score adder) with no added LUT level; the unit has 289 more LUT4 (2,404 against 2,115). Taking the first copy from the select outputs used fewer LUTs and placed worse (162.2, 160.2, 160.4 and 156.8 MHz). The one-LUT property of the selects was counted on the netlist with a script that is not committed. The matching testbench drives random words on both inputs on every tick without a strobe and has a run with the candidates split between the inputs; dropping the OR, reading the endcap operand live on the second pass, or taking the first copy from one input only each made it fail.
