@@ -1,7 +1,7 @@
 #!/bin/sh
 # usage: flow/explore.sh STAGE [SEEDS]
 # Placement only, seeds side by side, on the netlist of flow/synth.sh STAGE: the capacity table,
-# the wirelength by unit, the placer's estimate of every clock and its worst paths. A placement
+# the wirelength by unit and the placer's estimate of every clock. A placement
 # is routed only when this shows every clock met; the release routes every seed regardless.
 set -eu
 cd "$(dirname "$0")/.."
@@ -31,7 +31,7 @@ done
 # FIGURES
 for seed in $seeds; do
   python3 flow/wirelength.py "$out/placed_place$seed.json" > "$out/wirelength_place$seed.txt"
-  python3 flow/placement_estimate.py "$out/report_place$seed.json" > "$out/estimate_place$seed.txt"
+  python3 flow/placement_estimate.py "$out/place_seed$seed.log" > "$out/estimate_place$seed.txt"
   echo "seed $seed: $(head -n 1 "$out/wirelength_place$seed.txt")"
   cat "$out/estimate_place$seed.txt"
 done

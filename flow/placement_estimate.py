@@ -1,40 +1,37 @@
 #!/usr/bin/env python3
-"""Clock estimates and critical paths of a nextpnr report, with the region of each path's ends.
+"""Clock estimates of a placement-only nextpnr run, from its log.
 
-usage: flow/placement_estimate.py REPORT.json
+usage: flow/placement_estimate.py PLACE.log
 
-After placement the delays are the placer's estimates; after routing they are the routed ones.
-A report without its fmax or critical-path section fails.
+nextpnr 0.11.1 leaves the fmax and critical-path sections of --report empty when it does not
+route, so the placer's estimate of every clock is read from the log's "Max frequency" lines. The
+log holds no critical path after placement alone, so no endpoint is given. A log without these
+lines, or with a line that does not parse, fails.
 """
-import json
-import os
+import re
 import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from regions import region_of  # noqa: E402
+LINE = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock\s+'(.+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
 
 
 def main():
     if len(sys.argv) != 2:
-        sys.exit("usage: flow/placement_estimate.py REPORT.json")
+        sys.exit("usage: flow/placement_estimate.py PLACE.log")
+    clocks = {}
     with open(sys.argv[1]) as handle:
-        report = json.load(handle)
-    if not report.get("fmax") or "critical_paths" not in report:
-        sys.exit("placement_estimate: %s lacks its fmax or critical_paths section" % sys.argv[1])
-    for clock, entry in sorted(report["fmax"].items()):
-        state = "met" if entry["achieved"] >= entry["constraint"] else "FAIL"
-        print("%-40s %7.1f MHz against %6.1f  %s" % (clock, entry["achieved"], entry["constraint"], state))
-    for path in report["critical_paths"]:
-        steps = path.get("path", [])
-        if not steps:
-            sys.exit("placement_estimate: an empty critical path in %s" % sys.argv[1])
-        source, sink = steps[0]["from"], steps[-1]["to"]
-        total = sum(step["delay"] for step in steps)
-        routing = sum(step["delay"] for step in steps if step["type"] == "routing")
-        print("  %s -> %s: %.2f ns (%.0f%% routing), %s (%s) %s -> %s (%s) %s" % (
-            path["from"], path["to"], total, 100.0 * routing / total if total else 0.0,
-            source["cell"], region_of(source["cell"]), tuple(source.get("loc", ())),
-            sink["cell"], region_of(sink["cell"]), tuple(sink.get("loc", ()))))
+        for text in handle:
+            if "Max frequency for clock" not in text:
+                continue
+            match = LINE.match(text.strip())
+            if not match:
+                sys.exit("placement_estimate: unparsed line in %s: %s" % (sys.argv[1], text.strip()))
+            clock, achieved, _, constraint = match.groups()
+            clocks[clock.replace("$glbnet$", "")] = (float(achieved), float(constraint))
+    if not clocks:
+        sys.exit("placement_estimate: no clock estimate in %s" % sys.argv[1])
+    for clock, (achieved, constraint) in sorted(clocks.items()):
+        state = "met" if achieved >= constraint else "FAIL"
+        print("%-40s %7.1f MHz against %6.1f  %s" % (clock, achieved, constraint, state))
 
 
 if __name__ == "__main__":
