@@ -39,15 +39,15 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | Required | Result | Commit, run |
 |---|---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 743 s wall time with `make -j 4` while release runs routed on the same machine; line coverage 93.4% (3,848 of 4,121); an earlier run at 3733804 had stopped the registers testbench build at its 90 s limit on the loaded machine, which now has 300 s (5146f12) | 7b015fa |
+| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 830 s wall time with `make -j 4` while seven release seeds routed on the same machine; line coverage 93.6% (3,964 of 4,237) | fb9efd3 |
 | Model unit tests | pass | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | 9fb9612, `make model-test` in CI |
-| Unit testbenches | pass | 18 pass and the eye testbench of the link receiver is a listed miss (Known issues), among them the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset | 7b015fa, `make unit-test` in CI |
-| Top-level testbench against the model, orbit 60 | every output frame equal to the model | 18 scenarios pass, among them arrival_sweep with the lock search for the budgeted eye, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps | 7b015fa, `make coverage` in CI |
-| Latency | 16 crossings, the same after every start | 48 ticks on every checked crossing, also after trigger resets, clock losses and a refused PLL lock | 7b015fa, `make coverage` in CI |
-| Line coverage of the top-level testbench | 90% | 93.4% (3,848 of 4,121 lines) | 7b015fa, `make coverage` in CI |
-| Four-state run (Icarus) | no unknown control output after reset | no unknown pin or control level on 1,414 clk_sys and 10,499 clk_host edges after the trigger reset, with two orbits of link traffic through matching, the engines and the sort | 7b015fa, `make fourstate` in CI |
-| Full-length runs (Verilator) | the stated rates | six long scenarios pass: full orbit of 3564, the R8 arrival sweep in full, readout at 100 kHz of accepts with 1,366 accepts each in exactly one record and no packet lost, the weight swap across a clock loss at the full orbit, spy and playback of 512 crossings, and the trace capture; 48.000 ticks on every frame | ac610cd, `runs/top-release` |
-| Gate-level smoke test | passes on the synthesized netlist | the traffic scenario on the synthesized netlist, 2,937 exact and 3,041 transition frames equal to the model at 48 ticks | ac610cd, `runs/gate-smoke` |
+| Unit testbenches | pass | 18 pass and the eye testbench of the link receiver is a listed miss (Known issues), among them the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset | fb9efd3, `make unit-test` in CI |
+| Top-level testbench against the model, orbit 60 | every output frame equal to the model | 18 scenarios pass, among them arrival_sweep with the lock search for the budgeted eye, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps | fb9efd3, `make coverage` in CI |
+| Latency | 16 crossings, the same after every start | 48 ticks on every checked crossing, also after trigger resets, clock losses and a refused PLL lock | fb9efd3, `make coverage` in CI |
+| Line coverage of the top-level testbench | 90% | 93.6% (3,964 of 4,237 lines) | fb9efd3, `make coverage` in CI |
+| Four-state run (Icarus) | no unknown control output after reset | no unknown pin or control level on 1,414 clk_sys and 10,499 clk_host edges after the trigger reset, with two orbits of link traffic through matching, the engines and the sort | fb9efd3, `make fourstate` in CI |
+| Full-length runs (Verilator) | the stated rates | six long scenarios pass: full orbit of 3564, the R8 arrival sweep in full, readout at 100 kHz of accepts with 1,366 accepts each in exactly one record and no packet lost, the weight swap across a clock loss at the full orbit, spy and playback of 512 crossings, and the trace capture; 48.000 ticks on every frame; all six pass again on the RTL of fb9efd3 (the register-only hops), trace_full after its fourth trace run was given a later bunch-counter reset, since the host reads back a trace more slowly | ac610cd, `runs/top-release`; fb9efd3 |
+| Gate-level smoke test | passes on the synthesized netlist | the traffic scenario on the synthesized netlist, 2,937 exact and 3,041 transition frames equal to the model at 48 ticks, again on the RTL of fb9efd3 (223 s) | ac610cd, `runs/gate-smoke`; fb9efd3 |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 8 active rows caught (one in the LPF, four among the host-side units and the readout), 3 rows shown equivalent | 9fb9612, `make planted` in CI |
 | Pins | every port with its pin and I/O standard | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | 9fb9612, `make check-pins` in CI |
 | Edge clocks | ECLKSYNCB and ECLKBRIDGECS drive only the gearing cells and dividers | passes on the release netlist, fails on 18 bad cases | 15e0b35, `flow/edge_clocks.py` in `flow/synth.sh` |
@@ -73,6 +73,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 ## Known issues
 
 - **clk_sys on seed 1 and one other seed.** Three closure attempts of different kinds missed clk_sys (`runs/full-size-pnr`): fixes of the worst endpoints of each run (runs K to M, best 106.1 MHz on seed 3 of run K, f4b5fcb), a region for every unit, which no placer of nextpnr 0.11.1 placed, so the engine strips stayed (run N), and registered copies per placement region with path changes proved equal to the RTL before them and a pre-route repair of stranded cells (runs O to Q, 92.5 MHz on seed 1 of run Q), after which only the link receivers failed. A fourth attempt adds a register hop each way between each receiver's lanes and its read side (run R, 8f4a279). Seed 4 of run R meets every clock (clk_sys 124.67 MHz, clk_host 134.79 MHz), seed 3 misses clk_sys by 0.47 ns in links 3 and 1 and clk_host by 0.84 ns in the network layer, and seeds 1 and 2 were still routing when the machine running them was stopped. A change that took the stage's sync flags from flops of their own (fe1744b, runs T and U) made the read side deeper, missed 160 MHz out of context and clk_sys on all four seeds of run T (84.1 to 99.7 MHz), and was taken back (02f03f7). Run T shows what is left: one flop between the lanes and the read side is not a hop, because the placer puts it at either end, and the tag counter `tag_after`, which the lock state reads, follows the stage to the read side. A hop needs a kept flop at each end, and the lock state must read its own registered copy of the tag compare. Run V (cfc1134, the receiver of run R) meets every clock on seed 3 (clk_sys 121.0 MHz) and misses clk_sys on seeds 1 and 2 (97.25 and 99.1 MHz) through a LUT that `is_sync` pulls toward the read side, and seed 4 at 118.3 MHz; clk_host meets on seeds 1 to 3. Run W (b55aaf9) gives the tag counter its own copies and a registered `ahead` and splits the read compares (link receiver out of context 161.0 to 172.7 MHz on four seeds). It meets clk_sys on seed 4 (120.39 MHz) but misses clk_host there by 0.58 ns in the host registers' shared refusal term, and seed 1 misses clk_sys by 0.41 ns over matching, links 3 and 1 and engine 2 with 27 endpoints. Main now has the CRC-8 from lane shares (which removes the link 1 path), the lock search for the budgeted eye (3733804) and the host registers' own write refusals (6d98d39, proved equal). Run X (3733804) has the first two and meets every clock on seed 1 (clk_sys 122.2 MHz, 0 failing endpoints). Its seed 4 misses clk_sys by 1.21 ns in link 1 on one path family, from `running` beside the lanes through `accept` into the frame register's reset, which ec165ba removes with a kept read-side copy of `running` (proved equal, out of context 167.17 to 179.40 MHz, not placed), and seeds 2 and 3 were stopped unrouted. The first router takes 1,900 s to about 14,700 s per seed on this design, so a release of four seeds needs about four hours.
+- **Costs of the register-only hops (not yet placed).** Matching with its two candidate inputs misses its 160 MHz out of context on one of four seeds (159.2 MHz on seed 3, a mean 2.4 MHz lower, `runs/match-sort-ooc`, Two candidate inputs). A host access to the spy or the trace takes one clk_host cycle more and a forwarded clk_sys access two clk_sys ticks more, so a trace read-back of 2,048 entries takes about 640 crossings longer, and the trace and trace_full scenarios were given later bunch-counter resets for their next run (bb84d13, fb9efd3). The top-level tap-age check of the trace sees 22 to 23 cycles against its limit of 24, one cycle of margin. LINK_THRESHOLD now takes effect one tick later than LINK_CONTROL and TIMING_CONFIG on the second tick after its write (doc/interface.rst). `flow/equiv/check.sh host_registers` no longer applies to the register block, whose answers now take a cycle more. `flow/explore.sh` gives the placer's clock estimates but no endpoints, because nextpnr 0.11.1 reports no critical path after placement alone.
 - **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. On the release netlist the annealing placer stalled in its initial placement with a region for every unit, and neither the static placer nor HeAP placed link boxes near the banks at 48% to 77% fill; a two-pass placement that anneals the link receivers into boxes over a first placement ended at ten times its wirelength (`runs/full-size-pnr`, Placers and regions on the netlist of 15e0b35). The release keeps the engine strips and the timing box, which legalize in seconds (run N).
 - **Nets between regions are not yet all register to register.** `flow/boundaries.py` finds 368 nets that leave a region of the per-unit table through logic and 537 that reach more than one region (cdc6241, `boundaries.txt` of `flow/synth.sh integrate`), against 1,570 and 627 on the release netlist of ae2f49e (run Y). The trace capture now registers every tap in the tap's own domain before its selection, the target ports of both register blocks register the requests they receive and the register blocks register every answer before combining them, every clk_sys setting reaches its unit through a flop of its own, and the aligned and played frames enter pair matching in registers of their own, the one not selected held at zero through its synchronous reset, so the playback select adds neither a tick nor a LUT level. The largest groups left are the candidates from matching into the sort's unpaired-table lookup (107 nets, on the trigger path, where a boundary register would cost a tick of the latency table), the read bunch of the timing unit into the four link receivers (64) and the bunch numbers into the spy and the readout. The counts move by a few dozen between syntheses of the same logic, because the build number is a synthesis parameter and changes the names of Yosys's LUTs, by which the region rules assign cells. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank, and the frames for the spy and the readout) are checked by `flow/replicas.py`, which fails when a copy serves two regions. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added on the trigger path, so the latency table is unchanged at 48 ticks. The boundary check runs in every synthesis and is a listed miss. The changes after ae2f49e that make these hops have passed the unit and top-level testbenches but have not been placed and routed.
 - **R9 sweep at full length.** The full top-level R9 sweep keeps PHASE_EXPECTED at its power-on value for every skew. At 2,100 ps the reference edge then sits on the phase check's decision boundary, and one of the 20 restarts takes the other clk_sys phase, so its output frames move by two bits (`runs/top-release`, listed misses `reference_sweep_full:42` and `reference_step_2100`). A probe shows 6,250 ps failing the same way. Steps 0 to 93 ran (93 pass), steps 94 to 166 had not finished. The RTL follows the plan, which wants the board's PHASE_EXPECTED written, as the clock testbench does for every skew; the sweep should write it too, and a flag for a marginal decision in PHASE_MEASURED would show a setting that does not fit the board.
