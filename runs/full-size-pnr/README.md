@@ -1055,3 +1055,60 @@ The placement of seed 1 (`python3 flow/placement_png.py placed_seed1.json placem
 | clk_host, routed | 129.7 MHz | 140.7 MHz | 134.79 MHz | 133.6 MHz | 143.2 MHz | 123.9 MHz |
 | clk_rx, routed | 163.0 MHz | 163.8 MHz | 181.39 MHz | 185.1 MHz | 198.8 MHz | 192.9 MHz |
 | Failing clk_sys endpoints | 97 | | 0 | 27 | 0 | 35 |
+
+## Runs Y and Z, commits ae2f49e and e50140b: the read side's copy of running and the host registers' own refusals
+
+`make release` on clean clones of ae2f49e (run Y) and of e50140b (run Z), which add to run X the read side's kept copy of `running` (ec165ba) and the host registers' own write refusals (6d98d39). e50140b has the RTL of ae2f49e and differs only in the synchronizer pairs hook; its netlist differs through the build number. Both runs routed side by side on the same machine.
+
+Seed 3 of run Y stopped before routing, in the synchronizer pairs hook: `no legal flop site for u_rst_sys_sync.chain_TRELLIS_FF_Q_1 within 32 tiles of u_rst_sys_sync.g_last[0].stage_TRELLIS_FF_Q, ...`. The chain flop of the clk_sys reset synchronizer feeds its ten last-stage copies, one per region, and on this placement the copies lay more than 64 tiles apart, so no site was within 32 tiles of all of them. The hook now keeps such a flop within 32 tiles of its nearest copy and places it nearest its farthest one (e50140b, `tests/cases/pairs`), and run Z was started on it at once. Seed 3 of run Z, whose chain flop stayed 22 tiles from its farthest copy, routed.
+
+Run Y (ae2f49e):
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 767,196 | 884 | stopped after 12,820 s of routing, 70,300 wires still overused | | | | | | | |
+| 2 | 743,360 | 628 | stopped after 12,930 s of routing, 55,500 wires still overused | | | | | | | |
+| 3 | 674,769 | 447 | stopped before routing by the synchronizer pairs hook | | | | | | | |
+| 4 | 718,696 | 648 | stopped after 13,050 s of routing, 84,000 wires still overused | | | | | | | |
+
+Run Z (e50140b):
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 746,161 | 652 | stopped after 10,740 s of routing, 41,200 wires still overused | | | | | | | |
+| 2 | 729,556 | 700 | 10,315 s | 122.49 MHz | 115.30 MHz | 181.55 MHz | 0 | pass | 0 and 4 | packed, 2,335,693 bytes |
+| 3 | 698,586 | 633 | 3,655 s | 107.53 MHz | 138.97 MHz | 173.67 MHz | 0 | fail, row 20 (2.046 ns against 2.0 ns) | 96 and 0 | packed, 2,335,693 bytes |
+| 4 | 703,152 | 608 | stopped after 10,820 s of routing, 37,400 wires still overused | | | | | | | |
+
+Seed 3 of run Z misses clk_sys in link 3 only (94 endpoints, -0.967 ns) and in the timing unit (2 endpoints). Every failing path starts at link 3's copy of the read bunch, which the placer put in the timing box at the left edge (X12/Y27) while link 3 reads it at the right (about X81/Y80):
+
+```
+  1  9.300 ns  slack -0.967  logic 0.935  route 8.365  u_timing.g_read_bunch[3].g_bit[2].copy_TRELLIS_FF_Q > g_link[3].u_link_rx.read_frame_TRELLIS_FF_Q_52.DI
+       net     5.469   read_bunch_link[38] > u_timing.g_read_bunch[3].g_bit[11].copy_LUT4_B_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z.A (81,80)
+       net     1.249   ...copy_LUT4_B_Z_LUT4_D_Z_LUT4_Z_D[2] > ...copy_LUT4_B_Z_LUT4_D_Z_LUT4_Z.D (98,81)
+       net     1.529   ...copy_LUT4_B_Z_LUT4_D_Z[0] > g_link[3].u_link_rx.selected_LUT4_Z_30.D (79,78)
+```
+
+The copy loads from `next_read_bunch`, a LUT of the timing unit, so the hop from the timing unit to link 3 has logic at its start and only one flop, which the placer may put at either end, as run T showed for the link receivers' stage. A kept flop at the link's end, loaded from a flop of the timing unit a tick ahead, would make it a register-only hop; this is not yet done. The seed also fails row 20 of the crossing check: the chain flop of the clk_sys reset synchronizer reaches three of its per-region copies in 2.046 ns against the 2.0 ns bound. The copies are placed with the units that they reset, up to 22 tiles from the chain flop on this seed, so the bound of the reset release holds only while the regions lie close together; runs V to X passed it on every routed seed. Seed 3 has no hold violation, clk_host has 0.80 ns of slack (MDIO frame counter) and the flow packed it.
+
+Seed 2 of run Z meets clk_sys with 0.169 ns of slack, on a lane's path from its input cell into the CRC part of its word (`link_in[11]` into link 1's `word_check`, which 680d111 put ahead of the word register), and misses clk_host by 0.673 ns on four endpoints in the network layer's transmitter:
+
+```
+  1  8.673 ns  slack -0.673  logic 1.042  route 7.631  u_host_net.u_transmit.load_reply_due_TRELLIS_FF_Q > u_host_net.u_transmit.payload_shift_TRELLIS_FF_Q.LSR
+       launch  0.395   u_host_net.u_transmit.load_reply_due_TRELLIS_FF_Q.Q (102,16)
+       net     4.459   ...record_type_early_LUT4_A_Z_LUT4_D_Z_LUT4_Z_10_D[0] > u_host_net.u_transmit.load_echo_due_LUT4_D_Z_LUT4_D.D (22,39)
+       net     2.687   u_host_net.u_transmit.load_echo_due_LUT4_D_Z_LUT4_D_Z > u_host_net.u_transmit.payload_shift_TRELLIS_FF_Q.LSR (79,42)
+```
+
+One LUT of the payload register's reset term sits at (22,39) in the routed design, 80 tiles from the flop that drives it and 57 from the flop that it resets. Why the placer and the repair left it there was not examined. The host port has no region in the strips arrangement, so nothing holds the transmitter together; this is the only clk_host path that fails on the routed seeds of runs Y and Z.
+
+The placement of seed 2 of run Z (`python3 flow/placement_png.py placed_seed2.json placement_e50140b_seed2.png regions`, legend as for run R):
+
+![Run Z, e50140b, seed 2, cells by unit](placement_e50140b_seed2.png)
+
+| Figure | Run K, seed 3 (f4b5fcb) | Run M, seed 1 (bbe8018) | Run X, seed 1 (3733804) | Run Z, seed 2 (e50140b) | Run Z, seed 3 (e50140b) |
+|---|---|---|---|---|---|
+| clk_sys, routed | 106.1 MHz | 82.3 MHz | 122.2 MHz | 122.49 MHz | 107.53 MHz |
+| clk_host, routed | 129.7 MHz | 140.7 MHz | 143.2 MHz | 115.30 MHz | 138.97 MHz |
+| clk_rx, routed | 163.0 MHz | 163.8 MHz | 198.8 MHz | 181.55 MHz | 173.67 MHz |
+| Failing clk_sys endpoints | 97 | | 0 | 0 | 96 |
