@@ -4,7 +4,7 @@ The overlap fusion unit (OFU) is the FPGA image of a Level-1 muon trigger board.
 
 ## Release 1.0
 
-Release 1.0 is the RTL, constraints and flow of commit 15e0b35, with the place-and-route figures of run N, which `make release` made on a clean clone of that commit (`runs/full-size-pnr`, run N). Since then the RTL has changed without changing behaviour (registered copies per placement region, the link receiver's lock logic, the sort's merger select, the timing unit's read bunch and the network layer's transmit choice, each proved equal to the RTL before it with `flow/equiv/check.sh` or a Yosys miter), the flow repairs stranded cells before routing and the RGMII transmit pins have fast slew. Runs O to R (`make release` on clean clones of 9130b61, 7367aec, 38158f8 and 8f4a279) give the whole-design figures of these changes, and run R adds a register hop each way between the link receivers' lanes and their read side. The release meets every target in the Met table. Seed 4 of run R is the first routed seed that meets every clock (clk_sys 124.67 MHz, clk_host 134.79 MHz, clk_rx 181.39 MHz, no hold violation, crossing check passing), and the flow packed its configuration. The target asks for seed 1 and one other seed, and seed 1 of run R had not finished routing when the machine running it was stopped, so clk_sys stays open. Runs T and U (fe1744b and 3206cd2) carried a change of the receiver's buffer stage that made its read side deeper, missed clk_sys on every routed seed (84.1 to 99.7 MHz) and was taken back (02f03f7). Run V (cfc1134, the receiver of run R) meets every clock on seed 3 and misses clk_sys on seeds 1 and 2 in link 3. Run W (b55aaf9, the tag counter's own copies and the split read compares) meets clk_sys on seed 4 (120.39 MHz) and misses clk_host there by 0.58 ns in the host registers, and misses clk_sys on seed 1 by 0.41 ns spread over matching and the receivers. Run X (3733804, adding the lock search for the budgeted eye and the CRC-8 from lane shares) meets every clock on seed 1 for the first time (clk_sys 122.2 MHz, clk_host 143.2 MHz, clk_rx 198.8 MHz, no hold violation, crossing check passing, packed), and seed 4 misses clk_sys in link 1 (104.8 MHz); its seeds 2 and 3 were stopped unrouted (31,600 and 71,400 wires still overused after about 7,300 s). Runs Y and Z (ae2f49e and e50140b, the same RTL) add the host registers' own write refusals (6d98d39) and the read side's copy of `running` (ec165ba), both proved equal. Seed 2 of run Z meets clk_sys (122.49 MHz) and misses clk_host by 0.67 ns in the network layer's transmitter, seed 3 misses clk_sys (107.53 MHz) through link 3's copy of the read bunch, placed at the timing unit, and fails the reset-release row of the crossing check by 46 ps; its seeds 1 and 4 were still routing when the run was stopped (41,200 and 37,400 wires overused after about 10,740 s). Run Y's seed 3 stopped before routing in the synchronizer pairs hook, which e50140b fixes, and its seeds 1, 2 and 4 were still routing when the run was stopped (55,500 to 84,000 wires overused after about 12,820 s). Main then adds register-only hops between the regions (the trace taps, the register bus, the clk_sys settings and the link-to-matching boundary, fb9efd3), which pass the unit, top-level, long and gate-level tests but have not been placed. clk_host and clk_rx meet on seeds 1 and 2 of run Q. nextpnr writes the routed configuration of a seed even when it reports a missed clock, and the flow packs it too, but only a seed that meets every clock is a closed image.
+Release 1.0 is the RTL, constraints and flow of commit 15e0b35, with the place-and-route figures of run N, which `make release` made on a clean clone of that commit (`runs/full-size-pnr`, run N). Since then the RTL has changed without changing behaviour (registered copies per placement region, the link receiver's lock logic, the sort's merger select, the timing unit's read bunch and the network layer's transmit choice, each proved equal to the RTL before it with `flow/equiv/check.sh` or a Yosys miter), the flow repairs stranded cells before routing and the RGMII transmit pins have fast slew. Runs O to R (`make release` on clean clones of 9130b61, 7367aec, 38158f8 and 8f4a279) give the whole-design figures of these changes, and run R adds a register hop each way between the link receivers' lanes and their read side. The release meets every target in the Met table. Seed 4 of run R is the first routed seed that meets every clock (clk_sys 124.67 MHz, clk_host 134.79 MHz, clk_rx 181.39 MHz, no hold violation, crossing check passing), and the flow packed its configuration. The target asks for seed 1 and one other seed, and seed 1 of run R had not finished routing when the machine running it was stopped, so clk_sys stays open. Runs T and U (fe1744b and 3206cd2) carried a change of the receiver's buffer stage that made its read side deeper, missed clk_sys on every routed seed (84.1 to 99.7 MHz) and was taken back (02f03f7). Run V (cfc1134, the receiver of run R) meets every clock on seed 3 and misses clk_sys on seeds 1 and 2 in link 3. Run W (b55aaf9, the tag counter's own copies and the split read compares) meets clk_sys on seed 4 (120.39 MHz) and misses clk_host there by 0.58 ns in the host registers, and misses clk_sys on seed 1 by 0.41 ns spread over matching and the receivers. Run X (3733804, adding the lock search for the budgeted eye and the CRC-8 from lane shares) meets every clock on seed 1 for the first time (clk_sys 122.2 MHz, clk_host 143.2 MHz, clk_rx 198.8 MHz, no hold violation, crossing check passing, packed), and seed 4 misses clk_sys in link 1 (104.8 MHz); its seeds 2 and 3 were stopped unrouted (31,600 and 71,400 wires still overused after about 7,300 s). Runs Y and Z (ae2f49e and e50140b, the same RTL) add the host registers' own write refusals (6d98d39) and the read side's copy of `running` (ec165ba), both proved equal. Seed 2 of run Z meets clk_sys (122.49 MHz) and misses clk_host by 0.67 ns in the network layer's transmitter, seed 3 misses clk_sys (107.53 MHz) through link 3's copy of the read bunch, placed at the timing unit, and fails the reset-release row of the crossing check by 46 ps; its seeds 1 and 4 were still routing when the run was stopped (41,200 and 37,400 wires overused after about 10,740 s). Run Y's seed 3 stopped before routing in the synchronizer pairs hook, which e50140b fixes, and its seeds 1, 2 and 4 were still routing when the run was stopped (55,500 to 84,000 wires overused after about 12,820 s). Main then adds register-only hops between the regions (the trace taps, the register bus, the clk_sys settings and the link-to-matching boundary, fb9efd3). Unlike the earlier changes they alter behaviour at the register interface: LINK_THRESHOLD and TIMING_CONFIG take effect a tick later and register accesses take a cycle or two longer (doc/interface.rst). They pass the unit, top-level, long and gate-level tests but have not been placed. clk_host and clk_rx meet on seeds 1 and 2 of run Q. nextpnr writes the routed configuration of a seed even when it reports a missed clock, and the flow packs it too, but only a seed that meets every clock is a closed image.
 
 ## Documents
 
