@@ -358,6 +358,7 @@ module ofu_net_transmit (
   logic load_echo_due;
   logic load_event_due;
   logic advance_now = 1'b0;   // equal to emit when a load or a shift is due
+  logic clear_low_now = 1'b0; // equal to advance_now && (load_reply_due || load_echo_due)
 
   logic final_next;
   logic in_header_next;
@@ -415,23 +416,34 @@ module ofu_net_transmit (
   assign load_next    = !final_next && (in_header_next ? header_last_next : word_last_next);
   assign advance_next = load_next || !in_header_next;
 
-  (* keep *) always_ff @(posedge clk_host) begin
-    kind_t kind_next;
+  kind_t kind_ahead;
 
-    if (idle && start) kind_next = chosen;
-    else               kind_next = kind;
-
-    load_reply_due <= load_next && kind_next == REPLY;
-    load_echo_due  <= load_next && kind_next == ECHO;
-    load_event_due <= load_next && kind_next != REPLY && kind_next != ECHO;
+  always_comb begin
+    if (idle && start) kind_ahead = chosen;
+    else               kind_ahead = kind;
   end
 
+  (* keep *) always_ff @(posedge clk_host) begin
+    load_reply_due <= load_next && kind_ahead == REPLY;
+    load_echo_due  <= load_next && kind_ahead == ECHO;
+    load_event_due <= load_next && kind_ahead != REPLY && kind_ahead != ECHO;
+  end
+
+  // A reply or echo word clears the low 112 bits through their synchronous reset, which comes
+  // straight from the kept flop clear_low_now, so no LUT sits between the framer's flops and the
+  // reset of the register at the event FIFO.
   always_ff @(posedge clk_host) begin
     if (advance_now) begin
-      if (load_reply_due)      payload_shift <= {reply_word, 112'd0};
-      else if (load_echo_due)  payload_shift <= {echo_word, 112'd0};
-      else if (load_event_due) payload_shift <= event_staged;
-      else                     payload_shift <= {payload_shift[135:0], 8'h00};
+      if (load_reply_due)      payload_shift[143:112] <= reply_word;
+      else if (load_echo_due)  payload_shift[143:112] <= echo_word;
+      else if (load_event_due) payload_shift[143:112] <= event_staged[143:112];
+      else                     payload_shift[143:112] <= payload_shift[135:104];
+    end
+
+    if (clear_low_now)         payload_shift[111:0] <= '0;
+    else if (advance_now) begin
+      if (load_event_due)      payload_shift[111:0] <= event_staged[111:0];
+      else                     payload_shift[111:0] <= {payload_shift[103:0], 8'h00};
     end
   end
 
@@ -485,8 +497,10 @@ module ofu_net_transmit (
   end
 
   (* keep *) always_ff @(posedge clk_host) begin
-    skid_valid  <= skid_next;
-    advance_now <= send_next && !skid_next && advance_next;
+    skid_valid    <= skid_next;
+    advance_now   <= send_next && !skid_next && advance_next;
+    clear_low_now <= send_next && !skid_next && advance_next && load_next
+                     && (kind_ahead == REPLY || kind_ahead == ECHO);
   end
 
   // STATE

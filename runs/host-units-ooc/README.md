@@ -130,3 +130,13 @@ The trace capture registers every tap in the tap's own domain before its selecti
 | ofu_registers | 6415f5f | 3,142 | 6,254 | clk_host 179.6, clk_sys 192.8 | clk_host 166.9, clk_sys 181.4 | clk_host 180.4, clk_sys 180.9 | clk_host 175.4, clk_sys 173.3 |
 
 The trace figures of the first table above (4,708 comb cells) are from before the wired selection and no longer describe the unit. The trace's worst clk_sys path is now the sys port's write enable and its clk_host limit is still the buffer's block RAM output. At 6701b46 the registers missed clk_host on seeds 1 and 3 (156.1 and 159.9 MHz, the lookup decode and the bridge timeout), and 6415f5f sets the bridge's timeout flag a cycle ahead from the timer, after which every seed meets. A Yosys induction proof showed that bridge equal to the one before it and failed with the flag set from the wrong count; it is not committed. `flow/equiv/check.sh host_registers` no longer proves the register block equal to ae2f49e, because every answer now takes a cycle more. Neither change has been placed in the whole design.
+
+## Payload register clear
+
+Seed 2 of run Z (e50140b) missed clk_host by 0.673 ns in the network layer's transmitter, from `load_reply_due` through one LUT at (22,39) into the synchronous reset of the payload register's low 112 bits, which a reply or echo word clears (`runs/full-size-pnr`, Runs Y and Z). The clear now comes straight from a kept flop `clear_low_now`, equal to `advance_now && (load_reply_due || load_echo_due)` on every cycle and decoded a cycle ahead beside `advance_now`. `flow/equiv/check.sh host_net` proves the network layer equal to b7f1288, and with the echo term left out of the new flop it fails with 104 unproven cells. Lint, the four-state run, the network layer testbench and the top-level host_basics, readout and bridge_timeout scenarios pass.
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|
+| ofu_host_net, this change | clk_host 172.7 | clk_host 170.1 |
+
+The change has not been placed in the whole design.
