@@ -39,13 +39,13 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | Required | Result | Commit, run |
 |---|---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 830 s wall time with `make -j 4` while seven release seeds routed on the same machine; line coverage 93.6% (3,964 of 4,237) | fb9efd3 |
+| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 758 s wall time with `make -j 4` while five release seeds routed on the same machine; line coverage 93.6% (3,971 of 4,244); also at fb9efd3 (830 s) | b094e41 |
 | Model unit tests | pass | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | 9fb9612, `make model-test` in CI |
-| Unit testbenches | pass | 18 pass and the eye testbench of the link receiver is a listed miss (Known issues), among them the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset | fb9efd3, `make unit-test` in CI |
-| Top-level testbench against the model, orbit 60 | every output frame equal to the model | 18 scenarios pass, among them arrival_sweep with the lock search for the budgeted eye, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps | fb9efd3, `make coverage` in CI |
-| Latency | 16 crossings, the same after every start | 48 ticks on every checked crossing, also after trigger resets, clock losses and a refused PLL lock | fb9efd3, `make coverage` in CI |
-| Line coverage of the top-level testbench | 90% | 93.6% (3,964 of 4,237 lines) | fb9efd3, `make coverage` in CI |
-| Four-state run (Icarus) | no unknown control output after reset | no unknown pin or control level on 1,414 clk_sys and 10,499 clk_host edges after the trigger reset, with two orbits of link traffic through matching, the engines and the sort | fb9efd3, `make fourstate` in CI |
+| Unit testbenches | pass | 18 pass and the eye testbench of the link receiver is a listed miss (Known issues), among them the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset | b094e41, `make unit-test` in CI |
+| Top-level testbench against the model, orbit 60 | every output frame equal to the model | 18 scenarios pass, among them arrival_sweep with the lock search for the budgeted eye, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps | b094e41, `make coverage` in CI |
+| Latency | 16 crossings, the same after every start | 48 ticks on every checked crossing, also after trigger resets, clock losses and a refused PLL lock | b094e41, `make coverage` in CI |
+| Line coverage of the top-level testbench | 90% | 93.6% (3,971 of 4,244 lines) | b094e41, `make coverage` in CI |
+| Four-state run (Icarus) | no unknown control output after reset | no unknown pin or control level on 1,414 clk_sys and 10,499 clk_host edges after the trigger reset, with two orbits of link traffic through matching, the engines and the sort | b094e41, `make fourstate` in CI |
 | Full-length runs (Verilator) | the stated rates | six long scenarios pass: full orbit of 3564, the R8 arrival sweep in full, readout at 100 kHz of accepts with 1,366 accepts each in exactly one record and no packet lost, the weight swap across a clock loss at the full orbit, spy and playback of 512 crossings, and the trace capture; 48.000 ticks on every frame; all six pass again on the RTL of fb9efd3 (the register-only hops), trace_full after its fourth trace run was given a later bunch-counter reset, since the host reads back a trace more slowly | ac610cd, `runs/top-release`; fb9efd3 |
 | Gate-level smoke test | passes on the synthesized netlist | the traffic scenario on the synthesized netlist, 2,937 exact and 3,041 transition frames equal to the model at 48 ticks, again on the RTL of fb9efd3 (223 s) | ac610cd, `runs/gate-smoke`; fb9efd3 |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 8 active rows caught (one in the LPF, four among the host-side units and the readout), 3 rows shown equivalent | 9fb9612, `make planted` in CI |
