@@ -1066,19 +1066,19 @@ Run Y (ae2f49e):
 
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|
-| 1 | 767,196 | 884 | stopped after 12,820 s of routing, 70,300 wires still overused | | | | | | | |
-| 2 | 743,360 | 628 | stopped after 12,930 s of routing, 55,500 wires still overused | | | | | | | |
+| 1 | 767,196 | 884 | stopped after 16,610 s of routing, 59,300 wires still overused | | | | | | | |
+| 2 | 743,360 | 628 | stopped after 16,710 s of routing, 42,300 wires still overused | | | | | | | |
 | 3 | 674,769 | 447 | stopped before routing by the synchronizer pairs hook | | | | | | | |
-| 4 | 718,696 | 648 | stopped after 13,050 s of routing, 84,000 wires still overused | | | | | | | |
+| 4 | 718,696 | 648 | stopped after 16,830 s of routing, 79,900 wires still overused | | | | | | | |
 
 Run Z (e50140b):
 
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|
-| 1 | 746,161 | 652 | stopped after 10,740 s of routing, 41,200 wires still overused | | | | | | | |
+| 1 | 746,161 | 652 | stopped after 14,510 s of routing, 30,600 wires still overused | | | | | | | |
 | 2 | 729,556 | 700 | 10,315 s | 122.49 MHz | 115.30 MHz | 181.55 MHz | 0 | pass | 0 and 4 | packed, 2,335,693 bytes |
 | 3 | 698,586 | 633 | 3,655 s | 107.53 MHz | 138.97 MHz | 173.67 MHz | 0 | fail, row 20 (2.046 ns against 2.0 ns) | 96 and 0 | packed, 2,335,693 bytes |
-| 4 | 703,152 | 608 | stopped after 10,820 s of routing, 37,400 wires still overused | | | | | | | |
+| 4 | 703,152 | 608 | stopped after 14,600 s of routing, 29,100 wires still overused | | | | | | | |
 
 Seed 3 of run Z misses clk_sys in link 3 only (94 endpoints, -0.967 ns) and in the timing unit (2 endpoints). Every failing path starts at link 3's copy of the read bunch, which the placer put in the timing box at the left edge (X12/Y27) while link 3 reads it at the right (about X81/Y80):
 
