@@ -142,6 +142,11 @@ module ofu_spy #(
     start_next <= next_link_bunch == start_bunch;
   end
 
+  // Playback runs from the start bunch until all 512 entries are played
+  logic play_next;
+
+  assign play_next = (state == STATE_WAIT_START && start_next) || (running && !play_index[9]);
+
   always_ff @(posedge clk_sys) begin
     if (rst_sys || !run_request) begin
       state            <= STATE_IDLE;
@@ -157,11 +162,9 @@ module ofu_spy #(
       spy_started      <= 1'b0;
       output_started   <= 1'b0;
     end else begin
-      play_pending     <= (state == STATE_WAIT_START && start_next) || (running && !play_index[9]);
-      playback_enable  <= ((state == STATE_WAIT_START && start_next) || (running && !play_index[9]))
-                          ? playback_mask : 4'b0;
-      playback_disable <= ((state == STATE_WAIT_START && start_next) || (running && !play_index[9]))
-                          ? ~playback_mask : 4'b1111;
+      play_pending     <= play_next;
+      playback_enable  <= play_next ? playback_mask : 4'b0;
+      playback_disable <= play_next ? ~playback_mask : 4'b1111;
 
       if (run_start) begin
         state           <= STATE_WAIT_RESET;
