@@ -244,7 +244,7 @@ In RUN the controller watches three signals:
 - a clk_sys heartbeat, a free-running counter bit outside every reset that toggles every 8 ticks and is declared lost after 64 clk_host cycles (512 ns) without an edge,
 - the measurement's report of a failed scan or a moved edge.
 
-On any of them it counts a clock loss in CLOCK_LOSS_COUNT and goes to PLL_RESET, which asserts the trigger reset, resets the PLL and stops the edge clocks with ECLKSYNCB STOP. A TRIGGER_RESET command runs the same sequence without counting a loss, and both kinds of restart are counted in TRIGGER_RESET_COUNT. In MEASURE a lost LOCK or heartbeat also goes back to PLL_RESET, and it is not counted as a clock loss.
+On any of them it counts a clock loss in CLOCK_LOSS_COUNT and goes to PLL_RESET, which asserts the trigger reset, resets the PLL and stops the edge clocks with ECLKSYNCB STOP. A TRIGGER_RESET command runs the same sequence without counting a loss, and both kinds of restart are counted in TRIGGER_RESET_COUNT. In MEASURE a lost LOCK or heartbeat also goes back to PLL_RESET, and it is not counted as a clock loss. A scan that fails during the start (no ``crossing_ref``, for example) stops the measurement, and the controller returns to PLL_RESET at the 1.05 ms time-out of MEASURE. It counts in neither CLOCK_LOSS_COUNT nor TRIGGER_RESET_COUNT.
 
 After the crossing clock returns, the controller relocks the PLL, runs the gearing start-up and the phase check, and releases the trigger reset. The phase check puts the edge at its expected position as before, the bunch counter waits for the next bunch-counter reset and the links relock by themselves. The trigger reset keeps every weight, table, mask and host setting, so the path returns with the same latency and weights without a reload.
 

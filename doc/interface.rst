@@ -204,14 +204,14 @@ The controller and its start-up procedure are described in the clock and reset p
    "0x0000_010C", "PHASE_EXPECTED", "expected reference-edge position, ps after the clk_sys edge that starts the tick holding it (0 to 8,300)", "14:0", "4,167", "RW", "P"
    "", "", "tolerance, ps", "27:16", "400", "RW", "P"
    "0x0000_0110", "PHASE_MEASURED", "measured edge position, ps", "14:0", "0", "RO", "P"
-   "", "", "CLKDIVF phase chosen", "16", "0", "RO", "P"
+   "", "", "the last start needed an ALIGNWD correction", "16", "0", "RO", "P"
    "", "", "measurement valid", "17", "0", "RO", "P, T"
    "", "", "edge moved beyond tolerance since last start", "18", "0", "W1C", "P"
    "0x0000_0114", "CLOCK_LOSS_COUNT", "crossing-clock losses and trigger PLL unlocks", "31:0", "0", "RO", "P"
-   "0x0000_0118", "TRIGGER_RESET_COUNT", "trigger resets of any cause", "31:0", "0", "RO", "P"
+   "0x0000_0118", "TRIGGER_RESET_COUNT", "restarts from RUN (clock losses, moved edges and TRIGGER_RESET commands). The first start and the retries of a start are not counted", "31:0", "0", "RO", "P"
    "0x0000_011C", "PHASE_CORRECTION_COUNT", "starts that needed a phase correction", "31:0", "0", "RO", "P"
 
-CONTROLLER_STATUS.trigger reset held stays set for 16 clk_host cycles after the controller releases the trigger reset, so that clk_sys is out of reset when the bit clears and an access made in the first cycle after that is executed. Crossing clock present means the trigger PLL is locked and the clk_sys heartbeat is seen. PHASE_MEASURED bit 18 is set on a rising edge of the phase-loss level of the measurement. The controller counters and PACKET_COUNTER are latched at the snapshot like the other counters.
+CONTROLLER_STATUS.trigger reset held stays set for 16 clk_host cycles after the controller releases the trigger reset, so that clk_sys is out of reset when the bit clears and an access made in the first cycle after that is executed. Crossing clock present means the trigger PLL is locked and the clk_sys heartbeat is seen. PHASE_MEASURED bit 18 is set on a rising edge of the phase-loss level of the measurement. The first bunch-counter reset after a TIMING_CONFIG change can land away from bunch ORBIT-1 as the counter stood, and then counts in ORBIT_ERRORS. The controller counters and PACKET_COUNTER are latched at the snapshot like the other counters.
 
 A TRIGGER_RESET command runs the restart sequence of the clock and reset plan. A command while the trigger reset is already held has no further effect. A HOST_RESET command takes effect after the reply to its request has left the MAC (see Register transport packets).
 

@@ -360,7 +360,7 @@ Each lane forms the CRC-8 of its word placed at its frame bits, with zeros elsew
 - ``crc_error``: the CRC-8 of the frame is wrong.
 - ``bunch_error``: the CRC is good but the 4-bit bunch field differs from the low 4 bits of the tag.
 
-A sync frame that is read at its tag is good and gives a zero frame. Events are raised only while the link is locked and running, one per read at most, and each counts toward ``error_threshold``. The count restarts at the read of bunch 0. More than ``error_threshold`` errors in one orbit relock the link. The relock decision is registered at the read side and again at the lock state, so ``locked`` falls on the fourth tick after the read strobe whose check decided it, a tick before the next read is checked.
+A sync frame that is read at its tag is good and gives a zero frame. Events are raised only while the link is locked and running, one per read at most, and each counts toward ``error_threshold``. The count restarts at the read of bunch 0, and is zero while the link is not locked and running. More than ``error_threshold`` errors in one orbit relock the link. The relock decision is registered at the read side and again at the lock state, so ``locked`` falls on the fourth tick after the read strobe whose check decided it, a tick before the next read is checked.
 
 Alignment buffer
 ~~~~~~~~~~~~~~~~
@@ -574,7 +574,7 @@ The weight bandwidth of 103 weights per tick is what sets the EBR count, not the
 Weight memory layout
 ~~~~~~~~~~~~~~~~~~~~
 
-The memory of layer ``L`` holds one word per bank, region and phase at address ``64 * bank + 4 * region + phase`` (phase 3 is unused). The word is the concatenation of the phase's weights in multiplier order, weight ``n`` in bits ``8n+7`` to ``8n``, followed by the phase's biases, bias ``k`` of the phase in bits ``8M+16k+15`` to ``8M+16k`` (M is the layer's multiplier count), and zero above. The word is cut into 36-bit EBR words, EBR ``r`` of the layer holding bits ``36r+35`` to ``36r``.
+The memory of layer ``L`` holds one word per bank, region and phase at address ``64 * bank + 4 * region + phase`` (phase 3 is unused). The word is the concatenation of the phase's weights in multiplier order, weight ``n`` in bits ``8n+7`` to ``8n``, followed by the phase's biases, bias ``k`` of the phase in bits ``8M+16k+15`` to ``8M+16k`` (M is the layer's multiplier count), and zero above. The byte of a multiplier that has no product in the phase is zero. The word is cut into 36-bit EBR words, EBR ``r`` of the layer holding bits ``36r+35`` to ``36r``.
 
 .. list-table:: Biases by phase
    :header-rows: 1
@@ -684,7 +684,7 @@ Crossings are numbered by the local bunch counter. The accept bunch ``A`` of an 
 Accept latency
 ~~~~~~~~~~~~~~
 
-The accept arrives after the trigger decision, so the readout must look back. The host writes the accept latency ``L`` in crossings (ACCEPT_LATENCY), and the triggered crossing is ``T = A - L``, modulo ``ORBIT`` for its bunch number. The event holds crossings ``T - 1``, ``T`` and ``T + 1``. For example an accept that arrives at crossing 1090 with a latency of 90 triggers crossing 1000, and its event holds crossings 999, 1000 and 1001.
+The accept arrives after the trigger decision, so the readout must look back. The host writes the accept latency ``L`` in crossings (ACCEPT_LATENCY), and the triggered crossing is ``T = A - L``, modulo ``ORBIT`` for its bunch number. The event holds crossings ``T - 1``, ``T`` and ``T + 1``. The data of an event whose crossings or accept span a bunch-counter reset away from ORBIT-1 are undefined. For example an accept that arrives at crossing 1090 with a latency of 90 triggers crossing 1000, and its event holds crossings 999, 1000 and 1001.
 
 The legal range follows from the ring:
 
