@@ -678,14 +678,19 @@ module ofu_host_registers #(
   end
 
   // READ SOURCES
+  // clk_sys gives no edge while the trigger reset holds it stopped, so timing valid, path valid
+  // and the phase check keep their last values there. They read as 0 from the assertion of the
+  // trigger reset. clk_sys restarts under the reset and clears them long before the phase check
+  // can pass again and end it.
   logic [31:0] controller_status = '0;
   logic [31:0] ethernet_status = '0;
   logic [31:0] mdio_status = '0;
   logic [31:0] sender_status = '0;
 
   always_ff @(posedge clk_host) begin
-    controller_status <= {22'd0, path_valid_seen, timing_valid_seen, 1'b0, receive_reset, phase_passed,
-                          sys_blocked, heartbeat_present, clock_present, trigger_pll_locked, host_pll_locked};
+    controller_status <= {22'd0, path_valid_seen && !trigger_reset, timing_valid_seen && !trigger_reset, 1'b0,
+                          receive_reset, phase_passed && !trigger_reset, sys_blocked, heartbeat_present,
+                          clock_present, trigger_pll_locked, host_pll_locked};
     ethernet_status   <= {28'd0, full_duplex_seen, speed_1000_seen, receive_link_up, receive_clock_present};
     mdio_status       <= {mdio_busy, 15'd0, mdio_read_data};
     sender_status     <= {15'd0, sender_busy, 6'd0, event_words_waiting};
@@ -702,7 +707,7 @@ module ofu_host_registers #(
     read_source[SCRATCH]                = scratch;
     read_source[CONTROLLER_STATUS]      = controller_status;
     read_source[PHASE_EXPECTED]         = {4'd0, phase_tolerance, 1'b0, phase_expected};
-    read_source[PHASE_MEASURED]         = {13'd0, phase_moved, phase_passed, phase_result[14], 1'b0,
+    read_source[PHASE_MEASURED]         = {13'd0, phase_moved, controller_status[5], phase_result[14], 1'b0,
                                            1'b0, phase_result[13:0]};
     read_source[CLOCK_LOSS_COUNT]       = controller_latched[0];
     read_source[TRIGGER_RESET_COUNT]    = controller_latched[1];
