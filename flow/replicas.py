@@ -4,15 +4,16 @@
 usage: flow/replicas.py NETLIST.json
 
 The top level copies the trigger reset once per unit, and the timing unit, the output link, the
-readout, the spy and the timing unit's copies at each link take last stages of the trigger reset's
-synchronizer of their own. The last power-on stage of clk_sys is copied for the clk_sys registers
-and for the readout, and the strobes of matching (in and out) and of the link read point have a
-flop per consumer unit. The frames, frame_ok flags and bunch given to the spy and the readout have a
-copy for each. Each link receiver keeps copies of its write strobe, lock flag and CRC result for its
-alignment buffer and of its running flag for its read side, and the sort keeps copies of the select of its merger's second operand. The
-timing unit gives the tick phase, its strobes and timing_valid a copy per region of loads, and the
-weight bank gives each engine a copy of the active bank. The network layer's framer and readout
-sender keep their own copies of the idle flag, the reply flag and the offer flags.
+readout, the spy, the trace capture's copy and the timing unit's copies at each link take last
+stages of the trigger reset's synchronizer of their own. The last power-on stage of clk_sys is
+copied for the clk_sys registers and for the readout, and the strobes of matching (in and out) and
+of the link read point have a flop per consumer unit. The frames, frame_ok flags and bunch given to
+the spy and the readout have a copy for each. Each link receiver keeps copies of its write strobe,
+lock flag and CRC result for its alignment buffer and of its running flag for its read side, and the
+sort keeps copies of the select of its merger's second operand. The timing unit gives the tick
+phase, its strobes and timing_valid a copy per region of loads, and the weight bank gives each
+engine a copy of the active bank. The network layer's framer and readout sender keep their own
+copies of the idle flag, the reply flag and the offer flags.
 
 Yosys merges flops with equal inputs unless the process that makes them is kept, and it then
 drives every copy's name from the one flop that is left. This reads the synthesized netlist and
@@ -39,7 +40,7 @@ GROUPS = {
     + [("rst_engine", k) for k in range(4)]
     + [("rst_match", 0), ("rst_sort", 0), ("rst_trace", 0)],
     "trigger reset synchronizer stage per unit": [
-        ("rst_sys_" + unit, 0) for unit in ("timing", "out_link", "readout", "spy")]
+        ("rst_sys_" + unit, 0) for unit in ("timing", "out_link", "readout", "spy", "trace")]
     + [("rst_sys_link", k) for k in range(4)],
     "clk_sys power-on per unit": [("power_sys_registers", 0), ("power_sys_readout", 0)],
     "match output strobe per engine and sort": [("match_strobe_unit", k) for k in range(5)],

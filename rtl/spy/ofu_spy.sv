@@ -410,11 +410,20 @@ module ofu_spy #(
 
   assign run_request_host = spy_run;
 
+  // clk_sys is stopped while the trigger reset is held and cannot drop its levels, so they count
+  // as 0 from the assertion of the trigger reset. clk_sys restarts under the reset and clears them
+  // long before its release.
+  logic acknowledge_synced;
+  logic done_synced;
+
   sync_level #(.WIDTH(2)) u_level_sync (
     .clk (clk_host),
     .d   ({run_acknowledge, run_done}),
-    .q   ({acknowledge_seen, done_seen})
+    .q   ({acknowledge_synced, done_synced})
   );
+
+  assign acknowledge_seen = acknowledge_synced && !trigger_reset_host;
+  assign done_seen        = done_synced && !trigger_reset_host;
 
   // MEMORIES
   // The DP16KD takes over 4 ns from clock to output, so each host read output goes to a
@@ -470,8 +479,10 @@ module ofu_spy #(
 
     always_ff @(posedge clk_sys) play_sys_row <= playback[play_row_address];
 
+    // A write taken before clk_sys stopped would land on its first edge after the restart, when
+    // the host already reads the memory. rst_sys is asserted without an edge and holds it off.
     always_ff @(posedge clk_sys) begin
-      if (spy_write) begin
+      if (spy_write && !rst_sys) begin
         spy[{spy_write_address, 1'b0}] <= row_low(match_held[k]);
         spy[{spy_write_address, 1'b1}] <= row_high(match_held[k]);
       end
@@ -499,7 +510,7 @@ module ofu_spy #(
   initial for (int i = 0; i < 512; i++) output_spy[i] = '0;
 
   always_ff @(posedge clk_sys) begin
-    if (output_write) output_spy[output_write_address] <= output_held;
+    if (output_write && !rst_sys) output_spy[output_write_address] <= output_held;
   end
 
   logic [143:0] output_host_read;

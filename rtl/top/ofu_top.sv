@@ -149,16 +149,18 @@ module ofu_top
   logic       rst_sys_out_link;
   logic       rst_sys_readout;
   logic       rst_sys_spy;
+  logic       rst_sys_trace;    // sets the trace capture's copy
   logic       rst_measure;
 
   // The timing unit, its copies at the links, the output link, the readout and the spy take last
   // stages of the synchronizer of their own, equal to rst_sys and asserted while clk_sys is
   // stopped. They stay beside the synchronizer, whose stage-to-stage routes the crossing check
   // bounds.
-  ofu_reset_sync #(.COPIES(9)) u_rst_sys_sync (
+  ofu_reset_sync #(.COPIES(10)) u_rst_sys_sync (
     .clk       (clk_sys),
     .reset_in  (trigger_reset),
-    .reset_out ({rst_sys_spy, rst_sys_readout, rst_sys_out_link, rst_sys_link, rst_sys_timing, rst_sys})
+    .reset_out ({rst_sys_trace, rst_sys_spy, rst_sys_readout, rst_sys_out_link, rst_sys_link, rst_sys_timing,
+                 rst_sys})
   );
 
   // UNIT RESETS
@@ -190,7 +192,14 @@ module ofu_top
   (* keep *) always_ff @(posedge clk_sys) begin
     rst_match <= rst_sys;
     rst_sort  <= rst_sys;
-    rst_trace <= rst_sys;
+  end
+
+  // The trace copy is also set without a clock edge by a synchronizer stage of its own, so that
+  // the trace buffer, which the host reads from the assertion of the trigger reset on, takes no
+  // write on the first edges after clk_sys restarts.
+  (* keep *) always_ff @(posedge clk_sys or posedge rst_sys_trace) begin
+    if (rst_sys_trace) rst_trace <= 1'b1;
+    else               rst_trace <= 1'b0;
   end
 
   ofu_reset_sync u_rst_measure_sync (

@@ -80,6 +80,8 @@ module ofu_trace (
   logic run_request_rx;
   logic run_acknowledge;
   logic run_done;
+  logic acknowledge_synced;
+  logic done_synced;
   logic acknowledge_seen;
   logic done_seen;
 
@@ -89,8 +91,14 @@ module ofu_trace (
   sync_level #(.WIDTH(2)) u_run_host (
     .clk (clk_host),
     .d   ({run_acknowledge, run_done}),
-    .q   ({acknowledge_seen, done_seen})
+    .q   ({acknowledge_synced, done_synced})
   );
+
+  // clk_sys is stopped while the trigger reset is held and cannot drop its levels, so they count
+  // as 0 from the assertion of the trigger reset. clk_sys restarts under the reset and clears them
+  // long before its release.
+  assign acknowledge_seen = acknowledge_synced && !trigger_reset_host;
+  assign done_seen        = done_synced && !trigger_reset_host;
 
   // HOST PORT
   logic [10:0] read_entry;
@@ -319,9 +327,11 @@ module ofu_trace (
   );
 
   // BUFFER
+  // A write taken before clk_sys stopped would land on its first edges after the restart, when
+  // the host already reads the buffer. rst_sys is asserted without an edge and holds it off.
   ofu_trace_buffer u_buffer (
     .clk_write     (clk_sys),
-    .write         (buffer_write),
+    .write         (buffer_write && !rst_sys),
     .write_address (buffer_address),
     .write_data    (buffer_data),
     .clk_read      (clk_host),
