@@ -139,9 +139,11 @@ There are four resets (power-on, trigger, host and receive), and the phase measu
 
 Neither clk_sys nor clk_rx runs while ``rst_power`` is asserted, because the trigger PLL is held in reset and the PHY is held in its own reset for 12 ms. Their power-on resets therefore come from preset flops and not from the controller. In clk_sys the last stage is two kept flops, one for the clk_sys registers and one for the readout, to share the loads. RXC starts out as absent, so the receive reset is released only after RXC has been seen at 125 MHz.
 
-The timing unit, the weight bank, the output link, the readout, the spy and the clk_sys registers with the bridge are released together with ``rst_sys``. The output link needs that because its ODDRX2F reset must assert while clk_sys is stopped, and the readout and the spy need it so that an accept or a frame in the first tick of a trigger reset is dropped. The weight bank and the clk_sys registers take ``rst_sys`` itself. The timing unit, its read-point copies at each link receiver, the output link, the readout and the spy each take a last stage of the synchronizer of their own, a kept flop equal to ``rst_sys`` on every edge. These stages stay beside the synchronizer, because the crossing check bounds the routes between its stages. The four link receivers, the four engines, matching, the sort and the trace capture each take a kept copy of ``rst_sys`` registered one tick later, so that no reset net spans the die. ``flow/replicas.py`` fails the synthesis when two of them share a flop, or when one of them serves two placement regions.
+The timing unit, the weight bank, the output link, the readout, the spy and the clk_sys registers with the bridge are released together with ``rst_sys``. The output link needs that because its ODDRX2F reset must assert while clk_sys is stopped, and the readout and the spy need it so that an accept or a frame in the first tick of a trigger reset is dropped. The weight bank and the clk_sys registers take ``rst_sys`` itself. The timing unit, its read-point copies at each link receiver, the output link, the readout and the spy each take a last stage of the synchronizer of their own, a kept flop equal to ``rst_sys`` on every edge. These stages stay beside the synchronizer, because the crossing check bounds the routes between its stages. The four link receivers, the four engines, matching, the sort and the trace capture each take a kept copy of ``rst_sys`` registered one tick later, so that no reset net spans the die. The trace capture's copy is also set without a clock edge by a last stage of the synchronizer of its own (``rst_sys_trace``). The host reads the trace buffer from the assertion of the trigger reset on, and a buffer write taken before clk_sys stopped must not land on its first edges after the restart. The spy holds off its memory writes with its own stage in the same way. ``flow/replicas.py`` fails the synthesis when two of them share a flop, or when one of them serves two placement regions.
 
 The clk_host side sees the trigger reset through CONTROLLER_STATUS bit 4, which stays set for 16 clk_host cycles after ``trigger_reset`` drops. ``rst_sys`` is released within three clk_sys edges, so clk_sys is out of reset when the bit clears.
+
+The controller stops clk_sys on the clk_host edge that asserts the trigger reset, so no clk_sys flop is cleared before the restart. clk_host therefore gates the synchronized clk_sys levels that it reads (timing valid, path valid, the passed phase check and the spy and trace run levels) with ``trigger_reset`` itself, and they read 0 from its assertion. No stale 1 appears when the gate opens again. clk_sys restarts in ECLK_START with ``rst_sys`` and ``rst_measure`` asserted, which clear these levels on its first edges, and ``trigger_reset`` drops only after at least one full scan of the phase check in MEASURE, far longer than the two clk_host cycles of their synchronizers. The passed phase check is 1 at the release, as it should be, because it ends MEASURE.
 
 What each reset clears and keeps, and what a reset of one domain does to the others, is given in the specification, section Resets.
 

@@ -211,7 +211,7 @@ The controller and its start-up procedure are described in the clock and reset p
    "0x0000_0118", "TRIGGER_RESET_COUNT", "trigger resets of any cause", "31:0", "0", "RO", "P"
    "0x0000_011C", "PHASE_CORRECTION_COUNT", "starts that needed a phase correction", "31:0", "0", "RO", "P"
 
-CONTROLLER_STATUS.trigger reset held stays set for 16 clk_host cycles after the controller releases the trigger reset, so that clk_sys is out of reset when the bit clears and an access made in the first cycle after that is executed. Crossing clock present means the trigger PLL is locked and the clk_sys heartbeat is seen. PHASE_MEASURED bit 18 is set on a rising edge of the phase-loss level of the measurement. The controller counters and PACKET_COUNTER are latched at the snapshot like the other counters.
+CONTROLLER_STATUS.trigger reset held stays set for 16 clk_host cycles after the controller releases the trigger reset, so that clk_sys is out of reset when the bit clears and an access made in the first cycle after that is executed. Crossing clock present means the trigger PLL is locked and the clk_sys heartbeat is seen. Phase check passed, timing valid and trigger path valid are levels of clk_sys, which has no edge while the controller holds the trigger reset. They read 0 for as long as the controller holds it, from the cycle that asserts it, and so does PHASE_MEASURED.measurement valid, which is the same level as phase check passed. PHASE_MEASURED bit 18 is set on a rising edge of the phase-loss level of the measurement. The controller counters and PACKET_COUNTER are latched at the snapshot like the other counters.
 
 A TRIGGER_RESET command runs the restart sequence of the clock and reset plan. A command while the trigger reset is already held has no further effect. A HOST_RESET command takes effect after the reply to its request has left the MAC (see Register transport packets).
 
@@ -316,12 +316,12 @@ Spy and playback, clk_host
    :header: "Address", "Name", "Field", "Bits", "Reset", "Access", "Cleared by"
    :widths: 12, 18, 18, 8, 12, 8, 10
 
-   "0x0000_0600", "SPY_RUN", "run request", "0", "0", "RW", "P"
-   "0x0000_0604", "SPY_RUN_STATUS", "idle, host access allowed", "0", "1", "RO", "P"
-   "", "", "run acknowledged by clk_sys", "1", "0", "RO", "P"
+   "0x0000_0600", "SPY_RUN", "run request", "0", "0", "RW", "P, T"
+   "0x0000_0604", "SPY_RUN_STATUS", "idle, host access allowed", "0", "1", "RO", "P, T"
+   "", "", "run acknowledged by clk_sys", "1", "0", "RO", "P, T"
    "", "", "last run ended by a trigger reset", "2", "0", "RO", "P"
 
-A run hands the memories from the host to clk_sys and back with two levels. The host sets SPY_RUN, and from that cycle on the host port refuses every memory access. clk_sys starts a run on a rising edge of the synchronized request, raises its acknowledge, plays and captures 512 crossings, and then raises a done level. clk_host clears SPY_RUN when it sees done, and clk_sys drops both levels when it sees the request low. SPY_RUN_STATUS.idle is set while SPY_RUN is 0 and the acknowledge seen in clk_host is 0. The host may clear SPY_RUN at any time to abort a run. When the controller holds the trigger reset while SPY_RUN is set, clk_host clears SPY_RUN and sets bit 2 of SPY_RUN_STATUS, which a new run clears. Because clk_sys loads the last value of its request receiver from its input while in reset, it never starts a run from a request level that was already high during its reset. The host sets SPY_RUN only while SPY_RUN_STATUS.idle is set: a write of 1 while the done level of the last run is still seen is cleared again with that run.
+A run hands the memories from the host to clk_sys and back with two levels. The host sets SPY_RUN, and from that cycle on the host port refuses every memory access. clk_sys starts a run on a rising edge of the synchronized request, raises its acknowledge, plays and captures 512 crossings, and then raises a done level. clk_host clears SPY_RUN when it sees done, and clk_sys drops both levels when it sees the request low. SPY_RUN_STATUS.idle is set while SPY_RUN is 0 and the acknowledge seen in clk_host is 0. The host may clear SPY_RUN at any time to abort a run. When the controller holds the trigger reset while SPY_RUN is set, clk_host clears SPY_RUN and sets bit 2 of SPY_RUN_STATUS, which a new run clears. clk_sys has no edge while the trigger reset is held and cannot drop its levels, so clk_host takes the acknowledge and done levels as 0 from the assertion of the trigger reset. A run therefore ends there, SPY_RUN_STATUS reads idle, and the memories answer the host during the whole reset. clk_sys writes nothing to them from the assertion until the release. Because clk_sys loads the last value of its request receiver from its input while in reset, it never starts a run from a request level that was already high during its reset. The host sets SPY_RUN only while SPY_RUN_STATUS.idle is set: a write of 1 while the done level of the last run is still seen is cleared again with that run.
 
 The memories are reached through the second port of their EBR on clk_host. Every access to the windows below is refused unless SPY_RUN_STATUS.idle is set.
 
@@ -342,9 +342,9 @@ Trace capture, clk_host
    :header: "Address", "Name", "Field", "Bits", "Reset", "Access", "Cleared by"
    :widths: 12, 18, 18, 8, 12, 8, 10
 
-   "0x0000_0700", "TRACE_RUN", "run request", "0", "0", "RW", "P"
-   "0x0000_0704", "TRACE_RUN_STATUS", "idle, host access allowed", "0", "1", "RO", "P"
-   "", "", "run acknowledged by clk_sys", "1", "0", "RO", "P"
+   "0x0000_0700", "TRACE_RUN", "run request", "0", "0", "RW", "P, T"
+   "0x0000_0704", "TRACE_RUN_STATUS", "idle, host access allowed", "0", "1", "RO", "P, T"
+   "", "", "run acknowledged by clk_sys", "1", "0", "RO", "P, T"
    "", "", "last run ended by a trigger reset", "2", "0", "RO", "P"
    "0x0000_0708", "TRACE_READ_POINTER", "entry address", "10:0", "0", "RW", "P"
    "", "", "word, 0 to 2", "17:16", "0", "RW", "P"
@@ -803,7 +803,7 @@ Spy, playback and trace capture
    * - SPY_RUN or TRACE_RUN write of 1 and the done level of the last run
      - The write has no effect and the register reads 0 (Spy and playback, clk_host).
    * - SPY_RUN or TRACE_RUN and the trigger reset
-     - While the controller holds the trigger reset, the request is cleared and status bit 2 is set (Spy and playback, clk_host). A request set in the first few clk_host cycles after the controller releases the trigger reset can reach clk_sys while it is still in reset. clk_sys then takes it as an old level and never starts the run, and the register stays 1 with the status showing neither idle nor acknowledged until the host clears it. The host therefore sets a run request only while CONTROLLER_STATUS.trigger reset held is clear.
+     - While the controller holds the trigger reset, the request is cleared, status bit 2 is set and the memories return to the host (Spy and playback, clk_host). A request set in the first few clk_host cycles after the controller releases the trigger reset can reach clk_sys while it is still in reset. clk_sys then takes it as an old level and never starts the run, and the register stays 1 with the status showing neither idle nor acknowledged until the host clears it. The host therefore sets a run request only while CONTROLLER_STATUS.trigger reset held is clear.
    * - TRACE_READ_DATA and a capture
      - Refused, and the pointer does not move (Trace capture, clk_host).
    * - trace setting write and a capture

@@ -1034,7 +1034,10 @@ No port accepts a transfer while the logic behind it is in reset:
 - The receive FIFO writer writes nothing during a receive reset, and the transport takes no request during a host reset.
 - The timing inputs and the input links are ignored during a trigger reset. An accept then is not counted.
 - A tap FIFO is written only while its source domain is out of reset.
+- The spy memories and the trace buffer take no clk_sys write from the assertion of the trigger reset until its release, also on the first clk_sys edges after a restart.
 - The clk_sys settings are written only through the bridge. The phase settings are the only clk_host settings read in clk_sys, through the synchronizer of the clock and reset plan (row C2), and the weight memories take clk_host writes outside the trigger reset.
+
+clk_sys has no edge while the trigger reset is held, so its flops keep their last values until clk_sys restarts. clk_host therefore reads timing valid, path valid, the passed phase check and the spy and trace run acknowledge and done levels as 0 from the assertion of the trigger reset until its release.
 
 Every synchronized event receiver loads its last-value register from its input while its own domain is in reset. The bridge request, the snapshot number and the spy and trace run requests in clk_sys and the heartbeats in clk_host are such receivers. A request that was already present during the reset therefore never looks new when the reset ends. Snapshot requests carry a request number for the same reason, so a reset on either side can neither create nor lose a latch. Swaps are carried by the requested and active bank levels (Weight banks).
 
@@ -1047,7 +1050,7 @@ Every synchronized event receiver loads its last-value register from its input w
      - clk_sys side
      - clk_rx side and pins
    * - Trigger
-     - bridge answers code 3, weight writes to the inactive bank still work and an armed swap waits, an active spy or trace run ends, published readout records are still sent, a snapshot is not latched in clk_sys
+     - bridge answers code 3, timing valid, path valid and the phase check read 0, weight writes to the inactive bank still work and an armed swap waits, an active spy or trace run ends and its memories return to the host, published readout records are still sent, a snapshot is not latched in clk_sys
      - (the reset itself)
      - clk_rx unaffected. The output pins are driven low while clk_edge runs and keep a static level while it is stopped, which a downstream board sees as a lost link. After the release the output link starts as Output link frame gives.
    * - Host
@@ -1153,7 +1156,7 @@ Every signal that crosses between clocks is listed here with its synchronizer an
    * - 16
      - clk_host, clk_sys
      - playback, spy and output spy memories, trace buffer
-     - dual-clock EBR. Ownership moves with the run levels of row 5 and 6
+     - dual-clock EBR. Ownership moves with the run levels of row 5 and 6, and to the host at the assertion of the trigger reset (Reset rules)
      - none, as row 15
    * - 17
      - clk_host, clk_sys and clk_rx, clk_sys
