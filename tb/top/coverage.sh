@@ -33,12 +33,18 @@ case ${1:-run} in
 esac
 
 # RESULTS
+# A listed miss of tests/cases/top/known_misses.txt, which run.sh has already judged, adds no lines.
+misses=$(cut -d' ' -f1 tests/cases/top/known_misses.txt | tr : _)
 files=
 for result in "$build"/*.result; do
   [ -f "$result" ] || continue
   item=$(basename "$result" .result)
   if ! grep -q ': PASS' "$result"; then
     cat "$result"
+    if echo "$misses" | grep -qx "$item"; then
+      echo "$item: KNOWN MISS, no coverage taken"
+      continue
+    fi
     failed=1
   fi
   [ "$item" = host_loopback ] && continue

@@ -170,8 +170,9 @@ wait
 
 # RESULTS
 # A scenario listed in known_misses.txt is a miss that stays in: its failure is reported and
-# does not fail the run, and a pass fails the run until the line is removed. A step of a split
-# scenario is listed as SCENARIO:STEP.
+# does not fail the run, and a pass fails the run until the line is removed. Only a simulation
+# that prints the testbench's own FAIL line counts as the miss. A step of a split scenario is
+# listed as SCENARIO:STEP.
 misses=$cases/known_misses.txt
 [ -f "$misses" ] || { echo "run.sh: missing $misses" >&2; exit 1; }
 failed=0
@@ -192,9 +193,10 @@ for item in $items; do
     fi
   else
     cat "$result"
-    if [ $listed -eq 1 ]; then
+    if [ $listed -eq 1 ] && grep -q '^FAIL: ' "$build/$(echo "$item" | tr : _)/sim.log" 2>/dev/null; then
       echo "$item: KNOWN MISS, $(grep "^${item} " "$misses" | cut -d' ' -f2-)"
     else
+      [ $listed -eq 1 ] && echo "$item: listed in $misses, but the testbench did not print its FAIL line" >&2
       failed=1
     fi
   fi
