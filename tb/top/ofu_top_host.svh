@@ -12,12 +12,14 @@ localparam int HOST_START = 1, HOST_TRIGGER_RESET = 2, HOST_POLL = 3, HOST_WEIGH
                HOST_TRANSPORT = 11, HOST_RXC_STOP = 12, HOST_RX_RESET = 13, HOST_HOST_RESET = 14, HOST_SPY = 15,
                HOST_TRACE = 16, HOST_PPM = 17, HOST_MDIO = 18, HOST_PING = 19, HOST_ACCOUNT = 20,
                HOST_WEIGHT_WRITE = 21, HOST_BANK_HOST_RESET = 22, HOST_POWER_ON = 23, HOST_SPY_LOAD = 24,
-               HOST_ACCESS_IN_FLIGHT = 25, HOST_CONTROLLER_COUNTS = 26, HOST_BANK_SWAP_WRITE = 27;
+               HOST_ACCESS_IN_FLIGHT = 25, HOST_CONTROLLER_COUNTS = 26, HOST_BANK_SWAP_WRITE = 27,
+               HOST_RESET_LEVELS = 28;
 
 // REGISTERS
 localparam logic [31:0] REG_ID = 32'h0000_0000, REG_BUILD_INFO = 32'h0000_000C, REG_SCRATCH = 32'h0000_0010;
 localparam logic [31:0] REG_CONTROLLER_STATUS = 32'h0000_0100, REG_TRIGGER_RESET = 32'h0000_0104,
                         REG_HOST_RESET = 32'h0000_0108, REG_PHASE_EXPECTED = 32'h0000_010C,
+                        REG_PHASE_MEASURED = 32'h0000_0110,
                         REG_CLOCK_LOSS_COUNT = 32'h0000_0114, REG_TRIGGER_RESET_COUNT = 32'h0000_0118;
 localparam logic [31:0] REG_MAC_HIGH = 32'h0000_0200, REG_MAC_LOW = 32'h0000_0204, REG_IP_ADDRESS = 32'h0000_0208,
                         REG_ETHERNET_STATUS = 32'h0000_020C, REG_RX_FRAMES = 32'h0000_0220,
@@ -1692,6 +1694,197 @@ task automatic host_controller_counts();
            crossing_index, status, u_host.result_data[1][0], u_host.result_data[2][0]);
 endtask
 
+// LEVELS DURING A TRIGGER RESET
+// A spy run and a trace run are acknowledged when the trigger reset comes, from a TRIGGER_RESET
+// command (cause 0) or from a crossing-clock stop at stop_crossing (cause 1). The levels that
+// clk_host takes from clk_sys are read twice while clk_sys is held, at the given times after
+// the reset asserts. A lock time in input periods, when given, replaces the shortened one of the
+// trigger PLL model for the restart, so that clk_sys stays held through both reads as it does
+// behind a real PLL, which takes milliseconds.
+int     trigger_asserts = 0;
+longint trigger_assert_ps = -1;
+longint sys_restart_ps = -1;                    // first clk_sys edge after the last assertion
+
+always @(posedge dut.rst_sys) begin
+  trigger_asserts++;
+  trigger_assert_ps = $time;
+  sys_restart_ps = -1;
+end
+
+// clk_sys may finish the edge under way when the reset asserts, so edges in the first 100 ns
+// do not count.
+always @(posedge dut.clk_sys)
+  if (trigger_assert_ps >= 0 && sys_restart_ps < 0 && $time > trigger_assert_ps + 100000) sys_restart_ps = $time;
+
+task automatic check_held_levels(input string when, input bit trace_first, input logic [31:0] phase_before,
+                                 input int stop_crossing);
+  logic [31:0] value;
+  bit answered;
+  int spy_at, trace_at;
+  string memory;
+  u_host.req_clear();
+  u_host.req_read(REG_CONTROLLER_STATUS);
+  u_host.req_read(REG_PHASE_MEASURED);
+  u_host.req_read(REG_SPY_RUN);
+  u_host.req_read(REG_SPY_RUN_STATUS);
+  u_host.req_read(REG_TRACE_RUN);
+  u_host.req_read(REG_TRACE_RUN_STATUS);
+  spy_at = trace_first ? 7 : 6;
+  trace_at = trace_first ? 6 : 7;
+  if (trace_first) u_host.req_fifo(REG_TRACE_READ_DATA, 1);
+  u_host.req_read(REG_SPY);
+  if (!trace_first) u_host.req_fifo(REG_TRACE_READ_DATA, 1);
+  u_host.req_run(answered);
+  if (!answered) return;
+  $display("[%0t] crossing %0d: %s, %0d ns after the trigger reset asserted", $time, crossing_index, when,
+           (u_host.result_reply_ps - trigger_assert_ps) / 1000);
+
+  // CLK_SYS STILL HELD
+  if (sys_restart_ps >= 0 && sys_restart_ps <= u_host.result_reply_ps)
+    host_error($sformatf("%s: clk_sys ran again %0d ns after the trigger reset asserted, before the reply",
+                         when, (sys_restart_ps - trigger_assert_ps) / 1000));
+  if (stop_crossing > 0 && crossing_index != stop_crossing - 1)
+    host_error($sformatf("%s: reply at crossing %0d, the crossing clock was to stay away after %0d", when,
+                         crossing_index, stop_crossing - 1));
+  if (u_host.result_count < 6) begin
+    host_error($sformatf("%s: %0d of 8 operations executed", when, u_host.result_count));
+    return;
+  end
+
+  // CONTROLLER
+  // Bits 5, 8 and 9 are live, and measurement valid is cleared by the trigger reset.
+  value = u_host.result_data[0][0];
+  if (!value[4]) host_error($sformatf("%s: CONTROLLER_STATUS reads %08x without the trigger reset held", when, value));
+  if ((value & 32'h0000_0320) != 0)
+    host_error($sformatf("%s: CONTROLLER_STATUS reads %08x, phase check passed, timing valid or trigger path valid set",
+                         when, value));
+  value = u_host.result_data[1][0];
+  if (value[17]) host_error($sformatf("%s: PHASE_MEASURED reads %08x with measurement valid set", when, value));
+  if (value[16:0] != phase_before[16:0])
+    host_error($sformatf("%s: PHASE_MEASURED reads %08x, before the reset %08x", when, value, phase_before));
+
+  // RUNS
+  // The trigger reset ends both runs, so each request is cleared and its status is idle and
+  // ended by a trigger reset.
+  if (u_host.result_data[2][0] != 32'h0) host_error($sformatf("%s: SPY_RUN reads %08x", when, u_host.result_data[2][0]));
+  if (u_host.result_data[3][0] != 32'h5)
+    host_error($sformatf("%s: SPY_RUN_STATUS reads %08x, expected 5", when, u_host.result_data[3][0]));
+  if (u_host.result_data[4][0] != 32'h0)
+    host_error($sformatf("%s: TRACE_RUN reads %08x", when, u_host.result_data[4][0]));
+  if (u_host.result_data[5][0] != 32'h5)
+    host_error($sformatf("%s: TRACE_RUN_STATUS reads %08x, expected 5", when, u_host.result_data[5][0]));
+
+  // MEMORIES
+  // Both are on clk_host and answer once their run status is idle.
+  for (int i = 6; i < 8; i++) begin
+    memory = (i == spy_at) ? "spy entry" : "TRACE_READ_DATA";
+    if (i >= u_host.result_count) host_error($sformatf("%s: %s read not executed", when, memory));
+    else if (u_host.result_codes[i] != OK)
+      host_error($sformatf("%s: %s read ended with code %0d", when, memory, u_host.result_codes[i]));
+  end
+  if (u_host.result_count > trace_at && u_host.result_codes[trace_at] == OK)
+    pointer_expected = pointer_advance(pointer_expected, 1);
+endtask
+
+task automatic host_reset_levels(input int cause, input int stop_crossing, input longint first_ns,
+                                 input longint second_ns, input int lock_cycles);
+  logic [31:0] value, phase_before;
+  longint deadline, assert_ps;
+  bit acknowledged, held, seen_held;
+  int asserts, code, shortened;
+  string name;
+  name = (cause == 0) ? "TRIGGER_RESET command" : "crossing-clock stop";
+  shortened = 0;
+`ifdef GATE_NETLIST
+  if (lock_cycles > 0) begin
+    host_error("the trigger PLL lock time is not set on a netlist");
+    return;
+  end
+`endif
+
+  // BEFORE THE RESET
+  u_host.read_expect(REG_CONTROLLER_STATUS, value, "controller status");
+  if ((value & 32'h0000_037F) != 32'h0000_032F) host_error($sformatf("CONTROLLER_STATUS reads %08x before the runs", value));
+  u_host.read_expect(REG_PHASE_MEASURED, phase_before, "measured phase");
+  if (!phase_before[17]) host_error($sformatf("PHASE_MEASURED reads %08x before the runs", phase_before));
+
+  // RUNS
+  // The trace run has no trigger condition, because state 0 is the last one and its mask is empty.
+  u_host.req_clear();
+  u_host.req_write(REG_SPY_CONFIG, {12'h0, 4'h0, 4'h0, 12'(ORBIT - 2)});
+  u_host.req_write(REG_TRACE + 32'h0C0, 32'h0);
+  u_host.req_write(REG_TRACE + 32'h0D0, 32'h0);
+  u_host.req_write(REG_SPY_RUN, 32'h1);
+  u_host.req_write(REG_TRACE_RUN, 32'h1);
+  run_expect(OK, "spy and trace run requests");
+  acknowledged = 1'b0;
+  for (int poll = 0; poll < 8 && !acknowledged; poll++) begin
+    u_host.req_clear();
+    u_host.req_read(REG_SPY_RUN_STATUS);
+    u_host.req_read(REG_TRACE_RUN_STATUS);
+    run_expect(OK, "run status");
+    acknowledged = u_host.result_count == 2 && u_host.result_data[0][0] == 32'h2 && u_host.result_data[1][0] == 32'h2;
+  end
+  if (!acknowledged) begin
+    host_error("spy and trace runs not both acknowledged after 8 polls");
+    return;
+  end
+  $display("[%0t] crossing %0d: spy and trace runs acknowledged, waiting for the %s", $time, crossing_index, name);
+
+  // RESET
+`ifndef GATE_NETLIST
+  if (lock_cycles > 0) begin
+    shortened = dut.u_clocking.u_trigger_pll.lock_cycles;
+    dut.u_clocking.u_trigger_pll.lock_cycles = lock_cycles;
+  end
+`endif
+  asserts = trigger_asserts;
+  if (cause == 0) begin
+    trigger_resets++;
+    u_host.write_expect(REG_TRIGGER_RESET, 32'h1, OK, "trigger reset command");
+    deadline = $time + 10000000;
+  end else begin
+    if (crossing_index >= stop_crossing) host_error($sformatf("runs acknowledged at crossing %0d, after the stop at %0d",
+                                                              crossing_index, stop_crossing));
+    deadline = $time + longint'(stop_crossing - crossing_index + 40) * CROSSING_PS;
+  end
+  while (trigger_asserts == asserts && $time < deadline) #(20000);
+  if (trigger_asserts == asserts) begin
+    host_error($sformatf("no trigger reset after the %s", name));
+    return;
+  end
+  assert_ps = trigger_assert_ps;
+  $display("[%0t] crossing %0d: trigger reset asserted after the %s", assert_ps, crossing_index, name);
+
+  // LEVELS WHILE CLK_SYS IS HELD
+  if ($time >= assert_ps + first_ns * 1000) host_error("first check of the levels comes late");
+  else #(assert_ps + first_ns * 1000 - $time);
+  check_held_levels("first check during the trigger reset", 1'b0, phase_before, cause == 0 ? 0 : stop_crossing);
+  if ($time >= assert_ps + second_ns * 1000) host_error("second check of the levels comes late");
+  else #(assert_ps + second_ns * 1000 - $time);
+  check_held_levels("second check during the trigger reset", 1'b1, phase_before, cause == 0 ? 0 : stop_crossing);
+
+  // RETURN
+  seen_held = 1'b0;
+  deadline = $time + 600000000;
+  do begin
+    poll_trigger(held, code);
+    if (held) seen_held = 1'b1;
+  end while ((!seen_held || held || code != OK) && $time < deadline);
+  if ($time >= deadline) host_error($sformatf("the trigger path did not return within 600 us of the %s", name));
+`ifndef GATE_NETLIST
+  if (shortened > 0) dut.u_clocking.u_trigger_pll.lock_cycles = shortened;
+`endif
+  u_host.req_clear();
+  u_host.req_read(REG_SPY_RUN_STATUS);
+  u_host.req_read(REG_TRACE_RUN_STATUS);
+  run_expect(OK, "run status after the return");
+  if (u_host.result_count == 2 && (u_host.result_data[0][0] != 32'h5 || u_host.result_data[1][0] != 32'h5))
+    host_error($sformatf("SPY_RUN_STATUS and TRACE_RUN_STATUS read %08x and %08x after the return, expected 5",
+                         u_host.result_data[0][0], u_host.result_data[1][0]));
+  read_pointer(pointer_expected);
+endtask
+
 // SEQUENCER
 task automatic run_host_command(input int code, input longint a [5]);
   bit answered;
@@ -1729,6 +1922,7 @@ task automatic run_host_command(input int code, input longint a [5]);
     HOST_ACCESS_IN_FLIGHT: host_access_in_flight(int'(a[0]));
     HOST_CONTROLLER_COUNTS: host_controller_counts();
     HOST_BANK_SWAP_WRITE: host_bank_swap_write(int'(a[0]), int'(a[1]), int'(a[2]), int'(a[3]));
+    HOST_RESET_LEVELS:    host_reset_levels(int'(a[0]), int'(a[1]), a[2], a[3], int'(a[4]));
     default:              $fatal(1, "unknown host command %0d", code);
   endcase
 endtask

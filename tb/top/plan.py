@@ -37,7 +37,7 @@ HOST_CODES = {"start": 1, "trigger_reset": 2, "poll": 3, "weight_load": 4, "bank
               "readout": 7, "readout_off": 8, "sender": 9, "link_down": 10, "transport": 11, "rxc_stop": 12,
               "rx_reset": 13, "host_reset": 14, "spy_run": 15, "trace": 16, "ppm": 17, "mdio": 18, "ping": 19,
               "account": 20, "weight_write": 21, "bank_host_reset": 22, "power_on": 23, "spy_load": 24,
-              "access_in_flight": 25, "controller_counts": 26, "bank_swap_write": 27}
+              "access_in_flight": 25, "controller_counts": 26, "bank_swap_write": 27, "reset_levels": 28}
 
 # Trigger PLL attempts, in ns: the controller's lock time-out of 2,097,152 clk_host cycles
 # and its PLL reset of 128 cycles.
@@ -392,6 +392,32 @@ class Plan:
                 raise ValueError("access_in_flight at crossing %d: the stop at %d must follow 400 to 4,000 "
                                  "crossings later, with no stop between" % (c, stop))
             self.host_command(c, kind, [stop])
+        elif kind == "reset_levels":
+            # No bunch-counter reset reaches the spy run before the trigger reset, so the run is
+            # still waiting for one, and acknowledged, when the reset comes.
+            first, second = item["checks_ns"]
+            lock_cycles = item.get("lock_cycles", 0)
+            if item["cause"] == "trigger_reset":
+                # The command follows the run requests, and the PLL may lock more slowly.
+                lead = 1000 + lock_cycles
+                self.bc_gap(c, c + lead)
+                self.window(c - 20, c + lead + self.settings["restart_limit"], OUTAGE)
+                self.host_command(c, kind, [0, 0, first, second, lock_cycles])
+            elif item["cause"] == "clock_stop":
+                if lock_cycles:
+                    raise ValueError("reset_levels at crossing %d: a PLL lock time for a clock stop" % c)
+                stop = item["stop_crossing"]
+                lengths = [event[2] for event in self.events if event[1] == "clock_stop" and event[0] == stop]
+                if not lengths or lengths[0] < (second + 4000) * 1000:
+                    raise ValueError("reset_levels at crossing %d: no clock stop at crossing %d that outlasts the "
+                                     "second check by 4 us" % (c, stop))
+                if not c + 400 <= stop <= c + 2000:
+                    raise ValueError("reset_levels at crossing %d: the stop at %d must follow 400 to 2,000 crossings "
+                                     "later" % (c, stop))
+                self.bc_gap(c, stop + 1)
+                self.host_command(c, kind, [1, stop, first, second])
+            else:
+                raise ValueError("reset_levels at crossing %d: unknown cause %s" % (c, item["cause"]))
         elif kind == "power_on":
             self.host_command(c, kind, [self.rewrite_row(1)])
         elif kind == "ping":

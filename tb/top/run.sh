@@ -16,7 +16,7 @@ export PYTHONPATH=$root/model
 case ${1:-ci} in
   ci)       scenarios="pll_lock_timeout traffic link_errors dead_link trigger_reset clock_loss arrival_sweep reference_sweep
                        divided_phase host_basics weight_swap swap_window readout readout_link_down resets spy_playback trace
-                       bridge_timeout" ;;
+                       bridge_timeout trigger_reset_levels clock_loss_levels" ;;
   release)  scenarios="full_orbit arrival_sweep_full reference_sweep_full readout_full weight_swap_full
                        spy_playback_full trace_full" ;;
   loopback) scenarios="" ;;
