@@ -12,13 +12,15 @@ eye_sources="rtl/common/ofu_pkg.sv tb/primitives/delayf.sv tb/primitives/iddrx2f
 
 # LISTED MISSES
 # A unit listed in known_misses.txt is a miss that stays in. Its failure is reported and does not
-# fail the run, and a pass fails the run until the line is removed. Only the units of this script
-# can be listed, and only a simulation that ends with its own FAIL line counts as the miss.
+# fail the run, and a pass fails the run until the line is removed. Only a simulation that ends with
+# its own FAIL line counts as the miss. A unit with a folder of its own can be listed only when the
+# run.sh in its folder applies the line.
 misses=$root/tests/cases/units/known_misses.txt
 [ -f "$misses" ] || { echo "FAIL missing $misses" >&2; exit 1; }
 while IFS= read -r line || [ -n "$line" ]; do
   name=${line%% *}
-  if ! [[ "$line" =~ ^[a-z0-9_]+\ [^\ ] ]] || ! [[ " $units " == *" $name "* ]]; then
+  if ! [[ "$line" =~ ^[a-z0-9_]+\ [^\ ] ]] || ! [[ " $units " == *" $name "* || -f "$root/tb/units/$name/run.sh" ]] \
+     || { [[ " $units " != *" $name "* ]] && ! grep -q known_misses "$root/tb/units/$name/run.sh"; }; then
     echo "FAIL unparsed line in $misses: $line" >&2
     exit 1
   fi

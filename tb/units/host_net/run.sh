@@ -50,4 +50,28 @@ if [ $status -ne 0 ] || ! grep -q '^PASS host_net' "$log"; then
   echo "FAIL host_net: seed $seed, exit status $status, log $log" >&2
   exit 1
 fi
+
+# REGISTER REPLY BEHIND READOUT PACKETS
+# A line for host_net in known_misses.txt lists this simulation as a miss that stays in. Only a run
+# that ends with its own FAIL line counts as the miss, and a pass fails until the line is removed.
+misses=$root/tests/cases/units/known_misses.txt
+[ -f "$misses" ] || { echo "FAIL host_net: missing $misses" >&2; exit 1; }
+reason=$(grep "^host_net " "$misses" | cut -d' ' -f2- || true)
+log=$out/run${tag}_reply_seed$seed.log
+status=0
+timeout 60 "$obj/Vtb_ofu_host_net" +seed="$seed" +reply_behind_readout >"$log" 2>&1 || status=$?
+grep -E '^(PASS|FAIL)' "$log" | head -40 || true
+if [ $status -eq 0 ] && grep -q '^PASS host_net' "$log"; then
+  if [ -n "$reason" ]; then
+    echo "FAIL host_net: the reply behind readout packets passes but is listed in $misses" >&2
+    exit 1
+  fi
+elif [ -n "$reason" ] && [ $status -eq 0 ] && grep -q '^FAIL host_net' "$log"; then
+  echo "KNOWN MISS host_net: $reason"
+  exit 0
+else
+  tail -3 "$log" >&2
+  echo "FAIL host_net: reply behind readout packets, seed $seed, exit status $status, log $log" >&2
+  exit 1
+fi
 echo "PASS host_net"

@@ -15,6 +15,7 @@ module tb_ofu_host_net;
   localparam int LOCAL_SLACK     = 16;      // cycles from the last byte of an ARP or echo request to its queued reply
   localparam int WRITER_LAG      = 4;       // cycles before the writer sees a released word
   localparam int RX_GAP_MAX      = 4;       // cycles between frames from the receive FIFO
+  localparam int REPLY_DELAY_MAX = 1538;    // cycles, one frame of 1,538 bytes on the wire
 
   // RECEIVED FRAME OUTCOMES
   localparam int IGNORED = 0;
@@ -187,6 +188,7 @@ module tb_ofu_host_net;
   int publish_percent = 100;
   bit publish_burst = 1'b1;
   int request_hold_max = 20;
+  int reply_words_fixed = 0;              // words of every reply, random when 0
 
   // Run lengths and edges
   logic previous_rst_host = 1'b1;
@@ -245,6 +247,7 @@ module tb_ofu_host_net;
   logic [31:0] start_destination_ip;
   logic [15:0] start_destination_port, start_source_port;
   int          sent_kinds[$];
+  int          sent_starts[$];
   int          readout_sizes[$];
   int          frames_sent = 0;
   int          frames_total = 0;
@@ -773,6 +776,7 @@ module tb_ofu_host_net;
           if (request_current != null) begin
             job       = new();
             job.words = random_range(0, 3) == 0 ? (chance(50) ? 1 : REPLY_LIMIT) : random_range(1, REPLY_LIMIT);
+            if (reply_words_fixed > 0) job.words = reply_words_fixed;
             job.mac   = request_current.source_mac;
             job.ip    = request_current.source_ip;
             job.port  = request_current.source_port;
@@ -977,6 +981,7 @@ module tb_ofu_host_net;
     bytes_t expected;
     kind = frame_kind(tx_bytes);
     sent_kinds.push_back(kind);
+    sent_starts.push_back(frame_start);
     frames_sent++;
     frames_total++;
 
@@ -1584,6 +1589,80 @@ module tb_ofu_host_net;
                          kind_name(expected[i])));
   endtask
 
+  // Readout packets go back to back when an echo request, an ARP request and a register request with
+  // one read reach the receive FIFO during one of them, each at its end on the wire. The register
+  // reply must start within one frame of 1,538 bytes on the wire of its request, and no readout
+  // packet may start in between.
+  task automatic reply_behind_readout(input int order[3], input int offset);
+    RxFrame frame;
+    string  names;
+    string  frames_sent_text;
+    int     mark;
+    int     arrival;
+    int     reply;
+    names = "";
+    foreach (order[i]) begin
+      if (i > 0) names = {names, ", "};
+      case (order[i])
+        ECHO:    names = {names, "echo"};
+        ARP:     names = {names, "ARP"};
+        default: names = {names, "request"};
+      endcase
+    end
+    phase = $sformatf("register reply behind readout packets, %s from byte %0d", names, offset);
+    sender_enable = 1'b0;
+    wait_quiet();
+    repeat (24) publish(make_record(1));
+    step(4);
+    mark = sent_kinds.size();
+    sender_enable = 1'b1;
+
+    // ARRIVALS
+    while (!(mac_state == MAC_DATA && tx_bytes.size() >= offset)) step();
+    if (frame_kind(tx_bytes) != SENT_READOUT) fail("the frame in progress is not a readout packet");
+    arrival = -1;
+    foreach (order[i]) begin
+      case (order[i])
+        ECHO:    frame = echo_request(56);
+        ARP:     frame = arp_request(1'b0);
+        default: frame = transport_request(12);
+      endcase
+      step(frame.bytes.size() + 24);
+      send(frame);
+      if (order[i] == REQUEST) arrival = cycle;
+    end
+    wait_quiet();
+
+    // REPLY AND READOUT PACKETS
+    reply = -1;
+    frames_sent_text = "";
+    for (int i = mark; i < sent_kinds.size(); i++) begin
+      if (i > mark) frames_sent_text = {frames_sent_text, ", "};
+      frames_sent_text = {frames_sent_text, kind_name(sent_kinds[i])};
+      if (sent_kinds[i] == SENT_REPLY && reply < 0) reply = i;
+    end
+    $display("%s: %s", phase, frames_sent_text);
+    if (reply < 0) begin
+      fail("no register reply");
+      return;
+    end
+    if (sent_starts[reply] - arrival > REPLY_DELAY_MAX)
+      fail($sformatf("register reply started %0d ns after its request arrived, more than %0d ns",
+                     8 * (sent_starts[reply] - arrival), 8 * REPLY_DELAY_MAX));
+    for (int i = mark; i < reply; i++)
+      if (sent_kinds[i] == SENT_READOUT && sent_starts[i] > arrival)
+        fail($sformatf("readout packet started %0d ns after the register request arrived, ahead of its reply",
+                       8 * (sent_starts[i] - arrival)));
+  endtask
+
+  task automatic case_reply_behind_readout();
+    int orders[6][3] = '{'{ECHO, ARP, REQUEST}, '{ARP, ECHO, REQUEST}, '{ECHO, REQUEST, ARP},
+                         '{ARP, REQUEST, ECHO}, '{REQUEST, ECHO, ARP}, '{REQUEST, ARP, ECHO}};
+    reply_words_fixed = 3;
+    foreach (orders[i]) reply_behind_readout(orders[i], random_range(60, 400));
+    reply_words_fixed = 0;
+  endtask
+
   // Everything at once: frames of every kind, records, replies, stalls, setting changes and disabled spells.
   task automatic random_traffic(input int length, input int power_at = -1);
     int   disabled_left;
@@ -1744,6 +1823,12 @@ module tb_ofu_host_net;
     power_on(8);
     step(2);
     if (packet_counter !== 32'd0) fail("packet_counter is not zero after power-on");
+
+    // The reply behind readout packets runs as a simulation of its own.
+    if ($test$plusargs("reply_behind_readout")) begin
+      case_reply_behind_readout();
+      finish_run();
+    end
 
     case_arp();
     case_echo();
