@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|link_sparse|timing|DIRECTORY
+# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|link_sparse|link_relock|timing|DIRECTORY
 # A unit with a folder of its own, tb/units/DIRECTORY, is run by the run.sh in that folder.
 # LINK_EYE_PS sets the open eye of the link_eye sender in ps (843 unless set), and LINK_EYE_EMPTY its
 # share of empty candidates in percent (0 unless set).
@@ -7,7 +7,7 @@ set -euo pipefail
 
 unit=${1:?unit name}
 root=$(cd "$(dirname "$0")/../.." && pwd)
-units="sort_blocks sort match engine weight_bank out_link link_rx link_eye link_sparse timing"
+units="sort_blocks sort match engine weight_bank out_link link_rx link_eye link_sparse link_relock timing"
 eye_sources="rtl/common/ofu_pkg.sv tb/primitives/delayf.sv tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv"
 
 # LISTED MISSES
@@ -156,6 +156,14 @@ case $unit in
     top=tb_ofu_link_eye
     build $top -GORBIT=60 -GEYE_PS=2083 -GEMPTY_PERCENT=80 $eye_sources
     simulate running ;;
+
+  # Ideal edges, relock after more than error_threshold bad frames in one orbit at six arrivals,
+  # then every read after the lock.
+  link_relock)
+    top=tb_ofu_link_eye
+    build $top -GORBIT=60 $eye_sources
+    simulate threshold16 +eye=2083 +relock=16
+    simulate threshold0 +eye=2083 +relock=0 ;;
 
   timing)
     # Sampling edges 0 to 2, the three ticks of a crossing.

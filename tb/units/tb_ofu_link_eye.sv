@@ -1,4 +1,4 @@
-// Link receiver testbench with a sender whose edges leave an eye of EYE_PS, swept over one bit of lane phase.
+// Link receiver testbench with a sender whose edges leave an eye of EYE_PS, for lock and relock over the lane phase.
 module tb_ofu_link_eye #(
   parameter int ORBIT           = 60,
   parameter int EYE_PS          = 843,    // open eye of the input link budget
@@ -88,6 +88,11 @@ module tb_ofu_link_eye #(
     return 12'(((offset % ORBIT) + ORBIT) % ORBIT);
   endfunction
 
+  function automatic longint next_orbit(input longint c);
+    while (bunch_of(c) != 12'd0) c++;
+    return c;
+  endfunction
+
   function automatic logic [83:0] sent_frame(input longint c);
     logic [11:0] bunch;
     logic [63:0] low, high, empty;
@@ -106,22 +111,25 @@ module tb_ofu_link_eye #(
 
   // SENDER
   // Bit k of lane l has its nominal edge at start_ps + k * BIT_PS plus the link phase, the lane
-  // skew and the drift. Every edge is moved by its own draw, uniform over BIT_PS - EYE_PS around
+  // skew and the drift. Every edge is moved by its own draw, uniform over BIT_PS - eye_ps around
   // that point. The window stands for the sender jitter, the cable's intersymbol interference
   // and crosstalk, the clk_edge jitter and the IDDRX2F setup and hold, which the primitive
-  // models leave out, so a sample closer than EYE_PS / 2 to a nominal edge may take either bit.
-  localparam int SPREAD_PS       = BIT_PS - EYE_PS;
-  localparam int LANE_SKEW_PS [7] = '{0, 1900, 700, 3000, 250, 2400, 1300};
-  localparam int DRIFT_PS        = 100;     // triangle amplitude
+  // models leave out, so a sample closer than eye_ps / 2 to a nominal edge may take either bit.
+  // At phase 0 the nominal edges fall on the clk_edge edges, which is the nominal phase of the
+  // link with the DELAYF at tap 0.
   localparam int DRIFT_CROSSINGS = 160;     // triangle period
 
-  int phase_ps = 0;
+  int     eye_ps = EYE_PS;
+  int     phase_ps = 0;
+  int     lane_skew_ps [7] = '{0, 1900, 700, 3000, 250, 2400, 1300};
+  int     drift_ps = 100;                   // triangle amplitude
+  bit     flipped [longint];                // crossings sent with frame bit 5 inverted
 
   function automatic longint drift(input longint c);
     longint position;
     position = c % DRIFT_CROSSINGS;
-    if (2 * position < DRIFT_CROSSINGS) return -DRIFT_PS + 4 * DRIFT_PS * position / DRIFT_CROSSINGS;
-    return 3 * DRIFT_PS - 4 * DRIFT_PS * position / DRIFT_CROSSINGS;
+    if (2 * position < DRIFT_CROSSINGS) return -drift_ps + 4 * drift_ps * position / DRIFT_CROSSINGS;
+    return 3 * drift_ps - 4 * drift_ps * position / DRIFT_CROSSINGS;
   endfunction
 
   for (genvar l = 0; l < 7; l++) begin : senders
@@ -130,13 +138,17 @@ module tb_ofu_link_eye #(
 
     initial begin
       logic [83:0] word;
-      longint      edge_ps;
+      longint      edge_ps, c;
+      int          spread_ps;
       wait (start_ps >= 0);
       for (longint k = 0; ; k++) begin
-        edge_ps = start_ps + k * BIT_PS + phase_ps + LANE_SKEW_PS[l] + drift(k / 12) - SPREAD_PS / 2;
-        if (SPREAD_PS > 0) edge_ps += longint'($urandom_range(SPREAD_PS, 0));
+        c = k / 12;
+        spread_ps = BIT_PS - eye_ps;
+        edge_ps = start_ps + k * BIT_PS + phase_ps + lane_skew_ps[l] + drift(c) - spread_ps / 2;
+        if (spread_ps > 0) edge_ps += longint'($urandom_range(spread_ps, 0));
         if (edge_ps > longint'($time)) #(edge_ps - longint'($time));
-        word = sent_frame(k / 12);
+        word = sent_frame(c);
+        if (flipped.exists(c)) word[5] = ~word[5];
         pad = word[12 * l + 11 - int'(k % 12)];
       end
     end
@@ -154,6 +166,7 @@ module tb_ofu_link_eye #(
 
   read_t  pending [$];
   longint check_first = NEVER;
+  longint check_good = NEVER;      // reads before it may be without frame_ok, never with an event
   longint check_last = -1;
 
   always @(negedge clk_sys) begin
@@ -175,10 +188,14 @@ module tb_ofu_link_eye #(
 
   // RESULTS
   // A checked read is good with frame_ok, no event and the frame that was sent, or a zero
-  // frame for a sync frame.
+  // frame for a sync frame. Before check_good it is also good with frame_ok low, a zero frame
+  // and no event, as on a link that is locked but not yet running.
   int judged, good, crc_count, bunch_count, missing_count, quiet_count, wrong_count, stray_count;
   int lock_losses;
+  longint first_fault;             // bunch of the first read that is not good, or -1
   bit was_locked = 1'b0;
+  bit lock_fell = 1'b0;
+  longint fell_tick = 0;
 
   function automatic void clear_counts();
     judged        = 0;
@@ -190,18 +207,24 @@ module tb_ofu_link_eye #(
     wrong_count   = 0;
     stray_count   = 0;
     lock_losses   = 0;
+    first_fault   = -1;
   endfunction
 
   function automatic void judge(input read_t r, input longint now);
     logic [83:0] expected;
     logic [2:0]  pulses;
+    bit          early;
     expected = bunch_of(r.crossing) == 12'(ORBIT - 1) ? 84'd0 : sent_frame(r.crossing);
     pulses = {missing_frame, bunch_error, crc_error};
+    early = r.crossing < check_good;
     judged++;
     if (now != r.tick + 2) stray_count++;
     if (frame_ok === 1'b1 && pulses == 3'b000 && frame === expected) begin
       good++;
+    end else if (early && frame_ok === 1'b0 && pulses == 3'b000 && frame === 84'd0) begin
+      good++;
     end else begin
+      if (first_fault < 0) first_fault = longint'(bunch_of(r.crossing));
       if (crc_error === 1'b1) crc_count++;
       if (bunch_error === 1'b1) bunch_count++;
       if (missing_frame === 1'b1) missing_count++;
@@ -228,26 +251,63 @@ module tb_ofu_link_eye #(
         stray_count++;
       end
       if (window && was_locked && locked !== 1'b1) lock_losses++;
+      if (was_locked && locked !== 1'b1 && !lock_fell) begin
+        lock_fell = 1'b1;
+        fell_tick = now;
+      end
       was_locked = locked === 1'b1;
     end
   end
 
-  // PHASE STEPS
+  // STEPS
   // A relock on a running sender must take at most 45 orbits at ORBIT 60. An idle sender gives
-  // an anchor on every crossing and has no bound of its own, so it is held to the same one.
+  // an anchor on every crossing and has no bound of its own in the sweep, so it is held to the
+  // same one there.
   localparam int LOCK_CROSSINGS = 45 * ORBIT;
+
+  longint budget_crossings = 0;             // time-out of the selected run
 
   task automatic restart(input int value_ps, input bit idle);
     do @(negedge clk_sys); while ((now_tick() - READ_TICKS) % 3 != 1);
     rst_sys = 1'b1;
     check_first = NEVER;
+    check_good = NEVER;
     check_last = -1;
     ticks(3);
     pending.delete();
+    flipped.delete();
     phase_ps = value_ps;
     if (idle) run_start = NEVER;
     ticks(6);
     rst_sys = 1'b0;
+  endtask
+
+  // Lock within limit crossings of tick since, or -1
+  task automatic wait_lock(input longint since, input int limit, output longint crossings);
+    while (locked !== 1'b1 && now_tick() - since < 3 * limit) ticks(1);
+    crossings = (locked === 1'b1) ? (now_tick() - since + 2) / 3 : -1;
+  endtask
+
+  // Reads of crossings from to last are judged, and from first on they must give frame_ok.
+  task automatic check_reads(input longint from, input longint first, input int count, output bit pass,
+                             output string result);
+    clear_counts();
+    check_first = from;
+    check_good = first;
+    check_last = first + count - 1;
+    until_tick(3 * check_last + READ_TICKS + 3);
+    pass = judged == check_last - from + 1 && good == judged && stray_count == 0 && lock_losses == 0;
+    if (pass)
+      result = $sformatf("%0d of %0d reads good, margin %0d", good, judged, margin);
+    else
+      result = $sformatf("%0d of %0d reads good, %0d crc_error, %0d bunch_error, %0d missing_frame, %s, %s",
+                         good, judged, crc_count, bunch_count, missing_count,
+                         $sformatf("%0d without frame_ok or event, %0d wrong frames, %0d strobe faults, %0d lock losses",
+                                   quiet_count, wrong_count, stray_count, lock_losses),
+                         $sformatf("first at bunch %0d, margin %0d", first_fault, margin));
+    check_first = NEVER;
+    check_good = NEVER;
+    check_last = -1;
   endtask
 
   function automatic string sender_name(input bit idle);
@@ -259,56 +319,109 @@ module tb_ofu_link_eye #(
   int unlocked_phases = 0;
   longint fastest = NEVER, slowest = 0;
 
-  task automatic sweep_phase(input int index, input bit idle);
-    longint released, lock_crossings, first;
-    string  head, counts;
-    int     value_ps;
-    value_ps = index * BIT_PS / PHASES;
-    head = $sformatf("PHASE %0d of %0d at %0d ps, %s sender, eye %0d ps:", index, PHASES, value_ps, sender_name(idle),
-                     EYE_PS);
+  function automatic void note_lock(input longint crossings);
+    if (crossings < fastest) fastest = crossings;
+    if (crossings > slowest) slowest = crossings;
+  endfunction
+
+  // PHASE SWEEP
+  task automatic sweep_phase(input string name, input int value_ps, input bit idle, input int limit);
+    longint lock_crossings, first;
+    string  head, result;
+    bit     pass;
+    head = $sformatf("PHASE %s at %0d ps, %s sender, eye %0d ps:", name, value_ps, sender_name(idle), eye_ps);
 
     // Lock
     restart(value_ps, idle);
-    released = now_tick();
-    while (locked !== 1'b1 && now_tick() - released < 3 * LOCK_CROSSINGS) ticks(1);
-    if (locked !== 1'b1) begin
-      $display("%s no lock within %0d crossings, lane_locked %b: fail", head, LOCK_CROSSINGS, lane_locked);
+    wait_lock(now_tick(), limit, lock_crossings);
+    if (lock_crossings < 0) begin
+      $display("%s no lock within %0d crossings, lane_locked %b: fail", head, limit, lane_locked);
       failed_phases++;
       unlocked_phases++;
       return;
     end
-    lock_crossings = (now_tick() - released + 2) / 3;
-    if (lock_crossings < fastest) fastest = lock_crossings;
-    if (lock_crossings > slowest) slowest = lock_crossings;
+    note_lock(lock_crossings);
 
     // Reads from the next bunch 0 on
     if (idle) begin
       run_start = current_crossing() + 4;
       first = run_start;
     end else begin
-      first = (now_tick() - READ_TICKS) / 3 + 1;
-      while (bunch_of(first) != 12'd0) first++;
+      first = next_orbit((now_tick() - READ_TICKS) / 3 + 1);
     end
-    clear_counts();
-    check_first = first;
-    check_last = first + CHECK_CROSSINGS - 1;
-    until_tick(3 * check_last + READ_TICKS + 3);
+    check_reads(first, first, CHECK_CROSSINGS, pass, result);
+    $display("%s lock after %0d crossings, %s: %s", head, lock_crossings, result, pass ? "pass" : "fail");
+    if (!pass) failed_phases++;
+  endtask
 
-    if (judged == CHECK_CROSSINGS && good == CHECK_CROSSINGS && stray_count == 0 && lock_losses == 0) begin
-      $display("%s lock after %0d crossings, %0d of %0d reads good, margin %0d: pass", head, lock_crossings, good,
-               judged, margin);
-    end else begin
-      counts = $sformatf("%0d crc_error, %0d bunch_error, %0d missing_frame, %0d without frame_ok or event",
-                         crc_count, bunch_count, missing_count, quiet_count);
-      $display("%s lock after %0d crossings, %0d of %0d reads good, %s, %0d wrong frames, %0d strobe faults, %0d lock losses: fail",
-               head, lock_crossings, good, judged, counts, wrong_count, stray_count, lock_losses);
+  // RELOCK OVER THE THRESHOLD
+  // The sender runs its orbit with a bunch-counter reset on every bunch 0. More than
+  // error_threshold frames with one flipped bit in one orbit relock the link. The link must lock
+  // again within the relock bound and then stay locked. Every read whose result comes after the
+  // lock is judged. Before the next bunch 0 a read may find the link not yet running, and from
+  // there on every read must be good.
+  localparam int HOLD_ORBITS = 5;
+
+  task automatic relock_arrival(input int index, input int arrival_ps, input int threshold);
+    longint lock_crossings, relock_crossings, first, errors_first, last_error, from;
+    int     gap;
+    string  head, result;
+    bit     pass;
+    head = $sformatf("PHASE %0d at %0d ps, running sender, threshold %0d, %0d flipped frames:", index, arrival_ps,
+                     threshold, threshold + 1);
+
+    // Lock on an idle sender, then one clean orbit
+    error_threshold = 16'hFFFF;
+    restart(arrival_ps, 1'b1);
+    wait_lock(now_tick(), LOCK_CROSSINGS, lock_crossings);
+    if (lock_crossings < 0) begin
+      $display("%s no first lock within %0d crossings, lane_locked %b: fail", head, LOCK_CROSSINGS, lane_locked);
       failed_phases++;
+      unlocked_phases++;
+      return;
     end
+    run_start = current_crossing() + 4;
+    check_reads(run_start, run_start, ORBIT, pass, result);
+    if (!pass) begin
+      $display("%s before the errors %s: fail", head, result);
+      failed_phases++;
+      return;
+    end
+
+    // Errors spread over one orbit
+    error_threshold = 16'(threshold);
+    gap = (ORBIT - 4) / (threshold + 1);
+    errors_first = next_orbit(current_crossing() + 4) + 2;
+    last_error = errors_first + gap * threshold;
+    for (int i = 0; i <= threshold; i++) flipped[errors_first + gap * i] = 1'b1;
+    lock_fell = 1'b0;
+    until_tick(3 * last_error + READ_TICKS + 6);
+    if (!lock_fell) begin
+      $display("%s lock held through the errors: fail", head);
+      failed_phases++;
+      return;
+    end
+
+    // Relock, then every read after it
+    wait_lock(fell_tick, LOCK_CROSSINGS, relock_crossings);
+    if (relock_crossings < 0) begin
+      $display("%s no relock within %0d crossings, lane_locked %b: fail", head, LOCK_CROSSINGS, lane_locked);
+      failed_phases++;
+      unlocked_phases++;
+      return;
+    end
+    note_lock(relock_crossings);
+    from = (now_tick() - READ_TICKS + 1) / 3;
+    first = next_orbit(from);
+    check_reads(from, first, HOLD_ORBITS * ORBIT, pass, result);
+    $display("%s relock after %0d crossings, %s: %s", head, relock_crossings, result, pass ? "pass" : "fail");
+    if (!pass) failed_phases++;
   endtask
 
   // SEQUENCE
   initial begin
     bit idle;
+    int threshold;
     rst_sys         = 1'b1;
     phase           = 2'd0;
     read_strobe     = 1'b0;
@@ -316,26 +429,46 @@ module tb_ofu_link_eye #(
     mask_force      = 1'b0;
     error_threshold = 16'hFFFF;
     idle = $test$plusargs("idle");
-    if (EYE_PS < 0 || EYE_PS > BIT_PS) $fatal(1, "FAIL EYE_PS %0d outside 0 to %0d", EYE_PS, BIT_PS);
+    void'($value$plusargs("eye=%d", eye_ps));
+    if (eye_ps < 0 || eye_ps > BIT_PS) $fatal(1, "FAIL eye %0d ps outside 0 to %0d", eye_ps, BIT_PS);
     void'($urandom(SEED));
     repeat (4) @(posedge clk_sys);
     start_ps = longint'($time) + SYS_PS;
     ticks(10);
 
-    for (int index = 0; index < PHASES; index++) sweep_phase(index, idle);
+    if ($value$plusargs("relock=%d", threshold)) begin
+      int arrivals [6];
+      if (threshold < 0 || threshold > ORBIT - 5) $fatal(1, "FAIL threshold %0d out of range", threshold);
+      budget_crossings = $size(arrivals) * (3 * LOCK_CROSSINGS + (HOLD_ORBITS + 4) * ORBIT);
+      arrivals = '{-5 * BIT_PS - 500, -2 * BIT_PS + 300, BIT_PS - 900, 3300, 5400, 4 * BIT_PS + 700};
+      foreach (arrivals[i]) relock_arrival(i, arrivals[i], threshold);
+      if (failed_phases != 0) begin
+        $display("FAIL tb_ofu_link_eye relock over threshold %0d: %0d of %0d phases fail, %0d without lock",
+                 threshold, failed_phases, $size(arrivals), unlocked_phases);
+        $fatal(1);
+      end
+      $display("PASS tb_ofu_link_eye relock over threshold %0d: %0d phases, relock after %0d to %0d crossings",
+               threshold, $size(arrivals), fastest, slowest);
+      $finish;
+    end
+
+    budget_crossings = PHASES * (LOCK_CROSSINGS + CHECK_CROSSINGS + 3 * ORBIT);
+    for (int index = 0; index < PHASES; index++)
+      sweep_phase($sformatf("%0d of %0d", index, PHASES), index * BIT_PS / PHASES, idle, LOCK_CROSSINGS);
 
     if (failed_phases != 0) begin
       $display("FAIL tb_ofu_link_eye %s sender, eye %0d ps: %0d of %0d phases fail, %0d without lock",
-               sender_name(idle), EYE_PS, failed_phases, PHASES, unlocked_phases);
+               sender_name(idle), eye_ps, failed_phases, PHASES, unlocked_phases);
       $fatal(1);
     end
     $display("PASS tb_ofu_link_eye %s sender, eye %0d ps: %0d phases, lock after %0d to %0d crossings",
-             sender_name(idle), EYE_PS, PHASES, fastest, slowest);
+             sender_name(idle), eye_ps, PHASES, fastest, slowest);
     $finish;
   end
 
   initial begin
-    #(longint'(PHASES) * (LOCK_CROSSINGS + CHECK_CROSSINGS + 3 * ORBIT) * 3 * SYS_PS);
+    wait (budget_crossings > 0);
+    #(budget_crossings * 3 * SYS_PS);
     $fatal(1, "FAIL time-out");
   end
 
