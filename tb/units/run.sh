@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|link_sparse|link_relock|timing|DIRECTORY
+# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|link_sparse|link_relock|link_idle_lock|timing|DIRECTORY
 # A unit with a folder of its own, tb/units/DIRECTORY, is run by the run.sh in that folder.
 # LINK_EYE_PS sets the open eye of the link_eye sender in ps (843 unless set), and LINK_EYE_EMPTY its
 # share of empty candidates in percent (0 unless set).
@@ -7,7 +7,7 @@ set -euo pipefail
 
 unit=${1:?unit name}
 root=$(cd "$(dirname "$0")/../.." && pwd)
-units="sort_blocks sort match engine weight_bank out_link link_rx link_eye link_sparse link_relock timing"
+units="sort_blocks sort match engine weight_bank out_link link_rx link_eye link_sparse link_relock link_idle_lock timing"
 eye_sources="rtl/common/ofu_pkg.sv tb/primitives/delayf.sv tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv"
 
 # LISTED MISSES
@@ -164,6 +164,13 @@ case $unit in
     build $top -GORBIT=60 $eye_sources
     simulate threshold16 +eye=2083 +relock=16
     simulate threshold0 +eye=2083 +relock=0 ;;
+
+  # Idle sender, lanes without skew, edges within 1 ps and within 20 ps of their nominal time.
+  link_idle_lock)
+    top=tb_ofu_link_eye
+    build $top -GORBIT=60 $eye_sources
+    simulate rounding +eye=2081 +idle_lock
+    simulate jitter +eye=2043 +idle_lock ;;
 
   timing)
     # Sampling edges 0 to 2, the three ticks of a crossing.

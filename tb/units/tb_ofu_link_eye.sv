@@ -265,6 +265,11 @@ module tb_ofu_link_eye #(
   // same one there.
   localparam int LOCK_CROSSINGS = 45 * ORBIT;
 
+  // A link locks on an idle sender in 6.2 orbits (370 crossings) at ORBIT 60. Without lane skew it
+  // is held to twice that, which covers the six extra anchors of a start point near a bit edge and
+  // the longer moves of its walk.
+  localparam int IDLE_LOCK_CROSSINGS = 740;
+
   longint budget_crossings = 0;             // time-out of the selected run
 
   task automatic restart(input int value_ps, input bit idle);
@@ -449,6 +454,24 @@ module tb_ofu_link_eye #(
       end
       $display("PASS tb_ofu_link_eye relock over threshold %0d: %0d phases, relock after %0d to %0d crossings",
                threshold, $size(arrivals), fastest, slowest);
+      $finish;
+    end
+
+    if ($test$plusargs("idle_lock")) begin
+      budget_crossings = (PHASES + 1) * (IDLE_LOCK_CROSSINGS + CHECK_CROSSINGS + 3 * ORBIT);
+      lane_skew_ps = '{default: 0};
+      drift_ps = 0;
+      sweep_phase("nominal", 0, 1'b1, IDLE_LOCK_CROSSINGS);
+      sweep_phase("nominal + 78 ps", 78, 1'b1, IDLE_LOCK_CROSSINGS);
+      for (int index = 1; index < PHASES; index++)
+        sweep_phase($sformatf("%0d of %0d", index, PHASES), index * BIT_PS / PHASES, 1'b1, IDLE_LOCK_CROSSINGS);
+      if (failed_phases != 0) begin
+        $display("FAIL tb_ofu_link_eye idle sender without lane skew, eye %0d ps: %0d of %0d phases fail, %0d without lock",
+                 eye_ps, failed_phases, PHASES + 1, unlocked_phases);
+        $fatal(1);
+      end
+      $display("PASS tb_ofu_link_eye idle sender without lane skew, eye %0d ps: %0d phases, lock after %0d to %0d crossings",
+               eye_ps, PHASES + 1, fastest, slowest);
       $finish;
     end
 
