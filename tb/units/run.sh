@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|link_sparse|link_relock|link_idle_lock|timing|DIRECTORY
+# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|link_sparse|link_relock|link_idle_lock|link_silence|timing|DIRECTORY
 # A unit with a folder of its own, tb/units/DIRECTORY, is run by the run.sh in that folder.
 # LINK_EYE_PS sets the open eye of the link_eye sender in ps (843 unless set), and LINK_EYE_EMPTY its
 # share of empty candidates in percent (0 unless set).
@@ -7,7 +7,7 @@ set -euo pipefail
 
 unit=${1:?unit name}
 root=$(cd "$(dirname "$0")/../.." && pwd)
-units="sort_blocks sort match engine weight_bank out_link link_rx link_eye link_sparse link_relock link_idle_lock timing"
+units="sort_blocks sort match engine weight_bank out_link link_rx link_eye link_sparse link_relock link_idle_lock link_silence timing"
 eye_sources="rtl/common/ofu_pkg.sv tb/primitives/delayf.sv tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv"
 
 # LISTED MISSES
@@ -171,6 +171,12 @@ case $unit in
     build $top -GORBIT=60 $eye_sources
     simulate rounding +eye=2081 +idle_lock
     simulate jitter +eye=2043 +idle_lock ;;
+
+  # Ideal edges, relock after every lane of a running sender was held low.
+  link_silence)
+    top=tb_ofu_link_eye
+    build $top -GORBIT=60 $eye_sources
+    simulate silence +eye=2083 +silence ;;
 
   timing)
     # Sampling edges 0 to 2, the three ticks of a crossing.

@@ -124,6 +124,8 @@ module tb_ofu_link_eye #(
   int     lane_skew_ps [7] = '{0, 1900, 700, 3000, 250, 2400, 1300};
   int     drift_ps = 100;                   // triangle amplitude
   bit     flipped [longint];                // crossings sent with frame bit 5 inverted
+  longint silence_first = NEVER;            // crossings on which every lane is held low
+  longint silence_last = -1;
 
   function automatic longint drift(input longint c);
     longint position;
@@ -149,7 +151,7 @@ module tb_ofu_link_eye #(
         if (edge_ps > longint'($time)) #(edge_ps - longint'($time));
         word = sent_frame(c);
         if (flipped.exists(c)) word[5] = ~word[5];
-        pad = word[12 * l + 11 - int'(k % 12)];
+        pad = (c >= silence_first && c <= silence_last) ? 1'b0 : word[12 * l + 11 - int'(k % 12)];
       end
     end
   end
@@ -281,6 +283,8 @@ module tb_ofu_link_eye #(
     ticks(3);
     pending.delete();
     flipped.delete();
+    silence_first = NEVER;
+    silence_last = -1;
     phase_ps = value_ps;
     if (idle) run_start = NEVER;
     ticks(6);
@@ -423,6 +427,61 @@ module tb_ofu_link_eye #(
     if (!pass) failed_phases++;
   endtask
 
+  // SILENCE
+  // Every lane of a running sender is held low for a number of crossings while the sender keeps
+  // its orbit. The link must relock within the relock bound from the end of the silence.
+  task automatic silence_case(input string name, input int value_ps, input int length);
+    longint lock_crossings, relock_crossings, first, back;
+    string  head, result;
+    bit     pass;
+    head = $sformatf("PHASE %s at %0d ps, skews %0d %0d %0d %0d %0d %0d %0d ps, drift %0d ps, silence %0d crossings:",
+                     name, value_ps, lane_skew_ps[0], lane_skew_ps[1], lane_skew_ps[2], lane_skew_ps[3],
+                     lane_skew_ps[4], lane_skew_ps[5], lane_skew_ps[6], drift_ps, length);
+
+    // Lock on an idle sender, then one clean orbit
+    restart(value_ps, 1'b1);
+    wait_lock(now_tick(), LOCK_CROSSINGS, lock_crossings);
+    if (lock_crossings < 0) begin
+      $display("%s no first lock within %0d crossings, lane_locked %b: fail", head, LOCK_CROSSINGS, lane_locked);
+      failed_phases++;
+      unlocked_phases++;
+      return;
+    end
+    run_start = current_crossing() + 4;
+    check_reads(run_start, run_start, ORBIT, pass, result);
+    if (!pass) begin
+      $display("%s before the silence %s: fail", head, result);
+      failed_phases++;
+      return;
+    end
+
+    // Silence
+    silence_first = current_crossing() + 2;
+    silence_last = silence_first + length - 1;
+    lock_fell = 1'b0;
+    back = 3 * (silence_last + 1);
+    until_tick(back);
+    if (!lock_fell) begin
+      $display("%s lock held through the silence: fail", head);
+      failed_phases++;
+      return;
+    end
+
+    // Relock, then reads from the next bunch 0
+    wait_lock(back, LOCK_CROSSINGS, relock_crossings);
+    if (relock_crossings < 0) begin
+      $display("%s no relock within %0d crossings, lane_locked %b: fail", head, LOCK_CROSSINGS, lane_locked);
+      failed_phases++;
+      unlocked_phases++;
+      return;
+    end
+    note_lock(relock_crossings);
+    first = next_orbit((now_tick() - READ_TICKS) / 3 + 1);
+    check_reads(first, first, 2 * ORBIT, pass, result);
+    $display("%s relock after %0d crossings, %s: %s", head, relock_crossings, result, pass ? "pass" : "fail");
+    if (!pass) failed_phases++;
+  endtask
+
   // SEQUENCE
   initial begin
     bit idle;
@@ -454,6 +513,34 @@ module tb_ofu_link_eye #(
       end
       $display("PASS tb_ofu_link_eye relock over threshold %0d: %0d phases, relock after %0d to %0d crossings",
                threshold, $size(arrivals), fastest, slowest);
+      $finish;
+    end
+
+    if ($test$plusargs("silence")) begin
+      int cases;
+      cases = 7;
+      budget_crossings = cases * (3 * LOCK_CROSSINGS + 3000 + 6 * ORBIT);
+
+      // Lane 3 has its bit edges 458 ps and 2,541 ps into the delay range, just above point 4
+      // and just below point 26. A silence of 2,000 crossings ends with the lanes at start point 4.
+      lane_skew_ps = '{0, 800, 350, 925, 600, 150, 500};
+      drift_ps = 0;
+      silence_case("chosen", 700, 2000);
+
+      // Skews up to 1 ns with the drift of the relock bound
+      drift_ps = 100;
+      for (int i = 1; i < cases; i++) begin
+        foreach (lane_skew_ps[l]) lane_skew_ps[l] = $urandom_range(1000, 0);
+        silence_case($sformatf("random %0d", i), $urandom_range(BIT_PS - 1, 0), $urandom_range(3000, 100));
+      end
+
+      if (failed_phases != 0) begin
+        $display("FAIL tb_ofu_link_eye relock after a silence: %0d of %0d cases fail, %0d without lock", failed_phases,
+                 cases, unlocked_phases);
+        $fatal(1);
+      end
+      $display("PASS tb_ofu_link_eye relock after a silence: %0d cases, relock after %0d to %0d crossings", cases,
+               fastest, slowest);
       $finish;
     end
 
