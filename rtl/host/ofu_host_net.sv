@@ -68,10 +68,14 @@ module ofu_host_net (
   output logic          icmp_reply
 );
 
-  logic         arp_pending, echo_pending, local_done;
+  logic         arp_pending, arp_done, echo_pending, echo_done;
+  logic [47:0]  arp_peer_mac, echo_peer_mac;
+  logic [31:0]  arp_peer_ip, echo_peer_ip;
   logic [31:0]  echo_identifier_sequence;
   logic [15:0]  echo_checksum;
   logic [10:0]  echo_data_length;
+  logic [31:0]  echo_read_data;
+  logic         receive_active, reply_due;
   logic         packet_ready, readout_open, word_take;
   logic [6:0]   packet_words;
   logic [10:0]  packet_bytes;
@@ -97,19 +101,28 @@ module ofu_host_net (
     .request_read_address     (request_read_address),
     .request_read_data        (request_read_data),
     .request_done             (request_done),
+    .reply_valid              (reply_valid),
     .arp_pending              (arp_pending),
+    .arp_peer_mac             (arp_peer_mac),
+    .arp_peer_ip              (arp_peer_ip),
+    .arp_done                 (arp_done),
     .echo_pending             (echo_pending),
+    .echo_peer_mac            (echo_peer_mac),
+    .echo_peer_ip             (echo_peer_ip),
     .echo_identifier_sequence (echo_identifier_sequence),
     .echo_checksum            (echo_checksum),
     .echo_data_length         (echo_data_length),
     .echo_read_address        (reply_read_address),
-    .local_done               (local_done),
+    .echo_read_data           (echo_read_data),
+    .echo_done                (echo_done),
+    .receive_active           (receive_active),
+    .reply_due                (reply_due),
     .rx_ignored               (rx_ignored)
   );
 
   // TRANSMIT
-  // ARP and echo replies go to the source addresses held by the receive side, and the echo
-  // data is read from the request buffer with the reply word address.
+  // ARP and echo replies go to the source addresses held in their slots on the receive side,
+  // and the echo data is read from the echo buffer with the reply word address.
   ofu_net_transmit u_transmit (
     .clk_host                 (clk_host),
     .rst_host                 (rst_host),
@@ -130,14 +143,19 @@ module ofu_host_net (
     .reply_read_data          (reply_read_data),
     .reply_sent               (reply_sent),
     .arp_pending              (arp_pending),
+    .arp_peer_mac             (arp_peer_mac),
+    .arp_peer_ip              (arp_peer_ip),
+    .arp_done                 (arp_done),
     .echo_pending             (echo_pending),
-    .local_peer_mac           (request_source_mac),
-    .local_peer_ip            (request_source_ip),
+    .echo_peer_mac            (echo_peer_mac),
+    .echo_peer_ip             (echo_peer_ip),
     .echo_identifier_sequence (echo_identifier_sequence),
     .echo_checksum            (echo_checksum),
     .echo_data_length         (echo_data_length),
-    .echo_read_data           (request_read_data),
-    .local_done               (local_done),
+    .echo_read_data           (echo_read_data),
+    .echo_done                (echo_done),
+    .receive_active           (receive_active),
+    .reply_due                (reply_due),
     .packet_ready             (packet_ready),
     .readout_open             (readout_open),
     .packet_words             (packet_words),

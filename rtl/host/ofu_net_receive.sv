@@ -16,21 +16,32 @@ module ofu_net_receive (
   // TRANSPORT REQUEST
   output logic         request_valid = 1'b0,
   output logic [10:0]  request_length,
-  output logic [47:0]  request_source_mac,   // also the peer of an ARP or echo reply
+  output logic [47:0]  request_source_mac,
   output logic [31:0]  request_source_ip,
   output logic [15:0]  request_source_port,
   input  logic [8:0]   request_read_address,
   output logic [31:0]  request_read_data,
   input  logic         request_done,
+  input  logic         reply_valid,
 
   // LOCAL REPLIES
   output logic         arp_pending  = 1'b0,
+  output logic [47:0]  arp_peer_mac,
+  output logic [31:0]  arp_peer_ip,
+  input  logic         arp_done,             // the ARP reply has been taken by the MAC
   output logic         echo_pending = 1'b0,
+  output logic [47:0]  echo_peer_mac,
+  output logic [31:0]  echo_peer_ip,
   output logic [31:0]  echo_identifier_sequence,
   output logic [15:0]  echo_checksum,        // of the reply
   output logic [10:0]  echo_data_length,
   input  logic [8:0]   echo_read_address,
-  input  logic         local_done,           // the local reply has been taken by the MAC
+  output logic [31:0]  echo_read_data,
+  input  logic         echo_done,
+
+  // RECEIVE STATE FOR THE TRANSMIT CHOICE
+  output logic         receive_active = 1'b0,   // a frame is waiting, being read or being checked
+  output logic         reply_due      = 1'b0,   // a register request is held or being executed
 
   output logic         rx_ignored = 1'b0
 );
@@ -83,6 +94,7 @@ module ofu_net_receive (
 
   logic [5:0]  index = '0;          // header byte, stops at 42
   logic        arp_frame;
+  logic        echo_frame;          // an ICMP echo request, known from byte 40
   logic [7:0]  previous_byte;
   logic [19:0] header_sum = '0;
 
@@ -112,6 +124,7 @@ module ofu_net_receive (
       if (PORT_BYTES[index]) ports <= {ports[23:0], rx_data};
       if (TAIL_BYTES[index]) tail  <= {tail[23:0], rx_data};
       if (index == 6'd14) arp_frame <= ether_type == 16'h0806;
+      if (index == 6'd40) echo_frame <= ether_type == 16'h0800 && protocol == 8'd1 && ports[31:16] == 16'h0800;
     end
   end
 
@@ -145,6 +158,7 @@ module ofu_net_receive (
   logic [7:0]  stored_byte;
   logic [31:0] word_fill;
   logic        write_enable = 1'b0;
+  logic        echo_write_enable = 1'b0;
   logic [8:0]  write_address;
 
   assign stored_byte = (index == HEADER_BYTES[5:0] && udp_left[10:3] == 8'd0) ? 8'h00 : rx_data;
@@ -154,9 +168,12 @@ module ofu_net_receive (
       position     <= 11'd0 - HEADER_BYTES;
       long_frame   <= 1'b0;
       udp_left     <= '1;
-      write_enable <= 1'b0;
+      write_enable      <= 1'b0;
+      echo_write_enable <= 1'b0;
     end else begin
-      write_enable <= take && (position[1:0] == 2'd3 || rx_last);
+      write_enable      <= take && (position[1:0] == 2'd3 || rx_last);
+      echo_write_enable <= take && (position[1:0] == 2'd3 || rx_last) && echo_frame
+                           && index == HEADER_BYTES[5:0];
       if (take) begin
         position      <= rx_last ? 11'd0 - HEADER_BYTES : position + 11'd1;
         long_frame    <= !rx_last && (long_frame || position == MAX_FRAME - HEADER_BYTES - 11'd1);
@@ -182,16 +199,18 @@ module ofu_net_receive (
     end
   end
 
-  // REQUEST BUFFER
-  // One EBR as 512 x 32. The read port reset returns zero for words past the request, which
-  // keeps a mask off the path from the EBR output into the transport. The buffer is never
-  // read while a frame is written into it, so no read-during-write bypass is built.
+  // REQUEST AND ECHO BUFFERS
+  // One EBR each, as 512 x 32. Every frame is written into the request buffer and only the
+  // payload of an echo request into the echo buffer, so a waiting echo reply keeps its data
+  // while the frames behind it are read. The request buffer's read port reset returns zero for
+  // words past the request, which keeps a mask off the path from the EBR output into the
+  // transport. Neither buffer is read while a frame is written into it, so no read-during-write
+  // bypass is built.
   (* ram_style = "block", no_rw_check *) logic [31:0] buffer [512];
-  logic [8:0] read_address;
-  logic       read_zero;
+  (* ram_style = "block", no_rw_check *) logic [31:0] echo_buffer [512];
+  logic read_zero;
 
-  assign read_address = request_valid ? request_read_address : echo_read_address;
-  assign read_zero    = request_valid && {request_read_address, 2'b00} >= request_length;
+  assign read_zero = request_valid && {request_read_address, 2'b00} >= request_length;
 
   always_ff @(posedge clk_host) begin
     if (write_enable) buffer[write_address] <= word_fill;
@@ -199,8 +218,14 @@ module ofu_net_receive (
 
   always_ff @(posedge clk_host) begin
     if (read_zero) request_read_data <= '0;
-    else           request_read_data <= buffer[read_address];
+    else           request_read_data <= buffer[request_read_address];
   end
+
+  always_ff @(posedge clk_host) begin
+    if (echo_write_enable) echo_buffer[write_address] <= word_fill;
+  end
+
+  always_ff @(posedge clk_host) echo_read_data <= echo_buffer[echo_read_address];
 
   // CHECKS
   // Three cycles after the last byte: field compares, then lengths and the first checksum
@@ -213,6 +238,8 @@ module ofu_net_receive (
   logic [16:0] sum_fold;
   logic [11:0] ip_room, udp_room;
   logic        ip_length_ok, udp_length_ok, ip_fits, udp_fits;
+  logic [15:0] frame_echo_checksum;
+  logic [10:0] frame_echo_length;
 
   always_ff @(posedge clk_host) begin
     if (state == CHECK) begin
@@ -237,8 +264,8 @@ module ofu_net_receive (
 
       // Echo reply checksum for type 8 changed to type 0. This equals the incremental update
       // of RFC 1624, which gives 0xFFFF and not 0x0000 where the reply sums to zero.
-      echo_checksum <= ports[15:0] + 16'h0800
-                       + 16'(ports[15:12] == 4'hF && (ports[11] || ports[10:0] == 11'h7FF));
+      frame_echo_checksum <= ports[15:0] + 16'h0800
+                             + 16'(ports[15:12] == 4'hF && (ports[11] || ports[10:0] == 11'h7FF));
     end
 
     // A good header sums to 0xFFFF in ones' complement. The first fold of a 20-bit sum of ten
@@ -251,8 +278,8 @@ module ofu_net_receive (
       udp_fits         <= !udp_room[11] && (udp_room[10:5] != 6'd0 || (udp_room[4] && udp_room[3:2] != 2'b00));
       ip_length_ok     <= total_length[10:5] != 6'd0 || total_length[4:2] == 3'b111;
       udp_length_ok    <= udp_small && udp_length[10:3] != 8'd0;
-      request_length   <= udp_length - 11'd8;
-      echo_data_length <= total_length - 11'd28;
+      request_length    <= udp_length - 11'd8;
+      frame_echo_length <= total_length - 11'd28;
     end
   end
 
@@ -265,22 +292,35 @@ module ofu_net_receive (
     accept_request = !discard && frame_fits && ip_ok && protocol_udp && udp_length_ok && udp_fits && port_ours;
   end
 
-  // FIELDS HELD FOR THE REPLIES
-  assign request_source_mac       = source_mac;
-  assign request_source_ip        = source_ip;
-  assign request_source_port      = ports[31:16];
-  assign echo_identifier_sequence = tail;
+  // FIELDS OF THE REQUEST
+  assign request_source_mac  = source_mac;
+  assign request_source_ip   = source_ip;
+  assign request_source_port = ports[31:16];
 
   // STATE
+  // A register request holds the receiver until the transport has executed it. An ARP or echo
+  // request goes into the slot of its kind, and the receiver reads on. A frame of a kind whose
+  // slot is taken stops at its first byte after the header until that reply has left, so an
+  // echo payload never overwrites the data of the reply being sent.
+  logic slot_taken;
+  logic stalled;
+  logic stall_next;
+  logic payload_next;
+
+  assign slot_taken   = (arp_frame && arp_pending) || (echo_frame && echo_pending);
+  assign stalled      = index == HEADER_BYTES[5:0] && slot_taken;
+  assign payload_next = take ? !rx_last && index >= HEADER_BYTES[5:0] - 6'd1 : index == HEADER_BYTES[5:0];
+  assign stall_next   = payload_next && slot_taken;
+
   always_comb begin
     state_next = state;
     case (state)
       RECEIVE:  if (take && rx_last) state_next = CHECK;
       CHECK:    state_next = CLASSIFY;
       CLASSIFY: state_next = DECIDE;
-      DECIDE:   if (accept_arp || accept_echo || accept_request) state_next = HOLD;
+      DECIDE:   if (accept_request) state_next = HOLD;
                 else state_next = RECEIVE;
-      HOLD:     if ((request_valid && request_done) || local_done) state_next = RECEIVE;
+      HOLD:     if (request_done) state_next = RECEIVE;
       default:  state_next = RECEIVE;
     endcase
   end
@@ -296,32 +336,71 @@ module ofu_net_receive (
     else if (take)  frame_open <= !rx_last;
   end
 
+  logic awaiting_reply = 1'b0;   // executed, reply not yet offered
+
   // A host reset in the middle of a frame leaves its tail in the receive FIFO. The tail is
   // read and dropped after the reset.
   always_ff @(posedge clk_host) begin
     if (rst_host) begin
-      state         <= RECEIVE;
-      rx_ready      <= 1'b0;
-      request_valid <= 1'b0;
-      arp_pending   <= 1'b0;
-      echo_pending  <= 1'b0;
-      rx_ignored    <= 1'b0;
-      discard       <= frame_open && !rst_power;
+      state          <= RECEIVE;
+      rx_ready       <= 1'b0;
+      request_valid  <= 1'b0;
+      awaiting_reply <= 1'b0;
+      arp_pending    <= 1'b0;
+      echo_pending   <= 1'b0;
+      rx_ignored     <= 1'b0;
+      discard        <= frame_open && !rst_power;
     end else begin
       state    <= state_next;
-      rx_ready <= state_next == RECEIVE && (frame_open_next || !host_reset_pending);
+      rx_ready <= state_next == RECEIVE && (frame_open_next || !host_reset_pending) && !stall_next;
 
       rx_ignored <= state == DECIDE && !(accept_arp || accept_echo || accept_request);
       if (state == DECIDE) begin
         discard       <= 1'b0;
-        arp_pending   <= accept_arp;
-        echo_pending  <= accept_echo;
         request_valid <= accept_request;
-      end else if (state == HOLD && state_next == RECEIVE) begin
+      end else if (state == HOLD && request_done) begin
         request_valid <= 1'b0;
-        arp_pending   <= 1'b0;
-        echo_pending  <= 1'b0;
       end
+
+      if (state == HOLD && request_done) awaiting_reply <= 1'b1;
+      else if (reply_valid)              awaiting_reply <= 1'b0;
+
+      if (state == DECIDE && accept_arp) arp_pending <= 1'b1;
+      else if (arp_done)                 arp_pending <= 1'b0;
+
+      if (state == DECIDE && accept_echo) echo_pending <= 1'b1;
+      else if (echo_done)                 echo_pending <= 1'b0;
+    end
+  end
+
+  // SLOTS
+  always_ff @(posedge clk_host) begin
+    if (state == DECIDE && accept_arp) begin
+      arp_peer_mac <= source_mac;
+      arp_peer_ip  <= source_ip;
+    end
+    if (state == DECIDE && accept_echo) begin
+      echo_peer_mac            <= source_mac;
+      echo_peer_ip             <= source_ip;
+      echo_identifier_sequence <= tail;
+      echo_checksum            <= frame_echo_checksum;
+      echo_data_length         <= frame_echo_length;
+    end
+  end
+
+  // RECEIVE STATE FOR THE TRANSMIT CHOICE
+  // Both levels lag the receive state by one cycle, which for a frame that has just become
+  // visible is the same as a frame that arrives a cycle later. A frame stopped for a slot is
+  // not active, since only the reply in that slot can move it on. The transmitter waits one
+  // cycle after that reply before it chooses again, by which time the level has risen.
+  always_ff @(posedge clk_host) begin
+    if (rst_host) begin
+      receive_active <= 1'b0;
+      reply_due      <= 1'b0;
+    end else begin
+      receive_active <= (state == RECEIVE && (frame_open ? !stalled : rx_valid && !host_reset_pending))
+                        || state == CHECK || state == CLASSIFY || state == DECIDE;
+      reply_due      <= (request_valid && !host_reset_pending) || awaiting_reply;
     end
   end
 

@@ -25,14 +25,21 @@ module ofu_net_transmit (
 
   // LOCAL REPLIES
   input  logic          arp_pending,
+  input  logic [47:0]   arp_peer_mac,
+  input  logic [31:0]   arp_peer_ip,
+  output logic          arp_done,
   input  logic          echo_pending,
-  input  logic [47:0]   local_peer_mac,     // requester of an ARP or echo reply
-  input  logic [31:0]   local_peer_ip,
+  input  logic [47:0]   echo_peer_mac,
+  input  logic [31:0]   echo_peer_ip,
   input  logic [31:0]   echo_identifier_sequence,
   input  logic [15:0]   echo_checksum,
   input  logic [10:0]   echo_data_length,
-  input  logic [31:0]   echo_read_data,     // from the request buffer at reply_read_address
-  output logic          local_done,
+  input  logic [31:0]   echo_read_data,     // from the echo buffer at reply_read_address
+  output logic          echo_done,
+
+  // RECEIVE STATE
+  input  logic          receive_active,
+  input  logic          reply_due,
 
   // READOUT PACKETS
   input  logic          packet_ready,
@@ -83,11 +90,22 @@ module ofu_net_transmit (
   logic   frame_taken;
 
   // SOURCE CHOICE
-  // A register reply goes first, then the local replies, and a readout packet last. The
-  // choice, request_waiting and start are kept nets, so that start is formed in two LUT levels
+  // A register reply goes first, then the local replies, and a readout packet last. A local
+  // reply or a readout packet does not start while the receiver reads or checks a frame or a
+  // register request is being executed, so that a register request read behind ARP and echo
+  // requests is answered first. A readout packet that has been ready for 8,192 cycles no
+  // longer waits for the receiver, so a stream of requests cannot hold it back for ever. The
+  // choice, request_waiting and start are kept nets, so that start is formed in few LUT levels
   // from flops and is not merged into the logic of its loads.
+  localparam int READOUT_PATIENCE_BITS = 13;
+
+  logic [READOUT_PATIENCE_BITS-1:0] readout_wait = '0;
+  logic readout_owed = 1'b0;
+  logic local_open;
+  logic readout_clear;
+
   (* keep *) kind_t chosen;
-  (* keep *) logic  request_waiting;   // a reply or a local reply
+  (* keep *) logic  request_waiting;   // a reply, or a local reply that may start
   (* keep *) logic  start;
 
   always_comb begin
@@ -97,8 +115,21 @@ module ofu_net_transmit (
     else                               chosen = READOUT;
   end
 
-  assign request_waiting = (reply_valid && !reply_started) || arp_pending || echo_pending;
-  assign start           = idle && (request_waiting || (packet_ready && !host_reset_pending));
+  assign local_open      = !receive_active && !reply_due;
+  assign readout_clear   = !reply_due && (!receive_active || readout_owed);
+  assign request_waiting = (reply_valid && !reply_started) || ((arp_pending || echo_pending) && local_open);
+  assign start           = idle && (request_waiting || (!arp_pending && !echo_pending && packet_ready &&
+                                                        !host_reset_pending && readout_clear));
+
+  always_ff @(posedge clk_host) begin
+    if (rst_host || (start && chosen == READOUT)) begin
+      readout_wait <= '0;
+      readout_owed <= 1'b0;
+    end else if (packet_ready && !readout_owed) begin
+      readout_wait <= readout_wait + 1'b1;
+      readout_owed <= &readout_wait;
+    end
+  end
 
   // The readout sender forms its accept away from the framer, from readout_open and its own
   // flops. readout_open is taken from kept copies of the idle flag and of reply_started, which
@@ -107,7 +138,7 @@ module ofu_net_transmit (
   logic reply_started_accept = 1'b0;
 
   assign readout_open = idle_accept && !(reply_valid && !reply_started_accept) && !arp_pending &&
-                        !echo_pending;
+                        !echo_pending && readout_clear;
 
   // HEADER BYTE TABLE
   // For every kind and header byte the table gives the field that supplies the byte, as a
@@ -229,13 +260,13 @@ module ofu_net_transmit (
             payload_bytes <= {reply_words, 2'b00};
           end
           ARP: begin
-            peer_mac      <= local_peer_mac;
-            peer_ip       <= local_peer_ip;
+            peer_mac      <= arp_peer_mac;
+            peer_ip       <= arp_peer_ip;
             payload_bytes <= '0;
           end
           ECHO: begin
-            peer_mac      <= local_peer_mac;
-            peer_ip       <= local_peer_ip;
+            peer_mac      <= echo_peer_mac;
+            peer_ip       <= echo_peer_ip;
             local_port    <= 16'h0000;
             peer_port     <= echo_checksum;
             payload_bytes <= echo_data_length;
@@ -504,7 +535,8 @@ module ofu_net_transmit (
   end
 
   // STATE
-  assign local_done  = state == DRAIN && frame_taken && (kind == ARP || kind == ECHO);
+  assign arp_done    = state == DRAIN && frame_taken && kind == ARP;
+  assign echo_done   = state == DRAIN && frame_taken && kind == ECHO;
   assign framer_idle = idle;
 
   // The next state of a busy framer is a kept net that does not depend on start, so start
@@ -520,12 +552,13 @@ module ofu_net_transmit (
       SEND:
         if (emit && final_byte) busy_next = DRAIN;
 
-      // The reply counts as sent once the MAC has also sent its FCS and gap.
+      // The reply counts as sent once the MAC has also sent its FCS and gap. A local reply
+      // settles for one cycle, in which the receiver's levels catch up with its freed slot.
       DRAIN:
-        if (frame_taken && kind == REPLY) busy_next = SETTLE;
-        else if (frame_taken)             busy_next = IDLE;
+        if (frame_taken && kind == READOUT) busy_next = IDLE;
+        else if (frame_taken)               busy_next = SETTLE;
       SETTLE:
-        if (tx_idle) busy_next = IDLE;
+        if (tx_idle || kind != REPLY) busy_next = IDLE;
       default:
         busy_next = IDLE;
     endcase
@@ -547,7 +580,7 @@ module ofu_net_transmit (
       arp_reply  <= 1'b0;
       icmp_reply <= 1'b0;
     end else begin
-      reply_sent <= state == SETTLE && tx_idle;
+      reply_sent <= state == SETTLE && tx_idle && kind == REPLY;
       tx_frame   <= state == DRAIN && frame_taken;
       arp_reply  <= state == DRAIN && frame_taken && kind == ARP;
       icmp_reply <= state == DRAIN && frame_taken && kind == ECHO;
