@@ -713,7 +713,7 @@ Transport and host port
    * - MAC address, IP address or PHY_RESET write and the reply to its request
      - The write takes effect after the reply has left the MAC (Ethernet and MDIO, clk_host).
    * - register reply and other frames
-     - A frame in progress is never cut. The next frame is the waiting register reply, then an ARP reply, an echo reply and a readout packet, in that order.
+     - A frame in progress is never cut. The next frame is the waiting register reply, then an ARP reply, an echo reply and a readout packet, in that order. A register request that arrives during a frame is answered right after that frame, also behind one ARP and one echo request that arrived before it (specification, Host port).
    * - MDIO_COMMAND write and a running transaction
      - Refused (Ethernet and MDIO, clk_host).
    * - SENDER_CONTROL cleared while a packet is being prepared

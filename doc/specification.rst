@@ -771,7 +771,7 @@ Rates and margins
      - at most 12.3 µs
      - one frame of 1,538 bytes on the wire
 
-At 100 kHz the link is loaded to 22% and the sender is busy 22% of the time. The FIFO therefore holds less than one event on average, and truncated records appear only when the sender is held off (SENDER_CONTROL cleared or the link down) for more than about 460 µs, or in bursts of more than five accepts on consecutive crossings.
+At 100 kHz the link is loaded to 22% and the sender is busy 22% of the time. The FIFO therefore holds less than one event on average, and truncated records appear only when the sender is held off (SENDER_CONTROL cleared, the link down, or a stream of requests at more than about half the line rate, see Host port) for more than about 460 µs, or in bursts of more than five accepts on consecutive crossings.
 
 Spy and playback
 ----------------
@@ -910,7 +910,9 @@ Packet formats, addresses and counters are in the interface document. The regist
 We fixed the following details of the host port, which the interface document leaves open:
 
 - Every IPv4 packet sent has identification 0, DF set, TOS 0 and TTL 64. The echo reply checksum is updated from the request's as in RFC 1624. An ARP reply goes to the sender addresses of its request.
-- When several frames wait, the transmitter sends a register reply first, then an ARP reply, then an echo reply, then a readout packet. A frame in progress is never interrupted.
+- The receiver keeps one ARP reply and one echo reply waiting and reads on. A further ARP or echo request stops at the end of its headers until the reply of its kind has left, and the frames behind it wait too.
+- When several frames wait, the transmitter sends a register reply first, then an ARP reply, then an echo reply, then a readout packet. A frame in progress is never interrupted. No ARP or echo reply and no readout packet starts while the transport executes a request or the receiver has a frame to read or check that has not stopped, so a register request that arrives during a frame is answered right after that frame.
+- A readout packet that has been ready for 65.5 µs no longer waits for the receiver. A stream of requests that keeps the receiver busy therefore slows the readout packets but does not stop them. A stream that keeps an ARP or echo reply waiting at every choice holds them back for as long as it lasts, and their records wait in the event FIFO.
 - RX_FRAMES counts every frame of legal length with a good FCS, including frames then dropped for lack of receive FIFO space, so RX_DROPPED is a subset of it. A frame with RX_ER counts as an FCS error. Runts and giants are dropped without a count.
 - While a host reset is pending the receiver takes no new frame from the receive FIFO and the sender starts no packet, and a packet that was prepared but not started is given up. The receive FIFO rewinds its read side to the start of a frame that was being read when a host reset started, so that frame is delivered again from its first byte after the reset.
 - The readout sender starts no packet while the RGMII in-band status reports the link down, so the records wait in the event FIFO (and gap records follow when it fills).
