@@ -352,7 +352,7 @@ The receiver absorbs a lane-to-lane skew of up to 5 bit times (10.4 ns), includi
 Bunch tracking and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The link locks on its first sync frame after all lanes are locked and sets its bunch number to ``ORBIT-1`` there. The next frame has bunch 0, and the number counts up to ``ORBIT-1``, where the next sync frame must come. A missing sync frame, or a sync frame elsewhere after the sender's orbit has started, relocks the link. The link is running from its first frame that is not a sync frame.
+The link locks on its first sync frame after all lanes are locked, sets its bunch number to ``ORBIT-1`` there and writes that frame to the alignment buffer. The next frame has bunch 0, and the number counts up to ``ORBIT-1``, where the next sync frame must come. A missing sync frame, or a sync frame elsewhere after the sender's orbit has started, relocks the link. The link is running from its first frame that is not a sync frame.
 
 Each lane forms the CRC-8 of its word placed at its frame bits, with zeros elsewhere, and loads it with the word. The lane that carries the CRC field adds the received bits. The CRC is linear, so the seven parts add up to the CRC of the frame plus its CRC field (the initial value is added seven times, which is once). The receiver tests their sum for zero on the write tick and registers the result twice, once for the eye scan at the lanes and once for the buffer. At the read the frame is checked:
 
