@@ -301,7 +301,7 @@ The lanes count their words on a free-running three-tick count of their own, so 
 
 - Search. Every lane starts at point 16 (tap 64) and compares a 12-bit window against 0xF34 at each of the 4 samples of a tick. A sync word on at least four lanes within 5 ticks is an anchor. Every lane that saw the sync word up to two ticks after the anchor records its position (tick and sample) and is moved 3 points (12 taps, about 300 ps) below its start point. It must show the same position there at the next anchor, and again at the anchor after that, 3 points above its start point. A lane that passes both checks returns to its start point and is word locked. A lane that fails a step moves its start point and starts again, 4 points up after a miss at the start point, 2 points up after a failed lower check and 2 points down after a failed upper check. Start points are even and lie between 4 and 26. A start point above 26 is taken 24 points lower, and one below 4 is taken 24 points higher. A word-locked lane that misses an anchor or shows another position starts again at its start point. Without an anchor for ``ORBIT + 4`` crossings, every lane that is not word locked moves as if its pending step had failed. The wait counts again from the tick on which the lanes reach their new points, and a time-out is taken only from the second tick of the search, so every start point is searched for the full ``ORBIT + 4`` crossings, also after a move that took longer than that.
 - Skew. The lane positions give the write tick of the link, as described under lane assembly.
-- Scan. Each lane is stepped up from the point above its upper check point (start point + 4), one point per round, until a point fails or point 31 (tap 124) is reached, and then down from the point below its lower check point (start point - 4) until a point fails or point 0 is reached. The check points and the points between them passed the search and are not judged again, except that the lower check point is judged once more after point 31. The first step of the scan also moves the lane from its last check point. With an idle sender a frame passes for a lane whose word is the sync word, so all lanes are scanned together. With a running sender a frame passes on a good CRC-8, so one lane is scanned at a time while the others sit at good points. A frame tells whether a lane has slipped only when it fails or when the lane's word has a bit edge. A word of twelve equal bits reads the same after a slip of one bit when the bit beyond it is equal too, and empty candidates are zero. A round judges at least 4 frames and ends with the first frame after every judged lane has had a telling frame. A point passes when all its frames pass and a telling frame came before the last one. After 16 frames without a telling frame the round ends and the point fails, which can only narrow the range.
+- Scan. Each lane is stepped up from the point above its upper check point (start point + 4), one point per round, until a point fails or point 31 (tap 124) is reached, and then down from the point below its lower check point (start point - 4) until a point fails or point 0 is reached. The check points and the points between them passed the search and are not judged again, except that the lower check point is judged once more after point 31. The first step of the scan also moves the lane from its last check point. With an idle sender a frame passes for a lane whose word is the sync word, so all lanes are scanned together. The first frame of the scan tells an idle sender, with the sync word on at least four lanes, from a running one, whose frames pass their CRC-8. A frame that shows neither is taken again after every lane has returned to its start point, because lanes without skew whose check points lie on a bit edge garble an idle frame together, and only a second such frame counts as the running sender's. While all lanes are scanned together, a frame that passes its CRC-8 with fewer than four lanes showing the sync word shows that the sender has started its orbit, and the link starts its lock sequence again. With a running sender a frame passes on a good CRC-8, so one lane is scanned at a time while the others sit at good points. A frame tells whether a lane has slipped only when it fails or when the lane's word has a bit edge. A word of twelve equal bits reads the same after a slip of one bit when the bit beyond it is equal too, and empty candidates are zero. A round judges at least 4 frames and ends with the first frame after every judged lane has had a telling frame. A point passes when all its frames pass and a telling frame came before the last one. After 16 frames without a telling frame the round ends and the point fails, which can only narrow the range.
 - Centre. A range of good points bounded by failures on both sides gets its centre in the middle. A range that reaches the end of the scan on one side gets its centre 4 points (16 taps, about 400 ps) from its bounded end. The end of the scan is not an edge of the eye. Every range holds the start point and both check points, so it is at least 6 points wide and its centre lies at least 3 points inside every bounded end. A lane is moved to its centre as soon as its scan ends.
 
 Because the scan stops at the first failing point on each side, the centre lies inside the eye that holds the start point, and the word boundary found in the search holds there. The scan range of 1.5 bit times always holds at least one end of that eye.

@@ -173,7 +173,6 @@ module ofu_link_rx
 
   assign frame_tick = slot == write_slot;
   assign lane_good = sync_checked | {7{crc_checked}};
-  assign sync_majority = $countones(sync_checked) >= 4;
 
   // The lanes and the alignment buffer have their own flops of the CRC result, because the two
   // ends of the receiver are placed apart and a shared flop pulled the result to the read side.
@@ -186,6 +185,7 @@ module ofu_link_rx
 
   always_ff @(posedge clk_sys) begin
     sync_checked <= word_sync;
+    sync_majority <= $countones(word_sync) >= 4;
     checked <= frame_tick && !rst_sys;
     settled <= !(|away);
     told_all <= &(told | ~active);
@@ -203,6 +203,7 @@ module ofu_link_rx
   logic [3:0]  step_tick;
   logic [3:0]  count;
   logic        parallel;      // idle sender, every lane judged on its own sync word
+  logic        returned;      // lanes sent back to their start points for the scan decision
   logic [2:0]  lane_index;
   logic        running;
   logic [11:0] tag_after;     // tag of the next frame unless it is a sync frame
@@ -455,17 +456,29 @@ module ofu_link_rx
           if (count == 4'd7) begin
             write_slot <= (latest_end[3:2] == 2'd2) ? 2'd0 : latest_end[3:2] + 2'd1;
             spare_bits <= 2'd3 - latest_end[1:0];
+            returned <= 1'b0;
             if (best_spread > 4'(MAX_SKEW)) state_next = L_LOAD;
             else state_next = L_SCAN;
           end
         end
 
         // Idle senders let every lane be judged on its own sync word, so all lanes scan
-        // together. Running senders are judged by the frame CRC, one lane at a time.
+        // together. Running senders are judged by the frame CRC, one lane at a time. Lanes may
+        // still sit at their upper check points, and lanes without skew whose check points lie on
+        // a bit edge garble an idle frame together. A frame with neither the sync word on most
+        // lanes nor a good CRC is therefore taken again with every lane back at its start point,
+        // and only a second one is taken as data.
         L_SCAN: if (checked) begin
-          parallel_next = &sync_checked;
           lane_index_next = '0;
-          state_next = L_ROUND;
+          if (sync_majority || crc_checked || returned) begin
+            parallel_next = sync_majority;
+            state_next = L_ROUND;
+          end else begin
+            returned <= 1'b1;
+            after_step <= L_SCAN;
+            step_tick <= 4'd15;
+            state_next = L_STEP;
+          end
         end
 
         // A lane is centred as soon as its scan ends, so that it cannot fail the frames
@@ -490,12 +503,13 @@ module ofu_link_rx
           end
         end
 
-        // A failed data frame cannot be charged to one lane while all lanes scan together. A
-        // lane that slips by one bit on an idle sender still sees the sync word, so the frame is
-        // taken as data only when most lanes see no sync word at all.
+        // A failed data frame cannot be charged to one lane while all lanes scan together, so a
+        // sender that starts its orbit during the scan restarts the lock. Only a frame that passes
+        // its CRC without the sync word on most lanes is taken as data. Lanes without skew that sit
+        // on a bit edge together garble an idle frame too, at every try, and fail their point.
         L_JUDGE: if (checked) begin
           count <= count + 4'd1;
-          if (parallel && !sync_majority && !fresh_anchor && !crc_checked) state_next = L_LOAD;
+          if (parallel && !sync_majority && crc_checked) state_next = L_LOAD;
           else if (round_end) begin
             state_next = L_ROUND;
           end
