@@ -282,21 +282,18 @@ module ofu_link_rx
 
   // WRITE STROBE
   // The state is L_LOCKED on the next tick exactly when lock_next is set. The write strobe is
-  // formed a tick ahead, so the lock decisions start at a flop and not at the state decode, and
-  // the alignment buffer has kept copies of its own. The strobe is open in L_SYNC too, because
-  // the sync frame that locks the link is only known on its own frame tick and must still be
-  // written with tag ORBIT-1. A frame written in L_SYNC without a lock is dropped at once with
-  // the other entries.
+  // formed a tick ahead on every frame tick, whatever the state, so the lock decisions start at a
+  // flop, and the alignment buffer and the bunch tag have kept copies of it. The sync frame on
+  // which the link locks is only known on its own frame tick, which can be the first tick of
+  // L_SYNC, and is written like any other. An entry written while the link is not locked is
+  // dropped at once with the others.
   logic lock_next;
-  logic write_open;
   logic running_next;
   logic running_read;   // copy of running for the read side
 
-  always_comb begin
+  always_comb
     lock_next = !rst_sys && ((state == L_SYNC && frame_tick && waited_any && is_sync) ||
                              (state == L_LOCKED && !(write_now && sync_fault) && !relock));
-    write_open = lock_next || (!rst_sys && state == L_SYNC);
-  end
 
   always_comb begin
     if (rst_sys || state == L_LOAD)                                  running_next = 1'b0;
@@ -306,9 +303,9 @@ module ofu_link_rx
   end
 
   (* keep *) always_ff @(posedge clk_sys) begin
-    write_now <= write_open && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
-    write_entry <= write_open && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
-    write_tag <= write_open && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
+    write_now <= !rst_sys && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
+    write_entry <= !rst_sys && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
+    write_tag <= !rst_sys && write_slot == ((slot == 2'd2) ? 2'd0 : slot + 2'd1);
     tag_open <= lock_next;
     buffer_open <= lock_next;
     locked <= lock_next;
