@@ -299,7 +299,7 @@ Lane lock
 
 The lanes count their words on a free-running three-tick count of their own, so a jump of the tick phase at a bunch-counter reset never breaks word lock. The DELAYF starts at tap 0 (LOADN low, ``DEL_VALUE`` 0) and is moved one tap per MOVE pulse, DIRECTION low for a longer delay. We take the DELAYF as 128 taps of about 25 ps, which is 3.2 ns or 1.5 bit times. The receiver moves a delay in scan points of 4 taps (100 ps), one MOVE pulse every two ticks, and keeps the point of every lane in a 5-bit register. All seven lanes are locked together by one link controller in four steps:
 
-- Search. Every lane starts at point 16 (tap 64) and compares a 12-bit window against 0xF34 at each of the 4 samples of a tick. A sync word on at least four lanes within 5 ticks is an anchor. Every lane that saw the sync word up to two ticks after the anchor records its position (tick and sample) and is moved 3 points (12 taps, about 300 ps) below its start point. It must show the same position there at the next anchor, and again at the anchor after that, 3 points above its start point. A lane that passes both checks returns to its start point and is word locked. A lane that fails a step moves its start point and starts again, 4 points up after a miss at the start point, 2 points up after a failed lower check and 2 points down after a failed upper check. Start points are even and lie between 4 and 26. A start point above 26 is taken 24 points lower, and one below 4 is taken 24 points higher. A word-locked lane that misses an anchor or shows another position starts again at its start point. Without an anchor for ``ORBIT + 4`` crossings, every lane that is not word locked moves as if its pending step had failed. The wait counts again from the tick on which the lanes reach their new points, and a time-out is taken only from the second tick of the search, so every start point is searched for the full ``ORBIT + 4`` crossings, also after a move that took longer than that.
+- Search. Every lane starts at point 16 (tap 64) and compares a 12-bit window against 0xF34 at each of the 4 samples of a tick. A sync word on at least four lanes within 5 ticks is an anchor. Every lane that saw the sync word up to two ticks after the anchor records its position (tick and sample) and is moved 3 points (12 taps, about 300 ps) below its start point. It must show the same position there at the next anchor, and again at the anchor after that, 3 points above its start point. A lane that passes both checks returns to its start point and is word locked. A lane that fails a step moves its start point and starts again, 4 points up after a miss at the start point, 2 points up after a failed lower check and 2 points down after a failed upper check. Start points are even and lie between 4 and 26. After a miss a start point above 26 is taken 24 points lower. After a failed check a start point beyond either end is taken 22 points back, a bit time and 117 ps, so that the step keeps its direction in the eye of the neighbouring bit. A word-locked lane that misses an anchor or shows another position starts again at its start point. Without an anchor for ``ORBIT + 4`` crossings, every lane that is not word locked moves as if its pending step had failed. The wait counts again from the tick on which the lanes reach their new points, and a time-out is taken only from the second tick of the search, so every start point is searched for the full ``ORBIT + 4`` crossings, also after a move that took longer than that.
 - Skew. The lane positions give the write tick of the link, as described under lane assembly.
 - Scan. Each lane is stepped up from the point above its upper check point (start point + 4), one point per round, until a point fails or point 31 (tap 124) is reached, and then down from the point below its lower check point (start point - 4) until a point fails or point 0 is reached. The check points and the points between them passed the search and are not judged again, except that the lower check point is judged once more after point 31. The first step of the scan also moves the lane from its last check point. With an idle sender a frame passes for a lane whose word is the sync word, so all lanes are scanned together. The first frame of the scan tells an idle sender, with the sync word on at least four lanes, from a running one, whose frames pass their CRC-8. A frame that shows neither is taken again after every lane has returned to its start point, because lanes without skew whose check points lie on a bit edge garble an idle frame together, and only a second such frame counts as the running sender's. While all lanes are scanned together, a frame that passes its CRC-8 with fewer than four lanes showing the sync word shows that the sender has started its orbit, and the link starts its lock sequence again. With a running sender a frame passes on a good CRC-8, so one lane is scanned at a time while the others sit at good points. A frame tells whether a lane has slipped only when it fails or when the lane's word has a bit edge. A word of twelve equal bits reads the same after a slip of one bit when the bit beyond it is equal too, and empty candidates are zero. A round judges at least 4 frames and ends with the first frame after every judged lane has had a telling frame. A point passes when all its frames pass and a telling frame came before the last one. After 16 frames without a telling frame the round ends and the point fails, which can only narrow the range.
 - Centre. A range of good points bounded by failures on both sides gets its centre in the middle. A range that reaches the end of the scan on one side gets its centre 4 points (16 taps, about 400 ps) from its bounded end. The end of the scan is not an edge of the eye. Every range holds the start point and both check points, so it is at least 6 points wide and its centre lies at least 3 points inside every bounded end. A lane is moved to its centre as soon as its scan ends.
@@ -315,11 +315,11 @@ The receiver does not track drift after lock. A lane whose sampling point drifts
 Lock time
 ~~~~~~~~~
 
-A lane needs three anchors at a start point that passes, one at the start point and one at each check point. A miss costs one anchor, a failed lower check two and a failed upper check three. The link waits for its slowest lane, and an anchor needs four lanes that see the sync word, which the word-locked lanes give from their start points. Counted over the lane phase in steps of 1 ps, with an eye open for 843 ps and closed elsewhere, a lane needs at most 13 anchors and 6.7 on average. The worst case takes a start point back into its range, 24 points (a bit time and 317 ps) lower, where the walk repeats part of the eye. With an eye as wide as the bit a lane needs 3 anchors at 71% of the phases and at most 9.
+A lane needs three anchors at a start point that passes, one at the start point and one at each check point. A miss costs one anchor, a failed lower check two and a failed upper check three. The link waits for its slowest lane, and an anchor needs four lanes that see the sync word, which the word-locked lanes give from their start points. Counted over the lane phase in steps of 1 ps, with an eye open for 843 ps and closed elsewhere, a lane needs at most 11 anchors from point 16 and 6.6 on average, and at most 12 from any other start point, where a silence of the sender can leave it. The worst case from point 16 misses at four start points and then fails two lower checks. With an eye as wide as the bit a lane needs 3 anchors at 71% of the phases and at most 9 from point 16.
 
 An idle sender gives an anchor on every crossing and a running sender one per orbit. A scan round takes about 10 crossings, and a lane needs one round for every point of its range outside the checks, plus one at each failing end. A round waits longer for a lane whose words seldom have a bit edge. In the top-level traffic about 78% of the data words of lanes 0 to 5 have no bit edge, so a round there takes about 2 frames more on average. With the eye of the testbenches that is about 15 rounds. The link then waits for its sync frame, up to one orbit.
 
-A link relocks on a running sender within 45 orbits at ``ORBIT`` 60 (2,700 crossings, 68 us), without starting its lock sequence again. This must hold with 0 to 3 ns of lane skew and a triangle drift of ±100 ps over 160 crossings, and the receiver testbench checks it on six relocks in a row. At the full orbit the scan takes less than one orbit, and the lock time is set by the anchors. With the budgeted eye a relock takes up to 13 orbits of anchors, the scan and the sync frame, about 15 orbits (1.3 ms).
+A link relocks on a running sender within 45 orbits at ``ORBIT`` 60 (2,700 crossings, 68 us), without starting its lock sequence again. This must hold with 0 to 3 ns of lane skew and a triangle drift of ±100 ps over 160 crossings, and the receiver testbench checks it on six relocks in a row. At the full orbit the scan takes less than one orbit, and the lock time is set by the anchors. With the budgeted eye a relock takes up to 12 orbits of anchors, the scan and the sync frame, about 14 orbits (1.2 ms).
 
 .. list-table:: Lock times, measured in the receiver testbenches at 680d111 (full orbit at 42f61dd, proved equal to it)
    :header-rows: 1

@@ -163,12 +163,16 @@ module ofu_link_lane
   // START POINT WALK
   // The check points are 3 points below and above the start point. A miss moves the start
   // 4 points up, a failed lower check 2 points up and a failed upper check 2 points down, and a
-  // locked lane that loses its boundary starts again at the same point. A start point above 26
-  // is taken 24 points lower and one below 4 the same amount higher. The next point is formed a
-  // tick ahead from the registered comparison, so one adder serves both outcomes. A search
-  // time-out moves the lanes two ticks after shift_start, so that shift_start only reaches flops.
-  // For a locked lane the next point is the first point of the upward scan (start + 4) and,
-  // once the scan has stepped, the lower check point, where the downward scan begins.
+  // locked lane that loses its boundary starts again at the same point. After a miss a start
+  // point above 26 is taken 24 points lower. After a failed check a start point beyond either end
+  // is taken 22 points back, a bit time and 117 ps, so that the step keeps its direction in the
+  // eye of the neighbouring bit. With 24 points the step would turn round, and a lane whose bit
+  // edges lie just above point 4 and just below point 26 would cycle between the two ends.
+  // The next point is formed a tick ahead from the registered comparison, so one adder serves
+  // both outcomes. A search time-out moves the lanes two ticks after shift_start, so that
+  // shift_start only reaches flops. For a locked lane the next point is the first point of the
+  // upward scan (start + 4) and, once the scan has stepped, the lower check point, where the
+  // downward scan begins.
   assign failing = timeout_fail || !advance;
 
   always_comb begin
@@ -189,8 +193,8 @@ module ofu_link_lane
     timeout_move <= timeout_fail;
     jump[0] <= (check == 2'd3) ? stepped : !failing && !check[1];
     if (!failing || check == 2'd3) jump[4:1] <= start_sum;
-    else if (start_sum >= 4'd14) jump[4:1] <= {2'b00, start_sum[1:0]};
-    else if (start_sum == 4'd1) jump[4:1] <= 4'd13;
+    else if (start_sum >= 4'd14) jump[4:1] <= {2'b00, start_sum[1], start_sum[0] | check[0]};
+    else if (start_sum == 4'd1) jump[4:1] <= 4'd12;
     else jump[4:1] <= start_sum;
   end
 
