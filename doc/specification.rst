@@ -340,7 +340,7 @@ A link relocks on a running sender within 45 orbits at ``ORBIT`` 60 (2,700 cross
      - 27.9 to 41.7 orbits (42 to 63 us)
      - not measured
 
-The top-level figures come from the trigger reset, clock loss and arrival sweep scenarios, from the release of the trigger reset or the arrival step to the lock of each link. The longest is the relock after the third arrival step, 2,502 crossings against the limit of 2,700. The eye testbench locks on a running sender after 1,255 to 2,035 crossings and on an idle one after 462 to 1,737 crossings, with the budgeted eye of 843 ps.
+The top-level figures come from the trigger reset, clock loss and arrival sweep scenarios, from the release of the trigger reset or the arrival step to the lock of each link. The longest is the relock after the third arrival step, 2,502 crossings against the limit of 2,700. The eye testbench locks on a running sender after 1,015 to 2,215 crossings and on an idle one after 403 to 711 crossings, with the budgeted eye of 843 ps.
 
 Lane assembly and skew
 ~~~~~~~~~~~~~~~~~~~~~~
