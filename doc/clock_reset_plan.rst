@@ -271,7 +271,7 @@ If the PLL does not lock within 16.8 ms the controller resets it again, so the w
 Clock crossings of the clock and reset logic
 --------------------------------------------
 
-These crossings are in ``ofu_clocking``, ``ofu_reset_control``, ``ofu_phase_measure``, ``ofu_timing`` and ``ofu_top``. Rows C1 to C3 are checked in the routed design by ``flow/crossings`` with the bounds of the specification, section Clock crossings (C1 as its row 20).
+These crossings are in ``ofu_clocking``, ``ofu_reset_control``, ``ofu_phase_measure``, ``ofu_timing`` and ``ofu_top``. Rows C1 to C3 are checked in the routed design by ``flow/crossings``. They take the pair bound of the specification, section Clock crossings, and C1 is its row 20.
 
 .. list-table:: Crossings of the clock and reset logic
    :header-rows: 1
@@ -291,7 +291,7 @@ These crossings are in ``ofu_clocking``, ``ofu_reset_control``, ``ofu_phase_meas
      - clk_host, clk_sys
      - PHASE_EXPECTED position and tolerance, 26 bits
      - ``ofu_setting_sync``, a two-flop synchronizer, then a value is taken only after two equal samples. The host holds a value for at least four clk_sys ticks.
-     - pair under 2.0 ns
+     - every bit under 8.3 ns, pair under 2.0 ns
    * - C3
      - clk_sys, clk_host
      - clk_sys heartbeat, phase check passed, edge moved, correction flag
@@ -317,6 +317,8 @@ These crossings are in ``ofu_clocking``, ``ofu_reset_control``, ``ofu_phase_meas
      - ``crossing_ref`` samples
      - sampled on purpose without synchronization, decided by majority over 16 crossings per tap
      - none
+
+The 26 bits of row C2 are written to PHASE_EXPECTED on one clk_host edge. Each must reach its first flop in less than one clk_sys period (8.33 ns), so that all of them change there within one period and at most one clk_sys sample can hold a mix of old and new bits. Two equal samples are then never a mixed value, which could otherwise report a moved edge in RUN or choose the wrong clk_sys phase during a start.
 
 The clk_rx heartbeat and link status reach the controller through the same synchronizer as row C3, and are row 7 of the specification's table. The phase result crosses as its row 14.
 

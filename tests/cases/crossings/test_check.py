@@ -70,6 +70,10 @@ class Cases(unittest.TestCase):
         output = self.assertPasses(os.path.join(HERE, "trace_run_into_clk_rx.json"))
         self.assertRegex(output, r"\n22 +trace run request into clk_rx +1 ")
 
+    def test_phase_settings_are_row_c2(self):
+        output = self.assertPasses(os.path.join(HERE, "phase_settings_into_clk_sys.json"))
+        self.assertRegex(output, r"\nC2 +phase settings \(clock and reset logic\) +2 +0 +0\.746 +8\.3 +0\.575 +2\.0  pass")
+
     def test_synchronizer_outside_every_rule_is_not_covered(self):
         dump = load("trace_run_into_clk_rx.json")
         for arc in dump["arcs"]:
@@ -82,6 +86,17 @@ class Cases(unittest.TestCase):
         dump = load("good.json")
         find_arc(dump, "reg_write_data")["delay_ns"] = 8.31
         self.assertRejected(self.write(dump), "row 2: FAIL, 8.310 ns")
+
+    def test_phase_setting_bit_within_one_clk_sys_period(self):
+        dump = load("phase_settings_into_clk_sys.json")
+        find_arc(dump, "u_setting_sync.u_sync.meta")["delay_ns"] = 8.29
+        self.assertPasses(self.write(dump))
+
+    def test_phase_setting_bit_over_one_clk_sys_period(self):
+        dump = load("phase_settings_into_clk_sys.json")
+        find_arc(dump, "u_setting_sync.u_sync.meta")["delay_ns"] = 8.31
+        self.assertRejected(self.write(dump), "row C2: FAIL, 8.310 ns from host_count_TRELLIS_FF_Q "
+                                              "to u_setting_sync.u_sync.meta_TRELLIS_FF_Q.M, bound 8.3 ns")
 
     def test_read_data_over_one_clk_host_period(self):
         dump = load("good.json")
