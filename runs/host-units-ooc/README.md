@@ -140,3 +140,13 @@ Seed 2 of run Z (e50140b) missed clk_host by 0.673 ns in the network layer's tra
 | ofu_host_net, this change | clk_host 172.7 | clk_host 170.1 |
 
 The change has not been placed in the whole design.
+
+## Register reply behind ARP and echo requests
+
+The receiver held a received ARP or echo request until its reply had left, and the transmitter opened to a readout packet whenever no reply had been built at that moment, so a register request behind an echo and an ARP request waited behind two readout packets (31.6 µs in the new case of the network layer testbench). The receiver now keeps one ARP and one echo reply waiting in slots of their own and reads on, the echo payload has a buffer of its own (one more EBR), and no reply or readout packet starts while the transport executes a request or the receiver has a frame to read (ee8571d). A readout packet that has waited 65.5 µs no longer waits for the receiver. The new case tries all six orders of the three requests and fails on 4a0fb9e in the four orders with the register request last or second. It passes at 79e8e98.
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|
+| ofu_host_net, ee8571d | clk_host 167.1 | clk_host 172.1 |
+
+Seed 1's worst path is the new echo buffer's block RAM output into `echo_word`. The unit takes 2 EBR, 1,536 LUT4 and 1,719 flip-flops. `flow/equiv/check.sh host_net` no longer applies. A 1,514-byte frame ahead of the register request in the receive FIFO still delays its reply to 12.4 to 12.8 µs, because the receiver reads a frame only after it is complete, and each further request of a kind ahead of it adds its reply. These cases were seen in stimulus outside the repository and are listed in the README.

@@ -347,3 +347,20 @@ Run X seed 4 (3733804) missed clk_sys by 1.21 ns in link 1 on one path family, f
 | 4 | 172.74 MHz | 176.65 MHz |
 
 The receiver takes 1,973 logic cells and 1,291 flip-flops out of context. It has not been placed in the whole design.
+
+## Lock frame, idle lock without skew and the start-point walk
+
+Three faults of the receiver were found with stimulus that the unit testbenches did not have, and each now has a unit of its own in `tb/units/run.sh`, which fails on the receiver of 4a0fb9e and passes on that of 79e8e98.
+
+- `link_relock`. The write strobe was formed a tick ahead from the lock decision, so the sync frame on which the link locked was never written, and the read of tag ORBIT-1 raised `missing_frame` after every lock whose frame 0 was written before that read. With LINK_THRESHOLD 0 the link relocked on that event for ever. The strobe and its buffer and tag copies are now formed on every frame tick (34b3e16), since an entry written while unlocked is cleared by the valid clear. Before: `FAIL tb_ofu_link_eye relock over threshold 0: 4 of 6 phases fail`. After: `relock after 1976 to 2335 crossings`, no event.
+- `link_idle_lock`. With no lane skew, a scan point in the jitter of a bit edge garbled every lane at once, and L_JUDGE took that for a sender that had started its orbit and restarted the lock on the same points (a2df854). The restart now needs a frame that passes its CRC without the sync word on most lanes, and a frame with neither sends the lanes back to their start points once before it counts. Before: 11 of 25 phases without lock at ±20 ps of jitter and none at the nominal phase. After: 25 of 25 phases lock in 349 to 438 crossings.
+- `link_silence`. After a long silence every lane starts at point 4, and a failed check stepped across either end of 4 to 26 with a wrap of 24, so a lane with edges just above 4 and just below 26 walked between them for ever. After a failed check the wrap is now 22 (ee0d3f3), and the search time-out walk is unchanged. Before: the chosen case never relocked. After: 7 of 7 cases relock in 1,301 to 2,337 crossings, against the 2,700 of the specification's 45 orbits.
+
+`link_eye` stays a listed miss, now on running phase 13 (9 of 300 reads fail the CRC) instead of phases 3 and 19, and every idle phase locks in 403 to 711 crossings (was up to 1,737). `link_rx` and `link_sparse` give the figures they gave before. `flow/equiv/check.sh link_rx` no longer applies, since the logic changed on purpose.
+
+| Seed | clk_sys at ec165ba | clk_sys at ee0d3f3 |
+|---|---|---|
+| 1 | 167.17 MHz | 173.73 MHz |
+| 2 | 179.40 MHz | 180.73 MHz |
+
+The receiver takes 2,008 logic cells and 1,293 flip-flops out of context. The relock after a silence takes up to 2,560 crossings in stimulus outside the repository (84 phases, ±100 ps of drift), close to the limit of 2,700.
