@@ -569,7 +569,7 @@ Multiplier ``n`` of a layer forms product ``q = first(phase) + n`` of the curren
      - 28
      - 112 for four engines
 
-The weight bandwidth of 103 weights per tick is what sets the EBR count, not the capacity (each EBR holds 96 of its 512 words). The plan's figure of 23 EBR per engine assumed one memory for all layers and no biases. Separate address streams per layer round each layer up to whole blocks, and the 16-bit biases add 96, 48 and 16 bits per phase. With 28 per engine, and 4 for the unpaired pt tables of the sort, the device holds 112 + 28 + 18 + 4 + 12 + 4 = 178 of its 208 EBR. The eleventh feature adds 16 products to layer 1 (176 in all, 59 per phase), which gives 16 EBR for layer 1 and 29 per engine.
+The weight bandwidth of 103 weights per tick is what sets the EBR count, not the capacity (each EBR holds 96 of its 512 words). The plan's figure of 23 EBR per engine assumed one memory for all layers and no biases. Separate address streams per layer round each layer up to whole blocks, and the 16-bit biases add 96, 48 and 16 bits per phase. With 28 per engine, and 4 for the unpaired pt tables of the sort, the device holds 112 + 28 + 18 + 4 + 12 + 5 = 179 of its 208 EBR. The eleventh feature adds 16 products to layer 1 (176 in all, 59 per phase), which gives 16 EBR for layer 1 and 29 per engine.
 
 Weight memory layout
 ~~~~~~~~~~~~~~~~~~~~
