@@ -12,7 +12,7 @@ The recomputed budgets that closed without a change are these:
 
 The CI time of a full synthesis could not be settled by arithmetic. It was measured on the CI runs (README, Met).
 
-Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows V1 to V4 are faults that the models, testbenches and runs found later in the specification itself, and V5 to V7 faults that the unit testbenches of the host-side units found. Rows F1 to F5 come from the review of the floorplan change (architecture section Floorplan and closure), worked against the measured counts and the site rows. Rows T1 to T3 come from a review of the wired trace selection and of the spy's host read path, made after the change and before it was merged. The Murphi models of the register transport and of the weight banks are in ``model/murphi``, and each has variant switches that turn a fix off to reproduce its failing case. Every Murphi counterexample trace in ``tests/cases/murphi`` now also runs as a named case of a unit testbench on RTL.
+Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows V1 to V4 are faults that the models, testbenches and runs found later in the specification itself, and V5 to V7 faults that the unit testbenches of the host-side units found. Rows F1 to F5 come from the review of the floorplan change (architecture section Floorplan and closure), worked against the measured counts and the site rows. Rows T1 to T3 come from a review of the wired trace selection and of the spy's host read path, made after the change and before it was merged. Rows L1 to L6 are faults in the RTL and the crossing rules that stimulus written from the specification found after the design had been placed and routed. The Murphi models of the register transport and of the weight banks are in ``model/murphi``, and each has variant switches that turn a fix off to reproduce its failing case. Every Murphi counterexample trace in ``tests/cases/murphi`` now also runs as a named case of a unit testbench on RTL.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -168,3 +168,33 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows V1 t
      - low
      - The sentence now says one group of each residue 3 to 7.
      - None needed; a wording fault.
+   * - L1
+     - After every lock the read of tag ORBIT-1 raised ``missing_frame``, because the write strobe was formed a tick ahead from the lock decision and the sync frame of the lock was never written. With LINK_THRESHOLD 0 that event relocked a healthy link for ever.
+     - high
+     - The write strobe and its buffer and tag copies are formed on every frame tick. An entry written while unlocked is cleared by the valid clear.
+     - Unit ``link_relock`` (thresholds 16 and 0, six arrivals), which fails on the receiver before the fix.
+   * - L2
+     - A link whose lanes have no skew did not lock on an idle sender when the scan point of all lanes lay in the jitter of a bit edge, because a garbled frame of every lane restarted the lock on the same points.
+     - high
+     - The scan of all lanes restarts only on a frame that passes its CRC without the sync word on most lanes. A frame with neither sends the lanes back to their start points once.
+     - Unit ``link_idle_lock`` (25 phases, edges within 1 ps and within 20 ps), which fails on 11 of 25 phases before the fix.
+   * - L3
+     - After a long silence a lane with bit edges just above start point 4 and just below 26 walked between 4 and 26 for ever, since a failed check stepped across either end with a wrap of 24.
+     - high
+     - After a failed check a start point beyond either end is taken 22 points back. The search time-out walk keeps its wrap of 24.
+     - Unit ``link_silence`` (a chosen lane and six random cases after silences of up to 3,000 crossings).
+   * - L4
+     - While the trigger reset held clk_sys stopped, the clk_sys levels read by clk_host kept their last values: phase check passed, timing valid, path valid, measurement valid and the spy and trace run acknowledges, so the memories stayed closed to the host during the outage.
+     - medium
+     - Each level is gated with the controller's trigger reset in clk_host after its synchronizer. The spy and trace memory writes are gated by reset copies that assert without a clock edge.
+     - Top-level scenarios ``trigger_reset_levels`` and ``clock_loss_levels``, in CI.
+   * - L5
+     - A register request behind an ARP and an echo request was answered after two readout packets (34 µs), because the receiver held each request until its reply had left and the transmitter opened to readout in between.
+     - medium
+     - The receiver keeps one ARP and one echo reply waiting and reads on. No reply or readout packet starts while a request executes or a frame waits to be read. A readout packet that has waited 65.5 µs goes regardless.
+     - Network layer testbench (``tb/units/host_net``), all six orders of the three requests during back-to-back readout packets.
+   * - L6
+     - Row C2 bounded only the pair of the phase settings' synchronizer, not the launch-to-capture delay of its 26 bits, so a mixed value could pass two equal samples.
+     - medium
+     - Row C2 bounds every bit at 8.3 ns, under one clk_sys period, beside the 2.0 ns pair.
+     - ``tests/cases/crossings/test_check.py`` (a bit at 8.31 ns fails), the crossing probe failing with the bound at 0.5 ns, and the routed crossing check of each release seed.
