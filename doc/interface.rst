@@ -207,7 +207,7 @@ The controller and its start-up procedure are described in the clock and reset p
    "", "", "the last start needed an ALIGNWD correction", "16", "0", "RO", "P"
    "", "", "measurement valid", "17", "0", "RO", "P, T"
    "", "", "edge moved beyond tolerance since last start", "18", "0", "W1C", "P"
-   "0x0000_0114", "CLOCK_LOSS_COUNT", "crossing-clock losses and trigger PLL unlocks", "31:0", "0", "RO", "P"
+   "0x0000_0114", "CLOCK_LOSS_COUNT", "clock losses in RUN (trigger PLL unlocks, lost heartbeats, failed scans and moved edges)", "31:0", "0", "RO", "P"
    "0x0000_0118", "TRIGGER_RESET_COUNT", "restarts from RUN (clock losses, moved edges and TRIGGER_RESET commands). The first start and the retries of a start are not counted", "31:0", "0", "RO", "P"
    "0x0000_011C", "PHASE_CORRECTION_COUNT", "starts that needed a phase correction", "31:0", "0", "RO", "P"
 
