@@ -47,7 +47,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 | Line coverage of the top-level testbench | 90% | 93.8% (4,026 of 4,294 lines) | 79e8e98, `make coverage` in CI |
 | Four-state run (Icarus) | no unknown control output after reset | no unknown pin or control level on 1,414 clk_sys and 10,499 clk_host edges after the trigger reset, with two orbits of link traffic through matching, the engines and the sort | 79e8e98, `make fourstate` in CI |
 | Full-length runs (Verilator) | the stated rates | six long scenarios pass: full orbit of 3564, the R8 arrival sweep in full, readout at 100 kHz of accepts with 1,366 accepts each in exactly one record and no packet lost, the weight swap across a clock loss at the full orbit, spy and playback of 512 crossings, and the trace capture; 48.000 ticks on every frame; all six pass again on the RTL of fb9efd3 (the register-only hops), trace_full after its fourth trace run was given a later bunch-counter reset, since the host reads back a trace more slowly; all six pass again on the RTL of 79e8e98 (44 to 574 s each) | ac610cd, `runs/top-release`; fb9efd3; 79e8e98 |
-| Gate-level smoke test | passes on the synthesized netlist | the traffic scenario on the synthesized netlist, 2,937 exact and 3,041 transition frames equal to the model at 48 ticks, again on the RTL of fb9efd3 (223 s) | ac610cd, `runs/gate-smoke`; fb9efd3 |
+| Gate-level smoke test | passes on the synthesized netlist | the traffic scenario on the synthesized netlist, 2,937 exact and 3,041 transition frames equal to the model at 48 ticks, again on the RTL of fb9efd3 (223 s) and of 79e8e98 | ac610cd, `runs/gate-smoke`; fb9efd3; 79e8e98 |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 8 active rows caught (one in the LPF, four among the host-side units and the readout), 3 rows shown equivalent | 9fb9612, `make planted` in CI |
 | Pins | every port with its pin and I/O standard | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | 9fb9612, `make check-pins` in CI |
 | Edge clocks | ECLKSYNCB and ECLKBRIDGECS drive only the gearing cells and dividers | passes on the release netlist, fails on 18 bad cases | 15e0b35, `flow/edge_clocks.py` in `flow/synth.sh` |
