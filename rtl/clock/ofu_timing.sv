@@ -129,8 +129,8 @@ module ofu_timing #(
 
   // READ BUNCH AHEAD
   // The read bunch of the next counted load is computed from bunch a tick early, so that
-  // read_bunch and its copies at the links load from a flop through one LUT. A counted load comes
-  // only on a phase-2 tick, and bunch has then held its value since the tick before.
+  // read_bunch loads from a flop through one LUT. A counted load comes only on a phase-2 tick, and
+  // bunch has then held its value since the tick before.
   logic [11:0] stepped_bunch;
   logic [11:0] counted_read_bunch;
   logic [11:0] ahead_read_bunch;
@@ -180,16 +180,15 @@ module ofu_timing #(
   // Each link also counts its own copies of the phase and of timing_valid, from their own values
   // and load_zero, so that the next-value logic of its copies reads no flop that other regions
   // load.
-  logic [3:0] read_load_link;   // next_phase is 0, per link
-
   for (genvar k = 0; k < 4; k++) begin : g_read_strobe
     logic       copy;
     logic [1:0] phase_copy;
     logic       valid_copy;
     logic [1:0] next_phase_copy;
+    logic       read_load;          // next_phase is 0
 
-    assign next_phase_copy   = step_phase(phase_copy, load_zero);
-    assign read_load_link[k] = next_phase_copy == 2'd0;
+    assign next_phase_copy = step_phase(phase_copy, load_zero);
+    assign read_load       = next_phase_copy == 2'd0;
 
     (* keep *) always_ff @(posedge clk_sys) begin
       if (rst_sys_link[k]) begin
@@ -197,7 +196,7 @@ module ofu_timing #(
         phase_copy <= '0;
         valid_copy <= 1'b0;
       end else begin
-        copy       <= (valid_copy || load_zero) && read_load_link[k];
+        copy       <= (valid_copy || load_zero) && read_load;
         phase_copy <= next_phase_copy;
         valid_copy <= valid_copy || load_zero;
       end
@@ -212,13 +211,19 @@ module ofu_timing #(
     else if (next_phase == 2'd0) read_bunch <= next_read_bunch;
   end
 
+  // Each link's copy loads from a kept copy of ahead_read_bunch at the link, so the hop across the
+  // die is flop to flop. That copy lags ahead_read_bunch by a tick and is still in time, because
+  // bunch takes a new value only with phase 0 and has held it for two ticks at a counted load.
   for (genvar k = 0; k < 4; k++) begin : g_read_bunch
     for (genvar b = 0; b < 12; b++) begin : g_bit
+      logic ahead_copy;
       logic copy;
 
+      (* keep *) always_ff @(posedge clk_sys) ahead_copy <= ahead_read_bunch[b];
+
       (* keep *) always_ff @(posedge clk_sys) begin
-        if (rst_sys_link[k])        copy <= 1'b0;
-        else if (read_load_link[k]) copy <= next_read_bunch[b];
+        if (rst_sys_link[k])                 copy <= 1'b0;
+        else if (g_read_strobe[k].read_load) copy <= load_zero ? LOAD_READ_BUNCH[b] : ahead_copy;
       end
 
       assign read_bunch_link[k][b] = copy;
