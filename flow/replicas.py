@@ -11,9 +11,10 @@ of the link read point have a flop per consumer unit. The frames, frame_ok flags
 the spy and the readout have a copy for each. Each link receiver keeps copies of its write strobe,
 lock flag and CRC result for its alignment buffer and of its running flag for its read side, and the
 sort keeps copies of the select of its merger's second operand. The timing unit gives the tick
-phase, its strobes and timing_valid a copy per region of loads, and the weight bank gives each
-engine a copy of the active bank. The network layer's framer and readout sender keep their own
-copies of the idle flag, the reply flag and the offer flags.
+phase, its strobes and timing_valid a copy per region of loads and each link a copy of the read
+bunch of the next load, and the weight bank gives each engine a copy of the active bank. The
+network layer's framer and readout sender keep their own copies of the idle flag, the reply flag and
+the offer flags.
 
 Yosys merges flops with equal inputs unless the process that makes them is kept, and it then
 drives every copy's name from the one flop that is left. This reads the synthesized netlist and
@@ -59,6 +60,8 @@ for bit in range(2):
 for bit in range(12):
     GROUPS["read bunch bit %d and its link copies" % bit] = [("read_bunch", bit)] + [
         ("read_bunch_link", 12 * link + bit) for link in range(4)]
+    GROUPS["read bunch ahead bit %d, link copies" % bit] = [
+        ("u_timing.g_read_bunch[%d].g_bit[%d].ahead_copy" % (link, bit), 0) for link in range(4)]
 for link in range(4):
     GROUPS["link %d frame copies for the spy and the readout" % link] = [
         (name, 84 * link + bit) for name in ("match_frame_spy", "match_frame_readout") for bit in range(84)]
