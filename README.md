@@ -72,11 +72,11 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 ## Known issues
 
-- **clk_sys on seed 1 and one other seed.** Three closure attempts of different kinds missed clk_sys (`runs/full-size-pnr`): fixes of the worst endpoints of each run (runs K to M, best 106.1 MHz on seed 3 of run K, f4b5fcb), a region for every unit, which no placer of nextpnr 0.11.1 placed, so the engine strips stayed (run N), and registered copies per placement region with path changes proved equal to the RTL before them and a pre-route repair of stranded cells (runs O to Q, 92.5 MHz on seed 1 of run Q), after which only the link receivers failed. A fourth attempt adds a register hop each way between each receiver's lanes and its read side (run R, 8f4a279). Seed 4 of run R meets every clock (clk_sys 124.67 MHz, clk_host 134.79 MHz), seed 3 misses clk_sys by 0.47 ns in links 3 and 1 and clk_host by 0.84 ns in the network layer, and seeds 1 and 2 were still routing when the machine running them was stopped. A change that took the stage's sync flags from flops of their own (fe1744b, runs T and U) made the read side deeper, missed 160 MHz out of context and clk_sys on all four seeds of run T (84.1 to 99.7 MHz), and was taken back (02f03f7). Run T shows what is left: one flop between the lanes and the read side is not a hop, because the placer puts it at either end, and the tag counter `tag_after`, which the lock state reads, follows the stage to the read side. A hop needs a kept flop at each end, and the lock state must read its own registered copy of the tag compare. Run V (cfc1134, the receiver of run R) meets every clock on seed 3 (clk_sys 121.0 MHz) and misses clk_sys on seeds 1 and 2 (97.25 and 99.1 MHz) through a LUT that `is_sync` pulls toward the read side, and seed 4 at 118.3 MHz; clk_host meets on seeds 1 to 3. Run W (b55aaf9) gives the tag counter its own copies and a registered `ahead` and splits the read compares (link receiver out of context 161.0 to 172.7 MHz on four seeds). It meets clk_sys on seed 4 (120.39 MHz) but misses clk_host there by 0.58 ns in the host registers' shared refusal term, and seed 1 misses clk_sys by 0.41 ns over matching, links 3 and 1 and engine 2 with 27 endpoints. Main now has the CRC-8 from lane shares (which removes the link 1 path), the lock search for the budgeted eye (3733804) and the host registers' own write refusals (6d98d39, proved equal). Run X (3733804) has the first two and meets every clock on seed 1 (clk_sys 122.2 MHz, 0 failing endpoints). Its seed 4 misses clk_sys by 1.21 ns in link 1 on one path family, from `running` beside the lanes through `accept` into the frame register's reset, which ec165ba removes with a kept read-side copy of `running` (proved equal, out of context 167.17 to 179.40 MHz, not placed), and seeds 2 and 3 were stopped unrouted. Runs Y and Z (ae2f49e and e50140b) have both changes. Seed 2 of run Z meets clk_sys at 122.49 MHz, with its worst path from a lane's input cell into the lane's CRC part, and misses clk_host by 0.67 ns on one LUT of the network layer's transmitter placed 80 tiles from its driver, which fb36374 replaces with a kept flop (proved equal, out of context 172.7 and 170.1 MHz, not placed). Seed 3 misses clk_sys by 0.97 ns, every path starting at link 3's copy of the read bunch, which loads from a LUT of the timing unit and was placed beside it at the left edge while link 3 is at the right; a kept flop at the link's end, loaded a tick ahead from a flop, would make this a register-only hop, and is not yet done. Its seeds 1 and 4 were still routing when the run was stopped (30,600 and 29,100 wires overused after about 14,500 s). The first router takes 1,900 s to more than 16,000 s per seed on this design, so a release of four seeds needs about four hours or more, and two releases routed side by side took longer still.
+- **clk_sys on seed 1 and one other seed.** Three closure attempts of different kinds missed clk_sys (`runs/full-size-pnr`): fixes of the worst endpoints of each run (runs K to M, best 106.1 MHz on seed 3 of run K, f4b5fcb), a region for every unit, which no placer of nextpnr 0.11.1 placed, so the engine strips stayed (run N), and registered copies per placement region with path changes proved equal to the RTL before them and a pre-route repair of stranded cells (runs O to Q, 92.5 MHz on seed 1 of run Q), after which only the link receivers failed. A fourth attempt adds a register hop each way between each receiver's lanes and its read side (run R, 8f4a279). Seed 4 of run R meets every clock (clk_sys 124.67 MHz, clk_host 134.79 MHz), seed 3 misses clk_sys by 0.47 ns in links 3 and 1 and clk_host by 0.84 ns in the network layer, and seeds 1 and 2 were still routing when the machine running them was stopped. A change that took the stage's sync flags from flops of their own (fe1744b, runs T and U) made the read side deeper, missed 160 MHz out of context and clk_sys on all four seeds of run T (84.1 to 99.7 MHz), and was taken back (02f03f7). Run T shows what is left: one flop between the lanes and the read side is not a hop, because the placer puts it at either end, and the tag counter `tag_after`, which the lock state reads, follows the stage to the read side. A hop needs a kept flop at each end, and the lock state must read its own registered copy of the tag compare. Run V (cfc1134, the receiver of run R) meets every clock on seed 3 (clk_sys 121.0 MHz) and misses clk_sys on seeds 1 and 2 (97.25 and 99.1 MHz) through a LUT that `is_sync` pulls toward the read side, and seed 4 at 118.3 MHz; clk_host meets on seeds 1 to 3. Run W (b55aaf9) gives the tag counter its own copies and a registered `ahead` and splits the read compares (link receiver out of context 161.0 to 172.7 MHz on four seeds). It meets clk_sys on seed 4 (120.39 MHz) but misses clk_host there by 0.58 ns in the host registers' shared refusal term, and seed 1 misses clk_sys by 0.41 ns over matching, links 3 and 1 and engine 2 with 27 endpoints. Main now has the CRC-8 from lane shares (which removes the link 1 path), the lock search for the budgeted eye (3733804) and the host registers' own write refusals (6d98d39, proved equal). Run X (3733804) has the first two and meets every clock on seed 1 (clk_sys 122.2 MHz, 0 failing endpoints). Its seed 4 misses clk_sys by 1.21 ns in link 1 on one path family, from `running` beside the lanes through `accept` into the frame register's reset, which ec165ba removes with a kept read-side copy of `running` (proved equal, out of context 167.17 to 179.40 MHz, not placed), and seeds 2 and 3 were stopped unrouted. Runs Y and Z (ae2f49e and e50140b) have both changes. Seed 2 of run Z meets clk_sys at 122.49 MHz, with its worst path from a lane's input cell into the lane's CRC part, and misses clk_host by 0.67 ns on one LUT of the network layer's transmitter placed 80 tiles from its driver, which fb36374 replaces with a kept flop (proved equal, out of context 172.7 and 170.1 MHz, not placed). Seed 3 misses clk_sys by 0.97 ns, every path starting at link 3's copy of the read bunch, which loaded from a LUT of the timing unit and was placed beside it at the left edge while link 3 is at the right. Each link's copy now loads from a kept flop of its own at the link, so the hop is flop to flop (e882564, `runs/full-size-pnr`, The read bunch hop after run Z), which has not been placed. Its seeds 1 and 4 were still routing when the run was stopped (30,600 and 29,100 wires overused after about 14,500 s). The first router takes 1,900 s to more than 16,000 s per seed on this design, so a release of four seeds needs about four hours or more, and two releases routed side by side took longer still.
 - **Reset release pairs across the regions.** Each unit takes its own last-stage copy of its domain's reset synchronizer, placed with the unit. The crossing check bounds the chain flop to each copy at 2.0 ns (row 20), which holds only while the copies lie within about 20 tiles of the chain flop. Seed 3 of run Z fails it at 2.046 ns with copies 22 tiles away, and seed 3 of run Y had copies more than 64 tiles apart, which stopped the pairs hook before e50140b. A further register stage per region would delay the reset's assertion, which the readout and the spy rely on in the first tick of a trigger reset, so the copies stay and the row is a miss on that seed.
 - **Costs of the register-only hops (not yet placed).** Matching with its two candidate inputs misses its 160 MHz out of context on one of four seeds (159.2 MHz on seed 3, a mean 2.4 MHz lower, `runs/match-sort-ooc`, Two candidate inputs). A host access to the spy or the trace takes one clk_host cycle more and a forwarded clk_sys access two clk_sys ticks more, so a trace read-back of 2,048 entries takes about 640 crossings longer, and the trace and trace_full scenarios were given later bunch-counter resets for their next run (bb84d13, fb9efd3). The top-level tap-age check of the trace sees 22 to 23 cycles against its limit of 24, one cycle of margin. LINK_THRESHOLD now takes effect one tick later than LINK_CONTROL and TIMING_CONFIG on the second tick after its write (doc/interface.rst). `flow/equiv/check.sh host_registers` no longer applies to the register block, whose answers now take a cycle more. `flow/explore.sh` gives the placer's clock estimates but no endpoints, because nextpnr 0.11.1 reports no critical path after placement alone.
 - **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan), but its host box has four EBR sites and the host port now takes five (the network layer's echo buffer, 79e8e98). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. On the release netlist the annealing placer stalled in its initial placement with a region for every unit, and neither the static placer nor HeAP placed link boxes near the banks at 48% to 77% fill; a two-pass placement that anneals the link receivers into boxes over a first placement ended at ten times its wirelength (`runs/full-size-pnr`, Placers and regions on the netlist of 15e0b35). The release keeps the engine strips and the timing box, which legalize in seconds (run N).
-- **Nets between regions are not yet all register to register.** `flow/boundaries.py` finds 368 nets that leave a region of the per-unit table through logic and 537 that reach more than one region (cdc6241, `boundaries.txt` of `flow/synth.sh integrate`), against 1,570 and 627 on the release netlist of ae2f49e (run Y). The trace capture now registers every tap in the tap's own domain before its selection, the target ports of both register blocks register the requests they receive and the register blocks register every answer before combining them, every clk_sys setting reaches its unit through a flop of its own, and the aligned and played frames enter pair matching in registers of their own, the one not selected held at zero through its synchronous reset, so the playback select adds neither a tick nor a LUT level. The largest groups left are the candidates from matching into the sort's unpaired-table lookup (107 nets, on the trigger path, where a boundary register would cost a tick of the latency table), the read bunch of the timing unit into the four link receivers (64) and the bunch numbers into the spy and the readout. The counts move by a few dozen between syntheses of the same logic, because the build number is a synthesis parameter and changes the names of Yosys's LUTs, by which the region rules assign cells. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank, and the frames for the spy and the readout) are checked by `flow/replicas.py`, which fails when a copy serves two regions. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added on the trigger path, so the latency table is unchanged at 48 ticks. The boundary check runs in every synthesis and is a listed miss. The changes after ae2f49e that make these hops have passed the unit and top-level testbenches but have not been placed and routed.
+- **Nets between regions are not yet all register to register.** `flow/boundaries.py` finds 368 nets that leave a region of the per-unit table through logic and 537 that reach more than one region (cdc6241, `boundaries.txt` of `flow/synth.sh integrate`), against 1,570 and 627 on the release netlist of ae2f49e (run Y). The trace capture now registers every tap in the tap's own domain before its selection, the target ports of both register blocks register the requests they receive and the register blocks register every answer before combining them, every clk_sys setting reaches its unit through a flop of its own, and the aligned and played frames enter pair matching in registers of their own, the one not selected held at zero through its synchronous reset, so the playback select adds neither a tick nor a LUT level. The largest groups left are the candidates from matching into the sort's unpaired-table lookup (107 nets, on the trigger path, where a boundary register would cost a tick of the latency table), and the bunch numbers into the spy and the readout. The read bunch into the four link receivers left the list at e882564 (336 and 532 nets against 357 and 534 in a synthesis of the same build number), and only `load_zero` still reaches each receiver through logic. The counts move by a few dozen between syntheses of the same logic, because the build number is a synthesis parameter and changes the names of Yosys's LUTs, by which the region rules assign cells. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank, and the frames for the spy and the readout) are checked by `flow/replicas.py`, which fails when a copy serves two regions. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added on the trigger path, so the latency table is unchanged at 48 ticks. The boundary check runs in every synthesis and is a listed miss. The changes after ae2f49e that make these hops have passed the unit and top-level testbenches but have not been placed and routed.
 - **R9 sweep at full length.** The full top-level R9 sweep keeps PHASE_EXPECTED at its power-on value for every skew. At 2,100 ps the reference edge then sits on the phase check's decision boundary, and one of the 20 restarts takes the other clk_sys phase, so its output frames move by two bits (`runs/top-release`, listed misses `reference_sweep_full:42` and `reference_step_2100`). A probe shows 6,250 ps failing the same way. Steps 0 to 93 ran (93 pass), steps 94 to 166 had not finished. The RTL follows the plan, which wants the board's PHASE_EXPECTED written, as the clock testbench does for every skew; the sweep should write it too, and a flag for a marginal decision in PHASE_MEASURED would show a setting that does not fit the board.
 - **Input-link lock search against the budgeted eye.** The search walks its start point with checks 3 points either side and centres a cut range 4 points from its bounded end, so its steps fit the 843 ps eye of the input-link budget (specification, Lane lock and External timing budgets). The eye testbench, whose sender leaves exactly that eye open, locks at every lane phase, and every idle phase and 23 of 24 running phases then read clean (79e8e98, with the search's wrap of 22 points after a failed check). Running phase 13 fails 9 of 300 reads on the CRC, because a check passed by chance inside the jitter of the closed part of the bit and a lane locked at an eye edge (before the wrap change, phases 3 and 19 failed in the same way). The unit stays the listed miss `link_eye` (`tests/cases/units/known_misses.txt`, `runs/link-ooc`). The top-level relocks on sparse traffic now use up to 93% of the limit of 45 orbits (2,502 of 2,700 crossings), because a scan point waits for a frame whose word in the scanned lane has a bit edge. Relocks after a silence take up to 2,337 crossings in `link_silence` and up to 2,560 in stimulus outside the repository (84 phases, ±100 ps of drift), also close to the limit. A sender that starts its orbit during the scan of all lanes together, with every judged data frame failing its CRC, can let the link lock with narrowed lane ranges; this was reasoned from the judge's rule and not seen in a test.
 - **Register reply behind frames other than a readout packet.** A register request that arrives during a frame is answered right after that frame, also behind one waiting ARP and one echo request (`tb/units/host_net`). The specification bounds the delay behind a readout packet (12.3 µs). Stimulus outside the repository shows longer delays in cases it does not name: 12.4 to 12.8 µs with a 1,514-byte frame ahead in the receive FIFO, because the receiver reads a frame only after it is complete, about 24 µs behind two 1,514-byte echo requests, and 48 µs behind 60 minimum pings. A stream of ARP and echo requests at more than about half the line rate slows the readout packets to one per 65.5 µs, and a stream that keeps a reply waiting at every choice holds them back while it lasts (specification, Host port).

@@ -1112,3 +1112,15 @@ The placement of seed 2 of run Z (`python3 flow/placement_png.py placed_seed2.js
 | clk_host, routed | 129.7 MHz | 140.7 MHz | 143.2 MHz | 115.30 MHz | 138.97 MHz |
 | clk_rx, routed | 163.0 MHz | 163.8 MHz | 198.8 MHz | 181.55 MHz | 173.67 MHz |
 | Failing clk_sys endpoints | 97 | | 0 | 0 | 96 |
+
+## The read bunch hop after run Z
+
+Each link's copy of the read bunch now loads from a kept copy of `ahead_read_bunch` of its own, `g_read_bunch[k].g_bit[b].ahead_copy`, named into the link's region, so the hop from the timing unit to each link is flop to flop (e882564). The copy's next-value logic reads only flops of the link plus `load_zero`, and the load enable moved into `g_read_strobe[k]`, since its module-level name had put its LUT in the timing box. `ahead_copy` lags `ahead_read_bunch` by a tick, which is safe because a counted load comes only on a phase-2 tick, two ticks after `bunch` last changed, and a load at a bunch-counter reset takes the constant. A k-induction proof of `read_bunch_link[k] == read_bunch` and `read_strobe_link[k] == read_strobe` at ORBIT 60 and 3564 passed outside the repository and is not committed. A copy loaded a tick later fails the timing unit testbench and the traffic, trigger_reset and full_orbit scenarios, and so does a load constant off by one. `flow/replicas.py` checks the four copies of each bit and fails when Yosys merges them.
+
+| Synthesis of the same build number | Before | After |
+|---|---|---|
+| Nets leaving a region through logic | 357 | 336 |
+| Nets reaching several regions | 534 | 532 |
+| Timing unit to each link receiver through logic | 16 | 1 (`load_zero`) |
+
+The timing unit alone, with a stand-in for the pad flop that is not committed, gives 193.7 and 185.4 MHz on seeds 1 and 2 (198.3 and 196.5 before), the worst path being the unchanged adder into `ahead_read_bunch`. The links are not constrained in the strips arrangement, so only a placed run shows whether `ahead_copy` lands at the link. The change has not been placed.
