@@ -402,7 +402,7 @@ The testbenches use behavioral models in ``tb/primitives/``, written from the EC
 - DELAYF: 128 taps of 25 ps (parameter ``TAP_PS``), transport delay, LOADN low loads ``DEL_VALUE``, a rising edge of MOVE moves one tap (DIRECTION low for more delay, saturating at 0 and 127), CFLAG high at the end of the range in the current direction.
 - IDDRX2F: D sampled on both ECLK edges, the four samples of one SCLK period presented on Q0 (oldest) to Q3 after the SCLK edge that ends the period. ALIGNWD is not modelled and is tied low in the receiver.
 
-The eye testbench (``tb/units/tb_ofu_link_eye.sv``, unit ``link_eye``) closes the eye that these models leave open. Its sender moves each data edge of each lane by an independent draw, uniform over the unit interval less the open eye (``EYE_PS``, 843 ps by default as in the input link budget). The draw stands for the sender jitter, the cable's intersymbol interference and crosstalk, the clk_edge jitter and the IDDRX2F setup and hold. The lanes have fixed skews of 0 to 3 ns and a triangle drift of ±100 ps over 160 crossings. The link phase is swept over one unit interval in 24 steps, once with a running sender and once with an idle sender that starts its orbit after the lock. At each phase the receiver is reset and must lock within 45 orbits at ``ORBIT`` 60, the bound that Lock time gives for a relock on a running sender, which is applied to the idle sender too. It must then give ``frame_ok``, no event and the frame that was sent on each of the 300 reads from the next bunch 0. With the budgeted eye and the search of Lane lock (680d111) every phase locks, every idle phase passes and 22 of 24 running phases pass. Phases 3 (260 ps) and 19 (1,649 ps) fail 39 and 5 of 300 reads on the CRC, because a check passed by chance near an edge of the eye, so the unit stays a listed miss of the unit testbenches. The figures below are those of the search that it replaced.
+The eye testbench (``tb/units/tb_ofu_link_eye.sv``, unit ``link_eye``) closes the eye that these models leave open. Its sender moves each data edge of each lane by an independent draw, uniform over the unit interval less the open eye (``EYE_PS``, 843 ps by default as in the input link budget). The draw stands for the sender jitter, the cable's intersymbol interference and crosstalk, the clk_edge jitter and the IDDRX2F setup and hold. The lanes have fixed skews of 0 to 3 ns and a triangle drift of ±100 ps over 160 crossings. The link phase is swept over one unit interval in 24 steps, once with a running sender and once with an idle sender that starts its orbit after the lock. At each phase the receiver is reset and must lock within 45 orbits at ``ORBIT`` 60, the bound that Lock time gives for a relock on a running sender, which is applied to the idle sender too. It must then give ``frame_ok``, no event and the frame that was sent on each of the 300 reads from the next bunch 0. With the budgeted eye and the search of Lane lock (79e8e98) every phase locks, every idle phase passes and 23 of 24 running phases pass. Phase 13 (1,128 ps) fails 9 of 300 reads on the CRC, because a check passed by chance near an edge of the eye, so the unit stays a listed miss of the unit testbenches. The figures below are those of the search that it replaced.
 
 The unit ``link_sparse`` runs the eye testbench with ideal edges (``EYE_PS`` 2,083) and a running sender whose candidates are empty (zero) with a share of 80% (``EMPTY_PERCENT``). Most of its lane words then have no bit edge, as in the top-level traffic. Every phase must lock within 45 orbits and read clean. The receiver passes at a4ef6ce, with locks after 1,975 to 2,515 crossings. The receiver of 15fc0c0, whose scan counted frames without a telling word, fails 3 of 24 phases (2 of them without a lock).
 
