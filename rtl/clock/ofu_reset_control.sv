@@ -26,6 +26,9 @@ module ofu_reset_control #(
   output logic        rst_power     = 1'b1,   // clk_host, power-on only
   output logic        rst_host      = 1'b1,   // clk_host, power-on or host command
   output logic        trigger_reset = 1'b1,   // to the clk_sys reset synchronizer
+  output logic        trigger_reset_spy       = 1'b1,  // copies of trigger_reset for the clk_host
+  output logic        trigger_reset_trace     = 1'b1,  // gates of the spy, the trace capture and
+  output logic        trigger_reset_registers = 1'b1,  // the host registers
   output logic        measure_reset = 1'b1,   // to the phase measurement reset synchronizer
   output logic        receive_reset = 1'b1,   // to the clk_rx reset synchronizer
 
@@ -256,7 +259,16 @@ module ofu_reset_control #(
     eclk_stop     <= current == POWER_ON || current == PLL_RESET || current == PLL_WAIT || current == DIV_RELEASE;
     clkdiv_reset  <= current == POWER_ON || current == PLL_RESET || current == PLL_WAIT;
     measure_reset <= current != MEASURE && current != RUN;
-    trigger_reset <= current != RUN;
+  end
+
+  // The spy, the trace capture and the host registers gate their clk_sys levels with copies of
+  // their own, so that no gate net crosses the die from the controller. The copies are in a kept
+  // process, because Yosys merges equal flops otherwise (flow/replicas.py checks the netlist).
+  (* keep *) always_ff @(posedge clk_host) begin
+    trigger_reset           <= current != RUN;
+    trigger_reset_spy       <= current != RUN;
+    trigger_reset_trace     <= current != RUN;
+    trigger_reset_registers <= current != RUN;
   end
 
   assign state           = current;

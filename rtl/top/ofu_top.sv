@@ -85,6 +85,9 @@ module ofu_top
   logic        phase_corrected;
   logic [13:0] phase_edge_ps;
   logic        trigger_reset;
+  logic        trigger_reset_spy;
+  logic        trigger_reset_trace;
+  logic        trigger_reset_registers;
   logic        measure_reset;
   logic        receive_reset;
   logic [2:0]  controller_state;
@@ -122,6 +125,9 @@ module ofu_top
     .rst_power              (rst_power),
     .rst_host               (rst_host),
     .trigger_reset          (trigger_reset),
+    .trigger_reset_spy      (trigger_reset_spy),
+    .trigger_reset_trace    (trigger_reset_trace),
+    .trigger_reset_registers(trigger_reset_registers),
     .measure_reset          (measure_reset),
     .receive_reset          (receive_reset),
     .pll_reset              (pll_reset),
@@ -928,7 +934,7 @@ module ofu_top
     .bridge_acknowledge_seen(bridge_acknowledge_seen),
     .bridge_result          (bridge_result),
     .bridge_read_data       (bridge_read_data),
-    .trigger_reset          (trigger_reset),
+    .trigger_reset          (trigger_reset_registers),
     .measure_reset          (measure_reset),
     .host_pll_locked        (host_pll_locked),
     .trigger_pll_locked     (trigger_pll_locked),
@@ -1153,7 +1159,7 @@ module ofu_top
     .clk_host            (clk_host),
     .rst_host            (rst_host),
     .rst_power           (rst_power),
-    .trigger_reset_host  (trigger_reset),
+    .trigger_reset_host  (trigger_reset_spy),
     .host_reg_request    (spy_host_request),
     .host_reg_write      (spy_host_write),
     .host_reg_address    (spy_host_address),
@@ -1205,7 +1211,7 @@ module ofu_top
                                requests_executed};
   assign host_tap_words[11] = {requests_repeated, requests_rejected, requests_stale, mdio_start, mdio_busy,
                                phy_reset_command, mdc, mdio_in};
-  assign host_tap_words[12] = {controller_state, trigger_reset, measure_reset, receive_reset, rst_host, rst_power};
+  assign host_tap_words[12] = {controller_state, trigger_reset_trace, measure_reset, receive_reset, rst_host, rst_power};
   assign host_tap_words[13] = snapshot_request;
   assign host_tap_words[14] = reply_read_address[7:0];
   assign host_tap_words[15] = request_read_address[7:0];
@@ -1235,7 +1241,7 @@ module ofu_top
     .clk_host            (clk_host),
     .rst_host            (rst_host),
     .rst_power           (rst_power),
-    .trigger_reset_host  (trigger_reset),
+    .trigger_reset_host  (trigger_reset_trace),
     .host_status         (host_status),
     .host_tap_words      (host_tap_words),
     .clk_rx              (clk_rx),
