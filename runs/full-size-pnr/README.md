@@ -1124,3 +1124,46 @@ Each link's copy of the read bunch now loads from a kept copy of `ahead_read_bun
 | Timing unit to each link receiver through logic | 16 | 1 (`load_zero`) |
 
 The timing unit alone, with a stand-in for the pad flop that is not committed, gives 193.7 and 185.4 MHz on seeds 1 and 2 (198.3 and 196.5 before), the worst path being the unchanged adder into `ahead_read_bunch`. The links are not constrained in the strips arrangement, so only a placed run shows whether `ahead_copy` lands at the link. The change has not been placed.
+
+## Runs AA and AB, commits 4a0fb9e and 79e8e98: the register-only hops and the lock, status-level and reply-order mends
+
+Run AA is `make release` on a clean clone of 4a0fb9e, main with the register-only hops between the regions and the transmitter's kept clear flop. It was stopped after about 3,000 s of routing, with 94,000 to 172,000 wires still overused on the four seeds, to start run AB on the mended RTL, because the two runs side by side would each have routed more slowly.
+
+Run AB is `make release` on a clean clone of 79e8e98, which adds the link receiver's lock frame, idle lock and start-point walk, the clk_host gates of the clk_sys status levels with the spy and trace memory write gates, the network layer's reply order with the echo buffer, and the bus bound of crossing row C2. The synthesis has 27,247 LUT4, 58,953 flip-flops and 177 DP16KD.
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 798,648 | 915 | still routing when recorded, 96,120 wires overused after 10,754 s | | | | | | | |
+| 2 | 803,712 | 845 | still routing when recorded, 13,418 wires overused after 10,576 s | | | | | | | |
+| 3 | 808,615 | 913 | still routing when recorded, 23,462 wires overused after 10,561 s | | | | | | | |
+| 4 | 763,077 | 608 | 8,982 s | 110.80 MHz | 114.19 MHz | 154.99 MHz | 0 | fail, row 20 (2.460 ns against 2.0 ns) | 47 and 28 | packed, 2,338,011 bytes |
+
+Seed 4 misses clk_sys by 0.69 ns over three units: the trace capture's `at_limit` loop, whose logic was placed 43 rows from its flops (4 endpoints), link 3's `running_read` into the frame register's reset through `accept` placed in the middle of the die (38 endpoints, -0.444 ns), and matching's candidate compares (5 endpoints, -0.125 ns). Link 3's `lock_next` into `locked` crosses 4.3 ns to the flop at (62,41), which the registers and the trace also read (the listed miss of the replica check).
+
+```
+  1  9.025 ns  slack -0.692  logic 1.475  route 7.550  u_trace.u_capture.at_limit_TRELLIS_FF_Q_1 > u_trace.u_capture.at_limit_TRELLIS_FF_Q_1.CE
+  2  8.777 ns  slack -0.444  logic 1.222  route 7.555  g_link[3].u_link_rx.running_read_TRELLIS_FF_Q > g_link[3].u_link_rx.frame_TRELLIS_FF_Q_14.LSR
+  4  8.458 ns  slack -0.125  logic 1.618  route 6.840  match_frame_link_TRELLIS_FF_Q_307 > u_match.phi_distance_TRELLIS_FF_Q_105.DI
+```
+
+Seed 4 misses clk_host by 0.757 ns on 27 endpoints in the spy and one in the bridge, every path starting at the controller's `trigger_reset` flop at (16,14). The gates of the clk_sys status levels made that flop a LUT input of the spy's host access logic, 3.8 ns of route away:
+
+```
+  1  8.757 ns  slack -0.757  logic 1.475  route 7.282  u_reset_control.trigger_reset_TRELLIS_FF_Q > u_spy.play_read_select_TRELLIS_FF_Q_2.DI
+       launch  0.395   u_reset_control.trigger_reset_TRELLIS_FF_Q.Q (16,14)
+       net     3.802   host_tap_words[100] > u_spy.acknowledge_synced_LUT4_C.D (69,42)
+```
+
+The controller now gives the spy, the trace capture and the host registers copies of the level of their own, `trigger_reset_spy`, `trigger_reset_trace` and `trigger_reset_registers`, equal to `trigger_reset` on every cycle and named into the regions of their loads (6841805). `flow/replicas.py` checks the four flops. It failed on the first synthesis of the change, where the original flop still fed the trace tap of the controller state and so served two regions besides its own, and passes since the tap takes the trace's copy. The trigger_reset_levels, clock_loss_levels, trigger_reset, clock_loss, spy_playback, trace and host_basics scenarios and the four-state run pass. The change has not been placed.
+
+Row 20 of the crossing check fails on seed 4 at 2.460 ns and 2.318 ns against 2.0 ns, the reset synchronizer's chain flop to the last stages of the timing unit and link 0 (Known issues of the README). Row C2 passes on seed 4 with its new bus bound: the largest of its 26 arcs is 1.253 ns against 8.3 ns. With the bound set to 0.5 ns in a copy of the rules outside the repository, `flow/crossings/check.py` fails the row on the same routed design, 11 of its 26 arcs being over 0.5 ns:
+
+```
+C2   phase settings (clock and reset logic)                26     0    1.253    0.5    1.149    2.0  FAIL
+row C2: FAIL, 0.936 ns from u_host_registers.phase_tolerance_TRELLIS_FF_Q_8 to u_setting_sync.u_sync.meta_TRELLIS_FF_Q_9.M, bound 0.5 ns
+crossing check: FAIL
+```
+
+The placement of seed 4 (`python3 flow/placement_png.py placed_seed4.json placement_79e8e98_seed4.png regions`, legend as for run R):
+
+![Run AB, 79e8e98, seed 4, cells by unit](placement_79e8e98_seed4.png)
