@@ -39,12 +39,12 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | Required | Result | Commit, run |
 |---|---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 681 s wall time with `make -j 4` while the four seeds of run AB routed on the same machine; line coverage 93.8% (4,027 of 4,295); also at 79e8e98 (862 s) | 5344ea5 |
+| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 716 s wall time with `make -j 4` while three seeds of run AB routed on the same machine; line coverage 93.8% (4,034 of 4,302); also at 5344ea5 (681 s) and 79e8e98 (862 s) | 6841805 |
 | Model unit tests | pass | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | 9fb9612, `make model-test` in CI |
 | Unit testbenches | pass | 21 pass and the eye testbench of the link receiver is a listed miss (Known issues), among them the link's relock with LINK_THRESHOLD 16 and 0 (`link_relock`), the idle lock of lanes without skew (`link_idle_lock`), the relock after a long silence (`link_silence`), the register reply behind ARP and echo requests during back-to-back readout packets, the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset | 79e8e98, `make unit-test` in CI |
 | Top-level testbench against the model, orbit 60 | every output frame equal to the model | 20 scenarios pass, among them the status levels and the spy and trace memories while a TRIGGER_RESET command or a stopped crossing clock holds clk_sys (`trigger_reset_levels`, `clock_loss_levels`), arrival_sweep with the lock search for the budgeted eye, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps | 79e8e98, `make coverage` in CI |
 | Latency | 16 crossings, the same after every start | 48 ticks on every checked crossing, also after trigger resets, clock losses and a refused PLL lock | 79e8e98, `make coverage` in CI |
-| Line coverage of the top-level testbench | 90% | 93.8% (4,027 of 4,295 lines) | 5344ea5, `make coverage` in CI |
+| Line coverage of the top-level testbench | 90% | 93.8% (4,034 of 4,302 lines) | 6841805, `make coverage` in CI |
 | Four-state run (Icarus) | no unknown control output after reset | no unknown pin or control level on 1,414 clk_sys and 10,499 clk_host edges after the trigger reset, with two orbits of link traffic through matching, the engines and the sort | 79e8e98, `make fourstate` in CI |
 | Full-length runs (Verilator) | the stated rates | six long scenarios pass: full orbit of 3564, the R8 arrival sweep in full, readout at 100 kHz of accepts with 1,366 accepts each in exactly one record and no packet lost, the weight swap across a clock loss at the full orbit, spy and playback of 512 crossings, and the trace capture; 48.000 ticks on every frame; all six pass again on the RTL of fb9efd3 (the register-only hops), trace_full after its fourth trace run was given a later bunch-counter reset, since the host reads back a trace more slowly; all six pass again on the RTL of 79e8e98 (44 to 574 s each) | ac610cd, `runs/top-release`; fb9efd3; 79e8e98 |
 | Gate-level smoke test | passes on the synthesized netlist | the traffic scenario on the synthesized netlist, 2,937 exact and 3,041 transition frames equal to the model at 48 ticks, again on the RTL of fb9efd3 (223 s) and of 79e8e98 | ac610cd, `runs/gate-smoke`; fb9efd3; 79e8e98 |
