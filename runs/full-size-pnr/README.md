@@ -1134,9 +1134,19 @@ Run AB is `make release` on a clean clone of 79e8e98, which adds the link receiv
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 798,648 | 915 | still routing when recorded, 96,120 wires overused after 10,754 s | | | | | | | |
-| 2 | 803,712 | 845 | still routing when recorded, 13,418 wires overused after 10,576 s | | | | | | | |
+| 2 | 803,712 | 845 | 12,281 s | 99.1 MHz | 138.8 MHz | 169.2 MHz | 0 | fail, row 20 (2.099 ns against 2.0 ns) | 230 and 0 | packed, 2,338,011 bytes |
 | 3 | 808,615 | 913 | still routing when recorded, 23,462 wires overused after 10,561 s | | | | | | | |
 | 4 | 763,077 | 608 | 8,982 s | 110.80 MHz | 114.19 MHz | 154.99 MHz | 0 | fail, row 20 (2.460 ns against 2.0 ns) | 47 and 28 | packed, 2,338,011 bytes |
+
+Seed 2 misses clk_sys by 1.754 ns on 230 endpoints, most in the readout (76) and matching (72). The worst path is the readout's gap decision, whose reset LUT of `single_header` was placed at (9,15), 90 tiles from its flop at (99,61), and matching's worst path is again a candidate compare fed from a frame register 20 tiles away:
+
+```
+  1  10.087 ns  slack -1.754  logic 1.222  route 8.865  u_readout.gap_pending_TRELLIS_FF_Q > u_readout.single_header_TRELLIS_FF_Q_14.LSR
+       net     3.786   u_readout.decide_gap > u_readout.single_header_TRELLIS_FF_Q_LSR_LUT4_Z.D (9,15)
+  2  9.648 ns  slack -1.315  logic 2.399  route 7.249  match_frame_link_TRELLIS_FF_Q_267 > u_match.first_score_TRELLIS_FF_Q_12.DI
+```
+
+Seed 2 meets clk_host (138.8 MHz) and clk_rx, and its crossing check fails only row 20 (2.099 ns). Row C2 passes at 1.729 ns.
 
 Seed 4 misses clk_sys by 0.69 ns over three units: the trace capture's `at_limit` loop, whose logic was placed 43 rows from its flops (4 endpoints), link 3's `running_read` into the frame register's reset through `accept` placed in the middle of the die (38 endpoints, -0.444 ns), and matching's candidate compares (5 endpoints, -0.125 ns). Link 3's `lock_next` into `locked` crosses 4.3 ns to the flop at (62,41), which the registers and the trace also read (the listed miss of the replica check).
 
