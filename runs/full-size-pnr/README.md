@@ -1135,7 +1135,7 @@ Run AB is `make release` on a clean clone of 79e8e98, which adds the link receiv
 |---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 798,648 | 915 | still routing when recorded, 96,120 wires overused after 10,754 s | | | | | | | |
 | 2 | 803,712 | 845 | 12,281 s | 99.1 MHz | 138.8 MHz | 169.2 MHz | 0 | fail, row 20 (2.099 ns against 2.0 ns) | 230 and 0 | packed, 2,338,011 bytes |
-| 3 | 808,615 | 913 | still routing when recorded, 23,462 wires overused after 10,561 s | | | | | | | |
+| 3 | 808,615 | 913 | 12,673 s | 116.1 MHz | 98.9 MHz | 194.8 MHz | 0 | pass | 2 and 11 | packed, 2,338,011 bytes |
 | 4 | 763,077 | 608 | 8,982 s | 110.80 MHz | 114.19 MHz | 154.99 MHz | 0 | fail, row 20 (2.460 ns against 2.0 ns) | 47 and 28 | packed, 2,338,011 bytes |
 
 Seed 2 misses clk_sys by 1.754 ns on 230 endpoints, most in the readout (76) and matching (72). The worst path is the readout's gap decision, whose reset LUT of `single_header` was placed at (9,15), 90 tiles from its flop at (99,61), and matching's worst path is again a candidate compare fed from a frame register 20 tiles away:
@@ -1147,6 +1147,15 @@ Seed 2 misses clk_sys by 1.754 ns on 230 endpoints, most in the readout (76) and
 ```
 
 Seed 2 meets clk_host (138.8 MHz) and clk_rx, and its crossing check fails only row 20 (2.099 ns). Row C2 passes at 1.729 ns.
+
+Seed 3 comes closest. It misses clk_sys by 0.282 ns on two endpoints, a candidate compare of matching and the readout's gap decision, and its crossing check passes every row (row 20 at 1.590 ns, row C2 at 1.724 ns). It misses clk_host by 2.113 ns on ten endpoints of the receive FIFO, whose `release_pointer` reset chain has a LUT at (118,5), 31 tiles from its flop at (87,20), and by 0.510 ns on one endpoint of the spy's status gate, which 6841805 addresses:
+
+```
+  1  10.113 ns  slack -2.113  logic 1.942  route 8.171  u_eth_link.u_rx_fifo.release_pointer_TRELLIS_FF_Q_7 > u_eth_link.u_rx_fifo.release_pointer_TRELLIS_FF_Q_11.LSR
+  1  8.615 ns  slack -0.282  logic 1.618  route 6.997  match_frame_link_TRELLIS_FF_Q_313 > u_match.eta_distance_TRELLIS_FF_Q_89.DI
+```
+
+Seed 1 was still routing when the results were recorded, with 86,600 wires overused after 12,800 s.
 
 Seed 4 misses clk_sys by 0.69 ns over three units: the trace capture's `at_limit` loop, whose logic was placed 43 rows from its flops (4 endpoints), link 3's `running_read` into the frame register's reset through `accept` placed in the middle of the die (38 endpoints, -0.444 ns), and matching's candidate compares (5 endpoints, -0.125 ns). Link 3's `lock_next` into `locked` crosses 4.3 ns to the flop at (62,41), which the registers and the trace also read (the listed miss of the replica check).
 
