@@ -44,7 +44,7 @@ GROUPS = {
         ("rst_sys_" + unit, 0) for unit in ("timing", "out_link", "readout", "spy", "trace")]
     + [("rst_sys_link", k) for k in range(4)],
     "clk_host trigger reset level per gating unit": [
-        ("trigger_reset", 0), ("trigger_reset_spy", 0), ("trigger_reset_trace", 0), ("trigger_reset_registers", 0)],
+        ("trigger_reset", 0), ("trigger_reset_spy", 0), ("trigger_reset_trace", 0), ("trigger_reset_host", 0)],
     "clk_sys power-on per unit": [("power_sys_registers", 0), ("power_sys_readout", 0)],
     "match output strobe per engine and sort": [("match_strobe_unit", k) for k in range(5)],
     "link read strobe per link": [("read_strobe_link", k) for k in range(4)],

@@ -28,7 +28,7 @@ module ofu_reset_control #(
   output logic        trigger_reset = 1'b1,   // to the clk_sys reset synchronizer
   output logic        trigger_reset_spy       = 1'b1,  // copies of trigger_reset for the clk_host
   output logic        trigger_reset_trace     = 1'b1,  // gates of the spy, the trace capture and
-  output logic        trigger_reset_registers = 1'b1,  // the host registers
+  output logic        trigger_reset_host      = 1'b1,  // the host registers
   output logic        measure_reset = 1'b1,   // to the phase measurement reset synchronizer
   output logic        receive_reset = 1'b1,   // to the clk_rx reset synchronizer
 
@@ -268,7 +268,7 @@ module ofu_reset_control #(
     trigger_reset           <= current != RUN;
     trigger_reset_spy       <= current != RUN;
     trigger_reset_trace     <= current != RUN;
-    trigger_reset_registers <= current != RUN;
+    trigger_reset_host      <= current != RUN;
   end
 
   assign state           = current;

@@ -87,7 +87,7 @@ module ofu_top
   logic        trigger_reset;
   logic        trigger_reset_spy;
   logic        trigger_reset_trace;
-  logic        trigger_reset_registers;
+  logic        trigger_reset_host;
   logic        measure_reset;
   logic        receive_reset;
   logic [2:0]  controller_state;
@@ -127,7 +127,7 @@ module ofu_top
     .trigger_reset          (trigger_reset),
     .trigger_reset_spy      (trigger_reset_spy),
     .trigger_reset_trace    (trigger_reset_trace),
-    .trigger_reset_registers(trigger_reset_registers),
+    .trigger_reset_host     (trigger_reset_host),
     .measure_reset          (measure_reset),
     .receive_reset          (receive_reset),
     .pll_reset              (pll_reset),
@@ -934,7 +934,7 @@ module ofu_top
     .bridge_acknowledge_seen(bridge_acknowledge_seen),
     .bridge_result          (bridge_result),
     .bridge_read_data       (bridge_read_data),
-    .trigger_reset          (trigger_reset_registers),
+    .trigger_reset          (trigger_reset_host),
     .measure_reset          (measure_reset),
     .host_pll_locked        (host_pll_locked),
     .trigger_pll_locked     (trigger_pll_locked),

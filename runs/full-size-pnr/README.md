@@ -1173,7 +1173,7 @@ Seed 4 misses clk_host by 0.757 ns on 27 endpoints in the spy and one in the bri
        net     3.802   host_tap_words[100] > u_spy.acknowledge_synced_LUT4_C.D (69,42)
 ```
 
-The controller now gives the spy, the trace capture and the host registers copies of the level of their own, `trigger_reset_spy`, `trigger_reset_trace` and `trigger_reset_registers`, equal to `trigger_reset` on every cycle and named into the regions of their loads (6841805). `flow/replicas.py` checks the four flops. It failed on the first synthesis of the change, where the original flop still fed the trace tap of the controller state and so served two regions besides its own, and passes since the tap takes the trace's copy. The trigger_reset_levels, clock_loss_levels, trigger_reset, clock_loss, spy_playback, trace and host_basics scenarios and the four-state run pass. The change has not been placed.
+The controller now gives the spy, the trace capture and the host registers copies of the level of their own, `trigger_reset_spy`, `trigger_reset_trace` and `trigger_reset_registers` (since renamed `trigger_reset_host`, after the region suffix of the timing unit's copies), equal to `trigger_reset` on every cycle and named into the regions of their loads (6841805). `flow/replicas.py` checks the four flops. It failed on the first synthesis of the change, where the original flop still fed the trace tap of the controller state and so served two regions besides its own, and passes since the tap takes the trace's copy. The trigger_reset_levels, clock_loss_levels, trigger_reset, clock_loss, spy_playback, trace and host_basics scenarios and the four-state run pass. The change has not been placed.
 
 Row 20 of the crossing check fails on seed 4 at 2.460 ns and 2.318 ns against 2.0 ns, the reset synchronizer's chain flop to the last stages of the timing unit and link 0 (Known issues of the README). Row C2 passes on seed 4 with its new bus bound: the largest of its 26 arcs is 1.253 ns against 8.3 ns. With the bound set to 0.5 ns in a copy of the rules outside the repository, `flow/crossings/check.py` fails the row on the same routed design, 11 of its 26 arcs being over 0.5 ns:
 
