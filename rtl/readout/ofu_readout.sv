@@ -449,27 +449,42 @@ module ofu_readout #(
     end
   end
 
+  // The status register reads a copy of gap_pending, kept apart so that the decision's own flop
+  // has no load at the register port.
+  logic gap_pending_status;
+
+  (* keep *) always_ff @(posedge clk_sys) begin
+    if (rst_power_sys || rst_sys) gap_pending_status <= 1'b0;
+    else if (decide_gap)          gap_pending_status <= 1'b0;
+    else if (decide_join)         gap_pending_status <= 1'b1;
+  end
+
   // ONE-WORD RECORDS
   // Truncated and gap records reach the FIFO five ticks after the decision, like the first
   // word of an event, so records leave in the order of their decisions.
   logic [3:0]        queue_occupancy;
   logic [3:0]        waiting_occupancy;     // entries behind the head
   logic [4:1]        single_valid;
-  logic [3:1][143:0] single_header;
+  logic [143:0]      gap_header;
+  logic [143:0]      truncated_header;
+  logic              gap_decided;
+  logic [3:2][143:0] single_header;
   logic [4:1][8:0]   single_address;
 
   assign queue_occupancy   = at_least(11'(queue_count), 11'd16) ? 4'd15 : 4'(queue_count);
   assign waiting_occupancy = 4'(queue_count - 5'd1);
 
+  // Both headers are registered on every tick and chosen a tick later, so the decision does not
+  // reach the 144 header flops through logic in its own tick.
   always_ff @(posedge clk_sys) begin
-    if (decide_gap)
-      single_header[1] <= header_word(TYPE_GAP, gap_synchronized, 1'b0, 1'b0, gap_number, gap_triggered,
-                                      gap_accepted, 12'b0, gap_count, queue_occupancy);
-    else
-      single_header[1] <= header_word(TYPE_TRUNCATED, head_synchronized, 1'b0, 1'b0, head_number,
-                                      head_triggered, head_accepted, 12'b0, 24'b0, waiting_occupancy);
-    single_header[3:2]  <= single_header[2:1];
-    single_address      <= {single_address[3:1], allocate_pointer[8:0]};
+    gap_header       <= header_word(TYPE_GAP, gap_synchronized, 1'b0, 1'b0, gap_number, gap_triggered,
+                                    gap_accepted, 12'b0, gap_count, queue_occupancy);
+    truncated_header <= header_word(TYPE_TRUNCATED, head_synchronized, 1'b0, 1'b0, head_number,
+                                    head_triggered, head_accepted, 12'b0, 24'b0, waiting_occupancy);
+    gap_decided      <= decide_gap;
+    single_header[2] <= gap_decided ? gap_header : truncated_header;
+    single_header[3] <= single_header[2];
+    single_address   <= {single_address[3:1], allocate_pointer[8:0]};
 
     if (rst_power_sys || rst_sys) single_valid <= '0;
     else                          single_valid <= {single_valid[3:1], decide_one};
@@ -753,7 +768,7 @@ module ofu_readout #(
       case (access_index)
         INDEX_CONTROL: reg_read_data <= {31'b0, readout_enable};
         INDEX_LATENCY: reg_read_data <= {23'b0, accept_latency};
-        INDEX_STATUS:  reg_read_data <= {6'b0, free_words, 7'b0, gap_pending, 3'b0, queue_count};
+        INDEX_STATUS:  reg_read_data <= {6'b0, free_words, 7'b0, gap_pending_status, 3'b0, queue_count};
         default:       reg_read_data <= counter_value[3'(access_index - INDEX_COUNTER)];
       endcase
     end
