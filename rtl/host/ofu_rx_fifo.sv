@@ -95,9 +95,11 @@ module ofu_rx_fifo (
   // Memory is released only behind whole frames, one byte per cycle so that the Gray crossing
   // sees single steps. A host reset rewinds the fetch to the first byte of the frame being read,
   // so a frame that the reader had begun before the reset is delivered again from its start.
-  logic [POINTER_BITS-1:0] fetch_pointer       = '0;
-  logic [POINTER_BITS-1:0] consume_pointer     = '0;
-  logic [POINTER_BITS-1:0] frame_start_pointer = '0;
+  logic [POINTER_BITS-1:0] fetch_pointer        = '0;
+  logic [POINTER_BITS-1:0] consume_pointer      = '0;
+  logic [POINTER_BITS-1:0] frame_start_pointer  = '0;
+  logic [POINTER_BITS-1:0] release_next_pointer = POINTER_BITS'(1);
+  logic                    release_due          = 1'b0;   // release_pointer != frame_start_pointer
   logic                    fetch;
   logic                    pop;
 
@@ -106,7 +108,6 @@ module ofu_rx_fifo (
       fetch_pointer       <= '0;
       consume_pointer     <= '0;
       frame_start_pointer <= '0;
-      release_pointer     <= '0;
     end else if (rst_host) begin
       fetch_pointer   <= frame_start_pointer;
       consume_pointer <= frame_start_pointer;
@@ -117,8 +118,27 @@ module ofu_rx_fifo (
         if (rx_last) frame_start_pointer <= consume_pointer + 1'b1;
       end
     end
+  end
 
-    if (!rst_power && release_pointer != frame_start_pointer) release_pointer <= release_pointer + 1'b1;
+  // RELEASE
+  // release_due is kept equal to release_pointer != frame_start_pointer without comparing the
+  // two in the tick that steps them. A frame end puts frame_start_pointer past a byte that is not
+  // yet released, so the release is due after it. Otherwise a due release ends when the next
+  // pointer reaches frame_start_pointer.
+  always_ff @(posedge clk_host) begin
+    if (rst_power) begin
+      release_pointer      <= '0;
+      release_next_pointer <= POINTER_BITS'(1);
+      release_due          <= 1'b0;
+    end else begin
+      if (release_due) begin
+        release_pointer      <= release_next_pointer;
+        release_next_pointer <= release_next_pointer + 1'b1;
+      end
+
+      if (!rst_host && pop && rx_last) release_due <= 1'b1;
+      else if (release_due)            release_due <= release_next_pointer != frame_start_pointer;
+    end
   end
 
   // READ PIPELINE

@@ -462,6 +462,19 @@ module tb_ofu_eth_link;
     end
   end
 
+  // RELEASE FLAG
+  // The receive FIFO steps its release from a flag instead of comparing the pointers, so the flag
+  // is compared with the pointers on every edge.
+  int release_due_ticks = 0;
+
+  always @(posedge clk_host) begin
+    if (dut.u_rx_fifo.release_due !== (dut.u_rx_fifo.release_pointer != dut.u_rx_fifo.frame_start_pointer))
+      fail($sformatf("release_due %b with release_pointer %0d and frame_start_pointer %0d",
+                     dut.u_rx_fifo.release_due, dut.u_rx_fifo.release_pointer,
+                     dut.u_rx_fifo.frame_start_pointer));
+    if (dut.u_rx_fifo.release_due) release_due_ticks++;
+  end
+
   // RECEIVE STATUS AND COUNTERS
   int   heartbeat_cycles = 0;
   bit   heartbeat_seen = 1'b0;
@@ -1043,6 +1056,7 @@ module tb_ofu_eth_link;
     end_phase();
 
     if (u_tx_phy.shortest_gap < 12) fail("transmit gap below 12 bytes");
+    if (release_due_ticks < 1000) fail($sformatf("release due on %0d edges only", release_due_ticks));
     if (errors == 0)
       $display("PASS eth_link: %0d frames received, %0d sent, shortest transmit gap %0d bytes",
                frames_delivered, transmit_checked, u_tx_phy.shortest_gap);
