@@ -290,6 +290,7 @@ module ofu_link_rx
   logic lock_next;
   logic running_next;
   logic running_read;   // copy of running for the read side
+  logic link_usable;    // link_good and not masked
 
   always_comb
     lock_next = !rst_sys && ((state == L_SYNC && frame_tick && waited_any && is_sync) ||
@@ -342,10 +343,19 @@ module ofu_link_rx
 
   // LINK GOOD
   // Locked and running is the AND of the read side's own copies of the two flags, so the read
-  // checks and the mask neither decode the state nor reach back to the lanes. A flag registered
-  // from the lock terms made the placer pull the lock logic that it shares with the state toward
-  // the read side (runs N and O).
+  // checks neither decode the state nor reach back to the lanes. A flag registered from the lock
+  // terms made the placer pull the lock logic that it shares with the state toward the read side
+  // (runs N and O).
   assign link_good = buffer_open && running_read;
+
+  // The mask setting comes from the clk_sys registers across the die and resets a flop of the
+  // read side that is loaded with the next lock and running values. The frame clear, frame_ok
+  // and masked take this flop and no other lock or mask term, so no LUT of theirs is drawn toward
+  // the registers. A new setting takes effect one tick later.
+  always_ff @(posedge clk_sys) begin
+    if (mask_force) link_usable <= 1'b0;
+    else link_usable <= lock_next && running_next;
+  end
 
   always_ff @(posedge clk_sys) begin
     link_state_t state_next;
@@ -682,12 +692,6 @@ module ofu_link_rx
   end
 
   // FRAME CHECKS
-  // The mask setting comes from the clk_sys registers across the die and is held here first, so
-  // a new setting takes effect one tick later.
-  logic        mask_held;
-
-  always_ff @(posedge clk_sys) mask_held <= mask_force;
-
   logic        crc_good;
   logic        bunch_good;
   logic        frame_good;
@@ -703,7 +707,7 @@ module ofu_link_rx
     crc_good = read_crc;
     bunch_good = read_bunch_good;
     frame_good = read_hit && (read_sync || (crc_good && bunch_good));
-    accept = link_good && frame_good && !mask_held;
+    accept = link_usable && frame_good;
     slack = {read_age, spare_bits};
     error_now = read_taken && link_good && !frame_good;
   end
@@ -772,7 +776,7 @@ module ofu_link_rx
   // explained by masked or by an event of the same tick.
   always_ff @(posedge clk_sys) begin
     if (rst_sys) masked <= 1'b1;
-    else masked <= mask_held || !link_good;
+    else masked <= !link_usable;
   end
 
 endmodule
