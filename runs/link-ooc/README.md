@@ -364,3 +364,14 @@ Three faults of the receiver were found with stimulus that the unit testbenches 
 | 2 | 179.40 MHz | 180.73 MHz |
 
 The receiver takes 2,008 logic cells and 1,293 flip-flops out of context. The relock after a silence takes up to 2,560 crossings in stimulus outside the repository (84 phases, ±100 ps of drift), close to the limit of 2,700.
+
+## The mask at the read side
+
+Seed 4 of run AB (79e8e98) missed clk_sys by 0.444 ns in link 3, from `running_read` at the read side (98, 91) through a LUT placed beside the `mask_held` flop at (74, 45) and back into the frame register's reset at (97, 92). `mask_held` carried the LINK_CONTROL mask from the clk_sys registers and was placed between them and the link. The read side now takes a flop of its own, `link_usable`, that the mask resets and that loads the next lock and running values, so the frame clear, `frame_ok` and `masked` use no lock or mask term besides it (42fa039). In the synthesized netlist the mask flop of the registers drives only the reset of `link_usable` in each link, and the frame register's reset goes through three LUTs instead of four. `flow/equiv/check.sh link_rx` proves it equal to 636817c (3,516 cells) and fails with `link_usable` loaded from `running` instead of its next value and with the mask reset removed (2 unproven, `masked`). Lint, the four-state run and `link_rx`, `link_sparse`, `link_relock`, `link_idle_lock` and `link_silence` pass with the figures of 636817c, and `link_eye` prints the same lines.
+
+| Seed | clk_sys at 636817c | clk_sys at 42fa039 |
+|---|---|---|
+| 1 | 173.73 MHz | 177.78 MHz |
+| 2 | 180.73 MHz | 178.41 MHz |
+
+The worst paths of both seeds run inside the lanes, from `round_end` into a lane's step adder. The receiver takes 1,999 logic cells and 1,293 flip-flops out of context. The input LUT of `link_usable` adds a path from the lock logic to the read side, one LUT deeper than that of `buffer_open`, which run AD is the first to place.
