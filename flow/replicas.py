@@ -87,6 +87,7 @@ GROUPS["network layer idle flag and its accept copy"] = [("u_host_net.u_transmit
                                                         ("u_host_net.u_transmit.idle_accept", 0)]
 GROUPS["network layer reply_started and its accept copy"] = [("u_host_net.u_transmit.reply_started", 0),
                                                             ("u_host_net.u_transmit.reply_started_accept", 0)]
+GROUPS["readout gap flag and its status copy"] = [("u_readout.gap_pending", 0), ("u_readout.gap_pending_status", 0)]
 GROUPS["readout sender offer and its framer copy"] = [("u_host_net.u_sender.packet_offered", 0),
                                                      ("u_host_net.u_sender.packet_offered_framer", 0)]
 GROUPS["readout sender enable drop and its framer copy"] = [("u_host_net.u_sender.enable_dropped", 0),

@@ -429,15 +429,24 @@ module ofu_readout #(
   logic [11:0] gap_accepted;
   logic [23:0] gap_count;
 
-  always_ff @(posedge clk_sys) begin
-    if (rst_power_sys || rst_sys) begin
-      gap_pending <= 1'b0;
-    end else if (decide_gap) begin
-      gap_pending <= 1'b0;
-    end else if (decide_join) begin
-      gap_pending <= 1'b1;
-    end
+  // The status register reads a copy of gap_pending, so that the decision's own flop has no load
+  // at the register port. Both are in one kept process, since Yosys merges equal flops otherwise.
+  logic gap_pending_status;
 
+  (* keep *) always_ff @(posedge clk_sys) begin
+    if (rst_power_sys || rst_sys) begin
+      gap_pending        <= 1'b0;
+      gap_pending_status <= 1'b0;
+    end else if (decide_gap) begin
+      gap_pending        <= 1'b0;
+      gap_pending_status <= 1'b0;
+    end else if (decide_join) begin
+      gap_pending        <= 1'b1;
+      gap_pending_status <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
     if (decide_join && !gap_pending) begin
       gap_synchronized <= head_synchronized;
       gap_number       <= head_number;
@@ -447,16 +456,6 @@ module ofu_readout #(
     end else if (decide_join) begin
       gap_count <= gap_count + 1'b1;
     end
-  end
-
-  // The status register reads a copy of gap_pending, kept apart so that the decision's own flop
-  // has no load at the register port.
-  logic gap_pending_status;
-
-  (* keep *) always_ff @(posedge clk_sys) begin
-    if (rst_power_sys || rst_sys) gap_pending_status <= 1'b0;
-    else if (decide_gap)          gap_pending_status <= 1'b0;
-    else if (decide_join)         gap_pending_status <= 1'b1;
   end
 
   // ONE-WORD RECORDS
