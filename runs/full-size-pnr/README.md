@@ -1186,3 +1186,27 @@ crossing check: FAIL
 The placement of seed 4 (`python3 flow/placement_png.py placed_seed4.json placement_79e8e98_seed4.png regions`, legend as for run R):
 
 ![Run AB, 79e8e98, seed 4, cells by unit](placement_79e8e98_seed4.png)
+
+## Path changes after run AB
+
+Each change below takes one path family of run AB's routed seeds and removes the logic that the placer had left far from its flops. Each keeps the unit's behaviour on every tick, checked as stated, and none changes the trigger path.
+
+| Change | Path of run AB | Commit | Check |
+|---|---|---|---|
+| The readout's one-word record headers are registered on every tick and chosen by a registered copy of the gap decision a tick later, and the status register reads a kept copy of `gap_pending` | `decide_gap` into `single_header`'s reset, seed 2, -1.754 ns | db94f6c, 98bc0b0 | `flow/equiv/pair.sh readout 636817c`, old and new side by side on random accepts and releases, seeds 1 to 5 (up to 333,333 crossings, 11,803 to 17,442 gap records); fails with the header chosen a tick early and with the status copy set on the wrong decision |
+| The receive FIFO steps its release from a flag kept equal to `release_pointer != frame_start_pointer` | `release_pointer` compare chain into its own reset, seed 3, -2.113 ns (clk_host) | 8e64e05 | the eth_link testbench compares the flag with the pointers on every edge; `flow/equiv/pair.sh rx_fifo 636817c` over 3,000 random frames with overflows and host resets, seeds 1 to 3; both fail with the flag stepped from `release_pointer` |
+| The link receiver's read side takes the mask through `link_usable`, a flop of its own (`runs/link-ooc`) | link 3 `running_read` through the mask LUT into the frame register's reset, seed 4, -0.444 ns | 42fa039 | `flow/equiv/check.sh link_rx 636817c` proves it equal (3,516 cells) |
+| The trace capture's condition loop indexes three registered table rows by K, so its lookup reaches the `at_limit` and count flops in three LUT levels instead of five | `at_limit` loop, seed 2 -1.054 ns, seed 4 -0.692 ns | 96a2006 | `flow/equiv/trace_capture.sh 636817c`, old and new side by side, four seeds of 200,000 random ticks with settings changed during runs and counts run to their full value; seven faults planted one at a time each fail it |
+
+The first synthesis of the readout change kept only the status copy's process, and Yosys merged `gap_pending` into the copy, so the netlist of run AD has one flop for both. `flow/replicas.py` now checks the pair and fails on that netlist, and 98bc0b0 keeps both flops in one process.
+
+The trace capture grows from 384 to 578 LUT4 (the unit from 1,952 to 2,126). Out of context (`flow/units/ooc.sh ofu_trace`) the loop leaves the worst paths, but seed 1 misses 160 MHz on a path it did not change:
+
+| Seed | clk_sys at 636817c | clk_sys at 96a2006 | Worst clk_sys path at 96a2006 |
+|---|---|---|---|
+| 1 | 164.0 MHz | 156.5 MHz | register decode of `u_sys_port` into `command_word`'s reset, 6.39 ns |
+| 2 | 168.7 MHz | 170.8 MHz | `u_compare.match` into the capture's `stay_row`, six LUT levels, 5.86 ns |
+
+clk_host and clk_rx reach 188.5 and 241.5 MHz on seed 1 and 182.1 and 216.5 MHz on seed 2.
+
+Matching's compares were the fourth family (seeds 2 to 4). Every failing path started at the frame registers `match_frame_link` and `match_frame_play`, whose OR Yosys shares between the scorers and the copies for the spy and the readout, so those registers sat 20 or more tiles from the scorers, next to the link receivers. A change that gave the spy and the readout frame registers of their own (on a branch, not merged) passed the replica check, the match unit and the top-level scenarios, but added 1,249 flip-flops and 455 LUT4, and on four placements of `flow/explore.sh` it moved the scorers' input flops no closer on average (mean distance to the first load 28.3, 29.2 and 21.5 tiles before, 13.4, 33.7 and 39.5 after on seeds 1 to 3) and lowered every placer estimate of clk_sys (71.7 to 70.9, 85.7 to 75.8 and 81.5 to 74.8 MHz). Its seed 4 had not legalized after 30 minutes. It was not kept, and matching's input distance stays open.
