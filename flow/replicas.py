@@ -48,6 +48,8 @@ GROUPS = {
     "clk_sys power-on per unit": [("power_sys_registers", 0), ("power_sys_readout", 0)],
     "match output strobe per engine and sort": [("match_strobe_unit", k) for k in range(5)],
     "link read strobe per link": [("read_strobe_link", k) for k in range(4)],
+    "sampling tick and its link copies": [("u_timing.sample_tick", 0)] + [
+        ("u_timing.g_read_strobe[%d].sample_copy" % k, 0) for k in range(4)],
     "match input strobe for matching and readout": [("match_in_strobe", 0), ("readout_in_strobe_ahead", 0)],
     "accept per region": [("accept", 0), ("accept_registers", 0), ("accept_trace", 0)],
     "event-counter reset per region": [("event_reset", 0), ("event_reset_registers", 0), ("event_reset_trace", 0)],

@@ -64,18 +64,23 @@ module ofu_timing #(
   logic [1:0] select_held;
   logic [1:0] mark_delay;
   logic       sample_tick;
+  logic       sample_tick_next;
 
   always_ff @(posedge clk_sys) select_held <= sample_select;
 
-  // No reset, so a timing input sampled in the first tick after a reset is used.
-  always_ff @(posedge clk_sys) begin
-    mark_delay <= {mark_delay[0], crossing_mark};
+  always_comb begin
     unique case (select_held)
-      2'd0:    sample_tick <= crossing_mark;
-      2'd1:    sample_tick <= mark_delay[0];
-      default: sample_tick <= mark_delay[1];
+      2'd0:    sample_tick_next = crossing_mark;
+      2'd1:    sample_tick_next = mark_delay[0];
+      default: sample_tick_next = mark_delay[1];
     endcase
   end
+
+  // No reset, so a timing input sampled in the first tick after a reset is used. Each link
+  // receiver has a copy of sample_tick (g_read_strobe), and all of them are kept apart.
+  always_ff @(posedge clk_sys) mark_delay <= {mark_delay[0], crossing_mark};
+
+  (* keep *) always_ff @(posedge clk_sys) sample_tick <= sample_tick_next;
 
   // The accept and the event-counter reset have a flop for each region that loads them, equal on
   // every edge. Every copy is a scalar in a kept process, because Yosys merges equal flops
@@ -177,32 +182,35 @@ module ofu_timing #(
   // One flop per link receiver, equal to read_strobe on every edge, so that no strobe net spans
   // the die. Each is a scalar in a kept process, because Yosys merges equal flops otherwise
   // (flow/replicas.py checks the netlist). The read bunch has a copy per link in the same way.
-  // Each link also counts its own copies of the phase and of timing_valid, from their own values
-  // and load_zero, so that the next-value logic of its copies reads no flop that other regions
-  // load.
+  // Each link counts its own one-hot copy of the phase, and of the phase while timing_valid, and
+  // forms its own load_zero from its copy of sample_tick and the pad flop. So the pad flop, the
+  // only flop across the die, reaches every flop of the link's copies through one LUT.
   for (genvar k = 0; k < 4; k++) begin : g_read_strobe
-    logic       copy;
-    logic [1:0] phase_copy;
-    logic       valid_copy;
-    logic [1:0] next_phase_copy;
+    logic       sample_copy;
+    logic       load_here;          // load_zero
+    logic [2:0] phase_hot;          // bit n while phase is n
+    logic [2:0] valid_hot;          // phase_hot while timing_valid
     logic       read_load;          // next_phase is 0
 
-    assign next_phase_copy = step_phase(phase_copy, load_zero);
-    assign read_load       = next_phase_copy == 2'd0;
+    assign load_here = sample_copy && bc_reset_sampled;
+    assign read_load = load_here || phase_hot[2];
+
+    (* keep *) always_ff @(posedge clk_sys) sample_copy <= sample_tick_next;
 
     (* keep *) always_ff @(posedge clk_sys) begin
       if (rst_sys_link[k]) begin
-        copy       <= 1'b0;
-        phase_copy <= '0;
-        valid_copy <= 1'b0;
+        phase_hot <= 3'b001;
+        valid_hot <= 3'b000;
+      end else if (load_here) begin
+        phase_hot <= 3'b001;
+        valid_hot <= 3'b001;
       end else begin
-        copy       <= (valid_copy || load_zero) && read_load;
-        phase_copy <= next_phase_copy;
-        valid_copy <= valid_copy || load_zero;
+        phase_hot <= {phase_hot[1:0], phase_hot[2]};
+        valid_hot <= {valid_hot[1:0], valid_hot[2]};
       end
     end
 
-    assign read_strobe_link[k] = copy;
+    assign read_strobe_link[k] = valid_hot[0];
   end
 
   // read_bunch itself is kept too, or Yosys drives it from one of its copies
@@ -223,7 +231,7 @@ module ofu_timing #(
 
       (* keep *) always_ff @(posedge clk_sys) begin
         if (rst_sys_link[k])                 copy <= 1'b0;
-        else if (g_read_strobe[k].read_load) copy <= load_zero ? LOAD_READ_BUNCH[b] : ahead_copy;
+        else if (g_read_strobe[k].read_load) copy <= g_read_strobe[k].load_here ? LOAD_READ_BUNCH[b] : ahead_copy;
       end
 
       assign read_bunch_link[k][b] = copy;
