@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: flow/equiv/pair.sh readout|rx_fifo REVISION [SEED COUNT]
+# usage: flow/equiv/pair.sh readout|rx_fifo|mdio REVISION [SEED COUNT]
 set -eu
 
-unit=${1:?usage: flow/equiv/pair.sh readout|rx_fifo REVISION [SEED COUNT]}
-revision=${2:?usage: flow/equiv/pair.sh readout|rx_fifo REVISION [SEED COUNT]}
+unit=${1:?usage: flow/equiv/pair.sh readout|rx_fifo|mdio REVISION [SEED COUNT]}
+revision=${2:?usage: flow/equiv/pair.sh readout|rx_fifo|mdio REVISION [SEED COUNT]}
 seed=${3:-1}
 count=${4:-}
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -23,6 +23,11 @@ case $unit in
     changed=rtl/host/ofu_rx_fifo.sv
     module=ofu_rx_fifo
     sources="rtl/common/gray_crossing.sv rtl/common/held_crossing.sv rtl/common/sync_level.sv" ;;
+  mdio)
+    top=mdio_pair
+    changed=rtl/host/ofu_mdio.sv
+    module=ofu_mdio
+    sources="rtl/common/sync_level.sv" ;;
   *)
     echo "pair.sh: unknown unit $unit" >&2
     exit 2 ;;
