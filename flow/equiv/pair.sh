@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: flow/equiv/pair.sh readout|rx_fifo|timing REVISION [SEED COUNT]
+# usage: flow/equiv/pair.sh readout|rx_fifo|timing|mdio REVISION [SEED COUNT]
 set -eu
 
-unit=${1:?usage: flow/equiv/pair.sh readout|rx_fifo|timing REVISION [SEED COUNT]}
-revision=${2:?usage: flow/equiv/pair.sh readout|rx_fifo|timing REVISION [SEED COUNT]}
+unit=${1:?usage: flow/equiv/pair.sh readout|rx_fifo|timing|mdio REVISION [SEED COUNT]}
+revision=${2:?usage: flow/equiv/pair.sh readout|rx_fifo|timing|mdio REVISION [SEED COUNT]}
 seed=${3:-1}
 count=${4:-}
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -28,6 +28,11 @@ case $unit in
     changed=rtl/clock/ofu_timing.sv
     module=ofu_timing
     sources="tb/primitives/ifs1p3dx.sv" ;;
+  mdio)
+    top=mdio_pair
+    changed=rtl/host/ofu_mdio.sv
+    module=ofu_mdio
+    sources="rtl/common/sync_level.sv" ;;
   *)
     echo "pair.sh: unknown unit $unit" >&2
     exit 2 ;;
