@@ -150,3 +150,20 @@ The receiver held a received ARP or echo request until its reply had left, and t
 | ofu_host_net, ee8571d | clk_host 167.1 | clk_host 172.1 |
 
 Seed 1's worst path is the new echo buffer's block RAM output into `echo_word`. The unit takes 2 EBR, 1,536 LUT4 and 1,719 flip-flops. `flow/equiv/check.sh host_net` no longer applies. A 1,514-byte frame ahead of the register request in the receive FIFO still delays its reply to 12.4 to 12.8 µs, because the receiver reads a frame only after it is complete, and each further request of a kind ahead of it adds its reply. These cases were seen in stimulus outside the repository and are listed in the README.
+
+## MDIO master with its command in local flops
+
+Seed 1 of run AC (636817c) missed clk_host by 0.528 ns on twelve endpoints of the MDIO master. The reset LUT of `frame` and `bit_index` combined the start and the command inputs from the host registers with the running frame's terms, and it was placed at (34,5), 38 tiles from the master's flops, behind five LUT levels. The master now takes an accepted command into flops of its own and loads the frame from them a cycle later, with `half_count` starting one count short so that MDC and the pins keep their cycles, and it registers the half-period end and the last-bit flag a cycle ahead (89f135f). In the synthesized unit no LUT in front of `frame`, `bit_index` and `half_count` reads a command input or a reset, and they are 2, 1 and 3 levels deep. `mdio_busy` and `mdio_enable` still combine the start with frame terms in two levels, because both rise on the cycle after the start.
+
+`flow/equiv/pair.sh mdio c7f4ed2` runs the old and new master side by side and compares all six outputs on every cycle, over 20 million cycles per seed with about 12,000 frames, starts refused while busy and taken on the first free cycle, host and power resets inside frames and dividers of 2 to 255. Seeds 1 to 3 pass, and four one-line faults planted in the new file each fail it. A divider of 1, below the documented minimum of 2 and refused by the registers, behaves differently. The eth_link testbench, the four-state run and host_basics pass.
+
+| Unit, seed | clk_host at c7f4ed2 | clk_host at 89f135f |
+|---|---|---|
+| ofu_mdio, 1 | 275.3 MHz | 297.7 MHz |
+| ofu_mdio, 2 | 269.2 MHz | 307.1 MHz |
+| ofu_mdio, 3 | 284.1 MHz | 288.3 MHz |
+| ofu_mdio, 4 | 274.5 MHz | 300.0 MHz |
+| ofu_eth_link, 1 | 199.7 MHz | 172.6 MHz |
+| ofu_eth_link, 2 | 173.8 MHz | 172.7 MHz |
+
+The master alone (`flow/units/ofu_mdio.ooc`) shows the change. The link unit's clk_host is set by the receive FIFO's block RAM output into its `landed` register on both revisions, whose routing went from 0.74 to 1.53 ns on seed 1. The master takes 190 flip-flops and 93 LUT4, against 149 and 128. It has not been placed in the whole design.
