@@ -474,6 +474,9 @@ module ofu_top
   // Copies for the spy and the readout
   // The spy and the readout have a copy each, in a kept process, because Yosys merges equal
   // registers and one register would then load two regions besides its own (flow/replicas.py).
+  // The copies take the XOR of the two frames, which equals their OR on this tick because one of
+  // them is zero. With the OR, Yosys shares one LUT between the copies and matching's operand
+  // selects, which then take a second LUT level in matching's scorer tick.
   (* keep *) always_ff @(posedge clk_sys) begin
     if (frame_strobe[0]) begin
       match_bunch_spy     <= link_bunch;
@@ -481,8 +484,8 @@ module ofu_top
     end
 
     if (match_in_strobe) begin
-      match_frame_spy        <= match_frame_link | match_frame_play;
-      match_frame_readout    <= match_frame_link | match_frame_play;
+      match_frame_spy        <= match_frame_link ^ match_frame_play;
+      match_frame_readout    <= match_frame_link ^ match_frame_play;
       match_frame_ok_spy     <= match_frame_enable | match_frame_link_ok;
       match_frame_ok_readout <= match_frame_enable | match_frame_link_ok;
       match_played           <= |match_frame_enable;

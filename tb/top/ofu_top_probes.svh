@@ -26,6 +26,25 @@ for (genvar k = 0; k < 4; k++) begin : link_probe
   end
 end
 
+// FRAME REGISTERS OF MATCHING
+// The spy and readout copies take the XOR of the link and played frame registers as their OR,
+// so at most one of the two may hold a bit on the tick the copies load.
+int frame_overlaps = 0;
+int frame_loads = 0;
+
+`ifndef GATE_NETLIST
+always @(posedge dut.clk_sys) begin
+  if (dut.match_in_strobe) begin
+    frame_loads++;
+    if ((dut.match_frame_link & dut.match_frame_play) != '0) begin
+      frame_overlaps++;
+      if (frame_overlaps <= 3)
+        $display("ERROR [%0t] link and played frame registers both hold bits at the copy load", $time);
+    end
+  end
+end
+`endif
+
 // LOCK AND CONTROLLER LOG
 always @(dut.link_locked) $display("[%0t] crossing %0d: links locked %b", $time, crossing_index, dut.link_locked);
 always @(dut.controller_state) $display("[%0t] crossing %0d: controller state %0d", $time, crossing_index, dut.controller_state);
@@ -206,6 +225,7 @@ function automatic int probe_failures();
       failures++;
       $display("ERROR timing group %0d: restarts did not cover both CLKDIVF start edges", g);
     end
+  failures += frame_overlaps;
   for (int k = 0; k < 4; k++) begin
     failures += uncounted_masks[k];
     if (count_check != 0 && (crc_events[k] != int'(counts[2 * k]) || bunch_events[k] != int'(counts[2 * k + 1]))) begin
@@ -233,5 +253,6 @@ task automatic probe_report();
                start_phase[edge_index][1], cell_names[2], start_phase[edge_index][2], cell_names[3],
                start_phase[edge_index][3], cell_names[4], start_phase[edge_index][4]);
   $display("divided phase mismatches between banks %0d", phase_mismatches);
+  $display("frame register loads %0d, with link and played bits together %0d", frame_loads, frame_overlaps);
 `endif
 endtask
