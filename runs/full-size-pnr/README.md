@@ -1210,3 +1210,57 @@ The trace capture grows from 384 to 578 LUT4 (the unit from 1,952 to 2,126). Out
 clk_host and clk_rx reach 188.5 and 241.5 MHz on seed 1 and 182.1 and 216.5 MHz on seed 2.
 
 Matching's compares were the fourth family (seeds 2 to 4). Every failing path started at the frame registers `match_frame_link` and `match_frame_play`, whose OR Yosys shares between the scorers and the copies for the spy and the readout, so those registers sat 20 or more tiles from the scorers, next to the link receivers. A change that gave the spy and the readout frame registers of their own (on a branch, not merged) passed the replica check, the match unit and the top-level scenarios, but added 1,249 flip-flops and 455 LUT4, and on four placements of `flow/explore.sh` it moved the scorers' input flops no closer on average (mean distance to the first load 28.3, 29.2 and 21.5 tiles before, 13.4, 33.7 and 39.5 after on seeds 1 to 3) and lowered every placer estimate of clk_sys (71.7 to 70.9, 85.7 to 75.8 and 81.5 to 74.8 MHz). Its seed 4 had not legalized after 30 minutes. It was not kept, and matching's input distance stays open.
+
+## Runs AC and AD, commits 636817c and 848679e: the per-unit trigger reset copies and the first path changes after run AB
+
+Run AC is `make release` on a clean clone of 636817c, main with all mends of run AB and the copies of the controller's trigger reset for the spy, the trace capture and the host registers (6841805). Its synthesis has 27,312 LUT4, 59,004 flip-flops and 177 DP16KD. Run AD is `make release` on a clean clone of 848679e, which adds the readout's registered record headers, the receive FIFO's release flag and the link receiver's read-side mask flop (Path changes after run AB). Its synthesis has 27,407 LUT4 and 59,071 flip-flops, with `gap_pending` and its status copy merged into one flop (fixed since in 98bc0b0). The two runs routed side by side. Seeds 1 and 3 of run AD were stopped after 9,300 s of routing, with 104,872 and 46,501 wires overused, so that the other six could finish sooner.
+
+| Run, seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| AC, 1 | 728,422 | 900 | 3,409 s | 106.43 MHz | 117.26 MHz | 198.61 MHz | 0 | fail, row 20 (2.304 ns) | 32 and 12 | packed, 2,338,011 bytes |
+| AC, 2 | 774,891 | 976 | 6,216 s | 111.15 MHz | 107.50 MHz | 179.37 MHz | 0 | fail, row 20 (2.517 ns) | 23 and 23 | packed, 2,338,011 bytes |
+| AC, 3 | 805,585 | 911 | 15,564 s | 114.78 MHz | 137.10 MHz | 178.92 MHz | 0 | pass (row 20 at 1.678 ns) | 4 and 0 | packed, 2,338,011 bytes |
+| AC, 4 | 762,480 | 948 | 13,610 s | 118.09 MHz | 116.39 MHz | 172.12 MHz | 0 | fail, row 20 (2.723 ns) | 5 and 33 | packed, 2,338,011 bytes |
+| AD, 1 | 807,560 | 868 | stopped after 9,308 s | | | | | | | |
+| AD, 2 | 780,669 | 736 | 11,750 s | 103.99 MHz | 143.91 MHz | 185.39 MHz | 0 | fail, row 20 (2.676 ns) | 11 and 0 | packed, 2,338,011 bytes |
+| AD, 3 | 775,145 | 730 | stopped after 9,312 s | | | | | | | |
+| AD, 4 | 768,703 | 663 | 11,854 s | 101.10 MHz | 138.56 MHz | 201.37 MHz | 0 | pass (row 20 at 1.880 ns) | 10 and 0 | packed, 2,338,011 bytes |
+
+Seed 1 of run AC routed in 3,409 s, against more than 10,000 s on seed 1 of runs Y, Z and AB, none of which finished. Row C2 passes on every routed seed with its bus bound (AC 1.881, 1.255, 1.977 and 4.184 ns on seeds 1 to 4, AD 1.191 and 1.524 ns, against 8.3 ns).
+
+The copies of the trigger reset removed run AB's clk_host miss in the spy (the worst spy path of AC seed 1 starts at `trigger_reset_spy` with 0.254 ns of slack). What is left falls into a few families, each with logic placed far from its flops:
+
+- Matching's candidate compares, on every routed seed of both runs (-0.045 to -0.664 ns). The OR of the link and played frame registers was one LUT shared with the spy and readout copies, so the operand selects took a second LUT level.
+- The MDIO master, the only clk_host miss of run AC (seeds 1, 2 and 4, -0.528, -1.302 and -0.592 ns). Its frame reset LUT, which mixed the command inputs with the running frame's terms, was placed 38 tiles from its flops on seed 1. Run AD meets clk_host on both routed seeds.
+- The `bc_reset` pad flop into link 3's read strobe and read bunch copies through the shared `load_zero` LUT (AC seed 1, 19 endpoints, -1.063 ns).
+- The trace capture's `at_limit` loop (AC seed 3 and AD seeds 2 and 4, -0.379, -1.283 and -1.558 ns), which 96a2006 changes, and on AD seed 2 `rst_trace` into the trace's register port (-0.254 ns) and the readout's `gap_count` reset from the gap decision (-0.210 ns, against -1.138 ns on AB seed 2).
+- Link 1's lane logic, placed along the top edge between x 15 and 66 while its pads are at (0,38), from the pads into the lanes' CRC parts (AC seeds 2 and 3, -0.196 and -0.070 ns).
+
+```
+AC 1   1  9.396 ns  slack -1.063  logic 1.040  route 8.356  bc_reset$tr_io$IOL > u_timing.g_read_strobe[3].copy_TRELLIS_FF_Q.DI
+AC 2   1  9.302 ns  slack -1.302  logic 1.762  route 7.540  u_eth_link.u_mdio.half_count_TRELLIS_FF_Q_4 > u_eth_link.u_mdio.bit_index_TRELLIS_FF_Q_6.LSR
+AC 2   1  8.997 ns  slack -0.664  logic 2.287  route 6.710  match_frame_link_TRELLIS_FF_Q_143 > u_match.first_score_TRELLIS_FF_Q_26.DI
+AC 4   1  8.468 ns  slack -0.135  logic 2.399  route 6.069  match_frame_link_TRELLIS_FF_Q_267 > u_match.first_score_TRELLIS_FF_Q_12.DI
+AD 4   1  9.891 ns  slack -1.558  logic 1.582  route 8.309  u_trace.u_capture.at_limit_TRELLIS_FF_Q > u_trace.u_capture.at_limit_TRELLIS_FF_Q.LSR
+AD 4   2  8.692 ns  slack -0.359  logic 2.455  route 6.237  match_frame_play_TRELLIS_FF_Q_62 > u_match.first_score_TRELLIS_FF_Q_12.DI
+```
+
+Seed 3 of run AC comes closest. It misses clk_sys by 0.379 ns on four endpoints, two in the trace loop and two in link 1's lanes, meets clk_host and clk_rx and passes every crossing row. None of run AB's failing paths in the readout's record headers, the receive FIFO or link 3's mask comes back in run AD's two routed seeds. Seed 4 of run AD misses clk_sys on two families only, the trace loop and matching, and passes every crossing row. Row 20, the reset synchronizer's chain flop to the last-stage copies, fails on every routed seed of run AC and on AD seed 2, at 2.304 to 2.723 ns against 2.0 ns (Known issues of the README).
+
+The placements of AC seed 1 and AD seed 4 (`python3 flow/placement_png.py placed_seedN.json OUT.png regions`, legend as run Q's picture):
+
+![Run AC, 636817c, seed 1, cells by unit](placement_636817c_seed1.png)
+
+![Run AD, 848679e, seed 4, cells by unit](placement_848679e_seed4.png)
+
+## Path changes after run AC
+
+Three path families of run AC's routed seeds were changed after it, each keeping the behaviour at the ports on every tick. None has been placed.
+
+| Change | Path of run AC | Commit | Check |
+|---|---|---|---|
+| Each link's copies of the read strobe and read bunch form `load_zero` from a kept copy of `sample_tick` at the link and the `bc_reset` pad flop, and count the phase one-hot, so the pad flop reaches them through two LUTs placed with the link instead of through the shared `load_zero` LUT beside the pads and two more at the link | `bc_reset` pad flop at (0,20) through `load_zero` at (21,36) into link 3's read strobe and read bunch copies at (91..99, 76..79), seed 1, 19 endpoints, -1.063 ns | d1305dc | `flow/equiv/pair.sh timing`, every output on every tick with moving crossing marks, sampling edges, resets and bunch-counter resets in and out of step, seeds 1 to 3 (up to 1,000,000 ticks and 25,683 loads); fails with the strobe taken from the phase without `timing_valid` and with the load taken at phase 1; `flow/replicas.py` checks `sample_tick` and its four copies and fails on run AD's netlist |
+| The spy and readout copies of the match frames take the XOR of the link and played frame registers instead of their OR, so the OR is no longer one LUT shared with matching's operand selects, and each select takes it in its own LUT | matching's candidate compares, every routed seed of runs AC and AD, -0.045 to -0.664 ns | 8ffa40a | the top-level testbench checks on every copy load that the two registers never hold a bit together, and fires on spy_playback with the played register's reset removed; spy_playback, readout, traffic and resets pass with no overlap in 2,998 to 19,998 loads |
+| The MDIO master takes an accepted command into flops of its own and loads the frame from them a cycle later (`runs/host-units-ooc`) | the reset LUT of `frame` and `bit_index`, placed 38 tiles from the master's flops on seed 1, clk_host on seeds 1, 2 and 4, -0.528, -1.302 and -0.592 ns (12, 23 and 33 endpoints) | 89f135f | `flow/equiv/pair.sh mdio`, all six outputs on every cycle, seeds 1 to 3 of 20 million cycles; four planted faults each fail it |
+
+In the synthesized netlist of d1305dc the pad flop reaches every flop of the link copies through two LUTs, the first of them each link's own `load_zero`, against three with the first shared (the netlist of run AD). The phase copies of the output link, the clk_sys registers and the trace capture still load through one LUT from the same pad flop. In the netlist of 8ffa40a, 188 of the 216 candidate bits of the frame registers reach matching's subtractors through one LUT and 28 through three, against 84 through one, 104 through two and 28 through three in the netlist of run AD.
