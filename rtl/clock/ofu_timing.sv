@@ -184,7 +184,8 @@ module ofu_timing #(
   // (flow/replicas.py checks the netlist). The read bunch has a copy per link in the same way.
   // Each link counts its own one-hot copy of the phase, and of the phase while timing_valid, and
   // forms its own load_zero from its copy of sample_tick and the pad flop. So the pad flop, the
-  // only flop across the die, reaches every flop of the link's copies through one LUT.
+  // only flop across the die, reaches the link's copies through that LUT and one more, both
+  // placed with the link.
   for (genvar k = 0; k < 4; k++) begin : g_read_strobe
     logic       sample_copy;
     logic       load_here;          // load_zero
