@@ -849,7 +849,7 @@ Readout
    * - accepts and a full accept queue or event FIFO
      - Truncated record or gap record, as described in the specification, section Readout. No accept is stalled or left without a record.
    * - readout writer and a trigger reset
-     - The writer rolls back to the last whole record, and the sender never sees the partial record. The lost accepts show as a jump in the event numbers (Event record).
+     - The writer rolls back to the last published record, and every record not yet published is discarded and counted in ROLLBACKS. The lost accepts show as a jump in the event numbers (Event record).
    * - event FIFO read and an empty FIFO
      - The sender reads only committed records, and a release with no word waiting does not move the read pointer.
    * - readout sender and a host reset

@@ -721,7 +721,8 @@ Event FIFO
 The event FIFO is a dual-clock memory of 512 words of 144 bits in 4 EBR, written on clk_sys and read on clk_host. It works in packet mode:
 
 - The writer publishes its write pointer only after a whole record (11 words for an event, one for a truncated or gap record).
-- A trigger reset or a loss of clk_sys rolls the writer back to the last published pointer, and the partial record is written over later.
+- A trigger reset or a loss of clk_sys rolls the writer back to the last published pointer, and the words after it are written over later.
+- A trigger reset discards every record that is not yet published, which can be the record being written and up to two decided after it.
 - Both pointers are cleared only at power-on.
 - The sender starts a packet only on whole records. A host reset starts only when the sender and the MAC are idle, so the sender always resumes at a record boundary.
 
@@ -778,7 +779,7 @@ Spy and playback
 
 Every input link has a playback memory and a spy memory of 512 x 84 bits (3 EBR each, the spare bit of the spy holding frame_ok), and the output link has a spy memory of 512 x 144 bits (4 EBR), 28 EBR in all. The host reaches them through the second port of each EBR on clk_host, only while no run is active. The run handshake and the memory windows are in the interface document, section Spy and playback, clk_host.
 
-A run starts when clk_sys sees a new run request. It waits for the next bunch-counter reset and then for the start bunch ``B`` of SPY_CONFIG, and it runs for the 512 consecutive crossings from ``B`` on, across the orbit wrap and the sync crossing. For crossing ``B + i``:
+A run starts when clk_sys sees a new run request. It waits for the next bunch-counter reset and then for the start bunch ``B`` of SPY_CONFIG, and it runs for the 512 consecutive crossings from ``B`` on, across the orbit wrap and the sync crossing. ``B`` is the bunch of the frames at pair matching, so for ``B`` of ORBIT-3 to ORBIT-1 the run starts with frames of the orbit before the bunch-counter reset. For crossing ``B + i``:
 
 - each link named in the playback mask has its aligned frame replaced by playback entry ``i`` with frame_ok set, whatever its lock, CRC or mask,
 - spy entry ``i`` of each link receives the frame and frame_ok given to pair matching,

@@ -87,4 +87,5 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 - **Resources over the estimates.** By hierarchical synthesis the design is about 58,200 LUTs against the estimate of 51,750 (the engines 32,842 against 27,200) and 176 EBR against 154, because each engine layer has its own address stream (`runs/status-before-1.0.md`, Resources by unit). The design packs into 70% of the logic cells.
 - **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), IDDRX2F, ODDRX2F, IDDRX1F, ODDRX1F, CLKDIVF and EHXPLLL were written from their documented behaviour; the MULT18X18D model is checked against Yosys's own mapping and the DP16KD model against a published board bench. The edge clocks and the right-side transfer into clk_sys are not timed by nextpnr and rest on the budget's assumed figures.
 - **Out of context.** The engine misses 160 MHz on four of six seeds (155.8 to 159.9 MHz, `runs/engine-ooc`). The spy misses 166 MHz on clk_host on three of four seeds at 433092f (159.9 to 165.3 MHz) and the network layer on one (163.2 MHz at b55aaf9), each on a DP16KD clock-to-output path that has more than 1.7 ns of slack at the device's 125 MHz. The registers miss by 3 ps on seed 1 at 6d98d39 on the lookup decode (`runs/host-units-ooc`). The trace capture misses 160 MHz on seed 1 at 96a2006 (156.5 MHz) on the register decode of its clk_sys port, which the change of its condition loop did not touch, and meets it on seed 2 (170.8 MHz, `runs/full-size-pnr`, Path changes after run AB).
+- **Trace selection.** Two tap groups of the same residue modulo 8 are never shown together, for example the same slice of two link frames, or engine 0's pt beside matching (specification, Taps and selection).
 - **Relock time and the integer network.** A link relocks in about 7 orbits (624 µs) at the full orbit, and a crossing-clock loss takes about 15.2 ms to recover with the assumed PLL lock time. After quantization the displacement is 0.4 to 1.6 counts worse in rms than the float network (`runs/model-figures`).
