@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|link_sparse|link_relock|link_idle_lock|link_silence|timing|DIRECTORY
+# usage: tb/units/run.sh all|sort_blocks|sort|match|engine|weight_bank|out_link|link_rx|link_eye|link_sparse|link_relock|link_idle_lock|link_silence|timing|clock_start|DIRECTORY
 # A unit with a folder of its own, tb/units/DIRECTORY, is run by the run.sh in that folder.
 # LINK_EYE_PS sets the open eye of the link_eye sender in ps (843 unless set), and LINK_EYE_EMPTY its
 # share of empty candidates in percent (0 unless set).
@@ -7,7 +7,7 @@ set -euo pipefail
 
 unit=${1:?unit name}
 root=$(cd "$(dirname "$0")/../.." && pwd)
-units="sort_blocks sort match engine weight_bank out_link link_rx link_eye link_sparse link_relock link_idle_lock link_silence timing"
+units="sort_blocks sort match engine weight_bank out_link link_rx link_eye link_sparse link_relock link_idle_lock link_silence timing clock_start"
 eye_sources="rtl/common/ofu_pkg.sv tb/primitives/delayf.sv tb/primitives/iddrx2f.sv rtl/link/*.sv tb/units/tb_ofu_link_eye.sv"
 
 # LISTED MISSES
@@ -75,7 +75,7 @@ simulate() {
   local log=$out/run_$1.log
   shift
   local status=0
-  timeout 120 "$out/obj/V$top" "$@" >"$log" 2>&1 || status=$?
+  timeout "${limit:-120}" "$out/obj/V$top" "$@" >"$log" 2>&1 || status=$?
   grep -E '^(PASS|FAIL|PHASE)' "$log" | head -60 || true
   if [ $status -ne 0 ] || ! grep -q '^PASS' "$log"; then
     if [ -n "$reason" ] && [ $status -ne 124 ] && grep -q "^FAIL $top" "$log"; then
@@ -187,6 +187,15 @@ case $unit in
     for select in 0 1 2; do
       simulate select$select +select=$select
     done ;;
+
+  clock_start)
+    # The full reference sweep of 167 skews of 50 ps, 20 restarts each on alternating CLKDIVF
+    # start edges with 100 ps of jitter, PHASE_EXPECTED set for each skew's board.
+    top=tb_clock_start
+    limit=900
+    build $top tb/primitives/*.sv rtl/common/sync_level.sv rtl/clock/ofu_clocking.sv rtl/clock/ofu_reset_control.sv \
+      rtl/clock/ofu_reset_sync.sv rtl/clock/ofu_phase_measure.sv tb/clock/tb_clock_start.sv
+    simulate sweep +skew_steps=167 +restarts=20 +jitter_ps=100 ;;
 
   *)
     echo "FAIL unknown unit $unit" >&2
