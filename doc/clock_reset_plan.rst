@@ -228,12 +228,14 @@ The phase is chosen against the expected position (PHASE_EXPECTED, ps after the 
      - within 83 taps (2,075 ps) of the expected position
    * - Acceptance after a correction
      - within 91 taps (2,275 ps)
+   * - Marginal start (PHASE_MEASURED bit 19)
+     - accepted 75 taps (1,875 ps) or more from the expected position
    * - Corrections before the start is declared failed
      - 2
    * - Tolerance after the start
      - PHASE_EXPECTED tolerance field, 400 ps (16 taps) at power-on
 
-After the check has passed, the measurement repeats the scan without moving clk_sys. A scan that fails, or an edge that moves by more than the tolerance in the crossing frame from where it was accepted, is reported to the controller as a clock loss. The measured tick position is returned in ps (PHASE_MEASURED) with the flag that the start needed a correction. The expected position is used only until the check passes, and the tolerance in every later scan.
+After the check has passed, the measurement repeats the scan without moving clk_sys. A scan that fails, or an edge that moves by more than the tolerance in the crossing frame from where it was accepted, is reported to the controller as a clock loss. The measured tick position is returned in ps (PHASE_MEASURED) with the flag that the start needed a correction and the flag that the start was marginal. A marginal start can take the other phase on a later restart, so the flag shows the host a PHASE_EXPECTED that does not fit the board. The expected position is used only until the check passes, and the tolerance in every later scan.
 
 The measurement gives the timing unit a crossing mark in the tick that holds the reference edge (specification, Timing inputs and bunch counter). ALIGNWD is driven from clk_sys, the output of the same CLKDIVF, for one tick.
 

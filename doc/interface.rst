@@ -207,6 +207,7 @@ The controller and its start-up procedure are described in the clock and reset p
    "", "", "the last start needed an ALIGNWD correction", "16", "0", "RO", "P"
    "", "", "measurement valid", "17", "0", "RO", "P, T"
    "", "", "edge moved beyond tolerance since last start", "18", "0", "W1C", "P"
+   "", "", "the last start was marginal, accepted 75 taps or more from the expected position (clock and reset plan, clk_sys phase check)", "19", "0", "RO", "P"
    "0x0000_0114", "CLOCK_LOSS_COUNT", "clock losses in RUN (trigger PLL unlocks, lost heartbeats, failed scans and moved edges)", "31:0", "0", "RO", "P"
    "0x0000_0118", "TRIGGER_RESET_COUNT", "restarts from RUN (clock losses, moved edges and TRIGGER_RESET commands). The first start and the retries of a start are not counted", "31:0", "0", "RO", "P"
    "0x0000_011C", "PHASE_CORRECTION_COUNT", "starts that needed a phase correction", "31:0", "0", "RO", "P"
@@ -745,7 +746,7 @@ Controller and bridge
    * - PHASE_EXPECTED write and the measurement
      - The expected position is used at the next start, and the tolerance from the next scan that ends after the write.
    * - PHASE_MEASURED read and a restart
-     - The position and the correction flag keep the values of the last start while the trigger clocks are down, read zero from the start of the measurement until its first scan ends, and then follow every scan.
+     - The position, the correction flag and the marginal flag keep the values of the last start while the trigger clocks are down, read zero from the start of the measurement until its first scan ends, and then follow every scan.
 
 Timing inputs and clk_sys settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

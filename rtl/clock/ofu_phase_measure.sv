@@ -18,6 +18,7 @@ module ofu_phase_measure #(
   output logic        phase_done,
   output logic        phase_lost,
   output logic        phase_corrected,    // the start needed ALIGNWD
+  output logic        phase_marginal,     // the start was accepted near the window limit
   output logic [13:0] edge_ps,            // measured position after a clk_sys edge
   output logic        crossing_mark,      // the tick that holds the crossing-clock edge
   output logic        heartbeat
@@ -273,6 +274,7 @@ module ofu_phase_measure #(
       phase_done          <= 1'b0;
       phase_lost          <= 1'b0;
       phase_corrected     <= 1'b0;
+      phase_marginal      <= 1'b0;
       edge_ps             <= '0;
       for (int k = 0; k < 12; k++) bin[k] <= '0;
     end else begin
@@ -376,7 +378,9 @@ module ofu_phase_measure #(
 
         // The first decision accepts an edge within one sample of the expected position.
         // After a correction the other phase is the better one by construction, so a small
-        // guard keeps jitter at the decision boundary from flipping it back.
+        // guard keeps jitter at the decision boundary from flipping it back. A start accepted
+        // within the guard of the window limit is marked marginal, because a later start can
+        // take the other phase when PHASE_EXPECTED does not fit the board.
         DECIDE: begin
           timer <= '0;
           state <= LOAD;
@@ -389,6 +393,7 @@ module ofu_phase_measure #(
               if (drift_distance > tolerance_taps) phase_lost <= 1'b1;
             end else if (!at_least(11'(expected_distance), 11'(TAPS_PER_SAMPLE + (align_steps != '0 ? ACCEPT_GUARD_TAPS : 0) + 1))) begin
               phase_done      <= 1'b1;
+              phase_marginal  <= at_least(11'(expected_distance), 11'(TAPS_PER_SAMPLE - ACCEPT_GUARD_TAPS));
               locked_position <= position;
               mark_tick       <= (position_tick == 2'd2) ? 2'd0 : position_tick + 1'b1;
             end else if (align_steps != 2'(MAX_ALIGN_STEPS)) begin

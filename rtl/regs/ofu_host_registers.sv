@@ -71,6 +71,7 @@ module ofu_host_registers #(
   input  logic             path_valid,              // clk_sys level
   input  logic [13:0]      phase_edge_ps,           // clk_sys, registered
   input  logic             phase_corrected,         // clk_sys, registered
+  input  logic             phase_marginal,          // clk_sys, registered
 
   // HOST RESET SEQUENCING
   input  logic             reply_left,
@@ -530,14 +531,14 @@ module ofu_host_registers #(
   // PHASE RESULT
   // The measurement clears its result when it restarts. The copy here is taken only while the
   // measurement runs, so it keeps the last result through a trigger reset.
-  logic [14:0] phase_result_crossed;
-  logic [14:0] phase_result = '0;
+  logic [15:0] phase_result_crossed;
+  logic [15:0] phase_result = '0;
   logic        phase_failed_last = 1'b0;
   logic        phase_moved = 1'b0;
 
-  held_crossing #(.WIDTH(15)) u_phase_crossing (
+  held_crossing #(.WIDTH(16)) u_phase_crossing (
     .clk_source        (clk_sys),
-    .source_value      ({phase_corrected, phase_edge_ps}),
+    .source_value      ({phase_marginal, phase_corrected, phase_edge_ps}),
     .clk_destination   (clk_host),
     .destination_value (phase_result_crossed)
   );
@@ -707,7 +708,7 @@ module ofu_host_registers #(
     read_source[SCRATCH]                = scratch;
     read_source[CONTROLLER_STATUS]      = controller_status;
     read_source[PHASE_EXPECTED]         = {4'd0, phase_tolerance, 1'b0, phase_expected};
-    read_source[PHASE_MEASURED]         = {13'd0, phase_moved, controller_status[5], phase_result[14], 1'b0,
+    read_source[PHASE_MEASURED]         = {12'd0, phase_result[15], phase_moved, controller_status[5], phase_result[14], 1'b0,
                                            1'b0, phase_result[13:0]};
     read_source[CLOCK_LOSS_COUNT]       = controller_latched[0];
     read_source[TRIGGER_RESET_COUNT]    = controller_latched[1];

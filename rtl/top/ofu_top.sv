@@ -83,6 +83,7 @@ module ofu_top
   logic        phase_done;
   logic        phase_lost;
   logic        phase_corrected;
+  logic        phase_marginal;
   logic [13:0] phase_edge_ps;
   logic        trigger_reset;
   logic        trigger_reset_spy;
@@ -288,6 +289,7 @@ module ofu_top
     .phase_done      (phase_done),
     .phase_lost      (phase_lost),
     .phase_corrected (phase_corrected),
+    .phase_marginal  (phase_marginal),
     .edge_ps         (phase_edge_ps),
     .crossing_mark   (crossing_mark),
     .heartbeat       (heartbeat)
@@ -959,6 +961,7 @@ module ofu_top
     .path_valid             (path_valid),
     .phase_edge_ps          (phase_edge_ps),
     .phase_corrected        (phase_corrected),
+    .phase_marginal         (phase_marginal),
     .reply_left             (reply_left),
     .transmit_idle          (transmit_idle),
     .host_reset_pending     (host_reset_pending),

@@ -37,7 +37,7 @@ module tb_clock_start;
   logic        pll_reset, eclk_stop, clkdiv_reset, clkdiv_align;
   logic        clk_edge_left, clk_edge_right, clk_sys, clk_host;
   logic        trigger_locked, host_locked;
-  logic        heartbeat, phase_done, phase_lost, phase_corrected, crossing_mark;
+  logic        heartbeat, phase_done, phase_lost, phase_corrected, phase_marginal, crossing_mark;
   logic [13:0] edge_ps;
   logic [13:0] expected_ps = 14'd4167;
   logic        trigger_reset_request = 1'b0;
@@ -103,6 +103,7 @@ module tb_clock_start;
     .phase_done      (phase_done),
     .phase_lost      (phase_lost),
     .phase_corrected (phase_corrected),
+    .phase_marginal  (phase_marginal),
     .edge_ps         (edge_ps),
     .crossing_mark   (crossing_mark),
     .heartbeat       (heartbeat)

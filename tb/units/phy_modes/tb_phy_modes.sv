@@ -320,6 +320,7 @@ module tb_phy_modes;
     .path_valid             (1'b0),
     .phase_edge_ps          (14'd0),
     .phase_corrected        (1'b0),
+    .phase_marginal         (1'b0),
     .reply_left             (reply_left),
     .transmit_idle          (transmit_idle),
     .host_reset_pending     (host_reset_pending),

@@ -344,6 +344,7 @@ module tb_ofu_registers;
     .path_valid             (path_valid),
     .phase_edge_ps          (phase_edge_ps),
     .phase_corrected        (phase_corrected),
+    .phase_marginal         (1'b0),
     .reply_left             (reply_left),
     .transmit_idle          (transmit_idle),
     .host_reset_pending     (host_reset_pending),
