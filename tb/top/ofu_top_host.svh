@@ -13,7 +13,7 @@ localparam int HOST_START = 1, HOST_TRIGGER_RESET = 2, HOST_POLL = 3, HOST_WEIGH
                HOST_TRACE = 16, HOST_PPM = 17, HOST_MDIO = 18, HOST_PING = 19, HOST_ACCOUNT = 20,
                HOST_WEIGHT_WRITE = 21, HOST_BANK_HOST_RESET = 22, HOST_POWER_ON = 23, HOST_SPY_LOAD = 24,
                HOST_ACCESS_IN_FLIGHT = 25, HOST_CONTROLLER_COUNTS = 26, HOST_BANK_SWAP_WRITE = 27,
-               HOST_RESET_LEVELS = 28;
+               HOST_RESET_LEVELS = 28, HOST_PHASE_EXPECTED = 29;
 
 // REGISTERS
 localparam logic [31:0] REG_ID = 32'h0000_0000, REG_BUILD_INFO = 32'h0000_000C, REG_SCRATCH = 32'h0000_0010;
@@ -1885,6 +1885,14 @@ task automatic host_reset_levels(input int cause, input int stop_crossing, input
   read_pointer(pointer_expected);
 endtask
 
+task automatic host_phase_expected(input int position_ps);
+  logic [31:0] value;
+  u_host.write_expect(REG_PHASE_EXPECTED, {4'h0, 12'd400, 1'b0, 15'(position_ps)}, OK, "expected phase");
+  u_host.read_expect(REG_PHASE_EXPECTED, value, "expected phase");
+  if (value != {4'h0, 12'd400, 1'b0, 15'(position_ps)}) host_error($sformatf("PHASE_EXPECTED reads %08x", value));
+  $display("[%0t] crossing %0d: PHASE_EXPECTED %0d ps", $time, crossing_index, position_ps);
+endtask
+
 // SEQUENCER
 task automatic run_host_command(input int code, input longint a [5]);
   bit answered;
@@ -1923,6 +1931,7 @@ task automatic run_host_command(input int code, input longint a [5]);
     HOST_CONTROLLER_COUNTS: host_controller_counts();
     HOST_BANK_SWAP_WRITE: host_bank_swap_write(int'(a[0]), int'(a[1]), int'(a[2]), int'(a[3]));
     HOST_RESET_LEVELS:    host_reset_levels(int'(a[0]), int'(a[1]), a[2], a[3], int'(a[4]));
+    HOST_PHASE_EXPECTED:  host_phase_expected(int'(a[0]));
     default:              $fatal(1, "unknown host command %0d", code);
   endcase
 endtask

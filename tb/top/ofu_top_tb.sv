@@ -453,7 +453,7 @@ module ofu_top_tb;
         found = find_expected(n, frame_at(position));
         if (found >= 0)
           $display("      expected frame found %0d bits away, latency %0.2f ticks", d,
-                   48.0 + real'(d) / 4.0);
+                   48.0 + real'(group_offset[int'(expect_index[n][47:36])] + d) / 4.0);
       end
     end
   endtask

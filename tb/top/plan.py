@@ -9,9 +9,12 @@ one bit of every expected frame of crossing N, to show that the checker fails.
 
 import argparse
 import copy
+import fcntl
+import hashlib
 import json
 import os
 import random
+import shutil
 import sys
 
 from ofu import crossing, frames, weight_image, weights as weight_file
@@ -37,7 +40,15 @@ HOST_CODES = {"start": 1, "trigger_reset": 2, "poll": 3, "weight_load": 4, "bank
               "readout": 7, "readout_off": 8, "sender": 9, "link_down": 10, "transport": 11, "rxc_stop": 12,
               "rx_reset": 13, "host_reset": 14, "spy_run": 15, "trace": 16, "ppm": 17, "mdio": 18, "ping": 19,
               "account": 20, "weight_write": 21, "bank_host_reset": 22, "power_on": 23, "spy_load": 24,
-              "access_in_flight": 25, "controller_counts": 26, "bank_swap_write": 27, "reset_levels": 28}
+              "access_in_flight": 25, "controller_counts": 26, "bank_swap_write": 27, "reset_levels": 28,
+              "phase_expected": 29}
+
+# PHASE_EXPECTED: power-on value, largest value and the tick, in ps, and the crossings by which
+# a board setting leads the stop that applies it.
+PHASE_DEFAULT_PS = 4167
+PHASE_LIMIT_PS = 8300
+TICK_PS = 8333
+SETTING_LEAD = 2000
 
 # Trigger PLL attempts, in ns: the controller's lock time-out of 2,097,152 clk_host cycles
 # and its PLL reset of 128 cycles.
@@ -232,6 +243,15 @@ class Plan:
             last = len(item["skews_ps"]) - 1
             for step, skew in enumerate(item["skews_ps"]):
                 start = c + step * most * dwell
+                if item.get("board_setting"):
+                    # The host writes the edge position of the skew's own board before the
+                    # step's first stop, as the clocking plan asks, so the decision boundary
+                    # lies half a tick from the edge. The register takes 0 to 8,300 ps, and
+                    # the other phase serves above that.
+                    position = (PHASE_DEFAULT_PS + skew) % TICK_PS
+                    if position > PHASE_LIMIT_PS:
+                        position -= PHASE_DEFAULT_PS
+                    self.host_command(start - SETTING_LEAD, "phase_expected", [position])
                 end = self.count if step == last else min(self.count, start + most * dwell)
                 self.group_fixed[group + step] = 0
                 for index in range(start, end):
@@ -789,6 +809,50 @@ class Plan:
             for c in range(self.count):
                 handle.write("%016x\n" % self.info_word(c))
 
+        return self.write_expected(out)
+
+    # The steps of a split sweep differ only in their events and host commands, which the
+    # expected frames never read, so the first step to finish a plan leaves its expected frames
+    # in TOPTB_PLAN_CACHE under a digest of everything they are made from, and the other steps
+    # copy them. Every other step would spend minutes on the same frames.
+    def write_expected(self, out):
+        folder = os.environ.get("TOPTB_PLAN_CACHE")
+        if not folder:
+            return self.expected_frames(out)
+        os.makedirs(folder, exist_ok=True)
+        entry = os.path.join(folder, self.expected_digest())
+        names = ("expect_index.hex", "expect_frames.hex", "expect_count")
+        with open(entry + ".lock", "w") as lock:
+            fcntl.flock(lock, fcntl.LOCK_EX)
+            if all(os.path.exists(entry + "." + name) for name in names):
+                for name in names[:2]:
+                    shutil.copyfile(entry + "." + name, os.path.join(out, name))
+                with open(entry + ".expect_count") as handle:
+                    return int(handle.read())
+            first = self.expected_frames(out)
+            for name in names[:2]:
+                shutil.copyfile(os.path.join(out, name), entry + "." + name + ".part")
+                os.replace(entry + "." + name + ".part", entry + "." + name)
+            with open(entry + ".expect_count", "w") as handle:
+                handle.write("%d\n" % first)
+            return first
+
+    def expected_digest(self):
+        settings = copy.deepcopy(self.settings)
+        for item in settings.get("events", []):
+            if item["kind"] == "reference_sweep":
+                item["skews_ps"] = len(item["skews_ps"])
+                item.pop("board_setting", None)
+        digest = hashlib.sha256(json.dumps([settings, self.corrupt], sort_keys=True).encode())
+        sources = [os.path.abspath(__file__)] + ([settings["weights"]] if "weights" in settings else [])
+        for folder, _, files in sorted(os.walk(os.path.join(ROOT, "model"))):
+            sources += [os.path.join(folder, name) for name in sorted(files) if name.endswith((".py", ".json"))]
+        for path in sources:
+            with open(path, "rb") as handle:
+                digest.update(path.encode() + handle.read())
+        return digest.hexdigest()
+
+    def expected_frames(self, out):
         first = 0
         with open(os.path.join(out, "expect_index.hex"), "w") as index_file, \
                 open(os.path.join(out, "expect_frames.hex"), "w") as frame_file:

@@ -17,7 +17,7 @@ case ${1:-ci} in
   ci)       scenarios="pll_lock_timeout traffic link_errors dead_link trigger_reset clock_loss arrival_sweep reference_sweep
                        divided_phase host_basics weight_swap swap_window readout readout_link_down resets spy_playback trace
                        bridge_timeout trigger_reset_levels clock_loss_levels" ;;
-  release)  scenarios="full_orbit arrival_sweep_full reference_sweep_full readout_full weight_swap_full
+  release)  scenarios="full_orbit arrival_sweep_full reference_sweep_full reference_sweep_board readout_full weight_swap_full
                        spy_playback_full trace_full" ;;
   loopback) scenarios="" ;;
   *)        scenarios="$*" ;;
@@ -105,7 +105,9 @@ done
 
 # SCENARIOS
 # TOPTB_JOBS simulations run at a time, four unless set. Each must end with PASS and exit status 0 within its limit.
-# A scenario with split_steps runs every step of its sweep as a simulation of its own.
+# A scenario with split_steps runs every step of its sweep as a simulation of its own, and its steps
+# share one computation of the expected frames (tb/top/plan.py).
+rm -rf "$build/plan_cache"
 run_scenario() {
   scenario=${1%%:*}
   step=
@@ -118,7 +120,8 @@ run_scenario() {
   if [ -n "$coverage" ]; then
     limit=$((limit * ${TOPTB_LIMIT_FACTOR:-1}))
   fi
-  python3 tb/top/plan.py "$settings" "$out" ${step:+--step "$step"} ${CORRUPT:+--corrupt "$CORRUPT"} \
+  TOPTB_PLAN_CACHE=${step:+$build/plan_cache} \
+    python3 tb/top/plan.py "$settings" "$out" ${step:+--step "$step"} ${CORRUPT:+--corrupt "$CORRUPT"} \
     > "$out.plan.log" 2>&1 || {
     cat "$out.plan.log" >&2
     echo "$1: FAIL (plan)" > "$out.result"
