@@ -7,6 +7,9 @@ module tb_clock_start;
   localparam int CROSSING_PS = 25000;
   localparam int TICK_PS     = 8333;
   localparam int SAMPLE_PS   = 2083;
+  localparam int TAP_PS      = 25;
+  localparam int TICK_TAPS   = 332;
+  localparam int MARGINAL_PS = 75 * TAP_PS;
 
   // STIMULUS CONTROL
   int  skew_steps;
@@ -14,6 +17,7 @@ module tb_clock_start;
   int  skew_ps      = 1000;
   int  jitter_ps;
   int  expected_offset_ps;              // board default away from the true edge
+  string marginal_starts = "none";      // none, every or some of the board starts
   bit  crossing_run = 1'b1;
   int  errors       = 0;
 
@@ -168,6 +172,58 @@ module tb_clock_start;
     end
   end
 
+  // MARGINAL START
+  // The flag is compared with the distance of the accepted position from the expected one,
+  // on the circle of one tick in taps. Within one tap of the threshold either value passes,
+  // because the expected position is rounded to taps. An expected position above the
+  // register range has no documented distance, so that start is only counted.
+  int      accepted_count = 0;
+  int      checked_count  = 0;
+  int      accepted_ps;
+  int      accepted_expected_ps;
+  bit      accepted_marginal;
+  int      distance_ps;
+  int      clear_count    = 0;
+  int      marginal_count = 0;
+  int      boundary_count = 0;
+  int      outside_count  = 0;
+  int      flagged_count  = 0;
+
+  always @(posedge phase_done) begin
+    #1;
+    accepted_ps          = int'(edge_ps);
+    accepted_expected_ps = int'(expected_ps);
+    accepted_marginal    = phase_marginal;
+    accepted_count++;
+  end
+
+  task automatic check_marginal(input string what, input bit board_start);
+    if (accepted_count != checked_count + 1) begin
+      fail($sformatf("%s: %0d accepted scans since the last start", what, accepted_count - checked_count));
+    end
+    checked_count = accepted_count;
+    distance_ps   = circular(accepted_ps, accepted_expected_ps, TICK_TAPS * TAP_PS);
+
+    if (accepted_expected_ps <= TICK_TAPS * TAP_PS) begin
+      if (distance_ps >= MARGINAL_PS + TAP_PS && !accepted_marginal)
+        fail($sformatf("%s: accepted %0d ps from the expected position and not marked marginal", what, distance_ps));
+      if (distance_ps <= MARGINAL_PS - TAP_PS && accepted_marginal)
+        fail($sformatf("%s: accepted %0d ps from the expected position and marked marginal", what, distance_ps));
+    end
+    if (!board_start) return;
+
+    if (accepted_expected_ps > TICK_TAPS * TAP_PS)  outside_count++;
+    else if (distance_ps >= MARGINAL_PS + TAP_PS)   marginal_count++;
+    else if (distance_ps <= MARGINAL_PS - TAP_PS)   clear_count++;
+    else                                            boundary_count++;
+    if (accepted_marginal) flagged_count++;
+
+    if ((marginal_starts == "none" && accepted_marginal) || (marginal_starts == "every" && !accepted_marginal)) begin
+      fail($sformatf("%s: marginal flag %0d where every board start should read %0d (%0d ps from the expected position)",
+                     what, accepted_marginal, marginal_starts == "every", distance_ps));
+    end
+  endtask
+
   // RESTART
   task automatic wait_running(input string what);
     realtime start;
@@ -195,6 +251,7 @@ module tb_clock_start;
     if (!phase_done || phase_lost) begin
       fail("phase check not passed after restart");
     end
+    check_marginal($sformatf("skew %0d ps restart", skew_ps), 1'b1);
     repeat (3) measure_offset(offset);
   endtask
 
@@ -218,8 +275,11 @@ module tb_clock_start;
     if (!$value$plusargs("restarts=%d", restarts)) restarts = 2;
     if (!$value$plusargs("jitter_ps=%d", jitter_ps)) jitter_ps = 50;
     if (!$value$plusargs("expected_offset_ps=%d", expected_offset_ps)) expected_offset_ps = 0;
+    void'($value$plusargs("marginal_starts=%s", marginal_starts));
+    if (!(marginal_starts inside {"none", "every", "some"})) $fatal(1, "FAIL tb_clock_start: marginal_starts=%s", marginal_starts);
 
     wait_running("power-on start");
+    check_marginal("power-on start", 1'b0);
     calibration = (int'(edge_ps) - skew_ps + CROSSING_PS) % TICK_PS;
     $display("power-on start: edge at %0d ps, calibration %0d ps", edge_ps, calibration);
 
@@ -240,8 +300,8 @@ module tb_clock_start;
           fail($sformatf("skew %0d ps: clk_sys offset %0d ps after restart %0d, %0d ps after the first",
                  skew_ps, offset, run, first_offset));
         end
-        $display("skew %5d ps  start edge %0d  corrected %0d  edge %5d ps  clk_sys offset %5d ps",
-                 skew_ps, run % 2, corrected, edge_ps, offset);
+        $display("skew %5d ps  start edge %0d  corrected %0d  edge %5d ps  clk_sys offset %5d ps  distance %4d ps  marginal %0d",
+                 skew_ps, run % 2, corrected, edge_ps, offset, distance_ps, accepted_marginal);
       end
     end
 
@@ -251,6 +311,7 @@ module tb_clock_start;
     #5_000_000;
     crossing_run = 1'b1;
     wait_running("relock");
+    check_marginal("relock", 1'b1);
     repeat (3) measure_offset(offset);
     $display("relock: clock losses %0d, clk_sys offset %0d ps", clock_loss_count - loss_before, offset);
     if (clock_loss_count == loss_before) begin
@@ -264,6 +325,10 @@ module tb_clock_start;
       fail($sformatf("only one CLKDIVF start phase was seen (%0d corrected, %0d direct)", corrected_count, direct_count));
     end
     if (mark_checks == 0) fail("crossing_mark was never checked");
+    $display("board starts: %0d clear of the threshold, %0d marginal, %0d within a tap of the threshold, %0d above the register range, %0d flagged",
+             clear_count, marginal_count, boundary_count, outside_count, flagged_count);
+    if (marginal_starts != "none" && marginal_count == 0) fail("no start was accepted as marginal");
+    if (marginal_starts == "some" && clear_count == 0) fail("no start was accepted clear of the threshold");
     if (start_failure_count != 0) begin
       fail($sformatf("%0d start failures", start_failure_count));
     end

@@ -195,7 +195,14 @@ case $unit in
     limit=900
     build $top tb/primitives/*.sv rtl/common/sync_level.sv rtl/clock/ofu_clocking.sv rtl/clock/ofu_reset_control.sv \
       rtl/clock/ofu_reset_sync.sv rtl/clock/ofu_phase_measure.sv tb/clock/tb_clock_start.sv
-    simulate sweep +skew_steps=167 +restarts=20 +jitter_ps=100 ;;
+    simulate sweep +skew_steps=167 +restarts=20 +jitter_ps=100
+
+    # PHASE_EXPECTED 1,980 ps from the board's edge gives marginal starts that still take one
+    # phase. With this jitter only offsets of about 1,970 to 1,990 ps do both.
+    simulate marginal +skew_steps=167 +restarts=20 +jitter_ps=100 +expected_offset_ps=1980 +marginal_starts=every
+
+    # An offset at the threshold puts starts on both sides of it.
+    simulate threshold +skew_steps=40 +restarts=10 +jitter_ps=100 +expected_offset_ps=1875 +marginal_starts=some ;;
 
   *)
     echo "FAIL unknown unit $unit" >&2

@@ -221,6 +221,7 @@ module tb_ofu_registers;
   logic             path_valid = 1'b0;            // clk_sys
   logic [13:0]      phase_edge_ps = '0;           // clk_sys
   logic             phase_corrected = 1'b0;       // clk_sys
+  logic             phase_marginal = 1'b0;        // clk_sys
 
   logic             reply_left = 1'b0;
   logic             transmit_idle = 1'b1;
@@ -344,7 +345,7 @@ module tb_ofu_registers;
     .path_valid             (path_valid),
     .phase_edge_ps          (phase_edge_ps),
     .phase_corrected        (phase_corrected),
-    .phase_marginal         (1'b0),
+    .phase_marginal         (phase_marginal),
     .reply_left             (reply_left),
     .transmit_idle          (transmit_idle),
     .host_reset_pending     (host_reset_pending),
@@ -1582,7 +1583,7 @@ module tb_ofu_registers;
   endtask
 
   // PHASE MEASUREMENT RESULT
-  bit presented_value [16384];
+  bit presented_value [65536];          // {marginal, corrected, position}
   bit phase_driver_on = 1'b0;
 
   task automatic case_phase_result();
@@ -1597,23 +1598,24 @@ module tb_ofu_registers;
 
     // Values that change every one to six ticks must arrive whole.
     foreach (presented_value[i]) presented_value[i] = 1'b0;
-    presented_value[phase_edge_ps] = 1'b1;
+    presented_value[{phase_marginal, phase_corrected, phase_edge_ps}] = 1'b1;
     phase_driver_on = 1'b1;
     fork
       while (phase_driver_on) begin
         logic [13:0] next;
         next = random_word() < 32'h8000_0000 ? ~phase_edge_ps : 14'(random_word());
         @(negedge clk_sys);
-        phase_edge_ps         = next;
-        phase_corrected       = random_word() < 32'h8000_0000;
-        presented_value[next] = 1'b1;
+        phase_edge_ps   = next;
+        phase_corrected = random_word() < 32'h8000_0000;
+        phase_marginal  = random_word() < 32'h8000_0000;
+        presented_value[{phase_marginal, phase_corrected, next}] = 1'b1;
         repeat (random_below(6)) @(negedge clk_sys);
       end
     join_none
     for (int i = 0; i < 80; i++) begin
       read_value(PHASE_MEASURED, value);
-      if (!presented_value[value[13:0]] || value[14]) begin
-        fail($sformatf("PHASE_MEASURED shows %04h, a value that was never presented", value[14:0]));
+      if (!presented_value[{value[19], value[16], value[13:0]}] || value[14]) begin
+        fail($sformatf("PHASE_MEASURED shows %05h, a value that was never presented", value[19:0] & 20'h9_7FFF));
       end
     end
     phase_driver_on = 1'b0;
@@ -1621,21 +1623,33 @@ module tb_ofu_registers;
     @(negedge clk_sys);
     phase_edge_ps   = 14'd8300;
     phase_corrected = 1'b0;
+    phase_marginal  = 1'b1;
     host_cycles(40);
-    read_expect(PHASE_MEASURED, CODE_OK, 32'h0002_206C);
+    read_expect(PHASE_MEASURED, CODE_OK, 32'h000A_206C);
 
-    // Measurement valid is cleared while the trigger reset is held.
+    // Measurement valid is cleared while the trigger reset is held. The measurement clears its
+    // result a few ticks into its reset, and the last result must still be read after that.
     @(negedge clk_host);
     trigger_reset       = 1'b1;
     measure_reset       = 1'b1;
     status_phase_passed = 1'b0;
     host_cycles(10);
-    read_expect(PHASE_MEASURED, CODE_OK, 32'h0000_0000, 32'h0002_0000);
+    read_expect(PHASE_MEASURED, CODE_OK, 32'h0008_206C);
+    @(negedge clk_sys);
+    phase_edge_ps  = '0;
+    phase_marginal = 1'b0;
+    host_cycles(40);
+    read_expect(PHASE_MEASURED, CODE_OK, 32'h0008_206C);
     trigger_reset       = 1'b0;
     measure_reset       = 1'b0;
     status_phase_passed = 1'b1;
     host_cycles(HELD_STRETCH + 10);
-    read_expect(PHASE_MEASURED, CODE_OK, 32'h0002_0000, 32'h0002_0000);
+    read_expect(PHASE_MEASURED, CODE_OK, 32'h0002_0000);
+
+    @(negedge clk_sys);
+    phase_edge_ps = 14'd8300;
+    host_cycles(40);
+    read_expect(PHASE_MEASURED, CODE_OK, 32'h0002_206C);
 
     // Edge moved, write 1 to clear.
     status_phase_failed = 1'b1;
