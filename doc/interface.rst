@@ -746,7 +746,7 @@ Controller and bridge
    * - PHASE_EXPECTED write and the measurement
      - The expected position is used at the next start, and the tolerance from the next scan that ends after the write.
    * - PHASE_MEASURED read and a restart
-     - The position, the correction flag and the marginal flag keep the values of the last start while the trigger clocks are down, read zero from the start of the measurement until its first scan ends, and then follow every scan.
+     - The position, the correction flag and the marginal flag keep the values of the last start while the trigger clocks are down and read zero from the start of the measurement until its first scan ends. The flags then hold the values of the start that was accepted, and the position follows every scan.
 
 Timing inputs and clk_sys settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
