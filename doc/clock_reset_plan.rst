@@ -139,7 +139,7 @@ There are four resets (power-on, trigger, host and receive), and the phase measu
 
 Neither clk_sys nor clk_rx runs while ``rst_power`` is asserted, because the trigger PLL is held in reset and the PHY is held in its own reset for 12 ms. Their power-on resets therefore come from preset flops and not from the controller. In clk_sys the last stage is two kept flops, one for the clk_sys registers and one for the readout, to share the loads. RXC starts out as absent, so the receive reset is released only after RXC has been seen at 125 MHz.
 
-The timing unit, the weight bank, the output link, the readout, the spy and the clk_sys registers with the bridge are released together with ``rst_sys``. The output link needs that because its ODDRX2F reset must assert while clk_sys is stopped, and the readout and the spy need it so that an accept or a frame in the first tick of a trigger reset is dropped. The weight bank and the clk_sys registers take ``rst_sys`` itself. The timing unit, its read-point copies at each link receiver, the output link, the readout and the spy each take a last stage of the synchronizer of their own, a kept flop equal to ``rst_sys`` on every edge. These stages stay beside the synchronizer, because the crossing check bounds the routes between its stages. The four link receivers, the four engines, matching, the sort and the trace capture each take a kept copy of ``rst_sys`` registered one tick later, so that no reset net spans the die. The trace capture's copy is also set without a clock edge by a last stage of the synchronizer of its own (``rst_sys_trace``). The host reads the trace buffer from the assertion of the trigger reset on, and a buffer write taken before clk_sys stopped must not land on its first edges after the restart. The spy holds off its memory writes with its own stage in the same way. ``flow/replicas.py`` fails the synthesis when two of them share a flop, or when one of them serves two placement regions.
+The timing unit, the weight bank, the output link, the readout, the spy and the clk_sys registers with the bridge are released together with ``rst_sys``. The output link needs that because its ODDRX2F reset must assert while clk_sys is stopped, and the readout and the spy need it so that an accept or a frame in the first tick of a trigger reset is dropped. The trigger reset's synchronizer is three flops that stay together, because the crossing check bounds the routes between its stages. Its output feeds ten kept flops (``ofu_reset_copies``), each set without a clock edge by the trigger reset like the synchronizer and released one tick after its last stage. ``rst_sys`` is one of them and serves the weight bank and the clk_sys registers. The timing unit, its read-point copies at each link receiver, the output link, the readout, the spy and the trace capture each take one of their own, equal to ``rst_sys`` on every edge and placed with the unit. The route from the synchronizer to a copy is an ordinary clk_sys path. The four link receivers, the four engines, matching, the sort and the trace capture each take a kept copy of ``rst_sys`` registered one tick later, so that no reset net spans the die. The trace capture's registered copy is also set without a clock edge by its own copy of the synchronizer's output (``rst_sys_trace``). The host reads the trace buffer from the assertion of the trigger reset on, and a buffer write taken before clk_sys stopped must not land on its first edges after the restart. The spy holds off its memory writes with its own copy in the same way. ``flow/replicas.py`` fails the synthesis when two of them share a flop, or when one of them serves two placement regions.
 
 The clk_host side sees the trigger reset through CONTROLLER_STATUS bit 4, which stays set for 16 clk_host cycles after ``trigger_reset`` drops. ``rst_sys`` is released within three clk_sys edges, so clk_sys is out of reset when the bit clears.
 

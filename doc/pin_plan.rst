@@ -355,7 +355,7 @@ The release uses the strips arrangement, the one that nextpnr's static placer le
 
 Neighbouring engines share a band of 12 columns, and the timing box lies over engine 0's strip. The capacity table therefore gives each region against all the sites of its rectangle and then the shared group as a whole, the sites of the union against the cells of every region in it. The other units (the link receivers, matching, merge and sort with the output link, the readout, spy and playback, the trace capture, the clk_sys registers and the host port) are placed freely. Boxes for the link receivers at their banks did not legalize on the release netlist (``runs/full-size-pnr``); ``OFU_STRIP_EXTRA`` adds regions of the per-unit table to the strips for such studies.
 
-Before routing, ``flow/repair.py`` moves each free LUT or flip-flop whose nearest neighbour is 10 or more tiles away to the nearest legal site of its neighbours' median, with the flip-flop it feeds, when that shortens its nets, and then the synchronizer pairs hook places the first flop of every synchronizer beside the second. A reset synchronizer's chain flop that feeds one last-stage copy per region goes within 32 tiles of its nearest copy, at the site nearest its farthest one, since the copies can lie across the whole die. The table of the release netlist is given below, as written by the release run of 15e0b35 (``capacity_seed1.txt``):
+Before routing, ``flow/repair.py`` moves each free LUT or flip-flop whose nearest neighbour is 10 or more tiles away to the nearest legal site of its neighbours' median, with the flip-flop it feeds, when that shortens its nets, and then the synchronizer pairs hook places each flop of every synchronizer beside the next, from the last flop back. The table of the release netlist is given below, as written by the release run of 15e0b35 (``capacity_seed1.txt``):
 
 .. code-block:: text
 

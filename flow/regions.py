@@ -76,7 +76,7 @@ UNIT_RULES = [
     (r"(u_readout|readout_in_strobe|power_sys_readout)", "readout"),
     (r"(u_spy\.|spy_in_strobe)", "spy"),
     (r"(u_trace|rst_trace)", "trace"),
-    (r"(u_sys_registers|u_setting_sync|u_weight_bank|u_rst_sys_sync|rst_sys|power_sys|power_sys_registers|trigger_pll_locked|bank_armed)", "registers"),
+    (r"(u_sys_registers|u_setting_sync|u_weight_bank|u_rst_sys_sync|u_rst_sys_copies|rst_sys|power_sys|power_sys_registers|trigger_pll_locked|bank_armed)", "registers"),
     (r"(u_reset_control\.)?trigger_reset_(host|spy|trace)(?![a-z])", "{1}"),
     (r"(u_eth_link|u_host_net|u_transport|u_host_registers|u_reset_control|u_rst_rx_sync|u_mdio_buffer|host_status|host_pll_locked|mdio_in|power_rx|rst_power_rx|rst_rx|receive_link_up)", "host"),
 ]

@@ -4,8 +4,8 @@
 usage: flow/replicas.py NETLIST.json
 
 The top level copies the trigger reset once per unit, and the timing unit, the output link, the
-readout, the spy, the trace capture's copy and the timing unit's copies at each link take last
-stages of the trigger reset's synchronizer of their own. The last power-on stage of clk_sys is
+readout, the spy, the trace capture's copy and the timing unit's copies at each link take copies
+of the trigger reset's synchronizer output of their own. The last power-on stage of clk_sys is
 copied for the clk_sys registers and for the readout, and the strobes of matching (in and out) and
 of the link read point have a flop per consumer unit. The frames, frame_ok flags and bunch given to
 the spy and the readout have a copy for each. Each link receiver keeps copies of its write strobe,
@@ -40,7 +40,7 @@ GROUPS = {
     "trigger reset per unit": [("rst_link", k) for k in range(4)]
     + [("rst_engine", k) for k in range(4)]
     + [("rst_match", 0), ("rst_sort", 0), ("rst_trace", 0)],
-    "trigger reset synchronizer stage per unit": [
+    "trigger reset synchronizer copy per unit": [
         ("rst_sys_" + unit, 0) for unit in ("timing", "out_link", "readout", "spy", "trace")]
     + [("rst_sys_link", k) for k in range(4)],
     "clk_host trigger reset level per gating unit": [

@@ -100,9 +100,8 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
-# A flop that feeds the last-stage copies of a reset synchronizer, one per placement region, may
-# have copies across the whole die. It must lie within the limit of its nearest copy, and the
-# farthest copy decides the order as for a single next flop.
+# A flop with several next flops must lie within the limit of the nearest, and the farthest
+# decides the order as for a single next flop.
 def candidates(targets, current):
     tiles = {(x, y) for x0, y0, _ in targets
              for x in range(x0 - LIMIT, x0 + LIMIT + 1) for y in range(y0 - LIMIT, y0 + LIMIT + 1)}

@@ -159,15 +159,24 @@ module ofu_top
   logic       rst_sys_trace;    // sets the trace capture's copy
   logic       rst_measure;
 
-  // The timing unit, its copies at the links, the output link, the readout and the spy take last
-  // stages of the synchronizer of their own, equal to rst_sys and asserted while clk_sys is
-  // stopped. They stay beside the synchronizer, whose stage-to-stage routes the crossing check
-  // bounds.
-  ofu_reset_sync #(.COPIES(10)) u_rst_sys_sync (
+  // The clk_sys registers, the weight bank, the timing unit, its copies at the links, the output
+  // link, the readout and the spy take registered copies of the synchronizer's output, asserted
+  // with it while clk_sys is stopped and released together one tick after it. Each copy is placed
+  // with its unit, and the three flops of the synchronizer stay together.
+  logic rst_sys_synced;
+
+  ofu_reset_sync u_rst_sys_sync (
     .clk       (clk_sys),
     .reset_in  (trigger_reset),
-    .reset_out ({rst_sys_trace, rst_sys_spy, rst_sys_readout, rst_sys_out_link, rst_sys_link, rst_sys_timing,
-                 rst_sys})
+    .reset_out (rst_sys_synced)
+  );
+
+  ofu_reset_copies #(.COPIES(10)) u_rst_sys_copies (
+    .clk          (clk_sys),
+    .reset_in     (trigger_reset),
+    .reset_synced (rst_sys_synced),
+    .reset_out    ({rst_sys_trace, rst_sys_spy, rst_sys_readout, rst_sys_out_link, rst_sys_link, rst_sys_timing,
+                    rst_sys})
   );
 
   // UNIT RESETS

@@ -1,14 +1,13 @@
 // Synchronizers whose sources sit at the left edge of the die and whose loads sit at the right edge.
 module pairs_top #(
-  parameter int FILL   = 1,
-  parameter int COPIES = 1
+  parameter int FILL = 1
 ) (
   input  logic       clk_source,
   input  logic       clk_destination,
   input  logic [1:0] level_in,
   input  logic       reset_in,
   output logic [1:0] level_out,
-  output logic [COPIES-1:0] reset_out,
+  output logic       reset_out,
   output logic       fill_out
 );
 
@@ -28,7 +27,7 @@ module pairs_top #(
     .q   (level_out)
   );
 
-  ofu_reset_sync #(.COPIES(COPIES)) u_reset_sync (
+  ofu_reset_sync u_reset_sync (
     .clk       (clk_destination),
     .reset_in  (reset_request),
     .reset_out (reset_out)

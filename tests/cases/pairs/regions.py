@@ -7,7 +7,6 @@ bands = [
     ("fill", 14, 38, 2, 93, r"^fill_TRELLIS_FF_Q"),
     ("first", 40, 50, 15, 45, r"\.(meta_TRELLIS_FF_Q|chain_TRELLIS_FF_Q$)"),
     ("middle", 75, 85, 15, 45, r"\.chain_TRELLIS_FF_Q_1$"),
-    ("copy", 1, 12, 60, 90, r"\.g_last\[1\]\.stage_TRELLIS_FF_Q"),
     ("last", 112, 124, 15, 45, r"TRELLIS_FF"),
 ]
 for region, x0, x1, y0, y1, pattern in bands:

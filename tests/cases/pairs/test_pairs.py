@@ -22,11 +22,11 @@ def require(tool):
         raise AssertionError("%s is not installed" % tool)
 
 
-def synthesize(directory, name, fill=1, strip=False, copies=1):
+def synthesize(directory, name, fill=1, strip=False):
     require("yosys")
     netlist = os.path.join(directory, name + ".json")
-    script = "read_verilog -sv %s; chparam -set FILL %d -set COPIES %d pairs_top; synth_ecp5 -top pairs_top" \
-        % (" ".join(SOURCES), fill, copies)
+    script = "read_verilog -sv %s; chparam -set FILL %d pairs_top; synth_ecp5 -top pairs_top" \
+        % (" ".join(SOURCES), fill)
     if strip:
         script += "; setattr -unset src"
     script += "; write_json %s" % netlist
@@ -101,25 +101,6 @@ class Pairs(unittest.TestCase):
                 self.assertLessEqual(max(abs(first_tile[0] - second_tile[0]), abs(first_tile[1] - second_tile[1])), 1,
                                      "%s at %s, %s at %s" % (first, first_tile, second, second_tile))
                 self.assertLess(delay, PAIR_BOUND_NS, "%s to %s" % (first, second))
-
-    def test_copies_across_the_die(self):
-        netlist = synthesize(self.directory.name, "copies", copies=2)
-        with open(os.path.join(ROOT, "tests/cases/pairs/pairs_top.lpf")) as handle:
-            constraints = handle.read()
-        self.assertIn('"reset_out" SITE "J21"', constraints)
-        constraints = constraints.replace('"reset_out" SITE "J21"', '"reset_out[0]" SITE "J21"')
-        constraints = constraints.replace('PORT "reset_out"', 'PORT "reset_out[0]"')
-        constraints += 'LOCATE COMP "reset_out[1]" SITE "H2";\nIOBUF PORT "reset_out[1]" IO_TYPE=LVCMOS25;\n'
-        lpf = os.path.join(self.directory.name, "copies.lpf")
-        with open(lpf, "w") as handle:
-            handle.write(constraints)
-        code, output, crossings, routed = place_and_route(self.directory.name, netlist, "copies", lpf=lpf)
-        self.assertEqual(code, 0, output)
-        line = re.search(r"synchronizer pairs: u_reset_sync\.chain_TRELLIS_FF_Q(?:_1)? (?:from \S+ to|left at) (\S+), "
-                         r"(\d+) tiles from u_reset_sync\.g_last\[0\]\.stage_TRELLIS_FF_Q, "
-                         r"u_reset_sync\.g_last\[1\]\.stage_TRELLIS_FF_Q", output)
-        self.assertIsNotNone(line, output)
-        self.assertGreater(int(line.group(2)), 32)
 
     def test_full_area_is_an_error(self):
         netlist = synthesize(self.directory.name, "crowded", fill=FILL)

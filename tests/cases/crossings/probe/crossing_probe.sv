@@ -107,7 +107,13 @@ module crossing_probe (
   logic rst_measure;
   logic rst_rx;
 
-  ofu_reset_sync u_rst_sys_sync     (.clk (clk_sys), .reset_in (trigger_reset), .reset_out (rst_sys));
+  logic rst_sys_synced;
+  logic rst_sys_spare;
+
+  ofu_reset_sync u_rst_sys_sync     (.clk (clk_sys), .reset_in (trigger_reset), .reset_out (rst_sys_synced));
+  ofu_reset_copies #(.COPIES(2)) u_rst_sys_copies (
+    .clk (clk_sys), .reset_in (trigger_reset), .reset_synced (rst_sys_synced), .reset_out ({rst_sys_spare, rst_sys})
+  );
   ofu_reset_sync u_rst_measure_sync (.clk (clk_sys), .reset_in (measure_reset), .reset_out (rst_measure));
   ofu_reset_sync u_rst_rx_sync      (.clk (clk_rx),  .reset_in (receive_reset), .reset_out (rst_rx));
 
@@ -234,6 +240,6 @@ module crossing_probe (
                      rx_status_seen};
   end
 
-  always_ff @(posedge clk_sys) out_link[1] <= ^{active_bank, phase_edge_ps, rst_sys};
+  always_ff @(posedge clk_sys) out_link[1] <= ^{active_bank, phase_edge_ps, rst_sys, rst_sys_spare};
 
 endmodule

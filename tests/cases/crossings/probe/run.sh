@@ -13,7 +13,7 @@ grep -E '"(crossing_clk|crossing_ref|osc_clk|rgmii_[a-z_]+(\[[0-9]\])?|mdc|phy_r
 # SYNTHESIS
 sources="rtl/common/ofu_pkg.sv rtl/common/sync_level.sv rtl/common/gray_crossing.sv rtl/common/held_crossing.sv
          rtl/clock/ofu_clocking.sv rtl/clock/ofu_reset_control.sv rtl/clock/ofu_reset_sync.sv
-         rtl/clock/ofu_setting_sync.sv rtl/clock/ofu_phase_measure.sv rtl/engine/ofu_weight_bank.sv
+         rtl/clock/ofu_reset_copies.sv rtl/clock/ofu_setting_sync.sv rtl/clock/ofu_phase_measure.sv rtl/engine/ofu_weight_bank.sv
          rtl/host/ofu_rgmii_rx.sv rtl/host/ofu_rgmii_tx.sv rtl/host/ofu_mac_rx.sv rtl/host/ofu_mac_tx.sv
          rtl/host/ofu_rx_fifo.sv rtl/host/ofu_mdio.sv rtl/host/ofu_eth_link.sv
          tests/cases/crossings/probe/crossing_probe.sv"

@@ -73,7 +73,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 ## Known issues
 
 - **clk_sys on seed 1 and one other seed.** Three closure attempts of different kinds missed clk_sys (`runs/full-size-pnr`): fixes of the worst endpoints of each run (runs K to M, best 106.1 MHz on seed 3 of run K, f4b5fcb), a region for every unit, which no placer of nextpnr 0.11.1 placed, so the engine strips stayed (run N), and registered copies per placement region with path changes proved equal to the RTL before them and a pre-route repair of stranded cells (runs O to Q, 92.5 MHz on seed 1 of run Q), after which only the link receivers failed. A fourth attempt adds a register hop each way between each receiver's lanes and its read side (run R, 8f4a279). Seed 4 of run R meets every clock (clk_sys 124.67 MHz, clk_host 134.79 MHz), seed 3 misses clk_sys by 0.47 ns in links 3 and 1 and clk_host by 0.84 ns in the network layer, and seeds 1 and 2 were still routing when the machine running them was stopped. A change that took the stage's sync flags from flops of their own (fe1744b, runs T and U) made the read side deeper, missed 160 MHz out of context and clk_sys on all four seeds of run T (84.1 to 99.7 MHz), and was taken back (02f03f7). Run T shows what is left: one flop between the lanes and the read side is not a hop, because the placer puts it at either end, and the tag counter `tag_after`, which the lock state reads, follows the stage to the read side. A hop needs a kept flop at each end, and the lock state must read its own registered copy of the tag compare. Run V (cfc1134, the receiver of run R) meets every clock on seed 3 (clk_sys 121.0 MHz) and misses clk_sys on seeds 1 and 2 (97.25 and 99.1 MHz) through a LUT that `is_sync` pulls toward the read side, and seed 4 at 118.3 MHz; clk_host meets on seeds 1 to 3. Run W (b55aaf9) gives the tag counter its own copies and a registered `ahead` and splits the read compares (link receiver out of context 161.0 to 172.7 MHz on four seeds). It meets clk_sys on seed 4 (120.39 MHz) but misses clk_host there by 0.58 ns in the host registers' shared refusal term, and seed 1 misses clk_sys by 0.41 ns over matching, links 3 and 1 and engine 2 with 27 endpoints. Main now has the CRC-8 from lane shares (which removes the link 1 path), the lock search for the budgeted eye (3733804) and the host registers' own write refusals (6d98d39, proved equal). Run X (3733804) has the first two and meets every clock on seed 1 (clk_sys 122.2 MHz, 0 failing endpoints). Its seed 4 misses clk_sys by 1.21 ns in link 1 on one path family, from `running` beside the lanes through `accept` into the frame register's reset, which ec165ba removes with a kept read-side copy of `running` (proved equal, out of context 167.17 to 179.40 MHz, not placed), and seeds 2 and 3 were stopped unrouted. Runs Y and Z (ae2f49e and e50140b) have both changes. Seed 2 of run Z meets clk_sys at 122.49 MHz, with its worst path from a lane's input cell into the lane's CRC part, and misses clk_host by 0.67 ns on one LUT of the network layer's transmitter placed 80 tiles from its driver, which fb36374 replaces with a kept flop (proved equal, out of context 172.7 and 170.1 MHz, not placed). Seed 3 misses clk_sys by 0.97 ns, every path starting at link 3's copy of the read bunch, which loaded from a LUT of the timing unit and was placed beside it at the left edge while link 3 is at the right. Each link's copy now loads from a kept flop of its own at the link, so the hop is flop to flop (e882564, `runs/full-size-pnr`, The read bunch hop after run Z), which has not been placed. Its seeds 1 and 4 were still routing when the run was stopped (30,600 and 29,100 wires overused after about 14,500 s). Run AB (79e8e98) routed seed 4 in 8,982 s, which misses clk_sys by 0.69 ns over the trace capture's `at_limit` loop, link 3's `running_read` into the frame register's reset and matching's candidate compares, seed 2 in 12,281 s, which misses it by 1.754 ns mostly in the readout's gap decision and matching, and seed 3 in 12,673 s, which misses it by 0.282 ns on two endpoints of the same two units, each with logic placed far from its flops (`runs/full-size-pnr`, Runs AA and AB). Run AC (636817c) routed all four seeds and misses clk_sys on each, by 0.135 ns on seed 4 in matching alone and by 0.379 ns on seed 3 in the trace capture's loop and link 1's lanes, and run AD (848679e) misses it on its two routed seeds in the trace capture's loop and matching (`runs/full-size-pnr`, Runs AC and AD). The trace loop, matching's operand selects, the timing unit's link copies and the MDIO master have been changed since, each keeping the behaviour at the ports, and have not been placed. The first router takes 1,900 s to more than 16,000 s per seed on this design (3,409 to 13,610 s in run AC), so a release of four seeds needs about four hours or more, and two releases routed side by side took longer still.
-- **Reset release pairs across the regions.** Each unit takes its own last-stage copy of its domain's reset synchronizer, placed with the unit. The crossing check bounds the chain flop to each copy at 2.0 ns (row 20), which holds only while the copies lie within about 20 tiles of the chain flop. Seed 3 of run Z fails it at 2.046 ns with copies 22 tiles away, seeds 2 and 4 of run AB at 2.099 and 2.460 ns, seeds 1, 2 and 4 of run AC at 2.304 to 2.723 ns, seed 2 of run AD at 2.676 ns, and seed 3 of run Y had copies more than 64 tiles apart, which stopped the pairs hook before e50140b. A further register stage per region would delay the reset's assertion, which the readout and the spy rely on in the first tick of a trigger reset, so the copies stay and the row is a miss on that seed.
+- **Reset release pairs across the regions.** Each unit takes its own last-stage copy of its domain's reset synchronizer, placed with the unit. The crossing check bounds the chain flop to each copy at 2.0 ns (row 20), which holds only while the copies lie within about 20 tiles of the chain flop. Seed 3 of run Z fails it at 2.046 ns with copies 22 tiles away, seeds 2 and 4 of run AB at 2.099 and 2.460 ns, seeds 1, 2 and 4 of run AC at 2.304 to 2.723 ns, seed 2 of run AD at 2.676 ns, and seed 3 of run Y had copies more than 64 tiles apart, which stopped the pairs hook before e50140b. The copies are now a fourth stage outside the synchronizer (`ofu_reset_copies`), set by the trigger reset without a clock edge like the synchronizer and released one tick after its third flop, so the release of every clk_sys unit is one tick later and still common to all of them. The three flops of the synchronizer stay together under the pairs hook, and the route to each copy is an ordinary clk_sys path. The crossing probe passes row 20 with two copies (`runs/crossing-check`, Reset copies outside the synchronizer), and no whole-design placement has been made with the change, so the row remains open until a release run shows it.
 - **Costs of the register-only hops (not yet placed).** Matching with its two candidate inputs misses its 160 MHz out of context on one of four seeds (159.2 MHz on seed 3, a mean 2.4 MHz lower, `runs/match-sort-ooc`, Two candidate inputs). A host access to the spy or the trace takes one clk_host cycle more and a forwarded clk_sys access two clk_sys ticks more, so a trace read-back of 2,048 entries takes about 640 crossings longer, and the trace and trace_full scenarios were given later bunch-counter resets for their next run (bb84d13, fb9efd3). The top-level tap-age check of the trace sees 22 to 23 cycles against its limit of 24, one cycle of margin. LINK_THRESHOLD now takes effect one tick later than LINK_CONTROL and TIMING_CONFIG on the second tick after its write (doc/interface.rst). `flow/equiv/check.sh host_registers` no longer applies to the register block, whose answers now take a cycle more. `flow/explore.sh` gives the placer's clock estimates but no endpoints, because nextpnr 0.11.1 reports no critical path after placement alone.
 - **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan), but its host box has four EBR sites and the host port now takes five (the network layer's echo buffer, 79e8e98). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. On the release netlist the annealing placer stalled in its initial placement with a region for every unit, and neither the static placer nor HeAP placed link boxes near the banks at 48% to 77% fill; a two-pass placement that anneals the link receivers into boxes over a first placement ended at ten times its wirelength (`runs/full-size-pnr`, Placers and regions on the netlist of 15e0b35). The release keeps the engine strips and the timing box, which legalize in seconds (run N).
 - **Nets between regions are not yet all register to register.** `flow/boundaries.py` finds 368 nets that leave a region of the per-unit table through logic and 537 that reach more than one region (cdc6241, `boundaries.txt` of `flow/synth.sh integrate`), against 1,570 and 627 on the release netlist of ae2f49e (run Y). The trace capture now registers every tap in the tap's own domain before its selection, the target ports of both register blocks register the requests they receive and the register blocks register every answer before combining them, every clk_sys setting reaches its unit through a flop of its own, and the aligned and played frames enter pair matching in registers of their own, the one not selected held at zero through its synchronous reset, so the playback select adds neither a tick nor a LUT level. The largest groups left are the candidates from matching into the sort's unpaired-table lookup (107 nets, on the trigger path, where a boundary register would cost a tick of the latency table), and the bunch numbers into the spy and the readout. The read bunch into the four link receivers left the list at e882564 (336 and 532 nets against 357 and 534 in a synthesis of the same build number), and only `load_zero` still reaches each receiver through logic. The counts move by a few dozen between syntheses of the same logic, because the build number is a synthesis parameter and changes the names of Yosys's LUTs, by which the region rules assign cells. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank, and the frames for the spy and the readout) are checked by `flow/replicas.py`, which fails when a copy serves two regions. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added on the trigger path, so the latency table is unchanged at 48 ticks. The boundary check runs in every synthesis and is a listed miss. The changes after ae2f49e that make these hops have passed the unit and top-level testbenches but have not been placed and routed.

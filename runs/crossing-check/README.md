@@ -128,3 +128,25 @@ crossing check: FAIL
 ```
 
 The probe has no pairs hook, so it does not show the longer first-flop input that the hook gives in the whole design.
+
+## Reset copies outside the synchronizer
+
+Row 20 failed on most routed seeds of runs Z to AD (2.046 to 2.723 ns against 2.0 ns). Its failing pairs ran from the trigger reset synchronizer's second flop to the last-stage copies of the timing unit, the link read points, the output link, the readout and the spy, which were the synchronizer's third stage and were placed with their units, up to 30 tiles from the chain. The synchronizer is now three flops that the pairs hook keeps together, and the ten copies (`ofu_reset_copies`) are a fourth stage. They are set by the trigger reset without a clock edge as before and are released one tick after the third flop, so every clk_sys unit leaves reset one tick later than before and all of them still together. The route from the third flop to a copy is an ordinary clk_sys path, timed by the router. Row 20 takes the copies' reset inputs as listed arcs without a pair.
+
+The crossing probe now holds the synchronizer with two copies. On seed 11 (`tests/cases/crossings/probe/run.sh build/probe 11`) row 20 has 11 arcs, the chain pairs of the trigger reset take 0.313 and 0.311 ns, and the check passes:
+
+```
+20   reset release                                         11     0    0.468   none    0.565    2.0  pass
+crossing check: pass
+```
+
+With the rule for the copies removed from a copy of the rules outside the tree, their two reset inputs are unlisted and the check fails:
+
+```
+2 crossing arcs or memories are not covered by the table:
+  u_reset_control.trigger_reset_TRELLIS_FF_Q (clk_host) to rst_sys_synced_TRELLIS_FF_DI.LSR (clk_sys), 0.464 ns
+  u_reset_control.trigger_reset_TRELLIS_FF_Q (clk_host) to rst_sys_synced_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.LSR (clk_sys), 0.464 ns
+crossing check: FAIL
+```
+
+Not yet run: a whole-design placement with the copies, so the routed figures of row 20 and of the copies' clk_sys paths in the full design are not known.
