@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tb/top/run.sh [ci | release | loopback | SCENARIO...]
+# usage: tb/top/run.sh [ci | release | loopback | SCENARIO[:STEP]...]
 # TOPTB_BUILD selects another build folder, TOPTB_MAKE_JOBS the parallel C++ compiles (8 unless set),
 # and TOPTB_PLUSARGS adds plusargs to every simulation.
 # TOPTB_COVERAGE=1 builds the model with line coverage, and every simulation then writes
@@ -42,7 +42,7 @@ else
   echo "host_loopback: FAIL (see $loopback.log and $loopback.sim.log)" > "$loopback.result"
 fi
 for scenario in $scenarios; do
-  [ -f "$cases/$scenario.json" ] || { echo "run.sh: missing scenario $cases/$scenario.json" >&2; exit 1; }
+  [ -f "$cases/${scenario%%:*}.json" ] || { echo "run.sh: missing scenario $cases/${scenario%%:*}.json" >&2; exit 1; }
 done
 
 # MODEL IMAGES
@@ -97,7 +97,7 @@ build_orbit() {
 }
 
 orbits=$(for scenario in $scenarios; do
-  python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['orbit'])" "$cases/$scenario.json"
+  python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['orbit'])" "$cases/${scenario%%:*}.json"
 done | sort -u)
 for orbit in $orbits; do
   build_orbit "$orbit"
@@ -142,9 +142,12 @@ run_scenario() {
   fi
 }
 
+# A step named on the command line runs alone.
 items=$(for scenario in $scenarios; do
-  steps=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1])).get('split_steps', 0))" "$cases/$scenario.json")
-  if [ "$steps" -gt 0 ]; then
+  steps=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1])).get('split_steps', 0))" "$cases/${scenario%%:*}.json")
+  if [ "$scenario" != "${scenario%%:*}" ]; then
+    echo "$scenario"
+  elif [ "$steps" -gt 0 ]; then
     seq 0 $((steps - 1)) | sed "s/^/$scenario:/"
   else
     echo "$scenario"
