@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: flow/equiv/check.sh link_rx|sort|host_net|host_registers REVISION
+# usage: flow/equiv/check.sh link_rx|sort|host_net|host_registers|trace_sys_port REVISION
 set -eu
 
-unit=${1:?usage: flow/equiv/check.sh link_rx|sort|host_net|host_registers REVISION}
-revision=${2:?usage: flow/equiv/check.sh link_rx|sort|host_net|host_registers REVISION}
+unit=${1:?usage: flow/equiv/check.sh link_rx|sort|host_net|host_registers|trace_sys_port REVISION}
+revision=${2:?usage: flow/equiv/check.sh link_rx|sort|host_net|host_registers|trace_sys_port REVISION}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/equiv/$unit
 mkdir -p "$out"
@@ -28,6 +28,10 @@ case $unit in
     changed=rtl/regs/ofu_host_registers.sv
     sources="rtl/common/ofu_pkg.sv rtl/common/sync_level.sv rtl/common/held_crossing.sv rtl/common/gray_crossing.sv
              rtl/regs/ofu_bridge_host.sv rtl/regs/ofu_snapshot_counter.sv" ;;
+  trace_sys_port)
+    top=ofu_trace_sys_port
+    changed=rtl/trace/ofu_trace_sys_port.sv
+    sources="" ;;
   *)
     echo "check.sh: unknown unit $unit" >&2
     exit 2 ;;

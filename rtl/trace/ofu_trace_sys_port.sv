@@ -74,24 +74,30 @@ module ofu_trace_sys_port (
   end
 
   // DECODE
+  function automatic logic is_compare_word(input logic [5:0] word);
+    return word >= 6'h08 && word <= 6'h25 && word[2:0] <= 3'd5;
+  endfunction
+
+  function automatic logic is_word(input logic [5:0] word);
+    case (word)
+      TRACE_SELECT_LOW, TRACE_SELECT_HIGH, COUNTER_CONFIG_0, COUNTER_LIMIT_0, COUNTER_CONFIG_1,
+      COUNTER_LIMIT_1, SEQUENCER_STATE_0, SEQUENCER_STATE_1, SEQUENCER_STATE_2, SEQUENCER_STATE_3,
+      SEQUENCER_CONTROL, QUALIFIER, PRE_TRIGGER, TRACE_SYS_STATUS, TRACE_WINDOW: return 1'b1;
+      default:                                                                 return is_compare_word(word);
+    endcase
+  endfunction
+
   logic [5:0]  index;
+  logic        in_block;
   logic        compare_word;
   logic        known;
   logic        read_only;
 
   assign index        = request_address[7:2];
-  assign compare_word = index >= 6'h08 && index <= 6'h25 && index[2:0] <= 3'd5;
-
-  always_comb begin
-    case (index)
-      TRACE_SELECT_LOW, TRACE_SELECT_HIGH, COUNTER_CONFIG_0, COUNTER_LIMIT_0, COUNTER_CONFIG_1,
-      COUNTER_LIMIT_1, SEQUENCER_STATE_0, SEQUENCER_STATE_1, SEQUENCER_STATE_2, SEQUENCER_STATE_3,
-      SEQUENCER_CONTROL, QUALIFIER, PRE_TRIGGER, TRACE_SYS_STATUS, TRACE_WINDOW: known = 1'b1;
-      default:                                                                 known = compare_word;
-    endcase
-    known     = known && request_address[20:8] == 13'h0008 && request_address[1:0] == 2'd0;
-    read_only = index == TRACE_SYS_STATUS || index == TRACE_WINDOW;
-  end
+  assign in_block     = request_address[20:8] == 13'h0008 && request_address[1:0] == 2'd0;
+  assign compare_word = is_compare_word(index);
+  assign known        = is_word(index) && in_block;
+  assign read_only    = index == TRACE_SYS_STATUS || index == TRACE_WINDOW;
 
   logic        command = 1'b0;
   logic        command_write;
@@ -110,8 +116,10 @@ module ofu_trace_sys_port (
     command_compare   <= compare_word;
     command_index     <= index;
     command_data      <= request_data;
-    command_word      <= '0;
-    if (known && request_write) command_word[index] <= 1'b1;
+    // Each enable tests its own index against a constant word list, so the decode of the
+    // index does not sit in front of the 64 enables.
+    for (int k = 0; k < 64; k++)
+      command_word[k] <= is_word(6'(k)) && index == 6'(k) && in_block && request_write;
   end
 
   // COMPARATOR WORDS
