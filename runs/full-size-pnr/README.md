@@ -1264,3 +1264,33 @@ Three path families of run AC's routed seeds were changed after it, each keeping
 | The MDIO master takes an accepted command into flops of its own and loads the frame from them a cycle later (`runs/host-units-ooc`) | the reset LUT of `frame` and `bit_index`, placed 38 tiles from the master's flops on seed 1, clk_host on seeds 1, 2 and 4, -0.528, -1.302 and -0.592 ns (12, 23 and 33 endpoints) | 89f135f | `flow/equiv/pair.sh mdio`, all six outputs on every cycle, seeds 1 to 3 of 20 million cycles; four planted faults each fail it |
 
 In the synthesized netlist of d1305dc the pad flop reaches every flop of the link copies through two LUTs, the first of them each link's own `load_zero`, against three with the first shared (the netlist of run AD). The phase copies of the output link, the clk_sys registers and the trace capture still load through one LUT from the same pad flop. In the netlist of 8ffa40a, 188 of the 216 candidate bits of the frame registers reach matching's subtractors through one LUT and 28 through three, against 84 through one, 104 through two and 28 through three in the netlist of run AD.
+
+## Run AE, commit e1c65c9: the path changes after run AC placed
+
+Run AE is `make release` on a clean clone of e1c65c9, which holds the path changes after runs AB and AC (the trace capture's loop, the timing unit's link copies, the MDIO master and matching's frame copies). Its synthesis has 27,255 LUT4, 58,864 flip-flops, 177 DP16KD and 156 MULT18X18D. It routed alone, beside top-level simulations on the other cores.
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 4 | 765,960 | 990 | 7,047 s | 117.07 MHz | 125.38 MHz | 183.45 MHz | 0 | pass (row 20 at 1.476 ns) | 1 and 0 | packed, 2,338,011 bytes |
+
+Seed 4 misses clk_sys on one endpoint, by 0.209 ns, and meets every other target of the release. The matching, MDIO, timing-copy and trace-loop families of runs AC and AD are gone from it. The one failing path runs from link 1's input pin through the lane's word alignment and its share of the CRC, with the lane logic placed far from its pins:
+
+```
+  1  8.542 ns  slack -0.209  logic 1.400  route 7.142  link_in[11]$tr_io$IOL > g_link[1].u_link_rx.lanes[4].lane.word_check_TRELLIS_FF_Q_6.DI
+       launch  0.500   link_in[11]$tr_io$IOL.RXDATA1 (0,41)
+       net     3.499   g_link[1].u_link_rx.lanes[4].lane.q[2] > g_link[1].u_link_rx.lanes[4].lane.aligned_LUT4_Z_3_D_LUT4_Z_1.C (27,4)
+       net     2.073   g_link[1].u_link_rx.lanes[4].lane.aligned[0] > g_link[1].u_link_rx.lanes[4].lane.part_LUT4_Z_7_D_LUT4_Z.C (70,4)
+```
+
+The lane cells of each link in the placed netlist of seed 4 (mean and range of the sites, pins at x 0 or 126):
+
+| Link | Pins, rows | Lane cells (LUT, FF) | x of the cells | y of the cells |
+|---|---|---|---|---|
+| 0 | left, 71 to 89 | 1,107 and 719 | 2 to 29, mean 6 | 35 to 93, mean 84 |
+| 1 | left, 35 to 44 | 1,118 and 719 | 15 to 71, mean 38 | 2 to 21, mean 5 |
+| 2 | right, 35 to 44 | 1,140 and 719 | 100 to 124, mean 117 | 3 to 61, mean 30 |
+| 3 | right, 71 to 80 | 1,164 and 719 | 66 to 124, mean 86 | 72 to 93, mean 90 |
+
+The placer put link 1's lanes along the top edge and link 3's along the bottom, 30 to 40 tiles from their pins, as link 1's were on seeds 2 and 3 of run AC. The worst clk_host path (0.024 ns of slack) runs from `rst_host` at (122,9) into the spy at (71,44).
+
+![Run AE, e1c65c9, seed 4, cells by unit](placement_e1c65c9_seed4.png)
