@@ -33,6 +33,9 @@ elif arrangement == "strips":
     for name, logic, _ in regions.REGIONS:
         if name in extra:
             table.append((name, list(logic), list(logic)))
+    for name, (_, box) in regions.STRIP_LANES.items():
+        if name in extra:
+            table.append((name, [box], [box]))
     shared = True
 else:
     raise RuntimeError("floorplan: unknown arrangement %s" % arrangement)
@@ -76,6 +79,9 @@ for cell_name, cell in list(ctx.cells):
     if cell.type not in regions.FABRIC:
         continue
     region = regions.region_of(cell_name)
+    for box, (pattern, _) in (regions.STRIP_LANES.items() if arrangement == "strips" else []):
+        if pattern.match(regions.strip_name(cell_name)):
+            region = box
     if region is None:
         unnamed.append((cell_name, cell))
     else:

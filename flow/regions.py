@@ -25,6 +25,12 @@ MARGIN = 6
 TIMING_BOX = (1, 10, 16, 32)
 STRIP_TIMING = re.compile(r"^u_timing\.")
 
+# The strips arrangement can also hold each link's lanes beside their pins (OFU_STRIP_EXTRA=
+# lanes0,...) and leave the rest of the receiver free. The pins of links 0 and 3 lie in rows 71 to
+# 89 and those of links 1 and 2 in rows 35 to 44, on the left and right edges.
+STRIP_LANES = {"lanes%d" % k: (re.compile(r"^g_link\[%d\]\.u_link_rx\.lanes\[" % k), box)
+               for k, box in enumerate([(2, 66, 15, 93), (2, 28, 15, 52), (111, 28, 124, 52), (111, 64, 124, 88)])}
+
 # REGIONS
 # Each region is a list of tile rectangles for its logic (TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW)
 # and a list for its block RAM and multiplier sites (DP16KD, MULT18X18D, ALU54B). A tile or site

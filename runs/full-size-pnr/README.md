@@ -1294,3 +1294,9 @@ The lane cells of each link in the placed netlist of seed 4 (mean and range of t
 The placer put link 1's lanes along the top edge and link 3's along the bottom, 30 to 40 tiles from their pins, as link 1's were on seeds 2 and 3 of run AC. The worst clk_host path (0.024 ns of slack) runs from `rst_host` at (122,9) into the spy at (71,44).
 
 ![Run AE, e1c65c9, seed 4, cells by unit](placement_e1c65c9_seed4.png)
+
+## Lane boxes beside the pins
+
+Run AE's seed 4 and two seeds of run AC placed link 1's lane logic 30 to 40 tiles from its pins. `OFU_STRIP_EXTRA=lanes0,lanes1,lanes2,lanes3` now adds a box for each link's lanes only (`STRIP_LANES` in `flow/regions.py`, 14 by 25 tiles beside the pins), leaving the rest of the receiver free. The capacity table holds them at 38% to 44% of the LUT sites, and 44% for the shared band of the strips with the boxes.
+
+We placed the netlist of a26da5a (`flow/synth.sh integrate`) with `flow/explore.sh integrate` and the four boxes, seeds 1 to 4 side by side beside run AE's routing. Every seed reached the static placer's strict legalization of all 58,836 cells and was still in it after 30 minutes, when the placements were stopped. The release's own legalization of the strips takes seconds. As with the link boxes before (Placers and regions on the netlist of 15e0b35), the static placer's analytic placement does not see the boxes, so the legalizer has to carry each lane cell to its box from wherever the analytic placement left it. The lane boxes are left out of the release, and the lane placement stays open.
