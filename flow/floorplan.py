@@ -5,7 +5,8 @@
 # counted once against the cells of all the regions that share it.
 #
 # OFU_FLOORPLAN selects the arrangement ("strips", the default, or "units"). OFU_STRIP_EXTRA adds
-# regions of the per-unit table to the strips by name (NAME[,NAME...]). OFU_CAPACITY_TXT
+# regions of the per-unit table, or the lane boxes lanes0 to lanes3, to the strips by name
+# (NAME[,NAME...]). OFU_CAPACITY_TXT
 # names the file for the table. OFU_REGION_OVERRIDE replaces the rectangles of named regions
 # (NAME=X0,Y0,X1,Y1[;NAME=...]) for studies and for the check's failing case.
 import collections
