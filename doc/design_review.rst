@@ -67,7 +67,7 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows V1 t
      - The clk_sys phase check chose between two phases by a fixed rule on a sampled edge. A board whose crossing-clock edge lies within about 0.2 ns of a sample boundary picks one phase on one start and the other on the next, and the output moves by 4.17 ns with no error.
      - high
      - DELAYF scan of the reference pair, phase chosen against a host-written expected position so that the decision boundary is about 2 ns from the edge, measurement kept running with a moved edge handled as a clock loss (Clocks and start-up).
-     - Clock testbench (``tb/clock``, unit ``clock_start`` of ``tb/units/run.sh``, in CI): 167 skew steps of 50 ps, 20 restarts each on both CLKDIVF start edges with 100 ps of jitter and PHASE_EXPECTED set for each skew's board, one clk_sys phase per step (3,340 restarts), and the marginal flag of PHASE_MEASURED checked on every start. It caught a first decision rule that read a jitter flip as a whole sample in 4 restarts, and it fails with the board setting placed on the decision boundary. The top-level reference sweep runs two steps in CI and the full sweep in the release target. The full sweep leaves PHASE_EXPECTED at its power-on value for every skew, unlike the clock testbench, and at 2,100 ps (and by probe at 6,250 ps) the edge then lies on the decision boundary, so one restart takes the other phase (``reference_step_2100``, a listed miss; ``runs/top-release``). The fix is to write the board's setting in each step.
+     - Clock testbench (``tb/clock``, unit ``clock_start`` of ``tb/units/run.sh``, in CI): 167 skew steps of 50 ps, 20 restarts each on both CLKDIVF start edges with 100 ps of jitter and PHASE_EXPECTED set for each skew's board, one clk_sys phase per step (3,340 restarts), and the marginal flag of PHASE_MEASURED checked on every start. It caught a first decision rule that read a jitter flip as a whole sample in 4 restarts, and it fails with the board setting placed on the decision boundary. The top-level reference sweep runs two steps in CI and the full sweep in the release target. The full sweep ``reference_sweep_full`` leaves PHASE_EXPECTED at its power-on value for every skew, and at 2,100 and 6,250 ps the edge then lies on the decision boundary, so one restart takes the other phase (steps 42 and 125, listed misses; ``runs/top-release``). ``reference_sweep_board`` writes each skew's board setting first, as the clocking plan asks, and passes every step.
    * - S1
      - The packet-mode event FIFO publishes its write pointer in jumps of a whole event. Through a Gray synchronizer a jump from 11 to 22 changes three bits, and a sample taken meanwhile can read 23, past the last written word, or 8, behind the read pointer.
      - high

@@ -39,12 +39,12 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | Required | Result | Commit, run |
 |---|---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 1,010 s wall time with `make -j 4` while run AE routed and a top-level sweep ran on the same machine; line coverage 93.8% (4,102 of 4,371); also at 8ffa40a (866 s), b008cbe (704 s), d1305dc (667 s) and 06a7cf9 (751 s) | a26da5a |
+| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 699 s wall time with `make -j 4` while run AE routed and top-level sweeps ran on the same machine; line coverage 93.8% (4,100 of 4,371); also at a26da5a (1,010 s, 4,102 lines), 8ffa40a (866 s), b008cbe (704 s), d1305dc (667 s) and 06a7cf9 (751 s) | c0128b0 |
 | Model unit tests | pass | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | 9fb9612, `make model-test` in CI |
 | Unit testbenches | pass | 22 pass and the eye testbench of the link receiver is a listed miss (Known issues), among them the link's relock with LINK_THRESHOLD 16 and 0 (`link_relock`), the idle lock of lanes without skew (`link_idle_lock`), the relock after a long silence (`link_silence`), the register reply behind ARP and echo requests during back-to-back readout packets, the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset; the eth_link testbench compares the receive FIFO's release flag with its pointers on every edge; the clock start-up testbench (`clock_start`) runs the R9 sweep of 167 skews with 20 restarts each and PHASE_EXPECTED set for each skew's board, one clk_sys phase per skew and no marginal start in 3,340 restarts, then a sweep with the setting 1,980 ps off the edge, where every start must be marginal, and a short sweep at the 75-tap threshold | 79e8e98; a26da5a for `clock_start`, `make unit-test` in CI |
 | Top-level testbench against the model, orbit 60 | every output frame equal to the model | 20 scenarios pass, among them the status levels and the spy and trace memories while a TRIGGER_RESET command or a stopped crossing clock holds clk_sys (`trigger_reset_levels`, `clock_loss_levels`), arrival_sweep with the lock search for the budgeted eye, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps; every scenario checks that matching's link and played frame registers never hold a bit together when the spy and readout copies load | 79e8e98, `make coverage` in CI |
 | Latency | 16 crossings, the same after every start | 48 ticks on every checked crossing, also after trigger resets, clock losses and a refused PLL lock | 79e8e98, `make coverage` in CI |
-| Line coverage of the top-level testbench | 90% | 93.8% (4,100 of 4,369 lines) | 8ffa40a, `make coverage` in CI |
+| Line coverage of the top-level testbench | 90% | 93.8% (4,100 of 4,371 lines) | c0128b0, `make coverage` in CI |
 | Four-state run (Icarus) | no unknown control output after reset | no unknown pin or control level on 1,414 clk_sys and 10,499 clk_host edges after the trigger reset, with two orbits of link traffic through matching, the engines and the sort | 79e8e98, `make fourstate` in CI |
 | Full-length runs (Verilator) | the stated rates | six long scenarios pass: full orbit of 3564, the R8 arrival sweep in full, readout at 100 kHz of accepts with 1,366 accepts each in exactly one record and no packet lost, the weight swap across a clock loss at the full orbit, spy and playback of 512 crossings, and the trace capture; 48.000 ticks on every frame; all six pass again on the RTL of fb9efd3 (the register-only hops), trace_full after its fourth trace run was given a later bunch-counter reset, since the host reads back a trace more slowly; all six pass again on the RTL of 79e8e98 (44 to 574 s each) and of 8db3e8c (33 to 457 s each) | ac610cd, `runs/top-release`; fb9efd3; 79e8e98; 8db3e8c |
 | Gate-level smoke test | passes on the synthesized netlist | the traffic scenario on the synthesized netlist, 2,937 exact and 3,041 transition frames equal to the model at 48 ticks, again on the RTL of fb9efd3 (223 s), of 79e8e98 and of 8db3e8c (194 s) | ac610cd, `runs/gate-smoke`; fb9efd3; 79e8e98; 8db3e8c |
@@ -57,6 +57,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 | Routed clock crossings | every crossing listed, synchronized and within its bound | every row within its bound on seed 4 of run AE (row 20 at 1.476 ns, C2 at 1.910 ns), seed 3 of run AC and seed 4 of run AD, every row but row 20 (reset release, 2.304 to 2.723 ns against 2.0 ns, Known issues) on seeds 1, 2 and 4 of run AC and seed 2 of run AD, row C2 with its bus bound on every routed seed of runs AC and AD (1.191 to 4.184 ns against 8.3 ns), every row within its bound on every routed seed of runs T to X, on seed 2 of run Z and on seed 3 of run AB, and on seed 3 of run Z and seeds 2 and 4 of run AB every row but row 20 (reset release, 2.046, 2.099 and 2.460 ns against 2.0 ns, Known issues), row C2 with its bus bound on seeds 2 to 4 of run AB (1.729, 1.724 and 1.253 ns against 8.3 ns, and failing on seed 4 with the bound set to 0.5 ns), seeds 3 and 4 of run R, seeds 1 and 2 of run Q, seeds 2 and 3 of run P, seeds 1 and 2 of run O and seed 1 of run N, the RGMII receive row judged by its budget | e1c65c9, run AE; 636817c, run AC; 848679e, run AD; 8f4a279, run R; 38158f8, run Q seed 1; runs N to P |
 | External timing budgets | a budget for every external interface, assumed figures marked | input links, output link, timing inputs, RGMII receive and transmit, MDIO and PHY reset, the right-side edge clock (specification, External timing budgets); two budgets show a shortfall (Open) | 15e0b35 |
 | Trace capture | under 10% of the LUTs | 2,367 LUTs against 5,175 (unit counts of run N) | 15e0b35, run N unit counts |
+| R9 reference sweep at full length | one output timing for every skew step | every step of `reference_sweep_board` passes: 167 skews of 50 ps, 20 restarts each with 100 ps of jitter and PHASE_EXPECTED written for each skew's board, as the clocking plan asks; the output lies 48.000, 48.500 or 49.000 ticks after the crossing clock, one timing per step (Known issues); the clock start-up testbench passes the same sweep in CI | 227706c, `runs/top-release`; a26da5a, `clock_start` |
 | Half order of 36-bit block RAM reads | settled | Yosys's order (bits 17 to 0 on DOA) agrees with a published board bench on an LFE5U-85; our own check holds the weight memory to it through Yosys and nextpnr (`runs/ebr-half-order`) | 15e0b35, `flow/ebr/half_order.sh` in CI |
 
 ## Open
@@ -66,7 +67,6 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 | clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 122.49 MHz on seed 2 and 107.53 MHz on seed 3 of run Z (e50140b, the RTL of ae2f49e), seeds 1 and 4 still routing when the run was stopped (30,600 and 29,100 wires overused after about 14,500 s); run Y's seed 3 stopped before routing in the synchronizer pairs hook and seeds 1, 2 and 4 were still routing when the run was stopped (42,300 to 79,900 wires overused after about 16,700 s); 122.2 MHz on seed 1 and 104.8 MHz on seed 4 of run X, seeds 2 and 3 stopped unrouted; 124.67 MHz on seed 4 of run R; 121.0 MHz on seed 3 of run V; 120.39 MHz on seed 4 of run W | e50140b, run Z; 3733804, run X; 8f4a279, run R; cfc1134, run V; b55aaf9, run W; 79e8e98, run AB; 636817c, run AC; 848679e, run AD; e1c65c9, run AE | seed 1 meets in run X, but no second seed of the same run has met yet; seeds 2 to 4 of run AB (79e8e98) miss at 99.1, 116.1 and 110.80 MHz, seeds 1 to 4 of run AC (636817c) at 106.43, 111.15, 114.78 and 118.09 MHz, seeds 2 and 4 of run AD (848679e) at 103.99 and 101.10 MHz, seed 4 of run AE (e1c65c9) at 117.07 MHz on one endpoint (Known issues) |
 | Bitstream of a closed image | ecppack on the committed seed's routed design | the flow packs every routed seed; seed 1 of run X meets every clock and packs (2,335,693 bytes), as do seed 4 of run R and seed 3 of run V | 3733804, run X | a closed image needs seed 1 and a second seed of the same run |
 | A region for every unit | placed and routed with register-only hops between regions | capacity table within limits; not placed by the static, HeAP or annealing placer of nextpnr 0.11.1, nor by a two-pass placement; 368 nets between regions not flop to flop at cdc6241 (1,570 at ae2f49e), not yet placed | 3ae0e39, run N; 15e0b35 placer study; cdc6241, `flow/synth.sh` | no placer available holds the units in their regions (Known issues) |
-| R9 reference sweep at full length | one output timing for every skew step | steps 0 to 93 (0 to 4,650 ps) run at 92e80d0: step 42 (2,100 ps) fails, the other 93 pass; a probe shows 6,250 ps failing the same way; steps 94 to 166 not finished when the sweep was stopped | 92e80d0, `runs/top-release` | the top-level sweep keeps the power-on PHASE_EXPECTED, and at 2,100 ps the reference edge lies on the decision boundary (listed miss `reference_step_2100`) |
 | Input-link lock search against the budgeted eye | locks at every lane phase and reads clean | every phase locks, every idle phase (403 to 711 crossings) and 23 of 24 running phases read clean, running phase 13 fails 9 of 300 reads | 79e8e98, `bash tb/units/run.sh link_eye` | a search check can pass by chance in the jitter of the closed part of the bit (Known issues) |
 | Edge clocks | 240 MHz | not timed by nextpnr (IOLOGIC only); the right-side transfer into clk_sys has 0.43 ns on assumed figures | 15e0b35 | judged by budget only |
 
@@ -77,7 +77,8 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 - **Costs of the register-only hops (not yet placed).** Matching with its two candidate inputs misses its 160 MHz out of context on one of four seeds (159.2 MHz on seed 3, a mean 2.4 MHz lower, `runs/match-sort-ooc`, Two candidate inputs). A host access to the spy or the trace takes one clk_host cycle more and a forwarded clk_sys access two clk_sys ticks more, so a trace read-back of 2,048 entries takes about 640 crossings longer, and the trace and trace_full scenarios were given later bunch-counter resets for their next run (bb84d13, fb9efd3). The top-level tap-age check of the trace sees 22 to 23 cycles against its limit of 24, one cycle of margin. LINK_THRESHOLD now takes effect one tick later than LINK_CONTROL and TIMING_CONFIG on the second tick after its write (doc/interface.rst). `flow/equiv/check.sh host_registers` no longer applies to the register block, whose answers now take a cycle more. `flow/explore.sh` gives the placer's clock estimates but no endpoints, because nextpnr 0.11.1 reports no critical path after placement alone.
 - **The per-unit floorplan does not place.** `flow/regions.py` has a region for every unit, within the 80% fill limit on the release netlist (doc/pin_plan.rst, Floorplan), but its host box has four EBR sites and the host port now takes five (the network layer's echo buffer, 79e8e98). nextpnr 0.11.1's static placer clamps its analytic placement to the whole die and never reads a region, and its strict legalization then searches outward from that position for a site of the cell's region, ripping up what it finds. With a region for every unit it did not finish on any seed in up to 71 minutes, and HeAP stopped at its first legalization on an engine carry chain. On the release netlist the annealing placer stalled in its initial placement with a region for every unit, and neither the static placer nor HeAP placed link boxes near the banks at 48% to 77% fill; a two-pass placement that anneals the link receivers into boxes over a first placement ended at ten times its wirelength (`runs/full-size-pnr`, Placers and regions on the netlist of 15e0b35). The release keeps the engine strips and the timing box, which legalize in seconds (run N).
 - **Nets between regions are not yet all register to register.** `flow/boundaries.py` finds 368 nets that leave a region of the per-unit table through logic and 537 that reach more than one region (cdc6241, `boundaries.txt` of `flow/synth.sh integrate`), against 1,570 and 627 on the release netlist of ae2f49e (run Y). The trace capture now registers every tap in the tap's own domain before its selection, the target ports of both register blocks register the requests they receive and the register blocks register every answer before combining them, every clk_sys setting reaches its unit through a flop of its own, and the aligned and played frames enter pair matching in registers of their own, the one not selected held at zero through its synchronous reset, so the playback select adds neither a tick nor a LUT level. The largest groups left are the candidates from matching into the sort's unpaired-table lookup (107 nets, on the trigger path, where a boundary register would cost a tick of the latency table), and the bunch numbers into the spy and the readout. The read bunch into the four link receivers left the list at e882564 (336 and 532 nets against 357 and 534 in a synthesis of the same build number), and only `load_zero` still reaches each receiver through logic. The counts move by a few dozen between syntheses of the same logic, because the build number is a synthesis parameter and changes the names of Yosys's LUTs, by which the region rules assign cells. The registered copies per region (resets, tick phase, strobes, `timing_valid`, the active weight bank, and the frames for the spy and the readout) are checked by `flow/replicas.py`, which fails when a copy serves two regions. The four link receivers' lock flags still serve the registers and the trace (listed misses of the replica check). No boundary register was added on the trigger path, so the latency table is unchanged at 48 ticks. The boundary check runs in every synthesis and is a listed miss. The changes after ae2f49e that make these hops have passed the unit and top-level testbenches but have not been placed and routed.
-- **R9 sweep at full length.** The full top-level R9 sweep keeps PHASE_EXPECTED at its power-on value for every skew. At 2,100 ps the reference edge then sits on the phase check's decision boundary, and one of the 20 restarts takes the other clk_sys phase, so its output frames move by two bits (`runs/top-release`, listed misses `reference_sweep_full:42` and `reference_step_2100`). A probe shows 6,250 ps failing the same way. Steps 0 to 93 ran (93 pass), steps 94 to 166 had not finished. The RTL follows the plan, which wants the board's PHASE_EXPECTED written, as the clock testbench does for every skew; the sweep should write it too, and a flag for a marginal decision in PHASE_MEASURED would show a setting that does not fit the board.
+- **R9 sweep with the power-on setting.** The full sweep that keeps PHASE_EXPECTED at its power-on value for every skew (`reference_sweep_full`) fails at 2,100 ps (step 42, on 92e80d0) and at 6,250 ps (step 125, on 7c2d252), where the reference edge lies on the phase check's decision boundary and a restart takes the other clk_sys phase (listed misses `reference_sweep_full:42`, `reference_sweep_full:125` and `reference_step_2100`, `runs/top-release`). The other 165 steps pass. The clocking plan asks for the board's PHASE_EXPECTED, with which every step passes (`reference_sweep_board`), and PHASE_MEASURED bit 19 marks a start accepted within the guard of the window limit, so a setting that does not fit the board shows before a restart takes the other phase. The top-level testbench does not read bit 19.
+- **Latency and the reference skew.** The phase check places clk_sys against the reference edge, so the output follows that edge. With the links at a fixed phase to the crossing clock, the full sweeps give 48.000 ticks from the crossing clock for reference skews up to 4,100 ps, then 48.500 and from 4,200 ps 49.000 ticks with the board's setting (6,300 ps with the power-on setting). The specification's 48 ticks from the input pins therefore hold only for a board whose reference pair sees the crossing clock less than about 4.1 ns late, and the documents do not yet tell a board with a later reference edge how to keep 48 ticks. The sweeps check one timing per step, not the absolute latency.
 - **Input-link lock search against the budgeted eye.** The search walks its start point with checks 3 points either side and centres a cut range 4 points from its bounded end, so its steps fit the 843 ps eye of the input-link budget (specification, Lane lock and External timing budgets). The eye testbench, whose sender leaves exactly that eye open, locks at every lane phase, and every idle phase and 23 of 24 running phases then read clean (79e8e98, with the search's wrap of 22 points after a failed check). Running phase 13 fails 9 of 300 reads on the CRC, because a check passed by chance inside the jitter of the closed part of the bit and a lane locked at an eye edge (before the wrap change, phases 3 and 19 failed in the same way). The unit stays the listed miss `link_eye` (`tests/cases/units/known_misses.txt`, `runs/link-ooc`). The top-level relocks on sparse traffic now use up to 93% of the limit of 45 orbits (2,502 of 2,700 crossings), because a scan point waits for a frame whose word in the scanned lane has a bit edge. Relocks after a silence take up to 2,337 crossings in `link_silence` and up to 2,560 in stimulus outside the repository (84 phases, ±100 ps of drift), also close to the limit. A sender that starts its orbit during the scan of all lanes together, with every judged data frame failing its CRC, can let the link lock with narrowed lane ranges; this was reasoned from the judge's rule and not seen in a test.
 - **Register reply behind frames other than a readout packet.** A register request that arrives during a frame is answered right after that frame, also behind one waiting ARP and one echo request (`tb/units/host_net`). The specification bounds the delay behind a readout packet (12.3 µs). Stimulus outside the repository shows longer delays in cases it does not name: 12.4 to 12.8 µs with a 1,514-byte frame ahead in the receive FIFO, because the receiver reads a frame only after it is complete, about 24 µs behind two 1,514-byte echo requests, and 48 µs behind 60 minimum pings. A stream of ARP and echo requests at more than about half the line rate slows the readout packets to one per 65.5 µs, and a stream that keeps a reply waiting at every choice holds them back while it lasts (specification, Host port).
 - **Status levels at a failed restart.** The clk_host gates of the clk_sys status levels assume that clk_sys runs in ECLK_START, so its flops clear under the held trigger reset before MEASURE. If clk_sys did not run then, a stale phase-check result could take the controller into RUN and reopen the gates until the heartbeat time-out restarts it. This is reasoned from the controller's states and not tested.

@@ -110,3 +110,48 @@ Step 125 (6,250 ps) has no margin and is expected to fail in the full sweep. The
 Steps 60 to 166 of the sweep and the proposed fixes were not simulated. The probe runs have six restarts per skew, not the 20 of a sweep step.
 
 When the sweep was stopped, steps 0 to 93 (0 to 4,650 ps) had finished: step 42 failed and the other 93 passed. Steps 94 to 166, among them step 125 (6,250 ps), which the probe above expects to fail, had not run.
+
+## Full R9 sweep with the board setting
+
+`reference_sweep_board` is the full sweep of `reference_sweep_full` (167 skews of 50 ps, 20 restarts each on alternating CLKDIVF start edges, 100 ps of reference jitter) with the host writing PHASE_EXPECTED for the skew's board before the step's first stop: `(4167 + skew) mod 8333` ps, or 4,167 ps less above 8,300 ps. We ran it on 227706c with `TOPTB_JOBS=7 bash tb/top/run.sh reference_sweep_board`, beside run AE's routing, one simulation per step of 425 to 618 s. The steps shared one computation of the expected frames (`tb/top/plan.py`, about 8 minutes); plans of steps 0 and 42 of both sweeps made apart gave identical expected-frame files.
+
+Every step passes with one output timing over its 20 restarts, step 42 (2,100 ps) among them:
+
+| Steps | Skew | PHASE_EXPECTED | Result | Output timing from the crossing clock |
+|---|---|---|---|---|
+| 0 to 82 | 0 to 4,100 ps | 4,167 to 8,267 ps | pass | 48.000 ticks |
+| 83 | 4,150 ps | 4,150 ps (8,317 ps less 4,167) | pass | 48.500 ticks |
+| 84 to 166 | 4,200 to 8,300 ps | 34 to 4,134 ps | pass | 49.000 ticks |
+
+```
+[204225000] crossing 8168: PHASE_EXPECTED 6267 ps
+timing group 1: CLKDIVF started on edge 1 10 times, on edge 2 10 times
+timing group 1: 15535 frames, latency 400000.3 ps (48.000 ticks)
+clock stops 20 (skipped 0), trigger resets 0, lock failures 0
+PASS
+```
+
+The setting follows the reference edge, so the clk_sys phase and the tick that holds the edge follow the skew. Where the setting wraps at the end of the tick (4,150 and 4,200 ps), the output taken from the crossing clock at the unit's input moves by half a tick and then by a whole one. The specification counts 48 ticks from the input pins for a link at the nominal phase, and the testbench's links keep their phase to the crossing clock at every skew, so for reference skews from 4,150 ps the unit gives 48.5 or 49 ticks by that count. The sweep checks one timing per step and does not check the absolute latency (listed in the README's known issues).
+
+Not run: this sweep on the RTL after 227706c, which adds the reset copies (every clk_sys unit leaves reset a tick later) and the trace port's decode.
+
+## Steps 94 to 166 of the power-on sweep
+
+The steps of `reference_sweep_full` that had not run (94 to 166, 4,700 to 8,300 ps) ran on 7c2d252 with `bash tb/top/run.sh reference_sweep_full:94 ...`, two and four at a time in two groups, 402 to 577 s each. The sweep keeps the power-on PHASE_EXPECTED of 4,167 ps at every skew.
+
+| Steps | Skew | Result | Output timing from the crossing clock |
+|---|---|---|---|
+| 94 to 124 | 4,700 to 6,200 ps | pass | 48.500 ticks |
+| 125 | 6,250 ps | fail, 40,295 mismatches | 48.500 ticks, the restart at crossing 55,000 at 49.000 ticks |
+| 126 to 166 | 6,300 to 8,300 ps | pass | 49.000 ticks |
+
+```
+[1400117387] crossing 55000: crossing clock stopped for 5003848 ps
+ERROR crossing 57900 class 3: output frame 7cd3cd3cd3cd3cd3cd3cd3cd3cd3cd3cd3cd
+      expected frame found 2 bits away, latency 49.00 ticks
+FAIL: 40295 mismatches, 0 frames without output, 0 latency errors, 0 phase errors, 0 probe failures, 0 host failures
+```
+
+Step 125 fails as the probe runs above expected: at 6,250 ps the edge lies on the decision boundary of the power-on setting, and one restart took the other clk_sys phase. It is listed in `tests/cases/top/known_misses.txt` beside step 42. With the steps of 92e80d0, the power-on sweep has run in full: steps 42 and 125 fail and the other 165 pass. The mismatch report now adds the step's bit offset to the latency it prints (227706c).
+
+As in the board sweep, the output moves with the reference edge, here from 48.000 ticks after the crossing clock at small skews to 48.500 and then 49.000 ticks.
