@@ -1271,9 +1271,12 @@ Run AE is `make release` on a clean clone of e1c65c9, which holds the path chang
 
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 748,433 | 689 | 16,991 s | 119.96 MHz | 103.84 MHz | 175.59 MHz | 0 | fail, row 20 (2.167 ns) | 1 and 5 | packed, 2,338,011 bytes |
+| 2 | 803,823 | | stopped after 17,229 s, 52,610 wires overused | | | | | | | |
+| 3 | 780,489 | | stopped after 16,910 s, 25,751 wires overused | | | | | | | |
 | 4 | 765,960 | 990 | 7,047 s | 117.07 MHz | 125.38 MHz | 183.45 MHz | 0 | pass (row 20 at 1.476 ns) | 1 and 0 | packed, 2,338,011 bytes |
 
-Seed 4 misses clk_sys on one endpoint, by 0.209 ns, and meets every other target of the release. The matching, MDIO, timing-copy and trace-loop families of runs AC and AD are gone from it. The one failing path runs from link 1's input pin through the lane's word alignment and its share of the CRC, with the lane logic placed far from its pins:
+Seeds 2 and 3 were stopped unrouted so that the records could be written before the end of the session. Seed 1 misses clk_sys by 3 ps on one endpoint, in link 3 from a lane's `word_sync_tag` into the tag stage's reset, and misses clk_host at 103.84 MHz in the spy, where the `spy_run` flop at (17,75) reaches its own clock enable through the host-side decode at (65,35) (-1.630 ns, 5 endpoints). Seed 4 misses clk_sys on one endpoint, by 0.209 ns, and meets every other target of the release. The matching, MDIO, timing-copy and trace-loop families of runs AC and AD are gone from it. The one failing path runs from link 1's input pin through the lane's word alignment and its share of the CRC, with the lane logic placed far from its pins:
 
 ```
   1  8.542 ns  slack -0.209  logic 1.400  route 7.142  link_in[11]$tr_io$IOL > g_link[1].u_link_rx.lanes[4].lane.word_check_TRELLIS_FF_Q_6.DI
@@ -1291,7 +1294,12 @@ The lane cells of each link in the placed netlist of seed 4 (mean and range of t
 | 2 | right, 35 to 44 | 1,140 and 719 | 100 to 124, mean 117 | 3 to 61, mean 30 |
 | 3 | right, 71 to 80 | 1,164 and 719 | 66 to 124, mean 86 | 72 to 93, mean 90 |
 
-The placer put link 1's lanes along the top edge and link 3's along the bottom, 30 to 40 tiles from their pins, as link 1's were on seeds 2 and 3 of run AC. The worst clk_host path (0.024 ns of slack) runs from `rst_host` at (122,9) into the spy at (71,44).
+The placer put link 1's lanes along the top edge and link 3's along the bottom, 30 to 40 tiles from their pins, as link 1's were on seeds 2 and 3 of run AC. The worst clk_host path of seed 4 (0.024 ns of slack) runs from `rst_host` at (122,9) into the spy at (71,44). Row 20 fails on seed 1 at 2.167 ns, from the synchronizer's second flop to a last-stage copy, which a26da5a moves out of the synchronizer (not placed).
+
+```
+AE 1   1  8.336 ns  slack -0.003  logic 1.042  route 7.294  g_link[3].u_link_rx.lanes[1].lane.word_sync_tag_TRELLIS_FF_Q > g_link[3].u_link_rx.stage_tag_TRELLIS_FF_Q_8.LSR
+AE 1   1  9.630 ns  slack -1.630  logic 0.935  route 8.695  u_spy.spy_run_TRELLIS_FF_Q > u_spy.spy_run_TRELLIS_FF_Q.CE
+```
 
 ![Run AE, e1c65c9, seed 4, cells by unit](placement_e1c65c9_seed4.png)
 
