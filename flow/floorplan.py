@@ -21,6 +21,7 @@ from quarters import engine_quarters  # noqa: E402
 arrangement = os.environ.get("OFU_FLOORPLAN", regions.ARRANGEMENT)
 
 # REGION TABLE
+lane_boxes = {}
 if arrangement == "units":
     table = [(name, list(logic), list(block)) for name, logic, block in regions.REGIONS]
     shared = False
@@ -34,9 +35,10 @@ elif arrangement == "strips":
     for name, logic, _ in regions.REGIONS:
         if name in extra:
             table.append((name, list(logic), list(logic)))
-    for name, (_, box) in regions.STRIP_LANES.items():
+    for name, (pattern, box) in regions.STRIP_LANES.items():
         if name in extra:
             table.append((name, [box], [box]))
+            lane_boxes[name] = pattern
     shared = True
 else:
     raise RuntimeError("floorplan: unknown arrangement %s" % arrangement)
@@ -80,7 +82,7 @@ for cell_name, cell in list(ctx.cells):
     if cell.type not in regions.FABRIC:
         continue
     region = regions.region_of(cell_name)
-    for box, (pattern, _) in (regions.STRIP_LANES.items() if arrangement == "strips" else []):
+    for box, pattern in lane_boxes.items():
         if pattern.match(regions.strip_name(cell_name)):
             region = box
     if region is None:
