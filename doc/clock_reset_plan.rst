@@ -127,7 +127,7 @@ There are four resets (power-on, trigger, host and receive), and the phase measu
    * - Trigger
      - ``trigger_reset``, ``rst_sys`` and its unit copies
      - the controller, in every state but RUN
-     - ``rst_sys`` on the third clk_sys edge after ``trigger_reset`` drops in RUN, the unit copies one tick later
+     - ``rst_sys`` on the fourth clk_sys edge after ``trigger_reset`` drops in RUN, the unit copies one tick later
    * - Measurement
      - ``measure_reset``, ``rst_measure``
      - the controller, in every state but MEASURE and RUN
@@ -141,7 +141,7 @@ Neither clk_sys nor clk_rx runs while ``rst_power`` is asserted, because the tri
 
 The timing unit, the weight bank, the output link, the readout, the spy and the clk_sys registers with the bridge are released together with ``rst_sys``. The output link needs that because its ODDRX2F reset must assert while clk_sys is stopped, and the readout and the spy need it so that an accept or a frame in the first tick of a trigger reset is dropped. The trigger reset's synchronizer is three flops that stay together, because the crossing check bounds the routes between its stages. Its output feeds ten kept flops (``ofu_reset_copies``), each set without a clock edge by the trigger reset like the synchronizer and released one tick after its last stage. ``rst_sys`` is one of them and serves the weight bank and the clk_sys registers. The timing unit, its read-point copies at each link receiver, the output link, the readout, the spy and the trace capture each take one of their own, equal to ``rst_sys`` on every edge and placed with the unit. The route from the synchronizer to a copy is an ordinary clk_sys path. The four link receivers, the four engines, matching, the sort and the trace capture each take a kept copy of ``rst_sys`` registered one tick later, so that no reset net spans the die. The trace capture's registered copy is also set without a clock edge by its own copy of the synchronizer's output (``rst_sys_trace``). The host reads the trace buffer from the assertion of the trigger reset on, and a buffer write taken before clk_sys stopped must not land on its first edges after the restart. The spy holds off its memory writes with its own copy in the same way. ``flow/replicas.py`` fails the synthesis when two of them share a flop, or when one of them serves two placement regions.
 
-The clk_host side sees the trigger reset through CONTROLLER_STATUS bit 4, which stays set for 16 clk_host cycles after ``trigger_reset`` drops. ``rst_sys`` is released within three clk_sys edges, so clk_sys is out of reset when the bit clears.
+The clk_host side sees the trigger reset through CONTROLLER_STATUS bit 4, which stays set for 16 clk_host cycles after ``trigger_reset`` drops. ``rst_sys`` is released on the fourth clk_sys edge, so clk_sys is out of reset when the bit clears.
 
 The controller stops clk_sys on the clk_host edge that asserts the trigger reset, so no clk_sys flop is cleared before the restart. clk_host therefore gates the synchronized clk_sys levels that it reads (timing valid, path valid, the passed phase check and the spy and trace run levels) with ``trigger_reset`` itself, and they read 0 from its assertion. No stale 1 appears when the gate opens again. clk_sys restarts in ECLK_START with ``rst_sys`` and ``rst_measure`` asserted, which clear these levels on its first edges, and ``trigger_reset`` drops only after at least one full scan of the phase check in MEASURE, far longer than the two clk_host cycles of their synchronizers. The passed phase check is 1 at the release, as it should be, because it ends MEASURE.
 
@@ -156,7 +156,7 @@ After configuration the unit comes up in this order:
 2. The receive reset is released when RXC runs at 125 MHz and the PHY reports the link up, independently of the trigger side.
 3. The controller resets the trigger PLL, waits for a stable lock, releases the CLKDIVF while the edge clocks are stopped and then starts the edge clocks. clk_sys starts here, and its power-on flops clear on its first four edges.
 4. The measurement reset is released and the clk_sys phase check runs, with an ALIGNWD correction if needed.
-5. The trigger reset is released. ``rst_sys`` follows in three clk_sys edges, the unit copies a tick later, and CONTROLLER_STATUS bit 4 clears 16 clk_host cycles after the release.
+5. The trigger reset is released. ``rst_sys`` follows on the fourth clk_sys edge, the unit copies a tick later, and CONTROLLER_STATUS bit 4 clears 16 clk_host cycles after the release.
 6. The links lock by themselves (specification, Link receiver), and the first bunch-counter reset loads the bunch counter and sets timing valid (specification, Timing inputs and bunch counter). The output link sends what the specification, Output link frame, gives for a start.
 
 Controller states
