@@ -56,6 +56,7 @@ tool-checks:
 	sh flow/ebr/half_order.sh
 	$(PYTHON) tests/cases/floorplan/test_capacity.py
 	$(PYTHON) tests/cases/floorplan/test_replicas.py
+	$(PYTHON) tests/cases/small_resets/test_small_resets.py
 	$(PYTHON) tests/cases/timing/test_endpoints.py
 	$(PYTHON) tests/cases/pairs/test_pairs.py
 	sh flow/hold/run.sh

@@ -33,11 +33,16 @@ EOF_READ
 # Relational compares are reshaped before synth_ecp5 (flow/compare/check.sh proves the map).
 # Chain heads with a constant carry input are rebuilt so that nextpnr adds no feed-in slice
 # (flow/carry/check.sh proves the map on every adder kind of the design).
+# Synchronous resets shared by fewer flip-flops than a logic tile holds are moved into the D logic
+# between the gate and flip-flop mapping, with a proof (flow/small_resets.py).
 cat > "$out/synth.ys" <<EOF_SYNTH
+script read.ys
 hierarchy -check -top ofu_top
 proc
 techmap -map $root/flow/compare/compare_map.v
-synth_ecp5 -top ofu_top -nowidelut
+synth_ecp5 -top ofu_top -nowidelut -run :map_ffs
+#small_resets ofu_top
+synth_ecp5 -top ofu_top -nowidelut -run map_ffs:
 techmap -max_iter 1 -map $root/flow/carry/carry_heads.v
 opt_clean
 tee -o synth_stat.txt stat -top ofu_top
@@ -46,7 +51,7 @@ write_json ofu_top.json
 EOF_SYNTH
 
 cd "$out"
-TMPDIR=/tmp yosys -q -l synth.log -p "script read.ys; script synth.ys"
+OFU_YOSYS_SCRIPT=synth.ys TMPDIR=/tmp yosys -q -l synth.log -y "$root/flow/yosys_run.py"
 
 # REPLICATED CONTROL FLOPS
 # The per-unit copies of the resets, strobes and tick phase must stay separate flops

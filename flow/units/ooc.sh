@@ -44,16 +44,20 @@ if [ -n "${clocks:-}" ]; then
 fi
 
 # SYNTHESIS, with the mapping options of the top-level flow
-TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
-  read_slang $(echo $sources) $parameters --top $unit
-  hierarchy -check -top $unit
-  proc
-  techmap -map flow/compare/compare_map.v
-  synth_ecp5 -top $unit -nowidelut
-  techmap -max_iter 1 -map flow/carry/carry_heads.v
-  opt_clean
-  write_json $out/$unit.json
-  tee -q -o $out/utilization.txt stat"
+cat > "$out/synth.ys" <<EOF_SYNTH
+read_slang $(echo $sources) $parameters --top $unit
+hierarchy -check -top $unit
+proc
+techmap -map flow/compare/compare_map.v
+synth_ecp5 -top $unit -nowidelut -run :map_ffs
+#small_resets $unit
+synth_ecp5 -top $unit -nowidelut -run map_ffs:
+techmap -max_iter 1 -map flow/carry/carry_heads.v
+opt_clean
+write_json $out/$unit.json
+tee -q -o $out/utilization.txt stat
+EOF_SYNTH
+OFU_YOSYS_SCRIPT="$out/synth.ys" TMPDIR=/tmp yosys -q -l "$out/yosys.log" -y flow/yosys_run.py
 
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context $frequency --seed "$seed" \

@@ -49,7 +49,9 @@ read_slang --blackboxed-module CCU2C -v $datdir/ecp5/cells_bb.v --top ofu_top -G
 hierarchy -check -top ofu_top
 proc
 techmap -map $root/flow/compare/compare_map.v
-synth_ecp5 -top ofu_top -nowidelut
+synth_ecp5 -top ofu_top -nowidelut -run :map_ffs
+#small_resets ofu_top
+synth_ecp5 -top ofu_top -nowidelut -run map_ffs:
 techmap -max_iter 1 -map $root/flow/carry/carry_heads.v
 opt_clean
 tee -o $build/synth_stat.txt stat -top ofu_top
@@ -58,7 +60,7 @@ write_verilog -noattr $netlist
 EOF_SYNTH
   rm -f "$netlist"
   start=$(date +%s)
-  (cd "$build" && TMPDIR=/tmp timeout 3600 yosys -q -l synth.log -s synth.ys) \
+  (cd "$build" && OFU_YOSYS_SCRIPT=synth.ys TMPDIR=/tmp timeout 3600 yosys -q -l synth.log -y "$root/flow/yosys_run.py") \
     || fail "synthesis, see $build/synth.log"
   echo "synthesis: $(( $(date +%s) - start )) s"
 fi
