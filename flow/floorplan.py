@@ -4,9 +4,10 @@
 # more block RAMs or multipliers than it has. Where regions share a band, the band's sites are
 # counted once against the cells of all the regions that share it.
 #
-# OFU_FLOORPLAN selects the arrangement ("strips", the default, or "units"). OFU_STRIP_EXTRA adds
-# regions of the per-unit table, or the lane boxes lanes0 to lanes3, to the strips by name
-# (NAME[,NAME...]). OFU_CAPACITY_TXT
+# OFU_FLOORPLAN selects the arrangement ("strips", the default, or "units"). OFU_STRIP_EXTRA names
+# the regions of the per-unit table and the lane boxes lanes0 to lanes3 that are added to the
+# strips (NAME[,NAME...]); unset, it is regions.STRIP_EXTRA, the four lane boxes, and set empty,
+# the strips stand alone. OFU_CAPACITY_TXT
 # names the file for the table. OFU_REGION_OVERRIDE replaces the rectangles of named regions
 # (NAME=X0,Y0,X1,Y1[;NAME=...]) for studies and for the check's failing case.
 import collections
@@ -31,7 +32,11 @@ elif arrangement == "strips":
     for k, (first, last) in enumerate(quarters):
         box = (max(0, first - regions.MARGIN), 0, min(width, last + regions.MARGIN), height)
         table.append(("engine%d" % k, [box], [box]))
-    extra = [name for name in os.environ.get("OFU_STRIP_EXTRA", "").split(",") if name.strip()]
+    extra_text = os.environ.get("OFU_STRIP_EXTRA", ",".join(regions.STRIP_EXTRA))
+    extra = [name for name in extra_text.split(",") if name.strip()]
+    known = {name for name, _, _ in regions.REGIONS} | set(regions.STRIP_LANES)
+    if set(extra) - known:
+        raise RuntimeError("floorplan: unknown extra region %s" % ", ".join(sorted(set(extra) - known)))
     for name, logic, _ in regions.REGIONS:
         if name in extra:
             table.append((name, list(logic), list(logic)))

@@ -25,11 +25,14 @@ MARGIN = 6
 TIMING_BOX = (1, 10, 16, 32)
 STRIP_TIMING = re.compile(r"^u_timing\.")
 
-# The strips arrangement can also hold each link's lanes beside their pins (OFU_STRIP_EXTRA=
-# lanes0,...) and leave the rest of the receiver free. The pins of links 0 and 3 lie in rows 71 to
-# 89 and those of links 1 and 2 in rows 35 to 44, on the left and right edges.
+# The strips arrangement also holds each link's lanes beside their pins and leaves the rest of the
+# receiver free. The pins of links 0 and 3 lie in rows 71 to 89 and those of links 1 and 2 in rows
+# 35 to 44, on the left and right edges. The boxes are in the release since the synthesis moves
+# small reset groups into the D logic (flow/small_resets.py): before that, no seed left the strict
+# legalization with them within 30 minutes (runs/full-size-pnr, Lane boxes beside the pins).
 STRIP_LANES = {"lanes%d" % k: (re.compile(r"^g_link\[%d\]\.u_link_rx\.lanes\[" % k), box)
                for k, box in enumerate([(2, 66, 15, 93), (2, 28, 15, 52), (111, 28, 124, 52), (111, 64, 124, 88)])}
+STRIP_EXTRA = ("lanes0", "lanes1", "lanes2", "lanes3")
 
 # REGIONS
 # Each region is a list of tile rectangles for its logic (TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW)
