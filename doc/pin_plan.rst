@@ -352,8 +352,12 @@ The release uses the strips arrangement, the one that nextpnr's static placer le
      - the timing unit's own cells (``u_timing``), without the per-link copies of the read strobe and read bunch and its other region copies
      - 1 to 16
      - 10 to 32
+   * - lanes0 to lanes3
+     - each link's seven lanes (``g_link[k].u_link_rx.lanes``), beside the link's pins
+     - 2 to 15 (links 0 and 1), 111 to 124 (links 2 and 3)
+     - 66 to 93, 28 to 52, 28 to 52 and 64 to 88
 
-Neighbouring engines share a band of 12 columns, and the timing box lies over engine 0's strip. The capacity table therefore gives each region against all the sites of its rectangle and then the shared group as a whole, the sites of the union against the cells of every region in it. The other units (the link receivers, matching, merge and sort with the output link, the readout, spy and playback, the trace capture, the clk_sys registers and the host port) are placed freely. Boxes for the link receivers at their banks did not legalize on the release netlist (``runs/full-size-pnr``); ``OFU_STRIP_EXTRA`` adds regions of the per-unit table to the strips for such studies.
+Neighbouring engines share a band of 12 columns, and the timing box lies over engine 0's strip. The capacity table therefore gives each region against all the sites of its rectangle and then the shared group as a whole, the sites of the union against the cells of every region in it. The lane boxes lie over the outer engine strips and are counted in the shared group. The other units (the rest of the link receivers, matching, merge and sort with the output link, the readout, spy and playback, the trace capture, the clk_sys registers and the host port) are placed freely. Boxes that held the whole of each link receiver at its banks did not legalize (``runs/full-size-pnr``, Placers and regions on the netlist of 15e0b35), and the lane boxes did not either until the small reset groups below left the netlist; ``OFU_STRIP_EXTRA`` names the regions added to the strips for studies (empty for the strips alone).
 
 The eight flip-flops of a logic tile share one clock and one LSR net (nextpnr's tile validity check; the clock enable is shared by the two flip-flops of a slice only). A flip-flop whose LSR net serves few others therefore needs a tile with no other flip-flop, or only flip-flops of the same LSR, and with 58,871 of the 83,640 flip-flops in use such a tile is often far from its logic. Yosys turns every condition that clears a register into a synchronous reset, and the netlist of run AE had 310 such groups of fewer than eight flip-flops (794 flip-flops). Its spy run flop, with an LSR net of its own, was placed 60 tiles from its decode on seed 1. The synthesis therefore moves every synchronous reset shared by fewer than eight flip-flops into the D logic before the flip-flops are mapped (``flow/small_resets.py``), with an induction proof of the flip-flops it rewrites, so that those flip-flops share tiles with any flip-flop of their clock. Resets that come straight from a flip-flop with an asynchronous set stay, because abc9 maps such a flip-flop as a box and drops the names of its output when only LUTs read it: the kept copies of the trigger reset keep their names and their LSR loads. On the netlist of 43d130b, 789 flip-flops in 308 groups are rewritten, for 353 more LUT4, and 8 small groups of 22 flip-flops are left (``synth.log``).
 
