@@ -1308,3 +1308,15 @@ AE 1   1  9.630 ns  slack -1.630  logic 0.935  route 8.695  u_spy.spy_run_TRELLI
 Run AE's seed 4 and two seeds of run AC placed link 1's lane logic 30 to 40 tiles from its pins. `OFU_STRIP_EXTRA=lanes0,lanes1,lanes2,lanes3` now adds a box for each link's lanes only (`STRIP_LANES` in `flow/regions.py`, 14 by 25 tiles beside the pins), leaving the rest of the receiver free. The capacity table holds them at 38% to 44% of the LUT sites, and 44% for the shared band of the strips with the boxes.
 
 We placed the netlist of a26da5a (`flow/synth.sh integrate`) with `flow/explore.sh integrate` and the four boxes, seeds 1 to 4 side by side beside run AE's routing. Every seed reached the static placer's strict legalization of all 58,836 cells and was still in it after 30 minutes, when the placements were stopped. The release's own legalization of the strips takes seconds. As with the link boxes before (Placers and regions on the netlist of 15e0b35), the static placer's analytic placement does not see the boxes, so the legalizer has to carry each lane cell to its box from wherever the analytic placement left it. The lane boxes are left out of the release, and the lane placement stays open.
+
+## Control sets and the small reset groups
+
+Run AE's seed 1 placed the spy's `spy_run` flop at (17,75) and seed 4 at (99,42), while all of its loads, its clock enable LUT and its reset LUT lay within (57..73, 32..54) on both seeds, and the trace capture's `run_request` had the same pattern (seed 1, flop at (44,15), loads at (73..87, 15..27)). Both flops had a synchronous reset net of their own. nextpnr 0.11.1's tile check (`slices_compatible`, read in the nextpnr source) requires the eight flip-flops of a logic tile to share one clock net and one LSR net, and the clock enable to be shared by the two flip-flops of a slice. A flip-flop with an LSR net of its own therefore needs a tile with no other flip-flop, and with 58,864 of the device's 83,640 flip-flops in use the strict legalization found one only far away. The repair step did not move them back, because it searches 8 tiles around the neighbours' median for a legal site.
+
+In the netlist of run AE, Yosys had made 500 clock and LSR pairs, 310 of them with fewer than eight flip-flops (794 flip-flops in all; 148 pairs of a single flip-flop), 255 of them in clk_sys. `flow/small_resets.py` (43d130b) moves every synchronous reset shared by fewer than eight flip-flops into the D logic before the flip-flops are mapped, with `dffunmap -srst-only`, after proving the rewrite on the cut-out flip-flops with `equiv_induct`. Resets that come straight from a flip-flop with an asynchronous set are left alone: abc9 maps such a flip-flop as a box and drops the names of its output when only LUTs read it, which a first version showed by losing the spy's trigger reset copy `rst_sys_spy` (`flow/replicas.py` failed). On the netlist of 43d130b, 789 flip-flops in 308 groups are rewritten, 215 clock and LSR pairs remain, 8 of them small (22 flip-flops), LUT4 rise from 27,271 to 27,624 and the flip-flops stay at 58,871. `spy_run` and the trace's `run_request` have neither LSR nor a clock enable net in the new netlist. The boundary report counts 447 nets that leave a region through logic against 343 on the netlist of 60d2a89, 55 of the difference being the phase setting's held bits into the phase measurement, whose LUTs are now named in the timing region; the nets are the same.
+
+Checks: `tests/cases/small_resets` (in `make tool-checks`) passes and fails with the asynchronous-source rule removed; its proof fails on a rewrite that resets one flip-flop to the wrong value. `make tool-checks` passes on 43d130b. The spy out of context (`sh flow/units/ooc.sh ofu_spy 1`) reaches clk_sys 180.05 MHz and clk_host 164.23 MHz, the DP16KD output into the host word flop as before (runs/host-units-ooc). CI passes on a clean clone of 2d3e05d in 1,073 s, beside three place-and-route runs.
+
+### Lane boxes on the netlist of 43d130b
+
+`OFU_STRIP_EXTRA=lanes0,lanes1,lanes2,lanes3 sh flow/explore.sh release "1 2"` on the netlist of 43d130b: both seeds left the strict legalization of 58,990 cells about 12 minutes after the capacity table and finished placement in about 20 minutes, where the same boxes had not left it within 30 minutes on the netlist of a26da5a. Every link's lane cells lie within 5 tiles of their box (link 0 x 2 to 20, y 76 to 93; link 1 x 2 to 15, y 24 to 52; link 2 x 110 to 124, y 23 to 51; link 3 x 110 to 124, y 72 to 92, over both seeds). The total HPWL after placement is 732,948 and 766,550, and the placer's clk_sys estimates are 75.4 and 73.7 MHz, in the range of run AE's seeds before routing (75.98 and 94.33 MHz on seeds 1 and 4). The lane boxes are in the release arrangement from 39c5724.
