@@ -39,7 +39,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | Required | Result | Commit, run |
 |---|---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 692 s wall time with `make -j 4`; line coverage 93.8% (4,100 of 4,371); also at c0128b0 (699 s, while run AE routed and top-level sweeps ran on the same machine), a26da5a (1,010 s, 4,102 lines), 8ffa40a (866 s), b008cbe (704 s), d1305dc (667 s) and 06a7cf9 (751 s) | 2754a4a |
+| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 1,073 s wall time with `make -j 4`, beside three place-and-route runs on the same machine; line coverage 93.8% (4,100 of 4,371); also at 2754a4a (692 s), c0128b0 (699 s, while run AE routed and top-level sweeps ran on the same machine), a26da5a (1,010 s, 4,102 lines), 8ffa40a (866 s), b008cbe (704 s), d1305dc (667 s) and 06a7cf9 (751 s) | 2d3e05d |
 | Model unit tests | pass | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | 9fb9612, `make model-test` in CI |
 | Unit testbenches | pass | 22 pass and the eye testbench of the link receiver is a listed miss (Known issues), among them the link's relock with LINK_THRESHOLD 16 and 0 (`link_relock`), the idle lock of lanes without skew (`link_idle_lock`), the relock after a long silence (`link_silence`), the register reply behind ARP and echo requests during back-to-back readout packets, the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset; the eth_link testbench compares the receive FIFO's release flag with its pointers on every edge; the clock start-up testbench (`clock_start`) runs the R9 sweep of 167 skews with 20 restarts each and PHASE_EXPECTED set for each skew's board, one clk_sys phase per skew and no marginal start in 3,340 restarts, then a sweep with the setting 1,980 ps off the edge, where every start must be marginal, and a short sweep at the 75-tap threshold | 79e8e98; a26da5a for `clock_start`, `make unit-test` in CI |
 | Top-level testbench against the model, orbit 60 | every output frame equal to the model | 20 scenarios pass, among them the status levels and the spy and trace memories while a TRIGGER_RESET command or a stopped crossing clock holds clk_sys (`trigger_reset_levels`, `clock_loss_levels`), arrival_sweep with the lock search for the budgeted eye, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps; every scenario checks that matching's link and played frame registers never hold a bit together when the spy and readout copies load | 79e8e98, `make coverage` in CI |
@@ -47,7 +47,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 | Line coverage of the top-level testbench | 90% | 93.8% (4,100 of 4,371 lines) | c0128b0, `make coverage` in CI |
 | Four-state run (Icarus) | no unknown control output after reset | no unknown pin or control level on 1,414 clk_sys and 10,499 clk_host edges after the trigger reset, with two orbits of link traffic through matching, the engines and the sort | 79e8e98, `make fourstate` in CI |
 | Full-length runs (Verilator) | the stated rates | six long scenarios pass: full orbit of 3564, the R8 arrival sweep in full, readout at 100 kHz of accepts with 1,366 accepts each in exactly one record and no packet lost, the weight swap across a clock loss at the full orbit, spy and playback of 512 crossings, and the trace capture; 48.000 ticks on every frame; all six pass again on the RTL of fb9efd3 (the register-only hops), trace_full after its fourth trace run was given a later bunch-counter reset, since the host reads back a trace more slowly; all six pass again on the RTL of 79e8e98 (44 to 574 s each) and of 8db3e8c (33 to 457 s each) | ac610cd, `runs/top-release`; fb9efd3; 79e8e98; 8db3e8c |
-| Gate-level smoke test | passes on the synthesized netlist | the traffic scenario on the synthesized netlist, 2,937 exact and 3,041 transition frames equal to the model at 48 ticks, again on the RTL of fb9efd3 (223 s), of 79e8e98 and of 8db3e8c (194 s) | ac610cd, `runs/gate-smoke`; fb9efd3; 79e8e98; 8db3e8c |
+| Gate-level smoke test | passes on the synthesized netlist | the traffic scenario on the synthesized netlist, 2,937 exact and 3,041 transition frames equal to the model at 48 ticks, again on the RTL of fb9efd3 (223 s), of 79e8e98 and of 8db3e8c (194 s), and on the netlist of 43d130b with the small reset groups in the D logic (2,937 exact and 3,041 transition frames, 48.000 ticks, 184 s) | ac610cd, `runs/gate-smoke`; fb9efd3; 79e8e98; 8db3e8c; 43d130b |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 8 active rows caught (one in the LPF, four among the host-side units and the readout), 3 rows shown equivalent | 9fb9612, `make planted` in CI |
 | Pins | every port with its pin and I/O standard | 61 port bits checked against the Trellis database, 17 wrong LPFs rejected | 9fb9612, `make check-pins` in CI |
 | Edge clocks | ECLKSYNCB and ECLKBRIDGECS drive only the gearing cells and dividers | passes on the release netlist, fails on 18 bad cases | 15e0b35, `flow/edge_clocks.py` in `flow/synth.sh` |

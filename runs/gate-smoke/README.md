@@ -108,3 +108,14 @@ gate traffic: PASS in 145 s
 ```
 
 Only the traffic scenario runs on the netlist. The clk_host probes of the newer top-level cases are left out of netlist builds, so those cases do not run there.
+
+## Netlist of 43d130b, small reset groups in the D logic
+
+`sh tb/gate/run.sh traffic` on the worktree of 43d130b, whose synthesis moves every synchronous reset shared by fewer than eight flip-flops into the D logic (`flow/small_resets.py`, 796 flip-flops in 309 groups with this testbench's orbit, proved equal before the rewrite). It ran beside three place-and-route runs. The traffic scenario passed in 184 s:
+
+```
+crossings 12000, checked exact 2937 transition 3041 outage 0, matched exact 2937 transition 3041 outage 0
+latency 400000.3 to 400000.3 ps, output phase 0 ps, worst transition offset 0 ps
+PASS
+gate traffic: PASS in 184 s
+```
