@@ -1320,3 +1320,35 @@ Checks: `tests/cases/small_resets` (in `make tool-checks`) passes and fails with
 ### Lane boxes on the netlist of 43d130b
 
 `OFU_STRIP_EXTRA=lanes0,lanes1,lanes2,lanes3 sh flow/explore.sh release "1 2"` on the netlist of 43d130b: both seeds left the strict legalization of 58,990 cells about 12 minutes after the capacity table and finished placement in about 20 minutes, where the same boxes had not left it within 30 minutes on the netlist of a26da5a. Every link's lane cells lie within 5 tiles of their box (link 0 x 2 to 20, y 76 to 93; link 1 x 2 to 15, y 24 to 52; link 2 x 110 to 124, y 23 to 51; link 3 x 110 to 124, y 72 to 92, over both seeds). The total HPWL after placement is 732,948 and 766,550, and the placer's clk_sys estimates are 75.4 and 73.7 MHz, in the range of run AE's seeds before routing (75.98 and 94.33 MHz on seeds 1 and 4). The lane boxes are in the release arrangement from 39c5724.
+
+## Runs AF to AI: the reset copies, the small reset groups and the lane boxes
+
+Four release runs (`make release` on clean clones) ran side by side on one machine, each with four seeds, so each seed had one core but shared the memory with up to fifteen other nextpnr processes and, for a time, CI and the gate-level smoke test.
+
+| Run | Commit | Change placed |
+|---|---|---|
+| AF | 60d2a89 | the trigger reset copies outside the synchronizer (a26da5a), the trace port's own write enables (7c2d252) and the marginal start flag, on the strips of run AE |
+| AG | 43d130b | AF and the small reset groups in the D logic |
+| AH | 39c5724 | AG and the lane boxes, shared with the strips |
+| AI | 57da55a | AG and the lane boxes, cut out of the strips |
+
+Run AF was stopped after about 10,000 s of routing with 46,000 to 133,000 wires still overused on its four seeds, when the runs after it showed what it was to show. Run AG routes faster on the same placer settings: seeds 4 and 2 finished in 5,498 and 6,391 s, and its other two seeds had 35,000 and 57,000 wires overused after 8,150 s, against AF's 46,000 to 133,000 after 10,000 s.
+
+Run AG, the routed seeds:
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 2 | 748,363 | 1,004 | 6,391 s | 93.95 MHz | 137.38 MHz | 166.39 MHz | 0 | pass (row 20 at 0.565 ns) | 42 and 0 | packed, 2,338,011 bytes |
+| 4 | 751,186 | 830 | 5,498 s | 116.59 MHz | 138.54 MHz | 189.93 MHz | 0 | pass (row 20 at 0.609 ns) | 4 and 0 | packed, 2,338,011 bytes |
+
+clk_host now meets with 0.72 and 0.78 ns of slack; the spy's run loop and the trace capture's `run_request` loop, which had LSR nets of their own, are gone from the worst paths, and the worst clk_host paths are a DP16KD output of the event FIFO into the network layer and the receive FIFO's pointer. Row 20, the trigger reset synchronizer's last flop to its copies, passes at 0.565 and 0.609 ns, now that the copies are outside the synchronizer. Seed 4 misses clk_sys on four endpoints, all from link 1's pins into its lanes, whose logic the placer put at (15..68, 9..32), away from the pins at (0,38..44), as on run AE's seed 4. Seed 2 misses it on 42 endpoints: matching's candidate compares (25), link 3's tag stage (16) and one counter of the clk_sys registers, where an engine's output strobe reaches its count through a LUT placed at (63,4) and then one at (19,61), 9.7 ns of routing:
+
+```
+AG 4   1  8.577 ns  slack -0.244  logic 1.220  route 7.357  link_in[12]$tr_io$IOL > g_link[1].u_link_rx.lanes[5].lane.word_check_TRELLIS_FF_Q_5.DI
+AG 2   1 10.644 ns  slack -2.311  logic 0.935  route 9.709  g_engine[0].u_engine.out_strobe_TRELLIS_FF_Q > u_sys_registers.u_counters.count_registered_TRELLIS_FF_Q_20.DI
+AG 2   2  9.470 ns  slack -1.137  logic 2.163  route 7.307  match_frame_link_TRELLIS_FF_Q_33 > u_match.first_score_TRELLIS_FF_Q_40.DI
+```
+
+![Run AG, 43d130b, seed 4, cells by unit](placement_43d130b_seed4.png)
+
+Run AH holds the lanes in boxes that are also part of the engine strips. Seeds 2 to 4 left the strict legalization within about 5 minutes, and seed 1 was still in it after 93 minutes, when it was stopped. A placement of AH's netlist on seed 1 with the boxes cut out of the strips (`flow/explore.sh`, the floorplan of 57da55a) left it in about 7 minutes, and run AI has that floorplan; all four of its seeds left the legalization.
