@@ -44,13 +44,6 @@ elif arrangement == "strips":
         if name in extra:
             table.append((name, [box], [box]))
             lane_boxes[name] = pattern
-    # The lane boxes are cut out of the logic tiles of the engine strips and the timing box, so that
-    # no logic cell of another region is placed in them and the legalizer does not trade sites
-    # between the two. The multipliers and block RAMs in the boxes stay with the engines, which
-    # need all 156 multipliers.
-    holes = [regions.STRIP_LANES[name][1] for name in lane_boxes]
-    table = [(name, regions.subtract(logic, holes), block) if name not in lane_boxes else (name, logic, [])
-             for name, logic, block in table]
     shared = True
 else:
     raise RuntimeError("floorplan: unknown arrangement %s" % arrangement)
@@ -77,7 +70,7 @@ for name, logic, block in table:
             for x in range(x0, x1 + 1):
                 for y in range(y0, y1 + 1):
                     for bel, kind in by_tile.get((x, y), []):
-                        if kind in kinds and (shared or not owners[bel]) and name not in owners[bel]:
+                        if (shared or (kind in kinds and not owners[bel])) and name not in owners[bel]:
                             owners[bel].add(name)
                             kinds_of[bel] = kind
                             ctx.addBelToRegion(name, bel)

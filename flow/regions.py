@@ -125,24 +125,3 @@ def capacity(cells, sites, names):
                 errors.append("region %s has %d %s cells for %d sites" % (name, cells[name][kind], kind, sites.get(name, {}).get(kind, 0)))
         lines.append(row)
     return lines, errors
-
-
-def subtract(rectangles, holes):
-    """The rectangles less the holes, as rectangles (x0, y0, x1, y1 inclusive)."""
-    for hx0, hy0, hx1, hy1 in holes:
-        pieces = []
-        for x0, y0, x1, y1 in rectangles:
-            if hx0 > x1 or hx1 < x0 or hy0 > y1 or hy1 < y0:
-                pieces.append((x0, y0, x1, y1))
-                continue
-            if y0 < hy0:
-                pieces.append((x0, y0, x1, hy0 - 1))
-            if hy1 < y1:
-                pieces.append((x0, hy1 + 1, x1, y1))
-            top, bottom = max(y0, hy0), min(y1, hy1)
-            if x0 < hx0:
-                pieces.append((x0, top, hx0 - 1, bottom))
-            if hx1 < x1:
-                pieces.append((hx1 + 1, top, x1, bottom))
-        rectangles = pieces
-    return rectangles

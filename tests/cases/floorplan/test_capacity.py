@@ -62,23 +62,5 @@ class Rules(unittest.TestCase):
         self.assertIsNone(regions.region_of("nothing_known"))
 
 
-class Subtract(unittest.TestCase):
-    @staticmethod
-    def tiles(rectangles):
-        return {(x, y) for x0, y0, x1, y1 in rectangles for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)}
-
-    def test_holes_leave_every_other_tile_once(self):
-        strip, holes = [(0, 0, 37, 95)], [(2, 66, 15, 93), (2, 28, 15, 52), (30, 90, 50, 99)]
-        pieces = regions.subtract(strip, holes)
-        self.assertEqual(self.tiles(pieces), self.tiles(strip) - self.tiles(holes))
-        self.assertEqual(sum(len(self.tiles([piece])) for piece in pieces), len(self.tiles(pieces)))
-
-    def test_a_hole_outside_changes_nothing(self):
-        self.assertEqual(regions.subtract([(1, 10, 16, 32)], [(20, 0, 30, 5)]), [(1, 10, 16, 32)])
-
-    def test_a_hole_over_everything_leaves_nothing(self):
-        self.assertEqual(regions.subtract([(2, 2, 5, 5)], [(0, 0, 9, 9)]), [])
-
-
 if __name__ == "__main__":
     unittest.main()
