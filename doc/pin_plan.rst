@@ -357,25 +357,25 @@ The release uses the strips arrangement, the one that nextpnr's static placer le
      - 2 to 15 (links 0 and 1), 111 to 124 (links 2 and 3)
      - 66 to 93, 28 to 52, 28 to 52 and 64 to 88
 
-Neighbouring engines share a band of 12 columns, and the timing box lies over engine 0's strip. The capacity table therefore gives each region against all the sites of its rectangle and then the shared group as a whole, the sites of the union against the cells of every region in it. The lane boxes are cut out of the logic tiles of the outer engine strips and the timing box, which keep the multipliers and block RAMs inside them, so no other region's logic cell is placed in a box. With the boxes shared with the strips instead, one seed of four stayed in the static placer's strict legalization for 93 minutes (``runs/full-size-pnr``, run AH). The other units (the rest of the link receivers, matching, merge and sort with the output link, the readout, spy and playback, the trace capture, the clk_sys registers and the host port) are placed freely. Boxes that held the whole of each link receiver at its banks did not legalize (``runs/full-size-pnr``, Placers and regions on the netlist of 15e0b35), and the lane boxes did not either until the small reset groups below left the netlist; ``OFU_STRIP_EXTRA`` names the regions added to the strips for studies (empty for the strips alone).
+Neighbouring engines share a band of 12 columns, and the timing box lies over engine 0's strip. The capacity table therefore gives each region against all the sites of its rectangle and then the shared group as a whole, the sites of the union against the cells of every region in it. The lane boxes lie over the outer engine strips and are counted in the shared group. With them, one seed of four (seed 1 of run AH) stayed in the static placer's strict legalization for 93 minutes, and with the boxes cut out of the strips every seed legalized but stayed in the first iteration of the annealing refinement for more than 45 minutes (run AI, ``runs/full-size-pnr``), so the shared boxes stay. The other units (the rest of the link receivers, matching, merge and sort with the output link, the readout, spy and playback, the trace capture, the clk_sys registers and the host port) are placed freely. Boxes that held the whole of each link receiver at its banks did not legalize (``runs/full-size-pnr``, Placers and regions on the netlist of 15e0b35), and the lane boxes did not either until the small reset groups below left the netlist; ``OFU_STRIP_EXTRA`` names the regions added to the strips for studies (empty for the strips alone).
 
 The eight flip-flops of a logic tile share one clock and one LSR net (nextpnr's tile validity check; the clock enable is shared by the two flip-flops of a slice only). A flip-flop whose LSR net serves few others therefore needs a tile with no other flip-flop, or only flip-flops of the same LSR, and with 58,871 of the 83,640 flip-flops in use such a tile is often far from its logic. Yosys turns every condition that clears a register into a synchronous reset, and the netlist of run AE had 310 such groups of fewer than eight flip-flops (794 flip-flops). Its spy run flop, with an LSR net of its own, was placed 60 tiles from its decode on seed 1. The synthesis therefore moves every synchronous reset shared by fewer than eight flip-flops into the D logic before the flip-flops are mapped (``flow/small_resets.py``), with an induction proof of the flip-flops it rewrites, so that those flip-flops share tiles with any flip-flop of their clock. Resets that come straight from a flip-flop with an asynchronous set stay, because abc9 maps such a flip-flop as a box and drops the names of its output when only LUTs read it: the kept copies of the trigger reset keep their names and their LSR loads. On the netlist of 43d130b, 789 flip-flops in 308 groups are rewritten, for 353 more LUT4, and 8 small groups of 22 flip-flops are left (``synth.log``).
 
-Before routing, ``flow/repair.py`` moves each free LUT or flip-flop whose nearest neighbour is 10 or more tiles away to the nearest legal site of its neighbours' median, with the flip-flop it feeds, when that shortens its nets, and then the synchronizer pairs hook places each flop of every synchronizer beside the next, from the last flop back. The table of the release netlist is given below, as written by the release run of 57da55a (run AI, ``capacity_seed1.txt``):
+Before routing, ``flow/repair.py`` moves each free LUT or flip-flop whose nearest neighbour is 10 or more tiles away to the nearest legal site of its neighbours' median, with the flip-flop it feeds, when that shortens its nets, and then the synchronizer pairs hook places each flop of every synchronizer beside the next, from the last flop back. The table of the release netlist is given below, as written by the release run of 39c5724 (run AH, ``capacity_seed1.txt``):
 
 .. code-block:: text
 
    region              TRELLIS_COMB            TRELLIS_FF          TRELLIS_RAMW                DP16KD            MULT18X18D
-   timing                76/1960 4%            50/1960 3%              0/245 0%                0/6 0%                0/6 0%
-   engine0           8155/18992 43%        7289/18992 38%             0/2374 0%             28/64 44%             39/48 81%
+   timing                76/2520 3%            50/2520 2%              0/315 0%                0/6 0%                0/6 0%
+   engine0           8155/24480 33%        7289/24480 30%             0/3060 0%             28/64 44%             39/48 81%
    engine1           8155/27880 29%        7289/27880 26%             0/3485 0%             28/72 39%             39/54 72%
    engine2           8154/29240 28%        7289/29240 25%             0/3655 0%             28/72 39%             39/54 72%
-   engine3           8152/21368 38%        7289/21368 34%             0/2671 0%             28/64 44%             39/48 81%
-   lanes0             1164/2912 40%          719/2912 25%              0/364 0%                0/0 0%                0/0 0%
-   lanes1             1182/2576 46%          719/2576 28%              0/322 0%                0/0 0%                0/0 0%
-   lanes2             1163/2576 45%          719/2576 28%              0/322 0%                0/0 0%                0/0 0%
-   lanes3             1187/2576 46%          719/2576 28%              0/322 0%                0/0 0%                0/0 0%
-   shared band timing+engine0+engine1+engine2+engine3       32692/73000 45%       29206/73000 40%             0/9125 0%           112/208 54%          156/156 100%
+   engine3           8152/26520 31%        7289/26520 27%             0/3315 0%             28/64 44%             39/48 81%
+   lanes0             1173/2912 40%          719/2912 25%              0/364 0%               0/12 0%                0/0 0%
+   lanes1             1155/2576 45%          719/2576 28%              0/322 0%                0/6 0%                0/6 0%
+   lanes2             1164/2576 45%          719/2576 28%              0/322 0%                0/5 0%                0/4 0%
+   lanes3             1154/2576 45%          719/2576 28%              0/322 0%               0/10 0%                0/0 0%
+   shared band timing+engine0+engine1+engine2+engine3+lanes0+lanes1+lanes2+lanes3       37338/83640 45%       32082/83640 38%            0/10455 0%           112/208 54%          156/156 100%
 
 Per-unit arrangement
 ~~~~~~~~~~~~~~~~~~~~
