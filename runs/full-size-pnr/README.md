@@ -1352,3 +1352,21 @@ AG 2   2  9.470 ns  slack -1.137  logic 2.163  route 7.307  match_frame_link_TRE
 ![Run AG, 43d130b, seed 4, cells by unit](placement_43d130b_seed4.png)
 
 Run AH holds the lanes in boxes that are also part of the engine strips. Seeds 2 to 4 left the strict legalization within about 5 minutes, and seed 1 was still in it after 93 minutes, when it was stopped. A placement of AH's netlist on seed 1 with the boxes cut out of the strips (`flow/explore.sh`, the floorplan of 57da55a) left it in about 7 minutes, and run AI has that floorplan; all four of its seeds left the legalization.
+
+Run AH, seed 4, routed in 8,089 s, meets every clock of the release, hold and every crossing row, and packs:
+
+| Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | | | stopped in the strict legalization after 93 minutes | | | | | | | |
+| 4 | 725,348 | 583 | 8,089 s | 120.74 MHz | 132.50 MHz | 143.86 MHz | 0 | pass (row 20 at 0.609 ns, C2 at 1.445 ns) | 0 and 0 | packed, 2,338,011 bytes |
+
+Its lanes lie at x 2 to 19, y 76 to 93 (link 0), x 2 to 17, y 27 to 51 (link 1), x 108 to 124, y 21 to 45 (link 2) and x 111 to 124, y 73 to 92 (link 3), beside their pins, and no lane path is among the worst. The worst clk_sys paths (0.051 and 0.175 ns of slack) run from the `bc_reset` pad flop at the left edge into link 3's copies of the read strobe and read bunch at (94,65), through `sample_copy` and `read_load`; then come matching's candidate compares (0.318 ns) and link 2's step tick (0.336 ns). The worst clk_host path is the network layer's `rx_ready` into a MAC address enable (0.453 ns), then `rst_host` into the spy's read select (0.495 ns).
+
+```
+AH 4   1  8.282 ns  slack 0.051  logic 1.040  route 7.242  bc_reset$tr_io$IOL > u_timing.g_read_bunch[3].g_bit[1].ahead_copy_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+AH 4   3  8.015 ns  slack 0.318  logic 2.275  route 5.740  match_frame_spy_TRELLIS_FF_Q_176 > u_match.first_score_TRELLIS_FF_Q_40.DI
+```
+
+![Run AH, 39c5724, seed 4, cells by unit](placement_39c5724_seed4.png)
+
+Run AI cut the boxes out of the logic tiles of the engine strips and the timing box, leaving the multipliers and block RAMs inside them to the engines. Its capacity table holds engines 0 and 3 at 43% and 38% of their LUT sites. All four seeds left the strict legalization within about 10 minutes, but none reached the fifth iteration of the annealing refinement in more than 45 minutes, where run AH's seeds ran all 36 iterations in about 10. The cause was not found. Main takes the cut back (e0b8399) and keeps the shared boxes of run AH.
