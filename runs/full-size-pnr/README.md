@@ -1369,4 +1369,4 @@ AH 4   3  8.015 ns  slack 0.318  logic 2.275  route 5.740  match_frame_spy_TRELL
 
 ![Run AH, 39c5724, seed 4, cells by unit](placement_39c5724_seed4.png)
 
-Run AI cut the boxes out of the logic tiles of the engine strips and the timing box, leaving the multipliers and block RAMs inside them to the engines. Its capacity table holds engines 0 and 3 at 43% and 38% of their LUT sites. All four seeds left the strict legalization within about 10 minutes, but none reached the fifth iteration of the annealing refinement in more than 45 minutes, where run AH's seeds ran all 36 iterations in about 10. The cause was not found. Main takes the cut back (e0b8399) and keeps the shared boxes of run AH.
+Run AI cut the boxes out of the logic tiles of the engine strips and the timing box, leaving the multipliers and block RAMs inside them to the engines. Its capacity table holds engines 0 and 3 at 43% and 38% of their LUT sites. All four seeds left the strict legalization within about 10 minutes and printed the annealer's first iteration at about 14:19, but none reached its fifth iteration in the 52 minutes until the run was stopped, where run AH's seeds ran all 36 iterations in about 10. The cause was not found. Main takes the cut back (e0b8399) and keeps the shared boxes of run AH.
