@@ -87,6 +87,6 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 - **Narrow test margins.** The swap-window case writes one clk_host cycle before a write would be refused, and it catches a drain line shorter than about 5 ticks, not every one below 19. The trace case tells the two tap FIFOs apart in one direction only, by a start-up offset of about 4 cycles. The readout case of a burst after a trigger reset catches a builder that starts late only when the burst begins within a crossing of the release.
 - **Resources over the estimates.** By hierarchical synthesis the design is about 58,200 LUTs against the estimate of 51,750 (the engines 32,842 against 27,200) and 176 EBR against 154, because each engine layer has its own address stream (`runs/status-before-1.0.md`, Resources by unit). The design packs into 70% of the logic cells.
 - **Assumed device behaviour.** The behavioural models of DELAYF (25 ps taps), IDDRX2F, ODDRX2F, IDDRX1F, ODDRX1F, CLKDIVF and EHXPLLL were written from their documented behaviour; the MULT18X18D model is checked against Yosys's own mapping and the DP16KD model against a published board bench. The edge clocks and the right-side transfer into clk_sys are not timed by nextpnr and rest on the budget's assumed figures.
-- **Out of context.** The engine misses 160 MHz on four of six seeds (155.8 to 159.9 MHz, `runs/engine-ooc`). The spy misses 166 MHz on clk_host on three of four seeds at 433092f (159.9 to 165.3 MHz) and the network layer on one (163.2 MHz at b55aaf9), each on a DP16KD clock-to-output path that has more than 1.7 ns of slack at the device's 125 MHz. The registers miss by 3 ps on seed 1 at 6d98d39 on the lookup decode (`runs/host-units-ooc`). The trace capture missed 160 MHz on seed 1 at 96a2006 (156.5 MHz) on the register decode of its clk_sys port. Since 7c2d252 each write enable tests its own index (proved equal with `flow/equiv/check.sh trace_sys_port`), and the unit reaches 179.2 and 160.4 MHz on seeds 1 and 2, the second on the capture's comparator-to-row path of six LUT levels, which is unchanged and has 0.01 ns to spare.
+- **Out of context.** The engine misses 160 MHz on four of six seeds (155.8 to 159.9 MHz, `runs/engine-ooc`). The spy misses 166 MHz on clk_host on three of four seeds at 433092f (159.9 to 165.3 MHz) and the network layer on one (163.2 MHz at b55aaf9), each on a DP16KD clock-to-output path that has more than 1.7 ns of slack at the device's 125 MHz. The registers miss by 3 ps on seed 1 at 6d98d39 on the lookup decode (`runs/host-units-ooc`). The trace capture missed 160 MHz on seed 1 at 96a2006 (156.5 MHz) on the register decode of its clk_sys port. Since 7c2d252 each write enable tests its own index (proved equal with `flow/equiv/check.sh trace_sys_port`), and the unit reaches 179.2 and 160.4 MHz on seeds 1 and 2, the second on the capture's comparator-to-row path of six LUT levels, which is unchanged and has 0.01 ns to spare. The spy misses it again at 43d130b on seed 1 (164.23 MHz, the same DP16KD path), the only unit run out of context with the small resets in the D logic. The link receiver's and the engine's own out-of-context flows (`flow/link/ooc.sh`, `flow/engine/synth.ys`) and the per-unit counts (`flow/unit_counts.sh`) do not run the small-reset step, so their figures are of the mapping before 43d130b.
 - **Trace selection.** Two tap groups of the same residue modulo 8 are never shown together, for example the same slice of two link frames, or engine 0's pt beside matching (specification, Taps and selection).
 - **Relock time and the integer network.** A link relocks in about 7 orbits (624 µs) at the full orbit, and a crossing-clock loss takes about 15.2 ms to recover with the assumed PLL lock time. After quantization the displacement is 0.4 to 1.6 counts worse in rms than the float network (`runs/model-figures`).
