@@ -39,7 +39,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | Required | Result | Commit, run |
 |---|---|---|---|
-| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 1,073 s wall time with `make -j 4`, beside three place-and-route runs on the same machine; line coverage 93.8% (4,100 of 4,371); also at 2754a4a (692 s), c0128b0 (699 s, while run AE routed and top-level sweeps ran on the same machine), a26da5a (1,010 s, 4,102 lines), 8ffa40a (866 s), b008cbe (704 s), d1305dc (667 s) and 06a7cf9 (751 s) | 2d3e05d |
+| `bash .ci/run` on a clean clone with an empty HOME | pass | pass, 915 s wall time with `make -j 4`, beside two place-and-route runs on the same machine; line coverage 93.8% (4,100 of 4,371); also at 7b711e0 (940 s), 2d3e05d (1,073 s), 2754a4a (692 s), c0128b0 (699 s, while run AE routed and top-level sweeps ran on the same machine), a26da5a (1,010 s, 4,102 lines), 8ffa40a (866 s), b008cbe (704 s), d1305dc (667 s) and 06a7cf9 (751 s) | b11f2e0 |
 | Model unit tests | pass | 96 pass, including the CRC-8 distance of 4 at 76 bits and the exhaustive 0-1 checks of every sort block and of the whole 16-to-4 network | 9fb9612, `make model-test` in CI |
 | Unit testbenches | pass | 22 pass and the eye testbench of the link receiver is a listed miss (Known issues), among them the link's relock with LINK_THRESHOLD 16 and 0 (`link_relock`), the idle lock of lanes without skew (`link_idle_lock`), the relock after a long silence (`link_silence`), the register reply behind ARP and echo requests during back-to-back readout packets, the link search time-out, MDIO across a host reset, back-to-back minimum frames at line rate with RXC at +100 ppm, the readout sender across a SENDER_CONTROL clear, malformed repeats, the PHY modes at 10 and 100 Mb/s and a burst of accepts right after a trigger reset; the eth_link testbench compares the receive FIFO's release flag with its pointers on every edge; the clock start-up testbench (`clock_start`) runs the R9 sweep of 167 skews with 20 restarts each and PHASE_EXPECTED set for each skew's board, one clk_sys phase per skew and no marginal start in 3,340 restarts, then a sweep with the setting 1,980 ps off the edge, where every start must be marginal, and a short sweep at the 75-tap threshold | 79e8e98; a26da5a for `clock_start`, `make unit-test` in CI |
 | Top-level testbench against the model, orbit 60 | every output frame equal to the model | 20 scenarios pass, among them the status levels and the spy and trace memories while a TRIGGER_RESET command or a stopped crossing clock holds clk_sys (`trigger_reset_levels`, `clock_loss_levels`), arrival_sweep with the lock search for the budgeted eye, with stalls, link errors, a dead link, resets of every domain in mid-traffic with an access right after each, clock loss, drifting lanes, the R8 and R9 sweeps in short, the weight swap with a write to the old bank two clk_host cycles after the bank returns (`swap_window`), the divided phase equal in every bank after both CLKDIVF start edges (`divided_phase`), and the trace tap FIFOs told apart by their stamps; every scenario checks that matching's link and played frame registers never hold a bit together when the spy and readout copies load | 79e8e98, `make coverage` in CI |
