@@ -153,6 +153,11 @@ Rows R1 to R9 come from the first review and S1 to S5 from the second. Rows V1 t
      - medium
      - The gate is for exploration only (``flow/explore.sh``). ``make release`` routes all four seeds whatever their estimate.
      - ``flow/release.sh`` starts all four seeds and waits for them. In runs N, P and Q (``runs/full-size-pnr``) the seeds that had not finished routing when the results were recorded were ended with the machine's runs, so those runs report fewer than four routed seeds.
+   * - F6
+     - A logic tile's eight flip-flops share one clock and one LSR net, and synthesis made every clearing condition a synchronous reset, so 310 reset groups of fewer than eight flip-flops each needed a tile of their own. The placer put such flops far from their logic (the spy's run flop 60 tiles from its decode), and boxes for the link lanes did not legalize.
+     - high
+     - Synchronous resets shared by fewer than eight flip-flops are moved into the D logic before flip-flop mapping, proved equal on the rewritten flip-flops (``flow/small_resets.py``); resets straight from an asynchronously set flop stay. The lanes of each link are held in a box beside its pins.
+     - ``tests/cases/small_resets`` in ``make tool-checks`` (fails on a rewrite to the wrong reset value and with the asynchronous rule removed); the gate-level traffic scenario on the new netlist; runs AG and AH (``runs/full-size-pnr``), where clk_host meets on every routed seed and seed 4 of run AH meets every clock. Seed 1 with the lane boxes did not leave the placer's legalization (README, Known issues).
    * - T1
      - The wired selection shows two tap groups of the same residue modulo 8 never together. Link 0 groups 0 to 2 beside link 1 groups 8 to 10, engine 0's pt (36) beside matching (44), engine 0's status (37) beside the sort (45) and link 1's status (33) beside its frame group 9 cannot be captured in one run, where the full crossbar could.
      - medium
