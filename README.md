@@ -64,7 +64,7 @@ It installs what is missing and calls `make -j 4 ci`, which runs the pin check, 
 
 | Target | Required | Best figure | Commit, run | Why open |
 |---|---|---|---|---|
-| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 120.74 MHz on seed 4 of run AH (39c5724), every clock, hold and every crossing row met, with seed 1 of the same run stopped in the placer's legalization after 93 minutes and seeds 2 and 3 routing when recorded; 122.49 MHz on seed 2 and 107.53 MHz on seed 3 of run Z (e50140b, the RTL of ae2f49e), seeds 1 and 4 still routing when the run was stopped (30,600 and 29,100 wires overused after about 14,500 s); run Y's seed 3 stopped before routing in the synchronizer pairs hook and seeds 1, 2 and 4 were still routing when the run was stopped (42,300 to 79,900 wires overused after about 16,700 s); 122.2 MHz on seed 1 and 104.8 MHz on seed 4 of run X, seeds 2 and 3 stopped unrouted; 124.67 MHz on seed 4 of run R; 121.0 MHz on seed 3 of run V; 120.39 MHz on seed 4 of run W | 39c5724, run AH; e50140b, run Z; 3733804, run X; 8f4a279, run R; cfc1134, run V; b55aaf9, run W; 79e8e98, run AB; 636817c, run AC; 848679e, run AD; e1c65c9, run AE; 43d130b, run AG | seed 1 meets in run X, but no second seed of the same run has met yet; seeds 2 to 4 of run AB (79e8e98) miss at 99.1, 116.1 and 110.80 MHz, seeds 1 to 4 of run AC (636817c) at 106.43, 111.15, 114.78 and 118.09 MHz, seeds 2 and 4 of run AD (848679e) at 103.99 and 101.10 MHz, seeds 1 and 4 of run AE (e1c65c9) at 119.96 MHz (3 ps short, one endpoint in link 3) and 117.07 MHz (one endpoint in link 1), seeds 2 to 4 of run AG (43d130b) at 93.95, 108.84 and 116.59 MHz; seed 4 of run AH meets, but its seed 1 did not leave the placer's legalization (Known issues) |
+| clk_sys, whole design routed | 120 MHz on seed 1 and one other seed | 120.74 MHz on seed 4 of run AH (39c5724), every clock, hold and every crossing row met, with seed 1 of the same run stopped in the placer's legalization after 93 minutes and seeds 2 and 3 still routing when recorded (20,207 and 16,594 wires overused after about 13,000 s); 122.49 MHz on seed 2 and 107.53 MHz on seed 3 of run Z (e50140b, the RTL of ae2f49e), seeds 1 and 4 still routing when the run was stopped (30,600 and 29,100 wires overused after about 14,500 s); run Y's seed 3 stopped before routing in the synchronizer pairs hook and seeds 1, 2 and 4 were still routing when the run was stopped (42,300 to 79,900 wires overused after about 16,700 s); 122.2 MHz on seed 1 and 104.8 MHz on seed 4 of run X, seeds 2 and 3 stopped unrouted; 124.67 MHz on seed 4 of run R; 121.0 MHz on seed 3 of run V; 120.39 MHz on seed 4 of run W | 39c5724, run AH; e50140b, run Z; 3733804, run X; 8f4a279, run R; cfc1134, run V; b55aaf9, run W; 79e8e98, run AB; 636817c, run AC; 848679e, run AD; e1c65c9, run AE; 43d130b, run AG | seed 1 meets in run X, but no second seed of the same run has met yet; seeds 2 to 4 of run AB (79e8e98) miss at 99.1, 116.1 and 110.80 MHz, seeds 1 to 4 of run AC (636817c) at 106.43, 111.15, 114.78 and 118.09 MHz, seeds 2 and 4 of run AD (848679e) at 103.99 and 101.10 MHz, seeds 1 and 4 of run AE (e1c65c9) at 119.96 MHz (3 ps short, one endpoint in link 3) and 117.07 MHz (one endpoint in link 1), seeds 2 to 4 of run AG (43d130b) at 93.95, 108.84 and 116.59 MHz; seed 4 of run AH meets, but its seed 1 did not leave the placer's legalization (Known issues) |
 | Bitstream of a closed image | ecppack on the committed seed's routed design | the flow packs every routed seed; seed 4 of run AH meets every clock and packs (2,338,011 bytes), as do seed 1 of run X (2,335,693 bytes), seed 4 of run R and seed 3 of run V | 39c5724, run AH; 3733804, run X | a closed image needs seed 1 and a second seed of the same run |
 | A region for every unit | placed and routed with register-only hops between regions | capacity table within limits; not placed by the static, HeAP or annealing placer of nextpnr 0.11.1, nor by a two-pass placement; 368 nets between regions not flop to flop at cdc6241 (1,570 at ae2f49e), not yet placed | 3ae0e39, run N; 15e0b35 placer study; cdc6241, `flow/synth.sh` | no placer available holds the units in their regions (Known issues) |
 | Input-link lock search against the budgeted eye | locks at every lane phase and reads clean | every phase locks, every idle phase (403 to 711 crossings) and 23 of 24 running phases read clean, running phase 13 fails 9 of 300 reads | 79e8e98, `bash tb/units/run.sh link_eye` | a search check can pass by chance in the jitter of the closed part of the bit (Known issues) |

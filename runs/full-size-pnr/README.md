@@ -1342,7 +1342,7 @@ Run AG, the routed seeds:
 | 4 | 751,186 | 830 | 5,498 s | 116.59 MHz | 138.54 MHz | 189.93 MHz | 0 | pass (row 20 at 0.609 ns) | 4 and 0 | packed, 2,338,011 bytes |
 | 3 | 732,808 | 800 | 13,486 s | 108.84 MHz | 127.10 MHz | 198.33 MHz | 0 | pass (row 20 at 0.316 ns) | 6 and 0 | packed, 2,338,011 bytes |
 
-Seed 3 finished later, beside the other runs, and misses clk_sys on six endpoints, five in matching and the same counter path as seed 2 (engine 0's output strobe into its count, -0.855 ns, the count LUT placed at (60,9)); seed 1 was still routing when the records were written (26,000 wires overused after 13,357 s). clk_host now meets on the three routed seeds, with 0.72, 0.78 and 0.13 ns of slack, the least on seed 3 from `rst_host` into the spy's read select; the spy's run loop and the trace capture's `run_request` loop, which had LSR nets of their own, are gone from the worst paths, and the worst clk_host paths are a DP16KD output of the event FIFO into the network layer and the receive FIFO's pointer. Row 20, the trigger reset synchronizer's last flop to its copies, passes at 0.565 and 0.609 ns, now that the copies are outside the synchronizer. Seed 4 misses clk_sys on four endpoints, all from link 1's pins into its lanes, whose logic the placer put at (15..68, 9..32), away from the pins at (0,38..44), as on run AE's seed 4. Seed 2 misses it on 42 endpoints: matching's candidate compares (25), link 3's tag stage (16) and one counter of the clk_sys registers, where an engine's output strobe reaches its count through a LUT placed at (63,4) and then one at (19,61), 9.7 ns of routing:
+Seed 3 finished later, beside the other runs, and misses clk_sys on six endpoints, five in matching and the same counter path as seed 2 (engine 0's output strobe into its count, -0.855 ns, the count LUT placed at (60,9)); seed 1 was still routing when the records were written (18,452 wires overused after 14,982 s). clk_host now meets on the three routed seeds, with 0.72, 0.78 and 0.13 ns of slack, the least on seed 3 from `rst_host` into the spy's read select; the spy's run loop and the trace capture's `run_request` loop, which had LSR nets of their own, are gone from the worst paths, and the worst clk_host paths are a DP16KD output of the event FIFO into the network layer and the receive FIFO's pointer. Row 20, the trigger reset synchronizer's last flop to its copies, passes at 0.565 and 0.609 ns, now that the copies are outside the synchronizer. Seed 4 misses clk_sys on four endpoints, all from link 1's pins into its lanes, whose logic the placer put at (15..68, 9..32), away from the pins at (0,38..44), as on run AE's seed 4. Seed 2 misses it on 42 endpoints: matching's candidate compares (25), link 3's tag stage (16) and one counter of the clk_sys registers, where an engine's output strobe reaches its count through a LUT placed at (63,4) and then one at (19,61), 9.7 ns of routing:
 
 ```
 AG 4   1  8.577 ns  slack -0.244  logic 1.220  route 7.357  link_in[12]$tr_io$IOL > g_link[1].u_link_rx.lanes[5].lane.word_check_TRELLIS_FF_Q_5.DI
@@ -1359,6 +1359,8 @@ Run AH, seed 4, routed in 8,089 s, meets every clock of the release, hold and ev
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|
 | 1 | | | stopped in the strict legalization after 93 minutes | | | | | | | |
+| 2 | | 754 | still routing when recorded, 20,207 wires overused after 13,026 s | | | | | | | |
+| 3 | | 899 | still routing when recorded, 16,594 wires overused after 13,015 s | | | | | | | |
 | 4 | 725,348 | 583 | 8,089 s | 120.74 MHz | 132.50 MHz | 143.86 MHz | 0 | pass (row 20 at 0.609 ns, C2 at 1.445 ns) | 0 and 0 | packed, 2,338,011 bytes |
 
 Its lanes lie at x 2 to 19, y 76 to 93 (link 0), x 2 to 17, y 27 to 51 (link 1), x 108 to 124, y 21 to 45 (link 2) and x 111 to 124, y 73 to 92 (link 3), beside their pins, and no lane path is among the worst. The worst clk_sys paths (0.051 and 0.175 ns of slack) run from the `bc_reset` pad flop at the left edge into link 3's copies of the read strobe and read bunch at (94,65), through `sample_copy` and `read_load`; then come matching's candidate compares (0.318 ns) and link 2's step tick (0.336 ns). The worst clk_host path is the network layer's `rx_ready` into a MAC address enable (0.453 ns), then `rst_host` into the spy's read select (0.495 ns).
