@@ -1339,8 +1339,8 @@ Run AG, the routed seeds:
 | Seed | Wirelength after annealing | Cells moved by the repair | Routing | clk_sys | clk_host | clk_rx | Hold violations | Crossing check | Failing endpoints, clk_sys and clk_host | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|
 | 2 | 748,363 | 1,004 | 6,391 s | 93.95 MHz | 137.38 MHz | 166.39 MHz | 0 | pass (row 20 at 0.565 ns) | 42 and 0 | packed, 2,338,011 bytes |
-| 4 | 751,186 | 830 | 5,498 s | 116.59 MHz | 138.54 MHz | 189.93 MHz | 0 | pass (row 20 at 0.609 ns) | 4 and 0 | packed, 2,338,011 bytes |
 | 3 | 732,808 | 800 | 13,486 s | 108.84 MHz | 127.10 MHz | 198.33 MHz | 0 | pass (row 20 at 0.316 ns) | 6 and 0 | packed, 2,338,011 bytes |
+| 4 | 751,186 | 830 | 5,498 s | 116.59 MHz | 138.54 MHz | 189.93 MHz | 0 | pass (row 20 at 0.609 ns) | 4 and 0 | packed, 2,338,011 bytes |
 
 Seed 3 finished later, beside the other runs, and misses clk_sys on six endpoints, five in matching and the same counter path as seed 2 (engine 0's output strobe into its count, -0.855 ns, the count LUT placed at (60,9)); seed 1 was still routing when the records were written (18,452 wires overused after 14,982 s). clk_host now meets on the three routed seeds, with 0.72, 0.78 and 0.13 ns of slack, the least on seed 3 from `rst_host` into the spy's read select; the spy's run loop and the trace capture's `run_request` loop, which had LSR nets of their own, are gone from the worst paths, and the worst clk_host paths are a DP16KD output of the event FIFO into the network layer and the receive FIFO's pointer. Row 20, the trigger reset synchronizer's last flop to its copies, passes at 0.565 and 0.609 ns, now that the copies are outside the synchronizer. Seed 4 misses clk_sys on four endpoints, all from link 1's pins into its lanes, whose logic the placer put at (15..68, 9..32), away from the pins at (0,38..44), as on run AE's seed 4. Seed 2 misses it on 42 endpoints: matching's candidate compares (25), link 3's tag stage (16) and one counter of the clk_sys registers, where an engine's output strobe reaches its count through a LUT placed at (63,4) and then one at (19,61), 9.7 ns of routing:
 
